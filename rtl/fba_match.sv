@@ -58,4 +58,9 @@ module fba_match
   assign pt_y = '0;
   assign pt_vx = '0;
   assign pt_vy = '0;
+
+  // window banks and reference store, placeholders until the matcher is written
+  fba_sram_256x128 u_win0 (.clk(clk), .scan_en(scan_en), .ce(1'b0), .we(1'b0), .addr('0), .wdata('0), .rdata());
+  fba_sram_256x128 u_win1 (.clk(clk), .scan_en(scan_en), .ce(1'b0), .we(1'b0), .addr('0), .wdata('0), .rdata());
+  fba_sram_256x64  u_ref  (.clk(clk), .scan_en(scan_en), .ce(1'b0), .we(1'b0), .addr('0), .wdata('0), .rdata());
 endmodule

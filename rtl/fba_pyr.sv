@@ -45,4 +45,6 @@ module fba_pyr
   assign l2_data = '0;
   assign l2_strb = '0;
   assign l2_last = 1'b0;
+
+  fba_sram_64x256 u_line (.clk(clk), .scan_en(scan_en), .ce(1'b0), .we(1'b0), .addr('0), .wdata('0), .rdata());
 endmodule

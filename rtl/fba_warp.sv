@@ -46,4 +46,9 @@ module fba_warp
   assign chroma_data = '0;
   assign chroma_strb = '0;
   assign chroma_last = 1'b0;
+
+  fba_sram_256x128 u_tile00 (.clk(clk), .scan_en(scan_en), .ce(1'b0), .we(1'b0), .addr('0), .wdata('0), .rdata());
+  fba_sram_256x128 u_tile01 (.clk(clk), .scan_en(scan_en), .ce(1'b0), .we(1'b0), .addr('0), .wdata('0), .rdata());
+  fba_sram_256x128 u_tile10 (.clk(clk), .scan_en(scan_en), .ce(1'b0), .we(1'b0), .addr('0), .wdata('0), .rdata());
+  fba_sram_256x128 u_tile11 (.clk(clk), .scan_en(scan_en), .ce(1'b0), .we(1'b0), .addr('0), .wdata('0), .rdata());
 endmodule
