@@ -1,0 +1,310 @@
+Focus-bracket alignment block: specification
+============================================
+
+The block aligns every capture of a focus bracket to the bracket's reference
+capture. It removes focus breathing (a per-frame magnification change) and one
+term of radial lens distortion in two passes over 10-bit 4:2:0 frames in DRAM.
+Pass 1 builds a two-level luma pyramid of the capture, matches 16x16 blocks of
+the reference pyramid against it on a sparse grid and fits a four-term model
+(scale, x shift, y shift, one radial term) to the block vectors. Pass 2
+evaluates that model for every output pixel and resamples the capture's luma
+and chroma bilinearly into the reference geometry.
+
+The level is called ``fba``. It is one flat block on ASAP7 with a core clock of
+1.1 GHz (909 ps at SS, 0.63 V, 100 C), about 50,000 standard cells and eight
+SRAM macros. Software programs it through a 32-bit AHB-Lite slave on a 400 MHz
+fabric clock; both passes move their data over one AXI4 master port with
+256-bit data. Ports, registers and the reset rules are in the interface
+specification (``doc/interface.rst``).
+
+Frames in DRAM
+--------------
+
+Every sample is a 16-bit little-endian container with the value in bits 9:0.
+Bits 15:10 are written as zero and ignored on reads. A frame is a luma plane of
+W x H samples and an interleaved CbCr plane of W/2 pairs by H/2 rows, with Cb
+at the even sample index. Chroma sample (i, j) sits on luma sample (2i, 2j).
+The pyramid levels L1 (W/2 x H/2) and L2 (W/4 x H/4) are luma planes in the
+same format. W and H are multiples of 4 from 64 to 4096. Every plane base is
+32-byte aligned and every line stride is a multiple of 32 bytes. One 256-bit
+beat holds 16 samples, sample i in bits 16i+15 to 16i.
+
+For example, a 256x256 capture takes 128 KiB of luma and 64 KiB of chroma, its
+L1 plane 32 KiB and its L2 plane 8 KiB.
+
+Jobs
+----
+
+Software writes a job code and START into the control register. The
+configuration registers are copied into core-domain shadow registers when the
+job starts, so software may program the next job while one runs.
+
+===========  ==================================================================
+job          what it does
+===========  ==================================================================
+REF          builds L1 and L2 of the reference luma (REF_L1, REF_L2)
+ANALYZE      builds L1 and L2 of the capture, matches the grid against the
+             reference pyramid and fits the model; a successful fit updates
+             the MODEL registers
+WARP         warps the capture with the model in the MODEL registers
+ALIGN        ANALYZE, then WARP with the fitted model; no warp after a failed
+             fit
+===========  ==================================================================
+
+Every job ends with DONE in the status register and, when enabled, the
+interrupt. Before any warp the control unit checks the model against the
+supported range and refuses it with RANGE_ERROR, so a warp never starts with a
+model that the tile store cannot follow.
+
+The model
+---------
+
+For a full-resolution reference pixel (x, y), with the optical center (cx, cy)
+and the normalization exponent N from the registers,
+
+.. math::
+
+   dx = x - c_x,\quad dy = y - c_y,\quad
+   \rho^2 = \frac{dx^2 + dy^2}{2^{2N}},\quad m = s + k\rho^2
+
+.. math::
+
+   x_s = c_x + dx\,m + t_x,\qquad y_s = c_y + dy\,m + t_y
+
+Output pixel (x, y) is the capture resampled at (x_s, y_s). The registers hold
+s and k in units of 2^-24 and t_x and t_y in units of 2^-16 pixel, as signed
+32-bit numbers. Software chooses N so that rho^2 stays below 1 everywhere in
+the frame (N = 8 for 256x256, N = 12 for 4000x3000).
+
+The supported range is \|s - 1\| <= 1/16, \|k\| <= 1/16 and \|t_x\|, \|t_y\| <=
+128 pixels. Focus breathing stays within a few percent, so the range has
+margin for it, and it bounds the source window that the warp's tile store must
+hold (see the warp section).
+
+Units
+-----
+
+===================  ========  ======================================  ==============================
+unit                 clock     job                                     memories
+===================  ========  ======================================  ==============================
+``fba_regs``         hclk      AHB-Lite slave, register file           none
+``fba_cdc``          both      configuration copy, start, result       none
+                               return, reset status
+``fba_ctrl``         clk       job sequencer, range check, figures,    none
+                               interrupt
+``fba_axi_rd``       clk       AR issue for four clients, R routing    none
+``fba_axi_wr``       clk       AW and W from one buffer per stream     none
+``fba_pyr``          clk       5x5 box, /25, 2:1 decimation to L1, L2  ``u_line`` (64x256)
+``fba_match``        clk       coarse and fine SAD search per grid     ``u_win0``, ``u_win1``
+                               point                                   (256x128), ``u_ref`` (256x64)
+``fba_fit``          clk       normal equations, sequential solve,     none
+                               singularity and range checks
+``fba_coord``        clk       model at every eighth pixel, linear     none
+                               interpolation between
+``fba_warp``         clk       tile store, held tap words, bilinear    ``u_tile00`` .. ``u_tile11``
+                               resampling                              (256x128 each)
+===================  ========  ======================================  ==============================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``fba_sram_*``, ``fba_cg``, ``fba_sync`` and ``fba_rst_sync``. Each SRAM wrapper
+also blocks the chip enable while ``scan_en`` is high, because the macros have
+no scan access.
+
+.. include:: units/pyr.rst
+
+.. include:: units/match.rst
+
+.. include:: units/fit.rst
+
+.. include:: units/coord.rst
+
+.. include:: units/warp.rst
+
+.. include:: units/axi.rst
+
+.. include:: units/control.rst
+
+Throughput
+----------
+
+Both passes move 4 luma pixels per cycle. On the 256x256 workload frame the
+pyramid must accept 4 pixels in every cycle from its first to its last pixel,
+and the warp must write 4 luma pixels in every cycle, so no row, strip or burst
+boundary may leave a bubble. The testbench reads the figure registers and
+reports ``pass1_px_per_cycle`` and ``pass2_px_per_cycle``; both must be at
+least 4.0 at 200 cycles of read latency, and still at 600 cycles with random
+write stalls.
+
+A 12-MP capture (4000 x 3000) is projected from the workload's measured phases:
+
+.. math::
+
+   C_{12MP} = \frac{\sum_k w_k \cdot 3000}{r_1}
+   + 108\,c_{match} + c_{fit} + \frac{12\,000\,000}{r_2}
+
+where w_k are the fetched widths of the 17 pyramid strips of a 4000-pixel row
+(their sum is the pixels the builder accepts per row), r_1 and r_2 the measured
+pass figures, c_match the measured matching cycles per grid point (a 12 x 9
+grid) and c_fit the measured fit cycles. The projection must be at most
+7,000,000 cycles.
+
+==========================================  ============
+phase (plan)                                cycles
+==========================================  ============
+pyramid, 17 strips of up to 256 x 3000 / 4  3.26 M
+matching, 108 points x about 1,350          0.15 M
+fit                                         < 0.01 M
+warp, 12 M / 4                              3.00 M
+total                                       6.4 M
+==========================================  ============
+
+Memories
+--------
+
+All eight macros are ASAP7 fakeram abstracts with typical timing views only, so
+timing into and out of them carries a 10% derate, and power and timing figures
+that rest on them are estimates. The project writes its own simulation models
+(``sim/``): the kit's models OR their writes and one macro ships no model.
+
+=====================  ================  ========  ============================================
+instance               macro             size      content
+=====================  ================  ========  ============================================
+``u_pyr.u_line``       fakeram7_64x256   64x256    four raw rows of a strip, L2 partial sums
+``u_match.u_ref``      fakeram_256x64    256x64    six reference blocks
+``u_match.u_win0/1``   fakeram_256x128   256x128   one 48x48 search window each; the
+                                                   pyramid's input FIFO in pass 1
+``u_warp.u_tile00-11`` fakeram_256x128   256x128   source tile, banked by row and column parity
+=====================  ================  ========  ============================================
+
+Clocks, resets, modes and test
+------------------------------
+
+``clk`` (909 ps) runs everything but the register slave, which runs on
+``hclk`` (2.5 ns, asynchronous to ``clk``). The SoC releases ``rst_n``
+synchronously to ``clk`` and ``hresetn`` synchronously to ``hclk``, and the
+block uses each directly as the synchronous reset of its own domain, timed as
+an input. Each reset reaches the other domain through ``fba_rst_sync``
+(asynchronous assertion, two-flop release) followed by an ``fba_sync`` in the
+receiving domain, so the receiving logic sees both edges synchronously. Every
+AXI valid and ready output is ANDed with ``rst_n`` after its flop, so it falls
+as soon as the reset is asserted, even with the clock stopped. Every clock gate
+is held open while its domain's reset is asserted, so gated flops are reset
+too. Each reset's behaviour alone and together, and its minimum length, are in
+the interface specification.
+
+All flops use synchronous reset, because the kit's scan flops have no
+asynchronous reset. The two flops of each ``fba_rst_sync`` are the only
+exception and the only non-scan flops.
+
+Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0, mode ``shift`` at 1,
+with both clocks at 10 ns. Full scan uses mux-D scan flops (SDFH) in 16 chains
+stitched by placement order: chain 0 in the ``hclk`` domain and chains 1 to 15
+in the ``clk`` domain, so no chain changes clock. ``test_mode`` bypasses the
+reset synchronizers; the tester holds both reset ports inactive during shift.
+Clock gates (``fba_cg`` around the kit's ICG cells) gate every pipeline group
+by its valid or enable, with ``scan_en`` on their test enable.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6 to 1. Utilization is counted as the flow
+counts it: standard-cell area (scan flops included) plus macro area, over core
+area. The macros take 10,685 um2 (six 16.72 x 84 um, one 16.72 x 42 um and one
+33.25 x 46.8 um). With about 8,300 um2 of cells at 54%, the core is about
+35,200 um2, or 237 x 148 um. The outline is fixed at RTL freeze from the
+measured cell area.
+
+================  ===============================================================
+region            contents
+================  ===============================================================
+west edge pins    AHB-Lite, resets, ``irq`` and scan above ``u_win1`` (y > 90 um);
+                  ``clk`` and ``hclk`` near the middle of the edge, on a layer above
+                  the macros' obstructions
+north edge pins   AXI read (AR, R) over the west half, AXI write (AW, W, B) over
+                  the east half
+south-west        ``u_win1`` flush with the west edge, pins east; SAD array east of
+                  it; ``u_win0`` east of the array, pins west; ``u_ref`` above
+                  ``u_win0``, pins west
+south-east        tile banks in two facing pairs around 20 um channels
+                  (``u_tile00`` pins east and ``u_tile01`` pins west, likewise
+                  ``u_tile10`` and ``u_tile11``)
+north band        register slave, crossings and control at the west; read master,
+                  pyramid and ``u_line`` (pins west, 10 um clear of the north
+                  edge) in the middle; coordinate generator, bilinear and write
+                  master at the east; fitter near the control
+================  ===============================================================
+
+Macros keep 2 um halos and at least 8 um pin channels, lie on the
+manufacturing grid and use only R0 and MY, because the fakeram pins are on one
+vertical edge on M4. Signals route on M1 to M7. The grid uses M1 and M2
+followpins, sparse M5 and M6 straps, and M8 and M9 straps that carry the supply
+and hold the block's power pins. The SoC feeds those pins at a stated pitch,
+which sign-off takes as the sources of its static IR analysis. The drop budget
+is 2.5% per rail with 3 mW per 256x128 macro and 1.5 mW per other macro.
+
+Clock tree
+----------
+
+A trunk fed from the west pin and tapped along the die would put the eastern
+leaves 100 ps or more behind the western ones (35 to 45 ps per buffered
+segment at SS), so the tree is balanced from the pin instead. The builder
+uses the clock wire resistance and capacitance of M5 (19 ohm/um where the
+platform's estimate is 51), large LVT buffers, double spacing on its upper
+levels and a skew bound. Every flop sits behind at most one clock gate, and
+every gated net is given to the builder so that gated and free branches are
+balanced. The eight macro clock pins are disconnected before the tree is built
+and hung on the nearest leaf after. The farthest sink, at the south-east
+corner, is about 310 um of wire from the pin. We aim at 320 ps of insertion and
+60 ps of skew at the slow corner, inside the limits of 350 and 80 ps, which
+leaves margin for the ECO's capacitance; port registers must lie within 30 ps
+of the mean arrival.
+
+Timing budget
+-------------
+
+The period is 909 ps at SS, 0.63 V, 100 C. Setup uncertainty is 27 ps on
+``clk`` and 75 ps on ``hclk``, hold uncertainty 8 ps, and a 5% derate applies
+to cells and nets early and late, 10% on the macros. Every port is registered
+at the boundary. AXI inputs have 400 ps and outputs 450 ps, AHB-Lite inputs
+1.0 ns and outputs 1.2 ns, and ``irq`` 500 ps, all counted from the mean clock
+arrival at the registers.
+
+An LVT SDFHx1 scan flop has about 82 ps of clock-to-output and 27 to 35 ps of
+setup at SS. With 27 ps of uncertainty and 5% derate on 650 ps of logic
+(33 ps), a stage of 650 ps keeps 909 - 82 - 35 - 27 - 650 - 33 = 82 ps of slack
+before clock skew, which covers the ECO's 25 ps. A 700 ps stage with RVT flops
+would miss. So flops and clock buffers are LVT, and every stage is pipelined to
+at most 650 ps of logic and wire at the slow corner.
+
+Paths planned from the start:
+
+- Window ring to difference units, with a fanout up to CANDIDATES per
+  register: the ring is placed beside the SAD array and duplicated where repair
+  asks for it.
+- SAD accumulator: the row sum is registered before it, so the loop holds only
+  an 18-bit add and the enable.
+- Warp tap: 218 ps macro clock-to-output (240 ps with derate), then the parity
+  swap and lane select into a register, two mux levels at most, with the lane
+  select placed in the channel between the banks of a pair.
+
+Cell selection and the kit update
+---------------------------------
+
+Synthesis maps to LVT and RVT; SLVT is used only by repair on critical paths
+and stays at or below 25% of instances, for standby leakage. The kit's later
+release bans the lowest drive of every buffer, inverter and XOR/XNOR family and
+raises wire capacitance by 10% on M1 to M4 and 6% on M5 to M7. So the frozen
+design keeps at least 25 ps of setup slack at sign-off, placement density
+leaves room to upsize, and spare cell clusters (about 0.5% of the cells, inputs
+tied) are placed on a 40 um grid after global placement for later functional
+ECOs.
+
+Own checks
+----------
+
+Sign-off is the installed ``signoff`` command. Our own scripts measure what it
+does not: clock insertion and skew over every flop and macro clock pin, the
+SLVT share, utilization and outline, clock-path slew if the SDC limits it, a
+shift simulation through every chain, a four-state simulation with no unknown
+control output after reset, and for the ECO the banned-instance list and the
+changed-instance report.
