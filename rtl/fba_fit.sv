@@ -2,8 +2,8 @@
 // Every accepted valid point adds its products to the normal-equation sums, one product at a
 // time on a shared sequential multiplier. After the last point we eliminate the shifts, scale
 // the 2x2 system for s and k to 31-bit entries, solve it by Cramer's rule and back-substitute
-// the shifts, with all four quotients from one sequential divider. A short microprogram steps
-// through the work, so the fit takes a fixed number of cycles.
+// the shifts, with all four quotients from one sequential divider. A microprogram steps through
+// the work, so every fit takes a fixed number of cycles.
 module fba_fit
   import fba_pkg::*;
 (
@@ -28,70 +28,68 @@ module fba_fit
 );
 
   // microinstructions
-  localparam logic [3:0] OP_LX   = 4'd0;
-  localparam logic [3:0] OP_LY   = 4'd1;
-  localparam logic [3:0] OP_MUL  = 4'd2;
-  localparam logic [3:0] OP_ALU  = 4'd3;
-  localparam logic [3:0] OP_ABS  = 4'd4;
-  localparam logic [3:0] OP_ST   = 4'd5;
-  localparam logic [3:0] OP_QSH  = 4'd6;
-  localparam logic [3:0] OP_NORM = 4'd7;
-  localparam logic [3:0] OP_DSH  = 4'd8;
-  localparam logic [3:0] OP_CHKN = 4'd9;
-  localparam logic [3:0] OP_CHKD = 4'd10;
-  localparam logic [3:0] OP_DIV  = 4'd11;
-  localparam logic [3:0] OP_NEXT = 4'd12;
-  localparam logic [3:0] OP_END  = 4'd13;
+  localparam logic [3:0] OP_LX    = 4'd0;
+  localparam logic [3:0] OP_LY    = 4'd1;
+  localparam logic [3:0] OP_MUL   = 4'd2;
+  localparam logic [3:0] OP_ALU   = 4'd3;
+  localparam logic [3:0] OP_ABS   = 4'd4;
+  localparam logic [3:0] OP_ST    = 4'd5;
+  localparam logic [3:0] OP_QSH   = 4'd6;
+  localparam logic [3:0] OP_SCAN  = 4'd7;
+  localparam logic [3:0] OP_SCALE = 4'd8;
+  localparam logic [3:0] OP_DSH   = 4'd9;
+  localparam logic [3:0] OP_CHKN  = 4'd10;
+  localparam logic [3:0] OP_CHKD  = 4'd11;
+  localparam logic [3:0] OP_DIV   = 4'd12;
+  localparam logic [3:0] OP_NEXT  = 4'd13;
+  localparam logic [3:0] OP_END   = 4'd14;
 
   // operand and destination codes
-  localparam logic [5:0] SEL_NONE = 6'd0;
-  localparam logic [5:0] SEL_X    = 6'd1;
-  localparam logic [5:0] SEL_Y    = 6'd2;
-  localparam logic [5:0] SEL_U    = 6'd3;
-  localparam logic [5:0] SEL_V    = 6'd4;
-  localparam logic [5:0] SEL_Q    = 6'd5;
-  localparam logic [5:0] SEL_N    = 6'd6;
-  localparam logic [5:0] SEL_PR   = 6'd7;
-  localparam logic [5:0] SEL_PP   = 6'd8;
-  localparam logic [5:0] SEL_PRQ  = 6'd9;
-  localparam logic [5:0] SEL_SX   = 6'd10;
-  localparam logic [5:0] SEL_SY   = 6'd11;
-  localparam logic [5:0] SEL_SU   = 6'd12;
-  localparam logic [5:0] SEL_SV   = 6'd13;
-  localparam logic [5:0] SEL_SR   = 6'd14;
-  localparam logic [5:0] SEL_SRQ  = 6'd15;
-  localparam logic [5:0] SEL_SRQQ = 6'd16;
-  localparam logic [5:0] SEL_SP   = 6'd17;
-  localparam logic [5:0] SEL_SPQ  = 6'd18;
-  localparam logic [5:0] SEL_SXQ  = 6'd19;
-  localparam logic [5:0] SEL_SYQ  = 6'd20;
-  localparam logic [5:0] SEL_W0   = 6'd21;
-  localparam logic [5:0] SEL_W1   = 6'd22;
-  localparam logic [5:0] SEL_W2   = 6'd23;
-  localparam logic [5:0] SEL_W3   = 6'd24;
-  localparam logic [5:0] SEL_W4   = 6'd25;
-  localparam logic [5:0] SEL_E0   = 6'd26;
-  localparam logic [5:0] SEL_E1   = 6'd27;
-  localparam logic [5:0] SEL_E2   = 6'd28;
-  localparam logic [5:0] SEL_A    = 6'd29;
-  localparam logic [5:0] SEL_K    = 6'd30;
-  localparam logic [5:0] SEL_TX   = 6'd31;
-  localparam logic [5:0] SEL_TY   = 6'd32;
+  localparam logic [4:0] SEL_NONE = 5'd0;
+  localparam logic [4:0] SEL_X    = 5'd1;
+  localparam logic [4:0] SEL_Y    = 5'd2;
+  localparam logic [4:0] SEL_U    = 5'd3;
+  localparam logic [4:0] SEL_V    = 5'd4;
+  localparam logic [4:0] SEL_Q    = 5'd5;
+  localparam logic [4:0] SEL_N    = 5'd6;
+  localparam logic [4:0] SEL_P    = 5'd7;
+  localparam logic [4:0] SEL_ACC  = 5'd8;
+  localparam logic [4:0] SEL_MY   = 5'd9;
+  localparam logic [4:0] SEL_SX   = 5'd10;
+  localparam logic [4:0] SEL_SY   = 5'd11;
+  localparam logic [4:0] SEL_SU   = 5'd12;
+  localparam logic [4:0] SEL_SV   = 5'd13;
+  localparam logic [4:0] SEL_SR   = 5'd14;
+  localparam logic [4:0] SEL_SRQ  = 5'd15;
+  localparam logic [4:0] SEL_SRQQ = 5'd16;
+  localparam logic [4:0] SEL_SP   = 5'd17;
+  localparam logic [4:0] SEL_SPQ  = 5'd18;
+  localparam logic [4:0] SEL_SXQ  = 5'd19;
+  localparam logic [4:0] SEL_SYQ  = 5'd20;
+  localparam logic [4:0] SEL_W0   = 5'd21;
+  localparam logic [4:0] SEL_W1   = 5'd22;
+  localparam logic [4:0] SEL_W2   = 5'd23;
+  localparam logic [4:0] SEL_W3   = 5'd24;
+  localparam logic [4:0] SEL_W4   = 5'd25;
+  localparam logic [4:0] SEL_E0   = 5'd26;
+  localparam logic [4:0] SEL_A    = 5'd27;
+  localparam logic [4:0] SEL_K    = 5'd28;
+  localparam logic [4:0] SEL_TX   = 5'd29;
+  localparam logic [4:0] SEL_TY   = 5'd30;
 
   localparam logic [1:0] SHIFT_0  = 2'd0;
   localparam logic [1:0] SHIFT_16 = 2'd1;
   localparam logic [1:0] SHIFT_32 = 2'd2;
   localparam logic [1:0] SHIFT_40 = 2'd3;
 
-  localparam logic [7:0] SOLVE_PC = 8'd67;
+  localparam logic [7:0] SOLVE_PC = 8'd63;
 
   typedef struct packed {
     logic [3:0] op;
-    logic [5:0] select;
+    logic [4:0] select;
     logic [1:0] shift;
     logic       subtract;
     logic       clear;
-    logic       product;
   } step_t;
 
   typedef enum logic [1:0] {
@@ -100,29 +98,286 @@ module fba_fit
     RUN
   } state_t;
 
+  function automatic step_t microcode(input logic [7:0] address);
+    case (address)
+      8'd0: microcode = '{OP_LX, SEL_X, SHIFT_0, 1'b0, 1'b0};
+      8'd1: microcode = '{OP_LY, SEL_X, SHIFT_0, 1'b0, 1'b0};
+      8'd2: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd3: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b0, 1'b1};
+      8'd4: microcode = '{OP_LX, SEL_Y, SHIFT_0, 1'b0, 1'b0};
+      8'd5: microcode = '{OP_LY, SEL_Y, SHIFT_0, 1'b0, 1'b0};
+      8'd6: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd7: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b0, 1'b0};
+      8'd8: microcode = '{OP_LY, SEL_ACC, SHIFT_0, 1'b0, 1'b0};
+      8'd9: microcode = '{OP_ALU, SEL_SR, SHIFT_0, 1'b0, 1'b0};
+      8'd10: microcode = '{OP_ST, SEL_SR, SHIFT_0, 1'b0, 1'b0};
+      8'd11: microcode = '{OP_ALU, SEL_MY, SHIFT_16, 1'b0, 1'b1};
+      8'd12: microcode = '{OP_QSH, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd13: microcode = '{OP_ST, SEL_Q, SHIFT_0, 1'b0, 1'b0};
+      8'd14: microcode = '{OP_LX, SEL_Q, SHIFT_0, 1'b0, 1'b0};
+      8'd15: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd16: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b0, 1'b1};
+      8'd17: microcode = '{OP_ALU, SEL_SRQ, SHIFT_0, 1'b0, 1'b0};
+      8'd18: microcode = '{OP_ST, SEL_SRQ, SHIFT_0, 1'b0, 1'b0};
+      8'd19: microcode = '{OP_LY, SEL_P, SHIFT_0, 1'b0, 1'b0};
+      8'd20: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd21: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b0, 1'b1};
+      8'd22: microcode = '{OP_ALU, SEL_SRQQ, SHIFT_0, 1'b0, 1'b0};
+      8'd23: microcode = '{OP_ST, SEL_SRQQ, SHIFT_0, 1'b0, 1'b0};
+      8'd24: microcode = '{OP_LY, SEL_X, SHIFT_0, 1'b0, 1'b0};
+      8'd25: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd26: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b0, 1'b1};
+      8'd27: microcode = '{OP_ALU, SEL_SXQ, SHIFT_0, 1'b0, 1'b0};
+      8'd28: microcode = '{OP_ST, SEL_SXQ, SHIFT_0, 1'b0, 1'b0};
+      8'd29: microcode = '{OP_LY, SEL_Y, SHIFT_0, 1'b0, 1'b0};
+      8'd30: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd31: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b0, 1'b1};
+      8'd32: microcode = '{OP_ALU, SEL_SYQ, SHIFT_0, 1'b0, 1'b0};
+      8'd33: microcode = '{OP_ST, SEL_SYQ, SHIFT_0, 1'b0, 1'b0};
+      8'd34: microcode = '{OP_LX, SEL_X, SHIFT_0, 1'b0, 1'b0};
+      8'd35: microcode = '{OP_LY, SEL_U, SHIFT_0, 1'b0, 1'b0};
+      8'd36: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd37: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b0, 1'b1};
+      8'd38: microcode = '{OP_LX, SEL_Y, SHIFT_0, 1'b0, 1'b0};
+      8'd39: microcode = '{OP_LY, SEL_V, SHIFT_0, 1'b0, 1'b0};
+      8'd40: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd41: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b0, 1'b0};
+      8'd42: microcode = '{OP_LY, SEL_ACC, SHIFT_0, 1'b0, 1'b0};
+      8'd43: microcode = '{OP_ALU, SEL_SP, SHIFT_0, 1'b0, 1'b0};
+      8'd44: microcode = '{OP_ST, SEL_SP, SHIFT_0, 1'b0, 1'b0};
+      8'd45: microcode = '{OP_LX, SEL_Q, SHIFT_0, 1'b0, 1'b0};
+      8'd46: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd47: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b0, 1'b1};
+      8'd48: microcode = '{OP_ALU, SEL_SPQ, SHIFT_0, 1'b0, 1'b0};
+      8'd49: microcode = '{OP_ST, SEL_SPQ, SHIFT_0, 1'b0, 1'b0};
+      8'd50: microcode = '{OP_ALU, SEL_X, SHIFT_0, 1'b0, 1'b1};
+      8'd51: microcode = '{OP_ALU, SEL_SX, SHIFT_0, 1'b0, 1'b0};
+      8'd52: microcode = '{OP_ST, SEL_SX, SHIFT_0, 1'b0, 1'b0};
+      8'd53: microcode = '{OP_ALU, SEL_Y, SHIFT_0, 1'b0, 1'b1};
+      8'd54: microcode = '{OP_ALU, SEL_SY, SHIFT_0, 1'b0, 1'b0};
+      8'd55: microcode = '{OP_ST, SEL_SY, SHIFT_0, 1'b0, 1'b0};
+      8'd56: microcode = '{OP_ALU, SEL_U, SHIFT_0, 1'b0, 1'b1};
+      8'd57: microcode = '{OP_ALU, SEL_SU, SHIFT_0, 1'b0, 1'b0};
+      8'd58: microcode = '{OP_ST, SEL_SU, SHIFT_0, 1'b0, 1'b0};
+      8'd59: microcode = '{OP_ALU, SEL_V, SHIFT_0, 1'b0, 1'b1};
+      8'd60: microcode = '{OP_ALU, SEL_SV, SHIFT_0, 1'b0, 1'b0};
+      8'd61: microcode = '{OP_ST, SEL_SV, SHIFT_0, 1'b0, 1'b0};
+      8'd62: microcode = '{OP_NEXT, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd63: microcode = '{OP_CHKN, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd64: microcode = '{OP_LX, SEL_N, SHIFT_0, 1'b0, 1'b0};
+      8'd65: microcode = '{OP_LY, SEL_SR, SHIFT_0, 1'b0, 1'b0};
+      8'd66: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd67: microcode = '{OP_ALU, SEL_P, SHIFT_32, 1'b0, 1'b1};
+      8'd68: microcode = '{OP_LX, SEL_SX, SHIFT_0, 1'b0, 1'b0};
+      8'd69: microcode = '{OP_LY, SEL_SX, SHIFT_0, 1'b0, 1'b0};
+      8'd70: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd71: microcode = '{OP_ALU, SEL_P, SHIFT_32, 1'b1, 1'b0};
+      8'd72: microcode = '{OP_LX, SEL_SY, SHIFT_0, 1'b0, 1'b0};
+      8'd73: microcode = '{OP_LY, SEL_SY, SHIFT_0, 1'b0, 1'b0};
+      8'd74: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd75: microcode = '{OP_ALU, SEL_P, SHIFT_32, 1'b1, 1'b0};
+      8'd76: microcode = '{OP_SCAN, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd77: microcode = '{OP_LX, SEL_N, SHIFT_0, 1'b0, 1'b0};
+      8'd78: microcode = '{OP_LY, SEL_SRQ, SHIFT_0, 1'b0, 1'b0};
+      8'd79: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd80: microcode = '{OP_ALU, SEL_P, SHIFT_16, 1'b0, 1'b1};
+      8'd81: microcode = '{OP_LX, SEL_SXQ, SHIFT_0, 1'b0, 1'b0};
+      8'd82: microcode = '{OP_LY, SEL_SX, SHIFT_0, 1'b0, 1'b0};
+      8'd83: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd84: microcode = '{OP_ALU, SEL_P, SHIFT_16, 1'b1, 1'b0};
+      8'd85: microcode = '{OP_LX, SEL_SYQ, SHIFT_0, 1'b0, 1'b0};
+      8'd86: microcode = '{OP_LY, SEL_SY, SHIFT_0, 1'b0, 1'b0};
+      8'd87: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd88: microcode = '{OP_ALU, SEL_P, SHIFT_16, 1'b1, 1'b0};
+      8'd89: microcode = '{OP_SCAN, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd90: microcode = '{OP_LX, SEL_N, SHIFT_0, 1'b0, 1'b0};
+      8'd91: microcode = '{OP_LY, SEL_SRQQ, SHIFT_0, 1'b0, 1'b0};
+      8'd92: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd93: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b0, 1'b1};
+      8'd94: microcode = '{OP_LX, SEL_SXQ, SHIFT_0, 1'b0, 1'b0};
+      8'd95: microcode = '{OP_LY, SEL_SXQ, SHIFT_0, 1'b0, 1'b0};
+      8'd96: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd97: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b1, 1'b0};
+      8'd98: microcode = '{OP_LX, SEL_SYQ, SHIFT_0, 1'b0, 1'b0};
+      8'd99: microcode = '{OP_LY, SEL_SYQ, SHIFT_0, 1'b0, 1'b0};
+      8'd100: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd101: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b1, 1'b0};
+      8'd102: microcode = '{OP_SCAN, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd103: microcode = '{OP_LX, SEL_N, SHIFT_0, 1'b0, 1'b0};
+      8'd104: microcode = '{OP_LY, SEL_SP, SHIFT_0, 1'b0, 1'b0};
+      8'd105: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd106: microcode = '{OP_ALU, SEL_P, SHIFT_32, 1'b0, 1'b1};
+      8'd107: microcode = '{OP_LX, SEL_SX, SHIFT_0, 1'b0, 1'b0};
+      8'd108: microcode = '{OP_LY, SEL_SU, SHIFT_0, 1'b0, 1'b0};
+      8'd109: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd110: microcode = '{OP_ALU, SEL_P, SHIFT_32, 1'b1, 1'b0};
+      8'd111: microcode = '{OP_LX, SEL_SY, SHIFT_0, 1'b0, 1'b0};
+      8'd112: microcode = '{OP_LY, SEL_SV, SHIFT_0, 1'b0, 1'b0};
+      8'd113: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd114: microcode = '{OP_ALU, SEL_P, SHIFT_32, 1'b1, 1'b0};
+      8'd115: microcode = '{OP_SCAN, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd116: microcode = '{OP_LX, SEL_N, SHIFT_0, 1'b0, 1'b0};
+      8'd117: microcode = '{OP_LY, SEL_SPQ, SHIFT_0, 1'b0, 1'b0};
+      8'd118: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd119: microcode = '{OP_ALU, SEL_P, SHIFT_16, 1'b0, 1'b1};
+      8'd120: microcode = '{OP_LX, SEL_SXQ, SHIFT_0, 1'b0, 1'b0};
+      8'd121: microcode = '{OP_LY, SEL_SU, SHIFT_0, 1'b0, 1'b0};
+      8'd122: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd123: microcode = '{OP_ALU, SEL_P, SHIFT_16, 1'b1, 1'b0};
+      8'd124: microcode = '{OP_LX, SEL_SYQ, SHIFT_0, 1'b0, 1'b0};
+      8'd125: microcode = '{OP_LY, SEL_SV, SHIFT_0, 1'b0, 1'b0};
+      8'd126: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd127: microcode = '{OP_ALU, SEL_P, SHIFT_16, 1'b1, 1'b0};
+      8'd128: microcode = '{OP_SCAN, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd129: microcode = '{OP_LX, SEL_N, SHIFT_0, 1'b0, 1'b0};
+      8'd130: microcode = '{OP_LY, SEL_SR, SHIFT_0, 1'b0, 1'b0};
+      8'd131: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd132: microcode = '{OP_ALU, SEL_P, SHIFT_32, 1'b0, 1'b1};
+      8'd133: microcode = '{OP_LX, SEL_SX, SHIFT_0, 1'b0, 1'b0};
+      8'd134: microcode = '{OP_LY, SEL_SX, SHIFT_0, 1'b0, 1'b0};
+      8'd135: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd136: microcode = '{OP_ALU, SEL_P, SHIFT_32, 1'b1, 1'b0};
+      8'd137: microcode = '{OP_LX, SEL_SY, SHIFT_0, 1'b0, 1'b0};
+      8'd138: microcode = '{OP_LY, SEL_SY, SHIFT_0, 1'b0, 1'b0};
+      8'd139: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd140: microcode = '{OP_ALU, SEL_P, SHIFT_32, 1'b1, 1'b0};
+      8'd141: microcode = '{OP_SCALE, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd142: microcode = '{OP_ST, SEL_W0, SHIFT_0, 1'b0, 1'b0};
+      8'd143: microcode = '{OP_LX, SEL_N, SHIFT_0, 1'b0, 1'b0};
+      8'd144: microcode = '{OP_LY, SEL_SRQ, SHIFT_0, 1'b0, 1'b0};
+      8'd145: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd146: microcode = '{OP_ALU, SEL_P, SHIFT_16, 1'b0, 1'b1};
+      8'd147: microcode = '{OP_LX, SEL_SXQ, SHIFT_0, 1'b0, 1'b0};
+      8'd148: microcode = '{OP_LY, SEL_SX, SHIFT_0, 1'b0, 1'b0};
+      8'd149: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd150: microcode = '{OP_ALU, SEL_P, SHIFT_16, 1'b1, 1'b0};
+      8'd151: microcode = '{OP_LX, SEL_SYQ, SHIFT_0, 1'b0, 1'b0};
+      8'd152: microcode = '{OP_LY, SEL_SY, SHIFT_0, 1'b0, 1'b0};
+      8'd153: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd154: microcode = '{OP_ALU, SEL_P, SHIFT_16, 1'b1, 1'b0};
+      8'd155: microcode = '{OP_SCALE, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd156: microcode = '{OP_ST, SEL_W1, SHIFT_0, 1'b0, 1'b0};
+      8'd157: microcode = '{OP_LX, SEL_N, SHIFT_0, 1'b0, 1'b0};
+      8'd158: microcode = '{OP_LY, SEL_SRQQ, SHIFT_0, 1'b0, 1'b0};
+      8'd159: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd160: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b0, 1'b1};
+      8'd161: microcode = '{OP_LX, SEL_SXQ, SHIFT_0, 1'b0, 1'b0};
+      8'd162: microcode = '{OP_LY, SEL_SXQ, SHIFT_0, 1'b0, 1'b0};
+      8'd163: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd164: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b1, 1'b0};
+      8'd165: microcode = '{OP_LX, SEL_SYQ, SHIFT_0, 1'b0, 1'b0};
+      8'd166: microcode = '{OP_LY, SEL_SYQ, SHIFT_0, 1'b0, 1'b0};
+      8'd167: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd168: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b1, 1'b0};
+      8'd169: microcode = '{OP_SCALE, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd170: microcode = '{OP_ST, SEL_W2, SHIFT_0, 1'b0, 1'b0};
+      8'd171: microcode = '{OP_LX, SEL_N, SHIFT_0, 1'b0, 1'b0};
+      8'd172: microcode = '{OP_LY, SEL_SP, SHIFT_0, 1'b0, 1'b0};
+      8'd173: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd174: microcode = '{OP_ALU, SEL_P, SHIFT_32, 1'b0, 1'b1};
+      8'd175: microcode = '{OP_LX, SEL_SX, SHIFT_0, 1'b0, 1'b0};
+      8'd176: microcode = '{OP_LY, SEL_SU, SHIFT_0, 1'b0, 1'b0};
+      8'd177: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd178: microcode = '{OP_ALU, SEL_P, SHIFT_32, 1'b1, 1'b0};
+      8'd179: microcode = '{OP_LX, SEL_SY, SHIFT_0, 1'b0, 1'b0};
+      8'd180: microcode = '{OP_LY, SEL_SV, SHIFT_0, 1'b0, 1'b0};
+      8'd181: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd182: microcode = '{OP_ALU, SEL_P, SHIFT_32, 1'b1, 1'b0};
+      8'd183: microcode = '{OP_SCALE, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd184: microcode = '{OP_ST, SEL_W3, SHIFT_0, 1'b0, 1'b0};
+      8'd185: microcode = '{OP_LX, SEL_N, SHIFT_0, 1'b0, 1'b0};
+      8'd186: microcode = '{OP_LY, SEL_SPQ, SHIFT_0, 1'b0, 1'b0};
+      8'd187: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd188: microcode = '{OP_ALU, SEL_P, SHIFT_16, 1'b0, 1'b1};
+      8'd189: microcode = '{OP_LX, SEL_SXQ, SHIFT_0, 1'b0, 1'b0};
+      8'd190: microcode = '{OP_LY, SEL_SU, SHIFT_0, 1'b0, 1'b0};
+      8'd191: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd192: microcode = '{OP_ALU, SEL_P, SHIFT_16, 1'b1, 1'b0};
+      8'd193: microcode = '{OP_LX, SEL_SYQ, SHIFT_0, 1'b0, 1'b0};
+      8'd194: microcode = '{OP_LY, SEL_SV, SHIFT_0, 1'b0, 1'b0};
+      8'd195: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd196: microcode = '{OP_ALU, SEL_P, SHIFT_16, 1'b1, 1'b0};
+      8'd197: microcode = '{OP_SCALE, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd198: microcode = '{OP_ST, SEL_W4, SHIFT_0, 1'b0, 1'b0};
+      8'd199: microcode = '{OP_LX, SEL_W1, SHIFT_0, 1'b0, 1'b0};
+      8'd200: microcode = '{OP_LY, SEL_W1, SHIFT_0, 1'b0, 1'b0};
+      8'd201: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd202: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b1, 1'b1};
+      8'd203: microcode = '{OP_LX, SEL_W0, SHIFT_0, 1'b0, 1'b0};
+      8'd204: microcode = '{OP_LY, SEL_W2, SHIFT_0, 1'b0, 1'b0};
+      8'd205: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd206: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b0, 1'b0};
+      8'd207: microcode = '{OP_ST, SEL_E0, SHIFT_0, 1'b0, 1'b0};
+      8'd208: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b0, 1'b1};
+      8'd209: microcode = '{OP_DSH, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd210: microcode = '{OP_ALU, SEL_E0, SHIFT_0, 1'b1, 1'b0};
+      8'd211: microcode = '{OP_CHKD, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd212: microcode = '{OP_LX, SEL_W3, SHIFT_0, 1'b0, 1'b0};
+      8'd213: microcode = '{OP_LY, SEL_W2, SHIFT_0, 1'b0, 1'b0};
+      8'd214: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd215: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b0, 1'b1};
+      8'd216: microcode = '{OP_LX, SEL_W4, SHIFT_0, 1'b0, 1'b0};
+      8'd217: microcode = '{OP_LY, SEL_W1, SHIFT_0, 1'b0, 1'b0};
+      8'd218: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd219: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b1, 1'b0};
+      8'd220: microcode = '{OP_ABS, SEL_ACC, SHIFT_0, 1'b0, 1'b1};
+      8'd221: microcode = '{OP_DIV, SEL_A, SHIFT_0, 1'b0, 1'b0};
+      8'd222: microcode = '{OP_LX, SEL_W4, SHIFT_0, 1'b0, 1'b0};
+      8'd223: microcode = '{OP_LY, SEL_W0, SHIFT_0, 1'b0, 1'b0};
+      8'd224: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd225: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b0, 1'b1};
+      8'd226: microcode = '{OP_LX, SEL_W3, SHIFT_0, 1'b0, 1'b0};
+      8'd227: microcode = '{OP_LY, SEL_W1, SHIFT_0, 1'b0, 1'b0};
+      8'd228: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd229: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b1, 1'b0};
+      8'd230: microcode = '{OP_ABS, SEL_ACC, SHIFT_0, 1'b0, 1'b1};
+      8'd231: microcode = '{OP_DIV, SEL_K, SHIFT_0, 1'b0, 1'b0};
+      8'd232: microcode = '{OP_ALU, SEL_SU, SHIFT_40, 1'b0, 1'b1};
+      8'd233: microcode = '{OP_LX, SEL_A, SHIFT_0, 1'b0, 1'b0};
+      8'd234: microcode = '{OP_LY, SEL_SX, SHIFT_0, 1'b0, 1'b0};
+      8'd235: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd236: microcode = '{OP_ALU, SEL_P, SHIFT_16, 1'b1, 1'b0};
+      8'd237: microcode = '{OP_LX, SEL_K, SHIFT_0, 1'b0, 1'b0};
+      8'd238: microcode = '{OP_LY, SEL_SXQ, SHIFT_0, 1'b0, 1'b0};
+      8'd239: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd240: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b1, 1'b0};
+      8'd241: microcode = '{OP_ABS, SEL_ACC, SHIFT_0, 1'b0, 1'b1};
+      8'd242: microcode = '{OP_DIV, SEL_TX, SHIFT_0, 1'b0, 1'b0};
+      8'd243: microcode = '{OP_ALU, SEL_SV, SHIFT_40, 1'b0, 1'b1};
+      8'd244: microcode = '{OP_LX, SEL_A, SHIFT_0, 1'b0, 1'b0};
+      8'd245: microcode = '{OP_LY, SEL_SY, SHIFT_0, 1'b0, 1'b0};
+      8'd246: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd247: microcode = '{OP_ALU, SEL_P, SHIFT_16, 1'b1, 1'b0};
+      8'd248: microcode = '{OP_LX, SEL_K, SHIFT_0, 1'b0, 1'b0};
+      8'd249: microcode = '{OP_LY, SEL_SYQ, SHIFT_0, 1'b0, 1'b0};
+      8'd250: microcode = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      8'd251: microcode = '{OP_ALU, SEL_P, SHIFT_0, 1'b1, 1'b0};
+      8'd252: microcode = '{OP_ABS, SEL_ACC, SHIFT_0, 1'b0, 1'b1};
+      8'd253: microcode = '{OP_DIV, SEL_TY, SHIFT_0, 1'b0, 1'b0};
+      8'd254: microcode = '{OP_END, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+      default: microcode = '{OP_END, SEL_NONE, SHIFT_0, 1'b0, 1'b0};
+    endcase
+  endfunction
+
   state_t      state;
   logic [7:0]  pc;
-  logic [5:0]  count;
+  logic [7:0]  pc_next;
+  logic [6:0]  count;
   step_t       step;
-  logic [5:0]  length;
+  logic [6:0]  length;
   logic        step_end;
+  logic        running;
   logic        accept;
   logic        last;
   logic        empty;
   logic [7:0]  valid_count;
 
-  // point
+  // point, relative to the optical center
   logic signed [13:0] coord_x;
   logic signed [13:0] coord_y;
   logic signed [7:0]  vector_x;
   logic signed [7:0]  vector_y;
-  logic        [42:0] radius_shift;
   logic        [15:0] radius_q;
-
-  // per-point terms
-  logic signed [27:0] term_r;
-  logic signed [22:0] term_p;
-  logic signed [43:0] term_rq;
 
   // normal-equation sums
   logic signed [21:0] sum_x;
@@ -137,9 +392,10 @@ module fba_fit
   logic signed [36:0] sum_xq;
   logic signed [36:0] sum_yq;
 
-  // reduced system and Cramer terms
-  logic signed [74:0] reduced [5];
-  logic signed [63:0] cramer [3];
+  // scaled 2x2 system and its determinant
+  logic signed [30:0] reduced [5];
+  logic signed [63:0] determinant;
+  logic        [5:0]  scale;
 
   // results
   logic signed [21:0] param_a;
@@ -151,240 +407,42 @@ module fba_fit
   logic signed [74:0] operand;
   logic signed [74:0] sum_operand;
   logic signed [74:0] product;
+  logic signed [64:0] multiplier;
   logic signed [74:0] addend;
   logic signed [74:0] base;
   logic signed [74:0] accumulator;
   logic               carry;
   logic               invert;
   logic               negative;
-  logic               normalize;
+  logic               fits;
+  logic               shift_right;
   logic               data_enable;
   logic               divide_enable;
   logic               data_clk;
   logic               divide_clk;
 
-  // microprogram
-  always_comb begin
-    case (pc)
-        0: step = '{OP_LX, SEL_X, SHIFT_0, 1'b0, 1'b0, 1'b0};
-        1: step = '{OP_LY, SEL_X, SHIFT_0, 1'b0, 1'b0, 1'b0};
-        2: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-        3: step = '{OP_ALU, SEL_NONE, SHIFT_0, 1'b0, 1'b1, 1'b1};
-        4: step = '{OP_LX, SEL_Y, SHIFT_0, 1'b0, 1'b0, 1'b0};
-        5: step = '{OP_LY, SEL_Y, SHIFT_0, 1'b0, 1'b0, 1'b0};
-        6: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-        7: step = '{OP_ALU, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b1};
-        8: step = '{OP_ST, SEL_PR, SHIFT_0, 1'b0, 1'b0, 1'b0};
-        9: step = '{OP_ALU, SEL_SR, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       10: step = '{OP_ST, SEL_SR, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       11: step = '{OP_QSH, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       12: step = '{OP_LX, SEL_X, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       13: step = '{OP_LY, SEL_U, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       14: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       15: step = '{OP_ALU, SEL_NONE, SHIFT_0, 1'b0, 1'b1, 1'b1};
-       16: step = '{OP_LX, SEL_Y, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       17: step = '{OP_LY, SEL_V, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       18: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       19: step = '{OP_ALU, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b1};
-       20: step = '{OP_ST, SEL_PP, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       21: step = '{OP_ALU, SEL_SP, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       22: step = '{OP_ST, SEL_SP, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       23: step = '{OP_LX, SEL_PP, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       24: step = '{OP_LY, SEL_Q, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       25: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       26: step = '{OP_ALU, SEL_NONE, SHIFT_0, 1'b0, 1'b1, 1'b1};
-       27: step = '{OP_ALU, SEL_SPQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       28: step = '{OP_ST, SEL_SPQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       29: step = '{OP_LX, SEL_X, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       30: step = '{OP_LY, SEL_Q, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       31: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       32: step = '{OP_ALU, SEL_NONE, SHIFT_0, 1'b0, 1'b1, 1'b1};
-       33: step = '{OP_ALU, SEL_SXQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       34: step = '{OP_ST, SEL_SXQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       35: step = '{OP_LX, SEL_Y, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       36: step = '{OP_LY, SEL_Q, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       37: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       38: step = '{OP_ALU, SEL_NONE, SHIFT_0, 1'b0, 1'b1, 1'b1};
-       39: step = '{OP_ALU, SEL_SYQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       40: step = '{OP_ST, SEL_SYQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       41: step = '{OP_LX, SEL_PR, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       42: step = '{OP_LY, SEL_Q, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       43: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       44: step = '{OP_ALU, SEL_NONE, SHIFT_0, 1'b0, 1'b1, 1'b1};
-       45: step = '{OP_ST, SEL_PRQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       46: step = '{OP_ALU, SEL_SRQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       47: step = '{OP_ST, SEL_SRQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       48: step = '{OP_LX, SEL_PRQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       49: step = '{OP_LY, SEL_Q, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       50: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       51: step = '{OP_ALU, SEL_NONE, SHIFT_0, 1'b0, 1'b1, 1'b1};
-       52: step = '{OP_ALU, SEL_SRQQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       53: step = '{OP_ST, SEL_SRQQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       54: step = '{OP_ALU, SEL_X, SHIFT_0, 1'b0, 1'b1, 1'b0};
-       55: step = '{OP_ALU, SEL_SX, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       56: step = '{OP_ST, SEL_SX, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       57: step = '{OP_ALU, SEL_Y, SHIFT_0, 1'b0, 1'b1, 1'b0};
-       58: step = '{OP_ALU, SEL_SY, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       59: step = '{OP_ST, SEL_SY, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       60: step = '{OP_ALU, SEL_U, SHIFT_0, 1'b0, 1'b1, 1'b0};
-       61: step = '{OP_ALU, SEL_SU, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       62: step = '{OP_ST, SEL_SU, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       63: step = '{OP_ALU, SEL_V, SHIFT_0, 1'b0, 1'b1, 1'b0};
-       64: step = '{OP_ALU, SEL_SV, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       65: step = '{OP_ST, SEL_SV, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       66: step = '{OP_NEXT, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       67: step = '{OP_CHKN, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       68: step = '{OP_LX, SEL_SR, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       69: step = '{OP_LY, SEL_N, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       70: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       71: step = '{OP_ALU, SEL_NONE, SHIFT_32, 1'b0, 1'b1, 1'b1};
-       72: step = '{OP_LX, SEL_SX, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       73: step = '{OP_LY, SEL_SX, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       74: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       75: step = '{OP_ALU, SEL_NONE, SHIFT_32, 1'b1, 1'b0, 1'b1};
-       76: step = '{OP_LX, SEL_SY, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       77: step = '{OP_LY, SEL_SY, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       78: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       79: step = '{OP_ALU, SEL_NONE, SHIFT_32, 1'b1, 1'b0, 1'b1};
-       80: step = '{OP_ST, SEL_W0, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       81: step = '{OP_LX, SEL_SRQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       82: step = '{OP_LY, SEL_N, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       83: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       84: step = '{OP_ALU, SEL_NONE, SHIFT_16, 1'b0, 1'b1, 1'b1};
-       85: step = '{OP_LX, SEL_SXQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       86: step = '{OP_LY, SEL_SX, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       87: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       88: step = '{OP_ALU, SEL_NONE, SHIFT_16, 1'b1, 1'b0, 1'b1};
-       89: step = '{OP_LX, SEL_SYQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       90: step = '{OP_LY, SEL_SY, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       91: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       92: step = '{OP_ALU, SEL_NONE, SHIFT_16, 1'b1, 1'b0, 1'b1};
-       93: step = '{OP_ST, SEL_W1, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       94: step = '{OP_LX, SEL_SRQQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       95: step = '{OP_LY, SEL_N, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       96: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       97: step = '{OP_ALU, SEL_NONE, SHIFT_0, 1'b0, 1'b1, 1'b1};
-       98: step = '{OP_LX, SEL_SXQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-       99: step = '{OP_LY, SEL_SXQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      100: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      101: step = '{OP_ALU, SEL_NONE, SHIFT_0, 1'b1, 1'b0, 1'b1};
-      102: step = '{OP_LX, SEL_SYQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      103: step = '{OP_LY, SEL_SYQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      104: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      105: step = '{OP_ALU, SEL_NONE, SHIFT_0, 1'b1, 1'b0, 1'b1};
-      106: step = '{OP_ST, SEL_W2, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      107: step = '{OP_LX, SEL_SP, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      108: step = '{OP_LY, SEL_N, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      109: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      110: step = '{OP_ALU, SEL_NONE, SHIFT_32, 1'b0, 1'b1, 1'b1};
-      111: step = '{OP_LX, SEL_SX, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      112: step = '{OP_LY, SEL_SU, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      113: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      114: step = '{OP_ALU, SEL_NONE, SHIFT_32, 1'b1, 1'b0, 1'b1};
-      115: step = '{OP_LX, SEL_SY, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      116: step = '{OP_LY, SEL_SV, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      117: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      118: step = '{OP_ALU, SEL_NONE, SHIFT_32, 1'b1, 1'b0, 1'b1};
-      119: step = '{OP_ST, SEL_W3, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      120: step = '{OP_LX, SEL_SPQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      121: step = '{OP_LY, SEL_N, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      122: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      123: step = '{OP_ALU, SEL_NONE, SHIFT_16, 1'b0, 1'b1, 1'b1};
-      124: step = '{OP_LX, SEL_SXQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      125: step = '{OP_LY, SEL_SU, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      126: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      127: step = '{OP_ALU, SEL_NONE, SHIFT_16, 1'b1, 1'b0, 1'b1};
-      128: step = '{OP_LX, SEL_SYQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      129: step = '{OP_LY, SEL_SV, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      130: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      131: step = '{OP_ALU, SEL_NONE, SHIFT_16, 1'b1, 1'b0, 1'b1};
-      132: step = '{OP_ST, SEL_W4, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      133: step = '{OP_NORM, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      134: step = '{OP_LX, SEL_W0, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      135: step = '{OP_LY, SEL_W2, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      136: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      137: step = '{OP_ALU, SEL_NONE, SHIFT_0, 1'b0, 1'b1, 1'b1};
-      138: step = '{OP_ST, SEL_E1, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      139: step = '{OP_LX, SEL_W1, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      140: step = '{OP_LY, SEL_W1, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      141: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      142: step = '{OP_ALU, SEL_NONE, SHIFT_0, 1'b1, 1'b0, 1'b1};
-      143: step = '{OP_ST, SEL_E0, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      144: step = '{OP_DSH, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      145: step = '{OP_ALU, SEL_E1, SHIFT_0, 1'b0, 1'b1, 1'b0};
-      146: step = '{OP_ALU, SEL_E0, SHIFT_0, 1'b1, 1'b0, 1'b0};
-      147: step = '{OP_CHKD, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      148: step = '{OP_LX, SEL_W3, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      149: step = '{OP_LY, SEL_W2, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      150: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      151: step = '{OP_ALU, SEL_NONE, SHIFT_0, 1'b0, 1'b1, 1'b1};
-      152: step = '{OP_LX, SEL_W4, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      153: step = '{OP_LY, SEL_W1, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      154: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      155: step = '{OP_ALU, SEL_NONE, SHIFT_0, 1'b1, 1'b0, 1'b1};
-      156: step = '{OP_ST, SEL_E1, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      157: step = '{OP_LX, SEL_W0, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      158: step = '{OP_LY, SEL_W4, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      159: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      160: step = '{OP_ALU, SEL_NONE, SHIFT_0, 1'b0, 1'b1, 1'b1};
-      161: step = '{OP_LX, SEL_W1, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      162: step = '{OP_LY, SEL_W3, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      163: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      164: step = '{OP_ALU, SEL_NONE, SHIFT_0, 1'b1, 1'b0, 1'b1};
-      165: step = '{OP_ST, SEL_E2, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      166: step = '{OP_ABS, SEL_E1, SHIFT_0, 1'b0, 1'b1, 1'b0};
-      167: step = '{OP_DIV, SEL_A, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      168: step = '{OP_ABS, SEL_E2, SHIFT_0, 1'b0, 1'b1, 1'b0};
-      169: step = '{OP_DIV, SEL_K, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      170: step = '{OP_ALU, SEL_SU, SHIFT_40, 1'b0, 1'b1, 1'b0};
-      171: step = '{OP_LX, SEL_SX, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      172: step = '{OP_LY, SEL_A, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      173: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      174: step = '{OP_ALU, SEL_NONE, SHIFT_16, 1'b1, 1'b0, 1'b1};
-      175: step = '{OP_LX, SEL_SXQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      176: step = '{OP_LY, SEL_K, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      177: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      178: step = '{OP_ALU, SEL_NONE, SHIFT_0, 1'b1, 1'b0, 1'b1};
-      179: step = '{OP_ST, SEL_E1, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      180: step = '{OP_ABS, SEL_E1, SHIFT_0, 1'b0, 1'b1, 1'b0};
-      181: step = '{OP_DIV, SEL_TX, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      182: step = '{OP_ALU, SEL_SV, SHIFT_40, 1'b0, 1'b1, 1'b0};
-      183: step = '{OP_LX, SEL_SY, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      184: step = '{OP_LY, SEL_A, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      185: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      186: step = '{OP_ALU, SEL_NONE, SHIFT_16, 1'b1, 1'b0, 1'b1};
-      187: step = '{OP_LX, SEL_SYQ, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      188: step = '{OP_LY, SEL_K, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      189: step = '{OP_MUL, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      190: step = '{OP_ALU, SEL_NONE, SHIFT_0, 1'b1, 1'b0, 1'b1};
-      191: step = '{OP_ST, SEL_E2, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      192: step = '{OP_ABS, SEL_E2, SHIFT_0, 1'b0, 1'b1, 1'b0};
-      193: step = '{OP_DIV, SEL_TY, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      194: step = '{OP_END, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-      default: step = '{OP_END, SEL_NONE, SHIFT_0, 1'b0, 1'b0, 1'b0};
-    endcase
-  end
-
   always_comb begin
     case (step.op)
-      OP_MUL:  length = 6'd37;
-      OP_ALU:  length = 6'd2;
-      OP_ABS:  length = 6'd2;
-      OP_QSH:  length = 6'd16;
-      OP_NORM: length = 6'd44;
-      OP_DSH:  length = 6'd15;
-      OP_DIV:  length = 6'd28;
-      default: length = 6'd1;
+      OP_MUL:   length = 7'd65;
+      OP_ALU:   length = 7'd2;
+      OP_ABS:   length = 7'd2;
+      OP_QSH:   length = 7'd30;
+      OP_SCAN:  length = 7'd44;
+      OP_SCALE: length = 7'd44;
+      OP_DSH:   length = 7'd15;
+      OP_DIV:   length = 7'd28;
+      default:  length = 7'd1;
     endcase
   end
 
-  assign step_end = count == length - 6'd1;
+  assign running = state == RUN;
+  assign step_end = count == length - 7'd1;
   assign pt_ready = state == WAIT;
   assign accept = pt_valid & pt_ready;
 
   // clock gates
-  assign data_enable = state == RUN || accept;
-  assign divide_enable = state == RUN && step.op == OP_DIV;
+  assign data_enable = running || accept;
+  assign divide_enable = running && step.op == OP_DIV;
 
   fba_cg u_cg_data (
     .clk     (clk),
@@ -415,11 +473,35 @@ module fba_fit
   assign out_of_range = overflow || (shift_quotient ? rounded > 25'h080_0000 : rounded > 25'h010_0000);
   assign magnitude = negative ? -rounded : rounded;
 
+  // next microinstruction, decoded a cycle ahead
+  always_comb begin
+    pc_next = pc;
+    if (start)
+      pc_next = '0;
+    else if (state == WAIT && accept && pt_ok)
+      pc_next = '0;
+    else if (state == WAIT && accept && pt_last)
+      pc_next = SOLVE_PC;
+    else if (running && step.op == OP_NEXT && last)
+      pc_next = SOLVE_PC;
+    else if (running && step_end)
+      pc_next = pc + 8'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pc   <= '0;
+      step <= microcode(8'd0);
+    end else begin
+      pc   <= pc_next;
+      step <= microcode(pc_next);
+    end
+  end
+
   // sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state       <= IDLE;
-      pc          <= '0;
       count       <= '0;
       last        <= 1'b0;
       empty       <= 1'b1;
@@ -431,7 +513,6 @@ module fba_fit
       done <= 1'b0;
       if (start) begin
         state       <= WAIT;
-        pc          <= '0;
         count       <= '0;
         empty       <= 1'b1;
         valid_count <= '0;
@@ -443,24 +524,17 @@ module fba_fit
           last <= pt_last;
           if (pt_ok) begin
             state       <= RUN;
-            pc          <= '0;
             valid_count <= valid_count + 8'd1;
           end else if (pt_last) begin
             state <= RUN;
-            pc    <= SOLVE_PC;
           end
         end
-      end else if (state == RUN) begin
-        count <= step_end ? '0 : count + 6'd1;
-        if (step_end)
-          pc <= pc + 8'd1;
-
+      end else if (running) begin
+        count <= step_end ? '0 : count + 7'd1;
         case (step.op)
           OP_NEXT: begin
             empty <= 1'b0;
-            if (last)
-              pc <= SOLVE_PC;
-            else
+            if (!last)
               state <= WAIT;
           end
           OP_CHKN: begin
@@ -504,7 +578,7 @@ module fba_fit
       param_k  <= '0;
       param_tx <= '0;
       param_ty <= '0;
-    end else if (state == RUN && step.op == OP_DIV && step_end && !out_of_range) begin
+    end else if (running && step.op == OP_DIV && step_end && !out_of_range) begin
       case (step.select)
         SEL_A:   param_a  <= 22'(magnitude);
         SEL_K:   param_k  <= 22'(magnitude);
@@ -523,26 +597,24 @@ module fba_fit
   // operand bus, sums read as zero until the first point is in
   always_comb begin
     case (step.select)
-      SEL_X:    operand = 75'(coord_x);
-      SEL_Y:    operand = 75'(coord_y);
-      SEL_U:    operand = 75'(vector_x);
-      SEL_V:    operand = 75'(vector_y);
-      SEL_Q:    operand = 75'(radius_q);
-      SEL_N:    operand = 75'(valid_count);
-      SEL_PR:   operand = 75'(term_r);
-      SEL_PP:   operand = 75'(term_p);
-      SEL_PRQ:  operand = 75'(term_rq);
-      SEL_W0:   operand = 75'($signed(reduced[0][30:0]));
-      SEL_W1:   operand = 75'($signed(reduced[1][30:0]));
-      SEL_W2:   operand = 75'($signed(reduced[2][30:0]));
-      SEL_W3:   operand = 75'($signed(reduced[3][30:0]));
-      SEL_W4:   operand = 75'($signed(reduced[4][30:0]));
-      SEL_E0:   operand = 75'(cramer[0]);
-      SEL_E1:   operand = 75'(cramer[1]);
-      SEL_E2:   operand = 75'(cramer[2]);
-      SEL_A:    operand = 75'(param_a);
-      SEL_K:    operand = 75'(param_k);
-      default:  operand = empty ? '0 : sum_operand;
+      SEL_X:   operand = 75'(coord_x);
+      SEL_Y:   operand = 75'(coord_y);
+      SEL_U:   operand = 75'(vector_x);
+      SEL_V:   operand = 75'(vector_y);
+      SEL_Q:   operand = 75'(radius_q);
+      SEL_N:   operand = 75'(valid_count);
+      SEL_P:   operand = product;
+      SEL_ACC: operand = accumulator;
+      SEL_MY:  operand = 75'(multiplier);
+      SEL_W0:  operand = 75'(reduced[0]);
+      SEL_W1:  operand = 75'(reduced[1]);
+      SEL_W2:  operand = 75'(reduced[2]);
+      SEL_W3:  operand = 75'(reduced[3]);
+      SEL_W4:  operand = 75'(reduced[4]);
+      SEL_E0:  operand = 75'(determinant);
+      SEL_A:   operand = 75'(param_a);
+      SEL_K:   operand = 75'(param_k);
+      default: operand = empty ? '0 : sum_operand;
     endcase
   end
 
@@ -564,24 +636,23 @@ module fba_fit
 
   // multiplier
   fba_fit_mul u_mul (
-    .clk     (data_clk),
-    .load_x  (state == RUN && step.op == OP_LX),
-    .load_y  (state == RUN && step.op == OP_LY),
-    .step    (state == RUN && step.op == OP_MUL),
-    .last    (count == 6'd36),
-    .operand (operand),
-    .product (product)
+    .clk        (data_clk),
+    .load_x     (running && step.op == OP_LX),
+    .load_y     (running && step.op == OP_LY),
+    .step       (running && step.op == OP_MUL),
+    .last       (count == 7'd64),
+    .operand    (operand),
+    .product    (product),
+    .multiplier (multiplier)
   );
 
   // adder, low half in the first cycle and high half in the second
   always_comb begin
-    logic signed [74:0] source;
-    source = step.product ? product : operand;
     case (step.shift)
-      SHIFT_16: addend = source <<< 16;
-      SHIFT_32: addend = source <<< 32;
-      SHIFT_40: addend = source <<< 40;
-      default:  addend = source;
+      SHIFT_16: addend = operand <<< 16;
+      SHIFT_32: addend = operand <<< 32;
+      SHIFT_40: addend = operand <<< 40;
+      default:  addend = operand;
     endcase
     invert = step.subtract || (step.op == OP_ABS && operand[74]);
     if (invert)
@@ -589,18 +660,37 @@ module fba_fit
     base = step.clear ? '0 : accumulator;
   end
 
+  // arithmetic right shifts of the accumulator, one place a cycle
+  assign fits = accumulator[74:30] == '0 || accumulator[74:30] == '1;
+
+  always_comb begin
+    case (step.op)
+      OP_QSH:   shift_right = count < {2'b0, cfg.norm, 1'b0};
+      OP_SCAN:  shift_right = !fits;
+      OP_SCALE: shift_right = count < {1'b0, scale};
+      OP_DSH:   shift_right = count < 7'(cfg.det_shift);
+      default:  shift_right = 1'b0;
+    endcase
+  end
+
   always_ff @(posedge data_clk) begin
-    if (state == RUN && (step.op == OP_ALU || step.op == OP_ABS)) begin
-      if (count == 6'd0)
+    if (running && (step.op == OP_ALU || step.op == OP_ABS)) begin
+      if (count == 7'd0)
         {carry, accumulator[37:0]} <= 39'(base[37:0]) + 39'(addend[37:0]) + 39'(invert);
       else
         accumulator[74:38] <= base[74:38] + addend[74:38] + 37'(carry);
+    end else if (running && shift_right) begin
+      accumulator <= accumulator >>> 1;
     end
-    if (state == RUN && step.op == OP_ABS && count == 6'd0)
-      negative <= operand[74];
+    if (running && step.op == OP_ABS && count == 7'd0)
+      negative <= accumulator[74];
+    if (running && step.op == OP_CHKN)
+      scale <= '0;
+    else if (running && step.op == OP_SCAN && !fits && count >= {1'b0, scale})
+      scale <= 6'(count + 7'd1);
   end
 
-  // point registers, relative to the optical center
+  // point registers
   always_ff @(posedge data_clk) begin
     if (accept) begin
       coord_x  <= $signed({1'b0, pt_x}) - $signed({1'b0, cfg.center_x});
@@ -610,72 +700,42 @@ module fba_fit
     end
   end
 
-  // radius in units of 2^-16 of the norm circle, clamped below 1
+  // stores; the radius is clamped just below the norm circle
   always_ff @(posedge data_clk) begin
-    if (state == RUN && step.op == OP_QSH) begin
-      if (count == 6'd0)
-        radius_shift <= {term_r[26:0], 16'd0};
-      else if (count <= 6'(cfg.norm))
-        radius_shift <= radius_shift >> 2;
-    end
-  end
-
-  assign radius_q = |radius_shift[42:16] ? 16'hFFFF : radius_shift[15:0];
-
-  // stores
-  always_ff @(posedge data_clk) begin
-    if (state == RUN && step.op == OP_ST) begin
+    if (running && step.op == OP_ST) begin
       case (step.select)
-        SEL_PR:   term_r   <= accumulator[27:0];
-        SEL_PP:   term_p   <= accumulator[22:0];
-        SEL_PRQ:  term_rq  <= accumulator[43:0];
-        SEL_SX:   sum_x    <= accumulator[21:0];
-        SEL_SY:   sum_y    <= accumulator[21:0];
-        SEL_SU:   sum_u    <= accumulator[15:0];
-        SEL_SV:   sum_v    <= accumulator[15:0];
-        SEL_SR:   sum_r    <= accumulator[33:0];
-        SEL_SRQ:  sum_rq   <= accumulator[49:0];
-        SEL_SRQQ: sum_rqq  <= accumulator[64:0];
-        SEL_SP:   sum_p    <= accumulator[28:0];
-        SEL_SPQ:  sum_pq   <= accumulator[44:0];
-        SEL_SXQ:  sum_xq   <= accumulator[36:0];
-        SEL_SYQ:  sum_yq   <= accumulator[36:0];
-        SEL_E0:   cramer[0] <= accumulator[63:0];
-        SEL_E1:   cramer[1] <= accumulator[63:0];
-        SEL_E2:   cramer[2] <= accumulator[63:0];
+        SEL_Q:    radius_q    <= |accumulator[74:16] ? 16'hFFFF : accumulator[15:0];
+        SEL_SX:   sum_x       <= accumulator[21:0];
+        SEL_SY:   sum_y       <= accumulator[21:0];
+        SEL_SU:   sum_u       <= accumulator[15:0];
+        SEL_SV:   sum_v       <= accumulator[15:0];
+        SEL_SR:   sum_r       <= accumulator[33:0];
+        SEL_SRQ:  sum_rq      <= accumulator[49:0];
+        SEL_SRQQ: sum_rqq     <= accumulator[64:0];
+        SEL_SP:   sum_p       <= accumulator[28:0];
+        SEL_SPQ:  sum_pq      <= accumulator[44:0];
+        SEL_SXQ:  sum_xq      <= accumulator[36:0];
+        SEL_SYQ:  sum_yq      <= accumulator[36:0];
+        SEL_W0:   reduced[0]  <= accumulator[30:0];
+        SEL_W1:   reduced[1]  <= accumulator[30:0];
+        SEL_W2:   reduced[2]  <= accumulator[30:0];
+        SEL_W3:   reduced[3]  <= accumulator[30:0];
+        SEL_W4:   reduced[4]  <= accumulator[30:0];
+        SEL_E0:   determinant <= accumulator[63:0];
         default: ;
       endcase
-    end
-    if (state == RUN && step.op == OP_DSH && count < 6'(cfg.det_shift))
-      cramer[1] <= cramer[1] >>> 1;
-  end
-
-  // reduced system, shifted right together until every entry fits 31 bits
-  always_comb begin
-    normalize = 1'b0;
-    for (int i = 0; i < 5; i++)
-      if (reduced[i][74:30] != '0 && reduced[i][74:30] != '1)
-        normalize = 1'b1;
-  end
-
-  always_ff @(posedge data_clk) begin
-    for (int i = 0; i < 5; i++) begin
-      if (state == RUN && step.op == OP_ST && step.select == SEL_W0 + 6'(i))
-        reduced[i] <= accumulator;
-      else if (state == RUN && step.op == OP_NORM && normalize)
-        reduced[i] <= reduced[i] >>> 1;
     end
   end
 
   // divider
   fba_fit_div u_div (
     .clk            (divide_clk),
-    .load           (count == 6'd0),
-    .check          (count == 6'd1),
-    .step           (count != 6'd27),
+    .load           (count == 7'd0),
+    .check          (count == 7'd1),
+    .step           (count != 7'd27),
     .remainder_init (shift_quotient ? 64'(accumulator[63:48]) : accumulator[63:0]),
     .dividend_low   (shift_quotient ? accumulator[47:23] : 25'd0),
-    .divisor        (shift_quotient ? 64'(valid_count) : cramer[0]),
+    .divisor        (shift_quotient ? 64'(valid_count) : determinant),
     .overflow       (overflow),
     .quotient       (quotient)
   );

@@ -3,45 +3,47 @@
 # Microprogram of the fitter, one step per entry, as in the RTL table
 POINT_PROGRAM = """
 LX X; LY X; MUL; ALU clr P
-LX Y; LY Y; MUL; ALU P; ST PR; ALU SR; ST SR; QSH
-LX X; LY U; MUL; ALU clr P; LX Y; LY V; MUL; ALU P; ST PP; ALU SP; ST SP
-LX PP; LY Q; MUL; ALU clr P; ALU SPQ; ST SPQ
-LX X; LY Q; MUL; ALU clr P; ALU SXQ; ST SXQ
-LX Y; LY Q; MUL; ALU clr P; ALU SYQ; ST SYQ
-LX PR; LY Q; MUL; ALU clr P; ST PRQ; ALU SRQ; ST SRQ
-LX PRQ; LY Q; MUL; ALU clr P; ALU SRQQ; ST SRQQ
+LX Y; LY Y; MUL; ALU P; LY ACC; ALU SR; ST SR
+ALU clr MY s16; QSH; ST Q
+LX Q; MUL; ALU clr P; ALU SRQ; ST SRQ
+LY P; MUL; ALU clr P; ALU SRQQ; ST SRQQ
+LY X; MUL; ALU clr P; ALU SXQ; ST SXQ
+LY Y; MUL; ALU clr P; ALU SYQ; ST SYQ
+LX X; LY U; MUL; ALU clr P; LX Y; LY V; MUL; ALU P; LY ACC; ALU SP; ST SP
+LX Q; MUL; ALU clr P; ALU SPQ; ST SPQ
 ALU clr X; ALU SX; ST SX; ALU clr Y; ALU SY; ST SY
 ALU clr U; ALU SU; ST SU; ALU clr V; ALU SV; ST SV
 NEXT
 """
 
-SOLVE_PROGRAM = """
-CHKN
-LX SR; LY N; MUL; ALU clr P s32; LX SX; LY SX; MUL; ALU sub P s32; LX SY; LY SY; MUL; ALU sub P s32; ST W0
-LX SRQ; LY N; MUL; ALU clr P s16; LX SXQ; LY SX; MUL; ALU sub P s16; LX SYQ; LY SY; MUL; ALU sub P s16; ST W1
-LX SRQQ; LY N; MUL; ALU clr P; LX SXQ; LY SXQ; MUL; ALU sub P; LX SYQ; LY SYQ; MUL; ALU sub P; ST W2
-LX SP; LY N; MUL; ALU clr P s32; LX SX; LY SU; MUL; ALU sub P s32; LX SY; LY SV; MUL; ALU sub P s32; ST W3
-LX SPQ; LY N; MUL; ALU clr P s16; LX SXQ; LY SU; MUL; ALU sub P s16; LX SYQ; LY SV; MUL; ALU sub P s16; ST W4
-NORM
-LX W0; LY W2; MUL; ALU clr P; ST E1; LX W1; LY W1; MUL; ALU sub P; ST E0
-DSH; ALU clr E1; ALU sub E0; CHKD
-LX W3; LY W2; MUL; ALU clr P; LX W4; LY W1; MUL; ALU sub P; ST E1
-LX W0; LY W4; MUL; ALU clr P; LX W1; LY W3; MUL; ALU sub P; ST E2
-ABS clr E1; DIV A; ABS clr E2; DIV K
-ALU clr SU s40; LX SX; LY A; MUL; ALU sub P s16; LX SXQ; LY K; MUL; ALU sub P; ST E1; ABS clr E1; DIV TX
-ALU clr SV s40; LX SY; LY A; MUL; ALU sub P s16; LX SYQ; LY K; MUL; ALU sub P; ST E2; ABS clr E2; DIV TY
+# Entries of the reduced 2x2 system, before the common scaling
+_REDUCED = [
+    "LX N; LY SR; MUL; ALU clr P s32; LX SX; LY SX; MUL; ALU sub P s32; LX SY; LY SY; MUL; ALU sub P s32",
+    "LX N; LY SRQ; MUL; ALU clr P s16; LX SXQ; LY SX; MUL; ALU sub P s16; LX SYQ; LY SY; MUL; ALU sub P s16",
+    "LX N; LY SRQQ; MUL; ALU clr P; LX SXQ; LY SXQ; MUL; ALU sub P; LX SYQ; LY SYQ; MUL; ALU sub P",
+    "LX N; LY SP; MUL; ALU clr P s32; LX SX; LY SU; MUL; ALU sub P s32; LX SY; LY SV; MUL; ALU sub P s32",
+    "LX N; LY SPQ; MUL; ALU clr P s16; LX SXQ; LY SU; MUL; ALU sub P s16; LX SYQ; LY SV; MUL; ALU sub P s16",
+]
+
+SOLVE_PROGRAM = "CHKN\n" + "".join(f"{entry}; SCAN\n" for entry in _REDUCED) + "".join(
+    f"{entry}; SCALE; ST W{index}\n" for index, entry in enumerate(_REDUCED)) + """
+LX W1; LY W1; MUL; ALU clr sub P; LX W0; LY W2; MUL; ALU P; ST E0
+ALU clr P; DSH; ALU sub E0; CHKD
+LX W3; LY W2; MUL; ALU clr P; LX W4; LY W1; MUL; ALU sub P; ABS clr ACC; DIV A
+LX W4; LY W0; MUL; ALU clr P; LX W3; LY W1; MUL; ALU sub P; ABS clr ACC; DIV K
+ALU clr SU s40; LX A; LY SX; MUL; ALU sub P s16; LX K; LY SXQ; MUL; ALU sub P; ABS clr ACC; DIV TX
+ALU clr SV s40; LX A; LY SY; MUL; ALU sub P s16; LX K; LY SYQ; MUL; ALU sub P; ABS clr ACC; DIV TY
 END
 """
 
-STEP_CYCLES = {"MUL": 37, "ALU": 2, "ABS": 2, "QSH": 16, "NORM": 44, "DSH": 15, "DIV": 28}
+STEP_CYCLES = {"MUL": 65, "ALU": 2, "ABS": 2, "QSH": 30, "SCAN": 44, "SCALE": 44, "DSH": 15, "DIV": 28}
 
 WIDTHS = {
-    "X": 14, "Y": 14, "U": 8, "V": 8,
-    "PR": 28, "PP": 23, "PRQ": 44,
+    "X": 14, "Y": 14, "U": 8, "V": 8, "Q": 16,
     "SX": 22, "SY": 22, "SU": 16, "SV": 16, "SR": 34, "SRQ": 50, "SRQQ": 65,
     "SP": 29, "SPQ": 45, "SXQ": 37, "SYQ": 37,
-    "W0": 75, "W1": 75, "W2": 75, "W3": 75, "W4": 75,
-    "E0": 64, "E1": 64, "E2": 64,
+    "W0": 31, "W1": 31, "W2": 31, "W3": 31, "W4": 31,
+    "E0": 64,
     "A": 22, "K": 22, "TX": 25, "TY": 25,
 }
 
@@ -57,6 +59,8 @@ def _parse(text):
     for line in text.strip().splitlines():
         for item in line.split(";"):
             words = item.split()
+            if not words:
+                continue
             shift = 0
             names = []
             for word in words[1:]:
@@ -95,23 +99,22 @@ class _Fitter:
         self.my = 0
         self.product = 0
         self.negative = False
-        self.radius = 0
+        self.scale = 0
         self.failed = False
         self.reason = 0
         self.cycles = 0
 
-    def q(self):
-        return 0xFFFF if self.radius >> 16 else self.radius
-
     def read(self, name):
-        if name == "Q":
-            return self.q()
+        if name == "P":
+            return self.product
+        if name == "ACC":
+            return self.acc
+        if name == "MY":
+            return self.my
         if name == "N":
             return self.count
         if name in SUMS and self.empty:
             return 0
-        if name.startswith("W"):
-            return wrap(self.reg[name], 31)
         return self.reg[name]
 
     def divide(self, target):
@@ -144,32 +147,36 @@ class _Fitter:
             name = step["name"]
             self.cycles += STEP_CYCLES.get(op, 1)
             if op == "LX":
-                self.mx = wrap(self.read(name), 65)
+                self.mx = wrap(self.read(name), 37)
             elif op == "LY":
-                self.my = wrap(self.read(name), 37)
+                self.my = wrap(self.read(name), 65)
             elif op == "MUL":
                 self.product = wrap(self.mx * self.my, ACC_BITS)
             elif op in ("ALU", "ABS"):
-                source = self.product if name == "P" else self.read(name)
-                source = wrap(source << step["shift"], ACC_BITS)
+                source = wrap(self.read(name) << step["shift"], ACC_BITS)
                 base = 0 if step["clear"] else self.acc
                 subtract = step["subtract"]
                 if op == "ABS":
                     self.negative = source < 0
                     subtract = self.negative
                 self.acc = wrap(base - source if subtract else base + source, ACC_BITS)
+            elif op == "ST" and name == "Q":
+                bits = self.acc & ((1 << ACC_BITS) - 1)
+                self.reg["Q"] = 0xFFFF if bits >> 16 else bits
             elif op == "ST":
                 self.reg[name] = wrap(self.acc, WIDTHS[name])
             elif op == "QSH":
-                radius = (self.reg["PR"] & ((1 << 27) - 1)) << 16
-                self.radius = radius >> (2 * self.cfg["norm"])
-            elif op == "NORM":
-                for _ in range(44):
-                    if any(wrap(self.reg[w], 31) != self.reg[w] for w in ("W0", "W1", "W2", "W3", "W4")):
-                        for w in ("W0", "W1", "W2", "W3", "W4"):
-                            self.reg[w] >>= 1
+                self.acc >>= 2 * self.cfg["norm"]
+            elif op == "SCAN":
+                needed = 0
+                while wrap(self.acc, 31) != self.acc:
+                    self.acc >>= 1
+                    needed += 1
+                self.scale = max(self.scale, needed)
+            elif op == "SCALE":
+                self.acc >>= self.scale
             elif op == "DSH":
-                self.reg["E1"] >>= self.cfg["det_shift"]
+                self.acc >>= self.cfg["det_shift"]
             elif op == "CHKN":
                 if self.count < self.cfg["min_points"]:
                     return self.fail(1)
