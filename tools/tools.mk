@@ -1,0 +1,30 @@
+# Tools behind each step of the build; tools/README.rst lists their versions
+
+THREADS ?= 8
+
+# Synthesis
+SYNTH_NETLIST = $(BUILD)/synth/fba.v
+SYNTH_INPUTS = $(ROOT)/tools/synth.tcl
+define synth-run
+mkdir -p $(BUILD)/synth
+cd $(BUILD)/synth && env FBA_ROOT=$(ROOT) SYNTH_DIR=$(BUILD)/synth SYNTH_THREADS=$(THREADS) \
+  RTL_FILES="$(RTL_FILES)" gatesyn $(ROOT)/tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 || \
+  { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+grep -E "FLOW-040|^wns|^tns" $(BUILD)/synth/synth.log
+endef
+
+# Place and route
+# The stock flow runs on laypnr, which takes the synthesized netlist in place of its own synthesis. Its tree
+# builder bounds skew only when told.
+PNR_EXE = $(shell command -v laypnr)
+FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) FBA_TREE_ARGS="-max_skew 60"
+PNR_SCRIPT = $(PNR_EXE) -exit -no_init -threads $(THREADS)
+
+# Pictures come from OpenROAD, because laypnr draws none
+PICTURE_EXE = openroad
+
+# Equivalence of a layout netlist with the RTL
+EQUIV_INPUTS = $(ROOT)/tools/eqcheck.sh
+define equiv-run
+$(ROOT)/tools/eqcheck.sh $(1) $(BUILD)/eqcheck "$(RTL_FILES)" $(THREADS)
+endef
