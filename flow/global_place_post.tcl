@@ -1,0 +1,3 @@
+# After global placement
+source $::env(FBA_ROOT)/flow/scan_stitch.tcl
+source $::env(FBA_ROOT)/flow/spares.tcl

@@ -1,0 +1,156 @@
+# Scan chains stitched by placement
+# Chain 0 holds the hclk flops and chains 1 to 15 the clk flops, so no chain changes clock. Within a chain the
+# flops follow rows of 1.08 um in a snake, and no chain ends on the first stage of a synchronizer.
+set block [ord::get_db_block]
+set core_chains 15
+set row_pitch [expr {int(1.08 * [$block getDbUnitsPerMicron])}]
+
+# Clock port behind a clock pin, through gates and buffers
+proc clock_source {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach term [$net getBTerms] {
+      return [$term getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set upstream NULL
+    foreach pin {CLK A} {
+      set iterm [$driver findITerm $pin]
+      if {$iterm ne "NULL"} {
+        set upstream [$iterm getNet]
+        break
+      }
+    }
+    set net $upstream
+  }
+  return ""
+}
+
+# Flops by clock
+set fabric {}
+set core {}
+foreach inst [$block getInsts] {
+  if {![string match SDFHx* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set entry [list $inst $x $y]
+  switch [clock_source [[$inst findITerm CLK] getNet]] {
+    hclk { lappend fabric $entry }
+    clk { lappend core $entry }
+    default { error "scan: [$inst getName] has no clock port behind it" }
+  }
+}
+
+# Snake order inside a group of flops
+proc snake {entries row_pitch} {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry inst x y
+    set row [expr {$y / $row_pitch}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $entry]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Net seen by the chain at a scan port, behind a port buffer where there is one
+proc port_net {block name} {
+  set term [$block findBTerm $name]
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $term connect $net
+  }
+  return $net
+}
+
+proc first_stage {inst} {
+  return [regexp {(^|\.)meta(\[|\$|_|$)} [$inst getName]]
+}
+
+proc stitch {block chain entries} {
+  if {![llength $entries]} {
+    error "scan: chain $chain is empty"
+  }
+  # Ends on a flop that is no synchronizer's first stage
+  for {set last [expr {[llength $entries] - 1}]} {$last >= 0} {incr last -1} {
+    if {![first_stage [lindex $entries $last 0]]} {
+      break
+    }
+  }
+  set entries [concat [lreplace $entries $last $last] [list [lindex $entries $last]]]
+
+  # scan_in to the first SI, QN to SI along the chain
+  set previous [port_net $block "scan_in\[$chain\]"]
+  foreach entry $entries {
+    set inst [lindex $entry 0]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain_${chain}_[$inst getId]"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # Last QN to scan_out, replacing the tie of the RTL
+  set term [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$term getNet]
+  set driver NULL
+  if {$tied ne "NULL"} {
+    foreach iterm [$tied getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+  }
+  if {$driver ne "NULL" && [[$driver getMaster] findMTerm A] ne "NULL"} {
+    set input [[$driver findITerm A] getNet]
+    [$driver findITerm A] connect $previous
+  } else {
+    set input $tied
+    $term connect $previous
+  }
+  if {$input ne "NULL" && ![llength [$input getBTerms]]} {
+    set ties {}
+    set loads 0
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ties [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {!$loads} {
+      foreach tie $ties {
+        odb::dbInst_destroy $tie
+      }
+      odb::dbNet_destroy $input
+    }
+  }
+  return [llength $entries]
+}
+
+# Chain 0, fabric clock
+set lengths [list [stitch $block 0 [snake $fabric $row_pitch]]]
+
+# Chains 1 to 15, core clock, in vertical slices of equal count
+set core [lsort -integer -index 1 $core]
+set count [llength $core]
+for {set chain 1} {$chain <= $core_chains} {incr chain} {
+  set first [expr {($chain - 1) * $count / $core_chains}]
+  set last [expr {$chain * $count / $core_chains - 1}]
+  lappend lengths [stitch $block $chain [snake [lrange $core $first $last] $row_pitch]]
+}
+puts "scan: chain lengths $lengths"
