@@ -137,7 +137,11 @@ module tb_fit;
         send_points(pt_count / 2, 0);
         repeat ($urandom_range(300)) @(negedge clk);
       end
-      if (c % 7 == 3) begin
+      // a reset in the middle of a fit
+      if (c % 7 == 3 && pt_count > 1) begin
+        pulse_start();
+        send_points(pt_count / 2, 0);
+        repeat ($urandom_range(400)) @(negedge clk);
         rst_n = 1'b0;
         repeat (3) @(negedge clk);
         rst_n = 1'b1;
