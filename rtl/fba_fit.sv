@@ -364,6 +364,7 @@ module fba_fit
   logic [7:0]  pc_next;
   logic [6:0]  count;
   step_t       step;
+  logic [30:0] pick;
   logic [6:0]  length;
   logic        step_end;
   logic        running;
@@ -405,7 +406,6 @@ module fba_fit
 
   // datapath
   logic signed [74:0] operand;
-  logic signed [74:0] sum_operand;
   logic signed [74:0] product;
   logic signed [64:0] multiplier;
   logic signed [74:0] addend;
@@ -492,9 +492,11 @@ module fba_fit
     if (!rst_n) begin
       pc   <= '0;
       step <= microcode(8'd0);
+      pick <= 31'd1;
     end else begin
       pc   <= pc_next;
       step <= microcode(pc_next);
+      pick <= 31'd1 << microcode(pc_next).select;
     end
   end
 
@@ -595,43 +597,39 @@ module fba_fit
   assign points = valid_count;
 
   // operand bus, sums read as zero until the first point is in
-  always_comb begin
-    case (step.select)
-      SEL_X:   operand = 75'(coord_x);
-      SEL_Y:   operand = 75'(coord_y);
-      SEL_U:   operand = 75'(vector_x);
-      SEL_V:   operand = 75'(vector_y);
-      SEL_Q:   operand = 75'(radius_q);
-      SEL_N:   operand = 75'(valid_count);
-      SEL_P:   operand = product;
-      SEL_ACC: operand = accumulator;
-      SEL_MY:  operand = 75'(multiplier);
-      SEL_W0:  operand = 75'(reduced[0]);
-      SEL_W1:  operand = 75'(reduced[1]);
-      SEL_W2:  operand = 75'(reduced[2]);
-      SEL_W3:  operand = 75'(reduced[3]);
-      SEL_W4:  operand = 75'(reduced[4]);
-      SEL_E0:  operand = 75'(determinant);
-      SEL_A:   operand = 75'(param_a);
-      SEL_K:   operand = 75'(param_k);
-      default: operand = empty ? '0 : sum_operand;
-    endcase
-  end
+  logic sums;
+
+  assign sums = !empty;
 
   always_comb begin
-    case (step.select)
-      SEL_SX:   sum_operand = 75'(sum_x);
-      SEL_SY:   sum_operand = 75'(sum_y);
-      SEL_SU:   sum_operand = 75'(sum_u);
-      SEL_SV:   sum_operand = 75'(sum_v);
-      SEL_SR:   sum_operand = 75'(sum_r);
-      SEL_SRQ:  sum_operand = 75'(sum_rq);
-      SEL_SRQQ: sum_operand = 75'(sum_rqq);
-      SEL_SP:   sum_operand = 75'(sum_p);
-      SEL_SPQ:  sum_operand = 75'(sum_pq);
-      SEL_SXQ:  sum_operand = 75'(sum_xq);
-      default:  sum_operand = 75'(sum_yq);
-    endcase
+    operand = ({75{pick[SEL_X]}} & 75'(coord_x))
+            | ({75{pick[SEL_Y]}} & 75'(coord_y))
+            | ({75{pick[SEL_U]}} & 75'(vector_x))
+            | ({75{pick[SEL_V]}} & 75'(vector_y))
+            | ({75{pick[SEL_Q]}} & 75'(radius_q))
+            | ({75{pick[SEL_N]}} & 75'(valid_count))
+            | ({75{pick[SEL_P]}} & product)
+            | ({75{pick[SEL_ACC]}} & accumulator)
+            | ({75{pick[SEL_MY]}} & 75'(multiplier))
+            | ({75{pick[SEL_SX] & sums}} & 75'(sum_x))
+            | ({75{pick[SEL_SY] & sums}} & 75'(sum_y))
+            | ({75{pick[SEL_SU] & sums}} & 75'(sum_u))
+            | ({75{pick[SEL_SV] & sums}} & 75'(sum_v))
+            | ({75{pick[SEL_SR] & sums}} & 75'(sum_r))
+            | ({75{pick[SEL_SRQ] & sums}} & 75'(sum_rq))
+            | ({75{pick[SEL_SRQQ] & sums}} & 75'(sum_rqq))
+            | ({75{pick[SEL_SP] & sums}} & 75'(sum_p))
+            | ({75{pick[SEL_SPQ] & sums}} & 75'(sum_pq))
+            | ({75{pick[SEL_SXQ] & sums}} & 75'(sum_xq))
+            | ({75{pick[SEL_SYQ] & sums}} & 75'(sum_yq))
+            | ({75{pick[SEL_W0]}} & 75'(reduced[0]))
+            | ({75{pick[SEL_W1]}} & 75'(reduced[1]))
+            | ({75{pick[SEL_W2]}} & 75'(reduced[2]))
+            | ({75{pick[SEL_W3]}} & 75'(reduced[3]))
+            | ({75{pick[SEL_W4]}} & 75'(reduced[4]))
+            | ({75{pick[SEL_E0]}} & 75'(determinant))
+            | ({75{pick[SEL_A]}} & 75'(param_a))
+            | ({75{pick[SEL_K]}} & 75'(param_k));
   end
 
   // multiplier
@@ -703,27 +701,35 @@ module fba_fit
   // stores; the radius is clamped just below the norm circle
   always_ff @(posedge data_clk) begin
     if (running && step.op == OP_ST) begin
-      case (step.select)
-        SEL_Q:    radius_q    <= |accumulator[74:16] ? 16'hFFFF : accumulator[15:0];
-        SEL_SX:   sum_x       <= accumulator[21:0];
-        SEL_SY:   sum_y       <= accumulator[21:0];
-        SEL_SU:   sum_u       <= accumulator[15:0];
-        SEL_SV:   sum_v       <= accumulator[15:0];
-        SEL_SR:   sum_r       <= accumulator[33:0];
-        SEL_SRQ:  sum_rq      <= accumulator[49:0];
-        SEL_SRQQ: sum_rqq     <= accumulator[64:0];
-        SEL_SP:   sum_p       <= accumulator[28:0];
-        SEL_SPQ:  sum_pq      <= accumulator[44:0];
-        SEL_SXQ:  sum_xq      <= accumulator[36:0];
-        SEL_SYQ:  sum_yq      <= accumulator[36:0];
-        SEL_W0:   reduced[0]  <= accumulator[30:0];
-        SEL_W1:   reduced[1]  <= accumulator[30:0];
-        SEL_W2:   reduced[2]  <= accumulator[30:0];
-        SEL_W3:   reduced[3]  <= accumulator[30:0];
-        SEL_W4:   reduced[4]  <= accumulator[30:0];
-        SEL_E0:   determinant <= accumulator[63:0];
-        default: ;
-      endcase
+      if (pick[SEL_Q])
+        radius_q <= |accumulator[74:16] ? 16'hFFFF : accumulator[15:0];
+      if (pick[SEL_SX])
+        sum_x <= accumulator[21:0];
+      if (pick[SEL_SY])
+        sum_y <= accumulator[21:0];
+      if (pick[SEL_SU])
+        sum_u <= accumulator[15:0];
+      if (pick[SEL_SV])
+        sum_v <= accumulator[15:0];
+      if (pick[SEL_SR])
+        sum_r <= accumulator[33:0];
+      if (pick[SEL_SRQ])
+        sum_rq <= accumulator[49:0];
+      if (pick[SEL_SRQQ])
+        sum_rqq <= accumulator[64:0];
+      if (pick[SEL_SP])
+        sum_p <= accumulator[28:0];
+      if (pick[SEL_SPQ])
+        sum_pq <= accumulator[44:0];
+      if (pick[SEL_SXQ])
+        sum_xq <= accumulator[36:0];
+      if (pick[SEL_SYQ])
+        sum_yq <= accumulator[36:0];
+      for (int i = 0; i < 5; i++)
+        if (pick[SEL_W0 + 5'(i)])
+          reduced[i] <= accumulator[30:0];
+      if (pick[SEL_E0])
+        determinant <= accumulator[63:0];
     end
   end
 
