@@ -1,0 +1,85 @@
+"""Bit-exact model of the block matcher (fba_match)."""
+
+import numpy as np
+
+BLOCK = 16
+COARSE_RANGE = 16
+FINE_RANGE = 4
+
+
+def _clamped(plane, top, left, rows, columns):
+    """Samples of a rows x columns window at (left, top), edge samples replicated."""
+    height, width = plane.shape
+    row_index = np.clip(np.arange(top, top + rows), 0, height - 1)
+    column_index = np.clip(np.arange(left, left + columns), 0, width - 1)
+    return plane[np.ix_(row_index, column_index)].astype(np.int64) & 0x3FF
+
+
+def _search(block, window, span):
+    """Best offset of a block in a window by SAD; ties go to the first in raster order."""
+    views = np.lib.stride_tricks.sliding_window_view(window, (BLOCK, BLOCK))
+    sads = np.abs(views - block).sum(axis=(2, 3))
+    dy, dx = np.unravel_index(int(np.argmin(sads)), sads.shape)
+    return int(sads[dy, dx]), int(dx), int(dy)
+
+
+def texture(block):
+    """Sums of absolute horizontal and vertical neighbour differences of a block."""
+    horizontal = int(np.abs(np.diff(block, axis=1)).sum())
+    vertical = int(np.abs(np.diff(block, axis=0)).sum())
+    return horizontal, vertical
+
+
+def grid(cfg):
+    """L2 block origins of the grid points in the order they are sent."""
+    points = []
+    for j in range(cfg["grid_count_y"]):
+        for i in range(cfg["grid_count_x"]):
+            points.append((cfg["grid_origin_x"] + i * cfg["grid_step_x"],
+                           cfg["grid_origin_y"] + j * cfg["grid_step_y"]))
+    return points
+
+
+def match(ref_l1, ref_l2, cap_l1, cap_l2, cfg):
+    """Coarse and fine block search of every grid point, as the matcher sends the points."""
+    results = []
+    span_coarse = 2 * COARSE_RANGE
+    span_fine = 2 * FINE_RANGE + 1
+    for bx, by in grid(cfg):
+        # coarse search on L2
+        block = _clamped(ref_l2, by, bx, BLOCK, BLOCK)
+        window = _clamped(cap_l2, by - COARSE_RANGE, bx - COARSE_RANGE,
+                          span_coarse + BLOCK - 1, span_coarse + BLOCK - 1)
+        _, cx, cy = _search(block, window, span_coarse)
+        cvx = cx - COARSE_RANGE
+        cvy = cy - COARSE_RANGE
+
+        # fine search on L1 around twice the coarse vector
+        fx = 2 * bx + 8
+        fy = 2 * by + 8
+        block = _clamped(ref_l1, fy, fx, BLOCK, BLOCK)
+        window = _clamped(cap_l1, fy + 2 * cvy - FINE_RANGE, fx + 2 * cvx - FINE_RANGE,
+                          span_fine + BLOCK - 1, span_fine + BLOCK - 1)
+        sad, ex, ey = _search(block, window, span_fine)
+        dx = ex - FINE_RANGE
+        dy = ey - FINE_RANGE
+        texture_h, texture_v = texture(block)
+
+        ok = (sad < cfg["sad_threshold"]
+              and cvx not in (-COARSE_RANGE, COARSE_RANGE - 1)
+              and cvy not in (-COARSE_RANGE, COARSE_RANGE - 1)
+              and dx not in (-FINE_RANGE, FINE_RANGE)
+              and dy not in (-FINE_RANGE, FINE_RANGE)
+              and texture_h >= cfg["texture_min"]
+              and texture_v >= cfg["texture_min"])
+        results.append({
+            "x": 4 * bx + 32,
+            "y": 4 * by + 32,
+            "vx": 2 * (2 * cvx + dx),
+            "vy": 2 * (2 * cvy + dy),
+            "ok": bool(ok),
+            "sad": sad,
+            "texture_h": texture_h,
+            "texture_v": texture_v,
+        })
+    return results

@@ -1,0 +1,314 @@
+// Read client of the matcher: fetches clamped rows of a plane and cuts them into words of WORD samples.
+// Each row is read as whole beats, edge samples are replicated lane by lane, and a shifter aligns the row start.
+module fba_match_fetch #(
+  parameter int WORD = 12
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // task
+  input  logic                 start,
+  output logic                 busy,
+  input  logic [31:0]          base,
+  input  logic [15:0]          stride,
+  input  logic [12:0]          width,
+  input  logic [12:0]          height,
+  input  logic signed [15:0]   left,
+  input  logic signed [15:0]   top,
+  input  logic [5:0]           rows,
+  input  logic [2:0]           words,
+
+  // read client
+  output logic                 req_valid,
+  input  logic                 req_ready,
+  output logic [31:0]          req_addr,
+  output logic [4:0]           req_beats,
+  input  logic                 data_valid,
+  output logic                 data_ready,
+  input  logic [255:0]         rd_data,
+
+  // aligned words
+  output logic                 word_valid,
+  input  logic                 word_ready,
+  output logic [WORD*10-1:0]   word_data,
+  output logic [5:0]           word_row,
+  output logic [2:0]           word_index,
+  output logic                 word_row_end
+);
+
+  localparam int BEAT = 160;
+
+  // task geometry
+  logic [31:0]        plane_base;
+  logic [15:0]        plane_stride;
+  logic [12:0]        plane_height;
+  logic [5:0]         row_count;
+  logic [2:0]         word_count;
+  logic [3:0]         offset;
+  logic signed [11:0] ext_first;
+  logic [2:0]         ext_count;
+  logic [8:0]         beat_last;
+  logic [3:0]         edge_lane;
+  logic [8:0]         real_first;
+  logic [2:0]         real_count;
+  logic [8:0]         real_last;
+  logic [6:0]         row_span;
+  logic signed [11:0] ext_end;
+
+  assign row_span = 7'(WORD) * 7'(words) + 7'(left[3:0]) - 7'd1;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      plane_base <= base;
+      plane_stride <= stride;
+      plane_height <= height;
+      row_count <= rows;
+      word_count <= words;
+      offset <= left[3:0];
+      ext_first <= 12'(left >>> 4);
+      ext_count <= 3'(row_span[6:4]) + 3'd1;
+      beat_last <= 9'((width - 13'd1) >> 4);
+      edge_lane <= 4'(width - 13'd1);
+    end
+  end
+
+  // real beats of a row
+  assign ext_end = ext_first + $signed({9'd0, ext_count}) - 12'sd1;
+
+  always_comb begin
+    if (ext_first < 0)
+      real_first = '0;
+    else if (ext_first > $signed({3'b000, beat_last}))
+      real_first = beat_last;
+    else
+      real_first = 9'(ext_first);
+    if (ext_end < 0)
+      real_last = '0;
+    else if (ext_end > $signed({3'b000, beat_last}))
+      real_last = beat_last;
+    else
+      real_last = 9'(ext_end);
+  end
+
+  assign real_count = 3'(real_last - real_first) + 3'd1;
+
+  // first row address by shift and add
+  typedef enum logic [1:0] {REQ_IDLE, REQ_MULTIPLY, REQ_ISSUE} req_state_t;
+  req_state_t         req_state;
+  logic [11:0]        multiplier;
+  logic [3:0]         multiply_step;
+  logic [31:0]        row_address;
+  logic signed [15:0] row_y;
+  logic [5:0]         req_row;
+  logic [2:0]         req_left;
+  logic [31:0]        beat_address;
+  logic [7:0]         page_room;
+  logic [2:0]         burst;
+  logic               row_steps;
+  logic               data_busy;
+
+  assign page_room = 8'd128 - {1'b0, beat_address[11:5]};
+  assign burst = (8'(req_left) > page_room) ? 3'(page_room) : req_left;
+  assign row_steps = (row_y >= 0) && (row_y < $signed({3'b000, plane_height}) - 16'sd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_state <= REQ_IDLE;
+    end else begin
+      case (req_state)
+        REQ_IDLE: begin
+          if (start)
+            req_state <= REQ_MULTIPLY;
+        end
+        REQ_MULTIPLY: begin
+          if (multiply_step == 4'd0)
+            req_state <= REQ_ISSUE;
+        end
+        REQ_ISSUE: begin
+          if (req_ready && req_left == burst && req_row == row_count - 6'd1)
+            req_state <= REQ_IDLE;
+        end
+        default: req_state <= REQ_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (req_state)
+      REQ_IDLE: begin
+        if (top < 0)
+          multiplier <= '0;
+        else if (top >= $signed({3'b000, height}))
+          multiplier <= 12'(height - 13'd1);
+        else
+          multiplier <= 12'(top);
+        multiply_step <= 4'd12;
+        row_address <= '0;
+        row_y <= top;
+        req_row <= '0;
+      end
+      REQ_MULTIPLY: begin
+        multiply_step <= multiply_step - 4'd1;
+        if (multiply_step != 4'd0) begin
+          row_address <= {row_address[30:0], 1'b0} + (multiplier[11] ? {16'd0, plane_stride} : 32'd0);
+          multiplier <= {multiplier[10:0], 1'b0};
+        end else begin
+          row_address <= row_address + plane_base;
+          beat_address <= row_address + plane_base + {18'd0, real_first, 5'd0};
+          req_left <= real_count;
+        end
+      end
+      REQ_ISSUE: begin
+        if (req_ready) begin
+          if (req_left == burst) begin
+            req_row <= req_row + 6'd1;
+            row_y <= row_y + 16'sd1;
+            req_left <= real_count;
+            if (row_steps) begin
+              row_address <= row_address + {16'd0, plane_stride};
+              beat_address <= row_address + {16'd0, plane_stride} + {18'd0, real_first, 5'd0};
+            end else begin
+              beat_address <= row_address + {18'd0, real_first, 5'd0};
+            end
+          end else begin
+            req_left <= req_left - burst;
+            beat_address <= beat_address + {24'd0, burst, 5'd0};
+          end
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  assign req_valid = (req_state == REQ_ISSUE);
+  assign req_addr = beat_address;
+  assign req_beats = {2'b00, burst};
+
+  // beat queue, samples only
+  logic [1:0][BEAT-1:0] queue;
+  logic [1:0]           queue_count;
+  logic                 queue_push;
+  logic                 queue_pop;
+  logic [BEAT-1:0]      head;
+  logic [BEAT-1:0]      incoming;
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++)
+      incoming[lane*10 +: 10] = rd_data[lane*16 +: 10];
+  end
+
+  assign data_ready = (queue_count != 2'd2);
+  assign queue_push = data_valid & data_ready;
+  assign head = queue[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      queue_count <= '0;
+    else
+      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      queue[0] <= (queue_count == 2'd2) ? queue[1] : incoming;
+      queue[1] <= incoming;
+    end else if (queue_push) begin
+      if (queue_count == 2'd0)
+        queue[0] <= incoming;
+      queue[1] <= incoming;
+    end
+  end
+
+  // edge replication
+  logic [2:0]         ext_index;
+  logic signed [11:0] ext_beat;
+  logic [BEAT-1:0]    current;
+  logic [BEAT-1:0]    previous;
+  logic [9:0]         edge_sample;
+  logic               left_of_plane;
+  logic               right_of_plane;
+  logic               at_last_beat;
+
+  assign ext_beat = ext_first + 12'(ext_index);
+  assign left_of_plane = ext_beat < 0;
+  assign right_of_plane = ext_beat > $signed({3'b000, beat_last});
+  assign at_last_beat = ext_beat == $signed({3'b000, beat_last});
+  assign edge_sample = head[edge_lane*10 +: 10];
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      if (left_of_plane)
+        current[lane*10 +: 10] = head[9:0];
+      else if (right_of_plane || (at_last_beat && 4'(lane) > edge_lane))
+        current[lane*10 +: 10] = edge_sample;
+      else
+        current[lane*10 +: 10] = head[lane*10 +: 10];
+    end
+  end
+
+  // word alignment
+  logic [5:0]         data_row;
+  logic [2:0]         word;
+  logic [6:0]         word_end;
+  logic [6:0]         next_end;
+  logic               word_here;
+  logic               next_here;
+  logic               last_word;
+  logic               advance;
+  logic [2*BEAT-1:0]  pair;
+  logic [3:0]         shift;
+
+  assign word_end = 7'(offset) + 7'(WORD) * 7'(word) + 7'(WORD - 1);
+  assign next_end = word_end + 7'(WORD);
+  assign word_here = word_end[6:4] == ext_index;
+  assign next_here = next_end[6:4] == ext_index;
+  assign last_word = word == word_count - 3'd1;
+  assign shift = word_end[3:0];
+  assign pair = {current, previous};
+
+  always_comb begin
+    word_data = '0;
+    for (int sample = 0; sample < WORD; sample++)
+      word_data[sample*10 +: 10] = pair[(17 - WORD + int'(shift) + sample)*10 +: 10];
+  end
+
+  assign word_valid = data_busy & (queue_count != 2'd0) & word_here;
+  assign word_row = data_row;
+  assign word_index = word;
+  assign word_row_end = last_word;
+  assign advance = data_busy & (queue_count != 2'd0) & (word_here ? (word_ready & (last_word | ~next_here)) : 1'b1);
+  assign queue_pop = advance & ((ext_index == ext_count - 3'd1) | (!left_of_plane && ext_beat < $signed({3'b000, beat_last})));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_busy <= 1'b0;
+    end else if (start) begin
+      data_busy <= 1'b1;
+    end else if (advance && word_here && last_word && data_row == row_count - 6'd1) begin
+      data_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      data_row <= '0;
+      word <= '0;
+      ext_index <= '0;
+    end else begin
+      if (word_valid && word_ready)
+        word <= last_word ? 3'd0 : word + 3'd1;
+      if (advance) begin
+        previous <= current;
+        if (word_here && last_word) begin
+          ext_index <= '0;
+          data_row <= data_row + 6'd1;
+        end else begin
+          ext_index <= ext_index + 3'd1;
+        end
+      end
+    end
+  end
+
+  assign busy = data_busy | (req_state != REQ_IDLE);
+
+endmodule

@@ -1,0 +1,82 @@
+// Search order of the matcher: C0, C1, F0, C2, F1, ... C(n-1), F(n-2), F(n-1)
+module fba_match_task
+  import fba_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  fba_cfg_t    cfg,
+  input  logic        restart,
+  input  logic        advance,
+  output logic [8:0]  index,
+  output logic        fine,
+  output logic        last,
+  output logic        done,
+  output logic        parity,
+  output logic [13:0] bx,
+  output logic [13:0] by
+);
+
+  logic [4:0] coarse_x;
+  logic [3:0] coarse_y;
+  logic       coarse_left;
+  logic [4:0] fine_x;
+  logic [3:0] fine_y;
+  logic       fine_parity;
+  logic       coarse_parity;
+  logic       coarse_end;
+  logic       fine_end;
+  logic [4:0] point_x;
+  logic [3:0] point_y;
+
+  // task kind
+  assign fine = (index != 9'd0) & (~index[0] | ~coarse_left);
+  assign coarse_end = (coarse_x == cfg.grid_count_x - 5'd1) & (coarse_y == cfg.grid_count_y - 4'd1);
+  assign fine_end = (fine_x == cfg.grid_count_x - 5'd1) & (fine_y == cfg.grid_count_y - 4'd1);
+  assign last = fine & fine_end;
+  assign parity = fine ? fine_parity : coarse_parity;
+
+  // iterators
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      index <= '0;
+      done <= 1'b0;
+      coarse_x <= '0;
+      coarse_y <= '0;
+      coarse_left <= 1'b1;
+      coarse_parity <= 1'b0;
+      fine_x <= '0;
+      fine_y <= '0;
+      fine_parity <= 1'b0;
+    end else if (advance && !done) begin
+      index <= index + 9'd1;
+      if (last)
+        done <= 1'b1;
+      if (fine) begin
+        fine_parity <= ~fine_parity;
+        if (fine_x == cfg.grid_count_x - 5'd1) begin
+          fine_x <= '0;
+          fine_y <= fine_y + 4'd1;
+        end else begin
+          fine_x <= fine_x + 5'd1;
+        end
+      end else begin
+        coarse_parity <= ~coarse_parity;
+        if (coarse_end)
+          coarse_left <= 1'b0;
+        if (coarse_x == cfg.grid_count_x - 5'd1) begin
+          coarse_x <= '0;
+          coarse_y <= coarse_y + 4'd1;
+        end else begin
+          coarse_x <= coarse_x + 5'd1;
+        end
+      end
+    end
+  end
+
+  // block origin in L2
+  assign point_x = fine ? fine_x : coarse_x;
+  assign point_y = fine ? fine_y : coarse_y;
+  assign bx = 14'(cfg.grid_origin_x) + 14'(point_x) * 14'(cfg.grid_step_x);
+  assign by = 14'(cfg.grid_origin_y) + 14'(point_y) * 14'(cfg.grid_step_y);
+
+endmodule
