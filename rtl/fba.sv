@@ -356,6 +356,7 @@ module fba
   fba_axi_rd u_axi_rd (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .req_valid      (rd_req_valid),
     .req_ready      (rd_req_ready),
     .req_addr       (rd_req_addr),
@@ -383,6 +384,7 @@ module fba
   fba_axi_wr u_axi_wr (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .wr_valid       (wr_valid),
     .wr_ready       (wr_ready),
     .wr_addr        (wr_addr),

@@ -1,6 +1,12 @@
+// AXI4 read master for the four read clients.
+// Requests are taken round-robin into a two-entry address stage and issued on AR with the
+// client number as ARID, while at most 32 bursts are outstanding. Read data passes a
+// two-entry skid buffer and is offered to the client named by RID. A beat whose client is
+// not ready waits at the head of the buffer, and RREADY falls once both entries are full.
 module fba_axi_rd (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0]       req_valid,
   output logic [3:0]       req_ready,
   input  logic [3:0][31:0] req_addr,
@@ -24,16 +30,220 @@ module fba_axi_rd (
   input  logic             m_axi_rvalid,
   output logic             m_axi_rready
 );
-  assign req_ready = '0;
-  assign data_valid = '0;
-  assign data = '0;
-  assign data_last = 1'b0;
-  assign error = 1'b0;
-  assign m_axi_arid = '0;
-  assign m_axi_araddr = '0;
-  assign m_axi_arlen = '0;
-  assign m_axi_arsize = '0;
-  assign m_axi_arburst = '0;
-  assign m_axi_arvalid = 1'b0;
-  assign m_axi_rready = 1'b0;
+
+  localparam int MAX_OUTSTANDING = 32;
+
+  // request acceptance
+  logic [3:0]  grant;
+  logic        accept;
+  logic [1:0]  accept_id;
+  logic [26:0] accept_addr;
+  logic [3:0]  accept_len;
+
+  assign req_ready = grant;
+  assign accept = |(req_valid & grant);
+
+  always_comb begin
+    accept_id   = '0;
+    accept_addr = '0;
+    accept_len  = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (grant[i]) begin
+        accept_id   = 2'(i);
+        accept_addr = req_addr[i][31:5];
+        accept_len  = 4'(req_beats[i] - 5'd1);
+      end
+    end
+  end
+
+  // address stage: pending entry behind the AR port register
+  logic        ar_valid;
+  logic [1:0]  ar_id;
+  logic [26:0] ar_addr;
+  logic [3:0]  ar_len;
+  logic        pending_valid;
+  logic [1:0]  pending_id;
+  logic [26:0] pending_addr;
+  logic [3:0]  pending_len;
+  logic        ar_free;
+
+  assign ar_free = ~ar_valid | m_axi_arready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_valid      <= 1'b0;
+      pending_valid <= 1'b0;
+    end else begin
+      if (ar_free) begin
+        ar_valid      <= pending_valid | accept;
+        pending_valid <= 1'b0;
+      end else begin
+        pending_valid <= pending_valid | accept;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_free) begin
+      if (pending_valid) begin
+        ar_id   <= pending_id;
+        ar_addr <= pending_addr;
+        ar_len  <= pending_len;
+      end else begin
+        ar_id   <= accept_id;
+        ar_addr <= accept_addr;
+        ar_len  <= accept_len;
+      end
+    end
+    if (!ar_free && accept) begin
+      pending_id   <= accept_id;
+      pending_addr <= accept_addr;
+      pending_len  <= accept_len;
+    end
+  end
+
+  assign m_axi_arvalid = ar_valid & rst_n;
+  assign m_axi_arid    = ar_id;
+  assign m_axi_araddr  = {ar_addr, 5'd0};
+  assign m_axi_arlen   = {4'd0, ar_len};
+  assign m_axi_arsize  = 3'd5;
+  assign m_axi_arburst = 2'b01;
+
+  // outstanding bursts, counted from acceptance to the last beat
+  logic [5:0] outstanding;
+  logic       r_take;
+  logic       retire;
+  logic       room;
+
+  assign retire = r_take & m_axi_rlast;
+  assign room = (outstanding < 6'(MAX_OUTSTANDING - 1)) | ((outstanding == 6'(MAX_OUTSTANDING - 1)) & ~accept);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding + 6'(accept) - 6'(retire);
+    end
+  end
+
+  // Round-robin grant for the next cycle. It is given only when the pending entry
+  // will be free then, so that a granted request is always taken.
+  logic [1:0] last_id;
+  logic [1:0] priority_id;
+  logic [3:0] grant_next;
+  logic       pending_free_next;
+
+  assign priority_id = accept ? accept_id : last_id;
+  assign pending_free_next = ar_free | (~pending_valid & ~accept);
+
+  always_comb begin
+    grant_next = '0;
+    for (int step = 4; step >= 1; step--) begin
+      if (req_valid[2'(priority_id + 2'(step))]) begin
+        grant_next = 4'b0001 << 2'(priority_id + 2'(step));
+      end
+    end
+    if (!(pending_free_next && room)) begin
+      grant_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant   <= '0;
+      last_id <= '0;
+    end else begin
+      grant   <= grant_next;
+      last_id <= priority_id;
+    end
+  end
+
+  // read data skid buffer: head entry drives the clients, skid entry catches one more beat
+  logic         r_ready;
+  logic [3:0]   rid_onehot;
+  logic [3:0]   head_valid;
+  logic         head_last;
+  logic [255:0] head_data;
+  logic         skid_valid;
+  logic [3:0]   skid_onehot;
+  logic         skid_last;
+  logic [255:0] skid_data;
+  logic         take_out;
+  logic         head_load;
+  logic         skid_load;
+  logic         skid_valid_next;
+  logic         head_clk;
+  logic         skid_clk;
+
+  assign r_take     = m_axi_rvalid & r_ready;
+  assign rid_onehot = 4'b0001 << m_axi_rid;
+  assign take_out   = |(head_valid & data_ready);
+  assign head_load  = (r_take & (~|head_valid | take_out)) | (skid_valid & take_out);
+  assign skid_load  = r_take & |head_valid & ~take_out;
+  assign skid_valid_next = skid_valid ? ~take_out : skid_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid  <= '0;
+      skid_valid  <= 1'b0;
+      skid_onehot <= '0;
+      r_ready     <= 1'b0;
+    end else begin
+      if (head_load) begin
+        head_valid <= skid_valid ? skid_onehot : rid_onehot;
+      end else if (take_out) begin
+        head_valid <= '0;
+      end
+      if (skid_load) begin
+        skid_onehot <= rid_onehot;
+      end
+      skid_valid <= skid_valid_next;
+      r_ready    <= ~skid_valid_next;
+    end
+  end
+
+  fba_cg u_head_cg (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (head_load),
+    .test_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  fba_cg u_skid_cg (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (skid_load),
+    .test_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= skid_valid ? skid_data : m_axi_rdata;
+    head_last <= skid_valid ? skid_last : m_axi_rlast;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= m_axi_rdata;
+    skid_last <= m_axi_rlast;
+  end
+
+  assign m_axi_rready = r_ready & rst_n;
+  assign data_valid   = head_valid;
+  assign data         = head_data;
+  assign data_last    = head_last;
+
+  // sticky response error
+  logic error_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_seen <= 1'b0;
+    end else if (r_take && m_axi_rresp != 2'b00) begin
+      error_seen <= 1'b1;
+    end
+  end
+
+  assign error = error_seen;
+
 endmodule

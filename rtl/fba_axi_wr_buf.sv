@@ -1,0 +1,140 @@
+// Beat buffer and burst queue of one write stream.
+// Beats are stored in a ring of DEPTH words, each behind its own clock gate, and the
+// bursts they form are listed in a two-entry queue. A burst closes at its last beat or
+// after four beats and is then offered for AW. The write channel reads the ring in order.
+module fba_axi_wr_buf #(
+  parameter int DEPTH = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [26:0]  in_addr,
+  input  logic [255:0] in_data,
+  input  logic [31:0]  in_strb,
+  input  logic         in_last,
+  output logic         burst_valid,
+  output logic [26:0]  burst_addr,
+  output logic [1:0]   burst_len,
+  input  logic         burst_pop,
+  input  logic         beat_take,
+  output logic [287:0] beat,
+  output logic         empty
+);
+
+  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  // beat ring
+  logic                  accept;
+  logic [INDEX_BITS-1:0] write_index;
+  logic [INDEX_BITS-1:0] read_index;
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] count_next;
+  logic [287:0]          word [DEPTH];
+
+  assign accept = in_valid & in_ready;
+  assign count_next = count + COUNT_BITS'(accept) - COUNT_BITS'(beat_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index  <= '0;
+      count       <= '0;
+    end else begin
+      if (accept) begin
+        write_index <= (write_index == INDEX_BITS'(DEPTH - 1)) ? '0 : write_index + 1'b1;
+      end
+      if (beat_take) begin
+        read_index <= (read_index == INDEX_BITS'(DEPTH - 1)) ? '0 : read_index + 1'b1;
+      end
+      count <= count_next;
+    end
+  end
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_word
+    logic         word_clk;
+    logic [287:0] value;
+
+    fba_cg u_cg (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .en      (accept && write_index == INDEX_BITS'(k)),
+      .test_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      value <= {in_strb, in_data};
+    end
+
+    assign word[k] = value;
+  end
+
+  assign beat  = word[read_index];
+  assign empty = (count == '0);
+
+  // burst queue
+  logic [1:0]  burst_count;
+  logic [1:0]  burst_count_next;
+  logic        queue_head;
+  logic        queue_tail;
+  logic        open;
+  logic        open_next;
+  logic [26:0] queue_addr [2];
+  logic [1:0]  queue_len [2];
+  logic [1:0]  queue_done;
+  logic        starts;
+  logic        closes;
+
+  assign starts = accept & ~open;
+  assign closes = in_last | (open & queue_len[queue_tail] == 2'd2);
+  assign burst_count_next = burst_count + 2'(starts) - 2'(burst_pop);
+  assign open_next = accept ? ~closes : open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_count <= '0;
+      queue_head  <= 1'b0;
+      queue_tail  <= 1'b1;
+      queue_done  <= '0;
+      open        <= 1'b0;
+    end else begin
+      burst_count <= burst_count_next;
+      open        <= open_next;
+      if (burst_pop) begin
+        queue_head <= ~queue_head;
+      end
+      if (starts) begin
+        queue_tail             <= ~queue_tail;
+        queue_done[~queue_tail] <= in_last;
+      end else if (accept) begin
+        queue_done[queue_tail] <= closes;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (starts) begin
+      queue_addr[~queue_tail] <= in_addr;
+      queue_len[~queue_tail]  <= 2'd0;
+    end else if (accept) begin
+      queue_len[queue_tail] <= queue_len[queue_tail] + 2'd1;
+    end
+  end
+
+  assign burst_valid = (burst_count != 2'd0) & queue_done[queue_head];
+  assign burst_addr  = queue_addr[queue_head];
+  assign burst_len   = queue_len[queue_head];
+
+  // Ready for the next cycle. A beat that would open a new burst also needs a queue entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= (count_next < COUNT_BITS'(DEPTH)) & (open_next | (burst_count_next != 2'd2));
+    end
+  end
+
+endmodule
