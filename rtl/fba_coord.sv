@@ -1,0 +1,182 @@
+// Coordinate generator: evaluates the model exactly at one output pixel a cycle.
+// The model registers are first limited to the supported range, then
+// xs = cx + dx (s + k (dx^2 + dy^2) / 4^N) + tx is formed in eleven stages with
+// every product split so that no stage holds more than one multiplier array.
+// Results carry 8 fractional bits and leave in request order with their tag.
+module fba_coord
+  import fba_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  fba_cfg_t           cfg,
+  input  fba_model_t         model,
+  input  logic               in_valid,
+  input  logic [12:0]        in_x,
+  input  logic [12:0]        in_y,
+  input  logic               in_tag,
+  output logic               out_valid,
+  output logic signed [23:0] out_xs,
+  output logic signed [23:0] out_ys,
+  output logic               out_tag
+);
+
+  localparam int STAGES = 11;
+
+  // limited model
+  logic signed [31:0] model_s;
+  logic signed [31:0] model_k;
+  logic signed [31:0] model_tx;
+  logic signed [31:0] model_ty;
+  logic [24:0]        scale;
+  logic signed [21:0] radial;
+  logic signed [24:0] shift_x;
+  logic signed [24:0] shift_y;
+
+  assign model_s  = model.s;
+  assign model_k  = model.k;
+  assign model_tx = model.tx;
+  assign model_ty = model.ty;
+
+  always_ff @(posedge clk) begin
+    scale   <= model_s < S_MIN ? 25'(S_MIN) : model_s > S_MAX ? 25'(S_MAX) : model_s[24:0];
+    radial  <= model_k < K_MIN ? 22'(K_MIN) : model_k > K_MAX ? 22'(K_MAX) : model_k[21:0];
+    shift_x <= model_tx < T_MIN ? 25'(T_MIN) : model_tx > T_MAX ? 25'(T_MAX) : model_tx[24:0];
+    shift_y <= model_ty < T_MIN ? 25'(T_MIN) : model_ty > T_MAX ? 25'(T_MAX) : model_ty[24:0];
+  end
+
+  // stage valids and tags
+  logic [STAGES-1:0] valid;
+  logic [STAGES-1:0] tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      valid <= '0;
+    else
+      valid <= {valid[STAGES-2:0], in_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    tag <= {tag[STAGES-2:0], in_tag};
+  end
+
+  logic gclk;
+  fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(in_valid | (|valid)), .test_en(scan_en), .gclk(gclk));
+
+  // input
+  logic [12:0] x0;
+  logic [12:0] y0;
+  always_ff @(posedge gclk) begin
+    x0 <= in_x;
+    y0 <= in_y;
+  end
+
+  // offsets from the centre
+  logic signed [13:0] dx1;
+  logic signed [13:0] dy1;
+  always_ff @(posedge gclk) begin
+    dx1 <= $signed({1'b0, x0}) - $signed({1'b0, cfg.center_x});
+    dy1 <= $signed({1'b0, y0}) - $signed({1'b0, cfg.center_y});
+  end
+
+  // squares
+  logic signed [13:0] dx2;
+  logic signed [13:0] dy2;
+  logic [25:0]        square_x2;
+  logic [25:0]        square_y2;
+  always_ff @(posedge gclk) begin
+    dx2 <= dx1;
+    dy2 <= dy1;
+    square_x2 <= 26'(dx1 * dx1);
+    square_y2 <= 26'(dy1 * dy1);
+  end
+
+  // radius
+  logic signed [13:0] dx3;
+  logic signed [13:0] dy3;
+  logic [26:0]        radius3;
+  always_ff @(posedge gclk) begin
+    dx3 <= dx2;
+    dy3 <= dy2;
+    radius3 <= 27'(square_x2) + 27'(square_y2);
+  end
+
+  // radial products, low and high halves of the radius
+  logic signed [13:0] dx4;
+  logic signed [13:0] dy4;
+  logic signed [35:0] product_low4;
+  logic signed [34:0] product_high4;
+  always_ff @(posedge gclk) begin
+    dx4 <= dx3;
+    dy4 <= dy3;
+    product_low4  <= radial * $signed({1'b0, radius3[13:0]});
+    product_high4 <= radial * $signed({1'b0, radius3[26:14]});
+  end
+
+  // radial sum
+  logic signed [13:0] dx5;
+  logic signed [13:0] dy5;
+  logic signed [48:0] product5;
+  always_ff @(posedge gclk) begin
+    dx5 <= dx4;
+    dy5 <= dy4;
+    product5 <= (49'(product_high4) <<< 14) + 49'(product_low4);
+  end
+
+  // normalisation and limit
+  logic signed [48:0] shifted;
+  logic               over;
+  logic               under;
+  assign shifted = product5 >>> {cfg.norm, 1'b0};
+  assign over  = shifted > 49'sd1048576;
+  assign under = shifted < -49'sd1048576;
+
+  logic signed [13:0] dx6;
+  logic signed [13:0] dy6;
+  logic signed [21:0] term6;
+  always_ff @(posedge gclk) begin
+    dx6 <= dx5;
+    dy6 <= dy5;
+    term6 <= over ? 22'sd1048576 : under ? -22'sd1048576 : shifted[21:0];
+  end
+
+  // magnification
+  logic signed [13:0] dx7;
+  logic signed [13:0] dy7;
+  logic [24:0]        magnification7;
+  always_ff @(posedge gclk) begin
+    dx7 <= dx6;
+    dy7 <= dy6;
+    magnification7 <= 25'($signed({1'b0, scale}) + 26'(term6));
+  end
+
+  // scaled offsets, magnification split in halves
+  logic signed [26:0] x_low8;
+  logic signed [25:0] x_high8;
+  logic signed [26:0] y_low8;
+  logic signed [25:0] y_high8;
+  always_ff @(posedge gclk) begin
+    x_low8  <= dx7 * $signed({1'b0, magnification7[12:0]});
+    x_high8 <= dx7 * $signed({1'b0, magnification7[24:13]});
+    y_low8  <= dy7 * $signed({1'b0, magnification7[12:0]});
+    y_high8 <= dy7 * $signed({1'b0, magnification7[24:13]});
+  end
+
+  // sums with shift and rounding
+  logic signed [40:0] x_sum9;
+  logic signed [40:0] y_sum9;
+  always_ff @(posedge gclk) begin
+    x_sum9 <= (41'(x_high8) <<< 13) + 41'(x_low8) + (41'(shift_x) <<< 8) + 41'sd32768;
+    y_sum9 <= (41'(y_high8) <<< 13) + 41'(y_low8) + (41'(shift_y) <<< 8) + 41'sd32768;
+  end
+
+  // source position
+  always_ff @(posedge gclk) begin
+    out_xs <= $signed({3'b0, cfg.center_x, 8'b0}) + 24'(x_sum9 >>> 16);
+    out_ys <= $signed({3'b0, cfg.center_y, 8'b0}) + 24'(y_sum9 >>> 16);
+  end
+
+  assign out_valid = valid[STAGES-1];
+  assign out_tag   = tag[STAGES-1];
+
+endmodule

@@ -1,0 +1,564 @@
+// Tile store refill for the warp. For each strip it first evaluates the model at
+// seven points to find the strip's source row range and its band start column, then
+// requests one source row at a time (luma and chroma interleaved in order of need)
+// into the four row rings of the tile store, whenever the ring has a released slot.
+// Arriving beats are cut into 12-sample words of one column parity and queued for the
+// banks, which take a refill write in every cycle without a warp read.
+module fba_warp_fetch
+  import fba_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  fba_cfg_t           cfg,
+  input  logic               start,
+
+  // model evaluations
+  output logic               eval_valid,
+  output logic [12:0]        eval_x,
+  output logic [12:0]        eval_y,
+  input  logic               eval_grant,
+  input  logic               result_valid,
+  input  logic signed [23:0] result_xs,
+  input  logic signed [23:0] result_ys,
+
+  // strip description for the planner
+  output logic               info_valid,
+  output logic [105:0]       info,
+  input  logic               info_ready,
+
+  // ring state
+  input  logic [3:0][7:0]    ref_seq,
+  output logic [3:0][7:0]    done_seq,
+
+  // read client
+  output logic               rd_req_valid,
+  input  logic               rd_req_ready,
+  output logic [31:0]        rd_req_addr,
+  output logic [4:0]         rd_req_beats,
+  input  logic               rd_data_valid,
+  output logic               rd_data_ready,
+  input  logic [255:0]       rd_data,
+  input  logic               rd_data_last,
+
+  // bank writes
+  input  logic [3:0]         read_busy,
+  output logic [3:0]         write_valid,
+  output logic [3:0][7:0]    write_addr,
+  output logic [3:0][127:0]  write_data
+);
+
+  localparam int WORDS = 9;
+  localparam int CHROMA_BASE = 162;
+
+  // frame sizes
+  logic [12:0] width;
+  logic [12:0] height;
+  logic [12:0] width_ceil;
+  logic [5:0]  strips;
+  logic [12:0] band_limit;
+
+  assign width  = cfg.width;
+  assign height = cfg.height;
+  assign width_ceil = (width + 13'd15) & ~13'd15;
+  assign strips = 6'((width + 13'd127) >> 7);
+  assign band_limit = width_ceil > 13'd224 ? width_ceil - 13'd224 : 13'd0;
+
+  function automatic logic [11:0] clamp_row(input logic signed [16:0] value, input logic [11:0] limit);
+    if (value < 0)
+      return 12'd0;
+    else if (value > $signed({5'b0, limit}))
+      return limit;
+    else
+      return value[11:0];
+  endfunction
+
+  // strip setup: seven evaluations
+  logic              setup_busy;
+  logic [2:0]        setup_issued;
+  logic [2:0]        setup_received;
+  logic [5:0]        setup_strip;
+  logic signed [23:0] ys_min;
+  logic signed [23:0] ys_max;
+  logic signed [23:0] xs_min;
+  logic              next_valid;
+  logic [12:0]       strip_x;
+  logic [12:0]       centre_column;
+  logic [12:0]       centre_row;
+
+  assign strip_x = {setup_strip, 7'b0};
+  assign centre_column = cfg.center_x < strip_x ? strip_x :
+                         cfg.center_x > strip_x + 13'd128 ? strip_x + 13'd128 : cfg.center_x;
+  assign centre_row = cfg.center_y > height - 13'd1 ? height - 13'd1 : cfg.center_y;
+
+  always_comb begin
+    case (setup_issued)
+      3'd0: begin eval_x = strip_x;          eval_y = 13'd0; end
+      3'd1: begin eval_x = strip_x + 13'd128; eval_y = 13'd0; end
+      3'd2: begin eval_x = centre_column;    eval_y = 13'd0; end
+      3'd3: begin eval_x = strip_x;          eval_y = height - 13'd1; end
+      3'd4: begin eval_x = strip_x + 13'd128; eval_y = height - 13'd1; end
+      3'd5: begin eval_x = centre_column;    eval_y = height - 13'd1; end
+      default: begin eval_x = strip_x;       eval_y = centre_row; end
+    endcase
+  end
+
+  assign eval_valid = setup_busy && setup_issued != 3'd7;
+
+  logic setup_start;
+  logic setup_end;
+  assign setup_start = !setup_busy && !next_valid && setup_strip < strips;
+  assign setup_end = setup_busy && result_valid && setup_received == 3'd6;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      setup_busy <= 1'b0;
+      setup_issued <= '0;
+      setup_received <= '0;
+      setup_strip <= 6'h3F;
+    end else if (start) begin
+      setup_busy <= 1'b0;
+      setup_issued <= '0;
+      setup_received <= '0;
+      setup_strip <= '0;
+    end else begin
+      if (setup_start) begin
+        setup_busy <= 1'b1;
+        setup_issued <= '0;
+        setup_received <= '0;
+      end
+      if (eval_valid && eval_grant)
+        setup_issued <= setup_issued + 3'd1;
+      if (setup_busy && result_valid)
+        setup_received <= setup_received + 3'd1;
+      if (setup_end) begin
+        setup_busy <= 1'b0;
+        setup_strip <= setup_strip + 6'd1;
+      end
+    end
+  end
+
+  // extremes of the seven results
+  always_ff @(posedge clk) begin
+    if (setup_busy && result_valid) begin
+      case (setup_received)
+        3'd0: begin ys_min <= result_ys; xs_min <= result_xs; end
+        3'd1, 3'd2: ys_min <= result_ys < ys_min ? result_ys : ys_min;
+        default: ;
+      endcase
+      case (setup_received)
+        3'd3: begin ys_max <= result_ys; xs_min <= result_xs < xs_min ? result_xs : xs_min; end
+        3'd4, 3'd5: ys_max <= result_ys > ys_max ? result_ys : ys_max;
+        3'd6: xs_min <= result_xs < xs_min ? result_xs : xs_min;
+        default: ;
+      endcase
+    end
+  end
+
+  // strip description from the extremes
+  logic        setup_done;
+  logic signed [16:0] band_column;
+  logic [12:0] band_clamped;
+
+  assign band_column = 17'(xs_min >>> 8) - 17'sd2;
+  assign band_clamped = band_column < 0 ? 13'd0 :
+                        band_column > $signed({4'b0, band_limit}) ? band_limit : band_column[12:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start)
+      setup_done <= 1'b0;
+    else
+      setup_done <= setup_end;
+  end
+
+  logic [7:0]  next_band;
+  logic [11:0] next_row_first;
+  logic [11:0] next_row_last;
+  logic [10:0] next_chroma_first;
+  logic [10:0] next_chroma_last;
+
+  always_ff @(posedge clk) begin
+    if (setup_done) begin
+      next_band <= band_clamped[11:4];
+      next_row_first <= clamp_row(17'(ys_min >>> 8) - 17'sd1, 12'(height - 13'd1));
+      next_row_last <= clamp_row(17'(ys_max >>> 8) + 17'sd2, 12'(height - 13'd1));
+      next_chroma_first <= 11'(clamp_row(17'(ys_min >>> 9) - 17'sd1, 12'(height[12:1] - 12'd1)));
+      next_chroma_last <= 11'(clamp_row(17'(ys_max >>> 9) + 17'sd2, 12'(height[12:1] - 12'd1)));
+    end
+  end
+
+  // ring heads and tails
+  logic [3:0][7:0] head_seq;
+  logic [3:0][4:0] head_slot;
+  logic [3:0][7:0] tail_seq;
+  logic [3:0][7:0] delay0;
+  logic [3:0][7:0] delay1;
+  logic [3:0][7:0] delay2;
+  logic [1:0]      tick;
+  logic [3:0]      ring_free;
+
+  // A slot is reused only after the planner's reference has passed its row and twelve
+  // more cycles have gone by, which is at least nine cycles after the last read of it.
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      tick <= '0;
+      tail_seq <= '0;
+      delay0 <= '0;
+      delay1 <= '0;
+      delay2 <= '0;
+    end else begin
+      tick <= tick + 2'd1;
+      if (tick == 2'd3) begin
+        delay0 <= ref_seq;
+        delay1 <= delay0;
+        delay2 <= delay1;
+        tail_seq <= delay2;
+      end
+    end
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : g_free
+    logic [7:0] used;
+    assign used = head_seq[r] - tail_seq[r];
+    assign ring_free[r] = r < 2 ? used < 8'd18 : used < 8'd10;
+  end
+
+  // row allocation for the strip being fetched
+  logic        fetch_valid;
+  logic [7:0]  band;
+  logic [11:0] luma_row;
+  logic [11:0] luma_last;
+  logic [10:0] chroma_row;
+  logic [10:0] chroma_last;
+  logic [3:0]  beats;
+  logic        luma_left;
+  logic        chroma_left;
+  logic        take_chroma;
+  logic [1:0]  ring;
+  logic        allocate;
+  logic        switch_strip;
+  logic        request_busy;
+
+  assign luma_left = luma_row <= luma_last;
+  assign chroma_left = chroma_row <= chroma_last;
+  assign take_chroma = chroma_left && (!luma_left || {chroma_row, 1'b0} <= {1'b0, luma_row} + 12'd1);
+  assign ring = take_chroma ? {1'b1, chroma_row[0]} : {1'b0, luma_row[0]};
+  assign allocate = fetch_valid && (luma_left || chroma_left) && ring_free[ring] && !request_busy;
+  assign switch_strip = (!fetch_valid || (!luma_left && !chroma_left)) && next_valid && !info_valid;
+
+  // bands past the row end keep to whole beats inside the stride
+  logic [12:0] band_column_start;
+  logic [12:0] band_beats;
+  assign band_column_start = {next_band, 4'b0};
+  assign band_beats = (width_ceil - band_column_start) >> 4;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      fetch_valid <= 1'b0;
+      next_valid <= 1'b0;
+      info_valid <= 1'b0;
+      head_seq <= '0;
+      head_slot <= '0;
+    end else begin
+      if (setup_done)
+        next_valid <= 1'b1;
+      if (info_valid && info_ready)
+        info_valid <= 1'b0;
+      if (switch_strip) begin
+        fetch_valid <= 1'b1;
+        next_valid <= 1'b0;
+        info_valid <= 1'b1;
+      end
+      if (allocate) begin
+        head_seq[ring] <= head_seq[ring] + 8'd1;
+        if (ring[1] ? head_slot[ring] == 5'd9 : head_slot[ring] == 5'd17)
+          head_slot[ring] <= '0;
+        else
+          head_slot[ring] <= head_slot[ring] + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (switch_strip) begin
+      band <= next_band;
+      luma_row <= next_row_first;
+      luma_last <= next_row_last;
+      chroma_row <= next_chroma_first;
+      chroma_last <= next_chroma_last;
+      beats <= band_beats > 13'd14 ? 4'd14 : band_beats[3:0];
+      info <= {next_band, next_row_first, next_row_last, next_chroma_first, next_chroma_last,
+               head_seq, head_slot};
+    end else if (allocate) begin
+      if (take_chroma)
+        chroma_row <= chroma_row + 11'd1;
+      else
+        luma_row <= luma_row + 12'd1;
+    end
+  end
+
+  // read requests, split at 4 KB
+  logic [31:0] row_address;
+  logic [11:0] request_row;
+  logic        request_chroma;
+  logic [4:0]  first_beats;
+  logic        split_pending;
+  logic [31:0] split_address;
+  logic [4:0]  split_beats;
+
+  assign request_row = take_chroma ? {1'b0, chroma_row} : luma_row;
+  assign request_chroma = take_chroma;
+  assign row_address = (request_chroma ? cfg.cap_c_base : cfg.cap_y_base)
+                       + request_row * cfg.stride_y + {19'b0, band, 5'b0};
+  assign first_beats = (8'd128 - {1'b0, row_address[11:5]}) < {4'b0, beats} ?
+                       5'(8'd128 - {1'b0, row_address[11:5]}) : {1'b0, beats};
+
+  assign request_busy = rd_req_valid || split_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      rd_req_valid <= 1'b0;
+      split_pending <= 1'b0;
+    end else begin
+      if (rd_req_valid && rd_req_ready) begin
+        rd_req_valid <= split_pending;
+        split_pending <= 1'b0;
+      end
+      if (allocate) begin
+        rd_req_valid <= 1'b1;
+        split_pending <= first_beats != {1'b0, beats};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      rd_req_addr <= row_address;
+      rd_req_beats <= first_beats;
+      split_address <= row_address + {first_beats, 5'b0};
+      split_beats <= {1'b0, beats} - first_beats;
+    end else if (rd_req_valid && rd_req_ready && split_pending) begin
+      rd_req_addr <= split_address;
+      rd_req_beats <= split_beats;
+    end
+  end
+
+  // rows in flight: ring and whether the row came in two bursts
+  localparam int ROWS = 64;
+  logic [2:0] row_queue [ROWS];
+  logic [5:0] queue_write;
+  logic [5:0] queue_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start)
+      queue_write <= '0;
+    else if (allocate)
+      queue_write <= queue_write + 6'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate)
+      row_queue[queue_write] <= {first_beats != {1'b0, beats}, ring};
+  end
+
+  // beat assembly
+  logic [1:0]   beat_ring;
+  logic         beat_split;
+  logic [3:0]   beat_count;
+  logic [1:0]   beat_phase;
+  logic         second_burst;
+  logic [255:0] held_beat;
+  logic         flush_pending;
+  logic [1:0]   flush_ring;
+  logic [3:0]   flush_word;
+  logic [3:0][4:0] fill_slot;
+  logic         accept;
+  logic         row_end;
+  logic [1:0][1:0][1:0] queue_count;
+  logic         room;
+
+  assign {beat_split, beat_ring} = row_queue[queue_read];
+  logic flush_room;
+  assign room = queue_count[beat_ring[0]][0] != 2'd2 && queue_count[beat_ring[0]][1] != 2'd2;
+  assign flush_room = queue_count[flush_ring[0]][0] != 2'd2 && queue_count[flush_ring[0]][1] != 2'd2;
+  assign rd_data_ready = !flush_pending && room && (queue_write != queue_read);
+  assign accept = rd_data_valid && rd_data_ready;
+  assign row_end = rd_data_last && (!beat_split || second_burst);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      queue_read <= '0;
+      beat_count <= '0;
+      beat_phase <= '0;
+      second_burst <= 1'b0;
+      flush_pending <= 1'b0;
+      fill_slot <= '0;
+    end else begin
+      if (flush_pending && flush_room)
+        flush_pending <= 1'b0;
+      if (accept) begin
+        if (rd_data_last)
+          second_burst <= !second_burst && beat_split;
+        if (row_end) begin
+          beat_count <= '0;
+          beat_phase <= '0;
+          queue_read <= queue_read + 6'd1;
+          flush_pending <= beat_phase == 2'd1;
+          if (beat_ring[1] ? fill_slot[beat_ring] == 5'd9 : fill_slot[beat_ring] == 5'd17)
+            fill_slot[beat_ring] <= '0;
+          else
+            fill_slot[beat_ring] <= fill_slot[beat_ring] + 5'd1;
+        end else begin
+          beat_count <= beat_count + 4'd1;
+          beat_phase <= beat_phase == 2'd2 ? 2'd0 : beat_phase + 2'd1;
+        end
+      end
+    end
+  end
+
+  // words of the current beat: one per bank of the row's parity
+  logic [3:0]      word_index;
+  logic [383:0]    window;
+  logic [239:0]    word_samples;
+  logic [1:0][119:0] word_lanes;
+  logic            word_valid;
+  logic            word_last;
+  logic [1:0]      word_ring;
+  logic [4:0]      word_slot;
+
+  // a flush emits the second word of a triple from the held beat alone
+  always_comb begin
+    window = {rd_data, held_beat[255:128]};
+    word_valid = 1'b0;
+    word_last = 1'b0;
+    word_index = '0;
+    word_ring = beat_ring;
+    word_slot = fill_slot[beat_ring];
+    word_samples = '0;
+    if (flush_pending) begin
+      word_valid = 1'b1;
+      word_last = 1'b1;
+      word_index = flush_word;
+      word_ring = flush_ring;
+      word_slot = fill_slot[flush_ring] == 5'd0 ? (flush_ring[1] ? 5'd9 : 5'd17) : fill_slot[flush_ring] - 5'd1;
+      for (int s = 0; s < 8; s++)
+        word_samples[10*s +: 10] = held_beat[128 + 16*s +: 10];
+    end else if (accept) begin
+      word_valid = beat_phase != 2'd0 || row_end;
+      word_last = row_end && beat_phase != 2'd1;
+      word_index = 4'(((beat_count / 3) << 1) + (beat_phase == 2'd2 ? 4'd1 : 4'd0));
+      if (beat_phase == 2'd0) begin
+        for (int s = 0; s < 16; s++)
+          word_samples[10*s +: 10] = rd_data[16*s +: 10];
+      end else if (beat_phase == 2'd1) begin
+        for (int s = 0; s < 16; s++)
+          word_samples[10*s +: 10] = held_beat[16*s +: 10];
+        for (int s = 0; s < 8; s++)
+          word_samples[160 + 10*s +: 10] = rd_data[16*s +: 10];
+      end else begin
+        for (int s = 0; s < 8; s++)
+          word_samples[10*s +: 10] = held_beat[128 + 16*s +: 10];
+        for (int s = 0; s < 16; s++)
+          word_samples[80 + 10*s +: 10] = rd_data[16*s +: 10];
+      end
+    end
+  end
+
+  // split 24 samples by column parity (luma) or by pair parity (chroma)
+  always_comb begin
+    for (int i = 0; i < 12; i++) begin
+      if (word_ring[1]) begin
+        word_lanes[0][10*i +: 10] = word_samples[10*(4*(i/2) + (i%2)) +: 10];
+        word_lanes[1][10*i +: 10] = word_samples[10*(4*(i/2) + 2 + (i%2)) +: 10];
+      end else begin
+        word_lanes[0][10*i +: 10] = word_samples[10*(2*i) +: 10];
+        word_lanes[1][10*i +: 10] = word_samples[10*(2*i + 1) +: 10];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      held_beat <= rd_data;
+      flush_ring <= beat_ring;
+      flush_word <= 4'(((beat_count / 3) << 1) + 4'd1);
+    end
+  end
+
+  // write queues, two entries per bank
+  typedef struct packed {
+    logic         write;
+    logic         last;
+    logic [1:0]   ring;
+    logic [7:0]   addr;
+    logic [119:0] data;
+  } entry_t;
+
+  entry_t [3:0][1:0] queue;
+  logic   [3:0][1:0] queue_fill;
+  logic   [3:0]      retire;
+  logic   [3:0]      push;
+  entry_t [1:0]      pushed;
+  logic   [7:0]      word_addr;
+
+  assign word_addr = (word_ring[1] ? 8'(CHROMA_BASE) : 8'd0) + 8'(word_slot * WORDS) + {4'b0, word_index};
+
+  for (genvar q = 0; q < 2; q++) begin : g_push
+    assign pushed[q] = '{write: word_index < 4'(WORDS), last: word_last, ring: word_ring,
+                         addr: word_addr, data: word_lanes[q]};
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic [1:0] count;
+    assign count = queue_fill[b];
+    assign push[b] = word_valid && (flush_pending ? flush_room : 1'b1) && word_ring[0] == b[1];
+    assign retire[b] = count != 2'd0 && (!queue[b][0].write || !read_busy[b]);
+    assign write_valid[b] = count != 2'd0 && queue[b][0].write && !read_busy[b];
+    assign write_addr[b] = queue[b][0].addr;
+    assign write_data[b] = {8'b0, queue[b][0].data};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || start)
+        queue_fill[b] <= '0;
+      else
+        queue_fill[b] <= count + 2'(push[b]) - 2'(retire[b]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (retire[b]) begin
+        queue[b][0] <= count == 2'd2 ? queue[b][1] : pushed[b[0]];
+        if (push[b] && count == 2'd2)
+          queue[b][1] <= pushed[b[0]];
+      end else if (push[b]) begin
+        if (count == 2'd0)
+          queue[b][0] <= pushed[b[0]];
+        else
+          queue[b][1] <= pushed[b[0]];
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_count
+    assign queue_count[p][0] = queue_fill[2*p];
+    assign queue_count[p][1] = queue_fill[2*p + 1];
+  end
+
+  // completed rows per ring: both banks of the parity have written the last word
+  logic [3:0][1:0][7:0] written_rows;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start)
+      written_rows <= '0;
+    else
+      for (int b = 0; b < 4; b++)
+        if (retire[b] && queue[b][0].last)
+          written_rows[queue[b][0].ring][b % 2] <= written_rows[queue[b][0].ring][b % 2] + 8'd1;
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : g_done
+    logic [7:0] difference;
+    assign difference = written_rows[r][0] - written_rows[r][1];
+    assign done_seq[r] = difference[7] ? written_rows[r][0] : written_rows[r][1];
+  end
+
+endmodule

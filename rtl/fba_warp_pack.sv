@@ -1,0 +1,131 @@
+// Output beats of one plane: four groups of four samples to a beat, bursts of up to
+// four beats that end at the row end of the strip or before a 4 KB boundary.
+module fba_warp_pack #(
+  parameter int DEPTH = 6
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         start,
+  input  logic [31:0]  base,
+  input  logic [15:0]  stride,
+  input  logic         in_valid,
+  input  logic [4:0]   in_index,
+  input  logic         in_last_group,
+  input  logic         in_last_row,
+  input  logic [39:0]  in_data,
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [31:0]  out_addr,
+  output logic [255:0] out_data,
+  output logic [31:0]  out_strb,
+  output logic         out_last,
+  output logic         credit,
+  output logic         idle
+);
+
+  // row and strip addresses
+  logic [31:0] strip_addr;
+  logic [31:0] row_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      strip_addr <= base;
+      row_addr <= base;
+    end else if (in_valid && in_last_group) begin
+      if (in_last_row) begin
+        strip_addr <= strip_addr + 32'd256;
+        row_addr <= strip_addr + 32'd256;
+      end else begin
+        row_addr <= row_addr + {16'b0, stride};
+      end
+    end
+  end
+
+  // beat assembly
+  logic [119:0] partial;
+  logic         beat_done;
+  logic [26:0]  beat_addr;
+  logic [1:0]   burst_count;
+  logic         burst_end;
+
+  assign beat_done = in_valid && (in_index[1:0] == 2'd3 || in_last_group);
+  assign beat_addr = row_addr[31:5] + {24'b0, in_index[4:2]};
+  assign burst_end = burst_count == 2'd3 || in_last_group || beat_addr[6:0] == 7'h7F;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start)
+      burst_count <= '0;
+    else if (beat_done)
+      burst_count <= burst_end ? 2'd0 : burst_count + 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid)
+      partial[40 * in_index[1:0] +: 40] <= in_data;
+  end
+
+  // beat queue
+  typedef struct packed {
+    logic [26:0]  addr;
+    logic [1:0]   groups;
+    logic         last;
+    logic [159:0] data;
+  } beat_t;
+
+  beat_t      queue [DEPTH];
+  beat_t      incoming;
+  logic [2:0] write_pointer;
+  logic [2:0] read_pointer;
+  logic [2:0] count;
+
+  always_comb begin
+    incoming.addr = beat_addr;
+    incoming.groups = in_index[1:0];
+    incoming.last = burst_end;
+    incoming.data = '0;
+    incoming.data[39:0] = in_index[1:0] == 2'd0 ? in_data : partial[39:0];
+    incoming.data[79:40] = in_index[1:0] == 2'd1 ? in_data : partial[79:40];
+    incoming.data[119:80] = in_index[1:0] == 2'd2 ? in_data : partial[119:80];
+    incoming.data[159:120] = in_data;
+  end
+
+  logic gclk;
+  fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(beat_done), .test_en(scan_en), .gclk(gclk));
+
+  always_ff @(posedge gclk) begin
+    queue[write_pointer] <= incoming;
+  end
+
+  assign out_valid = count != 3'd0;
+  assign credit = out_valid && out_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (beat_done)
+        write_pointer <= write_pointer == 3'(DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
+      if (credit)
+        read_pointer <= read_pointer == 3'(DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
+      count <= count + 3'(beat_done) - 3'(credit);
+    end
+  end
+
+  beat_t head;
+  assign head = queue[read_pointer];
+  assign out_addr = {head.addr, 5'b0};
+  assign out_last = head.last;
+
+  always_comb begin
+    for (int s = 0; s < 16; s++)
+      out_data[16*s +: 16] = {6'b0, head.data[10*s +: 10]};
+    for (int g = 0; g < 4; g++)
+      out_strb[8*g +: 8] = 2'(g) <= head.groups ? 8'hFF : 8'h00;
+  end
+
+  assign idle = count == 3'd0;
+
+endmodule

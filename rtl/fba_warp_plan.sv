@@ -1,0 +1,757 @@
+// Warp planner: turns model evaluations into groups of four output pixels and
+// schedules the tile reads for them. Each group gets its source coordinates by linear
+// interpolation between the evaluations at every eighth pixel, its taps clamped to the
+// strip's rows and band, and for each bank the held words it needs. A word already held
+// and at most three cycles old at commit is reused, other words are read into the held
+// set in one of the next two cycles, and the group is committed when every bank has its
+// reads placed, so that it can be selected exactly four cycles later.
+module fba_warp_plan
+  import fba_pkg::*;
+#(
+  parameter int CREDITS = 6
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  fba_cfg_t            cfg,
+  input  logic                start,
+
+  // model evaluations
+  output logic                eval_valid,
+  output logic [12:0]         eval_x,
+  output logic [12:0]         eval_y,
+  input  logic                eval_grant,
+  input  logic                result_valid,
+  input  logic signed [23:0]  result_xs,
+  input  logic signed [23:0]  result_ys,
+
+  // strip descriptions and ring state
+  input  logic                info_valid,
+  input  logic [105:0]        info,
+  output logic                info_ready,
+  output logic [3:0][7:0]     ref_seq,
+  input  logic [3:0][7:0]     done_seq,
+
+  // bank reads, one cycle ahead of the macro
+  output logic [3:0]          read_valid,
+  output logic [3:0][7:0]     read_addr,
+  output logic [3:0]          read_plane,
+  output logic [3:0][1:0]     read_entry,
+
+  // output space
+  input  logic                luma_credit,
+  input  logic                chroma_credit,
+
+  // committed groups
+  output logic                group_valid,
+  output logic [265:0]        group,
+  output logic                finished
+);
+
+  localparam int LUMA_SLOTS = 18;
+  localparam int CHROMA_SLOTS = 10;
+  localparam int WORDS = 9;
+  localparam int CHROMA_BASE = 162;
+
+  logic [12:0] width;
+  logic [12:0] height;
+  logic [5:0]  strips;
+  assign width  = cfg.width;
+  assign height = cfg.height;
+  assign strips = 6'((width + 13'd127) >> 7);
+
+  function automatic logic [5:0] group_count(input logic [5:0] strip, input logic [12:0] frame_width);
+    logic [10:0] remaining;
+    remaining = frame_width[12:2] - {strip, 5'b0};
+    return remaining > 11'd32 ? 6'd32 : remaining[5:0];
+  endfunction
+
+  // evaluation sequence: strips, rows, points x0 + 8j
+  logic [5:0]  eval_strip;
+  logic [11:0] eval_row;
+  logic [4:0]  eval_point;
+  logic        eval_done;
+  logic [3:0]  eval_used;
+  logic [4:0]  eval_points;
+  logic [5:0]  eval_groups;
+  logic [1:0]  pops;
+
+  assign eval_groups = group_count(eval_strip, width);
+  assign eval_points = 5'((eval_groups - 6'd1) >> 1) + 5'd2;
+  assign eval_valid = !eval_done && eval_used < 4'd8;
+  assign eval_x = {eval_strip, 7'b0} + {5'b0, eval_point, 3'b0};
+  assign eval_y = {1'b0, eval_row};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eval_strip <= '0;
+      eval_row <= '0;
+      eval_point <= '0;
+      eval_done <= 1'b1;
+      eval_used <= '0;
+    end else if (start) begin
+      eval_strip <= '0;
+      eval_row <= '0;
+      eval_point <= '0;
+      eval_done <= 1'b0;
+      eval_used <= '0;
+    end else begin
+      eval_used <= eval_used + 4'(eval_valid && eval_grant) - 4'(pops);
+      if (eval_valid && eval_grant) begin
+        if (eval_point == eval_points - 5'd1) begin
+          eval_point <= '0;
+          if (eval_row == 12'(height - 13'd1)) begin
+            eval_row <= '0;
+            eval_strip <= eval_strip + 6'd1;
+            eval_done <= eval_strip == strips - 6'd1;
+          end else begin
+            eval_row <= eval_row + 12'd1;
+          end
+        end else begin
+          eval_point <= eval_point + 5'd1;
+        end
+      end
+    end
+  end
+
+  // evaluation queue, read one or two at a time
+  logic [47:0] results [8];
+  logic [2:0]  result_write;
+  logic [2:0]  result_read;
+  logic [3:0]  result_count;
+  logic [47:0] head0;
+  logic [47:0] head1;
+
+  assign head0 = results[result_read];
+  assign head1 = results[result_read + 3'd1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      result_write <= '0;
+      result_read <= '0;
+      result_count <= '0;
+    end else begin
+      result_write <= result_write + 3'(result_valid);
+      result_read <= result_read + 3'(pops);
+      result_count <= result_count + 4'(result_valid) - 4'(pops);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid)
+      results[result_write] <= {result_xs, result_ys};
+  end
+
+  // strip descriptions by strip parity
+  logic [1:0][105:0] strip_info;
+  logic [1:0]        strip_known;
+  logic              receive_parity;
+  logic              release_info;
+  logic              release_parity;
+
+  assign info_ready = !strip_known[receive_parity];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      strip_known <= '0;
+      receive_parity <= 1'b0;
+    end else begin
+      if (info_valid && info_ready) begin
+        strip_known[receive_parity] <= 1'b1;
+        receive_parity <= !receive_parity;
+      end
+      if (release_info)
+        strip_known[release_parity] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (info_valid && info_ready)
+      strip_info[receive_parity] <= info;
+  end
+
+  // front pipeline control
+  logic advance;
+  logic commit;
+  logic p0_valid;
+  logic p1_valid;
+  logic p2_valid;
+  logic p3_valid;
+
+  // interpolation state
+  logic [5:0]  group_strip;
+  logic [11:0] group_row;
+  logic [4:0]  group_index;
+  logic        pair_ready;
+  logic        pair_row_start;
+  logic        groups_done;
+  logic signed [23:0] left_xs;
+  logic signed [23:0] left_ys;
+  logic signed [23:0] right_xs;
+  logic signed [23:0] right_ys;
+  logic signed [23:0] row_min;
+  logic signed [23:0] previous_min;
+  logic [5:0]  row_groups;
+  logic        emit;
+  logic        last_group;
+  logic signed [23:0] head0_ys;
+  logic signed [23:0] head1_ys;
+  logic signed [23:0] pair_min;
+
+  assign row_groups = group_count(group_strip, width);
+  assign last_group = {1'b0, group_index} == row_groups - 6'd1;
+  assign emit = advance && pair_ready && !groups_done && strip_known[group_strip[0]];
+  assign head0_ys = head0[23:0];
+  assign head1_ys = head1[23:0];
+  assign pair_min = head0_ys < head1_ys ? head0_ys : head1_ys;
+
+  always_comb begin
+    pops = 2'd0;
+    if (emit) begin
+      if (last_group)
+        pops = (group_row != 12'(height - 13'd1) || group_strip != strips - 6'd1) && result_count >= 4'd2 ? 2'd2 : 2'd0;
+      else if (group_index[0])
+        pops = result_count >= 4'd1 ? 2'd1 : 2'd0;
+    end else if (!pair_ready && !groups_done) begin
+      if (pair_row_start)
+        pops = result_count >= 4'd2 ? 2'd2 : 2'd0;
+      else
+        pops = result_count >= 4'd1 ? 2'd1 : 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_strip <= '0;
+      group_row <= '0;
+      group_index <= '0;
+      pair_ready <= 1'b0;
+      pair_row_start <= 1'b1;
+      groups_done <= 1'b1;
+    end else if (start) begin
+      group_strip <= '0;
+      group_row <= '0;
+      group_index <= '0;
+      pair_ready <= 1'b0;
+      pair_row_start <= 1'b1;
+      groups_done <= 1'b0;
+    end else begin
+      if (emit) begin
+        if (last_group) begin
+          group_index <= '0;
+          pair_row_start <= 1'b1;
+          pair_ready <= pops == 2'd2;
+          if (group_row == 12'(height - 13'd1)) begin
+            group_row <= '0;
+            group_strip <= group_strip + 6'd1;
+            groups_done <= group_strip == strips - 6'd1;
+          end else begin
+            group_row <= group_row + 12'd1;
+          end
+        end else begin
+          group_index <= group_index + 5'd1;
+          if (group_index[0]) begin
+            pair_row_start <= 1'b0;
+            pair_ready <= pops == 2'd1;
+          end
+        end
+      end else if (pops != 2'd0) begin
+        pair_ready <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pops == 2'd2) begin
+      left_xs <= head0[47:24];
+      left_ys <= head0_ys;
+      right_xs <= head1[47:24];
+      right_ys <= head1_ys;
+      row_min <= pair_min;
+    end else if (pops == 2'd1) begin
+      left_xs <= right_xs;
+      left_ys <= right_ys;
+      right_xs <= head0[47:24];
+      right_ys <= head0_ys;
+      row_min <= head0_ys < row_min ? head0_ys : row_min;
+    end
+    if (emit && last_group)
+      previous_min <= row_min;
+  end
+
+  // stage 0: interpolated coordinates
+  typedef struct packed {
+    logic        strip_bit;
+    logic        first_strip;
+    logic        first_group;
+    logic        last_group;
+    logic        first_row;
+    logic        last_row;
+    logic        last_pair_row;
+    logic        last_strip;
+    logic        even_row;
+    logic [4:0]  index;
+  } flags_t;
+
+  flags_t p0_flags;
+  logic signed [23:0] p0_min;
+  logic signed [3:0][23:0] p0_xs;
+  logic signed [3:0][23:0] p0_ys;
+  logic signed [24:0] step_xs;
+  logic signed [24:0] step_ys;
+
+  assign step_xs = 25'(right_xs) - 25'(left_xs);
+  assign step_ys = 25'(right_ys) - 25'(left_ys);
+
+  logic gclk;
+  fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(advance), .test_en(scan_en), .gclk(gclk));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start)
+      p0_valid <= 1'b0;
+    else if (advance)
+      p0_valid <= emit;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (emit) begin
+      p0_flags <= '{strip_bit: group_strip[0], first_strip: group_strip == 6'd0,
+                    first_group: group_index == 5'd0, last_group: last_group,
+                    first_row: group_row == 12'd0, last_row: group_row == 12'(height - 13'd1),
+                    last_pair_row: group_row == 12'(height - 13'd2),
+                    last_strip: group_strip == strips - 6'd1, even_row: !group_row[0],
+                    index: group_index};
+      p0_min <= previous_min;
+      for (int i = 0; i < 4; i++) begin
+        p0_xs[i] <= left_xs + 24'((step_xs * $signed({1'b0, group_index[0], 2'(i)})) >>> 3);
+        p0_ys[i] <= left_ys + 24'((step_ys * $signed({1'b0, group_index[0], 2'(i)})) >>> 3);
+      end
+    end
+  end
+
+  // stage 1: taps clamped to the strip's rows and band
+  logic [105:0] p0_info;
+  logic [11:0]  band_column;
+  logic [11:0]  band_last;
+  logic [11:0]  row_first;
+  logic [11:0]  row_last;
+  logic [10:0]  chroma_first;
+  logic [10:0]  chroma_last;
+  logic [10:0]  pair_first;
+  logic [10:0]  pair_last;
+
+  assign p0_info = strip_info[p0_flags.strip_bit];
+  assign band_column = {p0_info[105:98], 4'b0};
+  assign row_first = p0_info[97:86];
+  assign row_last = p0_info[85:74];
+  assign chroma_first = p0_info[73:63];
+  assign chroma_last = p0_info[62:52];
+  assign band_last = band_column + 12'd215 > 12'(width - 13'd1) ? 12'(width - 13'd1) : band_column + 12'd215;
+  assign pair_first = {p0_info[105:98], 3'b0};
+  assign pair_last = pair_first + 11'd107 > 11'(width[12:1] - 12'd1) ? 11'(width[12:1] - 12'd1) : pair_first + 11'd107;
+
+  function automatic logic [11:0] clamp(input logic signed [16:0] value, input logic [11:0] low, input logic [11:0] high);
+    if (value < $signed({5'b0, low}))
+      return low;
+    else if (value > $signed({5'b0, high}))
+      return high;
+    else
+      return value[11:0];
+  endfunction
+
+  flags_t p1_flags;
+  logic signed [23:0] p1_min;
+  logic [3:0][11:0] p1_row0;
+  logic [3:0][11:0] p1_row1;
+  logic [3:0][7:0]  p1_col0;
+  logic [3:0][7:0]  p1_col1;
+  logic [3:0][7:0]  p1_fx;
+  logic [3:0][7:0]  p1_fy;
+  logic [1:0][10:0] p1_crow0;
+  logic [1:0][10:0] p1_crow1;
+  logic [1:0][6:0]  p1_ccol0;
+  logic [1:0][6:0]  p1_ccol1;
+  logic [1:0][7:0]  p1_cfx;
+  logic [1:0][7:0]  p1_cfy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start)
+      p1_valid <= 1'b0;
+    else if (advance)
+      p1_valid <= p0_valid;
+  end
+
+  always_ff @(posedge gclk) begin
+    p1_flags <= p0_flags;
+    p1_min <= p0_min;
+    for (int i = 0; i < 4; i++) begin
+      p1_row0[i] <= clamp(17'($signed(p0_ys[i]) >>> 8), row_first, row_last);
+      p1_row1[i] <= clamp(17'($signed(p0_ys[i]) >>> 8) + 17'sd1, row_first, row_last);
+      p1_col0[i] <= 8'(clamp(17'($signed(p0_xs[i]) >>> 8), band_column, band_last) - band_column);
+      p1_col1[i] <= 8'(clamp(17'($signed(p0_xs[i]) >>> 8) + 17'sd1, band_column, band_last) - band_column);
+      p1_fx[i] <= p0_xs[i][7:0];
+      p1_fy[i] <= p0_ys[i][7:0];
+    end
+    for (int k = 0; k < 2; k++) begin
+      p1_crow0[k] <= 11'(clamp(17'($signed(p0_ys[2*k]) >>> 9), {1'b0, chroma_first}, {1'b0, chroma_last}));
+      p1_crow1[k] <= 11'(clamp(17'($signed(p0_ys[2*k]) >>> 9) + 17'sd1, {1'b0, chroma_first}, {1'b0, chroma_last}));
+      p1_ccol0[k] <= 7'(clamp(17'($signed(p0_xs[2*k]) >>> 9), {1'b0, pair_first}, {1'b0, pair_last}) - {1'b0, pair_first});
+      p1_ccol1[k] <= 7'(clamp(17'($signed(p0_xs[2*k]) >>> 9) + 17'sd1, {1'b0, pair_first}, {1'b0, pair_last}) - {1'b0, pair_first});
+      p1_cfx[k] <= p0_xs[2*k][8:1];
+      p1_cfy[k] <= p0_ys[2*k][8:1];
+    end
+  end
+
+  // ring references: the oldest row each ring may still be asked for
+  logic [3:0][11:0] ref_row;
+  logic [3:0][4:0]  ref_slot;
+  logic             ref_strip;
+  logic [3:0][11:0] ref_target;
+
+  // stage 2: held words needed per bank
+  logic [105:0]     p1_info;
+  logic [3:0][11:0] base_row;
+  logic [3:0][7:0]  base_seq;
+  logic [3:0][4:0]  base_slot;
+  logic [3:0][11:0] use_row;
+  logic [3:0][7:0]  use_seq;
+  logic [3:0][4:0]  use_slot;
+
+  assign p1_info = strip_info[p1_flags.strip_bit];
+
+  for (genvar r = 0; r < 4; r++) begin : g_base
+    logic [11:0] first;
+    assign first = r < 2 ? p1_info[97:86] : {1'b0, p1_info[73:63]};
+    assign base_row[r] = first + 12'(first[0] ^ r[0]);
+    assign base_seq[r] = p1_info[20 + 8*r +: 8];
+    assign base_slot[r] = p1_info[5*r +: 5];
+    assign use_row[r] = p1_flags.strip_bit == ref_strip ? ref_row[r] : base_row[r];
+    assign use_seq[r] = p1_flags.strip_bit == ref_strip ? ref_seq[r] : base_seq[r];
+    assign use_slot[r] = p1_flags.strip_bit == ref_strip ? ref_slot[r] : base_slot[r];
+  end
+
+  typedef struct packed {
+    logic        need;
+    logic [16:0] tag;
+    logic [7:0]  addr;
+    logic [7:0]  seq;
+  } need_t;
+
+  need_t [3:0][1:0][3:0] p2_need;
+  flags_t p2_flags;
+  logic signed [23:0] p2_min;
+  logic [3:0][3:0][5:0] p2_luma_pick;
+  logic [3:0][3:0]      p2_luma_parity;
+  logic [3:0][15:0]     p2_luma_fraction;
+  logic [1:0][3:0][4:0] p2_chroma_pick;
+  logic [1:0][3:0]      p2_chroma_parity;
+  logic [1:0][15:0]     p2_chroma_fraction;
+
+  need_t [3:0][1:0][3:0] need_next;
+  logic [3:0][3:0][5:0]  luma_pick;
+  logic [1:0][3:0][4:0]  chroma_pick;
+
+  always_comb begin
+    need_next = '0;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 3; i >= 0; i--) begin
+        logic [11:0] row;
+        logic [7:0]  col;
+        logic [6:0]  column;
+        logic [3:0]  word;
+        logic [3:0]  lane;
+        logic signed [12:0] distance;
+        logic [4:0]  offset;
+        logic [5:0]  slot;
+        logic [1:0]  entry;
+        logic        wanted;
+        wanted = (p1_row0[i][0] == b[1] || p1_row1[i][0] == b[1]) && (p1_col0[i][0] == b[0] || p1_col1[i][0] == b[0]);
+        row = p1_row0[i][0] == b[1] ? p1_row0[i] : p1_row1[i];
+        col = p1_col0[i][0] == b[0] ? p1_col0[i] : p1_col1[i];
+        column = col[7:1];
+        word = 4'(column / 7'd12);
+        lane = 4'(column % 7'd12);
+        distance = $signed({1'b0, row}) - $signed({1'b0, use_row[b >> 1]});
+        offset = distance < 0 ? 5'd0 : distance > 13'sd35 ? 5'd17 : 5'(distance >>> 1);
+        slot = 6'(use_slot[b >> 1]) + 6'(offset);
+        if (slot >= 6'(LUMA_SLOTS))
+          slot = slot - 6'(LUMA_SLOTS);
+        entry = {row[1], word[0]};
+        luma_pick[i][b] = {entry, lane};
+        if (wanted) begin
+          need_next[b][0][entry].need = 1'b1;
+          need_next[b][0][entry].tag = {p1_flags.strip_bit, row, word};
+          need_next[b][0][entry].addr = 8'(slot * WORDS) + {4'b0, word};
+          need_next[b][0][entry].seq = use_seq[b >> 1] + {3'b0, offset};
+        end
+      end
+      for (int k = 1; k >= 0; k--) begin
+        logic [10:0] row;
+        logic [6:0]  col;
+        logic [5:0]  column;
+        logic [3:0]  word;
+        logic [2:0]  lane;
+        logic signed [12:0] distance;
+        logic [4:0]  offset;
+        logic [5:0]  slot;
+        logic [1:0]  entry;
+        logic        wanted;
+        wanted = p1_flags.even_row && (p1_crow0[k][0] == b[1] || p1_crow1[k][0] == b[1])
+                 && (p1_ccol0[k][0] == b[0] || p1_ccol1[k][0] == b[0]);
+        row = p1_crow0[k][0] == b[1] ? p1_crow0[k] : p1_crow1[k];
+        col = p1_ccol0[k][0] == b[0] ? p1_ccol0[k] : p1_ccol1[k];
+        column = col[6:1];
+        word = 4'(column / 6'd6);
+        lane = 3'(column % 6'd6);
+        distance = $signed({2'b0, row}) - $signed({1'b0, use_row[2 + (b >> 1)]});
+        offset = distance < 0 ? 5'd0 : distance > 13'sd19 ? 5'd9 : 5'(distance >>> 1);
+        slot = 6'(use_slot[2 + (b >> 1)]) + 6'(offset);
+        if (slot >= 6'(CHROMA_SLOTS))
+          slot = slot - 6'(CHROMA_SLOTS);
+        entry = {row[1], word[0]};
+        chroma_pick[k][b] = {entry, lane};
+        if (wanted) begin
+          need_next[b][1][entry].need = 1'b1;
+          need_next[b][1][entry].tag = {p1_flags.strip_bit, 1'b0, row, word};
+          need_next[b][1][entry].addr = 8'(CHROMA_BASE) + 8'(slot * WORDS) + {4'b0, word};
+          need_next[b][1][entry].seq = use_seq[2 + (b >> 1)] + {3'b0, offset};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start)
+      p2_valid <= 1'b0;
+    else if (advance)
+      p2_valid <= p1_valid;
+  end
+
+  always_ff @(posedge gclk) begin
+    p2_flags <= p1_flags;
+    p2_min <= p1_min;
+    p2_need <= need_next;
+    p2_luma_pick <= luma_pick;
+    p2_chroma_pick <= chroma_pick;
+    for (int i = 0; i < 4; i++) begin
+      p2_luma_parity[i] <= {p1_row0[i][0], p1_row1[i][0], p1_col0[i][0], p1_col1[i][0]};
+      p2_luma_fraction[i] <= {p1_fx[i], p1_fy[i]};
+    end
+    for (int k = 0; k < 2; k++) begin
+      p2_chroma_parity[k] <= {p1_crow0[k][0], p1_crow1[k][0], p1_ccol0[k][0], p1_ccol1[k][0]};
+      p2_chroma_fraction[k] <= {p1_cfx[k], p1_cfy[k]};
+    end
+  end
+
+  // stage 3: held words, read placement and commit
+  logic [3:0][1:0][3:0][16:0] held_tag;
+  logic [3:0][1:0][3:0][2:0]  held_age;
+  logic [3:0][1:0][3:0]       held_used;
+
+  typedef struct packed {
+    logic       valid;
+    logic [7:0] addr;
+    logic       plane;
+    logic [1:0] entry;
+  } read_t;
+
+  read_t [3:0] reserved;
+  read_t [3:0] first_slot;
+  read_t [3:0] second_slot;
+  logic  [3:0] bank_ready;
+  logic  [3:0] bank_present;
+  logic  [2:0] luma_space;
+  logic  [2:0] chroma_space;
+  logic        space;
+  logic        go;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [7:0] miss;
+      logic [7:0] hazard;
+      logic [2:0] first;
+      logic [2:0] second;
+      logic [1:0] count;
+      bank_present[b] = 1'b1;
+      miss = '0;
+      hazard = '0;
+      for (int n = 0; n < 8; n++) begin
+        need_t want;
+        logic  hit;
+        logic [7:0] ahead;
+        want = p2_need[b][n / 4][n % 4];
+        hit = held_tag[b][n / 4][n % 4] == want.tag && held_age[b][n / 4][n % 4] <= 3'd5;
+        ahead = done_seq[2 * (n / 4) + (b >> 1)] - want.seq;
+        if (want.need && (ahead == 8'd0 || ahead[7]))
+          bank_present[b] = 1'b0;
+        miss[n] = want.need && !hit;
+        hazard[n] = held_used[b][n / 4][n % 4] && held_tag[b][n / 4][n % 4] != want.tag;
+      end
+      first = '0;
+      second = '0;
+      count = '0;
+      for (int n = 7; n >= 0; n--) begin
+        if (miss[n]) begin
+          second = first;
+          first = 3'(n);
+        end
+      end
+      for (int n = 0; n < 8; n++)
+        if (miss[n] && count != 2'd3)
+          count = count + 2'd1;
+      first_slot[b] = '0;
+      second_slot[b] = '0;
+      bank_ready[b] = 1'b1;
+      if (count == 2'd1) begin
+        if (!hazard[first] && !reserved[b].valid)
+          first_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, first[2], first[1:0]};
+        else
+          second_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, first[2], first[1:0]};
+      end else if (count != 2'd0) begin
+        if (!reserved[b].valid && !(hazard[first] && hazard[second])) begin
+          if (hazard[first]) begin
+            second_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, first[2], first[1:0]};
+            first_slot[b] = '{1'b1, p2_need[b][second[2]][second[1:0]].addr, second[2], second[1:0]};
+          end else begin
+            first_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, first[2], first[1:0]};
+            second_slot[b] = '{1'b1, p2_need[b][second[2]][second[1:0]].addr, second[2], second[1:0]};
+          end
+          bank_ready[b] = count == 2'd2;
+        end else begin
+          second_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, first[2], first[1:0]};
+          bank_ready[b] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign space = (p2_flags.index[1:0] != 2'd0 || luma_space != 3'd0)
+              && (p2_flags.index[1:0] != 2'd0 || !p2_flags.even_row || chroma_space != 3'd0);
+  assign go = p3_valid && (&bank_present) && space;
+  assign commit = go && (&bank_ready);
+  assign advance = !p3_valid || commit;
+  assign p3_valid = p2_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      held_age <= '1;
+      held_used <= '0;
+      reserved <= '0;
+      read_valid <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        for (int n = 0; n < 8; n++) begin
+          if (go && first_slot[b].valid && {first_slot[b].plane, first_slot[b].entry} == 3'(n))
+            held_age[b][n / 4][n % 4] <= 3'd2;
+          else if (go && second_slot[b].valid && {second_slot[b].plane, second_slot[b].entry} == 3'(n))
+            held_age[b][n / 4][n % 4] <= 3'd1;
+          else if (held_age[b][n / 4][n % 4] != 3'd7)
+            held_age[b][n / 4][n % 4] <= held_age[b][n / 4][n % 4] + 3'd1;
+          held_used[b][n / 4][n % 4] <= commit && p2_need[b][n / 4][n % 4].need;
+        end
+        if (reserved[b].valid) begin
+          read_valid[b] <= 1'b1;
+          reserved[b] <= go ? second_slot[b] : '0;
+        end else begin
+          read_valid[b] <= go && first_slot[b].valid;
+          reserved[b] <= go ? second_slot[b] : '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      for (int n = 0; n < 8; n++)
+        if (go && ((first_slot[b].valid && {first_slot[b].plane, first_slot[b].entry} == 3'(n))
+                || (second_slot[b].valid && {second_slot[b].plane, second_slot[b].entry} == 3'(n))))
+          held_tag[b][n / 4][n % 4] <= p2_need[b][n / 4][n % 4].tag;
+      if (reserved[b].valid) begin
+        read_addr[b] <= reserved[b].addr;
+        read_plane[b] <= reserved[b].plane;
+        read_entry[b] <= reserved[b].entry;
+      end else begin
+        read_addr[b] <= first_slot[b].addr;
+        read_plane[b] <= first_slot[b].plane;
+        read_entry[b] <= first_slot[b].entry;
+      end
+    end
+  end
+
+  // output space, counted in beats
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      luma_space <= 3'(CREDITS);
+      chroma_space <= 3'(CREDITS);
+    end else begin
+      luma_space <= luma_space + 3'(luma_credit) - 3'(commit && p2_flags.index[1:0] == 2'd0);
+      chroma_space <= chroma_space + 3'(chroma_credit) - 3'(commit && p2_flags.index[1:0] == 2'd0 && p2_flags.even_row);
+    end
+  end
+
+  // reference update at the first group of every row, reload at every strip
+  logic signed [16:0] target_luma;
+  logic signed [16:0] target_chroma;
+  assign target_luma = 17'(p2_min >>> 8) - 17'sd1;
+  assign target_chroma = 17'(p2_min >>> 9) - 17'sd1;
+  assign release_info = commit && p2_flags.first_group && p2_flags.first_row && !p2_flags.first_strip;
+  assign release_parity = !p2_flags.strip_bit;
+
+  logic [105:0] p2_info;
+  assign p2_info = strip_info[p2_flags.strip_bit];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      ref_strip <= 1'b1;
+      ref_row <= '0;
+      ref_seq <= '0;
+      ref_slot <= '0;
+      ref_target <= '0;
+    end else if (commit && p2_flags.first_group && p2_flags.first_row) begin
+      ref_strip <= p2_flags.strip_bit;
+      for (int r = 0; r < 4; r++) begin
+        logic [11:0] first;
+        first = r < 2 ? p2_info[97:86] : {1'b0, p2_info[73:63]};
+        ref_row[r] <= first + 12'(first[0] ^ r[0]);
+        ref_seq[r] <= p2_info[20 + 8*r +: 8];
+        ref_slot[r] <= p2_info[5*r +: 5];
+        ref_target[r] <= '0;
+      end
+    end else begin
+      if (commit && p2_flags.first_group) begin
+        ref_target[0] <= target_luma < 0 ? 12'd0 : target_luma[11:0];
+        ref_target[1] <= target_luma < 0 ? 12'd0 : target_luma[11:0];
+        ref_target[2] <= target_chroma < 0 ? 12'd0 : target_chroma[11:0];
+        ref_target[3] <= target_chroma < 0 ? 12'd0 : target_chroma[11:0];
+      end
+      for (int r = 0; r < 4; r++) begin
+        if (ref_row[r] + 12'd2 <= ref_target[r] && ref_seq[r] != done_seq[r]) begin
+          ref_row[r] <= ref_row[r] + 12'd2;
+          ref_seq[r] <= ref_seq[r] + 8'd1;
+          ref_slot[r] <= ref_slot[r] == 5'(r < 2 ? LUMA_SLOTS - 1 : CHROMA_SLOTS - 1) ? 5'd0 : ref_slot[r] + 5'd1;
+        end
+      end
+    end
+  end
+
+  // committed group
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      group_valid <= 1'b0;
+      finished <= 1'b0;
+    end else begin
+      group_valid <= commit;
+      if (commit && p2_flags.last_group && p2_flags.last_row && p2_flags.last_strip)
+        finished <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit)
+      group <= {p2_flags.even_row, p2_flags.index, p2_flags.last_group, p2_flags.last_row, p2_flags.last_pair_row,
+                p2_flags.last_strip,
+                p2_luma_pick, p2_luma_parity, p2_luma_fraction,
+                p2_chroma_pick, p2_chroma_parity, p2_chroma_fraction};
+  end
+
+endmodule

@@ -1,0 +1,4 @@
+# Warp unit test
+.PHONY: test
+test:
+	python3 run.py

@@ -1,0 +1,349 @@
+// Unit testbench of the warp: behavioural DRAM behind read client 3, stalling write sinks
+module tb_warp;
+  import fba_pkg::*;
+
+  localparam int MEM_WORDS = 1 << 21;
+  localparam logic [31:0] CAP_Y = 32'h0000_0000;
+  localparam logic [31:0] CAP_C = 32'h0008_0000;
+  localparam logic [31:0] OUT_Y = 32'h0010_0000;
+  localparam logic [31:0] OUT_C = 32'h0018_0000;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #5 clk = !clk;
+
+  fba_cfg_t   cfg;
+  fba_model_t model;
+  logic       start;
+  logic       done;
+  logic [2:0] written;
+
+  logic         rd_req_valid;
+  logic         rd_req_ready;
+  logic [31:0]  rd_req_addr;
+  logic [4:0]   rd_req_beats;
+  logic         rd_data_valid;
+  logic         rd_data_ready;
+  logic [255:0] rd_data;
+  logic         rd_data_last;
+  logic         luma_valid;
+  logic         luma_ready;
+  logic [31:0]  luma_addr;
+  logic [255:0] luma_data;
+  logic [31:0]  luma_strb;
+  logic         luma_last;
+  logic         chroma_valid;
+  logic         chroma_ready;
+  logic [31:0]  chroma_addr;
+  logic [255:0] chroma_data;
+  logic [31:0]  chroma_strb;
+  logic         chroma_last;
+
+  fba_warp dut (.*, .scan_en(1'b0));
+
+  logic [15:0] dram [MEM_WORDS];
+
+  int width;
+  int height;
+  int stride;
+  int latency;
+  int gap_percent;
+  int stall_percent;
+  int seed;
+  longint cycle;
+  int errors;
+
+  // read client: requests queued with their arrival time, beats in order
+  typedef struct {
+    logic [31:0] addr;
+    int          beats;
+    longint      due;
+  } request_t;
+
+  request_t requests[$];
+  longint   last_due;
+  int       beat;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && rd_req_valid && rd_req_ready) begin
+      request_t r;
+      longint due;
+      if (rd_req_addr[4:0] != 0 || rd_req_beats == 0 || rd_req_beats > 16)
+        begin $display("ERROR bad request %h %0d", rd_req_addr, rd_req_beats); errors++; end
+      if ((rd_req_addr & 32'hFFF) + 32 * rd_req_beats > 4096)
+        begin $display("ERROR request crosses 4 KB %h %0d", rd_req_addr, rd_req_beats); errors++; end
+      due = cycle + 1 + $urandom_range(latency);
+      if (due < last_due)
+        due = last_due;
+      last_due = due;
+      r.addr = rd_req_addr;
+      r.beats = rd_req_beats;
+      r.due = due;
+      requests.push_back(r);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_req_ready <= $urandom_range(99) >= 10;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_data_valid <= 1'b0;
+      beat <= 0;
+    end else begin
+      if (rd_data_valid && rd_data_ready) begin
+        rd_data_valid <= 1'b0;
+        if (rd_data_last) begin
+          void'(requests.pop_front());
+          beat <= 0;
+        end else begin
+          beat <= beat + 1;
+        end
+      end
+      if ((!rd_data_valid || rd_data_ready) && requests.size() != 0 && requests[0].due <= cycle
+          && $urandom_range(99) >= gap_percent) begin
+        int b;
+        logic [31:0] a;
+        b = (rd_data_valid && rd_data_ready) ? (rd_data_last ? -1 : beat + 1) : beat;
+        if (b >= 0) begin
+          a = requests[0].addr + 32 * b;
+          for (int s = 0; s < 16; s++)
+            rd_data[16*s +: 16] <= dram[(a >> 1) + s];
+          rd_data_last <= b == requests[0].beats - 1;
+          rd_data_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // write sinks with burst checks
+  int burst_beats [2];
+  logic [31:0] burst_next [2];
+
+  task automatic sink(input int stream, input logic [31:0] addr, input logic [255:0] data,
+                      input logic [31:0] strb, input logic last);
+    if (addr[4:0] != 0)
+      begin $display("ERROR unaligned beat %h", addr); errors++; end
+    if (burst_beats[stream] != 0 && addr != burst_next[stream])
+      begin $display("ERROR beat %h not after %h", addr, burst_next[stream]); errors++; end
+    if (burst_beats[stream] != 0 && addr[11:0] == 0)
+      begin $display("ERROR burst crosses 4 KB at %h", addr); errors++; end
+    burst_beats[stream] = last ? 0 : burst_beats[stream] + 1;
+    if (burst_beats[stream] >= 4)
+      begin $display("ERROR burst longer than 4 beats at %h", addr); errors++; end
+    burst_next[stream] = addr + 32;
+    for (int s = 0; s < 16; s++) begin
+      if (strb[2*s] != strb[2*s + 1])
+        begin $display("ERROR split sample strobe %h", addr); errors++; end
+      if (strb[2*s])
+        dram[(addr >> 1) + s] = data[16*s +: 16];
+    end
+  endtask
+
+  always_ff @(posedge clk) begin
+    luma_ready <= $urandom_range(99) >= stall_percent;
+    chroma_ready <= $urandom_range(99) >= stall_percent;
+    if (rst_n && luma_valid && luma_ready)
+      sink(0, luma_addr, luma_data, luma_strb, luma_last);
+    if (rst_n && chroma_valid && chroma_ready)
+      sink(1, chroma_addr, chroma_data, chroma_strb, chroma_last);
+  end
+
+  // throughput
+  longint pixels;
+  longint first_write;
+  longint last_write;
+
+  always_ff @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (written != 0) begin
+      if (pixels == 0)
+        first_write <= cycle;
+      last_write <= cycle;
+      pixels <= pixels + written;
+    end
+  end
+
+  // tile store rule: reads hit written, unreleased rows only, and a slot is refilled
+  // no sooner than nine cycles after its last read
+  longint ring_done [4];
+  longint ring_tail [4];
+  longint ring_head [4];
+  longint slot_read [4][18];
+  logic [7:0] seen_done [4];
+  logic [7:0] seen_tail [4];
+
+  function automatic int capacity(input int ring);
+    return ring < 2 ? 18 : 10;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int r = 0; r < 4; r++) begin
+        ring_done[r] <= ring_done[r] + 8'(dut.done_seq[r] - seen_done[r]);
+        ring_tail[r] <= ring_tail[r] + 8'(dut.u_fetch.tail_seq[r] - seen_tail[r]);
+        seen_done[r] <= dut.done_seq[r];
+        seen_tail[r] <= dut.u_fetch.tail_seq[r];
+      end
+      for (int b = 0; b < 4; b++) begin
+        logic [7:0] a;
+        int ring;
+        int slot;
+        a = dut.read_valid[b] ? dut.read_addr[b] : dut.write_addr[b];
+        ring = (a >= 162 ? 2 : 0) + b / 2;
+        slot = (a >= 162 ? a - 162 : a) / 9;
+        if (dut.read_valid[b]) begin
+          longint oldest;
+          oldest = ring_tail[ring];
+          if (!((slot - (oldest % capacity(ring)) + capacity(ring)) % capacity(ring) < ring_done[ring] - oldest)) begin
+            $display("ERROR cycle %0d bank %0d reads slot %0d of ring %0d outside its live rows", cycle, b, slot, ring);
+            errors++;
+          end
+          slot_read[ring][slot] <= cycle;
+        end else if (dut.write_valid[b]) begin
+          if (cycle - slot_read[ring][slot] < 9 && slot_read[ring][slot] != 0) begin
+            $display("ERROR cycle %0d refill of ring %0d slot %0d %0d cycles after a read", cycle, ring, slot,
+                     cycle - slot_read[ring][slot]);
+            errors++;
+          end
+        end
+      end
+    end
+  end
+
+  // every word is selected at most seven cycles after its read, so the pixel leaves
+  // at most nine cycles after the address
+  longint held_read [4][2][4];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++)
+      if (dut.read_valid[b])
+        held_read[b][dut.read_plane[b]][dut.read_entry[b]] <= cycle;
+    if (rst_n && dut.u_resample.delay_valid[2]) begin
+      for (int i = 0; i < 4; i++) begin
+        logic [3:0] parity;
+        parity = dut.u_resample.picked.luma_parity[i];
+        for (int t = 0; t < 4; t++) begin
+          int b;
+          b = 2 * (t < 2 ? parity[3] : parity[2]) + (t % 2 == 0 ? parity[1] : parity[0]);
+          if (cycle - held_read[b][0][dut.u_resample.picked.luma_pick[i][b][5:4]] > 7) begin
+            $display("ERROR cycle %0d luma word of bank %0d is %0d cycles old", cycle, b,
+                     cycle - held_read[b][0][dut.u_resample.picked.luma_pick[i][b][5:4]]);
+            errors++;
+          end
+        end
+      end
+      if (dut.u_resample.picked.even_row)
+        for (int k = 0; k < 2; k++) begin
+          logic [3:0] parity;
+          parity = dut.u_resample.picked.chroma_parity[k];
+          for (int t = 0; t < 4; t++) begin
+            int b;
+            b = 2 * (t < 2 ? parity[3] : parity[2]) + (t % 2 == 0 ? parity[1] : parity[0]);
+            if (cycle - held_read[b][1][dut.u_resample.picked.chroma_pick[k][b][4:3]] > 7) begin
+              $display("ERROR cycle %0d chroma word of bank %0d is old", cycle, b);
+              errors++;
+            end
+          end
+        end
+    end
+  end
+
+  int debug;
+  always_ff @(posedge clk) begin
+    if (debug != 0 && cycle < debug) begin
+      if (dut.write_valid[0] && !dut.read_valid[0] && dut.write_addr[0] == 31)
+        $display("%0d write bank 0 addr 31 data %h", cycle, dut.write_data[0]);
+      if (dut.u_plan.emit && 0)
+        $display("%0d emit idx %0d row %0d left %0d right %0d pops %0d count %0d", cycle, dut.u_plan.group_index,
+                 dut.u_plan.group_row, dut.u_plan.left_xs, dut.u_plan.right_xs, dut.u_plan.pops, dut.u_plan.result_count);
+      if (dut.coord_valid && 0)
+        $display("%0d coord tag %0d xs %0d ys %0d", cycle, dut.coord_tag, dut.coord_xs, dut.coord_ys);
+      if (dut.pixel_valid && 0)
+        $display("%0d pixel idx %0d last %0d luma %p", cycle, dut.pixel_index, dut.pixel_last_group, dut.pixel_luma);
+      for (int b = 0; b < 4; b++)
+        if (dut.read_valid[b] && b == 0 && dut.read_addr[b] == 31)
+          $display("%0d read bank %0d addr %0d plane %0d entry %0d", cycle, b, dut.read_addr[b], dut.read_plane[b], dut.read_entry[b]);
+    end
+  end
+
+  initial begin
+    string path;
+    int s;
+    int k;
+    int tx;
+    int ty;
+    int centre_x;
+    int centre_y;
+    int norm;
+    longint limit;
+
+    if (!$value$plusargs("width=%d", width)) width = 128;
+    if (!$value$plusargs("height=%d", height)) height = 64;
+    if (!$value$plusargs("latency=%d", latency)) latency = 200;
+    if (!$value$plusargs("gap=%d", gap_percent)) gap_percent = 10;
+    if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 10;
+    if (!$value$plusargs("s=%d", s)) s = 1 << 24;
+    if (!$value$plusargs("k=%d", k)) k = 0;
+    if (!$value$plusargs("tx=%d", tx)) tx = 0;
+    if (!$value$plusargs("ty=%d", ty)) ty = 0;
+    if (!$value$plusargs("cx=%d", centre_x)) centre_x = width / 2;
+    if (!$value$plusargs("cy=%d", centre_y)) centre_y = height / 2;
+    if (!$value$plusargs("norm=%d", norm)) norm = 8;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("dir=%s", path)) path = ".";
+    if (!$value$plusargs("debug=%d", debug)) debug = 0;
+    void'($urandom(seed));
+    stride = ((2 * width + 31) / 32) * 32 + 64;
+
+    cfg = '0;
+    cfg.job = JOB_WARP;
+    cfg.width = 13'(width);
+    cfg.height = 13'(height);
+    cfg.cap_y_base = CAP_Y;
+    cfg.cap_c_base = CAP_C;
+    cfg.out_y_base = OUT_Y;
+    cfg.out_c_base = OUT_C;
+    cfg.stride_y = 16'(stride);
+    cfg.center_x = 13'(centre_x);
+    cfg.center_y = 13'(centre_y);
+    cfg.norm = 4'(norm);
+    model.s = s;
+    model.k = k;
+    model.tx = tx;
+    model.ty = ty;
+
+    for (int i = 0; i < MEM_WORDS; i++)
+      dram[i] = 16'hDEAD;
+    $readmemh({path, "/cap_y.hex"}, dram, CAP_Y >> 1);
+    $readmemh({path, "/cap_c.hex"}, dram, CAP_C >> 1);
+
+    errors = 0;
+    cycle = 0;
+    pixels = 0;
+    last_due = 0;
+    start = 1'b0;
+    repeat (8) @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    start <= 1'b1;
+    @(posedge clk);
+    start <= 1'b0;
+
+    limit = 64'(width) * height * 2 + 200000;
+    while (!done && cycle < limit)
+      @(posedge clk);
+    if (!done)
+      begin $display("ERROR no done after %0d cycles", cycle); errors++; end
+    repeat (4) @(posedge clk);
+
+    $writememh({path, "/out_y.hex"}, dram, OUT_Y >> 1, (OUT_Y >> 1) + height * stride / 2 - 1);
+    $writememh({path, "/out_c.hex"}, dram, OUT_C >> 1, (OUT_C >> 1) + height / 2 * stride / 2 - 1);
+    $display("FIGURE pixels %0d cycles %0d px_per_cycle %0.4f", pixels, last_write - first_write + 1,
+             real'(pixels) / real'(last_write - first_write + 1));
+    $display("RESULT errors %0d", errors);
+    $finish;
+  end
+
+endmodule
