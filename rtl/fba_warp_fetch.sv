@@ -62,7 +62,7 @@ module fba_warp_fetch
   assign height = cfg.height;
   assign width_ceil = (width + 13'd15) & ~13'd15;
   assign strips = 6'((width + 13'd127) >> 7);
-  assign band_limit = width_ceil > 13'd224 ? width_ceil - 13'd224 : 13'd0;
+  assign band_limit = width > 13'd216 ? (width - 13'd216 + 13'd15) & ~13'd15 : 13'd0;
 
   function automatic logic [11:0] clamp_row(input logic signed [16:0] value, input logic [11:0] limit);
     if (value < 0)

@@ -719,10 +719,10 @@ module fba_warp_plan
       end
     end else begin
       if (commit && p2_flags.first_group) begin
-        ref_target[0] <= target_luma < 0 ? 12'd0 : target_luma[11:0];
-        ref_target[1] <= target_luma < 0 ? 12'd0 : target_luma[11:0];
-        ref_target[2] <= target_chroma < 0 ? 12'd0 : target_chroma[11:0];
-        ref_target[3] <= target_chroma < 0 ? 12'd0 : target_chroma[11:0];
+        ref_target[0] <= clamp(target_luma, 12'd0, p2_info[85:74]);
+        ref_target[1] <= clamp(target_luma, 12'd0, p2_info[85:74]);
+        ref_target[2] <= clamp(target_chroma, 12'd0, {1'b0, p2_info[62:52]});
+        ref_target[3] <= clamp(target_chroma, 12'd0, {1'b0, p2_info[62:52]});
       end
       for (int r = 0; r < 4; r++) begin
         if (ref_row[r] + 12'd2 <= ref_target[r] && ref_seq[r] != done_seq[r]) begin
