@@ -189,6 +189,10 @@ module tb_match;
     if (trace && dut.u_block_fetch.start)
       $display("block load task %0d fine %0d left %0d top %0d", dut.block_index, dut.block_fine,
                $signed(dut.u_block_fetch.left), $signed(dut.u_block_fetch.top));
+    if (trace && dut.u_engine.begin_task)
+      $display("task %0d fine %0d begins at %0d", dut.search_index, dut.search_fine, cycle);
+    if (trace && dut.u_engine.task_end)
+      $display("task %0d ends at %0d", dut.search_index, cycle);
     if (trace && dut.u_pack.block_done)
       $display("block done at word %0d", dut.u_pack.write_addr);
   end
