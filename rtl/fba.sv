@@ -68,6 +68,7 @@ module fba
 
   // resets seen from the other domain
   logic core_rst_n_hclk;
+  logic core_rst_n_sync;
   logic fabric_rst_n_clk;
 
   fba_rst_sync u_core_rst_sync (
@@ -94,6 +95,7 @@ module fba
   fba_result_t result_hclk;
   logic        busy_hclk;
   logic        irq_clear_hclk;
+  logic        irq_hclk;
   logic        start;
   logic        result_valid;
   fba_result_t result;
@@ -103,7 +105,8 @@ module fba
   fba_regs u_regs (
     .hclk            (hclk),
     .hresetn         (hresetn),
-    .core_rst_n      (core_rst_n_hclk),
+    .scan_en         (scan_en),
+    .core_rst_n      (core_rst_n_sync),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),
@@ -121,6 +124,7 @@ module fba
     .busy            (busy_hclk),
     .result_valid    (result_valid_hclk),
     .result          (result_hclk),
+    .irq_pending     (irq_hclk),
     .irq_clear       (irq_clear_hclk)
   );
 
@@ -131,6 +135,8 @@ module fba
     .clk               (clk),
     .rst_n             (rst_n),
     .fabric_rst_n_clk  (fabric_rst_n_clk),
+    .scan_en           (scan_en),
+    .core_rst_n_sync   (core_rst_n_sync),
     .cfg_hclk          (cfg_hclk),
     .start_req_hclk    (start_req_hclk),
     .start_ack_hclk    (start_ack_hclk),
@@ -138,12 +144,14 @@ module fba
     .busy_hclk         (busy_hclk),
     .result_valid_hclk (result_valid_hclk),
     .result_hclk       (result_hclk),
+    .irq_hclk          (irq_hclk),
     .irq_clear_hclk    (irq_clear_hclk),
     .cfg               (cfg),
     .start             (start),
     .busy              (busy),
     .result_valid      (result_valid),
     .result            (result),
+    .irq               (irq),
     .irq_clear         (irq_clear)
   );
 

@@ -1,3 +1,11 @@
+// Job sequencer of the core
+//
+// A job runs the pyramid, then matching with the fit, then the warp, as its type
+// asks, and waits for the write master to drain after every phase that writes. Before
+// any warp the model and the norm are checked against the supported range, and the
+// job ends with a range error instead of warping if they fail. The figures are
+// counted here and returned with the status in the result flops, which hold still
+// from the end of a job until the next one starts.
 module fba_ctrl
   import fba_pkg::*;
 (
@@ -32,15 +40,400 @@ module fba_ctrl
   input  logic         rd_error,
   input  logic         wr_error
 );
-  assign busy = 1'b0;
-  assign result_valid = 1'b0;
-  assign result = '0;
-  assign irq = 1'b0;
-  assign pyr_start = 1'b0;
-  assign pyr_sel_ref = 1'b0;
-  assign fifo_mode = 1'b0;
-  assign match_start = 1'b0;
-  assign fit_start = 1'b0;
-  assign warp_start = 1'b0;
-  assign warp_model = '0;
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_PYR,
+    S_PYR_DRAIN,
+    S_MATCH,
+    S_CHECK,
+    S_WARP,
+    S_WARP_DRAIN
+  } state_t;
+
+  state_t      state;
+  logic [1:0]  drain_count;
+  logic [3:0]  step;
+  logic        match_seen;
+  logic        fit_seen;
+  logic        fit_ok;
+  logic        range_ok;
+  logic        range_pass;
+  logic        finish;
+  logic        to_check;
+  logic        to_warp;
+  logic        to_match;
+
+  // registered inputs
+  logic [2:0]  accept_q;
+  logic [2:0]  written_q;
+  logic        idle_q;
+  logic        error_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_q  <= 3'd0;
+      written_q <= 3'd0;
+      idle_q    <= 1'b0;
+      error_q   <= 1'b0;
+    end else begin
+      accept_q  <= pyr_accept;
+      written_q <= warp_written;
+      idle_q    <= wr_idle;
+      error_q   <= rd_error | wr_error;
+    end
+  end
+
+  // phase ends
+  // The write master's idle is looked at from the third cycle after a done pulse, so
+  // that the last beats have reached its buffers.
+  logic drained;
+  logic fit_solved;
+
+  assign drained    = (drain_count == 2'd3) & idle_q;
+  assign fit_solved = match_seen & fit_seen;
+  assign range_ok   = step == 4'd14;
+
+  always_comb begin
+    finish   = 1'b0;
+    to_check = 1'b0;
+    to_match = 1'b0;
+    case (state)
+      S_PYR_DRAIN: begin
+        finish   = drained & (cfg.job == JOB_REF);
+        to_match = drained & (cfg.job != JOB_REF);
+      end
+      S_MATCH: begin
+        finish   = fit_solved & ((cfg.job == JOB_ANALYZE) | ~fit_ok);
+        to_check = fit_solved & (cfg.job == JOB_ALIGN) & fit_ok;
+      end
+      S_CHECK: begin
+        finish = range_ok & ~range_pass;
+      end
+      S_WARP_DRAIN: begin
+        finish = drained;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign to_warp = (state == S_CHECK) & range_ok & range_pass;
+
+  // sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state        <= S_IDLE;
+      busy         <= 1'b0;
+      result_valid <= 1'b0;
+      pyr_start    <= 1'b0;
+      pyr_sel_ref  <= 1'b0;
+      fifo_mode    <= 1'b1;
+      match_start  <= 1'b0;
+      fit_start    <= 1'b0;
+      warp_start   <= 1'b0;
+      drain_count  <= 2'd0;
+      match_seen   <= 1'b0;
+      fit_seen     <= 1'b0;
+    end else begin
+      result_valid <= 1'b0;
+      pyr_start    <= 1'b0;
+      match_start  <= 1'b0;
+      fit_start    <= 1'b0;
+      warp_start   <= 1'b0;
+
+      if (drain_count != 2'd3) begin
+        drain_count <= drain_count + 2'd1;
+      end
+
+      case (state)
+        S_IDLE: begin
+          if (start) begin
+            busy        <= 1'b1;
+            pyr_sel_ref <= cfg.job == JOB_REF;
+            if (cfg.job == JOB_WARP) begin
+              state <= S_CHECK;
+            end else begin
+              state     <= S_PYR;
+              pyr_start <= 1'b1;
+              fifo_mode <= 1'b1;
+            end
+          end
+        end
+
+        S_PYR: begin
+          drain_count <= 2'd0;
+          if (pyr_done) begin
+            state <= S_PYR_DRAIN;
+          end
+        end
+
+        S_PYR_DRAIN: begin
+          if (to_match) begin
+            state       <= S_MATCH;
+            match_start <= 1'b1;
+            fit_start   <= 1'b1;
+            fifo_mode   <= 1'b0;
+            match_seen  <= 1'b0;
+            fit_seen    <= 1'b0;
+          end
+        end
+
+        S_MATCH: begin
+          if (match_done) begin
+            match_seen <= 1'b1;
+            fifo_mode  <= 1'b1;
+          end
+          if (fit_done) begin
+            fit_seen <= 1'b1;
+          end
+          if (to_check) begin
+            state <= S_CHECK;
+          end
+        end
+
+        S_CHECK: begin
+          if (to_warp) begin
+            state      <= S_WARP;
+            warp_start <= 1'b1;
+          end
+        end
+
+        S_WARP: begin
+          drain_count <= 2'd0;
+          if (warp_done) begin
+            state <= S_WARP_DRAIN;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+
+      if (finish) begin
+        state        <= S_IDLE;
+        busy         <= 1'b0;
+        result_valid <= 1'b1;
+      end
+    end
+  end
+
+  // interrupt
+  // The end of a job wins over a clear in the same cycle, which was meant for an
+  // earlier interrupt.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      irq <= 1'b0;
+    end else if (finish && cfg.irq_enable) begin
+      irq <= 1'b1;
+    end else if (irq_clear || start) begin
+      irq <= 1'b0;
+    end
+  end
+
+  // model
+  // The model starts as the configured one and is replaced by a successful fit. The
+  // warp and the result both take it from here.
+  logic       model_gclk;
+  logic       model_load;
+  logic       fit_take;
+  fba_model_t model_q;
+
+  assign fit_take   = (state == S_MATCH) & fit_done & ~fit_failed;
+  assign model_load = (state == S_IDLE) & start | fit_take;
+
+  fba_cg u_model_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (model_load),
+    .test_en (scan_en),
+    .gclk    (model_gclk)
+  );
+
+  always_ff @(posedge model_gclk) begin
+    if (fit_take) begin
+      model_q <= fit_model;
+    end else begin
+      model_q <= {cfg.model_s, cfg.model_k, cfg.model_tx, cfg.model_ty};
+    end
+  end
+
+  assign warp_model   = model_q;
+  assign result.model = model_q;
+
+  // range check
+  // Step 0 forms the farthest distances from the center and checks the parameters.
+  // Steps 1 to 13 add both squares by shift and add, most significant bit first, and
+  // step 14 compares the sum with 4^N.
+  logic        check_gclk;
+  logic        check_run;
+  logic [13:0] right_x;
+  logic [13:0] below_y;
+  logic [12:0] far_x;
+  logic [12:0] far_y;
+  logic [12:0] far_x_q;
+  logic [12:0] far_y_q;
+  logic [3:0]  digit;
+  logic [26:0] norm_sum;
+  logic        params_ok;
+  logic        params_in_range;
+  logic [26:0] high_mask;
+  logic        norm_ok;
+
+  assign check_run = state == S_CHECK;
+
+  fba_cg u_check_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (check_run),
+    .test_en (scan_en),
+    .gclk    (check_gclk)
+  );
+
+  assign right_x = {1'b0, cfg.width} - 14'd1 - {1'b0, cfg.center_x};
+  assign below_y = {1'b0, cfg.height} - 14'd1 - {1'b0, cfg.center_y};
+  assign far_x   = (right_x[13] || cfg.center_x >= right_x[12:0]) ? cfg.center_x : right_x[12:0];
+  assign far_y   = (below_y[13] || cfg.center_y >= below_y[12:0]) ? cfg.center_y : below_y[12:0];
+
+  assign params_in_range = ($signed(model_q.s) >= S_MIN) && ($signed(model_q.s) <= S_MAX) &&
+                           ($signed(model_q.k) >= K_MIN) && ($signed(model_q.k) <= K_MAX) &&
+                           ($signed(model_q.tx) >= T_MIN) && ($signed(model_q.tx) <= T_MAX) &&
+                           ($signed(model_q.ty) >= T_MIN) && ($signed(model_q.ty) <= T_MAX);
+
+  always_ff @(posedge check_gclk) begin
+    if (!rst_n || range_ok) begin
+      step <= 4'd0;
+    end else begin
+      step <= step + 4'd1;
+    end
+  end
+
+  assign digit = 4'd13 - step;
+
+  always_ff @(posedge check_gclk) begin
+    if (step == 4'd0) begin
+      far_x_q   <= far_x;
+      far_y_q   <= far_y;
+      norm_sum  <= '0;
+      params_ok <= params_in_range;
+    end else begin
+      norm_sum <= {norm_sum[25:0], 1'b0} + (far_x_q[digit] ? {14'd0, far_x_q} : 27'd0) +
+                                           (far_y_q[digit] ? {14'd0, far_y_q} : 27'd0);
+    end
+  end
+
+  // bits at and above 2N must all be zero
+  always_comb begin
+    for (int bit_index = 0; bit_index < 27; bit_index++) begin
+      high_mask[bit_index] = bit_index >= 2 * int'(cfg.norm);
+    end
+  end
+
+  assign norm_ok    = (norm_sum & high_mask) == 27'd0;
+  assign range_pass = params_ok & norm_ok;
+
+  // figures and status
+  logic        count_gclk;
+  logic        count_run;
+  logic        span_on;
+  logic [31:0] span;
+  logic [31:0] span_next;
+  logic        pyr_active;
+  logic        warp_active;
+  logic        job_start;
+  logic        fit_failed_q;
+  logic [1:0]  fit_reason_q;
+  logic        range_error_q;
+  logic        axi_error_q;
+  logic [7:0]  valid_points_q;
+  logic [31:0] pyr_pixels_q;
+  logic [31:0] pyr_cycles_q;
+  logic [31:0] match_cycles_q;
+  logic [31:0] fit_cycles_q;
+  logic [31:0] warp_pixels_q;
+  logic [31:0] warp_cycles_q;
+
+  assign job_start   = (state == S_IDLE) & start;
+  assign count_run   = busy | job_start;
+  assign pyr_active  = accept_q != 3'd0;
+  assign warp_active = written_q != 3'd0;
+  assign span_next   = span + 32'd1;
+
+  fba_cg u_count_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (count_run),
+    .test_en (scan_en),
+    .gclk    (count_gclk)
+  );
+
+  always_ff @(posedge count_gclk) begin
+    if (job_start) begin
+      span_on        <= 1'b0;
+      span           <= '0;
+      pyr_pixels_q   <= '0;
+      pyr_cycles_q   <= '0;
+      warp_pixels_q  <= '0;
+      warp_cycles_q  <= '0;
+      match_cycles_q <= '0;
+      fit_cycles_q   <= '0;
+      fit_failed_q   <= 1'b0;
+      fit_reason_q   <= 2'd0;
+      valid_points_q <= 8'd0;
+      range_error_q  <= 1'b0;
+      axi_error_q    <= 1'b0;
+    end else begin
+      // pass figures, first to last active cycle of each pass
+      if (warp_start) begin
+        span_on <= 1'b0;
+        span    <= '0;
+      end else if (span_on || pyr_active || warp_active) begin
+        span_on <= 1'b1;
+        span    <= span_next;
+      end
+      pyr_pixels_q  <= pyr_pixels_q + 32'(accept_q);
+      warp_pixels_q <= warp_pixels_q + 32'(written_q);
+      if (pyr_active) begin
+        pyr_cycles_q <= span_next;
+      end
+      if (warp_active) begin
+        warp_cycles_q <= span_next;
+      end
+
+      // matching from its start to its done, the fit from there to its own done
+      if (state == S_MATCH && !match_start && !match_seen) begin
+        match_cycles_q <= match_cycles_q + 32'd1;
+      end
+      if (state == S_MATCH && match_seen && !fit_seen) begin
+        fit_cycles_q <= fit_cycles_q + 32'd1;
+      end
+      if (state == S_MATCH && fit_done) begin
+        fit_failed_q   <= fit_failed;
+        fit_reason_q   <= fit_reason;
+        valid_points_q <= fit_points;
+      end
+
+      if (range_ok && state == S_CHECK) begin
+        range_error_q <= ~range_pass;
+      end
+      if (error_q) begin
+        axi_error_q <= 1'b1;
+      end
+    end
+  end
+
+  assign fit_ok = ~fit_failed_q;
+
+  assign result.fit_failed   = fit_failed_q;
+  assign result.fit_reason   = fit_reason_q;
+  assign result.range_error  = range_error_q;
+  assign result.axi_error    = axi_error_q;
+  assign result.valid_points = valid_points_q;
+  assign result.pyr_pixels   = pyr_pixels_q;
+  assign result.pyr_cycles   = pyr_cycles_q;
+  assign result.match_cycles = match_cycles_q;
+  assign result.fit_cycles   = fit_cycles_q;
+  assign result.warp_pixels  = warp_pixels_q;
+  assign result.warp_cycles  = warp_cycles_q;
+
 endmodule
