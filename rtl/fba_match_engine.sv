@@ -246,6 +246,8 @@ module fba_match_engine #(
   end
 
   // block register, head row first
+  // Rows at odd places hold the complement of their samples. The kit's flops have only an inverting output, so a
+  // shift between places of opposite polarity needs no inverter.
   logic [15:0][159:0] block;
   logic [3:0]         block_phase;
   logic               block_shift;
@@ -255,11 +257,11 @@ module fba_match_engine #(
 
   always_ff @(posedge block_gclk) begin
     for (int r = 0; r < 15; r++)
-      block[r] <= block[r+1];
-    block[15] <= copying ? copy_row : block[0];
+      block[r] <= ~block[r+1];
+    block[15] <= ~(copying ? copy_row : block[0]);
   end
 
-  // ring of window rows, head row first
+  // ring of window rows, head row first, odd places complemented like the block register
   logic [15:0][RING*10-1:0] ring;
   logic [RING*10-1:0]       ring_tail;
   logic                     ring_shift;
@@ -276,8 +278,8 @@ module fba_match_engine #(
 
   always_ff @(posedge ring_gclk) begin
     for (int r = 0; r < 15; r++)
-      ring[r] <= ring[r+1];
-    ring[15] <= ring_tail;
+      ring[r] <= ~ring[r+1];
+    ring[15] <= ~ring_tail;
   end
 
   // compare issue

@@ -25,8 +25,10 @@ module fba_match_task
   logic       coarse_parity;
   logic       coarse_end;
   logic       fine_end;
-  logic [4:0] point_x;
-  logic [3:0] point_y;
+  logic [13:0] coarse_bx;
+  logic [13:0] coarse_by;
+  logic [13:0] fine_bx;
+  logic [13:0] fine_by;
 
   // task kind
   assign fine = (index != 9'd0) & (~index[0] | ~coarse_left);
@@ -47,6 +49,10 @@ module fba_match_task
       fine_x <= '0;
       fine_y <= '0;
       fine_parity <= 1'b0;
+      coarse_bx <= 14'(cfg.grid_origin_x);
+      coarse_by <= 14'(cfg.grid_origin_y);
+      fine_bx <= 14'(cfg.grid_origin_x);
+      fine_by <= 14'(cfg.grid_origin_y);
     end else if (advance && !done) begin
       index <= index + 9'd1;
       if (last)
@@ -56,8 +62,11 @@ module fba_match_task
         if (fine_x == cfg.grid_count_x - 5'd1) begin
           fine_x <= '0;
           fine_y <= fine_y + 4'd1;
+          fine_bx <= 14'(cfg.grid_origin_x);
+          fine_by <= fine_by + 14'(cfg.grid_step_y);
         end else begin
           fine_x <= fine_x + 5'd1;
+          fine_bx <= fine_bx + 14'(cfg.grid_step_x);
         end
       end else begin
         coarse_parity <= ~coarse_parity;
@@ -66,17 +75,18 @@ module fba_match_task
         if (coarse_x == cfg.grid_count_x - 5'd1) begin
           coarse_x <= '0;
           coarse_y <= coarse_y + 4'd1;
+          coarse_bx <= 14'(cfg.grid_origin_x);
+          coarse_by <= coarse_by + 14'(cfg.grid_step_y);
         end else begin
           coarse_x <= coarse_x + 5'd1;
+          coarse_bx <= coarse_bx + 14'(cfg.grid_step_x);
         end
       end
     end
   end
 
   // block origin in L2
-  assign point_x = fine ? fine_x : coarse_x;
-  assign point_y = fine ? fine_y : coarse_y;
-  assign bx = 14'(cfg.grid_origin_x) + 14'(point_x) * 14'(cfg.grid_step_x);
-  assign by = 14'(cfg.grid_origin_y) + 14'(point_y) * 14'(cfg.grid_step_y);
+  assign bx = fine ? fine_bx : coarse_bx;
+  assign by = fine ? fine_by : coarse_by;
 
 endmodule
