@@ -49,6 +49,7 @@ module fba_warp_fetch
 );
 
   localparam int WORDS = 9;
+  localparam int QUEUE = 4;
   localparam int CHROMA_BASE = 162;
 
   // frame sizes
@@ -374,13 +375,13 @@ module fba_warp_fetch
   logic [3:0][4:0] fill_slot;
   logic         accept;
   logic         row_end;
-  logic [1:0][1:0][1:0] queue_count;
+  logic [1:0][1:0][2:0] queue_count;
   logic         room;
 
   assign {beat_split, beat_ring} = row_queue[queue_read];
   logic flush_room;
-  assign room = queue_count[beat_ring[0]][0] != 2'd2 && queue_count[beat_ring[0]][1] != 2'd2;
-  assign flush_room = queue_count[flush_ring[0]][0] != 2'd2 && queue_count[flush_ring[0]][1] != 2'd2;
+  assign room = queue_count[beat_ring[0]][0] != 3'(QUEUE) && queue_count[beat_ring[0]][1] != 3'(QUEUE);
+  assign flush_room = queue_count[flush_ring[0]][0] != 3'(QUEUE) && queue_count[flush_ring[0]][1] != 3'(QUEUE);
   assign rd_data_ready = !flush_pending && room && (queue_write != queue_read);
   assign accept = rd_data_valid && rd_data_ready;
   assign row_end = rd_data_last && (!beat_split || second_burst);
@@ -494,8 +495,8 @@ module fba_warp_fetch
     logic [119:0] data;
   } entry_t;
 
-  entry_t [3:0][1:0] queue;
-  logic   [3:0][1:0] queue_fill;
+  entry_t [3:0]      head_entry;
+  logic   [3:0][2:0] queue_fill;
   logic   [3:0]      retire;
   logic   [3:0]      push;
   entry_t [1:0]      pushed;
@@ -509,32 +510,33 @@ module fba_warp_fetch
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic [1:0] count;
+    entry_t     slots [QUEUE];
+    logic [1:0] write_pointer;
+    logic [1:0] read_pointer;
+    logic [2:0] count;
     assign count = queue_fill[b];
+    assign head_entry[b] = slots[read_pointer];
     assign push[b] = word_valid && (flush_pending ? flush_room : 1'b1) && word_ring[0] == b[1];
-    assign retire[b] = count != 2'd0 && (!queue[b][0].write || !read_busy[b]);
-    assign write_valid[b] = count != 2'd0 && queue[b][0].write && !read_busy[b];
-    assign write_addr[b] = queue[b][0].addr;
-    assign write_data[b] = {8'b0, queue[b][0].data};
+    assign retire[b] = count != 3'd0 && (!head_entry[b].write || !read_busy[b]);
+    assign write_valid[b] = count != 3'd0 && head_entry[b].write && !read_busy[b];
+    assign write_addr[b] = head_entry[b].addr;
+    assign write_data[b] = {8'b0, head_entry[b].data};
 
     always_ff @(posedge clk) begin
-      if (!rst_n || start)
+      if (!rst_n || start) begin
         queue_fill[b] <= '0;
-      else
-        queue_fill[b] <= count + 2'(push[b]) - 2'(retire[b]);
+        write_pointer <= '0;
+        read_pointer <= '0;
+      end else begin
+        queue_fill[b] <= count + 3'(push[b]) - 3'(retire[b]);
+        write_pointer <= write_pointer + 2'(push[b]);
+        read_pointer <= read_pointer + 2'(retire[b]);
+      end
     end
 
     always_ff @(posedge clk) begin
-      if (retire[b]) begin
-        queue[b][0] <= count == 2'd2 ? queue[b][1] : pushed[b[0]];
-        if (push[b] && count == 2'd2)
-          queue[b][1] <= pushed[b[0]];
-      end else if (push[b]) begin
-        if (count == 2'd0)
-          queue[b][0] <= pushed[b[0]];
-        else
-          queue[b][1] <= pushed[b[0]];
-      end
+      if (push[b])
+        slots[write_pointer] <= pushed[b[0]];
     end
   end
 
@@ -551,8 +553,8 @@ module fba_warp_fetch
       written_rows <= '0;
     else
       for (int b = 0; b < 4; b++)
-        if (retire[b] && queue[b][0].last)
-          written_rows[queue[b][0].ring][b % 2] <= written_rows[queue[b][0].ring][b % 2] + 8'd1;
+        if (retire[b] && head_entry[b].last)
+          written_rows[head_entry[b].ring][b % 2] <= written_rows[head_entry[b].ring][b % 2] + 8'd1;
   end
 
   for (genvar r = 0; r < 4; r++) begin : g_done

@@ -520,27 +520,54 @@ module fba_warp_plan
     end
   end
 
+  // lookahead stage: the group after the one being committed
+  logic                  next_valid;
+  flags_t                next_flags;
+  logic signed [23:0]    next_min;
+  need_t [3:0][1:0][3:0] next_need;
+  logic [3:0][3:0][5:0]  next_luma_pick;
+  logic [3:0][3:0]       next_luma_parity;
+  logic [3:0][15:0]      next_luma_fraction;
+  logic [1:0][3:0][4:0]  next_chroma_pick;
+  logic [1:0][3:0]       next_chroma_parity;
+  logic [1:0][15:0]      next_chroma_fraction;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || start)
+    if (!rst_n || start) begin
+      next_valid <= 1'b0;
       p2_valid <= 1'b0;
-    else if (advance)
-      p2_valid <= p1_valid;
+    end else if (advance) begin
+      next_valid <= p1_valid;
+      p2_valid <= next_valid;
+    end
   end
 
   always_ff @(posedge gclk) begin
-    p2_flags <= p1_flags;
-    p2_min <= p1_min;
-    p2_need <= need_next;
-    p2_luma_pick <= luma_pick;
-    p2_chroma_pick <= chroma_pick;
+    next_flags <= p1_flags;
+    next_min <= p1_min;
+    next_need <= need_next;
+    next_luma_pick <= luma_pick;
+    next_chroma_pick <= chroma_pick;
     for (int i = 0; i < 4; i++) begin
-      p2_luma_parity[i] <= {p1_row0[i][0], p1_row1[i][0], p1_col0[i][0], p1_col1[i][0]};
-      p2_luma_fraction[i] <= {p1_fx[i], p1_fy[i]};
+      next_luma_parity[i] <= {p1_row0[i][0], p1_row1[i][0], p1_col0[i][0], p1_col1[i][0]};
+      next_luma_fraction[i] <= {p1_fx[i], p1_fy[i]};
     end
     for (int k = 0; k < 2; k++) begin
-      p2_chroma_parity[k] <= {p1_crow0[k][0], p1_crow1[k][0], p1_ccol0[k][0], p1_ccol1[k][0]};
-      p2_chroma_fraction[k] <= {p1_cfx[k], p1_cfy[k]};
+      next_chroma_parity[k] <= {p1_crow0[k][0], p1_crow1[k][0], p1_ccol0[k][0], p1_ccol1[k][0]};
+      next_chroma_fraction[k] <= {p1_cfx[k], p1_cfy[k]};
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    p2_flags <= next_flags;
+    p2_min <= next_min;
+    p2_need <= next_need;
+    p2_luma_pick <= next_luma_pick;
+    p2_chroma_pick <= next_chroma_pick;
+    p2_luma_parity <= next_luma_parity;
+    p2_luma_fraction <= next_luma_fraction;
+    p2_chroma_parity <= next_chroma_parity;
+    p2_chroma_fraction <= next_chroma_fraction;
   end
 
   // stage 3: held words, read placement and commit
@@ -549,10 +576,11 @@ module fba_warp_plan
   logic [3:0][1:0][3:0]       held_used;
 
   typedef struct packed {
-    logic       valid;
-    logic [7:0] addr;
-    logic       plane;
-    logic [1:0] entry;
+    logic        valid;
+    logic [7:0]  addr;
+    logic        plane;
+    logic [1:0]  entry;
+    logic [16:0] tag;
   } read_t;
 
   read_t [3:0] reserved;
@@ -604,22 +632,57 @@ module fba_warp_plan
       bank_ready[b] = 1'b1;
       if (count == 2'd1) begin
         if (!hazard[first] && !reserved[b].valid)
-          first_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, first[2], first[1:0]};
+          first_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, first[2], first[1:0], p2_need[b][first[2]][first[1:0]].tag};
         else
-          second_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, first[2], first[1:0]};
+          second_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, first[2], first[1:0], p2_need[b][first[2]][first[1:0]].tag};
       end else if (count != 2'd0) begin
         if (!reserved[b].valid && !(hazard[first] && hazard[second])) begin
           if (hazard[first]) begin
-            second_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, first[2], first[1:0]};
-            first_slot[b] = '{1'b1, p2_need[b][second[2]][second[1:0]].addr, second[2], second[1:0]};
+            second_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, first[2], first[1:0], p2_need[b][first[2]][first[1:0]].tag};
+            first_slot[b] = '{1'b1, p2_need[b][second[2]][second[1:0]].addr, second[2], second[1:0], p2_need[b][second[2]][second[1:0]].tag};
           end else begin
-            first_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, first[2], first[1:0]};
-            second_slot[b] = '{1'b1, p2_need[b][second[2]][second[1:0]].addr, second[2], second[1:0]};
+            first_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, first[2], first[1:0], p2_need[b][first[2]][first[1:0]].tag};
+            second_slot[b] = '{1'b1, p2_need[b][second[2]][second[1:0]].addr, second[2], second[1:0], p2_need[b][second[2]][second[1:0]].tag};
           end
           bank_ready[b] = count == 2'd2;
         end else begin
-          second_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, first[2], first[1:0]};
+          second_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, first[2], first[1:0], p2_need[b][first[2]][first[1:0]].tag};
           bank_ready[b] = 1'b0;
+        end
+      end
+
+      // Slots left free take the next group's first miss, provided that the word it
+      // replaces is not needed by this group and, in the first slot, not by the last one.
+      if (next_valid) begin
+        logic [2:0] pick;
+        logic       found;
+        logic       late;
+        found = 1'b0;
+        pick = '0;
+        late = 1'b0;
+        for (int n = 7; n >= 0; n--) begin
+          need_t      want;
+          logic [7:0] ahead;
+          logic       stale;
+          want = next_need[b][n / 4][n % 4];
+          ahead = done_seq[2 * (n / 4) + (b >> 1)] - want.seq;
+          stale = held_tag[b][n / 4][n % 4] != want.tag || held_age[b][n / 4][n % 4] > 3'd4;
+          if (want.need && stale && ahead != 8'd0 && !ahead[7]
+              && (!p2_need[b][n / 4][n % 4].need || p2_need[b][n / 4][n % 4].tag == want.tag)
+              && !(first_slot[b].valid && {first_slot[b].plane, first_slot[b].entry} == 3'(n))
+              && !(second_slot[b].valid && {second_slot[b].plane, second_slot[b].entry} == 3'(n))) begin
+            found = 1'b1;
+            pick = 3'(n);
+            late = held_used[b][n / 4][n % 4] && held_tag[b][n / 4][n % 4] != want.tag;
+          end
+        end
+        if (found) begin
+          if (!reserved[b].valid && !first_slot[b].valid && !late)
+            first_slot[b] = '{1'b1, next_need[b][pick[2]][pick[1:0]].addr, pick[2], pick[1:0],
+                              next_need[b][pick[2]][pick[1:0]].tag};
+          else if (!second_slot[b].valid)
+            second_slot[b] = '{1'b1, next_need[b][pick[2]][pick[1:0]].addr, pick[2], pick[1:0],
+                               next_need[b][pick[2]][pick[1:0]].tag};
         end
       end
     end
@@ -662,10 +725,12 @@ module fba_warp_plan
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      for (int n = 0; n < 8; n++)
-        if (go && ((first_slot[b].valid && {first_slot[b].plane, first_slot[b].entry} == 3'(n))
-                || (second_slot[b].valid && {second_slot[b].plane, second_slot[b].entry} == 3'(n))))
-          held_tag[b][n / 4][n % 4] <= p2_need[b][n / 4][n % 4].tag;
+      for (int n = 0; n < 8; n++) begin
+        if (go && first_slot[b].valid && {first_slot[b].plane, first_slot[b].entry} == 3'(n))
+          held_tag[b][n / 4][n % 4] <= first_slot[b].tag;
+        if (go && second_slot[b].valid && {second_slot[b].plane, second_slot[b].entry} == 3'(n))
+          held_tag[b][n / 4][n % 4] <= second_slot[b].tag;
+      end
       if (reserved[b].valid) begin
         read_addr[b] <= reserved[b].addr;
         read_plane[b] <= reserved[b].plane;

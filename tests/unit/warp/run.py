@@ -81,6 +81,9 @@ def run(case, seed):
     passed = not errors and bad_y == 0 and bad_c == 0 and 'RESULT errors 0' in log
     print(f'{name:10s} {width}x{height} latency {latency}: luma mismatches {bad_y}, chroma mismatches {bad_c}, '
           f'{len(errors)} errors, {figure.split(" ", 1)[1]} {"PASS" if passed else "FAIL"}')
+    for line in log.splitlines():
+        if line.startswith(('STALLS', 'BANKS')):
+            print('   ', line)
     for line in errors[:5]:
         print('   ', line)
     return passed, figure

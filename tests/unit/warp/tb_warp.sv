@@ -150,6 +150,45 @@ module tb_warp;
       sink(1, chroma_addr, chroma_data, chroma_strb, chroma_last);
   end
 
+  // stall reasons between the first and the last commit
+  longint stall_empty;
+  longint stall_rows;
+  longint stall_space;
+  longint stall_banks;
+  longint stall_pair;
+  longint stall_info;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && pixels != 0 && !dut.u_plan.commit && !dut.u_plan.finished) begin
+      if (!dut.u_plan.p3_valid) begin
+        stall_empty <= stall_empty + 1;
+        if (!dut.u_plan.pair_ready) stall_pair <= stall_pair + 1;
+        if (!dut.u_plan.strip_known[dut.u_plan.group_strip[0]]) stall_info <= stall_info + 1;
+      end else if (!(&dut.u_plan.bank_present)) begin
+        stall_rows <= stall_rows + 1;
+        if (debug != 0 && stall_rows < 40)
+          $display("%0d rows stall: row %0d idx %0d done %h head %h tail %h ref %h busy %0d ready %0d valid %0d fill %h",
+                   cycle, dut.u_plan.p2_flags.first_row, dut.u_plan.p2_flags.index, dut.done_seq, dut.u_fetch.head_seq,
+                   dut.u_fetch.tail_seq, dut.ref_seq, dut.u_fetch.request_busy, dut.rd_data_ready, dut.rd_data_valid,
+                   dut.u_fetch.queue_fill);
+      end
+      else if (!dut.u_plan.space)
+        stall_space <= stall_space + 1;
+      else
+        stall_banks <= stall_banks + 1;
+    end
+  end
+
+  longint bank_reads;
+  longint bank_writes;
+  always_ff @(posedge clk) begin
+    if (rst_n && pixels != 0 && !dut.u_plan.finished)
+      for (int b = 0; b < 4; b++) begin
+        bank_reads += 64'(dut.read_valid[b]);
+        bank_writes += 64'(dut.write_valid[b]);
+      end
+  end
+
   // throughput
   longint pixels;
   longint first_write;
@@ -253,8 +292,7 @@ module tb_warp;
   int debug;
   always_ff @(posedge clk) begin
     if (debug != 0 && cycle < debug) begin
-      if (dut.write_valid[0] && !dut.read_valid[0] && dut.write_addr[0] == 31)
-        $display("%0d write bank 0 addr 31 data %h", cycle, dut.write_data[0]);
+
       if (dut.u_plan.emit && 0)
         $display("%0d emit idx %0d row %0d left %0d right %0d pops %0d count %0d", cycle, dut.u_plan.group_index,
                  dut.u_plan.group_row, dut.u_plan.left_xs, dut.u_plan.right_xs, dut.u_plan.pops, dut.u_plan.result_count);
@@ -263,7 +301,7 @@ module tb_warp;
       if (dut.pixel_valid && 0)
         $display("%0d pixel idx %0d last %0d luma %p", cycle, dut.pixel_index, dut.pixel_last_group, dut.pixel_luma);
       for (int b = 0; b < 4; b++)
-        if (dut.read_valid[b] && b == 0 && dut.read_addr[b] == 31)
+        if (dut.read_valid[b] && 0)
           $display("%0d read bank %0d addr %0d plane %0d entry %0d", cycle, b, dut.read_addr[b], dut.read_plane[b], dut.read_entry[b]);
     end
   end
@@ -342,6 +380,10 @@ module tb_warp;
     $writememh({path, "/out_c.hex"}, dram, OUT_C >> 1, (OUT_C >> 1) + height / 2 * stride / 2 - 1);
     $display("FIGURE pixels %0d cycles %0d px_per_cycle %0.4f", pixels, last_write - first_write + 1,
              real'(pixels) / real'(last_write - first_write + 1));
+    $display("STALLS empty %0d (pair %0d info %0d) rows %0d space %0d banks %0d", stall_empty, stall_pair, stall_info,
+             stall_rows, stall_space, stall_banks);
+    $display("BANKS reads %0.3f writes %0.3f per bank and cycle", real'(bank_reads) / 4.0 / real'(last_write - first_write + 1),
+             real'(bank_writes) / 4.0 / real'(last_write - first_write + 1));
     $display("RESULT errors %0d", errors);
     $finish;
   end
