@@ -55,7 +55,8 @@ module fba_match_best #(
   assign take0 = (x < limit) && (!best_valid || key0 < key_best);
   assign middle = take0 ? key0 : key_best;
   assign middle_valid = best_valid | take0;
-  assign take1 = (x + 6'd1 < limit) && (!middle_valid || key1 < middle);
+  // both comparisons of the second candidate run side by side with the first
+  assign take1 = (x + 6'd1 < limit) && (take0 ? (held[1] < held[0]) : (!best_valid || key1 < key_best));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

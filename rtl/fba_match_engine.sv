@@ -80,6 +80,7 @@ module fba_match_engine #(
   logic [5:0]  copy_reads;
   logic [5:0]  copy_count;
   logic [7:0]  copy_addr;
+  logic [7:0]  copy_pointer;
   logic        copy_landing;
   logic [23:0][9:0] copy_buffer;
   logic signed [5:0] copy_avail;
@@ -100,7 +101,7 @@ module fba_match_engine #(
   end
 
   assign store_read = copying & (copy_reads != copy_count);
-  assign store_addr = copy_addr + 8'(copy_reads);
+  assign store_addr = copy_pointer;
   assign copy_emit = copy_avail >= 6'sd16;
 
   // a row starts 8, 6 or 4 samples into the buffer when 16, 18 or 20 samples are waiting
@@ -130,6 +131,7 @@ module fba_match_engine #(
 
   always_ff @(posedge clk) begin
     if (state == E_IDLE) begin
+      copy_pointer <= copy_addr;
       copy_reads <= '0;
       copy_rows <= '0;
       copy_count <= (slot == 3'd1 || slot == 3'd4) ? 6'd44 : 6'd43;
@@ -139,8 +141,10 @@ module fba_match_engine #(
         default: copy_avail <= 6'sd0;
       endcase
     end else begin
-      if (store_read)
+      if (store_read) begin
         copy_reads <= copy_reads + 6'd1;
+        copy_pointer <= copy_pointer + 8'd1;
+      end
       if (copy_emit)
         copy_rows <= copy_rows + 5'd1;
       copy_avail <= copy_avail - (copy_emit ? 6'sd16 : 6'sd0) + (copy_landing ? 6'sd6 : 6'sd0);

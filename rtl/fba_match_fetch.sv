@@ -229,7 +229,6 @@ module fba_match_fetch #(
   logic               right_of_plane;
   logic               at_last_beat;
 
-  assign ext_beat = ext_first + 12'(ext_index);
   assign left_of_plane = ext_beat < 0;
   assign right_of_plane = ext_beat > $signed({3'b000, beat_last});
   assign at_last_beat = ext_beat == $signed({3'b000, beat_last});
@@ -258,7 +257,6 @@ module fba_match_fetch #(
   logic [2*BEAT-1:0]  pair;
   logic [3:0]         shift;
 
-  assign word_end = 7'(offset) + 7'(WORD) * 7'(word) + 7'(WORD - 1);
   assign next_end = word_end + 7'(WORD);
   assign word_here = word_end[6:4] == ext_index;
   assign next_here = next_end[6:4] == ext_index;
@@ -266,11 +264,17 @@ module fba_match_fetch #(
   assign shift = word_end[3:0];
   assign pair = {current, previous};
 
-  always_comb begin
-    word_data = '0;
-    for (int sample = 0; sample < WORD; sample++)
-      word_data[sample*10 +: 10] = pair[(17 - WORD + int'(shift) + sample)*10 +: 10];
-  end
+  // shifter by 8, 4, 2 and 1 samples
+  logic [(WORD+15)*10-1:0] shift0;
+  logic [(WORD+7)*10-1:0]  shift8;
+  logic [(WORD+3)*10-1:0]  shift4;
+  logic [(WORD+1)*10-1:0]  shift2;
+
+  assign shift0 = pair[(17-WORD)*10 +: (WORD+15)*10];
+  assign shift8 = shift[3] ? shift0[80 +: (WORD+7)*10] : shift0[0 +: (WORD+7)*10];
+  assign shift4 = shift[2] ? shift8[40 +: (WORD+3)*10] : shift8[0 +: (WORD+3)*10];
+  assign shift2 = shift[1] ? shift4[20 +: (WORD+1)*10] : shift4[0 +: (WORD+1)*10];
+  assign word_data = shift[0] ? shift2[10 +: WORD*10] : shift2[0 +: WORD*10];
 
   assign word_valid = data_busy & (queue_count != 2'd0) & word_here;
   assign word_row = data_row;
@@ -289,21 +293,29 @@ module fba_match_fetch #(
     end
   end
 
+  // The beat number and the end of the next word are kept in registers, so that no adder sits in front of the
+  // edge replication and the shifter.
   always_ff @(posedge clk) begin
     if (start) begin
       data_row <= '0;
       word <= '0;
       ext_index <= '0;
+      ext_beat <= 12'(left >>> 4);
+      word_end <= 7'(left[3:0]) + 7'(WORD - 1);
     end else begin
-      if (word_valid && word_ready)
+      if (word_valid && word_ready) begin
         word <= last_word ? 3'd0 : word + 3'd1;
+        word_end <= last_word ? 7'(offset) + 7'(WORD - 1) : next_end;
+      end
       if (advance) begin
         previous <= current;
         if (word_here && last_word) begin
           ext_index <= '0;
+          ext_beat <= ext_first;
           data_row <= data_row + 6'd1;
         end else begin
           ext_index <= ext_index + 3'd1;
+          ext_beat <= ext_beat + 12'sd1;
         end
       end
     end

@@ -32,6 +32,12 @@ module fba_match_fifo (
   logic         read;
   logic         write;
   logic [1:0]   out_after;
+  logic [8:0]   stored_less;
+  logic [8:0]   stored_more;
+
+  // counts ready ahead of the late read decision
+  assign stored_less = stored - 9'd1;
+  assign stored_more = stored + 9'd1;
 
   // accepted beats wait in one register for a free bank cycle
   assign in_ready = enable & ~held_valid;
@@ -63,7 +69,10 @@ module fba_match_fifo (
         read_ptr <= read_ptr + 8'd1;
       if (write)
         write_ptr <= write_ptr + 8'd1;
-      stored <= stored + {8'd0, write} - {8'd0, read};
+      if (read)
+        stored <= stored_less;
+      else if (write)
+        stored <= stored_more;
       if (take)
         held_valid <= 1'b1;
       else if (write)

@@ -49,10 +49,6 @@ module fba_match_task
       fine_x <= '0;
       fine_y <= '0;
       fine_parity <= 1'b0;
-      coarse_bx <= 14'(cfg.grid_origin_x);
-      coarse_by <= 14'(cfg.grid_origin_y);
-      fine_bx <= 14'(cfg.grid_origin_x);
-      fine_by <= 14'(cfg.grid_origin_y);
     end else if (advance && !done) begin
       index <= index + 9'd1;
       if (last)
@@ -62,11 +58,8 @@ module fba_match_task
         if (fine_x == cfg.grid_count_x - 5'd1) begin
           fine_x <= '0;
           fine_y <= fine_y + 4'd1;
-          fine_bx <= 14'(cfg.grid_origin_x);
-          fine_by <= fine_by + 14'(cfg.grid_step_y);
         end else begin
           fine_x <= fine_x + 5'd1;
-          fine_bx <= fine_bx + 14'(cfg.grid_step_x);
         end
       end else begin
         coarse_parity <= ~coarse_parity;
@@ -75,17 +68,39 @@ module fba_match_task
         if (coarse_x == cfg.grid_count_x - 5'd1) begin
           coarse_x <= '0;
           coarse_y <= coarse_y + 4'd1;
+        end else begin
+          coarse_x <= coarse_x + 5'd1;
+        end
+      end
+    end
+  end
+
+  // block origins in L2, stepped with the iterators
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      coarse_bx <= 14'(cfg.grid_origin_x);
+      coarse_by <= 14'(cfg.grid_origin_y);
+      fine_bx <= 14'(cfg.grid_origin_x);
+      fine_by <= 14'(cfg.grid_origin_y);
+    end else if (advance && !done) begin
+      if (fine) begin
+        if (fine_x == cfg.grid_count_x - 5'd1) begin
+          fine_bx <= 14'(cfg.grid_origin_x);
+          fine_by <= fine_by + 14'(cfg.grid_step_y);
+        end else begin
+          fine_bx <= fine_bx + 14'(cfg.grid_step_x);
+        end
+      end else begin
+        if (coarse_x == cfg.grid_count_x - 5'd1) begin
           coarse_bx <= 14'(cfg.grid_origin_x);
           coarse_by <= coarse_by + 14'(cfg.grid_step_y);
         end else begin
-          coarse_x <= coarse_x + 5'd1;
           coarse_bx <= coarse_bx + 14'(cfg.grid_step_x);
         end
       end
     end
   end
 
-  // block origin in L2
   assign bx = fine ? fine_bx : coarse_bx;
   assign by = fine ? fine_by : coarse_by;
 
