@@ -98,6 +98,7 @@ module fba
   logic        irq_hclk;
   logic        start;
   logic        result_valid;
+  logic        result_done;
   fba_result_t result;
   logic        busy;
   logic        irq_clear;
@@ -151,6 +152,7 @@ module fba
     .busy              (busy),
     .result_valid      (result_valid),
     .result            (result),
+    .result_done       (result_done),
     .irq               (irq),
     .irq_clear         (irq_clear)
   );
@@ -202,6 +204,7 @@ module fba
     .busy         (busy),
     .result_valid (result_valid),
     .result       (result),
+    .result_done  (result_done),
     .irq_clear    (irq_clear),
     .irq          (irq),
     .pyr_start    (pyr_start),

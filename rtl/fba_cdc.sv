@@ -4,7 +4,7 @@
 // configuration bus, which the stalled START write holds still, into its shadow
 // registers when it sees the request, and starts the job four cycles later if the
 // fabric reset has not been seen in the meantime. Results return by a second
-// four-phase handshake, IRQ clears by a toggle, and busy, irq and both reset states
+// four-phase handshake, whose end raises the interrupt, IRQ clears by a toggle, and busy, irq and both reset states
 // by plain synchronizers. Each side of a handshake is idle while either domain is in
 // reset.
 module fba_cdc
@@ -32,6 +32,7 @@ module fba_cdc
   input  logic         busy,
   input  logic         result_valid,
   input  fba_result_t  result,
+  output logic         result_done,
   input  logic         irq,
   output logic         irq_clear
 );
@@ -151,31 +152,22 @@ module fba_cdc
     end
   end
 
-  // The start of a fabric reset clears the interrupt too. A job that ends while that
-  // reset lasts raises it again, since its result is recorded after the reset.
-  logic fabric_up;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fabric_up <= 1'b1;
-    end else begin
-      fabric_up <= fabric_rst_n_sync;
-    end
-  end
-
-  assign irq_clear = (clear_toggle ^ clear_seen) | (fabric_up & ~fabric_rst_n_sync);
+  // The fabric reset clears the interrupt too
+  assign irq_clear = (clear_toggle ^ clear_seen) | ~fabric_rst_n_sync;
 
   // result return
   // A result waits in result_pending through a fabric reset and is sent once the
   // fabric side is back, so a job that ends during that reset is still recorded.
   logic result_pending;
 
+  assign result_done = result_req_clk & result_ack_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_pending <= 1'b0;
     end else if (result_valid) begin
       result_pending <= 1'b1;
-    end else if (result_req_clk && result_ack_clk) begin
+    end else if (result_done) begin
       result_pending <= 1'b0;
     end
   end

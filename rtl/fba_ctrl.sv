@@ -17,6 +17,7 @@ module fba_ctrl
   output logic         busy,
   output logic         result_valid,
   output fba_result_t  result,
+  input  logic         result_done,
   input  logic         irq_clear,
   output logic         irq,
   output logic         pyr_start,
@@ -219,12 +220,13 @@ module fba_ctrl
   end
 
   // interrupt
-  // The end of a job wins over a clear in the same cycle, which was meant for an
-  // earlier interrupt.
+  // It rises once the register file holds the result, so that software taking it
+  // always reads DONE. The rise wins over a clear in the same cycle, which was meant
+  // for an earlier interrupt.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       irq <= 1'b0;
-    end else if (finish && cfg.irq_enable) begin
+    end else if (result_done && cfg.irq_enable) begin
       irq <= 1'b1;
     end else if (irq_clear || start) begin
       irq <= 1'b0;

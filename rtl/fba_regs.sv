@@ -226,7 +226,8 @@ module fba_regs
   // A successful fit is the only result with FIT_FAILED = 0 and VALID_POINTS > 0
   assign model_take = result_valid & ~result.fit_failed & (result.valid_points != 8'd0);
 
-  assign word_clock_en = word_write | model_take | ctrl_write;
+  // The gate opens on result_valid alone, so that no crossing data reaches its latch
+  assign word_clock_en = word_write | result_valid | ctrl_write;
 
   fba_cg u_word_gate (
     .clk     (hclk),

@@ -52,6 +52,7 @@ module tb_ctrl;
   logic        busy;
   logic        result_valid;
   fba_result_t result;
+  logic        result_done;
   logic        irq;
   logic        irq_clear;
 
@@ -139,6 +140,7 @@ module tb_ctrl;
     .busy              (busy),
     .result_valid      (result_valid),
     .result            (result),
+    .result_done       (result_done),
     .irq               (irq),
     .irq_clear         (irq_clear)
   );
@@ -152,6 +154,7 @@ module tb_ctrl;
     .busy         (busy),
     .result_valid (result_valid),
     .result       (result),
+    .result_done  (result_done),
     .irq_clear    (irq_clear),
     .irq          (irq),
     .pyr_start    (pyr_start),
@@ -340,6 +343,14 @@ module tb_ctrl;
       fail("unknown control output of the sequencer");
   end
 
+  // the interrupt rises only with DONE already recorded
+  logic irq_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (irq && !irq_seen && !u_regs.done) fail("irq rose before DONE was recorded");
+    irq_seen = irq;
+  end
+
   // the register file captures exactly the result that the core returned
   fba_result_t result_sent;
 
@@ -364,6 +375,25 @@ module tb_ctrl;
       if (wait_cycles == 400) fail("HREADYOUT low for 400 cycles");
     end
     error_first = hresetn & hresp & ~hreadyout;
+  end
+
+  // wait states of START writes that end with OKAY
+  int start_wait = 0;
+  int start_wait_min = 1000;
+  int start_wait_max = 0;
+
+  always @(negedge hclk) begin
+    if (!hresetn) begin
+      start_wait = -1000;
+    end else if (u_regs.phase == 3'd2 || u_regs.phase == 3'd3) begin
+      start_wait++;
+    end else if (start_wait != 0) begin
+      if (!hresp && u_regs.phase == 3'd0 && start_wait > 1) begin
+        if (start_wait < start_wait_min) start_wait_min = start_wait;
+        if (start_wait > start_wait_max) start_wait_max = start_wait;
+      end
+      start_wait = 0;
+    end
   end
 
   // AHB-Lite master, called just after an hclk edge
@@ -470,6 +500,7 @@ module tb_ctrl;
     end while (!status[1] && polls < limit);
     if (!status[1]) fail("job did not end");
     if (status[0]) fail("BUSY with DONE");
+    hclk_cycles(5);
   endtask
 
   task automatic check_pass_figures();
@@ -947,6 +978,7 @@ module tb_ctrl;
     end
 
     hclk_cycles(4);
+    $display("START wait states with OKAY: %0d to %0d", start_wait_min, start_wait_max);
     if (failures == 0) begin
       $display("PASS tb_ctrl: %0d jobs, %0d results", starts, results);
     end else begin
