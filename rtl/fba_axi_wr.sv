@@ -248,17 +248,38 @@ module fba_axi_wr #(
   logic         w_valid;
   logic         w_load;
   logic [1:0]   w_beat;
-  logic [1:0]   w_stream;
+  logic [3:0]   w_select;
+  logic [1:0]   next_head;
+  logic [1:0]   next_stream;
   logic         w_final;
   logic         w_clk;
+  logic [287:0] w_source;
   logic [287:0] w_word;
   logic         w_last;
 
-  assign w_stream  = order_stream[order_head];
   assign w_final   = (w_beat == order_len[order_head]);
   assign w_load    = (order_count != '0) & (~w_valid | m_axi_wready);
   assign order_pop = w_load & w_final;
-  assign beat_take = w_load ? (4'b0001 << w_stream) : 4'b0000;
+  assign beat_take = w_load ? w_select : 4'b0000;
+
+  // Stream of the oldest burst for the next cycle, kept one-hot to select the words
+  assign next_head   = order_head + 2'(order_pop);
+  assign next_stream = (order_push && order_tail == next_head) ? pick : order_stream[next_head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_select <= '0;
+    end else begin
+      w_select <= 4'b0001 << next_stream;
+    end
+  end
+
+  always_comb begin
+    w_source = '0;
+    for (int s = 0; s < 4; s++) begin
+      w_source = w_source | (beat[s] & {288{w_select[s]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -285,7 +306,7 @@ module fba_axi_wr #(
   );
 
   always_ff @(posedge w_clk) begin
-    w_word <= beat[w_stream];
+    w_word <= w_source;
   end
 
   assign m_axi_wvalid = w_valid & rst_n;

@@ -29,7 +29,7 @@ module fba_axi_wr_buf #(
   // beat ring
   logic                  accept;
   logic [INDEX_BITS-1:0] write_index;
-  logic [INDEX_BITS-1:0] read_index;
+  logic [DEPTH-1:0]      read_select;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
   logic [287:0]          word [DEPTH];
@@ -40,14 +40,14 @@ module fba_axi_wr_buf #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= '0;
-      read_index  <= '0;
+      read_select <= DEPTH'(1);
       count       <= '0;
     end else begin
       if (accept) begin
         write_index <= (write_index == INDEX_BITS'(DEPTH - 1)) ? '0 : write_index + 1'b1;
       end
       if (beat_take) begin
-        read_index <= (read_index == INDEX_BITS'(DEPTH - 1)) ? '0 : read_index + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       count <= count_next;
     end
@@ -72,7 +72,14 @@ module fba_axi_wr_buf #(
     assign word[k] = value;
   end
 
-  assign beat  = word[read_index];
+  // one-hot read pointer, so the word multiplexer needs no decoder
+  always_comb begin
+    beat = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      beat = beat | (word[k] & {288{read_select[k]}});
+    end
+  end
+
   assign empty = (count == '0);
 
   // burst queue
@@ -85,6 +92,8 @@ module fba_axi_wr_buf #(
   logic [26:0] queue_addr [2];
   logic [1:0]  queue_len [2];
   logic [1:0]  queue_done;
+  logic [1:0]  queue_done_next;
+  logic        queue_head_next;
   logic        starts;
   logic        closes;
 
@@ -92,7 +101,19 @@ module fba_axi_wr_buf #(
   assign closes = in_last | (open & queue_len[queue_tail] == 2'd2);
   assign burst_count_next = burst_count + 2'(starts) - 2'(burst_pop);
   assign open_next = accept ? ~closes : open;
+  assign queue_head_next = queue_head ^ burst_pop;
 
+  always_comb begin
+    queue_done_next = queue_done;
+    if (starts) begin
+      queue_done_next[~queue_tail] = in_last;
+    end else if (accept) begin
+      queue_done_next[queue_tail] = closes;
+    end
+  end
+
+  // The offer to the arbiter is registered from the next state, which keeps the burst
+  // queue out of the path from the arbiter into the B counter.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       burst_count <= '0;
@@ -100,17 +121,15 @@ module fba_axi_wr_buf #(
       queue_tail  <= 1'b1;
       queue_done  <= '0;
       open        <= 1'b0;
+      burst_valid <= 1'b0;
     end else begin
       burst_count <= burst_count_next;
       open        <= open_next;
-      if (burst_pop) begin
-        queue_head <= ~queue_head;
-      end
+      queue_head  <= queue_head_next;
+      queue_done  <= queue_done_next;
+      burst_valid <= (burst_count_next != 2'd0) & queue_done_next[queue_head_next];
       if (starts) begin
-        queue_tail             <= ~queue_tail;
-        queue_done[~queue_tail] <= in_last;
-      end else if (accept) begin
-        queue_done[queue_tail] <= closes;
+        queue_tail <= ~queue_tail;
       end
     end
   end
@@ -124,7 +143,6 @@ module fba_axi_wr_buf #(
     end
   end
 
-  assign burst_valid = (burst_count != 2'd0) & queue_done[queue_head];
   assign burst_addr  = queue_addr[queue_head];
   assign burst_len   = queue_len[queue_head];
 

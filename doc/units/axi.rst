@@ -231,11 +231,12 @@ Timing and size
 ---------------
 
 Every port register has at most one gate behind it (the ``rst_n`` AND of the valids
-and readies). Inputs reach flops through short logic. The deepest paths are WREADY to
-the ring read pointers, counts and ``wr_ready`` of the four streams, and the read
-multiplexer from the 24 ring words into the W register. Synthesis alone, at the slow
-corner with a 909 ps clock, gave these figures (unit ports other than AXI were given
-200 ps of input delay and 300 ps of output delay).
+and readies), and every AXI input reaches its flops through a few gates. The offer of
+each stream to the arbiter is registered, and the word multiplexer is selected by
+one-hot read pointers and a registered one-hot stream select, so neither holds a
+decoder. Synthesis of each master alone, at the slow corner with a 909 ps clock and the
+AXI and reset budgets of the block's constraints, gave these figures. The other unit
+ports were given 200 ps of input delay and 300 ps of output delay.
 
 .. list-table::
    :header-rows: 1
@@ -246,22 +247,24 @@ corner with a 909 ps clock, gave these figures (unit ports other than AXI were g
      - clock gates
      - estimated slack (ps)
    * - ``fba_axi_rd``
-     - 1,406
+     - 1,438
      - 605
      - 2
-     - 3
+     - 51
    * - ``fba_axi_wr``
-     - 13,432
-     - 7,601
+     - 13,703
+     - 7,623
      - 25
-     - 10
+     - 8
 
 The write master is more than twice the plan's figure of 6,000 cells, because its
 buffers alone hold 6,912 flops and the multiplexer from the 24 words into the W
-register takes about 4,700 cells. The read master is well below its 4,500. The worst
-estimated paths are the ``rst_n`` ANDs into the valid and ready ports of the read master,
-which depend on the arrival of ``rst_n`` at the block, and in the write master the path
-from a burst queue through the arbiter into the B counter.
+register takes about 5,000 cells. The read master is well below its 4,500. The worst
+path of the read master runs from ARREADY into the pending entry (51 ps). In the write
+master it runs from ``rst_n``, at its 400 ps input delay, into the enables of the clock
+gates, which the gate wrapper holds open in reset (8 ps). The worst path inside the
+write master is the loop from a stream's offer through the arbiter back into its burst
+queue (18 ps).
 
 Verification
 ------------
