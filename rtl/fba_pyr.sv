@@ -147,7 +147,7 @@ module fba_pyr
         end
         S_SETUP: begin
           setup_count <= setup_count + 2'd1;
-          if (setup_count == 2'd2) begin
+          if (setup_count == 2'd3) begin
             state <= S_RUN;
           end
         end
@@ -187,15 +187,14 @@ module fba_pyr
   logic [2:0]  pad;
   logic [6:0]  next_five;
   logic        strip_change;
+  logic [12:0] following_start;
 
   assign next_five = {3'd0, next_groups} * 7'd5;
 
+  // Each step of the preparation has its own register, because a strip lasts thousands of cycles.
   always_ff @(posedge clk) begin
-    if (state == S_SETUP) begin
-      next_strip <= strip_of(13'd0, 11'd0, width);
-    end else begin
-      next_strip <= strip_of(next_start(strip.start, width), strip.x_end, width);
-    end
+    following_start <= (state == S_SETUP) ? 13'd0 : next_start(strip.start, width);
+    next_strip <= strip_of(following_start, (state == S_SETUP) ? 11'd0 : strip.x_end, width);
     next_groups <= 4'((next_strip.quads + 7'd5) / 7'd6);
   end
 
@@ -203,7 +202,7 @@ module fba_pyr
   assign next_pad = (next_five > next_strip.quads) ? 3'(next_five - next_strip.quads) : 3'd0;
 
   always_ff @(posedge clk) begin
-    if ((state == S_SETUP && setup_count == 2'd2) || strip_change) begin
+    if ((state == S_SETUP && setup_count == 2'd3) || strip_change) begin
       strip <= next_strip;
       groups <= next_groups;
       six <= next_six;
@@ -347,7 +346,7 @@ module fba_pyr
       fetch_active <= 1'b0;
       outstanding <= '0;
     end else begin
-      if (state == S_SETUP && setup_count == 2'd2) begin
+      if (state == S_SETUP && setup_count == 2'd3) begin
         fetch_active <= 1'b1;
       end else if (request && burst == fetch_left && fetch_row == height
                    && ({1'b0, fetch_start} + 14'd256 >= {1'b0, width})) begin
@@ -435,7 +434,7 @@ module fba_pyr
   // takes its first quad straight from the macro in the next cycle, so the four stages are one step apart.
   logic             last_raw_read;
   logic [1:0]       last_stage;
-  logic             word_clk;
+  logic [3:0]       word_clk;
   logic [3:0][5:0][39:0] words;
   logic [3:0]       fresh;
 
@@ -448,24 +447,29 @@ module fba_pyr
     last_stage <= read_stage;
   end
 
-  fba_cg u_cg_word (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .en      (last_raw_read),
-    .test_en (scan_en),
-    .gclk    (word_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
-    if (last_raw_read) begin
-      words[last_stage] <= line_rdata[239:0];
-    end
-  end
-
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       fresh[j] = last_raw_read & (last_stage == 2'(j));
     end
+  end
+
+  // The gates are the load enables of these registers.
+  for (genvar j = 0; j < 4; j++) begin : g_word
+    fba_cg u_cg_word (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .en      (fresh[j]),
+      .test_en (scan_en),
+      .gclk    (word_clk[j])
+    );
+
+    logic [5:0][39:0] word;
+
+    always_ff @(posedge word_clk[j]) begin
+      word <= line_rdata[239:0];
+    end
+
+    assign words[j] = word;
   end
 
   // column sums, one stored row added a step
@@ -497,6 +501,7 @@ module fba_pyr
   assign stage_data[2] = fresh[2] ? line_rdata[39:0] : words[2][flags_b.lane];
   assign stage_data[3] = fresh[3] ? line_rdata[39:0] : words[3][flags_c.lane];
 
+  // Registers of the step group load on every tick of the gated clock, which ticks only on advance.
   always_ff @(posedge step_clk) begin
     if (!rst_n) begin
       flags_0 <= '0;
@@ -505,7 +510,7 @@ module fba_pyr
       flags_b <= '0;
       flags_c <= '0;
       flags_d <= '0;
-    end else if (advance) begin
+    end else begin
       flags_0 <= step_flags;
       flags_1 <= flags_0;
       flags_a <= flags_1;
@@ -516,18 +521,16 @@ module fba_pyr
   end
 
   always_ff @(posedge step_clk) begin
-    if (advance) begin
-      if (real_step) begin
-        delayed_quad <= input_quad;
-        collect[group_step] <= input_quad;
-      end
-      aligned_quad <= delayed_quad;
-      for (int i = 0; i < 4; i++) begin
-        sum_a[i] <= {1'b0, aligned_quad[i]} + {1'b0, stage_data[0][10 * i +: 10]};
-        sum_b[i] <= {1'b0, sum_a[i]} + {2'd0, stage_data[1][10 * i +: 10]};
-        sum_c[i] <= sum_b[i] + {2'd0, stage_data[2][10 * i +: 10]};
-        column_sum[i] <= {1'b0, sum_c[i]} + {3'd0, stage_data[3][10 * i +: 10]};
-      end
+    if (real_step) begin
+      collect[group_step] <= input_quad;
+    end
+    delayed_quad <= input_quad;
+    aligned_quad <= delayed_quad;
+    for (int i = 0; i < 4; i++) begin
+      sum_a[i] <= {1'b0, aligned_quad[i]} + {1'b0, stage_data[0][10 * i +: 10]};
+      sum_b[i] <= {1'b0, sum_a[i]} + {2'd0, stage_data[1][10 * i +: 10]};
+      sum_c[i] <= sum_b[i] + {2'd0, stage_data[2][10 * i +: 10]};
+      column_sum[i] <= {1'b0, sum_c[i]} + {3'd0, stage_data[3][10 * i +: 10]};
     end
   end
 
@@ -556,19 +559,17 @@ module fba_pyr
     if (!rst_n) begin
       flags_window <= '0;
       flags_sum <= '0;
-    end else if (advance) begin
+    end else begin
       flags_window <= flags_d;
       flags_sum <= flags_window;
     end
   end
 
   always_ff @(posedge step_clk) begin
-    if (advance) begin
-      window <= column_sum;
-      window_old <= window[3:2];
-      box_sum[0] <= middle_sum + {2'd0, column_m2} + {2'd0, column_m1};
-      box_sum[1] <= middle_sum + {2'd0, window[3]} + {2'd0, column_p4};
-    end
+    window <= column_sum;
+    window_old <= window[3:2];
+    box_sum[0] <= middle_sum + {2'd0, column_m2} + {2'd0, column_m1};
+    box_sum[1] <= middle_sum + {2'd0, window[3]} + {2'd0, column_p4};
   end
 
   // L1 division
@@ -578,14 +579,14 @@ module fba_pyr
 
   fba_pyr_div25 u_div_l1_even (
     .clk      (step_clk),
-    .en       (advance),
+    .en       (1'b1),
     .total    (box_sum[0]),
     .quotient (level1[0])
   );
 
   fba_pyr_div25 u_div_l1_odd (
     .clk      (step_clk),
-    .en       (advance),
+    .en       (1'b1),
     .total    (box_sum[1]),
     .quotient (level1[1])
   );
@@ -594,7 +595,7 @@ module fba_pyr
     if (!rst_n) begin
       flags_divide <= '0;
       flags_l1 <= '0;
-    end else if (advance) begin
+    end else begin
       flags_divide <= flags_sum;
       flags_l1 <= flags_divide;
     end
@@ -657,16 +658,14 @@ module fba_pyr
   always_ff @(posedge step_clk) begin
     if (!rst_n) begin
       flags_pair <= '0;
-    end else if (advance) begin
+    end else begin
       flags_pair <= flags_l1;
     end
   end
 
   always_ff @(posedge step_clk) begin
-    if (advance) begin
-      pair <= level1;
-      pair_old <= pair;
-    end
+    pair <= level1;
+    pair_old <= pair;
   end
 
   // held row of L2 horizontal sums

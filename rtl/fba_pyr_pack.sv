@@ -81,13 +81,12 @@ module fba_pyr_pack (
     .gclk    (beat_clk)
   );
 
+  // The gate is the load enable.
   always_ff @(posedge beat_clk) begin
-    if (beat_load) begin
-      beat_data <= merged_data;
-      beat_keep <= merged_keep;
-      beat_addr <= byte_addr[31:5];
-      out_last <= (byte_addr[6:5] == 2'd3) | segment_end;
-    end
+    beat_data <= merged_data;
+    beat_keep <= merged_keep;
+    beat_addr <= byte_addr[31:5];
+    out_last <= (byte_addr[6:5] == 2'd3) | segment_end;
   end
 
   always_ff @(posedge clk) begin
