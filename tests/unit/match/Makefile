@@ -3,7 +3,7 @@ ROOT       := ../../..
 CANDIDATES ?= 16
 SEED       ?= 1
 BUILD      := $(ROOT)/build/match/tb_$(CANDIDATES)
-CASES      := shift odd flat single
+CASES      := shift odd flat single grid
 
 SOURCES := $(ROOT)/rtl/fba_pkg.sv $(wildcard $(ROOT)/rtl/fba_match*.sv) $(ROOT)/rtl/fba_sram_256x128.sv \
            $(ROOT)/rtl/fba_sram_256x64.sv $(ROOT)/rtl/fba_cg.sv $(ROOT)/sim/ICGx2_ASAP7_75t_L.v \

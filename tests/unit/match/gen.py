@@ -27,6 +27,9 @@ CASES = {
     # smooth content with flat areas, texture and threshold rules both fail somewhere
     "flat": dict(width=192, height=128, shift=(2, 7), origin=(3, 5), step=(19, 9), count=(3, 3),
                  threshold=3000, texture=6000, noise=2, flat=True),
+    # the largest grid, 16 x 12 points, dense enough that blocks overlap
+    "grid": dict(width=256, height=192, shift=(-6, 9), origin=(1, 2), step=(4, 4), count=(16, 12),
+                 threshold=30000, texture=1000, noise=4, flat=False),
     # one point only, far outside the plane, every address clamped
     "single": dict(width=64, height=64, shift=(0, 0), origin=(40, 3), step=(1, 1), count=(1, 1),
                    threshold=1 << 17, texture=0, noise=1, flat=False),
