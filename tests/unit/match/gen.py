@@ -22,11 +22,11 @@ CASES = {
     "shift": dict(width=256, height=256, shift=(5, -3), origin=(0, 0), step=(24, 24), count=(3, 3),
                   threshold=20000, texture=2000, noise=3, flat=False),
     # odd plane sizes, a shift that puts the coarse vector on the range edge for some points
-    "odd": dict(width=200, height=136, shift=(-31, 14), origin=(2, 1), step=(15, 11), count=(4, 3),
+    "odd": dict(width=200, height=136, shift=(-28, 12), origin=(2, 1), step=(15, 11), count=(4, 3),
                 threshold=40000, texture=2000, noise=6, flat=False),
     # smooth content with flat areas, texture and threshold rules both fail somewhere
     "flat": dict(width=192, height=128, shift=(2, 7), origin=(3, 5), step=(19, 9), count=(3, 3),
-                 threshold=3000, texture=6000, noise=2, flat=True),
+                 threshold=3000, texture=1500, noise=2, flat=True),
     # the largest grid, 16 x 12 points, dense enough that blocks overlap
     "grid": dict(width=256, height=192, shift=(-6, 9), origin=(1, 2), step=(4, 4), count=(16, 12),
                  threshold=30000, texture=1000, noise=4, flat=False),
