@@ -74,8 +74,7 @@ module fba_warp
   logic [3:0][7:0]    done_seq;
   logic [3:0]         read_valid;
   logic [3:0][7:0]    read_addr;
-  logic [3:0]         read_plane;
-  logic [3:0][1:0]    read_entry;
+  logic [3:0][3:0]    read_slot;
   logic [3:0]         write_valid;
   logic [3:0][7:0]    write_addr;
   logic [3:0][127:0]  write_data;
@@ -105,8 +104,7 @@ module fba_warp
     .done_seq      (done_seq),
     .read_valid    (read_valid),
     .read_addr     (read_addr),
-    .read_plane    (read_plane),
-    .read_entry    (read_entry),
+    .read_slot     (read_slot),
     .luma_credit   (luma_credit),
     .chroma_credit (chroma_credit),
     .group_valid   (group_valid),
@@ -149,8 +147,7 @@ module fba_warp
   // tile banks
   logic [3:0][127:0] bank_rdata;
   logic [3:0]        capture;
-  logic [3:0]        capture_plane;
-  logic [3:0][1:0]   capture_entry;
+  logic [3:0][3:0]   capture_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -160,8 +157,7 @@ module fba_warp
   end
 
   always_ff @(posedge clk) begin
-    capture_plane <= read_plane;
-    capture_entry <= read_entry;
+    capture_slot <= read_slot;
   end
 
   fba_sram_256x128 u_tile00 (.clk(clk), .scan_en(scan_en), .ce(read_valid[0] || write_valid[0]), .we(!read_valid[0]),
@@ -191,8 +187,7 @@ module fba_warp
     .scan_en           (scan_en),
     .start             (start),
     .capture           (capture),
-    .capture_plane     (capture_plane),
-    .capture_entry     (capture_entry),
+    .capture_slot      (capture_slot),
     .rdata             (bank_rdata),
     .group_valid       (group_valid),
     .group             (group),

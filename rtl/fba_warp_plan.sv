@@ -35,8 +35,7 @@ module fba_warp_plan
   // bank reads, one cycle ahead of the macro
   output logic [3:0]          read_valid,
   output logic [3:0][7:0]     read_addr,
-  output logic [3:0]          read_plane,
-  output logic [3:0][1:0]     read_entry,
+  output logic [3:0][3:0]     read_slot,
 
   // output space
   input  logic                luma_credit,
@@ -432,7 +431,7 @@ module fba_warp_plan
 
   typedef struct packed {
     logic        need;
-    logic [16:0] tag;
+    logic [8:0]  tag;
     logic [7:0]  addr;
     logic [7:0]  seq;
   } need_t;
@@ -480,7 +479,7 @@ module fba_warp_plan
         luma_pick[i][b] = {entry, lane};
         if (wanted) begin
           need_next[b][0][entry].need = 1'b1;
-          need_next[b][0][entry].tag = {p1_flags.strip_bit, row, word};
+          need_next[b][0][entry].tag = {p1_flags.strip_bit, row[6:2], word[3:1]};
           need_next[b][0][entry].addr = 8'(slot * WORDS) + {4'b0, word};
           need_next[b][0][entry].seq = use_seq[b >> 1] + {3'b0, offset};
         end
@@ -512,7 +511,7 @@ module fba_warp_plan
         chroma_pick[k][b] = {entry, lane};
         if (wanted) begin
           need_next[b][1][entry].need = 1'b1;
-          need_next[b][1][entry].tag = {p1_flags.strip_bit, 1'b0, row, word};
+          need_next[b][1][entry].tag = {p1_flags.strip_bit, row[6:2], word[3:1]};
           need_next[b][1][entry].addr = 8'(CHROMA_BASE) + 8'(slot * WORDS) + {4'b0, word};
           need_next[b][1][entry].seq = use_seq[2 + (b >> 1)] + {3'b0, offset};
         end
@@ -520,7 +519,7 @@ module fba_warp_plan
     end
   end
 
-  // lookahead stage: the group after the one being committed
+  // lookahead stages: the two groups after the one being committed
   logic                  next_valid;
   flags_t                next_flags;
   logic signed [23:0]    next_min;
@@ -532,30 +531,55 @@ module fba_warp_plan
   logic [1:0][3:0]       next_chroma_parity;
   logic [1:0][15:0]      next_chroma_fraction;
 
+  logic                  far_valid;
+  flags_t                far_flags;
+  logic signed [23:0]    far_min;
+  need_t [3:0][1:0][3:0] far_need;
+  logic [3:0][3:0][5:0]  far_luma_pick;
+  logic [3:0][3:0]       far_luma_parity;
+  logic [3:0][15:0]      far_luma_fraction;
+  logic [1:0][3:0][4:0]  far_chroma_pick;
+  logic [1:0][3:0]       far_chroma_parity;
+  logic [1:0][15:0]      far_chroma_fraction;
+
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
+      far_valid <= 1'b0;
       next_valid <= 1'b0;
       p2_valid <= 1'b0;
     end else if (advance) begin
-      next_valid <= p1_valid;
+      far_valid <= p1_valid;
+      next_valid <= far_valid;
       p2_valid <= next_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
-    next_flags <= p1_flags;
-    next_min <= p1_min;
-    next_need <= need_next;
-    next_luma_pick <= luma_pick;
-    next_chroma_pick <= chroma_pick;
+    far_flags <= p1_flags;
+    far_min <= p1_min;
+    far_need <= need_next;
+    far_luma_pick <= luma_pick;
+    far_chroma_pick <= chroma_pick;
     for (int i = 0; i < 4; i++) begin
-      next_luma_parity[i] <= {p1_row0[i][0], p1_row1[i][0], p1_col0[i][0], p1_col1[i][0]};
-      next_luma_fraction[i] <= {p1_fx[i], p1_fy[i]};
+      far_luma_parity[i] <= {p1_row0[i][0], p1_row1[i][0], p1_col0[i][0], p1_col1[i][0]};
+      far_luma_fraction[i] <= {p1_fx[i], p1_fy[i]};
     end
     for (int k = 0; k < 2; k++) begin
-      next_chroma_parity[k] <= {p1_crow0[k][0], p1_crow1[k][0], p1_ccol0[k][0], p1_ccol1[k][0]};
-      next_chroma_fraction[k] <= {p1_cfx[k], p1_cfy[k]};
+      far_chroma_parity[k] <= {p1_crow0[k][0], p1_crow1[k][0], p1_ccol0[k][0], p1_ccol1[k][0]};
+      far_chroma_fraction[k] <= {p1_cfx[k], p1_cfy[k]};
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    next_flags <= far_flags;
+    next_min <= far_min;
+    next_need <= far_need;
+    next_luma_pick <= far_luma_pick;
+    next_chroma_pick <= far_chroma_pick;
+    next_luma_parity <= far_luma_parity;
+    next_luma_fraction <= far_luma_fraction;
+    next_chroma_parity <= far_chroma_parity;
+    next_chroma_fraction <= far_chroma_fraction;
   end
 
   always_ff @(posedge gclk) begin
@@ -571,17 +595,25 @@ module fba_warp_plan
   end
 
   // stage 3: held words, read placement and commit
-  logic [3:0][1:0][3:0][16:0] held_tag;
-  logic [3:0][1:0][3:0][2:0]  held_age;
-  logic [3:0][1:0][3:0]       held_used;
+  // Held words 0-3 serve luma on even rows, 4-7 luma on odd rows and 8-11 chroma, so
+  // that the first group of a row never waits for the words of the row before.
+  logic [3:0][11:0][8:0] held_tag;
+  logic [3:0][11:0][2:0] held_age;
+  logic [3:0][11:0]      held_used;
 
   typedef struct packed {
     logic        valid;
     logic [7:0]  addr;
-    logic        plane;
-    logic [1:0]  entry;
-    logic [16:0] tag;
+    logic [3:0]  slot;
+    logic [8:0]  tag;
   } read_t;
+
+  function automatic logic [3:0] held_slot(input int n, input logic even_row);
+    if (n >= 4)
+      return 4'(8 + n - 4);
+    else
+      return even_row ? 4'(n) : 4'(4 + n);
+  endfunction
 
   read_t [3:0] reserved;
   read_t [3:0] first_slot;
@@ -600,20 +632,28 @@ module fba_warp_plan
       logic [2:0] first;
       logic [2:0] second;
       logic [1:0] count;
+      logic [11:0] claimed;
+      logic [11:0][8:0] claimed_tag;
       bank_present[b] = 1'b1;
+      claimed_tag = '0;
       miss = '0;
       hazard = '0;
+      claimed = '0;
       for (int n = 0; n < 8; n++) begin
-        need_t want;
-        logic  hit;
+        need_t      want;
+        logic [3:0] h;
         logic [7:0] ahead;
         want = p2_need[b][n / 4][n % 4];
-        hit = held_tag[b][n / 4][n % 4] == want.tag && held_age[b][n / 4][n % 4] <= 3'd5;
+        h = held_slot(n, p2_flags.even_row);
         ahead = done_seq[2 * (n / 4) + (b >> 1)] - want.seq;
         if (want.need && (ahead == 8'd0 || ahead[7]))
           bank_present[b] = 1'b0;
-        miss[n] = want.need && !hit;
-        hazard[n] = held_used[b][n / 4][n % 4] && held_tag[b][n / 4][n % 4] != want.tag;
+        miss[n] = want.need && !(held_tag[b][h] == want.tag && held_age[b][h] <= 3'd5);
+        hazard[n] = held_used[b][h] && held_tag[b][h] != want.tag;
+        if (want.need) begin
+          claimed[h] = 1'b1;
+          claimed_tag[h] = want.tag;
+        end
       end
       first = '0;
       second = '0;
@@ -632,57 +672,114 @@ module fba_warp_plan
       bank_ready[b] = 1'b1;
       if (count == 2'd1) begin
         if (!hazard[first] && !reserved[b].valid)
-          first_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, first[2], first[1:0], p2_need[b][first[2]][first[1:0]].tag};
+          first_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, held_slot(int'(first), p2_flags.even_row),
+                            p2_need[b][first[2]][first[1:0]].tag};
         else
-          second_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, first[2], first[1:0], p2_need[b][first[2]][first[1:0]].tag};
+          second_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, held_slot(int'(first), p2_flags.even_row),
+                             p2_need[b][first[2]][first[1:0]].tag};
       end else if (count != 2'd0) begin
         if (!reserved[b].valid && !(hazard[first] && hazard[second])) begin
           if (hazard[first]) begin
-            second_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, first[2], first[1:0], p2_need[b][first[2]][first[1:0]].tag};
-            first_slot[b] = '{1'b1, p2_need[b][second[2]][second[1:0]].addr, second[2], second[1:0], p2_need[b][second[2]][second[1:0]].tag};
+            second_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, held_slot(int'(first), p2_flags.even_row),
+                               p2_need[b][first[2]][first[1:0]].tag};
+            first_slot[b] = '{1'b1, p2_need[b][second[2]][second[1:0]].addr, held_slot(int'(second), p2_flags.even_row),
+                              p2_need[b][second[2]][second[1:0]].tag};
           end else begin
-            first_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, first[2], first[1:0], p2_need[b][first[2]][first[1:0]].tag};
-            second_slot[b] = '{1'b1, p2_need[b][second[2]][second[1:0]].addr, second[2], second[1:0], p2_need[b][second[2]][second[1:0]].tag};
+            first_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, held_slot(int'(first), p2_flags.even_row),
+                              p2_need[b][first[2]][first[1:0]].tag};
+            second_slot[b] = '{1'b1, p2_need[b][second[2]][second[1:0]].addr, held_slot(int'(second), p2_flags.even_row),
+                               p2_need[b][second[2]][second[1:0]].tag};
           end
           bank_ready[b] = count == 2'd2;
         end else begin
-          second_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, first[2], first[1:0], p2_need[b][first[2]][first[1:0]].tag};
+          second_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, held_slot(int'(first), p2_flags.even_row),
+                             p2_need[b][first[2]][first[1:0]].tag};
           bank_ready[b] = 1'b0;
         end
       end
 
-      // Slots left free take the next group's first miss, provided that the word it
-      // replaces is not needed by this group and, in the first slot, not by the last one.
-      if (next_valid) begin
+      // Slots left free take the next group's first two misses, provided that the word
+      // replaced is not needed by this group and, in the first slot, not by the last one.
+      for (int round = 0; round < 2; round++) begin
         logic [2:0] pick;
+        logic [3:0] pick_slot;
         logic       found;
         logic       late;
         found = 1'b0;
         pick = '0;
+        pick_slot = '0;
         late = 1'b0;
         for (int n = 7; n >= 0; n--) begin
           need_t      want;
+          logic [3:0] h;
           logic [7:0] ahead;
           logic       stale;
           want = next_need[b][n / 4][n % 4];
+          h = held_slot(n, next_flags.even_row);
           ahead = done_seq[2 * (n / 4) + (b >> 1)] - want.seq;
-          stale = held_tag[b][n / 4][n % 4] != want.tag || held_age[b][n / 4][n % 4] > 3'd4;
-          if (want.need && stale && ahead != 8'd0 && !ahead[7]
-              && (!p2_need[b][n / 4][n % 4].need || p2_need[b][n / 4][n % 4].tag == want.tag)
-              && !(first_slot[b].valid && {first_slot[b].plane, first_slot[b].entry} == 3'(n))
-              && !(second_slot[b].valid && {second_slot[b].plane, second_slot[b].entry} == 3'(n))) begin
+          stale = held_tag[b][h] != want.tag || held_age[b][h] > 3'd4;
+          if (want.need && stale && ahead != 8'd0 && !ahead[7] && (!claimed[h] || claimed_tag[h] == want.tag)
+              && !(first_slot[b].valid && first_slot[b].slot == h) && !(second_slot[b].valid && second_slot[b].slot == h)) begin
             found = 1'b1;
             pick = 3'(n);
-            late = held_used[b][n / 4][n % 4] && held_tag[b][n / 4][n % 4] != want.tag;
+            pick_slot = h;
+            late = held_used[b][h] && held_tag[b][h] != want.tag;
           end
         end
-        if (found) begin
+        if (found && next_valid) begin
           if (!reserved[b].valid && !first_slot[b].valid && !late)
-            first_slot[b] = '{1'b1, next_need[b][pick[2]][pick[1:0]].addr, pick[2], pick[1:0],
-                              next_need[b][pick[2]][pick[1:0]].tag};
+            first_slot[b] = '{1'b1, next_need[b][pick[2]][pick[1:0]].addr, pick_slot, next_need[b][pick[2]][pick[1:0]].tag};
           else if (!second_slot[b].valid)
-            second_slot[b] = '{1'b1, next_need[b][pick[2]][pick[1:0]].addr, pick[2], pick[1:0],
-                               next_need[b][pick[2]][pick[1:0]].tag};
+            second_slot[b] = '{1'b1, next_need[b][pick[2]][pick[1:0]].addr, pick_slot, next_need[b][pick[2]][pick[1:0]].tag};
+        end
+      end
+
+      // A slot still free takes the first miss of the group after that, whose word must
+      // not replace one that either of the two groups before it needs.
+      begin
+        logic [11:0]      claimed_next;
+        logic [11:0][8:0] claimed_next_tag;
+        logic [2:0]       pick;
+        logic [3:0]       pick_slot;
+        logic             found;
+        logic             late;
+        claimed_next = '0;
+        claimed_next_tag = '0;
+        for (int n = 0; n < 8; n++) begin
+          logic [3:0] h;
+          h = held_slot(n, next_flags.even_row);
+          if (next_valid && next_need[b][n / 4][n % 4].need) begin
+            claimed_next[h] = 1'b1;
+            claimed_next_tag[h] = next_need[b][n / 4][n % 4].tag;
+          end
+        end
+        found = 1'b0;
+        pick = '0;
+        pick_slot = '0;
+        late = 1'b0;
+        for (int n = 7; n >= 0; n--) begin
+          need_t      want;
+          logic [3:0] h;
+          logic [7:0] ahead;
+          logic       stale;
+          want = far_need[b][n / 4][n % 4];
+          h = held_slot(n, far_flags.even_row);
+          ahead = done_seq[2 * (n / 4) + (b >> 1)] - want.seq;
+          stale = held_tag[b][h] != want.tag || held_age[b][h] > 3'd3;
+          if (want.need && stale && ahead != 8'd0 && !ahead[7]
+              && (!claimed[h] || claimed_tag[h] == want.tag) && (!claimed_next[h] || claimed_next_tag[h] == want.tag)
+              && !(first_slot[b].valid && first_slot[b].slot == h) && !(second_slot[b].valid && second_slot[b].slot == h)) begin
+            found = 1'b1;
+            pick = 3'(n);
+            pick_slot = h;
+            late = held_used[b][h] && held_tag[b][h] != want.tag;
+          end
+        end
+        if (found && far_valid) begin
+          if (!reserved[b].valid && !first_slot[b].valid && !late)
+            first_slot[b] = '{1'b1, far_need[b][pick[2]][pick[1:0]].addr, pick_slot, far_need[b][pick[2]][pick[1:0]].tag};
+          else if (!second_slot[b].valid)
+            second_slot[b] = '{1'b1, far_need[b][pick[2]][pick[1:0]].addr, pick_slot, far_need[b][pick[2]][pick[1:0]].tag};
         end
       end
     end
@@ -703,15 +800,18 @@ module fba_warp_plan
       read_valid <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        for (int n = 0; n < 8; n++) begin
-          if (go && first_slot[b].valid && {first_slot[b].plane, first_slot[b].entry} == 3'(n))
-            held_age[b][n / 4][n % 4] <= 3'd2;
-          else if (go && second_slot[b].valid && {second_slot[b].plane, second_slot[b].entry} == 3'(n))
-            held_age[b][n / 4][n % 4] <= 3'd1;
-          else if (held_age[b][n / 4][n % 4] != 3'd7)
-            held_age[b][n / 4][n % 4] <= held_age[b][n / 4][n % 4] + 3'd1;
-          held_used[b][n / 4][n % 4] <= commit && p2_need[b][n / 4][n % 4].need;
+        for (int h = 0; h < 12; h++) begin
+          if (go && first_slot[b].valid && first_slot[b].slot == 4'(h))
+            held_age[b][h] <= 3'd2;
+          else if (go && second_slot[b].valid && second_slot[b].slot == 4'(h))
+            held_age[b][h] <= 3'd1;
+          else if (held_age[b][h] != 3'd7)
+            held_age[b][h] <= held_age[b][h] + 3'd1;
+          held_used[b][h] <= 1'b0;
         end
+        for (int n = 0; n < 8; n++)
+          if (commit && p2_need[b][n / 4][n % 4].need)
+            held_used[b][held_slot(n, p2_flags.even_row)] <= 1'b1;
         if (reserved[b].valid) begin
           read_valid[b] <= 1'b1;
           reserved[b] <= go ? second_slot[b] : '0;
@@ -725,20 +825,18 @@ module fba_warp_plan
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      for (int n = 0; n < 8; n++) begin
-        if (go && first_slot[b].valid && {first_slot[b].plane, first_slot[b].entry} == 3'(n))
-          held_tag[b][n / 4][n % 4] <= first_slot[b].tag;
-        if (go && second_slot[b].valid && {second_slot[b].plane, second_slot[b].entry} == 3'(n))
-          held_tag[b][n / 4][n % 4] <= second_slot[b].tag;
+      for (int h = 0; h < 12; h++) begin
+        if (go && first_slot[b].valid && first_slot[b].slot == 4'(h))
+          held_tag[b][h] <= first_slot[b].tag;
+        if (go && second_slot[b].valid && second_slot[b].slot == 4'(h))
+          held_tag[b][h] <= second_slot[b].tag;
       end
       if (reserved[b].valid) begin
         read_addr[b] <= reserved[b].addr;
-        read_plane[b] <= reserved[b].plane;
-        read_entry[b] <= reserved[b].entry;
+        read_slot[b] <= reserved[b].slot;
       end else begin
         read_addr[b] <= first_slot[b].addr;
-        read_plane[b] <= first_slot[b].plane;
-        read_entry[b] <= first_slot[b].entry;
+        read_slot[b] <= first_slot[b].slot;
       end
     end
   end

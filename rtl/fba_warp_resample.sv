@@ -8,8 +8,7 @@ module fba_warp_resample (
   input  logic                  scan_en,
   input  logic                  start,
   input  logic [3:0]            capture,
-  input  logic [3:0]            capture_plane,
-  input  logic [3:0][1:0]       capture_entry,
+  input  logic [3:0][3:0]       capture_slot,
   input  logic [3:0][127:0]     rdata,
   input  logic                  group_valid,
   input  logic [265:0]          group,
@@ -41,20 +40,20 @@ module fba_warp_resample (
   } group_t;
 
   // held words
-  logic [3:0][3:0][119:0] luma_word;
+  logic [3:0][7:0][119:0] luma_word;
   logic [3:0][3:0][119:0] chroma_word;
 
   for (genvar b = 0; b < 4; b++) begin : g_held
     logic gclk;
-    logic [3:0][119:0] luma_held;
+    logic [7:0][119:0] luma_held;
     logic [3:0][119:0] chroma_held;
     fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(capture[b]), .test_en(scan_en), .gclk(gclk));
 
     always_ff @(posedge gclk) begin
-      if (capture_plane[b])
-        chroma_held[capture_entry[b]] <= rdata[b][119:0];
+      if (capture_slot[b][3])
+        chroma_held[capture_slot[b][1:0]] <= rdata[b][119:0];
       else
-        luma_held[capture_entry[b]] <= rdata[b][119:0];
+        luma_held[capture_slot[b][2:0]] <= rdata[b][119:0];
     end
 
     assign luma_word[b] = luma_held;
@@ -101,7 +100,7 @@ module fba_warp_resample (
       for (int b = 0; b < 4; b++) begin
         logic [5:0] pick;
         pick = picked.luma_pick[i][b];
-        sample[b] = luma_word[b][pick[5:4]][10 * pick[3:0] +: 10];
+        sample[b] = luma_word[b][{!picked.even_row, pick[5:4]}][10 * pick[3:0] +: 10];
       end
       parity = picked.luma_parity[i];
       luma_tap[i][0] = sample[{parity[3], parity[1]}];

@@ -174,8 +174,18 @@ module tb_warp;
       end
       else if (!dut.u_plan.space)
         stall_space <= stall_space + 1;
-      else
+      else begin
         stall_banks <= stall_banks + 1;
+        if (debug != 0 && stall_banks < 40)
+          for (int b = 0; b < 4; b++)
+            if (!dut.u_plan.bank_ready[b])
+              $display("%0d bank stall bank %0d idx %0d first_group %0d even %0d reserved %0d need %b", cycle, b,
+                       dut.u_plan.p2_flags.index, dut.u_plan.p2_flags.first_group, dut.u_plan.p2_flags.even_row,
+                       dut.u_plan.reserved[b].valid,
+                       {dut.u_plan.p2_need[b][1][3].need, dut.u_plan.p2_need[b][1][2].need, dut.u_plan.p2_need[b][1][1].need,
+                        dut.u_plan.p2_need[b][1][0].need, dut.u_plan.p2_need[b][0][3].need, dut.u_plan.p2_need[b][0][2].need,
+                        dut.u_plan.p2_need[b][0][1].need, dut.u_plan.p2_need[b][0][0].need});
+      end
     end
   end
 
@@ -253,12 +263,12 @@ module tb_warp;
 
   // every word is selected at most seven cycles after its read, so the pixel leaves
   // at most nine cycles after the address
-  longint held_read [4][2][4];
+  longint held_read [4][12];
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++)
       if (dut.read_valid[b])
-        held_read[b][dut.read_plane[b]][dut.read_entry[b]] <= cycle;
+        held_read[b][dut.read_slot[b]] <= cycle;
     if (rst_n && dut.u_resample.delay_valid[2]) begin
       for (int i = 0; i < 4; i++) begin
         logic [3:0] parity;
@@ -266,9 +276,8 @@ module tb_warp;
         for (int t = 0; t < 4; t++) begin
           int b;
           b = 2 * (t < 2 ? parity[3] : parity[2]) + (t % 2 == 0 ? parity[1] : parity[0]);
-          if (cycle - held_read[b][0][dut.u_resample.picked.luma_pick[i][b][5:4]] > 7) begin
-            $display("ERROR cycle %0d luma word of bank %0d is %0d cycles old", cycle, b,
-                     cycle - held_read[b][0][dut.u_resample.picked.luma_pick[i][b][5:4]]);
+          if (cycle - held_read[b][{!dut.u_resample.picked.even_row, dut.u_resample.picked.luma_pick[i][b][5:4]}] > 7) begin
+            $display("ERROR cycle %0d luma word of bank %0d is old", cycle, b);
             errors++;
           end
         end
@@ -280,7 +289,7 @@ module tb_warp;
           for (int t = 0; t < 4; t++) begin
             int b;
             b = 2 * (t < 2 ? parity[3] : parity[2]) + (t % 2 == 0 ? parity[1] : parity[0]);
-            if (cycle - held_read[b][1][dut.u_resample.picked.chroma_pick[k][b][4:3]] > 7) begin
+            if (cycle - held_read[b][8 + dut.u_resample.picked.chroma_pick[k][b][4:3]] > 7) begin
               $display("ERROR cycle %0d chroma word of bank %0d is old", cycle, b);
               errors++;
             end
@@ -290,21 +299,6 @@ module tb_warp;
   end
 
   int debug;
-  always_ff @(posedge clk) begin
-    if (debug != 0 && cycle < debug) begin
-
-      if (dut.u_plan.emit && 0)
-        $display("%0d emit idx %0d row %0d left %0d right %0d pops %0d count %0d", cycle, dut.u_plan.group_index,
-                 dut.u_plan.group_row, dut.u_plan.left_xs, dut.u_plan.right_xs, dut.u_plan.pops, dut.u_plan.result_count);
-      if (dut.coord_valid && 0)
-        $display("%0d coord tag %0d xs %0d ys %0d", cycle, dut.coord_tag, dut.coord_xs, dut.coord_ys);
-      if (dut.pixel_valid && 0)
-        $display("%0d pixel idx %0d last %0d luma %p", cycle, dut.pixel_index, dut.pixel_last_group, dut.pixel_luma);
-      for (int b = 0; b < 4; b++)
-        if (dut.read_valid[b] && 0)
-          $display("%0d read bank %0d addr %0d plane %0d entry %0d", cycle, b, dut.read_addr[b], dut.read_plane[b], dut.read_entry[b]);
-    end
-  end
 
   initial begin
     string path;
