@@ -72,6 +72,7 @@ module fba_warp
   logic               info_ready;
   logic [3:0][7:0]    ref_seq;
   logic [3:0][7:0]    done_seq;
+  logic               primed;
   logic [3:0]         read_valid;
   logic [3:0][7:0]    read_addr;
   logic [3:0][3:0]    read_slot;
@@ -102,6 +103,7 @@ module fba_warp
     .info_ready    (info_ready),
     .ref_seq       (ref_seq),
     .done_seq      (done_seq),
+    .primed        (primed),
     .read_valid    (read_valid),
     .read_addr     (read_addr),
     .read_slot     (read_slot),
@@ -130,6 +132,7 @@ module fba_warp
     .info_ready    (info_ready),
     .ref_seq       (ref_seq),
     .done_seq      (done_seq),
+    .primed        (primed),
     .rd_req_valid  (rd_req_valid),
     .rd_req_ready  (rd_req_ready),
     .rd_req_addr   (rd_req_addr),

@@ -30,6 +30,7 @@ module fba_warp_fetch
   // ring state
   input  logic [3:0][7:0]    ref_seq,
   output logic [3:0][7:0]    done_seq,
+  output logic               primed,
 
   // read client
   output logic               rd_req_valid,
@@ -297,6 +298,10 @@ module fba_warp_fetch
         luma_row <= luma_row + 12'd1;
     end
   end
+
+  // The first output waits until every requested row is in and no more fit, so that the
+  // rings start full and cover the read latency from the first pixel on.
+  assign primed = fetch_valid && done_seq == head_seq && !(luma_left || chroma_left ? ring_free[ring] : 1'b0);
 
   // read requests, split at 4 KB
   logic [31:0] row_address;

@@ -31,6 +31,7 @@ module fba_warp_plan
   output logic                info_ready,
   output logic [3:0][7:0]     ref_seq,
   input  logic [3:0][7:0]     done_seq,
+  input  logic                primed,
 
   // bank reads, one cycle ahead of the macro
   output logic [3:0]          read_valid,
@@ -787,7 +788,16 @@ module fba_warp_plan
 
   assign space = (p2_flags.index[1:0] != 2'd0 || luma_space != 3'd0)
               && (p2_flags.index[1:0] != 2'd0 || !p2_flags.even_row || chroma_space != 3'd0);
-  assign go = p3_valid && (&bank_present) && space;
+  logic started;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start)
+      started <= 1'b0;
+    else if (commit)
+      started <= 1'b1;
+  end
+
+  assign go = p3_valid && (&bank_present) && space && (started || primed);
   assign commit = go && (&bank_ready);
   assign advance = !p3_valid || commit;
   assign p3_valid = p2_valid;
