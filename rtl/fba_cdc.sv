@@ -56,6 +56,7 @@ module fba_cdc
     .q     (fabric_rst_n_sync)
   );
 
+  // Synchronizers are reset by their own domain alone, the logic around them by either
   assign hclk_side_rst_n = hresetn & core_rst_n_sync;
   assign clk_side_rst_n  = rst_n & fabric_rst_n_sync;
 
@@ -69,35 +70,35 @@ module fba_cdc
 
   fba_sync u_start_ack_sync (
     .clk   (hclk),
-    .rst_n (hclk_side_rst_n),
+    .rst_n (hresetn),
     .d     (start_ack_clk),
     .q     (start_ack_hclk)
   );
 
   fba_sync u_start_err_sync (
     .clk   (hclk),
-    .rst_n (hclk_side_rst_n),
+    .rst_n (hresetn),
     .d     (start_err_clk),
     .q     (start_err_hclk)
   );
 
   fba_sync u_busy_sync (
     .clk   (hclk),
-    .rst_n (hclk_side_rst_n),
+    .rst_n (hresetn),
     .d     (busy_clk),
     .q     (busy_hclk)
   );
 
   fba_sync u_irq_sync (
     .clk   (hclk),
-    .rst_n (hclk_side_rst_n),
+    .rst_n (hresetn),
     .d     (irq),
     .q     (irq_hclk)
   );
 
   fba_sync u_result_req_sync (
     .clk   (hclk),
-    .rst_n (hclk_side_rst_n),
+    .rst_n (hresetn),
     .d     (result_req_clk),
     .q     (result_req_hclk)
   );
@@ -114,7 +115,7 @@ module fba_cdc
     end
   end
 
-  assign result_valid_hclk = result_req_hclk & ~result_ack_hclk;
+  assign result_valid_hclk = result_req_hclk & ~result_ack_hclk & core_rst_n_sync;
   assign result_hclk       = result;
 
   // fabric to core
@@ -125,27 +126,27 @@ module fba_cdc
 
   fba_sync u_start_req_sync (
     .clk   (clk),
-    .rst_n (clk_side_rst_n),
+    .rst_n (rst_n),
     .d     (start_req_hclk),
     .q     (start_req_clk)
   );
 
   fba_sync u_result_ack_sync (
     .clk   (clk),
-    .rst_n (clk_side_rst_n),
+    .rst_n (rst_n),
     .d     (result_ack_hclk),
     .q     (result_ack_clk)
   );
 
   fba_sync u_irq_clear_sync (
     .clk   (clk),
-    .rst_n (clk_side_rst_n),
+    .rst_n (rst_n),
     .d     (irq_clear_hclk),
     .q     (clear_toggle)
   );
 
   always_ff @(posedge clk) begin
-    if (!clk_side_rst_n) begin
+    if (!rst_n) begin
       clear_seen <= 1'b0;
     end else begin
       clear_seen <= clear_toggle;

@@ -211,11 +211,14 @@ module fba_regs
   end
 
   // configuration words
+  logic        fit_failed;
+  logic [7:0]  valid_points;
   logic        ctrl_write;
   logic [1:0]  job;
   logic        irq_enable;
   logic [31:0] word_q [FIRST:LAST];
   logic        model_take;
+  logic        result_taken;
   logic        word_write;
   logic        word_gclk;
   logic        word_clock_en;
@@ -223,11 +226,20 @@ module fba_regs
   assign ctrl_write = phase == PH_CTRL;
   assign word_write = write_pending & (data_index >= 10'(FIRST)) & (data_index <= 10'(LAST));
 
-  // A successful fit is the only result with FIT_FAILED = 0 and VALID_POINTS > 0
-  assign model_take = result_valid & ~result.fit_failed & (result.valid_points != 8'd0);
+  // The model is written one cycle after the status, from the captured status, so that
+  // no crossing data reaches a select or a gate. The core holds the model for several
+  // more cycles. A successful fit is the only result with FIT_FAILED = 0 and
+  // VALID_POINTS > 0.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      result_taken <= 1'b0;
+    end else begin
+      result_taken <= result_valid;
+    end
+  end
 
-  // The gate opens on result_valid alone, so that no crossing data reaches its latch
-  assign word_clock_en = word_write | result_valid | ctrl_write;
+  assign model_take    = result_taken & ~fit_failed & (valid_points != 8'd0);
+  assign word_clock_en = word_write | model_take | ctrl_write;
 
   fba_cg u_word_gate (
     .clk     (hclk),
@@ -319,11 +331,9 @@ module fba_regs
 
   // last job's result
   logic        result_gclk;
-  logic        fit_failed;
   logic [1:0]  fit_reason;
   logic        range_error;
   logic        axi_error;
-  logic [7:0]  valid_points;
   logic [31:0] pyr_pixels;
   logic [31:0] pyr_cycles;
   logic [31:0] match_cycles;

@@ -164,7 +164,11 @@ therefore counts the first and the last active cycle and every cycle between the
 A successful fit is the only case in which a result has ``fit_failed`` = 0 and
 ``valid_points`` > 0, because a fit with no valid point fails as singular (model
 fitter section). The register file uses that rule to decide whether to write the model
-into MODEL_*, so the result needs no separate flag.
+into MODEL_*, so the result needs no separate flag. It takes the status in the cycle
+of ``result_valid_hclk`` and writes the model one cycle later, selected by the status
+it has just captured, so that no bit of the result reaches a select or a clock gate
+directly. The model is still held then, because the core cannot start the next job
+until the acknowledge has crossed back and a new configuration has been copied.
 
 ``irq`` is set by ``result_done`` when ``cfg.irq_enable`` is 1, and cleared by
 ``irq_clear`` and by ``start``. A set wins over a clear in the same cycle.
@@ -217,7 +221,7 @@ HREADYOUT = 0 for one cycle, and ERROR_END drives HRESP = 1 with HREADYOUT = 1, 
 which the next transfer may already be taken.
 
 The configuration words sit behind one clock gate, which opens for a register write,
-a CTRL write and a recorded result. The status and figure registers sit behind a
+a CTRL write and the write of a fitted model. The status and figure registers sit behind a
 second one, opened by ``result_valid``. Unused bits are constant 0 and are removed by
 synthesis. BUSY is the synchronized ``busy`` masked by DONE, so it falls in the cycle
 in which DONE rises. IRQ bit 0 is the synchronized ``irq``, and writing 1 to it
@@ -230,10 +234,11 @@ Every crossing is either a single bit into an ``fba_sync`` or a bus that is samp
 only when a synchronized handshake bit says that it is stable (a qualified crossing).
 No combinational logic sits between a source flop and a synchronizer. Both reset
 states cross through ``fba_rst_sync`` in ``fba`` and then an ``fba_sync`` in
-``fba_cdc``, and only the second output is used. Every side of a crossing is reset by
-its own domain's reset and by the other domain's reset as seen through that
-synchronizer (``hresetn & core_rst_n_sync`` and ``rst_n & fabric_rst_n_sync``), so
-it returns to idle when either domain is in reset.
+``fba_cdc``, and only the second output is used. The synchronizers are reset by their
+own domain's reset alone, so that nothing but that reset gates their stages. The
+handshake flops around them are reset also by the other domain's reset as seen through
+its synchronizer (``hresetn & core_rst_n_sync`` and ``rst_n & fabric_rst_n_sync``),
+so every crossing returns to idle when either domain is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -352,20 +357,20 @@ Synthesis of each unit alone at the slow corner, with LVT cells, a 909 ps ``clk`
      - registers
      - timing
    * - ``fba_regs``
-     - 3,471
-     - 813
-     - met with 579 ps to spare at 2.5 ns
+     - 3,462
+     - 815
+     - met with 641 ps to spare at 2.5 ns
    * - ``fba_cdc``
-     - 1,614
+     - 1,605
      - 586
-     - met with 391 ps to spare at 909 ps
+     - met with 390 ps to spare at 909 ps
    * - ``fba_ctrl``
      - 2,149
      - 447
      - met at 650 ps, so every stage holds at most about 600 ps of logic
    * - total
-     - 7,234
-     - 1,846
+     - 7,216
+     - 1,848
      -
 
 The total is more than twice the plan's 3,000, because the kit's flops give only an
