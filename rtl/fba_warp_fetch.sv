@@ -77,12 +77,13 @@ module fba_warp_fetch
 
   // strip setup: seven evaluations
   logic              setup_busy;
-  logic [2:0]        setup_issued;
-  logic [2:0]        setup_received;
+  logic [3:0]        setup_issued;
+  logic [3:0]        setup_received;
   logic [5:0]        setup_strip;
   logic signed [23:0] ys_min;
   logic signed [23:0] ys_max;
   logic signed [23:0] xs_min;
+  logic signed [23:0] xs_max;
   logic              next_valid;
   logic [12:0]       strip_x;
   logic [12:0]       centre_column;
@@ -94,23 +95,24 @@ module fba_warp_fetch
   assign centre_row = cfg.center_y > height - 13'd1 ? height - 13'd1 : cfg.center_y;
 
   always_comb begin
-    case (setup_issued)
-      3'd0: begin eval_x = strip_x;          eval_y = 13'd0; end
+    case (setup_issued[2:0])
+      3'd0: begin eval_x = strip_x;           eval_y = 13'd0; end
       3'd1: begin eval_x = strip_x + 13'd128; eval_y = 13'd0; end
-      3'd2: begin eval_x = centre_column;    eval_y = 13'd0; end
-      3'd3: begin eval_x = strip_x;          eval_y = height - 13'd1; end
+      3'd2: begin eval_x = centre_column;     eval_y = 13'd0; end
+      3'd3: begin eval_x = strip_x;           eval_y = height - 13'd1; end
       3'd4: begin eval_x = strip_x + 13'd128; eval_y = height - 13'd1; end
-      3'd5: begin eval_x = centre_column;    eval_y = height - 13'd1; end
-      default: begin eval_x = strip_x;       eval_y = centre_row; end
+      3'd5: begin eval_x = centre_column;     eval_y = height - 13'd1; end
+      3'd6: begin eval_x = strip_x;           eval_y = centre_row; end
+      default: begin eval_x = strip_x + 13'd128; eval_y = centre_row; end
     endcase
   end
 
-  assign eval_valid = setup_busy && setup_issued != 3'd7;
+  assign eval_valid = setup_busy && !setup_issued[3];
 
   logic setup_start;
   logic setup_end;
   assign setup_start = !setup_busy && !next_valid && setup_strip < strips;
-  assign setup_end = setup_busy && result_valid && setup_received == 3'd6;
+  assign setup_end = setup_busy && result_valid && setup_received == 4'd7;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,9 +132,9 @@ module fba_warp_fetch
         setup_received <= '0;
       end
       if (eval_valid && eval_grant)
-        setup_issued <= setup_issued + 3'd1;
+        setup_issued <= setup_issued + 4'd1;
       if (setup_busy && result_valid)
-        setup_received <= setup_received + 3'd1;
+        setup_received <= setup_received + 4'd1;
       if (setup_end) begin
         setup_busy <= 1'b0;
         setup_strip <= setup_strip + 6'd1;
@@ -140,18 +142,24 @@ module fba_warp_fetch
     end
   end
 
-  // extremes of the seven results
+  // extremes of the eight results
   always_ff @(posedge clk) begin
     if (setup_busy && result_valid) begin
-      case (setup_received)
-        3'd0: begin ys_min <= result_ys; xs_min <= result_xs; end
+      case (setup_received[2:0])
+        3'd0: ys_min <= result_ys;
         3'd1, 3'd2: ys_min <= result_ys < ys_min ? result_ys : ys_min;
+        3'd3: ys_max <= result_ys;
+        3'd4, 3'd5: ys_max <= result_ys > ys_max ? result_ys : ys_max;
         default: ;
       endcase
-      case (setup_received)
-        3'd3: begin ys_max <= result_ys; xs_min <= result_xs < xs_min ? result_xs : xs_min; end
-        3'd4, 3'd5: ys_max <= result_ys > ys_max ? result_ys : ys_max;
-        3'd6: xs_min <= result_xs < xs_min ? result_xs : xs_min;
+      case (setup_received[2:0])
+        3'd0: xs_min <= result_xs;
+        3'd3, 3'd6: xs_min <= result_xs < xs_min ? result_xs : xs_min;
+        default: ;
+      endcase
+      case (setup_received[2:0])
+        3'd1: xs_max <= result_xs;
+        3'd4, 3'd7: xs_max <= result_xs > xs_max ? result_xs : xs_max;
         default: ;
       endcase
     end
@@ -159,6 +167,14 @@ module fba_warp_fetch
 
   // strip description from the extremes
   logic        setup_done;
+  logic signed [16:0] end_column;
+  logic [12:0] band_end;
+  logic [12:0] needed_beats;
+
+  assign end_column = 17'(xs_max >>> 8) + 17'sd2;
+  assign band_end = end_column < $signed({4'b0, band_clamped}) ? band_clamped :
+                    end_column > $signed({4'b0, width - 13'd1}) ? width - 13'd1 : end_column[12:0];
+  assign needed_beats = ((band_end - band_clamped) >> 4) + 13'd1;
   logic signed [16:0] band_column;
   logic [12:0] band_clamped;
 
@@ -174,6 +190,7 @@ module fba_warp_fetch
   end
 
   logic [7:0]  next_band;
+  logic [3:0]  next_beats;
   logic [11:0] next_row_first;
   logic [11:0] next_row_last;
   logic [10:0] next_chroma_first;
@@ -182,6 +199,7 @@ module fba_warp_fetch
   always_ff @(posedge clk) begin
     if (setup_done) begin
       next_band <= band_clamped[11:4];
+      next_beats <= needed_beats > 13'd14 ? 4'd14 : needed_beats[3:0];
       next_row_first <= clamp_row(17'(ys_min >>> 8) - 17'sd1, 12'(height - 13'd1));
       next_row_last <= clamp_row(17'(ys_max >>> 8) + 17'sd2, 12'(height - 13'd1));
       next_chroma_first <= 11'(clamp_row(17'(ys_min >>> 9) - 17'sd1, 12'(height[12:1] - 12'd1)));
@@ -248,12 +266,6 @@ module fba_warp_fetch
   assign allocate = fetch_valid && (luma_left || chroma_left) && ring_free[ring] && !request_busy;
   assign switch_strip = (!fetch_valid || (!luma_left && !chroma_left)) && next_valid && !info_valid;
 
-  // bands past the row end keep to whole beats inside the stride
-  logic [12:0] band_column_start;
-  logic [12:0] band_beats;
-  assign band_column_start = {next_band, 4'b0};
-  assign band_beats = (width_ceil - band_column_start) >> 4;
-
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       fetch_valid <= 1'b0;
@@ -288,7 +300,7 @@ module fba_warp_fetch
       luma_last <= next_row_last;
       chroma_row <= next_chroma_first;
       chroma_last <= next_chroma_last;
-      beats <= band_beats > 13'd14 ? 4'd14 : band_beats[3:0];
+      beats <= next_beats;
       info <= {next_band, next_row_first, next_row_last, next_chroma_first, next_chroma_last,
                head_seq, head_slot};
     end else if (allocate) begin

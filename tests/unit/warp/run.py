@@ -23,6 +23,8 @@ CASES = [
     ('narrow', 132, 68, dict(s=ONE + ONE // 20, k=-(ONE // 17), tx=-(1 << 16), ty=3 << 15), (40, 60), 8, 300, 10, 10),
     ('workload', 256, 256, dict(s=ONE + ONE // 50, k=ONE // 40, tx=int(1.6 * 65536), ty=int(-0.9 * 65536)), None, 8, 200, 0, 5),
     ('workload_600', 256, 256, dict(s=ONE + ONE // 50, k=ONE // 40, tx=int(1.6 * 65536), ty=int(-0.9 * 65536)), None, 8, 600, 10, 20),
+    ('steep', 256, 256, dict(s=ONE + ONE // 16, k=ONE // 16, tx=0, ty=0), (0, 0), 9, 600, 10, 20),
+    ('shallow', 256, 256, dict(s=ONE - ONE // 16, k=-(ONE // 16), tx=0, ty=0), (255, 255), 9, 600, 10, 20),
     ('stress', 256, 256, dict(s=ONE - ONE // 16, k=ONE // 16, tx=128 << 16, ty=128 << 16), None, 8, 600, 0, 20),
 ]
 
