@@ -362,7 +362,8 @@ module fba_match
       done <= pt_valid & pt_ready & pt_last;
   end
 
-  // pyramid input FIFO
+  // pyramid input FIFO, with the mode taken into a local register because it selects every bank input bit
+  logic         fifo_on;
   logic         fifo_ce;
   logic         fifo_we;
   logic [7:0]   fifo_addr;
@@ -372,7 +373,7 @@ module fba_match
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .enable     (fifo_mode),
+    .enable     (fifo_on),
     .in_valid   (fifo_in_valid),
     .in_ready   (fifo_in_ready),
     .in_data    (fifo_in_data),
@@ -385,6 +386,13 @@ module fba_match
     .bank_wdata (fifo_wdata),
     .bank_rdata ({win1_rdata[79:0], win0_rdata[79:0]})
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fifo_on <= 1'b0;
+    else
+      fifo_on <= fifo_mode;
+  end
 
   // window bank ports, search reads ahead of load writes
   logic         search_bank;
@@ -399,7 +407,7 @@ module fba_match
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      if (fifo_mode) begin
+      if (fifo_on) begin
         win_ce[bank] = fifo_ce;
         win_we[bank] = fifo_we;
         win_addr[bank] = fifo_addr;

@@ -20,12 +20,13 @@ module fba_match_pack (
 
   logic [19:0][9:0] held;
   logic [4:0]       count;
+  logic [4:0]       count_next;
+  logic [1:0]       place;
   logic [3:0]       block_rows;
   logic             tail;
   logic             full_word;
   logic             take_row;
 
-  assign full_word = count >= 5'd6;
   assign row_ready = ~full_word & ~tail;
   assign take_row = row_valid & row_ready;
   assign write_valid = full_word | (tail & (count != 5'd0));
@@ -34,25 +35,36 @@ module fba_match_pack (
 
   // The last word of a block is written partly filled and written again, complete, with the next block's first
   // samples, because the store has no write mask.
+  always_comb begin
+    count_next = count;
+    if (full_word && write_ready)
+      count_next = count - 5'd6;
+    else if (take_row)
+      count_next = count + 5'd16;
+  end
+
+  // The word-full flag and the place of the next row are kept in registers, because they select 200 bits.
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
       count <= '0;
+      full_word <= 1'b0;
+      place <= '0;
       block_rows <= '0;
       tail <= 1'b0;
       write_addr <= '0;
-    end else if (full_word) begin
-      if (write_ready) begin
-        count <= count - 5'd6;
+    end else begin
+      count <= count_next;
+      full_word <= count_next >= 5'd6;
+      place <= count_next[2:1];
+      if (full_word && write_ready)
         write_addr <= write_addr + 8'd1;
-      end
-    end else if (tail) begin
-      if (block_done)
+      if (tail && block_done)
         tail <= 1'b0;
-    end else if (take_row) begin
-      count <= count + 5'd16;
-      block_rows <= block_rows + 4'd1;
-      if (block_rows == 4'd15)
-        tail <= 1'b1;
+      if (take_row) begin
+        block_rows <= block_rows + 4'd1;
+        if (block_rows == 4'd15)
+          tail <= 1'b1;
+      end
     end
   end
 
@@ -64,8 +76,9 @@ module fba_match_pack (
       end
     end else if (take_row) begin
       for (int position = 0; position < 20; position++)
-        if (5'(position) >= count && position - int'(count) < 16)
-          held[position] <= row_data[(position - int'(count))*10 +: 10];
+        for (int start = 0; start < 6; start += 2)
+          if (place == 2'(start / 2) && position >= start && position < start + 16)
+            held[position] <= row_data[(position - start)*10 +: 10];
     end
   end
 

@@ -32,25 +32,21 @@ module fba_match_sad #(
     end
   end
 
-  // first two tree levels
+  // first tree level
   logic [C-1:0][7:0][10:0] level1;
-  logic [C-1:0][3:0][11:0] level2;
 
   always_comb begin
-    for (int k = 0; k < C; k++) begin
+    for (int k = 0; k < C; k++)
       for (int n = 0; n < 8; n++)
         level1[k][n] = {1'b0, folded[k][2*n]} + {1'b0, folded[k][2*n+1]} + {10'd0, carry[k][n]};
-      for (int n = 0; n < 4; n++)
-        level2[k][n] = {1'b0, level1[k][2*n]} + {1'b0, level1[k][2*n+1]} + {11'd0, carry[k][8+n]};
-    end
   end
 
   // stage 1
   logic                    valid1;
   logic                    first1;
   logic                    last1;
-  logic [C-1:0][3:0][11:0] partial1;
-  logic [C-1:0][3:0]       carry1;
+  logic [C-1:0][7:0][10:0] partial1;
+  logic [C-1:0][7:0]       carry1;
   logic                    gclk1;
 
   fba_cg u_cg_stage1 (.clk(clk), .rst_n(rst_n), .en(valid), .test_en(scan_en), .gclk(gclk1));
@@ -65,20 +61,23 @@ module fba_match_sad #(
   always_ff @(posedge gclk1) begin
     first1 <= first;
     last1 <= last;
-    partial1 <= level2;
+    partial1 <= level1;
     for (int k = 0; k < C; k++)
-      carry1[k] <= carry[k][15:12];
+      carry1[k] <= carry[k][15:8];
   end
 
-  // last two tree levels
+  // last three tree levels
+  logic [C-1:0][3:0][11:0] level2;
   logic [C-1:0][1:0][12:0] level3;
   logic [C-1:0][13:0]      level4;
 
   always_comb begin
     for (int k = 0; k < C; k++) begin
+      for (int n = 0; n < 4; n++)
+        level2[k][n] = {1'b0, partial1[k][2*n]} + {1'b0, partial1[k][2*n+1]} + {11'd0, carry1[k][n]};
       for (int n = 0; n < 2; n++)
-        level3[k][n] = {1'b0, partial1[k][2*n]} + {1'b0, partial1[k][2*n+1]} + {12'd0, carry1[k][n]};
-      level4[k] = {1'b0, level3[k][0]} + {1'b0, level3[k][1]} + {13'd0, carry1[k][2]};
+        level3[k][n] = {1'b0, level2[k][2*n]} + {1'b0, level2[k][2*n+1]} + {12'd0, carry1[k][4+n]};
+      level4[k] = {1'b0, level3[k][0]} + {1'b0, level3[k][1]} + {13'd0, carry1[k][6]};
     end
   end
 
@@ -104,7 +103,7 @@ module fba_match_sad #(
     last2 <= last1;
     row2 <= level4;
     for (int k = 0; k < C; k++)
-      carry2[k] <= carry1[k][3];
+      carry2[k] <= carry1[k][7];
   end
 
   // accumulators, the row sum is registered so the loop holds only the add

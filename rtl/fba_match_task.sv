@@ -30,10 +30,21 @@ module fba_match_task
   logic [13:0] fine_bx;
   logic [13:0] fine_by;
 
+  // last grid column and row, taken at restart to keep the grid size off the iterator paths
+  logic [4:0] last_x;
+  logic [3:0] last_y;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      last_x <= cfg.grid_count_x - 5'd1;
+      last_y <= cfg.grid_count_y - 4'd1;
+    end
+  end
+
   // task kind
   assign fine = (index != 9'd0) & (~index[0] | ~coarse_left);
-  assign coarse_end = (coarse_x == cfg.grid_count_x - 5'd1) & (coarse_y == cfg.grid_count_y - 4'd1);
-  assign fine_end = (fine_x == cfg.grid_count_x - 5'd1) & (fine_y == cfg.grid_count_y - 4'd1);
+  assign coarse_end = (coarse_x == last_x) & (coarse_y == last_y);
+  assign fine_end = (fine_x == last_x) & (fine_y == last_y);
   assign last = fine & fine_end;
   assign parity = fine ? fine_parity : coarse_parity;
 
@@ -55,7 +66,7 @@ module fba_match_task
         done <= 1'b1;
       if (fine) begin
         fine_parity <= ~fine_parity;
-        if (fine_x == cfg.grid_count_x - 5'd1) begin
+        if (fine_x == last_x) begin
           fine_x <= '0;
           fine_y <= fine_y + 4'd1;
         end else begin
@@ -65,7 +76,7 @@ module fba_match_task
         coarse_parity <= ~coarse_parity;
         if (coarse_end)
           coarse_left <= 1'b0;
-        if (coarse_x == cfg.grid_count_x - 5'd1) begin
+        if (coarse_x == last_x) begin
           coarse_x <= '0;
           coarse_y <= coarse_y + 4'd1;
         end else begin
@@ -84,14 +95,14 @@ module fba_match_task
       fine_by <= 14'(cfg.grid_origin_y);
     end else if (advance && !done) begin
       if (fine) begin
-        if (fine_x == cfg.grid_count_x - 5'd1) begin
+        if (fine_x == last_x) begin
           fine_bx <= 14'(cfg.grid_origin_x);
           fine_by <= fine_by + 14'(cfg.grid_step_y);
         end else begin
           fine_bx <= fine_bx + 14'(cfg.grid_step_x);
         end
       end else begin
-        if (coarse_x == cfg.grid_count_x - 5'd1) begin
+        if (coarse_x == last_x) begin
           coarse_bx <= 14'(cfg.grid_origin_x);
           coarse_by <= coarse_by + 14'(cfg.grid_step_y);
         end else begin
