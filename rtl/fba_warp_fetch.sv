@@ -261,7 +261,7 @@ module fba_warp_fetch
 
   assign luma_left = luma_row <= luma_last;
   assign chroma_left = chroma_row <= chroma_last;
-  assign take_chroma = chroma_left && (!luma_left || {chroma_row, 1'b0} <= {1'b0, luma_row} + 12'd1);
+  assign take_chroma = chroma_left && (!luma_left || {1'b0, chroma_row, 1'b0} <= {1'b0, luma_row} + 13'd1);
   assign ring = take_chroma ? {1'b1, chroma_row[0]} : {1'b0, luma_row[0]};
   assign allocate = fetch_valid && (luma_left || chroma_left) && ring_free[ring] && !request_busy;
   assign switch_strip = (!fetch_valid || (!luma_left && !chroma_left)) && next_valid && !info_valid;
@@ -353,7 +353,7 @@ module fba_warp_fetch
     if (allocate) begin
       rd_req_addr <= row_address;
       rd_req_beats <= first_beats;
-      split_address <= row_address + {first_beats, 5'b0};
+      split_address <= row_address + {22'b0, first_beats, 5'b0};
       split_beats <= {1'b0, beats} - first_beats;
     end else if (rd_req_valid && rd_req_ready && split_pending) begin
       rd_req_addr <= split_address;
@@ -464,7 +464,7 @@ module fba_warp_fetch
     end else if (accept) begin
       word_valid = beat_phase != 2'd0 || row_end;
       word_last = row_end && beat_phase != 2'd1;
-      word_index = 4'(((beat_count / 3) << 1) + (beat_phase == 2'd2 ? 4'd1 : 4'd0));
+      word_index = {3'(beat_count / 4'd3), beat_phase == 2'd2};
       if (beat_phase == 2'd0) begin
         for (int s = 0; s < 16; s++)
           word_samples[10*s +: 10] = rd_data[16*s +: 10];
@@ -499,7 +499,7 @@ module fba_warp_fetch
     if (accept) begin
       held_beat <= rd_data;
       flush_ring <= beat_ring;
-      flush_word <= 4'(((beat_count / 3) << 1) + 4'd1);
+      flush_word <= {3'(beat_count / 4'd3), 1'b1};
     end
   end
 
