@@ -166,14 +166,14 @@ For candidate k and column c the array forms t = B_c + ~W_{c+k} (11 bits) and
 uses t xor ~t_10 as :math:`|B_c - W_{c+k}|` minus the carry t_10. The 16 missing carries
 go in as carry inputs of the adder tree and of the accumulator.
 
-=======  ================================================================  =======
-stage    work                                                              width
-=======  ================================================================  =======
+=======  ================================================================  ==========
+stage    work                                                              registered
+=======  ================================================================  ==========
 issue    ring head and block head, both registers
-1        16 differences, two tree levels, registered                       4 x 12
-2        two tree levels, row sum registered                               14
+1        16 differences and the first tree level                           8 x 11
+2        three tree levels, the row sum                                    14
 3        18-bit accumulator adds the row sum, cleared by the first row     18
-=======  ================================================================  =======
+=======  ================================================================  ==========
 
 After the last row of a step the sums of all candidates are taken into a
 shift register and compared with the running best two at a time, which takes
@@ -235,7 +235,7 @@ adds 0.01 M cycles over the 108 points of a 12 MP frame.
 Pyramid input FIFO
 ~~~~~~~~~~~~~~~~~~
 
-With ``fifo_mode`` high the two banks hold a FIFO of 256 beats, samples 0 to 7
+One cycle after ``fifo_mode`` rises, the two banks hold a FIFO of 256 beats, samples 0 to 7
 of a beat in ``u_win0`` and 8 to 15 in ``u_win1``, 10 bits each. An accepted
 beat waits in one register for a cycle in which the banks are not read, so
 ``fifo_in_ready`` is high every second cycle at most, and a beat is never lost.
@@ -268,13 +268,15 @@ layout):
 ==========  =======  =========  ===================================
 CANDIDATES  cells    registers  slack estimate at 909 ps
 ==========  =======  =========  ===================================
-8           32,975   10,470     +3 ps
-16          44,153   12,574     +5 ps
-24          56,113   14,688     +5 ps
+8           32,877   10,853     +20 ps
+16          43,796   13,309     0 ps
+24          53,723   15,775     +3 ps
 ==========  =======  =========  ===================================
 
-The SAD array takes about 1,330 cells and the ring 160 registers per
-candidate. The latest path is stage 1 of the SAD array, from the ring or block
-head through a difference and two adder levels. The ring and block heads drive
-up to CANDIDATES difference units each and are left to layout for
-duplication.
+Each candidate adds about 1,300 cells, most of them in its 16 difference units
+and adder tree, and 160 ring registers. The latest path is stage 1 of the SAD
+array, from the ring or block head through a difference and an adder. The
+ring and block heads drive up to CANDIDATES difference units each and are left
+to layout for duplication. The shifter selects of the two loaders and the
+packer's place select drive about 200 multiplexers each and need buffer trees
+in layout as well.
