@@ -626,20 +626,44 @@ module fba_warp_plan
   logic        space;
   logic        go;
 
+  // Candidates are found for the three groups at once, then placed in the two slots in
+  // order: this group's misses, the next group's first two, the group after's first one.
+  // A later group's candidate never replaces a word that an earlier group needs, unless it
+  // is the same word read again, and a word that the last committed group used under
+  // another tag goes to the second slot only.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic [7:0] miss;
-      logic [7:0] hazard;
-      logic [2:0] first;
-      logic [2:0] second;
-      logic [1:0] count;
-      logic [11:0] claimed;
+      logic [7:0]       miss;
+      logic [7:0]       hazard;
+      logic [7:0]       wanted_next;
+      logic [7:0]       late_next;
+      logic [7:0]       wanted_far;
+      logic [7:0]       late_far;
+      logic [11:0]      claimed;
+      logic [11:0]      missing;
       logic [11:0][8:0] claimed_tag;
+      logic [11:0]      claimed_next;
+      logic [11:0]      missing_next;
+      logic [11:0][8:0] claimed_next_tag;
+      logic [2:0]       first;
+      logic [2:0]       second;
+      logic [1:0]       count;
+      logic [2:0]       next_first;
+      logic [2:0]       next_second;
+      logic [1:0]       next_count;
+      logic [2:0]       far_first;
+      logic             far_found;
+      logic             first_used;
+      logic             second_used;
+      read_t [4:0]      candidate;
+      logic  [4:0]      candidate_valid;
+      logic  [4:0]      candidate_late;
+
+      // this group
       bank_present[b] = 1'b1;
-      claimed_tag = '0;
-      miss = '0;
-      hazard = '0;
       claimed = '0;
+      missing = '0;
+      claimed_tag = '0;
       for (int n = 0; n < 8; n++) begin
         need_t      want;
         logic [3:0] h;
@@ -651,136 +675,124 @@ module fba_warp_plan
           bank_present[b] = 1'b0;
         miss[n] = want.need && !(held_tag[b][h] == want.tag && held_age[b][h] <= 3'd5);
         hazard[n] = held_used[b][h] && held_tag[b][h] != want.tag;
-        if (want.need) begin
-          claimed[h] = 1'b1;
-          claimed_tag[h] = want.tag;
-        end
+        claimed[h] = want.need;
+        missing[h] = miss[n];
+        claimed_tag[h] = want.tag;
       end
+
+      // next group
+      claimed_next = '0;
+      missing_next = '0;
+      claimed_next_tag = '0;
+      for (int n = 0; n < 8; n++) begin
+        need_t      want;
+        logic [3:0] h;
+        logic [7:0] ahead;
+        want = next_need[b][n / 4][n % 4];
+        h = held_slot(n, next_flags.even_row);
+        ahead = done_seq[2 * (n / 4) + (b >> 1)] - want.seq;
+        wanted_next[n] = next_valid && want.need && ahead != 8'd0 && !ahead[7]
+                         && (held_tag[b][h] != want.tag || held_age[b][h] > 3'd4)
+                         && (!claimed[h] || (claimed_tag[h] == want.tag && !missing[h]));
+        late_next[n] = held_used[b][h] && held_tag[b][h] != want.tag;
+        claimed_next[h] = next_valid && want.need;
+        missing_next[h] = wanted_next[n];
+        claimed_next_tag[h] = want.tag;
+      end
+
+      // the group after
+      for (int n = 0; n < 8; n++) begin
+        need_t      want;
+        logic [3:0] h;
+        logic [7:0] ahead;
+        want = far_need[b][n / 4][n % 4];
+        h = held_slot(n, far_flags.even_row);
+        ahead = done_seq[2 * (n / 4) + (b >> 1)] - want.seq;
+        wanted_far[n] = far_valid && want.need && ahead != 8'd0 && !ahead[7]
+                        && (held_tag[b][h] != want.tag || held_age[b][h] > 3'd3)
+                        && (!claimed[h] || (claimed_tag[h] == want.tag && !missing[h]))
+                        && (!claimed_next[h] || (claimed_next_tag[h] == want.tag && !missing_next[h]));
+        late_far[n] = held_used[b][h] && held_tag[b][h] != want.tag;
+      end
+
+      // first two of each list
       first = '0;
       second = '0;
       count = '0;
+      next_first = '0;
+      next_second = '0;
+      next_count = '0;
+      far_first = '0;
+      far_found = 1'b0;
       for (int n = 7; n >= 0; n--) begin
         if (miss[n]) begin
           second = first;
           first = 3'(n);
         end
+        if (wanted_next[n]) begin
+          next_second = next_first;
+          next_first = 3'(n);
+        end
+        if (wanted_far[n]) begin
+          far_first = 3'(n);
+          far_found = 1'b1;
+        end
       end
-      for (int n = 0; n < 8; n++)
+      for (int n = 0; n < 8; n++) begin
         if (miss[n] && count != 2'd3)
           count = count + 2'd1;
+        if (wanted_next[n] && next_count != 2'd2)
+          next_count = next_count + 2'd1;
+      end
+
+      candidate[0] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, held_slot(int'(first), p2_flags.even_row),
+                       p2_need[b][first[2]][first[1:0]].tag};
+      candidate[1] = '{1'b1, p2_need[b][second[2]][second[1:0]].addr, held_slot(int'(second), p2_flags.even_row),
+                       p2_need[b][second[2]][second[1:0]].tag};
+      candidate[2] = '{1'b1, next_need[b][next_first[2]][next_first[1:0]].addr, held_slot(int'(next_first), next_flags.even_row),
+                       next_need[b][next_first[2]][next_first[1:0]].tag};
+      candidate[3] = '{1'b1, next_need[b][next_second[2]][next_second[1:0]].addr, held_slot(int'(next_second), next_flags.even_row),
+                       next_need[b][next_second[2]][next_second[1:0]].tag};
+      candidate[4] = '{1'b1, far_need[b][far_first[2]][far_first[1:0]].addr, held_slot(int'(far_first), far_flags.even_row),
+                       far_need[b][far_first[2]][far_first[1:0]].tag};
+      candidate_valid = {far_found, next_count == 2'd2, next_count != 2'd0, 1'b0, 1'b0};
+      candidate_late = {late_far[far_first], late_next[next_second], late_next[next_first], hazard[second], hazard[first]};
+
+      // placement
       first_slot[b] = '0;
       second_slot[b] = '0;
+      first_used = reserved[b].valid;
+      second_used = 1'b0;
       bank_ready[b] = 1'b1;
       if (count == 2'd1) begin
-        if (!hazard[first] && !reserved[b].valid)
-          first_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, held_slot(int'(first), p2_flags.even_row),
-                            p2_need[b][first[2]][first[1:0]].tag};
-        else
-          second_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, held_slot(int'(first), p2_flags.even_row),
-                             p2_need[b][first[2]][first[1:0]].tag};
+        if (!hazard[first] && !first_used) begin
+          first_slot[b] = candidate[0];
+          first_used = 1'b1;
+        end else begin
+          second_slot[b] = candidate[0];
+          second_used = 1'b1;
+        end
       end else if (count != 2'd0) begin
-        if (!reserved[b].valid && !(hazard[first] && hazard[second])) begin
-          if (hazard[first]) begin
-            second_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, held_slot(int'(first), p2_flags.even_row),
-                               p2_need[b][first[2]][first[1:0]].tag};
-            first_slot[b] = '{1'b1, p2_need[b][second[2]][second[1:0]].addr, held_slot(int'(second), p2_flags.even_row),
-                              p2_need[b][second[2]][second[1:0]].tag};
-          end else begin
-            first_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, held_slot(int'(first), p2_flags.even_row),
-                              p2_need[b][first[2]][first[1:0]].tag};
-            second_slot[b] = '{1'b1, p2_need[b][second[2]][second[1:0]].addr, held_slot(int'(second), p2_flags.even_row),
-                               p2_need[b][second[2]][second[1:0]].tag};
-          end
+        second_used = 1'b1;
+        if (!first_used && !(hazard[first] && hazard[second])) begin
+          first_used = 1'b1;
+          first_slot[b] = hazard[first] ? candidate[1] : candidate[0];
+          second_slot[b] = hazard[first] ? candidate[0] : candidate[1];
           bank_ready[b] = count == 2'd2;
         end else begin
-          second_slot[b] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, held_slot(int'(first), p2_flags.even_row),
-                             p2_need[b][first[2]][first[1:0]].tag};
+          second_slot[b] = candidate[0];
           bank_ready[b] = 1'b0;
         end
       end
-
-      // Slots left free take the next group's first two misses, provided that the word
-      // replaced is not needed by this group and, in the first slot, not by the last one.
-      for (int round = 0; round < 2; round++) begin
-        logic [2:0] pick;
-        logic [3:0] pick_slot;
-        logic       found;
-        logic       late;
-        found = 1'b0;
-        pick = '0;
-        pick_slot = '0;
-        late = 1'b0;
-        for (int n = 7; n >= 0; n--) begin
-          need_t      want;
-          logic [3:0] h;
-          logic [7:0] ahead;
-          logic       stale;
-          want = next_need[b][n / 4][n % 4];
-          h = held_slot(n, next_flags.even_row);
-          ahead = done_seq[2 * (n / 4) + (b >> 1)] - want.seq;
-          stale = held_tag[b][h] != want.tag || held_age[b][h] > 3'd4;
-          if (want.need && stale && ahead != 8'd0 && !ahead[7] && (!claimed[h] || claimed_tag[h] == want.tag)
-              && !(first_slot[b].valid && first_slot[b].slot == h) && !(second_slot[b].valid && second_slot[b].slot == h)) begin
-            found = 1'b1;
-            pick = 3'(n);
-            pick_slot = h;
-            late = held_used[b][h] && held_tag[b][h] != want.tag;
+      for (int c = 2; c < 5; c++) begin
+        if (candidate_valid[c]) begin
+          if (!first_used && !candidate_late[c]) begin
+            first_slot[b] = candidate[c];
+            first_used = 1'b1;
+          end else if (!second_used) begin
+            second_slot[b] = candidate[c];
+            second_used = 1'b1;
           end
-        end
-        if (found && next_valid) begin
-          if (!reserved[b].valid && !first_slot[b].valid && !late)
-            first_slot[b] = '{1'b1, next_need[b][pick[2]][pick[1:0]].addr, pick_slot, next_need[b][pick[2]][pick[1:0]].tag};
-          else if (!second_slot[b].valid)
-            second_slot[b] = '{1'b1, next_need[b][pick[2]][pick[1:0]].addr, pick_slot, next_need[b][pick[2]][pick[1:0]].tag};
-        end
-      end
-
-      // A slot still free takes the first miss of the group after that, whose word must
-      // not replace one that either of the two groups before it needs.
-      begin
-        logic [11:0]      claimed_next;
-        logic [11:0][8:0] claimed_next_tag;
-        logic [2:0]       pick;
-        logic [3:0]       pick_slot;
-        logic             found;
-        logic             late;
-        claimed_next = '0;
-        claimed_next_tag = '0;
-        for (int n = 0; n < 8; n++) begin
-          logic [3:0] h;
-          h = held_slot(n, next_flags.even_row);
-          if (next_valid && next_need[b][n / 4][n % 4].need) begin
-            claimed_next[h] = 1'b1;
-            claimed_next_tag[h] = next_need[b][n / 4][n % 4].tag;
-          end
-        end
-        found = 1'b0;
-        pick = '0;
-        pick_slot = '0;
-        late = 1'b0;
-        for (int n = 7; n >= 0; n--) begin
-          need_t      want;
-          logic [3:0] h;
-          logic [7:0] ahead;
-          logic       stale;
-          want = far_need[b][n / 4][n % 4];
-          h = held_slot(n, far_flags.even_row);
-          ahead = done_seq[2 * (n / 4) + (b >> 1)] - want.seq;
-          stale = held_tag[b][h] != want.tag || held_age[b][h] > 3'd3;
-          if (want.need && stale && ahead != 8'd0 && !ahead[7]
-              && (!claimed[h] || claimed_tag[h] == want.tag) && (!claimed_next[h] || claimed_next_tag[h] == want.tag)
-              && !(first_slot[b].valid && first_slot[b].slot == h) && !(second_slot[b].valid && second_slot[b].slot == h)) begin
-            found = 1'b1;
-            pick = 3'(n);
-            pick_slot = h;
-            late = held_used[b][h] && held_tag[b][h] != want.tag;
-          end
-        end
-        if (found && far_valid) begin
-          if (!reserved[b].valid && !first_slot[b].valid && !late)
-            first_slot[b] = '{1'b1, far_need[b][pick[2]][pick[1:0]].addr, pick_slot, far_need[b][pick[2]][pick[1:0]].tag};
-          else if (!second_slot[b].valid)
-            second_slot[b] = '{1'b1, far_need[b][pick[2]][pick[1:0]].addr, pick_slot, far_need[b][pick[2]][pick[1:0]].tag};
         end
       end
     end
