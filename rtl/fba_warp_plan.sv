@@ -660,19 +660,14 @@ module fba_warp_plan
       logic  [4:0]      candidate_late;
 
       // this group
-      bank_present[b] = 1'b1;
       claimed = '0;
       missing = '0;
       claimed_tag = '0;
       for (int n = 0; n < 8; n++) begin
         need_t      want;
         logic [3:0] h;
-        logic [7:0] ahead;
         want = p2_need[b][n / 4][n % 4];
         h = held_slot(n, p2_flags.even_row);
-        ahead = done_seq[2 * (n / 4) + (b >> 1)] - want.seq;
-        if (want.need && (ahead == 8'd0 || ahead[7]))
-          bank_present[b] = 1'b0;
         miss[n] = want.need && !(held_tag[b][h] == want.tag && held_age[b][h] <= 3'd5);
         hazard[n] = held_used[b][h] && held_tag[b][h] != want.tag;
         claimed[h] = want.need;
@@ -800,6 +795,32 @@ module fba_warp_plan
 
   assign space = (p2_flags.index[1:0] != 2'd0 || luma_space != 3'd0)
               && (p2_flags.index[1:0] != 2'd0 || !p2_flags.even_row || chroma_space != 3'd0);
+  // Presence of the rows is registered a cycle ahead, for the group that will be here
+  // next cycle. Rows only arrive, so a group found present stays present.
+  logic [3:0] present_next;
+  logic [3:0] present_here;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      present_next[b] = 1'b1;
+      present_here[b] = 1'b1;
+      for (int n = 0; n < 8; n++) begin
+        logic [7:0] ahead_next;
+        logic [7:0] ahead_here;
+        ahead_next = done_seq[2 * (n / 4) + (b >> 1)] - next_need[b][n / 4][n % 4].seq;
+        ahead_here = done_seq[2 * (n / 4) + (b >> 1)] - p2_need[b][n / 4][n % 4].seq;
+        if (next_need[b][n / 4][n % 4].need && (ahead_next == 8'd0 || ahead_next[7]))
+          present_next[b] = 1'b0;
+        if (p2_need[b][n / 4][n % 4].need && (ahead_here == 8'd0 || ahead_here[7]))
+          present_here[b] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_present <= advance ? present_next : present_here;
+  end
+
   logic started;
 
   always_ff @(posedge clk) begin
