@@ -392,9 +392,15 @@ busy, START in 40 cycles around the end of a job, AXI errors, and the interrupt.
 resets the core alone and the fabric alone in mid-job, both together, a fabric reset
 in which the job ends, all at the minimum lengths, with accesses in the first cycle
 after each release. It writes START at 32 offsets around an ``rst_n`` assertion and
-26 around an ``hresetn`` assertion. Monitors check the two cycles of every ERROR
+226 around an ``hresetn`` assertion, 196 of them 23 ps apart where the core copies
+the configuration. The stub write master lets ``wr_idle`` lag its last beat by two
+cycles, one more than the real one. Monitors check the two cycles of every ERROR
 response, that no handshake hangs, that no phase starts before the writes have
 drained, that every captured result equals the one sent, that ``irq`` never rises
 before DONE, and that a job started around a fabric reset has the whole configuration. The run takes
-about 0.2 s after a 35 s build. A four-state run, scan and the full-block testbench
-were not run here.
+about 0.3 s after a 35 s build, and it also passes in the four-state simulator, where
+the checks for unknown outputs have effect. Starting the job one cycle after the copy
+instead of four makes the dense fabric-reset sweep fail, and so do a drain without its
+three-cycle wait, an interrupt raised at the end of the job instead of at the
+recording of its result, and a START taken while the previous result is on its way.
+Scan and the full-block testbench were not run here.

@@ -272,7 +272,22 @@ module tb_ctrl;
     end
   end
 
-  assign wr_idle    = (write_count == 0) & ~pyr_on & ~warp_on;
+  // The write master's idle lags its last beat by two cycles here, one more than in the
+  // real master, and stays high while a pass runs between bursts
+  logic idle_late;
+  logic idle_later;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_late  <= 1'b1;
+      idle_later <= 1'b1;
+    end else begin
+      idle_late  <= write_count == 0;
+      idle_later <= idle_late;
+    end
+  end
+
+  assign wr_idle    = idle_later;
   assign fit_model  = fit_done ? stub_model : 'x;
   assign fit_failed = fit_done ? stub_failed : 1'bx;
   assign fit_reason = fit_done ? stub_reason : 2'bx;
@@ -337,7 +352,7 @@ module tb_ctrl;
     end
     if (result_valid) begin
       results++;
-      if (!wr_idle) fail("job ended before the writes drained");
+      if (write_count != 0) fail("job ended before the writes drained");
     end
     if (rst_n && $isunknown({busy, result_valid, irq, pyr_start, match_start, fit_start, warp_start, fifo_mode}))
       fail("unknown control output of the sequencer");
@@ -817,8 +832,11 @@ module tb_ctrl;
     write(R_CTRL, START | IRQ_EN | JOB_REF);
     write(R_FRAME, 32'h0040_0040);
     write(R_CTRL, JOB_WARP);
-    if (cfg.width != 256 || cfg.job != JOB_REF) fail("shadow changed during a job");
+    write(R_S, UNIT + 32'h55);
+    if (cfg.width != 256 || cfg.job != JOB_REF || cfg.model_s != UNIT) fail("shadow changed during a job");
     wait_done();
+    check(R_S, UNIT + 32'h55);
+    write(R_S, UNIT);
     write(R_IRQ, 1);
     write(R_FRAME, 32'h0100_0100);
 
@@ -925,8 +943,11 @@ module tb_ctrl;
     wait_done();
 
     // START in every phase around a fabric reset: a job that starts has the whole configuration
-    for (int offset = 300; offset <= 30000; offset += 1173) begin
+    for (int trial = 0; trial < 226; trial++) begin
       int starts_before;
+      int offset;
+      // densely where the core copies the configuration, 8 to 12.5 ns after the write starts
+      offset = trial < 30 ? 300 + 997 * trial : 8000 + 23 * (trial - 30);
       starts_before = starts;
       write(R_FRAME, 32'h0100_0100);
       write(R_CENTER, 32'h0080_0080);
