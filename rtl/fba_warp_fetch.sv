@@ -182,12 +182,14 @@ module fba_warp_fetch
   assign band_clamped = band_column < 0 ? 13'd0 :
                         band_column > $signed({4'b0, band_limit}) ? band_limit : band_column[12:0];
 
+  logic [2:0] setup_stage;
   always_ff @(posedge clk) begin
     if (!rst_n || start)
-      setup_done <= 1'b0;
+      setup_stage <= '0;
     else
-      setup_done <= setup_end;
+      setup_stage <= {setup_stage[1:0], setup_end};
   end
+  assign setup_done = setup_stage[0];
 
   logic [7:0]  next_band;
   logic [3:0]  next_beats;
@@ -204,6 +206,23 @@ module fba_warp_fetch
       next_row_last <= clamp_row(17'(ys_max >>> 8) + 17'sd2, 12'(height - 13'd1));
       next_chroma_first <= 11'(clamp_row(17'(ys_min >>> 9) - 17'sd1, 12'(height[12:1] - 12'd1)));
       next_chroma_last <= 11'(clamp_row(17'(ys_max >>> 9) + 17'sd2, 12'(height[12:1] - 12'd1)));
+    end
+  end
+
+  // first row addresses of the next strip, product and sum in two cycles
+  logic [27:0] luma_product;
+  logic [26:0] chroma_product;
+  logic [31:0] next_luma_address;
+  logic [31:0] next_chroma_address;
+
+  always_ff @(posedge clk) begin
+    if (setup_stage[1]) begin
+      luma_product <= next_row_first * cfg.stride_y;
+      chroma_product <= next_chroma_first * cfg.stride_y;
+    end
+    if (setup_stage[2]) begin
+      next_luma_address <= cfg.cap_y_base + {4'b0, luma_product} + {19'b0, next_band, 5'b0};
+      next_chroma_address <= cfg.cap_c_base + {5'b0, chroma_product} + {19'b0, next_band, 5'b0};
     end
   end
 
@@ -274,7 +293,7 @@ module fba_warp_fetch
       head_seq <= '0;
       head_slot <= '0;
     end else begin
-      if (setup_done)
+      if (setup_stage[2])
         next_valid <= 1'b1;
       if (info_valid && info_ready)
         info_valid <= 1'b0;
@@ -317,17 +336,25 @@ module fba_warp_fetch
 
   // read requests, split at 4 KB
   logic [31:0] row_address;
-  logic [11:0] request_row;
-  logic        request_chroma;
+  logic [31:0] luma_address;
+  logic [31:0] chroma_address;
   logic [4:0]  first_beats;
   logic        split_pending;
-  logic [31:0] split_address;
   logic [4:0]  split_beats;
 
-  assign request_row = take_chroma ? {1'b0, chroma_row} : luma_row;
-  assign request_chroma = take_chroma;
-  assign row_address = (request_chroma ? cfg.cap_c_base : cfg.cap_y_base)
-                       + request_row * cfg.stride_y + {19'b0, band, 5'b0};
+  always_ff @(posedge clk) begin
+    if (switch_strip) begin
+      luma_address <= next_luma_address;
+      chroma_address <= next_chroma_address;
+    end else if (allocate) begin
+      if (take_chroma)
+        chroma_address <= chroma_address + {16'b0, cfg.stride_y};
+      else
+        luma_address <= luma_address + {16'b0, cfg.stride_y};
+    end
+  end
+
+  assign row_address = take_chroma ? chroma_address : luma_address;
   assign first_beats = (8'd128 - {1'b0, row_address[11:5]}) < {4'b0, beats} ?
                        5'(8'd128 - {1'b0, row_address[11:5]}) : {1'b0, beats};
 
@@ -353,10 +380,9 @@ module fba_warp_fetch
     if (allocate) begin
       rd_req_addr <= row_address;
       rd_req_beats <= first_beats;
-      split_address <= row_address + {22'b0, first_beats, 5'b0};
       split_beats <= {1'b0, beats} - first_beats;
     end else if (rd_req_valid && rd_req_ready && split_pending) begin
-      rd_req_addr <= split_address;
+      rd_req_addr <= rd_req_addr + {22'b0, rd_req_beats, 5'b0};
       rd_req_beats <= split_beats;
     end
   end

@@ -626,6 +626,52 @@ module fba_warp_plan
   logic        space;
   logic        go;
 
+  // Misses of the group in this stage are found a cycle ahead, from the held words as
+  // the reads placed in that cycle leave them, which keeps them off the commit path.
+  logic [3:0][7:0] p3_miss;
+  logic [3:0][7:0] p3_mismatch;
+  logic [3:0][7:0] miss_ahead;
+  logic [3:0][7:0] mismatch_ahead;
+  logic [3:0][7:0] miss_stay;
+  logic [3:0][7:0] mismatch_stay;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int n = 0; n < 8; n++) begin
+        for (int stay = 0; stay < 2; stay++) begin
+          need_t      want;
+          logic [3:0] h;
+          logic [8:0] tag;
+          logic [2:0] age;
+          want = stay == 1 ? p2_need[b][n / 4][n % 4] : next_need[b][n / 4][n % 4];
+          h = held_slot(n, stay == 1 ? p2_flags.even_row : next_flags.even_row);
+          tag = held_tag[b][h];
+          age = held_age[b][h] == 3'd7 ? 3'd7 : held_age[b][h] + 3'd1;
+          if (go && first_slot[b].valid && first_slot[b].slot == h) begin
+            tag = first_slot[b].tag;
+            age = 3'd2;
+          end
+          if (go && second_slot[b].valid && second_slot[b].slot == h) begin
+            tag = second_slot[b].tag;
+            age = 3'd1;
+          end
+          if (stay == 1) begin
+            miss_stay[b][n] = want.need && !(tag == want.tag && age <= 3'd5);
+            mismatch_stay[b][n] = tag != want.tag;
+          end else begin
+            miss_ahead[b][n] = want.need && !(tag == want.tag && age <= 3'd5);
+            mismatch_ahead[b][n] = tag != want.tag;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p3_miss <= advance ? miss_ahead : miss_stay;
+    p3_mismatch <= advance ? mismatch_ahead : mismatch_stay;
+  end
+
   // Candidates are found for the three groups at once, then placed in the two slots in
   // order: this group's misses, the next group's first two, the group after's first one.
   // A later group's candidate never replaces a word that an earlier group needs, unless it
@@ -668,8 +714,8 @@ module fba_warp_plan
         logic [3:0] h;
         want = p2_need[b][n / 4][n % 4];
         h = held_slot(n, p2_flags.even_row);
-        miss[n] = want.need && !(held_tag[b][h] == want.tag && held_age[b][h] <= 3'd5);
-        hazard[n] = held_used[b][h] && held_tag[b][h] != want.tag;
+        miss[n] = p3_miss[b][n];
+        hazard[n] = held_used[b][h] && p3_mismatch[b][n];
         claimed[h] = want.need;
         missing[h] = miss[n];
         claimed_tag[h] = want.tag;
