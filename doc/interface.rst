@@ -822,5 +822,8 @@ follows.
        in a later phase, after every write response of that plane has returned. Within a
        phase it never reads a plane that it writes, as long as the planes do not overlap
        in DRAM. Overlapping planes give undefined output.
+   * - writes of two streams to one address
+     - AXI orders neither against the other, and the block never does it with planes
+       that do not overlap.
    * - reads of one plane by two clients
      - Allowed and unordered. Reads have no side effects.

@@ -1,12 +1,11 @@
 // Clock-domain crossings between the register file (hclk) and the core (clk)
 //
-// START is a four-phase request and acknowledge (or refusal). The core copies the
+// START is a four-phase request with an acknowledge or a refusal. The core copies the
 // configuration bus, which the stalled START write holds still, into its shadow
-// registers when it sees the request, and starts the job four cycles later if the
-// fabric reset has not been seen in the meantime. Results return by a second
-// four-phase handshake, whose end raises the interrupt, IRQ clears by a toggle, and busy, irq and both reset states
-// by plain synchronizers. Each side of a handshake is idle while either domain is in
-// reset.
+// registers and starts the job four cycles later unless the fabric reset has been seen
+// meanwhile. Results return by a second four-phase handshake, whose end raises the
+// interrupt, and IRQ clears cross as a toggle. Each handshake is idle while either
+// domain is in reset.
 module fba_cdc
   import fba_pkg::*;
 (
