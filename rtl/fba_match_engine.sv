@@ -171,6 +171,7 @@ module fba_match_engine #(
   logic              raw_take;
   logic [3:0]        raw_gclk;
   logic              feed_start;
+  logic              filling;
   logic [4:0]        ring_rows;
   logic [6:0]        pass_x;
 
@@ -189,8 +190,11 @@ module fba_match_engine #(
     end
   end
 
+  // While the ring fills, the row that is landing goes into the ring in the next cycle, before the first word of
+  // the following row can overwrite it, so that row may start at once.
+  assign filling = (state == E_FILL) | ((state == E_LOAD) & ~fine);
   assign feed_start = feeding & ~feed_active & (feed_row <= row_last) & (window_rows > feed_row)
-                      & (~raw_full | raw_take) & ~landing_last;
+                      & (~raw_full | raw_take) & (~landing_last | (filling & (feed_row <= 6'd16)));
   assign bank_read = feed_start | feed_active;
   assign bank_addr = {feed_row, feed_active ? feed_word : word_first};
 
@@ -303,7 +307,7 @@ module fba_match_engine #(
   assign issue_last = compare == 4'd15;
   assign step_end = issue & issue_last;
   assign task_end = (state == E_STEP) & step_end & (step == step_last) & (pass == pass_last);
-  assign fill_take = raw_full & (ring_rows != 5'd16) & ((state == E_FILL) | ((state == E_LOAD) & ~fine));
+  assign fill_take = raw_full & (ring_rows != 5'd16) & filling;
   assign raw_take = fill_take | (issue & replace);
 
   assign ring_shift = issue | fill_take | (copy_emit & fine & (state == E_LOAD));

@@ -151,7 +151,7 @@ offsets dx = p CANDIDATES to p CANDIDATES + CANDIDATES - 1 (window columns p
 CANDIDATES onwards) and all dy. A coarse task needs ceil(32 / CANDIDATES)
 passes and a fine task ceil(9 / CANDIDATES). Before a pass, 16 rows are read
 from the window bank into the ring, each as the W_p words that hold the pass's
-columns, plus the next row into a 4-word row buffer.
+columns, and the next row goes into a 4-word row buffer.
 
 Both the ring and the block register shift by one row a cycle, and the SAD
 array compares their head rows. In a step (one dy) the block register moves on
@@ -195,42 +195,48 @@ lasts
 
 .. math::
 
-   P(W, S) = 16 (W + 1) + 16 S + 1 + W + [S > 16]\,W
+   P(W, S) = 16 W + 16 S + 1 + W + [S > 16]\,W
 
-cycles, for the ring fill, the compares, the wait for row 16 at the first
-compare and the second wait in a coarse pass. A coarse task takes the sum of
-P(W_p, 32) over its passes, because its block copy runs during the first fill.
-A fine task takes N + 35 + the sum of P(2, 9) over its passes, where N is 43
-or 44 block reads and 35 covers the copy's last rows and the two texture steps.
-One idle cycle follows every task. For a pass at offset o = p CANDIDATES, W_p =
-floor(min(o + CANDIDATES + 14, 46) / 12) - floor(o / 12) + 1 for a coarse task
-and 2 for a fine one.
+cycles, for the ring fill (one row every W cycles, because a row goes into the
+ring in the cycle after its last word lands), the compares, the wait for row 16
+at the first compare and the second wait in a coarse pass. For a pass at
+offset o = p CANDIDATES, W_p = floor(min(o + CANDIDATES + 14, 46) / 12) -
+floor(o / 12) + 1 for a coarse task and 2 for a fine one. A coarse task copies
+its block during the first fill and takes the sum of P(W_p, 32) over its
+passes plus max(0, N - 16 W_0), where N is the number of block reads (44 in
+slots 1 and 4, else 43). Only CANDIDATES of 8 and 9 give W_0 = 2, which makes
+the copy the longer of the two. A fine task takes N + 35 plus the sum of P(2,
+9) over its passes, where 35 covers the copy's last rows and the two texture
+steps. One idle cycle follows every task.
 
-The fine tasks of a grid use slots 2, 4 and 0 in turn (N = 43, 44, 43), so the
-mean per grid point is
+Coarse tasks use slots 1, 3 and 5 in turn and fine tasks slots 2, 4 and 0, so
+the mean per grid point is
 
 ==========  =============  ===========  ===================
 CANDIDATES  coarse task    fine task    per grid point
 ==========  =============  ===========  ===================
-8           2,296          468 or 469   2,766.3
-11          1,767          273 or 274   2,042.3
-12 to 15    1,731          273 or 274   2,006.3
-16 to 21    1,166          273 or 274   1,441.3
-22, 23      1,184          273 or 274   1,459.3
-24          1,166          273 or 274   1,441.3
+8           2,243 or 2,244 436 or 437   2,681.7
+9           2,243 or 2,244 257 or 258   2,502.7
+10          2,250          257 or 258   2,509.3
+11          1,719          257 or 258   1,978.3
+12 to 15    1,683          257 or 258   1,942.3
+16 to 21    1,134          257 or 258   1,393.3
+22, 23      1,152          257 or 258   1,411.3
+24          1,134          257 or 258   1,393.3
 ==========  =============  ===========  ===================
 
 Only the number of coarse passes matters, so 16 gains as much as 24. A job
-also spends about one read latency and 110 cycles on its first loads and its
-last point.
-In the testbench the 3 x 3 grid took 1,453 cycles a point with read latencies
-of up to 40 cycles and 1,476 with up to 200. ``match_cycles_per_point()`` and
-``search_cycles()`` in ``model/fba_model/match.py`` give these figures, and the
-testbench holds every task to them.
+also spends about one read latency and 100 cycles on its first loads and its
+last point. In the testbench the 3 x 3 grid took 1,410 cycles a point with
+read latencies of up to 40 cycles and 1,457 with up to 200, because a coarse
+window is then not complete when the fine search before it ends.
+``match_cycles_per_point()`` and ``search_cycles()`` in
+``model/fba_model/match.py`` give these figures, and the testbench holds every
+task to them.
 
 The plan's figure of about 1,350 cycles a point at 16 candidates left out the
-fine task's copy and texture steps and the ring fills. The engine-bound 1,441
-adds 0.01 M cycles over the 108 points of a 12 MP frame.
+fine task's copy and texture steps and the ring fills. The engine-bound 1,393
+adds less than 0.01 M cycles over the 108 points of a 12 MP frame.
 
 Pyramid input FIFO
 ~~~~~~~~~~~~~~~~~~

@@ -98,26 +98,29 @@ def search_cycles(fine, candidates=16, slot=0):
     """Cycles of one search task from its start to its last compare, memory never late."""
     passes = -(-(9 if fine else 32) // candidates)
     steps = 9 if fine else 32
+    copy_reads = 44 if slot in (1, 4) else 43
     total = 0
     for pass_index in range(passes):
         words = _words(pass_index, candidates, fine)
         # ring fill, compares, the wait for row 16 at the first compare, and a second wait where the
         # replacements of rows 31 and 32 fall one cycle apart
-        total += 16 * (words + 1) + 16 * steps + 1 + words
+        total += 16 * words + 16 * steps + 1 + words
         if steps > 16:
             total += words
     if fine:
-        copy_reads = 44 if slot in (1, 4) else 43
         return copy_reads + 35 + total
-    return total
+    # the first fill runs beside the block copy and may wait for it
+    return total + max(0, copy_reads - 16 * _words(0, candidates, False))
 
 
 def match_cycles_per_point(cfg, candidates=16):
     """Mean matching cycles per grid point in steady state, memory never late.
 
-    A coarse and a fine task each take their search cycles plus one idle cycle. Fine tasks sit in slots 2, 4 and 0
-    of the reference store in turn, so their copy takes 43, 44 and 43 reads.
+    A coarse and a fine task each take their search cycles plus one idle cycle. Coarse tasks use the reference
+    store slots 1, 3 and 5 in turn and fine tasks the slots 2, 4 and 0, which decides how many reads a block copy
+    takes (44 in slots 1 and 4, else 43).
     """
     del cfg
+    coarse = sum(search_cycles(False, candidates, slot) for slot in (1, 3, 5)) / 3
     fine = sum(search_cycles(True, candidates, slot) for slot in (2, 4, 0)) / 3
-    return search_cycles(False, candidates) + fine + 2
+    return coarse + fine + 2
