@@ -212,18 +212,18 @@ steps. One idle cycle follows every task.
 Coarse tasks use slots 1, 3 and 5 in turn and fine tasks slots 2, 4 and 0, so
 the mean per grid point is
 
-==========  =============  ===========  ===================
-CANDIDATES  coarse task    fine task    per grid point
-==========  =============  ===========  ===================
-8           2,243 or 2,244 436 or 437   2,681.7
-9           2,243 or 2,244 257 or 258   2,502.7
-10          2,250          257 or 258   2,509.3
-11          1,719          257 or 258   1,978.3
-12 to 15    1,683          257 or 258   1,942.3
-16 to 21    1,134          257 or 258   1,393.3
-22, 23      1,152          257 or 258   1,411.3
-24          1,134          257 or 258   1,393.3
-==========  =============  ===========  ===================
+==========  ================  ===========  ===============
+CANDIDATES  coarse task       fine task    per grid point
+==========  ================  ===========  ===============
+8           2,243 or 2,244    436 or 437   2,681.7
+9           2,243 or 2,244    257 or 258   2,502.7
+10          2,250             257 or 258   2,509.3
+11          1,719             257 or 258   1,978.3
+12 to 15    1,683             257 or 258   1,942.3
+16 to 21    1,134             257 or 258   1,393.3
+22, 23      1,152             257 or 258   1,411.3
+24          1,134             257 or 258   1,393.3
+==========  ================  ===========  ===============
 
 Only the number of coarse passes matters, so 16 gains as much as 24. A job
 also spends about one read latency and 100 cycles on its first loads and its
