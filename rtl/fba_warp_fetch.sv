@@ -421,11 +421,32 @@ module fba_warp_fetch
   logic [1:0][1:0][2:0] queue_count;
   logic         room;
 
-  assign {beat_split, beat_ring} = row_queue[queue_read];
+  // the row at the head of the queue is held in a register
+  logic       head_valid;
+  logic [2:0] head_row;
+  logic       head_load;
+
+  assign {beat_split, beat_ring} = head_row;
+  assign head_load = queue_read != queue_write && (!head_valid || (accept && row_end));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start)
+      head_valid <= 1'b0;
+    else if (head_load)
+      head_valid <= 1'b1;
+    else if (accept && row_end)
+      head_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load)
+      head_row <= row_queue[queue_read];
+  end
+
   logic flush_room;
   assign room = queue_count[beat_ring[0]][0] != 3'(QUEUE) && queue_count[beat_ring[0]][1] != 3'(QUEUE);
   assign flush_room = queue_count[flush_ring[0]][0] != 3'(QUEUE) && queue_count[flush_ring[0]][1] != 3'(QUEUE);
-  assign rd_data_ready = !flush_pending && room && (queue_write != queue_read);
+  assign rd_data_ready = !flush_pending && room && head_valid;
   assign accept = rd_data_valid && rd_data_ready;
   assign row_end = rd_data_last && (!beat_split || second_burst);
 
@@ -438,6 +459,8 @@ module fba_warp_fetch
       flush_pending <= 1'b0;
       fill_slot <= '0;
     end else begin
+      if (head_load)
+        queue_read <= queue_read + 6'd1;
       if (flush_pending && flush_room)
         flush_pending <= 1'b0;
       if (accept) begin
@@ -446,7 +469,6 @@ module fba_warp_fetch
         if (row_end) begin
           beat_count <= '0;
           beat_phase <= '0;
-          queue_read <= queue_read + 6'd1;
           flush_pending <= beat_phase == 2'd1;
           if (beat_ring[1] ? fill_slot[beat_ring] == 5'd9 : fill_slot[beat_ring] == 5'd17)
             fill_slot[beat_ring] <= '0;
