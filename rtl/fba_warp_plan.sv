@@ -635,32 +635,42 @@ module fba_warp_plan
   logic [3:0][7:0] miss_stay;
   logic [3:0][7:0] mismatch_stay;
 
+  // A word placed this cycle is one that the group in question needs, except a word of
+  // the committing group that the next group wants under another tag.
+  logic [3:0][4:0]       placed;
+  logic [3:0][4:0][3:0]  candidate_slot;
+  logic [3:0][11:0]      missing_all;
+  logic [3:0][11:0][8:0] claimed_all_tag;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int n = 0; n < 8; n++) begin
         for (int stay = 0; stay < 2; stay++) begin
           need_t      want;
           logic [3:0] h;
-          logic [8:0] tag;
-          logic [2:0] age;
+          logic       refilled;
+          logic       same;
+          logic       fresh;
           want = stay == 1 ? p2_need[b][n / 4][n % 4] : next_need[b][n / 4][n % 4];
           h = held_slot(n, stay == 1 ? p2_flags.even_row : next_flags.even_row);
-          tag = held_tag[b][h];
-          age = held_age[b][h] == 3'd7 ? 3'd7 : held_age[b][h] + 3'd1;
-          if (go && first_slot[b].valid && first_slot[b].slot == h) begin
-            tag = first_slot[b].tag;
-            age = 3'd2;
-          end
-          if (go && second_slot[b].valid && second_slot[b].slot == h) begin
-            tag = second_slot[b].tag;
-            age = 3'd1;
+          refilled = 1'b0;
+          for (int c = 0; c < 5; c++)
+            if (placed[b][c] && candidate_slot[b][c] == h)
+              refilled = 1'b1;
+          refilled = refilled && go;
+          if (refilled) begin
+            same = stay == 1 || !missing_all[b][h] || claimed_all_tag[b][h] == want.tag;
+            fresh = 1'b1;
+          end else begin
+            same = held_tag[b][h] == want.tag;
+            fresh = held_age[b][h] <= 3'd4;
           end
           if (stay == 1) begin
-            miss_stay[b][n] = want.need && !(tag == want.tag && age <= 3'd5);
-            mismatch_stay[b][n] = tag != want.tag;
+            miss_stay[b][n] = want.need && !(same && fresh);
+            mismatch_stay[b][n] = !same;
           end else begin
-            miss_ahead[b][n] = want.need && !(tag == want.tag && age <= 3'd5);
-            mismatch_ahead[b][n] = tag != want.tag;
+            miss_ahead[b][n] = want.need && !(same && fresh);
+            mismatch_ahead[b][n] = !same;
           end
         end
       end
@@ -800,12 +810,17 @@ module fba_warp_plan
       candidate_late = {late_far[far_first], late_next[next_second], late_next[next_first], hazard[second], hazard[first]};
 
       // placement
+      placed[b] = '0;
+      candidate_slot[b] = {candidate[4].slot, candidate[3].slot, candidate[2].slot, candidate[1].slot, candidate[0].slot};
+      missing_all[b] = missing;
+      claimed_all_tag[b] = claimed_tag;
       first_slot[b] = '0;
       second_slot[b] = '0;
       first_used = reserved[b].valid;
       second_used = 1'b0;
       bank_ready[b] = 1'b1;
       if (count == 2'd1) begin
+        placed[b][0] = 1'b1;
         if (!hazard[first] && !first_used) begin
           first_slot[b] = candidate[0];
           first_used = 1'b1;
@@ -815,7 +830,9 @@ module fba_warp_plan
         end
       end else if (count != 2'd0) begin
         second_used = 1'b1;
+        placed[b][0] = 1'b1;
         if (!first_used && !(hazard[first] && hazard[second])) begin
+          placed[b][1] = 1'b1;
           first_used = 1'b1;
           first_slot[b] = hazard[first] ? candidate[1] : candidate[0];
           second_slot[b] = hazard[first] ? candidate[0] : candidate[1];
@@ -830,9 +847,11 @@ module fba_warp_plan
           if (!first_used && !candidate_late[c]) begin
             first_slot[b] = candidate[c];
             first_used = 1'b1;
+            placed[b][c] = 1'b1;
           end else if (!second_used) begin
             second_slot[b] = candidate[c];
             second_used = 1'b1;
+            placed[b][c] = 1'b1;
           end
         end
       end
