@@ -398,8 +398,9 @@ cycles, one more than the real one. Monitors check the two cycles of every ERROR
 response, that no handshake hangs, that no phase starts before the writes have
 drained, that every captured result equals the one sent, that ``irq`` never rises
 before DONE, and that a job started around a fabric reset has the whole configuration. The run takes
-about 0.3 s after a 35 s build, and it also passes in the four-state simulator, where
-the checks for unknown outputs have effect. Starting the job one cycle after the copy
+about 0.3 s after a 35 s build. It also passes in the four-state simulator, where the
+checks for unknown outputs have effect, and from random start states of every flop
+(``make SEED=n``, seeds 1 to 12 run). Starting the job one cycle after the copy
 instead of four makes the dense fabric-reset sweep fail, and so do a drain without its
 three-cycle wait, an interrupt raised at the end of the job instead of at the
 recording of its result, and a START taken while the previous result is on its way.

@@ -310,7 +310,8 @@ module tb_ctrl;
   int results = 0;
   fba_model_t warp_model_seen;
 
-  always @(posedge clk) begin
+  // Monitors look only at cycles out of reset, since the flops start from any value
+  always @(posedge clk) if (rst_n) begin
     if (start) begin
       starts++;
       first_accept  = -1;
@@ -354,7 +355,7 @@ module tb_ctrl;
       results++;
       if (write_count != 0) fail("job ended before the writes drained");
     end
-    if (rst_n && $isunknown({busy, result_valid, irq, pyr_start, match_start, fit_start, warp_start, fifo_mode}))
+    if ($isunknown({busy, result_valid, irq, pyr_start, match_start, fit_start, warp_start, fifo_mode}))
       fail("unknown control output of the sequencer");
   end
 
@@ -362,7 +363,7 @@ module tb_ctrl;
   logic irq_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (irq && !irq_seen && !u_regs.done) fail("irq rose before DONE was recorded");
+    if (rst_n && irq && !irq_seen && !u_regs.done) fail("irq rose before DONE was recorded");
     irq_seen = irq;
   end
 
@@ -374,7 +375,7 @@ module tb_ctrl;
   end
 
   always @(posedge hclk) begin
-    if (result_valid_hclk && result_hclk !== result_sent) fail("captured result differs from the one sent");
+    if (hresetn && result_valid_hclk && result_hclk !== result_sent) fail("captured result differs from the one sent");
   end
 
   // AHB-Lite protocol: the two cycles of an ERROR response, no endless wait
