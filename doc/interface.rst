@@ -4,7 +4,7 @@ Focus-bracket alignment block: interface specification
 The block ``fba`` has two clock domains. Software reaches it through a 32-bit
 AHB-Lite slave on the fabric clock ``hclk`` (400 MHz), and everything else runs
 on the core clock ``clk`` (1.1 GHz): the job sequencer, the processing units and
-one AXI4 master port with 256-bit data, through which every frame is read and
+one AXI4 master port with 256-bit data, through which all frames are read and
 written. The two clocks are asynchronous. Each has its own active-low reset,
 ``hresetn`` for the fabric side and ``rst_n`` for the core. A job is started by
 a write to the CTRL register, runs from DRAM to DRAM, and ends with DONE in the
@@ -263,7 +263,7 @@ Ports
      - 
      - scan chain outputs, stitched in the layout
 
-Every port is registered at the boundary. The budgets, counted from the mean clock
+All ports are registered at the boundary. The budgets, counted from the mean clock
 arrival at the port registers, are 1.0 ns for AHB-Lite inputs and 1.2 ns for its
 outputs, 400 ps for AXI inputs and 450 ps for AXI outputs, and 500 ps for ``irq``.
 
@@ -272,7 +272,7 @@ Register map
 
 The registers are 32-bit words at byte offsets in a 4 KB space. Offsets that the
 table does not list read 0 and ignore writes, with an OKAY response. Writes to
-read-only registers are ignored too. Every register resets to 0 on ``hresetn``,
+read-only registers are ignored too. All registers reset to 0 on ``hresetn``,
 but for ID. Bits that no field names read 0.
 
 .. list-table::
@@ -545,9 +545,9 @@ Bus transfers
 -------------
 
 The slave drives HRDATA, HREADYOUT and HRESP from flops. Writes to any register but
-CTRL complete without wait states. Every read and every CTRL write takes one wait
+CTRL complete without wait states. Reads and CTRL writes take one wait
 state, because the read data and the decision on START are registered before they
-are given to the bus. A read therefore always returns the value after every earlier
+are given to the bus. A read therefore always returns the value after all earlier
 write. Byte and halfword writes change only their byte lanes (HSIZE and the low
 address bits select them), and reads always return the whole word.
 
@@ -584,7 +584,7 @@ is set only after the last output beat has been answered. A job ends as soon as 
 last phase ends, or early when the fit fails in ALIGN or the range check refuses the
 warp.
 
-The range check refuses the warp unless every model parameter is in its supported
+The range check refuses the warp unless all model parameters are in their supported
 range and the frame fits the norm:
 
 * ``0x00F00000 <= s <= 0x01100000``, so s is within 1/16 of 1,
@@ -634,7 +634,7 @@ job or refused it. The sequence is:
 3. The core sees the request through a synchronizer. If a job is running, it refuses
    the request, and the write ends with ERROR. If the previous job's result is still on
    its way to the register file, the core waits until it has arrived.
-4. Otherwise the core copies every configuration register into its shadow registers,
+4. Otherwise the core copies all configuration registers into its shadow registers,
    waits four ``clk`` cycles, starts the job and acknowledges.
 5. The write ends with OKAY once the acknowledge has come back and BUSY reads 1. DONE
    is cleared in the same cycle, and ``irq`` falls when the job starts.
@@ -669,7 +669,7 @@ two-flop release) followed by a two-flop synchronizer. The ``hclk`` side sees th
 in reset at most three ``hclk`` edges after ``rst_n`` falls, and out of reset four or
 five edges after it rises. The core sees the fabric reset at most three ``clk`` edges
 after ``hresetn`` falls, and its end four or five edges after it rises. While a domain
-is in reset, its side of every crossing is idle, so the other side sees no request.
+is in reset, its side of each crossing is idle and the other side sees no request.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -705,7 +705,7 @@ Both resets
 ~~~~~~~~~~~
 
 Both resets together, in any order and overlap, leave the block idle with the register
-file cleared, no result and ``irq`` low. Each side of every crossing stays idle until
+file cleared, no result and ``irq`` low. Each side of a crossing stays idle until
 its own reset has been released and the other domain's reset has been seen to end.
 
 Minimum lengths
@@ -718,8 +718,8 @@ The core reset must last until the ``hclk`` side has seen it, dropped any START
 request and reset its result acknowledge, and the core's synchronizers have seen that.
 This takes at most three ``hclk`` edges to see the reset, one more to clear the
 request, and two ``clk`` edges to sample it, about 12 ns or 14 ``clk`` cycles. 32
-cycles (29 ns) leave more than twice that. The AXI masters and every unit need one
-edge, and every clock gate is open in reset.
+cycles (29 ns) leave more than twice that. The AXI masters and the other units need
+one edge, and all clock gates are open in reset.
 
 The fabric reset must last until the core has seen it and cleared its side of every
 crossing, so that no request or acknowledge is left for the ``hclk`` synchronizers to

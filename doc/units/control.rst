@@ -159,7 +159,7 @@ reset neither completes a job nor needs their value.
 span counter serves both passes, since they never overlap. It is cleared at ``start``
 and again at ``warp_start``, runs from the first active cycle on, and in each active
 cycle its incremented value is copied into ``pyr_cycles`` or ``warp_cycles``. The copy
-therefore counts the first and the last active cycle and every cycle between them.
+therefore counts the first and the last active cycle and all cycles between them.
 
 A successful fit is the only case in which a result has ``fit_failed`` = 0 and
 ``valid_points`` > 0, because a fit with no valid point fails as singular (model
@@ -194,8 +194,8 @@ first. With b = 13 - step,
    \mathit{sum} \leftarrow 2\,\mathit{sum} + f_{x,b}\, f_x + f_{y,b}\, f_y ,
 
 which is one 27-bit sum of three terms per cycle. The largest value,
-2 x 8191^2 = 134,184,962, fits in 27 bits. Step 14 passes the norm when every bit of
-the sum at position 2N or above is 0, which is sum < 4^N. For 2N >= 27 it always
+2 x 8191^2 = 134,184,962, fits in 27 bits. Step 14 passes the norm when all bits of
+the sum at position 2N or above are 0, which is sum < 4^N. For 2N >= 27 it always
 passes. The warp is started only if both tests pass, otherwise RANGE_ERROR is set and
 the job ends.
 
@@ -230,7 +230,7 @@ toggles ``irq_clear``.
 Clock crossings
 ~~~~~~~~~~~~~~~
 
-Every crossing is either a single bit into an ``fba_sync`` or a bus that is sampled
+Each crossing is either a single bit into an ``fba_sync`` or a bus that is sampled
 only when a synchronized handshake bit says that it is stable (a qualified crossing).
 No combinational logic sits between a source flop and a synchronizer. Both reset
 states cross through ``fba_rst_sync`` in ``fba`` and then an ``fba_sync`` in
@@ -301,7 +301,7 @@ That is ten synchronizers of one bit, two reset synchronizers, and two buses of 
 and 333 bits.
 
 START. ``start_req`` rises one ``hclk`` cycle after the CTRL write, and the stalled
-bus keeps every configuration register still until the write ends. The core's side
+bus keeps the configuration registers still until the write ends. The core's side
 (state machine IDLE, CHECK, HOLD) takes a request only when no result is pending and
 none is being returned in that cycle. If ``busy`` is 1 it raises ``start_err_clk``.
 Otherwise it loads the shadow registers through their clock gate (``cfg_load``), waits
@@ -373,9 +373,10 @@ Synthesis of each unit alone at the slow corner, with LVT cells, a 909 ps ``clk`
      - 1,848
      -
 
-The total is more than twice the plan's 3,000, because the kit's flops give only an
-inverted output, so the netlists hold about one inverter per flop, and because the two buses need their registers on both
-sides: 554 shadow bits and 205 bits of recorded result and status. Of the crossing
+The total is more than twice the plan's 3,000. The kit's flops give only an inverted
+output, and the netlists hold about one inverter per flop. The two buses also need
+their registers on both sides, 554 shadow bits and 205 bits of recorded result and
+status. Of the crossing
 unit's cells, 393 are buffers at its ports that the block-level netlist will not
 have. The longest ``clk`` paths are the 27-bit sum of the range check and the 32-bit
 figure counters.
@@ -386,7 +387,7 @@ Testbench
 ``tests/unit/ctrl`` (``make``) runs the register slave, the crossings and the
 sequencer together with both clocks (910 ps and 2.5 ns), the two reset synchronizers
 and stub units that accept, write and finish after a few cycles, behind an AHB-Lite
-master. It checks the register map with its masks and byte writes, every job type with
+master. It checks the register map with its masks and byte writes, each job type with
 its phases and figures, the failed and the refused ALIGN, 64 range checks, START while
 busy, START in 40 cycles around the end of a job, AXI errors, and the interrupt. It
 resets the core alone and the fabric alone in mid-job, both together, a fabric reset
@@ -396,10 +397,10 @@ after each release. It writes START at 32 offsets around an ``rst_n`` assertion 
 the configuration. The stub write master lets ``wr_idle`` lag its last beat by two
 cycles, one more than the real one. Monitors check the two cycles of every ERROR
 response, that no handshake hangs, that no phase starts before the writes have
-drained, that every captured result equals the one sent, that ``irq`` never rises
+drained, that each captured result equals the one sent, that ``irq`` does not rise
 before DONE, and that a job started around a fabric reset has the whole configuration. The run takes
 about 0.3 s after a 35 s build. It also passes in the four-state simulator, where the
-checks for unknown outputs have effect, and from random start states of every flop
+checks for unknown outputs have effect, and from random start states of all flops
 (``make SEED=n``, seeds 1 to 12 run). Starting the job one cycle after the copy
 instead of four makes the dense fabric-reset sweep fail, and so do a drain without its
 three-cycle wait, an interrupt raised at the end of the job instead of at the
