@@ -102,13 +102,21 @@ module fba_match_fetch #(
   logic [5:0]         req_row;
   logic [2:0]         req_left;
   logic [31:0]        beat_address;
-  logic [7:0]         page_room;
   logic [2:0]         burst;
+  logic [31:0]        first_beat;
+  logic [31:0]        next_row;
   logic               row_steps;
   logic               data_busy;
 
-  assign page_room = 8'd128 - {1'b0, beat_address[11:5]};
-  assign burst = (8'(req_left) > page_room) ? 3'(page_room) : req_left;
+  // A burst ends at the next 4 KB page. It is worked out with the address, so the request leaves from registers.
+  function automatic logic [2:0] fit_page(input logic [2:0] beats, input logic [31:0] address);
+    logic [7:0] room;
+    room = 8'd128 - {1'b0, address[11:5]};
+    return (8'(beats) > room) ? 3'(room) : beats;
+  endfunction
+
+  assign first_beat = row_address + plane_base + {18'd0, real_first, 5'd0};
+  assign next_row = row_steps ? row_address + {16'd0, plane_stride} : row_address;
   assign row_steps = (row_y >= 0) && (row_y < $signed({3'b000, plane_height}) - 16'sd1);
 
   always_ff @(posedge clk) begin
@@ -153,9 +161,10 @@ module fba_match_fetch #(
           row_address <= {row_address[30:0], 1'b0} + (multiplier[11] ? {16'd0, plane_stride} : 32'd0);
           multiplier <= {multiplier[10:0], 1'b0};
         end else begin
-          row_address <= row_address + plane_base;
-          beat_address <= row_address + plane_base + {18'd0, real_first, 5'd0};
+          row_address <= first_beat;
+          beat_address <= first_beat;
           req_left <= real_count;
+          burst <= fit_page(real_count, first_beat);
         end
       end
       REQ_ISSUE: begin
@@ -164,15 +173,13 @@ module fba_match_fetch #(
             req_row <= req_row + 6'd1;
             row_y <= row_y + 16'sd1;
             req_left <= real_count;
-            if (row_steps) begin
-              row_address <= row_address + {16'd0, plane_stride};
-              beat_address <= row_address + {16'd0, plane_stride} + {18'd0, real_first, 5'd0};
-            end else begin
-              beat_address <= row_address + {18'd0, real_first, 5'd0};
-            end
+            row_address <= next_row;
+            beat_address <= next_row;
+            burst <= fit_page(real_count, next_row);
           end else begin
             req_left <= req_left - burst;
             beat_address <= beat_address + {24'd0, burst, 5'd0};
+            burst <= req_left - burst;
           end
         end
       end

@@ -93,6 +93,7 @@ module tb_match;
 
   beat_t  pending [2][$];
   longint cycle = 0;
+  int     page_ends = 0;
   int     owner;
   beat_t  current;
   logic   holding;
@@ -108,6 +109,8 @@ module tb_match;
                    req_addr[client], req_beats[client]);
           errors++;
         end
+        if ((req_addr[client] & 32'hFFF) + 32 * req_beats[client] == 4096)
+          page_ends++;
         for (int beat = 0; beat < req_beats[client]; beat++)
           pending[client].push_back('{beat: int'(req_addr[client] >> 5) + beat, due: due + beat});
       end
@@ -326,8 +329,9 @@ module tb_match;
       $display("ERROR %0d points received, %0d expected", received, expected_count);
       errors++;
     end
-    $display("matching %0d points in %0d cycles, %0d per point, CANDIDATES %0d", expected_count,
-             done_cycle - first_cycle, (done_cycle - first_cycle) / expected_count, CANDIDATES);
+    $display("matching %0d points in %0d cycles, %0d per point, CANDIDATES %0d, %0d bursts end at a 4 KB page",
+             expected_count, done_cycle - first_cycle, (done_cycle - first_cycle) / expected_count, CANDIDATES,
+             page_ends);
     if (errors == 0)
       $display("PASS %s", dir);
     else
