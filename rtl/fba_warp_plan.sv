@@ -196,6 +196,8 @@ module fba_warp_plan
   logic        last_group;
   logic signed [23:0] head0_ys;
   logic signed [23:0] head1_ys;
+  logic signed [24:0] step_xs;
+  logic signed [24:0] step_ys;
   logic signed [23:0] pair_min;
 
   assign row_groups = group_count(group_strip, width);
@@ -267,12 +269,16 @@ module fba_warp_plan
       left_ys <= head0_ys;
       right_xs <= head1[47:24];
       right_ys <= head1_ys;
+      step_xs <= 25'($signed(head1[47:24])) - 25'($signed(head0[47:24]));
+      step_ys <= 25'(head1_ys) - 25'(head0_ys);
       row_min <= pair_min;
     end else if (pops == 2'd1) begin
       left_xs <= right_xs;
       left_ys <= right_ys;
       right_xs <= head0[47:24];
       right_ys <= head0_ys;
+      step_xs <= 25'($signed(head0[47:24])) - 25'(right_xs);
+      step_ys <= 25'(head0_ys) - 25'(right_ys);
       row_min <= head0_ys < row_min ? head0_ys : row_min;
     end
     if (emit && last_group)
@@ -297,11 +303,7 @@ module fba_warp_plan
   logic signed [23:0] p0_min;
   logic signed [3:0][23:0] p0_xs;
   logic signed [3:0][23:0] p0_ys;
-  logic signed [24:0] step_xs;
-  logic signed [24:0] step_ys;
 
-  assign step_xs = 25'(right_xs) - 25'(left_xs);
-  assign step_ys = 25'(right_ys) - 25'(left_ys);
 
   logic gclk;
   fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(advance), .test_en(scan_en), .gclk(gclk));

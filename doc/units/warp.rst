@@ -1,0 +1,384 @@
+Warp
+====
+
+The warp writes the output frame in vertical strips of 128 pixels (the last strip may be
+narrower), strip by strip and top to bottom inside each strip. Every cycle it resamples
+one group of four neighbouring luma pixels of a strip row and, on even rows, the two
+chroma pairs that belong to them. The source rows of the strip wait in the tile store,
+four single-port 256 x 128 banks that the refill fills ahead of the output through read
+client 3. The planner gives every group its source positions, decides which tile words
+it needs and places the bank reads, the resampler picks the taps and interpolates, and
+two packers form the output beats for write streams 2 (luma) and 3 (chroma).
+
+.. list-table:: submodules
+   :header-rows: 1
+
+   * - instance
+     - module
+     - work
+   * - ``u_coord``
+     - ``fba_coord``
+     - model evaluations (see the coordinate generator section)
+   * - ``u_plan``
+     - ``fba_warp_plan``
+     - evaluation order, interpolation, taps, held words, bank reads, commit
+   * - ``u_fetch``
+     - ``fba_warp_fetch``
+     - strip set-up, row requests, beat to word cutting, refill queues
+   * - ``u_resample``
+     - ``fba_warp_resample``
+     - held words, tap select, bilinear interpolation
+   * - ``u_pack_luma``, ``u_pack_chroma``
+     - ``fba_warp_pack``
+     - output beats and bursts
+   * - ``u_tile00`` to ``u_tile11``
+     - ``fba_sram_256x128``
+     - tile bank (p, q): source rows of parity p, columns (chroma pairs) of parity q
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - signal
+     - dir
+     - meaning
+   * - ``start``
+     - in
+     - one-cycle pulse, starts a warp of the whole frame with ``cfg`` and ``model``
+   * - ``done``
+     - out
+     - one-cycle pulse once every output beat has been accepted by both streams
+   * - ``written``
+     - out
+     - luma pixels passed to the luma packer in this cycle, 0 or 4
+   * - ``rd_req_*``, ``rd_data_*``
+     - both
+     - read client 3 (tile refill)
+   * - ``luma_*``
+     - both
+     - write stream 2, output luma
+   * - ``chroma_*``
+     - both
+     - write stream 3, output chroma (interleaved Cb, Cr)
+
+Every output beat is accepted some cycles after its pixels are counted in ``written``,
+so the cycles from the first to the last non-zero ``written`` measure the warp itself.
+
+Operation
+---------
+
+Groups and source positions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Strip s covers output columns X0 = 128 s to X0 + w - 1 with w = min(128, W - X0). A strip
+row has w/4 groups, and group g holds pixels X0 + 4g to X0 + 4g + 3. The planner asks
+the coordinate generator for the points X0 + 8j (j = 0 to (w/4 - 1)/2 + 1, 17 points for
+a full strip) of every row and keeps up to eight results in a queue. Group g uses the
+evaluations j = g/2 and j + 1 and interpolates its four pixels at i = 4 (g mod 2) to
+4 (g mod 2) + 3, as the coordinate generator section defines. Between two rows the
+planner takes two new evaluations at once, so rows follow each other without a gap.
+
+Taps and interpolation
+~~~~~~~~~~~~~~~~~~~~~~
+
+For a luma pixel with source position (xs, ys) the planner forms x0 = xs >> 8,
+fx = xs mod 256, y0 = ys >> 8 and fy = ys mod 256 (arithmetic shift, so x0 rounds down
+for negative positions). The four taps are the samples at columns c0 = clamp(x0),
+c1 = clamp(x0 + 1) and rows r0 = clamp(y0), r1 = clamp(y0 + 1), clamped to the source
+plane (0 to W - 1, 0 to H - 1), which replicates the edges. With a = (r0, c0),
+b = (r0, c1), c = (r1, c0) and d = (r1, c1)::
+
+    top    = 256 a + (b - a) fx
+    bottom = 256 c + (d - c) fx
+    out    = (256 top + (bottom - top) fy + 2^15) >> 16
+
+which equals the weighted sum (a (256 - fx) + b fx) (256 - fy) + (c (256 - fx) + d fx) fy
+rounded half up, and stays within 0 to 1023. On even rows the chroma of pixels x = 2c
+(the first and third pixel of the group) is computed the same way at (xs >> 1, ys >> 1),
+in chroma samples, with columns clamped to 0 to W/2 - 1 and rows to 0 to H/2 - 1, once
+for Cb and once for Cr. The reference model ``warp`` in ``model/fba_model/warp.py``
+computes exactly this.
+
+Tile store
+~~~~~~~~~~
+
+Each strip keeps a band of source columns that starts at a multiple of 16. A tile word
+holds 12 samples of one row and one column parity, lane i (bits 10i + 9 to 10i) being
+band column 24 j + q + 2 i of word j in bank (p, q). For chroma a word holds six pairs of
+one pair parity, pair 12 j + q + 2 i in lanes 2i (Cb) and 2i + 1 (Cr). Bits 127 to 120 are
+zero. A row slot is nine words, so a band is 216 columns (108 chroma pairs), and any 2 x 2
+tap takes one sample from each bank.
+
+.. list-table:: bank address map (every bank)
+   :header-rows: 1
+
+   * - words
+     - content
+   * - 0 to 161
+     - 18 luma row slots of nine words, rows of the bank's parity
+   * - 162 to 251
+     - 10 chroma row slots of nine words
+   * - 252 to 255
+     - unused
+
+Each plane and parity is a ring of slots (four rings: luma even and odd, chroma even and
+odd), filled in row order across strips. So the store holds 36 luma rows and 20 chroma
+rows.
+
+Strip set-up
+~~~~~~~~~~~~
+
+Before it fetches a strip, the refill evaluates the model at eight points: (X0, 0),
+(X0 + 128, 0), (xc, 0), (X0, H - 1), (X0 + 128, H - 1), (xc, H - 1), (X0, yc) and
+(X0 + 128, yc), with xc = cx clamped to X0 to X0 + 128 and yc = cy clamped to 0 to H - 1.
+Along a row, ys has its extreme at x = cx, and along a column xs has its extreme at
+y = cy, so these points bound the strip. From them, with coordinates in pixels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - rule
+   * - first row
+     - floor(min ys of the first three points) - 1, clamped to 0 to H - 1
+   * - last row
+     - floor(max ys of points 4 to 6) + 2, clamped to 0 to H - 1
+   * - first and last chroma row
+     - the same from ys/2, clamped to 0 to H/2 - 1
+   * - band start
+     - 16 floor((floor(min xs of points 1, 4, 7) - 2) / 16), clamped to 0 to 16 ceil((W - 216) / 16)
+   * - beats per row
+     - (e - band start) / 16 + 1, at most 14, with e = floor(max xs of points 2, 5, 8) + 2 clamped to the band start to W - 1
+
+The planner clamps every tap to the strip's first and last rows and to the band
+(band start to min(W - 1, band start + 215)). For a model in the supported range these
+limits lie outside every tap that the frame clamp leaves, so they change no output.
+
+Refill
+~~~~~~
+
+The refill requests one row at a time, in order of need: chroma row c goes before luma
+row r when 2c <= r + 1. A row is requested only when its ring has a released slot, so
+every beat has room. A row is one burst of up to 14 beats from the band start, or two
+where it would cross a 4 KB boundary. Arriving beats are cut into words in groups of
+three (48 columns, two words per bank): the second beat of a group completes the first
+word, the third beat the second. The last beat of a row writes the word it has begun,
+taking one more cycle when it has begun two, and a tenth word is dropped. Every bank has
+a refill queue of four words and takes a refill write in any cycle without a warp read.
+``rd_data_ready`` is low while a queue of the row's parity is full.
+
+A row counts as present once both banks of its parity have written its last word. The
+first group of the job waits until every requested row is present and no ring has a
+free slot, so the rings start full.
+
+Held words and reads
+~~~~~~~~~~~~~~~~~~~~
+
+A bank cannot give every group its words, because a group can need two rows of one
+parity and two words of one row in each plane. So every bank holds twelve words in
+flops: four for luma on even output rows, four for luma on odd output rows and four for
+chroma. Within a set, a word goes to entry (row bit 1, word bit 0), so the two rows and
+two words of a group never share an entry. The separate luma sets let the first group of
+a row load its words while the last group of the row before still uses its own.
+
+The planner has three stages before its commit stage. The first interpolates, the
+second clamps the taps, the third finds for every bank and plane the held entries that
+the group needs, with the row slot address and a 9-bit tag (strip parity, row bits 6 to
+2, word bits 3 to 1). A held word may be used by a group that is committed at most three
+cycles after the word's read (its age limit), which keeps every output pixel within nine
+cycles of its tile address. A group is committed when the rows of all its words are
+present, the output queues have room for its beats and every missing or too old word has
+a read placed. The commit stage places reads in two slots per bank: the cycle after the
+commit (first slot) and the one after that (second slot). The first slot is taken when
+the second slot of the previous cycle was used. Reads are placed in this order:
+
+#. the missing words of the group being committed (a group with more than two cannot
+   commit in this cycle, and its first miss is read anyway),
+#. the first two missing words of the next group,
+#. the first missing word of the group after.
+
+A later group's read never replaces a word that an earlier group still needs, unless it
+reads the same word again. A read that replaces a word used by the group committed in
+the previous cycle goes to the second slot, so that the word changes after that group
+has taken it. The missing words of the committing group are found a cycle ahead, from
+the held words as that cycle's reads leave them.
+
+The resampler gets the committed group four cycles later, when all its reads have been
+captured, and selects for each pixel one sample per bank, then maps banks to taps by the
+parities of r0, r1, c0 and c1. A bank's port takes the planner's read when there is one,
+else the head of its refill queue.
+
+Timing of a group
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - c
+     - commit, reads placed
+   * - c + 1, c + 2
+     - tile reads (first and second slot)
+   * - c + 2, c + 3
+     - read words captured in the held words
+   * - c + 4
+     - tap select into the tap register
+   * - c + 5
+     - horizontal interpolation
+   * - c + 6
+     - vertical interpolation into the output pixel register
+   * - c + 7
+     - pixels enter the packers, ``written`` = 4
+
+Nine-cycle rule
+~~~~~~~~~~~~~~~
+
+From the clock edge that takes a tile address into a bank to the edge that loads an
+output pixel using that word, at most nine cycles pass. A word read in cycle t (address
+taken at the end of t) serves groups committed in cycles up to t + 3, whose pixels are
+loaded at the end of cycle t + 9 at the latest. The rule holds for every word, also for
+words held over several groups, and the testbench checks at every tap select that the
+word's read is at most seven cycles old.
+
+A row slot is released as follows. Every ring has a reference row, the oldest row that a
+group may still ask for. When the first group of an output row commits, the references
+may move up to one below the smallest ys of the previous row (from its evaluations, with
+one row of margin, ys/2 for chroma) and no further than the strip's last row. At the
+first group of a strip they move to the strip's first rows. No group committed at or
+after that moment needs a row below the reference, and every earlier group has placed
+its reads, which take place at most two cycles after its commit. The refill may refill a
+slot only after its row has fallen below the reference, and sees the reference through
+a delay of at least 12 cycles (sampled every four cycles through three registers). So a
+slot is overwritten at least nine cycles after the last address into it. The testbench
+checks that every read hits a slot whose row is written and not released, and that
+every refill write comes at least nine cycles after the last read of its slot.
+
+Output
+~~~~~~
+
+Each packer collects four groups (16 samples) into a beat and holds up to six beats. A
+beat's address is the plane base plus row times ``stride_y`` plus 2 X0 plus 32 times the
+beat number. The last beat of a strip row is partial when w is not a multiple of 16, and
+its strobes cover only the groups it holds (8 bytes each). A burst ends after four beats,
+at the row end of the strip, or before a 4 KB boundary. The planner reserves a beat when
+it commits the first group of that beat, and gives the reservation back when the beat is
+accepted, so the six beats of a queue are never exceeded. The chroma packer takes only
+even rows, and its row count advances once per chroma row.
+
+Special cases
+-------------
+
+A model outside the supported range cannot reach the warp through a normal job, but the
+warp must end whatever its registers hold. The coordinate generator limits the model to
+the supported range, taps are clamped to the strip's rows and band, and a tap row more
+than 17 slots past a ring's reference is taken from the last of those slots. A group
+therefore only ever waits for a row that the refill has been asked to fetch, and the
+refill only waits for slots that the planner will release, so every job finishes. For
+such a model (and for a norm that breaks the norm rule) the output is not specified.
+
+In a strip narrower than about 32 pixels the rows pass faster than the refill can fetch
+them, and the warp slows down. A 4-pixel last strip (132-pixel frame) runs at about 3
+pixels a cycle over the frame.
+
+Capacity and latency
+--------------------
+
+The band holds 216 columns. A strip row spans at most 127 (s + |k| (3 dx^2 + dy^2)/4^N)
++ 2 <= 161 source columns, because the slope of xs is at most 17/16 + 3/16. Along the
+strip's left edge xs changes over the frame by at most
+D = |k| |dx0| (max dy^2 - min dy^2) / 4^N. With 15 columns lost to the alignment of the
+band start and two of margin on each side, every strip fits when D <= 36 columns. That
+holds for every frame with the optical centre at the frame centre, up to 4096 x 4096
+(D <= 32), and for a 4000 x 3000 capture (D <= 17). An optical centre far from the middle
+of a large frame can exceed it (4096 x 4096 with the centre at a corner gives D = 64),
+and the taps past the band are then clamped to it.
+
+Across a strip row ys changes by at most 128 |dys/dx| <= 128 |k| = 8 rows, so a row of
+output needs at most 11 luma and 7 chroma source rows, and the reference lags one output
+row behind. The rest of the rings (about 23 luma rows of 36, and 11 chroma rows of 20,
+which are 22 luma rows) is read ahead. At the steepest supported model, 1.25 source rows
+a 32-cycle output row, this covers about 590 cycles of read latency, and about 740
+cycles at s = 1. The next strip's first rows take the slots of the current strip's
+released rows, and are requested more than 600 cycles before the strip ends.
+
+A row costs at most 14 beats, so the steepest model reads at most 26 beats in 32
+cycles, and the workload model about 21.
+
+Bank schedule for the extreme models
+------------------------------------
+
+Every group needs, per bank and plane, one or two words of one row, and two rows of one
+parity where ys crosses a row inside the group (three-row groups). A word passes under a
+group for 12 / 2.5 to 12 / 1.5 groups (slopes 1.25 to 0.75), and the age limit makes the
+planner read it again after four groups. So each bank reads about one word in four
+cycles per plane in use, more at word and row crossings, and the first group of a row
+reads up to four words, mostly while the last groups of the row before are committed.
+The refill takes the remaining cycles. The figures below are averages over the frame,
+per bank and cycle, measured in the unit testbench (256 x 256, read latency up to 600
+cycles, 20% stalls on both write streams).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - model
+     - reads
+     - refill writes
+     - pixels a cycle
+   * - workload
+     - s = 1 + 1/50, k = 1/40, t = (1.6, -0.9), centre in the middle
+     - 0.58
+     - 0.17
+     - 4.000
+   * - steep
+     - s = 17/16, k = 1/16, t = 0, centre (0, 0), N = 9
+     - 0.56
+     - 0.17
+     - 3.994
+   * - shallow
+     - s = 15/16, k = -1/16, t = 0, centre (255, 255), N = 9
+     - 0.61
+     - 0.15
+     - 3.999
+   * - stress
+     - s = 15/16, k = 1/16, t = (128, 128), centre in the middle
+     - 0.32
+     - 0.09
+     - 4.000
+
+In the steep case the refill falls 17 cycles behind at 600 cycles of latency, because
+that model needs more than the 590 cycles that the rings cover, and in both extreme cases
+a few groups need more reads in one bank than the three slots that reach them.
+
+Verification
+------------
+
+The unit testbench (``tests/unit/warp``, ``make`` there) runs the warp alone with a
+behavioural memory on read client 3 (random latency up to the case's limit, random gaps
+between beats, requests in order) and write sinks with random stalls. It checks every
+request and burst rule, compares every output sample with the reference model, measures
+pixels per cycle, and asserts the nine-cycle rule (word age at every tap select, live
+slots at every read, nine cycles from the last read of a slot to its refill). The cases
+cover the identity, a fractional shift, scale and radial terms at both ends of the range
+with translations of 128 pixels and clamping, an optical centre at the corner, narrow
+last strips, the workload model at 200 and 600 cycles of latency, and the two extreme
+models above. Every case is bit-exact.
+
+The unit was synthesized alone at the slow corner (LVT, 909 ps, inputs 150 ps and outputs
+300 ps after the clock). The figures are estimates from synthesis, and the SRAM timing
+rests on the macro's typical model.
+
+Known limits
+------------
+
+- The warp is about six times the planned 10,000 cells. Most of it is the three planning
+  stages with their per-bank word lists, the 48 held words (5,760 flops), the tap select
+  from 48 lanes for every pixel and bank, and the output and refill queues.
+- The steepest supported models lose about 0.15% of the cycles at 600 cycles of read
+  latency, and the band does not cover optical centres far from the middle of the
+  largest frames (see capacity).
+- Narrow last strips run below four pixels a cycle.
