@@ -374,6 +374,7 @@ module fba_match
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .enable     (fifo_on),
+    .enable_next (fifo_mode),
     .in_valid   (fifo_in_valid),
     .in_ready   (fifo_in_ready),
     .in_data    (fifo_in_data),

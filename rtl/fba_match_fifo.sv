@@ -4,6 +4,7 @@ module fba_match_fifo (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         enable,
+  input  logic         enable_next,
 
   input  logic         in_valid,
   output logic         in_ready,
@@ -40,7 +41,6 @@ module fba_match_fifo (
   assign stored_more = stored + 9'd1;
 
   // accepted beats wait in one register for a free bank cycle
-  assign in_ready = enable & ~held_valid;
   assign take = in_valid & in_ready;
 
   // The output keeps two beats in flops and reads ahead, so that a consumer taking a beat every cycle sees
@@ -54,6 +54,14 @@ module fba_match_fifo (
   assign bank_we = write;
   assign bank_addr = read ? read_ptr : write_ptr;
   assign bank_wdata = held;
+
+  // ready leaves from its own register
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      in_ready <= 1'b0;
+    else
+      in_ready <= enable_next & (enable ? ~(take | (held_valid & ~write)) : 1'b1);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || !enable) begin
