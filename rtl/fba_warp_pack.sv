@@ -97,25 +97,39 @@ module fba_warp_pack #(
     queue[write_pointer] <= incoming;
   end
 
-  assign out_valid = count != 3'd0;
-  assign credit = out_valid && out_ready;
+  // the head beat sits in the output register
+  logic  loaded;
+  logic  take;
+  beat_t head;
+
+  assign take = count != 3'd0 && (!loaded || out_ready);
+  assign credit = take;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      loaded <= 1'b0;
     end else begin
       if (beat_done)
         write_pointer <= write_pointer == 3'(DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
-      if (credit)
+      if (take)
         read_pointer <= read_pointer == 3'(DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
-      count <= count + 3'(beat_done) - 3'(credit);
+      count <= count + 3'(beat_done) - 3'(take);
+      if (take)
+        loaded <= 1'b1;
+      else if (out_ready)
+        loaded <= 1'b0;
     end
   end
 
-  beat_t head;
-  assign head = queue[read_pointer];
+  always_ff @(posedge clk) begin
+    if (take)
+      head <= queue[read_pointer];
+  end
+
+  assign out_valid = loaded;
   assign out_addr = {head.addr, 5'b0};
   assign out_last = head.last;
 
@@ -126,6 +140,6 @@ module fba_warp_pack #(
       out_strb[8*g +: 8] = 2'(g) <= head.groups ? 8'hFF : 8'h00;
   end
 
-  assign idle = count == 3'd0;
+  assign idle = count == 3'd0 && !loaded;
 
 endmodule

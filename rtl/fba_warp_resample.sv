@@ -157,7 +157,8 @@ module fba_warp_resample (
 
   tag_t            tag1;
   tag_t            tag2;
-  logic [7:0][3:0][9:0] tap1;
+  logic [7:0][1:0][9:0] base1;
+  logic [7:0][1:0][10:0] step1;
   logic [7:0][7:0] across1;
   logic [7:0][7:0] down1;
   logic [7:0][17:0] top2;
@@ -167,7 +168,12 @@ module fba_warp_resample (
   always_ff @(posedge gclk) begin
     tag1 <= '{picked.even_row, picked.index, picked.last_group, picked.last_row,
              picked.last_pair_row, picked.last_strip};
-    tap1 <= tap;
+    for (int u = 0; u < 8; u++) begin
+      base1[u][0] <= tap[u][0];
+      base1[u][1] <= tap[u][2];
+      step1[u][0] <= 11'({1'b0, tap[u][1]} - {1'b0, tap[u][0]});
+      step1[u][1] <= 11'({1'b0, tap[u][3]} - {1'b0, tap[u][2]});
+    end
     across1 <= across;
     down1 <= down;
   end
@@ -182,13 +188,13 @@ module fba_warp_resample (
       logic signed [8:0]  fraction;
       logic signed [19:0] product_top;
       logic signed [19:0] product_bottom;
-      step_top = $signed({1'b0, tap1[u][1]}) - $signed({1'b0, tap1[u][0]});
-      step_bottom = $signed({1'b0, tap1[u][3]}) - $signed({1'b0, tap1[u][2]});
+      step_top = $signed(step1[u][0]);
+      step_bottom = $signed(step1[u][1]);
       fraction = $signed({1'b0, across1[u]});
       product_top = step_top * fraction;
       product_bottom = step_bottom * fraction;
-      top2[u] <= 18'($signed({2'b0, tap1[u][0], 8'b0}) + product_top);
-      bottom2[u] <= 18'($signed({2'b0, tap1[u][2], 8'b0}) + product_bottom);
+      top2[u] <= 18'($signed({2'b0, base1[u][0], 8'b0}) + product_top);
+      bottom2[u] <= 18'($signed({2'b0, base1[u][1], 8'b0}) + product_bottom);
     end
   end
 
