@@ -449,6 +449,83 @@ module fba_warp_plan
   logic [1:0][3:0]      p2_chroma_parity;
   logic [1:0][15:0]     p2_chroma_fraction;
 
+  // row slots and column words of every tap, a stage ahead of the per-bank lists
+  flags_t               q_flags;
+  logic signed [23:0]   q_min;
+  logic                 q_valid;
+  logic [3:0][1:0][11:0] q_row;
+  logic [3:0][1:0][4:0] q_slot;
+  logic [3:0][1:0][7:0] q_seq;
+  logic [3:0][1:0]      q_column_parity;
+  logic [3:0][1:0][3:0] q_word;
+  logic [3:0][1:0][3:0] q_lane;
+  logic [3:0][15:0]     q_luma_fraction;
+  logic [1:0][1:0][10:0] q_crow;
+  logic [1:0][1:0][4:0] q_cslot;
+  logic [1:0][1:0][7:0] q_cseq;
+  logic [1:0][1:0]      q_pair_parity;
+  logic [1:0][1:0][3:0] q_cword;
+  logic [1:0][1:0][2:0] q_clane;
+  logic [1:0][15:0]     q_chroma_fraction;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start)
+      q_valid <= 1'b0;
+    else if (advance)
+      q_valid <= p1_valid;
+  end
+
+  always_ff @(posedge gclk) begin
+    q_flags <= p1_flags;
+    q_min <= p1_min;
+    for (int i = 0; i < 4; i++) begin
+      for (int t = 0; t < 2; t++) begin
+        logic [11:0] row;
+        logic [7:0]  col;
+        logic signed [12:0] distance;
+        logic [4:0]  offset;
+        logic [5:0]  slot;
+        row = t == 0 ? p1_row0[i] : p1_row1[i];
+        col = t == 0 ? p1_col0[i] : p1_col1[i];
+        distance = $signed({1'b0, row}) - $signed({1'b0, use_row[row[0]]});
+        offset = distance < 0 ? 5'd0 : distance > 13'sd35 ? 5'd17 : 5'(distance >>> 1);
+        slot = 6'(use_slot[row[0]]) + 6'(offset);
+        if (slot >= 6'(LUMA_SLOTS))
+          slot = slot - 6'(LUMA_SLOTS);
+        q_row[i][t] <= row;
+        q_slot[i][t] <= slot[4:0];
+        q_seq[i][t] <= use_seq[row[0]] + {3'b0, offset};
+        q_column_parity[i][t] <= col[0];
+        q_word[i][t] <= 4'(col[7:1] / 7'd12);
+        q_lane[i][t] <= 4'(col[7:1] % 7'd12);
+      end
+      q_luma_fraction[i] <= {p1_fx[i], p1_fy[i]};
+    end
+    for (int k = 0; k < 2; k++) begin
+      for (int t = 0; t < 2; t++) begin
+        logic [10:0] row;
+        logic [6:0]  col;
+        logic signed [12:0] distance;
+        logic [4:0]  offset;
+        logic [5:0]  slot;
+        row = t == 0 ? p1_crow0[k] : p1_crow1[k];
+        col = t == 0 ? p1_ccol0[k] : p1_ccol1[k];
+        distance = $signed({2'b0, row}) - $signed({1'b0, use_row[2 + row[0]]});
+        offset = distance < 0 ? 5'd0 : distance > 13'sd19 ? 5'd9 : 5'(distance >>> 1);
+        slot = 6'(use_slot[2 + row[0]]) + 6'(offset);
+        if (slot >= 6'(CHROMA_SLOTS))
+          slot = slot - 6'(CHROMA_SLOTS);
+        q_crow[k][t] <= row;
+        q_cslot[k][t] <= slot[4:0];
+        q_cseq[k][t] <= use_seq[2 + row[0]] + {3'b0, offset};
+        q_pair_parity[k][t] <= col[0];
+        q_cword[k][t] <= 4'(col[6:1] / 6'd6);
+        q_clane[k][t] <= 3'(col[6:1] % 6'd6);
+      end
+      q_chroma_fraction[k] <= {p1_cfx[k], p1_cfy[k]};
+    end
+  end
+
   need_t [3:0][1:0][3:0] need_next;
   logic [3:0][3:0][5:0]  luma_pick;
   logic [1:0][3:0][4:0]  chroma_pick;
@@ -457,66 +534,39 @@ module fba_warp_plan
     need_next = '0;
     for (int b = 0; b < 4; b++) begin
       for (int i = 3; i >= 0; i--) begin
-        logic [11:0] row;
-        logic [7:0]  col;
-        logic [6:0]  column;
-        logic [3:0]  word;
-        logic [3:0]  lane;
-        logic signed [12:0] distance;
-        logic [4:0]  offset;
-        logic [5:0]  slot;
-        logic [1:0]  entry;
-        logic        wanted;
-        wanted = (p1_row0[i][0] == b[1] || p1_row1[i][0] == b[1]) && (p1_col0[i][0] == b[0] || p1_col1[i][0] == b[0]);
-        row = p1_row0[i][0] == b[1] ? p1_row0[i] : p1_row1[i];
-        col = p1_col0[i][0] == b[0] ? p1_col0[i] : p1_col1[i];
-        column = col[7:1];
-        word = 4'(column / 7'd12);
-        lane = 4'(column % 7'd12);
-        distance = $signed({1'b0, row}) - $signed({1'b0, use_row[b >> 1]});
-        offset = distance < 0 ? 5'd0 : distance > 13'sd35 ? 5'd17 : 5'(distance >>> 1);
-        slot = 6'(use_slot[b >> 1]) + 6'(offset);
-        if (slot >= 6'(LUMA_SLOTS))
-          slot = slot - 6'(LUMA_SLOTS);
-        entry = {row[1], word[0]};
-        luma_pick[i][b] = {entry, lane};
+        logic       r;
+        logic       c;
+        logic [1:0] entry;
+        logic       wanted;
+        wanted = (q_row[i][0][0] == b[1] || q_row[i][1][0] == b[1])
+                 && (q_column_parity[i][0] == b[0] || q_column_parity[i][1] == b[0]);
+        r = q_row[i][0][0] != b[1];
+        c = q_column_parity[i][0] != b[0];
+        entry = {q_row[i][r][1], q_word[i][c][0]};
+        luma_pick[i][b] = {entry, q_lane[i][c]};
         if (wanted) begin
           need_next[b][0][entry].need = 1'b1;
-          need_next[b][0][entry].tag = {p1_flags.strip_bit, row[6:2], word[3:1]};
-          need_next[b][0][entry].addr = 8'(slot * WORDS) + {4'b0, word};
-          need_next[b][0][entry].seq = use_seq[b >> 1] + {3'b0, offset};
+          need_next[b][0][entry].tag = {q_flags.strip_bit, q_row[i][r][6:2], q_word[i][c][3:1]};
+          need_next[b][0][entry].addr = 8'(q_slot[i][r] * WORDS) + {4'b0, q_word[i][c]};
+          need_next[b][0][entry].seq = q_seq[i][r];
         end
       end
       for (int k = 1; k >= 0; k--) begin
-        logic [10:0] row;
-        logic [6:0]  col;
-        logic [5:0]  column;
-        logic [3:0]  word;
-        logic [2:0]  lane;
-        logic signed [12:0] distance;
-        logic [4:0]  offset;
-        logic [5:0]  slot;
-        logic [1:0]  entry;
-        logic        wanted;
-        wanted = p1_flags.even_row && (p1_crow0[k][0] == b[1] || p1_crow1[k][0] == b[1])
-                 && (p1_ccol0[k][0] == b[0] || p1_ccol1[k][0] == b[0]);
-        row = p1_crow0[k][0] == b[1] ? p1_crow0[k] : p1_crow1[k];
-        col = p1_ccol0[k][0] == b[0] ? p1_ccol0[k] : p1_ccol1[k];
-        column = col[6:1];
-        word = 4'(column / 6'd6);
-        lane = 3'(column % 6'd6);
-        distance = $signed({2'b0, row}) - $signed({1'b0, use_row[2 + (b >> 1)]});
-        offset = distance < 0 ? 5'd0 : distance > 13'sd19 ? 5'd9 : 5'(distance >>> 1);
-        slot = 6'(use_slot[2 + (b >> 1)]) + 6'(offset);
-        if (slot >= 6'(CHROMA_SLOTS))
-          slot = slot - 6'(CHROMA_SLOTS);
-        entry = {row[1], word[0]};
-        chroma_pick[k][b] = {entry, lane};
+        logic       r;
+        logic       c;
+        logic [1:0] entry;
+        logic       wanted;
+        wanted = q_flags.even_row && (q_crow[k][0][0] == b[1] || q_crow[k][1][0] == b[1])
+                 && (q_pair_parity[k][0] == b[0] || q_pair_parity[k][1] == b[0]);
+        r = q_crow[k][0][0] != b[1];
+        c = q_pair_parity[k][0] != b[0];
+        entry = {q_crow[k][r][1], q_cword[k][c][0]};
+        chroma_pick[k][b] = {entry, q_clane[k][c]};
         if (wanted) begin
           need_next[b][1][entry].need = 1'b1;
-          need_next[b][1][entry].tag = {p1_flags.strip_bit, row[6:2], word[3:1]};
-          need_next[b][1][entry].addr = 8'(CHROMA_BASE) + 8'(slot * WORDS) + {4'b0, word};
-          need_next[b][1][entry].seq = use_seq[2 + (b >> 1)] + {3'b0, offset};
+          need_next[b][1][entry].tag = {q_flags.strip_bit, q_crow[k][r][6:2], q_cword[k][c][3:1]};
+          need_next[b][1][entry].addr = 8'(CHROMA_BASE) + 8'(q_cslot[k][r] * WORDS) + {4'b0, q_cword[k][c]};
+          need_next[b][1][entry].seq = q_cseq[k][r];
         end
       end
     end
@@ -551,25 +601,25 @@ module fba_warp_plan
       next_valid <= 1'b0;
       p2_valid <= 1'b0;
     end else if (advance) begin
-      far_valid <= p1_valid;
+      far_valid <= q_valid;
       next_valid <= far_valid;
       p2_valid <= next_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
-    far_flags <= p1_flags;
-    far_min <= p1_min;
+    far_flags <= q_flags;
+    far_min <= q_min;
     far_need <= need_next;
     far_luma_pick <= luma_pick;
     far_chroma_pick <= chroma_pick;
     for (int i = 0; i < 4; i++) begin
-      far_luma_parity[i] <= {p1_row0[i][0], p1_row1[i][0], p1_col0[i][0], p1_col1[i][0]};
-      far_luma_fraction[i] <= {p1_fx[i], p1_fy[i]};
+      far_luma_parity[i] <= {q_row[i][0][0], q_row[i][1][0], q_column_parity[i][0], q_column_parity[i][1]};
+      far_luma_fraction[i] <= q_luma_fraction[i];
     end
     for (int k = 0; k < 2; k++) begin
-      far_chroma_parity[k] <= {p1_crow0[k][0], p1_crow1[k][0], p1_ccol0[k][0], p1_ccol1[k][0]};
-      far_chroma_fraction[k] <= {p1_cfx[k], p1_cfy[k]};
+      far_chroma_parity[k] <= {q_crow[k][0][0], q_crow[k][1][0], q_pair_parity[k][0], q_pair_parity[k][1]};
+      far_chroma_fraction[k] <= q_chroma_fraction[k];
     end
   end
 
