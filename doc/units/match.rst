@@ -274,12 +274,12 @@ layout):
 ==========  =======  =========  ===================================
 CANDIDATES  cells    registers  slack estimate at 909 ps
 ==========  =======  =========  ===================================
-8           32,877   10,853     +20 ps
-16          43,796   13,309     0 ps
-24          53,723   15,775     +3 ps
+8           32,018   10,860     +8 ps
+16          42,504   13,316     +2 ps
+24          53,361   15,782     +1 ps
 ==========  =======  =========  ===================================
 
-Each candidate adds about 1,300 cells, most of them in its 16 difference units
+Each candidate adds about 1,330 cells, most of them in its 16 difference units
 and adder tree, and 160 ring registers. The latest path is stage 1 of the SAD
 array, from the ring or block head through a difference and an adder. The
 ring and block heads drive up to CANDIDATES difference units each and are left
