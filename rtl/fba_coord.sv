@@ -127,7 +127,12 @@ module fba_coord
   logic signed [48:0] shifted;
   logic               over;
   logic               under;
-  assign shifted = product5 >>> {cfg.norm, 1'b0};
+  logic [3:0] norm;
+  always_ff @(posedge clk) begin
+    norm <= cfg.norm;
+  end
+
+  assign shifted = product5 >>> {norm, 1'b0};
   assign over  = shifted > 49'sd1048576;
   assign under = shifted < -49'sd1048576;
 

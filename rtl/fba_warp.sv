@@ -179,7 +179,6 @@ module fba_warp
   logic            pixel_last_group;
   logic            pixel_last_row;
   logic            pixel_last_pair_row;
-  logic            pixel_last_strip;
   logic [3:0][9:0] pixel_luma;
   logic [3:0][9:0] pixel_chroma;
   logic            resample_busy;
@@ -200,7 +199,6 @@ module fba_warp
     .out_last_group    (pixel_last_group),
     .out_last_row      (pixel_last_row),
     .out_last_pair_row (pixel_last_pair_row),
-    .out_last_strip    (pixel_last_strip),
     .out_luma          (pixel_luma),
     .out_chroma        (pixel_chroma),
     .busy              (resample_busy)

@@ -56,13 +56,11 @@ module fba_warp_fetch
   // frame sizes
   logic [12:0] width;
   logic [12:0] height;
-  logic [12:0] width_ceil;
   logic [5:0]  strips;
   logic [12:0] band_limit;
 
   assign width  = cfg.width;
   assign height = cfg.height;
-  assign width_ceil = (width + 13'd15) & ~13'd15;
   assign strips = 6'((width + 13'd127) >> 7);
   assign band_limit = width > 13'd216 ? (width - 13'd216 + 13'd15) & ~13'd15 : 13'd0;
 
@@ -264,7 +262,6 @@ module fba_warp_fetch
 
   // row allocation for the strip being fetched
   logic        fetch_valid;
-  logic [7:0]  band;
   logic [11:0] luma_row;
   logic [11:0] luma_last;
   logic [10:0] chroma_row;
@@ -314,7 +311,6 @@ module fba_warp_fetch
 
   always_ff @(posedge clk) begin
     if (switch_strip) begin
-      band <= next_band;
       luma_row <= next_row_first;
       luma_last <= next_row_last;
       chroma_row <= next_chroma_first;
@@ -418,7 +414,6 @@ module fba_warp_fetch
   logic [3:0][4:0] fill_slot;
   logic         accept;
   logic         row_end;
-  logic [1:0][1:0][2:0] queue_count;
   logic         room;
 
   // the row at the head of the queue is held in a register
@@ -444,8 +439,9 @@ module fba_warp_fetch
   end
 
   logic flush_room;
-  assign room = queue_count[beat_ring[0]][0] != 3'(QUEUE) && queue_count[beat_ring[0]][1] != 3'(QUEUE);
-  assign flush_room = queue_count[flush_ring[0]][0] != 3'(QUEUE) && queue_count[flush_ring[0]][1] != 3'(QUEUE);
+  logic [3:0] queue_full;
+  assign room = !queue_full[2 * beat_ring[0]] && !queue_full[2 * beat_ring[0] + 1];
+  assign flush_room = !queue_full[2 * flush_ring[0]] && !queue_full[2 * flush_ring[0] + 1];
   assign rd_data_ready = !flush_pending && room && head_valid;
   assign accept = rd_data_valid && rd_data_ready;
   assign row_end = rd_data_last && (!beat_split || second_burst);
@@ -484,7 +480,6 @@ module fba_warp_fetch
 
   // words of the current beat: one per bank of the row's parity
   logic [3:0]      word_index;
-  logic [383:0]    window;
   logic [239:0]    word_samples;
   logic [1:0][119:0] word_lanes;
   logic            word_valid;
@@ -494,7 +489,6 @@ module fba_warp_fetch
 
   // a flush emits the second word of a triple from the held beat alone
   always_comb begin
-    window = {rd_data, held_beat[255:128]};
     word_valid = 1'b0;
     word_last = 1'b0;
     word_index = '0;
@@ -543,7 +537,10 @@ module fba_warp_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic gclk;
+  fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(accept || flush_pending), .test_en(scan_en), .gclk(gclk));
+
+  always_ff @(posedge gclk) begin
     if (accept) begin
       held_beat <= rd_data;
       flush_ring <= beat_ring;
@@ -590,25 +587,23 @@ module fba_warp_fetch
     always_ff @(posedge clk) begin
       if (!rst_n || start) begin
         queue_fill[b] <= '0;
+        queue_full[b] <= 1'b0;
         write_pointer <= '0;
         read_pointer <= '0;
       end else begin
         queue_fill[b] <= count + 3'(push[b]) - 3'(retire[b]);
+        queue_full[b] <= count + 3'(push[b]) - 3'(retire[b]) == 3'(QUEUE);
         write_pointer <= write_pointer + 2'(push[b]);
         read_pointer <= read_pointer + 2'(retire[b]);
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk) begin
       if (push[b])
         slots[write_pointer] <= pushed[b[0]];
     end
   end
 
-  for (genvar p = 0; p < 2; p++) begin : g_count
-    assign queue_count[p][0] = queue_fill[2*p];
-    assign queue_count[p][1] = queue_fill[2*p + 1];
-  end
 
   // completed rows per ring: both banks of the parity have written the last word
   logic [3:0][1:0][7:0] written_rows;

@@ -68,7 +68,7 @@ module fba_warp_pack #(
   // beat queue
   typedef struct packed {
     logic [26:0]  addr;
-    logic [1:0]   groups;
+    logic [3:0]   groups;
     logic         last;
     logic [159:0] data;
   } beat_t;
@@ -81,7 +81,7 @@ module fba_warp_pack #(
 
   always_comb begin
     incoming.addr = beat_addr;
-    incoming.groups = in_index[1:0];
+    incoming.groups = {in_index[1:0] == 2'd3, in_index[1:0] >= 2'd2, in_index[1:0] >= 2'd1, 1'b1};
     incoming.last = burst_end;
     incoming.data = '0;
     incoming.data[39:0] = in_index[1:0] == 2'd0 ? in_data : partial[39:0];
@@ -137,7 +137,7 @@ module fba_warp_pack #(
     for (int s = 0; s < 16; s++)
       out_data[16*s +: 16] = {6'b0, head.data[10*s +: 10]};
     for (int g = 0; g < 4; g++)
-      out_strb[8*g +: 8] = 2'(g) <= head.groups ? 8'hFF : 8'h00;
+      out_strb[8*g +: 8] = {8{head.groups[g]}};
   end
 
   assign idle = count == 3'd0 && !loaded;

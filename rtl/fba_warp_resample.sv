@@ -18,7 +18,6 @@ module fba_warp_resample (
   output logic                  out_last_group,
   output logic                  out_last_row,
   output logic                  out_last_pair_row,
-  output logic                  out_last_strip,
   output logic [3:0][9:0]       out_luma,
   output logic [3:0][9:0]       out_chroma,
   output logic                  busy
@@ -62,7 +61,6 @@ module fba_warp_resample (
 
   // delay to the select cycle
   logic [2:0] delay_valid;
-  logic [2:0] select_valid;
   logic [2:0] stage_valid;
   group_t     delay1;
   group_t     delay2;
@@ -152,7 +150,6 @@ module fba_warp_resample (
     logic       last_group;
     logic       last_row;
     logic       last_pair_row;
-    logic       last_strip;
   } tag_t;
 
   tag_t            tag1;
@@ -167,7 +164,7 @@ module fba_warp_resample (
 
   always_ff @(posedge gclk) begin
     tag1 <= '{picked.even_row, picked.index, picked.last_group, picked.last_row,
-             picked.last_pair_row, picked.last_strip};
+             picked.last_pair_row};
     for (int u = 0; u < 8; u++) begin
       base1[u][0] <= tap[u][0];
       base1[u][1] <= tap[u][2];
@@ -205,7 +202,6 @@ module fba_warp_resample (
     out_last_group <= tag2.last_group;
     out_last_row <= tag2.last_row;
     out_last_pair_row <= tag2.last_pair_row;
-    out_last_strip <= tag2.last_strip;
     for (int u = 0; u < 8; u++) begin
       logic signed [18:0] step;
       logic signed [8:0]  fraction;
