@@ -1,11 +1,11 @@
 #!/bin/bash
 # Proves a layout netlist of fba equal to the RTL with eqcheck
 set -euo pipefail
-netlist=$1
+netlist=$(realpath "$1")
 work=$2
-rtl_files=$3
-threads=${4:-8}
-root=$(cd "$(dirname "$0")/.." && pwd)
+sources_root=$(realpath "$3")
+rtl_files=$4
+threads=${5:-8}
 libs=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # eqcheck refuses paths through links and inputs in its own folder
@@ -26,10 +26,14 @@ for vt in L R; do
   done
 done
 
-# Reference from the RTL; the scan outputs are tied in the RTL and driven by the chains in the layout
+# Reference from the RTL, with the macros as boxes; the scan outputs are tied in the RTL and driven by the chains in the layout
 sources=()
-for file in $rtl_files; do sources+=("$root/$file"); done
-gatesyn ref --top fba "${lib_args[@]}" --remove-port scan_out --all-boxes -o in/ref.v "${sources[@]}" > ref.log 2>&1 || { tail ref.log; exit 4; }
+for file in $rtl_files; do sources+=("$sources_root/$file"); done
+for macro in fakeram_256x128 fakeram_256x64 fakeram7_64x256; do
+  lib_args+=(--lib "$libs/$macro.lib")
+  lib_list+=("'$libs/$macro.lib'")
+done
+gatesyn ref --top fba "${lib_args[@]}" --remove-port scan_out --all-boxes --findings findings.txt -o in/ref.v "${sources[@]}" > ref.log 2>&1 || { tail ref.log; exit 4; }
 
 # Netlist without the scan outputs
 python3 - "$netlist" in/net.v <<'PY'
@@ -43,7 +47,7 @@ body = re.sub(r"\bscan_out\[", "scan_out_chain[", body)
 open(sys.argv[2], "w").write(text[:found.start()] + "module fba (" + ",\n    ".join(ports) + ");" + body)
 PY
 
-cp -r "$(dirname "$root/build/synth/fba.v")/stages" in/stages 2>/dev/null || true
+cp -r "$sources_root/../stages" in/stages 2>/dev/null || true
 
 cat > job.yaml <<JOB
 input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
@@ -51,7 +55,7 @@ verilog_design1_top: 'fba'
 verilog_design2_top: 'fba'
 liberty_files: [$(IFS=,; echo "${lib_list[*]}")]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk', 'hclk']
 control_rule: off

@@ -6,7 +6,10 @@ THREADS ?= 8
 SYNTH_NETLIST = $(BUILD)/synth/fba.v
 SYNTH_INPUTS = $(ROOT)/tools/synth.tcl
 define synth-run
-mkdir -p $(BUILD)/synth
+rm -rf $(BUILD)/synth/rtl
+mkdir -p $(BUILD)/synth/rtl
+tar -C $(ROOT) -cf - $(RTL_FILES) | tar -C $(BUILD)/synth/rtl -xf -
+echo $(RTL_FILES) > $(BUILD)/synth/rtl/files
 cd $(BUILD)/synth && env FBA_ROOT=$(ROOT) SYNTH_DIR=$(BUILD)/synth SYNTH_THREADS=$(THREADS) \
   RTL_FILES="$(RTL_FILES)" gatesyn $(ROOT)/tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 || \
   { tail -20 $(BUILD)/synth/synth.log; exit 1; }
@@ -23,8 +26,8 @@ PNR_SCRIPT = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 # Pictures come from OpenROAD, because laypnr draws none
 PICTURE_EXE = openroad
 
-# Equivalence of a layout netlist with the RTL
+# Equivalence of a layout netlist with the RTL that synthesis read, kept beside its netlist
 EQUIV_INPUTS = $(ROOT)/tools/eqcheck.sh
 define equiv-run
-$(ROOT)/tools/eqcheck.sh $(1) $(BUILD)/eqcheck "$(RTL_FILES)" $(THREADS)
+$(ROOT)/tools/eqcheck.sh $(1) $(BUILD)/eqcheck $(BUILD)/synth/rtl "$$(cat $(BUILD)/synth/rtl/files)" $(THREADS)
 endef
