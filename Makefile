@@ -86,7 +86,10 @@ stage-views:
 
 # Checks of the placed layout
 eqcheck: place
-	@$(STAMP) $(STAMPS)/eqcheck --inputs $(STAMPS)/place $(EQUIV_INPUTS) -- $(call equiv-run,$(EXPORT)/fba_placed.v)
+	@$(STAMP) $(STAMPS)/eqcheck --inputs $(STAMPS)/place $(EQUIV_INPUTS) -- $(MAKE) --no-print-directory stage-eqcheck
+
+stage-eqcheck:
+	$(call equiv-run,$(EXPORT)/fba_placed.v)
 
 early: place
 	signoff run signoff/fba.toml --early $(EXPORT)/fba_placed.def
@@ -101,7 +104,7 @@ check-floorplan: place
 picture: place
 	mkdir -p $(BUILD)/pictures
 	cd $(BUILD)/pictures && env QT_QPA_PLATFORM=offscreen DEF=$(EXPORT)/fba_placed.def LEFS="$(PLATFORM_LEFS)" \
-	  IMAGE=$(BUILD)/pictures/fba_placed.png $(PICTURE_EXE) -gui -exit $(ROOT)/flow/picture.tcl > picture.log 2>&1
+	  IMAGE=$(BUILD)/pictures/fba_placed.png $(PICTURE_EXE) -no_init -exit $(ROOT)/flow/picture.tcl > picture.log 2>&1
 
 # Sign-off from this checkout
 signoff: views

@@ -10,7 +10,7 @@ estimate_parasitics -placement
 
 # Unconstrained endpoints and unclocked registers
 set report [file join $::env(EXPORT_DIR) check_setup.txt]
-check_setup -verbose -unconstrained_endpoints -unclocked -multiple_clock -loops -generated_clocks > $report
+check_setup -verbose > $report
 set text [string trim [read [open $report]]]
 if {$text ne ""} {
   puts "check: check_setup is not clean\n$text"

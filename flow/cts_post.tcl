@@ -68,4 +68,5 @@ estimate_parasitics -placement
 # Timing repair after the tree
 repair_timing_helper
 detailed_placement
+global_connect
 check_placement -verbose

@@ -67,6 +67,7 @@ foreach point $points {
   incr cluster
 }
 
-# Kept through repair
+# Supplies, and kept through repair
+global_connect
 set_dont_touch [get_cells $spares]
 puts "spares: $cluster clusters of $per_cluster cells"

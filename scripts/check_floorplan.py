@@ -36,11 +36,17 @@ class Layout:
                 name, master, status, x, y, orient = found.groups()
                 self.components[name.replace("\\", "")] = (master, status, int(x) / self.scale, int(y) / self.scale, orient)
         self.pins = {}
+        self.inputs = set()
+        self.supplies = set()
         section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
         for entry in (section.group(1).split(";") if section else []):
             name = re.search(r"-\s+(\S+)", entry)
             place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
             layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+            if name and re.search(r"\+\s+DIRECTION\s+INPUT", entry):
+                self.inputs.add(name.group(1).replace("\\", ""))
+            if name and re.search(r"\+\s+USE\s+(POWER|GROUND)", entry):
+                self.supplies.add(name.group(1).replace("\\", ""))
             if name and place:
                 self.pins[name.group(1).replace("\\", "")] = (int(place.group(1)) / self.scale, int(place.group(2)) / self.scale, layer.group(1) if layer else "")
         self.nets = {}
@@ -57,7 +63,7 @@ class Layout:
 
     def driver(self, net):
         for comp, pin in self.nets.get(net, []):
-            if comp == "PIN" or pin in OUTPUT_PINS:
+            if (comp == "PIN" and pin in self.inputs) or (comp != "PIN" and pin in OUTPUT_PINS):
                 return comp, pin
         return None
 
@@ -167,6 +173,8 @@ def main():
     # Pin sides
     die = layout.die
     for name, (x, y, layer) in layout.pins.items():
+        if name in layout.supplies:
+            continue
         base = name.split("[")[0]
         top = abs(y - die[3]) < 0.5
         west = abs(x - die[0]) < 0.5
