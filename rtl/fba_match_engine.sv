@@ -68,6 +68,13 @@ module fba_match_engine #(
   logic       fine_open;
   logic       begin_task;
 
+  // task whose results are in the scan
+  logic        result_fine;
+  logic        result_parity;
+  logic        result_last;
+  logic [13:0] result_x;
+  logic [13:0] result_y;
+
   assign begin_task = (state == E_IDLE) & task_pending & block_ready & ~(task_fine & (fine_open | pt_valid));
 
   assign row_last = fine ? 6'd23 : 6'd46;
@@ -480,11 +487,6 @@ module fba_match_engine #(
   logic        task_last_held;
   logic [13:0] task_x_held;
   logic [13:0] task_y_held;
-  logic        result_fine;
-  logic        result_parity;
-  logic        result_last;
-  logic [13:0] result_x;
-  logic [13:0] result_y;
 
   always_ff @(posedge clk) begin
     if (sums_valid && context3.first_step) begin
