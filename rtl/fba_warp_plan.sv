@@ -1015,8 +1015,8 @@ module fba_warp_plan
   // reference update at the first group of every row, reload at every strip
   logic signed [16:0] target_luma;
   logic signed [16:0] target_chroma;
-  assign target_luma = 17'(p2_min >>> 8) - 17'sd1;
-  assign target_chroma = 17'(p2_min >>> 9) - 17'sd1;
+  assign target_luma = 17'(p2_min >>> 8);
+  assign target_chroma = 17'(p2_min >>> 9);
   assign release_info = commit && p2_flags.first_group && p2_flags.first_row && !p2_flags.first_strip;
   assign release_parity = !p2_flags.strip_bit;
 

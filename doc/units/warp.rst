@@ -184,10 +184,11 @@ chroma. Within a set, a word goes to entry (row bit 1, word bit 0), so the two r
 two words of a group never share an entry. The separate luma sets let the first group of
 a row load its words while the last group of the row before still uses its own.
 
-The planner has three stages before its commit stage. The first interpolates, the
-second clamps the taps, the third finds for every bank and plane the held entries that
-the group needs, with the row slot address and a 9-bit tag (strip parity, row bits 6 to
-2, word bits 3 to 1). A held word may be used by a group that is committed at most three
+The planner runs in six stages. The first interpolates, the second clamps the taps, the
+third finds the row slot of every tap row and the word and lane of every tap column, and
+the fourth lists for every bank and plane the held entries that the group needs, with
+the slot address and a 9-bit tag (strip parity, row bits 6 to 2, word bits 3 to 1). The
+fifth holds the next group and the sixth commits. A held word may be used by a group that is committed at most three
 cycles after the word's read (its age limit), which keeps every output pixel within nine
 cycles of its tile address. A group is committed when the rows of all its words are
 present, the output queues have room for its beats and every missing or too old word has
@@ -246,8 +247,9 @@ word's read is at most seven cycles old.
 
 A row slot is released as follows. Every ring has a reference row, the oldest row that a
 group may still ask for. When the first group of an output row commits, the references
-may move up to one below the smallest ys of the previous row (from its evaluations, with
-one row of margin, ys/2 for chroma) and no further than the strip's last row. At the
+may move up to the row of the smallest ys among the previous row's evaluations (ys/2 for
+chroma) and no further than the strip's last row. An interpolated position never lies
+below the smaller of its two evaluations, so no later tap row lies below that. At the
 first group of a strip they move to the strip's first rows. No group committed at or
 after that moment needs a row below the reference, and every earlier group has placed
 its reads, which take place at most two cycles after its commit. The refill may refill a
@@ -260,13 +262,14 @@ every refill write comes at least nine cycles after the last read of its slot.
 Output
 ~~~~~~
 
-Each packer collects four groups (16 samples) into a beat and holds up to six beats. A
+Each packer collects four groups (16 samples) into a beat, queues up to six beats and
+sends the oldest from an output register. A
 beat's address is the plane base plus row times ``stride_y`` plus 2 X0 plus 32 times the
 beat number. The last beat of a strip row is partial when w is not a multiple of 16, and
 its strobes cover only the groups it holds (8 bytes each). A burst ends after four beats,
 at the row end of the strip, or before a 4 KB boundary. The planner reserves a beat when
-it commits the first group of that beat, and gives the reservation back when the beat is
-accepted, so the six beats of a queue are never exceeded. The chroma packer takes only
+it commits the first group of that beat, and gets the reservation back when the beat
+moves to the output register, so the six beats of a queue are never exceeded. The chroma packer takes only
 even rows, and its row count advances once per chroma row.
 
 Special cases
