@@ -101,16 +101,15 @@ module fba_coord
     radius3 <= 27'(square_x2) + 27'(square_y2);
   end
 
-  // radial products, low and high halves of the radius
+  // radial products, the radius in three parts of nine bits
   logic signed [13:0] dx4;
   logic signed [13:0] dy4;
-  logic signed [35:0] product_low4;
-  logic signed [34:0] product_high4;
+  logic signed [2:0][31:0] product4;
   always_ff @(posedge gclk) begin
     dx4 <= dx3;
     dy4 <= dy3;
-    product_low4  <= radial * $signed({1'b0, radius3[13:0]});
-    product_high4 <= radial * $signed({1'b0, radius3[26:14]});
+    for (int i = 0; i < 3; i++)
+      product4[i] <= radial * $signed({1'b0, radius3[9*i +: 9]});
   end
 
   // radial sum
@@ -120,7 +119,7 @@ module fba_coord
   always_ff @(posedge gclk) begin
     dx5 <= dx4;
     dy5 <= dy4;
-    product5 <= (49'(product_high4) <<< 14) + 49'(product_low4);
+    product5 <= (49'($signed(product4[2])) <<< 18) + (49'($signed(product4[1])) <<< 9) + 49'($signed(product4[0]));
   end
 
   // normalisation and limit

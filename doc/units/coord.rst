@@ -98,8 +98,8 @@ differs from the real-valued model by less than 2^-9 + 2^-11 pixel.
 Pipeline
 --------
 
-Every stage holds at most one multiplier array. The two wide products are split into
-halves that are added in the next stage.
+Every stage holds at most one row of narrow multiplier arrays. The two wide products
+are split into parts that are added in the next stage.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ halves that are added in the next stage.
    * - 4
      - r
    * - 5
-     - k times the low 14 and the high 13 bits of r
+     - k times each 9-bit part of r
    * - 6
      - k r
    * - 7
