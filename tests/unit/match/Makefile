@@ -1,4 +1,4 @@
-# Unit testbench of the block matcher: make (or make CANDIDATES=8 SEED=3)
+# Unit testbench of the block matcher: make (or make CANDIDATES=8 SEED=3), and make cycles for the task lengths
 ROOT       := ../../..
 CANDIDATES ?= 16
 SEED       ?= 1
