@@ -249,7 +249,8 @@ The output keeps two beats in registers and reads ahead as soon as fewer than
 two are held or on their way. A consumer that takes a beat in every cycle is
 therefore served in every cycle while the banks hold data, and reads go before
 writes. A beat accepted by an empty FIFO is offered on ``fifo_out`` four
-cycles later. Bits 15:10 of every output sample are zero. The pyramid keeps
+cycles later. The read decision takes ``fifo_out_ready`` to the bank
+address in the same cycle, so the pyramid must drive it from a register. Bits 15:10 of every output sample are zero. The pyramid keeps
 at most 256 beats outstanding, which the banks, the input register and the
 output registers always hold.
 
