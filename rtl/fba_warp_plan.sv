@@ -690,7 +690,9 @@ module fba_warp_plan
   // A word placed this cycle is one that the group in question needs, except a word of
   // the committing group that the next group wants under another tag.
   logic [3:0][4:0]       placed;
+  logic [3:0][4:0]       placed_first;
   logic [3:0][4:0][3:0]  candidate_slot;
+  logic [3:0][4:0][8:0]  candidate_tag;
   logic [3:0][11:0]      missing_all;
   logic [3:0][11:0][8:0] claimed_all_tag;
 
@@ -863,7 +865,9 @@ module fba_warp_plan
 
       // placement
       placed[b] = '0;
+      placed_first[b] = '0;
       candidate_slot[b] = {candidate[4].slot, candidate[3].slot, candidate[2].slot, candidate[1].slot, candidate[0].slot};
+      candidate_tag[b] = {candidate[4].tag, candidate[3].tag, candidate[2].tag, candidate[1].tag, candidate[0].tag};
       missing_all[b] = missing;
       claimed_all_tag[b] = claimed_tag;
       first_slot[b] = '0;
@@ -876,6 +880,7 @@ module fba_warp_plan
         if (!hazard[first] && !first_used) begin
           first_slot[b] = candidate[0];
           first_used = 1'b1;
+          placed_first[b][0] = 1'b1;
         end else begin
           second_slot[b] = candidate[0];
           second_used = 1'b1;
@@ -886,6 +891,8 @@ module fba_warp_plan
         if (!first_used && !(hazard[first] && hazard[second])) begin
           placed[b][1] = 1'b1;
           first_used = 1'b1;
+          placed_first[b][0] = !hazard[first];
+          placed_first[b][1] = hazard[first];
           first_slot[b] = hazard[first] ? candidate[1] : candidate[0];
           second_slot[b] = hazard[first] ? candidate[0] : candidate[1];
           bank_ready[b] = count == 2'd2;
@@ -900,6 +907,7 @@ module fba_warp_plan
             first_slot[b] = candidate[c];
             first_used = 1'b1;
             placed[b][c] = 1'b1;
+            placed_first[b][c] = 1'b1;
           end else if (!second_used) begin
             second_slot[b] = candidate[c];
             second_used = 1'b1;
@@ -961,9 +969,19 @@ module fba_warp_plan
     end else begin
       for (int b = 0; b < 4; b++) begin
         for (int h = 0; h < 12; h++) begin
-          if (go && first_slot[b].valid && first_slot[b].slot == 4'(h))
+          logic first_hit;
+          logic second_hit;
+          first_hit = 1'b0;
+          second_hit = 1'b0;
+          for (int c = 0; c < 5; c++) begin
+            if (placed[b][c] && candidate_slot[b][c] == 4'(h)) begin
+              first_hit = first_hit || placed_first[b][c];
+              second_hit = second_hit || !placed_first[b][c];
+            end
+          end
+          if (go && first_hit)
             held_age[b][h] <= 3'd2;
-          else if (go && second_slot[b].valid && second_slot[b].slot == 4'(h))
+          else if (go && second_hit)
             held_age[b][h] <= 3'd1;
           else if (held_age[b][h] != 3'd7)
             held_age[b][h] <= held_age[b][h] + 3'd1;
@@ -985,12 +1003,10 @@ module fba_warp_plan
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      for (int h = 0; h < 12; h++) begin
-        if (go && first_slot[b].valid && first_slot[b].slot == 4'(h))
-          held_tag[b][h] <= first_slot[b].tag;
-        if (go && second_slot[b].valid && second_slot[b].slot == 4'(h))
-          held_tag[b][h] <= second_slot[b].tag;
-      end
+      for (int h = 0; h < 12; h++)
+        for (int c = 0; c < 5; c++)
+          if (go && placed[b][c] && candidate_slot[b][c] == 4'(h))
+            held_tag[b][h] <= candidate_tag[b][c];
       if (reserved[b].valid) begin
         read_addr[b] <= reserved[b].addr;
         read_slot[b] <= reserved[b].slot;
