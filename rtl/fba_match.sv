@@ -1,8 +1,8 @@
-// Block matcher. For every grid point a coarse search on L2 and a fine search on L1 find the offset of the
-// reference block with the least SAD. Window loads and searches alternate between the two window banks in the
+// For every grid point the block matcher finds the offset of the reference block with the least SAD, by a coarse
+// search on L2 and a fine search on L1. Window loads and searches alternate between the two window banks in the
 // order C0, C1, F0, C2, F1, ..., so that every window is loaded while the previous task is searched, and the
-// reference blocks go ahead into a ring of six in the reference store. While the matcher is idle, the window
-// banks serve as the pyramid's input FIFO.
+// reference blocks go ahead into a ring of six in the reference store. While matching is idle, the window banks
+// serve as the pyramid's input FIFO.
 module fba_match
   import fba_pkg::*;
 #(

@@ -482,30 +482,14 @@ module fba_match_engine #(
     end
   end
 
-  // result of a task
-  logic        task_parity_held;
-  logic        task_last_held;
-  logic [13:0] task_x_held;
-  logic [13:0] task_y_held;
-
+  // result of a task, taken while the task is still the iterator's current one
   always_ff @(posedge clk) begin
     if (sums_valid && context3.first_step) begin
       result_fine <= fine;
-      result_parity <= task_parity_held;
-      result_last <= task_last_held;
-      result_x <= task_x_held;
-      result_y <= task_y_held;
-    end
-  end
-
-  // Fields of the task are held from its start because the iterator moves on at its last compare.
-
-  always_ff @(posedge clk) begin
-    if (state == E_IDLE) begin
-      task_parity_held <= task_parity;
-      task_last_held <= task_last;
-      task_x_held <= task_x;
-      task_y_held <= task_y;
+      result_parity <= task_parity;
+      result_last <= task_last;
+      result_x <= task_x;
+      result_y <= task_y;
     end
   end
 
