@@ -275,12 +275,12 @@ layout):
 ==========  =======  =========  ===================================
 CANDIDATES  cells    registers  slack estimate at 909 ps
 ==========  =======  =========  ===================================
-8           32,018   10,860     +8 ps
-16          42,504   13,316     +2 ps
-24          53,361   15,782     +1 ps
+8           31,970   10,836     +4 ps
+16          42,662   13,292     +7 ps
+24          53,430   15,758     +3 ps
 ==========  =======  =========  ===================================
 
-Each candidate adds about 1,330 cells, most of them in its 16 difference units
+Each candidate adds about 1,340 cells, most of them in its 16 difference units
 and adder tree, and 160 ring registers. The latest path is stage 1 of the SAD
 array, from the ring or block head through a difference and an adder. The
 ring and block heads drive up to CANDIDATES difference units each and are left
