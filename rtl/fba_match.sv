@@ -218,8 +218,8 @@ module fba_match
     .by      (block_by)
   );
 
-  // The last word of a block is shared with the next slot, so a block is loaded only once the block five back,
-  // which owns that slot's first word, has been copied out.
+  // The last word of a block also holds the first samples of the next slot, so a block is loaded only once the
+  // block five back, which owns that slot, has been copied out.
   assign block_start = active & ~block_loading & ~block_done_all & (block_index <= copies_done + 9'd4);
   assign block_advance = block_loading & ~block_busy;
 

@@ -297,29 +297,29 @@ module fba_match_engine #(
     ring[15] <= ~ring_tail;
   end
 
-  // compare issue
+  // compare launch
   logic replace;
-  logic issue;
-  logic issue_valid;
-  logic issue_first;
-  logic issue_last;
+  logic launch;
+  logic launch_valid;
+  logic launch_first;
+  logic launch_last;
   logic fill_take;
   logic step_end;
   logic task_end;
 
   assign replace = (state == E_STEP) & (block_phase == 4'd0) & (6'(step) + 6'd16 <= row_last);
-  assign issue = (state == E_TEXTURE) | ((state == E_STEP) & ~(replace & ~raw_full));
-  assign issue_valid = issue & ~((state == E_TEXTURE) & (step == 5'd1) & (compare == 4'd0));
-  assign issue_first = (compare == 4'd0) | ((state == E_TEXTURE) & (step == 5'd1) & (compare == 4'd1));
-  assign issue_last = compare == 4'd15;
-  assign step_end = issue & issue_last;
+  assign launch = (state == E_TEXTURE) | ((state == E_STEP) & ~(replace & ~raw_full));
+  assign launch_valid = launch & ~((state == E_TEXTURE) & (step == 5'd1) & (compare == 4'd0));
+  assign launch_first = (compare == 4'd0) | ((state == E_TEXTURE) & (step == 5'd1) & (compare == 4'd1));
+  assign launch_last = compare == 4'd15;
+  assign step_end = launch & launch_last;
   assign task_end = (state == E_STEP) & step_end & (step == step_last) & (pass == pass_last);
   assign fill_take = raw_full & (ring_rows != 5'd16) & filling;
-  assign raw_take = fill_take | (issue & replace);
+  assign raw_take = fill_take | (launch & replace);
 
-  assign ring_shift = issue | fill_take | (copy_emit & fine & (state == E_LOAD));
+  assign ring_shift = launch | fill_take | (copy_emit & fine & (state == E_LOAD));
   assign ring_tail = (state == E_LOAD && fine) ? texture_row : (raw_take ? raw_row : ring[0]);
-  assign block_shift = copy_emit | (issue & ~issue_last) | ((state == E_FILL) & (block_phase != 4'd0));
+  assign block_shift = copy_emit | (launch & ~launch_last) | ((state == E_FILL) & (block_phase != 4'd0));
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
@@ -378,9 +378,9 @@ module fba_match_engine #(
         block_loaded <= 1'b1;
       if (fill_take || (copy_emit && fine && state == E_LOAD))
         ring_rows <= ring_rows + 5'd1;
-      if (issue) begin
+      if (launch) begin
         compare <= compare + 4'd1;
-        if (issue_last)
+        if (launch_last)
           step <= (state == E_TEXTURE && step == 5'd1) || step == step_last ? 5'd0 : step + 5'd1;
       end
       if ((state == E_TEXTURE && step_end && step == 5'd1) || (state == E_STEP && step_end && step == step_last)) begin
@@ -408,12 +408,12 @@ module fba_match_engine #(
     logic [1:0] pass;
   } step_context_t;
 
-  step_context_t issue_context;
+  step_context_t launch_context;
   step_context_t context1;
   step_context_t context2;
   step_context_t context3;
 
-  assign issue_context = '{
+  assign launch_context = '{
     texture: state == E_TEXTURE,
     fine: fine,
     first_step: (step == 5'd0) & (pass == 2'd0) & ((state == E_TEXTURE) | ~fine),
@@ -423,8 +423,8 @@ module fba_match_engine #(
   };
 
   always_ff @(posedge clk) begin
-    if (issue_valid && issue_last)
-      context1 <= issue_context;
+    if (launch_valid && launch_last)
+      context1 <= launch_context;
     context2 <= context1;
     context3 <= context2;
   end
@@ -436,9 +436,9 @@ module fba_match_engine #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .valid      (issue_valid),
-    .first      (issue_first),
-    .last       (issue_last),
+    .valid      (launch_valid),
+    .first      (launch_first),
+    .last       (launch_last),
     .window     (ring[0]),
     .block      (block[0]),
     .sums_valid (sums_valid),

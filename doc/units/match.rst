@@ -26,7 +26,7 @@ signal                         dir   meaning
 ``fifo_out_*``                 out   FIFO data to the pyramid (valid, ready, data)
 ``win_req_*``, ``win_data_*``  out   read client 1, capture windows
 ``ref_req_*``, ``ref_data_*``  out   read client 2, reference blocks
-``rd_data``                    in    shared read data; ``rd_data_last`` is not used
+``rd_data``                    in    read data of all clients; ``rd_data_last`` is not used
 ``pt_valid``, ``pt_ready``     out   one grid point, held until taken
 ``pt_x``, ``pt_y``             out   full-resolution position 4 bx + 32, 4 by + 32
 ``pt_vx``, ``pt_vy``           out   vector 2 (2 cv + d), signed 8-bit
@@ -169,7 +169,7 @@ go in as carry inputs of the adder tree and of the accumulator.
 =======  ================================================================  ==========
 stage    work                                                              registered
 =======  ================================================================  ==========
-issue    ring head and block head, both registers
+launch   ring head and block head, both registers
 1        16 differences and the first tree level                           8 x 11
 2        three tree levels, the row sum                                    14
 3        18-bit accumulator adds the row sum, cleared by the first row     18
@@ -234,8 +234,8 @@ window is then not complete when the fine search before it ends.
 ``model/fba_model/match.py`` give these figures, and the testbench holds every
 task to them.
 
-The plan's figure of about 1,350 cycles a point at 16 candidates left out the
-fine task's copy and texture steps and the ring fills. The engine-bound 1,393
+The throughput table's estimate of about 1,350 cycles a point at 16
+candidates left out the fine task's copy and texture steps and the ring fills. The engine-bound 1,393
 adds less than 0.01 M cycles over the 108 points of a 12 MP frame.
 
 Pyramid input FIFO
