@@ -117,7 +117,7 @@ module tb_match;
       req_ready[client] <= ($urandom_range(0, 99) >= stall_percent);
     end
 
-    // one beat on the shared data bus, held until taken
+    // one beat on the common data bus, held until taken
     if (holding && data_ready[owner]) begin
       holding = 1'b0;
       void'(pending[owner].pop_front());
