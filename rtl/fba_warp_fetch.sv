@@ -328,7 +328,12 @@ module fba_warp_fetch
 
   // The first output waits until every requested row is in and no more fit, so that the
   // rings start full and cover the read latency from the first pixel on.
-  assign primed = fetch_valid && done_seq == head_seq && !(luma_left || chroma_left ? ring_free[ring] : 1'b0);
+  always_ff @(posedge clk) begin
+    if (!rst_n || start)
+      primed <= 1'b0;
+    else
+      primed <= fetch_valid && done_seq == head_seq && !(luma_left || chroma_left ? ring_free[ring] : 1'b0);
+  end
 
   // read requests, split at 4 KB
   logic [31:0] row_address;

@@ -171,8 +171,9 @@ a refill queue of four words and takes a refill write in any cycle without a war
 ``rd_data_ready`` is low while a queue of the row's parity is full.
 
 A row counts as present once both banks of its parity have written its last word. The
-first group of the job waits until every requested row is present and no ring has a
-free slot, so the rings start full.
+first group of the job waits until every requested row is present and the next row in
+fetch order finds its ring full (or the strip has no rows left), so the rings start
+full.
 
 Held words and reads
 ~~~~~~~~~~~~~~~~~~~~
@@ -301,10 +302,10 @@ of a large frame can exceed it (4096 x 4096 with the centre at a corner gives D 
 and the taps past the band are then clamped to it.
 
 Across a strip row ys changes by at most 128 |dys/dx| <= 128 |k| = 8 rows, so a row of
-output needs at most 11 luma and 7 chroma source rows, and the reference lags one output
-row behind. The rest of the rings (about 23 luma rows of 36, and 11 chroma rows of 20,
-which are 22 luma rows) is read ahead. At the steepest supported model, 1.25 source rows
-a 32-cycle output row, this covers about 590 cycles of read latency, and about 740
+output needs at most 10 luma and 6 chroma source rows, and the reference lags one output
+row behind. The rest of the rings (about 24 luma rows of 36, and 12 chroma rows of 20,
+which are 24 luma rows) is read ahead. At the steepest supported model, 1.25 source rows
+a 32-cycle output row, this covers about 610 cycles of read latency, and about 770
 cycles at s = 1. The next strip's first rows take the slots of the current strip's
 released rows, and are requested more than 600 cycles before the strip ends.
 
@@ -341,7 +342,7 @@ cycles, 20% stalls on both write streams).
      - s = 17/16, k = 1/16, t = 0, centre (0, 0), N = 9
      - 0.56
      - 0.17
-     - 3.994
+     - 3.999
    * - shallow
      - s = 15/16, k = -1/16, t = 0, centre (255, 255), N = 9
      - 0.61
@@ -353,9 +354,8 @@ cycles, 20% stalls on both write streams).
      - 0.09
      - 4.000
 
-In the steep case the refill falls 17 cycles behind at 600 cycles of latency, because
-that model needs more than the 590 cycles that the rings cover, and in both extreme cases
-a few groups need more reads in one bank than the three slots that reach them.
+In both extreme cases a few groups (one to five in the frame) need more reads in one bank
+than the three slots that reach them, and wait a cycle.
 
 Verification
 ------------
@@ -371,17 +371,49 @@ with translations of 128 pixels and clamping, an optical centre at the corner, n
 last strips, the workload model at 200 and 600 cycles of latency, and the two extreme
 models above. Every case is bit-exact.
 
-The unit was synthesized alone at the slow corner (LVT, 909 ps, inputs 150 ps and outputs
-300 ps after the clock). The figures are estimates from synthesis, and the SRAM timing
-rests on the macro's typical model.
+The unit was synthesized alone at the slow corner (LVT cells, 909 ps clock, inputs
+150 ps and outputs 300 ps after the clock). Synthesis estimates that the clock is met
+with a few picoseconds to spare, so the longest stages (interpolation, tap slots, the
+planner's miss prediction and held-word update, the vertical interpolation) hold about
+850 ps of logic, more than the 650 ps that the timing budget allows. The SRAM figures rest
+on the macro's typical model.
+
+.. list-table:: synthesis estimate
+   :header-rows: 1
+
+   * - module
+     - cells
+     - registers
+   * - ``fba_warp`` (whole unit)
+     - 101,006
+     - 20,245
+   * - ``fba_warp_plan``
+     - 37,341
+     - 6,011
+   * - ``fba_warp_resample``
+     - 34,384
+     - 7,436
+   * - ``fba_warp_fetch``
+     - 12,943
+     - 3,247
+   * - ``fba_warp_pack`` (each of two)
+     - 4,497
+     - 1,533
+   * - ``fba_coord``
+     - 5,311
+     - 794
 
 Known limits
 ------------
 
-- The warp is about six times the planned 10,000 cells. Most of it is the three planning
-  stages with their per-bank word lists, the 48 held words (5,760 flops), the tap select
-  from 48 lanes for every pixel and bank, and the output and refill queues.
-- The steepest supported models lose about 0.15% of the cycles at 600 cycles of read
-  latency, and the band does not cover optical centres far from the middle of the
+- The warp is about six times the planned 16,000 cells (10,000 for the warp and 6,000
+  for the coordinate generator, which alone meets its share). Most of it is the planning
+  stages with their per-bank word lists for three groups, the 48 held words (5,760
+  flops), the tap select from 48 lanes for every pixel and bank, and the output and
+  refill queues.
+- Several stages hold more than 650 ps of logic (see verification).
+- The extreme supported models lose a few cycles a frame (3.998 to 3.9998 pixels a
+  cycle in the unit testbench), the read-ahead of the steepest model is close to
+  600 cycles, and the band does not cover optical centres far from the middle of the
   largest frames (see capacity).
 - Narrow last strips run below four pixels a cycle.
