@@ -1,7 +1,7 @@
 // Coordinate generator: evaluates the model exactly at one output pixel a cycle.
 // The model registers are first limited to the supported range, then
 // xs = cx + dx (s + k (dx^2 + dy^2) / 4^N) + tx is formed in eleven stages with
-// every product split so that no stage holds more than one multiplier array.
+// the wide products split into parts that are added in the following stage.
 // Results carry 8 fractional bits and leave in request order with their tag.
 module fba_coord
   import fba_pkg::*;

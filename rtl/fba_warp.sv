@@ -1,7 +1,7 @@
 // Warp, pass 2: resamples the capture into the reference geometry in vertical strips of
 // 128 output pixels, four luma pixels and on even rows their two chroma pairs a cycle.
 // The coordinate generator serves both the planner (every eighth pixel of every row) and
-// the refill (seven points per strip). Each tile bank takes the planner's read when
+// the refill (eight points per strip). Each tile bank takes the planner's read when
 // there is one and a queued refill write otherwise.
 module fba_warp
   import fba_pkg::*;

@@ -1,5 +1,5 @@
 // Tile store refill for the warp. For each strip it first evaluates the model at
-// seven points to find the strip's source row range and its band start column, then
+// eight points to find the strip's source rows, band start and row length, then
 // requests one source row at a time (luma and chroma interleaved in order of need)
 // into the four row rings of the tile store, whenever the ring has a released slot.
 // Arriving beats are cut into 12-sample words of one column parity and queued for the
@@ -73,7 +73,7 @@ module fba_warp_fetch
       return value[11:0];
   endfunction
 
-  // strip setup: seven evaluations
+  // strip setup: eight evaluations
   logic              setup_busy;
   logic [3:0]        setup_issued;
   logic [3:0]        setup_received;

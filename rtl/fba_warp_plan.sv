@@ -4,7 +4,8 @@
 // strip's rows and band, and for each bank the held words it needs. A word already held
 // and at most three cycles old at commit is reused, other words are read into the held
 // set in one of the next two cycles, and the group is committed when every bank has its
-// reads placed, so that it can be selected exactly four cycles later.
+// reads placed, so that it can be selected exactly four cycles later. The reads of the
+// two groups behind it fill the bank slots that it leaves free.
 module fba_warp_plan
   import fba_pkg::*;
 #(
@@ -285,7 +286,7 @@ module fba_warp_plan
       previous_min <= row_min;
   end
 
-  // stage 0: interpolated coordinates
+  // interpolated coordinates
   typedef struct packed {
     logic        strip_bit;
     logic        first_strip;
@@ -331,7 +332,7 @@ module fba_warp_plan
     end
   end
 
-  // stage 1: taps clamped to the strip's rows and band
+  // taps clamped to the strip's rows and band
   logic [105:0] p0_info;
   logic [11:0]  band_column;
   logic [11:0]  band_last;
@@ -410,7 +411,7 @@ module fba_warp_plan
   logic             ref_strip;
   logic [3:0][11:0] ref_target;
 
-  // stage 2: held words needed per bank
+  // ring bases of the group's strip
   logic [105:0]     p1_info;
   logic [3:0][11:0] base_row;
   logic [3:0][7:0]  base_seq;
@@ -647,7 +648,7 @@ module fba_warp_plan
     p2_chroma_fraction <= next_chroma_fraction;
   end
 
-  // stage 3: held words, read placement and commit
+  // held words, read placement and commit
   // Held words 0-3 serve luma on even rows, 4-7 luma on odd rows and 8-11 chroma, so
   // that the first group of a row never waits for the words of the row before.
   logic [3:0][11:0][8:0] held_tag;

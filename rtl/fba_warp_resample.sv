@@ -1,5 +1,6 @@
-// Held tile words and bilinear resampling. Every bank keeps four luma and four chroma
-// words, written straight from the macro in the cycle after the read. A committed group
+// Held tile words and bilinear resampling. Every bank keeps eight luma words (four for
+// even and four for odd output rows) and four chroma words, written straight from the
+// macro in the cycle after the read. A committed group
 // arrives four cycles before its words are all held, picks one sample per bank for each
 // tap, and goes through two interpolation stages, horizontal then vertical.
 module fba_warp_resample (
