@@ -14,6 +14,8 @@ BUILD = os.path.join(ROOT, 'build', 'unit', 'warp')
 ONE = 1 << 24
 
 # name, width, height, model, centre, norm, latency, gap %, stall %
+# Cases named 'refused_*' hold registers that the control unit refuses: they must end,
+# and their samples are not compared.
 CASES = [
     ('identity', 128, 64, dict(s=ONE, k=0, tx=0, ty=0), None, 7, 200, 10, 10),
     ('shift', 128, 64, dict(s=ONE, k=0, tx=int(3.3 * 65536), ty=int(-2.7 * 65536)), None, 7, 200, 10, 10),
@@ -25,6 +27,8 @@ CASES = [
     ('workload_600', 256, 256, dict(s=ONE + ONE // 50, k=ONE // 40, tx=int(1.6 * 65536), ty=int(-0.9 * 65536)), None, 8, 600, 10, 20),
     ('steep', 256, 256, dict(s=ONE + ONE // 16, k=ONE // 16, tx=0, ty=0), (0, 0), 9, 600, 10, 20),
     ('shallow', 256, 256, dict(s=ONE - ONE // 16, k=-(ONE // 16), tx=0, ty=0), (255, 255), 9, 600, 10, 20),
+    ('refused_model', 256, 64, dict(s=3 << 24, k=-(1 << 30), tx=-(2000 << 16), ty=900 << 16), None, 8, 300, 10, 10),
+    ('refused_norm', 256, 64, dict(s=ONE + ONE // 16, k=ONE // 16, tx=0, ty=0), (0, 0), 2, 300, 10, 10),
     ('stress', 256, 256, dict(s=ONE - ONE // 16, k=ONE // 16, tx=128 << 16, ty=128 << 16), None, 8, 600, 0, 20),
 ]
 
@@ -81,7 +85,8 @@ def run(case, seed):
     got_c = read_plane(os.path.join(folder, 'out_c.hex'), height // 2, width, stride)
     bad_y = int(np.count_nonzero(got_y != out_y))
     bad_c = int(np.count_nonzero(got_c != out_c))
-    passed = not errors and bad_y == 0 and bad_c == 0 and 'RESULT errors 0' in log
+    exact = not name.startswith('refused')
+    passed = not errors and (not exact or (bad_y == 0 and bad_c == 0)) and 'RESULT errors 0' in log
     print(f'{name:10s} {width}x{height} latency {latency}: luma mismatches {bad_y}, chroma mismatches {bad_c}, '
           f'{len(errors)} errors, {figure.split(" ", 1)[1]} {"PASS" if passed else "FAIL"}')
     for line in log.splitlines():
