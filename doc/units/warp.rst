@@ -369,7 +369,9 @@ slots at every read, nine cycles from the last read of a slot to its refill). Th
 cover the identity, a fractional shift, scale and radial terms at both ends of the range
 with translations of 128 pixels and clamping, an optical centre at the corner, narrow
 last strips, the workload model at 200 and 600 cycles of latency, and the two extreme
-models above. Every case is bit-exact.
+models above. Every case is bit-exact. Two more cases hold registers that the control
+unit refuses (a model far outside the range, and a norm that breaks the norm rule), and
+check only that the job ends and follows every rule.
 
 The unit was synthesized alone at the slow corner (LVT cells, 909 ps clock, inputs
 150 ps and outputs 300 ps after the clock). Synthesis estimates that the clock is met
