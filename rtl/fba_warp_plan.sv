@@ -573,93 +573,39 @@ module fba_warp_plan
     end
   end
 
-  // lookahead stages: the two groups after the one being committed
-  logic                  next_valid;
-  flags_t                next_flags;
-  logic signed [23:0]    next_min;
-  need_t [3:0][1:0][3:0] next_need;
-  logic [3:0][3:0][5:0]  next_luma_pick;
-  logic [3:0][3:0]       next_luma_parity;
-  logic [3:0][15:0]      next_luma_fraction;
-  logic [1:0][3:0][4:0]  next_chroma_pick;
-  logic [1:0][3:0]       next_chroma_parity;
-  logic [1:0][15:0]      next_chroma_fraction;
-
-  logic                  far_valid;
-  flags_t                far_flags;
-  logic signed [23:0]    far_min;
-  need_t [3:0][1:0][3:0] far_need;
-  logic [3:0][3:0][5:0]  far_luma_pick;
-  logic [3:0][3:0]       far_luma_parity;
-  logic [3:0][15:0]      far_luma_fraction;
-  logic [1:0][3:0][4:0]  far_chroma_pick;
-  logic [1:0][3:0]       far_chroma_parity;
-  logic [1:0][15:0]      far_chroma_fraction;
-
+  // commit stage
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
-      far_valid <= 1'b0;
-      next_valid <= 1'b0;
+    if (!rst_n || start)
       p2_valid <= 1'b0;
-    end else if (advance) begin
-      far_valid <= q_valid;
-      next_valid <= far_valid;
-      p2_valid <= next_valid;
-    end
+    else if (advance)
+      p2_valid <= q_valid;
   end
 
   always_ff @(posedge gclk) begin
-    far_flags <= q_flags;
-    far_min <= q_min;
-    far_need <= need_next;
-    far_luma_pick <= luma_pick;
-    far_chroma_pick <= chroma_pick;
+    p2_flags <= q_flags;
+    p2_min <= q_min;
+    p2_need <= need_next;
+    p2_luma_pick <= luma_pick;
+    p2_chroma_pick <= chroma_pick;
     for (int i = 0; i < 4; i++) begin
-      far_luma_parity[i] <= {q_row[i][0][0], q_row[i][1][0], q_column_parity[i][0], q_column_parity[i][1]};
-      far_luma_fraction[i] <= q_luma_fraction[i];
+      p2_luma_parity[i] <= {q_row[i][0][0], q_row[i][1][0], q_column_parity[i][0], q_column_parity[i][1]};
+      p2_luma_fraction[i] <= q_luma_fraction[i];
     end
     for (int k = 0; k < 2; k++) begin
-      far_chroma_parity[k] <= {q_crow[k][0][0], q_crow[k][1][0], q_pair_parity[k][0], q_pair_parity[k][1]};
-      far_chroma_fraction[k] <= q_chroma_fraction[k];
+      p2_chroma_parity[k] <= {q_crow[k][0][0], q_crow[k][1][0], q_pair_parity[k][0], q_pair_parity[k][1]};
+      p2_chroma_fraction[k] <= q_chroma_fraction[k];
     end
   end
 
-  always_ff @(posedge gclk) begin
-    next_flags <= far_flags;
-    next_min <= far_min;
-    next_need <= far_need;
-    next_luma_pick <= far_luma_pick;
-    next_chroma_pick <= far_chroma_pick;
-    next_luma_parity <= far_luma_parity;
-    next_luma_fraction <= far_luma_fraction;
-    next_chroma_parity <= far_chroma_parity;
-    next_chroma_fraction <= far_chroma_fraction;
-  end
-
-  always_ff @(posedge gclk) begin
-    p2_flags <= next_flags;
-    p2_min <= next_min;
-    p2_need <= next_need;
-    p2_luma_pick <= next_luma_pick;
-    p2_chroma_pick <= next_chroma_pick;
-    p2_luma_parity <= next_luma_parity;
-    p2_luma_fraction <= next_luma_fraction;
-    p2_chroma_parity <= next_chroma_parity;
-    p2_chroma_fraction <= next_chroma_fraction;
-  end
-
-  // held words, read placement and commit
+  // held words and read calendar
   // Held words 0-3 serve luma on even rows, 4-7 luma on odd rows and 8-11 chroma, so
-  // that the first group of a row never waits for the words of the row before.
-  logic [3:0][11:0][8:0] held_tag;
-  logic [3:0][11:0][2:0] held_age;
-  logic [3:0][11:0]      held_used;
+  // that the first group of a row never overwrites the words of the row before.
+  localparam int SLOTS = 4;
 
   typedef struct packed {
-    logic        valid;
-    logic [7:0]  addr;
-    logic [3:0]  slot;
-    logic [8:0]  tag;
+    logic       valid;
+    logic [7:0] addr;
+    logic [3:0] slot;
   } read_t;
 
   function automatic logic [3:0] held_slot(input int n, input logic even_row);
@@ -669,258 +615,54 @@ module fba_warp_plan
       return even_row ? 4'(n) : 4'(4 + n);
   endfunction
 
-  read_t [3:0] reserved;
-  read_t [3:0] first_slot;
-  read_t [3:0] second_slot;
-  logic  [3:0] bank_ready;
-  logic  [3:0] bank_present;
-  logic  [2:0] luma_space;
-  logic  [2:0] chroma_space;
-  logic        space;
-  logic        go;
+  logic  [3:0][11:0][7:0] held_addr;
+  logic  [3:0][11:0][2:0] held_fresh;
+  logic  [3:0][11:0][2:0] held_idle;
+  read_t [3:0][SLOTS-1:0] calendar;
+  logic  [3:0][2:0]       booked;
+  logic  [3:0]            bank_ready;
+  logic  [3:0]            bank_present;
+  logic  [2:0]            luma_space;
+  logic  [2:0]            chroma_space;
+  logic                   space;
+  logic                   go;
 
-  // Misses of the group in this stage are found a cycle ahead, from the held words as
-  // the reads placed in that cycle leave them, which keeps them off the commit path.
-  logic [3:0][7:0] p3_miss;
-  logic [3:0][7:0] p3_mismatch;
-  logic [3:0][7:0] miss_ahead;
-  logic [3:0][7:0] mismatch_ahead;
-  logic [3:0][7:0] miss_stay;
-  logic [3:0][7:0] mismatch_stay;
-
-  // A word placed this cycle is one that the group in question needs, except a word of
-  // the committing group that the next group wants under another tag.
-  logic [3:0][4:0]       placed;
-  logic [3:0][4:0]       placed_first;
-  logic [3:0][4:0][3:0]  candidate_slot;
-  logic [3:0][4:0][8:0]  candidate_tag;
-  logic [3:0][11:0]      missing_all;
-  logic [3:0][11:0][8:0] claimed_all_tag;
+  // A word is reused while its read lies at most one cycle before the commit, which
+  // keeps it within seven cycles of its tap select. A new word may replace a held one
+  // only five cycles after that word's last commit, once its last user has selected.
+  logic [3:0][7:0]       miss;
+  logic [3:0][7:0][2:0]  position;
+  logic [3:0][3:0]       misses;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      for (int n = 0; n < 8; n++) begin
-        for (int stay = 0; stay < 2; stay++) begin
-          need_t      want;
-          logic [3:0] h;
-          logic       refilled;
-          logic       same;
-          logic       fresh;
-          want = stay == 1 ? p2_need[b][n / 4][n % 4] : next_need[b][n / 4][n % 4];
-          h = held_slot(n, stay == 1 ? p2_flags.even_row : next_flags.even_row);
-          refilled = 1'b0;
-          for (int c = 0; c < 5; c++)
-            if (placed[b][c] && candidate_slot[b][c] == h)
-              refilled = 1'b1;
-          refilled = refilled && go;
-          if (refilled) begin
-            same = stay == 1 || !missing_all[b][h] || claimed_all_tag[b][h] == want.tag;
-            fresh = 1'b1;
-          end else begin
-            same = held_tag[b][h] == want.tag;
-            fresh = held_age[b][h] <= 3'd4;
-          end
-          if (stay == 1) begin
-            miss_stay[b][n] = want.need && !(same && fresh);
-            mismatch_stay[b][n] = !same;
-          end else begin
-            miss_ahead[b][n] = want.need && !(same && fresh);
-            mismatch_ahead[b][n] = !same;
-          end
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    p3_miss <= advance ? miss_ahead : miss_stay;
-    p3_mismatch <= advance ? mismatch_ahead : mismatch_stay;
-  end
-
-  // Candidates are found for the three groups at once, then placed in the two slots in
-  // order: this group's misses, the next group's first two, the group after's first one.
-  // A later group's candidate never replaces a word that an earlier group needs, unless it
-  // is the same word read again, and a word that the last committed group used under
-  // another tag goes to the second slot only.
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      logic [7:0]       miss;
-      logic [7:0]       hazard;
-      logic [7:0]       wanted_next;
-      logic [7:0]       late_next;
-      logic [7:0]       wanted_far;
-      logic [7:0]       late_far;
-      logic [11:0]      claimed;
-      logic [11:0]      missing;
-      logic [11:0][8:0] claimed_tag;
-      logic [11:0]      claimed_next;
-      logic [11:0]      missing_next;
-      logic [11:0][8:0] claimed_next_tag;
-      logic [2:0]       first;
-      logic [2:0]       second;
-      logic [1:0]       count;
-      logic [2:0]       next_first;
-      logic [2:0]       next_second;
-      logic [1:0]       next_count;
-      logic [2:0]       far_first;
-      logic             far_found;
-      logic             first_used;
-      logic             second_used;
-      read_t [4:0]      candidate;
-      logic  [4:0]      candidate_valid;
-      logic  [4:0]      candidate_late;
-
-      // this group
-      claimed = '0;
-      missing = '0;
-      claimed_tag = '0;
+      logic [2:0] count;
+      count = booked[b];
+      bank_ready[b] = 1'b1;
       for (int n = 0; n < 8; n++) begin
         need_t      want;
         logic [3:0] h;
+        logic       same;
         want = p2_need[b][n / 4][n % 4];
         h = held_slot(n, p2_flags.even_row);
-        miss[n] = p3_miss[b][n];
-        hazard[n] = held_used[b][h] && p3_mismatch[b][n];
-        claimed[h] = want.need;
-        missing[h] = miss[n];
-        claimed_tag[h] = want.tag;
-      end
-
-      // next group
-      claimed_next = '0;
-      missing_next = '0;
-      claimed_next_tag = '0;
-      for (int n = 0; n < 8; n++) begin
-        need_t      want;
-        logic [3:0] h;
-        logic [7:0] ahead;
-        want = next_need[b][n / 4][n % 4];
-        h = held_slot(n, next_flags.even_row);
-        ahead = done_seq[2 * (n / 4) + (b >> 1)] - want.seq;
-        wanted_next[n] = next_valid && want.need && ahead != 8'd0 && !ahead[7]
-                         && (held_tag[b][h] != want.tag || held_age[b][h] > 3'd4)
-                         && (!claimed[h] || (claimed_tag[h] == want.tag && !missing[h]));
-        late_next[n] = held_used[b][h] && held_tag[b][h] != want.tag;
-        claimed_next[h] = next_valid && want.need;
-        missing_next[h] = wanted_next[n];
-        claimed_next_tag[h] = want.tag;
-      end
-
-      // the group after
-      for (int n = 0; n < 8; n++) begin
-        need_t      want;
-        logic [3:0] h;
-        logic [7:0] ahead;
-        want = far_need[b][n / 4][n % 4];
-        h = held_slot(n, far_flags.even_row);
-        ahead = done_seq[2 * (n / 4) + (b >> 1)] - want.seq;
-        wanted_far[n] = far_valid && want.need && ahead != 8'd0 && !ahead[7]
-                        && (held_tag[b][h] != want.tag || held_age[b][h] > 3'd3)
-                        && (!claimed[h] || (claimed_tag[h] == want.tag && !missing[h]))
-                        && (!claimed_next[h] || (claimed_next_tag[h] == want.tag && !missing_next[h]));
-        late_far[n] = held_used[b][h] && held_tag[b][h] != want.tag;
-      end
-
-      // first two of each list
-      first = '0;
-      second = '0;
-      count = '0;
-      next_first = '0;
-      next_second = '0;
-      next_count = '0;
-      far_first = '0;
-      far_found = 1'b0;
-      for (int n = 7; n >= 0; n--) begin
-        if (miss[n]) begin
-          second = first;
-          first = 3'(n);
-        end
-        if (wanted_next[n]) begin
-          next_second = next_first;
-          next_first = 3'(n);
-        end
-        if (wanted_far[n]) begin
-          far_first = 3'(n);
-          far_found = 1'b1;
+        same = held_addr[b][h] == want.addr;
+        miss[b][n] = want.need && !(same && held_fresh[b][h] != 3'd0);
+        position[b][n] = count;
+        if (miss[b][n]) begin
+          if (!same && {1'b0, count} + {1'b0, held_idle[b][h]} < 4'd4)
+            bank_ready[b] = 1'b0;
+          count = count + 3'd1;
         end
       end
-      for (int n = 0; n < 8; n++) begin
-        if (miss[n] && count != 2'd3)
-          count = count + 2'd1;
-        if (wanted_next[n] && next_count != 2'd2)
-          next_count = next_count + 2'd1;
-      end
-
-      candidate[0] = '{1'b1, p2_need[b][first[2]][first[1:0]].addr, held_slot(int'(first), p2_flags.even_row),
-                       p2_need[b][first[2]][first[1:0]].tag};
-      candidate[1] = '{1'b1, p2_need[b][second[2]][second[1:0]].addr, held_slot(int'(second), p2_flags.even_row),
-                       p2_need[b][second[2]][second[1:0]].tag};
-      candidate[2] = '{1'b1, next_need[b][next_first[2]][next_first[1:0]].addr, held_slot(int'(next_first), next_flags.even_row),
-                       next_need[b][next_first[2]][next_first[1:0]].tag};
-      candidate[3] = '{1'b1, next_need[b][next_second[2]][next_second[1:0]].addr, held_slot(int'(next_second), next_flags.even_row),
-                       next_need[b][next_second[2]][next_second[1:0]].tag};
-      candidate[4] = '{1'b1, far_need[b][far_first[2]][far_first[1:0]].addr, held_slot(int'(far_first), far_flags.even_row),
-                       far_need[b][far_first[2]][far_first[1:0]].tag};
-      candidate_valid = {far_found, next_count == 2'd2, next_count != 2'd0, 1'b0, 1'b0};
-      candidate_late = {late_far[far_first], late_next[next_second], late_next[next_first], hazard[second], hazard[first]};
-
-      // placement
-      placed[b] = '0;
-      placed_first[b] = '0;
-      candidate_slot[b] = {candidate[4].slot, candidate[3].slot, candidate[2].slot, candidate[1].slot, candidate[0].slot};
-      candidate_tag[b] = {candidate[4].tag, candidate[3].tag, candidate[2].tag, candidate[1].tag, candidate[0].tag};
-      missing_all[b] = missing;
-      claimed_all_tag[b] = claimed_tag;
-      first_slot[b] = '0;
-      second_slot[b] = '0;
-      first_used = reserved[b].valid;
-      second_used = 1'b0;
-      bank_ready[b] = 1'b1;
-      if (count == 2'd1) begin
-        placed[b][0] = 1'b1;
-        if (!hazard[first] && !first_used) begin
-          first_slot[b] = candidate[0];
-          first_used = 1'b1;
-          placed_first[b][0] = 1'b1;
-        end else begin
-          second_slot[b] = candidate[0];
-          second_used = 1'b1;
-        end
-      end else if (count != 2'd0) begin
-        second_used = 1'b1;
-        placed[b][0] = 1'b1;
-        if (!first_used && !(hazard[first] && hazard[second])) begin
-          placed[b][1] = 1'b1;
-          first_used = 1'b1;
-          placed_first[b][0] = !hazard[first];
-          placed_first[b][1] = hazard[first];
-          first_slot[b] = hazard[first] ? candidate[1] : candidate[0];
-          second_slot[b] = hazard[first] ? candidate[0] : candidate[1];
-          bank_ready[b] = count == 2'd2;
-        end else begin
-          second_slot[b] = candidate[0];
-          bank_ready[b] = 1'b0;
-        end
-      end
-      for (int c = 2; c < 5; c++) begin
-        if (candidate_valid[c]) begin
-          if (!first_used && !candidate_late[c]) begin
-            first_slot[b] = candidate[c];
-            first_used = 1'b1;
-            placed[b][c] = 1'b1;
-            placed_first[b][c] = 1'b1;
-          end else if (!second_used) begin
-            second_slot[b] = candidate[c];
-            second_used = 1'b1;
-            placed[b][c] = 1'b1;
-          end
-        end
-      end
+      misses[b] = {1'b0, count} - {1'b0, booked[b]};
+      if (count > 3'(SLOTS))
+        bank_ready[b] = 1'b0;
     end
   end
 
   assign space = (p2_flags.index[1:0] != 2'd0 || luma_space != 3'd0)
               && (p2_flags.index[1:0] != 2'd0 || !p2_flags.even_row || chroma_space != 3'd0);
+
   // Presence of the rows is registered a cycle ahead, for the group that will be here
   // next cycle. Rows only arrive, so a group found present stays present.
   logic [3:0] present_next;
@@ -933,9 +675,9 @@ module fba_warp_plan
       for (int n = 0; n < 8; n++) begin
         logic [7:0] ahead_next;
         logic [7:0] ahead_here;
-        ahead_next = done_seq[2 * (n / 4) + (b >> 1)] - next_need[b][n / 4][n % 4].seq;
+        ahead_next = done_seq[2 * (n / 4) + (b >> 1)] - need_next[b][n / 4][n % 4].seq;
         ahead_here = done_seq[2 * (n / 4) + (b >> 1)] - p2_need[b][n / 4][n % 4].seq;
-        if (next_need[b][n / 4][n % 4].need && (ahead_next == 8'd0 || ahead_next[7]))
+        if (need_next[b][n / 4][n % 4].need && (ahead_next == 8'd0 || ahead_next[7]))
           present_next[b] = 1'b0;
         if (p2_need[b][n / 4][n % 4].need && (ahead_here == 8'd0 || ahead_here[7]))
           present_here[b] = 1'b0;
@@ -961,60 +703,60 @@ module fba_warp_plan
   assign advance = !p3_valid || commit;
   assign p3_valid = p2_valid;
 
+  // bookings, then the calendar moves by one slot
+  read_t [3:0][SLOTS-1:0] booking;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      booking[b] = calendar[b];
+      if (commit)
+        for (int n = 0; n < 8; n++)
+          if (miss[b][n])
+            booking[b][position[b][n][1:0]] = '{1'b1, p2_need[b][n / 4][n % 4].addr,
+                                                held_slot(n, p2_flags.even_row)};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      held_age <= '1;
-      held_used <= '0;
-      reserved <= '0;
+      held_fresh <= '0;
+      held_idle <= '1;
+      calendar <= '0;
+      booked <= '0;
       read_valid <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
+        logic [2:0] total;
+        total = booked[b] + (commit ? 3'(misses[b]) : 3'd0);
+        booked[b] <= total == 3'd0 ? 3'd0 : total - 3'd1;
+        read_valid[b] <= booking[b][0].valid;
+        calendar[b] <= {read_t'('0), booking[b][SLOTS-1:1]};
         for (int h = 0; h < 12; h++) begin
-          logic first_hit;
-          logic second_hit;
-          first_hit = 1'b0;
-          second_hit = 1'b0;
-          for (int c = 0; c < 5; c++) begin
-            if (placed[b][c] && candidate_slot[b][c] == 4'(h)) begin
-              first_hit = first_hit || placed_first[b][c];
-              second_hit = second_hit || !placed_first[b][c];
-            end
+          held_fresh[b][h] <= held_fresh[b][h] == 3'd0 ? 3'd0 : held_fresh[b][h] - 3'd1;
+          if (held_idle[b][h] != 3'd7)
+            held_idle[b][h] <= held_idle[b][h] + 3'd1;
+        end
+        if (commit)
+          for (int n = 0; n < 8; n++) begin
+            logic [3:0] h;
+            h = held_slot(n, p2_flags.even_row);
+            if (p2_need[b][n / 4][n % 4].need)
+              held_idle[b][h] <= 3'd1;
+            if (miss[b][n])
+              held_fresh[b][h] <= position[b][n] + 3'd2;
           end
-          if (go && first_hit)
-            held_age[b][h] <= 3'd2;
-          else if (go && second_hit)
-            held_age[b][h] <= 3'd1;
-          else if (held_age[b][h] != 3'd7)
-            held_age[b][h] <= held_age[b][h] + 3'd1;
-          held_used[b][h] <= 1'b0;
-        end
-        for (int n = 0; n < 8; n++)
-          if (commit && p2_need[b][n / 4][n % 4].need)
-            held_used[b][held_slot(n, p2_flags.even_row)] <= 1'b1;
-        if (reserved[b].valid) begin
-          read_valid[b] <= 1'b1;
-          reserved[b] <= go ? second_slot[b] : '0;
-        end else begin
-          read_valid[b] <= go && first_slot[b].valid;
-          reserved[b] <= go ? second_slot[b] : '0;
-        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      for (int h = 0; h < 12; h++)
-        for (int c = 0; c < 5; c++)
-          if (go && placed[b][c] && candidate_slot[b][c] == 4'(h))
-            held_tag[b][h] <= candidate_tag[b][c];
-      if (reserved[b].valid) begin
-        read_addr[b] <= reserved[b].addr;
-        read_slot[b] <= reserved[b].slot;
-      end else begin
-        read_addr[b] <= first_slot[b].addr;
-        read_slot[b] <= first_slot[b].slot;
-      end
+      read_addr[b] <= booking[b][0].addr;
+      read_slot[b] <= booking[b][0].slot;
+      if (commit)
+        for (int n = 0; n < 8; n++)
+          if (miss[b][n])
+            held_addr[b][held_slot(n, p2_flags.even_row)] <= p2_need[b][n / 4][n % 4].addr;
     end
   end
 

@@ -61,10 +61,12 @@ module fba_warp_resample (
   end
 
   // delay to the select cycle
-  logic [2:0] delay_valid;
+  logic [4:0] delay_valid;
   logic [2:0] stage_valid;
   group_t     delay1;
   group_t     delay2;
+  group_t     delay3;
+  group_t     delay4;
   group_t     picked;
 
   always_ff @(posedge clk) begin
@@ -72,8 +74,8 @@ module fba_warp_resample (
       delay_valid <= '0;
       stage_valid <= '0;
     end else begin
-      delay_valid <= {delay_valid[1:0], group_valid};
-      stage_valid <= {stage_valid[1:0], delay_valid[2]};
+      delay_valid <= {delay_valid[3:0], group_valid};
+      stage_valid <= {stage_valid[1:0], delay_valid[4]};
     end
   end
 
@@ -85,7 +87,9 @@ module fba_warp_resample (
   always_ff @(posedge gclk) begin
     delay1 <= group;
     delay2 <= delay1;
-    picked <= delay2;
+    delay3 <= delay2;
+    delay4 <= delay3;
+    picked <= delay4;
   end
 
   // tap select: one sample per bank, then banks to taps by parity

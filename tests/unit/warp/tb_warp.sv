@@ -181,7 +181,7 @@ module tb_warp;
             if (!dut.u_plan.bank_ready[b])
               $display("%0d bank stall bank %0d idx %0d first_group %0d even %0d reserved %0d need %b", cycle, b,
                        dut.u_plan.p2_flags.index, dut.u_plan.p2_flags.first_group, dut.u_plan.p2_flags.even_row,
-                       dut.u_plan.reserved[b].valid,
+                       dut.u_plan.booked[b],
                        {dut.u_plan.p2_need[b][1][3].need, dut.u_plan.p2_need[b][1][2].need, dut.u_plan.p2_need[b][1][1].need,
                         dut.u_plan.p2_need[b][1][0].need, dut.u_plan.p2_need[b][0][3].need, dut.u_plan.p2_need[b][0][2].need,
                         dut.u_plan.p2_need[b][0][1].need, dut.u_plan.p2_need[b][0][0].need});
@@ -269,7 +269,7 @@ module tb_warp;
     for (int b = 0; b < 4; b++)
       if (dut.read_valid[b])
         held_read[b][dut.read_slot[b]] <= cycle;
-    if (rst_n && dut.u_resample.delay_valid[2]) begin
+    if (rst_n && dut.u_resample.delay_valid[4]) begin
       for (int i = 0; i < 4; i++) begin
         logic [3:0] parity;
         parity = dut.u_resample.picked.luma_parity[i];
