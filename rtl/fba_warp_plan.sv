@@ -631,8 +631,9 @@ module fba_warp_plan
   // keeps it within seven cycles of its tap select. A new word may replace a held one
   // only five cycles after that word's last commit, once its last user has selected.
   logic [3:0][7:0]       miss;
-  logic [3:0][7:0][2:0]  position;
-  logic [3:0][3:0]       misses;
+  logic [3:0][7:0]       book;
+  logic [3:0][7:0][1:0]  position;
+  logic [3:0][2:0]       misses;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -647,16 +648,18 @@ module fba_warp_plan
         h = held_slot(n, p2_flags.even_row);
         same = held_addr[b][h] == want.addr;
         miss[b][n] = want.need && !(same && held_fresh[b][h] != 3'd0);
-        position[b][n] = count;
+        position[b][n] = count[1:0];
+        book[b][n] = 1'b0;
         if (miss[b][n]) begin
-          if (!same && {1'b0, count} + {1'b0, held_idle[b][h]} < 4'd4)
+          if (count == 3'(SLOTS) || (!same && {1'b0, count} + {1'b0, held_idle[b][h]} < 4'd4)) begin
             bank_ready[b] = 1'b0;
-          count = count + 3'd1;
+          end else begin
+            book[b][n] = 1'b1;
+            count = count + 3'd1;
+          end
         end
       end
-      misses[b] = {1'b0, count} - {1'b0, booked[b]};
-      if (count > 3'(SLOTS))
-        bank_ready[b] = 1'b0;
+      misses[b] = count - booked[b];
     end
   end
 
@@ -709,10 +712,10 @@ module fba_warp_plan
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       booking[b] = calendar[b];
-      if (commit)
+      if (go)
         for (int n = 0; n < 8; n++)
-          if (miss[b][n])
-            booking[b][position[b][n][1:0]] = '{1'b1, p2_need[b][n / 4][n % 4].addr,
+          if (book[b][n])
+            booking[b][position[b][n]] = '{1'b1, p2_need[b][n / 4][n % 4].addr,
                                                 held_slot(n, p2_flags.even_row)};
     end
   end
@@ -727,7 +730,7 @@ module fba_warp_plan
     end else begin
       for (int b = 0; b < 4; b++) begin
         logic [2:0] total;
-        total = booked[b] + (commit ? 3'(misses[b]) : 3'd0);
+        total = booked[b] + (go ? misses[b] : 3'd0);
         booked[b] <= total == 3'd0 ? 3'd0 : total - 3'd1;
         read_valid[b] <= booking[b][0].valid;
         calendar[b] <= {read_t'('0), booking[b][SLOTS-1:1]};
@@ -736,15 +739,14 @@ module fba_warp_plan
           if (held_idle[b][h] != 3'd7)
             held_idle[b][h] <= held_idle[b][h] + 3'd1;
         end
-        if (commit)
-          for (int n = 0; n < 8; n++) begin
-            logic [3:0] h;
-            h = held_slot(n, p2_flags.even_row);
-            if (p2_need[b][n / 4][n % 4].need)
-              held_idle[b][h] <= 3'd1;
-            if (miss[b][n])
-              held_fresh[b][h] <= position[b][n] + 3'd2;
-          end
+        for (int n = 0; n < 8; n++) begin
+          logic [3:0] h;
+          h = held_slot(n, p2_flags.even_row);
+          if (commit && p2_need[b][n / 4][n % 4].need)
+            held_idle[b][h] <= 3'd1;
+          if (go && book[b][n])
+            held_fresh[b][h] <= {1'b0, position[b][n]} + 3'd2;
+        end
       end
     end
   end
@@ -753,9 +755,9 @@ module fba_warp_plan
     for (int b = 0; b < 4; b++) begin
       read_addr[b] <= booking[b][0].addr;
       read_slot[b] <= booking[b][0].slot;
-      if (commit)
+      if (go)
         for (int n = 0; n < 8; n++)
-          if (miss[b][n])
+          if (book[b][n])
             held_addr[b][held_slot(n, p2_flags.even_row)] <= p2_need[b][n / 4][n % 4].addr;
     end
   end

@@ -191,6 +191,20 @@ module tb_warp;
 
   longint bank_reads;
   longint bank_writes;
+  int     most_words;
+
+  // most words one group needs from one bank
+  always_ff @(posedge clk) begin
+    if (rst_n && dut.u_plan.commit)
+      for (int b = 0; b < 4; b++) begin
+        int words;
+        words = 0;
+        for (int n = 0; n < 8; n++)
+          words += int'(dut.u_plan.p2_need[b][n / 4][n % 4].need);
+        if (words > most_words)
+          most_words <= words;
+      end
+  end
   always_ff @(posedge clk) begin
     if (rst_n && pixels != 0 && !dut.u_plan.finished)
       for (int b = 0; b < 4; b++) begin
@@ -378,6 +392,7 @@ module tb_warp;
              stall_rows, stall_space, stall_banks);
     $display("BANKS reads %0.3f writes %0.3f per bank and cycle", real'(bank_reads) / 4.0 / real'(last_write - first_write + 1),
              real'(bank_writes) / 4.0 / real'(last_write - first_write + 1));
+    $display("BANKS most words of one group in one bank %0d", most_words);
     $display("RESULT errors %0d", errors);
     $finish;
   end
