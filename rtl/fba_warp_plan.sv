@@ -199,6 +199,8 @@ module fba_warp_plan
   logic signed [23:0] head1_ys;
   logic signed [24:0] step_xs;
   logic signed [24:0] step_ys;
+  logic signed [26:0] triple_xs;
+  logic signed [26:0] triple_ys;
   logic signed [23:0] pair_min;
 
   assign row_groups = group_count(group_strip, width);
@@ -272,6 +274,8 @@ module fba_warp_plan
       right_ys <= head1_ys;
       step_xs <= 25'($signed(head1[47:24])) - 25'($signed(head0[47:24]));
       step_ys <= 25'(head1_ys) - 25'(head0_ys);
+      triple_xs <= 27'sd3 * (27'($signed(head1[47:24])) - 27'($signed(head0[47:24])));
+      triple_ys <= 27'sd3 * (27'(head1_ys) - 27'(head0_ys));
       row_min <= pair_min;
     end else if (pops == 2'd1) begin
       left_xs <= right_xs;
@@ -280,6 +284,8 @@ module fba_warp_plan
       right_ys <= head0_ys;
       step_xs <= 25'($signed(head0[47:24])) - 25'(right_xs);
       step_ys <= 25'(head0_ys) - 25'(right_ys);
+      triple_xs <= 27'sd3 * (27'($signed(head0[47:24])) - 27'(right_xs));
+      triple_ys <= 27'sd3 * (27'(head0_ys) - 27'(right_ys));
       row_min <= head0_ys < row_min ? head0_ys : row_min;
     end
     if (emit && last_group)
@@ -325,9 +331,22 @@ module fba_warp_plan
                     last_strip: group_strip == strips - 6'd1, even_row: !group_row[0],
                     index: group_index};
       p0_min <= previous_min;
+      // eight times the position, then one shift: left + floor(step * (4 g + i) / 8)
       for (int i = 0; i < 4; i++) begin
-        p0_xs[i] <= left_xs + 24'((step_xs * $signed({1'b0, group_index[0], 2'(i)})) >>> 3);
-        p0_ys[i] <= left_ys + 24'((step_ys * $signed({1'b0, group_index[0], 2'(i)})) >>> 3);
+        logic signed [27:0] part_xs;
+        logic signed [27:0] part_ys;
+        logic signed [27:0] sum_xs;
+        logic signed [27:0] sum_ys;
+        case (i)
+          0: begin part_xs = '0; part_ys = '0; end
+          1: begin part_xs = 28'(step_xs); part_ys = 28'(step_ys); end
+          2: begin part_xs = 28'(step_xs) <<< 1; part_ys = 28'(step_ys) <<< 1; end
+          default: begin part_xs = 28'(triple_xs); part_ys = 28'(triple_ys); end
+        endcase
+        sum_xs = (28'(left_xs) <<< 3) + part_xs + (group_index[0] ? 28'(step_xs) <<< 2 : 28'sd0);
+        sum_ys = (28'(left_ys) <<< 3) + part_ys + (group_index[0] ? 28'(step_ys) <<< 2 : 28'sd0);
+        p0_xs[i] <= 24'(sum_xs >>> 3);
+        p0_ys[i] <= 24'(sum_ys >>> 3);
       end
     end
   end
@@ -435,7 +454,6 @@ module fba_warp_plan
 
   typedef struct packed {
     logic        need;
-    logic [8:0]  tag;
     logic [7:0]  addr;
     logic [7:0]  seq;
   } need_t;
@@ -547,7 +565,6 @@ module fba_warp_plan
         luma_pick[i][b] = {entry, q_lane[i][c]};
         if (wanted) begin
           need_next[b][0][entry].need = 1'b1;
-          need_next[b][0][entry].tag = {q_flags.strip_bit, q_row[i][r][6:2], q_word[i][c][3:1]};
           need_next[b][0][entry].addr = 8'(q_slot[i][r] * WORDS) + {4'b0, q_word[i][c]};
           need_next[b][0][entry].seq = q_seq[i][r];
         end
@@ -565,7 +582,6 @@ module fba_warp_plan
         chroma_pick[k][b] = {entry, q_clane[k][c]};
         if (wanted) begin
           need_next[b][1][entry].need = 1'b1;
-          need_next[b][1][entry].tag = {q_flags.strip_bit, q_crow[k][r][6:2], q_cword[k][c][3:1]};
           need_next[b][1][entry].addr = 8'(CHROMA_BASE) + 8'(q_cslot[k][r] * WORDS) + {4'b0, q_cword[k][c]};
           need_next[b][1][entry].seq = q_cseq[k][r];
         end
@@ -630,36 +646,78 @@ module fba_warp_plan
   // A word is reused while its read lies at most one cycle before the commit, which
   // keeps it within seven cycles of its tap select. A new word may replace a held one
   // only five cycles after that word's last commit, once its last user has selected.
+  // The misses of the group in this stage are found a cycle ahead, from the held words
+  // as that cycle's bookings leave them, to keep the compares off the commit path.
   logic [3:0][7:0]       miss;
+  logic [3:0][7:0]       same;
   logic [3:0][7:0]       book;
-  logic [3:0][7:0][1:0]  position;
-  logic [3:0][2:0]       misses;
+  logic [3:0][7:0][3:0]  position;
+  logic [3:0][2:0]       reach;
+
+  // Every miss takes the slot after the misses before it, so the positions are a
+  // prefix count. A miss that cannot be placed leaves its slot to the refill.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_ready[b] = 1'b1;
+      reach[b] = booked[b];
+      for (int n = 0; n < 8; n++) begin
+        logic [3:0] h;
+        logic [3:0] earlier;
+        h = held_slot(n, p2_flags.even_row);
+        earlier = '0;
+        for (int m = 0; m < n; m++)
+          earlier = earlier + 4'(miss[b][m]);
+        position[b][n] = {1'b0, booked[b]} + earlier;
+        book[b][n] = miss[b][n] && position[b][n] < 4'(SLOTS)
+                     && (same[b][n] || position[b][n] + {1'b0, held_idle[b][h]} >= 4'd4);
+        if (miss[b][n] && !book[b][n])
+          bank_ready[b] = 1'b0;
+        if (book[b][n])
+          reach[b] = 3'(position[b][n]) + 3'd1;
+      end
+    end
+  end
+
+  // held words as this cycle's bookings leave them
+  logic [3:0][11:0]      fill;
+  logic [3:0][11:0][7:0] fill_addr;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic [2:0] count;
-      count = booked[b];
-      bank_ready[b] = 1'b1;
-      for (int n = 0; n < 8; n++) begin
-        need_t      want;
-        logic [3:0] h;
-        logic       same;
-        want = p2_need[b][n / 4][n % 4];
-        h = held_slot(n, p2_flags.even_row);
-        same = held_addr[b][h] == want.addr;
-        miss[b][n] = want.need && !(same && held_fresh[b][h] != 3'd0);
-        position[b][n] = count[1:0];
-        book[b][n] = 1'b0;
-        if (miss[b][n]) begin
-          if (count == 3'(SLOTS) || (!same && {1'b0, count} + {1'b0, held_idle[b][h]} < 4'd4)) begin
-            bank_ready[b] = 1'b0;
+      fill[b] = '0;
+      fill_addr[b] = held_addr[b];
+      for (int n = 0; n < 8; n++)
+        if (go && book[b][n]) begin
+          fill[b][held_slot(n, p2_flags.even_row)] = 1'b1;
+          fill_addr[b][held_slot(n, p2_flags.even_row)] = p2_need[b][n / 4][n % 4].addr;
+        end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      miss <= '0;
+      same <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++)
+        for (int n = 0; n < 8; n++) begin
+          logic [3:0] h;
+          logic       match;
+          logic       kept;
+          if (advance) begin
+            h = held_slot(n, q_flags.even_row);
+            match = fill[b][h] ? fill_addr[b][h] == need_next[b][n / 4][n % 4].addr
+                               : held_addr[b][h] == need_next[b][n / 4][n % 4].addr;
+            kept = fill[b][h] || held_fresh[b][h] > 3'd1;
+            same[b][n] <= match;
+            miss[b][n] <= need_next[b][n / 4][n % 4].need && !(match && kept);
           end else begin
-            book[b][n] = 1'b1;
-            count = count + 3'd1;
+            h = held_slot(n, p2_flags.even_row);
+            kept = fill[b][h] || (same[b][n] && held_fresh[b][h] > 3'd1);
+            same[b][n] <= fill[b][h] || same[b][n];
+            miss[b][n] <= p2_need[b][n / 4][n % 4].need && !kept;
           end
         end
-      end
-      misses[b] = count - booked[b];
     end
   end
 
@@ -715,7 +773,7 @@ module fba_warp_plan
       if (go)
         for (int n = 0; n < 8; n++)
           if (book[b][n])
-            booking[b][position[b][n]] = '{1'b1, p2_need[b][n / 4][n % 4].addr,
+            booking[b][position[b][n][1:0]] = '{1'b1, p2_need[b][n / 4][n % 4].addr,
                                                 held_slot(n, p2_flags.even_row)};
     end
   end
@@ -730,7 +788,7 @@ module fba_warp_plan
     end else begin
       for (int b = 0; b < 4; b++) begin
         logic [2:0] total;
-        total = booked[b] + (go ? misses[b] : 3'd0);
+        total = go ? reach[b] : booked[b];
         booked[b] <= total == 3'd0 ? 3'd0 : total - 3'd1;
         read_valid[b] <= booking[b][0].valid;
         calendar[b] <= {read_t'('0), booking[b][SLOTS-1:1]};
@@ -745,7 +803,7 @@ module fba_warp_plan
           if (commit && p2_need[b][n / 4][n % 4].need)
             held_idle[b][h] <= 3'd1;
           if (go && book[b][n])
-            held_fresh[b][h] <= {1'b0, position[b][n]} + 3'd2;
+            held_fresh[b][h] <= 3'(position[b][n]) + 3'd2;
         end
       end
     end
@@ -755,10 +813,7 @@ module fba_warp_plan
     for (int b = 0; b < 4; b++) begin
       read_addr[b] <= booking[b][0].addr;
       read_slot[b] <= booking[b][0].slot;
-      if (go)
-        for (int n = 0; n < 8; n++)
-          if (book[b][n])
-            held_addr[b][held_slot(n, p2_flags.even_row)] <= p2_need[b][n / 4][n % 4].addr;
+      held_addr[b] <= fill_addr[b];
     end
   end
 
