@@ -166,7 +166,7 @@ module fba_warp_resample (
   logic [7:0][7:0]      across1;
   logic [7:0][7:0]      down1;
   logic [7:0][17:0]     top2;
-  logic [7:0][17:0]     bottom2;
+  logic [7:0][18:0]     rise2;
   logic [7:0][7:0]      down2;
 
   always_ff @(posedge gclk) begin
@@ -182,14 +182,18 @@ module fba_warp_resample (
     down1 <= down;
   end
 
-  // horizontal, both products in one sum
+  // horizontal: the top row and the difference of the rows, each as one sum
   always_ff @(posedge gclk) begin
     down2 <= down1;
     for (int u = 0; u < 8; u++) begin
-      logic [8:0] left;
+      logic [8:0]         left;
+      logic signed [10:0] near;
+      logic signed [10:0] far;
       left = 9'd256 - {1'b0, across1[u]};
+      near = $signed({1'b0, tap1[u][2]}) - $signed({1'b0, tap1[u][0]});
+      far = $signed({1'b0, tap1[u][3]}) - $signed({1'b0, tap1[u][1]});
       top2[u] <= tap1[u][0] * left + tap1[u][1] * across1[u];
-      bottom2[u] <= tap1[u][2] * left + tap1[u][3] * across1[u];
+      rise2[u] <= 19'(near * $signed({1'b0, left}) + far * $signed({1'b0, across1[u]}));
     end
   end
 
@@ -201,10 +205,8 @@ module fba_warp_resample (
     out_last_row <= tag[STAGES-2].last_row;
     out_last_pair_row <= tag[STAGES-2].last_pair_row;
     for (int u = 0; u < 8; u++) begin
-      logic [8:0]  upper;
-      logic [26:0] sum;
-      upper = 9'd256 - {1'b0, down2[u]};
-      sum = top2[u] * upper + bottom2[u] * down2[u] + 27'd32768;
+      logic signed [27:0] sum;
+      sum = $signed({2'b0, top2[u], 8'b0}) + $signed(rise2[u]) * $signed({1'b0, down2[u]}) + 28'sd32768;
       if (u < 4)
         out_luma[u] <= sum[25:16];
       else
