@@ -67,37 +67,33 @@ module fba_pyr
     logic [2:0] lane;
   } quad_t;
 
+  // The limits are per-job constants: a strip is the last one if it starts at or after right_from, and the
+  // strip after it is the last one if it starts at or after last_from.
   function automatic strip_t strip_of(input logic [12:0] first_column, input logic [10:0] first_x,
-                                      input logic [12:0] width);
+                                      input logic [12:0] width, input logic [12:0] right_from);
     strip_t strip;
-    logic [13:0] reach;
     logic [12:0] columns;
-    reach = {1'b0, first_column} + 14'd256;
     strip.start = first_column;
     strip.left = (first_column == 13'd0);
-    strip.right = (reach >= {1'b0, width});
+    strip.right = (first_column >= right_from);
     columns = strip.right ? width - first_column : 13'd256;
     strip.quads = columns[8:2];
     strip.x_end = strip.right ? width[12:2] : first_column[12:2] + 11'd62;
     strip.low = 7'(first_x - {1'b0, first_column[12:2]});
-    strip.high = 7'(strip.x_end - {1'b0, first_column[12:2]});
+    strip.high = strip.right ? strip.quads : 7'd62;
     return strip;
   endfunction
 
   // Interior strips step by 240 columns; the last one is moved left so that it still fetches 244 to 256.
-  function automatic logic [12:0] next_start(input logic [12:0] first_column, input logic [12:0] width);
-    logic [13:0] reach;
-    logic [12:0] aligned;
-    reach = {1'b0, first_column} + 14'd496;
-    aligned = (width - 13'd241) & 13'h1FF0;
-    return (reach >= {1'b0, width}) ? aligned : first_column + 13'd240;
+  function automatic logic [12:0] next_start(input logic [12:0] first_column, input logic [12:0] last_from,
+                                             input logic [12:0] last_start);
+    return (first_column >= last_from) ? last_start : first_column + 13'd240;
   endfunction
 
-  function automatic logic [4:0] beats_of(input logic [12:0] first_column, input logic [12:0] width);
-    logic [13:0] reach;
+  function automatic logic [4:0] beats_of(input logic [12:0] first_column, input logic [12:0] width,
+                                          input logic [12:0] right_from);
     logic [12:0] columns;
-    reach = {1'b0, first_column} + 14'd256;
-    columns = (reach >= {1'b0, width}) ? width - first_column + 13'd15 : 13'd271;
+    columns = (first_column >= right_from) ? width - first_column + 13'd15 : 13'd271;
     return columns[8:4];
   endfunction
 
@@ -122,8 +118,19 @@ module fba_pyr
   logic        advance;
   logic        drained;
 
+  logic [12:0] right_from;
+  logic [12:0] last_from;
+  logic [12:0] last_start;
+
   assign width = cfg.width;
   assign height = cfg.height;
+
+  // strip limits of the frame
+  always_ff @(posedge clk) begin
+    right_from <= (width > 13'd256) ? width - 13'd256 : 13'd0;
+    last_from <= (width > 13'd496) ? width - 13'd496 : 13'd0;
+    last_start <= (width - 13'd241) & 13'h1FF0;
+  end
   assign luma_base = use_ref ? cfg.ref_y_base : cfg.cap_y_base;
   assign l1_base = use_ref ? cfg.ref_l1_base : cfg.cap_l1_base;
   assign l2_base = use_ref ? cfg.ref_l2_base : cfg.cap_l2_base;
@@ -193,8 +200,8 @@ module fba_pyr
 
   // Each step of the preparation has its own register, because a strip lasts thousands of cycles.
   always_ff @(posedge clk) begin
-    following_start <= (state == S_SETUP) ? 13'd0 : next_start(strip.start, width);
-    next_strip <= strip_of(following_start, (state == S_SETUP) ? 11'd0 : strip.x_end, width);
+    following_start <= (state == S_SETUP) ? 13'd0 : next_start(strip.start, last_from, last_start);
+    next_strip <= strip_of(following_start, (state == S_SETUP) ? 11'd0 : strip.x_end, width, right_from);
     next_groups <= 4'((next_strip.quads + 7'd5) / 7'd6);
   end
 
@@ -321,6 +328,10 @@ module fba_pyr
   logic [12:0] fetch_next_start;
   logic [12:0] fetch_row;
   logic [31:0] fetch_row_addr;
+  logic [31:0] fetch_strip_addr;
+  logic [31:0] fetch_next_row_addr;
+  logic [16:0] fetch_low_sum;
+  logic [1:0]  fetch_wait;
   logic [31:0] fetch_addr;
   logic [4:0]  fetch_left;
   logic [12:0] fetch_to_boundary;
@@ -331,25 +342,34 @@ module fba_pyr
 
   assign fetch_to_boundary = 13'h1000 - {1'b0, fetch_addr[11:0]};
   assign burst = (fetch_to_boundary[12:5] < {3'd0, fetch_left}) ? fetch_to_boundary[9:5] : fetch_left;
-  assign rd_req_valid = fetch_active & ({1'b0, outstanding} + {5'd0, burst} <= 10'd256);
+  assign rd_req_valid = fetch_active & (fetch_wait == 2'd0) & ({1'b0, outstanding} + {5'd0, burst} <= 10'd256);
   assign rd_req_addr = fetch_addr;
   assign rd_req_beats = burst;
   assign request = rd_req_valid & rd_req_ready;
   assign consume = in_valid & in_ready;
 
   always_ff @(posedge clk) begin
-    fetch_next_start <= next_start(fetch_start, width);
+    fetch_next_start <= next_start(fetch_start, last_from, last_start);
+    fetch_strip_addr <= luma_base + {18'd0, fetch_next_start, 1'b0};
+    fetch_low_sum <= {1'b0, fetch_row_addr[15:0]} + {1'b0, cfg.stride_y};
+    fetch_next_row_addr <= {fetch_row_addr[31:16] + {15'd0, fetch_low_sum[16]}, fetch_low_sum[15:0]};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_active <= 1'b0;
+      fetch_wait <= '0;
       outstanding <= '0;
     end else begin
+      // The next row's address takes two cycles to follow a row change, so requests wait as long.
+      if (request && burst == fetch_left) begin
+        fetch_wait <= 2'd2;
+      end else if (fetch_wait != 2'd0) begin
+        fetch_wait <= fetch_wait - 2'd1;
+      end
       if (state == S_SETUP && setup_count == 2'd3) begin
         fetch_active <= 1'b1;
-      end else if (request && burst == fetch_left && fetch_row == height
-                   && ({1'b0, fetch_start} + 14'd256 >= {1'b0, width})) begin
+      end else if (request && burst == fetch_left && fetch_row == height && fetch_start >= right_from) begin
         fetch_active <= 1'b0;
       end
       outstanding <= outstanding + (request ? {4'd0, burst} : 9'd0) - {8'd0, consume};
@@ -362,7 +382,7 @@ module fba_pyr
       fetch_row <= '0;
       fetch_row_addr <= luma_base;
       fetch_addr <= luma_base;
-      fetch_left <= beats_of(13'd0, width);
+      fetch_left <= beats_of(13'd0, width, right_from);
     end else if (request) begin
       if (burst != fetch_left) begin
         fetch_addr <= fetch_addr + {22'd0, burst, 5'd0};
@@ -370,18 +390,18 @@ module fba_pyr
       end else if (fetch_row == height) begin
         fetch_start <= fetch_next_start;
         fetch_row <= '0;
-        fetch_row_addr <= luma_base + {18'd0, fetch_next_start, 1'b0};
-        fetch_addr <= luma_base + {18'd0, fetch_next_start, 1'b0};
-        fetch_left <= beats_of(fetch_next_start, width);
+        fetch_row_addr <= fetch_strip_addr;
+        fetch_addr <= fetch_strip_addr;
+        fetch_left <= beats_of(fetch_next_start, width, right_from);
       end else begin
         fetch_row <= fetch_row + 13'd1;
         if (fetch_row + 13'd1 != height) begin
-          fetch_row_addr <= fetch_row_addr + {16'd0, cfg.stride_y};
-          fetch_addr <= fetch_row_addr + {16'd0, cfg.stride_y};
+          fetch_row_addr <= fetch_next_row_addr;
+          fetch_addr <= fetch_next_row_addr;
         end else begin
           fetch_addr <= fetch_row_addr;
         end
-        fetch_left <= beats_of(fetch_start, width);
+        fetch_left <= beats_of(fetch_start, width, right_from);
       end
     end
   end
@@ -537,12 +557,12 @@ module fba_pyr
   // L1 window: the previous quad's column sums and two of the quad before, with the new quad's first
   // column, give the two even outputs of the previous quad; edge columns are replicated at the frame edge
   logic [3:0][12:0] window;
-  logic [1:0][12:0] window_old;
+  logic [13:0]      window_low;
+  logic [13:0]      window_high;
+  logic [13:0]      window_old;
   quad_t            flags_window;
-  logic [12:0]      column_m2;
-  logic [12:0]      column_m1;
+  logic [13:0]      columns_left;
   logic [12:0]      column_p4;
-  logic [14:0]      middle_sum;
   logic [1:0][14:0] box_sum;
   quad_t            flags_sum;
   logic             edge_left;
@@ -550,10 +570,8 @@ module fba_pyr
 
   assign edge_left = flags_window.first & flags_window.left;
   assign edge_right = flags_window.last & flags_window.right;
-  assign column_m2 = edge_left ? window[0] : window_old[0];
-  assign column_m1 = edge_left ? window[0] : window_old[1];
+  assign columns_left = edge_left ? {window[0], 1'b0} : window_old;
   assign column_p4 = edge_right ? window[3] : column_sum[0];
-  assign middle_sum = {2'd0, window[0]} + {2'd0, window[1]} + {2'd0, window[2]};
 
   always_ff @(posedge step_clk) begin
     if (!rst_n) begin
@@ -567,9 +585,11 @@ module fba_pyr
 
   always_ff @(posedge step_clk) begin
     window <= column_sum;
-    window_old <= window[3:2];
-    box_sum[0] <= middle_sum + {2'd0, column_m2} + {2'd0, column_m1};
-    box_sum[1] <= middle_sum + {2'd0, window[3]} + {2'd0, column_p4};
+    window_low <= {1'b0, column_sum[0]} + {1'b0, column_sum[1]};
+    window_high <= {1'b0, column_sum[2]} + {1'b0, column_sum[3]};
+    window_old <= window_high;
+    box_sum[0] <= {1'b0, columns_left} + {1'b0, window_low} + {2'd0, window[2]};
+    box_sum[1] <= {1'b0, window_low} + {1'b0, window_high} + {2'd0, column_p4};
   end
 
   // L1 division
