@@ -58,14 +58,14 @@ that a strip writes lies inside the strip or is clamped at the frame edge, so
 adjacent strips write disjoint samples, and a beat that two strips share is
 written twice with disjoint strobes.
 
-=============  ======================  ===================================
-width          strip starts            fetched columns
-=============  ======================  ===================================
-256            0                       256
-300            0, 48                   256, 252
-516            0, 240, 272             256, 256, 244
-4000           0, 240, ..., 3600, 3744 16 x 256, then 256 (17 strips)
-=============  ======================  ===================================
+=====  ================================  ======================================
+width  strip starts                      fetched columns
+=====  ================================  ======================================
+256    0                                 256
+300    0, 48                             256, 252
+516    0, 240, 272                       256, 256, 244
+4000   0, 240, ..., 3600, 3744           256 each (17 strips)
+=====  ================================  ======================================
 
 We moved the last strip left, where the plan lets it shrink, because a strip
 of fewer than about 100 columns leaves the line store too few free cycles
