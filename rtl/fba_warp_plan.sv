@@ -1,11 +1,10 @@
 // Warp planner: turns model evaluations into groups of four output pixels and
 // schedules the tile reads for them. Each group gets its source coordinates by linear
 // interpolation between the evaluations at every eighth pixel, its taps clamped to the
-// strip's rows and band, and for each bank the held words it needs. A word already held
-// and at most three cycles old at commit is reused, other words are read into the held
-// set in one of the next two cycles, and the group is committed when every bank has its
-// reads placed, so that it can be selected exactly four cycles later. The reads of the
-// two groups behind it fill the bank slots that it leaves free.
+// strip's rows and band, and for each bank the held words it needs. A word read at most
+// one cycle before the commit is reused. Every other word is booked into the bank's
+// calendar of the next four read slots, behind the reads already booked, and the group
+// commits once all its words are booked, to be selected exactly six cycles later.
 module fba_warp_plan
   import fba_pkg::*;
 #(
@@ -455,7 +454,6 @@ module fba_warp_plan
   typedef struct packed {
     logic        need;
     logic [7:0]  addr;
-    logic [7:0]  seq;
   } need_t;
 
   need_t [3:0][1:0][3:0] p2_need;
@@ -566,7 +564,6 @@ module fba_warp_plan
         if (wanted) begin
           need_next[b][0][entry].need = 1'b1;
           need_next[b][0][entry].addr = 8'(q_slot[i][r] * WORDS) + {4'b0, q_word[i][c]};
-          need_next[b][0][entry].seq = q_seq[i][r];
         end
       end
       for (int k = 1; k >= 0; k--) begin
@@ -583,7 +580,6 @@ module fba_warp_plan
         if (wanted) begin
           need_next[b][1][entry].need = 1'b1;
           need_next[b][1][entry].addr = 8'(CHROMA_BASE) + 8'(q_cslot[k][r] * WORDS) + {4'b0, q_cword[k][c]};
-          need_next[b][1][entry].seq = q_cseq[k][r];
         end
       end
     end
@@ -725,29 +721,50 @@ module fba_warp_plan
               && (p2_flags.index[1:0] != 2'd0 || !p2_flags.even_row || chroma_space != 3'd0);
 
   // Presence of the rows is registered a cycle ahead, for the group that will be here
-  // next cycle. Rows only arrive, so a group found present stays present.
-  logic [3:0] present_next;
-  logic [3:0] present_here;
+  // next cycle. Rows only arrive, so a group found present stays present. A bank is
+  // ready when every tap row of its row parity is written, chroma on even rows only.
+  logic [3:0][1:0][7:0] p2_seq;
+  logic [3:0][1:0]      p2_ring;
+  logic [1:0][1:0][7:0] p2_cseq;
+  logic [1:0][1:0]      p2_cring;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      present_next[b] = 1'b1;
-      present_here[b] = 1'b1;
-      for (int n = 0; n < 8; n++) begin
-        logic [7:0] ahead_next;
-        logic [7:0] ahead_here;
-        ahead_next = done_seq[2 * (n / 4) + (b >> 1)] - need_next[b][n / 4][n % 4].seq;
-        ahead_here = done_seq[2 * (n / 4) + (b >> 1)] - p2_need[b][n / 4][n % 4].seq;
-        if (need_next[b][n / 4][n % 4].need && (ahead_next == 8'd0 || ahead_next[7]))
-          present_next[b] = 1'b0;
-        if (p2_need[b][n / 4][n % 4].need && (ahead_here == 8'd0 || ahead_here[7]))
-          present_here[b] = 1'b0;
-      end
-    end
+  always_ff @(posedge gclk) begin
+    p2_seq <= q_seq;
+    p2_cseq <= q_cseq;
+    for (int i = 0; i < 4; i++)
+      p2_ring[i] <= {q_row[i][1][0], q_row[i][0][0]};
+    for (int k = 0; k < 2; k++)
+      p2_cring[k] <= {q_crow[k][1][0], q_crow[k][0][0]};
   end
 
+  function automatic logic [3:0] rows_present(input logic [3:0][1:0][7:0] seq, input logic [3:0][1:0] ring,
+                                              input logic [1:0][1:0][7:0] cseq, input logic [1:0][1:0] cring,
+                                              input logic even_row, input logic [3:0][7:0] written);
+    logic [3:0] ready;
+    ready = '1;
+    for (int i = 0; i < 4; i++)
+      for (int t = 0; t < 2; t++) begin
+        logic [7:0] ahead;
+        ahead = written[ring[i][t]] - seq[i][t];
+        if (ahead == 8'd0 || ahead[7])
+          ready[ring[i][t]] = 1'b0;
+      end
+    for (int k = 0; k < 2; k++)
+      for (int t = 0; t < 2; t++) begin
+        logic [7:0] ahead;
+        ahead = written[2 + cring[k][t]] - cseq[k][t];
+        if (even_row && (ahead == 8'd0 || ahead[7]))
+          ready[2 + cring[k][t]] = 1'b0;
+      end
+    return {ready[1] && ready[3], ready[1] && ready[3], ready[0] && ready[2], ready[0] && ready[2]};
+  endfunction
+
   always_ff @(posedge clk) begin
-    bank_present <= advance ? present_next : present_here;
+    bank_present <= advance ? rows_present(q_seq, {q_row[3][1][0], q_row[3][0][0], q_row[2][1][0], q_row[2][0][0],
+                                                   q_row[1][1][0], q_row[1][0][0], q_row[0][1][0], q_row[0][0][0]},
+                                           q_cseq, {q_crow[1][1][0], q_crow[1][0][0], q_crow[0][1][0], q_crow[0][0][0]},
+                                           q_flags.even_row, done_seq)
+                            : rows_present(p2_seq, p2_ring, p2_cseq, p2_cring, p2_flags.even_row, done_seq);
   end
 
   logic started;
