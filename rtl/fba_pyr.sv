@@ -854,6 +854,7 @@ module fba_pyr
   fold_tag_t        tag_total;
   fold_tag_t        tag_divide;
   fold_tag_t        tag_l2;
+  logic [31:0]      l2_push_addr;
 
   assign fold_enable = (fold_state != P_IDLE) | tag_total.valid | tag_divide.valid | tag_l2.valid;
   assign fold_column = {fold_word, fold_pair, 1'b0};
@@ -910,6 +911,12 @@ module fba_pyr
   end
 
   always_ff @(posedge fold_clk) begin
+    if (fold_go) begin
+      l2_push_addr <= l2_row_addr + {25'd0, tag_divide.column, 1'b0};
+    end
+  end
+
+  always_ff @(posedge fold_clk) begin
     if (fold_step) begin
       l2_total <= finished;
     end
@@ -944,7 +951,7 @@ module fba_pyr
     .keep        (tag_l2.keep),
     .sample_even (level2[0]),
     .sample_odd  (level2[1]),
-    .byte_addr   (l2_row_addr + {25'd0, tag_l2.column, 1'b0}),
+    .byte_addr   (l2_push_addr),
     .segment_end (tag_l2.segment_end),
     .blocked     (l2_block),
     .idle        (l2_idle),

@@ -7,19 +7,20 @@ module fba_pyr_div25 (
 );
 
   // 41943 / 2^20 is within 0.001 of 1/25 over 0..25,575, so the rounded product is exact.
-  // The multiplier is split into its high and low bytes (0xA3 and 0xD7) for the first step.
+  // The multiplier is taken as 0xA4 x 256 - 0x29, three set bits in each part, so that the first step
+  // holds two 3-input sums.
   logic [22:0] product_high;
   logic [22:0] product_low;
   logic [30:0] product;
 
   always_ff @(posedge clk) begin
     if (en) begin
-      product_high <= total * 8'hA3;
-      product_low  <= total * 8'hD7;
+      product_high <= total * 8'hA4;
+      product_low  <= total * 8'h29;
     end
   end
 
-  assign product = {product_high, 8'd0} + {8'd0, product_low} + 31'h0008_0000;
+  assign product = {product_high, 8'd0} - {8'd0, product_low} + 31'h0008_0000;
 
   always_ff @(posedge clk) begin
     if (en) begin
