@@ -231,11 +231,13 @@ module fba_warp_fetch
   logic [3:0][7:0] delay0;
   logic [3:0][7:0] delay1;
   logic [3:0][7:0] delay2;
+  logic [3:0][7:0] delay3;
   logic [1:0]      tick;
   logic [3:0]      ring_free;
 
-  // A slot is reused only after the planner's reference has passed its row and twelve
-  // more cycles have gone by, which is at least nine cycles after the last read of it.
+  // A slot is reused only after the planner's reference has passed its row and sixteen
+  // more cycles have gone by. Reads of the slot end four cycles after the reference
+  // passes, so the refill comes at least twelve cycles after the last read.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       tick <= '0;
@@ -243,13 +245,15 @@ module fba_warp_fetch
       delay0 <= '0;
       delay1 <= '0;
       delay2 <= '0;
+      delay3 <= '0;
     end else begin
       tick <= tick + 2'd1;
       if (tick == 2'd3) begin
         delay0 <= ref_seq;
         delay1 <= delay0;
         delay2 <= delay1;
-        tail_seq <= delay2;
+        delay3 <= delay2;
+        tail_seq <= delay3;
       end
     end
   end
