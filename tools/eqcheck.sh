@@ -50,7 +50,9 @@ PY
 cp -r "$sources_root/../stages" in/stages 2>/dev/null || true
 
 cat > job.yaml <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'fba'
 verilog_design2_top: 'fba'
 liberty_files: [$(IFS=,; echo "${lib_list[*]}")]
