@@ -115,3 +115,7 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/flow $(BUILD)/export $(BUILD)/stamps $(BUILD)/views $(BUILD)/eqcheck
+
+# One step of the stock flow by hand, with these settings and no stamps (make flow-do-cts)
+flow-%:
+	$(FLOW) $*
