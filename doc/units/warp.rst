@@ -7,8 +7,9 @@ one group of four neighbouring luma pixels of a strip row and, on even rows, the
 chroma pairs that belong to them. The source rows of the strip wait in the tile store,
 four single-port 256 x 128 banks that the refill fills ahead of the output through read
 client 3. The planner gives every group its source positions, decides which tile words
-it needs and places the bank reads, the resampler picks the taps and interpolates, and
-two packers form the output beats for write streams 2 (luma) and 3 (chroma).
+it needs and books the bank reads, the resampler keeps the words it has read, picks the
+taps and interpolates, and two packers form the output beats for write streams 2 (luma)
+and 3 (chroma).
 
 .. list-table:: submodules
    :header-rows: 1
@@ -21,7 +22,7 @@ two packers form the output beats for write streams 2 (luma) and 3 (chroma).
      - model evaluations (see the coordinate generator section)
    * - ``u_plan``
      - ``fba_warp_plan``
-     - evaluation order, interpolation, taps, held words, bank reads, commit
+     - evaluation order, interpolation, taps, read calendar, commit
    * - ``u_fetch``
      - ``fba_warp_fetch``
      - strip set-up, row requests, beat to word cutting, refill queues
@@ -178,40 +179,40 @@ full.
 Held words and reads
 ~~~~~~~~~~~~~~~~~~~~
 
-A bank cannot give every group its words, because a group can need two rows of one
-parity and two words of one row in each plane. So every bank holds twelve words in
-flops: four for luma on even output rows, four for luma on odd output rows and four for
-chroma. Within a set, a word goes to entry (row bit 1, word bit 0), so the two rows and
-two words of a group never share an entry. The separate luma sets let the first group of
-a row load its words while the last group of the row before still uses its own.
+A bank cannot give every group its words from one read, because a group can need two
+rows of one parity (where ys crosses a row inside the group) and two words of one row
+(where the group crosses a word edge), in both planes. So every bank holds twelve words
+in flops: four for luma on even output rows, four for luma on odd output rows and four
+for chroma. Within a set, a word goes to entry (row bit 1, word bit 0), so the two rows
+and two words of a group never share an entry. The separate luma sets let the first
+group of a row read its words while the last groups of the row before still use theirs.
 
-The planner runs in six stages. The first interpolates, the second clamps the taps, the
+The planner runs in four stages. The first interpolates, the second clamps the taps, the
 third finds the row slot of every tap row and the word and lane of every tap column, and
-the fourth lists for every bank and plane the held entries that the group needs, with
-the slot address and a 9-bit tag (strip parity, row bits 6 to 2, word bits 3 to 1). The
-fifth holds the next group and the sixth commits. A held word may be used by a group that is committed at most three
-cycles after the word's read (its age limit), which keeps every output pixel within nine
-cycles of its tile address. A group is committed when the rows of all its words are
-present, the output queues have room for its beats and every missing or too old word has
-a read placed. The commit stage places reads in two slots per bank: the cycle after the
-commit (first slot) and the one after that (second slot). The first slot is taken when
-the second slot of the previous cycle was used. Reads are placed in this order:
+the fourth holds for every bank the entries that the group needs, with their tile
+addresses, and commits. Every bank has a calendar of its next four read slots, the cycles
+c + 1 to c + 4 after the commit cycle c. A word is reused when its entry holds the same
+address and its read lies at c - 1 or later. Every other word (a miss) is booked into
+the calendar, in the first free slot behind the reads already booked, and the group
+commits once every miss of every bank has a slot, its rows are present and the output
+queues have room. A bank takes a booked read in every slot that has one, and a refill
+write otherwise.
 
-#. the missing words of the group being committed (a group with more than two cannot
-   commit in this cycle, and its first miss is read anyway),
-#. the first two missing words of the next group,
-#. the first missing word of the group after.
+Two rules keep the held words correct. A word read in slot t is captured at the end of
+t + 1 and selected at c + 6, so a new word may replace an entry only when t is at least
+five cycles after the last commit that used the entry's old word (its last user has then
+selected). A miss that breaks this rule, or finds no free slot, holds the group back.
+While a group waits, the misses that do fit are booked anyway, so a group with more
+misses than free slots still commits a few cycles later. To keep the compares off the
+commit path, the misses of the group in the commit stage are found a cycle ahead, from
+the held addresses as that cycle's bookings leave them. The tile address alone tells a
+held word, because a row slot is refilled only twelve cycles after its last read (see
+the nine-cycle rule), long after a held word of it stops being reused.
 
-A later group's read never replaces a word that an earlier group still needs, unless it
-reads the same word again. A read that replaces a word used by the group committed in
-the previous cycle goes to the second slot, so that the word changes after that group
-has taken it. The missing words of the committing group are found a cycle ahead, from
-the held words as that cycle's reads leave them.
-
-The resampler gets the committed group four cycles later, when all its reads have been
-captured, and selects for each pixel one sample per bank, then maps banks to taps by the
-parities of r0, r1, c0 and c1. A bank's port takes the planner's read when there is one,
-else the head of its refill queue.
+The resampler gets the committed group and keeps it for six cycles. It selects for each
+pixel one sample per bank (from the four words of the group's set, 48 lanes), maps banks
+to taps by the parities of r0, r1, c0 and c1, and registers the taps. A bank's port takes
+the planner's read when there is one, else the head of its refill queue.
 
 Timing of a group
 ~~~~~~~~~~~~~~~~~
@@ -222,29 +223,33 @@ Timing of a group
    * - cycle
      - work
    * - c
-     - commit, reads placed
-   * - c + 1, c + 2
-     - tile reads (first and second slot)
-   * - c + 2, c + 3
+     - commit, misses booked into slots c + 1 to c + 4
+   * - c + 1 to c + 4
+     - tile reads
+   * - c + 2 to c + 5
      - read words captured in the held words
-   * - c + 4
-     - tap select into the tap register
-   * - c + 5
-     - horizontal interpolation
    * - c + 6
-     - vertical interpolation into the output pixel register
+     - tap select into the tap register
    * - c + 7
+     - horizontal interpolation (top row and the row difference, each one sum of two
+       products)
+   * - c + 8
+     - vertical interpolation into the output pixel register
+   * - c + 9
      - pixels enter the packers, ``written`` = 4
+
+The bilinear result is computed as ``top = a (256 - fx) + b fx``,
+``rise = (c - a)(256 - fx) + (d - b) fx`` and ``out = (256 top + rise fy + 2^15) >> 16``,
+which is the same integer as the form above, so the model is unchanged.
 
 Nine-cycle rule
 ~~~~~~~~~~~~~~~
 
 From the clock edge that takes a tile address into a bank to the edge that loads an
 output pixel using that word, at most nine cycles pass. A word read in cycle t (address
-taken at the end of t) serves groups committed in cycles up to t + 3, whose pixels are
-loaded at the end of cycle t + 9 at the latest. The rule holds for every word, also for
-words held over several groups, and the testbench checks at every tap select that the
-word's read is at most seven cycles old.
+taken at the end of t) serves groups committed up to c = t + 1, whose taps are selected
+at c + 6 <= t + 7 and whose pixels are loaded at the end of c + 8 <= t + 9. The testbench
+checks at every tap select that the word's read is at most seven cycles old.
 
 A row slot is released as follows. Every ring has a reference row, the oldest row that a
 group may still ask for. When the first group of an output row commits, the references
@@ -252,26 +257,26 @@ may move up to the row of the smallest ys among the previous row's evaluations (
 chroma) and no further than the strip's last row. An interpolated position never lies
 below the smaller of its two evaluations, so no later tap row lies below that. At the
 first group of a strip they move to the strip's first rows. No group committed at or
-after that moment needs a row below the reference, and every earlier group has placed
-its reads, which take place at most two cycles after its commit. The refill may refill a
+after that moment needs a row below the reference, and every earlier group has booked
+its reads, which take place at most four cycles after its commit. The refill may refill a
 slot only after its row has fallen below the reference, and sees the reference through
-a delay of at least 12 cycles (sampled every four cycles through three registers). So a
-slot is overwritten at least nine cycles after the last address into it. The testbench
+a delay of at least 16 cycles (sampled every four cycles through four registers). So a
+slot is overwritten at least twelve cycles after the last address into it. The testbench
 checks that every read hits a slot whose row is written and not released, and that
 every refill write comes at least nine cycles after the last read of its slot.
 
 Output
 ~~~~~~
 
-Each packer collects four groups (16 samples) into a beat, queues up to six beats and
-sends the oldest from an output register. A
-beat's address is the plane base plus row times ``stride_y`` plus 2 X0 plus 32 times the
+Each packer collects four groups (16 samples) into a beat, queues up to four beats and
+sends the oldest from an output register. A beat's address is the plane base plus row times ``stride_y`` plus 2 X0 plus 32 times the
 beat number. The last beat of a strip row is partial when w is not a multiple of 16, and
 its strobes cover only the groups it holds (8 bytes each). A burst ends after four beats,
 at the row end of the strip, or before a 4 KB boundary. The planner reserves a beat when
 it commits the first group of that beat, and gets the reservation back when the beat
-moves to the output register, so the six beats of a queue are never exceeded. The chroma packer takes only
-even rows, and its row count advances once per chroma row.
+moves to the output register, so the four beats of a queue are never exceeded. Four are
+enough because a beat is reserved about twelve cycles before it leaves the queue, three
+beats at one beat in four cycles. The chroma packer takes only even rows, and its row count advances once per chroma row.
 
 Special cases
 -------------
@@ -281,7 +286,9 @@ warp must end whatever its registers hold. The coordinate generator limits the m
 the supported range, taps are clamped to the strip's rows and band, and a tap row more
 than 17 slots past a ring's reference is taken from the last of those slots. A group
 therefore only ever waits for a row that the refill has been asked to fetch, and the
-refill only waits for slots that the planner will release, so every job finishes. For
+refill only waits for slots that the planner will release. A group waits for read slots
+only while its reads are booked, which ends as long as it needs at most six words from
+one bank (reads at c - 1 to c + 4), so every job finishes under that bound. For
 such a model (and for a norm that breaks the norm rule) the output is not specified.
 
 In a strip narrower than about 32 pixels the rows pass faster than the refill can fetch
@@ -316,14 +323,18 @@ Bank schedule for the extreme models
 ------------------------------------
 
 Every group needs, per bank and plane, one or two words of one row, and two rows of one
-parity where ys crosses a row inside the group (three-row groups). A word passes under a
-group for 12 / 2.5 to 12 / 1.5 groups (slopes 1.25 to 0.75), and the age limit makes the
-planner read it again after four groups. So each bank reads about one word in four
-cycles per plane in use, more at word and row crossings, and the first group of a row
-reads up to four words, mostly while the last groups of the row before are committed.
+parity where ys crosses a row inside the group (three-row groups). We call the words of
+one row and plane in one bank a stream. A word covers 24 source columns, so a stream
+moves to a new word every 24 / 5 groups at the steepest slope (1.25) and every 8 groups
+at the shallowest (0.75). A read serves only the groups committed from its booking up to
+one cycle after it, so a stream that stays in one word is read again about every five
+groups. A bank serves one luma stream (two in a three-row group) and, on even rows, one
+chroma stream, which gives about 0.4 reads a cycle, more at word and row crossings. The
+first group of a row books up to four words, behind which the next groups mostly reuse.
 The refill takes the remaining cycles. The figures below are averages over the frame,
 per bank and cycle, measured in the unit testbench (256 x 256, read latency up to 600
-cycles, 20% stalls on both write streams).
+cycles, 20% stalls on both write streams). For the steep model that is 36,700 reads and
+10,900 refill writes over the four banks in 16,385 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -337,25 +348,27 @@ cycles, 20% stalls on both write streams).
      - s = 1 + 1/50, k = 1/40, t = (1.6, -0.9), centre in the middle
      - 0.58
      - 0.17
-     - 4.000
+     - 4.0000
    * - steep
      - s = 17/16, k = 1/16, t = 0, centre (0, 0), N = 9
      - 0.56
      - 0.17
-     - 3.999
+     - 3.9998
    * - shallow
      - s = 15/16, k = -1/16, t = 0, centre (255, 255), N = 9
      - 0.61
      - 0.15
-     - 3.999
+     - 3.9988
    * - stress
      - s = 15/16, k = 1/16, t = (128, 128), centre in the middle
      - 0.32
      - 0.09
-     - 4.000
+     - 4.0000
 
-In both extreme cases a few groups (one to five in the frame) need more reads in one bank
-than the three slots that reach them, and wait a cycle.
+The most words that one group took from one bank in these cases is five, against the
+six that the reads at c - 1 to c + 4 can serve. In the steep and shallow cases one to
+four groups in the frame find no free slot for a miss, or an entry still in use, and wait
+a cycle, and in the shallow case one group waits once for output space.
 
 Verification
 ------------
@@ -365,7 +378,8 @@ behavioural memory on read client 3 (random latency up to the case's limit, rand
 between beats, requests in order) and write sinks with random stalls. It checks every
 request and burst rule, compares every output sample with the reference model, measures
 pixels per cycle, and asserts the nine-cycle rule (word age at every tap select, live
-slots at every read, nine cycles from the last read of a slot to its refill). The cases
+slots at every read, nine cycles from the last read of a slot to its refill) and reports
+the most words that one group takes from one bank. The cases
 cover the identity, a fractional shift, scale and radial terms at both ends of the range
 with translations of 128 pixels and clamping, an optical centre at the corner, narrow
 last strips, the workload model at 200 and 600 cycles of latency, and the two extreme
@@ -374,47 +388,55 @@ unit refuses (a model far outside the range, and a norm that breaks the norm rul
 check only that the job ends and follows every rule.
 
 The unit was synthesized alone at the slow corner (LVT cells, 909 ps clock, inputs
-150 ps and outputs 300 ps after the clock). Synthesis estimates that the clock is met
-with a few picoseconds to spare, so the longest stages (interpolation, tap slots, the
-planner's miss prediction and held-word update, the vertical interpolation) hold about
-850 ps of logic, more than the 650 ps that the timing budget allows. The SRAM figures rest
-on the macro's typical model.
+150 ps and outputs 300 ps after the clock) for the figures below. It was synthesized
+again at a 760 ps clock, with inputs and outputs 100 ps after the clock, where every
+path between registers meets the clock. The 760 ps less the 27 ps of uncertainty and the
+flop's own delays leave about 650 ps of logic and wire, so every stage fits the timing
+budget. The longest stages are the horizontal interpolation, the tap select and the
+position interpolation. The SRAM figures rest on the macro's typical model.
 
-.. list-table:: synthesis estimate
+.. list-table:: synthesis estimate (909 ps)
    :header-rows: 1
 
    * - module
      - cells
      - registers
    * - ``fba_warp`` (whole unit)
-     - 101,006
-     - 20,245
+     - 76,413
+     - 17,534
    * - ``fba_warp_plan``
-     - 37,341
-     - 6,011
+     - 21,755
+     - 3,670
    * - ``fba_warp_resample``
-     - 34,384
-     - 7,436
+     - 30,362
+     - 7,979
    * - ``fba_warp_fetch``
-     - 12,943
-     - 3,247
+     - 12,963
+     - 3,280
    * - ``fba_warp_pack`` (each of two)
-     - 4,497
-     - 1,533
+     - 3,314
+     - 1,151
    * - ``fba_coord``
      - 5,311
      - 794
 
+In the resampler the 48 held words take 5,760 flops behind their own clock gates, the
+tap select about 12,000 cells and the eight bilinear units about 7,600.
+
 Known limits
 ------------
 
-- The warp is about six times the planned 16,000 cells (10,000 for the warp and 6,000
-  for the coordinate generator, which alone meets its share). Most of it is the planning
-  stages with their per-bank word lists for three groups, the 48 held words (5,760
-  flops), the tap select from 48 lanes for every pixel and bank, and the output and
-  refill queues.
-- Several stages hold more than 650 ps of logic (see verification).
-- The extreme supported models lose a few cycles a frame (3.998 to 3.9998 pixels a
+- The warp is about five times the planned 16,000 cells (10,000 for the warp and 6,000
+  for the coordinate generator, which alone meets its share). The held words, the tap
+  select from 48 lanes for every pixel and bank, the eight bilinear units, the planner's
+  per-bank word lists and the refill queues each cost more than the plan allowed.
+- Every held word has its own clock gate (48 in the resampler), more than the handful a
+  unit should have. With one gate per bank and hold multiplexers the resampler is 6,400
+  cells larger.
+- A group that needs seven or eight words from one bank can never have them all within
+  seven cycles of its select, and would stop the warp. No supported case in the
+  testbench needs more than five.
+- The extreme supported models lose a few cycles a frame (3.9988 to 3.9998 pixels a
   cycle in the unit testbench), the read-ahead of the steepest model is close to
   600 cycles, and the band does not cover optical centres far from the middle of the
   largest frames (see capacity).
