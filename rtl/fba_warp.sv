@@ -82,7 +82,7 @@ module fba_warp
   logic               luma_credit;
   logic               chroma_credit;
   logic               group_valid;
-  logic [265:0]       group;
+  logic [267:0]       group;
   logic               finished;
 
   fba_warp_plan #(.CREDITS(CREDITS)) u_plan (
@@ -174,6 +174,8 @@ module fba_warp
 
   // resampling
   logic            pixel_valid;
+  logic            pixel_luma_valid;
+  logic            pixel_chroma_valid;
   logic            pixel_even_row;
   logic [4:0]      pixel_index;
   logic            pixel_last_group;
@@ -194,6 +196,8 @@ module fba_warp
     .group_valid       (group_valid),
     .group             (group),
     .out_valid         (pixel_valid),
+    .out_luma_valid    (pixel_luma_valid),
+    .out_chroma_valid  (pixel_chroma_valid),
     .out_even_row      (pixel_even_row),
     .out_index         (pixel_index),
     .out_last_group    (pixel_last_group),
@@ -215,7 +219,7 @@ module fba_warp
     .start         (start),
     .base          (cfg.out_y_base),
     .stride        (cfg.stride_y),
-    .in_valid      (pixel_valid),
+    .in_valid      (pixel_luma_valid),
     .in_index      (pixel_index),
     .in_last_group (pixel_last_group),
     .in_last_row   (pixel_last_row),
@@ -237,7 +241,7 @@ module fba_warp
     .start         (start),
     .base          (cfg.out_c_base),
     .stride        (cfg.stride_y),
-    .in_valid      (pixel_valid && pixel_even_row),
+    .in_valid      (pixel_chroma_valid),
     .in_index      (pixel_index),
     .in_last_group (pixel_last_group),
     .in_last_row   (pixel_last_pair_row),
@@ -252,7 +256,7 @@ module fba_warp
     .idle          (chroma_idle)
   );
 
-  assign written = pixel_valid ? 3'd4 : 3'd0;
+  assign written = pixel_luma_valid ? 3'd4 : 3'd0;
 
   // job end once the last beat has left both streams
   logic active;

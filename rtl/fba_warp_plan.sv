@@ -44,7 +44,7 @@ module fba_warp_plan
 
   // committed groups
   output logic                group_valid,
-  output logic [265:0]        group,
+  output logic [267:0]        group,
   output logic                finished
 );
 
@@ -593,6 +593,39 @@ module fba_warp_plan
       p2_valid <= q_valid;
   end
 
+  // A group that needs more than six words from one bank cannot have them all read
+  // within reach of its select, so it commits twice, luma first, then chroma.
+  logic heavy;
+  logic second;
+  logic luma_pass;
+  logic chroma_pass;
+  logic retire;
+
+  always_ff @(posedge gclk) begin
+    logic many;
+    many = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      logic [3:0] words;
+      words = '0;
+      for (int n = 0; n < 8; n++)
+        words = words + 4'(need_next[b][n / 4][n % 4].need);
+      if (words > 4'd6)
+        many = 1'b1;
+    end
+    heavy <= many;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start)
+      second <= 1'b0;
+    else if (commit && heavy)
+      second <= !second;
+  end
+
+  assign luma_pass = !heavy || !second;
+  assign chroma_pass = !heavy || second;
+  assign retire = commit && !(heavy && !second);
+
   always_ff @(posedge gclk) begin
     p2_flags <= q_flags;
     p2_min <= q_min;
@@ -662,11 +695,11 @@ module fba_warp_plan
         h = held_slot(n, p2_flags.even_row);
         earlier = '0;
         for (int m = 0; m < n; m++)
-          earlier = earlier + 4'(miss[b][m]);
+          earlier = earlier + 4'(miss[b][m] && (m < 4 ? luma_pass : chroma_pass));
         position[b][n] = {1'b0, booked[b]} + earlier;
-        book[b][n] = miss[b][n] && position[b][n] < 4'(SLOTS)
+        book[b][n] = miss[b][n] && (n < 4 ? luma_pass : chroma_pass) && position[b][n] < 4'(SLOTS)
                      && (same[b][n] || position[b][n] + {1'b0, held_idle[b][h]} >= 4'd4);
-        if (miss[b][n] && !book[b][n])
+        if (miss[b][n] && (n < 4 ? luma_pass : chroma_pass) && !book[b][n])
           bank_ready[b] = 1'b0;
         if (book[b][n])
           reach[b] = 3'(position[b][n]) + 3'd1;
@@ -717,8 +750,8 @@ module fba_warp_plan
     end
   end
 
-  assign space = (p2_flags.index[1:0] != 2'd0 || luma_space != 3'd0)
-              && (p2_flags.index[1:0] != 2'd0 || !p2_flags.even_row || chroma_space != 3'd0);
+  assign space = (p2_flags.index[1:0] != 2'd0 || !luma_pass || luma_space != 3'd0)
+              && (p2_flags.index[1:0] != 2'd0 || !p2_flags.even_row || !chroma_pass || chroma_space != 3'd0);
 
   // Presence of the rows is registered a cycle ahead, for the group that will be here
   // next cycle. Rows only arrive, so a group found present stays present. A bank is
@@ -778,7 +811,7 @@ module fba_warp_plan
 
   assign go = p3_valid && (&bank_present) && space && (started || primed);
   assign commit = go && (&bank_ready);
-  assign advance = !p3_valid || commit;
+  assign advance = !p3_valid || retire;
   assign p3_valid = p2_valid;
 
   // bookings, then the calendar moves by one slot
@@ -817,7 +850,7 @@ module fba_warp_plan
         for (int n = 0; n < 8; n++) begin
           logic [3:0] h;
           h = held_slot(n, p2_flags.even_row);
-          if (commit && p2_need[b][n / 4][n % 4].need)
+          if (commit && p2_need[b][n / 4][n % 4].need && (n < 4 ? luma_pass : chroma_pass))
             held_idle[b][h] <= 3'd1;
           if (go && book[b][n])
             held_fresh[b][h] <= 3'(position[b][n]) + 3'd2;
@@ -840,8 +873,9 @@ module fba_warp_plan
       luma_space <= 3'(CREDITS);
       chroma_space <= 3'(CREDITS);
     end else begin
-      luma_space <= luma_space + 3'(luma_credit) - 3'(commit && p2_flags.index[1:0] == 2'd0);
-      chroma_space <= chroma_space + 3'(chroma_credit) - 3'(commit && p2_flags.index[1:0] == 2'd0 && p2_flags.even_row);
+      luma_space <= luma_space + 3'(luma_credit) - 3'(commit && luma_pass && p2_flags.index[1:0] == 2'd0);
+      chroma_space <= chroma_space + 3'(chroma_credit)
+                      - 3'(commit && chroma_pass && p2_flags.index[1:0] == 2'd0 && p2_flags.even_row);
     end
   end
 
@@ -850,7 +884,7 @@ module fba_warp_plan
   logic signed [16:0] target_chroma;
   assign target_luma = 17'(p2_min >>> 8);
   assign target_chroma = 17'(p2_min >>> 9);
-  assign release_info = commit && p2_flags.first_group && p2_flags.first_row && !p2_flags.first_strip;
+  assign release_info = retire && p2_flags.first_group && p2_flags.first_row && !p2_flags.first_strip;
   assign release_parity = !p2_flags.strip_bit;
 
   logic [105:0] p2_info;
@@ -863,7 +897,7 @@ module fba_warp_plan
       ref_seq <= '0;
       ref_slot <= '0;
       ref_target <= '0;
-    end else if (commit && p2_flags.first_group && p2_flags.first_row) begin
+    end else if (retire && p2_flags.first_group && p2_flags.first_row) begin
       ref_strip <= p2_flags.strip_bit;
       for (int r = 0; r < 4; r++) begin
         logic [11:0] first;
@@ -874,7 +908,7 @@ module fba_warp_plan
         ref_target[r] <= '0;
       end
     end else begin
-      if (commit && p2_flags.first_group) begin
+      if (retire && p2_flags.first_group) begin
         ref_target[0] <= clamp(target_luma, 12'd0, p2_info[85:74]);
         ref_target[1] <= clamp(target_luma, 12'd0, p2_info[85:74]);
         ref_target[2] <= clamp(target_chroma, 12'd0, {1'b0, p2_info[62:52]});
@@ -897,14 +931,14 @@ module fba_warp_plan
       finished <= 1'b0;
     end else begin
       group_valid <= commit;
-      if (commit && p2_flags.last_group && p2_flags.last_row && p2_flags.last_strip)
+      if (retire && p2_flags.last_group && p2_flags.last_row && p2_flags.last_strip)
         finished <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (commit)
-      group <= {p2_flags.even_row, p2_flags.index, p2_flags.last_group, p2_flags.last_row, p2_flags.last_pair_row,
+      group <= {luma_pass, chroma_pass, p2_flags.even_row, p2_flags.index, p2_flags.last_group, p2_flags.last_row, p2_flags.last_pair_row,
                 p2_flags.last_strip,
                 p2_luma_pick, p2_luma_parity, p2_luma_fraction,
                 p2_chroma_pick, p2_chroma_parity, p2_chroma_fraction};
