@@ -203,7 +203,12 @@ t + 1 and selected at c + 6, so a new word may replace an entry only when t is a
 five cycles after the last commit that used the entry's old word (its last user has then
 selected). A miss that breaks this rule, or finds no free slot, holds the group back.
 While a group waits, the misses that do fit are booked anyway, so a group with more
-misses than free slots still commits a few cycles later. To keep the compares off the
+misses than free slots still commits a few cycles later. A group can need up to eight
+words from one bank (two rows and two words in each plane), but only the six reads at
+c - 1 to c + 4 reach its select. A group that needs more than six commits twice, first
+with its luma words alone, then with its chroma words, and each packer takes only its
+own pass. The most words that one group took from one bank in the testbench is five, so
+no case there commits twice. To keep the compares off the
 commit path, the misses of the group in the commit stage are found a cycle ahead, from
 the held addresses as that cycle's bookings leave them. The tile address alone tells a
 held word, because a row slot is refilled only twelve cycles after its last read (see
@@ -287,9 +292,8 @@ the supported range, taps are clamped to the strip's rows and band, and a tap ro
 than 17 slots past a ring's reference is taken from the last of those slots. A group
 therefore only ever waits for a row that the refill has been asked to fetch, and the
 refill only waits for slots that the planner will release. A group waits for read slots
-only while its reads are booked, which ends as long as it needs at most six words from
-one bank (reads at c - 1 to c + 4), so every job finishes under that bound. For
-such a model (and for a norm that breaks the norm rule) the output is not specified.
+only until its reads are booked, which ends because no pass needs more than six words
+from one bank. So every job finishes. For such a model (and for a norm that breaks the norm rule) the output is not specified.
 
 In a strip narrower than about 32 pixels the rows pass faster than the refill can fetch
 them, and the warp slows down. A 4-pixel last strip (132-pixel frame) runs at about 3
@@ -365,8 +369,7 @@ cycles, 20% stalls on both write streams). For the steep model that is 36,700 re
      - 0.09
      - 4.0000
 
-The most words that one group took from one bank in these cases is five, against the
-six that the reads at c - 1 to c + 4 can serve. In the steep and shallow cases one to
+The most words that one group took from one bank in these cases is five. In the steep and shallow cases one to
 four groups in the frame find no free slot for a miss, or an entry still in use, and wait
 a cycle, and in the shallow case one group waits once for output space.
 
@@ -433,9 +436,9 @@ Known limits
 - Every held word has its own clock gate (48 in the resampler), more than the handful a
   unit should have. With one gate per bank and hold multiplexers the resampler is 6,400
   cells larger.
-- A group that needs seven or eight words from one bank can never have them all within
-  seven cycles of its select, and would stop the warp. No supported case in the
-  testbench needs more than five.
+- A group that needs seven or eight words from one bank takes two cycles. The testbench
+  reaches this path only with the limit lowered to four words (all cases then still
+  pass), because no case needs more than five.
 - The extreme supported models lose a few cycles a frame (3.9988 to 3.9998 pixels a
   cycle in the unit testbench), the read-ahead of the steepest model is close to
   600 cycles, and the band does not cover optical centres far from the middle of the
