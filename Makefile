@@ -20,10 +20,11 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROO
 FLOW_ENV = FBA_ROOT=$(ROOT) RESULTS_DIR=$(RESULTS) EXPORT_DIR=$(EXPORT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   FBA_SDC_FILE=$(ROOT)/constraints/fba_func.sdc
 SLOW_LIBS = $(shell $(FLOW) -s print-SLOW_LIB_FILES 2>/dev/null | sed -n 's/^SLOW_LIB_FILES: //p')
+FAST_LIBS = $(shell $(FLOW) -s print-FAST_LIB_FILES 2>/dev/null | sed -n 's/^FAST_LIB_FILES: //p')
 PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
-.PHONY: all synth floorplan place cts route final views eqcheck early check-floorplan picture signoff ci clean
+.PHONY: all synth floorplan place cts route final views eqcheck early check-floorplan report picture signoff ci clean
 all: place
 
 # Synthesis
@@ -100,6 +101,14 @@ check-floorplan: place
 	  if grep -E "STA-[0-9]+.*(not found|matches nothing)" $(EXPORT)/check_place.log; then status=1; fi; exit $$status
 	python3 scripts/check_floorplan.py --def $(EXPORT)/fba_placed.def --floorplan $(BUILD)/floorplan/floorplan.json \
 	  --config flow/config.mk --limits signoff/fba.limits.toml
+
+# Slack, skew and area of one stage (make report STAGE=4_cts)
+STAGE ?= 3_place
+report:
+	mkdir -p $(BUILD)/reports
+	env $(FLOW_ENV) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" STAGE_DB=$(RESULTS)/$(STAGE).odb \
+	  TREE_BUILT=$(if $(filter 3_% 2_%,$(STAGE)),0,1) $(PNR_SCRIPT) $(ROOT)/flow/report_stage.tcl > $(BUILD)/reports/$(STAGE).log 2>&1
+	grep "^report:" $(BUILD)/reports/$(STAGE).log
 
 picture: place
 	mkdir -p $(BUILD)/pictures
