@@ -1,0 +1,7 @@
+run,record,cells,registers,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization
+1,grid_layers.rst,12075,7612,floorplan,,,,,,,
+2,first_placement.rst,46778,15422,place,-218.3,-100374,,0.0993,,20128,0.56
+3,first_placement.rst,98976,27740,place,-25.5,-192,,0.0991,,28737,0.56
+4,placement_at_size.rst,177130,46883,place,-141.9,-165601,,0.0993,,43420,0.56
+5,placement_at_size.rst,187193,49997,place,-252.1,-212987,-10.6,0.0996,,45620,0.56
+5,placement_at_size.rst,187193,49997,cts,-96.9,-113174,1.1,,,48244,0.59
