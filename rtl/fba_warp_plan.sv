@@ -44,7 +44,7 @@ module fba_warp_plan
 
   // committed groups
   output logic                group_valid,
-  output logic [267:0]        group,
+  output logic [199:0]        group,
   output logic                finished
 );
 
@@ -459,10 +459,12 @@ module fba_warp_plan
   need_t [3:0][1:0][3:0] p2_need;
   flags_t p2_flags;
   logic signed [23:0] p2_min;
-  logic [3:0][3:0][5:0] p2_luma_pick;
+  logic [3:0][1:0]      p2_luma_row;
+  logic [3:0][1:0][4:0] p2_luma_column;
   logic [3:0][3:0]      p2_luma_parity;
   logic [3:0][15:0]     p2_luma_fraction;
-  logic [1:0][3:0][4:0] p2_chroma_pick;
+  logic [1:0][1:0]      p2_chroma_row;
+  logic [1:0][1:0][3:0] p2_chroma_column;
   logic [1:0][3:0]      p2_chroma_parity;
   logic [1:0][15:0]     p2_chroma_fraction;
 
@@ -544,8 +546,34 @@ module fba_warp_plan
   end
 
   need_t [3:0][1:0][3:0] need_next;
-  logic [3:0][3:0][5:0]  luma_pick;
-  logic [1:0][3:0][4:0]  chroma_pick;
+  logic [3:0][1:0]      luma_row;
+  logic [3:0][1:0][4:0] luma_column;
+  logic [1:0][1:0]      chroma_row;
+  logic [1:0][1:0][3:0] chroma_column;
+
+  // Bank (p, q) takes for every tap the row of parity p and the column of parity q. The
+  // resampler gets for each pixel the row bit 1 of both row parities and the word bit 0
+  // and lane of both column parities.
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      for (int p = 0; p < 2; p++) begin
+        logic r;
+        logic c;
+        r = q_row[i][0][0] != 1'(p);
+        c = q_column_parity[i][0] != 1'(p);
+        luma_row[i][p] = q_row[i][r][1];
+        luma_column[i][p] = {q_word[i][c][0], q_lane[i][c]};
+      end
+    for (int k = 0; k < 2; k++)
+      for (int p = 0; p < 2; p++) begin
+        logic r;
+        logic c;
+        r = q_crow[k][0][0] != 1'(p);
+        c = q_pair_parity[k][0] != 1'(p);
+        chroma_row[k][p] = q_crow[k][r][1];
+        chroma_column[k][p] = {q_cword[k][c][0], q_clane[k][c]};
+      end
+  end
 
   always_comb begin
     need_next = '0;
@@ -560,7 +588,6 @@ module fba_warp_plan
         r = q_row[i][0][0] != b[1];
         c = q_column_parity[i][0] != b[0];
         entry = {q_row[i][r][1], q_word[i][c][0]};
-        luma_pick[i][b] = {entry, q_lane[i][c]};
         if (wanted) begin
           need_next[b][0][entry].need = 1'b1;
           need_next[b][0][entry].addr = 8'(q_slot[i][r] * WORDS) + {4'b0, q_word[i][c]};
@@ -576,7 +603,6 @@ module fba_warp_plan
         r = q_crow[k][0][0] != b[1];
         c = q_pair_parity[k][0] != b[0];
         entry = {q_crow[k][r][1], q_cword[k][c][0]};
-        chroma_pick[k][b] = {entry, q_clane[k][c]};
         if (wanted) begin
           need_next[b][1][entry].need = 1'b1;
           need_next[b][1][entry].addr = 8'(CHROMA_BASE) + 8'(q_cslot[k][r] * WORDS) + {4'b0, q_cword[k][c]};
@@ -630,8 +656,10 @@ module fba_warp_plan
     p2_flags <= q_flags;
     p2_min <= q_min;
     p2_need <= need_next;
-    p2_luma_pick <= luma_pick;
-    p2_chroma_pick <= chroma_pick;
+    p2_luma_row <= luma_row;
+    p2_luma_column <= luma_column;
+    p2_chroma_row <= chroma_row;
+    p2_chroma_column <= chroma_column;
     for (int i = 0; i < 4; i++) begin
       p2_luma_parity[i] <= {q_row[i][0][0], q_row[i][1][0], q_column_parity[i][0], q_column_parity[i][1]};
       p2_luma_fraction[i] <= q_luma_fraction[i];
@@ -940,8 +968,8 @@ module fba_warp_plan
     if (commit)
       group <= {luma_pass, chroma_pass, p2_flags.even_row, p2_flags.index, p2_flags.last_group, p2_flags.last_row, p2_flags.last_pair_row,
                 p2_flags.last_strip,
-                p2_luma_pick, p2_luma_parity, p2_luma_fraction,
-                p2_chroma_pick, p2_chroma_parity, p2_chroma_fraction};
+                p2_luma_row, p2_luma_column, p2_luma_parity, p2_luma_fraction,
+                p2_chroma_row, p2_chroma_column, p2_chroma_parity, p2_chroma_fraction};
   end
 
 endmodule

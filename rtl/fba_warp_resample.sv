@@ -13,7 +13,7 @@ module fba_warp_resample (
   input  logic [3:0][3:0]       capture_slot,
   input  logic [3:0][127:0]     rdata,
   input  logic                  group_valid,
-  input  logic [267:0]          group,
+  input  logic [199:0]          group,
   output logic                  out_valid,
   output logic                  out_luma_valid,
   output logic                  out_chroma_valid,
@@ -36,10 +36,12 @@ module fba_warp_resample (
     logic                 last_row;
     logic                 last_pair_row;
     logic                 last_strip;
-    logic [3:0][3:0][5:0] luma_pick;
+    logic [3:0][1:0]      luma_row;
+    logic [3:0][1:0][4:0] luma_column;
     logic [3:0][3:0]      luma_parity;
     logic [3:0][15:0]     luma_fraction;
-    logic [1:0][3:0][4:0] chroma_pick;
+    logic [1:0][1:0]      chroma_row;
+    logic [1:0][1:0][3:0] chroma_column;
     logic [1:0][3:0]      chroma_parity;
     logic [1:0][15:0]     chroma_fraction;
   } group_t;
@@ -124,7 +126,7 @@ module fba_warp_resample (
       logic [3:0]      parity;
       for (int b = 0; b < 4; b++) begin
         logic [5:0] pick;
-        pick = picked.luma_pick[i][b];
+        pick = {picked.luma_row[i][b / 2], picked.luma_column[i][b % 2]};
         sample[b] = luma_set[b][pick[5:4]][pick[3:0]];
       end
       parity = picked.luma_parity[i];
@@ -138,7 +140,7 @@ module fba_warp_resample (
       logic [3:0]       parity;
       for (int b = 0; b < 4; b++) begin
         logic [4:0] pick;
-        pick = picked.chroma_pick[k][b];
+        pick = {picked.chroma_row[k][b / 2], picked.chroma_column[k][b % 2]};
         pair[b] = chroma_set[b][pick[4:3]][pick[2:0]];
       end
       parity = picked.chroma_parity[k];

@@ -290,7 +290,8 @@ module tb_warp;
         for (int t = 0; t < 4; t++) begin
           int b;
           b = 2 * (t < 2 ? parity[3] : parity[2]) + (t % 2 == 0 ? parity[1] : parity[0]);
-          if (cycle - held_read[b][{!dut.u_resample.picked.even_row, dut.u_resample.picked.luma_pick[i][b][5:4]}] > 7) begin
+          if (cycle - held_read[b][{!dut.u_resample.picked.even_row, dut.u_resample.picked.luma_row[i][b / 2],
+                            dut.u_resample.picked.luma_column[i][b % 2][4]}] > 7) begin
             $display("ERROR cycle %0d luma word of bank %0d is old", cycle, b);
             errors++;
           end
@@ -305,7 +306,8 @@ module tb_warp;
           for (int t = 0; t < 4; t++) begin
             int b;
             b = 2 * (t < 2 ? parity[3] : parity[2]) + (t % 2 == 0 ? parity[1] : parity[0]);
-            if (cycle - held_read[b][8 + dut.u_resample.picked.chroma_pick[k][b][4:3]] > 7) begin
+            if (cycle - held_read[b][8 + {dut.u_resample.picked.chroma_row[k][b / 2],
+                                                    dut.u_resample.picked.chroma_column[k][b % 2][3]}] > 7) begin
               $display("ERROR cycle %0d chroma word of bank %0d is old", cycle, b);
               errors++;
             end
