@@ -1,9 +1,9 @@
 // Held tile words and bilinear resampling. Every bank keeps eight luma words (four for
 // even and four for odd output rows) and four chroma words, each written straight from
-// the macro in the cycle after its read. A committed group arrives six cycles before
-// its tap select, by which time its reads have been captured. The select picks one
-// sample per bank and tap into a register, and the interpolation takes one stage
-// horizontally and one vertically.
+// the macro in the cycle after its read. A group arrives the cycle after its commit and
+// is selected five cycles later, once all its reads have been captured. The select
+// picks one sample per bank and tap into a register, and the interpolation takes one
+// stage horizontally and one vertically.
 module fba_warp_resample (
   input  logic                  clk,
   input  logic                  rst_n,
