@@ -36,7 +36,7 @@ module fba_warp
   output logic         chroma_last
 );
 
-  localparam int CREDITS = 4;
+  localparam int CREDITS = 5;
 
   // coordinate generator, planner first
   logic               plan_eval_valid;
