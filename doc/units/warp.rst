@@ -273,15 +273,16 @@ every refill write comes at least nine cycles after the last read of its slot.
 Output
 ~~~~~~
 
-Each packer collects four groups (16 samples) into a beat, queues up to four beats and
+Each packer collects four groups (16 samples) into a beat, queues up to five beats and
 sends the oldest from an output register. A beat's address is the plane base plus row times ``stride_y`` plus 2 X0 plus 32 times the
 beat number. The last beat of a strip row is partial when w is not a multiple of 16, and
 its strobes cover only the groups it holds (8 bytes each). A burst ends after four beats,
 at the row end of the strip, or before a 4 KB boundary. The planner reserves a beat when
 it commits the first group of that beat, and gets the reservation back when the beat
-moves to the output register, so the four beats of a queue are never exceeded. Four are
-enough because a beat is reserved about twelve cycles before it leaves the queue, three
-beats at one beat in four cycles. The chroma packer takes only even rows, and its row count advances once per chroma row.
+moves to the output register, so the five beats of a queue are never exceeded. A beat is
+reserved about twelve cycles before it can leave the queue, three beats at one beat in
+four cycles, and the other two ride out short write stalls. With four, random write
+stalls of 20% cost up to 0.002 pixels a cycle. The chroma packer takes only even rows, and its row count advances once per chroma row.
 
 Special cases
 -------------
@@ -405,20 +406,20 @@ position interpolation. The SRAM figures rest on the macro's typical model.
      - cells
      - registers
    * - ``fba_warp`` (whole unit)
-     - 76,413
-     - 17,534
+     - 76,906
+     - 17,940
    * - ``fba_warp_plan``
-     - 21,755
+     - 21,669
      - 3,670
    * - ``fba_warp_resample``
-     - 30,362
-     - 7,979
+     - 29,423
+     - 7,655
    * - ``fba_warp_fetch``
      - 12,963
      - 3,280
    * - ``fba_warp_pack`` (each of two)
-     - 3,314
-     - 1,151
+     - 4,086
+     - 1,342
    * - ``fba_coord``
      - 5,311
      - 794
@@ -429,7 +430,7 @@ tap select about 12,000 cells and the eight bilinear units about 7,600.
 Known limits
 ------------
 
-- The warp is about five times the planned 16,000 cells (10,000 for the warp and 6,000
+- The warp is about 4.8 times the planned 16,000 cells (10,000 for the warp and 6,000
   for the coordinate generator, which alone meets its share). The held words, the tap
   select from 48 lanes for every pixel and bank, the eight bilinear units, the planner's
   per-bank word lists and the refill queues each cost more than the plan allowed.
