@@ -173,10 +173,8 @@ module fba_warp
                              .addr(read_valid[3] ? read_addr[3] : write_addr[3]), .wdata(write_data[3]), .rdata(bank_rdata[3]));
 
   // resampling
-  logic            pixel_valid;
   logic            pixel_luma_valid;
   logic            pixel_chroma_valid;
-  logic            pixel_even_row;
   logic [4:0]      pixel_index;
   logic            pixel_last_group;
   logic            pixel_last_row;
@@ -195,10 +193,8 @@ module fba_warp
     .rdata             (bank_rdata),
     .group_valid       (group_valid),
     .group             (group),
-    .out_valid         (pixel_valid),
     .out_luma_valid    (pixel_luma_valid),
     .out_chroma_valid  (pixel_chroma_valid),
-    .out_even_row      (pixel_even_row),
     .out_index         (pixel_index),
     .out_last_group    (pixel_last_group),
     .out_last_row      (pixel_last_row),

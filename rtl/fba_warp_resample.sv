@@ -14,10 +14,8 @@ module fba_warp_resample (
   input  logic [3:0][127:0]     rdata,
   input  logic                  group_valid,
   input  logic [199:0]          group,
-  output logic                  out_valid,
   output logic                  out_luma_valid,
   output logic                  out_chroma_valid,
-  output logic                  out_even_row,
   output logic [4:0]            out_index,
   output logic                  out_last_group,
   output logic                  out_last_row,
@@ -170,6 +168,10 @@ module fba_warp_resample (
   end
 
   tag_t [STAGES-1:0]    tag;
+  logic                 out_valid;
+  logic                 out_even_row;
+  logic                 out_luma_pass;
+  logic                 out_chroma_pass;
   logic [7:0][3:0][9:0] tap1;
   logic [7:0][7:0]      across1;
   logic [7:0][7:0]      down1;
@@ -223,9 +225,6 @@ module fba_warp_resample (
         out_chroma[u - 4] <= sum[25:16];
     end
   end
-
-  logic out_luma_pass;
-  logic out_chroma_pass;
 
   assign out_valid = stage_valid[STAGES-1];
   assign out_luma_valid = out_valid && out_luma_pass;
