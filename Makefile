@@ -34,14 +34,17 @@ synth:
 
 stage-synth:
 	$(synth-run)
-	mkdir -p $(BUILD)/floorplan
-	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(PLATFORM_LEFS) --out $(BUILD)/floorplan
 	$(FLOW) do-yosys do-1_synth
 
 # Floorplan, power grid and scan swap
 floorplan: synth
 	@$(STAMP) $(STAMPS)/floorplan --inputs $(STAMPS)/synth flow/config.mk flow/floorplan.py flow/pdn.tcl \
-	  flow/scan_swap.tcl --outputs $(RESULTS)/2_floorplan.odb -- $(FLOW) do-floorplan
+	  flow/scan_swap.tcl --outputs $(RESULTS)/2_floorplan.odb -- $(MAKE) --no-print-directory stage-floorplan
+
+stage-floorplan:
+	mkdir -p $(BUILD)/floorplan
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(PLATFORM_LEFS) --out $(BUILD)/floorplan
+	$(FLOW) do-floorplan
 
 # Placement, scan stitching and spares
 place: floorplan

@@ -181,23 +181,9 @@ def main():
   return $names
 }}
 
-# Nearest track of a layer, so that the router can reach a pin placed by hand
-proc on_track {{layer y}} {{
-  set block [ord::get_db_block]
-  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
-  set target [expr {{round($y * [$block getDbUnitsPerMicron])}}]
-  set best [lindex [$grid getGridY] 0]
-  foreach track [$grid getGridY] {{
-    if {{abs($track - $target) < abs($best - $target)}} {{
-      set best $track
-    }}
-  }}
-  return [expr {{double($best) / [$block getDbUnitsPerMicron]}}]
-}}
-
 # Clocks near the middle of the west edge, above the macro obstructions on M1 to M4
-place_pin -pin_name clk -layer M6 -location [list 0 [on_track M6 {round(clock_y - 1.0, 3)}]] -pin_size {{0.128 0.064}}
-place_pin -pin_name hclk -layer M6 -location [list 0 [on_track M6 {round(clock_y + 1.0, 3)}]] -pin_size {{0.128 0.064}}
+place_pin -pin_name clk -layer M6 -location {{0 {round(clock_y - 1.0, 3)}}} -force_to_die_boundary
+place_pin -pin_name hclk -layer M6 -location {{0 {round(clock_y + 1.0, 3)}}} -force_to_die_boundary
 
 # AXI read channels over the west half of the north edge
 set_io_pin_constraint -region top:0-{half} -pin_names [ports_matching {{m_axi_ar* m_axi_r*}}]
