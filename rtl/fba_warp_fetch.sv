@@ -164,21 +164,21 @@ module fba_warp_fetch
   end
 
   // strip description from the extremes
-  logic        setup_done;
+  logic               setup_done;
+  logic signed [16:0] band_column;
+  logic [12:0]        band_clamped;
   logic signed [16:0] end_column;
-  logic [12:0] band_end;
-  logic [12:0] needed_beats;
+  logic [12:0]        band_end;
+  logic [12:0]        needed_beats;
+
+  assign band_column = 17'(xs_min >>> 8) - 17'sd2;
+  assign band_clamped = band_column < 0 ? 13'd0 :
+                        band_column > $signed({4'b0, band_limit}) ? band_limit : band_column[12:0];
 
   assign end_column = 17'(xs_max >>> 8) + 17'sd2;
   assign band_end = end_column < $signed({4'b0, band_clamped}) ? band_clamped :
                     end_column > $signed({4'b0, width - 13'd1}) ? width - 13'd1 : end_column[12:0];
   assign needed_beats = ((band_end - band_clamped) >> 4) + 13'd1;
-  logic signed [16:0] band_column;
-  logic [12:0] band_clamped;
-
-  assign band_column = 17'(xs_min >>> 8) - 17'sd2;
-  assign band_clamped = band_column < 0 ? 13'd0 :
-                        band_column > $signed({4'b0, band_limit}) ? band_limit : band_column[12:0];
 
   logic [2:0] setup_stage;
   always_ff @(posedge clk) begin
