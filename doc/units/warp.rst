@@ -199,25 +199,28 @@ queues have room. A bank takes a booked read in every slot that has one, and a r
 write otherwise.
 
 Two rules keep the held words correct. A word read in slot t is captured at the end of
-t + 1 and selected at c + 6, so a new word may replace an entry only when t is at least
-five cycles after the last commit that used the entry's old word (its last user has then
-selected). A miss that breaks this rule, or finds no free slot, holds the group back.
-While a group waits, the misses that do fit are booked anyway, so a group with more
-misses than free slots still commits a few cycles later. A group can need up to eight
-words from one bank (two rows and two words in each plane), but only the six reads at
-c - 1 to c + 4 reach its select. A group that needs more than six commits twice, first
-with its luma words alone, then with its chroma words, and each packer takes only its
-own pass. The most words that one group took from one bank in the testbench is five, so
-no case there commits twice. To keep the compares off the
-commit path, the misses of the group in the commit stage are found a cycle ahead, from
-the held addresses as that cycle's bookings leave them. The tile address alone tells a
-held word, because a row slot is refilled only twelve cycles after its last read (see
-the nine-cycle rule), long after a held word of it stops being reused.
+t + 1, and a group committed at c selects its taps at c + 6. So a new word may replace an
+entry only when t is at least five cycles after the last commit that used the entry's
+old word, because that user has then selected. A miss that breaks this rule, or finds no
+free slot, holds the group back. While a group waits, the misses that do fit are booked
+anyway, so a group with more misses than free slots still commits a few cycles later.
+To keep the compares off the commit path, the misses of the group in the commit stage are
+found a cycle ahead, from the held addresses as that cycle's bookings leave them. The
+tile address alone tells a held word, because a row slot is refilled only twelve cycles
+after its last read (see the nine-cycle rule), long after a held word of it stops being
+reused.
 
-The resampler gets the committed group and keeps it for six cycles. It selects for each
-pixel one sample per bank (from the four words of the group's set, 48 lanes), maps banks
-to taps by the parities of r0, r1, c0 and c1, and registers the taps. A bank's port takes
-the planner's read when there is one, else the head of its refill queue.
+A group can need up to eight words from one bank (two rows and two words in each plane),
+but only the six reads at c - 1 to c + 4 reach its select. A group that needs more than
+six commits twice, first with its luma words alone, then with its chroma words, and each
+packer takes only its own pass. The most words that one group took from one bank in the
+testbench is five, so no case there commits twice.
+
+The resampler gets the committed group in the cycle after the commit and delays it to
+c + 6. It selects for each pixel one sample per bank (from the four words of the group's
+set, 48 lanes), maps banks to taps by the parities of r0, r1, c0 and c1, and registers
+the taps. A bank's port takes the planner's read when there is one, else the head of its
+refill queue.
 
 Timing of a group
 ~~~~~~~~~~~~~~~~~
