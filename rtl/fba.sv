@@ -274,7 +274,10 @@ module fba
     .l2_last       (wr_last[WR_L2])
   );
 
-  fba_match u_match (
+  // CANDIDATES set from the synthesized cell counts: 8 is the value nearest the planned size
+  fba_match #(
+    .CANDIDATES (8)
+  ) u_match (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
