@@ -118,21 +118,24 @@ module fba_warp_plan
   logic [47:0] results [8];
   logic [2:0]  result_write;
   logic [2:0]  result_read;
+  logic [2:0]  result_after;
   logic [3:0]  result_count;
   logic [47:0] head0;
   logic [47:0] head1;
 
   assign head0 = results[result_read];
-  assign head1 = results[result_read + 3'd1];
+  assign head1 = results[result_after];
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       result_write <= '0;
       result_read <= '0;
+      result_after <= 3'd1;
       result_count <= '0;
     end else begin
       result_write <= result_write + 3'(result_valid);
       result_read <= result_read + 3'(pops);
+      result_after <= result_after + 3'(pops);
       result_count <= result_count + 4'(result_valid) - 4'(pops);
     end
   end
