@@ -409,13 +409,13 @@ position interpolation. The SRAM figures rest on the macro's typical model.
      - cells
      - registers
    * - ``fba_warp`` (whole unit)
-     - 76,906
-     - 17,940
+     - 77,212
+     - 17,928
    * - ``fba_warp_plan``
-     - 21,669
-     - 3,670
+     - 22,029
+     - 3,676
    * - ``fba_warp_resample``
-     - 29,423
+     - 29,330
      - 7,655
    * - ``fba_warp_fetch``
      - 12,963
