@@ -1,0 +1,188 @@
+Own checks
+==========
+
+The sign-off command judges timing, electrical rules, layout, equivalence and
+the testbench, but it does not trace scan chains, judge X after reset or hold
+the clock tree and the threshold mix to our own targets. The checks below
+cover those. Each one is a short script that reads the layout or netlist that
+the flow writes, prints one ``PASS`` or ``FAIL`` line per verdict and exits
+non-zero on a failure. A check that cannot read or measure its input fails too.
+
+==========================  =========================================  ==========================
+check                       pass criterion                             input
+==========================  =========================================  ==========================
+clock insertion and skew    ``clk`` insertion and skew within their    routed DEF or netlist,
+                            limits at the corner given, every sink on  SPEF, SDC, one corner's
+                            a propagated clock                         Liberty
+threshold mix               SLVT share within its limit                DEF or netlist
+scan shift                  all 16 chains shift at their traced        stitched netlist
+                            length and polarity
+reset X check               no control output unknown after both       RTL, synthesized netlist
+                            resets
+==========================  =========================================  ==========================
+
+Clock insertion and skew
+------------------------
+
+The core clock must reach every flop and macro clock pin within 350 ps of the
+``clk`` port, with at most 80 ps between the earliest and the latest sink, so
+that the top can balance the block against its neighbours without added
+buffers. ``scripts/clock_report.tcl`` reads one corner's Liberty, the layout
+(DEF with LEFs in openroad, or a Verilog netlist in openroad or sta), the SPEF
+when one is given and the committed SDC. It marks the tree as built before the
+SDC is read, so that the port delays count from the mean arrival as in
+sign-off, and then propagates every clock.
+
+The sinks are all register and macro clock pins that OpenSTA finds
+(``all_registers -clock_pins``). Clock gates are not sinks. For each sink the
+late rising arrival is taken, with the SDC's derates, and the report gives the
+earliest, latest and mean arrival and the skew (latest minus earliest) for
+``clk`` and, for information only, for ``hclk``. It then walks the netlist
+from every ``m_axi_*`` and ``ahb_*`` input to the first register, and back
+from every ``m_axi_*``, ``ahb_*`` and ``irq`` output (clock pins are not
+followed), and prints the least and the greatest offset of these port
+registers from their clock's mean arrival over all sinks. The port register
+spread is information here, because sign-off already judges it.
+
+The check fails when the ``clk`` insertion or skew is over its limit, when a
+sink has no clock or no finite propagated arrival, and when a sink still hangs
+on the clock port's own net (no tree built). Run it once for each corner, for
+example at the slow corner on the final layout::
+
+  L=$FLOW_HOME/platforms/asap7/lib/NLDM
+  R=build/flow/results/asap7/fba/base
+  LIB_FILES="$(ls $L/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT}_SS_nldm_2*.lib*) $L/fakeram_256x128.lib \
+    $L/fakeram_256x64.lib $L/fakeram7_64x256.lib" \
+  NETLIST=$R/6_final.v SPEF=$R/6_final.spef SDC=constraints/fba_func.sdc CORNER=slow \
+    sta -no_init -exit scripts/clock_report.tcl
+
+The fast corner takes the ``FF`` files of the same releases as the flow (the
+platform also holds a later SIMPLE RVT file, dated 250407, which the flow does
+not read). ``DEF`` and ``LEF_FILES`` in place of ``NETLIST`` read the layout
+in openroad.
+
+Note that the skew here is global, over every sink pair, which is stricter
+than the skew of launch and capture pairs that OpenSTA's own skew report
+gives. The check reads a single corner and the SDC's derates, so the late
+arrival already carries the 5% cell and net derate. Without a SPEF the wires
+add no delay, and the first report line says so. Clock-path slew is not
+measured, because the SDC sets no clock-path slew limit.
+
+Threshold mix
+-------------
+
+Synthesis maps to LVT and RVT, and only timing repair may use SLVT. The
+specification allows SLVT on at most 25% of the instances, for standby
+leakage. ``scripts/vt_share.py`` counts the instances of each flavour by the
+cell name's suffix (``_SL`` SLVT, ``_L`` LVT, ``_R`` RVT) in a DEF or a
+Verilog netlist and prints the shares::
+
+  python3 scripts/vt_share.py build/flow/results/asap7/fba/base/6_final.def
+
+The denominator is every standard-cell instance. Macros (``fakeram*``) are
+left out, and so are tap, fill and decap cells, which carry a flavour suffix
+but no logic. Their number follows the fill step, and counting them would
+lower the share. The script fails on an instance whose cell is neither a
+standard cell nor a listed macro, on a component line of the DEF that it
+cannot parse (the COMPONENTS section is the only section read), on any
+Verilog statement that it cannot parse, and on an input without standard
+cells.
+
+Scan shift
+----------
+
+The chains are stitched in the layout, so the RTL testbench never sees them.
+``tests/scan/run.sh`` takes the stitched netlist and checks all 16 chains in
+two ways. ``tests/scan/chains.py`` first traces each chain from
+``scan_in[i]`` through buffers, inverters and the SI to QN path of every scan
+flop until it reaches ``scan_out[i]``. It reports each chain's length and
+polarity, and fails on a chain that stops, forks, loops or ends at another
+chain's port, and on scan flops that are on no chain. Because the SDFH cell
+has only QN, every flop inverts, so a chain of odd length (with an even number
+of inverters) inverts as a whole.
+
+The testbench ``tests/scan/scan_tb.sv`` then simulates the netlist in
+Verilator, with cell models that Yosys writes from the kit's Liberty in every
+flavour and our own SRAM and clock-gate models in ``sim/``. It holds the shift
+mode (``scan_en`` and ``test_mode`` high, both resets inactive), runs both
+clock ports on one 10 ns clock and shifts random bits into every chain for the
+longest traced length plus 128 cycles. For each chain it searches the delay
+and polarity at which ``scan_out`` repeats ``scan_in`` over at least 64
+cycles, and fails when there is none or when it differs from the trace. A
+chain whose trace failed is still simulated, over as many cycles as there are
+scan flops, so the simulation judges it on its own::
+
+  tests/scan/run.sh build/flow/results/asap7/fba/base/6_final.v
+
+The Liberty models hold each flop in a nonblocking register. We do not use the
+kit's table models here. With them Verilator showed every chain about half as
+long as traced, a sign that flops took their neighbour's new value within the
+same edge, and a netlist of 27,000 scan flops took 14 minutes to build. With
+the Liberty models the placed netlist of 47,000 scan flops builds in about ten
+minutes and shifts in one second.
+
+The simulation is two-state with random start values. It checks shift only.
+Capture, the test coverage of the chains and the reset synchronizer flops,
+which are not scanned, are left out.
+
+Reset X check
+-------------
+
+After reset every control output must be known, whatever state the flops held
+before. ``tests/xcheck/xcheck_tb.sv`` starts the block with every register
+unknown, holds ``rst_n`` for its minimum of 32 ``clk`` cycles and ``hresetn``
+for its minimum of 8 ``hclk`` cycles with both clocks running, keeps the bus
+inputs idle and then samples the outputs mid-cycle for 200 ``clk`` and 72
+``hclk`` cycles. An unknown or floating value on any of the outputs below is
+an error.
+
+=====================================  ======================================
+output                                 checked
+=====================================  ======================================
+``m_axi_arvalid``, ``m_axi_awvalid``,  every cycle
+``m_axi_wvalid``, ``m_axi_rready``,
+``m_axi_bready``, ``irq``
+``ahb_hreadyout``, ``ahb_hresp``       every ``hclk`` cycle
+AR and AW id, address, length, size    while the channel's valid is high
+and burst
+``m_axi_wlast``                        while ``m_axi_wvalid`` is high
+=====================================  ======================================
+
+The four-state simulator runs it through ``tools/xcheck.sh``, on the RTL and
+on a netlist, with one run for each seed (``SEEDS``, four by default). The
+seed sets the phase of ``hclk`` against ``clk``. A netlist runs with the kit's
+table models in every flavour, which ``scripts/cell_models.py`` writes into the
+build folder with a 10 ps clock-to-output delay on every flop, so that no
+zero-delay race between a gated and a free clock branch can hide or make an
+unknown::
+
+  tools/xcheck.sh rtl
+  tools/xcheck.sh netlist build/synth/fba.v
+
+The bench does not start a job, so outputs that are only driven in a job are
+checked only in their reset state. Data outputs (``m_axi_wdata``,
+``m_axi_wstrb``, ``ahb_hrdata``) are not checked, and neither are resets of
+one domain alone or in mid-traffic, which the top-level testbench covers.
+
+Bad inputs
+----------
+
+Each check has been seen to fail on an input with a known fault. The scripts
+that make these inputs are kept under ``tests/cases`` and write their faulty
+copies into the build folder.
+
+=======================================  ========================================  ===========================
+script                                   fault                                     caught by
+=======================================  ========================================  ===========================
+``scan_cut/make_case.py``                one SI pin of chain 5 tied low            chain trace and shift
+``scan_cut/make_case.py --enable``       one scan flop's SE tied low               shift
+``xcheck_irq_reset/make_case.py``        the ``irq`` flop of the control unit      reset X check, RTL
+                                         without its reset
+``xcheck_irq_reset/make_netlist_case``   the ``irq`` flop's D left floating in a   reset X check, netlist
+                                         netlist
+``clock_sink/make_case.py --open``       one ``clk`` register without a clock      clock report
+``clock_sink/make_case.py``              one ``clk`` register behind 12 extra      clock report, skew
+                                         buffers
+``vt_share/run.sh``                      SLVT majority, a broken DEF line, an      threshold mix
+                                         empty file
+=======================================  ========================================  ===========================
