@@ -110,7 +110,7 @@ STAGE ?= 3_place
 report:
 	mkdir -p $(BUILD)/reports
 	env $(FLOW_ENV) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" STAGE_DB=$(RESULTS)/$(STAGE).odb \
-	  TREE_BUILT=$(if $(filter 3_% 2_%,$(STAGE)),0,1) $(PNR_SCRIPT) $(ROOT)/flow/report_stage.tcl > $(BUILD)/reports/$(STAGE).log 2>&1
+	  TREE_BUILT=$(if $(filter 3_% 2_%,$(STAGE)),0,1) ROUTED=$(if $(filter 5_% 6_%,$(STAGE)),1,0) $(PNR_SCRIPT) $(ROOT)/flow/report_stage.tcl > $(BUILD)/reports/$(STAGE).log 2>&1
 	grep "^report:" $(BUILD)/reports/$(STAGE).log
 
 picture: place

@@ -10,7 +10,14 @@ read_db $::env(STAGE_DB)
 set ::clock_tree_built $::env(TREE_BUILT)
 read_sdc $::env(FBA_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Routed databases are extracted, earlier ones estimated from placement
+if {$::env(ROUTED)} {
+  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
 foreach corner {slow fast} {
   puts "report: $corner setup wns [worst_slack -max -corner $corner] tns [total_negative_slack -max -corner $corner]"
