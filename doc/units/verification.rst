@@ -1,0 +1,130 @@
+Verification
+------------
+
+The top-level testbench ``fba_tb`` (``tb/``) drives the block as software and the
+SoC would: an AHB-Lite master programs the registers and starts jobs, and an AXI4
+slave memory holds every plane. Each run loads frames written by
+``model/gen_cases.py``, runs one or more jobs, and compares every sample that the
+block writes, its status, its model registers and its figures with the reference
+model (``model/fba.py`` and the unit models in ``model/fba_model/``). A run prints
+``BENCH PASS`` as its last line only when no check failed.
+
+Testbench
+~~~~~~~~~
+
+``clk`` takes its period from ``+period_ns`` (0.909 ns by default) and ``hclk``
+runs at 2.5 ns from an offset of 0.337 ns, so the two clocks drift against each
+other. A watchdog ends a run after 400 us of simulated time, and every job has
+its own limit of three times its pixel cycles plus matching and latency.
+
+The memory (``fba_tb_axi_mem``) holds 1 MiB at 0x60000000. Read data comes back a
+set number of cycles after AR, one beat a cycle, with the ID chosen again at
+random after every beat, so bursts of different IDs interleave. AWREADY, WREADY
+and ARREADY can be stalled at random, W is taken only for an address already
+given, and write responses follow 0 to 3 cycles after the last beat. The memory
+checks every burst:
+
+* size 5, INCR, 32-byte aligned, at most 16 read or 4 write beats, no 4 KB crossing,
+* every beat inside a plane row that the job and the ID may touch (reads of
+  ID 0 the luma being filtered, ID 1 the capture pyramid, ID 2 the reference
+  pyramid, ID 3 the capture, writes of ID 0 to 3 the L1, L2, output luma and
+  output chroma planes),
+* WLAST on exactly the last beat, byte strobes in sample pairs, and bits 15:10
+  of every written sample at 0,
+* at most 32 read bursts outstanding, and none outstanding at the interrupt,
+* no AXI valid or ready high at a clock edge in ``rst_n``, nor just after
+  ``rst_n`` falls with the clock stopped.
+
+Plane bases are 32-byte aligned but not 4 KB aligned, and every stride is the
+row rounded up to a beat plus one beat, so bursts must be split at 4 KB. Input
+samples carry random bits 15:10, which the block must ignore, and output planes
+are filled with a pattern before each job, so a sample that is never written
+fails the comparison.
+
+Throughput and the 12 MP projection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload run reads PYR_PIXELS, PYR_CYCLES, MATCH_CYCLES, FIT_CYCLES,
+WARP_PIXELS and WARP_CYCLES of its ALIGN job and prints:
+
+===============================  ==================================================
+figure                           value
+===============================  ==================================================
+``pass1_px_per_cycle``           PYR_PIXELS / PYR_CYCLES, rounded down to 4 places
+``pass2_px_per_cycle``           WARP_PIXELS / WARP_CYCLES, rounded down
+``match_cycles_per_point``       MATCH_CYCLES / grid points
+``projected_12mp_cycles``        the projection below
+``cycles``                       clk cycles from the START write to ``irq``
+===============================  ==================================================
+
+The projection of a 4000 x 3000 capture is
+
+  C = (sum of w_k) x 3000 / r1 + 108 c_match + c_fit + 12,000,000 / r2
+
+where the w_k are the fetched widths of the pyramid's 17 strips of a 4000-pixel
+row (4,352 pixels, taken from the pyramid model), r1 and r2 the two pass figures,
+c_match the measured matching cycles per point and c_fit FIT_CYCLES. Both pass
+figures must be at least 4.0 and the projection at most 7,000,000, and the
+bench fails the run otherwise. Matching must lie between the engine's cycles
+(1,441.3 a point at CANDIDATES = 16, from the matcher section) times the points
+and 1% over that figure plus one read latency and 110 cycles.
+
+Runs
+~~~~
+
+Every run starts with both resets at their minimum lengths. Read latency is 200
+cycles unless stated.
+
+================  =========  ==============================================================
+plusargs          review     what it runs and checks
+================  =========  ==============================================================
++test=workload    R2, R5,    REF and ALIGN of the 256x256 frame: reference and capture L1
+                  R11        and L2, output luma and chroma bit-exact, fitted model and
+                             status, pass figures of 4.0, matching cycles per point, the
+                             figures above
++test=stress      R3, R4     600 cycles of read latency, a quarter of AW and W cycles
+                             stalled: REF and WARP of the 256x256 frame bit-exact, both
+                             pass figures 4.0
++test=warp_range  R1         WARP of a 256x128 frame with the center at (40, 24), so that
+                             rho^2 reaches 0.87: s and k at their maxima, then s, k, tx at
+                             their minima and ty at its maximum, bit-exact at 4.0; then s,
+                             k, tx, ty one step outside the range and a norm too small,
+                             each ending with RANGE_ERROR, the interrupt and no traffic
++test=odd_sizes   R5         REF of 100x68 and 68x76 and WARP of 100x68 bit-exact; a read
+                             and a write error response setting AXI_ERROR, which stays
+                             until ``rst_n``; a job without IRQ_ENABLE, polled
++test=fit_fail    R8         ALIGN of 128x128 with no valid point (TEXTURE_MIN at its
+                             maximum), one point, four points at one radius and a scale
+                             of 1.125: FIT_FAILED with the model's reason and count, no
+                             output beat, MODEL registers unchanged; START while busy
+                             ends with ERROR
++test=border      R9         ALIGN of a capture shifted by 60 pixels, a 3x3 grid on the
+                             first and last block rows and columns of the L2 plane, a
+                             coarse vector of -15 beside the border, bit-exact output
++test=fit_reset   R10        ANALYZE, the same with ``rst_n`` halfway through the fit
+                             (no result, MODEL unchanged), then the job again bit-exact
++test=reset_core  R6, R7     ``rst_n`` alone in traffic (CORE_RESET and BUSY seen during
+                             it), with ``clk`` stopped, in each of 16 clk cycles of a START
+                             transfer, and 0 to 5 hclk cycles before a START; an OKAY
+                             START must give a result; a read in the first cycle after
++test=reset_      R6, R10    from a random start state: both resets at power-up with a
+fabric                       read in the first cycle, register reset values, masks,
+                             unlisted offsets, byte lanes and RW1C; ``hresetn`` alone in
+                             traffic (the job ends and reports, a write in the first
+                             cycle sticks); ``hresetn`` in each of 8 hclk cycles of a
+                             START (the job runs completely or not at all); both resets
+                             together in traffic
+================  =========  ==============================================================
+
+The reset_fabric run is given ``+verilator+rand+reset+2`` so that every flop
+starts at a random value. R12 and R13 are layout and timing findings and are
+covered by the flow's own checks, not by this testbench.
+
+What the testbench does not check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writes beyond a row's last sample but inside its last beat are allowed and not
+compared. The per-point matching figure assumes CANDIDATES = 16, the default,
+because the testbench cannot read the parameter. The fitted model of the
+workload differs from the capture's true model by the vectors' 2-pixel
+quantization, so only the reference model's result is checked, not the truth.
