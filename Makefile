@@ -69,7 +69,7 @@ route: cts
 # Final database, reports and GDS
 final: route
 	@$(STAMP) $(STAMPS)/final --inputs $(STAMPS)/route flow/final_report_pre.tcl \
-	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- $(FLOW) do-finish
+	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- $(FLOW) do-finish do-gds
 
 # Hand-off views: each corner's timing view in a session of its own
 views: final
