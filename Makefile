@@ -24,7 +24,7 @@ FAST_LIBS = $(shell $(FLOW) -s print-FAST_LIB_FILES 2>/dev/null | sed -n 's/^FAS
 PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
-.PHONY: all synth floorplan place cts route final views eqcheck early check-floorplan report picture signoff ci clean
+.PHONY: all synth floorplan place cts route final views eqcheck early check-floorplan report power-sources picture signoff ci clean
 all: place
 
 # Synthesis
@@ -112,6 +112,12 @@ report:
 	env $(FLOW_ENV) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" STAGE_DB=$(RESULTS)/$(STAGE).odb \
 	  TREE_BUILT=$(if $(filter 3_% 2_%,$(STAGE)),0,1) ROUTED=$(if $(filter 5_% 6_%,$(STAGE)),1,0) $(PNR_SCRIPT) $(ROOT)/flow/report_stage.tcl > $(BUILD)/reports/$(STAGE).log 2>&1
 	grep "^report:" $(BUILD)/reports/$(STAGE).log
+
+# Feed points for sign-off's drop analysis, to go under [power] of the sign-off configuration
+power-sources: floorplan
+	env $(FLOW_ENV) SOURCES_FILE=$(BUILD)/floorplan/power_sources.toml $(PNR_SCRIPT) $(ROOT)/flow/power_sources.tcl \
+	  > $(BUILD)/floorplan/power_sources.log 2>&1
+	cat $(BUILD)/floorplan/power_sources.toml
 
 picture: place
 	mkdir -p $(BUILD)/pictures
