@@ -37,10 +37,11 @@ module fba_tb_ahb (
     $display("ERROR: %0t ahb: %s", $time, message);
   endfunction
 
+  // Inputs change 100 ps after the edge, so that no clock derived from hclk can race them.
   task automatic idle();
-    hsel   <= 1'b0;
-    htrans <= IDLE;
-    hwrite <= 1'b0;
+    hsel   = 1'b0;
+    htrans = IDLE;
+    hwrite = 1'b0;
   endtask
 
   // One transfer, started right after a rising edge of hclk and ended right after
@@ -56,11 +57,12 @@ module fba_tb_ahb (
     rdata = '0;
 
     // address phase
-    hsel   <= 1'b1;
-    haddr  <= addr;
-    htrans <= NONSEQ;
-    hwrite <= write;
-    hsize  <= size;
+    #0.1;
+    hsel   = 1'b1;
+    haddr  = addr;
+    htrans = NONSEQ;
+    hwrite = write;
+    hsize  = size;
     waits = 0;
     forever begin
       @(negedge hclk);
@@ -82,9 +84,10 @@ module fba_tb_ahb (
     @(posedge hclk);
 
     // data phase
+    #0.1;
     idle();
     if (write)
-      hwdata <= wdata;
+      hwdata = wdata;
     error_first = 0;
     waits = 0;
     forever begin
