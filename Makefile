@@ -103,7 +103,7 @@ check-floorplan: place
 	  status=$$?; grep "^check:" $(EXPORT)/check_place.log; \
 	  if grep -E "STA-[0-9]+.*(not found|matches nothing)" $(EXPORT)/check_place.log; then status=1; fi; exit $$status
 	python3 scripts/check_floorplan.py --def $(EXPORT)/fba_placed.def --floorplan $(BUILD)/floorplan/floorplan.json \
-	  --config flow/config.mk --limits signoff/fba.limits.toml
+	  --config flow/config.mk --limits signoff/fba.limits.toml --lef $(PLATFORM_LEFS)
 
 # Slack, skew and area of one stage (make report STAGE=4_cts)
 STAGE ?= 3_place
