@@ -31,3 +31,8 @@ EQUIV_INPUTS = $(ROOT)/tools/eqcheck.sh
 define equiv-run
 $(ROOT)/tools/eqcheck.sh $(1) $(BUILD)/eqcheck $(BUILD)/synth/rtl "$$(cat $(BUILD)/synth/rtl/files)" $(THREADS)
 endef
+
+# Every tool above must be installed
+.PHONY: check-tools
+check-tools:
+	@for tool in gatesyn laypnr eqcheck openroad; do command -v $$tool > /dev/null || { echo "missing $$tool"; exit 1; }; done
