@@ -23,7 +23,7 @@ antenna violations                          0
 area, utilization          48,244 um2, 59%  46,374 um2, 62%
 =========================  ===============  ==================
 
-The routed figures come from ``make report STAGE=5_route`` (laypnr, platform extraction rules, both
+The routed figures come from ``make report STAGE=5_route`` (the layout tool, platform extraction rules, both
 corners, the functional SDC with the tree built), not from sign-off, and the SRAM arcs are typical-only
 estimates. The clock tree of this run reached 329 to 349 ps of insertion with 20 ps of skew. The SRAM
 clock pins found no free leaf near the warp tiles, because the warp's flops all sit behind clock gates, so

@@ -16,7 +16,7 @@ The first check of the placed layout found the spare cells off the supplies::
 The spares are created after the grid, and ``global_connect`` was not run again. It now is, after the
 spares and after the repairs that follow the tree. After that the placed layout passes its constraint
 check (``check_setup`` clean, every supply pin connected, macros fixed, legal and apart) and the floorplan
-and scan check, and eqcheck proves the placed netlist equal to its RTL in a minute.
+and scan check, and the equivalence check proves the placed netlist equal to its RTL in a minute.
 
 The clock tree was then built on run 5's placement, with the SRAM clock pins set aside and hung on the
 nearest free leaf afterwards (4 to 49 um away). From the builder's log::
