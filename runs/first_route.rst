@@ -1,10 +1,8 @@
 First route of the full netlist
 ===============================
 
-The first global route stopped at pin access::
-
-    [WARNING DRT-0074] No access point for PIN/hclk.
-    [ERROR DRT-0073] No access point for PIN/clk. 2 pins have none.
+The first global route stopped at pin access: the router found no access point for the ``clk`` and
+``hclk`` pins (DRT-0073).
 
 ``clk`` and ``hclk`` are placed by hand on M6, and their shapes were centred on the die edge, half outside
 it and off the M6 tracks. They are now placed with ``place_pin -force_to_die_boundary``, which puts them on

@@ -2,10 +2,8 @@ Power grid: M8 straps joined to M5
 ==================================
 
 The first floorplan stopped in the grid step with ``PDN-0179 Unable to repair all channels``, after a
-warning that the whole core was a remaining channel on M6::
-
-    [WARNING PDN-0178] Remaining channel (2.1600, 2.1510) - (239.7600, 151.2090) on M6 for nets: VDD, VSS
-    [WARNING PSM-9098] Cut off from the main part of net VDD: 1 part(s) with 4850 cell and 8 block pins.
+warning that the whole core was a remaining channel on M6 (PDN-0178), and every cell and SRAM lay in a
+part of the supply nets that did not reach the pins.
 
 The grid joined M6 to M8, but on asap7 both run east to west, so the two sets of straps never cross and
 no via stack is made. Everything below M8 was therefore cut off from the M9 pins. We now drop the M8 straps

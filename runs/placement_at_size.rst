@@ -19,11 +19,9 @@ check (``check_setup`` clean, every supply pin connected, macros fixed, legal an
 and scan check, and the equivalence check proves the placed netlist equal to its RTL in a minute.
 
 The clock tree was then built on run 5's placement, with the SRAM clock pins set aside and hung on the
-nearest free leaf afterwards (4 to 49 um away). From the builder's log::
-
-    [INFO CTS-0901]  Latency 343.0 - 365.2 ps, skew 22.2 ps, largest slew at a register 36.1 ps
-    [INFO CTS-0901]  Latency 207.2 - 214.7 ps, skew 7.5 ps (hclk)
-    [WARNING CTS-0928] By the timer the registers of clk lie 75.3 ps apart, over all ways and edges, derates included.
+nearest free leaf afterwards (4 to 49 um away). The builder reported 343 to 365 ps of insertion on ``clk``
+with 22 ps of skew and a largest register clock slew of 36 ps, 207 to 215 ps on ``hclk`` with 8 ps, and a
+spread of 75 ps between the ``clk`` registers by the timer, derates included.
 
 ====================  ===================  ===================
                       placed (run 5)       after tree (run 5)

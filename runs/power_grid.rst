@@ -10,10 +10,8 @@ slow corner, far above what the workload will show)::
     Percentage drop  : 27.59 %
 
 The M5 and M6 straps stood every 10.8 um, twice the stock pitch, so each 18 nm M2 rail carried its cells'
-current for up to 5 um each way. Halving both pitches cut VSS off entirely::
-
-    [WARNING PSM-9098] Cut off from the main part of net VSS: 1 part(s) with 428402 cell and 8 block pins.
-    [ERROR PSM-0069] Check connectivity failed on VSS.
+current for up to 5 um each way. Halving both pitches cut VSS off entirely: every cell and all eight SRAMs lay in a part of the net that
+did not reach its pins, and the final report stopped on the connectivity check (PSM-0069).
 
 M8 reaches the lower grid through via stacks on the M5 straps, and at a 5.4 um pitch the M6 VDD straps
 cover the spots where those stacks would pass to the VSS straps, so pdngen leaves them out without an error.
