@@ -6,8 +6,8 @@ skeletons (46,778 cells, 15,422 registers). It reached detailed placement at 56%
 worst slack of -218 ps, and showed two faults of ours rather than of the RTL.
 
 Flops had become RVT. Synthesis maps every register to an LVT ``DFFHQNx1``, but the floorplan step's repair
-swapped 19,649 instances to RVT where slack allowed (``RSZ-0051 Resized 26790 instances: 7141 up, 0 up
-match, 0 down, 19649 VT``), and the scan swap kept each flop's Vt. The placed netlist had 14,662
+swapped 19,649 instances to another Vt where slack allowed, flops included, and the scan swap kept each
+flop's Vt. The placed netlist had 14,662
 ``SDFHx1_ASAP7_75t_R`` against 689 LVT. The plan counts on LVT clock-to-output (about 82 ps against
 110 ps), so the scan swap now always takes the LVT ``SDFH`` of the same drive.
 
