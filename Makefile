@@ -76,8 +76,12 @@ views: final
 	@$(STAMP) $(STAMPS)/views --inputs $(STAMPS)/final constraints/fba_func.sdc \
 	  --outputs $(BUILD)/views/fba.gds -- $(MAKE) --no-print-directory stage-views
 
+# The timing views are written without the ports' driving cells, which the model would count into every arc
+# and which name the slow library that the fast session lacks.
 stage-views:
 	mkdir -p $(BUILD)/views
+	cp $(RESULTS)/6_final.sdc $(BUILD)/views/6_final_with_drivers.sdc
+	sed -i '/^set_driving_cell/d' $(RESULTS)/6_final.sdc
 	$(FLOW) do-generate_abstract CORNERS=slow
 	cp $(RESULTS)/fba.lef $(BUILD)/views/fba.lef
 	cp $(RESULTS)/fba_slow.lib $(BUILD)/views/fba_slow.lib
@@ -87,6 +91,7 @@ stage-views:
 	cp $(RESULTS)/6_final.v $(BUILD)/views/fba.v
 	cp $(RESULTS)/6_final.spef $(BUILD)/views/fba.spef
 	cp constraints/fba_func.sdc $(BUILD)/views/fba.sdc
+	cp $(BUILD)/views/6_final_with_drivers.sdc $(RESULTS)/6_final.sdc
 
 # Checks of the placed layout
 eqcheck: place
