@@ -77,7 +77,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stress",
+      "+test=warp_range",
+      "+test=odd_sizes",
+      "+test=fit_fail",
+      "+test=border",
+      "+test=fit_reset",
+      "+test=reset_core",
+      "+test=reset_fabric +verilator+rand+reset+2 +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -57,8 +57,9 @@ module fba_tb;
   localparam int NO_OUTPUT   = 1 << 8;
   localparam int NO_TRAFFIC  = 1 << 9;
 
-  // matcher default, for the cycle count per grid point
-  localparam int CANDIDATES = 16;
+  // candidate offsets per cycle of the block, for the cycle count per grid point
+  localparam int CANDIDATES = 8;
+  localparam int copy_reads [3] = '{44, 43, 43};
 
   // memory and plane slots; bases avoid 4 KB alignment on purpose
   localparam logic [31:0] MEM_BASE = 32'h6000_0000;
@@ -164,18 +165,49 @@ module fba_tb;
   logic         irq;
   logic [15:0]  scan_out;
 
+  // Inputs reach the block 50 ps after the bench drives them, as from a real flop, so that
+  // flops behind the block's clock gates never see a value that changed on their own edge.
+  logic          rst_n_in;
+  logic          hresetn_in;
+  logic          ahb_hready_in;
+  logic          m_axi_arready_in;
+  logic [1:0]    m_axi_rid_in;
+  logic [255:0]  m_axi_rdata_in;
+  logic [1:0]    m_axi_rresp_in;
+  logic          m_axi_rlast_in;
+  logic          m_axi_rvalid_in;
+  logic          m_axi_awready_in;
+  logic          m_axi_wready_in;
+  logic [1:0]    m_axi_bid_in;
+  logic [1:0]    m_axi_bresp_in;
+  logic          m_axi_bvalid_in;
+  assign #0.05 rst_n_in = rst_n;
+  assign #0.05 hresetn_in = hresetn;
+  assign #0.05 ahb_hready_in = ahb_hreadyout;
+  assign #0.05 m_axi_arready_in = m_axi_arready;
+  assign #0.05 m_axi_rid_in = m_axi_rid;
+  assign #0.05 m_axi_rdata_in = m_axi_rdata;
+  assign #0.05 m_axi_rresp_in = m_axi_rresp;
+  assign #0.05 m_axi_rlast_in = m_axi_rlast;
+  assign #0.05 m_axi_rvalid_in = m_axi_rvalid;
+  assign #0.05 m_axi_awready_in = m_axi_awready;
+  assign #0.05 m_axi_wready_in = m_axi_wready;
+  assign #0.05 m_axi_bid_in = m_axi_bid;
+  assign #0.05 m_axi_bresp_in = m_axi_bresp;
+  assign #0.05 m_axi_bvalid_in = m_axi_bvalid;
+
   fba dut (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n_in),
     .hclk          (hclk),
-    .hresetn       (hresetn),
+    .hresetn       (hresetn_in),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
     .ahb_hwrite    (ahb_hwrite),
     .ahb_hsize     (ahb_hsize),
     .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hreadyout),
+    .ahb_hready    (ahb_hready_in),
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
@@ -185,12 +217,12 @@ module fba_tb;
     .m_axi_arsize  (m_axi_arsize),
     .m_axi_arburst (m_axi_arburst),
     .m_axi_arvalid (m_axi_arvalid),
-    .m_axi_arready (m_axi_arready),
-    .m_axi_rid     (m_axi_rid),
-    .m_axi_rdata   (m_axi_rdata),
-    .m_axi_rresp   (m_axi_rresp),
-    .m_axi_rlast   (m_axi_rlast),
-    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_arready (m_axi_arready_in),
+    .m_axi_rid     (m_axi_rid_in),
+    .m_axi_rdata   (m_axi_rdata_in),
+    .m_axi_rresp   (m_axi_rresp_in),
+    .m_axi_rlast   (m_axi_rlast_in),
+    .m_axi_rvalid  (m_axi_rvalid_in),
     .m_axi_rready  (m_axi_rready),
     .m_axi_awid    (m_axi_awid),
     .m_axi_awaddr  (m_axi_awaddr),
@@ -198,15 +230,15 @@ module fba_tb;
     .m_axi_awsize  (m_axi_awsize),
     .m_axi_awburst (m_axi_awburst),
     .m_axi_awvalid (m_axi_awvalid),
-    .m_axi_awready (m_axi_awready),
+    .m_axi_awready (m_axi_awready_in),
     .m_axi_wdata   (m_axi_wdata),
     .m_axi_wstrb   (m_axi_wstrb),
     .m_axi_wlast   (m_axi_wlast),
     .m_axi_wvalid  (m_axi_wvalid),
-    .m_axi_wready  (m_axi_wready),
-    .m_axi_bid     (m_axi_bid),
-    .m_axi_bresp   (m_axi_bresp),
-    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_wready  (m_axi_wready_in),
+    .m_axi_bid     (m_axi_bid_in),
+    .m_axi_bresp   (m_axi_bresp_in),
+    .m_axi_bvalid  (m_axi_bvalid_in),
     .m_axi_bready  (m_axi_bready),
     .irq           (irq),
     .scan_en       (1'b0),
@@ -231,7 +263,7 @@ module fba_tb;
 
   fba_tb_axi_mem #(.BASE(MEM_BASE), .BEATS(MEM_BEATS)) u_mem (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (rst_n_in),
     .arid    (m_axi_arid),
     .araddr  (m_axi_araddr),
     .arlen   (m_axi_arlen),
@@ -663,23 +695,33 @@ module fba_tb;
 
   // matching engine: a pass reading w words a row over s steps
   function automatic int pass_cycles(int words, int steps);
-    return 16 * (words + 1) + 16 * steps + 1 + words + (steps > 16 ? words : 0);
+    return 16 * words + 16 * steps + 1 + words + (steps > 16 ? words : 0);
   endfunction
 
-  // mean cycles a grid point: coarse task, fine task (43, 44, 43 block reads in turn), an idle cycle after each
+  // mean cycles a grid point: coarse task (its block copy of 44, 43, 43 reads in turn overlaps
+  // the first ring fill), fine task (43, 44, 43 block reads in turn), an idle cycle after each
   function automatic real point_cycles();
     int coarse;
     int fine;
+    int first_words;
+    real copy_excess;
     coarse = 0;
+    first_words = 0;
     for (int offset = 0; offset < 32; offset += CANDIDATES) begin
       int last;
       last = offset + CANDIDATES + 14 < 46 ? offset + CANDIDATES + 14 : 46;
+      if (offset == 0)
+        first_words = last / 12 - offset / 12 + 1;
       coarse += pass_cycles(last / 12 - offset / 12 + 1, 32);
     end
+    copy_excess = 0.0;
+    foreach (copy_reads[slot])
+      if (copy_reads[slot] > 16 * first_words)
+        copy_excess += real'(copy_reads[slot] - 16 * first_words) / 3.0;
     fine = 35;
     for (int offset = 0; offset < 9; offset += CANDIDATES)
       fine += pass_cycles(2, 9);
-    return real'(coarse) + real'(fine) + 130.0 / 3.0 + 2.0;
+    return real'(coarse) + copy_excess + real'(fine) + 130.0 / 3.0 + 2.0;
   endfunction
 
   // workload: REF, then ALIGN of the 256x256 capture at 200 cycles of read latency
@@ -703,11 +745,12 @@ module fba_tb;
     check_rate("pass 1", pyr_pixels, pyr_cycles);
     check_rate("pass 2", warp_pixels, warp_cycles);
 
-    // Matching must take the engine's cycles a point, plus one read latency and 110 cycles
-    // for the first loads and the last point, within 1%.
+    // Matching must take the engine's cycles a point, plus 110 cycles for the first loads
+    // and the last point, within 1%. A coarse window may still be loading when the fine
+    // search before it ends, so each point may also wait up to one read latency.
     points = exp_words[EXP_POINTS];
     per_point = real'(match_cycles) / points;
-    limit = longint'($ceil((points * point_cycles() + read_latency + 110) * 1.01));
+    limit = longint'($ceil((points * (point_cycles() + read_latency) + 110) * 1.01));
     $display("matching: %0d cycles for %0d points, %0.1f a point; engine %0.1f a point, limit %0d in all",
              match_cycles, points, per_point, point_cycles(), limit);
     if (match_cycles < points * point_cycles() || match_cycles > limit)
@@ -991,7 +1034,7 @@ module fba_tb;
     clk_stopped = 1'b1;
     #(3.0 * period_ns);
     rst_n = 1'b0;
-    #0.01;
+    #0.1;
     if (m_axi_arvalid || m_axi_rready || m_axi_awvalid || m_axi_wvalid || m_axi_bready)
       fail("AXI valid or ready high in rst_n with the clock stopped");
     #5.0;
