@@ -25,8 +25,8 @@ a budget would likely be missed or a large rework would follow.
      - Each bank keeps the current and next word of each row and plane in
        flops and is read only at word crossings; refill writes wait for free
        slots
-     - bench run ``test=worst`` (worst supported model, 4.0 px/cycle);
-       tile-release assertion in the warp
+     - bench run ``test=warp_range`` (extreme supported models at 4.0
+       px/cycle); row-release assertions in the warp's unit bench
    * - R2
      - A 128-pixel strip row needs 17 evaluations; at one every two cycles the
        warp reaches 3.76 px/cycle
@@ -40,7 +40,8 @@ a budget would likely be missed or a large rework would follow.
      - medium
      - 32 outstanding bursts, room reserved in the destination before a
        request
-     - ``test=stress`` (600 cycles of read latency, 4.0 in both passes)
+     - ``test=stress`` (600 cycles of read latency, 4.0 in both passes);
+       AXI unit bench (32-burst limit)
    * - R4
      - One shared 8-beat write buffer deadlocks with luma and chroma bursts
        half full; early AW stalls the warp on every WREADY stall
@@ -54,8 +55,8 @@ a budget would likely be missed or a large rework would follow.
      - medium
      - Four raw rows, five-sample column sums, four columns held and one
        taken per output, odd outputs dropped; L2 keeps 8 words of partial sums
-     - ``test=odd`` (bit-exact L1 and L2 on odd sizes); line-store access
-       assertion in the pyramid
+     - ``test=odd_sizes`` (bit-exact L1 and L2 on 100x68 and 68x76);
+       line-store access assertion in the pyramid
    * - R6
      - A write in the first cycle after ``hresetn`` is released is answered
        OKAY and lost; a START in the window before the core sees its reset is
@@ -63,14 +64,14 @@ a budget would likely be missed or a large rework would follow.
      - high
      - Each reset used directly as its domain's synchronous reset; START ends
        only on the core's acknowledge or with ERROR
-     - ``test=resets``
+     - ``test=reset_core`` and ``test=reset_fabric``
    * - R7
      - ``rst_n`` falls after an edge while RVALID and RREADY are high, and a
        beat is taken in reset
      - high
      - Every AXI valid and ready ANDed with ``rst_n`` after its flop
-     - ``test=resets`` (no handshake while ``rst_n`` is low, clock stopped
-       too)
+     - ``test=reset_core`` (no handshake while ``rst_n`` is low, clock
+       stopped too)
    * - R8
      - No valid point, one point, or all points at one radius give a zero
        determinant, and the divider returns all ones
@@ -78,7 +79,7 @@ a budget would likely be missed or a large rework would follow.
      - Minimum point count, determinant against a fraction of the diagonal
        product, parameter range check, fit-failed status, no warp after a
        failed fit
-     - ``test=fitfail``
+     - ``test=fit_fail``
    * - R9
      - A coarse window at the plane's border reads outside the plane
      - high
@@ -88,28 +89,30 @@ a budget would likely be missed or a large rework would follow.
      - A clock gate closes in reset and the flops behind it are never reset
      - medium
      - Every clock gate held open while its domain's reset is asserted
-     - four-state simulation from an all-unknown start; ``test=resets``
-       (reset in the middle of a fit)
+     - four-state reset check from an all-unknown start (own checks);
+       ``test=fit_reset`` (reset in the middle of a fit)
    * - R11
      - ``u_ref`` returns 6 samples a cycle, so a 16-sample block row needs
        3.3 reads and a grid point about 4,050 cycles
      - high
      - 16x16 block register loaded before each search
-     - matching cycles per point printed by the bench and held to the
-       matcher section's formula
+     - ``test=workload`` prints the matching cycles per point and holds them
+       to the matcher section's formula
    * - R12
      - A west-fed trunk puts the eastern leaves 105 to 135 ps behind the
        western ones
      - high
      - Balanced tree from the pin with the clock wire RC of its layer, large
        buffers, gated nets balanced, macro clock pins hung after
-     - own insertion and skew script at every corner; sign-off ``clocks``
+     - own insertion and skew script at every corner (not yet run on the
+       flow's tree); sign-off ``clocks`` not run yet
    * - R13
      - 700 ps of logic with RVT flops leaves -24 ps of slack, below the ECO's
        25 ps
      - medium
      - LVT flops and clock buffers, at most 650 ps of logic and wire a stage
-     - placed timing of the trial netlist per stage; sign-off setup slack
+     - placed timing of the trial netlist (runs/); sign-off setup slack
+       not run yet
    * - S1
      - Blocks on sky or defocused background give a flat SAD surface; the
        minimum falls at a random offset and passes the SAD threshold, so
@@ -117,8 +120,8 @@ a budget would likely be missed or a large rework would follow.
      - high
      - Texture sums of the reference block (horizontal and vertical neighbour
        differences) against a programmable minimum; a flat block is invalid
-     - ``test=fitfail`` (texture minimum); matcher unit bench with flat
-       blocks
+     - ``test=fit_fail`` (no valid point through the texture minimum);
+       matcher unit bench with flat blocks
    * - S2
      - After a NoC stall, 32 one-beat reference bursts arrive back to back
        while ``u_ref`` stores 6 samples a cycle; RREADY stays high and data is
@@ -133,8 +136,8 @@ a budget would likely be missed or a large rework would follow.
      - high
      - Each reset synchronizer output passes an ``fba_sync`` in the receiving
        domain before use
-     - ``test=resets`` (START in each cycle around ``rst_n``); sign-off
-       ``crossings``
+     - ``test=reset_core`` (START at 32 offsets around ``rst_n``); control
+       unit bench; sign-off ``crossings`` not run yet
    * - S4
      - Held tap words make the 9-cycle rule unreachable: a held word is last
        used 6 cycles after its read, leaving two cycles for the tap and the
@@ -142,11 +145,13 @@ a budget would likely be missed or a large rework would follow.
      - high
      - See the warp section: the held words are re-read so that the
        bilinear pipeline has its stages within the rule
-     - tile-release assertion in the warp; ``test=worst``
+     - row-release and word-age assertions in the warp's unit bench;
+       ``test=warp_range``
    * - S5
      - A WARP job with an out-of-range model needs more source rows than the
        tile store holds, and the warp and refill wait for each other forever
      - high
      - Range and norm check in the control unit before every warp, WARP jobs
        included; RANGE_ERROR and the interrupt instead of a warp
-     - ``test=fitfail`` (WARP with an out-of-range model)
+     - ``test=warp_range`` (five WARP jobs refused with RANGE_ERROR);
+       control unit bench (every range bound)

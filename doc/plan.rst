@@ -124,6 +124,42 @@ no scan access.
 
 .. include:: units/control.rst
 
+.. include:: units/verification.rst
+
+Size and the matcher's width
+----------------------------
+
+The plan estimated about 67,000 cells at 16 candidate offsets per cycle and set
+CANDIDATES to the value, within 8 to 24, whose total comes nearest 50,000.
+Synthesis counts far more. Each unit synthesized alone at the slow corner gave
+these figures (registers kept, scan flops not yet swapped in):
+
+====================  ========  ==========
+unit                  planned   synthesized
+====================  ========  ==========
+``fba_match`` (8)     16,000    31,970
+``fba_match`` (16)    26,600    42,662
+``fba_warp`` with     16,000    77,212
+``fba_coord``
+``fba_axi_rd``,       10,500    15,141
+``fba_axi_wr``
+``fba_pyr``           6,500     14,681
+``fba_fit``           4,000     5,943
+``fba_regs``,         3,000     7,216
+``fba_cdc``,
+``fba_ctrl``
+====================  ========  ==========
+
+So CANDIDATES is 8, the smallest value, and the whole block synthesizes to
+148,399 cells flat. That is far from 50,000 at any value, so the planned size is
+corrected to the count instead of padding or cutting the design. The matcher at
+8 takes 2,682 cycles a grid point, and the 12 MP projection stays under 7 M
+cycles (see Throughput). The main excess is the warp: it holds copies of the
+tile words that a group needs in flops (5,760 flops) and selects every tap from
+48 lanes, because the four single-port banks must serve luma, chroma and refill
+without a bubble. Every flop also costs an inverter, because the kit's scan
+flops have only an inverted output.
+
 Throughput
 ----------
 
@@ -166,15 +202,15 @@ timing into and out of them carries a 10% derate, and power and timing figures
 that rest on them are estimates. The project writes its own simulation models
 (``sim/``): the kit's models OR their writes and one macro ships no model.
 
-=====================  ================  ========  ============================================
-instance               macro             size      content
-=====================  ================  ========  ============================================
-``u_pyr.u_line``       fakeram7_64x256   64x256    four raw rows of a strip, L2 partial sums
-``u_match.u_ref``      fakeram_256x64    256x64    six reference blocks
-``u_match.u_win0/1``   fakeram_256x128   256x128   one 48x48 search window each; the
-                                                   pyramid's input FIFO in pass 1
-``u_warp.u_tile00-11`` fakeram_256x128   256x128   source tile, banked by row and column parity
-=====================  ================  ========  ============================================
+======================  ================  ========  ============================================
+instance                macro             size      content
+======================  ================  ========  ============================================
+``u_pyr.u_line``        fakeram7_64x256   64x256    four raw rows of a strip, L2 partial sums
+``u_match.u_ref``       fakeram_256x64    256x64    six reference blocks
+``u_match.u_win0/1``    fakeram_256x128   256x128   one 48x48 search window each; the
+                                                    pyramid's input FIFO in pass 1
+``u_warp.u_tile00-11``  fakeram_256x128   256x128   source tile, banked by row and column parity
+======================  ================  ========  ============================================
 
 Clocks, resets, modes and test
 ------------------------------
@@ -210,13 +246,16 @@ Floorplan
 The outline is a rectangle of 1.6 to 1. Utilization is counted as the flow
 counts it: standard-cell area (scan flops included) plus macro area, over core
 area. The macros take 10,685 um2 (six 16.72 x 84 um, one 16.72 x 42 um and one
-33.25 x 46.8 um). With about 8,300 um2 of cells at 54%, the core is about
-35,200 um2, or 237 x 148 um. The outline is fixed at RTL freeze from the
-measured cell area.
+33.25 x 46.8 um). The plan assumed about 8,300 um2 of cells, which at 54% gave
+a core of about 35,200 um2, or 237 x 148 um. The trial netlist's cells take
+about 27,600 um2 after placement, so the flow sizes the core from the
+synthesized area at the starting utilization and the 1.6:1 aspect: 337 x 210
+um. The outline is fixed at RTL freeze from the measured cell area, and the
+coordinates in the table below scale with it.
 
-================  ===============================================================
+================  ======================================================================
 region            contents
-================  ===============================================================
+================  ======================================================================
 west edge pins    AHB-Lite, resets, ``irq`` and scan above ``u_win1`` (y > 90 um);
                   ``clk`` and ``hclk`` near the middle of the edge, on a layer above
                   the macros' obstructions
@@ -232,7 +271,7 @@ north band        register slave, crossings and control at the west; read master
                   pyramid and ``u_line`` (pins west, 10 um clear of the north
                   edge) in the middle; coordinate generator, bilinear and write
                   master at the east; fitter near the control
-================  ===============================================================
+================  ======================================================================
 
 Macros keep 2 um halos and at least 8 um pin channels, lie on the
 manufacturing grid and use only R0 and MY, because the fakeram pins are on one
