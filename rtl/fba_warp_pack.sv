@@ -61,8 +61,15 @@ module fba_warp_pack #(
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid)
-      partial[40 * in_index[1:0] +: 40] <= in_data;
+    if (in_valid) begin
+      case (in_index[1:0])
+        2'd0: partial[39:0] <= in_data;
+        2'd1: partial[79:40] <= in_data;
+        2'd2: partial[119:80] <= in_data;
+        default: begin
+        end
+      endcase
+    end
   end
 
   // beat queue
