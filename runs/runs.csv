@@ -7,3 +7,4 @@ run,record,cells,registers,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 5,placement_at_size.rst,187193,49997,cts,-96.9,-113174,1.1,,,48244,0.59
 6,first_route.rst,156189,47355,route,-78.1,-23230,2.2,8 tracks (global route),0,46374,0.62
 7,power_grid.rst,148399,44902,final,-90.9,-28981,4.8,,0,43212,0.61
+8,integration.rst,148399,44898,place,-214.3,-152900,-8.4,,,39733,0.56
