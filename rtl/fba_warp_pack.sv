@@ -29,7 +29,7 @@ module fba_warp_pack #(
   logic [31:0] row_addr;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (start) begin
       strip_addr <= base;
       row_addr <= base;
     end else if (in_valid && in_last_group) begin

@@ -199,10 +199,6 @@ module fba_warp_plan
   logic        last_group;
   logic signed [23:0] head0_ys;
   logic signed [23:0] head1_ys;
-  logic signed [24:0] step_xs;
-  logic signed [24:0] step_ys;
-  logic signed [26:0] triple_xs;
-  logic signed [26:0] triple_ys;
   logic signed [23:0] pair_min;
 
   assign row_groups = group_count(group_strip, width);
@@ -274,20 +270,12 @@ module fba_warp_plan
       left_ys <= head0_ys;
       right_xs <= head1[47:24];
       right_ys <= head1_ys;
-      step_xs <= 25'($signed(head1[47:24])) - 25'($signed(head0[47:24]));
-      step_ys <= 25'(head1_ys) - 25'(head0_ys);
-      triple_xs <= 27'sd3 * (27'($signed(head1[47:24])) - 27'($signed(head0[47:24])));
-      triple_ys <= 27'sd3 * (27'(head1_ys) - 27'(head0_ys));
       row_min <= pair_min;
     end else if (pops == 2'd1) begin
       left_xs <= right_xs;
       left_ys <= right_ys;
       right_xs <= head0[47:24];
       right_ys <= head0_ys;
-      step_xs <= 25'($signed(head0[47:24])) - 25'(right_xs);
-      step_ys <= 25'(head0_ys) - 25'(right_ys);
-      triple_xs <= 27'sd3 * (27'($signed(head0[47:24])) - 27'(right_xs));
-      triple_ys <= 27'sd3 * (27'(head0_ys) - 27'(right_ys));
       row_min <= head0_ys < row_min ? head0_ys : row_min;
     end
     if (emit && last_group)
@@ -324,32 +312,28 @@ module fba_warp_plan
       p0_valid <= emit;
   end
 
+  // Position n = 4 g + i of the pair is left + floor(n (right - left) / 8), formed as
+  // ((8 - n) left + n right) / 8 so that no difference waits for the pop. The
+  // stage loads whenever the front advances, and p0_valid marks a real group.
   always_ff @(posedge gclk) begin
-    if (emit) begin
-      p0_flags <= '{strip_bit: group_strip[0], first_strip: group_strip == 6'd0,
-                    first_group: group_index == 5'd0, last_group: last_group,
-                    first_row: group_row == 12'd0, last_row: group_row == 12'(height - 13'd1),
-                    last_pair_row: group_row == 12'(height - 13'd2),
-                    last_strip: group_strip == strips - 6'd1, even_row: !group_row[0],
-                    index: group_index};
-      p0_min <= previous_min;
-      // eight times the position, then one shift: left + floor(step * (4 g + i) / 8)
-      for (int i = 0; i < 4; i++) begin
-        logic signed [27:0] part_xs;
-        logic signed [27:0] part_ys;
-        logic signed [27:0] sum_xs;
-        logic signed [27:0] sum_ys;
-        case (i)
-          0: begin part_xs = '0; part_ys = '0; end
-          1: begin part_xs = 28'(step_xs); part_ys = 28'(step_ys); end
-          2: begin part_xs = 28'(step_xs) <<< 1; part_ys = 28'(step_ys) <<< 1; end
-          default: begin part_xs = 28'(triple_xs); part_ys = 28'(triple_ys); end
-        endcase
-        sum_xs = (28'(left_xs) <<< 3) + part_xs + (group_index[0] ? 28'(step_xs) <<< 2 : 28'sd0);
-        sum_ys = (28'(left_ys) <<< 3) + part_ys + (group_index[0] ? 28'(step_ys) <<< 2 : 28'sd0);
-        p0_xs[i] <= 24'(sum_xs >>> 3);
-        p0_ys[i] <= 24'(sum_ys >>> 3);
-      end
+    p0_flags <= '{strip_bit: group_strip[0], first_strip: group_strip == 6'd0,
+                  first_group: group_index == 5'd0, last_group: last_group,
+                  first_row: group_row == 12'd0, last_row: group_row == 12'(height - 13'd1),
+                  last_pair_row: group_row == 12'(height - 13'd2),
+                  last_strip: group_strip == strips - 6'd1, even_row: !group_row[0],
+                  index: group_index};
+    p0_min <= previous_min;
+    for (int i = 0; i < 4; i++) begin
+      logic signed [27:0] even_xs;
+      logic signed [27:0] even_ys;
+      logic signed [27:0] odd_xs;
+      logic signed [27:0] odd_ys;
+      even_xs = 28'(left_xs) * 28'sd8 - 28'(left_xs) * 28'(i) + 28'(right_xs) * 28'(i);
+      even_ys = 28'(left_ys) * 28'sd8 - 28'(left_ys) * 28'(i) + 28'(right_ys) * 28'(i);
+      odd_xs = 28'(left_xs) * 28'(4 - i) + 28'(right_xs) * 28'(4 + i);
+      odd_ys = 28'(left_ys) * 28'(4 - i) + 28'(right_ys) * 28'(4 + i);
+      p0_xs[i] <= 24'((group_index[0] ? odd_xs : even_xs) >>> 3);
+      p0_ys[i] <= 24'((group_index[0] ? odd_ys : even_ys) >>> 3);
     end
   end
 

@@ -10,7 +10,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..', '..')
 sys.path.insert(0, os.path.join(ROOT, 'model'))
 from fba_model.warp import warp  # noqa: E402
 
-BUILD = os.path.join(ROOT, 'build', 'unit', 'warp')
+BUILD = os.environ.get('WARP_BUILD', os.path.join(ROOT, 'build', 'unit', 'warp'))
 ONE = 1 << 24
 
 # name, width, height, model, centre, norm, latency, gap %, stall %
