@@ -75,10 +75,12 @@ module fba_warp_plan
   logic [4:0]  eval_points;
   logic [5:0]  eval_groups;
   logic [1:0]  pops;
+  logic [3:0]  used_after_grant;
 
   assign eval_groups = group_count(eval_strip, width);
   assign eval_points = 5'((eval_groups - 6'd1) >> 1) + 5'd2;
   assign eval_valid = !eval_done && eval_used < 4'd8;
+  assign used_after_grant = eval_used + 4'(eval_valid && eval_grant);
   assign eval_x = {eval_strip, 7'b0} + {5'b0, eval_point, 3'b0};
   assign eval_y = {1'b0, eval_row};
 
@@ -96,7 +98,11 @@ module fba_warp_plan
       eval_done <= 1'b0;
       eval_used <= '0;
     end else begin
-      eval_used <= eval_used + 4'(eval_valid && eval_grant) - 4'(pops);
+      case (pops)
+        2'd0: eval_used <= used_after_grant;
+        2'd1: eval_used <= used_after_grant - 4'd1;
+        default: eval_used <= used_after_grant - 4'd2;
+      endcase
       if (eval_valid && eval_grant) begin
         if (eval_point == eval_points - 5'd1) begin
           eval_point <= '0;
@@ -134,9 +140,21 @@ module fba_warp_plan
       result_count <= '0;
     end else begin
       result_write <= result_write + 3'(result_valid);
-      result_read <= result_read + 3'(pops);
-      result_after <= result_after + 3'(pops);
-      result_count <= result_count + 4'(result_valid) - 4'(pops);
+      case (pops)
+        2'd0: begin
+          result_count <= result_count + 4'(result_valid);
+        end
+        2'd1: begin
+          result_read <= result_read + 3'd1;
+          result_after <= result_after + 3'd1;
+          result_count <= result_count + 4'(result_valid) - 4'd1;
+        end
+        default: begin
+          result_read <= result_read + 3'd2;
+          result_after <= result_after + 3'd2;
+          result_count <= result_count + 4'(result_valid) - 4'd2;
+        end
+      endcase
     end
   end
 
@@ -381,6 +399,9 @@ module fba_warp_plan
   logic [1:0][6:0]  p1_ccol1;
   logic [1:0][7:0]  p1_cfx;
   logic [1:0][7:0]  p1_cfy;
+  logic [3:0][11:0] base_row;
+  logic [3:0][7:0]  base_seq;
+  logic [3:0][4:0]  base_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start)
@@ -392,6 +413,13 @@ module fba_warp_plan
   always_ff @(posedge gclk) begin
     p1_flags <= p0_flags;
     p1_min <= p0_min;
+    for (int r = 0; r < 4; r++) begin
+      logic [11:0] first;
+      first = r < 2 ? p0_info[97:86] : {1'b0, p0_info[73:63]};
+      base_row[r] <= first + 12'(first[0] ^ r[0]);
+      base_seq[r] <= p0_info[20 + 8*r +: 8];
+      base_slot[r] <= p0_info[5*r +: 5];
+    end
     for (int i = 0; i < 4; i++) begin
       p1_row0[i] <= clamp(17'($signed(p0_ys[i]) >>> 8), row_first, row_last);
       p1_row1[i] <= clamp(17'($signed(p0_ys[i]) >>> 8) + 17'sd1, row_first, row_last);
@@ -416,23 +444,12 @@ module fba_warp_plan
   logic             ref_strip;
   logic [3:0][11:0] ref_target;
 
-  // ring bases of the group's strip
-  logic [105:0]     p1_info;
-  logic [3:0][11:0] base_row;
-  logic [3:0][7:0]  base_seq;
-  logic [3:0][4:0]  base_slot;
+  // ring bases of the group's strip, registered at the stage before
   logic [3:0][11:0] use_row;
   logic [3:0][7:0]  use_seq;
   logic [3:0][4:0]  use_slot;
 
-  assign p1_info = strip_info[p1_flags.strip_bit];
-
   for (genvar r = 0; r < 4; r++) begin : g_base
-    logic [11:0] first;
-    assign first = r < 2 ? p1_info[97:86] : {1'b0, p1_info[73:63]};
-    assign base_row[r] = first + 12'(first[0] ^ r[0]);
-    assign base_seq[r] = p1_info[20 + 8*r +: 8];
-    assign base_slot[r] = p1_info[5*r +: 5];
     assign use_row[r] = p1_flags.strip_bit == ref_strip ? ref_row[r] : base_row[r];
     assign use_seq[r] = p1_flags.strip_bit == ref_strip ? ref_seq[r] : base_seq[r];
     assign use_slot[r] = p1_flags.strip_bit == ref_strip ? ref_slot[r] : base_slot[r];
