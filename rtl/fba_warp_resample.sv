@@ -172,7 +172,10 @@ module fba_warp_resample (
   logic                 out_even_row;
   logic                 out_luma_pass;
   logic                 out_chroma_pass;
-  logic [7:0][3:0][9:0] tap1;
+  logic [7:0][1:0][9:0] tap1;
+  logic [7:0][10:0]     near1;
+  logic [7:0][10:0]     far1;
+  logic [7:0][8:0]      left1;
   logic [7:0][7:0]      across1;
   logic [7:0][7:0]      down1;
   logic [7:0][17:0]     top2;
@@ -185,9 +188,15 @@ module fba_warp_resample (
       tag[s] <= tag[s - 1];
   end
 
-  // tap register
+  // tap register with the row differences
   always_ff @(posedge gclk) begin
-    tap1 <= tap;
+    for (int u = 0; u < 8; u++) begin
+      tap1[u][0] <= tap[u][0];
+      tap1[u][1] <= tap[u][1];
+      near1[u] <= 11'($signed({1'b0, tap[u][2]}) - $signed({1'b0, tap[u][0]}));
+      far1[u] <= 11'($signed({1'b0, tap[u][3]}) - $signed({1'b0, tap[u][1]}));
+      left1[u] <= 9'd256 - {1'b0, across[u]};
+    end
     across1 <= across;
     down1 <= down;
   end
@@ -196,14 +205,8 @@ module fba_warp_resample (
   always_ff @(posedge gclk) begin
     down2 <= down1;
     for (int u = 0; u < 8; u++) begin
-      logic [8:0]         left;
-      logic signed [10:0] near;
-      logic signed [10:0] far;
-      left = 9'd256 - {1'b0, across1[u]};
-      near = $signed({1'b0, tap1[u][2]}) - $signed({1'b0, tap1[u][0]});
-      far = $signed({1'b0, tap1[u][3]}) - $signed({1'b0, tap1[u][1]});
-      top2[u] <= tap1[u][0] * left + tap1[u][1] * across1[u];
-      rise2[u] <= 19'(near * $signed({1'b0, left}) + far * $signed({1'b0, across1[u]}));
+      top2[u] <= tap1[u][0] * left1[u] + tap1[u][1] * across1[u];
+      rise2[u] <= 19'($signed(near1[u]) * $signed({1'b0, left1[u]}) + $signed(far1[u]) * $signed({1'b0, across1[u]}));
     end
   end
 
