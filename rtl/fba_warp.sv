@@ -38,6 +38,15 @@ module fba_warp
 
   localparam int CREDITS = 5;
 
+  // Reset copy
+  // The reset port arrives late in the cycle and reaches every flop of the unit, so we pass
+  // it through one flop of our own. The unit enters and leaves reset one cycle after the port.
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // coordinate generator, planner first
   logic               plan_eval_valid;
   logic [12:0]        plan_eval_x;
@@ -52,7 +61,7 @@ module fba_warp
 
   fba_coord u_coord (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (unit_rst_n),
     .scan_en   (scan_en),
     .cfg       (cfg),
     .model     (model),
@@ -87,7 +96,7 @@ module fba_warp
 
   fba_warp_plan #(.CREDITS(CREDITS)) u_plan (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_rst_n),
     .scan_en       (scan_en),
     .cfg           (cfg),
     .start         (start),
@@ -116,7 +125,7 @@ module fba_warp
 
   fba_warp_fetch u_fetch (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_rst_n),
     .scan_en       (scan_en),
     .cfg           (cfg),
     .start         (start),
@@ -153,7 +162,7 @@ module fba_warp
   logic [3:0][3:0]   capture_slot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!unit_rst_n)
       capture <= '0;
     else
       capture <= read_valid;
@@ -185,7 +194,7 @@ module fba_warp
 
   fba_warp_resample u_resample (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (unit_rst_n),
     .scan_en           (scan_en),
     .start             (start),
     .capture           (capture),
@@ -210,7 +219,7 @@ module fba_warp
 
   fba_warp_pack #(.DEPTH(CREDITS)) u_pack_luma (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_rst_n),
     .scan_en       (scan_en),
     .start         (start),
     .base          (cfg.out_y_base),
@@ -232,7 +241,7 @@ module fba_warp
 
   fba_warp_pack #(.DEPTH(CREDITS)) u_pack_chroma (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (unit_rst_n),
     .scan_en       (scan_en),
     .start         (start),
     .base          (cfg.out_c_base),
@@ -258,7 +267,7 @@ module fba_warp
   logic active;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       active <= 1'b0;
       done <= 1'b0;
     end else begin
