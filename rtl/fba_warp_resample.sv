@@ -172,9 +172,7 @@ module fba_warp_resample (
   logic                 out_even_row;
   logic                 out_luma_pass;
   logic                 out_chroma_pass;
-  logic [7:0][1:0][9:0] tap1;
-  logic [7:0][10:0]     near1;
-  logic [7:0][10:0]     far1;
+  logic [7:0][3:0][9:0] tap1;
   logic [7:0][8:0]      left1;
   logic [7:0][7:0]      across1;
   logic [7:0][7:0]      down1;
@@ -188,15 +186,11 @@ module fba_warp_resample (
       tag[s] <= tag[s - 1];
   end
 
-  // tap register with the row differences
+  // tap register with the left weight
   always_ff @(posedge gclk) begin
-    for (int u = 0; u < 8; u++) begin
-      tap1[u][0] <= tap[u][0];
-      tap1[u][1] <= tap[u][1];
-      near1[u] <= 11'($signed({1'b0, tap[u][2]}) - $signed({1'b0, tap[u][0]}));
-      far1[u] <= 11'($signed({1'b0, tap[u][3]}) - $signed({1'b0, tap[u][1]}));
+    tap1 <= tap;
+    for (int u = 0; u < 8; u++)
       left1[u] <= 9'd256 - {1'b0, across[u]};
-    end
     across1 <= across;
     down1 <= down;
   end
@@ -205,8 +199,12 @@ module fba_warp_resample (
   always_ff @(posedge gclk) begin
     down2 <= down1;
     for (int u = 0; u < 8; u++) begin
+      logic signed [10:0] near;
+      logic signed [10:0] far;
+      near = $signed({1'b0, tap1[u][2]}) - $signed({1'b0, tap1[u][0]});
+      far = $signed({1'b0, tap1[u][3]}) - $signed({1'b0, tap1[u][1]});
       top2[u] <= tap1[u][0] * left1[u] + tap1[u][1] * across1[u];
-      rise2[u] <= 19'($signed(near1[u]) * $signed({1'b0, left1[u]}) + $signed(far1[u]) * $signed({1'b0, across1[u]}));
+      rise2[u] <= 19'(near * $signed({1'b0, left1[u]}) + far * $signed({1'b0, across1[u]}));
     end
   end
 
