@@ -630,9 +630,13 @@ module fba_warp_plan
   logic luma_pass;
   logic chroma_pass;
   logic retire;
+  logic many;
+  logic heavy_next;
+  logic second_next;
+  logic [3:0] bank_luma_pass;
+  logic [3:0] bank_chroma_pass;
 
-  always_ff @(posedge gclk) begin
-    logic many;
+  always_comb begin
     many = 1'b0;
     for (int b = 0; b < 4; b++) begin
       logic [3:0] words;
@@ -642,18 +646,27 @@ module fba_warp_plan
       if (words > 4'd6)
         many = 1'b1;
     end
+  end
+
+  always_ff @(posedge gclk) begin
     heavy <= many;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start)
-      second <= 1'b0;
-    else if (commit && heavy)
-      second <= !second;
+    second <= second_next;
   end
 
+  assign heavy_next = advance || !rst_n ? many : heavy;
+  assign second_next = !rst_n || start ? 1'b0 : commit && heavy ? !second : second;
   assign luma_pass = !heavy || !second;
   assign chroma_pass = !heavy || second;
+
+  // pass copies for the bookings of each bank
+  always_ff @(posedge clk) begin
+    bank_luma_pass <= {4{!heavy_next || !second_next}};
+    bank_chroma_pass <= {4{!heavy_next || second_next}};
+  end
+
   assign retire = commit && !(heavy && !second);
 
   always_ff @(posedge gclk) begin
@@ -727,11 +740,11 @@ module fba_warp_plan
         h = held_slot(n, p2_flags.even_row);
         earlier = '0;
         for (int m = 0; m < n; m++)
-          earlier = earlier + 4'(miss[b][m] && (m < 4 ? luma_pass : chroma_pass));
+          earlier = earlier + 4'(miss[b][m] && (m < 4 ? bank_luma_pass[b] : bank_chroma_pass[b]));
         position[b][n] = {1'b0, booked[b]} + earlier;
-        book[b][n] = miss[b][n] && (n < 4 ? luma_pass : chroma_pass) && position[b][n] < 4'(SLOTS)
+        book[b][n] = miss[b][n] && (n < 4 ? bank_luma_pass[b] : bank_chroma_pass[b]) && position[b][n] < 4'(SLOTS)
                      && (same[b][n] || position[b][n] + {1'b0, held_idle[b][h]} >= 4'd4);
-        if (miss[b][n] && (n < 4 ? luma_pass : chroma_pass) && !book[b][n])
+        if (miss[b][n] && (n < 4 ? bank_luma_pass[b] : bank_chroma_pass[b]) && !book[b][n])
           bank_ready[b] = 1'b0;
         if (book[b][n])
           reach[b] = 3'(position[b][n]) + 3'd1;
@@ -882,7 +895,7 @@ module fba_warp_plan
         for (int n = 0; n < 8; n++) begin
           logic [3:0] h;
           h = held_slot(n, p2_flags.even_row);
-          if (commit && p2_need[b][n / 4][n % 4].need && (n < 4 ? luma_pass : chroma_pass))
+          if (commit && p2_need[b][n / 4][n % 4].need && (n < 4 ? bank_luma_pass[b] : bank_chroma_pass[b]))
             held_idle[b][h] <= 3'd1;
           if (go && book[b][n])
             held_fresh[b][h] <= 3'(position[b][n]) + 3'd2;
