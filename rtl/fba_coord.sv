@@ -144,34 +144,38 @@ module fba_coord
     term6 <= over ? 22'sd1048576 : under ? -22'sd1048576 : shifted[21:0];
   end
 
-  // magnification
+  // magnification, one copy for each axis
   logic signed [13:0] dx7;
   logic signed [13:0] dy7;
-  logic [24:0]        magnification7;
+  logic [24:0]        magnification_x7;
+  logic [24:0]        magnification_y7;
   always_ff @(posedge gclk) begin
     dx7 <= dx6;
     dy7 <= dy6;
-    magnification7 <= 25'($signed({1'b0, scale}) + 26'(term6));
+    magnification_x7 <= 25'($signed({1'b0, scale}) + 26'(term6));
+    magnification_y7 <= 25'($signed({1'b0, scale}) + 26'(term6));
   end
 
-  // scaled offsets, magnification split in halves
-  logic signed [26:0] x_low8;
-  logic signed [25:0] x_high8;
-  logic signed [26:0] y_low8;
-  logic signed [25:0] y_high8;
+  // scaled offsets, magnification split in three parts
+  logic signed [2:0][23:0] x_part8;
+  logic signed [2:0][23:0] y_part8;
   always_ff @(posedge gclk) begin
-    x_low8  <= dx7 * $signed({1'b0, magnification7[12:0]});
-    x_high8 <= dx7 * $signed({1'b0, magnification7[24:13]});
-    y_low8  <= dy7 * $signed({1'b0, magnification7[12:0]});
-    y_high8 <= dy7 * $signed({1'b0, magnification7[24:13]});
+    x_part8[0] <= 24'(dx7 * $signed({1'b0, magnification_x7[8:0]}));
+    x_part8[1] <= 24'(dx7 * $signed({1'b0, magnification_x7[16:9]}));
+    x_part8[2] <= 24'(dx7 * $signed({1'b0, magnification_x7[24:17]}));
+    y_part8[0] <= 24'(dy7 * $signed({1'b0, magnification_y7[8:0]}));
+    y_part8[1] <= 24'(dy7 * $signed({1'b0, magnification_y7[16:9]}));
+    y_part8[2] <= 24'(dy7 * $signed({1'b0, magnification_y7[24:17]}));
   end
 
   // sums with shift and rounding
   logic signed [40:0] x_sum9;
   logic signed [40:0] y_sum9;
   always_ff @(posedge gclk) begin
-    x_sum9 <= (41'(x_high8) <<< 13) + 41'(x_low8) + (41'(shift_x) <<< 8) + 41'sd32768;
-    y_sum9 <= (41'(y_high8) <<< 13) + 41'(y_low8) + (41'(shift_y) <<< 8) + 41'sd32768;
+    x_sum9 <= (41'($signed(x_part8[2])) <<< 17) + (41'($signed(x_part8[1])) <<< 9) + 41'($signed(x_part8[0]))
+              + (41'(shift_x) <<< 8) + 41'sd32768;
+    y_sum9 <= (41'($signed(y_part8[2])) <<< 17) + (41'($signed(y_part8[1])) <<< 9) + 41'($signed(y_part8[0]))
+              + (41'(shift_y) <<< 8) + 41'sd32768;
   end
 
   // source position
