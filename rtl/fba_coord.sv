@@ -101,15 +101,41 @@ module fba_coord
     radius3 <= 27'(square_x2) + 27'(square_y2);
   end
 
-  // radial products, the radius in three parts of nine bits
+  // multiples 0 to 7 of the radial coefficient, fixed for the job
+  logic signed [24:0] radial3;
+  logic signed [24:0] radial5;
+  logic signed [24:0] radial7;
+  logic signed [24:0] radial_multiple [8];
+  always_ff @(posedge clk) begin
+    radial3 <= 25'(radial) * 25'sd3;
+    radial5 <= 25'(radial) * 25'sd5;
+    radial7 <= 25'(radial) * 25'sd7;
+  end
+
+  always_comb begin
+    radial_multiple[0] = '0;
+    radial_multiple[1] = 25'(radial);
+    radial_multiple[2] = 25'(radial) <<< 1;
+    radial_multiple[3] = radial3;
+    radial_multiple[4] = 25'(radial) <<< 2;
+    radial_multiple[5] = radial5;
+    radial_multiple[6] = radial3 <<< 1;
+    radial_multiple[7] = radial7;
+  end
+
+  // radial products, the radius in three parts of nine bits, each in octal digits
   logic signed [13:0] dx4;
   logic signed [13:0] dy4;
   logic signed [2:0][31:0] product4;
   always_ff @(posedge gclk) begin
     dx4 <= dx3;
     dy4 <= dy3;
-    for (int i = 0; i < 3; i++)
-      product4[i] <= radial * $signed({1'b0, radius3[9*i +: 9]});
+    for (int i = 0; i < 3; i++) begin
+      logic [8:0] part;
+      part = radius3[9*i +: 9];
+      product4[i] <= (32'(radial_multiple[part[8:6]]) <<< 6) + (32'(radial_multiple[part[5:3]]) <<< 3)
+                     + 32'(radial_multiple[part[2:0]]);
+    end
   end
 
   // radial sum
