@@ -99,7 +99,13 @@ Pipeline
 --------
 
 Every stage holds at most one row of narrow multiplier arrays. The two wide products
-are split into parts that are added in the next stage.
+are split into parts that are added in the next stage. Because k is fixed for the job,
+its multiples 0 to 7 are held in registers (3k, 5k and 7k, the others are shifts), and
+each 9-bit part of r takes k r as the sum of three of them chosen by its octal digits
+(for example 0o725 gives 64 (7k) + 8 (2k) + 5k). The model does not change while the warp runs,
+and the multiples follow it two cycles later, before the first request of the job
+reaches stage 5. The value m is held once for each axis, to halve
+its load.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +121,7 @@ are split into parts that are added in the next stage.
    * - 4
      - r
    * - 5
-     - k times each 9-bit part of r
+     - k times each 9-bit part of r, from the held multiples
    * - 6
      - k r
    * - 7
@@ -123,7 +129,7 @@ are split into parts that are added in the next stage.
    * - 8
      - m
    * - 9
-     - dx and dy times the low 13 and the high 12 bits of m
+     - dx and dy times bits 8 to 0, 16 to 9 and 24 to 17 of m
    * - 10
      - sums with 256 tx (256 ty) and 2^15
    * - 11
