@@ -804,8 +804,20 @@ module fba_warp_plan
   end
 
   // held words as this cycle's bookings leave them
+  // Entry h can only be filled by word h (luma, h < 4), h - 4 (luma, h = 4 to 7) or h - 4
+  // (chroma), so the address it would take is known before the bookings are.
   logic [3:0][11:0]      fill;
   logic [3:0][11:0][7:0] fill_addr;
+  logic [3:0][11:0][7:0] fill_candidate;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++)
+      for (int h = 0; h < 12; h++) begin
+        int n;
+        n = h < 4 ? h : h - 4;
+        fill_candidate[b][h] = p2_need[b][n / 4][n % 4].addr;
+      end
+  end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -831,7 +843,7 @@ module fba_warp_plan
           logic       kept;
           if (advance) begin
             h = held_slot(n, q_flags.even_row);
-            match = fill[b][h] ? fill_addr[b][h] == need_next[b][n / 4][n % 4].addr
+            match = fill[b][h] ? fill_candidate[b][h] == need_next[b][n / 4][n % 4].addr
                                : held_addr[b][h] == need_next[b][n / 4][n % 4].addr;
             kept = fill[b][h] || held_fresh[b][h] > 3'd1;
             same[b][n] <= match;
