@@ -82,6 +82,12 @@ evaluations j = g/2 and j + 1 and interpolates its four pixels at i = 4 (g mod 2
 4 (g mod 2) + 3, as the coordinate generator section defines. Between two rows the
 planner takes two new evaluations at once, so rows follow each other without a gap.
 
+When it takes evaluations E(j) and E(j + 1) from the queue, the planner registers them
+with their sum S, step D = E(j + 1) - E(j) and 3D. Pixel n = 4 (g mod 2) + i is then
+floor((8 E(j) + i D) / 8) for even g and floor((4 S + i D) / 8) for odd g, one sum of two
+terms. Both equal E(j) + floor(n D / 8). The terms are formed for both pop counts before
+the count is known, so the pop only selects registers.
+
 Taps and interpolation
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -286,6 +292,16 @@ moves to the output register, so the five beats of a queue are never exceeded. A
 reserved about twelve cycles before it can leave the queue, three beats at one beat in
 four cycles, and the other two ride out short write stalls. With four, random write
 stalls of 20% cost up to 0.002 pixels a cycle. The chroma packer takes only even rows, and its row count advances once per chroma row.
+
+Reset
+~~~~~
+
+The unit takes ``rst_n`` through one flop of its own and resets every flop and clock
+gate from that copy, so it enters and leaves reset one cycle after the port. The reset
+port arrives late in the cycle and would otherwise carry its own fanout tree into every
+control register. The read and write masters still drop their AXI valids at once, and a
+job can start only through the register crossing, several cycles after the release, so
+nothing outside the unit sees the extra cycle.
 
 Special cases
 -------------
