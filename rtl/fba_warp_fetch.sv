@@ -615,21 +615,30 @@ module fba_warp_fetch
 
 
   // completed rows per ring: both banks of the parity have written the last word
+  // The count of each ring is registered from the next counts, so the planner gets it
+  // straight from a flop.
   logic [3:0][1:0][7:0] written_rows;
+  logic [3:0][1:0][7:0] written_next;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || start)
-      written_rows <= '0;
-    else
-      for (int b = 0; b < 4; b++)
-        if (retire[b] && head_entry[b].last)
-          written_rows[head_entry[b].ring][b % 2] <= written_rows[head_entry[b].ring][b % 2] + 8'd1;
+  always_comb begin
+    written_next = written_rows;
+    for (int b = 0; b < 4; b++)
+      if (retire[b] && head_entry[b].last)
+        written_next[head_entry[b].ring][b % 2] = written_rows[head_entry[b].ring][b % 2] + 8'd1;
   end
 
-  for (genvar r = 0; r < 4; r++) begin : g_done
-    logic [7:0] difference;
-    assign difference = written_rows[r][0] - written_rows[r][1];
-    assign done_seq[r] = difference[7] ? written_rows[r][0] : written_rows[r][1];
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      written_rows <= '0;
+      done_seq <= '0;
+    end else begin
+      written_rows <= written_next;
+      for (int r = 0; r < 4; r++) begin
+        logic [7:0] difference;
+        difference = written_next[r][0] - written_next[r][1];
+        done_seq[r] <= difference[7] ? written_next[r][0] : written_next[r][1];
+      end
+    end
   end
 
 endmodule
