@@ -210,12 +210,6 @@ module fba_warp_plan
   logic signed [23:0] left_ys;
   logic signed [23:0] right_xs;
   logic signed [23:0] right_ys;
-  logic signed [24:0] pair_sum_xs;
-  logic signed [24:0] pair_sum_ys;
-  logic signed [24:0] pair_step_xs;
-  logic signed [24:0] pair_step_ys;
-  logic signed [26:0] pair_triple_xs;
-  logic signed [26:0] pair_triple_ys;
   logic signed [23:0] row_min;
   logic signed [23:0] previous_min;
   logic [5:0]  row_groups;
@@ -288,59 +282,18 @@ module fba_warp_plan
     end
   end
 
-  // pair terms for both pop counts, formed before the count is known
-  logic signed [24:0] both_sum_xs;
-  logic signed [24:0] both_sum_ys;
-  logic signed [24:0] both_step_xs;
-  logic signed [24:0] both_step_ys;
-  logic signed [26:0] both_triple_xs;
-  logic signed [26:0] both_triple_ys;
-  logic signed [24:0] one_sum_xs;
-  logic signed [24:0] one_sum_ys;
-  logic signed [24:0] one_step_xs;
-  logic signed [24:0] one_step_ys;
-  logic signed [26:0] one_triple_xs;
-  logic signed [26:0] one_triple_ys;
-
-  always_comb begin
-    both_sum_xs = 25'($signed(head0[47:24])) + 25'($signed(head1[47:24]));
-    both_sum_ys = 25'(head0_ys) + 25'(head1_ys);
-    both_step_xs = 25'($signed(head1[47:24])) - 25'($signed(head0[47:24]));
-    both_step_ys = 25'(head1_ys) - 25'(head0_ys);
-    both_triple_xs = 27'sd3 * 27'(both_step_xs);
-    both_triple_ys = 27'sd3 * 27'(both_step_ys);
-    one_sum_xs = 25'(right_xs) + 25'($signed(head0[47:24]));
-    one_sum_ys = 25'(right_ys) + 25'(head0_ys);
-    one_step_xs = 25'($signed(head0[47:24])) - 25'(right_xs);
-    one_step_ys = 25'(head0_ys) - 25'(right_ys);
-    one_triple_xs = 27'sd3 * 27'(one_step_xs);
-    one_triple_ys = 27'sd3 * 27'(one_step_ys);
-  end
-
   always_ff @(posedge clk) begin
     if (pops == 2'd2) begin
       left_xs <= head0[47:24];
       left_ys <= head0_ys;
       right_xs <= head1[47:24];
       right_ys <= head1_ys;
-      pair_sum_xs <= both_sum_xs;
-      pair_sum_ys <= both_sum_ys;
-      pair_step_xs <= both_step_xs;
-      pair_step_ys <= both_step_ys;
-      pair_triple_xs <= both_triple_xs;
-      pair_triple_ys <= both_triple_ys;
       row_min <= pair_min;
     end else if (pops == 2'd1) begin
       left_xs <= right_xs;
       left_ys <= right_ys;
       right_xs <= head0[47:24];
       right_ys <= head0_ys;
-      pair_sum_xs <= one_sum_xs;
-      pair_sum_ys <= one_sum_ys;
-      pair_step_xs <= one_step_xs;
-      pair_step_ys <= one_step_ys;
-      pair_triple_xs <= one_triple_xs;
-      pair_triple_ys <= one_triple_ys;
       row_min <= head0_ys < row_min ? head0_ys : row_min;
     end
     if (emit && last_group)
@@ -365,6 +318,11 @@ module fba_warp_plan
   logic signed [23:0] p0_min;
   logic signed [3:0][23:0] p0_xs;
   logic signed [3:0][23:0] p0_ys;
+  logic signed [3:0][23:0] p0_even_xs;
+  logic signed [3:0][23:0] p0_even_ys;
+  logic signed [3:0][23:0] p0_odd_xs;
+  logic signed [3:0][23:0] p0_odd_ys;
+  logic [3:0]              p0_odd;
 
 
   logic gclk;
@@ -378,8 +336,9 @@ module fba_warp_plan
   end
 
   // Position n = 4 g + i of the pair is left + floor(n (right - left) / 8), formed as
-  // (8 left + i step) / 8 for even g and (4 (left + right) + i step) / 8 for odd g. The
-  // stage loads whenever the front advances, and p0_valid marks a real group.
+  // ((8 - n) left + n right) / 8 so that no difference waits for the pop. Both halves of
+  // the pair are registered and the next stage picks one, which keeps the two sums
+  // apart. The stage loads whenever the front advances, and p0_valid marks a real group.
   always_ff @(posedge gclk) begin
     p0_flags <= '{strip_bit: group_strip[0], first_strip: group_strip == 6'd0,
                   first_group: group_index == 5'd0, last_group: last_group,
@@ -388,21 +347,27 @@ module fba_warp_plan
                   last_strip: group_strip == strips - 6'd1, even_row: !group_row[0],
                   index: group_index};
     p0_min <= previous_min;
+    p0_odd <= {4{group_index[0]}};
     for (int i = 0; i < 4; i++) begin
-      logic signed [27:0] base_xs;
-      logic signed [27:0] base_ys;
-      logic signed [27:0] part_xs;
-      logic signed [27:0] part_ys;
-      base_xs = group_index[0] ? 28'(pair_sum_xs) <<< 2 : 28'(left_xs) <<< 3;
-      base_ys = group_index[0] ? 28'(pair_sum_ys) <<< 2 : 28'(left_ys) <<< 3;
-      case (i)
-        0: begin part_xs = '0; part_ys = '0; end
-        1: begin part_xs = 28'(pair_step_xs); part_ys = 28'(pair_step_ys); end
-        2: begin part_xs = 28'(pair_step_xs) <<< 1; part_ys = 28'(pair_step_ys) <<< 1; end
-        default: begin part_xs = 28'(pair_triple_xs); part_ys = 28'(pair_triple_ys); end
-      endcase
-      p0_xs[i] <= 24'((base_xs + part_xs) >>> 3);
-      p0_ys[i] <= 24'((base_ys + part_ys) >>> 3);
+      logic signed [27:0] even_xs;
+      logic signed [27:0] even_ys;
+      logic signed [27:0] odd_xs;
+      logic signed [27:0] odd_ys;
+      even_xs = 28'(left_xs) * 28'(8 - i) + 28'(right_xs) * 28'(i);
+      even_ys = 28'(left_ys) * 28'(8 - i) + 28'(right_ys) * 28'(i);
+      odd_xs = 28'(left_xs) * 28'(4 - i) + 28'(right_xs) * 28'(4 + i);
+      odd_ys = 28'(left_ys) * 28'(4 - i) + 28'(right_ys) * 28'(4 + i);
+      p0_even_xs[i] <= 24'(even_xs >>> 3);
+      p0_even_ys[i] <= 24'(even_ys >>> 3);
+      p0_odd_xs[i] <= 24'(odd_xs >>> 3);
+      p0_odd_ys[i] <= 24'(odd_ys >>> 3);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      p0_xs[i] = p0_odd[i] ? p0_odd_xs[i] : p0_even_xs[i];
+      p0_ys[i] = p0_odd[i] ? p0_odd_ys[i] : p0_even_ys[i];
     end
   end
 
