@@ -82,11 +82,12 @@ evaluations j = g/2 and j + 1 and interpolates its four pixels at i = 4 (g mod 2
 4 (g mod 2) + 3, as the coordinate generator section defines. Between two rows the
 planner takes two new evaluations at once, so rows follow each other without a gap.
 
-When it takes evaluations E(j) and E(j + 1) from the queue, the planner registers them
-with their sum S, step D = E(j + 1) - E(j) and 3D. Pixel n = 4 (g mod 2) + i is then
-floor((8 E(j) + i D) / 8) for even g and floor((4 S + i D) / 8) for odd g, one sum of two
-terms. Both equal E(j) + floor(n D / 8). The terms are formed for both pop counts before
-the count is known, so the pop only selects registers.
+Taking evaluations from the queue involves no arithmetic, because the pop count is
+known late in the cycle. Pixel n = 4 (g mod 2) + i is formed as
+floor(((8 - n) E(j) + n E(j + 1)) / 8), which equals E(j) + floor(n (E(j + 1) - E(j)) / 8),
+so no difference of the two evaluations is needed. The first planner stage registers
+the four pixels for both values of g mod 2, and the second stage uses the half that the
+group needs.
 
 Taps and interpolation
 ~~~~~~~~~~~~~~~~~~~~~~
