@@ -79,6 +79,7 @@ module fba_warp_resample (
   group_t            delay3;
   group_t            delay4;
   group_t            picked;
+  logic [3:0][3:0]   picked_even_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -101,16 +102,19 @@ module fba_warp_resample (
     delay3 <= delay2;
     delay4 <= delay3;
     picked <= delay4;
+    picked_even_row <= {16{delay4.even_row}};
   end
 
   // words of the group's row parity
+  // The row parity steers 1,920 held bits, so we keep a copy of it for every entry of
+  // every bank.
   logic [3:0][3:0][11:0][9:0] luma_set;
   logic [3:0][3:0][5:0][19:0] chroma_set;
 
   always_comb begin
     for (int b = 0; b < 4; b++)
       for (int e = 0; e < 4; e++) begin
-        luma_set[b][e] = picked.even_row ? held[b][e] : held[b][4 + e];
+        luma_set[b][e] = picked_even_row[b][e] ? held[b][e] : held[b][4 + e];
         chroma_set[b][e] = held[b][8 + e];
       end
   end
