@@ -412,11 +412,9 @@ unit refuses (a model far outside the range, and a norm that breaks the norm rul
 check only that the job ends and follows every rule.
 
 The unit was synthesized alone at the slow corner (LVT cells, 909 ps clock, inputs
-150 ps and outputs 300 ps after the clock) for the figures below. It was synthesized
-again at a 760 ps clock, with inputs and outputs 100 ps after the clock, where every
-path between registers meets the clock. The 760 ps less the 27 ps of uncertainty and the
-flop's own delays leave about 650 ps of logic and wire, so every stage fits the timing
-budget. The longest stages are the horizontal interpolation, the tap select and the
+150 ps and outputs 300 ps after the clock) for the figures below, and its estimate
+meets the clock with 20 ps to spare. The longest stages are the horizontal
+interpolation, the tap select, the scaled offsets of the coordinate generator and the
 position interpolation. The SRAM figures rest on the macro's typical model.
 
 .. list-table:: synthesis estimate (909 ps)
@@ -426,31 +424,72 @@ position interpolation. The SRAM figures rest on the macro's typical model.
      - cells
      - registers
    * - ``fba_warp`` (whole unit)
-     - 77,212
-     - 17,928
+     - 83,478
+     - 18,926
    * - ``fba_warp_plan``
-     - 22,029
-     - 3,676
+     - 21,641
+     - 4,084
    * - ``fba_warp_resample``
-     - 29,330
-     - 7,655
+     - 29,249
+     - 7,772
    * - ``fba_warp_fetch``
-     - 12,963
-     - 3,280
+     - 15,129
+     - 3,415
    * - ``fba_warp_pack`` (each of two)
-     - 4,086
-     - 1,342
+     - 5,802
+     - 1,540
    * - ``fba_coord``
-     - 5,311
-     - 794
+     - 5,799
+     - 937
 
 In the resampler the 48 held words take 5,760 flops behind their own clock gates, the
 tap select about 12,000 cells and the eight bilinear units about 7,600.
 
+Placed timing
+~~~~~~~~~~~~~
+
+At the trial placement of the whole block (slow corner, parasitics estimated from the
+placement) the warp first missed the clock by up to 214 ps. Most of that came from four
+sources: arithmetic behind the planner's pop and commit decisions, the late reset port
+with its own fanout into every control register, a few wide fanouts (the pass bits, the
+ring bases, the completed-row counts, the resampler's row parity) and the widest
+products of the coordinate generator. Each of these was moved off its path, copied
+where it fans out, or split, without changing any cycle count of the unit testbench.
+
+.. list-table:: violating warp endpoints at the placed slow corner
+   :header-rows: 1
+
+   * - module
+     - before
+     - after
+   * - ``fba_warp_plan``
+     - 925, worst -214 ps
+     - 294, worst -64 ps
+   * - ``fba_coord``
+     - 137, worst -182 ps
+     - 44, worst -76 ps
+   * - ``fba_warp_resample``
+     - 155, worst -167 ps
+     - 153, worst -118 ps
+   * - ``fba_warp_fetch``
+     - 208, worst -164 ps
+     - 13, worst -51 ps
+   * - ``fba_warp_pack`` (both)
+     - 109, worst -105 ps
+     - none
+
+The figures after come from one placement. Synthesis of the whole block still misses
+its own estimate by about 150 ps on paths outside the warp, and then aims at that
+longer period everywhere, so it builds slower adders and takes RVT cells in the warp's
+arithmetic stages too. The remaining misses are such stages (the bilinear products, the
+products of the coordinate generator and the position interpolation), and their slack
+moves by 30 to 50 ps from one synthesis to the next. Four more endpoints are scan inputs
+of the resampler's held words and delay registers, whose chain hops are long.
+
 Known limits
 ------------
 
-- The warp is about 4.8 times the planned 16,000 cells (10,000 for the warp and 6,000
+- The warp is about 5.2 times the planned 16,000 cells (10,000 for the warp and 6,000
   for the coordinate generator, which alone meets its share). The held words, the tap
   select from 48 lanes for every pixel and bank, the eight bilinear units, the planner's
   per-bank word lists and the refill queues each cost more than the plan allowed.
@@ -465,3 +504,5 @@ Known limits
   600 cycles, and the band does not cover optical centres far from the middle of the
   largest frames (see capacity).
 - Narrow last strips run below four pixels a cycle.
+- At the trial placement the warp still misses the clock by up to about 120 ps, in its
+  arithmetic stages (see placed timing).
