@@ -75,10 +75,12 @@ module fba_warp_plan
   logic [4:0]  eval_points;
   logic [5:0]  eval_groups;
   logic [1:0]  pops;
+  logic [3:0]  used_after_grant;
 
   assign eval_groups = group_count(eval_strip, width);
   assign eval_points = 5'((eval_groups - 6'd1) >> 1) + 5'd2;
   assign eval_valid = !eval_done && eval_used < 4'd8;
+  assign used_after_grant = eval_used + 4'(eval_valid && eval_grant);
   assign eval_x = {eval_strip, 7'b0} + {5'b0, eval_point, 3'b0};
   assign eval_y = {1'b0, eval_row};
 
@@ -96,7 +98,11 @@ module fba_warp_plan
       eval_done <= 1'b0;
       eval_used <= '0;
     end else begin
-      eval_used <= eval_used + 4'(eval_valid && eval_grant) - 4'(pops);
+      case (pops)
+        2'd0: eval_used <= used_after_grant;
+        2'd1: eval_used <= used_after_grant - 4'd1;
+        default: eval_used <= used_after_grant - 4'd2;
+      endcase
       if (eval_valid && eval_grant) begin
         if (eval_point == eval_points - 5'd1) begin
           eval_point <= '0;
@@ -134,9 +140,21 @@ module fba_warp_plan
       result_count <= '0;
     end else begin
       result_write <= result_write + 3'(result_valid);
-      result_read <= result_read + 3'(pops);
-      result_after <= result_after + 3'(pops);
-      result_count <= result_count + 4'(result_valid) - 4'(pops);
+      case (pops)
+        2'd0: begin
+          result_count <= result_count + 4'(result_valid);
+        end
+        2'd1: begin
+          result_read <= result_read + 3'd1;
+          result_after <= result_after + 3'd1;
+          result_count <= result_count + 4'(result_valid) - 4'd1;
+        end
+        default: begin
+          result_read <= result_read + 3'd2;
+          result_after <= result_after + 3'd2;
+          result_count <= result_count + 4'(result_valid) - 4'd2;
+        end
+      endcase
     end
   end
 
@@ -199,10 +217,6 @@ module fba_warp_plan
   logic        last_group;
   logic signed [23:0] head0_ys;
   logic signed [23:0] head1_ys;
-  logic signed [24:0] step_xs;
-  logic signed [24:0] step_ys;
-  logic signed [26:0] triple_xs;
-  logic signed [26:0] triple_ys;
   logic signed [23:0] pair_min;
 
   assign row_groups = group_count(group_strip, width);
@@ -274,20 +288,12 @@ module fba_warp_plan
       left_ys <= head0_ys;
       right_xs <= head1[47:24];
       right_ys <= head1_ys;
-      step_xs <= 25'($signed(head1[47:24])) - 25'($signed(head0[47:24]));
-      step_ys <= 25'(head1_ys) - 25'(head0_ys);
-      triple_xs <= 27'sd3 * (27'($signed(head1[47:24])) - 27'($signed(head0[47:24])));
-      triple_ys <= 27'sd3 * (27'(head1_ys) - 27'(head0_ys));
       row_min <= pair_min;
     end else if (pops == 2'd1) begin
       left_xs <= right_xs;
       left_ys <= right_ys;
       right_xs <= head0[47:24];
       right_ys <= head0_ys;
-      step_xs <= 25'($signed(head0[47:24])) - 25'(right_xs);
-      step_ys <= 25'(head0_ys) - 25'(right_ys);
-      triple_xs <= 27'sd3 * (27'($signed(head0[47:24])) - 27'(right_xs));
-      triple_ys <= 27'sd3 * (27'(head0_ys) - 27'(right_ys));
       row_min <= head0_ys < row_min ? head0_ys : row_min;
     end
     if (emit && last_group)
@@ -312,6 +318,11 @@ module fba_warp_plan
   logic signed [23:0] p0_min;
   logic signed [3:0][23:0] p0_xs;
   logic signed [3:0][23:0] p0_ys;
+  logic signed [3:0][23:0] p0_even_xs;
+  logic signed [3:0][23:0] p0_even_ys;
+  logic signed [3:0][23:0] p0_odd_xs;
+  logic signed [3:0][23:0] p0_odd_ys;
+  logic [3:0]              p0_odd;
 
 
   logic gclk;
@@ -324,32 +335,39 @@ module fba_warp_plan
       p0_valid <= emit;
   end
 
+  // Position n = 4 g + i of the pair is left + floor(n (right - left) / 8), formed as
+  // ((8 - n) left + n right) / 8 so that no difference waits for the pop. Both halves of
+  // the pair are registered and the next stage picks one, which keeps the two sums
+  // apart. The stage loads whenever the front advances, and p0_valid marks a real group.
   always_ff @(posedge gclk) begin
-    if (emit) begin
-      p0_flags <= '{strip_bit: group_strip[0], first_strip: group_strip == 6'd0,
-                    first_group: group_index == 5'd0, last_group: last_group,
-                    first_row: group_row == 12'd0, last_row: group_row == 12'(height - 13'd1),
-                    last_pair_row: group_row == 12'(height - 13'd2),
-                    last_strip: group_strip == strips - 6'd1, even_row: !group_row[0],
-                    index: group_index};
-      p0_min <= previous_min;
-      // eight times the position, then one shift: left + floor(step * (4 g + i) / 8)
-      for (int i = 0; i < 4; i++) begin
-        logic signed [27:0] part_xs;
-        logic signed [27:0] part_ys;
-        logic signed [27:0] sum_xs;
-        logic signed [27:0] sum_ys;
-        case (i)
-          0: begin part_xs = '0; part_ys = '0; end
-          1: begin part_xs = 28'(step_xs); part_ys = 28'(step_ys); end
-          2: begin part_xs = 28'(step_xs) <<< 1; part_ys = 28'(step_ys) <<< 1; end
-          default: begin part_xs = 28'(triple_xs); part_ys = 28'(triple_ys); end
-        endcase
-        sum_xs = (28'(left_xs) <<< 3) + part_xs + (group_index[0] ? 28'(step_xs) <<< 2 : 28'sd0);
-        sum_ys = (28'(left_ys) <<< 3) + part_ys + (group_index[0] ? 28'(step_ys) <<< 2 : 28'sd0);
-        p0_xs[i] <= 24'(sum_xs >>> 3);
-        p0_ys[i] <= 24'(sum_ys >>> 3);
-      end
+    p0_flags <= '{strip_bit: group_strip[0], first_strip: group_strip == 6'd0,
+                  first_group: group_index == 5'd0, last_group: last_group,
+                  first_row: group_row == 12'd0, last_row: group_row == 12'(height - 13'd1),
+                  last_pair_row: group_row == 12'(height - 13'd2),
+                  last_strip: group_strip == strips - 6'd1, even_row: !group_row[0],
+                  index: group_index};
+    p0_min <= previous_min;
+    p0_odd <= {4{group_index[0]}};
+    for (int i = 0; i < 4; i++) begin
+      logic signed [27:0] even_xs;
+      logic signed [27:0] even_ys;
+      logic signed [27:0] odd_xs;
+      logic signed [27:0] odd_ys;
+      even_xs = 28'(left_xs) * 28'(8 - i) + 28'(right_xs) * 28'(i);
+      even_ys = 28'(left_ys) * 28'(8 - i) + 28'(right_ys) * 28'(i);
+      odd_xs = 28'(left_xs) * 28'(4 - i) + 28'(right_xs) * 28'(4 + i);
+      odd_ys = 28'(left_ys) * 28'(4 - i) + 28'(right_ys) * 28'(4 + i);
+      p0_even_xs[i] <= 24'(even_xs >>> 3);
+      p0_even_ys[i] <= 24'(even_ys >>> 3);
+      p0_odd_xs[i] <= 24'(odd_xs >>> 3);
+      p0_odd_ys[i] <= 24'(odd_ys >>> 3);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      p0_xs[i] = p0_odd[i] ? p0_odd_xs[i] : p0_even_xs[i];
+      p0_ys[i] = p0_odd[i] ? p0_odd_ys[i] : p0_even_ys[i];
     end
   end
 
@@ -397,6 +415,9 @@ module fba_warp_plan
   logic [1:0][6:0]  p1_ccol1;
   logic [1:0][7:0]  p1_cfx;
   logic [1:0][7:0]  p1_cfy;
+  logic [3:0][11:0] base_row;
+  logic [3:0][7:0]  base_seq;
+  logic [3:0][4:0]  base_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start)
@@ -408,6 +429,13 @@ module fba_warp_plan
   always_ff @(posedge gclk) begin
     p1_flags <= p0_flags;
     p1_min <= p0_min;
+    for (int r = 0; r < 4; r++) begin
+      logic [11:0] first;
+      first = r < 2 ? p0_info[97:86] : {1'b0, p0_info[73:63]};
+      base_row[r] <= first + 12'(first[0] ^ r[0]);
+      base_seq[r] <= p0_info[20 + 8*r +: 8];
+      base_slot[r] <= p0_info[5*r +: 5];
+    end
     for (int i = 0; i < 4; i++) begin
       p1_row0[i] <= clamp(17'($signed(p0_ys[i]) >>> 8), row_first, row_last);
       p1_row1[i] <= clamp(17'($signed(p0_ys[i]) >>> 8) + 17'sd1, row_first, row_last);
@@ -432,23 +460,12 @@ module fba_warp_plan
   logic             ref_strip;
   logic [3:0][11:0] ref_target;
 
-  // ring bases of the group's strip
-  logic [105:0]     p1_info;
-  logic [3:0][11:0] base_row;
-  logic [3:0][7:0]  base_seq;
-  logic [3:0][4:0]  base_slot;
+  // ring bases of the group's strip, registered at the stage before
   logic [3:0][11:0] use_row;
   logic [3:0][7:0]  use_seq;
   logic [3:0][4:0]  use_slot;
 
-  assign p1_info = strip_info[p1_flags.strip_bit];
-
   for (genvar r = 0; r < 4; r++) begin : g_base
-    logic [11:0] first;
-    assign first = r < 2 ? p1_info[97:86] : {1'b0, p1_info[73:63]};
-    assign base_row[r] = first + 12'(first[0] ^ r[0]);
-    assign base_seq[r] = p1_info[20 + 8*r +: 8];
-    assign base_slot[r] = p1_info[5*r +: 5];
     assign use_row[r] = p1_flags.strip_bit == ref_strip ? ref_row[r] : base_row[r];
     assign use_seq[r] = p1_flags.strip_bit == ref_strip ? ref_seq[r] : base_seq[r];
     assign use_slot[r] = p1_flags.strip_bit == ref_strip ? ref_slot[r] : base_slot[r];
@@ -629,9 +646,13 @@ module fba_warp_plan
   logic luma_pass;
   logic chroma_pass;
   logic retire;
+  logic many;
+  logic heavy_next;
+  logic second_next;
+  logic [3:0] bank_luma_pass;
+  logic [3:0] bank_chroma_pass;
 
-  always_ff @(posedge gclk) begin
-    logic many;
+  always_comb begin
     many = 1'b0;
     for (int b = 0; b < 4; b++) begin
       logic [3:0] words;
@@ -641,18 +662,27 @@ module fba_warp_plan
       if (words > 4'd6)
         many = 1'b1;
     end
+  end
+
+  always_ff @(posedge gclk) begin
     heavy <= many;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start)
-      second <= 1'b0;
-    else if (commit && heavy)
-      second <= !second;
+    second <= second_next;
   end
 
+  assign heavy_next = advance || !rst_n ? many : heavy;
+  assign second_next = !rst_n || start ? 1'b0 : commit && heavy ? !second : second;
   assign luma_pass = !heavy || !second;
   assign chroma_pass = !heavy || second;
+
+  // pass copies for the bookings of each bank
+  always_ff @(posedge clk) begin
+    bank_luma_pass <= {4{!heavy_next || !second_next}};
+    bank_chroma_pass <= {4{!heavy_next || second_next}};
+  end
+
   assign retire = commit && !(heavy && !second);
 
   always_ff @(posedge gclk) begin
@@ -726,11 +756,11 @@ module fba_warp_plan
         h = held_slot(n, p2_flags.even_row);
         earlier = '0;
         for (int m = 0; m < n; m++)
-          earlier = earlier + 4'(miss[b][m] && (m < 4 ? luma_pass : chroma_pass));
+          earlier = earlier + 4'(miss[b][m] && (m < 4 ? bank_luma_pass[b] : bank_chroma_pass[b]));
         position[b][n] = {1'b0, booked[b]} + earlier;
-        book[b][n] = miss[b][n] && (n < 4 ? luma_pass : chroma_pass) && position[b][n] < 4'(SLOTS)
+        book[b][n] = miss[b][n] && (n < 4 ? bank_luma_pass[b] : bank_chroma_pass[b]) && position[b][n] < 4'(SLOTS)
                      && (same[b][n] || position[b][n] + {1'b0, held_idle[b][h]} >= 4'd4);
-        if (miss[b][n] && (n < 4 ? luma_pass : chroma_pass) && !book[b][n])
+        if (miss[b][n] && (n < 4 ? bank_luma_pass[b] : bank_chroma_pass[b]) && !book[b][n])
           bank_ready[b] = 1'b0;
         if (book[b][n])
           reach[b] = 3'(position[b][n]) + 3'd1;
@@ -739,8 +769,20 @@ module fba_warp_plan
   end
 
   // held words as this cycle's bookings leave them
+  // Entry h can only be filled by word h (luma, h < 4), h - 4 (luma, h = 4 to 7) or h - 4
+  // (chroma), so the address it would take is known before the bookings are.
   logic [3:0][11:0]      fill;
   logic [3:0][11:0][7:0] fill_addr;
+  logic [3:0][11:0][7:0] fill_candidate;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++)
+      for (int h = 0; h < 12; h++) begin
+        int n;
+        n = h < 4 ? h : h - 4;
+        fill_candidate[b][h] = p2_need[b][n / 4][n % 4].addr;
+      end
+  end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -766,7 +808,7 @@ module fba_warp_plan
           logic       kept;
           if (advance) begin
             h = held_slot(n, q_flags.even_row);
-            match = fill[b][h] ? fill_addr[b][h] == need_next[b][n / 4][n % 4].addr
+            match = fill[b][h] ? fill_candidate[b][h] == need_next[b][n / 4][n % 4].addr
                                : held_addr[b][h] == need_next[b][n / 4][n % 4].addr;
             kept = fill[b][h] || held_fresh[b][h] > 3'd1;
             same[b][n] <= match;
@@ -881,7 +923,7 @@ module fba_warp_plan
         for (int n = 0; n < 8; n++) begin
           logic [3:0] h;
           h = held_slot(n, p2_flags.even_row);
-          if (commit && p2_need[b][n / 4][n % 4].need && (n < 4 ? luma_pass : chroma_pass))
+          if (commit && p2_need[b][n / 4][n % 4].need && (n < 4 ? bank_luma_pass[b] : bank_chroma_pass[b]))
             held_idle[b][h] <= 3'd1;
           if (go && book[b][n])
             held_fresh[b][h] <= 3'(position[b][n]) + 3'd2;

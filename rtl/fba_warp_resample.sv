@@ -79,6 +79,7 @@ module fba_warp_resample (
   group_t            delay3;
   group_t            delay4;
   group_t            picked;
+  logic [3:0][3:0]   picked_even_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -101,16 +102,19 @@ module fba_warp_resample (
     delay3 <= delay2;
     delay4 <= delay3;
     picked <= delay4;
+    picked_even_row <= {16{delay4.even_row}};
   end
 
   // words of the group's row parity
+  // The row parity steers 1,920 held bits, so we keep a copy of it for every entry of
+  // every bank.
   logic [3:0][3:0][11:0][9:0] luma_set;
   logic [3:0][3:0][5:0][19:0] chroma_set;
 
   always_comb begin
     for (int b = 0; b < 4; b++)
       for (int e = 0; e < 4; e++) begin
-        luma_set[b][e] = picked.even_row ? held[b][e] : held[b][4 + e];
+        luma_set[b][e] = picked_even_row[b][e] ? held[b][e] : held[b][4 + e];
         chroma_set[b][e] = held[b][8 + e];
       end
   end
@@ -173,6 +177,7 @@ module fba_warp_resample (
   logic                 out_luma_pass;
   logic                 out_chroma_pass;
   logic [7:0][3:0][9:0] tap1;
+  logic [7:0][8:0]      left1;
   logic [7:0][7:0]      across1;
   logic [7:0][7:0]      down1;
   logic [7:0][17:0]     top2;
@@ -185,9 +190,11 @@ module fba_warp_resample (
       tag[s] <= tag[s - 1];
   end
 
-  // tap register
+  // tap register with the left weight
   always_ff @(posedge gclk) begin
     tap1 <= tap;
+    for (int u = 0; u < 8; u++)
+      left1[u] <= 9'd256 - {1'b0, across[u]};
     across1 <= across;
     down1 <= down;
   end
@@ -196,14 +203,12 @@ module fba_warp_resample (
   always_ff @(posedge gclk) begin
     down2 <= down1;
     for (int u = 0; u < 8; u++) begin
-      logic [8:0]         left;
       logic signed [10:0] near;
       logic signed [10:0] far;
-      left = 9'd256 - {1'b0, across1[u]};
       near = $signed({1'b0, tap1[u][2]}) - $signed({1'b0, tap1[u][0]});
       far = $signed({1'b0, tap1[u][3]}) - $signed({1'b0, tap1[u][1]});
-      top2[u] <= tap1[u][0] * left + tap1[u][1] * across1[u];
-      rise2[u] <= 19'(near * $signed({1'b0, left}) + far * $signed({1'b0, across1[u]}));
+      top2[u] <= tap1[u][0] * left1[u] + tap1[u][1] * across1[u];
+      rise2[u] <= 19'(near * $signed({1'b0, left1[u]}) + far * $signed({1'b0, across1[u]}));
     end
   end
 
