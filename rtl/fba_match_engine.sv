@@ -412,6 +412,7 @@ module fba_match_engine #(
   step_context_t context1;
   step_context_t context2;
   step_context_t context3;
+  step_context_t context4;
 
   assign launch_context = '{
     texture: state == E_TEXTURE,
@@ -427,6 +428,7 @@ module fba_match_engine #(
       context1 <= launch_context;
     context2 <= context1;
     context3 <= context2;
+    context4 <= context3;
   end
 
   logic                         sums_valid;
@@ -455,18 +457,18 @@ module fba_match_engine #(
   logic [17:0] texture_h;
   logic [17:0] texture_v;
 
-  assign scan_capture = sums_valid & ~context3.texture;
+  assign scan_capture = sums_valid & ~context4.texture;
 
   fba_match_best #(.CANDIDATES(C)) u_best (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .capture  (scan_capture),
-    .restart  ((context3.step == 5'd0) && (context3.pass == 2'd0)),
+    .restart  ((context4.step == 5'd0) && (context4.pass == 2'd0)),
     .sums     (sums),
-    .step_y   (context3.step),
-    .step_x   (5'(7'(context3.pass) * 7'(C))),
-    .limit_x  (context3.fine ? 6'd9 : 6'd32),
+    .step_y   (context4.step),
+    .step_x   (5'(7'(context4.pass) * 7'(C))),
+    .limit_x  (context4.fine ? 6'd9 : 6'd32),
     .busy     (scan_busy),
     .best_sad (best_sad),
     .best_x   (best_x),
@@ -474,8 +476,8 @@ module fba_match_engine #(
   );
 
   always_ff @(posedge clk) begin
-    if (sums_valid && context3.texture) begin
-      if (context3.step == 5'd0)
+    if (sums_valid && context4.texture) begin
+      if (context4.step == 5'd0)
         texture_h <= sums[1];
       else
         texture_v <= sums[0];
@@ -484,7 +486,7 @@ module fba_match_engine #(
 
   // result of a task, taken while the task is still the iterator's current one
   always_ff @(posedge clk) begin
-    if (sums_valid && context3.first_step) begin
+    if (sums_valid && context4.first_step) begin
       result_fine <= fine;
       result_parity <= task_parity;
       result_last <= task_last;
@@ -496,7 +498,7 @@ module fba_match_engine #(
   always_ff @(posedge clk) begin
     if (!rst_n || restart)
       final_pending <= 1'b0;
-    else if (scan_capture && context3.final_step)
+    else if (scan_capture && context4.final_step)
       final_pending <= 1'b1;
     else if (finished)
       final_pending <= 1'b0;

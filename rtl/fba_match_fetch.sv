@@ -41,7 +41,7 @@ module fba_match_fetch #(
   // task geometry
   logic [31:0]        plane_base;
   logic [15:0]        plane_stride;
-  logic [12:0]        plane_height;
+  logic [12:0]        height_last;
   logic [5:0]         row_count;
   logic [2:0]         word_count;
   logic [3:0]         offset;
@@ -61,7 +61,7 @@ module fba_match_fetch #(
     if (start) begin
       plane_base <= base;
       plane_stride <= stride;
-      plane_height <= height;
+      height_last <= height - 13'd1;
       row_count <= rows;
       word_count <= words;
       offset <= left[3:0];
@@ -92,12 +92,28 @@ module fba_match_fetch #(
 
   assign real_count = 3'(real_last - real_first) + 3'd1;
 
+  // The row geometry settles in the first cycles of the multiply, long before the first request needs it.
+  logic [8:0]  first_lane;
+  logic [2:0]  row_beats;
+  logic [31:0] row_base;
+  logic [31:0] row_base_next;
+
+  always_ff @(posedge clk) begin
+    first_lane <= real_first;
+    row_beats <= real_count;
+    row_base <= plane_base + {18'd0, first_lane, 5'd0};
+    row_base_next <= row_base + {16'd0, plane_stride};
+  end
+
   // first row address by shift and add
   typedef enum logic [1:0] {REQ_IDLE, REQ_MULTIPLY, REQ_ISSUE} req_state_t;
   req_state_t         req_state;
   logic [11:0]        multiplier;
   logic [3:0]         multiply_step;
+  logic signed [15:0] top_row;
+  logic [26:0]        product;
   logic [31:0]        row_address;
+  logic [31:0]        row_ahead;
   logic signed [15:0] row_y;
   logic [5:0]         req_row;
   logic [2:0]         req_left;
@@ -115,9 +131,10 @@ module fba_match_fetch #(
     return (8'(beats) > room) ? 3'(room) : beats;
   endfunction
 
-  assign first_beat = row_address + plane_base + {18'd0, real_first, 5'd0};
-  assign next_row = row_steps ? row_address + {16'd0, plane_stride} : row_address;
-  assign row_steps = (row_y >= 0) && (row_y < $signed({3'b000, plane_height}) - 16'sd1);
+  // The address of the following row is kept one stride ahead, so a row change needs only a select.
+  assign first_beat = {5'd0, product} + row_base;
+  assign next_row = row_steps ? row_ahead : row_address;
+  assign row_steps = (row_y >= 0) && (row_y < $signed({3'b000, height_last}));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,27 +161,31 @@ module fba_match_fetch #(
   always_ff @(posedge clk) begin
     case (req_state)
       REQ_IDLE: begin
-        if (top < 0)
-          multiplier <= '0;
-        else if (top >= $signed({3'b000, height}))
-          multiplier <= 12'(height - 13'd1);
-        else
-          multiplier <= 12'(top);
         multiply_step <= 4'd12;
-        row_address <= '0;
+        product <= '0;
+        top_row <= top;
         row_y <= top;
         req_row <= '0;
       end
       REQ_MULTIPLY: begin
         multiply_step <= multiply_step - 4'd1;
-        if (multiply_step != 4'd0) begin
-          row_address <= {row_address[30:0], 1'b0} + (multiplier[11] ? {16'd0, plane_stride} : 32'd0);
+        if (multiply_step == 4'd12) begin
+          // A clamped row is below 2048, so the top multiplier bit is zero and this step only loads the rest.
+          if (top_row < 0)
+            multiplier <= '0;
+          else if (top_row > $signed({3'b000, height_last}))
+            multiplier <= {height_last[10:0], 1'b0};
+          else
+            multiplier <= {top_row[10:0], 1'b0};
+        end else if (multiply_step != 4'd0) begin
+          product <= {product[25:0], 1'b0} + (multiplier[11] ? {11'd0, plane_stride} : 27'd0);
           multiplier <= {multiplier[10:0], 1'b0};
         end else begin
           row_address <= first_beat;
+          row_ahead <= {5'd0, product} + row_base_next;
           beat_address <= first_beat;
-          req_left <= real_count;
-          burst <= fit_page(real_count, first_beat);
+          req_left <= row_beats;
+          burst <= fit_page(row_beats, first_beat);
         end
       end
       REQ_ISSUE: begin
@@ -172,10 +193,12 @@ module fba_match_fetch #(
           if (req_left == burst) begin
             req_row <= req_row + 6'd1;
             row_y <= row_y + 16'sd1;
-            req_left <= real_count;
+            req_left <= row_beats;
             row_address <= next_row;
+            if (row_steps)
+              row_ahead <= row_ahead + {16'd0, plane_stride};
             beat_address <= next_row;
-            burst <= fit_page(real_count, next_row);
+            burst <= fit_page(row_beats, next_row);
           end else begin
             req_left <= req_left - burst;
             beat_address <= beat_address + {24'd0, burst, 5'd0};

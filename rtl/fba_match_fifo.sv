@@ -64,7 +64,14 @@ module fba_match_fifo (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !enable) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      stored <= '0;
+      held_valid <= 1'b0;
+      out_count <= '0;
+      landing <= 1'b0;
+    end else if (!enable) begin
       write_ptr <= '0;
       read_ptr <= '0;
       stored <= '0;

@@ -45,7 +45,14 @@ module fba_match_pack (
 
   // The word-full flag and the place of the next row are kept in registers, because they select 200 bits.
   always_ff @(posedge clk) begin
-    if (!rst_n || restart) begin
+    if (!rst_n) begin
+      count <= '0;
+      full_word <= 1'b0;
+      place <= '0;
+      block_rows <= '0;
+      tail <= 1'b0;
+      write_addr <= '0;
+    end else if (restart) begin
       count <= '0;
       full_word <= 1'b0;
       place <= '0;

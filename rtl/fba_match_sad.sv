@@ -32,22 +32,13 @@ module fba_match_sad #(
     end
   end
 
-  // first tree level
-  logic [C-1:0][7:0][10:0] level1;
-
-  always_comb begin
-    for (int k = 0; k < C; k++)
-      for (int n = 0; n < 8; n++)
-        level1[k][n] = {1'b0, folded[k][2*n]} + {1'b0, folded[k][2*n+1]} + {10'd0, carry[k][n]};
-  end
-
   // stage 1
-  logic                    valid1;
-  logic                    first1;
-  logic                    last1;
-  logic [C-1:0][7:0][10:0] partial1;
-  logic [C-1:0][7:0]       carry1;
-  logic                    gclk1;
+  logic                     valid1;
+  logic                     first1;
+  logic                     last1;
+  logic [C-1:0][15:0][9:0]  folded1;
+  logic [C-1:0][15:0]       carry1;
+  logic                     gclk1;
 
   fba_cg u_cg_stage1 (.clk(clk), .rst_n(rst_n), .en(valid), .test_en(scan_en), .gclk(gclk1));
 
@@ -61,33 +52,54 @@ module fba_match_sad #(
   always_ff @(posedge gclk1) begin
     first1 <= first;
     last1 <= last;
-    partial1 <= level1;
-    for (int k = 0; k < C; k++)
-      carry1[k] <= carry[k][15:8];
+    folded1 <= folded;
+    carry1 <= carry;
   end
 
-  // last three tree levels
-  logic [C-1:0][3:0][11:0] level2;
-  logic [C-1:0][1:0][12:0] level3;
-  logic [C-1:0][13:0]      level4;
+  // Each row total is reduced by a tree of 3:2 compressors to two words, and the carry ripple is left to the next
+  // stage, because a chain of ripple adders here would not fit one cycle.
+  localparam int TERMS = 32;
+  localparam int LEVELS = 8;
+
+  logic [C-1:0][1:0][13:0] pair;
 
   always_comb begin
     for (int k = 0; k < C; k++) begin
-      for (int n = 0; n < 4; n++)
-        level2[k][n] = {1'b0, partial1[k][2*n]} + {1'b0, partial1[k][2*n+1]} + {11'd0, carry1[k][n]};
-      for (int n = 0; n < 2; n++)
-        level3[k][n] = {1'b0, level2[k][2*n]} + {1'b0, level2[k][2*n+1]} + {12'd0, carry1[k][4+n]};
-      level4[k] = {1'b0, level3[k][0]} + {1'b0, level3[k][1]} + {13'd0, carry1[k][6]};
+      logic [TERMS-1:0][13:0] terms;
+      logic [TERMS-1:0][13:0] reduced;
+      int count;
+      for (int c = 0; c < 16; c++) begin
+        terms[c] = {4'd0, folded1[k][c]};
+        terms[16 + c] = {13'd0, carry1[k][c]};
+      end
+      count = TERMS;
+      for (int level = 0; level < LEVELS; level++) begin
+        reduced = '0;
+        for (int group = 0; group < TERMS / 3; group++) begin
+          if (group < count / 3) begin
+            reduced[2*group] = terms[3*group] ^ terms[3*group+1] ^ terms[3*group+2];
+            reduced[2*group+1] = {(terms[3*group][12:0] & terms[3*group+1][12:0])
+                                  | (terms[3*group][12:0] & terms[3*group+2][12:0])
+                                  | (terms[3*group+1][12:0] & terms[3*group+2][12:0]), 1'b0};
+          end
+        end
+        for (int rest = 0; rest < 2; rest++)
+          if (rest < count % 3)
+            reduced[2*(count/3) + rest] = terms[3*(count/3) + rest];
+        count = 2*(count/3) + count % 3;
+        terms = reduced;
+      end
+      pair[k][0] = terms[0];
+      pair[k][1] = terms[1];
     end
   end
 
   // stage 2
-  logic               valid2;
-  logic               first2;
-  logic               last2;
-  logic [C-1:0][13:0] row2;
-  logic [C-1:0]       carry2;
-  logic               gclk2;
+  logic                    valid2;
+  logic                    first2;
+  logic                    last2;
+  logic [C-1:0][1:0][13:0] pair2;
+  logic                    gclk2;
 
   fba_cg u_cg_stage2 (.clk(clk), .rst_n(rst_n), .en(valid1), .test_en(scan_en), .gclk(gclk2));
 
@@ -101,26 +113,47 @@ module fba_match_sad #(
   always_ff @(posedge gclk2) begin
     first2 <= first1;
     last2 <= last1;
-    row2 <= level4;
+    pair2 <= pair;
+  end
+
+  // stage 3, row sums
+  logic               valid3;
+  logic               first3;
+  logic               last3;
+  logic [C-1:0][13:0] row3;
+  logic               gclk3;
+
+  fba_cg u_cg_stage3 (.clk(clk), .rst_n(rst_n), .en(valid2), .test_en(scan_en), .gclk(gclk3));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      valid3 <= 1'b0;
+    else
+      valid3 <= valid2;
+  end
+
+  always_ff @(posedge gclk3) begin
+    first3 <= first2;
+    last3 <= last2;
     for (int k = 0; k < C; k++)
-      carry2[k] <= carry1[k][7];
+      row3[k] <= pair2[k][0] + pair2[k][1];
   end
 
   // accumulators, the row sum is registered so the loop holds only the add
-  logic gclk3;
+  logic gclk4;
 
-  fba_cg u_cg_accumulate (.clk(clk), .rst_n(rst_n), .en(valid2), .test_en(scan_en), .gclk(gclk3));
+  fba_cg u_cg_accumulate (.clk(clk), .rst_n(rst_n), .en(valid3), .test_en(scan_en), .gclk(gclk4));
 
-  always_ff @(posedge gclk3) begin
+  always_ff @(posedge gclk4) begin
     for (int k = 0; k < C; k++)
-      sums[k] <= (sums[k] & {18{~first2}}) + {4'd0, row2[k]} + {17'd0, carry2[k]};
+      sums[k] <= (sums[k] & {18{~first3}}) + {4'd0, row3[k]};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       sums_valid <= 1'b0;
     else
-      sums_valid <= valid2 & last2;
+      sums_valid <= valid3 & last3;
   end
 
 endmodule

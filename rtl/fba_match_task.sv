@@ -41,8 +41,10 @@ module fba_match_task
     end
   end
 
-  // task kind
-  assign fine = (index != 9'd0) & (~index[0] | ~coarse_left);
+  // task kind, kept in a register because it selects the block origin for the fetch addresses
+  logic coarse_left_next;
+
+  assign coarse_left_next = coarse_left & ~(~fine & coarse_end);
   assign coarse_end = (coarse_x == last_x) & (coarse_y == last_y);
   assign fine_end = (fine_x == last_x) & (fine_y == last_y);
   assign last = fine & fine_end;
@@ -50,8 +52,20 @@ module fba_match_task
 
   // iterators
   always_ff @(posedge clk) begin
-    if (!rst_n || restart) begin
+    if (!rst_n) begin
       index <= '0;
+      fine <= 1'b0;
+      done <= 1'b0;
+      coarse_x <= '0;
+      coarse_y <= '0;
+      coarse_left <= 1'b1;
+      coarse_parity <= 1'b0;
+      fine_x <= '0;
+      fine_y <= '0;
+      fine_parity <= 1'b0;
+    end else if (restart) begin
+      index <= '0;
+      fine <= 1'b0;
       done <= 1'b0;
       coarse_x <= '0;
       coarse_y <= '0;
@@ -62,6 +76,7 @@ module fba_match_task
       fine_parity <= 1'b0;
     end else if (advance && !done) begin
       index <= index + 9'd1;
+      fine <= (index != 9'h1ff) & (index[0] | ~coarse_left_next);
       if (last)
         done <= 1'b1;
       if (fine) begin
@@ -74,8 +89,7 @@ module fba_match_task
         end
       end else begin
         coarse_parity <= ~coarse_parity;
-        if (coarse_end)
-          coarse_left <= 1'b0;
+        coarse_left <= coarse_left_next;
         if (coarse_x == last_x) begin
           coarse_x <= '0;
           coarse_y <= coarse_y + 4'd1;
