@@ -103,8 +103,8 @@ module fba_match
   logic               window_start;
   logic               window_busy;
   logic [5:0]         window_rows;
-  logic [1:0][4:0]    coarse_x;
-  logic [1:0][4:0]    coarse_y;
+  logic [1:0][6:0]    window_dx;
+  logic [1:0][6:0]    window_dy;
   logic signed [15:0] window_left;
   logic signed [15:0] window_top;
   logic               window_word_valid;
@@ -152,9 +152,9 @@ module fba_match
   end
 
   // coarse window at (bx - 16, by - 16), fine window at (2 bx + 8 + 2 cv - 4)
-  assign window_left = window_fine ? 16'(signed'({1'b0, window_bx, 1'b0}) + signed'({10'd0, coarse_x[window_parity], 1'b0}) - 16'sd28)
+  assign window_left = window_fine ? 16'(signed'({1'b0, window_bx, 1'b0}) + 16'(signed'(window_dx[window_parity])))
                                    : 16'(signed'({2'b00, window_bx}) - 16'sd16);
-  assign window_top = window_fine ? 16'(signed'({1'b0, window_by, 1'b0}) + signed'({10'd0, coarse_y[window_parity], 1'b0}) - 16'sd28)
+  assign window_top = window_fine ? 16'(signed'({1'b0, window_by, 1'b0}) + 16'(signed'(window_dy[window_parity])))
                                   : 16'(signed'({2'b00, window_by}) - 16'sd16);
 
   fba_match_fetch #(.WORD(12)) u_window_fetch (
@@ -343,8 +343,8 @@ module fba_match
     .bank_addr     (bank_read_addr),
     .bank_data     (bank_rdata),
     .finished      (search_finished),
-    .coarse_x      (coarse_x),
-    .coarse_y      (coarse_y),
+    .window_dx     (window_dx),
+    .window_dy     (window_dy),
     .pt_valid      (pt_valid),
     .pt_ready      (pt_ready),
     .pt_ok         (pt_ok),

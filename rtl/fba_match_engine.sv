@@ -37,8 +37,8 @@ module fba_match_engine #(
 
   // results
   output logic               finished,
-  output logic [1:0][4:0]    coarse_x,
-  output logic [1:0][4:0]    coarse_y,
+  output logic [1:0][6:0]    window_dx,
+  output logic [1:0][6:0]    window_dy,
   output logic               pt_valid,
   input  logic               pt_ready,
   output logic               pt_ok,
@@ -506,10 +506,16 @@ module fba_match_engine #(
 
   assign finished = final_pending & ~scan_busy;
 
+  // coarse vectors, also as the fine window offset 2 cv - 28 that the window load adds to its origin
+  logic [1:0][4:0] coarse_x;
+  logic [1:0][4:0] coarse_y;
+
   always_ff @(posedge clk) begin
     if (finished && !result_fine) begin
       coarse_x[result_parity] <= best_x;
       coarse_y[result_parity] <= best_y;
+      window_dx[result_parity] <= {1'b0, best_x, 1'b0} - 7'd28;
+      window_dy[result_parity] <= {1'b0, best_y, 1'b0} - 7'd28;
     end
   end
 

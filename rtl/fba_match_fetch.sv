@@ -39,8 +39,8 @@ module fba_match_fetch #(
   localparam int BEAT = 160;
 
   // task geometry
-  logic [31:0]        plane_base;
-  logic [15:0]        plane_stride;
+  logic [26:0]        plane_base;
+  logic [10:0]        plane_stride;
   logic [12:0]        height_last;
   logic [5:0]         row_count;
   logic [2:0]         word_count;
@@ -59,8 +59,8 @@ module fba_match_fetch #(
 
   always_ff @(posedge clk) begin
     if (start) begin
-      plane_base <= base;
-      plane_stride <= stride;
+      plane_base <= base[31:5];
+      plane_stride <= stride[15:5];
       height_last <= height - 13'd1;
       row_count <= rows;
       word_count <= words;
@@ -92,47 +92,57 @@ module fba_match_fetch #(
 
   assign real_count = 3'(real_last - real_first) + 3'd1;
 
-  // The row geometry settles in the first cycles of the multiply, long before the first request needs it.
+  // The row geometry settles in the first cycles of the multiply, long before the first request needs it. Its
+  // sums are split at bit 12 with the carry in a register, so no adder is wider than 15 bits.
   logic [8:0]  first_lane;
   logic [2:0]  row_beats;
-  logic [31:0] row_base;
-  logic [31:0] row_base_next;
+  logic [12:0] base_low;
+  logic [26:0] row_base;
+  logic [12:0] base_next_low;
+  logic [26:0] row_base_next;
 
   always_ff @(posedge clk) begin
     first_lane <= real_first;
     row_beats <= real_count;
-    row_base <= plane_base + {18'd0, first_lane, 5'd0};
-    row_base_next <= row_base + {16'd0, plane_stride};
+    base_low <= {1'b0, plane_base[11:0]} + {4'd0, first_lane};
+    row_base <= {plane_base[26:12] + 15'(base_low[12]), base_low[11:0]};
+    base_next_low <= {1'b0, row_base[11:0]} + {2'd0, plane_stride};
+    row_base_next <= {row_base[26:12] + 15'(base_next_low[12]), base_next_low[11:0]};
   end
 
   // first row address by shift and add
   typedef enum logic [1:0] {REQ_IDLE, REQ_MULTIPLY, REQ_ISSUE} req_state_t;
   req_state_t         req_state;
-  logic [11:0]        multiplier;
+  logic [10:0]        multiplier;
   logic [3:0]         multiply_step;
   logic signed [15:0] top_row;
-  logic [26:0]        product;
-  logic [31:0]        row_address;
-  logic [31:0]        row_ahead;
+  logic [11:0]        product_low;
+  logic               product_carry;
+  logic [9:0]         product_high;
+  logic               first_carry;
+  logic               ahead_carry;
+  logic [14:0]        first_high;
+  logic [26:0]        row_address;
+  logic [26:0]        row_ahead;
   logic signed [15:0] row_y;
   logic [5:0]         req_row;
   logic [2:0]         req_left;
-  logic [31:0]        beat_address;
+  logic [26:0]        beat_address;
   logic [2:0]         burst;
-  logic [31:0]        first_beat;
-  logic [31:0]        next_row;
+  logic [26:0]        next_row;
   logic               row_steps;
   logic               data_busy;
 
+  // Addresses, bases and strides are counted in beats of 32 bytes, because their low five bits are always zero.
   // A burst ends at the next 4 KB page. It is worked out with the address, so the request leaves from registers.
-  function automatic logic [2:0] fit_page(input logic [2:0] beats, input logic [31:0] address);
+  function automatic logic [2:0] fit_page(input logic [2:0] beats, input logic [26:0] address);
     logic [7:0] room;
-    room = 8'd128 - {1'b0, address[11:5]};
+    room = 8'd128 - {1'b0, address[6:0]};
     return (8'(beats) > room) ? 3'(room) : beats;
   endfunction
 
   // The address of the following row is kept one stride ahead, so a row change needs only a select.
-  assign first_beat = {5'd0, product} + row_base;
+  assign first_high = {5'd0, product_high} + row_base[26:12] + 15'(first_carry);
   assign next_row = row_steps ? row_ahead : row_address;
   assign row_steps = (row_y >= 0) && (row_y < $signed({3'b000, height_last}));
 
@@ -162,30 +172,41 @@ module fba_match_fetch #(
     case (req_state)
       REQ_IDLE: begin
         multiply_step <= 4'd12;
-        product <= '0;
         top_row <= top;
         row_y <= top;
         req_row <= '0;
       end
       REQ_MULTIPLY: begin
         multiply_step <= multiply_step - 4'd1;
+        // A clamped row is below 2048. Step 12 clamps it, step 11 takes its two top bits and steps 10 to 2 the
+        // rest, with the carry out of the low 12 product bits added one step late. Steps 1 and 0 add the row
+        // base, low half first.
         if (multiply_step == 4'd12) begin
-          // A clamped row is below 2048, so the top multiplier bit is zero and this step only loads the rest.
           if (top_row < 0)
             multiplier <= '0;
           else if (top_row > $signed({3'b000, height_last}))
-            multiplier <= {height_last[10:0], 1'b0};
+            multiplier <= height_last[10:0];
           else
-            multiplier <= {top_row[10:0], 1'b0};
-        end else if (multiply_step != 4'd0) begin
-          product <= {product[25:0], 1'b0} + (multiplier[11] ? {11'd0, plane_stride} : 27'd0);
-          multiplier <= {multiplier[10:0], 1'b0};
+            multiplier <= top_row[10:0];
+        end else if (multiply_step == 4'd11) begin
+          {product_carry, product_low} <= {1'b0, multiplier[10] ? plane_stride : 11'd0, 1'b0}
+                                          + {2'd0, multiplier[9] ? plane_stride : 11'd0};
+          product_high <= '0;
+          multiplier <= {multiplier[8:0], 2'b00};
+        end else if (multiply_step >= 4'd2) begin
+          {product_carry, product_low} <= {1'b0, product_low[10:0], 1'b0} + {2'd0, multiplier[10] ? plane_stride : 11'd0};
+          product_high <= {9'(product_high + 10'(product_carry)), product_low[11]};
+          multiplier <= {multiplier[9:0], 1'b0};
+        end else if (multiply_step == 4'd1) begin
+          {first_carry, row_address[11:0]} <= {1'b0, product_low} + {1'b0, row_base[11:0]};
+          {ahead_carry, row_ahead[11:0]} <= {1'b0, product_low} + {1'b0, row_base_next[11:0]};
+          product_high <= product_high + 10'(product_carry);
         end else begin
-          row_address <= first_beat;
-          row_ahead <= {5'd0, product} + row_base_next;
-          beat_address <= first_beat;
+          row_address[26:12] <= first_high;
+          row_ahead[26:12] <= {5'd0, product_high} + row_base_next[26:12] + 15'(ahead_carry);
+          beat_address <= {first_high, row_address[11:0]};
           req_left <= row_beats;
-          burst <= fit_page(row_beats, first_beat);
+          burst <= fit_page(row_beats, {15'd0, row_address[11:0]});
         end
       end
       REQ_ISSUE: begin
@@ -201,7 +222,7 @@ module fba_match_fetch #(
             burst <= fit_page(row_beats, next_row);
           end else begin
             req_left <= req_left - burst;
-            beat_address <= beat_address + {24'd0, burst, 5'd0};
+            beat_address <= beat_address + {24'd0, burst};
             burst <= req_left - burst;
           end
         end
@@ -211,7 +232,7 @@ module fba_match_fetch #(
   end
 
   assign req_valid = (req_state == REQ_ISSUE);
-  assign req_addr = beat_address;
+  assign req_addr = {beat_address, 5'd0};
   assign req_beats = {2'b00, burst};
 
   // beat queue, samples only

@@ -57,30 +57,32 @@ module fba_match_sad #(
   end
 
   // Each row total is reduced by a tree of 3:2 compressors to two words, and the carry ripple is left to the next
-  // stage, because a chain of ripple adders here would not fit one cycle.
-  localparam int TERMS = 32;
-  localparam int LEVELS = 8;
+  // stage, because a chain of ripple adders here would not fit one cycle. The free low bit of every compressor's
+  // carry word takes one of the missing carries, and the last two go into the row adder and the accumulator.
+  localparam int LEVELS = 6;
 
   logic [C-1:0][1:0][13:0] pair;
+  logic [C-1:0][1:0]       carry_rest;
 
   always_comb begin
     for (int k = 0; k < C; k++) begin
-      logic [TERMS-1:0][13:0] terms;
-      logic [TERMS-1:0][13:0] reduced;
+      logic [15:0][13:0] terms;
+      logic [15:0][13:0] reduced;
       int count;
-      for (int c = 0; c < 16; c++) begin
+      int inject;
+      for (int c = 0; c < 16; c++)
         terms[c] = {4'd0, folded1[k][c]};
-        terms[16 + c] = {13'd0, carry1[k][c]};
-      end
-      count = TERMS;
+      count = 16;
+      inject = 0;
       for (int level = 0; level < LEVELS; level++) begin
         reduced = '0;
-        for (int group = 0; group < TERMS / 3; group++) begin
+        for (int group = 0; group < 5; group++) begin
           if (group < count / 3) begin
             reduced[2*group] = terms[3*group] ^ terms[3*group+1] ^ terms[3*group+2];
             reduced[2*group+1] = {(terms[3*group][12:0] & terms[3*group+1][12:0])
                                   | (terms[3*group][12:0] & terms[3*group+2][12:0])
-                                  | (terms[3*group+1][12:0] & terms[3*group+2][12:0]), 1'b0};
+                                  | (terms[3*group+1][12:0] & terms[3*group+2][12:0]), carry1[k][inject]};
+            inject = inject + 1;
           end
         end
         for (int rest = 0; rest < 2; rest++)
@@ -91,6 +93,7 @@ module fba_match_sad #(
       end
       pair[k][0] = terms[0];
       pair[k][1] = terms[1];
+      carry_rest[k] = carry1[k][15:14];
     end
   end
 
@@ -99,6 +102,7 @@ module fba_match_sad #(
   logic                    first2;
   logic                    last2;
   logic [C-1:0][1:0][13:0] pair2;
+  logic [C-1:0][1:0]       carry2;
   logic                    gclk2;
 
   fba_cg u_cg_stage2 (.clk(clk), .rst_n(rst_n), .en(valid1), .test_en(scan_en), .gclk(gclk2));
@@ -114,6 +118,7 @@ module fba_match_sad #(
     first2 <= first1;
     last2 <= last1;
     pair2 <= pair;
+    carry2 <= carry_rest;
   end
 
   // stage 3, row sums
@@ -121,6 +126,7 @@ module fba_match_sad #(
   logic               first3;
   logic               last3;
   logic [C-1:0][13:0] row3;
+  logic [C-1:0]       carry3;
   logic               gclk3;
 
   fba_cg u_cg_stage3 (.clk(clk), .rst_n(rst_n), .en(valid2), .test_en(scan_en), .gclk(gclk3));
@@ -135,18 +141,20 @@ module fba_match_sad #(
   always_ff @(posedge gclk3) begin
     first3 <= first2;
     last3 <= last2;
-    for (int k = 0; k < C; k++)
-      row3[k] <= pair2[k][0] + pair2[k][1];
+    for (int k = 0; k < C; k++) begin
+      row3[k] <= pair2[k][0] + pair2[k][1] + {13'd0, carry2[k][0]};
+      carry3[k] <= carry2[k][1];
+    end
   end
 
-  // accumulators, the row sum is registered so the loop holds only the add
+  // accumulators, cleared by the select after the add so the first-row flag is off the carry chain
   logic gclk4;
 
   fba_cg u_cg_accumulate (.clk(clk), .rst_n(rst_n), .en(valid3), .test_en(scan_en), .gclk(gclk4));
 
   always_ff @(posedge gclk4) begin
     for (int k = 0; k < C; k++)
-      sums[k] <= (sums[k] & {18{~first3}}) + {4'd0, row3[k]};
+      sums[k] <= first3 ? {4'd0, row3[k]} + {17'd0, carry3[k]} : sums[k] + {4'd0, row3[k]} + {17'd0, carry3[k]};
   end
 
   always_ff @(posedge clk) begin

@@ -119,8 +119,14 @@ Both read clients use the same loader (``fba_match_fetch``). For every row it
 requests the beats that hold the clamped columns, at most 4 for a window row
 and 2 for a block row, as one burst, or as two where the row crosses a 4 KB
 boundary. The first row address, base + clamp(top) x stride, comes from a
-12-step shift-and-add multiply. Later rows add the stride while the row number
-is inside the plane.
+12-step shift-and-add multiply. Addresses, bases and strides are counted in
+beats of 32 bytes there, because their low five bits are always zero. A clamped
+row is below 2048, so the first step clamps the row and the second takes its
+two top bits. The carry out of the low 12 product bits is added one step late,
+and the last two steps add the row base, low half first, so that no adder in
+the loader is wider than 15 bits. The loader keeps the next row's address one
+stride ahead in a register, and later rows take it while the row number is
+inside the plane, so a new row only selects between two registers.
 
 Returned beats wait in a two-beat queue, and ``data_ready`` is low while the
 queue is full. The loader cuts each row into output words (12 samples for a
@@ -163,17 +169,26 @@ reads the next row. A step takes 16 compares. Rows 31 and 32 are needed one
 cycle apart (dy = 15 and 16), so the second waits for its row.
 
 For candidate k and column c the array forms t = B_c + ~W_{c+k} (11 bits) and
-uses t xor ~t_10 as :math:`|B_c - W_{c+k}|` minus the carry t_10. The 16 missing carries
-go in as carry inputs of the adder tree and of the accumulator.
+uses t xor ~t_10 as :math:`|B_c - W_{c+k}|` minus the carry t_10. A tree of 14
+3:2 compressors in six levels reduces the 16 differences of a candidate to two
+14-bit words. Each compressor's carry word has a free low bit, which takes one
+of the missing carries. The last two go into the row adder and the
+accumulator.
 
-=======  ================================================================  ==========
+=======  ================================================================  ===========
 stage    work                                                              registered
-=======  ================================================================  ==========
+=======  ================================================================  ===========
 launch   ring head and block head, both registers
-1        16 differences and the first tree level                           8 x 11
-2        three tree levels, the row sum                                    14
-3        18-bit accumulator adds the row sum, cleared by the first row     18
-=======  ================================================================  ==========
+1        16 differences                                                    16 x 10 + 16
+2        compressor tree                                                   2 x 14 + 2
+3        row sum, one 14-bit add                                           14 + 1
+4        18-bit accumulator adds the row sum, or takes it on the first row 18
+=======  ================================================================  ===========
+
+The sums of a step are ready four cycles after its last compare. The fourth
+stage only delays each task's result by one cycle, which the tasks in between
+cover, so task lengths and the figures per grid point stay as below. A run's
+total can move by a few cycles.
 
 After the last row of a step the sums of all candidates are taken into a
 shift register and compared with the running best two at a time, which takes
@@ -258,7 +273,7 @@ Clocks, resets and gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Control state, valids and counters have synchronous resets. The block
-register, the ring, the row buffer words, the three SAD stages, the scan
+register, the ring, the row buffer words, the four SAD stages, the scan
 register and the FIFO registers are behind their own ``fba_cg`` gates, opened
 by the cycles that write them. Rows at odd places of the block register and
 the ring hold complemented samples. The kit's flops have only an inverting
