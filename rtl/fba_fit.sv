@@ -84,6 +84,8 @@ module fba_fit
 
   localparam logic [7:0] SOLVE_PC = 8'd63;
 
+  localparam logic [30:0] SUM_PICKS = 31'h001F_FC00;
+
   typedef struct packed {
     logic [3:0] op;
     logic [4:0] select;
@@ -359,12 +361,38 @@ module fba_fit
     endcase
   endfunction
 
+  // parallel-prefix add, so the carry takes log2 levels whatever the sizing
+  function automatic logic [39:0] add_prefix(input logic [38:0] a, input logic [38:0] b, input logic carry_in);
+    logic [38:0] generate_bits;
+    logic [38:0] propagate_bits;
+    logic [38:0] half_sum;
+    half_sum = a ^ b;
+    propagate_bits = half_sum;
+    generate_bits = a & b;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int distance = 1; distance < 39; distance = distance * 2)
+      for (int i = 38; i >= distance; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
+      end
+    add_prefix = {generate_bits[38], half_sum ^ {generate_bits[37:0], carry_in}};
+  endfunction
+
   state_t      state;
   logic [7:0]  pc;
   logic [7:0]  pc_next;
   logic [6:0]  count;
   step_t       step;
   logic [30:0] pick;
+  logic [14:0] op_hot;
+  logic [3:0]  shift_hot;
+  logic [30:0] source;
+  step_t       step_following;
+  logic [30:0] pick_following;
+  step_t       step_next;
+  logic [30:0] pick_next;
+  logic        empty_next;
+  logic        multiply_last;
   logic [6:0]  length;
   logic        step_end;
   logic        running;
@@ -412,6 +440,10 @@ module fba_fit
   logic signed [74:0] base;
   logic signed [74:0] accumulator;
   logic               carry;
+  logic        [38:0] sum_low;
+  logic        [38:0] sum_high;
+  logic        [74:0] addend_q;
+  logic               invert_q;
   logic               invert;
   logic               negative;
   logic               fits;
@@ -424,8 +456,8 @@ module fba_fit
   always_comb begin
     case (step.op)
       OP_MUL:   length = 7'd65;
-      OP_ALU:   length = 7'd2;
-      OP_ABS:   length = 7'd2;
+      OP_ALU:   length = 7'd3;
+      OP_ABS:   length = 7'd3;
       OP_QSH:   length = 7'd30;
       OP_SCAN:  length = 7'd44;
       OP_SCALE: length = 7'd44;
@@ -442,7 +474,7 @@ module fba_fit
 
   // clock gates
   assign data_enable = running || accept;
-  assign divide_enable = running && step.op == OP_DIV;
+  assign divide_enable = running && op_hot[OP_DIV];
 
   fba_cg u_cg_data (
     .clk     (clk),
@@ -463,40 +495,66 @@ module fba_fit
   // division result
   logic        overflow;
   logic [24:0] quotient;
-  logic [24:0] rounded;
+  logic [23:0] half;
+  logic        round_up;
   logic        shift_quotient;
+  logic        above_shift_limit;
+  logic        above_scale_limit;
   logic        out_of_range;
   logic [24:0] magnitude;
 
-  assign shift_quotient = step.select == SEL_TX || step.select == SEL_TY;
-  assign rounded = 25'((26'(quotient) + 26'd1) >> 1);
-  assign out_of_range = overflow || (shift_quotient ? rounded > 25'h080_0000 : rounded > 25'h010_0000);
-  assign magnitude = negative ? -rounded : rounded;
+  // The rounded quotient is half + round_up, compared with the limits 2^23 and 2^20 without an adder. Its
+  // negation is ~half + !round_up, so one incrementer serves both signs.
+  assign half = quotient[24:1];
+  assign round_up = quotient[0];
+  assign shift_quotient = pick[SEL_TX] || pick[SEL_TY];
+  assign above_shift_limit = half[23] && (|half[22:0] || round_up);
+  assign above_scale_limit = |half[23:21] || (half[20] && (|half[19:0] || round_up));
+  assign out_of_range = overflow || (shift_quotient ? above_shift_limit : above_scale_limit);
+  assign magnitude = ({1'b0, half} ^ {25{negative}}) + 25'(round_up ^ negative);
 
   // next microinstruction, decoded a cycle ahead
+  // The following word is read from pc alone, so the handshake only picks among ready words.
+  assign step_following = microcode(pc + 8'd1);
+  assign pick_following = 31'd1 << step_following.select;
+
   always_comb begin
     pc_next = pc;
-    if (start)
+    step_next = step;
+    pick_next = pick;
+    if (start || (state == WAIT && accept && pt_ok)) begin
       pc_next = '0;
-    else if (state == WAIT && accept && pt_ok)
-      pc_next = '0;
-    else if (state == WAIT && accept && pt_last)
+      step_next = microcode(8'd0);
+      pick_next = 31'd1 << microcode(8'd0).select;
+    end else if ((state == WAIT && accept && pt_last) || (running && op_hot[OP_NEXT] && last)) begin
       pc_next = SOLVE_PC;
-    else if (running && step.op == OP_NEXT && last)
-      pc_next = SOLVE_PC;
-    else if (running && step_end)
+      step_next = microcode(SOLVE_PC);
+      pick_next = 31'd1 << microcode(SOLVE_PC).select;
+    end else if (running && step_end) begin
       pc_next = pc + 8'd1;
+      step_next = step_following;
+      pick_next = pick_following;
+    end
   end
+
+  // sums read as zero until the first point is in
+  assign empty_next = start || (empty && !(running && op_hot[OP_NEXT]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pc   <= '0;
-      step <= microcode(8'd0);
-      pick <= 31'd1;
+      pc     <= '0;
+      step   <= microcode(8'd0);
+      pick   <= 31'd1;
+      source <= 31'd1;
+      op_hot    <= 15'd1 << OP_LX;
+      shift_hot <= 4'd1 << SHIFT_0;
     end else begin
-      pc   <= pc_next;
-      step <= microcode(pc_next);
-      pick <= 31'd1 << microcode(pc_next).select;
+      pc     <= pc_next;
+      step   <= step_next;
+      pick   <= pick_next;
+      op_hot    <= 15'd1 << step_next.op;
+      shift_hot <= 4'd1 << step_next.shift;
+      source <= empty_next ? pick_next & ~SUM_PICKS : pick_next;
     end
   end
 
@@ -511,8 +569,10 @@ module fba_fit
       done        <= 1'b0;
       failed      <= 1'b0;
       reason      <= '0;
+      multiply_last <= 1'b0;
     end else begin
       done <= 1'b0;
+      multiply_last <= running && op_hot[OP_MUL] && count == 7'd63;
       if (start) begin
         state       <= WAIT;
         count       <= '0;
@@ -580,7 +640,7 @@ module fba_fit
       param_k  <= '0;
       param_tx <= '0;
       param_ty <= '0;
-    end else if (running && step.op == OP_DIV && step_end && !out_of_range) begin
+    end else if (running && op_hot[OP_DIV] && step_end && !out_of_range) begin
       case (step.select)
         SEL_A:   param_a  <= 22'(magnitude);
         SEL_K:   param_k  <= 22'(magnitude);
@@ -596,95 +656,91 @@ module fba_fit
   assign model.ty = 32'(param_ty);
   assign points = valid_count;
 
-  // operand bus, sums read as zero until the first point is in
-  logic sums;
-
-  assign sums = !empty;
-
+  // operand bus
   always_comb begin
-    operand = ({75{pick[SEL_X]}} & 75'(coord_x))
-            | ({75{pick[SEL_Y]}} & 75'(coord_y))
-            | ({75{pick[SEL_U]}} & 75'(vector_x))
-            | ({75{pick[SEL_V]}} & 75'(vector_y))
-            | ({75{pick[SEL_Q]}} & 75'(radius_q))
-            | ({75{pick[SEL_N]}} & 75'(valid_count))
-            | ({75{pick[SEL_P]}} & product)
-            | ({75{pick[SEL_ACC]}} & accumulator)
-            | ({75{pick[SEL_MY]}} & 75'(multiplier))
-            | ({75{pick[SEL_SX] & sums}} & 75'(sum_x))
-            | ({75{pick[SEL_SY] & sums}} & 75'(sum_y))
-            | ({75{pick[SEL_SU] & sums}} & 75'(sum_u))
-            | ({75{pick[SEL_SV] & sums}} & 75'(sum_v))
-            | ({75{pick[SEL_SR] & sums}} & 75'(sum_r))
-            | ({75{pick[SEL_SRQ] & sums}} & 75'(sum_rq))
-            | ({75{pick[SEL_SRQQ] & sums}} & 75'(sum_rqq))
-            | ({75{pick[SEL_SP] & sums}} & 75'(sum_p))
-            | ({75{pick[SEL_SPQ] & sums}} & 75'(sum_pq))
-            | ({75{pick[SEL_SXQ] & sums}} & 75'(sum_xq))
-            | ({75{pick[SEL_SYQ] & sums}} & 75'(sum_yq))
-            | ({75{pick[SEL_W0]}} & 75'(reduced[0]))
-            | ({75{pick[SEL_W1]}} & 75'(reduced[1]))
-            | ({75{pick[SEL_W2]}} & 75'(reduced[2]))
-            | ({75{pick[SEL_W3]}} & 75'(reduced[3]))
-            | ({75{pick[SEL_W4]}} & 75'(reduced[4]))
-            | ({75{pick[SEL_E0]}} & 75'(determinant))
-            | ({75{pick[SEL_A]}} & 75'(param_a))
-            | ({75{pick[SEL_K]}} & 75'(param_k));
+    operand = ({75{source[SEL_X]}} & 75'(coord_x))
+            | ({75{source[SEL_Y]}} & 75'(coord_y))
+            | ({75{source[SEL_U]}} & 75'(vector_x))
+            | ({75{source[SEL_V]}} & 75'(vector_y))
+            | ({75{source[SEL_Q]}} & 75'(radius_q))
+            | ({75{source[SEL_N]}} & 75'(valid_count))
+            | ({75{source[SEL_P]}} & product)
+            | ({75{source[SEL_ACC]}} & accumulator)
+            | ({75{source[SEL_MY]}} & 75'(multiplier))
+            | ({75{source[SEL_SX]}} & 75'(sum_x))
+            | ({75{source[SEL_SY]}} & 75'(sum_y))
+            | ({75{source[SEL_SU]}} & 75'(sum_u))
+            | ({75{source[SEL_SV]}} & 75'(sum_v))
+            | ({75{source[SEL_SR]}} & 75'(sum_r))
+            | ({75{source[SEL_SRQ]}} & 75'(sum_rq))
+            | ({75{source[SEL_SRQQ]}} & 75'(sum_rqq))
+            | ({75{source[SEL_SP]}} & 75'(sum_p))
+            | ({75{source[SEL_SPQ]}} & 75'(sum_pq))
+            | ({75{source[SEL_SXQ]}} & 75'(sum_xq))
+            | ({75{source[SEL_SYQ]}} & 75'(sum_yq))
+            | ({75{source[SEL_W0]}} & 75'(reduced[0]))
+            | ({75{source[SEL_W1]}} & 75'(reduced[1]))
+            | ({75{source[SEL_W2]}} & 75'(reduced[2]))
+            | ({75{source[SEL_W3]}} & 75'(reduced[3]))
+            | ({75{source[SEL_W4]}} & 75'(reduced[4]))
+            | ({75{source[SEL_E0]}} & 75'(determinant))
+            | ({75{source[SEL_A]}} & 75'(param_a))
+            | ({75{source[SEL_K]}} & 75'(param_k));
   end
 
   // multiplier
   fba_fit_mul u_mul (
     .clk        (data_clk),
-    .load_x     (running && step.op == OP_LX),
-    .load_y     (running && step.op == OP_LY),
-    .step       (running && step.op == OP_MUL),
-    .last       (count == 7'd64),
+    .load_x     (running && op_hot[OP_LX]),
+    .load_y     (running && op_hot[OP_LY]),
+    .step       (running && op_hot[OP_MUL]),
+    .last       (multiply_last),
     .operand    (operand),
     .product    (product),
     .multiplier (multiplier)
   );
 
-  // adder, low half in the first cycle and high half in the second
+  // adder: addend in the first cycle, low half in the second and high half in the third
   always_comb begin
-    case (step.shift)
-      SHIFT_16: addend = operand <<< 16;
-      SHIFT_32: addend = operand <<< 32;
-      SHIFT_40: addend = operand <<< 40;
-      default:  addend = operand;
-    endcase
-    invert = step.subtract || (step.op == OP_ABS && operand[74]);
+    addend = ({75{shift_hot[SHIFT_0]}} & operand)
+           | ({75{shift_hot[SHIFT_16]}} & (operand <<< 16))
+           | ({75{shift_hot[SHIFT_32]}} & (operand <<< 32))
+           | ({75{shift_hot[SHIFT_40]}} & (operand <<< 40));
+    invert = step.subtract || (op_hot[OP_ABS] && accumulator[74]);
     if (invert)
       addend = ~addend;
     base = step.clear ? '0 : accumulator;
   end
 
+  assign sum_low = add_prefix({1'b0, base[37:0]}, {1'b0, addend_q[37:0]}, invert_q);
+  assign sum_high = add_prefix({2'b0, base[74:38]}, {2'b0, addend_q[74:38]}, carry);
+
   // arithmetic right shifts of the accumulator, one place a cycle
   assign fits = accumulator[74:30] == '0 || accumulator[74:30] == '1;
 
-  always_comb begin
-    case (step.op)
-      OP_QSH:   shift_right = count < {2'b0, cfg.norm, 1'b0};
-      OP_SCAN:  shift_right = !fits;
-      OP_SCALE: shift_right = count < {1'b0, scale};
-      OP_DSH:   shift_right = count < 7'(cfg.det_shift);
-      default:  shift_right = 1'b0;
-    endcase
-  end
+  assign shift_right = (op_hot[OP_QSH] && count < {2'b0, cfg.norm, 1'b0})
+                     || (op_hot[OP_SCAN] && !fits)
+                     || (op_hot[OP_SCALE] && count < {1'b0, scale})
+                     || (op_hot[OP_DSH] && count < 7'(cfg.det_shift));
 
   always_ff @(posedge data_clk) begin
-    if (running && (step.op == OP_ALU || step.op == OP_ABS)) begin
-      if (count == 7'd0)
-        {carry, accumulator[37:0]} <= 39'(base[37:0]) + 39'(addend[37:0]) + 39'(invert);
-      else
-        accumulator[74:38] <= base[74:38] + addend[74:38] + 37'(carry);
+    if (running && (op_hot[OP_ALU] || op_hot[OP_ABS])) begin
+      if (count[1:0] == 2'd0) begin
+        addend_q <= addend;
+        invert_q <= invert;
+      end else if (count[1:0] == 2'd1) begin
+        {carry, accumulator[37:0]} <= sum_low;
+      end else begin
+        accumulator[74:38] <= sum_high[36:0];
+      end
     end else if (running && shift_right) begin
       accumulator <= accumulator >>> 1;
     end
-    if (running && step.op == OP_ABS && count == 7'd0)
+    if (running && op_hot[OP_ABS] && count == 7'd0)
       negative <= accumulator[74];
-    if (running && step.op == OP_CHKN)
+    if (running && op_hot[OP_CHKN])
       scale <= '0;
-    else if (running && step.op == OP_SCAN && !fits && count >= {1'b0, scale})
+    else if (running && op_hot[OP_SCAN] && !fits && count >= {1'b0, scale})
       scale <= 6'(count + 7'd1);
   end
 
@@ -700,7 +756,7 @@ module fba_fit
 
   // stores; the radius is clamped just below the norm circle
   always_ff @(posedge data_clk) begin
-    if (running && step.op == OP_ST) begin
+    if (running && op_hot[OP_ST]) begin
       if (pick[SEL_Q])
         radius_q <= |accumulator[74:16] ? 16'hFFFF : accumulator[15:0];
       if (pick[SEL_SX])

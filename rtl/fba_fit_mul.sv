@@ -10,20 +10,35 @@ module fba_fit_mul (
   output logic signed [64:0]  multiplier
 );
 
+  // parallel-prefix add, so the carry takes log2 levels whatever the sizing
+  function automatic logic [39:0] add_prefix(input logic [38:0] a, input logic [38:0] b, input logic carry_in);
+    logic [38:0] generate_bits;
+    logic [38:0] propagate_bits;
+    logic [38:0] half_sum;
+    half_sum = a ^ b;
+    propagate_bits = half_sum;
+    generate_bits = a & b;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int distance = 1; distance < 39; distance = distance * 2)
+      for (int i = 38; i >= distance; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
+      end
+    add_prefix = {generate_bits[38], half_sum ^ {generate_bits[37:0], carry_in}};
+  endfunction
+
   logic signed [36:0] multiplicand;
   logic signed [37:0] high;
   logic        [64:0] low;
-  logic signed [38:0] addend;
-  logic signed [38:0] partial;
+  logic        [38:0] addend;
+  logic        [38:0] augend;
+  logic        [38:0] partial;
 
   // The multiplier bit of weight 2^64 is the sign, so its step subtracts
-  always_comb begin
-    addend = low[0] ? 39'(multiplicand) : '0;
-    if (last)
-      partial = 39'(high) - addend;
-    else
-      partial = 39'(high) + addend;
-  end
+  assign augend = 39'(high);
+  assign addend = (low[0] ? 39'(multiplicand) : '0) ^ {39{last}};
+
+  assign partial = 39'(add_prefix(augend, addend, last));
 
   always_ff @(posedge clk) begin
     if (load_x)

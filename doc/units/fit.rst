@@ -159,24 +159,27 @@ Datapath and schedule
 The multiplier takes a 37-bit signed multiplicand and a 65-bit signed
 multiplier and adds one multiplier bit a cycle (65 cycles, the last one
 subtracts). Its 39-bit adder is the only adder in that loop, and the product is
-kept to 75 bits. The accumulator adds in two halves of 38 and 37 bits in
-consecutive cycles, so no carry chain is longer than 38 bits. The divider
-subtracts a 64-bit divisor from a 64-bit remainder once a cycle. All operands
-reach the multiplier and the accumulator over one operand bus.
+kept to 75 bits. An addition into the accumulator takes three cycles. The
+first registers the operand from the bus, shifted and inverted as the step
+asks, and the next two add the low 38 and the high 37 bits. The operand bus and
+the carry chain are thus never in the same cycle, and no carry chain is longer
+than 38 bits. The divider registers its divisor when a division starts and
+then subtracts it from a 64-bit remainder once a cycle. All operands reach the
+multiplier and the accumulator over one operand bus.
 
-A valid point takes 693 cycles: nine products, the radius shift (30 cycles)
+A valid point takes 718 cycles: nine products, the radius shift (30 cycles)
 and the additions into the sums. ``pt_ready`` is low meanwhile, so successive
-valid handshakes are at least 694 cycles apart. A point with ``pt_ok`` = 0 is
+valid handshakes are at least 719 cycles apart. A point with ``pt_ok`` = 0 is
 taken at once. The matcher spends about 1,350 cycles on a point (900 at 24
 candidates), so the fitter never holds it up.
 
-The solve takes 3,352 cycles: 40 products (30 for the five entries in two
+The solve takes 3,400 cycles: 40 products (30 for the five entries in two
 passes, 6 for D, N_a and N_k, and 4 for the shifts), four divisions of 28
-cycles and the scaling steps. ``done`` is therefore high in the 4,046th cycle
-after the handshake of a valid last point, or the 3,353rd after a last point
+cycles and the scaling steps. ``done`` is therefore high in the 4,119th cycle
+after the handshake of a valid last point, or the 3,401st after a last point
 with ``pt_ok`` = 0. A failed fit ends earlier. Counted from the start of the
-solve, reason 1 ends after 1 cycle, reason 2 after 2,675, and reason 3 after
-2,843, 3,011, 3,181 or 3,351 cycles when s, k, t_x or t_y fails. ``fit()`` in
+solve, reason 1 ends after 1 cycle, reason 2 after 2,709, and reason 3 after
+2,880, 3,051, 3,225 or 3,399 cycles when s, k, t_x or t_y fails. ``fit()`` in
 the model returns the count from the last handshake to ``done`` for every case,
 and ``fit_cycles()`` the count of a successful fit.
 

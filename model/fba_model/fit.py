@@ -36,7 +36,7 @@ ALU clr SV s40; LX A; LY SY; MUL; ALU sub P s16; LX K; LY SYQ; MUL; ALU sub P; A
 END
 """
 
-STEP_CYCLES = {"MUL": 65, "ALU": 2, "ABS": 2, "QSH": 30, "SCAN": 44, "SCALE": 44, "DSH": 15, "DIV": 28}
+STEP_CYCLES = {"MUL": 65, "ALU": 3, "ABS": 3, "QSH": 30, "SCAN": 44, "SCALE": 44, "DSH": 15, "DIV": 28}
 
 WIDTHS = {
     "X": 14, "Y": 14, "U": 8, "V": 8, "Q": 16,
