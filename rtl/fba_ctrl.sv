@@ -275,7 +275,10 @@ module fba_ctrl
   logic [12:0] far_y;
   logic [12:0] far_x_q;
   logic [12:0] far_y_q;
-  logic [3:0]  digit;
+  logic [12:0] digits_x;
+  logic [12:0] digits_y;
+  logic        near_x;
+  logic        near_y;
   logic [26:0] norm_sum;
   logic        params_ok;
   logic        params_in_range;
@@ -292,10 +295,13 @@ module fba_ctrl
     .gclk    (check_gclk)
   );
 
-  assign right_x = {1'b0, cfg.width} - 14'd1 - {1'b0, cfg.center_x};
-  assign below_y = {1'b0, cfg.height} - 14'd1 - {1'b0, cfg.center_y};
-  assign far_x   = (right_x[13] || cfg.center_x >= right_x[12:0]) ? cfg.center_x : right_x[12:0];
-  assign far_y   = (below_y[13] || cfg.center_y >= below_y[12:0]) ? cfg.center_y : below_y[12:0];
+  // The center is the farther side when 2c + 1 >= W, which needs no difference first
+  assign right_x = 14'(cfg.width) + 14'(~cfg.center_x);
+  assign below_y = 14'(cfg.height) + 14'(~cfg.center_y);
+  assign near_x  = {cfg.center_x, 1'b1} >= {1'b0, cfg.width};
+  assign near_y  = {cfg.center_y, 1'b1} >= {1'b0, cfg.height};
+  assign far_x   = near_x ? cfg.center_x : right_x[12:0];
+  assign far_y   = near_y ? cfg.center_y : below_y[12:0];
 
   assign params_in_range = ($signed(model_q.s) >= S_MIN) && ($signed(model_q.s) <= S_MAX) &&
                            ($signed(model_q.k) >= K_MIN) && ($signed(model_q.k) <= K_MAX) &&
@@ -310,17 +316,19 @@ module fba_ctrl
     end
   end
 
-  assign digit = 4'd13 - step;
-
   always_ff @(posedge check_gclk) begin
     if (step == 4'd0) begin
       far_x_q   <= far_x;
       far_y_q   <= far_y;
+      digits_x  <= far_x;
+      digits_y  <= far_y;
       norm_sum  <= '0;
       params_ok <= params_in_range;
     end else begin
-      norm_sum <= {norm_sum[25:0], 1'b0} + (far_x_q[digit] ? {14'd0, far_x_q} : 27'd0) +
-                                           (far_y_q[digit] ? {14'd0, far_y_q} : 27'd0);
+      digits_x <= {digits_x[11:0], 1'b0};
+      digits_y <= {digits_y[11:0], 1'b0};
+      norm_sum <= {norm_sum[25:0], 1'b0} + (digits_x[12] ? {14'd0, far_x_q} : 27'd0) +
+                                           (digits_y[12] ? {14'd0, far_y_q} : 27'd0);
     end
   end
 
@@ -335,6 +343,16 @@ module fba_ctrl
   assign range_pass = params_ok & norm_ok;
 
   // figures and status
+  // A counter carries into its upper half only when the lower bits above the addend are all ones, so no
+  // carry runs through all 32 bits in one cycle.
+  function automatic logic [31:0] count_up(input logic [31:0] value, input logic [2:0] amount);
+    logic [3:0] low_sum;
+    logic       wrap;
+    low_sum = {1'b0, value[2:0]} + {1'b0, amount};
+    wrap = (&value[15:3]) & low_sum[3];
+    count_up = {value[31:16] + 16'(wrap), value[15:0] + 16'(amount)};
+  endfunction
+
   logic        count_gclk;
   logic        count_run;
   logic        span_on;
@@ -359,7 +377,7 @@ module fba_ctrl
   assign count_run   = busy | job_start;
   assign pyr_active  = accept_q != 3'd0;
   assign warp_active = written_q != 3'd0;
-  assign span_next   = span + 32'd1;
+  assign span_next   = count_up(span, 3'd1);
 
   fba_cg u_count_gate (
     .clk     (clk),
@@ -393,8 +411,8 @@ module fba_ctrl
         span_on <= 1'b1;
         span    <= span_next;
       end
-      pyr_pixels_q  <= pyr_pixels_q + 32'(accept_q);
-      warp_pixels_q <= warp_pixels_q + 32'(written_q);
+      pyr_pixels_q  <= count_up(pyr_pixels_q, accept_q);
+      warp_pixels_q <= count_up(warp_pixels_q, written_q);
       if (pyr_active) begin
         pyr_cycles_q <= span_next;
       end
@@ -404,10 +422,10 @@ module fba_ctrl
 
       // matching from its start to its done, the fit from there to its own done
       if (state == S_MATCH && !match_start && !match_seen) begin
-        match_cycles_q <= match_cycles_q + 32'd1;
+        match_cycles_q <= count_up(match_cycles_q, 3'd1);
       end
       if (state == S_MATCH && match_seen && !fit_seen) begin
-        fit_cycles_q <= fit_cycles_q + 32'd1;
+        fit_cycles_q <= count_up(fit_cycles_q, 3'd1);
       end
       if (state == S_MATCH && fit_done) begin
         fit_failed_q   <= fit_failed;
