@@ -110,43 +110,53 @@ module fba_axi_rd (
   assign m_axi_arburst = 2'b01;
 
   // outstanding bursts, counted from acceptance to the last beat
+  // Both neighbours of the count are formed ahead, so the late accept and retire only select.
   logic [5:0] outstanding;
+  logic [5:0] outstanding_up;
+  logic [5:0] outstanding_down;
   logic       r_take;
   logic       retire;
-  logic       room;
+  logic       room_taken;
+  logic       room_idle;
 
   assign retire = r_take & m_axi_rlast;
-  assign room = (outstanding < 6'(MAX_OUTSTANDING - 1)) | ((outstanding == 6'(MAX_OUTSTANDING - 1)) & ~accept);
+  assign outstanding_up = outstanding + 6'd1;
+  assign outstanding_down = outstanding - 6'd1;
+  assign room_taken = outstanding < 6'(MAX_OUTSTANDING - 1);
+  assign room_idle = outstanding < 6'(MAX_OUTSTANDING);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
-    end else begin
-      outstanding <= outstanding + 6'(accept) - 6'(retire);
+    end else if (accept && !retire) begin
+      outstanding <= outstanding_up;
+    end else if (retire && !accept) begin
+      outstanding <= outstanding_down;
     end
   end
 
   // Round-robin grant for the next cycle. It is given only when the pending entry
-  // will be free then, so that a granted request is always taken.
+  // will be free then, so that a granted request is always taken. The grants after an
+  // acceptance and after none are formed side by side, and the late accept picks one.
   logic [1:0] last_id;
   logic [1:0] priority_id;
+  logic [3:0] grant_taken;
+  logic [3:0] grant_idle;
   logic [3:0] grant_next;
-  logic       pending_free_next;
 
-  assign priority_id = accept ? accept_id : last_id;
-  assign pending_free_next = ar_free | (~pending_valid & ~accept);
-
-  always_comb begin
-    grant_next = '0;
+  function automatic logic [3:0] round_robin(input logic [3:0] requests, input logic [1:0] previous);
+    round_robin = '0;
     for (int step = 4; step >= 1; step--) begin
-      if (req_valid[2'(priority_id + 2'(step))]) begin
-        grant_next = 4'b0001 << 2'(priority_id + 2'(step));
+      if (requests[2'(previous + 2'(step))]) begin
+        round_robin = 4'b0001 << 2'(previous + 2'(step));
       end
     end
-    if (!(pending_free_next && room)) begin
-      grant_next = '0;
-    end
-  end
+  endfunction
+
+  assign priority_id = accept ? accept_id : last_id;
+  assign grant_taken = (ar_free && room_taken) ? round_robin(req_valid, accept_id) : 4'd0;
+  assign grant_idle = ((ar_free || !pending_valid) && room_idle) ? round_robin(req_valid, last_id) : 4'd0;
+  assign grant_next = accept ? grant_taken : grant_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -148,6 +148,8 @@ module fba_axi_wr #(
   logic [1:0]  pending_len;
   logic        aw_room;
   logic [7:0]  outstanding;
+  logic [7:0]  outstanding_up;
+  logic [7:0]  outstanding_down;
   logic        b_take;
   logic        commit;
   logic [1:0]  pick;
@@ -320,6 +322,8 @@ module fba_axi_wr #(
   logic idle_state;
 
   assign b_take = m_axi_bvalid & b_ready;
+  assign outstanding_up = outstanding + 8'd1;
+  assign outstanding_down = outstanding - 8'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -329,7 +333,11 @@ module fba_axi_wr #(
       idle_state  <= 1'b1;
     end else begin
       b_ready     <= 1'b1;
-      outstanding <= outstanding + 8'(commit) - 8'(b_take);
+      if (commit && !b_take) begin
+        outstanding <= outstanding_up;
+      end else if (b_take && !commit) begin
+        outstanding <= outstanding_down;
+      end
       if (b_take && m_axi_bresp != 2'b00) begin
         error_seen <= 1'b1;
       end
