@@ -247,24 +247,23 @@ ports were given 200 ps of input delay and 300 ps of output delay.
      - clock gates
      - estimated slack (ps)
    * - ``fba_axi_rd``
-     - 1,438
+     - 1,460
      - 605
      - 2
-     - 51
+     - 37
    * - ``fba_axi_wr``
-     - 13,703
+     - 13,741
      - 7,623
      - 25
-     - 8
+     - 3
 
 The write master is more than twice the plan's figure of 6,000 cells, because its
 buffers alone hold 6,912 flops and the multiplexer from the 24 words into the W
 register takes about 5,000 cells. The read master is well below its 4,500. The worst
-path of the read master runs from ARREADY into the pending entry (51 ps). In the write
-master it runs from ``rst_n``, at its 400 ps input delay, into the enables of the clock
-gates, which the gate wrapper holds open in reset (8 ps). The worst path inside the
-write master is the loop from a stream's offer through the arbiter back into its burst
-queue (18 ps).
+path of the read master runs from ARREADY into the pending entry (37 ps). In the write
+master it runs from the W valid register through the ``rst_n`` AND to WVALID, at its
+450 ps output budget (3 ps). The worst path inside the write master runs from a
+stream's offer through the arbiter into the pending AW entry (25 ps).
 
 Verification
 ------------

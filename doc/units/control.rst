@@ -365,12 +365,12 @@ Synthesis of each unit alone at the slow corner, with LVT cells, a 909 ps ``clk`
      - 586
      - met with 390 ps to spare at 909 ps
    * - ``fba_ctrl``
-     - 2,149
-     - 447
+     - 2,124
+     - 473
      - met at 650 ps, so every stage holds at most about 600 ps of logic
    * - total
-     - 7,216
-     - 1,848
+     - 7,191
+     - 1,874
      -
 
 The total is more than twice the plan's 3,000. The kit's flops give only an inverted
