@@ -97,6 +97,28 @@ module fba_pyr
     return columns[8:4];
   endfunction
 
+  // Adds with the upper 7 bits formed for both carries out of the lower 8, which halves the carry chain.
+  // Every sum in this unit fits in 15 bits.
+  function automatic logic [14:0] add_split(input logic [14:0] left, input logic [14:0] right);
+    logic [8:0] low;
+    logic [6:0] high_0;
+    logic [6:0] high_1;
+    low = {1'b0, left[7:0]} + {1'b0, right[7:0]};
+    high_0 = left[14:8] + right[14:8];
+    high_1 = left[14:8] + right[14:8] + 7'd1;
+    return {low[8] ? high_1 : high_0, low[7:0]};
+  endfunction
+
+  // three operands, carry-save first
+  function automatic logic [14:0] add3_split(input logic [14:0] first, input logic [14:0] second,
+                                             input logic [14:0] third);
+    logic [14:0] save;
+    logic [14:0] carry;
+    save = first ^ second ^ third;
+    carry = {(first[13:0] & second[13:0]) | (first[13:0] & third[13:0]) | (second[13:0] & third[13:0]), 1'b0};
+    return add_split(save, carry);
+  endfunction
+
   // job registers
   typedef enum logic [2:0] {
     S_IDLE,
@@ -131,9 +153,13 @@ module fba_pyr
     last_from <= (width > 13'd496) ? width - 13'd496 : 13'd0;
     last_start <= (width - 13'd241) & 13'h1FF0;
   end
-  assign luma_base = use_ref ? cfg.ref_y_base : cfg.cap_y_base;
-  assign l1_base = use_ref ? cfg.ref_l1_base : cfg.cap_l1_base;
-  assign l2_base = use_ref ? cfg.ref_l2_base : cfg.cap_l2_base;
+
+  // plane bases of the job, settled before the first setup cycle ends
+  always_ff @(posedge clk) begin
+    luma_base <= use_ref ? cfg.ref_y_base : cfg.cap_y_base;
+    l1_base <= use_ref ? cfg.ref_l1_base : cfg.cap_l1_base;
+    l2_base <= use_ref ? cfg.ref_l2_base : cfg.cap_l2_base;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -328,6 +354,7 @@ module fba_pyr
   logic [12:0] fetch_next_start;
   logic [12:0] fetch_row;
   logic [31:0] fetch_row_addr;
+  logic [16:0] fetch_strip_low;
   logic [31:0] fetch_strip_addr;
   logic [31:0] fetch_next_row_addr;
   logic [16:0] fetch_low_sum;
@@ -335,22 +362,48 @@ module fba_pyr
   logic [31:0] fetch_addr;
   logic [4:0]  fetch_left;
   logic [12:0] fetch_to_boundary;
+  logic [4:0]  burst_limit;
   logic [4:0]  burst;
+  logic        burst_whole;
+  logic        room;
+  logic [31:0] fetch_split_addr;
+  logic [4:0]  fetch_split_left;
+  logic        fetch_row_end;
+  logic        fetch_row_last;
+  logic        fetch_strip_last;
+  logic [4:0]  fetch_row_beats;
+  logic [4:0]  fetch_next_beats;
   logic [8:0]  outstanding;
   logic        request;
   logic        consume;
+  logic        consumed;
 
   assign fetch_to_boundary = 13'h1000 - {1'b0, fetch_addr[11:0]};
-  assign burst = (fetch_to_boundary[12:5] < {3'd0, fetch_left}) ? fetch_to_boundary[9:5] : fetch_left;
-  assign rd_req_valid = fetch_active & (fetch_wait == 2'd0) & ({1'b0, outstanding} + {5'd0, burst} <= 10'd256);
+  assign burst_limit = (fetch_to_boundary[12:5] < {3'd0, fetch_left}) ? fetch_to_boundary[9:5] : fetch_left;
+  assign rd_req_valid = fetch_active & (fetch_wait == 2'd0) & room;
   assign rd_req_addr = fetch_addr;
   assign rd_req_beats = burst;
   assign request = rd_req_valid & rd_req_ready;
   assign consume = in_valid & in_ready;
 
+  // next request, registered in the two cycles that follow every request
+  always_ff @(posedge clk) begin
+    burst <= burst_limit;
+    burst_whole <= (burst_limit == fetch_left);
+    room <= ({1'b0, outstanding} + {5'd0, burst} <= 10'd256);
+    fetch_split_addr <= fetch_addr + {22'd0, burst, 5'd0};
+    fetch_split_left <= fetch_left - burst;
+    fetch_row_end <= (fetch_row == height);
+    fetch_row_last <= (fetch_row + 13'd1 == height);
+    fetch_strip_last <= (fetch_start >= right_from);
+    fetch_row_beats <= beats_of(fetch_start, width, right_from);
+    fetch_next_beats <= beats_of(fetch_next_start, width, right_from);
+  end
+
   always_ff @(posedge clk) begin
     fetch_next_start <= next_start(fetch_start, last_from, last_start);
-    fetch_strip_addr <= luma_base + {18'd0, fetch_next_start, 1'b0};
+    fetch_strip_low <= {1'b0, luma_base[15:0]} + {3'd0, fetch_next_start, 1'b0};
+    fetch_strip_addr <= {luma_base[31:16] + {15'd0, fetch_strip_low[16]}, fetch_strip_low[15:0]};
     fetch_low_sum <= {1'b0, fetch_row_addr[15:0]} + {1'b0, cfg.stride_y};
     fetch_next_row_addr <= {fetch_row_addr[31:16] + {15'd0, fetch_low_sum[16]}, fetch_low_sum[15:0]};
   end
@@ -360,19 +413,22 @@ module fba_pyr
       fetch_active <= 1'b0;
       fetch_wait <= '0;
       outstanding <= '0;
+      consumed <= 1'b0;
     end else begin
-      // The next row's address takes two cycles to follow a row change, so requests wait as long.
-      if (request && burst == fetch_left) begin
+      // The next request's burst, room and addresses are registered from this one's, so requests wait
+      // two cycles. Consumed beats are counted a cycle late, which only makes the room check stricter.
+      if (request) begin
         fetch_wait <= 2'd2;
       end else if (fetch_wait != 2'd0) begin
         fetch_wait <= fetch_wait - 2'd1;
       end
       if (state == S_SETUP && setup_count == 2'd3) begin
         fetch_active <= 1'b1;
-      end else if (request && burst == fetch_left && fetch_row == height && fetch_start >= right_from) begin
+      end else if (request && burst_whole && fetch_row_end && fetch_strip_last) begin
         fetch_active <= 1'b0;
       end
-      outstanding <= outstanding + (request ? {4'd0, burst} : 9'd0) - {8'd0, consume};
+      consumed <= consume;
+      outstanding <= outstanding + (request ? {4'd0, burst} : 9'd0) - {8'd0, consumed};
     end
   end
 
@@ -384,24 +440,24 @@ module fba_pyr
       fetch_addr <= luma_base;
       fetch_left <= beats_of(13'd0, width, right_from);
     end else if (request) begin
-      if (burst != fetch_left) begin
-        fetch_addr <= fetch_addr + {22'd0, burst, 5'd0};
-        fetch_left <= fetch_left - burst;
-      end else if (fetch_row == height) begin
+      if (!burst_whole) begin
+        fetch_addr <= fetch_split_addr;
+        fetch_left <= fetch_split_left;
+      end else if (fetch_row_end) begin
         fetch_start <= fetch_next_start;
         fetch_row <= '0;
         fetch_row_addr <= fetch_strip_addr;
         fetch_addr <= fetch_strip_addr;
-        fetch_left <= beats_of(fetch_next_start, width, right_from);
+        fetch_left <= fetch_next_beats;
       end else begin
         fetch_row <= fetch_row + 13'd1;
-        if (fetch_row + 13'd1 != height) begin
+        if (!fetch_row_last) begin
           fetch_row_addr <= fetch_next_row_addr;
           fetch_addr <= fetch_next_row_addr;
         end else begin
           fetch_addr <= fetch_row_addr;
         end
-        fetch_left <= beats_of(fetch_start, width, right_from);
+        fetch_left <= fetch_row_beats;
       end
     end
   end
@@ -540,6 +596,7 @@ module fba_pyr
     end
   end
 
+  // The stored samples come late, from the macro or through the lane select, so the stages use split adders.
   always_ff @(posedge step_clk) begin
     if (real_step) begin
       collect[group_step] <= input_quad;
@@ -547,10 +604,10 @@ module fba_pyr
     delayed_quad <= input_quad;
     aligned_quad <= delayed_quad;
     for (int i = 0; i < 4; i++) begin
-      sum_a[i] <= {1'b0, aligned_quad[i]} + {1'b0, stage_data[0][10 * i +: 10]};
-      sum_b[i] <= {1'b0, sum_a[i]} + {2'd0, stage_data[1][10 * i +: 10]};
-      sum_c[i] <= sum_b[i] + {2'd0, stage_data[2][10 * i +: 10]};
-      column_sum[i] <= {1'b0, sum_c[i]} + {3'd0, stage_data[3][10 * i +: 10]};
+      sum_a[i] <= 11'(add_split({5'd0, aligned_quad[i]}, {5'd0, stage_data[0][10 * i +: 10]}));
+      sum_b[i] <= 12'(add_split({4'd0, sum_a[i]}, {5'd0, stage_data[1][10 * i +: 10]}));
+      sum_c[i] <= 12'(add_split({3'd0, sum_b[i]}, {5'd0, stage_data[2][10 * i +: 10]}));
+      column_sum[i] <= 13'(add_split({3'd0, sum_c[i]}, {5'd0, stage_data[3][10 * i +: 10]}));
     end
   end
 
@@ -559,18 +616,13 @@ module fba_pyr
   logic [3:0][12:0] window;
   logic [13:0]      window_low;
   logic [13:0]      window_high;
-  logic [13:0]      window_old;
   quad_t            flags_window;
   logic [13:0]      columns_left;
   logic [12:0]      column_p4;
   logic [1:0][14:0] box_sum;
   quad_t            flags_sum;
-  logic             edge_left;
   logic             edge_right;
 
-  assign edge_left = flags_window.first & flags_window.left;
-  assign edge_right = flags_window.last & flags_window.right;
-  assign columns_left = edge_left ? {window[0], 1'b0} : window_old;
   assign column_p4 = edge_right ? window[3] : column_sum[0];
 
   always_ff @(posedge step_clk) begin
@@ -587,9 +639,10 @@ module fba_pyr
     window <= column_sum;
     window_low <= {1'b0, column_sum[0]} + {1'b0, column_sum[1]};
     window_high <= {1'b0, column_sum[2]} + {1'b0, column_sum[3]};
-    window_old <= window_high;
-    box_sum[0] <= {1'b0, columns_left} + {1'b0, window_low} + {2'd0, window[2]};
-    box_sum[1] <= {1'b0, window_low} + {1'b0, window_high} + {2'd0, column_p4};
+    columns_left <= (flags_d.first & flags_d.left) ? {column_sum[0], 1'b0} : window_high;
+    edge_right <= flags_d.last & flags_d.right;
+    box_sum[0] <= add3_split({1'b0, columns_left}, {1'b0, window_low}, {2'd0, window[2]});
+    box_sum[1] <= add3_split({1'b0, window_low}, {1'b0, window_high}, {2'd0, column_p4});
   end
 
   // L1 division
@@ -622,15 +675,40 @@ module fba_pyr
   end
 
   // L1 output
+  // The row addresses and their upper bits plus one are prepared ahead, so a sample's address is an
+  // 8-bit add and a select.
+  logic [16:0] l1_strip_low;
+  logic [31:0] l1_strip_addr;
+  logic [16:0] l1_row_low;
+  logic [23:0] l1_strip_high;
+  logic [31:0] l1_row_next;
+  logic [23:0] l1_row_next_high;
   logic [31:0] l1_row_addr;
+  logic [23:0] l1_row_high;
+  logic [8:0]  l1_offset;
+  logic [31:0] l1_byte_addr;
   logic        l1_push;
   logic        l1_idle;
 
+  // The 32-bit adds take two cycles, low half first, which the rows and strips leave plenty of time for.
+  always_ff @(posedge clk) begin
+    l1_strip_low <= {1'b0, l1_base[15:0]} + {4'd0, strip.start};
+    l1_strip_addr <= {l1_base[31:16] + {15'd0, l1_strip_low[16]}, l1_strip_low[15:0]};
+    l1_strip_high <= l1_strip_addr[31:8] + 24'd1;
+    l1_row_low <= {1'b0, l1_row_addr[15:0]} + {1'b0, cfg.stride_l1};
+    l1_row_next <= {l1_row_addr[31:16] + {15'd0, l1_row_low[16]}, l1_row_low[15:0]};
+    l1_row_next_high <= l1_row_next[31:8] + 24'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (advance && flags_divide.valid && flags_divide.complete && flags_divide.first) begin
-      l1_row_addr <= flags_divide.top ? l1_base + {19'd0, strip.start} : l1_row_addr + {16'd0, cfg.stride_l1};
+      l1_row_addr <= flags_divide.top ? l1_strip_addr : l1_row_next;
+      l1_row_high <= flags_divide.top ? l1_strip_high : l1_row_next_high;
     end
   end
+
+  assign l1_offset = {1'b0, l1_row_addr[7:0]} + {1'b0, flags_l1.quad, 2'd0};
+  assign l1_byte_addr = {l1_offset[8] ? l1_row_high : l1_row_addr[31:8], l1_offset[7:0]};
 
   assign l1_push = flags_l1.valid & flags_l1.complete & flags_l1.kept;
 
@@ -643,7 +721,7 @@ module fba_pyr
     .keep        (2'b11),
     .sample_even (level1[0]),
     .sample_odd  (level1[1]),
-    .byte_addr   (l1_row_addr + {24'd0, flags_l1.quad, 2'd0}),
+    .byte_addr   (l1_byte_addr),
     .segment_end (flags_l1.kept_last),
     .blocked     (l1_block),
     .idle        (l1_idle),
@@ -741,7 +819,14 @@ module fba_pyr
   logic        fold_go;
   logic        fold_step;
   logic        fold_last_word;
+  logic [16:0] l2_strip_low;
+  logic [31:0] l2_strip_addr;
+  logic [16:0] l2_row_low;
+  logic [23:0] l2_strip_high;
+  logic [31:0] l2_row_next;
+  logic [23:0] l2_row_next_high;
   logic [31:0] l2_row_addr;
+  logic [23:0] l2_row_high;
   logic        l2_row_used;
 
   // In strips narrower than about 100 columns the line store has too few free cycles to finish a fold
@@ -832,11 +917,22 @@ module fba_pyr
       fold_high <= strip.high;
       fold_words <= 4'((strip.quads + 7'd7) >> 3);
       if (flags_pair.top) begin
-        l2_row_addr <= l2_base + {20'd0, strip.start[12:1]};
+        l2_row_addr <= l2_strip_addr;
+        l2_row_high <= l2_strip_high;
       end else if ((~flags_pair.odd | flags_pair.bottom) && l2_row_used) begin
-        l2_row_addr <= l2_row_addr + {16'd0, cfg.stride_l2};
+        l2_row_addr <= l2_row_next;
+        l2_row_high <= l2_row_next_high;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    l2_strip_low <= {1'b0, l2_base[15:0]} + {5'd0, strip.start[12:1]};
+    l2_strip_addr <= {l2_base[31:16] + {15'd0, l2_strip_low[16]}, l2_strip_low[15:0]};
+    l2_strip_high <= l2_strip_addr[31:8] + 24'd1;
+    l2_row_low <= {1'b0, l2_row_addr[15:0]} + {1'b0, cfg.stride_l2};
+    l2_row_next <= {l2_row_addr[31:16] + {15'd0, l2_row_low[16]}, l2_row_low[15:0]};
+    l2_row_next_high <= l2_row_next[31:8] + 24'd1;
   end
 
   // fold of one pair of L2 columns a cycle
@@ -844,6 +940,7 @@ module fba_pyr
   logic            fold_enable;
   logic [1:0][14:0] older;
   logic [1:0][14:0] newer;
+  logic [7:0][12:0] held_word;
   logic [1:0][12:0] held;
   logic [1:0][14:0] older_next;
   logic [1:0][14:0] newer_next;
@@ -854,6 +951,7 @@ module fba_pyr
   fold_tag_t        tag_total;
   fold_tag_t        tag_divide;
   fold_tag_t        tag_l2;
+  logic [8:0]       l2_offset;
   logic [31:0]      l2_push_addr;
 
   assign fold_enable = (fold_state != P_IDLE) | tag_total.valid | tag_divide.valid | tag_l2.valid;
@@ -871,7 +969,7 @@ module fba_pyr
     for (int i = 0; i < 2; i++) begin
       older[i] = partial_word[30 * i +: 15];
       newer[i] = partial_word[30 * i + 15 +: 15];
-      held[i] = row_sums[{fold_word, fold_pair, 1'(i)}];
+      held[i] = held_word[i];
       if (fold_top) begin
         older_next[i] = {2'd0, held[i]} + {1'd0, held[i], 1'b0};
         newer_next[i] = {2'd0, held[i]};
@@ -886,11 +984,15 @@ module fba_pyr
     end
   end
 
+  // The word's 8 held sums are copied out with its partial sums and shift along with them, which keeps
+  // the 64-way select of the held row off the fold adders.
   always_ff @(posedge fold_clk) begin
     if (fold_state == P_CAPTURE) begin
       partial_word <= line_rdata[239:0];
+      held_word <= row_sums[8 * fold_word +: 8];
     end else if (fold_step) begin
       partial_word <= {newer_next[1], older_next[1], newer_next[0], older_next[0], partial_word[239:60]};
+      held_word <= {26'd0, held_word[7:2]};
     end
   end
 
@@ -910,9 +1012,11 @@ module fba_pyr
     end
   end
 
+  assign l2_offset = {1'b0, l2_row_addr[7:0]} + {2'd0, tag_divide.column, 1'b0};
+
   always_ff @(posedge fold_clk) begin
     if (fold_go) begin
-      l2_push_addr <= l2_row_addr + {25'd0, tag_divide.column, 1'b0};
+      l2_push_addr <= {l2_offset[8] ? l2_row_high : l2_row_addr[31:8], l2_offset[7:0]};
     end
   end
 

@@ -55,11 +55,15 @@ module fba_pyr_pack (
     merged_keep[{pair, 1'b1}] = keep[1];
   end
 
+  // The gate is the load enable, so neither register has one of its own and the reset stays off the data.
+  always_ff @(posedge pack_clk) begin
+    pack_data <= merged_data;
+  end
+
   always_ff @(posedge pack_clk) begin
     if (!rst_n) begin
       pack_keep <= '0;
-    end else if (load) begin
-      pack_data <= merged_data;
+    end else begin
       pack_keep <= emit ? 16'd0 : merged_keep;
     end
   end

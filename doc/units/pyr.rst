@@ -153,10 +153,13 @@ m = M - 1 (last)     A + 2h        (unwritten)  (unwritten)
 
 where M = H / 2. The weights 3 and 2 replicate the first and last L1 rows. The
 fold handles two columns a cycle, so a word takes one read, four fold cycles
-and one write, and the two L2 dividers follow it. The fold of the strip's last
-L1 row runs during the next strip's first two rows, which complete nothing. In
-strips narrower than about 100 columns the rows leave too few free cycles, and
-the steps wait at the first sum of the next L1 row until the fold is done.
+and one write, and the two L2 dividers follow it. The word's 8 held sums are
+copied into a register together with its partial sums and shift along with
+them, so the fold adders never wait for the 64-way select of the held row.
+The fold of the strip's last L1 row runs during the next strip's first two
+rows, which complete nothing. In strips narrower than about 100 columns the
+rows leave too few free cycles, and the steps wait at the first sum of the next
+L1 row until the fold is done.
 
 Outputs and input requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,8 +171,12 @@ at every 128-byte boundary and at the end of the strip's columns in the row,
 so it never exceeds 4 beats or crosses 4 KB. The read requests run ahead of the
 steps, one or two bursts a row (split at a 4 KB boundary), and a burst is
 issued only while the beats requested and not yet taken, plus the burst, stay
-within the 256 beats of the input buffer. Rows are requested at most every
-third cycle, which is always faster than they are used.
+within the 256 beats of the input buffer. Every burst is followed by two cycles
+without a request, in which the next burst's length, its room check and its
+addresses are registered, so bursts go out at most every third cycle. That is
+always faster than they are used, since a strip row of up to 17 beats takes 64
+steps. The room check counts the beats taken one cycle late, which only makes
+it stricter.
 
 Throughput and cycle count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
