@@ -278,15 +278,9 @@ module fba_pyr
   assign advance = ((state == S_RUN) | (state == S_FLUSH)) & (~need_input | in_valid) & ~l1_block & ~l2_block
                    & ~fold_wait;
 
+  // The step counters are cleared in setup and used only in a run, so they need no reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      row <= '0;
-      group <= '0;
-      group_step <= '0;
-      quad <= '0;
-      have_word <= 1'b0;
-      held_addr <= '0;
-    end else if (state == S_SETUP) begin
+    if (state == S_SETUP) begin
       row <= '0;
       group <= '0;
       group_step <= '0;
@@ -578,21 +572,21 @@ module fba_pyr
   assign stage_data[3] = fresh[3] ? line_rdata[39:0] : words[3][flags_c.lane];
 
   // Registers of the step group load on every tick of the gated clock, which ticks only on advance.
+  // Only the valid flags are reset, because every other flag matters only with its valid.
   always_ff @(posedge step_clk) begin
+    flags_0 <= step_flags;
+    flags_1 <= flags_0;
+    flags_a <= flags_1;
+    flags_b <= flags_a;
+    flags_c <= flags_b;
+    flags_d <= flags_c;
     if (!rst_n) begin
-      flags_0 <= '0;
-      flags_1 <= '0;
-      flags_a <= '0;
-      flags_b <= '0;
-      flags_c <= '0;
-      flags_d <= '0;
-    end else begin
-      flags_0 <= step_flags;
-      flags_1 <= flags_0;
-      flags_a <= flags_1;
-      flags_b <= flags_a;
-      flags_c <= flags_b;
-      flags_d <= flags_c;
+      flags_0.valid <= 1'b0;
+      flags_1.valid <= 1'b0;
+      flags_a.valid <= 1'b0;
+      flags_b.valid <= 1'b0;
+      flags_c.valid <= 1'b0;
+      flags_d.valid <= 1'b0;
     end
   end
 
@@ -626,12 +620,11 @@ module fba_pyr
   assign column_p4 = edge_right ? window[3] : column_sum[0];
 
   always_ff @(posedge step_clk) begin
+    flags_window <= flags_d;
+    flags_sum <= flags_window;
     if (!rst_n) begin
-      flags_window <= '0;
-      flags_sum <= '0;
-    end else begin
-      flags_window <= flags_d;
-      flags_sum <= flags_window;
+      flags_window.valid <= 1'b0;
+      flags_sum.valid <= 1'b0;
     end
   end
 
@@ -665,12 +658,11 @@ module fba_pyr
   );
 
   always_ff @(posedge step_clk) begin
+    flags_divide <= flags_sum;
+    flags_l1 <= flags_divide;
     if (!rst_n) begin
-      flags_divide <= '0;
-      flags_l1 <= '0;
-    end else begin
-      flags_divide <= flags_sum;
-      flags_l1 <= flags_divide;
+      flags_divide.valid <= 1'b0;
+      flags_l1.valid <= 1'b0;
     end
   end
 
@@ -754,10 +746,9 @@ module fba_pyr
   assign row_sum_write = advance & flags_pair.valid & flags_pair.complete;
 
   always_ff @(posedge step_clk) begin
+    flags_pair <= flags_l1;
     if (!rst_n) begin
-      flags_pair <= '0;
-    end else begin
-      flags_pair <= flags_l1;
+      flags_pair.valid <= 1'b0;
     end
   end
 
@@ -842,59 +833,41 @@ module fba_pyr
   assign partial_access = partial_read | partial_write;
   assign partial_addr = PARTIAL_BASE + {3'd0, fold_word};
 
+  // The fold's counters and flags are set at every fold start, so only its state is reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fold_state <= P_IDLE;
+    if (fold_start) begin
+      sums_written <= 7'd1;
+      sums_done <= flags_pair.last;
+    end else if (row_sum_write) begin
+      sums_written <= {1'b0, flags_pair.quad} + 7'd1;
+      sums_done <= flags_pair.last;
+    end
+    if (fold_start) begin
+      fold_state <= P_READ;
       fold_word <= '0;
-      fold_pair <= '0;
-      sums_written <= '0;
-      sums_done <= 1'b1;
-      l2_row_used <= 1'b0;
-    end else begin
-      if (fold_start) begin
-        sums_written <= 7'd1;
-        sums_done <= flags_pair.last;
-      end else if (row_sum_write) begin
-        sums_written <= {1'b0, flags_pair.quad} + 7'd1;
-        sums_done <= flags_pair.last;
+      if (flags_pair.top) begin
+        l2_row_used <= 1'b0;
+      end else if (~flags_pair.odd | flags_pair.bottom) begin
+        l2_row_used <= 1'b1;
       end
-      if (fold_start) begin
-        fold_state <= P_READ;
-        fold_word <= '0;
-        if (flags_pair.top) begin
-          l2_row_used <= 1'b0;
-        end else if (~flags_pair.odd | flags_pair.bottom) begin
-          l2_row_used <= 1'b1;
+    end else begin
+      case (fold_state)
+        P_READ: begin
+          if (partial_read) begin
+            fold_state <= P_CAPTURE;
+          end
         end
-      end else begin
-        case (fold_state)
-          P_READ: begin
-            if (partial_read) begin
-              fold_state <= P_CAPTURE;
-            end
-          end
-          P_CAPTURE: begin
-            fold_state <= P_FOLD;
-            fold_pair <= '0;
-          end
-          P_FOLD: begin
-            if (fold_go) begin
-              fold_pair <= fold_pair + 2'd1;
-              if (fold_pair == 2'd3) begin
-                if (!fold_bottom) begin
-                  fold_state <= P_WRITE;
-                end else if (fold_last_word) begin
-                  fold_state <= P_IDLE;
-                end else begin
-                  fold_state <= P_READ;
-                  fold_word <= fold_word + 3'd1;
-                end
-              end
-            end
-          end
-          P_WRITE: begin
-            if (partial_write) begin
-              if (fold_last_word) begin
+        P_CAPTURE: begin
+          fold_state <= P_FOLD;
+          fold_pair <= '0;
+        end
+        P_FOLD: begin
+          if (fold_go) begin
+            fold_pair <= fold_pair + 2'd1;
+            if (fold_pair == 2'd3) begin
+              if (!fold_bottom) begin
+                fold_state <= P_WRITE;
+              end else if (fold_last_word) begin
                 fold_state <= P_IDLE;
               end else begin
                 fold_state <= P_READ;
@@ -902,9 +875,22 @@ module fba_pyr
               end
             end
           end
-          default: fold_state <= P_IDLE;
-        endcase
-      end
+        end
+        P_WRITE: begin
+          if (partial_write) begin
+            if (fold_last_word) begin
+              fold_state <= P_IDLE;
+            end else begin
+              fold_state <= P_READ;
+              fold_word <= fold_word + 3'd1;
+            end
+          end
+        end
+        default: fold_state <= P_IDLE;
+      endcase
+    end
+    if (!rst_n) begin
+      fold_state <= P_IDLE;
     end
   end
 
@@ -997,11 +983,7 @@ module fba_pyr
   end
 
   always_ff @(posedge fold_clk) begin
-    if (!rst_n) begin
-      tag_total <= '0;
-      tag_divide <= '0;
-      tag_l2 <= '0;
-    end else if (fold_go) begin
+    if (fold_go) begin
       tag_total.valid <= fold_step & (~fold_odd | fold_bottom) & ~fold_top;
       tag_total.keep[0] <= ({1'b0, fold_column} >= fold_low) & ({1'b0, fold_column} < fold_high);
       tag_total.keep[1] <= ({1'b0, fold_column} + 7'd1 >= fold_low) & ({1'b0, fold_column} + 7'd1 < fold_high);
@@ -1009,6 +991,11 @@ module fba_pyr
       tag_total.column <= fold_column;
       tag_divide <= tag_total;
       tag_l2 <= tag_divide;
+    end
+    if (!rst_n) begin
+      tag_total.valid <= 1'b0;
+      tag_divide.valid <= 1'b0;
+      tag_l2.valid <= 1'b0;
     end
   end
 
