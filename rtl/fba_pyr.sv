@@ -381,11 +381,12 @@ module fba_pyr
   assign consume = in_valid & in_ready;
 
   // next request, registered in the two cycles that follow every request
+  // A burst is cut short only at a 4 KB boundary, so the rest of the row starts on the next one.
   always_ff @(posedge clk) begin
     burst <= burst_limit;
     burst_whole <= (burst_limit == fetch_left);
     room <= ({1'b0, outstanding} + {5'd0, burst} <= 10'd256);
-    fetch_split_addr <= fetch_addr + {22'd0, burst, 5'd0};
+    fetch_split_addr <= {fetch_addr[31:12] + 20'd1, 12'd0};
     fetch_split_left <= fetch_left - burst;
     fetch_row_end <= (fetch_row == height);
     fetch_row_last <= (fetch_row + 13'd1 == height);
@@ -502,24 +503,18 @@ module fba_pyr
   // stored row words, one register for each of the four summing stages
   // A word is read in the step where its stage takes the last quad of the previous word, and the stage
   // takes its first quad straight from the macro in the next cycle, so the four stages are one step apart.
-  logic             last_raw_read;
-  logic [1:0]       last_stage;
   logic [3:0]       word_clk;
   logic [3:0][5:0][39:0] words;
   logic [3:0]       fresh;
 
+  // one flag for each stage, set in the cycle after its read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_raw_read <= 1'b0;
+      fresh <= '0;
     end else begin
-      last_raw_read <= raw_read;
-    end
-    last_stage <= read_stage;
-  end
-
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      fresh[j] = last_raw_read & (last_stage == 2'(j));
+      for (int j = 0; j < 4; j++) begin
+        fresh[j] <= raw_read & (read_stage == 2'(j));
+      end
     end
   end
 
@@ -957,16 +952,16 @@ module fba_pyr
       newer[i] = partial_word[30 * i + 15 +: 15];
       held[i] = held_word[i];
       if (fold_top) begin
-        older_next[i] = {2'd0, held[i]} + {1'd0, held[i], 1'b0};
+        older_next[i] = add_split({2'd0, held[i]}, {1'd0, held[i], 1'b0});
         newer_next[i] = {2'd0, held[i]};
       end else if (fold_odd) begin
-        older_next[i] = older[i] + {2'd0, held[i]};
-        newer_next[i] = newer[i] + {2'd0, held[i]};
+        older_next[i] = add_split(older[i], {2'd0, held[i]});
+        newer_next[i] = add_split(newer[i], {2'd0, held[i]});
       end else begin
-        older_next[i] = newer[i] + {2'd0, held[i]};
+        older_next[i] = add_split(newer[i], {2'd0, held[i]});
         newer_next[i] = {2'd0, held[i]};
       end
-      finished[i] = older[i] + (fold_bottom ? {1'd0, held[i], 1'b0} : {2'd0, held[i]});
+      finished[i] = add_split(older[i], fold_bottom ? {1'd0, held[i], 1'b0} : {2'd0, held[i]});
     end
   end
 

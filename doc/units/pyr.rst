@@ -178,6 +178,26 @@ always faster than they are used, since a strip row of up to 17 beats takes 64
 steps. The room check counts the beats taken one cycle late, which only makes
 it stricter.
 
+Timing
+~~~~~~
+
+Adders whose operands arrive late are split at bit 8, with the upper 7 bits
+formed for both carries. These are the four summing stages, whose stored
+samples come from the macro or through the lane select, the fold adders and
+the box sums, which add their three operands carry-save first. A sample's
+output address is an 8-bit add on its row address, next to which the upper 24
+bits plus one are kept. The row and strip addresses are prepared ahead from
+the strides and plane bases, and each of their 32-bit adds takes two cycles,
+low half first.
+
+Only the states, valids and counters that are read before a job sets them are
+reset. The step counters are cleared in setup, the fold's counters and flags
+are set at every fold start, and every flag other than valid matters only
+together with it. This keeps the core reset, which arrives late at the unit,
+off the sequencer and fold logic. At the trial placement the unit's worst
+slow-corner slack is -12 ps, on the reset of the fold state, and every other
+path meets the 909 ps clock.
+
 Throughput and cycle count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
