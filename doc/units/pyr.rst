@@ -153,10 +153,13 @@ m = M - 1 (last)     A + 2h        (unwritten)  (unwritten)
 
 where M = H / 2. The weights 3 and 2 replicate the first and last L1 rows. The
 fold handles two columns a cycle, so a word takes one read, four fold cycles
-and one write, and the two L2 dividers follow it. The fold of the strip's last
-L1 row runs during the next strip's first two rows, which complete nothing. In
-strips narrower than about 100 columns the rows leave too few free cycles, and
-the steps wait at the first sum of the next L1 row until the fold is done.
+and one write, and the two L2 dividers follow it. The word's 8 held sums are
+copied into a register together with its partial sums and shift along with
+them, so the fold adders never wait for the 64-way select of the held row.
+The fold of the strip's last L1 row runs during the next strip's first two
+rows, which complete nothing. In strips narrower than about 100 columns the
+rows leave too few free cycles, and the steps wait at the first sum of the next
+L1 row until the fold is done.
 
 Outputs and input requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,8 +171,32 @@ at every 128-byte boundary and at the end of the strip's columns in the row,
 so it never exceeds 4 beats or crosses 4 KB. The read requests run ahead of the
 steps, one or two bursts a row (split at a 4 KB boundary), and a burst is
 issued only while the beats requested and not yet taken, plus the burst, stay
-within the 256 beats of the input buffer. Rows are requested at most every
-third cycle, which is always faster than they are used.
+within the 256 beats of the input buffer. Every burst is followed by two cycles
+without a request, in which the next burst's length, its room check and its
+addresses are registered, so bursts go out at most every third cycle. That is
+always faster than they are used, since a strip row of up to 17 beats takes 64
+steps. The room check counts the beats taken one cycle late, which only makes
+it stricter.
+
+Timing
+~~~~~~
+
+Adders whose operands arrive late are split at bit 8, with the upper 7 bits
+formed for both carries. These are the four summing stages, whose stored
+samples come from the macro or through the lane select, the fold adders and
+the box sums, which add their three operands carry-save first. A sample's
+output address is an 8-bit add on its row address, next to which the upper 24
+bits plus one are kept. The row and strip addresses are prepared ahead from
+the strides and plane bases, and each of their 32-bit adds takes two cycles,
+low half first.
+
+Only the states, valids and counters that are read before a job sets them are
+reset. The step counters are cleared in setup, the fold's counters and flags
+are set at every fold start, and every flag other than valid matters only
+together with it. This keeps the core reset, which arrives late at the unit,
+off the sequencer and fold logic. At the trial placement the unit's worst
+slow-corner slack is -12 ps, on the reset of the fold state, and every other
+path meets the 909 ps clock.
 
 Throughput and cycle count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
