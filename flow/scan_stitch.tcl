@@ -1,6 +1,9 @@
 # Scan chains stitched by placement
-# Chain 0 holds the hclk flops and chains 1 to 15 the clk flops, so no chain changes clock. Within a chain the
-# flops follow rows of 1.08 um in a snake, and no chain ends on the first stage of a synchronizer.
+# Chain 0 holds the hclk flops and chains 1 to 15 the clk flops, so no chain changes clock. Chain 0 follows rows
+# of 1.08 um in a snake. Each core chain takes a horizontal band and runs east along its upper half and back west
+# along its lower half, so that it starts and ends near the scan pins on the west edge: a chain that ended at the
+# east side missed the functional output budget of its scan_out port by 64 ps. No chain ends on the first stage
+# of a synchronizer.
 set block [ord::get_db_block]
 set core_chains 15
 set row_pitch [expr {int(1.08 * [$block getDbUnitsPerMicron])}]
@@ -142,15 +145,24 @@ proc stitch {block chain entries} {
   return [llength $entries]
 }
 
+# Out along the upper half of a band and back along the lower half
+proc west_loop {entries} {
+  set by_height [lsort -integer -index 2 $entries]
+  set half [expr {[llength $by_height] / 2}]
+  set lower [lrange $by_height 0 [expr {$half - 1}]]
+  set upper [lrange $by_height $half end]
+  return [concat [lsort -integer -index 1 $upper] [lsort -integer -decreasing -index 1 $lower]]
+}
+
 # Chain 0, fabric clock
 set lengths [list [stitch $block 0 [snake $fabric $row_pitch]]]
 
-# Chains 1 to 15, core clock, in vertical slices of equal count
-set core [lsort -integer -index 1 $core]
+# Chains 1 to 15, core clock, in horizontal bands of equal count
+set core [lsort -integer -index 2 $core]
 set count [llength $core]
 for {set chain 1} {$chain <= $core_chains} {incr chain} {
   set first [expr {($chain - 1) * $count / $core_chains}]
   set last [expr {$chain * $count / $core_chains - 1}]
-  lappend lengths [stitch $block $chain [snake [lrange $core $first $last] $row_pitch]]
+  lappend lengths [stitch $block $chain [west_loop [lrange $core $first $last]]]
 }
 puts "scan: chain lengths $lengths"
