@@ -171,18 +171,48 @@ module fba_warp_resample (
       end
   end
 
+  // Radix-4 digits of a weight (0 to 256), each as {negative, twice, once}. The weights
+  // are known a stage before their products, so their digits are registered there and
+  // the product stages only select and add.
+  function automatic logic [4:0][2:0] digits(input logic [8:0] weight);
+    logic [10:0] bits;
+    bits = {1'b0, weight, 1'b0};
+    for (int k = 0; k < 5; k++) begin
+      logic [2:0] window;
+      window = bits[2*k +: 3];
+      digits[k] = {window[2], (window == 3'b100) || (window == 3'b011), window[1] ^ window[0]};
+    end
+  endfunction
+
+  // One partial product, inverted for a negative digit; the digit's +1 comes separately.
+  function automatic logic [27:0] partial(input logic signed [19:0] value, input logic [2:0] digit, input int k);
+    logic [27:0] magnitude;
+    magnitude = digit[0] ? 28'(value) : digit[1] ? 28'(value) <<< 1 : 28'd0;
+    if (digit[2])
+      magnitude = ~magnitude;
+    return magnitude << (2 * k);
+  endfunction
+
+  function automatic logic [27:0] product(input logic signed [19:0] value, input logic [4:0][2:0] weight);
+    logic [27:0] sum;
+    sum = '0;
+    for (int k = 0; k < 5; k++)
+      sum = sum + partial(value, weight[k], k) + (28'(weight[k][2]) << (2 * k));
+    return sum;
+  endfunction
+
   tag_t [STAGES-1:0]    tag;
   logic                 out_valid;
   logic                 out_even_row;
   logic                 out_luma_pass;
   logic                 out_chroma_pass;
   logic [7:0][3:0][9:0] tap1;
-  logic [7:0][8:0]      left1;
-  logic [7:0][7:0]      across1;
+  logic [7:0][4:0][2:0] left1;
+  logic [7:0][4:0][2:0] across1;
   logic [7:0][7:0]      down1;
   logic [7:0][17:0]     top2;
   logic [7:0][18:0]     rise2;
-  logic [7:0][7:0]      down2;
+  logic [7:0][4:0][2:0] down2;
 
   always_ff @(posedge gclk) begin
     tag[0] <= '{picked.luma_pass, picked.chroma_pass, picked.even_row, picked.index, picked.last_group, picked.last_row, picked.last_pair_row};
@@ -190,25 +220,30 @@ module fba_warp_resample (
       tag[s] <= tag[s - 1];
   end
 
-  // tap register with the left weight
+  // tap register with the digits of the horizontal weights
   always_ff @(posedge gclk) begin
     tap1 <= tap;
-    for (int u = 0; u < 8; u++)
-      left1[u] <= 9'd256 - {1'b0, across[u]};
-    across1 <= across;
+    for (int u = 0; u < 8; u++) begin
+      left1[u] <= digits(9'd256 - {1'b0, across[u]});
+      across1[u] <= digits({1'b0, across[u]});
+    end
     down1 <= down;
   end
 
   // horizontal: the top row and the difference of the rows, each as one sum
   always_ff @(posedge gclk) begin
-    down2 <= down1;
     for (int u = 0; u < 8; u++) begin
       logic signed [10:0] near;
       logic signed [10:0] far;
+      logic [27:0]        top;
+      logic [27:0]        rise;
+      down2[u] <= digits({1'b0, down1[u]});
       near = $signed({1'b0, tap1[u][2]}) - $signed({1'b0, tap1[u][0]});
       far = $signed({1'b0, tap1[u][3]}) - $signed({1'b0, tap1[u][1]});
-      top2[u] <= tap1[u][0] * left1[u] + tap1[u][1] * across1[u];
-      rise2[u] <= 19'(near * $signed({1'b0, left1[u]}) + far * $signed({1'b0, across1[u]}));
+      top = product(20'($signed({1'b0, tap1[u][0]})), left1[u]) + product(20'($signed({1'b0, tap1[u][1]})), across1[u]);
+      rise = product(20'(near), left1[u]) + product(20'(far), across1[u]);
+      top2[u] <= top[17:0];
+      rise2[u] <= rise[18:0];
     end
   end
 
@@ -222,8 +257,8 @@ module fba_warp_resample (
     out_last_row <= tag[STAGES-2].last_row;
     out_last_pair_row <= tag[STAGES-2].last_pair_row;
     for (int u = 0; u < 8; u++) begin
-      logic signed [27:0] sum;
-      sum = $signed({2'b0, top2[u], 8'b0}) + $signed(rise2[u]) * $signed({1'b0, down2[u]}) + 28'sd32768;
+      logic [27:0] sum;
+      sum = {2'b0, top2[u], 8'b0} + product(20'($signed(rise2[u])), down2[u]) + 28'd32768;
       if (u < 4)
         out_luma[u] <= sum[25:16];
       else
