@@ -255,7 +255,10 @@ Timing of a group
 
 The bilinear result is computed as ``top = a (256 - fx) + b fx``,
 ``rise = (c - a)(256 - fx) + (d - b) fx`` and ``out = (256 top + rise fy + 2^15) >> 16``,
-which is the same integer as the form above, so the model is unchanged.
+which is the same integer as the form above, so the model is unchanged. The weights
+256 - fx, fx and fy are known a stage before their products, so they are registered as
+radix-4 digits (-2 to 2), and each product stage only selects and adds partial
+products.
 
 Nine-cycle rule
 ~~~~~~~~~~~~~~~
@@ -413,7 +416,7 @@ check only that the job ends and follows every rule.
 
 The unit was synthesized alone at the slow corner (LVT cells, 909 ps clock, inputs
 150 ps and outputs 300 ps after the clock) for the figures below, and its estimate
-meets the clock with 20 ps to spare. The longest stages are the horizontal
+meets the clock with 11 ps to spare. The longest stages are the horizontal
 interpolation, the tap select, the scaled offsets of the coordinate generator and the
 position interpolation. The SRAM figures rest on the macro's typical model.
 
@@ -424,14 +427,14 @@ position interpolation. The SRAM figures rest on the macro's typical model.
      - cells
      - registers
    * - ``fba_warp`` (whole unit)
-     - 83,478
-     - 18,926
+     - 85,778
+     - 19,086
    * - ``fba_warp_plan``
      - 21,641
      - 4,084
    * - ``fba_warp_resample``
-     - 29,249
-     - 7,772
+     - 32,785
+     - 7,932
    * - ``fba_warp_fetch``
      - 15,129
      - 3,415
@@ -453,7 +456,7 @@ placement) the warp first missed the clock by up to 214 ps. Most of that came fr
 sources: arithmetic behind the planner's pop and commit decisions, the late reset port
 with its own fanout into every control register, a few wide fanouts (the pass bits, the
 ring bases, the completed-row counts, the resampler's row parity) and the widest
-products of the coordinate generator. Each of these was moved off its path, copied
+products of the coordinate generator and the resampler. Each of these was moved off its path, copied
 where it fans out, or split, without changing any cycle count of the unit testbench.
 
 .. list-table:: violating warp endpoints at the placed slow corner
@@ -464,16 +467,16 @@ where it fans out, or split, without changing any cycle count of the unit testbe
      - after
    * - ``fba_warp_plan``
      - 925, worst -214 ps
-     - 294, worst -64 ps
+     - 30, worst -30 ps
    * - ``fba_coord``
      - 137, worst -182 ps
-     - 44, worst -76 ps
+     - 10, worst -33 ps
    * - ``fba_warp_resample``
      - 155, worst -167 ps
-     - 153, worst -118 ps
+     - 91, worst -53 ps
    * - ``fba_warp_fetch``
      - 208, worst -164 ps
-     - 13, worst -51 ps
+     - 4, worst -28 ps
    * - ``fba_warp_pack`` (both)
      - 109, worst -105 ps
      - none
@@ -483,13 +486,14 @@ its own estimate by about 150 ps on paths outside the warp, and then aims at tha
 longer period everywhere, so it builds slower adders and takes RVT cells in the warp's
 arithmetic stages too. The remaining misses are such stages (the bilinear products, the
 products of the coordinate generator and the position interpolation), and their slack
-moves by 30 to 50 ps from one synthesis to the next. Four more endpoints are scan inputs
-of the resampler's held words and delay registers, whose chain hops are long.
+moves by 30 to 50 ps from one synthesis to the next. Four more endpoints, not in the
+table, are scan inputs of the resampler's held words and delay registers and of the
+planner (worst -90 ps), where the chain hops between distant flops.
 
 Known limits
 ------------
 
-- The warp is about 5.2 times the planned 16,000 cells (10,000 for the warp and 6,000
+- The warp is about 5.4 times the planned 16,000 cells (10,000 for the warp and 6,000
   for the coordinate generator, which alone meets its share). The held words, the tap
   select from 48 lanes for every pixel and bank, the eight bilinear units, the planner's
   per-bank word lists and the refill queues each cost more than the plan allowed.
@@ -504,5 +508,6 @@ Known limits
   600 cycles, and the band does not cover optical centres far from the middle of the
   largest frames (see capacity).
 - Narrow last strips run below four pixels a cycle.
-- At the trial placement the warp still misses the clock by up to about 120 ps, in its
-  arithmetic stages (see placed timing).
+- At the trial placement the warp still misses the clock by up to 53 ps at register
+  inputs, in its arithmetic stages, and by up to 90 ps at four scan inputs (see placed
+  timing).
