@@ -100,6 +100,7 @@ module fba_match_fetch #(
   logic [26:0] row_base;
   logic [12:0] base_next_low;
   logic [26:0] row_base_next;
+  logic [14:0] base_next_high_plus;
 
   always_ff @(posedge clk) begin
     first_lane <= real_first;
@@ -108,6 +109,7 @@ module fba_match_fetch #(
     row_base <= {plane_base[26:12] + 15'(base_low[12]), base_low[11:0]};
     base_next_low <= {1'b0, row_base[11:0]} + {2'd0, plane_stride};
     row_base_next <= {row_base[26:12] + 15'(base_next_low[12]), base_next_low[11:0]};
+    base_next_high_plus <= row_base_next[26:12] + 15'd1;
   end
 
   // first row address by shift and add
@@ -124,6 +126,8 @@ module fba_match_fetch #(
   logic [14:0]        first_high;
   logic [26:0]        row_address;
   logic [26:0]        row_ahead;
+  logic [14:0]        ahead_high_plus;
+  logic [12:0]        ahead_low_next;
   logic signed [15:0] row_y;
   logic [5:0]         req_row;
   logic [2:0]         req_left;
@@ -135,6 +139,7 @@ module fba_match_fetch #(
 
   // Addresses, bases and strides are counted in beats of 32 bytes, because their low five bits are always zero.
   // A burst ends at the next 4 KB page. It is worked out with the address, so the request leaves from registers.
+  // A row is split only there, so its second burst starts at the next page.
   function automatic logic [2:0] fit_page(input logic [2:0] beats, input logic [26:0] address);
     logic [7:0] room;
     room = 8'd128 - {1'b0, address[6:0]};
@@ -145,6 +150,16 @@ module fba_match_fetch #(
   assign first_high = {5'd0, product_high} + row_base[26:12] + 15'(first_carry);
   assign next_row = row_steps ? row_ahead : row_address;
   assign row_steps = (row_y >= 0) && (row_y < $signed({3'b000, height_last}));
+  assign ahead_low_next = {1'b0, row_ahead[11:0]} + {2'd0, plane_stride};
+
+  // The row ahead keeps its upper half plus one in a register, so a carry out of the low half only selects. The
+  // copy is refreshed one cycle late, which is safe because a stride below 2048 beats never carries twice in a row.
+  always_ff @(posedge clk) begin
+    if (req_state == REQ_MULTIPLY && multiply_step == 4'd0)
+      ahead_high_plus <= {5'd0, product_high} + base_next_high_plus + 15'(ahead_carry);
+    else
+      ahead_high_plus <= row_ahead[26:12] + 15'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -217,12 +232,12 @@ module fba_match_fetch #(
             req_left <= row_beats;
             row_address <= next_row;
             if (row_steps)
-              row_ahead <= row_ahead + {16'd0, plane_stride};
+              row_ahead <= {ahead_low_next[12] ? ahead_high_plus : row_ahead[26:12], ahead_low_next[11:0]};
             beat_address <= next_row;
             burst <= fit_page(row_beats, next_row);
           end else begin
             req_left <= req_left - burst;
-            beat_address <= beat_address + {24'd0, burst};
+            beat_address <= {beat_address[26:7] + 20'd1, 7'd0};
             burst <= req_left - burst;
           end
         end

@@ -147,14 +147,31 @@ module fba_match_sad #(
     end
   end
 
-  // accumulators, cleared by the select after the add so the first-row flag is off the carry chain
-  logic gclk4;
+  // accumulators
+  // The carry out of the low 7 bits goes into the upper 11 one row late, and the sums output adds the last one,
+  // so the loop holds no adder wider than 11 bits.
+  logic                 gclk4;
+  logic [C-1:0][6:0]    sum_low;
+  logic [C-1:0][10:0]   sum_high;
+  logic [C-1:0]         sum_carry;
 
   fba_cg u_cg_accumulate (.clk(clk), .rst_n(rst_n), .en(valid3), .test_en(scan_en), .gclk(gclk4));
 
   always_ff @(posedge gclk4) begin
+    for (int k = 0; k < C; k++) begin
+      if (first3) begin
+        {sum_carry[k], sum_low[k]} <= {1'b0, row3[k][6:0]} + {7'd0, carry3[k]};
+        sum_high[k] <= {4'd0, row3[k][13:7]};
+      end else begin
+        {sum_carry[k], sum_low[k]} <= {1'b0, sum_low[k]} + {1'b0, row3[k][6:0]} + {7'd0, carry3[k]};
+        sum_high[k] <= sum_high[k] + {4'd0, row3[k][13:7]} + {10'd0, sum_carry[k]};
+      end
+    end
+  end
+
+  always_comb begin
     for (int k = 0; k < C; k++)
-      sums[k] <= first3 ? {4'd0, row3[k]} + {17'd0, carry3[k]} : sums[k] + {4'd0, row3[k]} + {17'd0, carry3[k]};
+      sums[k] = {sum_high[k] + {10'd0, sum_carry[k]}, sum_low[k]};
   end
 
   always_ff @(posedge clk) begin

@@ -182,8 +182,12 @@ launch   ring head and block head, both registers
 1        16 differences                                                    16 x 10 + 16
 2        compressor tree                                                   2 x 14 + 2
 3        row sum, one 14-bit add                                           14 + 1
-4        18-bit accumulator adds the row sum, or takes it on the first row 18
+4        accumulator adds the row sum, or takes it on the first row        7 + 11 + 1
 =======  ================================================================  ===========
+
+The accumulator keeps the low 7 bits and the upper 11 bits of each sum apart.
+The carry out of the low part goes into the upper part one row late, and the
+sums output adds the last one, so no adder in the loop is wider than 11 bits.
 
 The sums of a step are ready four cycles after its last compare. The fourth
 stage only delays each task's result by one cycle, which the tasks in between
@@ -283,22 +287,27 @@ the block has about 7,500 fewer cells for it.
 Size and timing
 ~~~~~~~~~~~~~~~
 
-Synthesis of ``fba_match`` alone at the slow corner, with LVT cells, registers
-kept as written and the macros as black boxes, gives (estimates, before
-layout):
+Synthesis of ``fba_match`` alone at the slow corner, with the block's LVT and
+RVT cells, registers kept as written and the macros as black boxes, gives
+(estimates, before layout):
 
 ==========  =======  =========  ===================================
 CANDIDATES  cells    registers  slack estimate at 909 ps
 ==========  =======  =========  ===================================
-8           31,970   10,836     +4 ps
-16          42,662   13,292     +7 ps
-24          53,430   15,758     +3 ps
+8           31,898   12,107     0 ps
+16          40,970   15,451     +12 ps
+24          50,462   18,805     0 ps
 ==========  =======  =========  ===================================
 
-Each candidate adds about 1,340 cells, most of them in its 16 difference units
-and adder tree, and 160 ring registers. The latest path is stage 1 of the SAD
-array, from the ring or block head through a difference and an adder. The
-ring and block heads drive up to CANDIDATES difference units each and are left
-to layout for duplication. The shifter selects of the two loaders and the
-packer's place select drive about 200 multiplexers each and need buffer trees
-in layout as well.
+Each candidate adds about 1,160 cells and 420 registers, most of them in its
+16 difference units, its stage registers and 160 ring registers. Synthesis
+builds every path up to the clock, so the latest paths move between the
+loaders' address sums, the SAD stages and the accumulators from run to run.
+The ring and block heads drive up to CANDIDATES difference units each and are
+left to layout for duplication. The shifter selects of the two loaders and
+the packer's place select drive about 200 multiplexers each and need buffer
+trees in layout as well.
+
+At the trial placement of the whole block with 8 candidates, the worst slack
+of a matcher endpoint at the slow corner was -28 ps, on a path from the
+``rst_n`` input, and -13 ps on a path that starts in the matcher.
