@@ -343,8 +343,8 @@ module fba_ctrl
   assign range_pass = params_ok & norm_ok;
 
   // figures and status
-  // A counter carries into its upper half only when the lower bits above the addend are all ones, so no
-  // carry runs through all 32 bits in one cycle.
+  // The upper half of a counter steps on a wrap found from bits 15:3 and a 3-bit sum, so no carry chain spans
+  // all 32 bits.
   function automatic logic [31:0] count_up(input logic [31:0] value, input logic [2:0] amount);
     logic [3:0] low_sum;
     logic       wrap;

@@ -11,7 +11,7 @@ module fba_fit_div (
   output logic [24:0] quotient
 );
 
-  // parallel-prefix add, so the carry takes log2 levels whatever the sizing
+  // parallel-prefix add
   function automatic logic [64:0] add_prefix(input logic [63:0] a, input logic [63:0] b, input logic carry_in);
     logic [63:0] generate_bits;
     logic [63:0] propagate_bits;

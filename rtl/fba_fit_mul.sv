@@ -10,7 +10,7 @@ module fba_fit_mul (
   output logic signed [64:0]  multiplier
 );
 
-  // parallel-prefix add, so the carry takes log2 levels whatever the sizing
+  // parallel-prefix add
   function automatic logic [39:0] add_prefix(input logic [38:0] a, input logic [38:0] b, input logic carry_in);
     logic [38:0] generate_bits;
     logic [38:0] propagate_bits;
