@@ -38,6 +38,13 @@ read_rtl -top fba {*}$files
 link_design fba
 read_sdc -read_dir /opt/signoff $root/constraints/fba_func.sdc
 
+# Synthesis does not take the SDC's exceptions that start at the reset ports (the setup exception on the reset
+# gate at the AXI valid and ready ports, and the bound on each reset's way into the other domain). It counted
+# those paths against one clock period, missed it by 154 ps and relaxed every other path to match. So it takes
+# both resets at their clock edge; the layout stages time the real budgets.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock hclk [get_ports hresetn]
+
 # Build
 synthesize -stages $out/stages
 write_netlist -flat $out/fba.v
