@@ -48,7 +48,7 @@ stage-floorplan:
 
 # Placement, scan stitching and spares
 place: floorplan
-	@$(STAMP) $(STAMPS)/place --inputs $(STAMPS)/floorplan flow/global_place_post.tcl flow/scan_stitch.tcl \
+	@$(STAMP) $(STAMPS)/place --inputs $(STAMPS)/floorplan flow/global_place_post.tcl flow/resize_post.tcl flow/scan_stitch.tcl \
 	  flow/spares.tcl flow/export.tcl --outputs $(RESULTS)/3_place.odb $(EXPORT)/fba_placed.def \
 	  -- $(MAKE) --no-print-directory stage-place
 

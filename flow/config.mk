@@ -40,6 +40,7 @@ export POST_FLOORPLAN_TCL = $(FBA_ROOT)/flow/scan_swap.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FBA_ROOT)/flow/global_place_post.tcl
+export POST_RESIZE_TCL = $(FBA_ROOT)/flow/resize_post.tcl
 
 # Clock tree
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
