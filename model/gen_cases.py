@@ -396,10 +396,80 @@ def small(frames_only):
               make_cfg(fba.JOB_WARP, 128, 128, **model_fields(fba.S_MAX + 1, 0, 0, 0)))
 
 
+def window(plane, top, left):
+    """16x16 samples at (left, top), edge samples replicated as the matcher reads them."""
+    rows = np.clip(np.arange(top, top + 16), 0, plane.shape[0] - 1)
+    columns = np.clip(np.arange(left, left + 16), 0, plane.shape[1] - 1)
+    return plane[np.ix_(rows, columns)].astype(np.int64) & 0x3FF
+
+
+def winning_differences(frames, cfg, points):
+    """Absolute differences at every point's fine winner, less one where the block sample is the larger,
+    which is the form that the SAD array adds."""
+    result = []
+    for j in range(cfg["grid_count_y"]):
+        for i in range(cfg["grid_count_x"]):
+            point = points[j * cfg["grid_count_x"] + i]
+            left = 2 * (cfg["grid_origin_x"] + i * cfg["grid_step_x"]) + 8
+            top = 2 * (cfg["grid_origin_y"] + j * cfg["grid_step_y"]) + 8
+            block = window(frames["ref_l1"], top, left)
+            found = window(frames["cap_l1"], top + point["vy"] // 2, left + point["vx"] // 2)
+            result.append(np.abs(block - found) - (block > found))
+    return result
+
+
+def bright(frames_only):
+    """A capture 160 levels brighter than its high-contrast reference, the SAD threshold at one point's SAD."""
+    print("bright")
+    folder = new_folder("bright")
+    ref_y = np.clip(np.rint(420 + 3 * (texture(128, 128, 61) - 500)), 0, 823).astype(np.uint16)
+    flat = np.full((64, 64), 512.0)
+    geometry = make_cfg(fba.JOB_REF, 128, 128)
+    shift = {"s": ONE, "k": 0, "tx": 6 * PIXEL, "ty": -4 * PIXEL}
+    cap_y, _ = capture(ref_y, flat, flat, shift, geometry, 62)
+    noise = np.random.default_rng(63).normal(0, 8, cap_y.shape)
+    cap_y = quantize(cap_y + 160 + noise)
+    work = {"ref_y": ref_y}
+    fba.run_job(work, geometry)
+    frames = {"ref_l1": work["ref_l1"], "ref_l2": work["ref_l2"], "cap_y": cap_y}
+    write_frames(folder, frames)
+    if frames_only:
+        return
+
+    # fine SADs without a threshold, then the threshold at the SAD of the sixth best point
+    grid = dict(grid_origin_x=2, grid_origin_y=2, grid_step_x=7, grid_step_y=7, grid_count_x=3, grid_count_y=3,
+                norm=7, min_points=6)
+    open_cfg = make_cfg(fba.JOB_ANALYZE, 128, 128, **grid, sad_threshold=0x3FFFF)
+    open_frames = dict(frames)
+    points = fba.run_job(open_frames, open_cfg)["points"]
+    passing = sorted(point["sad"] for point in points if point["ok"])
+    expect(len(passing) >= 8, f"only {len(passing)} bright points pass without a threshold")
+    threshold = passing[5]
+    expect(passing[4] < threshold < passing[6], "the SADs next to the bright threshold are not distinct")
+
+    # Every winner needs many differences with bit 7 set, so that a lost bit 7 moves its SAD by thousands.
+    for index, difference in enumerate(winning_differences(open_frames, open_cfg, points)):
+        large = int(np.count_nonzero(difference & 0x80))
+        print(f"  point {index}: SAD {points[index]['sad']}, {large} of 256 winning differences with bit 7 set")
+        expect(large >= 64, f"bright point {index} has only {large} winning differences with bit 7 set")
+
+    # one point short of MIN_POINTS at the threshold, and the fit one step above it
+    few = write_job(folder, "few", dict(frames), make_cfg(fba.JOB_ANALYZE, 128, 128, **grid, sad_threshold=threshold))
+    fit = write_job(folder, "fit", dict(frames),
+                    make_cfg(fba.JOB_ANALYZE, 128, 128, **grid, sad_threshold=threshold + 1))
+    for name, result, limit, count in (("few", few, threshold, 5), ("fit", fit, threshold + 1, 6)):
+        below = sum(point["sad"] < limit for point in result["points"])
+        expect(2 <= below <= len(result["points"]) - 2, f"bright {name} has points on one side of the threshold only")
+        expect(result["valid_points"] == count, f"bright {name} has {result['valid_points']} valid points, not {count}")
+    expect(few["fit_failed"] and few["fit_reason"] == fba.REASON_FEW_POINTS, "bright few must fail with too few points")
+    expect(not fit["fit_failed"], "bright fit must succeed")
+    print(f"  SAD threshold {threshold}, best passing SADs {passing}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--frames-only", action="store_true", help="write the input frames without running the model")
-    parser.add_argument("cases", nargs="*", default=["workload", "wide", "odd", "small"])
+    parser.add_argument("cases", nargs="*", default=["workload", "wide", "odd", "small", "bright"])
     arguments = parser.parse_args()
     for case in arguments.cases:
         globals()[case](arguments.frames_only)

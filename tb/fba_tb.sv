@@ -894,6 +894,16 @@ module fba_tb;
     run_job("small", "radius");
     load_plane(case_file("small", "scale_y"), P_CAP_Y, 1);
     run_job("small", "scale");
+
+    // The capture is 160 levels brighter than its reference, so most winning differences have
+    // bit 7 set, and SAD_THRESHOLD equals the sixth best SAD. Five points are valid and the
+    // fit fails for too few of six, and one more makes it fit, so both results depend on
+    // the exact SAD of that point and on the SADs next to it.
+    load_plane(case_file("bright", "ref_l1"), P_REF_L1, 1);
+    load_plane(case_file("bright", "ref_l2"), P_REF_L2, 1);
+    load_plane(case_file("bright", "cap_y"), P_CAP_Y, 1);
+    run_job("bright", "few");
+    run_job("bright", "fit");
   endtask
 
   // R9: grid points on the plane's edges and a coarse vector of -15 there
@@ -1025,6 +1035,21 @@ module fba_tb;
     join
     expect_aborted();
     run_job("small", "ref");
+
+    // A read whose address phase follows the first hclk edge after rst_n falls must return
+    // CORE_RESET, because the hclk side sees the reset at most three edges after it falls.
+    for (int trial = 0; trial < 4; trial++) begin
+      @(posedge hclk);
+      #(real'(random_range(200, 2300)) / 1000.0);
+      rst_n = 1'b0;
+      @(posedge hclk);
+      u_ahb.read(REG_STATUS, data, error, aborted);
+      if (error || aborted || !data[7])
+        fail($sformatf("STATUS %h on the third hclk edge after rst_n fell", data));
+      repeat (32) @(posedge clk);
+      rst_n <= 1'b1;
+      wait_core_visible();
+    end
 
     // with the clock stopped the AXI valids and readies fall with rst_n alone
     prepare_job("small", "ref");

@@ -97,7 +97,8 @@ plusargs          review     what it runs and checks
                              maximum), one point, four points at one radius and a scale
                              of 1.125: FIT_FAILED with the model's reason and count, no
                              output beat, MODEL registers unchanged; START while busy
-                             ends with ERROR
+                             ends with ERROR; two ANALYZE jobs of the bright capture
+                             with SAD_THRESHOLD at one point's SAD and one above it
 +test=border      R9         ALIGN of a capture shifted by 60 pixels, a 3x3 grid on the
                              first and last block rows and columns of the L2 plane, a
                              coarse vector of -15 beside the border, bit-exact output
@@ -106,7 +107,9 @@ plusargs          review     what it runs and checks
 +test=reset_core  R6, R7     ``rst_n`` alone in traffic (CORE_RESET and BUSY seen during
                              it), with ``clk`` stopped, in each of 16 clk cycles of a START
                              transfer, and 0 to 5 hclk cycles before a START; an OKAY
-                             START must give a result; a read in the first cycle after
+                             START must give a result; CORE_RESET read on the third
+                             hclk edge after ``rst_n`` falls; a read in the first cycle
+                             after the reset
 +test=reset_      R6, R10    from a random start state: both resets at power-up with a
 fabric                       read in the first cycle, register reset values, masks,
                              unlisted offsets, byte lanes and RW1C; ``hresetn`` alone in
@@ -115,6 +118,30 @@ fabric                       read in the first cycle, register reset values, mas
                              START (the job runs completely or not at all); both resets
                              together in traffic
 ================  =========  ==============================================================
+
+In the other cases the winning SADs lie far below SAD_THRESHOLD and their
+absolute differences are small, so a wrong SAD bit would change neither a vector
+nor VALID_POINTS. The bright case (``tests/cases/bright``) makes the SAD values
+themselves visible. Its reference is a 128 x 128 texture of three times the usual
+contrast, held below 824, and its capture is the reference moved by (6, -4)
+pixels, 160 levels brighter, with noise of 8 levels. Between 116 and 228 of the
+256 absolute differences at every fine winner therefore have bit 7 set, and the
+generator stops if any point has fewer than 64. Eight of the nine points pass
+every rule but the threshold, and SAD_THRESHOLD is set to the sixth best fine SAD (37,302).
+With MIN_POINTS = 6 the first job finds 5 valid points and fails for too few
+points, and the second, with the threshold one higher, finds 6 and fits. The
+generator checks that both jobs have points on both sides of the threshold and
+that the SADs next to it differ (here by 1,436 below and 582 above). That
+point's SAD one too high or too low, a SAD above it 583 too low or one below it
+1,437 too high changes VALID_POINTS, FIT_FAILED, FIT_REASON or the MODEL
+registers. The matcher with bit 7 of the first adder input forced to 0 fails this
+run, with 9 valid points and a fit out of range in both jobs.
+
+The reset_core run drops ``rst_n`` 0.2 to 2.3 ns after an ``hclk`` edge, four
+times, and starts a STATUS read right after the next edge, so its data is taken
+on the third edge after the fall. CORE_RESET must read 1. A core reset
+synchronizer whose second flop is not reset passes the reset on one ``hclk``
+cycle later and fails this check.
 
 The reset_fabric run is given ``+verilator+rand+reset+2`` so that every flop
 starts at a random value. R12 and R13 are layout and timing findings and are
@@ -128,3 +155,16 @@ compared. The per-point matching figure assumes CANDIDATES = 16, the default,
 because the testbench cannot read the parameter. The fitted model of the
 workload differs from the capture's true model by the vectors' 2-pixel
 quantization, so only the reference model's result is checked, not the truth.
+
+Some faults inside the block cannot change any output, so no run can find them:
+
+* A warp resampler word gate that stays closed in reset (``rst_n`` of its
+  ``fba_cg`` held at 1) changes nothing, because the held words behind it have no
+  reset and are always written before they are read.
+* Bit 8 of the L2 divider's product can be inverted without effect. The bit has
+  no carry into bits 29:20, and over all totals of 0 to 25,575 the rounded
+  product lies at least 19,949 away from a multiple of 2^20.
+* The pyramid input FIFO keeps its pointers and counts when ``fifo_mode`` falls
+  if the clear on a low enable is lost. The control unit lowers ``fifo_mode`` only
+  after the pyramid has taken every beat it requested, so the FIFO is then empty
+  and its two pointers are equal, and ``rst_n`` clears it in every other case.
