@@ -207,7 +207,9 @@ def main():
             if comp == "PIN":
                 return ("PIN", pin)
             master = layout.components.get(comp, ("",))[0]
-            if master.startswith(("BUF", "HB")):
+            # Repair may split a chain net with buffers or an inverter pair; an inverter only flips the
+            # shifted data, which the chains already do at every SDFH
+            if master.startswith(("BUF", "HB", "INV")):
                 net = layout.net_of.get((comp, "A"))
             elif master.startswith("ICG"):
                 net = layout.net_of.get((comp, "CLK"))
