@@ -8,3 +8,5 @@ run,record,cells,registers,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 6,first_route.rst,156189,47355,route,-78.1,-23230,2.2,8 tracks (global route),0,46374,0.62
 7,power_grid.rst,148399,44902,final,-90.9,-28981,4.8,,0,43212,0.61
 8,integration.rst,148399,44898,place,-214.3,-152900,-8.4,,,39733,0.56
+9,placed_timing.rst,160283,47607,place,-71.1,-2316,-10.6,,,,0.55
+10,placed_timing.rst,160283,47607,place,10.9,0,-10.1,,,41718,0.55
