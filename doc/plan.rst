@@ -150,8 +150,8 @@ unit                  planned   synthesized
 ``fba_ctrl``
 ====================  ========  ==========
 
-So CANDIDATES is 8, the smallest value, and the whole block synthesizes to
-148,399 cells flat. That is far from 50,000 at any value, so the planned size is
+So CANDIDATES is 8, the smallest value, and the whole block synthesized to
+148,399 cells flat, and to 160,283 once its long paths were pipelined. That is far from 50,000 at any value, so the planned size is
 corrected to the count instead of padding or cutting the design. The matcher at
 8 takes 2,682 cycles a grid point, and the 12 MP projection stays under 7 M
 cycles (see Throughput). The main excess is the warp: it holds copies of the
@@ -248,9 +248,9 @@ counts it: standard-cell area (scan flops included) plus macro area, over core
 area. The macros take 10,685 um2 (six 16.72 x 84 um, one 16.72 x 42 um and one
 33.25 x 46.8 um). The plan assumed about 8,300 um2 of cells, which at 54% gave
 a core of about 35,200 um2, or 237 x 148 um. The trial netlist's cells take
-about 27,600 um2 after placement, so the flow sizes the core from the
-synthesized area at the starting utilization and the 1.6:1 aspect: 337 x 210
-um. The outline is fixed at RTL freeze from the measured cell area, and the
+about 29,800 um2 after synthesis, so the flow sizes the core from the
+synthesized area at the starting utilization and the 1.6:1 aspect: 346.5 x
+217.1 um inside a die of 350.8 x 221.4 um. The outline is fixed at RTL freeze from the measured cell area, and the
 coordinates in the table below scale with it.
 
 ================  ======================================================================

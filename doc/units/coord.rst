@@ -64,7 +64,7 @@ optical centre and (x, y) the output pixel, the generator computes exactly::
 so xs and ys are in units of 1/256 pixel. The floor of the radial term loses less than
 one unit of 2^-24 in m, which moves the result by less than 8192 * 2^-24 pixel, and the
 final rounding adds at most 2^-9 pixel. The clamp of t is inactive for every model that
-meets the norm rule, because |k| r / 4^N is then below 2^20. The evaluation therefore
+meets the norm rule, because \|k\| r / 4^N is then below 2^20. The evaluation therefore
 differs from the real-valued model by less than 2^-9 + 2^-11 pixel.
 
 .. list-table:: widths
@@ -81,7 +81,7 @@ differs from the real-valued model by less than 2^-9 + 2^-11 pixel.
      - below 2^27
    * - k r
      - 49 signed
-     - |k| at most 2^20
+     - \|k\| at most 2^20
    * - t
      - 22 signed
      - -2^20 to 2^20
@@ -150,11 +150,11 @@ and the same for ys, where E(j) is the evaluation at X0 + 8j. The second derivat
 the model along a row are d2xs/dx2 = 6 k dx / 4^N and d2ys/dx2 = 2 k dy / 4^N (in pixels
 per square pixel). A straight line through two points 8 pixels apart departs from a
 curve by at most 8^2/8 = 8 times the largest second derivative between them. The norm
-rule gives |dx| < 2^N and |dy| < 2^N inside the frame, and the last evaluation of a
-strip row can lie up to 8 pixels past the last column, so with |k| at most 1/16::
+rule gives \|dx\| < 2^N and \|dy\| < 2^N inside the frame, and the last evaluation of a
+strip row can lie up to 8 pixels past the last column, so with \|k\| at most 1/16::
 
-    |xs error| <= 3 (2^N + 8) / 4^N + 2^-8 + 2^-9 + 2^-11
-    |ys error| <= (2^N + 8) / 4^N + 2^-8 + 2^-9 + 2^-11
+    \|xs error\| <= 3 (2^N + 8) / 4^N + 2^-8 + 2^-9 + 2^-11
+    \|ys error\| <= (2^N + 8) / 4^N + 2^-8 + 2^-9 + 2^-11
 
 in pixels, where 2^-8 is the floor of the interpolation and the rest the evaluation.
 For the smallest frames (64 x 64, N = 6) this is at most 0.060 pixel in x and 0.024 in

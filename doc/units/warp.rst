@@ -326,17 +326,17 @@ pixels a cycle over the frame.
 Capacity and latency
 --------------------
 
-The band holds 216 columns. A strip row spans at most 127 (s + |k| (3 dx^2 + dy^2)/4^N)
+The band holds 216 columns. A strip row spans at most 127 (s + \|k\| (3 dx^2 + dy^2)/4^N)
 + 2 <= 161 source columns, because the slope of xs is at most 17/16 + 3/16. Along the
 strip's left edge xs changes over the frame by at most
-D = |k| |dx0| (max dy^2 - min dy^2) / 4^N. With 15 columns lost to the alignment of the
+D = \|k\| \|dx0\| (max dy^2 - min dy^2) / 4^N. With 15 columns lost to the alignment of the
 band start and two of margin on each side, every strip fits when D <= 36 columns. That
 holds for every frame with the optical centre at the frame centre, up to 4096 x 4096
 (D <= 32), and for a 4000 x 3000 capture (D <= 17). An optical centre far from the middle
 of a large frame can exceed it (4096 x 4096 with the centre at a corner gives D = 64),
 and the taps past the band are then clamped to it.
 
-Across a strip row ys changes by at most 128 |dys/dx| <= 128 |k| = 8 rows, so a row of
+Across a strip row ys changes by at most 128 \|dys/dx\| <= 128 \|k\| = 8 rows, so a row of
 output needs at most 10 luma and 6 chroma source rows, and the reference lags one output
 row behind. The rest of the rings (about 24 luma rows of 36, and 12 chroma rows of 20,
 which are 24 luma rows) is read ahead. At the steepest supported model, 1.25 source rows
