@@ -153,8 +153,8 @@ curve by at most 8^2/8 = 8 times the largest second derivative between them. The
 rule gives \|dx\| < 2^N and \|dy\| < 2^N inside the frame, and the last evaluation of a
 strip row can lie up to 8 pixels past the last column, so with \|k\| at most 1/16::
 
-    \|xs error\| <= 3 (2^N + 8) / 4^N + 2^-8 + 2^-9 + 2^-11
-    \|ys error\| <= (2^N + 8) / 4^N + 2^-8 + 2^-9 + 2^-11
+    |xs error| <= 3 (2^N + 8) / 4^N + 2^-8 + 2^-9 + 2^-11
+    |ys error| <= (2^N + 8) / 4^N + 2^-8 + 2^-9 + 2^-11
 
 in pixels, where 2^-8 is the floor of the interpolation and the rest the evaluation.
 For the smallest frames (64 x 64, N = 6) this is at most 0.060 pixel in x and 0.024 in
