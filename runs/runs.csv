@@ -10,3 +10,4 @@ run,record,cells,registers,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 8,integration.rst,148399,44898,place,-214.3,-152900,-8.4,,,39733,0.56
 9,placed_timing.rst,160283,47607,place,-71.1,-2316,-10.6,,,,0.55
 10,placed_timing.rst,160283,47607,place,10.9,0,-10.1,,,41718,0.55
+11,routed_trial.rst,160283,47607,final,13.4,0,2.9,4 tracks (global route),0,44777,0.60
