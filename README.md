@@ -21,7 +21,8 @@ store in the north band, on a die of 350.8 x 221.4 um.
 
 Every figure comes from commit `51dd435`, whose RTL, testbench and flow are
 those of this checkout; the run numbers refer to `runs/runs.csv`. The design is
-**not signed off**: the whole sign-off run has not been made yet.
+**not signed off**: the first whole sign-off run was stopped before it ended
+(`runs/signoff_first.rst`).
 
 | target | specification | measured | source | state |
 |---|---|---|---|---|
@@ -32,25 +33,28 @@ those of this checkout; the run numbers refer to `runs/runs.csv`. The design is
 | outputs against the reference model | bit-exact | every sample of all nine runs | sign-off bench check | met |
 | mutants | 26 of 30 and 14 of 20 | both draws met | sign-off mutant check | met |
 | core clock, placed, slow corner | WNS >= -45 ps at 909 ps | +10.9 ps | run 10 | met |
-| core clock, routed, slow corner (flow's report) | setup and hold >= 0 | setup +13.4 ps, hold +19.0 ps (fast +2.9 ps) | run 11 | met by the flow; sign-off timing not run |
+| setup, hold and pulse width, both modes, slow and fast corners, extracted | >= 0 | every item passes | sign-off `slack`, run 11 | met |
+| slew, capacitance, fanout | Liberty and SDC limits | every item passes | sign-off `electrical`, run 11 | met |
+| coverage | 90% of lines and branches | passes | sign-off `coverage` | met |
+| equivalence, placement, grid, LVS | clean | pass | sign-off, run 11 | met |
 | core clock insertion at SS | <= 350 ps | 365.8 ps | own clock report, run 11 | missed |
 | core clock skew at SS | <= 80 ps | 45.4 ps | same | met |
 | port registers around the mean arrival | within 30 ps | -9.4 to +10.9 ps | same | met |
 | SLVT share | <= 25% of instances | 0% | `scripts/vt_share.py`, run 10 | met |
 | port budgets, uncertainty, derates | as specified | read back from the SDC | sign-off early run on the placed DEF | met |
 | starting utilization and outline | 54%, 1.6:1 | 54%, 350.8 x 221.4 um die | floorplan check, run 10 | met |
-| size | about 50,000 cells | 160,283 cells | synthesis, run 10 | missed; planned size corrected |
+| size | about 50,000 cells; ceiling 150,000 without buffers | 160,283 cells; 159,820 without buffers and ties | synthesis, sign-off `size` | missed |
 | CANDIDATES | 8 to 24, nearest 50,000 cells | 8 | unit synthesis | set |
 | static IR drop | <= 2.5% per rail | 15% (flow's estimate, run 7) | flow | missed, sign-off analysis not run |
-| whole sign-off | SIGNOFF PASS | not run | | open |
+| whole sign-off | SIGNOFF PASS | stopped before the end; size failed, DRC, routing, drop, gate-level simulation and the RTL check not reported | `runs/signoff_first.rst` | open |
 
 SRAM timing and power rest on the macros' typical views alone, so every timing
 figure here is an estimate. The pass 1 figure counts the pixels that the
 pyramid builder accepts, as specified: it reads the last row of the frame twice
 to close the bottom L1 row, so on the workload it accepts 65,792 pixels in
 16,448 cycles, which is 3.98 frame pixels a cycle. The placed and routed
-figures come from the flow's own reports and the project's clock report, not
-from the sign-off command.
+figures of runs 10 and 11 come from the flow's own reports and the project's
+clock report; the rows that name a sign-off check come from the command.
 
 ## What is closed and what is open
 
@@ -63,12 +67,13 @@ placed design on the planned floorplan that meets 909 ps, with the landing
 checks in `.ci/run`. The flow also routes the design and writes its GDS.
 
 Open, each listed in `signoff/pending`: the block is three times its planned
-size, mostly in the warp; the clock insertion at a warp tile's clock pin is 16
-ps over its limit; the static drop has only the flow's estimate. Not run yet:
-the whole sign-off (gate-level simulation, coverage, equivalence by sign-off,
-crossings, routing, power, drop, DRC and LVS), the scan shift simulation on the
-final netlist, the four-state reset check on the final netlist, the fast-corner
-clock report, the RTL freeze and the kit-update ECO.
+size, mostly in the warp, and over the sign-off ceiling; the clock insertion at
+a warp tile's clock pin is 16 ps over its limit; the static drop has only the
+flow's estimate. Not reported yet: gate-level simulation, the RTL check, DRC,
+routing, static drop, the clock and SDC checks of a whole sign-off run, the scan
+shift simulation and the four-state reset check on the final netlist, and the
+fast-corner clock report. The RTL freeze and the kit-update ECO have not
+started.
 
 ## Building
 
