@@ -11,3 +11,4 @@ run,record,cells,registers,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 9,placed_timing.rst,160283,47607,place,-71.1,-2316,-10.6,,,,0.55
 10,placed_timing.rst,160283,47607,place,10.9,0,-10.1,,,41718,0.55
 11,routed_trial.rst,160283,47607,final,13.4,0,2.9,4 tracks (global route),0,44777,0.60
+12,signoff_first.rst,160283,47607,signoff,,,,,,44777,0.60
