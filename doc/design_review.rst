@@ -111,8 +111,8 @@ a budget would likely be missed or a large rework would follow.
        25 ps
      - medium
      - LVT flops and clock buffers, at most 650 ps of logic and wire a stage
-     - placed timing of the trial netlist (runs/); sign-off setup slack
-       not run yet
+     - placed timing of the trial netlist (runs/); sign-off ``slack`` on
+       the routed trial netlist
    * - S1
      - Blocks on sky or defocused background give a flat SAD surface; the
        minimum falls at a random offset and passes the SAD threshold, so
