@@ -38,7 +38,10 @@ foreach net [$block getNets] {
   }
 }
 
-# SRAM clock pins onto the nearest leaf
+# SRAM clock pins on buffers of their own
+# Each macro gets a leaf buffer beside its clock pin, driven by the net above the nearest leaf, so that it is
+# clocked like the registers around it and loads no leaf of theirs.
+set microns [$block getDbUnitsPerMicron]
 foreach entry $::sram_clocks {
   set inst [$block findInst [lindex $entry 0]]
   set pin [$inst findITerm clk]
@@ -54,10 +57,21 @@ foreach entry $::sram_clocks {
   if {$best eq ""} {
     $pin connect [$block findNet [lindex $entry 1]]
     puts "cts: no free leaf found, [$inst getName] stays on [lindex $entry 1]"
-  } else {
-    $pin connect [lindex $best 0]
-    puts "cts: [$inst getName] on [[lindex $best 0] getName], [expr {[lindex $best 1] / [$block getDbUnitsPerMicron]}] um away"
+    continue
   }
+  set leaf_net [lindex $best 0]
+  set parent NULL
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  $pin connect $parent
+  set x [expr {double($px) / $microns - 3.0}]
+  set y [expr {double($py) / $microns}]
+  set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [list [$inst getName]/clk] \
+    -location [list $x $y] -buffer_name clkbuf_macro -net_name clknet_macro]
+  puts "cts: [$inst getName] on its own buffer from [$parent getName], leaf [expr {[lindex $best 1] / $microns}] um away"
 }
 
 # Constraints again, now against the built tree
