@@ -110,6 +110,10 @@ foreach clock [lsort [dict keys $arrivals]] {
   puts [format "%-6s %7d %9.1f %9.1f %9.1f %7.1f" $clock [llength $entries] [lindex $earliest 0] \
     [lindex $latest 0] $mean $skew]
   puts "  earliest [lindex $earliest 1], latest [lindex $latest 1]"
+  # The ten latest sinks, for the cause of an insertion miss
+  foreach entry [lrange $entries end-9 end] {
+    puts [format "  late %7.1f %s" [lindex $entry 0] [lindex $entry 1]]
+  }
   dict set summary $clock [list $mean $skew [lindex $latest 0]]
 }
 
