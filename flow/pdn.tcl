@@ -22,8 +22,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M6 and M8 both run east to west, so M8 drops to the M5 straps. V6 arrays at the default pitch break the deck's
-# cut spacing, and V8 arrays break the GDS check, so both get a wider cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# cut spacing, and V8 arrays break the GDS check, so both get a wider cut pitch. Under a full-width M8 strap the
+# stack's M6 patch grew 1.5 um tall, over the deck's 0.64 um limit (M6.W.2), so the stack keeps six rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM grid
