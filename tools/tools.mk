@@ -20,7 +20,10 @@ endef
 # The stock flow runs on laypnr, which takes the synthesized netlist in place of its own synthesis. Its tree
 # builder bounds skew only when told.
 PNR_EXE = $(shell command -v laypnr)
-FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) FBA_TREE_ARGS="-max_skew 60"
+FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) FBA_TREE_ARGS="-max_skew 60" \
+  POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/route_post.tcl
+# Files behind the settings above, which every layout stage depends on
+FLOW_TOOL_INPUTS = $(ROOT)/tools/tools.mk $(ROOT)/tools/route_post.tcl
 PNR_SCRIPT = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
 # Pictures come from OpenROAD, because laypnr draws none
