@@ -39,7 +39,7 @@ stage-synth:
 # Floorplan, power grid and scan swap
 floorplan: synth
 	@$(STAMP) $(STAMPS)/floorplan --inputs $(STAMPS)/synth flow/config.mk flow/floorplan.py flow/pdn.tcl \
-	  flow/scan_swap.tcl --outputs $(RESULTS)/2_floorplan.odb -- $(MAKE) --no-print-directory stage-floorplan
+	  flow/scan_swap.tcl $(FLOW_TOOL_INPUTS) --outputs $(RESULTS)/2_floorplan.odb -- $(MAKE) --no-print-directory stage-floorplan
 
 stage-floorplan:
 	mkdir -p $(BUILD)/floorplan
