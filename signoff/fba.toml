@@ -100,6 +100,11 @@ names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[
 reason = "bursts are full-width INCR beats at 32-byte aligned addresses, reads of at most 16 beats and writes of at most 4"
 
 [[allow]]
+what = "constant_output"
+names = ["m_axi_wdata[10]", "m_axi_wdata[11]", "m_axi_wdata[12]", "m_axi_wdata[13]", "m_axi_wdata[14]", "m_axi_wdata[15]", "m_axi_wdata[26]", "m_axi_wdata[27]", "m_axi_wdata[28]", "m_axi_wdata[29]", "m_axi_wdata[30]", "m_axi_wdata[31]", "m_axi_wdata[42]", "m_axi_wdata[43]", "m_axi_wdata[44]", "m_axi_wdata[45]", "m_axi_wdata[46]", "m_axi_wdata[47]", "m_axi_wdata[58]", "m_axi_wdata[59]", "m_axi_wdata[60]", "m_axi_wdata[61]", "m_axi_wdata[62]", "m_axi_wdata[63]", "m_axi_wdata[74]", "m_axi_wdata[75]", "m_axi_wdata[76]", "m_axi_wdata[77]", "m_axi_wdata[78]", "m_axi_wdata[79]", "m_axi_wdata[90]", "m_axi_wdata[91]", "m_axi_wdata[92]", "m_axi_wdata[93]", "m_axi_wdata[94]", "m_axi_wdata[95]", "m_axi_wdata[106]", "m_axi_wdata[107]", "m_axi_wdata[108]", "m_axi_wdata[109]", "m_axi_wdata[110]", "m_axi_wdata[111]", "m_axi_wdata[122]", "m_axi_wdata[123]", "m_axi_wdata[124]", "m_axi_wdata[125]", "m_axi_wdata[126]", "m_axi_wdata[127]", "m_axi_wdata[138]", "m_axi_wdata[139]", "m_axi_wdata[140]", "m_axi_wdata[141]", "m_axi_wdata[142]", "m_axi_wdata[143]", "m_axi_wdata[154]", "m_axi_wdata[155]", "m_axi_wdata[156]", "m_axi_wdata[157]", "m_axi_wdata[158]", "m_axi_wdata[159]", "m_axi_wdata[170]", "m_axi_wdata[171]", "m_axi_wdata[172]", "m_axi_wdata[173]", "m_axi_wdata[174]", "m_axi_wdata[175]", "m_axi_wdata[186]", "m_axi_wdata[187]", "m_axi_wdata[188]", "m_axi_wdata[189]", "m_axi_wdata[190]", "m_axi_wdata[191]", "m_axi_wdata[202]", "m_axi_wdata[203]", "m_axi_wdata[204]", "m_axi_wdata[205]", "m_axi_wdata[206]", "m_axi_wdata[207]", "m_axi_wdata[218]", "m_axi_wdata[219]", "m_axi_wdata[220]", "m_axi_wdata[221]", "m_axi_wdata[222]", "m_axi_wdata[223]", "m_axi_wdata[234]", "m_axi_wdata[235]", "m_axi_wdata[236]", "m_axi_wdata[237]", "m_axi_wdata[238]", "m_axi_wdata[239]", "m_axi_wdata[250]", "m_axi_wdata[251]", "m_axi_wdata[252]", "m_axi_wdata[253]", "m_axi_wdata[254]", "m_axi_wdata[255]"]
+reason = "bits 15:10 of every 16-bit sample container are written as zero, so synthesis ties them"
+
+[[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]", "m_axi_bid[0]", "m_axi_bid[1]", "m_axi_rdata[10]", "m_axi_rdata[11]", "m_axi_rdata[12]", "m_axi_rdata[13]", "m_axi_rdata[14]", "m_axi_rdata[15]", "m_axi_rdata[26]", "m_axi_rdata[27]", "m_axi_rdata[28]", "m_axi_rdata[29]", "m_axi_rdata[30]", "m_axi_rdata[31]", "m_axi_rdata[42]", "m_axi_rdata[43]", "m_axi_rdata[44]", "m_axi_rdata[45]", "m_axi_rdata[46]", "m_axi_rdata[47]", "m_axi_rdata[58]", "m_axi_rdata[59]", "m_axi_rdata[60]", "m_axi_rdata[61]", "m_axi_rdata[62]", "m_axi_rdata[63]", "m_axi_rdata[74]", "m_axi_rdata[75]", "m_axi_rdata[76]", "m_axi_rdata[77]", "m_axi_rdata[78]", "m_axi_rdata[79]", "m_axi_rdata[90]", "m_axi_rdata[91]", "m_axi_rdata[92]", "m_axi_rdata[93]", "m_axi_rdata[94]", "m_axi_rdata[95]", "m_axi_rdata[106]", "m_axi_rdata[107]", "m_axi_rdata[108]", "m_axi_rdata[109]", "m_axi_rdata[110]", "m_axi_rdata[111]", "m_axi_rdata[122]", "m_axi_rdata[123]", "m_axi_rdata[124]", "m_axi_rdata[125]", "m_axi_rdata[126]", "m_axi_rdata[127]", "m_axi_rdata[138]", "m_axi_rdata[139]", "m_axi_rdata[140]", "m_axi_rdata[141]", "m_axi_rdata[142]", "m_axi_rdata[143]", "m_axi_rdata[154]", "m_axi_rdata[155]", "m_axi_rdata[156]", "m_axi_rdata[157]", "m_axi_rdata[158]", "m_axi_rdata[159]", "m_axi_rdata[170]", "m_axi_rdata[171]", "m_axi_rdata[172]", "m_axi_rdata[173]", "m_axi_rdata[174]", "m_axi_rdata[175]", "m_axi_rdata[186]", "m_axi_rdata[187]", "m_axi_rdata[188]", "m_axi_rdata[189]", "m_axi_rdata[190]", "m_axi_rdata[191]", "m_axi_rdata[202]", "m_axi_rdata[203]", "m_axi_rdata[204]", "m_axi_rdata[205]", "m_axi_rdata[206]", "m_axi_rdata[207]", "m_axi_rdata[218]", "m_axi_rdata[219]", "m_axi_rdata[220]", "m_axi_rdata[221]", "m_axi_rdata[222]", "m_axi_rdata[223]", "m_axi_rdata[234]", "m_axi_rdata[235]", "m_axi_rdata[236]", "m_axi_rdata[237]", "m_axi_rdata[238]", "m_axi_rdata[239]", "m_axi_rdata[250]", "m_axi_rdata[251]", "m_axi_rdata[252]", "m_axi_rdata[253]", "m_axi_rdata[254]", "m_axi_rdata[255]"]
 reason = "bits 15:10 of every sample are ignored on reads, B responses are counted per stream without their ID, and HTRANS bit 0 only tells SEQ from NONSEQ"
