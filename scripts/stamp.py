@@ -3,6 +3,8 @@
 
 import argparse
 import hashlib
+import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -17,6 +19,11 @@ def digest(paths, command):
             total.update(str(item).encode())
             total.update(item.read_bytes() if item.exists() else b"missing")
     return total.hexdigest()
+
+
+def dry_run():
+    flags = os.environ.get("MAKEFLAGS", "").split()
+    return bool(flags) and re.fullmatch(r"-?[A-Za-z]+", flags[0]) is not None and "n" in flags[0]
 
 
 def main():
@@ -37,6 +44,11 @@ def main():
     if stamp.exists() and stamp.read_text().strip() == wanted and outputs_present:
         print(f"{stamp.stem}: inputs unchanged, not run again")
         return 0
+
+    # Under make -n the command still runs, because it names $(MAKE), but only prints. The stamp is then left
+    # as it was, or a later make would take the stage as built.
+    if dry_run():
+        return subprocess.run(command).returncode
 
     stamp.parent.mkdir(parents=True, exist_ok=True)
     stamp.unlink(missing_ok=True)
