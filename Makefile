@@ -24,7 +24,8 @@ FAST_LIBS = $(shell $(FLOW) -s print-FAST_LIB_FILES 2>/dev/null | sed -n 's/^FAS
 PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
-.PHONY: all synth floorplan place cts route final views eqcheck early check-floorplan report power-sources picture signoff ci clean
+.PHONY: all synth floorplan place cts route final views stage-views eqcheck early check-floorplan report power-sources picture \
+  own-checks signoff ci clean
 all: place
 
 # Synthesis
@@ -72,26 +73,35 @@ final: route
 	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- $(FLOW) do-finish do-gds
 
 # Hand-off views: each corner's timing view in a session of its own
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/,fba.gds fba.lef fba_slow.lib fba_fast.lib fba.v fba.spef fba.sdc)
 views: final
 	@$(STAMP) $(STAMPS)/views --inputs $(STAMPS)/final constraints/fba_func.sdc \
-	  --outputs $(BUILD)/views/fba.gds -- $(MAKE) --no-print-directory stage-views
+	  --outputs $(VIEW_FILES) -- $(MAKE) --no-print-directory stage-views
+	@status=0; for view in $(VIEW_FILES); do \
+	  test -s $$view || { echo "FAIL views: $$view is missing or empty"; status=1; }; done; \
+	  [ $$status -ne 0 ] || echo "PASS views: $(words $(VIEW_FILES)) files in $(VIEWS)"; \
+	  python3 scripts/view_corners.py $(VIEWS)/fba_slow.lib $(VIEWS)/fba_fast.lib || status=1; exit $$status
 
 # The timing views are written without the ports' driving cells, which the model would count into every arc
-# and which name the slow library that the fast session lacks.
+# and which name the slow library that the fast session lacks. Each corner reads the final database through
+# links in a folder of its own, so the flow's own 6_final.sdc is never edited.
 stage-views:
-	mkdir -p $(BUILD)/views
-	cp $(RESULTS)/6_final.sdc $(BUILD)/views/6_final_with_drivers.sdc
-	sed -i '/^set_driving_cell/d' $(RESULTS)/6_final.sdc
-	$(FLOW) do-generate_abstract CORNERS=slow
-	cp $(RESULTS)/fba.lef $(BUILD)/views/fba.lef
-	cp $(RESULTS)/fba_slow.lib $(BUILD)/views/fba_slow.lib
-	$(FLOW) do-generate_abstract CORNERS=fast
-	cp $(RESULTS)/fba_fast.lib $(BUILD)/views/fba_fast.lib
-	cp $(RESULTS)/6_final.gds $(BUILD)/views/fba.gds
-	cp $(RESULTS)/6_final.v $(BUILD)/views/fba.v
-	cp $(RESULTS)/6_final.spef $(BUILD)/views/fba.spef
-	cp constraints/fba_func.sdc $(BUILD)/views/fba.sdc
-	cp $(BUILD)/views/6_final_with_drivers.sdc $(RESULTS)/6_final.sdc
+	rm -rf $(VIEWS)
+	for corner in slow fast; do \
+	  mkdir -p $(VIEWS)/$$corner && \
+	  ln -s $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(VIEWS)/$$corner/ && \
+	  sed '/^set_driving_cell/d' $(RESULTS)/6_final.sdc > $(VIEWS)/$$corner/6_final.sdc && \
+	  $(FLOW) do-generate_abstract CORNERS=$$corner RESULTS_DIR=$(VIEWS)/$$corner LOG_DIR=$(VIEWS)/$$corner \
+	    REPORTS_DIR=$(VIEWS)/$$corner > $(VIEWS)/$$corner/views.log 2>&1 || \
+	    { tail -20 $(VIEWS)/$$corner/views.log; exit 1; }; \
+	done
+	cp $(VIEWS)/slow/fba_slow.lib $(VIEWS)/fast/fba_fast.lib $(VIEWS)/
+	cp $(VIEWS)/slow/fba.lef $(VIEWS)/fba.lef
+	cp $(RESULTS)/6_final.gds $(VIEWS)/fba.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/fba.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/fba.spef
+	cp constraints/fba_func.sdc $(VIEWS)/fba.sdc
 
 # Checks of the placed layout
 eqcheck: place
@@ -129,9 +139,65 @@ picture: place
 	cd $(BUILD)/pictures && env QT_QPA_PLATFORM=offscreen DEF=$(EXPORT)/fba_placed.def LEFS="$(PLATFORM_LEFS)" \
 	  IMAGE=$(BUILD)/pictures/fba_placed.png $(PICTURE_EXE) -no_init -exit $(ROOT)/flow/picture.tcl > picture.log 2>&1
 
-# Sign-off from this checkout
+# Own checks of the final layout (doc/own_checks.rst)
+# Every check runs even when another fails, and the target fails if any did. Each log is build/checks/NAME.log.
+CHECKS := $(BUILD)/checks
+OWN_CHECKS := clock_slow clock_fast vt_share scan xcheck_rtl xcheck_synth xcheck_final
+.PHONY: $(addprefix check-,$(OWN_CHECKS))
+STA = sta
+clock-report = env LIB_FILES="$(1)" CORNER=$(2) NETLIST=$(RESULTS)/6_final.v SPEF=$(RESULTS)/6_final.spef \
+  SDC=$(ROOT)/constraints/fba_func.sdc $(STA) -no_init -exit $(ROOT)/scripts/clock_report.tcl
+
+# A check passes on exit 0 with a PASS line and no FAIL line in its log, so one that stops early fails
+define own-check
+@mkdir -p $(CHECKS)
+@( $(2) ) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
+  grep -qE "(^|: )PASS [a-z]+:" $(CHECKS)/$(1).log || status=1; \
+  ! grep -qE "(^|: )FAIL [a-z]+:" $(CHECKS)/$(1).log || status=1; \
+  if [ $$status -eq 0 ]; then echo "$(1): passed"; else echo "$(1): FAILED, see $(CHECKS)/$(1).log"; fi; \
+  exit $$status
+endef
+
+own-checks: final
+	@rm -f $(foreach check,$(OWN_CHECKS),$(CHECKS)/$(check).log)
+	@$(MAKE) --no-print-directory -k $(addprefix check-,$(OWN_CHECKS)); status=$$?; \
+	  for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; if [ -f $(CHECKS)/$$check.log ]; then \
+	      grep -E "^(clk|hclk|clock|  earliest|flavour|total|[LRS]+VT|scan: )|(^|: )(PASS|FAIL) " $(CHECKS)/$$check.log; \
+	    else echo "FAIL $$check: no log"; fi; \
+	  done; exit $$status
+
+# The slow and fast corner read the Liberty that the flow reads for its own corners
+check-clock_slow:
+	$(call own-check,clock_slow,test -n "$(strip $(SLOW_LIBS))" || { echo "FAIL clock: no slow Liberty"; exit 1; }; \
+	  $(call clock-report,$(SLOW_LIBS),slow))
+
+check-clock_fast:
+	$(call own-check,clock_fast,test -n "$(strip $(FAST_LIBS))" || { echo "FAIL clock: no fast Liberty"; exit 1; }; \
+	  $(call clock-report,$(FAST_LIBS),fast))
+
+check-vt_share:
+	$(call own-check,vt_share,python3 $(ROOT)/scripts/vt_share.py $(RESULTS)/6_final.def)
+
+check-scan:
+	$(call own-check,scan,env THREADS=$(THREADS) $(ROOT)/tests/scan/run.sh $(RESULTS)/6_final.v $(CHECKS)/scan)
+
+check-xcheck_rtl:
+	$(call own-check,xcheck_rtl,$(call xcheck-run,$(CHECKS)/xcheck_rtl,rtl))
+
+check-xcheck_synth:
+	$(call own-check,xcheck_synth,$(call xcheck-run,$(CHECKS)/xcheck_synth,netlist $(SYNTH_NETLIST)))
+
+check-xcheck_final:
+	$(call own-check,xcheck_final,$(call xcheck-run,$(CHECKS)/xcheck_final,netlist $(RESULTS)/6_final.v))
+
+# Sign-off from this checkout: the whole run and the own checks, which run whatever the verdict was
+# The first whole run fitted in memory with four jobs.
+SIGNOFF_JOBS ?= 4
 signoff: views
-	signoff run signoff/fba.toml
+	@status=0; signoff run signoff/fba.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  [ $$status -eq 0 ] || echo "signoff: the sign-off run or an own check failed"; exit $$status
 
 ci:
 	.ci/run
