@@ -17,9 +17,63 @@ clock insertion and skew    ``clk`` insertion and skew within their    routed DE
 threshold mix               SLVT share within its limit                DEF or netlist
 scan shift                  all 16 chains shift at their traced        stitched netlist
                             length and polarity
-reset X check               no control output unknown after both       RTL, synthesized netlist
-                            resets
+reset X check               no control output unknown after both       RTL, synthesized netlist,
+                            resets                                     final netlist
 ==========================  =========================================  ==========================
+
+Running the checks
+------------------
+
+``make own-checks`` brings the layout up to date through ``final`` and then
+runs every check on the final database. All of them run even when one fails,
+and the target fails if any did. Each check writes its log to
+``build/checks/NAME.log``, the scan and X checks keep their work files in
+``build/checks/NAME``, and the target ends with the figures and verdict lines
+of every log. A check counts as
+passed only when its script exits with 0, prints a ``PASS`` line and prints no
+``FAIL`` line, so a script that stops early fails. One check runs alone with
+``make check-NAME`` (for example ``make check-clock_fast``) on the final
+database as it stands.
+
+================  ==============================================  =============
+NAME              check and input                                 time
+================  ==============================================  =============
+``clock_slow``    clock report at the slow corner, ``6_final.v``  3 min
+                  and ``6_final.spef``
+``clock_fast``    the same at the fast corner                     3 min
+``vt_share``      threshold mix of ``6_final.def``                under 1 min
+``scan``          chain trace and shift of ``6_final.v``          7 to 13 min
+``xcheck_rtl``    reset X check of the RTL                        under 1 min
+``xcheck_synth``  reset X check of ``build/synth/fba.v``          under 1 min
+``xcheck_final``  reset X check of ``6_final.v``                  under 1 min
+================  ==============================================  =============
+
+The checks run one after another, in about 13 minutes. ``make -j2
+own-checks`` runs two at a time, and ``THREADS`` sets the threads of the scan
+build. Each clock report takes about 3 GB.
+
+``make views`` writes the hand-off views into ``build/views``: the GDS
+(``fba.gds``), the abstract LEF (``fba.lef``), a Liberty model for each corner
+(``fba_slow.lib``, ``fba_fast.lib``), the final netlist (``fba.v``), its
+parasitics (``fba.spef``) and the SDC (``fba.sdc``). Each Liberty model is
+written in a session that has loaded its own corner alone, from a copy of the
+final SDC without the ports' driving cells, in ``build/views/slow`` or
+``build/views/fast``. The kit's extraction rules hold a single process
+corner and the flow extracts once, so one SPEF serves both corners. The target
+fails when a view is missing or empty, and when a clock-to-output arc of the
+fast model is not faster than the same arc of the slow one
+(``scripts/view_corners.py``). A fast model written in a session that also
+holds the slow corner carries the slow delays, and this comparison catches
+it.
+
+``make signoff`` builds the design from a clean checkout through synthesis,
+``final`` and the views, runs the whole sign-off command (``signoff run
+signoff/fba.toml`` with ``SIGNOFF_JOBS`` jobs, four by default) and then
+``own-checks``. The own checks run whatever the sign-off verdict was. The
+target fails when the command reports ``SIGNOFF FAIL`` or ``SIGNOFF ERROR``
+(exit 1 or 2) or when an own check fails. The command exits with 0 on
+``SIGNOFF OPEN``, so the target then passes or fails with the own checks. The
+design is signed off only by ``SIGNOFF PASS`` with every own check passed.
 
 Clock insertion and skew
 ------------------------
@@ -56,10 +110,14 @@ example at the slow corner on the final layout::
   NETLIST=$R/6_final.v SPEF=$R/6_final.spef SDC=constraints/fba_func.sdc CORNER=slow \
     sta -no_init -exit scripts/clock_report.tcl
 
-The fast corner takes the ``FF`` files of the same releases as the flow (the
-platform also holds a later SIMPLE RVT file, dated 250407, which the flow does
-not read). ``DEF`` and ``LEF_FILES`` in place of ``NETLIST`` read the layout
-in openroad.
+The fast corner takes the ``FF`` files that the flow reads for its fast
+corner, which ``make own-checks`` takes from the flow's ``FAST_LIB_FILES``.
+Note that in this platform the SIMPLE RVT FF file of release 211120 is a link
+to the file of release 250407, so the flow and the check both read the later
+release for those cells. A pattern over the folder, as in the slow example,
+would read that library twice. The limits of 350 and 80 ps hold at every
+corner. ``DEF`` and ``LEF_FILES`` in place of ``NETLIST`` read the layout in
+openroad.
 
 Note that the skew here is global, over every sink pair, which is stricter
 than the skew of launch and capture pairs that OpenSTA's own skew report
@@ -158,6 +216,10 @@ unknown::
 
   tools/xcheck.sh rtl
   tools/xcheck.sh netlist build/synth/fba.v
+
+``make own-checks`` runs it on the RTL, the synthesized netlist and the final
+netlist, each in a work folder of its own (``XCHECK_WORK``), because runs in
+one folder would overwrite each other's cell models and logs.
 
 The bench does not start a job, so outputs that are only driven in a job are
 checked only in their reset state. Data outputs (``m_axi_wdata``,
