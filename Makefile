@@ -164,7 +164,7 @@ own-checks: final
 	  for check in $(OWN_CHECKS); do \
 	    echo "== $$check"; if [ -f $(CHECKS)/$$check.log ]; then \
 	      grep -E "^(clk|hclk|clock|  earliest|flavour|total|[LRS]+VT|scan: )|(^|: )(PASS|FAIL) " $(CHECKS)/$$check.log; \
-	    else echo "FAIL $$check: no log"; fi; \
+	    else echo "FAIL $$check: no log"; status=1; fi; \
 	  done; exit $$status
 
 # The slow and fast corner read the Liberty that the flow reads for its own corners
@@ -192,12 +192,14 @@ check-xcheck_final:
 	$(call own-check,xcheck_final,$(call xcheck-run,$(CHECKS)/xcheck_final,netlist $(RESULTS)/6_final.v))
 
 # Sign-off from this checkout: the whole run and the own checks, which run whatever the verdict was
-# The first whole run fitted in memory with four jobs.
+# The first whole run fitted in memory with four jobs. The run stands on a line of its own, without $(MAKE),
+# so that make -n only prints it, and hands its exit code to the next line through a file.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_STATUS := $(BUILD)/signoff.status
 signoff: views
-	@status=0; signoff run signoff/fba.toml -j $(SIGNOFF_JOBS) || status=1; \
-	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  [ $$status -eq 0 ] || echo "signoff: the sign-off run or an own check failed"; exit $$status
+	@rm -f $(SIGNOFF_STATUS); signoff run signoff/fba.toml -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)
+	@$(MAKE) --no-print-directory own-checks; checks=$$?; run=$$(cat $(SIGNOFF_STATUS) 2>/dev/null || echo 1); \
+	  echo "signoff: sign-off command exit $$run, own checks exit $$checks"; [ $$run -eq 0 ] && [ $$checks -eq 0 ]
 
 ci:
 	.ci/run
