@@ -32,10 +32,7 @@ define equiv-run
 $(ROOT)/tools/eqcheck.sh $(1) $(BUILD)/eqcheck $(BUILD)/synth/rtl "$$(cat $(BUILD)/synth/rtl/files)" $(THREADS)
 endef
 
-# Four-state reset check in poppy, on the RTL or a netlist, with its work folder (xcheck-run,DIR,rtl)
-xcheck-run = env XCHECK_WORK=$(1) $(ROOT)/tools/xcheck.sh $(2)
-
 # Every tool above must be installed
 .PHONY: check-tools
 check-tools:
-	@for tool in gatesyn laypnr eqcheck poppy openroad; do command -v $$tool > /dev/null || { echo "missing $$tool"; exit 1; }; done
+	@for tool in gatesyn laypnr eqcheck openroad; do command -v $$tool > /dev/null || { echo "missing $$tool"; exit 1; }; done
