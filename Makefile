@@ -11,6 +11,7 @@ STAMP := python3 $(ROOT)/scripts/stamp.py
 export FLOW_HOME
 
 include $(ROOT)/tools/tools.mk
+include $(ROOT)/tools/checks.mk
 
 # The platform sets DONT_USE_CELLS itself, so the flow gets it on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
