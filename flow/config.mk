@@ -49,7 +49,7 @@ export PRE_CTS_TCL = $(FBA_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(FBA_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 25
 
 # Routing
 export MIN_ROUTING_LAYER = M2
