@@ -118,12 +118,20 @@ proc stitch {block chain entries} {
       }
     }
   }
-  if {$driver ne "NULL" && [[$driver getMaster] findMTerm A] ne "NULL"} {
+  if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]] && [llength [$tied getITerms]] == 1} {
     set input [[$driver findITerm A] getNet]
     [$driver findITerm A] connect $previous
   } else {
+    # The last flop's QN can have functional loads too, so the port gets a buffer of its own
     set input $tied
-    $term connect $previous
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $term connect $port_net
+    lassign [[lindex $entries end 0] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
   if {$input ne "NULL" && ![llength [$input getBTerms]]} {
     set ties {}
