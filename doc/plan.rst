@@ -247,11 +247,24 @@ The outline is a rectangle of 1.6 to 1. Utilization is counted as the flow
 counts it: standard-cell area (scan flops included) plus macro area, over core
 area. The macros take 10,685 um2 (six 16.72 x 84 um, one 16.72 x 42 um and one
 33.25 x 46.8 um). The plan assumed about 8,300 um2 of cells, which at 54% gave
-a core of about 35,200 um2, or 237 x 148 um. The trial netlist's cells take
-about 29,800 um2 after synthesis, so the flow sizes the core from the
-synthesized area at the starting utilization and the 1.6:1 aspect: 346.5 x
-217.1 um inside a die of 350.8 x 221.4 um. The outline is fixed at RTL freeze from the measured cell area, and the
-coordinates in the table below scale with it.
+a core of about 35,200 um2, or 237 x 148 um.
+
+The outline is derived from the frozen netlist (see RTL freeze below). Its
+standard cells take 27,612.9 um2 once every flop is counted as its scan twin,
+so the core needs (27,612.9 + 10,685.2) / 0.54 = 70,922 um2. At 1.6:1 that is
+336.9 x 210.5 um, which the flow rounds up to whole site groups and rows:
+a core of 336.96 x 210.60 um inside a die of 341.28 x 214.92 um (73,348 um2,
+with 2.16 um from core to die edge). ``flow/floorplan.py`` computes the same
+figures from the synthesized netlist, so the outline follows the netlist
+without hand edits, and the coordinates in the table below scale with it.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as it stands since commit ``2bbe6ab``. With the synthesis
+script of commit ``d5ee25c`` it synthesizes to 149,501 cells (148,927 without buffers and ties), 43,494 of
+them flops. A later RTL change needs a reason from a report, a review or a
+failing test, and then the outline is derived again from the new netlist.
 
 ================  ======================================================================
 region            contents
@@ -291,8 +304,12 @@ uses the clock wire resistance and capacitance of M5 (19 ohm/um where the
 platform's estimate is 51), large LVT buffers, double spacing on its upper
 levels and a skew bound. Every flop sits behind at most one clock gate, and
 every gated net is given to the builder so that gated and free branches are
-balanced. The eight macro clock pins are disconnected before the tree is built
-and hung on the nearest leaf after. The farthest sink, at the south-east
+balanced. The eight macro clock pins are disconnected before the tree is built.
+Afterwards each one gets a leaf buffer of its own beside the macro, fed from the
+net that drives the nearest register leaf, so the macro is clocked like the
+registers around it and its pin and wire load no register leaf. Hung directly
+on the nearest leaf, the four warp tiles shared one leaf up to 103 um away and
+arrived 65 ps after the latest flop. The farthest sink, at the south-east
 corner, is about 310 um of wire from the pin. We aim at 320 ps of insertion and
 60 ps of skew at the slow corner, inside the limits of 350 and 80 ps, which
 leaves margin for the ECO's capacitance; port registers must lie within 30 ps
