@@ -61,7 +61,7 @@ stage-place:
 
 # Clock tree
 cts: place
-	@$(STAMP) $(STAMPS)/cts --inputs $(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl \
+	@$(STAMP) $(STAMPS)/cts --inputs $(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl \
 	  --outputs $(RESULTS)/4_cts.odb -- $(FLOW) do-cts
 
 # Routing

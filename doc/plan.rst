@@ -235,7 +235,10 @@ exception and the only non-scan flops.
 Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0, mode ``shift`` at 1,
 with both clocks at 10 ns. Full scan uses mux-D scan flops (SDFH) in 16 chains
 stitched by placement order: chain 0 in the ``hclk`` domain and chains 1 to 15
-in the ``clk`` domain, so no chain changes clock. ``test_mode`` bypasses the
+in the ``clk`` domain, so no chain changes clock. Once the clock tree is built,
+each chain keeps its flops but is stitched again leaf by leaf, and the leaves
+under one tree buffer together, so that most shift paths launch and capture on
+one leaf and need no hold buffers. ``test_mode`` bypasses the
 reset synchronizers; the tester holds both reset ports inactive during shift.
 Clock gates (``fba_cg`` around the kit's ICG cells) gate every pipeline group
 by its valid or enable, with ``scan_en`` on their test enable.

@@ -74,6 +74,9 @@ foreach entry $::sram_clocks {
   puts "cts: [$inst getName] on its own buffer from [$parent getName], leaf [expr {[lindex $best 1] / $microns}] um away"
 }
 
+# Scan chains by clock leaf
+source $::env(FBA_ROOT)/flow/scan_reorder.tcl
+
 # Constraints again, now against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FBA_SDC_FILE)
