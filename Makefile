@@ -25,7 +25,7 @@ FAST_LIBS = $(shell $(FLOW) -s print-FAST_LIB_FILES 2>/dev/null | sed -n 's/^FAS
 PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
-.PHONY: all synth floorplan place cts route final views stage-views eqcheck early check-floorplan report power-sources picture \
+.PHONY: all synth floorplan place cts route final views stage-views eqcheck early check-floorplan report power-sources picture picture-final \
   own-checks signoff ci clean
 all: place
 
@@ -139,6 +139,15 @@ picture: place
 	mkdir -p $(BUILD)/pictures
 	cd $(BUILD)/pictures && env QT_QPA_PLATFORM=offscreen DEF=$(EXPORT)/fba_placed.def LEFS="$(PLATFORM_LEFS)" \
 	  IMAGE=$(BUILD)/pictures/fba_placed.png $(PICTURE_EXE) -no_init -exit $(ROOT)/flow/picture.tcl > picture.log 2>&1
+
+# The routed layout, large and small
+picture-final: final
+	mkdir -p $(BUILD)/pictures
+	for width in 1200 640; do \
+	  cd $(BUILD)/pictures && env QT_QPA_PLATFORM=offscreen WIDTH=$$width DEF=$(RESULTS)/6_final.def LEFS="$(PLATFORM_LEFS)" \
+	    IMAGE=$(BUILD)/pictures/fba_final_$$width.png $(PICTURE_EXE) -no_init -exit $(ROOT)/flow/picture.tcl \
+	    > picture_final_$$width.log 2>&1 || exit 1; \
+	done
 
 # Own checks of the final layout (doc/own_checks.rst)
 # Every check runs even when another fails, and the target fails if any did. Each log is build/checks/NAME.log.

@@ -3,7 +3,7 @@ foreach lef $::env(LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF)
-save_image -width 1600 \
+save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
   -display_option {Layers/M5 false} -display_option {Layers/M6 false} \
