@@ -154,7 +154,7 @@ picture-final: final
 # Own checks of the final layout (doc/own_checks.rst)
 # Every check runs even when another fails, and the target fails if any did. Each log is build/checks/NAME.log.
 CHECKS := $(BUILD)/checks
-OWN_CHECKS := clock_slow clock_fast vt_share scan xcheck_rtl xcheck_synth xcheck_final
+OWN_CHECKS := clock_slow clock_fast vt_share scan xcheck_rtl xcheck_synth xcheck_final equiv_final
 .PHONY: $(addprefix check-,$(OWN_CHECKS))
 STA = sta
 clock-report = env LIB_FILES="$(1)" CORNER=$(2) NETLIST=$(RESULTS)/6_final.v SPEF=$(RESULTS)/6_final.spef \
@@ -202,6 +202,12 @@ check-xcheck_synth:
 
 check-xcheck_final:
 	$(call own-check,xcheck_final,$(call xcheck-run,$(CHECKS)/xcheck_final,netlist $(RESULTS)/6_final.v))
+
+# Stands in for the sign-off rtl check, which cannot pair the registers that synthesis drops or joins
+check-equiv_final:
+	$(call own-check,equiv_final,$(call equiv-final-run,$(RESULTS)/6_final.v,$(CHECKS)/equiv_final) \
+	  && echo "PASS equiv: the final netlist is proved equal to the RTL" \
+	  || { echo "FAIL equiv: the final netlist is not proved equal to the RTL"; exit 1; })
 
 # Sign-off from this checkout: the whole run and the own checks, which run whatever the verdict was
 # The first whole run fitted in memory with four jobs. The run stands on a line of its own, without $(MAKE),
