@@ -204,8 +204,9 @@ check-xcheck_final:
 	$(call own-check,xcheck_final,$(call xcheck-run,$(CHECKS)/xcheck_final,netlist $(RESULTS)/6_final.v))
 
 # Stands in for the sign-off rtl check, which cannot pair the registers that synthesis drops or joins
+EQUIV_NETLIST ?= $(RESULTS)/6_final.v
 check-equiv_final:
-	$(call own-check,equiv_final,$(call equiv-final-run,$(RESULTS)/6_final.v,$(CHECKS)/equiv_final) \
+	$(call own-check,equiv_final,$(call equiv-final-run,$(EQUIV_NETLIST),$(CHECKS)/equiv_final) \
 	  && echo "PASS equiv: the final netlist is proved equal to the RTL" \
 	  || { echo "FAIL equiv: the final netlist is not proved equal to the RTL"; exit 1; })
 
