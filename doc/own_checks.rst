@@ -46,9 +46,10 @@ NAME              check and input                                 time
 ``xcheck_rtl``    reset X check of the RTL                        under 1 min
 ``xcheck_synth``  reset X check of ``build/synth/fba.v``          under 1 min
 ``xcheck_final``  reset X check of ``6_final.v``                  under 1 min
+``equiv_final``   equivalence of ``6_final.v`` with the RTL       4 min
 ================  ==============================================  =============
 
-The checks run one after another, in about 13 minutes. ``make -j2
+The checks run one after another, in about 17 minutes. ``make -j2
 own-checks`` runs two at a time, and ``THREADS`` sets the threads of the scan
 build. Each clock report takes about 3 GB.
 
@@ -248,3 +249,17 @@ script                                   fault                                  
 ``vt_share/run.sh``                      SLVT majority, a broken DEF line, an      threshold mix
                                          empty file
 =======================================  ========================================  ===========================
+
+Final netlist equivalence
+-------------------------
+
+The sign-off rtl check pairs registers by name, and synthesis drops constant
+registers and joins equal ones, so that check cannot settle the final netlist
+(see the pending list). ``make check-equiv_final`` stands in for it. It proves
+the final netlist equal to the RTL with the equivalence checker, in functional
+mode (``scan_en`` held at 0, scan outputs left out), with registers matched by
+function rather than by name and the macros compared at their pins. It passes
+only when the checker returns a proof. ``EQUIV_NETLIST`` points it at another
+netlist, and ``tests/equiv/refuses_bad_netlist.sh`` uses that to turn the first
+NAND2 of the final netlist into a NOR2 and expects the check to fail.
+
