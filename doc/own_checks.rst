@@ -261,5 +261,7 @@ mode (``scan_en`` held at 0, scan outputs left out), with registers matched by
 function rather than by name and the macros compared at their pins. It passes
 only when the checker returns a proof. ``EQUIV_NETLIST`` points it at another
 netlist, and ``tests/equiv/refuses_bad_netlist.sh`` uses that to turn the first
-NAND2 of the final netlist into a NOR2 and expects the check to fail.
+NAND2 of the final netlist into a NOR2 and expects the check to fail. On the
+final netlist of run 16 the checker found no proof within its 20-minute budget,
+so the check failed, as an undecided proof must.
 
