@@ -168,3 +168,47 @@ Some faults inside the block cannot change any output, so no run can find them:
   if the clear on a low enable is lost. The control unit lowers ``fifo_mode`` only
   after the pyramid has taken every beat it requested, so the FIFO is then empty
   and its two pointers are equal, and ``rst_n`` clears it in every other case.
+
+Unit tests for surviving faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five faults passed every run of this testbench. Each one now has a unit test, and
+``make mutants`` in the unit's folder applies the fault (a patch in its ``mutants/``
+folder) to a copy of ``rtl/`` and ``sim/`` outside the repository, runs the test on the
+copy and on the RTL, and reports both results.
+
+=======  ==========================================  ========================  ==================
+fault    change                                      unit test                 on the fault
+=======  ==========================================  ========================  ==================
+9        clock gate not held open in reset           ``tests/unit/cg``         fails
+12       bit 8 of the L2 divider's difference        ``tests/unit/pyr``,       passes
+         inverted                                    ``make divider``
+93       ``start`` no longer clears the luma         ``tests/unit/warp``,      fails
+         packer's burst count                        case ``restart``
+106      planner's second-pass flag held at 1        ``tests/unit/warp``       passes
+108      first planner stage valid on every          ``tests/unit/warp``,      fails
+         advance                                     case ``identity``
+=======  ==========================================  ========================  ==================
+
+The clock gate bench counts gated edges in reset with the enable low, which must
+equal the clock edges so that every gated register with a synchronous reset is
+reset. The divider bench drives all 32,768 totals through the RTL and checks the
+quotient of every sum from 0 to 25,575. Fault 12 gives the same quotient for every
+one of them, so it is equivalent (see the margin above).
+
+Fault 93 only shows when ``start`` comes partway through a burst. The last beat of
+every strip row ends a burst, so a finished job leaves the count at zero, and the
+control unit starts the warp only when it is idle. At the block level the fault is
+therefore equivalent. The ``restart`` case starts the warp again in the last rows of
+a job, once no read and no model evaluation is in flight (``start`` clears neither the
+read client nor the coordinate generator), and the second job must write the whole
+frame. The warp bench now also checks that a burst ends exactly after four beats, at
+the strip's row end or before a 4 KB boundary, and that the job writes exactly W x H
+luma pixels. Fault 108 lets bogus groups into the planner while it waits for its
+first evaluations, and the identity case then writes 8,212 pixels and reads tile
+slots outside their live rows.
+
+Fault 106 is equivalent. A pixel takes exactly one tap from each bank, so a group
+needs at most four luma words and two chroma words (two chroma pixels) from one bank.
+The split into a luma and a chroma commit, which needs more than six, never runs, and
+the second-pass flag has no effect. Every warp case passes on it with the same output.

@@ -412,7 +412,10 @@ with translations of 128 pixels and clamping, an optical centre at the corner, n
 last strips, the workload model at 200 and 600 cycles of latency, and the two extreme
 models above. Every case is bit-exact. Two more cases hold registers that the control
 unit refuses (a model far outside the range, and a norm that breaks the norm rule), and
-check only that the job ends and follows every rule.
+check only that the job ends and follows every rule. Every case also checks that each
+burst ends exactly where the output rules say and that W x H luma pixels are written.
+The ``restart`` case starts the warp again in the last rows of a job, partway through
+a luma burst, and the second job must write the whole frame bit-exact.
 
 The unit was synthesized alone at the slow corner (LVT cells, 909 ps clock, inputs
 150 ps and outputs 300 ps after the clock) for the figures below, and its estimate

@@ -1,4 +1,7 @@
 # Warp unit test
-.PHONY: test
+.PHONY: test mutants
 test:
 	python3 run.py
+
+mutants:
+	sh mutants/run.sh

@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.join(ROOT, 'model'))
 from fba_model.warp import warp  # noqa: E402
 
 BUILD = os.environ.get('WARP_BUILD', os.path.join(ROOT, 'build', 'unit', 'warp'))
+SOURCE = os.environ.get('WARP_SOURCE', ROOT)
 ONE = 1 << 24
 
 # name, width, height, model, centre, norm, latency, gap %, stall %
@@ -30,20 +31,24 @@ CASES = [
     ('refused_model', 256, 64, dict(s=3 << 24, k=-(1 << 30), tx=-(2000 << 16), ty=900 << 16), None, 8, 300, 10, 10),
     ('refused_norm', 256, 64, dict(s=ONE + ONE // 16, k=ONE // 16, tx=0, ty=0), (0, 0), 2, 300, 10, 10),
     ('stress', 256, 256, dict(s=ONE - ONE // 16, k=ONE // 16, tx=128 << 16, ty=128 << 16), None, 8, 600, 0, 20),
+    ('restart', 256, 64, dict(s=ONE + ONE // 32, k=ONE // 20, tx=int(2.4 * 65536), ty=int(-1.3 * 65536)), None, 8, 200, 10, 10),
 ]
+
+# further plusargs: 'restart' starts the warp again in its last rows, partway through a luma burst
+EXTRA = {'restart': ['+restart=1']}
 
 
 def build():
     os.makedirs(BUILD, exist_ok=True)
-    rtl = os.path.join(ROOT, 'rtl')
+    rtl = os.path.join(SOURCE, 'rtl')
     files = [os.path.join(rtl, 'fba_pkg.sv')]
     files += sorted(os.path.join(rtl, f) for f in os.listdir(rtl)
                     if f.startswith(('fba_warp', 'fba_coord')) and f.endswith('.sv'))
     files += [os.path.join(rtl, 'fba_sram_256x128.sv'), os.path.join(rtl, 'fba_cg.sv'),
-              os.path.join(ROOT, 'sim', 'fakeram_256x128.v'), os.path.join(ROOT, 'sim', 'ICGx2_ASAP7_75t_L.v'),
+              os.path.join(SOURCE, 'sim', 'fakeram_256x128.v'), os.path.join(SOURCE, 'sim', 'ICGx2_ASAP7_75t_L.v'),
               os.path.join(os.path.dirname(os.path.abspath(__file__)), 'tb_warp.sv')]
     subprocess.run(['verilator', '--binary', '--timing', '-Wno-fatal', '-Wno-lint', '-Wno-style', '-O2',
-                    '--top-module', 'tb_warp', '-Mdir', os.path.join(BUILD, 'obj'), '-j', '8'] + files,
+                    '--top-module', 'tb_warp', '-Mdir', os.path.join(BUILD, 'obj'), '-j', '4'] + files,
                    check=True, stdout=subprocess.DEVNULL)
 
 
@@ -76,7 +81,7 @@ def run(case, seed):
     out_y, out_c = warp(cap_y, cap_c, model, cfg)
     args = [os.path.join(BUILD, 'obj', 'Vtb_warp'), f'+dir={folder}', f'+width={width}', f'+height={height}',
             f'+cx={centre[0]}', f'+cy={centre[1]}', f'+norm={norm}', f'+latency={latency}', f'+gap={gap}',
-            f'+stall={stall}', f'+seed={seed}'] + [f'+{key}={value}' for key, value in model.items()]
+            f'+stall={stall}', f'+seed={seed}'] + [f'+{key}={value}' for key, value in model.items()] + EXTRA.get(name, [])
     result = subprocess.run(args, capture_output=True, text=True)
     log = result.stdout
     errors = [line for line in log.splitlines() if line.startswith('ERROR')]
@@ -90,7 +95,7 @@ def run(case, seed):
     print(f'{name:10s} {width}x{height} latency {latency}: luma mismatches {bad_y}, chroma mismatches {bad_c}, '
           f'{len(errors)} errors, {figure.split(" ", 1)[1]} {"PASS" if passed else "FAIL"}')
     for line in log.splitlines():
-        if line.startswith(('STALLS', 'BANKS')):
+        if line.startswith(('STALLS', 'BANKS', 'RESTART')):
             print('   ', line)
     for line in errors[:5]:
         print('   ', line)
@@ -100,7 +105,7 @@ def run(case, seed):
 def main():
     build()
     selected = [c for c in CASES if len(sys.argv) < 2 or c[0] in sys.argv[1:]]
-    results = [run(case, 1 + n) for n, case in enumerate(selected)]
+    results = [run(case, 1 + CASES.index(case)) for case in selected]
     failed = sum(1 for passed, _ in results if not passed)
     print('warp unit test:', 'PASS' if not failed else f'FAIL ({failed} cases)')
     return 1 if failed else 0

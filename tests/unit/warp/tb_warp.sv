@@ -15,6 +15,8 @@ module tb_warp;
   fba_cfg_t   cfg;
   fba_model_t model;
   logic       start;
+  logic       kick;
+  logic       restart_pulse;
   logic       done;
   logic [2:0] written;
 
@@ -38,6 +40,8 @@ module tb_warp;
   logic [255:0] chroma_data;
   logic [31:0]  chroma_strb;
   logic         chroma_last;
+
+  assign start = kick || restart_pulse;
 
   fba_warp dut (.*, .scan_en(1'b0));
 
@@ -123,6 +127,18 @@ module tb_warp;
 
   task automatic sink(input int stream, input logic [31:0] addr, input logic [255:0] data,
                       input logic [31:0] strb, input logic last);
+    int sample;
+    int strip_first;
+    int strip_beats;
+    logic row_end;
+    logic page_end;
+    sample = ((addr - (stream == 0 ? OUT_Y : OUT_C)) % stride) / 2;
+    strip_first = sample / 128 * 128;
+    strip_beats = ((width - strip_first < 128 ? width - strip_first : 128) + 15) / 16;
+    row_end = (sample - strip_first) / 16 == strip_beats - 1;
+    page_end = ((addr + 32) & 32'hFFF) == 0;
+    if (last != (burst_beats[stream] == 3 || row_end || page_end))
+      begin $display("ERROR beat %h of stream %0d: last %0d after %0d beats", addr, stream, last, burst_beats[stream]); errors++; end
     if (addr[4:0] != 0)
       begin $display("ERROR unaligned beat %h", addr); errors++; end
     if (burst_beats[stream] != 0 && addr != burst_next[stream])
@@ -148,6 +164,40 @@ module tb_warp;
       sink(0, luma_addr, luma_data, luma_strb, luma_last);
     if (rst_n && chroma_valid && chroma_ready)
       sink(1, chroma_addr, chroma_data, chroma_strb, chroma_last);
+    if (restart_pulse) begin
+      burst_beats = '{0, 0};
+      for (int i = 0; i < height * stride / 2; i++)
+        dram[(OUT_Y >> 1) + i] = 16'hDEAD;
+      for (int i = 0; i < height / 2 * stride / 2; i++)
+        dram[(OUT_C >> 1) + i] = 16'hDEAD;
+    end
+  end
+
+  // Restart
+  // With +restart=1 a second start comes in the last rows of the frame partway through a luma
+  // burst. We wait until no read and no model evaluation is in flight, because start
+  // clears neither the read client nor the coordinate generator. The second job must then
+  // write the whole frame and keep every burst rule.
+  int  restart;
+  int  restarts = 0;
+  int  quiet;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || rd_req_valid || rd_data_valid || requests.size() != 0 || dut.plan_eval_valid
+        || dut.fetch_eval_valid || dut.u_coord.valid != '0)
+      quiet <= 0;
+    else if (quiet < 1000)
+      quiet <= quiet + 1;
+  end
+
+  always_ff @(posedge clk) begin
+    restart_pulse <= 1'b0;
+    if (restart != 0 && restarts == 0 && !restart_pulse && dut.u_plan.eval_done && quiet >= 16
+        && dut.u_pack_luma.burst_count != 2'd0 && !dut.u_pack_luma.beat_done) begin
+      restart_pulse <= 1'b1;
+      restarts <= restarts + 1;
+      $display("RESTART cycle %0d luma burst at beat %0d", cycle, dut.u_pack_luma.burst_count);
+    end
   end
 
   // stall reasons between the first and the last commit
@@ -206,6 +256,10 @@ module tb_warp;
       end
   end
   always_ff @(posedge clk) begin
+    if (start) begin
+      bank_reads = 0;
+      bank_writes = 0;
+    end
     if (rst_n && pixels != 0 && !dut.u_plan.finished)
       for (int b = 0; b < 4; b++) begin
         bank_reads += 64'(dut.read_valid[b]);
@@ -220,7 +274,9 @@ module tb_warp;
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
-    if (written != 0) begin
+    if (start)
+      pixels <= 0;
+    else if (written != 0) begin
       if (pixels == 0)
         first_write <= cycle;
       last_write <= cycle;
@@ -242,7 +298,15 @@ module tb_warp;
   endfunction
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (start) begin
+      ring_done <= '{0, 0, 0, 0};
+      ring_tail <= '{0, 0, 0, 0};
+      seen_done <= '{0, 0, 0, 0};
+      seen_tail <= '{0, 0, 0, 0};
+      for (int r = 0; r < 4; r++)
+        for (int n = 0; n < 18; n++)
+          slot_read[r][n] <= 0;
+    end else if (rst_n) begin
       for (int r = 0; r < 4; r++) begin
         ring_done[r] <= ring_done[r] + 8'(dut.done_seq[r] - seen_done[r]);
         ring_tail[r] <= ring_tail[r] + 8'(dut.u_fetch.tail_seq[r] - seen_tail[r]);
@@ -344,6 +408,7 @@ module tb_warp;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("dir=%s", path)) path = ".";
     if (!$value$plusargs("debug=%d", debug)) debug = 0;
+    if (!$value$plusargs("restart=%d", restart)) restart = 0;
     void'($urandom(seed));
     stride = ((2 * width + 31) / 32) * 32 + 64;
 
@@ -373,19 +438,23 @@ module tb_warp;
     cycle = 0;
     pixels = 0;
     last_due = 0;
-    start = 1'b0;
+    kick = 1'b0;
     repeat (8) @(posedge clk);
     rst_n <= 1'b1;
     @(posedge clk);
-    start <= 1'b1;
+    kick <= 1'b1;
     @(posedge clk);
-    start <= 1'b0;
+    kick <= 1'b0;
 
     limit = 64'(width) * height * 2 + 200000;
     while (!done && cycle < limit)
       @(posedge clk);
     if (!done)
       begin $display("ERROR no done after %0d cycles", cycle); errors++; end
+    if (restart != 0 && restarts == 0)
+      begin $display("ERROR no restart"); errors++; end
+    if (pixels != 64'(width) * height)
+      begin $display("ERROR %0d luma pixels written, not %0d", pixels, width * height); errors++; end
     repeat (4) @(posedge clk);
 
     $writememh({path, "/out_y.hex"}, dram, OUT_Y >> 1, (OUT_Y >> 1) + height * stride / 2 - 1);

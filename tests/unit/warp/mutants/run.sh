@@ -1,0 +1,31 @@
+#!/bin/sh
+# Mutant demonstrations of the warp bench, each on a patched scratch copy of rtl/ and sim/
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../../.." && pwd)
+scratch=${MUTANT_DIR:-$root/build/mutants/warp}
+status=0
+
+# mutant, result the cases must give on it, cases
+demo() {
+  mutant=$1
+  expect=$2
+  shift 2
+  copy=$scratch/$mutant
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp -r "$root/rtl" "$root/sim" "$copy"
+  patch -s -p1 -d "$copy" < "$here/$mutant.patch" || { echo "mutant $mutant: patch does not apply"; status=1; return; }
+  if WARP_SOURCE=$copy WARP_BUILD=$copy/build python3 "$here/../run.py" "$@" > "$copy/log" 2>&1; then got=pass; else got=fail; fi
+  grep -E "ERROR|FAIL$" "$copy/log" | head -3
+  if WARP_BUILD=$scratch/rtl python3 "$here/../run.py" "$@" > "$scratch/rtl_$mutant.log" 2>&1; then real=pass; else real=fail; fi
+  if [ "$got" = "$expect" ] && [ "$real" = pass ]; then verdict=ok; else verdict=WRONG; status=1; fi
+  echo "mutant $mutant ($*): $got on the mutant (expected $expect), $real on the RTL: $verdict"
+}
+
+demo 93 fail restart
+demo 108 fail identity
+# equivalent: no group needs more than six words from one bank, so the second pass never runs
+demo 106 pass identity corner workload
+
+exit $status
