@@ -12,3 +12,7 @@ run,record,cells,registers,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 10,placed_timing.rst,160283,47607,place,10.9,0,-10.1,,,41718,0.55
 11,routed_trial.rst,160283,47607,final,13.4,0,2.9,4 tracks (global route),0,44777,0.60
 12,signoff_first.rst,160283,47607,signoff,,,,,,44777,0.60
+13,first_full_pass.rst,160283,47607,signoff,,,,,,44777,0.60
+14,first_full_pass.rst,149501,43494,final,6.5,0,9.0,,0,42129,0.59
+15,first_full_pass.rst,149501,43494,signoff,17.8,0,8.9,,0,42129,0.59
+16,first_full_pass.rst,149501,43494,final,30.4,0,6.0,,0,40498,0.57
