@@ -108,9 +108,3 @@ reason = "bits 15:10 of every 16-bit sample container are written as zero, so sy
 what = "unread_input"
 names = ["ahb_htrans[0]", "m_axi_bid[0]", "m_axi_bid[1]", "m_axi_rdata[10]", "m_axi_rdata[11]", "m_axi_rdata[12]", "m_axi_rdata[13]", "m_axi_rdata[14]", "m_axi_rdata[15]", "m_axi_rdata[26]", "m_axi_rdata[27]", "m_axi_rdata[28]", "m_axi_rdata[29]", "m_axi_rdata[30]", "m_axi_rdata[31]", "m_axi_rdata[42]", "m_axi_rdata[43]", "m_axi_rdata[44]", "m_axi_rdata[45]", "m_axi_rdata[46]", "m_axi_rdata[47]", "m_axi_rdata[58]", "m_axi_rdata[59]", "m_axi_rdata[60]", "m_axi_rdata[61]", "m_axi_rdata[62]", "m_axi_rdata[63]", "m_axi_rdata[74]", "m_axi_rdata[75]", "m_axi_rdata[76]", "m_axi_rdata[77]", "m_axi_rdata[78]", "m_axi_rdata[79]", "m_axi_rdata[90]", "m_axi_rdata[91]", "m_axi_rdata[92]", "m_axi_rdata[93]", "m_axi_rdata[94]", "m_axi_rdata[95]", "m_axi_rdata[106]", "m_axi_rdata[107]", "m_axi_rdata[108]", "m_axi_rdata[109]", "m_axi_rdata[110]", "m_axi_rdata[111]", "m_axi_rdata[122]", "m_axi_rdata[123]", "m_axi_rdata[124]", "m_axi_rdata[125]", "m_axi_rdata[126]", "m_axi_rdata[127]", "m_axi_rdata[138]", "m_axi_rdata[139]", "m_axi_rdata[140]", "m_axi_rdata[141]", "m_axi_rdata[142]", "m_axi_rdata[143]", "m_axi_rdata[154]", "m_axi_rdata[155]", "m_axi_rdata[156]", "m_axi_rdata[157]", "m_axi_rdata[158]", "m_axi_rdata[159]", "m_axi_rdata[170]", "m_axi_rdata[171]", "m_axi_rdata[172]", "m_axi_rdata[173]", "m_axi_rdata[174]", "m_axi_rdata[175]", "m_axi_rdata[186]", "m_axi_rdata[187]", "m_axi_rdata[188]", "m_axi_rdata[189]", "m_axi_rdata[190]", "m_axi_rdata[191]", "m_axi_rdata[202]", "m_axi_rdata[203]", "m_axi_rdata[204]", "m_axi_rdata[205]", "m_axi_rdata[206]", "m_axi_rdata[207]", "m_axi_rdata[218]", "m_axi_rdata[219]", "m_axi_rdata[220]", "m_axi_rdata[221]", "m_axi_rdata[222]", "m_axi_rdata[223]", "m_axi_rdata[234]", "m_axi_rdata[235]", "m_axi_rdata[236]", "m_axi_rdata[237]", "m_axi_rdata[238]", "m_axi_rdata[239]", "m_axi_rdata[250]", "m_axi_rdata[251]", "m_axi_rdata[252]", "m_axi_rdata[253]", "m_axi_rdata[254]", "m_axi_rdata[255]"]
 reason = "bits 15:10 of every sample are ignored on reads, B responses are counted per stream without their ID, and HTRANS bit 0 only tells SEQ from NONSEQ"
-
-# Registers that synthesis drops as constant, joins with an equal one or encodes anew: the RTL registers that the
-# rtl check of run 15 found without a partner, one entry for each bus (points.txt, lines "only in the RTL")
-[[retimed]]
-registers = ["fit_start", "m_axi_wstrb", "u_axi_wr.b_ready", "u_axi_wr.u_buf_chroma.g_word[0].value", "u_axi_wr.u_buf_chroma.g_word[1].value", "u_axi_wr.u_buf_chroma.g_word[2].value", "u_axi_wr.u_buf_chroma.g_word[3].value", "u_axi_wr.u_buf_chroma.g_word[4].value", "u_axi_wr.u_buf_chroma.g_word[5].value", "u_axi_wr.u_buf_chroma.g_word[6].value", "u_axi_wr.u_buf_chroma.g_word[7].value", "u_axi_wr.u_buf_chroma.in_strb", "u_axi_wr.u_buf_l1.g_word[0].value", "u_axi_wr.u_buf_l1.g_word[1].value", "u_axi_wr.u_buf_l1.g_word[2].value", "u_axi_wr.u_buf_l1.g_word[3].value", "u_axi_wr.u_buf_l1.in_strb", "u_axi_wr.u_buf_l2.g_word[0].value", "u_axi_wr.u_buf_l2.g_word[1].value", "u_axi_wr.u_buf_l2.g_word[2].value", "u_axi_wr.u_buf_l2.g_word[3].value", "u_axi_wr.u_buf_luma.g_word[0].value", "u_axi_wr.u_buf_luma.g_word[1].value", "u_axi_wr.u_buf_luma.g_word[2].value", "u_axi_wr.u_buf_luma.g_word[3].value", "u_axi_wr.u_buf_luma.g_word[4].value", "u_axi_wr.u_buf_luma.g_word[5].value", "u_axi_wr.u_buf_luma.g_word[6].value", "u_axi_wr.u_buf_luma.g_word[7].value", "u_axi_wr.u_buf_luma.in_strb", "u_fit.op_hot", "u_fit.shift_hot", "u_fit.source", "u_fit.state", "u_match.u_block_fetch.ext_count", "u_match.u_block_fetch.queue_count", "u_match.u_block_fetch.req_state", "u_match.u_block_fetch.row_count", "u_match.u_block_fetch.word_count", "u_match.u_block_task.last_y", "u_match.u_engine.coarse_x", "u_match.u_engine.coarse_y", "u_match.u_engine.copy_buffer", "u_match.u_engine.copy_count", "u_match.u_engine.u_best.limit", "u_match.u_pack.place", "u_match.u_search_task.last_x", "u_match.u_window_fetch.queue_count", "u_match.u_window_fetch.req_state", "u_match.u_window_fetch.row_count", "u_match.u_window_fetch.word_count", "u_match.u_window_task.coarse_parity", "u_match.u_window_task.coarse_y", "u_match.u_window_task.fine_y", "u_match.u_window_task.last_x", "u_match.u_window_task.last_y", "u_pyr.l2_row_addr", "u_pyr.l2_row_low", "u_pyr.l2_row_next", "u_pyr.l2_strip_addr", "u_pyr.l2_strip_low", "u_pyr.next_groups", "u_pyr.next_strip", "u_pyr.u_div_l1_even.product_low", "u_pyr.u_div_l1_odd.product_low", "u_pyr.u_div_l2_even.product_low", "u_pyr.u_div_l2_odd.product_low", "u_pyr.u_pack_l1.pack_keep", "u_warp.group", "u_warp.u_coord.magnification_y7", "u_warp.u_coord.radial3", "u_warp.u_coord.radial5", "u_warp.u_coord.radial7", "u_warp.u_coord.x_part8", "u_warp.u_coord.y_part8", "u_warp.u_fetch.flush_word", "u_warp.u_fetch.g_bank[1].read_pointer", "u_warp.u_fetch.g_bank[1].slots[0]", "u_warp.u_fetch.g_bank[1].slots[1]", "u_warp.u_fetch.g_bank[1].slots[2]", "u_warp.u_fetch.g_bank[1].slots[3]", "u_warp.u_fetch.g_bank[1].write_pointer", "u_warp.u_fetch.g_bank[3].read_pointer", "u_warp.u_fetch.g_bank[3].slots[0]", "u_warp.u_fetch.g_bank[3].slots[1]", "u_warp.u_fetch.g_bank[3].slots[2]", "u_warp.u_fetch.g_bank[3].slots[3]", "u_warp.u_fetch.g_bank[3].write_pointer", "u_warp.u_fetch.queue_full", "u_warp.u_pack_chroma.queue[1]", "u_warp.u_pack_chroma.queue[2]", "u_warp.u_pack_chroma.queue[3]", "u_warp.u_pack_chroma.queue[4]", "u_warp.u_pack_luma.queue[1]", "u_warp.u_pack_luma.queue[2]", "u_warp.u_pack_luma.queue[3]", "u_warp.u_pack_luma.queue[4]", "u_warp.u_plan.p0_odd", "u_warp.u_plan.p1_fx", "u_warp.u_plan.p1_fy", "u_warp.u_plan.p2_cring", "u_warp.u_plan.p2_luma_fraction", "u_warp.u_plan.p2_ring", "u_warp.u_plan.q_luma_fraction", "u_warp.u_plan.ref_row", "u_warp.u_plan.ref_target", "u_warp.u_resample.across", "u_warp.u_resample.across1", "u_warp.u_resample.delay1", "u_warp.u_resample.delay2", "u_warp.u_resample.delay3", "u_warp.u_resample.delay4", "u_warp.u_resample.down", "u_warp.u_resample.down1", "u_warp.u_resample.down2", "u_warp.u_resample.left1", "u_warp.u_resample.picked_even_row"]
-reason = "synthesis may drop constant registers, join equal ones and encode state anew; eqcheck proves the placed netlist equal to the RTL, and the equiv check the final netlist equal to the synthesized one"
