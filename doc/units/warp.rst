@@ -217,11 +217,13 @@ tile address alone tells a held word, because a row slot is refilled only twelve
 after its last read (see the nine-cycle rule), long after a held word of it stops being
 reused.
 
-A group can need up to eight words from one bank (two rows and two words in each plane),
-but only the six reads at c - 1 to c + 4 reach its select. A group that needs more than
-six commits twice, first with its luma words alone, then with its chroma words, and each
-packer takes only its own pass. The most words that one group took from one bank in the
-testbench is five, so no case there commits twice.
+Only the six reads at c - 1 to c + 4 reach a group's select. The planner commits a group
+that needs more than six words from one bank twice, first with its luma words alone, then
+with its chroma words. That case cannot arise: every pixel takes one tap from each bank,
+so a group needs at most four luma words from a bank, and only two pixels of a group
+carry chroma, which adds at most two. So the two-pass path is dead logic in the frozen
+RTL (mutant 106, ``second`` held at 1, changes no output). The most words that one group
+took from one bank in the testbench is five.
 
 The resampler gets the committed group in the cycle after the commit and delays it to
 c + 6. It selects for each pixel one sample per bank (from the four words of the group's
@@ -503,9 +505,10 @@ Known limits
 - Every held word has its own clock gate (48 in the resampler), more than the handful a
   unit should have. With one gate per bank and hold multiplexers the resampler is 6,400
   cells larger.
-- A group that needs seven or eight words from one bank takes two cycles. The testbench
-  reaches this path only with the limit lowered to four words (all cases then still
-  pass), because no case needs more than five.
+- The planner still holds a two-pass commit for a group that needs more than six words
+  from one bank, which no group can (see above). The testbench reaches it only with the
+  limit lowered to four words (all cases then still pass). It is dead logic that the
+  frozen RTL keeps.
 - The extreme supported models lose a few cycles a frame (3.9988 to 3.9998 pixels a
   cycle in the unit testbench), the read-ahead of the steepest model is close to
   600 cycles, and the band does not cover optical centres far from the middle of the
