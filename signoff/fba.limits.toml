@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 50,000 cells; this is a ceiling at twice that
-cells = 100000
+# planned size corrected at RTL freeze to the frozen netlist's 148,927 cells (buffers and
+# ties aside); the first estimate of about 50,000 is missed with CANDIDATES at its minimum of 8
+cells = 150000
 
 [limits]
 ir_drop_pct = 2.5
@@ -75,3 +76,8 @@ min = 4.0
 [[goal]]
 figure = "bench_projected_12mp_cycles"
 max = 7000000
+
+# outline set at RTL freeze: 54% starting utilization, 1.6:1, die 341.28 x 214.92 um
+[[goal]]
+figure = "die_area_um2"
+max = 73400
