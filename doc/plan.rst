@@ -257,9 +257,10 @@ standard cells take 27,612.9 um2 once every flop is counted as its scan twin,
 so the core needs (27,612.9 + 10,685.2) / 0.54 = 70,922 um2. At 1.6:1 that is
 336.9 x 210.5 um, which the flow rounds up to whole site groups and rows:
 a core of 336.96 x 210.60 um inside a die of 341.28 x 214.92 um (73,348 um2,
-with 2.16 um from core to die edge). ``flow/floorplan.py`` computes the same
-figures from the synthesized netlist, so the outline follows the netlist
-without hand edits, and the coordinates in the table below scale with it.
+with 2.16 um from core to die edge). From the freeze on, ``flow/floorplan.py``
+holds this core as fixed figures and no longer derives it from the netlist; it
+reports the starting utilization that each netlist reaches inside it. The
+limits hold the outline as a goal (die area at most 73,400 um2).
 
 RTL freeze
 ~~~~~~~~~~
@@ -267,7 +268,7 @@ RTL freeze
 The RTL is frozen as it stands since commit ``2bbe6ab``. With the synthesis
 script of commit ``d5ee25c`` it synthesizes to 149,501 cells (148,927 without buffers and ties), 43,494 of
 them flops. A later RTL change needs a reason from a report, a review or a
-failing test, and then the outline is derived again from the new netlist.
+failing test; the outline stays as above.
 
 ================  ======================================================================
 region            contents

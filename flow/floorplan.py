@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Outline, macro placement and pin placement of fba, sized from the synthesized netlist."""
+"""Outline, macro placement and pin placement of fba. The outline is the one fixed at RTL freeze (doc/plan.rst,
+Floorplan, gives its derivation); the netlist only gives the utilization that it now reaches."""
 
 import argparse
 import json
@@ -7,9 +8,10 @@ import math
 import re
 from pathlib import Path
 
-UTILIZATION = 0.54
-ASPECT = 1.6
-PLANNED_CELL_AREA = 8300.0
+# Outline fixed at RTL freeze: 27,612.9 um2 of cells (scan flops counted) and 10,685.2 um2 of macros at 54% starting
+# utilization and 1.6:1 gave this core; it no longer follows the netlist.
+CORE_WIDTH = 336.96
+CORE_HEIGHT = 210.60
 CORE_MARGIN = 2.16
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
@@ -87,12 +89,10 @@ def main():
         width, height = sizes[master]
         cell_area += width * height
 
-    # Outline
-    # Until the units are complete the planned cell area is the floor, so the outline never shrinks below the plan.
-    sized_area = max(cell_area, PLANNED_CELL_AREA)
-    core_area = (sized_area + macro_area) / UTILIZATION
-    core_width = snap_up(math.sqrt(core_area * ASPECT), 8 * SITE_WIDTH)
-    core_height = snap_up(core_width / ASPECT, 4 * ROW_HEIGHT)
+    # Outline (fixed) and the starting utilization that this netlist gives in it
+    core_width = CORE_WIDTH
+    core_height = CORE_HEIGHT
+    utilization = round((cell_area + macro_area) / (core_width * core_height), 4)
     die_width = round(core_width + 2 * CORE_MARGIN, 4)
     die_height = round(core_height + 2 * CORE_MARGIN, 4)
 
@@ -204,14 +204,15 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
         "die": [0, 0, die_width, die_height],
         "cell_area": round(cell_area, 1),
         "macro_area": round(macro_area, 1),
-        "utilization": UTILIZATION,
+        "utilization": utilization,
         "halo": HALO,
         "pin_channel": PIN_CHANNEL,
         "west_pins_above": west_low,
         "macros": {name: [round(CORE_MARGIN + x, 4), round(CORE_MARGIN + y, 4), orient] for name, (x, y, orient) in place.items()},
     }
     (out / "floorplan.json").write_text(json.dumps(record, indent=2) + "\n")
-    print(f"floorplan: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_width} x {core_height} um")
+    print(f"floorplan: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_width} x {core_height} um, "
+          f"utilization {utilization:.1%}")
 
 
 if __name__ == "__main__":
