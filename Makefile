@@ -27,7 +27,7 @@ FAST_LIBS = $(shell $(FLOW) -s print-FAST_LIB_FILES 2>/dev/null | sed -n 's/^FAS
 PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
-.PHONY: all synth floorplan place cts route final views stage-views eqcheck early check-floorplan report power-sources picture picture-final \
+.PHONY: all synth floorplan place cts route final views stage-views equivalence early check-floorplan report power-sources picture picture-final \
   own-checks signoff ci clean
 all: place
 
@@ -107,10 +107,10 @@ stage-views:
 	cp constraints/fba_func.sdc $(VIEWS)/fba.sdc
 
 # Checks of the placed layout
-eqcheck: place
-	@$(STAMP) $(STAMPS)/eqcheck --inputs $(STAMPS)/place $(EQUIV_INPUTS) -- $(MAKE) --no-print-directory stage-eqcheck
+equivalence: place
+	@$(STAMP) $(STAMPS)/equivalence --inputs $(STAMPS)/place $(EQUIV_INPUTS) -- $(MAKE) --no-print-directory stage-equivalence
 
-stage-eqcheck:
+stage-equivalence:
 	$(call equiv-run,$(EXPORT)/fba_placed.v)
 
 early: place
@@ -224,7 +224,7 @@ ci:
 	.ci/run
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/flow $(BUILD)/export $(BUILD)/stamps $(BUILD)/views $(BUILD)/eqcheck
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/flow $(BUILD)/export $(BUILD)/stamps $(BUILD)/views $(BUILD)/equivalence
 
 # One step of the stock flow by hand, with these settings and no stamps (make flow-do-cts)
 flow-%:

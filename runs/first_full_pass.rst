@@ -67,13 +67,13 @@ gate-level simulation, bench, coverage and mutants passed. Figures: setup slack
 The rtl check pairs registers by name. It found 1,438 registers of the RTL
 without a partner, the ones that synthesis dropped or joined and a few state
 registers that it encoded anew (``u_fit.op_hot``). From random start states it
-then saw 17 outputs and 6,324 next states differ. eqcheck proves the netlist
+then saw 17 outputs and 6,324 next states differ. The equivalence check proves the netlist
 equal to the RTL, so this is the limit of the check that the machine's notes
 describe. Kept as written, the registers pair, but the block is then 159,820
 cells. A trial on the same database listed the 117 buses as retimed. It left
 2,065 registers unpaired and still failed, so the list was taken out again.
 The row fba:rtl stands with the reason 'tool:', and the equivalence of the
-final netlist with the RTL by eqcheck (``make check-equiv_final``) stands in.
+final netlist with the RTL (``make check-equiv_final``) stands in.
 
 The drop was worst at the warp tiles: 6.2 mW each (the Liberty power and the
 specification's 3 mW) entered the grid only through the M6 straps around the

@@ -7,10 +7,7 @@ the paths.
 
 Synthesis had relaxed the whole clock. Its log named the reset gate at the AXI
 valid and ready ports, a port-to-port path of 400 ps in and 450 ps out that the
-SDC frees for setup::
-
-    Note: [FLOW-042] the clock is out of reach, so gatesyn aims at what is in reach ...
-    Note: [FLOW-046] the latest path runs from rst_n to m_axi_wvalid
+SDC frees for setup (the log lines are in tools/logs/placed_timing_synthesis.txt).
 
 Synthesis does not apply the SDC's exceptions that start at the reset ports, so
 it timed that path and the fabric reset's way into the core domain against one

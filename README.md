@@ -51,7 +51,7 @@ while the drop itself is 1.44%. That row is now gone; the run was not repeated.
 | DRC, routing, LVS | clean | pass (DRC on 154 of 770 windows) | sign-off, run 17 | met |
 | size | ceiling 150,000 cells without buffers and ties | 148,927 (149,501 in all) | sign-off `size`, run 17 | met |
 | planned size | about 50,000 cells | 148,927 | synthesis | missed, listed |
-| final netlist against the RTL | proved | sign-off `rtl` fails (tool row); eqcheck proves it | run 17, own check | open |
+| final netlist against the RTL | proved | sign-off `rtl` fails (tool row); the equivalence check proves it | run 17, own check | open |
 | starting utilization and outline | 54%, 1.6:1 | 54%, core 336.96 x 210.60 um, die 341.28 x 214.92 um | floorplan, run 16 | met |
 | whole sign-off | SIGNOFF PASS | FAIL: `rtl` (tool row) and the stale `ir` row; 26 checks pass | `runs/first_full_pass.rst` | open |
 
@@ -84,7 +84,7 @@ Open, each listed in `signoff/pending`:
 
 - `fba:rtl` (reason 'tool:'): the rtl check pairs registers by name and cannot
   follow synthesis that drops constant registers and joins equal ones. The
-  final netlist's equivalence with the RTL by eqcheck (`make check-equiv_final`)
+  final netlist's equivalence with the RTL (`make check-equiv_final`)
   stands in; it passes on run 16 and refuses a netlist with one gate changed.
   Synthesis that keeps every register pairs them, but the block is then 159,820
   cells, over the size ceiling.
@@ -115,7 +115,7 @@ folder.
 | `make place` | synthesis, floorplan, power grid, scan swap, placement, scan stitching, spare cells |
 | `make report STAGE=3_place` | slack at both corners of one stage's database |
 | `make cts route final views` | the rest of the flow and the hand-off views |
-| `make eqcheck` | equivalence of the placed netlist with the RTL |
+| `make equivalence` | equivalence of the placed netlist with the RTL |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make own-checks` | the own checks on the final database (`doc/own_checks.rst`) |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner (one session each), netlist, SPEF, SDC |
