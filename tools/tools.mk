@@ -32,7 +32,7 @@ PICTURE_EXE = openroad
 # Equivalence of a layout netlist with the RTL that synthesis read, kept beside its netlist
 EQUIV_INPUTS = $(ROOT)/tools/eqcheck.sh
 define equiv-run
-$(ROOT)/tools/eqcheck.sh $(1) $(BUILD)/eqcheck $(BUILD)/synth/rtl "$$(cat $(BUILD)/synth/rtl/files)" $(THREADS)
+$(ROOT)/tools/eqcheck.sh $(1) $(BUILD)/equivalence $(BUILD)/synth/rtl "$$(cat $(BUILD)/synth/rtl/files)" $(THREADS)
 endef
 
 # Every tool above must be installed
