@@ -48,10 +48,11 @@ module fba_axi_wr #(
   logic [3:0][1:0]    burst_len;
   logic [3:0]         burst_pop;
   logic [3:0]         beat_take;
-  logic [3:0][287:0]  beat;
+  logic [3:0][159:0]  beat_samples;
+  logic [3:0][15:0]   beat_strobes;
   logic [3:0]         empty;
 
-  fba_axi_wr_buf #(.DEPTH(DEPTH_L1)) u_buf_l1 (
+  fba_axi_wr_buf #(.DEPTH(DEPTH_L1), .GROUP_SAMPLES(2)) u_buf_l1 (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
@@ -66,11 +67,12 @@ module fba_axi_wr #(
     .burst_len   (burst_len[0]),
     .burst_pop   (burst_pop[0]),
     .beat_take   (beat_take[0]),
-    .beat        (beat[0]),
+    .beat_samples (beat_samples[0]),
+    .beat_strobes (beat_strobes[0]),
     .empty       (empty[0])
   );
 
-  fba_axi_wr_buf #(.DEPTH(DEPTH_L2)) u_buf_l2 (
+  fba_axi_wr_buf #(.DEPTH(DEPTH_L2), .GROUP_SAMPLES(1)) u_buf_l2 (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
@@ -85,11 +87,12 @@ module fba_axi_wr #(
     .burst_len   (burst_len[1]),
     .burst_pop   (burst_pop[1]),
     .beat_take   (beat_take[1]),
-    .beat        (beat[1]),
+    .beat_samples (beat_samples[1]),
+    .beat_strobes (beat_strobes[1]),
     .empty       (empty[1])
   );
 
-  fba_axi_wr_buf #(.DEPTH(DEPTH_LUMA)) u_buf_luma (
+  fba_axi_wr_buf #(.DEPTH(DEPTH_LUMA), .GROUP_SAMPLES(4), .LEAD_GROUP(1'b1)) u_buf_luma (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
@@ -104,11 +107,12 @@ module fba_axi_wr #(
     .burst_len   (burst_len[2]),
     .burst_pop   (burst_pop[2]),
     .beat_take   (beat_take[2]),
-    .beat        (beat[2]),
+    .beat_samples (beat_samples[2]),
+    .beat_strobes (beat_strobes[2]),
     .empty       (empty[2])
   );
 
-  fba_axi_wr_buf #(.DEPTH(DEPTH_CHROMA)) u_buf_chroma (
+  fba_axi_wr_buf #(.DEPTH(DEPTH_CHROMA), .GROUP_SAMPLES(4), .LEAD_GROUP(1'b1)) u_buf_chroma (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
@@ -123,7 +127,8 @@ module fba_axi_wr #(
     .burst_len   (burst_len[3]),
     .burst_pop   (burst_pop[3]),
     .beat_take   (beat_take[3]),
-    .beat        (beat[3]),
+    .beat_samples (beat_samples[3]),
+    .beat_strobes (beat_strobes[3]),
     .empty       (empty[3])
   );
 
@@ -255,8 +260,8 @@ module fba_axi_wr #(
   logic [1:0]   next_stream;
   logic         w_final;
   logic         w_clk;
-  logic [287:0] w_source;
-  logic [287:0] w_word;
+  logic [175:0] w_source;
+  logic [175:0] w_word;
   logic         w_last;
 
   assign w_final   = (w_beat == order_len[order_head]);
@@ -279,7 +284,7 @@ module fba_axi_wr #(
   always_comb begin
     w_source = '0;
     for (int s = 0; s < 4; s++) begin
-      w_source = w_source | (beat[s] & {288{w_select[s]}});
+      w_source = w_source | ({beat_strobes[s], beat_samples[s]} & {176{w_select[s]}});
     end
   end
 
@@ -312,8 +317,13 @@ module fba_axi_wr #(
   end
 
   assign m_axi_wvalid = w_valid & rst_n;
-  assign m_axi_wdata  = w_word[255:0];
-  assign m_axi_wstrb  = w_word[287:256];
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      m_axi_wdata[16 * i +: 16] = {6'd0, w_word[10 * i +: 10]};
+      m_axi_wstrb[2 * i +: 2]   = {2{w_word[160 + i]}};
+    end
+  end
+
   assign m_axi_wlast  = w_last;
 
   // write responses

@@ -2,8 +2,12 @@
 // Beats are stored in a ring of DEPTH words, each behind its own clock gate, and the
 // bursts they form are listed in a two-entry queue. A burst closes at its last beat or
 // after four beats and is then offered for AW. The write channel reads the ring in order.
+// A word keeps only the ten sample bits of each 16-bit container and one strobe per
+// group of GROUP_SAMPLES samples, since the stream's packer writes the rest as constants.
 module fba_axi_wr_buf #(
-  parameter int DEPTH = 8
+  parameter int DEPTH         = 8,
+  parameter int GROUP_SAMPLES = 1,
+  parameter bit LEAD_GROUP    = 1'b0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -19,12 +23,32 @@ module fba_axi_wr_buf #(
   output logic [1:0]   burst_len,
   input  logic         burst_pop,
   input  logic         beat_take,
-  output logic [287:0] beat,
+  output logic [159:0] beat_samples,
+  output logic [15:0]  beat_strobes,
   output logic         empty
 );
 
-  localparam int INDEX_BITS = $clog2(DEPTH);
-  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int INDEX_BITS  = $clog2(DEPTH);
+  localparam int COUNT_BITS  = $clog2(DEPTH + 1);
+  localparam int GROUPS      = 16 / GROUP_SAMPLES;
+  localparam int FIRST_GROUP = LEAD_GROUP ? 1 : 0;
+  localparam int WORD_BITS   = 160 + GROUPS - FIRST_GROUP;
+
+  // The lead group of a stream with LEAD_GROUP set is always written, so its strobe is not stored.
+  logic [159:0]           in_samples;
+  logic [GROUPS-1:0]      in_groups;
+  logic [WORD_BITS-1:0]   in_word;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      in_samples[10 * i +: 10] = in_data[16 * i +: 10];
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      in_groups[g] = in_strb[2 * GROUP_SAMPLES * g];
+    end
+  end
+
+  assign in_word = {in_groups[GROUPS-1:FIRST_GROUP], in_samples};
 
   // beat ring
   logic                  accept;
@@ -32,7 +56,7 @@ module fba_axi_wr_buf #(
   logic [DEPTH-1:0]      read_select;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
-  logic [287:0]          word [DEPTH];
+  logic [WORD_BITS-1:0]  word [DEPTH];
 
   assign accept = in_valid & in_ready;
   assign count_next = count + COUNT_BITS'(accept) - COUNT_BITS'(beat_take);
@@ -54,8 +78,8 @@ module fba_axi_wr_buf #(
   end
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_word
-    logic         word_clk;
-    logic [287:0] value;
+    logic                 word_clk;
+    logic [WORD_BITS-1:0] value;
 
     fba_cg u_cg (
       .clk     (clk),
@@ -66,17 +90,32 @@ module fba_axi_wr_buf #(
     );
 
     always_ff @(posedge word_clk) begin
-      value <= {in_strb, in_data};
+      value <= in_word;
     end
 
     assign word[k] = value;
   end
 
   // one-hot read pointer, so the word multiplexer needs no decoder
+  logic [WORD_BITS-1:0] beat_word;
+  logic [GROUPS-1:0]    beat_groups;
+
   always_comb begin
-    beat = '0;
+    beat_word = '0;
     for (int k = 0; k < DEPTH; k++) begin
-      beat = beat | (word[k] & {288{read_select[k]}});
+      beat_word = beat_word | (word[k] & {WORD_BITS{read_select[k]}});
+    end
+  end
+
+  assign beat_samples = beat_word[159:0];
+
+  always_comb begin
+    beat_groups = '1;
+    for (int g = FIRST_GROUP; g < GROUPS; g++) begin
+      beat_groups[g] = beat_word[160 + g - FIRST_GROUP];
+    end
+    for (int i = 0; i < 16; i++) begin
+      beat_strobes[i] = beat_groups[i / GROUP_SAMPLES];
     end
   end
 
@@ -154,5 +193,16 @@ module fba_axi_wr_buf #(
       in_ready <= (count_next < COUNT_BITS'(DEPTH)) & (open_next | (burst_count_next != 2'd2));
     end
   end
+
+  // what the packer guarantees
+  for (genvar i = 0; i < 16; i++) begin : g_check
+    container_high_bits_zero: assert property (@(posedge clk) disable iff (!rst_n)
+      accept |-> in_data[16 * i + 10 +: 6] == 6'd0);
+    strobe_follows_group: assert property (@(posedge clk) disable iff (!rst_n)
+      accept |-> in_strb[2 * i +: 2] == {2{in_groups[i / GROUP_SAMPLES]}});
+  end
+
+  lead_group_written: assert property (@(posedge clk) disable iff (!rst_n)
+    accept |-> (!LEAD_GROUP || in_groups[0]));
 
 endmodule

@@ -155,6 +155,37 @@ module tb_axi #(
   bit  paced_pass2 = 1'b0;
   bit  tile_only = 1'b0;
 
+  // Packed samples as the packers write them: ten bits in each 16-bit container, one strobe
+  // for each group of samples (two on L1, one on L2, four on luma and chroma, whose lead
+  // group is always written)
+  function automatic logic [255:0] stream_data();
+    logic [255:0] data;
+    data = '0;
+    for (int k = 0; k < 16; k++) begin
+      data[16 * k +: 10] = 10'($urandom);
+    end
+    return data;
+  endfunction
+
+  function automatic logic [31:0] stream_strobes(int stream);
+    int          group_samples;
+    logic [15:0] samples;
+    logic [31:0] strobes;
+    logic [31:0] draw;
+    group_samples = (stream == 0) ? 2 : (stream == 1) ? 1 : 4;
+    draw = $urandom;
+    for (int k = 0; k < 16; k++) begin
+      samples[k] = draw[k / group_samples];
+    end
+    if (stream >= 2) begin
+      samples[3:0] = 4'hf;
+    end
+    for (int k = 0; k < 16; k++) begin
+      strobes[2 * k +: 2] = {2{samples[k]}};
+    end
+    return strobes;
+  endfunction
+
   function automatic bit chance(int percent);
     return ($urandom % 100) < percent;
   endfunction
@@ -413,8 +444,8 @@ module tb_axi #(
             end
             wr_valid[i] <= 1'b1;
             wr_addr[i] <= stream_addr[i];
-            wr_data[i] <= {8{$urandom}};
-            wr_strb[i] <= chance(80) ? 32'hffff_ffff : $urandom;
+            wr_data[i] <= stream_data();
+            wr_strb[i] <= chance(80) ? 32'hffff_ffff : stream_strobes(i);
             wr_last[i] <= (stream_left[i] == 1);
             stream_addr[i] = stream_addr[i] + 32;
             stream_left[i]--;
