@@ -26,10 +26,11 @@ read_liberty $cells
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_R}
 
 # Registers
-# Registers that are constant or equal from reset on go or are joined (the default policy). Kept as written, the
-# write buffers held some 2,900 constant bits and the block came to 159,820 cells against the size ceiling of
-# 150,000.
-set_register_policy free
+# Every register of the RTL stays under its own name, constant and equal ones too. The sign-off rtl check pairs
+# registers by name from matching start states; registers that are constant or equal only from reset on make the
+# netlist a different machine there, and it fails.
+set_register_policy keep
+set_keep_registers
 set_design_rules -same_polarity -keep_macros
 set_reset_inputs {rst_n hresetn}
 
