@@ -27,7 +27,7 @@ FAST_LIBS = $(shell $(FLOW) -s print-FAST_LIB_FILES 2>/dev/null | sed -n 's/^FAS
 PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
-.PHONY: all synth floorplan place cts route final views stage-views eqcheck early check-floorplan report power-sources picture picture-final \
+.PHONY: all synth floorplan place cts route final views stage-views eqcheck early check-floorplan report power-sources picture picture-final picture-placement \
   own-checks signoff ci clean
 all: place
 
@@ -150,6 +150,16 @@ picture-final: final
 	    IMAGE=$(BUILD)/pictures/fba_final_$$width.png $(PICTURE_EXE) -no_init -exit $(ROOT)/flow/picture.tcl \
 	    > picture_final_$$width.log 2>&1 || exit 1; \
 	done
+
+# Cells coloured by unit and the macros labelled, large and small. PLACEMENT_DEF can name another layout's DEF,
+# which then is drawn without building the final stage.
+PLACEMENT_DEF ?= $(RESULTS)/6_final.def
+picture-placement: $(if $(filter $(RESULTS)/6_final.def,$(PLACEMENT_DEF)),final)
+	mkdir -p $(BUILD)/pictures
+	python3 scripts/placement_picture.py --def $(PLACEMENT_DEF) --lef $(PLATFORM_LEFS) \
+	  --image $(BUILD)/pictures/fba_placement.png 2400 --image $(BUILD)/pictures/fba_placement_small.png 900 \
+	  > $(BUILD)/pictures/placement.log 2>&1 || { tail $(BUILD)/pictures/placement.log; exit 1; }
+	grep "^placement:" $(BUILD)/pictures/placement.log
 
 # Own checks of the final layout (doc/own_checks.rst)
 # Every check runs even when another fails, and the target fails if any did. Each log is build/checks/NAME.log.
