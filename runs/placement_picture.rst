@@ -1,0 +1,72 @@
+Placement picture
+=================
+
+``runs/pictures/fba_placement_small.png`` (900 pixels wide) and ``runs/pictures/fba_placement.png``
+(2,400 pixels) show the final DEF of run 16 with every standard cell coloured by the unit it belongs to
+and the eight macros drawn as pale boxes labelled with their instance names. A legend under the die gives
+each colour and how many cells carry it. The routing is left out, so the picture can be read against the
+floorplan regions of the specification (Floorplan, RTL freeze table).
+
+``make picture-placement`` draws both from ``build/flow/results/asap7/fba/base/6_final.def``. Another layout
+can be drawn without building the final stage, for example
+``make picture-placement PLACEMENT_DEF=build/export/fba_placed.def``. The pictures land in
+``build/pictures`` and the counts in ``build/pictures/placement.log``.
+
+Colours
+-------
+
+A unit is a top-level instance of ``fba``. The cells that are no unit's logic have neutral colours.
+
+=======================  ===========  ======================================================  =======
+group                    colour       contents                                                 cells
+=======================  ===========  ======================================================  =======
+``u_warp``               blue         coordinate generator, tile store, bilinear resampling     86,231
+``u_match``              red          coarse and fine SAD search                                33,251
+``u_pyr``                green        luma pyramid                                              15,925
+``u_axi_wr``             orange       AXI write master                                           8,940
+``u_fit``                purple       model fit                                                  7,535
+``u_regs``               brown        AHB-Lite slave, register file                              3,112
+``u_cdc``                pink         crossings between ``hclk`` and ``clk``                     2,553
+``u_ctrl``               cyan         job sequencer                                              1,901
+``u_axi_rd``             olive        AXI read master                                            1,475
+reset synchronizers      dark olive   ``u_fabric_rst_sync`` and ``u_core_rst_sync``                 24
+                         and indigo
+clock tree               black        ``clkbuf_*``                                               1,636
+hold buffers             dark grey    ``hold*``                                                  4,739
+other                    grey         spares and cells with no signal path to any unit           1,282
+fill and tap             light grey   fill, decap, tap and row end cells                       221,869
+=======================  ===========  ======================================================  =======
+
+The 168,604 cells outside fill and tap are the run's own count. The two reset synchronizers hold too few
+cells to be seen at either size, and the 840 spare cells make up most of "other".
+
+How a cell finds its unit
+-------------------------
+
+The netlist is flat, so only registers and kept instances still have names of the form ``u_warp.…`` (43,629
+cells). Synthesis names every other gate ``_N_``, and the later stages add ``rebuffer*``, ``remap*`` and
+port buffers. The script gives each of these cells the unit that most of its neighbours already carry,
+counting over the signal nets with a net of N pins weighing 1/(N-1), and repeats this outwards from the
+named cells. On this DEF seven rounds assigned 117,318 cells.
+
+This is a vote, not the RTL hierarchy. A gate between two units can take the colour of its neighbour, so
+a border between units is uncertain by a few cells. The counts were not compared with a hierarchical
+synthesis.
+
+What the picture shows
+----------------------
+
+The four tile banks sit in the south-east as planned, and ``u_warp`` fills the whole east half and the
+middle of the die around them (x = 153 to 311 um for 80% of its cells). ``u_match`` lies in the west
+around ``u_win1``, ``u_win0`` and ``u_ref`` and reaches up to y = 154 um. ``u_pyr`` takes the north-west
+around ``u_line``, and ``u_axi_wr`` runs along the north edge under the AXI write pins, which are over the
+east half.
+
+Some units are not where the floorplan table puts them. The register slave, the crossings and the
+control lie around ``u_win0`` and ``u_ref`` at mid height (x = 64 to 148 um, y = 57 to 140 um for 80% of
+their cells), not in the north-west band, and ``u_fit`` sits at the south edge around ``u_win0``.
+``u_axi_rd`` lies near the die centre (x = 145 um, y = 145 um on average) rather than under its pins over
+the west half of the north edge. The placer was given no region for any unit, so these positions are its
+own choice.
+
+The dark grey block at the west edge of ``u_line``, where its pins are, is made of hold buffers.
