@@ -24,20 +24,22 @@ module fba_warp_pack #(
   output logic         idle
 );
 
-  // row and strip addresses
-  logic [31:0] strip_addr;
-  logic [31:0] row_addr;
+  // row and strip addresses in beats
+  // The base and the stride are whole beats (their five low bits are tied to zero at the
+  // configuration), so the addresses keep only the beat number.
+  logic [31:5] strip_addr;
+  logic [31:5] row_addr;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      strip_addr <= base;
-      row_addr <= base;
+      strip_addr <= base[31:5];
+      row_addr <= base[31:5];
     end else if (in_valid && in_last_group) begin
       if (in_last_row) begin
-        strip_addr <= strip_addr + 32'd256;
-        row_addr <= strip_addr + 32'd256;
+        strip_addr <= strip_addr + 27'd8;
+        row_addr <= strip_addr + 27'd8;
       end else begin
-        row_addr <= row_addr + {16'b0, stride};
+        row_addr <= row_addr + {16'b0, stride[15:5]};
       end
     end
   end
@@ -50,7 +52,7 @@ module fba_warp_pack #(
   logic         burst_end;
 
   assign beat_done = in_valid && (in_index[1:0] == 2'd3 || in_last_group);
-  assign beat_addr = row_addr[31:5] + {24'b0, in_index[4:2]};
+  assign beat_addr = row_addr + {24'b0, in_index[4:2]};
   assign burst_end = burst_count == 2'd3 || in_last_group || beat_addr[6:0] == 7'h7F;
 
   always_ff @(posedge clk) begin
@@ -73,9 +75,10 @@ module fba_warp_pack #(
   end
 
   // beat queue
+  // The first group of a beat is always present, so only groups 1 to 3 are stored.
   typedef struct packed {
     logic [26:0]  addr;
-    logic [3:0]   groups;
+    logic [3:1]   groups;
     logic         last;
     logic [159:0] data;
   } beat_t;
@@ -88,7 +91,7 @@ module fba_warp_pack #(
 
   always_comb begin
     incoming.addr = beat_addr;
-    incoming.groups = {in_index[1:0] == 2'd3, in_index[1:0] >= 2'd2, in_index[1:0] >= 2'd1, 1'b1};
+    incoming.groups = {in_index[1:0] == 2'd3, in_index[1:0] >= 2'd2, in_index[1:0] >= 2'd1};
     incoming.last = burst_end;
     incoming.data = '0;
     incoming.data[39:0] = in_index[1:0] == 2'd0 ? in_data : partial[39:0];
@@ -143,7 +146,8 @@ module fba_warp_pack #(
   always_comb begin
     for (int s = 0; s < 16; s++)
       out_data[16*s +: 16] = {6'b0, head.data[10*s +: 10]};
-    for (int g = 0; g < 4; g++)
+    out_strb[7:0] = 8'hFF;
+    for (int g = 1; g < 4; g++)
       out_strb[8*g +: 8] = {8{head.groups[g]}};
   end
 
