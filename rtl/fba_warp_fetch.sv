@@ -208,19 +208,21 @@ module fba_warp_fetch
   end
 
   // first row addresses of the next strip, product and sum in two cycles
-  logic [27:0] luma_product;
-  logic [26:0] chroma_product;
-  logic [31:0] next_luma_address;
-  logic [31:0] next_chroma_address;
+  // Bases and stride are whole beats (their five low bits are tied to zero at the
+  // configuration), so the addresses from here to the request are kept in beats.
+  logic [27:5] luma_product;
+  logic [26:5] chroma_product;
+  logic [31:5] next_luma_address;
+  logic [31:5] next_chroma_address;
 
   always_ff @(posedge clk) begin
     if (setup_stage[1]) begin
-      luma_product <= next_row_first * cfg.stride_y;
-      chroma_product <= next_chroma_first * cfg.stride_y;
+      luma_product <= next_row_first * cfg.stride_y[15:5];
+      chroma_product <= next_chroma_first * cfg.stride_y[15:5];
     end
     if (setup_stage[2]) begin
-      next_luma_address <= cfg.cap_y_base + {4'b0, luma_product} + {19'b0, next_band, 5'b0};
-      next_chroma_address <= cfg.cap_c_base + {5'b0, chroma_product} + {19'b0, next_band, 5'b0};
+      next_luma_address <= cfg.cap_y_base[31:5] + {4'b0, luma_product} + {19'b0, next_band};
+      next_chroma_address <= cfg.cap_c_base[31:5] + {5'b0, chroma_product} + {19'b0, next_band};
     end
   end
 
@@ -340,9 +342,10 @@ module fba_warp_fetch
   end
 
   // read requests, split at 4 KB
-  logic [31:0] row_address;
-  logic [31:0] luma_address;
-  logic [31:0] chroma_address;
+  logic [31:5] row_address;
+  logic [31:5] luma_address;
+  logic [31:5] chroma_address;
+  logic [31:5] request_address;
   logic [4:0]  first_beats;
   logic        split_pending;
   logic [4:0]  split_beats;
@@ -353,9 +356,9 @@ module fba_warp_fetch
       chroma_address <= next_chroma_address;
     end else if (allocate) begin
       if (take_chroma)
-        chroma_address <= chroma_address + {16'b0, cfg.stride_y};
+        chroma_address <= chroma_address + {16'b0, cfg.stride_y[15:5]};
       else
-        luma_address <= luma_address + {16'b0, cfg.stride_y};
+        luma_address <= luma_address + {16'b0, cfg.stride_y[15:5]};
     end
   end
 
@@ -383,14 +386,16 @@ module fba_warp_fetch
 
   always_ff @(posedge clk) begin
     if (allocate) begin
-      rd_req_addr <= row_address;
+      request_address <= row_address;
       rd_req_beats <= first_beats;
       split_beats <= {1'b0, beats} - first_beats;
     end else if (rd_req_valid && rd_req_ready && split_pending) begin
-      rd_req_addr <= rd_req_addr + {22'b0, rd_req_beats, 5'b0};
+      request_address <= request_address + {22'b0, rd_req_beats};
       rd_req_beats <= split_beats;
     end
   end
+
+  assign rd_req_addr = {request_address, 5'b0};
 
   // rows in flight: ring and whether the row came in two bursts
   localparam int ROWS = 64;
@@ -419,7 +424,7 @@ module fba_warp_fetch
   logic [255:0] held_beat;
   logic         flush_pending;
   logic [1:0]   flush_ring;
-  logic [3:0]   flush_word;
+  logic [3:1]   flush_word;
   logic [3:0][4:0] fill_slot;
   logic         accept;
   logic         row_end;
@@ -507,7 +512,7 @@ module fba_warp_fetch
     if (flush_pending) begin
       word_valid = 1'b1;
       word_last = 1'b1;
-      word_index = flush_word;
+      word_index = {flush_word, 1'b1};
       word_ring = flush_ring;
       word_slot = fill_slot[flush_ring] == 5'd0 ? (flush_ring[1] ? 5'd9 : 5'd17) : fill_slot[flush_ring] - 5'd1;
       for (int s = 0; s < 8; s++)
@@ -553,11 +558,20 @@ module fba_warp_fetch
     if (accept) begin
       held_beat <= rd_data;
       flush_ring <= beat_ring;
-      flush_word <= {3'(beat_count / 4'd3), 1'b1};
+      flush_word <= 3'(beat_count / 4'd3);
     end
   end
 
   // write queues, two entries per bank
+  // The two banks of a row parity take the same words in the same cycles, so they share
+  // the write pointer and all of an entry but its data. Only the read side is per bank.
+  typedef struct packed {
+    logic         write;
+    logic         last;
+    logic [1:0]   ring;
+    logic [7:0]   addr;
+  } target_t;
+
   typedef struct packed {
     logic         write;
     logic         last;
@@ -566,28 +580,40 @@ module fba_warp_fetch
     logic [119:0] data;
   } entry_t;
 
-  entry_t [3:0]      head_entry;
-  logic   [3:0][2:0] queue_fill;
-  logic   [3:0]      retire;
-  logic   [3:0]      push;
-  entry_t [1:0]      pushed;
-  logic   [7:0]      word_addr;
+  entry_t  [3:0]      head_entry;
+  logic    [3:0][2:0] queue_fill;
+  logic    [3:0]      retire;
+  logic    [1:0]      push;
+  target_t            pushed;
+  logic    [7:0]      word_addr;
+  target_t            targets [2][QUEUE];
+  logic    [1:0][1:0] write_pointer;
 
   assign word_addr = (word_ring[1] ? 8'(CHROMA_BASE) : 8'd0) + 8'(word_slot * WORDS) + {4'b0, word_index};
+  assign pushed = '{write: word_index < 4'(WORDS), last: word_last, ring: word_ring, addr: word_addr};
 
-  for (genvar q = 0; q < 2; q++) begin : g_push
-    assign pushed[q] = '{write: word_index < 4'(WORDS), last: word_last, ring: word_ring,
-                         addr: word_addr, data: word_lanes[q]};
+  for (genvar p = 0; p < 2; p++) begin : g_parity
+    assign push[p] = word_valid && (flush_pending ? flush_room : 1'b1) && word_ring[0] == p[0];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || start)
+        write_pointer[p] <= '0;
+      else
+        write_pointer[p] <= write_pointer[p] + 2'(push[p]);
+    end
+
+    always_ff @(posedge gclk) begin
+      if (push[p])
+        targets[p][write_pointer[p]] <= pushed;
+    end
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    entry_t     slots [QUEUE];
-    logic [1:0] write_pointer;
-    logic [1:0] read_pointer;
-    logic [2:0] count;
+    logic [119:0] slots [QUEUE];
+    logic [1:0]   read_pointer;
+    logic [2:0]   count;
     assign count = queue_fill[b];
-    assign head_entry[b] = slots[read_pointer];
-    assign push[b] = word_valid && (flush_pending ? flush_room : 1'b1) && word_ring[0] == b[1];
+    assign head_entry[b] = {targets[b / 2][read_pointer], slots[read_pointer]};
     assign retire[b] = count != 3'd0 && (!head_entry[b].write || !read_busy[b]);
     assign write_valid[b] = count != 3'd0 && head_entry[b].write && !read_busy[b];
     assign write_addr[b] = head_entry[b].addr;
@@ -597,19 +623,17 @@ module fba_warp_fetch
       if (!rst_n || start) begin
         queue_fill[b] <= '0;
         queue_full[b] <= 1'b0;
-        write_pointer <= '0;
         read_pointer <= '0;
       end else begin
-        queue_fill[b] <= count + 3'(push[b]) - 3'(retire[b]);
-        queue_full[b] <= count + 3'(push[b]) - 3'(retire[b]) == 3'(QUEUE);
-        write_pointer <= write_pointer + 2'(push[b]);
+        queue_fill[b] <= count + 3'(push[b / 2]) - 3'(retire[b]);
+        queue_full[b] <= count + 3'(push[b / 2]) - 3'(retire[b]) == 3'(QUEUE);
         read_pointer <= read_pointer + 2'(retire[b]);
       end
     end
 
     always_ff @(posedge gclk) begin
-      if (push[b])
-        slots[write_pointer] <= pushed[b[0]];
+      if (push[b / 2])
+        slots[write_pointer[b / 2]] <= word_lanes[b % 2];
     end
   end
 
