@@ -80,15 +80,21 @@ module fba_coord
   end
 
   // squares
+  // Bit 1 of a square is always zero and bit 0 equals bit 0 of the offset, so only bits
+  // 2 and up are registered.
   logic signed [13:0] dx2;
   logic signed [13:0] dy2;
-  logic [25:0]        square_x2;
-  logic [25:0]        square_y2;
+  logic [25:2]        square_x2;
+  logic [25:2]        square_y2;
   always_ff @(posedge gclk) begin
+    logic [25:0] square_x;
+    logic [25:0] square_y;
+    square_x = 26'(dx1 * dx1);
+    square_y = 26'(dy1 * dy1);
     dx2 <= dx1;
     dy2 <= dy1;
-    square_x2 <= 26'(dx1 * dx1);
-    square_y2 <= 26'(dy1 * dy1);
+    square_x2 <= square_x[25:2];
+    square_y2 <= square_y[25:2];
   end
 
   // radius
@@ -98,29 +104,33 @@ module fba_coord
   always_ff @(posedge gclk) begin
     dx3 <= dx2;
     dy3 <= dy2;
-    radius3 <= 27'(square_x2) + 27'(square_y2);
+    radius3 <= 27'({square_x2, 1'b0, dx2[0]}) + 27'({square_y2, 1'b0, dy2[0]});
   end
 
   // multiples 0 to 7 of the radial coefficient, fixed for the job
-  logic signed [24:0] radial3;
-  logic signed [24:0] radial5;
-  logic signed [24:0] radial7;
+  // The coefficient is limited to +-2^20, so seven times it fits in 24 bits. The two low
+  // bits of seven times it are those of three times it and are not stored again.
+  logic signed [23:0] radial3;
+  logic signed [23:0] radial5;
+  logic signed [23:2] radial7;
   logic signed [24:0] radial_multiple [8];
   always_ff @(posedge clk) begin
-    radial3 <= 25'(radial) * 25'sd3;
-    radial5 <= 25'(radial) * 25'sd5;
-    radial7 <= 25'(radial) * 25'sd7;
+    logic signed [24:0] seven;
+    seven = 25'(radial) * 25'sd7;
+    radial3 <= 24'(25'(radial) * 25'sd3);
+    radial5 <= 24'(25'(radial) * 25'sd5);
+    radial7 <= seven[23:2];
   end
 
   always_comb begin
     radial_multiple[0] = '0;
     radial_multiple[1] = 25'(radial);
     radial_multiple[2] = 25'(radial) <<< 1;
-    radial_multiple[3] = radial3;
+    radial_multiple[3] = 25'(radial3);
     radial_multiple[4] = 25'(radial) <<< 2;
-    radial_multiple[5] = radial5;
-    radial_multiple[6] = radial3 <<< 1;
-    radial_multiple[7] = radial7;
+    radial_multiple[5] = 25'(radial5);
+    radial_multiple[6] = 25'(radial3) <<< 1;
+    radial_multiple[7] = 25'($signed({radial7, radial3[1:0]}));
   end
 
   // radial products, the radius in three parts of nine bits, each in octal digits
@@ -170,38 +180,40 @@ module fba_coord
     term6 <= over ? 22'sd1048576 : under ? -22'sd1048576 : shifted[21:0];
   end
 
-  // magnification, one copy for each axis
+  // magnification
   logic signed [13:0] dx7;
   logic signed [13:0] dy7;
-  logic [24:0]        magnification_x7;
-  logic [24:0]        magnification_y7;
+  logic [24:0]        magnification7;
   always_ff @(posedge gclk) begin
     dx7 <= dx6;
     dy7 <= dy6;
-    magnification_x7 <= 25'($signed({1'b0, scale}) + 26'(term6));
-    magnification_y7 <= 25'($signed({1'b0, scale}) + 26'(term6));
+    magnification7 <= 25'($signed({1'b0, scale}) + 26'(term6));
   end
 
   // scaled offsets, magnification split in three parts
-  logic signed [2:0][23:0] x_part8;
-  logic signed [2:0][23:0] y_part8;
+  // An offset is at most 8191 in size, so a product with the 9-bit low part fits in 23
+  // bits and one with an 8-bit part in 22.
+  logic signed [22:0] x_low8;
+  logic signed [21:0] x_middle8;
+  logic signed [21:0] x_high8;
+  logic signed [22:0] y_low8;
+  logic signed [21:0] y_middle8;
+  logic signed [21:0] y_high8;
   always_ff @(posedge gclk) begin
-    x_part8[0] <= 24'(dx7 * $signed({1'b0, magnification_x7[8:0]}));
-    x_part8[1] <= 24'(dx7 * $signed({1'b0, magnification_x7[16:9]}));
-    x_part8[2] <= 24'(dx7 * $signed({1'b0, magnification_x7[24:17]}));
-    y_part8[0] <= 24'(dy7 * $signed({1'b0, magnification_y7[8:0]}));
-    y_part8[1] <= 24'(dy7 * $signed({1'b0, magnification_y7[16:9]}));
-    y_part8[2] <= 24'(dy7 * $signed({1'b0, magnification_y7[24:17]}));
+    x_low8 <= 23'(dx7 * $signed({1'b0, magnification7[8:0]}));
+    x_middle8 <= 22'(dx7 * $signed({1'b0, magnification7[16:9]}));
+    x_high8 <= 22'(dx7 * $signed({1'b0, magnification7[24:17]}));
+    y_low8 <= 23'(dy7 * $signed({1'b0, magnification7[8:0]}));
+    y_middle8 <= 22'(dy7 * $signed({1'b0, magnification7[16:9]}));
+    y_high8 <= 22'(dy7 * $signed({1'b0, magnification7[24:17]}));
   end
 
   // sums with shift and rounding
   logic signed [40:0] x_sum9;
   logic signed [40:0] y_sum9;
   always_ff @(posedge gclk) begin
-    x_sum9 <= (41'($signed(x_part8[2])) <<< 17) + (41'($signed(x_part8[1])) <<< 9) + 41'($signed(x_part8[0]))
-              + (41'(shift_x) <<< 8) + 41'sd32768;
-    y_sum9 <= (41'($signed(y_part8[2])) <<< 17) + (41'($signed(y_part8[1])) <<< 9) + 41'($signed(y_part8[0]))
-              + (41'(shift_y) <<< 8) + 41'sd32768;
+    x_sum9 <= (41'(x_high8) <<< 17) + (41'(x_middle8) <<< 9) + 41'(x_low8) + (41'(shift_x) <<< 8) + 41'sd32768;
+    y_sum9 <= (41'(y_high8) <<< 17) + (41'(y_middle8) <<< 9) + 41'(y_low8) + (41'(shift_y) <<< 8) + 41'sd32768;
   end
 
   // source position
