@@ -44,7 +44,7 @@ module fba_warp_plan
 
   // committed groups
   output logic                group_valid,
-  output logic [199:0]        group,
+  output logic [171:0]        group,
   output logic                finished
 );
 
@@ -413,9 +413,11 @@ module fba_warp_plan
   logic [1:0][10:0] p1_crow1;
   logic [1:0][6:0]  p1_ccol0;
   logic [1:0][6:0]  p1_ccol1;
-  logic [1:0][7:0]  p1_cfx;
-  logic [1:0][7:0]  p1_cfy;
+  logic [1:0][1:0]  p1_chroma_top;
   logic [3:0][11:0] base_row;
+
+  // The chroma fraction of pixel 2k is bits 8 to 1 of the pixel's own, so from here on
+  // only bit 8 is carried and the rest is taken from the luma fraction.
   logic [3:0][7:0]  base_seq;
   logic [3:0][4:0]  base_slot;
 
@@ -449,8 +451,7 @@ module fba_warp_plan
       p1_crow1[k] <= 11'(clamp(17'($signed(p0_ys[2*k]) >>> 9) + 17'sd1, {1'b0, chroma_first}, {1'b0, chroma_last}));
       p1_ccol0[k] <= 7'(clamp(17'($signed(p0_xs[2*k]) >>> 9), {1'b0, pair_first}, {1'b0, pair_last}) - {1'b0, pair_first});
       p1_ccol1[k] <= 7'(clamp(17'($signed(p0_xs[2*k]) >>> 9) + 17'sd1, {1'b0, pair_first}, {1'b0, pair_last}) - {1'b0, pair_first});
-      p1_cfx[k] <= p0_xs[2*k][8:1];
-      p1_cfy[k] <= p0_ys[2*k][8:1];
+      p1_chroma_top[k] <= {p0_xs[2*k][8], p0_ys[2*k][8]};
     end
   end
 
@@ -486,7 +487,7 @@ module fba_warp_plan
   logic [1:0][1:0]      p2_chroma_row;
   logic [1:0][1:0][3:0] p2_chroma_column;
   logic [1:0][3:0]      p2_chroma_parity;
-  logic [1:0][15:0]     p2_chroma_fraction;
+  logic [1:0][1:0]      p2_chroma_top;
 
   // row slots and column words of every tap, a stage ahead of the per-bank lists
   flags_t               q_flags;
@@ -505,7 +506,7 @@ module fba_warp_plan
   logic [1:0][1:0]      q_pair_parity;
   logic [1:0][1:0][3:0] q_cword;
   logic [1:0][1:0][2:0] q_clane;
-  logic [1:0][15:0]     q_chroma_fraction;
+  logic [1:0][1:0]      q_chroma_top;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start)
@@ -561,7 +562,7 @@ module fba_warp_plan
         q_cword[k][t] <= 4'(col[6:1] / 6'd6);
         q_clane[k][t] <= 3'(col[6:1] % 6'd6);
       end
-      q_chroma_fraction[k] <= {p1_cfx[k], p1_cfy[k]};
+      q_chroma_top[k] <= p1_chroma_top[k];
     end
   end
 
@@ -699,7 +700,7 @@ module fba_warp_plan
     end
     for (int k = 0; k < 2; k++) begin
       p2_chroma_parity[k] <= {q_crow[k][0][0], q_crow[k][1][0], q_pair_parity[k][0], q_pair_parity[k][1]};
-      p2_chroma_fraction[k] <= q_chroma_fraction[k];
+      p2_chroma_top[k] <= q_chroma_top[k];
     end
   end
 
@@ -1014,7 +1015,7 @@ module fba_warp_plan
       group <= {luma_pass, chroma_pass, p2_flags.even_row, p2_flags.index, p2_flags.last_group, p2_flags.last_row, p2_flags.last_pair_row,
                 p2_flags.last_strip,
                 p2_luma_row, p2_luma_column, p2_luma_parity, p2_luma_fraction,
-                p2_chroma_row, p2_chroma_column, p2_chroma_parity, p2_chroma_fraction};
+                p2_chroma_row, p2_chroma_column, p2_chroma_parity, p2_chroma_top};
   end
 
 endmodule

@@ -13,7 +13,7 @@ module fba_warp_resample (
   input  logic [3:0][3:0]       capture_slot,
   input  logic [3:0][127:0]     rdata,
   input  logic                  group_valid,
-  input  logic [199:0]          group,
+  input  logic [171:0]          group,
   output logic                  out_luma_valid,
   output logic                  out_chroma_valid,
   output logic [4:0]            out_index,
@@ -41,7 +41,7 @@ module fba_warp_resample (
     logic [1:0][1:0]      chroma_row;
     logic [1:0][1:0][3:0] chroma_column;
     logic [1:0][3:0]      chroma_parity;
-    logic [1:0][15:0]     chroma_fraction;
+    logic [1:0][1:0]      chroma_top;
   } group_t;
 
   typedef struct packed {
@@ -156,6 +156,7 @@ module fba_warp_resample (
   end
 
   // eight bilinear units: four luma pixels, then Cb and Cr of two chroma positions
+  // The chroma fraction of position k is bits 8 to 1 of the fraction of luma pixel 2k.
   logic [7:0][7:0] across;
   logic [7:0][7:0] down;
 
@@ -166,8 +167,8 @@ module fba_warp_resample (
     end
     for (int k = 0; k < 2; k++)
       for (int c = 0; c < 2; c++) begin
-        across[4 + 2*k + c] = picked.chroma_fraction[k][15:8];
-        down[4 + 2*k + c] = picked.chroma_fraction[k][7:0];
+        across[4 + 2*k + c] = {picked.chroma_top[k][1], picked.luma_fraction[2*k][15:9]};
+        down[4 + 2*k + c] = {picked.chroma_top[k][0], picked.luma_fraction[2*k][7:1]};
       end
   end
 
