@@ -322,7 +322,6 @@ module fba_warp_plan
   logic signed [3:0][23:0] p0_even_ys;
   logic signed [3:0][23:0] p0_odd_xs;
   logic signed [3:0][23:0] p0_odd_ys;
-  logic [3:0]              p0_odd;
 
 
   logic gclk;
@@ -347,7 +346,6 @@ module fba_warp_plan
                   last_strip: group_strip == strips - 6'd1, even_row: !group_row[0],
                   index: group_index};
     p0_min <= previous_min;
-    p0_odd <= {4{group_index[0]}};
     for (int i = 0; i < 4; i++) begin
       logic signed [27:0] even_xs;
       logic signed [27:0] even_ys;
@@ -366,8 +364,8 @@ module fba_warp_plan
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      p0_xs[i] = p0_odd[i] ? p0_odd_xs[i] : p0_even_xs[i];
-      p0_ys[i] = p0_odd[i] ? p0_odd_ys[i] : p0_even_ys[i];
+      p0_xs[i] = p0_flags.index[0] ? p0_odd_xs[i] : p0_even_xs[i];
+      p0_ys[i] = p0_flags.index[0] ? p0_odd_ys[i] : p0_even_ys[i];
     end
   end
 
@@ -414,10 +412,12 @@ module fba_warp_plan
   logic [1:0][6:0]  p1_ccol0;
   logic [1:0][6:0]  p1_ccol1;
   logic [1:0][1:0]  p1_chroma_top;
-  logic [3:0][11:0] base_row;
+  logic [2:0][11:1] base_row;
+  logic [10:1]      base_odd_chroma_row;
 
   // The chroma fraction of pixel 2k is bits 8 to 1 of the pixel's own, so from here on
-  // only bit 8 is carried and the rest is taken from the luma fraction.
+  // only bit 8 is carried and the rest is taken from the luma fraction. Bit 0 of a ring's
+  // base row is the ring's parity, and the odd chroma ring never passes row 2047.
   logic [3:0][7:0]  base_seq;
   logic [3:0][4:0]  base_slot;
 
@@ -433,8 +433,13 @@ module fba_warp_plan
     p1_min <= p0_min;
     for (int r = 0; r < 4; r++) begin
       logic [11:0] first;
+      logic [11:0] row;
       first = r < 2 ? p0_info[97:86] : {1'b0, p0_info[73:63]};
-      base_row[r] <= first + 12'(first[0] ^ r[0]);
+      row = first + 12'(first[0] ^ r[0]);
+      if (r < 3)
+        base_row[r] <= row[11:1];
+      else
+        base_odd_chroma_row <= row[10:1];
       base_seq[r] <= p0_info[20 + 8*r +: 8];
       base_slot[r] <= p0_info[5*r +: 5];
     end
@@ -456,18 +461,27 @@ module fba_warp_plan
   end
 
   // ring references: the oldest row each ring may still be asked for
-  logic [3:0][11:0] ref_row;
+  // Bit 0 of a ring's row is the ring's parity and is not stored. Both rings of a plane
+  // share one target.
+  logic [3:0][11:1] ref_row;
   logic [3:0][4:0]  ref_slot;
   logic             ref_strip;
-  logic [3:0][11:0] ref_target;
+  logic [11:0]      ref_luma_target;
+  logic [10:0]      ref_chroma_target;
+  logic [3:0][11:0] ring_row;
+  logic [3:0][11:0] ring_target;
 
   // ring bases of the group's strip, registered at the stage before
   logic [3:0][11:0] use_row;
   logic [3:0][7:0]  use_seq;
   logic [3:0][4:0]  use_slot;
 
+  logic [3:0][11:0] base_ring_row;
+
+  assign base_ring_row = {1'b0, base_odd_chroma_row, 1'b1, base_row[2], 1'b0, base_row[1], 1'b1, base_row[0], 1'b0};
+
   for (genvar r = 0; r < 4; r++) begin : g_base
-    assign use_row[r] = p1_flags.strip_bit == ref_strip ? ref_row[r] : base_row[r];
+    assign use_row[r] = p1_flags.strip_bit == ref_strip ? ring_row[r] : base_ring_row[r];
     assign use_seq[r] = p1_flags.strip_bit == ref_strip ? ref_seq[r] : base_seq[r];
     assign use_slot[r] = p1_flags.strip_bit == ref_strip ? ref_slot[r] : base_slot[r];
   end
@@ -725,7 +739,7 @@ module fba_warp_plan
   logic  [3:0][11:0][7:0] held_addr;
   logic  [3:0][11:0][2:0] held_fresh;
   logic  [3:0][11:0][2:0] held_idle;
-  read_t [3:0][SLOTS-1:0] calendar;
+  read_t [3:0][SLOTS-2:0] calendar;
   logic  [3:0][2:0]       booked;
   logic  [3:0]            bank_ready;
   logic  [3:0]            bank_present;
@@ -830,6 +844,7 @@ module fba_warp_plan
   // Presence of the rows is registered a cycle ahead, for the group that will be here
   // next cycle. Rows only arrive, so a group found present stays present. A bank is
   // ready when every tap row of its row parity is written, chroma on even rows only.
+  // The tap rings of the group in this stage are the row bits of its parities.
   logic [3:0][1:0][7:0] p2_seq;
   logic [3:0][1:0]      p2_ring;
   logic [1:0][1:0][7:0] p2_cseq;
@@ -838,10 +853,13 @@ module fba_warp_plan
   always_ff @(posedge gclk) begin
     p2_seq <= q_seq;
     p2_cseq <= q_cseq;
+  end
+
+  always_comb begin
     for (int i = 0; i < 4; i++)
-      p2_ring[i] <= {q_row[i][1][0], q_row[i][0][0]};
+      p2_ring[i] = {p2_luma_parity[i][2], p2_luma_parity[i][3]};
     for (int k = 0; k < 2; k++)
-      p2_cring[k] <= {q_crow[k][1][0], q_crow[k][0][0]};
+      p2_cring[k] = {p2_chroma_parity[k][2], p2_chroma_parity[k][3]};
   end
 
   function automatic logic [3:0] rows_present(input logic [3:0][1:0][7:0] seq, input logic [3:0][1:0] ring,
@@ -893,7 +911,7 @@ module fba_warp_plan
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      booking[b] = calendar[b];
+      booking[b] = {read_t'('0), calendar[b]};
       if (go)
         for (int n = 0; n < 8; n++)
           if (book[b][n])
@@ -915,7 +933,7 @@ module fba_warp_plan
         total = go ? reach[b] : booked[b];
         booked[b] <= total == 3'd0 ? 3'd0 : total - 3'd1;
         read_valid[b] <= booking[b][0].valid;
-        calendar[b] <= {read_t'('0), booking[b][SLOTS-1:1]};
+        calendar[b] <= booking[b][SLOTS-1:1];
         for (int h = 0; h < 12; h++) begin
           held_fresh[b][h] <= held_fresh[b][h] == 3'd0 ? 3'd0 : held_fresh[b][h] - 3'd1;
           if (held_idle[b][h] != 3'd7)
@@ -964,33 +982,44 @@ module fba_warp_plan
   logic [105:0] p2_info;
   assign p2_info = strip_info[p2_flags.strip_bit];
 
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      ring_row[r] = {ref_row[r], r[0]};
+      ring_target[r] = r < 2 ? ref_luma_target : {1'b0, ref_chroma_target};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       ref_strip <= 1'b1;
       ref_row <= '0;
       ref_seq <= '0;
       ref_slot <= '0;
-      ref_target <= '0;
+      ref_luma_target <= '0;
+      ref_chroma_target <= '0;
     end else if (retire && p2_flags.first_group && p2_flags.first_row) begin
       ref_strip <= p2_flags.strip_bit;
+      ref_luma_target <= '0;
+      ref_chroma_target <= '0;
       for (int r = 0; r < 4; r++) begin
         logic [11:0] first;
+        logic [11:0] row;
         first = r < 2 ? p2_info[97:86] : {1'b0, p2_info[73:63]};
-        ref_row[r] <= first + 12'(first[0] ^ r[0]);
+        row = first + 12'(first[0] ^ r[0]);
+        ref_row[r] <= row[11:1];
         ref_seq[r] <= p2_info[20 + 8*r +: 8];
         ref_slot[r] <= p2_info[5*r +: 5];
-        ref_target[r] <= '0;
       end
     end else begin
       if (retire && p2_flags.first_group) begin
-        ref_target[0] <= clamp(target_luma, 12'd0, p2_info[85:74]);
-        ref_target[1] <= clamp(target_luma, 12'd0, p2_info[85:74]);
-        ref_target[2] <= clamp(target_chroma, 12'd0, {1'b0, p2_info[62:52]});
-        ref_target[3] <= clamp(target_chroma, 12'd0, {1'b0, p2_info[62:52]});
+        logic [11:0] chroma_target;
+        chroma_target = clamp(target_chroma, 12'd0, {1'b0, p2_info[62:52]});
+        ref_luma_target <= clamp(target_luma, 12'd0, p2_info[85:74]);
+        ref_chroma_target <= chroma_target[10:0];
       end
       for (int r = 0; r < 4; r++) begin
-        if (ref_row[r] + 12'd2 <= ref_target[r] && ref_seq[r] != done_seq[r]) begin
-          ref_row[r] <= ref_row[r] + 12'd2;
+        if (ring_row[r] + 12'd2 <= ring_target[r] && ref_seq[r] != done_seq[r]) begin
+          ref_row[r] <= ref_row[r] + 11'd1;
           ref_seq[r] <= ref_seq[r] + 8'd1;
           ref_slot[r] <= ref_slot[r] == 5'(r < 2 ? LUMA_SLOTS - 1 : CHROMA_SLOTS - 1) ? 5'd0 : ref_slot[r] + 5'd1;
         end
