@@ -79,7 +79,6 @@ module fba_warp_resample (
   group_t            delay3;
   group_t            delay4;
   group_t            picked;
-  logic [3:0][3:0]   picked_even_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -102,19 +101,16 @@ module fba_warp_resample (
     delay3 <= delay2;
     delay4 <= delay3;
     picked <= delay4;
-    picked_even_row <= {16{delay4.even_row}};
   end
 
   // words of the group's row parity
-  // The row parity steers 1,920 held bits, so we keep a copy of it for every entry of
-  // every bank.
   logic [3:0][3:0][11:0][9:0] luma_set;
   logic [3:0][3:0][5:0][19:0] chroma_set;
 
   always_comb begin
     for (int b = 0; b < 4; b++)
       for (int e = 0; e < 4; e++) begin
-        luma_set[b][e] = picked_even_row[b][e] ? held[b][e] : held[b][4 + e];
+        luma_set[b][e] = picked.even_row ? held[b][e] : held[b][4 + e];
         chroma_set[b][e] = held[b][8 + e];
       end
   end
@@ -156,21 +152,25 @@ module fba_warp_resample (
   end
 
   // eight bilinear units: four luma pixels, then Cb and Cr of two chroma positions
+  // Cb and Cr of a position share its weights, so there are six weights for eight units.
   // The chroma fraction of position k is bits 8 to 1 of the fraction of luma pixel 2k.
-  logic [7:0][7:0] across;
-  logic [7:0][7:0] down;
+  logic [5:0][7:0] across;
+  logic [5:0][7:0] down;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       across[i] = picked.luma_fraction[i][15:8];
       down[i] = picked.luma_fraction[i][7:0];
     end
-    for (int k = 0; k < 2; k++)
-      for (int c = 0; c < 2; c++) begin
-        across[4 + 2*k + c] = {picked.chroma_top[k][1], picked.luma_fraction[2*k][15:9]};
-        down[4 + 2*k + c] = {picked.chroma_top[k][0], picked.luma_fraction[2*k][7:1]};
-      end
+    for (int k = 0; k < 2; k++) begin
+      across[4 + k] = {picked.chroma_top[k][1], picked.luma_fraction[2*k][15:9]};
+      down[4 + k] = {picked.chroma_top[k][0], picked.luma_fraction[2*k][7:1]};
+    end
   end
+
+  function automatic int weight_of(input int unit);
+    return unit < 4 ? unit : 4 + (unit - 4) / 2;
+  endfunction
 
   // Radix-4 digits of a weight (0 to 256), each as {negative, twice, once}. The weights
   // are known a stage before their products, so their digits are registered there and
@@ -202,47 +202,77 @@ module fba_warp_resample (
     return sum;
   endfunction
 
-  tag_t [STAGES-1:0]    tag;
+  // Digits of a weight below 256 are stored without digit 4, which is +1 exactly when
+  // digit 3 is negative. The left weight (256 - across) also has the once and twice bits
+  // of digit 0 of its across weight, as the two are equal modulo 4.
+  function automatic logic [4:0][2:0] whole(input logic [3:0][2:0] low);
+    return {{2'b0, low[3][2]}, low};
+  endfunction
+
+  tag_t [STAGES-2:0]    tag;
   logic                 out_valid;
   logic                 out_even_row;
   logic                 out_luma_pass;
   logic                 out_chroma_pass;
   logic [7:0][3:0][9:0] tap1;
-  logic [7:0][4:0][2:0] left1;
-  logic [7:0][4:0][2:0] across1;
-  logic [7:0][7:0]      down1;
+  logic [5:0][3:0][2:0] across1;
+  logic [5:0][3:1][2:0] left1;
+  logic [5:0]           left_sign1;
+  logic [5:0]           left_top1;
+  logic [3:0][7:0]      down1;
+  logic [1:0]           down_top1;
   logic [7:0][17:0]     top2;
   logic [7:0][18:0]     rise2;
-  logic [7:0][4:0][2:0] down2;
+  logic [5:0][3:0][2:0] down2;
 
   always_ff @(posedge gclk) begin
     tag[0] <= '{picked.luma_pass, picked.chroma_pass, picked.even_row, picked.index, picked.last_group, picked.last_row, picked.last_pair_row};
-    for (int s = 1; s < STAGES; s++)
+    for (int s = 1; s < STAGES - 1; s++)
       tag[s] <= tag[s - 1];
   end
 
   // tap register with the digits of the horizontal weights
   always_ff @(posedge gclk) begin
     tap1 <= tap;
-    for (int u = 0; u < 8; u++) begin
-      left1[u] <= digits(9'd256 - {1'b0, across[u]});
-      across1[u] <= digits({1'b0, across[u]});
+    for (int w = 0; w < 6; w++) begin
+      logic [4:0][2:0] left;
+      logic [4:0][2:0] right;
+      left = digits(9'd256 - {1'b0, across[w]});
+      right = digits({1'b0, across[w]});
+      across1[w] <= right[3:0];
+      left1[w] <= left[3:1];
+      left_sign1[w] <= left[0][2];
+      left_top1[w] <= left[4][0];
     end
-    down1 <= down;
+    for (int i = 0; i < 4; i++)
+      down1[i] <= down[i];
+    for (int k = 0; k < 2; k++)
+      down_top1[k] <= picked.chroma_top[k][0];
   end
 
   // horizontal: the top row and the difference of the rows, each as one sum
   always_ff @(posedge gclk) begin
+    for (int w = 0; w < 6; w++) begin
+      logic [7:0]      weight;
+      logic [4:0][2:0] vertical;
+      weight = w < 4 ? down1[w] : {down_top1[w - 4], down1[2*(w - 4)][7:1]};
+      vertical = digits({1'b0, weight});
+      down2[w] <= vertical[3:0];
+    end
     for (int u = 0; u < 8; u++) begin
       logic signed [10:0] near;
       logic signed [10:0] far;
       logic [27:0]        top;
       logic [27:0]        rise;
-      down2[u] <= digits({1'b0, down1[u]});
+      logic [4:0][2:0]    left;
+      logic [4:0][2:0]    right;
+      right = whole(across1[weight_of(u)]);
+      left = {{2'b0, left_top1[weight_of(u)]}, left1[weight_of(u)],
+              {left_sign1[weight_of(u)], across1[weight_of(u)][0][1:0]}};
       near = $signed({1'b0, tap1[u][2]}) - $signed({1'b0, tap1[u][0]});
       far = $signed({1'b0, tap1[u][3]}) - $signed({1'b0, tap1[u][1]});
-      top = product(20'($signed({1'b0, tap1[u][0]})), left1[u]) + product(20'($signed({1'b0, tap1[u][1]})), across1[u]);
-      rise = product(20'(near), left1[u]) + product(20'(far), across1[u]);
+      top = product(20'($signed({1'b0, tap1[u][0]})), left) + product(20'($signed({1'b0, tap1[u][1]})), right);
+      rise = product(20'(near), left) + product(20'(far), right);
       top2[u] <= top[17:0];
       rise2[u] <= rise[18:0];
     end
@@ -259,7 +289,7 @@ module fba_warp_resample (
     out_last_pair_row <= tag[STAGES-2].last_pair_row;
     for (int u = 0; u < 8; u++) begin
       logic [27:0] sum;
-      sum = {2'b0, top2[u], 8'b0} + product(20'($signed(rise2[u])), down2[u]) + 28'd32768;
+      sum = {2'b0, top2[u], 8'b0} + product(20'($signed(rise2[u])), whole(down2[weight_of(u)])) + 28'd32768;
       if (u < 4)
         out_luma[u] <= sum[25:16];
       else
