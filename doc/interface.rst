@@ -221,7 +221,7 @@ Ports
      - 2
      - in
      - ``clk``
-     - write response ID
+     - write response ID, not used, because the master counts responses without their ID
    * - ``m_axi_bresp``
      - 2
      - in
@@ -263,7 +263,10 @@ Ports
      - 
      - scan chain outputs, stitched in the layout
 
-All ports are registered at the boundary. The budgets, counted from the mean clock
+Every output comes from a flop, with two exceptions. The AXI valid and ready
+outputs are their flops ANDed with ``rst_n``, and the fields that the block's use of
+AXI fixes are tied: ARSIZE, AWSIZE, ARBURST and AWBURST, ARLEN[7:4], AWLEN[7:2],
+address bits 4:0 and bits 15:10 of every write sample. The budgets, counted from the mean clock
 arrival at the port registers, are 1.0 ns for AHB-Lite inputs and 1.2 ns for its
 outputs, 400 ps for AXI inputs and 450 ps for AXI outputs, and 500 ps for ``irq``.
 

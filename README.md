@@ -127,3 +127,7 @@ The test command is `.ci/run`.
 
 Own checks that the sign-off command does not make are described in
 `doc/own_checks.rst`. Run records are in `runs/`.
+
+The integration notes for the SoC team (`doc/integration.rst`) give the pins,
+clock figures, port budgets, resets, scan chains, supply feed points and macros
+of the block, and what the kit-update ECO changes.
