@@ -325,7 +325,8 @@ Timing budget
 The period is 909 ps at SS, 0.63 V, 100 C. Setup uncertainty is 27 ps on
 ``clk`` and 75 ps on ``hclk``, hold uncertainty 8 ps, and a 5% derate applies
 to cells and nets early and late, 10% on the macros. Every port is registered
-at the boundary. AXI inputs have 400 ps and outputs 450 ps, AHB-Lite inputs
+at the boundary, except that the five AXI valid and ready outputs are their
+flops gated by ``rst_n`` and the fixed AXI fields are tied. AXI inputs have 400 ps and outputs 450 ps, AHB-Lite inputs
 1.0 ns and outputs 1.2 ns, and ``irq`` 500 ps, all counted from the mean clock
 arrival at the registers.
 

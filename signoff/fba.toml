@@ -71,7 +71,8 @@ from = ["u_ctrl.model_q", "u_ctrl.warp_pixels_q", "u_ctrl.warp_cycles_q", "u_ctr
 to = ["u_regs.word_q", "u_regs.warp_pixels", "u_regs.warp_cycles", "u_regs.valid_points", "u_regs.range_error", "u_regs.pyr_pixels", "u_regs.pyr_cycles", "u_regs.match_cycles", "u_regs.fit_reason", "u_regs.fit_failed", "u_regs.fit_cycles", "u_regs.axi_error"]
 reason = "the result is held while the result request is up and is recorded once the synchronized request arrives"
 
-# Ports that the specification gives no budget: resets and scan in their own domain's budget, every port in shift
+# The least that the SDC may give every port: a -min of 0 and a -max of at least 400 ps in and 450 ps out in func
+# mode (the AXI budgets; AHB-Lite and irq get more), and 3 ns in shift mode
 [[timing.port]]
 name = "*"
 modes = ["func"]
