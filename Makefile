@@ -28,7 +28,7 @@ PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_2012
   asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
 .PHONY: all synth floorplan place cts route final views stage-views eqcheck early check-floorplan report power-sources picture picture-final \
-  own-checks signoff ci clean
+  own-checks signoff ci clean kit
 all: place
 
 # Synthesis
@@ -105,6 +105,20 @@ stage-views:
 	cp $(RESULTS)/6_final.v $(VIEWS)/fba.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/fba.spef
 	cp constraints/fba_func.sdc $(VIEWS)/fba.sdc
+
+# Kit update: banned cells and the new wire capacitance, from the installed kit
+KIT := $(BUILD)/kit
+KIT_PLATFORM = $(FLOW_HOME)/platforms/asap7
+KIT_SCALE = M1-M4=1.10 M5-M7=1.06
+# The flow links LVT and RVT. SLVT is banned too, so that a later swap of flavour cannot bring a banned cell back.
+KIT_FLAVOURS = RVT LVT SLVT
+KIT_RULES = $(foreach corner,slow typical fast,$(corner)=$(KIT_PLATFORM)/rcx_patterns.rules)
+KIT_FILES = $(addprefix $(KIT)/,banned.txt setRC.tcl rcx_slow.rules rcx_typical.rules rcx_fast.rules)
+kit:
+	@$(STAMP) $(STAMPS)/kit --inputs eco/kit_update.py $(KIT_PLATFORM)/setRC.tcl $(KIT_PLATFORM)/rcx_patterns.rules \
+	  --outputs $(KIT_FILES) -- python3 $(ROOT)/eco/kit_update.py --platform $(KIT_PLATFORM) --out $(KIT) \
+	  --flavours $(KIT_FLAVOURS) --scale $(KIT_SCALE) --rules $(KIT_RULES)
+	@grep -v "^#" $(KIT)/banned.txt | awk '{print "kit: banned " $$1 " (next size " $$2 ")"}'
 
 # Checks of the placed layout
 eqcheck: place
