@@ -26,6 +26,11 @@ FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) FB
 FLOW_TOOL_INPUTS = $(ROOT)/tools/tools.mk $(ROOT)/tools/route_post.tcl
 PNR_SCRIPT = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
+# The kit update's ECO runs on the layout stages' pinned thread count, since its result follows it
+ECO_SCRIPT = $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS)
+ECO_TOOL_ENV =
+ECO_TOOL_INPUTS =
+
 # Pictures come from OpenROAD, because laypnr draws none
 PICTURE_EXE = openroad
 
