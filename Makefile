@@ -28,7 +28,7 @@ PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_2012
   asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
 .PHONY: all synth floorplan place cts route final views stage-views eqcheck early check-floorplan report power-sources picture picture-final \
-  own-checks signoff ci clean kit
+  own-checks signoff ci clean kit eco stage-eco
 all: place
 
 # Synthesis
@@ -119,6 +119,36 @@ kit:
 	  --outputs $(KIT_FILES) -- python3 $(ROOT)/eco/kit_update.py --platform $(KIT_PLATFORM) --out $(KIT) \
 	  --flavours $(KIT_FLAVOURS) --scale $(KIT_SCALE) --rules $(KIT_RULES)
 	@grep -v "^#" $(KIT)/banned.txt | awk '{print "kit: banned " $$1 " (next size " $$2 ")"}'
+
+# ECO of the kit update on the signed-off database
+# The start is the flow's final database unless ECO_START names another folder with 6_final.odb, .def and .sdc.
+# The stage copies it into its own folder first, so the start can be rebuilt while the ECO is judged.
+ECO := $(BUILD)/eco
+ECO_START ?= $(RESULTS)
+ECO_FILES = $(addprefix $(ECO)/6_final.,odb def v sdc gds) $(ECO)/6_final_slow.spef $(ECO)/6_final_fast.spef $(ECO)/changes.txt
+FLOW_PRINT = $(shell $(FLOW) -s print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
+ECO_ENV = ECO_START=$(ECO)/start ECO_DIR=$(ECO) KIT_DIR=$(KIT) PLATFORM_DIR=$(KIT_PLATFORM) \
+  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  FILL_CELLS="$(call FLOW_PRINT,FILL_CELLS)" MIN_ROUTING_LAYER=$(call FLOW_PRINT,MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(call FLOW_PRINT,MAX_ROUTING_LAYER) SETUP_MARGIN=$(call FLOW_PRINT,SETUP_SLACK_MARGIN) \
+  HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ECO_TOOL_ENV)
+# Hold is repaired to the margin of the routed stage's last repair (ps), which the signed-off database was closed to.
+# The flow's larger HOLD_SLACK_MARGIN of 10 ps added 1,544 hold buffers to the ECO.
+ECO_HOLD_MARGIN = 5
+
+eco: kit $(if $(filter $(RESULTS),$(ECO_START)),final)
+	@$(STAMP) $(STAMPS)/eco --inputs $(STAMPS)/kit eco/kit_update.tcl flow/config.mk $(FLOW_TOOL_INPUTS) $(ECO_TOOL_INPUTS) \
+	  $(addprefix $(ECO_START)/6_final.,odb def sdc) --outputs $(ECO_FILES) -- $(MAKE) --no-print-directory stage-eco
+	@grep "^eco: count" $(ECO)/eco.log
+
+stage-eco:
+	rm -rf $(ECO)
+	mkdir -p $(ECO)/start $(ECO)/logs
+	cp $(addprefix $(ECO_START)/6_final.,odb def sdc) $(ECO)/start/
+	env $(ECO_ENV) $(ECO_SCRIPT) $(ROOT)/eco/kit_update.tcl > $(ECO)/eco.log 2>&1 || { tail -30 $(ECO)/eco.log; exit 1; }
+	grep "^eco:" $(ECO)/eco.log
+	$(FLOW) do-gds RESULTS_DIR=$(ECO) OBJECTS_DIR=$(ECO)/objects LOG_DIR=$(ECO)/logs REPORTS_DIR=$(ECO)/reports \
+	  > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
 
 # Checks of the placed layout
 eqcheck: place
