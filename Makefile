@@ -201,8 +201,9 @@ CHECKS := $(BUILD)/checks
 OWN_CHECKS := clock_slow clock_fast vt_share scan xcheck_rtl xcheck_synth xcheck_final equiv_final
 .PHONY: $(addprefix check-,$(OWN_CHECKS))
 STA = sta
-clock-report = env LIB_FILES="$(1)" CORNER=$(2) NETLIST=$(RESULTS)/6_final.v SPEF=$(RESULTS)/6_final.spef \
-  SDC=$(ROOT)/constraints/fba_func.sdc $(STA) -no_init -exit $(ROOT)/scripts/clock_report.tcl
+clock-report = env LIB_FILES="$(1)" CORNER=$(2) NETLIST=$(or $(3),$(RESULTS)/6_final.v) \
+  SPEF=$(or $(4),$(RESULTS)/6_final.spef) SDC=$(ROOT)/constraints/fba_func.sdc $(STA) -no_init -exit \
+  $(ROOT)/scripts/clock_report.tcl
 
 # A check passes on exit 0 with a PASS line and no FAIL line in its log, so one that stops early fails
 define own-check
@@ -253,6 +254,42 @@ check-equiv_final:
 	$(call own-check,equiv_final,$(call equiv-final-run,$(EQUIV_NETLIST),$(CHECKS)/equiv_final) \
 	  && echo "PASS equiv: the final netlist is proved equal to the RTL" \
 	  || { echo "FAIL equiv: the final netlist is not proved equal to the RTL"; exit 1; })
+
+# Own checks of the kit update ECO, run like those of the final layout
+# The clock is measured on each corner's SPEF from the updated rules. ECO_BANNED_DEF lets the banned-cell check
+# read another layout, such as the signed-off start, on which it must fail.
+ECO_CHECKS := eco_banned eco_changes eco_clock_slow eco_clock_fast eco_vt_share eco_scan
+ECO_BANNED_DEF ?= $(ECO)/6_final.def
+.PHONY: eco-checks $(addprefix check-,$(ECO_CHECKS))
+eco-checks: eco
+	@rm -f $(foreach check,$(ECO_CHECKS),$(CHECKS)/$(check).log)
+	@$(MAKE) --no-print-directory -k $(addprefix check-,$(ECO_CHECKS)); status=$$?; \
+	  for check in $(ECO_CHECKS); do \
+	    echo "== $$check"; if [ -f $(CHECKS)/$$check.log ]; then \
+	      grep -E "^(clk|hclk|clock|  earliest|flavour|total|[LRS]+VT|scan: |[a-z_]+ +[0-9]+$$)|(^|: )(PASS|FAIL) " \
+	        $(CHECKS)/$$check.log; \
+	    else echo "FAIL $$check: no log"; status=1; fi; \
+	  done; exit $$status
+
+check-eco_banned:
+	$(call own-check,eco_banned,python3 $(ROOT)/eco/check_banned.py $(ECO_BANNED_DEF) --banned $(KIT)/banned.txt)
+
+check-eco_changes:
+	$(call own-check,eco_changes,python3 $(ROOT)/eco/check_changes.py $(ECO)/changes.txt)
+
+check-eco_clock_slow:
+	$(call own-check,eco_clock_slow,test -n "$(strip $(SLOW_LIBS))" || { echo "FAIL clock: no slow Liberty"; exit 1; }; \
+	  $(call clock-report,$(SLOW_LIBS),slow,$(ECO)/6_final.v,$(ECO)/6_final_slow.spef))
+
+check-eco_clock_fast:
+	$(call own-check,eco_clock_fast,test -n "$(strip $(FAST_LIBS))" || { echo "FAIL clock: no fast Liberty"; exit 1; }; \
+	  $(call clock-report,$(FAST_LIBS),fast,$(ECO)/6_final.v,$(ECO)/6_final_fast.spef))
+
+check-eco_vt_share:
+	$(call own-check,eco_vt_share,python3 $(ROOT)/scripts/vt_share.py $(ECO)/6_final.def)
+
+check-eco_scan:
+	$(call own-check,eco_scan,env THREADS=$(THREADS) $(ROOT)/tests/scan/run.sh $(ECO)/6_final.v $(CHECKS)/eco_scan)
 
 # Sign-off from this checkout: the whole run and the own checks, which run whatever the verdict was
 # The first whole run fitted in memory with four jobs. The run stands on a line of its own, without $(MAKE),
