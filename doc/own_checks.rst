@@ -76,6 +76,39 @@ target fails when the command reports ``SIGNOFF FAIL`` or ``SIGNOFF ERROR``
 ``SIGNOFF OPEN``, so the target then passes or fails with the own checks. The
 design is signed off only by ``SIGNOFF PASS`` with every own check passed.
 
+Checks of the kit update ECO
+----------------------------
+
+The kit's late release bans the smallest buffers, inverters and XOR2 and XNOR2
+cells and raises wire capacitance, and ``make eco`` closes both by an ECO on
+the signed-off database (``eco/kit_update.tcl``). ``make eco-checks`` runs the
+checks below on the ECO's results in ``build/eco``, in the same way as
+``own-checks``. The logs are ``build/checks/eco_*.log``.
+
+==================  ============================================  =============
+NAME                check and input                               time
+==================  ============================================  =============
+``eco_banned``      no instance of a cell in                      under 1 min
+                    ``build/kit/banned.txt`` in ``6_final.def``
+``eco_changes``     the change report ``changes.txt`` parses,     under 1 min
+                    its counts match its entries, and every
+                    banned instance was resized
+``eco_clock_slow``  clock report on ``6_final.v`` and             3 min
+                    ``6_final_slow.spef``
+``eco_clock_fast``  the same on ``6_final_fast.spef``             3 min
+``eco_vt_share``    threshold mix of ``6_final.def``              under 1 min
+``eco_scan``        chain trace and shift of ``6_final.v``        10 to 13 min
+==================  ============================================  =============
+
+The two SPEF files are extracted with the updated rules of each corner, so the
+clock limits of 350 and 80 ps are held at the new capacitance. The counts in
+``changes.txt`` (``cells_resized``, ``cells_added``, ``cells_removed``,
+``cells_moved``) are the figures that the sign-off ``frozen`` check reports,
+and the two should agree. ``tests/eco/refuses_banned.sh`` runs ``eco_banned``
+on the signed-off start (``ECO_BANNED_DEF``), on which it must fail, and
+``tests/eco/refuses_bad_changes.sh`` gives the report check two bad reports
+from ``tests/cases/eco_changes``.
+
 Clock insertion and skew
 ------------------------
 

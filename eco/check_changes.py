@@ -6,7 +6,7 @@ import sys
 
 FIELDS = {"resized": 5, "added": 5, "removed": 3, "count": 3}
 COUNTS = ("banned_before", "banned_after", "cells_resized", "resized_banned", "resized_repair", "cells_added",
-          "cells_removed", "cells_moved", "nets_rerouted")
+          "cells_removed", "cells_moved", "nets_touched")
 
 
 def main():

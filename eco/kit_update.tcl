@@ -268,6 +268,7 @@ set banned_resized [llength [lsearch -all -index 3 $resized banned]]
 set file [open $eco_dir/changes.txt w]
 puts $file "# Instances changed by the kit update ECO (fill, taps and decaps aside)"
 puts $file "# resized NAME OLD NEW CAUSE; added NAME MASTER INPUT_NETS OUTPUT_NETS; removed NAME MASTER"
+puts $file "# nets_touched counts the nets of new, moved and repinned cells, whose wires the ECO took off"
 foreach entry $resized {
   puts $file "resized [join $entry]"
 }
@@ -280,7 +281,7 @@ foreach entry $removed {
 set summary [list banned_before [llength $banned_before] banned_after [llength $banned_after] \
   cells_resized [llength $resized] resized_banned $banned_resized \
   resized_repair [expr {[llength $resized] - $banned_resized}] cells_added [llength $added] \
-  cells_removed [llength $removed] cells_moved $moved nets_rerouted [dict size $touched]]
+  cells_removed [llength $removed] cells_moved $moved nets_touched [dict size $touched]]
 foreach {key value} $summary {
   puts $file "count $key $value"
   puts "eco: count $key $value"
