@@ -138,7 +138,8 @@ ECO_HOLD_MARGIN = 5
 
 eco: kit $(if $(filter $(RESULTS),$(ECO_START)),final)
 	@$(STAMP) $(STAMPS)/eco --inputs $(STAMPS)/kit eco/kit_update.tcl flow/config.mk $(FLOW_TOOL_INPUTS) $(ECO_TOOL_INPUTS) \
-	  $(addprefix $(ECO_START)/6_final.,odb def sdc) --outputs $(ECO_FILES) -- $(MAKE) --no-print-directory stage-eco
+	  $(addprefix $(ECO_START)/6_final.,odb def sdc) --outputs $(ECO_FILES) \
+	  -- $(MAKE) --no-print-directory stage-eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	@grep "^eco: count" $(ECO)/eco.log
 
 stage-eco:
