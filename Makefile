@@ -28,7 +28,7 @@ PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_2012
   asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
 .PHONY: all synth floorplan place cts route final views stage-views equivalence early check-floorplan report power-sources picture picture-final picture-placement \
-  own-checks signoff ci clean
+  own-checks signoff ci clean kit eco stage-eco
 all: place
 
 # Synthesis
@@ -106,6 +106,51 @@ stage-views:
 	cp $(RESULTS)/6_final.spef $(VIEWS)/fba.spef
 	cp constraints/fba_func.sdc $(VIEWS)/fba.sdc
 
+# Kit update: banned cells and the new wire capacitance, from the installed kit
+KIT := $(BUILD)/kit
+KIT_PLATFORM = $(FLOW_HOME)/platforms/asap7
+KIT_SCALE = M1-M4=1.10 M5-M7=1.06
+# The flow links LVT and RVT. SLVT is banned too, so that a later swap of flavour cannot bring a banned cell back.
+KIT_FLAVOURS = RVT LVT SLVT
+KIT_RULES = $(foreach corner,slow typical fast,$(corner)=$(KIT_PLATFORM)/rcx_patterns.rules)
+KIT_FILES = $(addprefix $(KIT)/,banned.txt setRC.tcl rcx_slow.rules rcx_typical.rules rcx_fast.rules)
+kit:
+	@$(STAMP) $(STAMPS)/kit --inputs eco/kit_update.py $(KIT_PLATFORM)/setRC.tcl $(KIT_PLATFORM)/rcx_patterns.rules \
+	  --outputs $(KIT_FILES) -- python3 $(ROOT)/eco/kit_update.py --platform $(KIT_PLATFORM) --out $(KIT) \
+	  --flavours $(KIT_FLAVOURS) --scale $(KIT_SCALE) --rules $(KIT_RULES)
+	@grep -v "^#" $(KIT)/banned.txt | awk '{print "kit: banned " $$1 " (next size " $$2 ")"}'
+
+# ECO of the kit update on the signed-off database
+# The start is the flow's final database unless ECO_START names another folder with 6_final.odb, .def and .sdc.
+# The stage copies it into its own folder first, so the start can be rebuilt while the ECO is judged.
+ECO := $(BUILD)/eco
+ECO_START ?= $(RESULTS)
+ECO_FILES = $(addprefix $(ECO)/6_final.,odb def v sdc gds) $(ECO)/6_final_slow.spef $(ECO)/6_final_fast.spef $(ECO)/changes.txt
+FLOW_PRINT = $(shell $(FLOW) -s print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
+ECO_ENV = ECO_START=$(ECO)/start ECO_DIR=$(ECO) KIT_DIR=$(KIT) PLATFORM_DIR=$(KIT_PLATFORM) \
+  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  FILL_CELLS="$(call FLOW_PRINT,FILL_CELLS)" MIN_ROUTING_LAYER=$(call FLOW_PRINT,MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(call FLOW_PRINT,MAX_ROUTING_LAYER) SETUP_MARGIN=$(call FLOW_PRINT,SETUP_SLACK_MARGIN) \
+  HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(ECO_TOOL_ENV)
+# Hold is repaired to the margin of the routed stage's last repair (ps), which the signed-off database was closed to.
+# The flow's larger HOLD_SLACK_MARGIN of 10 ps added 1,544 hold buffers to the ECO.
+ECO_HOLD_MARGIN = 5
+
+eco: kit $(if $(filter $(RESULTS),$(ECO_START)),final)
+	@$(STAMP) $(STAMPS)/eco --inputs $(STAMPS)/kit eco/kit_update.tcl flow/config.mk $(FLOW_TOOL_INPUTS) $(ECO_TOOL_INPUTS) \
+	  $(addprefix $(ECO_START)/6_final.,odb def sdc) --outputs $(ECO_FILES) \
+	  -- $(MAKE) --no-print-directory stage-eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	@grep "^eco: count" $(ECO)/eco.log
+
+stage-eco:
+	rm -rf $(ECO)
+	mkdir -p $(ECO)/start $(ECO)/logs
+	cp $(addprefix $(ECO_START)/6_final.,odb def sdc) $(ECO)/start/
+	env $(ECO_ENV) $(ECO_SCRIPT) $(ROOT)/eco/kit_update.tcl > $(ECO)/eco.log 2>&1 || { tail -30 $(ECO)/eco.log; exit 1; }
+	grep "^eco:" $(ECO)/eco.log
+	$(FLOW) do-gds RESULTS_DIR=$(ECO) OBJECTS_DIR=$(ECO)/objects LOG_DIR=$(ECO)/logs REPORTS_DIR=$(ECO)/reports \
+	  > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
+
 # Checks of the placed layout
 equivalence: place
 	@$(STAMP) $(STAMPS)/equivalence --inputs $(STAMPS)/place $(EQUIV_INPUTS) -- $(MAKE) --no-print-directory stage-equivalence
@@ -167,8 +212,9 @@ CHECKS := $(BUILD)/checks
 OWN_CHECKS := clock_slow clock_fast vt_share scan xcheck_rtl xcheck_synth xcheck_final equiv_final
 .PHONY: $(addprefix check-,$(OWN_CHECKS))
 STA = sta
-clock-report = env LIB_FILES="$(1)" CORNER=$(2) NETLIST=$(RESULTS)/6_final.v SPEF=$(RESULTS)/6_final.spef \
-  SDC=$(ROOT)/constraints/fba_func.sdc $(STA) -no_init -exit $(ROOT)/scripts/clock_report.tcl
+clock-report = env LIB_FILES="$(1)" CORNER=$(2) NETLIST=$(or $(3),$(RESULTS)/6_final.v) \
+  SPEF=$(or $(4),$(RESULTS)/6_final.spef) SDC=$(ROOT)/constraints/fba_func.sdc $(STA) -no_init -exit \
+  $(ROOT)/scripts/clock_report.tcl
 
 # A check passes on exit 0 with a PASS line and no FAIL line in its log, so one that stops early fails
 define own-check
@@ -219,6 +265,42 @@ check-equiv_final:
 	$(call own-check,equiv_final,$(call equiv-final-run,$(EQUIV_NETLIST),$(CHECKS)/equiv_final) \
 	  && echo "PASS equiv: the final netlist is proved equal to the RTL" \
 	  || { echo "FAIL equiv: the final netlist is not proved equal to the RTL"; exit 1; })
+
+# Own checks of the kit update ECO, run like those of the final layout
+# The clock is measured on each corner's SPEF from the updated rules. ECO_BANNED_DEF lets the banned-cell check
+# read another layout, such as the signed-off start, on which it must fail.
+ECO_CHECKS := eco_banned eco_changes eco_clock_slow eco_clock_fast eco_vt_share eco_scan
+ECO_BANNED_DEF ?= $(ECO)/6_final.def
+.PHONY: eco-checks $(addprefix check-,$(ECO_CHECKS))
+eco-checks: eco
+	@rm -f $(foreach check,$(ECO_CHECKS),$(CHECKS)/$(check).log)
+	@$(MAKE) --no-print-directory -k $(addprefix check-,$(ECO_CHECKS)); status=$$?; \
+	  for check in $(ECO_CHECKS); do \
+	    echo "== $$check"; if [ -f $(CHECKS)/$$check.log ]; then \
+	      grep -E "^(clk|hclk|clock|  earliest|flavour|total|[LRS]+VT|scan: |[a-z_]+ +[0-9]+$$)|(^|: )(PASS|FAIL) " \
+	        $(CHECKS)/$$check.log; \
+	    else echo "FAIL $$check: no log"; status=1; fi; \
+	  done; exit $$status
+
+check-eco_banned:
+	$(call own-check,eco_banned,python3 $(ROOT)/eco/check_banned.py $(ECO_BANNED_DEF) --banned $(KIT)/banned.txt)
+
+check-eco_changes:
+	$(call own-check,eco_changes,python3 $(ROOT)/eco/check_changes.py $(ECO)/changes.txt)
+
+check-eco_clock_slow:
+	$(call own-check,eco_clock_slow,test -n "$(strip $(SLOW_LIBS))" || { echo "FAIL clock: no slow Liberty"; exit 1; }; \
+	  $(call clock-report,$(SLOW_LIBS),slow,$(ECO)/6_final.v,$(ECO)/6_final_slow.spef))
+
+check-eco_clock_fast:
+	$(call own-check,eco_clock_fast,test -n "$(strip $(FAST_LIBS))" || { echo "FAIL clock: no fast Liberty"; exit 1; }; \
+	  $(call clock-report,$(FAST_LIBS),fast,$(ECO)/6_final.v,$(ECO)/6_final_fast.spef))
+
+check-eco_vt_share:
+	$(call own-check,eco_vt_share,python3 $(ROOT)/scripts/vt_share.py $(ECO)/6_final.def)
+
+check-eco_scan:
+	$(call own-check,eco_scan,env THREADS=$(THREADS) $(ROOT)/tests/scan/run.sh $(ECO)/6_final.v $(CHECKS)/eco_scan)
 
 # Sign-off from this checkout: the whole run and the own checks, which run whatever the verdict was
 # The first whole run fitted in memory with four jobs. The run stands on a line of its own, without $(MAKE),
