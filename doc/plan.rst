@@ -309,11 +309,13 @@ platform's estimate is 51), large LVT buffers, double spacing on its upper
 levels and a skew bound. Every flop sits behind at most one clock gate, and
 every gated net is given to the builder so that gated and free branches are
 balanced. The eight macro clock pins are disconnected before the tree is built.
-Afterwards each one gets a leaf buffer of its own beside the macro, fed from the
-net that drives the nearest register leaf, so the macro is clocked like the
-registers around it and its pin and wire load no register leaf. Hung directly
-on the nearest leaf, the four warp tiles shared one leaf up to 103 um away and
-arrived 65 ps after the latest flop. The farthest sink, at the south-east
+Afterwards each one gets a buffer of its own beside the macro, so its pin and
+wire load no register leaf. The macros ask for 50 ps of hold on every input and
+give 218 ps of clock-to-output, so the buffer is fed about one tree stage ahead
+of the registers around it, from a tree net within 45 um that drives no
+register, and skew pays that hold instead of hold buffers. Hung directly on the
+nearest leaf, the four warp tiles shared one leaf up to 103 um away and arrived
+65 ps after the latest flop. The farthest sink, at the south-east
 corner, is about 310 um of wire from the pin. We aim at 320 ps of insertion and
 60 ps of skew at the slow corner, inside the limits of 350 and 80 ps, which
 leaves margin for the ECO's capacitance; port registers must lie within 30 ps
