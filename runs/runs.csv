@@ -17,3 +17,4 @@ run,record,cells,registers,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 15,first_full_pass.rst,149501,43494,signoff,17.8,0,8.9,,0,42129,0.59
 16,first_full_pass.rst,149501,43494,final,30.4,0,6.0,,0,40498,0.57
 17,first_full_pass.rst,149501,43494,signoff,35.2,0,8.1,,0,40498,0.57
+18,hold_buffers.rst,149501,43494,final,31.5,0,9.0,,0,40436,0.57
