@@ -7,20 +7,18 @@ module fba_pyr_div25 (
 );
 
   // 41943 / 2^20 is within 0.001 of 1/25 over 0..25,575, so the rounded product is exact.
-  // The multiplier is taken as 0xA4 x 256 - 0x29, three set bits in each part, so that the first step
-  // holds two 3-input sums.
-  logic [22:0] product_high;
-  logic [22:0] product_low;
+  // The multiplier is taken as 41 x 1023, so the first step holds one 3-input sum (0x29 has
+  // three set bits) and the second forms scaled x 1024 - scaled.
+  logic [20:0] scaled;
   logic [30:0] product;
 
   always_ff @(posedge clk) begin
     if (en) begin
-      product_high <= total * 8'hA4;
-      product_low  <= total * 8'h29;
+      scaled <= total * 6'd41;
     end
   end
 
-  assign product = {product_high, 8'd0} - {8'd0, product_low} + 31'h0008_0000;
+  assign product = {scaled, 10'd0} - {10'd0, scaled} + 31'h0008_0000;
 
   always_ff @(posedge clk) begin
     if (en) begin

@@ -122,8 +122,8 @@ Division by 25
 ~~~~~~~~~~~~~~
 
 The quotient is (sum x 41943 + 2^19) >> 20, in two pipeline steps. The first
-forms the products by 0xA4 and 0x29 (41943 = 0xA4 x 256 - 0x29), the second
-their difference. For every sum s from 0 to 25,575 it equals the
+forms the product by 41 and the second multiplies it by 1023 as a shifted
+difference (41943 = 41 x 1023). For every sum s from 0 to 25,575 it equals the
 rounded quotient. Write s / 25 = q + f, where f is a multiple of 1/25, so either
 f <= 12/25 or f >= 13/25. The multiplier differs from 2^20 / 25 by -0.04, so
 s x 41943 / 2^20 = s / 25 - e with 0 <= e < 25,575 x 0.04 / 2^20 < 0.001. After
