@@ -52,27 +52,6 @@ module fba_regs
   localparam int FIRST = 4;
   localparam int LAST  = 26;
 
-  // Writable bits of the configuration words FRAME to MODEL_TY
-  function automatic logic [31:0] word_mask(int index);
-    case (index)
-      4:       return 32'h1FFF_1FFF;
-      14:      return 32'h0000_FFE0;
-      15:      return 32'h0000_FFE0;
-      16:      return 32'h0000_FFE0;
-      17:      return 32'h03FF_03FF;
-      18:      return 32'h0F1F_FFFF;
-      19:      return 32'h0003_FFFF;
-      20:      return 32'h0000_FFFF;
-      21:      return 32'h000F_0FFF;
-      22:      return 32'h1FFF_1FFF;
-      23:      return 32'hFFFF_FFFF;
-      24:      return 32'hFFFF_FFFF;
-      25:      return 32'hFFFF_FFFF;
-      26:      return 32'hFFFF_FFFF;
-      default: return 32'hFFFF_FFE0;
-    endcase
-  endfunction
-
   // transfer phases
   typedef enum logic [2:0] {
     PH_IDLE,
@@ -211,12 +190,32 @@ module fba_regs
   end
 
   // configuration words
+  // Only the bits that a field names are stored, and the others read 0.
   logic        fit_failed;
   logic [7:0]  valid_points;
   logic        ctrl_write;
   logic [1:0]  job;
   logic        irq_enable;
-  logic [31:0] word_q [FIRST:LAST];
+  logic [12:0] width;
+  logic [12:0] height;
+  logic [31:5] base [5:13];
+  logic [15:5] stride [14:16];
+  logic [9:0]  grid_origin_x;
+  logic [9:0]  grid_origin_y;
+  logic [7:0]  grid_step_x;
+  logic [7:0]  grid_step_y;
+  logic [4:0]  grid_count_x;
+  logic [3:0]  grid_count_y;
+  logic [17:0] sad_threshold;
+  logic [15:0] texture_min;
+  logic [7:0]  min_points;
+  logic [3:0]  det_shift;
+  logic [3:0]  norm;
+  logic [12:0] center_x;
+  logic [12:0] center_y;
+  logic [31:0] model [23:26];
+  logic [31:0] word [FIRST:LAST];
+  logic [31:0] written [FIRST:LAST];
   logic        model_take;
   logic        result_taken;
   logic        word_write;
@@ -263,15 +262,116 @@ module fba_regs
     end
   end
 
+  // words as they read
+  always_comb begin
+    word[4] = {3'd0, height, 3'd0, width};
+    for (int index = 5; index <= 13; index++) begin
+      word[index] = {base[index], 5'd0};
+    end
+    for (int index = 14; index <= 16; index++) begin
+      word[index] = {16'd0, stride[index], 5'd0};
+    end
+    word[17] = {6'd0, grid_origin_y, 6'd0, grid_origin_x};
+    word[18] = {4'd0, grid_count_y, 3'd0, grid_count_x, grid_step_y, grid_step_x};
+    word[19] = {14'd0, sad_threshold};
+    word[20] = {16'd0, texture_min};
+    word[21] = {12'd0, norm, 4'd0, det_shift, min_points};
+    word[22] = {3'd0, center_y, 3'd0, center_x};
+    for (int index = int'(A_MODEL_S); index <= LAST; index++) begin
+      word[index] = model[index];
+    end
+  end
+
+  // words after a write of the strobed byte lanes
+  always_comb begin
+    for (int index = FIRST; index <= LAST; index++) begin
+      written[index] = (word[index] & ~byte_mask) | (ahb_hwdata & byte_mask);
+    end
+  end
+
+  always_ff @(posedge word_gclk) begin
+    if (!hresetn) begin
+      width         <= '0;
+      height        <= '0;
+      grid_origin_x <= '0;
+      grid_origin_y <= '0;
+      grid_step_x   <= '0;
+      grid_step_y   <= '0;
+      grid_count_x  <= '0;
+      grid_count_y  <= '0;
+      sad_threshold <= '0;
+      texture_min   <= '0;
+      min_points    <= '0;
+      det_shift     <= '0;
+      norm          <= '0;
+      center_x      <= '0;
+      center_y      <= '0;
+    end else if (word_write) begin
+      case (data_index)
+        10'd4: begin
+          width  <= written[4][12:0];
+          height <= written[4][28:16];
+        end
+        10'd17: begin
+          grid_origin_x <= written[17][9:0];
+          grid_origin_y <= written[17][25:16];
+        end
+        10'd18: begin
+          grid_step_x  <= written[18][7:0];
+          grid_step_y  <= written[18][15:8];
+          grid_count_x <= written[18][20:16];
+          grid_count_y <= written[18][27:24];
+        end
+        10'd19: begin
+          sad_threshold <= written[19][17:0];
+        end
+        10'd20: begin
+          texture_min <= written[20][15:0];
+        end
+        10'd21: begin
+          min_points <= written[21][7:0];
+          det_shift  <= written[21][11:8];
+          norm       <= written[21][19:16];
+        end
+        10'd22: begin
+          center_x <= written[22][12:0];
+          center_y <= written[22][28:16];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge word_gclk) begin
+    for (int index = 5; index <= 13; index++) begin
+      if (!hresetn) begin
+        base[index] <= '0;
+      end else if (word_write && data_index == 10'(index)) begin
+        base[index] <= written[index][31:5];
+      end
+    end
+  end
+
+  always_ff @(posedge word_gclk) begin
+    for (int index = 14; index <= 16; index++) begin
+      if (!hresetn) begin
+        stride[index] <= '0;
+      end else if (word_write && data_index == 10'(index)) begin
+        stride[index] <= written[index][15:5];
+      end
+    end
+  end
+
   // A result's model wins over a bus write to MODEL_* in the same cycle
   always_ff @(posedge word_gclk) begin
-    for (int index = FIRST; index <= LAST; index++) begin
+    for (int index = int'(A_MODEL_S); index <= LAST; index++) begin
       if (!hresetn) begin
-        word_q[index] <= '0;
-      end else if (model_take && index >= int'(A_MODEL_S)) begin
-        word_q[index] <= result.model[32 * (int'(A_MODEL_TY) - index) +: 32];
+        model[index] <= '0;
+      end else if (model_take) begin
+        model[index] <= result.model[32 * (int'(A_MODEL_TY) - index) +: 32];
       end else if (word_write && data_index == 10'(index)) begin
-        word_q[index] <= ((word_q[index] & ~byte_mask) | (ahb_hwdata & byte_mask)) & word_mask(index);
+        model[index] <= written[index];
       end
     end
   end
@@ -281,37 +381,37 @@ module fba_regs
     cfg               = '0;
     cfg.job           = job;
     cfg.irq_enable    = irq_enable;
-    cfg.width         = word_q[4][12:0];
-    cfg.height        = word_q[4][28:16];
-    cfg.ref_y_base    = word_q[5];
-    cfg.ref_l1_base   = word_q[6];
-    cfg.ref_l2_base   = word_q[7];
-    cfg.cap_y_base    = word_q[8];
-    cfg.cap_c_base    = word_q[9];
-    cfg.cap_l1_base   = word_q[10];
-    cfg.cap_l2_base   = word_q[11];
-    cfg.out_y_base    = word_q[12];
-    cfg.out_c_base    = word_q[13];
-    cfg.stride_y      = word_q[14][15:0];
-    cfg.stride_l1     = word_q[15][15:0];
-    cfg.stride_l2     = word_q[16][15:0];
-    cfg.grid_origin_x = word_q[17][9:0];
-    cfg.grid_origin_y = word_q[17][25:16];
-    cfg.grid_step_x   = word_q[18][7:0];
-    cfg.grid_step_y   = word_q[18][15:8];
-    cfg.grid_count_x  = word_q[18][20:16];
-    cfg.grid_count_y  = word_q[18][27:24];
-    cfg.sad_threshold = word_q[19][17:0];
-    cfg.texture_min   = word_q[20][15:0];
-    cfg.min_points    = word_q[21][7:0];
-    cfg.det_shift     = word_q[21][11:8];
-    cfg.norm          = word_q[21][19:16];
-    cfg.center_x      = word_q[22][12:0];
-    cfg.center_y      = word_q[22][28:16];
-    cfg.model_s       = word_q[23];
-    cfg.model_k       = word_q[24];
-    cfg.model_tx      = word_q[25];
-    cfg.model_ty      = word_q[26];
+    cfg.width         = width;
+    cfg.height        = height;
+    cfg.ref_y_base    = word[5];
+    cfg.ref_l1_base   = word[6];
+    cfg.ref_l2_base   = word[7];
+    cfg.cap_y_base    = word[8];
+    cfg.cap_c_base    = word[9];
+    cfg.cap_l1_base   = word[10];
+    cfg.cap_l2_base   = word[11];
+    cfg.out_y_base    = word[12];
+    cfg.out_c_base    = word[13];
+    cfg.stride_y      = word[14][15:0];
+    cfg.stride_l1     = word[15][15:0];
+    cfg.stride_l2     = word[16][15:0];
+    cfg.grid_origin_x = grid_origin_x;
+    cfg.grid_origin_y = grid_origin_y;
+    cfg.grid_step_x   = grid_step_x;
+    cfg.grid_step_y   = grid_step_y;
+    cfg.grid_count_x  = grid_count_x;
+    cfg.grid_count_y  = grid_count_y;
+    cfg.sad_threshold = sad_threshold;
+    cfg.texture_min   = texture_min;
+    cfg.min_points    = min_points;
+    cfg.det_shift     = det_shift;
+    cfg.norm          = norm;
+    cfg.center_x      = center_x;
+    cfg.center_y      = center_y;
+    cfg.model_s       = model[23];
+    cfg.model_k       = model[24];
+    cfg.model_tx      = model[25];
+    cfg.model_ty      = model[26];
   end
 
   // job status
@@ -385,7 +485,7 @@ module fba_regs
     if (data_index >= 10'(FIRST) && data_index <= 10'(LAST)) begin
       for (int index = FIRST; index <= LAST; index++) begin
         if (data_index == 10'(index)) begin
-          read_word = word_q[index];
+          read_word = word[index];
         end
       end
     end else begin

@@ -61,14 +61,14 @@ reason = "four-phase start and result handshakes, busy and interrupt levels, and
 # Words held stable under a synchronized request
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.irq_enable", "u_regs.job", "u_regs.word_q"]
+from = ["u_regs.irq_enable", "u_regs.job", "u_regs.width", "u_regs.height", "u_regs.base", "u_regs.stride", "u_regs.grid_origin_x", "u_regs.grid_origin_y", "u_regs.grid_step_x", "u_regs.grid_step_y", "u_regs.grid_count_x", "u_regs.grid_count_y", "u_regs.sad_threshold", "u_regs.texture_min", "u_regs.min_points", "u_regs.det_shift", "u_regs.norm", "u_regs.center_x", "u_regs.center_y", "u_regs.model"]
 to = ["u_cdc.cfg_shadow"]
 reason = "the configuration is held while the start request is up and is taken into the shadow once the synchronized request arrives"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl.model_q", "u_ctrl.warp_pixels_q", "u_ctrl.warp_cycles_q", "u_ctrl.valid_points_q", "u_ctrl.range_error_q", "u_ctrl.pyr_pixels_q", "u_ctrl.pyr_cycles_q", "u_ctrl.match_cycles_q", "u_ctrl.fit_reason_q", "u_ctrl.fit_failed_q", "u_ctrl.fit_cycles_q", "u_ctrl.axi_error_q"]
-to = ["u_regs.word_q", "u_regs.warp_pixels", "u_regs.warp_cycles", "u_regs.valid_points", "u_regs.range_error", "u_regs.pyr_pixels", "u_regs.pyr_cycles", "u_regs.match_cycles", "u_regs.fit_reason", "u_regs.fit_failed", "u_regs.fit_cycles", "u_regs.axi_error"]
+to = ["u_regs.model", "u_regs.warp_pixels", "u_regs.warp_cycles", "u_regs.valid_points", "u_regs.range_error", "u_regs.pyr_pixels", "u_regs.pyr_cycles", "u_regs.match_cycles", "u_regs.fit_reason", "u_regs.fit_failed", "u_regs.fit_cycles", "u_regs.axi_error"]
 reason = "the result is held while the result request is up and is recorded once the synchronized request arrives"
 
 # Ports that the specification gives no budget: resets and scan in their own domain's budget, every port in shift
