@@ -256,9 +256,45 @@ module fba_cdc
   end
 
   // shadow configuration
-  // The low address and stride bits are zero by definition and are not copied.
-  logic     cfg_gclk;
-  fba_cfg_t cfg_shadow;
+  // The low address and stride bits are zero by definition, so the shadow leaves them out.
+  typedef struct packed {
+    logic [1:0]   job;
+    logic         irq_enable;
+    logic [12:0]  width;
+    logic [12:0]  height;
+    logic [31:5]  ref_y_base;
+    logic [31:5]  ref_l1_base;
+    logic [31:5]  ref_l2_base;
+    logic [31:5]  cap_y_base;
+    logic [31:5]  cap_c_base;
+    logic [31:5]  cap_l1_base;
+    logic [31:5]  cap_l2_base;
+    logic [31:5]  out_y_base;
+    logic [31:5]  out_c_base;
+    logic [15:5]  stride_y;
+    logic [15:5]  stride_l1;
+    logic [15:5]  stride_l2;
+    logic [9:0]   grid_origin_x;
+    logic [9:0]   grid_origin_y;
+    logic [7:0]   grid_step_x;
+    logic [7:0]   grid_step_y;
+    logic [4:0]   grid_count_x;
+    logic [3:0]   grid_count_y;
+    logic [17:0]  sad_threshold;
+    logic [15:0]  texture_min;
+    logic [7:0]   min_points;
+    logic [3:0]   det_shift;
+    logic [12:0]  center_x;
+    logic [12:0]  center_y;
+    logic [3:0]   norm;
+    logic [31:0]  model_s;
+    logic [31:0]  model_k;
+    logic [31:0]  model_tx;
+    logic [31:0]  model_ty;
+  } shadow_t;
+
+  logic    cfg_gclk;
+  shadow_t cfg_shadow;
 
   fba_cg u_cfg_gate (
     .clk     (clk),
@@ -269,23 +305,75 @@ module fba_cdc
   );
 
   always_ff @(posedge cfg_gclk) begin
-    cfg_shadow <= cfg_hclk;
+    cfg_shadow.job           <= cfg_hclk.job;
+    cfg_shadow.irq_enable    <= cfg_hclk.irq_enable;
+    cfg_shadow.width         <= cfg_hclk.width;
+    cfg_shadow.height        <= cfg_hclk.height;
+    cfg_shadow.ref_y_base    <= cfg_hclk.ref_y_base[31:5];
+    cfg_shadow.ref_l1_base   <= cfg_hclk.ref_l1_base[31:5];
+    cfg_shadow.ref_l2_base   <= cfg_hclk.ref_l2_base[31:5];
+    cfg_shadow.cap_y_base    <= cfg_hclk.cap_y_base[31:5];
+    cfg_shadow.cap_c_base    <= cfg_hclk.cap_c_base[31:5];
+    cfg_shadow.cap_l1_base   <= cfg_hclk.cap_l1_base[31:5];
+    cfg_shadow.cap_l2_base   <= cfg_hclk.cap_l2_base[31:5];
+    cfg_shadow.out_y_base    <= cfg_hclk.out_y_base[31:5];
+    cfg_shadow.out_c_base    <= cfg_hclk.out_c_base[31:5];
+    cfg_shadow.stride_y      <= cfg_hclk.stride_y[15:5];
+    cfg_shadow.stride_l1     <= cfg_hclk.stride_l1[15:5];
+    cfg_shadow.stride_l2     <= cfg_hclk.stride_l2[15:5];
+    cfg_shadow.grid_origin_x <= cfg_hclk.grid_origin_x;
+    cfg_shadow.grid_origin_y <= cfg_hclk.grid_origin_y;
+    cfg_shadow.grid_step_x   <= cfg_hclk.grid_step_x;
+    cfg_shadow.grid_step_y   <= cfg_hclk.grid_step_y;
+    cfg_shadow.grid_count_x  <= cfg_hclk.grid_count_x;
+    cfg_shadow.grid_count_y  <= cfg_hclk.grid_count_y;
+    cfg_shadow.sad_threshold <= cfg_hclk.sad_threshold;
+    cfg_shadow.texture_min   <= cfg_hclk.texture_min;
+    cfg_shadow.min_points    <= cfg_hclk.min_points;
+    cfg_shadow.det_shift     <= cfg_hclk.det_shift;
+    cfg_shadow.center_x      <= cfg_hclk.center_x;
+    cfg_shadow.center_y      <= cfg_hclk.center_y;
+    cfg_shadow.norm          <= cfg_hclk.norm;
+    cfg_shadow.model_s       <= cfg_hclk.model_s;
+    cfg_shadow.model_k       <= cfg_hclk.model_k;
+    cfg_shadow.model_tx      <= cfg_hclk.model_tx;
+    cfg_shadow.model_ty      <= cfg_hclk.model_ty;
   end
 
   always_comb begin
-    cfg                   = cfg_shadow;
-    cfg.ref_y_base[4:0]   = 5'd0;
-    cfg.ref_l1_base[4:0]  = 5'd0;
-    cfg.ref_l2_base[4:0]  = 5'd0;
-    cfg.cap_y_base[4:0]   = 5'd0;
-    cfg.cap_c_base[4:0]   = 5'd0;
-    cfg.cap_l1_base[4:0]  = 5'd0;
-    cfg.cap_l2_base[4:0]  = 5'd0;
-    cfg.out_y_base[4:0]   = 5'd0;
-    cfg.out_c_base[4:0]   = 5'd0;
-    cfg.stride_y[4:0]     = 5'd0;
-    cfg.stride_l1[4:0]    = 5'd0;
-    cfg.stride_l2[4:0]    = 5'd0;
+    cfg.job           = cfg_shadow.job;
+    cfg.irq_enable    = cfg_shadow.irq_enable;
+    cfg.width         = cfg_shadow.width;
+    cfg.height        = cfg_shadow.height;
+    cfg.ref_y_base    = {cfg_shadow.ref_y_base, 5'd0};
+    cfg.ref_l1_base   = {cfg_shadow.ref_l1_base, 5'd0};
+    cfg.ref_l2_base   = {cfg_shadow.ref_l2_base, 5'd0};
+    cfg.cap_y_base    = {cfg_shadow.cap_y_base, 5'd0};
+    cfg.cap_c_base    = {cfg_shadow.cap_c_base, 5'd0};
+    cfg.cap_l1_base   = {cfg_shadow.cap_l1_base, 5'd0};
+    cfg.cap_l2_base   = {cfg_shadow.cap_l2_base, 5'd0};
+    cfg.out_y_base    = {cfg_shadow.out_y_base, 5'd0};
+    cfg.out_c_base    = {cfg_shadow.out_c_base, 5'd0};
+    cfg.stride_y      = {cfg_shadow.stride_y, 5'd0};
+    cfg.stride_l1     = {cfg_shadow.stride_l1, 5'd0};
+    cfg.stride_l2     = {cfg_shadow.stride_l2, 5'd0};
+    cfg.grid_origin_x = cfg_shadow.grid_origin_x;
+    cfg.grid_origin_y = cfg_shadow.grid_origin_y;
+    cfg.grid_step_x   = cfg_shadow.grid_step_x;
+    cfg.grid_step_y   = cfg_shadow.grid_step_y;
+    cfg.grid_count_x  = cfg_shadow.grid_count_x;
+    cfg.grid_count_y  = cfg_shadow.grid_count_y;
+    cfg.sad_threshold = cfg_shadow.sad_threshold;
+    cfg.texture_min   = cfg_shadow.texture_min;
+    cfg.min_points    = cfg_shadow.min_points;
+    cfg.det_shift     = cfg_shadow.det_shift;
+    cfg.center_x      = cfg_shadow.center_x;
+    cfg.center_y      = cfg_shadow.center_y;
+    cfg.norm          = cfg_shadow.norm;
+    cfg.model_s       = cfg_shadow.model_s;
+    cfg.model_k       = cfg_shadow.model_k;
+    cfg.model_tx      = cfg_shadow.model_tx;
+    cfg.model_ty      = cfg_shadow.model_ty;
   end
 
 endmodule

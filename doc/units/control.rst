@@ -288,7 +288,7 @@ so every crossing returns to idle when either domain is in reset.
      - synchronizer, four-phase acknowledge
      - ``u_cdc.result_ack_hclk`` (hclk)
      - ``u_cdc.u_result_ack_sync`` (clk)
-   * - ``cfg_hclk`` (554)
+   * - ``cfg_hclk`` (494)
      - qualified by ``start_req`` through ``u_start_req_sync``
      - ``u_regs`` configuration flops (hclk)
      - ``u_cdc.cfg_shadow`` behind ``u_cdc.u_cfg_gate`` (clk)
@@ -297,8 +297,10 @@ so every crossing returns to idle when either domain is in reset.
      - ``u_ctrl`` result and ``model_q`` flops (clk)
      - ``u_regs`` status, figure and MODEL flops (hclk)
 
-That is ten synchronizers of one bit, two reset synchronizers, and two buses of 554
-and 333 bits.
+That is ten synchronizers of one bit, two reset synchronizers, and two buses of 494
+and 333 bits. The configuration bus is 554 bits wide, but bits 4:0 of the nine
+base addresses and three strides are 0 by definition. The register file stores only
+the bits that a field names, and the shadow leaves those 60 bits out too.
 
 START. ``start_req`` rises one ``hclk`` cycle after the CTRL write, and the stalled
 bus keeps the configuration registers still until the write ends. The core's side
@@ -375,7 +377,7 @@ Synthesis of each unit alone at the slow corner, with LVT cells, a 909 ps ``clk`
 
 The total is more than twice the plan's 3,000. The kit's flops give only an inverted
 output, and the netlists hold about one inverter per flop. The two buses also need
-their registers on both sides, 554 shadow bits and 205 bits of recorded result and
+their registers on both sides, 494 shadow bits and 205 bits of recorded result and
 status. Of the crossing
 unit's cells, 393 are buffers at its ports that the block-level netlist will not
 have. The longest ``clk`` paths are the 27-bit sum of the range check and the 32-bit
