@@ -44,7 +44,7 @@ module fba_pyr
     logic [12:0] start;
     logic [6:0]  quads;
     logic [6:0]  low;
-    logic [6:0]  high;
+    logic [6:1]  high;
     logic [10:0] x_end;
     logic        left;
     logic        right;
@@ -80,8 +80,14 @@ module fba_pyr
     strip.quads = columns[8:2];
     strip.x_end = strip.right ? width[12:2] : first_column[12:2] + 11'd62;
     strip.low = 7'(first_x - {1'b0, first_column[12:2]});
-    strip.high = strip.right ? strip.quads : 7'd62;
+    strip.high = strip.right ? strip.quads[6:1] : 6'd31;
     return strip;
+  endfunction
+
+  // Bit 0 of the high limit is bit 0 of quads, because the last strip ends at its quads and every other
+  // strip has 64 quads and ends at 62.
+  function automatic logic [6:0] high_of(input strip_t strip);
+    return {strip.high, strip.quads[0]};
   endfunction
 
   // Interior strips step by 240 columns; the last one is moved left so that it still fetches 244 to 256.
@@ -132,6 +138,9 @@ module fba_pyr
   logic [1:0]  setup_count;
   logic [4:0]  flush_count;
   logic        use_ref;
+  logic [31:5] luma_beat;
+  logic [31:5] l1_beat;
+  logic [31:5] l2_beat;
   logic [31:0] luma_base;
   logic [31:0] l1_base;
   logic [31:0] l2_base;
@@ -142,6 +151,7 @@ module fba_pyr
 
   logic [12:0] right_from;
   logic [12:0] last_from;
+  logic [12:4] last_start_upper;
   logic [12:0] last_start;
 
   assign width = cfg.width;
@@ -151,15 +161,21 @@ module fba_pyr
   always_ff @(posedge clk) begin
     right_from <= (width > 13'd256) ? width - 13'd256 : 13'd0;
     last_from <= (width > 13'd496) ? width - 13'd496 : 13'd0;
-    last_start <= (width - 13'd241) & 13'h1FF0;
+    last_start_upper <= 9'((width - 13'd241) >> 4);
   end
 
-  // plane bases of the job, settled before the first setup cycle ends
+  assign last_start = {last_start_upper, 4'd0};
+
+  // plane bases of the job, settled before the first setup cycle ends, and 32-byte aligned
   always_ff @(posedge clk) begin
-    luma_base <= use_ref ? cfg.ref_y_base : cfg.cap_y_base;
-    l1_base <= use_ref ? cfg.ref_l1_base : cfg.cap_l1_base;
-    l2_base <= use_ref ? cfg.ref_l2_base : cfg.cap_l2_base;
+    luma_beat <= use_ref ? cfg.ref_y_base[31:5] : cfg.cap_y_base[31:5];
+    l1_beat <= use_ref ? cfg.ref_l1_base[31:5] : cfg.cap_l1_base[31:5];
+    l2_beat <= use_ref ? cfg.ref_l2_base[31:5] : cfg.cap_l2_base[31:5];
   end
+
+  assign luma_base = {luma_beat, 5'd0};
+  assign l1_base = {l1_beat, 5'd0};
+  assign l2_base = {l2_beat, 5'd0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -318,8 +334,8 @@ module fba_pyr
       step_flags.last = ({1'b0, quad} == strip.quads - 7'd1);
       step_flags.left = strip.left;
       step_flags.right = strip.right;
-      step_flags.kept = ({1'b0, quad} >= strip.low) & ({1'b0, quad} < strip.high);
-      step_flags.kept_last = ({1'b0, quad} == strip.high - 7'd1);
+      step_flags.kept = ({1'b0, quad} >= strip.low) & ({1'b0, quad} < high_of(strip));
+      step_flags.kept_last = ({1'b0, quad} == high_of(strip) - 7'd1);
       step_flags.quad = quad;
       step_flags.lane = group_step;
     end
@@ -348,8 +364,8 @@ module fba_pyr
   logic [12:0] fetch_next_start;
   logic [12:0] fetch_row;
   logic [31:0] fetch_row_addr;
-  logic [16:0] fetch_strip_low;
-  logic [31:0] fetch_strip_addr;
+  logic [16:1] fetch_strip_low;
+  logic [31:1] fetch_strip_addr;
   logic [31:0] fetch_next_row_addr;
   logic [16:0] fetch_low_sum;
   logic [1:0]  fetch_wait;
@@ -360,7 +376,7 @@ module fba_pyr
   logic [4:0]  burst;
   logic        burst_whole;
   logic        room;
-  logic [31:0] fetch_split_addr;
+  logic [31:12] fetch_split_page;
   logic [4:0]  fetch_split_left;
   logic        fetch_row_end;
   logic        fetch_row_last;
@@ -386,7 +402,7 @@ module fba_pyr
     burst <= burst_limit;
     burst_whole <= (burst_limit == fetch_left);
     room <= ({1'b0, outstanding} + {5'd0, burst} <= 10'd256);
-    fetch_split_addr <= {fetch_addr[31:12] + 20'd1, 12'd0};
+    fetch_split_page <= fetch_addr[31:12] + 20'd1;
     fetch_split_left <= fetch_left - burst;
     fetch_row_end <= (fetch_row == height);
     fetch_row_last <= (fetch_row + 13'd1 == height);
@@ -397,8 +413,8 @@ module fba_pyr
 
   always_ff @(posedge clk) begin
     fetch_next_start <= next_start(fetch_start, last_from, last_start);
-    fetch_strip_low <= {1'b0, luma_base[15:0]} + {3'd0, fetch_next_start, 1'b0};
-    fetch_strip_addr <= {luma_base[31:16] + {15'd0, fetch_strip_low[16]}, fetch_strip_low[15:0]};
+    fetch_strip_low <= {1'b0, luma_base[15:1]} + {3'd0, fetch_next_start};
+    fetch_strip_addr <= {luma_base[31:16] + {15'd0, fetch_strip_low[16]}, fetch_strip_low[15:1]};
     fetch_low_sum <= {1'b0, fetch_row_addr[15:0]} + {1'b0, cfg.stride_y};
     fetch_next_row_addr <= {fetch_row_addr[31:16] + {15'd0, fetch_low_sum[16]}, fetch_low_sum[15:0]};
   end
@@ -436,13 +452,13 @@ module fba_pyr
       fetch_left <= beats_of(13'd0, width, right_from);
     end else if (request) begin
       if (!burst_whole) begin
-        fetch_addr <= fetch_split_addr;
+        fetch_addr <= {fetch_split_page, 12'd0};
         fetch_left <= fetch_split_left;
       end else if (fetch_row_end) begin
         fetch_start <= fetch_next_start;
         fetch_row <= '0;
-        fetch_row_addr <= fetch_strip_addr;
-        fetch_addr <= fetch_strip_addr;
+        fetch_row_addr <= {fetch_strip_addr, 1'b0};
+        fetch_addr <= {fetch_strip_addr, 1'b0};
         fetch_left <= fetch_next_beats;
       end else begin
         fetch_row <= fetch_row + 13'd1;
@@ -699,7 +715,7 @@ module fba_pyr
 
   assign l1_push = flags_l1.valid & flags_l1.complete & flags_l1.kept;
 
-  fba_pyr_pack u_pack_l1 (
+  fba_pyr_pack #(.PAIRED_KEEP(1'b1)) u_pack_l1 (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
@@ -786,7 +802,7 @@ module fba_pyr
     logic       valid;
     logic [1:0] keep;
     logic       segment_end;
-    logic [5:0] column;
+    logic [4:0] pair;
   } fold_tag_t;
 
   fold_state_t fold_state;
@@ -805,8 +821,8 @@ module fba_pyr
   logic        fold_go;
   logic        fold_step;
   logic        fold_last_word;
-  logic [16:0] l2_strip_low;
-  logic [31:0] l2_strip_addr;
+  logic [16:4] l2_strip_low;
+  logic [31:4] l2_strip_addr;
   logic [16:0] l2_row_low;
   logic [23:0] l2_strip_high;
   logic [31:0] l2_row_next;
@@ -895,10 +911,10 @@ module fba_pyr
       fold_bottom <= flags_pair.bottom;
       fold_odd <= flags_pair.odd;
       fold_low <= strip.low;
-      fold_high <= strip.high;
+      fold_high <= high_of(strip);
       fold_words <= 4'((strip.quads + 7'd7) >> 3);
       if (flags_pair.top) begin
-        l2_row_addr <= l2_strip_addr;
+        l2_row_addr <= {l2_strip_addr, l1_strip_addr[4:1]};
         l2_row_high <= l2_strip_high;
       end else if ((~flags_pair.odd | flags_pair.bottom) && l2_row_used) begin
         l2_row_addr <= l2_row_next;
@@ -907,9 +923,10 @@ module fba_pyr
     end
   end
 
+  // Both bases are 32-byte aligned, so bits 3:0 of the L2 strip address are bits 4:1 of the L1 one.
   always_ff @(posedge clk) begin
-    l2_strip_low <= {1'b0, l2_base[15:0]} + {5'd0, strip.start[12:1]};
-    l2_strip_addr <= {l2_base[31:16] + {15'd0, l2_strip_low[16]}, l2_strip_low[15:0]};
+    l2_strip_low <= {1'b0, l2_base[15:4]} + {5'd0, strip.start[12:5]};
+    l2_strip_addr <= {l2_base[31:16] + {15'd0, l2_strip_low[16]}, l2_strip_low[15:4]};
     l2_strip_high <= l2_strip_addr[31:8] + 24'd1;
     l2_row_low <= {1'b0, l2_row_addr[15:0]} + {1'b0, cfg.stride_l2};
     l2_row_next <= {l2_row_addr[31:16] + {15'd0, l2_row_low[16]}, l2_row_low[15:0]};
@@ -983,7 +1000,7 @@ module fba_pyr
       tag_total.keep[0] <= ({1'b0, fold_column} >= fold_low) & ({1'b0, fold_column} < fold_high);
       tag_total.keep[1] <= ({1'b0, fold_column} + 7'd1 >= fold_low) & ({1'b0, fold_column} + 7'd1 < fold_high);
       tag_total.segment_end <= ({1'b0, fold_column} == fold_high - 7'd1) | ({1'b0, fold_column} + 7'd1 == fold_high - 7'd1);
-      tag_total.column <= fold_column;
+      tag_total.pair <= {fold_word, fold_pair};
       tag_divide <= tag_total;
       tag_l2 <= tag_divide;
     end
@@ -994,7 +1011,7 @@ module fba_pyr
     end
   end
 
-  assign l2_offset = {1'b0, l2_row_addr[7:0]} + {2'd0, tag_divide.column, 1'b0};
+  assign l2_offset = {1'b0, l2_row_addr[7:0]} + {2'd0, tag_divide.pair, 2'd0};
 
   always_ff @(posedge fold_clk) begin
     if (fold_go) begin

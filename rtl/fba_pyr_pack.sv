@@ -1,5 +1,7 @@
 // Output beat packer of the pyramid: two samples at a time into a 16-sample beat with strobes
-module fba_pyr_pack (
+module fba_pyr_pack #(
+  parameter bit PAIRED_KEEP = 1'b0
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -20,6 +22,11 @@ module fba_pyr_pack (
   output logic         out_last
 );
 
+  // With PAIRED_KEEP both samples of a pair are always kept together, so one keep bit serves the pair.
+  localparam int SPAN = PAIRED_KEEP ? 2 : 1;
+  localparam int BEAT_KEEPS = 16 / SPAN;
+  localparam int PACK_KEEPS = 14 / SPAN;
+
   logic [2:0] pair;
   logic       emit;
   logic       load;
@@ -32,9 +39,10 @@ module fba_pyr_pack (
   assign drain = out_valid & out_ready;
 
   // beat under assembly
-  logic            pack_clk;
+  // A beat is sent as soon as its last pair is loaded, so the keep bits of that pair are never stored.
+  logic             pack_clk;
   logic [15:0][9:0] pack_data;
-  logic [15:0]      pack_keep;
+  logic [PACK_KEEPS-1:0] pack_keep;
   logic [15:0][9:0] merged_data;
   logic [15:0]      merged_keep;
 
@@ -48,7 +56,10 @@ module fba_pyr_pack (
 
   always_comb begin
     merged_data = pack_data;
-    merged_keep = pack_keep;
+    merged_keep = '0;
+    for (int i = 0; i < 14; i++) begin
+      merged_keep[i] = pack_keep[i / SPAN];
+    end
     merged_data[{pair, 1'b0}] = sample_even;
     merged_data[{pair, 1'b1}] = sample_odd;
     merged_keep[{pair, 1'b0}] = keep[0];
@@ -64,7 +75,9 @@ module fba_pyr_pack (
     if (!rst_n) begin
       pack_keep <= '0;
     end else begin
-      pack_keep <= emit ? 16'd0 : merged_keep;
+      for (int k = 0; k < PACK_KEEPS; k++) begin
+        pack_keep[k] <= emit ? 1'b0 : merged_keep[k * SPAN];
+      end
     end
   end
 
@@ -72,7 +85,7 @@ module fba_pyr_pack (
   logic             beat_clk;
   logic             beat_load;
   logic [15:0][9:0] beat_data;
-  logic [15:0]      beat_keep;
+  logic [BEAT_KEEPS-1:0] beat_keep;
   logic [26:0]      beat_addr;
 
   assign beat_load = load & emit;
@@ -88,7 +101,9 @@ module fba_pyr_pack (
   // The gate is the load enable.
   always_ff @(posedge beat_clk) begin
     beat_data <= merged_data;
-    beat_keep <= merged_keep;
+    for (int k = 0; k < BEAT_KEEPS; k++) begin
+      beat_keep[k] <= merged_keep[k * SPAN];
+    end
     beat_addr <= byte_addr[31:5];
     out_last <= (byte_addr[6:5] == 2'd3) | segment_end;
   end
@@ -106,11 +121,11 @@ module fba_pyr_pack (
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       out_data[16 * i +: 16] = {6'd0, beat_data[i]};
-      out_strb[2 * i +: 2] = {2{beat_keep[i]}};
+      out_strb[2 * i +: 2] = {2{beat_keep[i / SPAN]}};
     end
   end
 
   assign out_addr = {beat_addr, 5'd0};
-  assign idle = ~out_valid & (pack_keep == 16'd0);
+  assign idle = ~out_valid & (pack_keep == '0);
 
 endmodule
