@@ -91,6 +91,17 @@ module fba_match
     end
   end
 
+  // last grid column and row for the three task iterators, taken at start to keep the grid size off their paths
+  logic [4:0] last_x;
+  logic [3:0] last_y;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      last_x <= cfg.grid_count_x - 5'd1;
+      last_y <= cfg.grid_count_y - 4'd1;
+    end
+  end
+
   // window loads
   logic [8:0]         window_index;
   logic               window_fine;
@@ -118,6 +129,8 @@ module fba_match
     .clk     (clk),
     .rst_n   (rst_n),
     .cfg     (cfg),
+    .last_x  (last_x),
+    .last_y  (last_y),
     .restart (start),
     .advance (window_advance),
     .index   (window_index),
@@ -157,7 +170,7 @@ module fba_match
   assign window_top = window_fine ? 16'(signed'({1'b0, window_by, 1'b0}) + 16'(signed'(window_dy[window_parity])))
                                   : 16'(signed'({2'b00, window_by}) - 16'sd16);
 
-  fba_match_fetch #(.WORD(12)) u_window_fetch (
+  fba_match_fetch #(.WORD(12), .COARSE_ROWS(47), .COARSE_WORDS(4), .FINE_ROWS(24), .FINE_WORDS(2)) u_window_fetch (
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (window_start),
@@ -168,8 +181,7 @@ module fba_match
     .height       (window_fine ? height_l1 : height_l2),
     .left         (window_left),
     .top          (window_top),
-    .rows         (window_fine ? 6'd24 : 6'd47),
-    .words        (window_fine ? 3'd2 : 3'd4),
+    .fine         (window_fine),
     .req_valid    (win_req_valid),
     .req_ready    (win_req_ready),
     .req_addr     (win_req_addr),
@@ -207,6 +219,8 @@ module fba_match
     .clk     (clk),
     .rst_n   (rst_n),
     .cfg     (cfg),
+    .last_x  (last_x),
+    .last_y  (last_y),
     .restart (start),
     .advance (block_advance),
     .index   (block_index),
@@ -232,7 +246,7 @@ module fba_match
       block_loading <= 1'b0;
   end
 
-  fba_match_fetch #(.WORD(16)) u_block_fetch (
+  fba_match_fetch #(.WORD(16), .COARSE_ROWS(16), .COARSE_WORDS(1), .FINE_ROWS(16), .FINE_WORDS(1)) u_block_fetch (
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (block_start),
@@ -243,8 +257,7 @@ module fba_match
     .height       (block_fine ? height_l1 : height_l2),
     .left         (block_fine ? 16'({1'b0, block_bx, 1'b0} + 16'd8) : {2'b00, block_bx}),
     .top          (block_fine ? 16'({1'b0, block_by, 1'b0} + 16'd8) : {2'b00, block_by}),
-    .rows         (6'd16),
-    .words        (3'd1),
+    .fine         (1'b0),
     .req_valid    (ref_req_valid),
     .req_ready    (ref_req_ready),
     .req_addr     (ref_req_addr),
@@ -297,6 +310,8 @@ module fba_match
     .clk     (clk),
     .rst_n   (rst_n),
     .cfg     (cfg),
+    .last_x  (last_x),
+    .last_y  (last_y),
     .restart (start),
     .advance (search_advance),
     .index   (search_index),

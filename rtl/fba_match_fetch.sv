@@ -1,7 +1,11 @@
 // Read client of the matcher: fetches clamped rows of a plane and cuts them into words of WORD samples.
 // Each row is read as whole beats, edge samples are replicated lane by lane, and a shifter aligns the row start.
 module fba_match_fetch #(
-  parameter int WORD = 12
+  parameter int WORD         = 12,
+  parameter int COARSE_ROWS  = 47,
+  parameter int COARSE_WORDS = 4,
+  parameter int FINE_ROWS    = 24,
+  parameter int FINE_WORDS   = 2
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -15,8 +19,7 @@ module fba_match_fetch #(
   input  logic [12:0]          height,
   input  logic signed [15:0]   left,
   input  logic signed [15:0]   top,
-  input  logic [5:0]           rows,
-  input  logic [2:0]           words,
+  input  logic                 fine,
 
   // read client
   output logic                 req_valid,
@@ -42,31 +45,48 @@ module fba_match_fetch #(
   logic [26:0]        plane_base;
   logic [10:0]        plane_stride;
   logic [12:0]        height_last;
+  logic               task_fine;
   logic [5:0]         row_count;
   logic [2:0]         word_count;
   logic [3:0]         offset;
   logic signed [11:0] ext_first;
+  logic               ext_more;
   logic [2:0]         ext_count;
   logic [8:0]         beat_last;
   logic [3:0]         edge_lane;
   logic [8:0]         real_first;
   logic [2:0]         real_count;
   logic [8:0]         real_last;
-  logic [6:0]         row_span;
   logic signed [11:0] ext_end;
 
-  assign row_span = 7'(WORD) * 7'(words) + 7'(left[3:0]) - 7'd1;
+  // The task shape is one of two fixed ones, so only the choice between them is stored. A row takes the beats
+  // of its shape's last sample at offset 0, and one more where the offset carries that sample into the next
+  // beat.
+  localparam int COARSE_SPAN = WORD * COARSE_WORDS - 1;
+  localparam int FINE_SPAN   = WORD * FINE_WORDS - 1;
+
+  if (COARSE_ROWS != FINE_ROWS || COARSE_WORDS != FINE_WORDS) begin : g_shapes
+    always_ff @(posedge clk) begin
+      if (start) begin
+        task_fine <= fine;
+      end
+    end
+  end else begin : g_shape
+    assign task_fine = 1'b0;
+  end
+
+  assign row_count = task_fine ? 6'(FINE_ROWS) : 6'(COARSE_ROWS);
+  assign word_count = task_fine ? 3'(FINE_WORDS) : 3'(COARSE_WORDS);
+  assign ext_count = (task_fine ? 3'(FINE_SPAN / 16 + 1) : 3'(COARSE_SPAN / 16 + 1)) + 3'(ext_more);
 
   always_ff @(posedge clk) begin
     if (start) begin
       plane_base <= base[31:5];
       plane_stride <= stride[15:5];
       height_last <= height - 13'd1;
-      row_count <= rows;
-      word_count <= words;
       offset <= left[3:0];
       ext_first <= 12'(left >>> 4);
-      ext_count <= 3'(row_span[6:4]) + 3'd1;
+      ext_more <= (fine ? 5'(FINE_SPAN % 16) : 5'(COARSE_SPAN % 16)) + 5'(left[3:0]) >= 5'd16;
       beat_last <= 9'((width - 13'd1) >> 4);
       edge_lane <= 4'(width - 13'd1);
     end

@@ -5,6 +5,8 @@ module fba_match_task
   input  logic        clk,
   input  logic        rst_n,
   input  fba_cfg_t    cfg,
+  input  logic [4:0]  last_x,
+  input  logic [3:0]  last_y,
   input  logic        restart,
   input  logic        advance,
   output logic [8:0]  index,
@@ -29,17 +31,6 @@ module fba_match_task
   logic [13:0] coarse_by;
   logic [13:0] fine_bx;
   logic [13:0] fine_by;
-
-  // last grid column and row, taken at restart to keep the grid size off the iterator paths
-  logic [4:0] last_x;
-  logic [3:0] last_y;
-
-  always_ff @(posedge clk) begin
-    if (restart) begin
-      last_x <= cfg.grid_count_x - 5'd1;
-      last_y <= cfg.grid_count_y - 4'd1;
-    end
-  end
 
   // task kind, kept in a register because it selects the block origin for the fetch addresses
   logic coarse_left_next;
