@@ -1,6 +1,8 @@
 // Best candidate of a search: the sums of one step are scanned two at a time against the running best
 module fba_match_best #(
-  parameter int CANDIDATES = 16
+  parameter int CANDIDATES   = 16,
+  parameter int COARSE_LIMIT = 32,
+  parameter int FINE_LIMIT   = 9
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -10,7 +12,7 @@ module fba_match_best #(
   input  logic [CANDIDATES-1:0][17:0]  sums,
   input  logic [4:0]                   step_y,
   input  logic [4:0]                   step_x,
-  input  logic [5:0]                   limit_x,
+  input  logic                         fine,
   output logic                         busy,
   output logic [17:0]                  best_sad,
   output logic [4:0]                   best_x,
@@ -23,6 +25,9 @@ module fba_match_best #(
   logic [2*PAIRS-1:0][17:0] held;
   logic [5:0]               x;
   logic [4:0]               y;
+  logic [5:1]               x_upper;
+  logic                     x_odd;
+  logic                     limit_fine;
   logic [5:0]               limit;
   logic [4:0]               pairs_left;
   logic                     best_valid;
@@ -75,14 +80,28 @@ module fba_match_best #(
     end
   end
 
+  // Columns advance by two, so with an even candidate count every step starts at an even column
+  assign x = {x_upper, x_odd};
+  assign limit = limit_fine ? 6'(FINE_LIMIT) : 6'(COARSE_LIMIT);
+
+  if (C % 2 == 0) begin : g_even
+    assign x_odd = 1'b0;
+  end else begin : g_odd
+    always_ff @(posedge clk) begin
+      if (capture) begin
+        x_odd <= step_x[0];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (capture) begin
-      x <= {1'b0, step_x};
+      x_upper <= {1'b0, step_x[4:1]};
       y <= step_y;
-      limit <= limit_x;
+      limit_fine <= fine;
       pairs_left <= 5'(PAIRS);
     end else if (busy) begin
-      x <= x + 6'd2;
+      x_upper <= x_upper + 5'd1;
       pairs_left <= pairs_left - 5'd1;
       {best_sad, best_y, best_x} <= take1 ? key1 : middle;
     end

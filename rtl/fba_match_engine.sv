@@ -85,11 +85,13 @@ module fba_match_engine #(
   logic [2:0]  slot;
   logic        copying;
   logic [5:0]  copy_reads;
+  logic        copy_long;
   logic [5:0]  copy_count;
   logic [7:0]  copy_addr;
   logic [7:0]  copy_pointer;
   logic        copy_landing;
   logic [23:0][9:0] copy_buffer;
+  logic signed [5:1] copy_pairs;
   logic signed [5:0] copy_avail;
   logic [4:0]  copy_rows;
   logic        copy_emit;
@@ -107,6 +109,10 @@ module fba_match_engine #(
     endcase
   end
 
+  // Slots 1 and 4 copy 44 words and the others 43. Samples always land and leave in pairs, so the count of
+  // waiting samples is held in pairs.
+  assign copy_count = copy_long ? 6'd44 : 6'd43;
+  assign copy_avail = {copy_pairs, 1'b0};
   assign store_read = copying & (copy_reads != copy_count);
   assign store_addr = copy_pointer;
   assign copy_emit = copy_avail >= 6'sd16;
@@ -141,11 +147,11 @@ module fba_match_engine #(
       copy_pointer <= copy_addr;
       copy_reads <= '0;
       copy_rows <= '0;
-      copy_count <= (slot == 3'd1 || slot == 3'd4) ? 6'd44 : 6'd43;
+      copy_long <= (slot == 3'd1 || slot == 3'd4);
       case (slot)
-        3'd1, 3'd4: copy_avail <= -6'sd4;
-        3'd2, 3'd5: copy_avail <= -6'sd2;
-        default: copy_avail <= 6'sd0;
+        3'd1, 3'd4: copy_pairs <= -5'sd2;
+        3'd2, 3'd5: copy_pairs <= -5'sd1;
+        default: copy_pairs <= 5'sd0;
       endcase
     end else begin
       if (store_read) begin
@@ -154,7 +160,7 @@ module fba_match_engine #(
       end
       if (copy_emit)
         copy_rows <= copy_rows + 5'd1;
-      copy_avail <= copy_avail - (copy_emit ? 6'sd16 : 6'sd0) + (copy_landing ? 6'sd6 : 6'sd0);
+      copy_pairs <= copy_pairs - (copy_emit ? 5'sd8 : 5'sd0) + (copy_landing ? 5'sd3 : 5'sd0);
     end
     if (copy_landing) begin
       for (int sample = 0; sample < 18; sample++)
@@ -459,7 +465,7 @@ module fba_match_engine #(
 
   assign scan_capture = sums_valid & ~context4.texture;
 
-  fba_match_best #(.CANDIDATES(C)) u_best (
+  fba_match_best #(.CANDIDATES(C), .COARSE_LIMIT(32), .FINE_LIMIT(9)) u_best (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
@@ -468,7 +474,7 @@ module fba_match_engine #(
     .sums     (sums),
     .step_y   (context4.step),
     .step_x   (5'(7'(context4.pass) * 7'(C))),
-    .limit_x  (context4.fine ? 6'd9 : 6'd32),
+    .fine     (context4.fine),
     .busy     (scan_busy),
     .best_sad (best_sad),
     .best_x   (best_x),
@@ -506,25 +512,34 @@ module fba_match_engine #(
 
   assign finished = final_pending & ~scan_busy;
 
-  // coarse vectors, also as the fine window offset 2 cv - 28 that the window load adds to its origin
-  logic [1:0][4:0] coarse_x;
-  logic [1:0][4:0] coarse_y;
+  // coarse vectors, held as cv - 14, so the fine window offset 2 cv - 28 that the window load adds to its
+  // origin is the held value shifted
+  logic [1:0][5:0] coarse_x;
+  logic [1:0][5:0] coarse_y;
 
   always_ff @(posedge clk) begin
     if (finished && !result_fine) begin
-      coarse_x[result_parity] <= best_x;
-      coarse_y[result_parity] <= best_y;
-      window_dx[result_parity] <= {1'b0, best_x, 1'b0} - 7'd28;
-      window_dy[result_parity] <= {1'b0, best_y, 1'b0} - 7'd28;
+      coarse_x[result_parity] <= {1'b0, best_x} - 6'd14;
+      coarse_y[result_parity] <= {1'b0, best_y} - 6'd14;
     end
   end
 
-  // point output
-  logic signed [7:0] vector_x;
-  logic signed [7:0] vector_y;
+  assign window_dx[0] = {coarse_x[0], 1'b0};
+  assign window_dx[1] = {coarse_x[1], 1'b0};
+  assign window_dy[0] = {coarse_y[0], 1'b0};
+  assign window_dy[1] = {coarse_y[1], 1'b0};
 
-  assign vector_x = 8'(({3'b000, coarse_x[result_parity]} - 8'sd16) * 8'sd4 + ({3'b000, best_x} - 8'sd4) * 8'sd2);
-  assign vector_y = 8'(({3'b000, coarse_y[result_parity]} - 8'sd16) * 8'sd4 + ({3'b000, best_y} - 8'sd4) * 8'sd2);
+  // point output
+  // The vector is 4 (cv - 16) + 2 (fv - 4), which is even, and the point lies on a 4-pixel grid.
+  logic [7:0]  vector_x;
+  logic [7:0]  vector_y;
+  logic [12:2] point_x;
+  logic [12:2] point_y;
+  logic [7:1]  point_vx;
+  logic [7:1]  point_vy;
+
+  assign vector_x = {coarse_x[result_parity], 2'b00} + {2'b00, best_x, 1'b0} - 8'd16;
+  assign vector_y = {coarse_y[result_parity], 2'b00} + {2'b00, best_y, 1'b0} - 8'd16;
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart)
@@ -538,16 +553,21 @@ module fba_match_engine #(
   always_ff @(posedge clk) begin
     if (finished && result_fine) begin
       pt_ok <= (best_sad < sad_threshold)
-               && coarse_x[result_parity] != 5'd0 && coarse_x[result_parity] != 5'd31
-               && coarse_y[result_parity] != 5'd0 && coarse_y[result_parity] != 5'd31
+               && coarse_x[result_parity] != 6'd50 && coarse_x[result_parity] != 6'd17
+               && coarse_y[result_parity] != 6'd50 && coarse_y[result_parity] != 6'd17
                && best_x != 5'd0 && best_x != 5'd8 && best_y != 5'd0 && best_y != 5'd8
                && texture_h >= {2'b00, texture_min} && texture_v >= {2'b00, texture_min};
       pt_last <= result_last;
-      pt_x <= 13'({result_x, 2'b00} + 16'd32);
-      pt_y <= 13'({result_y, 2'b00} + 16'd32);
-      pt_vx <= vector_x;
-      pt_vy <= vector_y;
+      point_x <= 11'(result_x + 14'd8);
+      point_y <= 11'(result_y + 14'd8);
+      point_vx <= vector_x[7:1];
+      point_vy <= vector_y[7:1];
     end
   end
+
+  assign pt_x = {point_x, 2'b00};
+  assign pt_y = {point_y, 2'b00};
+  assign pt_vx = {point_vx, 1'b0};
+  assign pt_vy = {point_vy, 1'b0};
 
 endmodule

@@ -19,6 +19,7 @@ module fba_match_pack (
 );
 
   logic [19:0][9:0] held;
+  logic [3:0]       pairs;
   logic [4:0]       count;
   logic [4:0]       count_next;
   logic [1:0]       place;
@@ -27,6 +28,9 @@ module fba_match_pack (
   logic             full_word;
   logic             take_row;
 
+  // Rows of 16 and words of 6 keep the sample count even, so it is held in pairs
+  assign count = {pairs, 1'b0};
+  assign place = pairs[1:0];
   assign row_ready = ~full_word & ~tail;
   assign take_row = row_valid & row_ready;
   assign write_valid = full_word | (tail & (count != 5'd0));
@@ -43,26 +47,23 @@ module fba_match_pack (
       count_next = count + 5'd16;
   end
 
-  // The word-full flag and the place of the next row are kept in registers, because they select 200 bits.
+  // The word-full flag and the place of the next row come straight from registers, because they select 200 bits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
+      pairs <= '0;
       full_word <= 1'b0;
-      place <= '0;
       block_rows <= '0;
       tail <= 1'b0;
       write_addr <= '0;
     end else if (restart) begin
-      count <= '0;
+      pairs <= '0;
       full_word <= 1'b0;
-      place <= '0;
       block_rows <= '0;
       tail <= 1'b0;
       write_addr <= '0;
     end else begin
-      count <= count_next;
+      pairs <= count_next[4:1];
       full_word <= count_next >= 5'd6;
-      place <= count_next[2:1];
       if (full_word && write_ready)
         write_addr <= write_addr + 8'd1;
       if (tail && block_done)

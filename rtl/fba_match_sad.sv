@@ -98,10 +98,12 @@ module fba_match_sad #(
   end
 
   // stage 2
+  // Bounds on the tree's words show that bit 13 of the sum word is never set, so it is held as 13 bits.
   logic                    valid2;
   logic                    first2;
   logic                    last2;
-  logic [C-1:0][1:0][13:0] pair2;
+  logic [C-1:0][12:0]      sum_word2;
+  logic [C-1:0][13:0]      carry_word2;
   logic [C-1:0][1:0]       carry2;
   logic                    gclk2;
 
@@ -117,7 +119,10 @@ module fba_match_sad #(
   always_ff @(posedge gclk2) begin
     first2 <= first1;
     last2 <= last1;
-    pair2 <= pair;
+    for (int k = 0; k < C; k++) begin
+      sum_word2[k] <= pair[k][0][12:0];
+      carry_word2[k] <= pair[k][1];
+    end
     carry2 <= carry_rest;
   end
 
@@ -142,7 +147,7 @@ module fba_match_sad #(
     first3 <= first2;
     last3 <= last2;
     for (int k = 0; k < C; k++) begin
-      row3[k] <= pair2[k][0] + pair2[k][1] + {13'd0, carry2[k][0]};
+      row3[k] <= {1'b0, sum_word2[k]} + carry_word2[k] + {13'd0, carry2[k][0]};
       carry3[k] <= carry2[k][1];
     end
   end
