@@ -384,6 +384,7 @@ module fba_fit
   logic [6:0]  count;
   step_t       step;
   logic [30:0] pick;
+  logic [20:10] sum_pick;
   logic [14:0] op_hot;
   logic [3:0]  shift_hot;
   logic [30:0] source;
@@ -540,21 +541,24 @@ module fba_fit
   // sums read as zero until the first point is in
   assign empty_next = start || (empty && !(running && op_hot[OP_NEXT]));
 
+  // The operand select equals the decoded one outside SUM_PICKS, so only the sum bits are held apart
+  assign pick = {source[30:21], sum_pick, source[9:0]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pc     <= '0;
-      step   <= microcode(8'd0);
-      pick   <= 31'd1;
-      source <= 31'd1;
+      pc       <= '0;
+      step     <= microcode(8'd0);
+      sum_pick <= '0;
+      source   <= 31'd1;
       op_hot    <= 15'd1 << OP_LX;
       shift_hot <= 4'd1 << SHIFT_0;
     end else begin
-      pc     <= pc_next;
-      step   <= step_next;
-      pick   <= pick_next;
+      pc       <= pc_next;
+      step     <= step_next;
+      sum_pick <= pick_next[20:10];
       op_hot    <= 15'd1 << step_next.op;
       shift_hot <= 4'd1 << step_next.shift;
-      source <= empty_next ? pick_next & ~SUM_PICKS : pick_next;
+      source   <= empty_next ? pick_next & ~SUM_PICKS : pick_next;
     end
   end
 
