@@ -28,7 +28,7 @@ PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_2012
   asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
 .PHONY: all synth floorplan place cts route final views stage-views equivalence early check-floorplan report power-sources picture picture-final picture-placement \
-  own-checks signoff ci clean kit eco stage-eco
+  own-checks signoff ci clean kit eco stage-eco eco-views stage-eco-views views-list eco-checks
 all: place
 
 # Synthesis
@@ -75,36 +75,66 @@ final: route
 	@$(STAMP) $(STAMPS)/final --inputs $(STAMPS)/route flow/final_report_pre.tcl \
 	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- $(FLOW) do-finish do-gds
 
-# Hand-off views: each corner's timing view in a session of its own
-VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/,fba.gds fba.lef fba_slow.lib fba_fast.lib fba.v fba.spef fba.sdc)
-views: final
-	@$(STAMP) $(STAMPS)/views --inputs $(STAMPS)/final constraints/fba_func.sdc \
-	  --outputs $(VIEW_FILES) -- $(MAKE) --no-print-directory stage-views
-	@status=0; for view in $(VIEW_FILES); do \
-	  test -s $$view || { echo "FAIL views: $$view is missing or empty"; status=1; }; done; \
-	  [ $$status -ne 0 ] || echo "PASS views: $(words $(VIEW_FILES)) files in $(VIEWS)"; \
-	  python3 scripts/view_corners.py $(VIEWS)/fba_slow.lib $(VIEWS)/fba_fast.lib || status=1; exit $$status
-
+# Hand-off views of a database: GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode
 # The timing views are written without the ports' driving cells, which the model would count into every arc
-# and which name the slow library that the fast session lacks. Each corner reads the final database through
-# links in a folder of its own, so the flow's own 6_final.sdc is never edited.
+# and which name the slow library that the fast session lacks. Each corner reads the database through links in a
+# folder of its own, one session a corner, so the database's own SDC is never edited.
+# $(1) views folder, $(2) database folder, $(3) slow SPEF, $(4) fast SPEF
+VIEW_NAMES := fba.gds fba.lef fba_slow.lib fba_fast.lib fba.v fba_slow.spef fba_fast.spef fba_func.sdc fba_shift.sdc
+define views-run
+rm -rf $(1)
+for corner in slow fast; do \
+  mkdir -p $(1)/$$corner && \
+  ln -s $(2)/6_final.odb $(1)/$$corner/ && \
+  if [ $$corner = slow ]; then ln -s $(3) $(1)/$$corner/6_final.spef; else ln -s $(4) $(1)/$$corner/6_final.spef; fi && \
+  sed '/^set_driving_cell/d' $(2)/6_final.sdc > $(1)/$$corner/6_final.sdc && \
+  $(FLOW) do-generate_abstract CORNERS=$$corner RESULTS_DIR=$(1)/$$corner LOG_DIR=$(1)/$$corner \
+    REPORTS_DIR=$(1)/$$corner > $(1)/$$corner/views.log 2>&1 || \
+    { tail -20 $(1)/$$corner/views.log; exit 1; }; \
+done
+cp $(1)/slow/fba_slow.lib $(1)/fast/fba_fast.lib $(1)/
+cp $(1)/slow/fba.lef $(1)/fba.lef
+cp $(2)/6_final.gds $(1)/fba.gds
+cp $(2)/6_final.v $(1)/fba.v
+cp $(3) $(1)/fba_slow.spef
+cp $(4) $(1)/fba_fast.spef
+cp constraints/fba_func.sdc $(1)/fba_func.sdc
+cp constraints/fba_shift.sdc $(1)/fba_shift.sdc
+endef
+
+# Every view present, and the fast Liberty faster than the slow one
+define views-check
+status=0; for view in $(addprefix $(1)/,$(VIEW_NAMES)); do \
+  test -s $$view || { echo "FAIL views: $$view is missing or empty"; status=1; }; done; \
+  [ $$status -ne 0 ] || echo "PASS views: $(words $(VIEW_NAMES)) files in $(1)"; \
+  python3 scripts/view_corners.py $(1)/fba_slow.lib $(1)/fba_fast.lib || status=1; exit $$status
+endef
+
+# The frozen design: the kit has one set of extraction rules, so both corners' SPEF are the flow's one extraction
+VIEWS := $(BUILD)/views
+views: final
+	@$(STAMP) $(STAMPS)/views --inputs $(STAMPS)/final constraints/fba_func.sdc constraints/fba_shift.sdc \
+	  --outputs $(addprefix $(VIEWS)/,$(VIEW_NAMES)) -- $(MAKE) --no-print-directory stage-views
+	@$(call views-check,$(VIEWS))
+
 stage-views:
-	rm -rf $(VIEWS)
-	for corner in slow fast; do \
-	  mkdir -p $(VIEWS)/$$corner && \
-	  ln -s $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(VIEWS)/$$corner/ && \
-	  sed '/^set_driving_cell/d' $(RESULTS)/6_final.sdc > $(VIEWS)/$$corner/6_final.sdc && \
-	  $(FLOW) do-generate_abstract CORNERS=$$corner RESULTS_DIR=$(VIEWS)/$$corner LOG_DIR=$(VIEWS)/$$corner \
-	    REPORTS_DIR=$(VIEWS)/$$corner > $(VIEWS)/$$corner/views.log 2>&1 || \
-	    { tail -20 $(VIEWS)/$$corner/views.log; exit 1; }; \
-	done
-	cp $(VIEWS)/slow/fba_slow.lib $(VIEWS)/fast/fba_fast.lib $(VIEWS)/
-	cp $(VIEWS)/slow/fba.lef $(VIEWS)/fba.lef
-	cp $(RESULTS)/6_final.gds $(VIEWS)/fba.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/fba.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/fba.spef
-	cp constraints/fba_func.sdc $(VIEWS)/fba.sdc
+	$(call views-run,$(VIEWS),$(RESULTS),$(RESULTS)/6_final.spef,$(RESULTS)/6_final.spef)
+
+# The ECO, with each corner's SPEF on the kit update's extraction rules
+ECO_VIEWS := $(BUILD)/eco_views
+eco-views: eco
+	@$(STAMP) $(STAMPS)/eco_views --inputs $(STAMPS)/eco constraints/fba_func.sdc constraints/fba_shift.sdc \
+	  --outputs $(addprefix $(ECO_VIEWS)/,$(VIEW_NAMES)) -- $(MAKE) --no-print-directory stage-eco-views
+	@$(call views-check,$(ECO_VIEWS))
+
+stage-eco-views:
+	$(call views-run,$(ECO_VIEWS),$(ECO),$(ECO)/6_final_slow.spef,$(ECO)/6_final_fast.spef)
+
+# Where each view lands
+views-list:
+	@for folder in $(VIEWS) $(ECO_VIEWS); do for view in $(VIEW_NAMES); do \
+	  if [ -s $$folder/$$view ]; then echo "$$folder/$$view"; else echo "$$folder/$$view (not built)"; fi; \
+	done; done
 
 # Kit update: banned cells and the new wire capacitance, from the installed kit
 KIT := $(BUILD)/kit
@@ -302,21 +332,28 @@ check-eco_vt_share:
 check-eco_scan:
 	$(call own-check,eco_scan,env THREADS=$(THREADS) $(ROOT)/tests/scan/run.sh $(ECO)/6_final.v $(CHECKS)/eco_scan)
 
-# Sign-off from this checkout: the whole run and the own checks, which run whatever the verdict was
-# The first whole run fitted in memory with four jobs. The run stands on a line of its own, without $(MAKE),
-# so that make -n only prints it, and hands its exit code to the next line through a file.
-SIGNOFF_JOBS ?= 4
-SIGNOFF_STATUS := $(BUILD)/signoff.status
-signoff: views
-	@rm -f $(SIGNOFF_STATUS); signoff run signoff/fba.toml -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)
-	@$(MAKE) --no-print-directory own-checks; checks=$$?; run=$$(cat $(SIGNOFF_STATUS) 2>/dev/null || echo 1); \
-	  echo "signoff: sign-off command exit $$run, own checks exit $$checks"; [ $$run -eq 0 ] && [ $$checks -eq 0 ]
+# Sign-off from this checkout: both levels, the frozen design and the kit-update ECO on it, each with its whole
+# sign-off run and its own checks, which run whatever the verdict was. Each run stands on a line of its own,
+# without $(MAKE), so that make -n only prints it, and hands its exit code on through a file. One whole run at a
+# time: seven jobs took some 25 GB.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_STATUS := $(BUILD)/signoff_status
+signoff: views eco-views
+	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS)
+	@signoff run signoff/fba.toml -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)/fba
+	@signoff run signoff/fba_eco.toml -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)/fba_eco
+	@$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_STATUS)/own_checks
+	@$(MAKE) --no-print-directory eco-checks; echo $$? > $(SIGNOFF_STATUS)/eco_checks
+	@status=0; for step in fba fba_eco own_checks eco_checks; do \
+	  code=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); echo "signoff: $$step exit $$code"; \
+	  [ "$$code" = 0 ] || status=1; done; exit $$status
 
 ci:
 	.ci/run
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/flow $(BUILD)/export $(BUILD)/stamps $(BUILD)/views $(BUILD)/equivalence
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/flow $(BUILD)/export $(BUILD)/stamps $(BUILD)/views $(BUILD)/equivalence \
+	  $(BUILD)/kit $(BUILD)/eco $(BUILD)/eco_views
 
 # One step of the stock flow by hand, with these settings and no stamps (make flow-do-cts)
 flow-%:
