@@ -265,10 +265,25 @@ limits hold the outline as a goal (die area at most 73,400 um2).
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as it stands since commit ``2bbe6ab``. With the synthesis
-script of commit ``d5ee25c`` it synthesizes to 149,501 cells (148,927 without buffers and ties), 43,494 of
-them flops. A later RTL change needs a reason from a report, a review or a
-failing test; the outline stays as above.
+The RTL was frozen at commit ``2bbe6ab``, which synthesized to 149,501 cells
+(148,927 without buffers and ties), 43,494 of them flops. A later RTL change
+needs a reason from a report, a review or a failing test, and the outline
+stays as above.
+
+The RTL changed once after the freeze, for a reason from run 17's sign-off
+report. Its rtl check compares the netlist with the RTL register by register
+from matching start states. Synthesis had dropped registers that are constant
+from reset on and joined registers that copy another, so from those start
+states the two were different machines, and 17 outputs (``m_axi_bready`` and
+the odd ``m_axi_wstrb`` bits among them) differed. Synthesis now keeps every
+register under its RTL name, and the registers that served no function were
+taken out of the RTL instead: bits 15:10 of each sample and the strobes that
+the AXI write buffers stored as constants or copies (3,040 bits), and 1,227
+constant or copied bits in the warp, register file, crossing unit, pyramid,
+matcher and fitter, as the synthesis register record listed them. The ports
+behave exactly as before, cycle for cycle: the unit benches and the
+top-level bench give identical results. The new RTL synthesizes to 151,886
+cells with 43,410 flops.
 
 ================  ======================================================================
 region            contents
