@@ -305,6 +305,13 @@ north band        register slave, crossings and control at the west; read master
                   master at the east; fitter near the control
 ================  ======================================================================
 
+The table gives the intent for the logic. The placer gets no region for any
+unit, so the logic settles by its connections: the placement picture
+(``runs/pictures/fba_placement.png``) shows the register slave, crossings and
+control around ``u_win0`` and ``u_ref`` at mid height, the read master near the
+middle of the die, the fitter along the south edge by ``u_win0``, and the warp
+over the whole east half.
+
 Macros keep 2 um halos and at least 8 um pin channels, lie on the
 manufacturing grid and use only R0 and MY, because the fakeram pins are on one
 vertical edge on M4. Signals route on M1 to M7. The grid uses M1 and M2
