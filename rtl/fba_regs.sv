@@ -198,8 +198,11 @@ module fba_regs
   logic        irq_enable;
   logic [12:0] width;
   logic [12:0] height;
-  logic [31:5] base [5:13];
-  logic [15:5] stride [14:16];
+  // Bases and strides are held as 32-byte beat numbers (address bits 31:5 and 15:5), counted from bit 0.
+  // Synthesis and the sign-off rtl check number the bits of an array of [31:5] words differently, and the
+  // check could not pair them.
+  logic [26:0] base [5:13];
+  logic [10:0] stride [14:16];
   logic [9:0]  grid_origin_x;
   logic [9:0]  grid_origin_y;
   logic [7:0]  grid_step_x;
