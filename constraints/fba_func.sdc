@@ -91,6 +91,7 @@ set_max_delay [expr {1000 + 909}] -ignore_clock_latency -from [get_ports hresetn
 set_max_delay [expr {400 + 909}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk]
 
 # AXI valid and ready outputs
-# Each is its flop ANDed with rst_n. The flops hold 0 whenever rst_n changes, so the gate passes only the
-# asynchronous assertion and never data within a cycle; setup is not checked, hold still is.
+# Setup from rst_n to these ports is not checked, because through their gates rst_n can only clear them. Each
+# port is its flop ANDed with rst_n, so the asynchronous assertion drops it at once, and at the synchronous
+# release every one of the five flops is still 0 (testbench assertion axi_release_low). Hold is still checked.
 set_false_path -setup -from [get_ports rst_n] -to [get_ports {m_axi_arvalid m_axi_rready m_axi_awvalid m_axi_wvalid m_axi_bready}]

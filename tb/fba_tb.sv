@@ -295,6 +295,17 @@ module fba_tb;
     .bready  (m_axi_bready)
   );
 
+  // AXI valids and readies at the release of rst_n
+  // The func constraints check no setup from rst_n to these ports, which is safe only while the flop that each
+  // one ANDs with rst_n is 0 in the cycle in which rst_n rises. Once rst_n is high a port shows its flop, so
+  // the edge that ends that cycle samples the five flops through the ports.
+  logic [4:0] axi_handshake;
+  assign axi_handshake = {m_axi_arvalid, m_axi_rready, m_axi_awvalid, m_axi_wvalid, m_axi_bready};
+
+  axi_release_low: assert property (@(posedge clk) $rose(rst_n_in) |-> axi_handshake == '0)
+    else fail($sformatf("axi_release_low: ARVALID RREADY AWVALID WVALID BREADY = %b in the cycle rst_n rose",
+                        $sampled(axi_handshake)));
+
   // bench state
   string       test;
   int          errors = 0;
