@@ -298,13 +298,18 @@ module fba_tb;
   // AXI valids and readies at the release of rst_n
   // The func constraints check no setup from rst_n to these ports, which is safe only while the flop that each
   // one ANDs with rst_n is 0 in the cycle in which rst_n rises. Once rst_n is high a port shows its flop, so
-  // the edge that ends that cycle samples the five flops through the ports.
+  // the edge that ends that cycle samples the five flops through the ports. The check is a plain block and no
+  // concurrent assertion, because simulators that leave assertions off by default would drop it unnoticed.
   logic [4:0] axi_handshake;
+  logic       rst_n_last;
   assign axi_handshake = {m_axi_arvalid, m_axi_rready, m_axi_awvalid, m_axi_wvalid, m_axi_bready};
 
-  axi_release_low: assert property (@(posedge clk) $rose(rst_n_in) |-> axi_handshake == '0)
-    else fail($sformatf("axi_release_low: ARVALID RREADY AWVALID WVALID BREADY = %b in the cycle rst_n rose",
-                        $sampled(axi_handshake)));
+  always @(posedge clk) begin : axi_release_low
+    if (rst_n_in === 1'b1 && rst_n_last === 1'b0 && axi_handshake !== '0)
+      fail($sformatf("axi_release_low: ARVALID RREADY AWVALID WVALID BREADY = %b in the cycle rst_n rose",
+                     axi_handshake));
+    rst_n_last = rst_n_in;
+  end
 
   // bench state
   string       test;
