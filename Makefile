@@ -28,7 +28,7 @@ PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_2012
   asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
 .PHONY: all synth floorplan place cts route final views stage-views eqcheck early check-floorplan report power-sources picture picture-final \
-  own-checks signoff ci clean
+  own-checks signoff bench-refuses ci clean
 all: place
 
 # Synthesis
@@ -219,6 +219,10 @@ signoff: views
 	@rm -f $(SIGNOFF_STATUS); signoff run signoff/fba.toml -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)
 	@$(MAKE) --no-print-directory own-checks; checks=$$?; run=$$(cat $(SIGNOFF_STATUS) 2>/dev/null || echo 1); \
 	  echo "signoff: sign-off command exit $$run, own checks exit $$checks"; [ $$run -eq 0 ] && [ $$checks -eq 0 ]
+
+# The bench's reset release assertion against a copy of the RTL whose AXI valid and ready flops stay 1 in reset
+bench-refuses:
+	env THREADS=$(THREADS) tests/release/refuses_release_flop.sh
 
 ci:
 	.ci/run
