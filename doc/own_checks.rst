@@ -248,6 +248,8 @@ script                                   fault                                  
                                          buffers
 ``vt_share/run.sh``                      SLVT majority, a broken DEF line, an      threshold mix
                                          empty file
+``release_flop/make_case.py``            each AXI valid and ready flop held at 1   bench, ``axi_release_low``
+                                         through ``rst_n``
 =======================================  ========================================  ===========================
 
 Final netlist equivalence

@@ -143,6 +143,32 @@ on the third edge after the fall. CORE_RESET must read 1. A core reset
 synchronizer whose second flop is not reset passes the reset on one ``hclk``
 cycle later and fails this check.
 
+The assertion ``axi_release_low`` of the bench backs the one timing exception
+inside a clock domain, in the func constraints. ARVALID, RREADY, AWVALID, WVALID
+and BREADY are each a flop ANDed with ``rst_n``, and setup from ``rst_n`` to these
+ports is not checked. Through the gate ``rst_n`` can only clear a port. Its
+assertion is asynchronous and needs no setup check, and at the synchronous release
+every one of the five flops is still 0, so the port stays low until the next edge
+loads its flop. The assertion checks exactly that at the edge which ends the cycle
+in which ``rst_n`` rose: all five ports must be 0. With ``rst_n`` already high each
+port shows its flop, so the check sees the flops themselves, and it runs on the
+netlists in gatesim too. The flops need not be 0 when ``rst_n`` falls. BREADY's
+flop is 1 in every cycle out of reset, and the gate drops the port with ``rst_n``
+alone, which is what it is there for.
+
+The assertion is a plain clocked block that calls the bench's ``fail``. Written as
+a concurrent assertion it did not fire in a build with Debian's Verilator 5.032,
+and the script below then failed on every flop.
+
+``make bench-refuses`` (``tests/release/refuses_release_flop.sh``) shows the
+assertion failing. ``tests/cases/release_flop/make_case.py`` copies ``rtl/`` and
+``sim/`` into the build folder with the reset value of each of the five flops
+taken from a plusarg (``+set_b_ready``), and the script builds the bench on the
+copy in Verilator. The reset_core run must pass with no flop set and must end
+in BENCH FAIL, with the assertion naming exactly that port, for each flop held at
+1 through the reset. A build that fails, a reset value not found in the RTL or a
+run without a verdict fails the script.
+
 The reset_fabric run is given ``+verilator+rand+reset+2`` so that every flop
 starts at a random value. R12 and R13 are layout and timing findings and are
 covered by the flow's own checks, not by this testbench.

@@ -118,6 +118,7 @@ folder.
 | `make eqcheck` | equivalence of the placed netlist with the RTL |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make own-checks` | the own checks on the final database (`doc/own_checks.rst`) |
+| `make bench-refuses` | the bench's reset release assertion on a copy of the RTL with an AXI valid or ready flop held at 1 in reset (`doc/units/verification.rst`) |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner (one session each), netlist, SPEF, SDC |
 | `make picture-final` | pictures of the routed layout |
 | `make signoff` | rebuilds to GDS and views, runs the whole sign-off and the own checks |
