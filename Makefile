@@ -28,7 +28,7 @@ PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_2012
   asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
 .PHONY: all synth floorplan place cts route final views stage-views equivalence early check-floorplan report power-sources picture picture-final picture-placement \
-  own-checks signoff ci clean kit eco stage-eco eco-views stage-eco-views views-list eco-checks
+  own-checks signoff bench-refuses ci clean kit eco stage-eco eco-views stage-eco-views views-list eco-checks
 all: place
 
 # Synthesis
@@ -347,6 +347,10 @@ signoff: views eco-views
 	@status=0; for step in fba fba_eco own_checks eco_checks; do \
 	  code=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); echo "signoff: $$step exit $$code"; \
 	  [ "$$code" = 0 ] || status=1; done; exit $$status
+
+# The bench's reset release assertion against a copy of the RTL whose AXI valid and ready flops stay 1 in reset
+bench-refuses:
+	env THREADS=$(THREADS) tests/release/refuses_release_flop.sh
 
 ci:
 	.ci/run
