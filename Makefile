@@ -338,10 +338,12 @@ check-eco_scan:
 # time: seven jobs took some 25 GB.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_STATUS := $(BUILD)/signoff_status
+# SIGNOFF_FLAGS passes on --release or --record.
+SIGNOFF_FLAGS ?=
 signoff: views eco-views
 	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS)
-	@signoff run signoff/fba.toml -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)/fba
-	@signoff run signoff/fba_eco.toml -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)/fba_eco
+	@signoff run signoff/fba.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/fba
+	@signoff run signoff/fba_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/fba_eco
 	@$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_STATUS)/own_checks
 	@$(MAKE) --no-print-directory eco-checks; echo $$? > $(SIGNOFF_STATUS)/eco_checks
 	@status=0; for step in fba fba_eco own_checks eco_checks; do \
