@@ -8,8 +8,9 @@ RVT, LVT and SLVT)::
 
     BUFx2   HB1xp67   CKINVDCx5p33   INVxp33   XNOR2xp5   XOR2xp5
 
-The signed-off database held 17,991 of them: 12,624 ``INVxp33`` and 5,367
-``BUFx2``. ``make eco ECO_START=FOLDER`` was run on a copy of that database.
+The first trial ran on a copy of run 16's final database, which held 17,991
+of them: 12,624 ``INVxp33`` and 5,367 ``BUFx2``. ``make eco
+ECO_START=FOLDER`` was run on that copy.
 It resized every banned instance to the next size (``INVxp67``, whose pins and
 outline are the same, and ``BUFx3``, one site wider), repaired timing at both
 corners on the new capacitance and routed the changed nets again. The whole
@@ -50,6 +51,5 @@ slew or capacitance over its limit. The ECO's own checks passed::
     PASS scan: 16 chains shifted over 2970 cycles
 
 Slow-corner insertion is now 336 ps, 14 ps inside its limit. The other sign-off
-groups (DRC, LVS, antenna, drop, equivalence) were not run on the ECO, and the
-main build's new synthesis will need the stage run again from its own final
-database.
+groups (DRC, LVS, antenna, drop, equivalence) were not run on this trial. The
+stage ran again on run 20's database and in the clean run (``runs/closure.rst``).

@@ -2,7 +2,7 @@ Placement picture
 =================
 
 ``runs/pictures/fba_placement_small.png`` (900 pixels wide) and ``runs/pictures/fba_placement.png``
-(2,400 pixels) show the final DEF of run 16 with every standard cell coloured by the unit it belongs to
+(2,400 pixels) show the final DEF of run 22 (the clean sign-off run, commit ``ce78128``) with every standard cell coloured by the unit it belongs to
 and the eight macros drawn as pale boxes labelled with their instance names. A legend under the die gives
 each colour and how many cells carry it. The routing is left out, so the picture can be read against the
 floorplan regions of the specification (Floorplan, RTL freeze table).
@@ -20,34 +20,34 @@ A unit is a top-level instance of ``fba``. The cells that are no unit's logic ha
 =======================  ===========  ======================================================  =======
 group                    colour       contents                                                 cells
 =======================  ===========  ======================================================  =======
-``u_warp``               blue         coordinate generator, tile store, bilinear resampling     86,231
-``u_match``              red          coarse and fine SAD search                                33,251
-``u_pyr``                green        luma pyramid                                              15,925
-``u_axi_wr``             orange       AXI write master                                           8,940
-``u_fit``                purple       model fit                                                  7,535
-``u_regs``               brown        AHB-Lite slave, register file                              3,112
-``u_cdc``                pink         crossings between ``hclk`` and ``clk``                     2,553
-``u_ctrl``               cyan         job sequencer                                              1,901
-``u_axi_rd``             olive        AXI read master                                            1,475
-reset synchronizers      dark olive   ``u_fabric_rst_sync`` and ``u_core_rst_sync``                 24
+``u_warp``               blue         coordinate generator, tile store, bilinear resampling     87,734
+``u_match``              red          coarse and fine SAD search                                34,022
+``u_pyr``                green        luma pyramid                                              15,975
+``u_axi_wr``             orange       AXI write master                                           8,887
+``u_fit``                purple       model fit                                                  7,450
+``u_regs``               brown        AHB-Lite slave, register file                              3,207
+``u_cdc``                pink         crossings between ``hclk`` and ``clk``                     2,798
+``u_ctrl``               cyan         job sequencer                                              2,024
+``u_axi_rd``             olive        AXI read master                                            1,481
+reset synchronizers      dark olive   ``u_fabric_rst_sync`` and ``u_core_rst_sync``                 20
                          and indigo
-clock tree               black        ``clkbuf_*``                                               1,636
-hold buffers             dark grey    ``hold*``                                                  4,739
-other                    grey         spares and cells with no signal path to any unit           1,282
-fill and tap             light grey   fill, decap, tap and row end cells                       221,869
+clock tree               black        ``clkbuf_*``                                               1,560
+hold buffers             dark grey    ``hold*``                                                  3,800
+other                    grey         spares and cells with no signal path to any unit           1,177
+fill and tap             light grey   fill, decap, tap and row end cells                       224,935
 =======================  ===========  ======================================================  =======
 
-The 168,604 cells outside fill and tap are the run's own count. The two reset synchronizers hold too few
+The script counts 170,135 cells outside fill and tap. The two reset synchronizers hold too few
 cells to be seen at either size, and the 840 spare cells make up most of "other".
 
 How a cell finds its unit
 -------------------------
 
-The netlist is flat, so only registers and kept instances still have names of the form ``u_warp.…`` (43,629
+The netlist is flat, so only registers and kept instances still have names of the form ``u_warp.…`` (43,600
 cells). Synthesis names every other gate ``_N_``, and the later stages add ``rebuffer*``, ``remap*`` and
 port buffers. The script gives each of these cells the unit that most of its neighbours already carry,
 counting over the signal nets with a net of N pins weighing 1/(N-1), and repeats this outwards from the
-named cells. On this DEF seven rounds assigned 117,318 cells.
+named cells. On this DEF seven rounds assigned 119,998 cells.
 
 This is a vote, not the RTL hierarchy. A gate between two units can take the colour of its neighbour, so
 a border between units is uncertain by a few cells. The counts were not compared with a hierarchical
@@ -55,6 +55,9 @@ synthesis.
 
 What the picture shows
 ----------------------
+
+The positions below were measured on run 16's layout, the first that the script drew; run 22's picture
+shows the same arrangement.
 
 The four tile banks sit in the south-east as planned, and ``u_warp`` fills the whole east half and the
 middle of the die around them (x = 153 to 311 um for 80% of its cells). ``u_match`` lies in the west
