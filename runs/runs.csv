@@ -18,3 +18,6 @@ run,record,cells,registers,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 16,first_full_pass.rst,149501,43494,final,30.4,0,6.0,,0,40498,0.57
 17,first_full_pass.rst,149501,43494,signoff,35.2,0,8.1,,0,40498,0.57
 18,hold_buffers.rst,149501,43494,final,31.5,0,9.0,,0,40436,0.57
+19,closure.rst,160283,47607,rtl check,,,,,,,
+20,closure.rst,151886,43410,signoff,37.1,0,9.1,,0,40515,0.57
+21,closure.rst,151886,43410,eco,25.4,0,7.5,,0,,
