@@ -4,16 +4,16 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../../.." && pwd)
 scratch=${MUTANT_DIR:-$root/build/mutants/cg}
-copy=$scratch/9
+copy=$scratch/8
 
 rm -rf "$copy"
 mkdir -p "$copy"
 cp -r "$root/rtl" "$root/sim" "$copy"
-patch -s -p1 -d "$copy" < "$here/9.patch" || exit 1
+patch -s -p1 -d "$copy" < "$here/8.patch" || exit 1
 
 if make -s -C "$here/.." test RTL="$copy" BUILD="$copy/build" > "$copy/log" 2>&1; then got=pass; else got=fail; fi
 grep ERROR "$copy/log"
 if make -s -C "$here/.." test BUILD="$scratch/rtl" > "$scratch/rtl.log" 2>&1; then real=pass; else real=fail; fi
 
-echo "mutant 9: $got on the mutant (expected fail), $real on the RTL"
+echo "mutant 8: $got on the mutant (expected fail), $real on the RTL"
 [ "$got" = fail ] && [ "$real" = pass ]
