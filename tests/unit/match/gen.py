@@ -24,6 +24,9 @@ CASES = {
     # odd plane sizes, a shift that puts the coarse vector on the range edge for some points
     "odd": dict(width=200, height=136, shift=(-28, 12), origin=(2, 1), step=(15, 11), count=(4, 3),
                 threshold=40000, texture=2000, noise=6, flat=False),
+    # the odd case cut to two grid rows, a row count with bit 0 clear
+    "two_rows": dict(width=200, height=136, shift=(-28, 12), origin=(2, 1), step=(15, 11), count=(4, 2),
+                     threshold=40000, texture=2000, noise=6, flat=False),
     # smooth content with flat areas, texture and threshold rules both fail somewhere
     "flat": dict(width=192, height=128, shift=(2, 7), origin=(3, 5), step=(19, 9), count=(3, 3),
                  threshold=3000, texture=1500, noise=2, flat=True),
