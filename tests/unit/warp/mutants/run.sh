@@ -16,7 +16,14 @@ demo() {
   mkdir -p "$copy"
   cp -r "$root/rtl" "$root/sim" "$copy"
   patch -s -p1 -d "$copy" < "$here/$mutant.patch" || { echo "mutant $mutant: patch does not apply"; status=1; return; }
-  if WARP_SOURCE=$copy WARP_BUILD=$copy/build python3 "$here/../run.py" "$@" > "$copy/log" 2>&1; then got=pass; else got=fail; fi
+  # A failure counts only with the bench's own verdict, so that a build error is never taken for a catch.
+  if WARP_SOURCE=$copy WARP_BUILD=$copy/build python3 "$here/../run.py" "$@" > "$copy/log" 2>&1; then
+    got=pass
+  elif grep -q "^warp unit test: FAIL" "$copy/log"; then
+    got=fail
+  else
+    got=broken
+  fi
   grep -E "ERROR|FAIL$" "$copy/log" | head -3
   if WARP_BUILD=$scratch/rtl python3 "$here/../run.py" "$@" > "$scratch/rtl_$mutant.log" 2>&1; then real=pass; else real=fail; fi
   if [ "$got" = "$expect" ] && [ "$real" = pass ]; then verdict=ok; else verdict=WRONG; status=1; fi
