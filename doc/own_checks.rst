@@ -285,6 +285,14 @@ script                                   fault                                  
                                          through ``rst_n``
 =======================================  ========================================  ===========================
 
+The unit testbenches have bad inputs of their own. The faults that the sign-off's
+mutant check planted and the main testbench missed are kept as patches in the
+``mutants/`` folder of the unit test that catches them (``tests/unit/cg``,
+``tests/unit/match`` and ``tests/unit/warp``), and ``make mutants`` there runs the
+unit test on a patched copy of ``rtl/`` and ``sim/``. The verification section,
+under "Unit tests for surviving faults", lists them. A patch that breaks the build
+was seen to fail each demonstration as it should.
+
 Final netlist equivalence
 -------------------------
 

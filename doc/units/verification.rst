@@ -198,29 +198,47 @@ Some faults inside the block cannot change any output, so no run can find them:
 Unit tests for surviving faults
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Five faults passed every run of this testbench. Each one now has a unit test, and
-``make mutants`` in the unit's folder applies the fault (a patch in its ``mutants/``
-folder) to a copy of ``rtl/`` and ``sim/`` outside the repository, runs the test on the
-copy and on the RTL, and reports both results.
+Five faults passed every run of this testbench in the latest sign-off. Their numbers
+are the sign-off's own and move when the RTL changes. Each one now has a unit test,
+and ``make mutants`` in the unit's folder applies the fault (a patch in its
+``mutants/`` folder) to a copy of ``rtl/`` and ``sim/`` outside the repository, runs
+the test on the copy and on the RTL, and reports both results. A fault counts as
+caught only when the bench itself reports the failure, so a copy that does not build
+fails the demonstration, and so does a patch that no longer applies.
 
 =======  ==========================================  ========================  ==================
 fault    change                                      unit test                 on the fault
 =======  ==========================================  ========================  ==================
-9        clock gate not held open in reset           ``tests/unit/cg``         fails
-12       bit 8 of the L2 divider's difference        ``tests/unit/pyr``,       passes
-         inverted                                    ``make divider``
+8        clock gate not held open in reset (a warp   ``tests/unit/cg``         fails
+         resampler word gate)
+9        bit 0 of GRID_COUNT_Y held at 1 where the   ``tests/unit/match``,     fails
+         matcher forms its last row                  case ``two_rows``
 93       ``start`` no longer clears the luma         ``tests/unit/warp``,      fails
          packer's burst count                        case ``restart``
-106      planner's second-pass flag held at 1        ``tests/unit/warp``       passes
+106      planner's second-pass flag held at 1        ``tests/unit/warp``       passes (equivalent)
 108      first planner stage valid on every          ``tests/unit/warp``,      fails
          advance                                     case ``identity``
 =======  ==========================================  ========================  ==================
+
+The divider fault of the earlier sign-off (bit 8 of the L2 divider's difference
+inverted) is not among the survivors now. ``tests/unit/pyr`` keeps its
+demonstration under the old number 12 (``make divider`` and ``make mutants``).
 
 The clock gate bench counts gated edges in reset with the enable low, which must
 equal the clock edges so that every gated register with a synchronous reset is
 reset. The divider bench drives all 32,768 totals through the RTL and checks the
 quotient of every sum from 0 to 25,575. Fault 12 gives the same quotient for every
 one of them, so it is equivalent (see the margin above).
+
+Fault 9 makes the matcher run one grid row too many whenever GRID_COUNT_Y is even.
+The main testbench has one such grid, the 2 x 2 grid of the radius job in fit_fail,
+and the extra row there lies below the 128-row frame, so both of its points are
+invalid and VALID_POINTS, FIT_FAILED and the fit reason come out unchanged. The
+matcher bench compares every point it receives, and the count, with the model. Its
+``two_rows`` case is the ``odd`` case with a 4 x 2 grid in place of 4 x 3. On the fault
+it receives 12 points instead of 8, and the last expected point is not marked last.
+The ``odd`` case passes on the fault, because bit 0 of 3 is already set. The
+``grid`` case (16 x 12) fails on it too.
 
 Fault 93 only shows when ``start`` comes partway through a burst. The last beat of
 every strip row ends a burst, so a finished job leaves the count at zero, and the

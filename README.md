@@ -95,12 +95,11 @@ Known weaknesses: the DRC deck runs on a fifth of the die's windows, and markers
 of rule M4.S.2 lie inside the fakeram_256x128 and fakeram_256x64 abstracts
 themselves (a 24 nm gap between their pins and their M4 supply rails), so a
 draw that takes a window at a macro's pin edge may fail on it. Five mutants
-survived the main testbench: unit tests now catch 9, 93 and 108 (`make
-mutants` in `tests/unit/cg` and `tests/unit/warp`), and 12 and 106 are
-equivalent (the divider's table is identical over every sum, and no group
-needs the warp planner's two-pass commit, which is dead logic in the frozen
-RTL). About 4,200 hold buffers remain on functional paths. The kit-update ECO
-has not started.
+survived the main testbench in the latest sign-off: unit tests now catch 8, 9,
+93 and 108 (`make mutants` in `tests/unit/cg`, `tests/unit/match` and
+`tests/unit/warp`), and 106 is equivalent (no group needs the warp planner's
+two-pass commit, which is dead logic in the frozen RTL). About 4,200 hold
+buffers remain on functional paths. The kit-update ECO has not started.
 
 ## Building
 
