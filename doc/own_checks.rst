@@ -53,28 +53,35 @@ The checks run one after another, in about 17 minutes. ``make -j2
 own-checks`` runs two at a time, and ``THREADS`` sets the threads of the scan
 build. Each clock report takes about 3 GB.
 
-``make views`` writes the hand-off views into ``build/views``: the GDS
-(``fba.gds``), the abstract LEF (``fba.lef``), a Liberty model for each corner
-(``fba_slow.lib``, ``fba_fast.lib``), the final netlist (``fba.v``), its
-parasitics (``fba.spef``) and the SDC (``fba.sdc``). Each Liberty model is
-written in a session that has loaded its own corner alone, from a copy of the
-final SDC without the ports' driving cells, in ``build/views/slow`` or
-``build/views/fast``. The kit's extraction rules hold a single process
-corner and the flow extracts once, so one SPEF serves both corners. The target
-fails when a view is missing or empty, and when a clock-to-output arc of the
-fast model is not faster than the same arc of the slow one
-(``scripts/view_corners.py``). A fast model written in a session that also
-holds the slow corner carries the slow delays, and this comparison catches
-it.
+``make views`` writes the hand-off views of the frozen design into
+``build/views`` and ``make eco-views`` those of the ECO into
+``build/eco_views``: the GDS (``fba.gds``), the abstract LEF (``fba.lef``), a
+Liberty model for each corner (``fba_slow.lib``, ``fba_fast.lib``), the
+netlist (``fba.v``), the parasitics of each corner (``fba_slow.spef``,
+``fba_fast.spef``) and the SDC of each mode (``fba_func.sdc``,
+``fba_shift.sdc``). ``make views-list`` prints where each lands. Each Liberty
+model is written in a session that has loaded its own corner alone, from a
+copy of the final SDC without the ports' driving cells, in ``slow`` or
+``fast`` below the views folder. The kit's extraction rules hold a single
+process corner and the flow extracts once, so the frozen design's two SPEF
+files are that one extraction; the ECO's are extracted on the kit update's
+rules, once for each corner. The target fails when a view is missing or
+empty, and when a clock-to-output arc of the fast model is not faster than the
+same arc of the slow one (``scripts/view_corners.py``). A fast model written
+in a session that also holds the slow corner carries the slow delays, and
+this comparison catches it.
 
-``make signoff`` builds the design from a clean checkout through synthesis,
-``final`` and the views, runs the whole sign-off command (``signoff run
-signoff/fba.toml`` with ``SIGNOFF_JOBS`` jobs, four by default) and then
-``own-checks``. The own checks run whatever the sign-off verdict was. The
-target fails when the command reports ``SIGNOFF FAIL`` or ``SIGNOFF ERROR``
-(exit 1 or 2) or when an own check fails. The command exits with 0 on
-``SIGNOFF OPEN``, so the target then passes or fails with the own checks. The
-design is signed off only by ``SIGNOFF PASS`` with every own check passed.
+``make signoff`` builds both levels from a clean checkout: the frozen design
+through synthesis, ``final`` and its views, and the kit-update ECO on it with
+its views. It then runs the whole sign-off command on each
+(``signoff/fba.toml`` and ``signoff/fba_eco.toml``, one after the other, with
+``SIGNOFF_JOBS`` jobs, seven by default, and ``SIGNOFF_FLAGS`` passed on,
+such as ``--record`` or ``--release``), and then ``own-checks`` and
+``eco-checks``. Every step runs whatever the others gave, and the target ends
+with the exit code of each and fails if any is not 0. The command exits with
+0 on ``SIGNOFF OPEN``, so the target then passes or fails with the own checks.
+The design is signed off only by ``SIGNOFF PASS`` at both levels with every
+own check passed.
 
 Checks of the kit update ECO
 ----------------------------
