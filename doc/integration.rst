@@ -9,11 +9,11 @@ supply pins are the M9 straps over the whole die, and eight SRAM macros sit alon
 the south edge and in the north band. Ports, registers and the software view are
 in the interface specification.
 
-Figures marked run 16 come from the final database of run 16, and figures marked
-run 17 from the whole sign-off of that database (First full pass, sections Run 16
-and Run 17). The block is being synthesized again, so these figures will be
-replaced by those of a later run. Pin and macro coordinates are in um from the
-lower-left corner of the die.
+The figures in these notes come from run 22, the clean ``make signoff`` run at
+commit ``ce78128`` (Closure). That run checked two databases: the frozen design,
+which is the flow's final database, and the kit-update ECO applied to it. The
+static drop figures are still those of run 17 and are marked so. Pin and macro
+coordinates are in um from the lower-left corner of the die.
 
 Clocks
 ------
@@ -24,58 +24,86 @@ clock has a tree of its own, balanced from its pin. The table gives the arrival 
 every register and SRAM clock pin, measured from the clock pin by the own clock
 report (Own checks, section Clock insertion and skew). Insertion is the latest
 arrival and skew is the latest minus the earliest. Arrivals are late rising
-arrivals with the 5% derate of the constraints, on the extracted parasitics.
+arrivals with the 5% derate of the constraints. The frozen design is timed on the
+flow's extraction, and the ECO on its own extraction of each corner with the kit
+update's higher wire capacitance.
 
-======  ======  ======  ========  ======  =========  ======  ==============  ===
-clock   corner  sinks   earliest  mean    insertion  skew    port registers  run
-                        (ps)      (ps)    (ps)       (ps)    from mean (ps)
-======  ======  ======  ========  ======  =========  ======  ==============  ===
-clk     slow    42,626  287.2     305.5   329.5      42.3    -13.6 to +7.0   16
-clk     fast    42,626  179.1     188.4   208.2      29.1    -7.1 to +5.0    16
-hclk    slow    826     181.4     183.7   185.7      4.4     -2.4 to +2.0    16
-hclk    fast    826     108.1     111.2   114.2      6.1     -3.2 to +3.0    16
-======  ======  ======  ========  ======  =========  ======  ==============  ===
+========  ======  ======  ======  ========  ======  =========  ======  ==============
+database  clock   corner  sinks   earliest  mean    insertion  skew    port registers
+                                  (ps)      (ps)    (ps)       (ps)    from mean (ps)
+========  ======  ======  ======  ========  ======  =========  ======  ==============
+frozen    clk     slow    42,588  277.3     317.0   341.0      63.7    -12.6 to +8.6
+frozen    clk     fast    42,588  173.3     196.4   212.0      38.8    -8.8 to +6.4
+frozen    hclk    slow    830     196.6     198.9   201.5      4.9     -2.2 to +2.6
+frozen    hclk    fast    830     117.5     120.2   122.9      5.3     -2.7 to +2.7
+ECO       clk     slow    42,588  282.2     322.2   346.7      64.5    -12.1 to +8.4
+ECO       clk     fast    42,588  176.0     199.5   215.4      39.4    -8.7 to +6.8
+ECO       hclk    slow    830     199.5     201.6   204.7      5.2     -2.1 to +3.1
+ECO       hclk    fast    830     119.2     121.8   124.1      4.8     -2.5 to +2.3
+========  ======  ======  ======  ========  ======  =========  ======  ==============
 
 The limits on ``clk`` are 350 ps of insertion and 80 ps of skew at every corner, and
-the registers at the ports must lie within 30 ps of the mean arrival. When the top
-balances the block against the demosaic stage and the NoC port, the mean arrival is
-the figure to use, because every port budget below counts from it. For example, at
-the slow corner a neighbouring register that exchanges data with the block on
-``clk`` should see its clock about 305 ps after the edge at the ``clk`` pin, and
-one on ``hclk`` about 184 ps after the edge at the ``hclk`` pin.
+the registers at the ports must lie within 30 ps of the mean arrival. Both
+databases meet them at both corners. The margin is smallest on the ECO at the slow
+corner, where the insertion is 3.3 ps inside its limit.
 
-The latest ``clk`` sinks of run 16 are registers of the warp's resampler. Each SRAM
-clock pin has a leaf buffer of its own beside the macro. ``hclk`` reaches only the
-register slave and its side of the clock crossings, so its tree is small.
+When the top balances the block against the demosaic stage and the NoC port, the
+mean arrival is the figure to use, because every port budget below counts from it.
+Use the rows of the database that is delivered. For example, at the slow corner
+a neighbouring register that exchanges data with the frozen design on ``clk``
+should see its clock about 317 ps after the edge at the ``clk`` pin (322 ps with
+the ECO), and one on ``hclk`` about 199 ps after the edge at the ``hclk`` pin
+(202 ps with the ECO).
+
+The latest ``clk`` sinks are the gated registers that hold a word of the matcher's
+raw row (``u_match.u_engine.g_raw[2].word``). The earliest are SRAM clock pins,
+and that is intended. The macros ask for 50 ps of hold on every input, where a
+scan flop asks for about 6 ps, and they give 218 ps of clock-to-output. Each SRAM
+clock pin therefore has a buffer of its own beside the macro, fed from a tree net
+up to about one tree stage ahead of the registers around it, so that skew pays the
+SRAM hold instead of hold buffers (the specification, section Clock tree, and the
+run record Hold buffers on functional paths, section Fix). In run 22 the earliest
+sink is ``u_win1`` at the slow corner, 40 ps before the mean, and ``u_ref`` at the
+fast corner, 23 ps before it. These early pins count in the skew limit, and the
+top should balance to the mean, not to the earliest sink. ``hclk`` reaches only
+the register slave and its side of the clock crossings, so its tree is small.
 
 Pins and port budgets
 ---------------------
 
 Signal pins are 0.084 x 0.024 um on M4 along the west edge and 0.024 x 0.084 um on
 M5 along the north edge, within the regions that ``flow/floorplan.py`` sets for each
-interface. The ranges below are the pin centers in the final DEF of run 16.
+interface. The ranges below are the pin centers in the frozen DEF of run 22. The
+ECO keeps every pin where it is, because its sign-off holds ports, pins, pin order
+and outline fixed.
 
 ====================  =======================================  =====  =====  =========================
 interface             ports                                    edge   layer  range (um)
 ====================  =======================================  =====  =====  =========================
 core clock            ``clk``                                  west   M6     y = 106.448
 fabric clock          ``hclk``                                 west   M6     y = 108.432
-AHB-Lite slave        ``ahb_*`` (86 pins), outputs lowest      west   M4     y = 92.172 to 214.092
-                      (y = 92.172 to 98.316)
-interrupt             ``irq``                                  west   M4     y = 98.892
-resets                ``hresetn``, ``rst_n``                   west   M4     y = 116.076, y = 158.028
-scan outputs          ``scan_out[15:0]``                       west   M4     y = 148.620 to 161.100
-scan inputs           ``scan_in[15:0]``                        west   M4     y = 205.164 to 213.996
-test controls         ``scan_en``, ``test_mode``               west   M4     y = 205.068, y = 98.988
+AHB-Lite slave        ``ahb_*`` (86 pins), of them the 34      west   M4     y = 92.172 to 214.092
+                      outputs (y = 92.172 to 97.548)
+interrupt             ``irq``                                  west   M4     y = 92.364
+resets                ``hresetn``, ``rst_n``                   west   M4     y = 121.836, y = 174.636
+scan outputs          ``scan_out[15:0]``                       west   M4     y = 155.148 to 158.508
+scan inputs           ``scan_in[15:0]``                        west   M4     y = 209.772 to 213.996
+test controls         ``scan_en``, ``test_mode``               west   M4     y = 119.148, y = 92.268
 AXI read (AR, R)      ``m_axi_ar*``, ``m_axi_r*`` (312 pins)   north  M5     x = 0.780 to 170.604
 AXI write (AW, W, B)  ``m_axi_aw*``, ``m_axi_w*``,             north  M5     x = 170.700 to 340.428
                       ``m_axi_b*`` (346 pins)
 ====================  =======================================  =====  =====  =========================
 
 The west-edge signal pins all lie above y = 92.17, clear of ``u_win1`` in the
-south-west corner. The north pins run along the whole edge at y = 214.878, the
-read channels over the west half and the write channels over the east half, so
-the AXI port of the NoC is best placed north of the block.
+south-west corner. Every AHB-Lite pin but ``ahb_htrans[0]``, which the block does
+not read, lies between y = 92.172 and 118.092. The pin placer orders the pins
+within each region, so the west-edge positions can move from one layout to the
+next. Against run 16 the AHB-Lite outputs are no longer below all the inputs, and
+``irq``, the resets, the scan ports and the test controls have moved within the
+region. The clock pins and the north pins have not moved. The north pins run
+along the whole edge at y = 214.878, the read channels over the west half and the
+write channels over the east half, so the AXI port of the NoC is best placed north
+of the block.
 
 Every budget is the delay outside the block, counted from the mean clock arrival
 at the block's registers (see Clocks). For an input it is how late after the clock
@@ -152,16 +180,17 @@ Every flop but the four of the two reset synchronizers is a mux-D scan flop, on 
 chains stitched in the layout. The RTL ties ``scan_out`` to 0. Chain 0 holds the
 ``hclk`` flops and chains 1 to 15 the ``clk`` flops, so no chain changes clock.
 
-===========  ======  ===========  ================
-chain        clock   flops        polarity
-===========  ======  ===========  ================
-0            hclk    824          not inverting
-1 to 14      clk     2,841 each   inverting
-15           clk     2,842        not inverting
-===========  ======  ===========  ================
+================================  ======  ===========  ================
+chain                             clock   flops        polarity
+================================  ======  ===========  ================
+0                                 hclk    828          not inverting
+1, 3, 5, 7, 9, 11, 13             clk     2,838 each   not inverting
+2, 4, 6, 8, 10, 12, 14, 15        clk     2,839 each   inverting
+================================  ======  ===========  ================
 
-The figures are those of run 16 (43,440 scan flops), traced by
-``tests/scan/chains.py``. The kit's scan flops have an inverted output only, and
+The figures are those of the frozen netlist of run 22 (43,406 scan flops), traced
+by ``tests/scan/chains.py``. The ECO's netlist traces to the same lengths and
+polarities. The kit's scan flops have an inverted output only, and
 each chain passes QN to the next SI, so a chain of odd length inverts. Each chain
 of chains 1 to 15 is first stitched by placement in a horizontal band that it
 crosses east and back west, so that both of its ends are near the scan pins on the
@@ -196,9 +225,10 @@ The static drop analysis of sign-off assumed that the top's bumps feed every sec
 M9 strap of each net, 21.6 um apart, at five points 43.2 um apart along it (y =
 23.751, 66.951, 110.151, 153.351 and 196.551). That gives 16 x 5 = 80 feed points
 per net, on the ``VDD`` straps from x = 10.16 to 334.16 and the ``VSS`` straps from
-x = 7.56 to 331.56. ``make power-sources`` writes them from the floorplan into the
-``[power]`` table of ``signoff/fba.toml``. A top that feeds the straps more sparsely
-must analyze the drop again.
+x = 7.56 to 331.56. ``make power-sources`` writes them from the floorplan, and they
+stand in the ``[power]`` table of ``signoff/fba_common.toml``, which the sign-off of
+both databases reads. A top that feeds the straps more sparsely must analyze the
+drop again.
 
 ==================================  ==========  =====================  ======
 figure                              budget      measured               run
@@ -207,7 +237,9 @@ static drop on ``VDD``              2.5%        1.44% (10.1 mV)        17
 static drop on ``VSS``              2.5%        1.13%                  17
 ==================================  ==========  =====================  ======
 
-The worst drop lies in the bottom row near the warp tiles. The macro power in the
+These are the figures of run 17, whose database was built from the RTL before the
+closure runs. Run 22 has the same outline, grid, straps and feed points. The worst
+drop of run 17 lies in the bottom row near the warp tiles. The macro power in the
 analysis rests on the macros' typical views and on the specified 3 mW for each
 256x128 macro and 1.5 mW for each other macro.
 
@@ -216,7 +248,8 @@ Macros
 
 The eight SRAMs are ASAP7 fakeram abstracts, fixed in place, with their pins on M4
 along one vertical edge (west in R0, east in MY) and a halo of 2 um. Positions are
-the lower-left corners in the final DEF of run 16.
+the lower-left corners in the frozen DEF of run 22. They are the same as in run 16
+and in the ECO.
 
 ===========================  ===============  =============  ==================  ===========
 instance                     macro            size (um)      position (um)       orientation
@@ -245,17 +278,45 @@ The kit's later release bans the lowest drive strength of every buffer, inverter
 and XOR/XNOR cell, clock tree buffers and inverters included, and raises the wire
 capacitance per unit length by 10% on M1 to M4 and by 6% on M5 to M7 (the
 specification, section Cell selection and the kit update). The design keeps at
-least 25 ps of setup slack for it, and the sign-off of run 16's database measured
-+35.2 ps (run 17).
+least 25 ps of setup slack for it.
 
-The ECO starts from the final database that sign-off checked. It resizes every
-instance of a banned cell to an allowed drive strength and then repairs timing
-under the new wire capacitance. It works on cells and their wiring, so the
-outline, the pins, the macros and the supply grid stay as these notes give them.
-Resized clock buffers and heavier wires change the clock arrivals, so the clock
-table above describes the database before the ECO. The figures of the ECO (banned
-instances left, changed instances, slack, clock insertion and skew) are in the run
-record of the ECO, ``runs/eco.rst``.
+The ECO starts from the frozen database that sign-off checked. It resizes every
+instance of a banned cell to an allowed drive strength, repairs timing under the
+new wire capacitance and routes the changed nets again. It works on cells and
+their wiring, so the outline, the pins, the macros and the supply grid stay as
+these notes give them. In run 22 the frozen database held 17,731 banned
+instances, and the change report lists each resize. The netlist held no banned
+XOR2, XNOR2 or clock inverter cell.
+
+=====================  ======================  ======
+banned cell            resized to              count
+=====================  ======================  ======
+``INVxp33`` (RVT)      ``INVxp67``             13,028
+``INVxp33`` (LVT)      ``INVxp67``             4
+``BUFx2`` (RVT)        ``BUFx3``               3,925
+``BUFx2`` (RVT)        ``BUFx4``               27
+``BUFx2`` (LVT)        ``BUFx3``               538
+``HB1xp67`` (RVT)      ``HB2xp67``             209
+=====================  ======================  ======
+
+The timing repair then added 139 hold buffers (137 ``BUFx3`` and 2 ``BUFx4``). It
+raised 27 of the resized buffers and 2 of its own hold buffers to ``BUFx4``,
+removed no cell and resized no other cell. 2,670 cells moved and 8,790 nets were
+routed again. No banned instance is left. Slack at the new capacitance, by the ECO's own
+extraction, is in the next table, and the ECO's clock figures are in the table
+of section Clocks.
+
+======================  =============  =============  ===============
+check (ps)              frozen design  cells resized  after the ECO
+======================  =============  =============  ===============
+slow setup              +33.9          +27.5          +29.9
+slow hold               +30.8          +31.6          +31.4
+fast setup              +251.3         +243.1         +243.4
+fast hold               +10.1          +9.9           +8.4
+======================  =============  =============  ===============
+
+No slew or capacitance was over its limit at any step. The run records Kit update
+ECO and Closure give the trials on earlier databases.
 
 Rebuilding the databases
 ------------------------
@@ -271,14 +332,18 @@ command                                  what it builds
                                          GDS, in ``build/flow/results/asap7/fba/base/6_final.*``
 ``make views``                           the hand-off views in ``build/views``: GDS, abstract
                                          LEF, a Liberty model per corner, netlist, SPEF and SDC
-``make signoff``                         the final database and the views where they are out
-                                         of date, then the whole sign-off and the own checks
+``make signoff``                         both databases and their views where they are out of
+                                         date, then the whole sign-off and the own checks of
+                                         each
 ``make check-clock_slow``,               the clock figures of the final database at one corner,
 ``make check-clock_fast``                in ``build/checks/clock_slow.log`` and
                                          ``clock_fast.log``
 ``make eco``                             the ECO stage, which applies the kit-update ECO to the
                                          final database that sign-off checked
 ``make eco-views``                       the hand-off views of the ECO stage
+``make eco-checks``                      the own checks of the ECO stage, with its clock
+                                         figures in ``build/checks/eco_clock_slow.log`` and
+                                         ``eco_clock_fast.log``
 =======================================  ======================================================
 
 Each target builds only what is out of date. The layout stages always run on 8
