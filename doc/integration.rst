@@ -11,8 +11,7 @@ in the interface specification.
 
 The figures in these notes come from run 22, the clean ``make signoff`` run at
 commit ``ce78128`` (Closure). That run checked two databases: the frozen design,
-which is the flow's final database, and the kit-update ECO applied to it. The
-static drop figures are still those of run 17 and are marked so. Pin and macro
+which is the flow's final database, and the kit-update ECO applied to it. Pin and macro
 coordinates are in um from the lower-left corner of the die.
 
 Clocks
@@ -233,13 +232,13 @@ drop again.
 ==================================  ==========  =====================  ======
 figure                              budget      measured               run
 ==================================  ==========  =====================  ======
-static drop on ``VDD``              2.5%        1.44% (10.1 mV)        17
-static drop on ``VSS``              2.5%        1.13%                  17
+static drop on ``VDD``              2.5%        1.23% (8.6 mV)         22
+static drop on ``VSS``              2.5%        1.05% (7.4 mV)         22
 ==================================  ==========  =====================  ======
 
-These are the figures of run 17, whose database was built from the RTL before the
-closure runs. Run 22 has the same outline, grid, straps and feed points. The worst
-drop of run 17 lies in the bottom row near the warp tiles. The macro power in the
+These are the frozen design's figures in run 22, on the workload's power of
+84.3 mW. The worst drop on both nets lies at a clock buffer near x = 106 um,
+y = 54 um, between the window banks and the warp. The macro power in the
 analysis rests on the macros' typical views and on the specified 3 mW for each
 256x128 macro and 1.5 mW for each other macro.
 
