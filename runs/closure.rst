@@ -26,25 +26,29 @@ The size ceiling is now 225,000 cells, so the extra 10,000 cells fit. The
 constant and copied registers were then taken out of the RTL, since they serve
 no function. The synthesis register record of run 17 listed each one:
 
-=====================================================  ======  ==========================
-unit                                                   bits    how
-=====================================================  ======  ==========================
-AXI write buffers (bits 15:10 of each sample, strobes)  2,928  ten sample bits and one
-                                                               strobe per sample group
-AXI write channel word                                    112  the same packing
-warp (resample, planner, coordinates, fetch, packers)     765  shared fractions and
-                                                               weights, beat numbers
-register file, crossing shadow                            245  only the named fields
-pyramid, matcher, fitter                                  217  one product register,
-                                                               shared limits, beat
-                                                               numbers
-=====================================================  ======  ==========================
+========================================================  ======  =========================================
+unit                                                      bits    how
+========================================================  ======  =========================================
+AXI write buffers (bits 15:10 of each sample, strobes)    2,928   ten sample bits and one strobe per group
+AXI write channel word                                    112     the same packing
+warp (resample, planner, coordinates, fetch, packers)     765     shared fractions and weights, beat numbers
+register file, crossing shadow                            245     only the named fields
+pyramid, matcher, fitter                                  217     one product register, shared limits
+========================================================  ======  =========================================
 
-Ten bits stay: four in the resampler whose removal would split the digit
-arrays unevenly, four low pixel-count bits that are zero only because the
-control unit counts whole quads, and two vector bits that are zero only
-because the matcher's vectors are even. Every unit bench and the top-level
-bench give the same results and cycle counts as before. The AXI write buffers
+A register record of the new RTL still lists 21 bits. Four in the resampler
+equal other digits of the same weight (``across1[48]``, ``across1[60]``,
+``down2[48]``, ``down2[60]``), and taking them out would split the digit
+arrays unevenly. Twelve pixel-count bits in the control unit and the register
+file are zero only because the control unit counts whole quads, two vector
+bits of the fitter are zero only because the matcher's vectors are even; each
+of those would need a port narrowed between units and its unit bench changed.
+Two beat-count bits of the warp fetch (``rd_req_beats[4]``,
+``split_beats[4]``) are constant 0 and were not looked into. The AXI
+write master's ``b_ready`` copies the warp's registered reset. They stay listed
+here as known weaknesses.
+
+Every unit bench and the top-level bench give the same results and cycle counts as before. The AXI write buffers
 assert what they now rely on (bits 15:10 zero, one strobe per group), and the
 AXI unit bench drives packed samples. Synthesis of the new RTL gives 151,886
 cells with 43,410 flops.
@@ -82,3 +86,113 @@ ECO_START=...``): 17,422 banned instances resized, 174 hold buffers added, no
 banned instance left, and ``--only frozen,slack,electrical,clocks`` of its
 configuration passed at the new capacitance (slow setup +25.4 ps, fast hold
 +7.5 ps by the ECO's own extraction).
+
+Run 22: make signoff from a clean checkout
+------------------------------------------
+
+Commit ``ce78128`` was cloned into a new folder with an empty ``build/`` and
+``make signoff`` ran there. The first call built everything in 9.5 minutes:
+synthesis to GDS, the views, the kit update, the ECO and its views. It then
+stopped at the sign-off command, because a release run takes its figures from
+the record and so cannot write the record too::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The target was called again in the same checkout with ``SIGNOFF_FLAGS=--record``.
+Every stage found its inputs unchanged and was not run again, and the two
+whole sign-off runs and both sets of own checks followed. The frozen design's
+run took 59 minutes with seven jobs::
+
+    PASS  rtl          7 of 7 items passed, 2032 s
+    PASS  slack        42 of 42 items passed, 1298 s
+    PASS  ir           2 of 2 items passed, 2866 s
+    PASS  drc          3 of 3 items passed, 3195 s
+    SIGNOFF PASS fba: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================  ===============  ===============
+figure                         run 20           run 22
+=============================  ===============  ===============
+setup slack (slow)             +37.1 ps         +44.2 ps
+hold slack (fast)              +9.1 ps          +9.3 ps
+cells (size check)             151,256          151,256
+placed cells                   169,671          170,135
+wire length                    1.218 m          1.223 m
+power on the workload          84.8 mW          84.3 mW
+static drop, VDD               1.37%            1.23%
+DRC markers judged             0                0
+lines and branches covered     99.5%, 98.1%     99.5%, 98.1%
+mutants caught                 93.3% (85.0%)    93.3% (85.0%)
+=============================  ===============  ===============
+
+The own clock report of the frozen design gave 341.0 ps of insertion and
+63.7 ps of skew at the slow corner, 212.0 and 38.8 ps at the fast one. The
+SRAM clock pins are the earliest sinks, since they are fed ahead of the
+registers to save hold buffers; the insertion is 11.5 ps above run 16's for
+the same reason.
+
+The ECO had been built in the first call (``make eco`` on the final
+database, 73 seconds): it found 17,731 banned instances (13,032 ``INVxp33``,
+4,490 ``BUFx2`` and 209 ``HB1xp67``), resized each to the next allowed size,
+added 139 hold buffers and routed 8,790 nets again, with no banned instance
+left. Its own extraction on the kit update's rules gave::
+
+    eco: start    slow setup wns     33.9   hold wns     30.8
+    eco: start    fast setup wns    251.3   hold wns     10.1
+    eco: final    slow setup wns     29.9   hold wns     31.4
+    eco: final    fast setup wns    243.4   hold wns      8.4
+    eco: count cells_resized 17731
+    eco: count cells_added 139
+    eco: count cells_moved 2670
+
+Its whole sign-off run (``signoff/fba_eco.toml``, the same limits with the
+scaled extraction rules at every corner) took 63 minutes::
+
+    PASS  frozen       5 of 5 items passed, 540 s
+    PASS  slack        42 of 42 items passed, 2000 s
+    PASS  rtl          7 of 7 items passed, 2224 s
+    SIGNOFF PASS fba_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check kept ports, pins, pin order, outline and logic and counted
+17,731 cells resized, 139 added, none removed and 2,670 moved, the same counts
+as the ECO's change report. It counted 17,790 nets rerouted.
+
+=============================  ===============  ===============
+figure                         frozen design    ECO
+=============================  ===============  ===============
+wire capacitance (extracted)   184.1 pF         200.0 pF
+setup slack (slow)             +44.2 ps         +34.3 ps
+hold slack (fast)              +9.3 ps          +10.0 ps
+clock insertion, slow (own)    341.0 ps         346.7 ps
+clock skew, slow (own)         63.7 ps          64.5 ps
+power on the workload          84.3 mW          84.7 mW
+static drop, VDD               1.23%            1.24%
+cell area                      29,653 um2       29,734 um2
+=============================  ===============  ===============
+
+Both sets of own checks passed on the run's databases (``make own-checks``,
+``make eco-checks``)::
+
+    PASS clock: corner slow                  (clk 341.0 ps, skew 63.7 ps)
+    PASS clock: corner fast                  (clk 212.0 ps, skew 38.8 ps)
+    PASS vt: SLVT 0.00% of 170135 standard cells, limit 25%
+    PASS scan: 16 chains shifted over 2967 cycles
+    PASS xcheck: control outputs known after reset   (RTL, synthesized and final netlists, four seeds each)
+    PASS equiv: the final netlist is proved equal to the RTL
+    PASS banned: 0 instances of 18 banned cells among 395479
+    PASS changes: 17731 resized and 139 added instances listed
+    PASS clock: corner slow                  (ECO: clk 346.7 ps, skew 64.5 ps)
+    PASS clock: corner fast                  (ECO: clk 215.4 ps, skew 39.4 ps)
+    PASS vt: SLVT 0.00% of 170274 standard cells, limit 25%
+    PASS scan: 16 chains shifted over 2967 cycles
+
+The target ended with every step at exit 0 after 153 minutes::
+
+    signoff: fba exit 0
+    signoff: fba_eco exit 0
+    signoff: own_checks exit 0
+    signoff: eco_checks exit 0
+
+The release bars (``signoff run --release``) were not run on either
+configuration. A release takes its figures from ``runs/signoff.csv``, which
+run 22 wrote; the two further whole runs that a release needs have not been run.
+

@@ -21,3 +21,5 @@ run,record,cells,registers,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 19,closure.rst,160283,47607,rtl check,,,,,,,
 20,closure.rst,151886,43410,signoff,37.1,0,9.1,,0,40515,0.57
 21,closure.rst,151886,43410,eco,25.4,0,7.5,,0,,
+22,closure.rst,151886,43410,signoff,44.2,0,9.3,,0,40569,0.57
+22,closure.rst,151886,43410,eco signoff,34.3,0,10.0,,0,,
