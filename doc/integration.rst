@@ -12,7 +12,10 @@ in the interface specification.
 The figures in these notes come from run 22, the clean ``make signoff`` run at
 commit ``ce78128`` (Closure). That run checked two databases: the frozen design,
 which is the flow's final database, and the kit-update ECO applied to it. Pin and macro
-coordinates are in um from the lower-left corner of the die.
+coordinates are in um from the lower-left corner of the die. Run 23, the release
+run from a fresh clone of commit ``0307270`` (release 1.0), built both databases
+again and gave the same figures (Closure, section Run 23), so the views that
+``make views`` and ``make eco-views`` write at that commit are the released ones.
 
 Clocks
 ------

@@ -1,9 +1,10 @@
 Closure
 =======
 
-Runs 19 to 22 take the block from run 17 (26 checks passing, ``rtl`` open on a
+Runs 19 to 23 take the block from run 17 (26 checks passing, ``rtl`` open on a
 'tool:' row) to one ``make signoff`` from a clean checkout with an empty
-pending list, both levels included.
+pending list, both levels included (run 22), and to the release bars passed on
+both levels from a fresh clone (run 23).
 
 Run 19: every register kept
 ---------------------------
@@ -193,6 +194,59 @@ The target ended with every step at exit 0 after 153 minutes::
     signoff: eco_checks exit 0
 
 The release bars (``signoff run --release``) were not run on either
-configuration. A release takes its figures from ``runs/signoff.csv``, which
-run 22 wrote; the two further whole runs that a release needs have not been run.
+configuration in run 22. A release takes its figures from ``runs/signoff.csv``,
+which run 22 wrote; run 23 ran them.
+
+Run 23: release bars from a fresh clone
+---------------------------------------
+
+Commit ``0307270`` (run 22's RTL, scripts and record; the commits after
+``ce78128`` change only documents, run records, pictures and unit tests) was
+cloned into a new folder with an empty ``build/``, and
+``make signoff SIGNOFF_FLAGS=--release`` ran there once. It built both
+databases and their views again from nothing, ran the sign-off command with
+``--release`` on ``signoff/fba.toml`` and then on ``signoff/fba_eco.toml``
+(seven jobs each), and both sets of own checks. It took 148 minutes and every
+step ended at exit 0::
+
+    SIGNOFF PASS fba: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fba_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: fba exit 0
+    signoff: fba_eco exit 0
+    signoff: own_checks exit 0
+    signoff: eco_checks exit 0
+
+A release run adds the ``record`` check, which compares twenty main figures
+with ``runs/signoff.csv``: it passed 20 of 20 at both levels, and every
+figure of both levels equals run 22's record to the six digits that the record
+keeps (the ECO's wire length, 1,225,854.7 um, prints as 1.2259e+06 against the
+recorded 1.22585e+06 only by rounding). The flow repeats
+exactly with its pinned thread counts: the own clock reports, the ECO's change
+counts (17,731 resized, 139 added, 0 removed, 2,670 moved, 8,790 nets touched)
+and the views' clock-to-output ranges are the same as in run 22. The final DEF
+of each level, the slow Liberty view of the frozen design, the fast one of the
+ECO and the frozen design's view netlist were compared with run 22's files
+by checksum and are byte for byte the same.
+
+=============================  ===============  ===============
+figure (run 23)                frozen design    ECO
+=============================  ===============  ===============
+checks passed                  29               30
+setup slack (slow)             +44.2 ps         +34.3 ps
+hold slack (fast)              +9.3 ps          +10.0 ps
+clock insertion, slow (own)    341.0 ps         346.7 ps
+clock skew, slow (own)         63.7 ps          64.5 ps
+clock insertion, fast (own)    212.0 ps         215.4 ps
+power on the workload          84.3 mW          84.7 mW
+cell area                      29,653 um2       29,734 um2
+die area                       73,348 um2       73,348 um2
+record check                   20 of 20         20 of 20
+whole run                      59 min           56 min
+=============================  ===============  ===============
+
+The check lines, the own-check lines and the clock tables are in
+``runs/signoff_run23.txt`` (taken from the run's log by grep). Release 1.0 is
+commit ``0307270``: nothing is open in ``signoff/pending`` and no own check
+failed. What the release bars do not cover is listed in the README under Known
+weaknesses.
 

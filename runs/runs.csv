@@ -23,3 +23,5 @@ run,record,cells,registers,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 21,closure.rst,151886,43410,eco,25.4,0,7.5,,0,,
 22,closure.rst,151886,43410,signoff,44.2,0,9.3,,0,40569,0.57
 22,closure.rst,151886,43410,eco signoff,34.3,0,10.0,,0,,
+23,closure.rst,151886,43410,release,44.2,0,9.3,,0,40569,0.57
+23,closure.rst,151886,43410,eco release,34.3,0,10.0,,0,,

@@ -11,6 +11,11 @@ one AXI4 master with 256-bit data; software drives the block through a 32-bit
 AHB-Lite slave. The block is one flat level on ASAP7 at 1.1 GHz with eight SRAM
 macros.
 
+**Release 1.0 is commit `0307270`.** The release bars of the sign-off command
+(`signoff run --release`) passed on both levels, the frozen design `fba` and
+its kit-update ECO `fba_eco`, in run 23, with nothing open and every own check
+passed.
+
 ![placement by unit](runs/pictures/fba_placement_small.png)
 
 The picture shows the placement of run 22 on a die of 341.28 x 214.92 um, with
@@ -26,11 +31,16 @@ explains the colours; the routed layout of run 16 is in
 Every figure below comes from run 22: one `make signoff` from a clean checkout
 of commit `ce78128` with `build/` empty, which built the frozen design to GDS,
 ran the kit-update ECO on it, ran the whole sign-off on both and both sets of
-own checks (`runs/closure.rst`, section Run 22). Later commits change only
-documents, run records, pictures and unit tests. Both levels are **signed off**:
-the sign-off command ended in SIGNOFF PASS for `fba` and for `fba_eco` with an
-empty pending list, and every own check of both passed. The release bars
-(`signoff run --release`) have not been run, so release 1.0 is not declared.
+own checks, and wrote the record `runs/signoff.csv` (`runs/closure.rst`,
+section Run 22). Commits after `ce78128` change only documents, run records,
+pictures and unit tests. Run 23 repeated the whole build from a fresh clone of
+commit `0307270` with `make signoff SIGNOFF_FLAGS=--release` and gave the same
+figures: its `record` check found all twenty recorded figures equal at both
+levels, and the own clock reports and ECO counts were unchanged (section Run
+23, excerpt in `runs/signoff_run23.txt`). Both levels are **signed off and
+released**: the sign-off command ended in SIGNOFF PASS for `fba` and for
+`fba_eco` at the release bars, with an empty pending list, and every own check
+of both passed.
 
 | target | specification | frozen design | kit-update ECO | source | state |
 |---|---|---|---|---|---|
@@ -54,8 +64,8 @@ empty pending list, and every own check of both passed. The release bars
 | final netlist against the RTL | proved | pass | pass | sign-off `rtl`, `equiv` | met |
 | size | ceiling of 1.5 times the planned 150,000 cells | 151,256 cells | | sign-off `size` | met |
 | die area (outline at RTL freeze) | <= 73,400 um2 | 73,348 um2 | same outline | sign-off `goals` | met |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 59 min | SIGNOFF PASS, 29 checks, 63 min | `make signoff` | met |
-| release bars | `signoff run --release`, nothing open | not run | not run | | open |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 59 min | SIGNOFF PASS, 29 checks, 63 min | `make signoff` (run 22, `ce78128`) | met |
+| release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 29 checks, `record` 20 of 20 | SIGNOFF PASS, 30 checks, `record` 20 of 20 | `make signoff SIGNOFF_FLAGS=--release` (run 23, `0307270`) | met |
 
 The first estimate of the block's size was about 50,000 cells. Synthesis gives
 151,886 (RTL of commit `ce78128`, every register kept), three times the
@@ -83,7 +93,9 @@ nine runs (`tb/`), constraints for the modes `func` and `shift`
 scan chains, clock tree, power grid and a routed repair stage, the kit update
 (`eco/kit_update.py`) and its ECO stage (`eco/kit_update.tcl`), and the
 hand-off views of both databases. Run 22 signed off both levels; its figures
-are recorded by the sign-off command in `runs/signoff.csv`.
+are recorded by the sign-off command in `runs/signoff.csv`. Run 23 passed the
+release bars on both levels from a fresh clone of commit `0307270`, which is
+release 1.0.
 
 RTL freeze: the RTL was frozen at commit `2bbe6ab` with the outline above
 (27,612.9 um2 of standard cells with every flop counted as its scan twin,
@@ -95,10 +107,8 @@ Synthesis now keeps every register, and the 4,267 register bits that served no
 function went from the RTL (`doc/plan.rst`, RTL freeze). The outline stays
 fixed.
 
-Open: the release bars. `signoff run --release` compares its figures with the
-record that run 22 wrote, and cannot write the record in the same run, so two
-more whole runs are needed (`make signoff SIGNOFF_FLAGS=--release`); they have
-not been run. `signoff/pending` is empty.
+Open: nothing of the specification's targets. `signoff/pending` is empty. The
+known weaknesses below are not covered by the release bars and stay listed.
 
 Known weaknesses: the DRC deck runs on a fifth of the die's windows, and markers
 of rule M4.S.2 lie inside the fakeram_256x128 and fakeram_256x64 abstracts
