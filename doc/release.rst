@@ -1,0 +1,93 @@
+Focus-bracket alignment block: release notes
+============================================
+
+Release 1.0
+-----------
+
+Release 1.0 of ``fba`` is commit ``0307270`` (tag ``v1.0``). It holds two
+databases built from the same frozen RTL and scripts:
+
+* ``fba``, the frozen design: the flow's final database, GDS and views;
+* ``fba_eco``, the kit-update ECO applied to it: the banned smallest buffers,
+  inverters and XOR2/XNOR2 cells resized, hold repaired at the raised wire
+  capacitance, and the touched nets routed again (integration notes, section
+  Kit-update ECO).
+
+Both are signed off. Run 23 built both from a fresh clone of the release
+commit with ``make signoff SIGNOFF_FLAGS=--release`` and ran the sign-off
+command's release bars on each (Closure, section Run 23)::
+
+    SIGNOFF PASS fba: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fba_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Nothing was open: the pending list is empty, the ``record`` check found all
+twenty recorded figures equal to those of run 22 at both levels, and every own
+check of both databases passed (own checks document). The excerpt of the run
+is in ``runs/signoff_run23.txt``.
+
+What is delivered
+-----------------
+
+``make views`` and ``make eco-views`` write the hand-off views of each
+database, and ``make views-list`` prints where each lands:
+
+=======================  ==================================================
+file                     content
+=======================  ==================================================
+``fba.gds``              the layout, streamed from the final database
+``fba.lef``              abstract with pins and obstructions
+``fba_slow.lib``,        timing model per corner, each written in a session
+``fba_fast.lib``         of its own from constraints without driving cells
+``fba.v``                the final netlist
+``fba_slow.spef``,       parasitics per corner (the ECO's from the kit
+``fba_fast.spef``        update's extraction rules)
+``fba_func.sdc``,        constraints per mode
+``fba_shift.sdc``
+=======================  ==================================================
+
+The integration notes give the clock figures for balancing, the pin
+positions and budgets, the resets, the scan chains, the supply feed points and
+the macros.
+
+Main figures
+------------
+
+Figures of run 23 (equal to run 22's record), frozen design and ECO:
+
+=====================================  ==================  ==================
+figure                                 ``fba``             ``fba_eco``
+=====================================  ==================  ==================
+setup slack, slow corner               +44.2 ps            +34.3 ps
+hold slack, fast corner                +9.3 ps             +10.0 ps
+core clock insertion, slow / fast      341.0 / 212.0 ps    346.7 / 215.4 ps
+core clock skew, slow / fast           63.7 / 38.8 ps      64.5 / 39.4 ps
+power on the workload                  84.3 mW             84.7 mW
+static drop, VDD                       1.23%               1.24%
+cell area                              29,653 um2          29,734 um2
+die                                    341.28 x 214.92 um  same outline
+=====================================  ==================  ==================
+
+The README's table gives every target of the specification against these
+figures with its source.
+
+Limitations
+-----------
+
+The release bars do not cover the following, which the README lists as known
+weaknesses:
+
+* The sign-off command's DRC runs on a fifth of the die's 10 um windows (154
+  of 770); the rest of the layout was not checked against the deck.
+* The SRAM macros have typical views only, so every figure on a path or power
+  sum that touches them is an estimate.
+* The core clock insertion after the ECO is 346.7 ps, 3.3 ps inside the 350 ps
+  limit.
+* Twenty-one register bits are constant or copies in the RTL (Closure).
+
+Rebuilding
+----------
+
+``make signoff`` in a clean checkout of the release commit rebuilds both
+databases and their views and runs both sign-offs and both sets of own checks
+(about 2.5 hours on 15 cores; 10 minutes of it build the databases).
+``SIGNOFF_FLAGS=--release`` runs the release bars.

@@ -95,7 +95,7 @@ scan chains, clock tree, power grid and a routed repair stage, the kit update
 hand-off views of both databases. Run 22 signed off both levels; its figures
 are recorded by the sign-off command in `runs/signoff.csv`. Run 23 passed the
 release bars on both levels from a fresh clone of commit `0307270`, which is
-release 1.0.
+release 1.0 (release notes in `doc/release.rst`).
 
 RTL freeze: the RTL was frozen at commit `2bbe6ab` with the outline above
 (27,612.9 um2 of standard cells with every flop counted as its scan twin,
