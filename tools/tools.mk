@@ -44,3 +44,17 @@ endef
 .PHONY: check-tools
 check-tools:
 	@for tool in gatesyn laypnr eqcheck openroad; do command -v $$tool > /dev/null || { echo "missing $$tool"; exit 1; }; done
+
+# Synthesis estimate of the warp with each submodule counted apart (make unit-size)
+UNIT_TOP ?= fba_warp
+UNIT_FILES ?= rtl/fba_pkg.sv rtl/fba_cg.sv rtl/fba_sram_256x128.sv rtl/fba_coord.sv rtl/fba_warp.sv rtl/fba_warp_plan.sv \
+  rtl/fba_warp_fetch.sv rtl/fba_warp_resample.sv rtl/fba_warp_pack.sv
+UNIT_KEEP ?= fba_warp_plan fba_warp_resample fba_warp_fetch fba_warp_pack fba_coord
+unit-size:
+	mkdir -p $(BUILD)/unit_size/$(UNIT_TOP)
+	cd $(BUILD)/unit_size/$(UNIT_TOP) && env FBA_ROOT=$(ROOT) SYNTH_THREADS=$(THREADS) UNIT_TOP=$(UNIT_TOP) \
+	  UNIT_FILES="$(UNIT_FILES)" UNIT_KEEP="$(UNIT_KEEP)" gatesyn $(ROOT)/tools/unit_size.tcl > size.log 2>&1 || \
+	  { tail -20 size.log; exit 1; }
+	awk '/^=== /{module=$$2} / cells$$/ && module != "" {printf "%-24s %8d cells\n", module, $$1; module=""}' \
+	  $(BUILD)/unit_size/$(UNIT_TOP)/size.log
+	grep -E "FLOW-040" $(BUILD)/unit_size/$(UNIT_TOP)/size.log
