@@ -4,7 +4,7 @@ Focus-bracket alignment block: release notes
 Release 1.0
 -----------
 
-Release 1.0 of ``fba`` is commit ``0307270`` (tag ``v1.0``). It holds two
+Release 1.0 of ``fba`` is commit ``0307270``. It holds two
 databases built from the same frozen RTL and scripts:
 
 * ``fba``, the frozen design: the flow's final database, GDS and views;

@@ -11,7 +11,8 @@ one AXI4 master with 256-bit data; software drives the block through a 32-bit
 AHB-Lite slave. The block is one flat level on ASAP7 at 1.1 GHz with eight SRAM
 macros.
 
-**Release 1.0 is commit `0307270`** (tag `v1.0`). The release bars of the sign-off command
+**Release 1.0 is commit `0307270`**. It stays buildable from that commit: `git checkout 0307270`
+and `make signoff SIGNOFF_FLAGS=--release` in a clean checkout rebuild both databases and run the release bars. The release bars of the sign-off command
 (`signoff run --release`) passed on both levels, the frozen design `fba` and
 its kit-update ECO `fba_eco`, in run 23, with nothing open and every own check
 passed.
