@@ -44,7 +44,7 @@ module fba_warp_plan
 
   // committed groups
   output logic                group_valid,
-  output logic [171:0]        group,
+  output logic [169:0]        group,
   output logic                finished
 );
 
@@ -654,52 +654,6 @@ module fba_warp_plan
       p2_valid <= q_valid;
   end
 
-  // A group that needs more than six words from one bank cannot have them all read
-  // within reach of its select, so it commits twice, luma first, then chroma.
-  logic heavy;
-  logic second;
-  logic luma_pass;
-  logic chroma_pass;
-  logic retire;
-  logic many;
-  logic heavy_next;
-  logic second_next;
-  logic [3:0] bank_luma_pass;
-  logic [3:0] bank_chroma_pass;
-
-  always_comb begin
-    many = 1'b0;
-    for (int b = 0; b < 4; b++) begin
-      logic [3:0] words;
-      words = '0;
-      for (int n = 0; n < 8; n++)
-        words = words + 4'(need_next[b][n / 4][n % 4].need);
-      if (words > 4'd6)
-        many = 1'b1;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    heavy <= many;
-  end
-
-  always_ff @(posedge clk) begin
-    second <= second_next;
-  end
-
-  assign heavy_next = advance || !rst_n ? many : heavy;
-  assign second_next = !rst_n || start ? 1'b0 : commit && heavy ? !second : second;
-  assign luma_pass = !heavy || !second;
-  assign chroma_pass = !heavy || second;
-
-  // pass copies for the bookings of each bank
-  always_ff @(posedge clk) begin
-    bank_luma_pass <= {4{!heavy_next || !second_next}};
-    bank_chroma_pass <= {4{!heavy_next || second_next}};
-  end
-
-  assign retire = commit && !(heavy && !second);
-
   always_ff @(posedge gclk) begin
     p2_flags <= q_flags;
     p2_min <= q_min;
@@ -771,11 +725,11 @@ module fba_warp_plan
         h = held_slot(n, p2_flags.even_row);
         earlier = '0;
         for (int m = 0; m < n; m++)
-          earlier = earlier + 4'(miss[b][m] && (m < 4 ? bank_luma_pass[b] : bank_chroma_pass[b]));
+          earlier = earlier + 4'(miss[b][m]);
         position[b][n] = {1'b0, booked[b]} + earlier;
-        book[b][n] = miss[b][n] && (n < 4 ? bank_luma_pass[b] : bank_chroma_pass[b]) && position[b][n] < 4'(SLOTS)
+        book[b][n] = miss[b][n] && position[b][n] < 4'(SLOTS)
                      && (same[b][n] || position[b][n] + {1'b0, held_idle[b][h]} >= 4'd4);
-        if (miss[b][n] && (n < 4 ? bank_luma_pass[b] : bank_chroma_pass[b]) && !book[b][n])
+        if (miss[b][n] && !book[b][n])
           bank_ready[b] = 1'b0;
         if (book[b][n])
           reach[b] = 3'(position[b][n]) + 3'd1;
@@ -838,8 +792,8 @@ module fba_warp_plan
     end
   end
 
-  assign space = (p2_flags.index[1:0] != 2'd0 || !luma_pass || luma_space != 3'd0)
-              && (p2_flags.index[1:0] != 2'd0 || !p2_flags.even_row || !chroma_pass || chroma_space != 3'd0);
+  assign space = (p2_flags.index[1:0] != 2'd0 || luma_space != 3'd0)
+              && (p2_flags.index[1:0] != 2'd0 || !p2_flags.even_row || chroma_space != 3'd0);
 
   // Presence of the rows is registered a cycle ahead, for the group that will be here
   // next cycle. Rows only arrive, so a group found present stays present. A bank is
@@ -903,7 +857,7 @@ module fba_warp_plan
 
   assign go = p3_valid && (&bank_present) && space && (started || primed);
   assign commit = go && (&bank_ready);
-  assign advance = !p3_valid || retire;
+  assign advance = !p3_valid || commit;
   assign p3_valid = p2_valid;
 
   // bookings, then the calendar moves by one slot
@@ -942,7 +896,7 @@ module fba_warp_plan
         for (int n = 0; n < 8; n++) begin
           logic [3:0] h;
           h = held_slot(n, p2_flags.even_row);
-          if (commit && p2_need[b][n / 4][n % 4].need && (n < 4 ? bank_luma_pass[b] : bank_chroma_pass[b]))
+          if (commit && p2_need[b][n / 4][n % 4].need)
             held_idle[b][h] <= 3'd1;
           if (go && book[b][n])
             held_fresh[b][h] <= 3'(position[b][n]) + 3'd2;
@@ -965,9 +919,9 @@ module fba_warp_plan
       luma_space <= 3'(CREDITS);
       chroma_space <= 3'(CREDITS);
     end else begin
-      luma_space <= luma_space + 3'(luma_credit) - 3'(commit && luma_pass && p2_flags.index[1:0] == 2'd0);
+      luma_space <= luma_space + 3'(luma_credit) - 3'(commit && p2_flags.index[1:0] == 2'd0);
       chroma_space <= chroma_space + 3'(chroma_credit)
-                      - 3'(commit && chroma_pass && p2_flags.index[1:0] == 2'd0 && p2_flags.even_row);
+                      - 3'(commit && p2_flags.index[1:0] == 2'd0 && p2_flags.even_row);
     end
   end
 
@@ -976,7 +930,7 @@ module fba_warp_plan
   logic signed [16:0] target_chroma;
   assign target_luma = 17'(p2_min >>> 8);
   assign target_chroma = 17'(p2_min >>> 9);
-  assign release_info = retire && p2_flags.first_group && p2_flags.first_row && !p2_flags.first_strip;
+  assign release_info = commit && p2_flags.first_group && p2_flags.first_row && !p2_flags.first_strip;
   assign release_parity = !p2_flags.strip_bit;
 
   logic [105:0] p2_info;
@@ -997,7 +951,7 @@ module fba_warp_plan
       ref_slot <= '0;
       ref_luma_target <= '0;
       ref_chroma_target <= '0;
-    end else if (retire && p2_flags.first_group && p2_flags.first_row) begin
+    end else if (commit && p2_flags.first_group && p2_flags.first_row) begin
       ref_strip <= p2_flags.strip_bit;
       ref_luma_target <= '0;
       ref_chroma_target <= '0;
@@ -1011,7 +965,7 @@ module fba_warp_plan
         ref_slot[r] <= p2_info[5*r +: 5];
       end
     end else begin
-      if (retire && p2_flags.first_group) begin
+      if (commit && p2_flags.first_group) begin
         logic [11:0] chroma_target;
         chroma_target = clamp(target_chroma, 12'd0, {1'b0, p2_info[62:52]});
         ref_luma_target <= clamp(target_luma, 12'd0, p2_info[85:74]);
@@ -1034,14 +988,14 @@ module fba_warp_plan
       finished <= 1'b0;
     end else begin
       group_valid <= commit;
-      if (retire && p2_flags.last_group && p2_flags.last_row && p2_flags.last_strip)
+      if (commit && p2_flags.last_group && p2_flags.last_row && p2_flags.last_strip)
         finished <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (commit)
-      group <= {luma_pass, chroma_pass, p2_flags.even_row, p2_flags.index, p2_flags.last_group, p2_flags.last_row, p2_flags.last_pair_row,
+      group <= {p2_flags.even_row, p2_flags.index, p2_flags.last_group, p2_flags.last_row, p2_flags.last_pair_row,
                 p2_flags.last_strip,
                 p2_luma_row, p2_luma_column, p2_luma_parity, p2_luma_fraction,
                 p2_chroma_row, p2_chroma_column, p2_chroma_parity, p2_chroma_top};

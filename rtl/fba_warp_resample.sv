@@ -13,7 +13,7 @@ module fba_warp_resample (
   input  logic [3:0][3:0]       capture_slot,
   input  logic [3:0][127:0]     rdata,
   input  logic                  group_valid,
-  input  logic [171:0]          group,
+  input  logic [169:0]          group,
   output logic                  out_luma_valid,
   output logic                  out_chroma_valid,
   output logic [4:0]            out_index,
@@ -26,8 +26,6 @@ module fba_warp_resample (
 );
 
   typedef struct packed {
-    logic                 luma_pass;
-    logic                 chroma_pass;
     logic                 even_row;
     logic [4:0]           index;
     logic                 last_group;
@@ -45,8 +43,6 @@ module fba_warp_resample (
   } group_t;
 
   typedef struct packed {
-    logic       luma_pass;
-    logic       chroma_pass;
     logic       even_row;
     logic [4:0] index;
     logic       last_group;
@@ -212,8 +208,6 @@ module fba_warp_resample (
   tag_t [STAGES-2:0]    tag;
   logic                 out_valid;
   logic                 out_even_row;
-  logic                 out_luma_pass;
-  logic                 out_chroma_pass;
   logic [7:0][3:0][9:0] tap1;
   logic [5:0][3:0][2:0] across1;
   logic [5:0][3:1][2:0] left1;
@@ -226,7 +220,7 @@ module fba_warp_resample (
   logic [5:0][3:0][2:0] down2;
 
   always_ff @(posedge gclk) begin
-    tag[0] <= '{picked.luma_pass, picked.chroma_pass, picked.even_row, picked.index, picked.last_group, picked.last_row, picked.last_pair_row};
+    tag[0] <= '{picked.even_row, picked.index, picked.last_group, picked.last_row, picked.last_pair_row};
     for (int s = 1; s < STAGES - 1; s++)
       tag[s] <= tag[s - 1];
   end
@@ -280,8 +274,6 @@ module fba_warp_resample (
 
   // vertical with rounding
   always_ff @(posedge gclk) begin
-    out_luma_pass <= tag[STAGES-2].luma_pass;
-    out_chroma_pass <= tag[STAGES-2].chroma_pass;
     out_even_row <= tag[STAGES-2].even_row;
     out_index <= tag[STAGES-2].index;
     out_last_group <= tag[STAGES-2].last_group;
@@ -298,7 +290,7 @@ module fba_warp_resample (
   end
 
   assign out_valid = stage_valid[STAGES-1];
-  assign out_luma_valid = out_valid && out_luma_pass;
-  assign out_chroma_valid = out_valid && out_chroma_pass && out_even_row;
+  assign out_luma_valid = out_valid;
+  assign out_chroma_valid = out_valid && out_even_row;
 
 endmodule

@@ -347,7 +347,7 @@ module tb_warp;
     for (int b = 0; b < 4; b++)
       if (dut.read_valid[b])
         held_read[b][dut.read_slot[b]] <= cycle;
-    if (rst_n && dut.u_resample.delay_valid[4] && dut.u_resample.picked.luma_pass) begin
+    if (rst_n && dut.u_resample.delay_valid[4]) begin
       for (int i = 0; i < 4; i++) begin
         logic [3:0] parity;
         parity = dut.u_resample.picked.luma_parity[i];
@@ -362,7 +362,7 @@ module tb_warp;
         end
       end
     end
-    if (rst_n && dut.u_resample.delay_valid[4] && dut.u_resample.picked.chroma_pass) begin
+    if (rst_n && dut.u_resample.delay_valid[4]) begin
       if (dut.u_resample.picked.even_row)
         for (int k = 0; k < 2; k++) begin
           logic [3:0] parity;

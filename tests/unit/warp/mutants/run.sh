@@ -32,7 +32,5 @@ demo() {
 
 demo 93 fail restart
 demo 108 fail identity
-# equivalent: no group needs more than six words from one bank, so the second pass never runs
-demo 106 pass identity corner workload
 
 exit $status
