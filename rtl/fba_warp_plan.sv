@@ -44,7 +44,7 @@ module fba_warp_plan
 
   // committed groups
   output logic                group_valid,
-  output logic [169:0]        group,
+  output logic [154:0]        group,
   output logic                finished
 );
 
@@ -404,7 +404,7 @@ module fba_warp_plan
   logic [3:0][11:0] p1_row0;
   logic [3:0][11:0] p1_row1;
   logic [3:0][7:0]  p1_col0;
-  logic [3:0][7:0]  p1_col1;
+  logic [3:0]       p1_edge;
   logic [3:0][7:0]  p1_fx;
   logic [3:0][7:0]  p1_fy;
   logic [1:0][10:0] p1_crow0;
@@ -447,7 +447,8 @@ module fba_warp_plan
       p1_row0[i] <= clamp(17'($signed(p0_ys[i]) >>> 8), row_first, row_last);
       p1_row1[i] <= clamp(17'($signed(p0_ys[i]) >>> 8) + 17'sd1, row_first, row_last);
       p1_col0[i] <= 8'(clamp(17'($signed(p0_xs[i]) >>> 8), band_column, band_last) - band_column);
-      p1_col1[i] <= 8'(clamp(17'($signed(p0_xs[i]) >>> 8) + 17'sd1, band_column, band_last) - band_column);
+      p1_edge[i] <= $signed(p0_xs[i]) < $signed({4'b0, band_column, 8'b0})
+                    || $signed(p0_xs[i]) >= $signed({4'b0, band_last, 8'b0});
       p1_fx[i] <= p0_xs[i][7:0];
       p1_fy[i] <= p0_ys[i][7:0];
     end
@@ -495,7 +496,8 @@ module fba_warp_plan
   flags_t p2_flags;
   logic signed [23:0] p2_min;
   logic [3:0][1:0]      p2_luma_row;
-  logic [3:0][1:0][4:0] p2_luma_column;
+  logic [1:0][4:0]      p2_luma_window;
+  logic [3:0][1:0][1:0] p2_luma_offset;
   logic [3:0][3:0]      p2_luma_parity;
   logic [3:0][15:0]     p2_luma_fraction;
   logic [1:0][1:0]      p2_chroma_row;
@@ -512,7 +514,8 @@ module fba_warp_plan
   logic [3:0][1:0][7:0] q_seq;
   logic [3:0][1:0]      q_column_parity;
   logic [3:0][1:0][3:0] q_word;
-  logic [3:0][1:0][3:0] q_lane;
+  logic [3:0][1:0][1:0] q_offset;
+  logic [1:0][4:0]      q_window;
   logic [3:0][15:0]     q_luma_fraction;
   logic [1:0][1:0][10:0] q_crow;
   logic [1:0][1:0][4:0] q_cslot;
@@ -535,12 +538,10 @@ module fba_warp_plan
     for (int i = 0; i < 4; i++) begin
       for (int t = 0; t < 2; t++) begin
         logic [11:0] row;
-        logic [7:0]  col;
         logic signed [12:0] distance;
         logic [4:0]  offset;
         logic [5:0]  slot;
         row = t == 0 ? p1_row0[i] : p1_row1[i];
-        col = t == 0 ? p1_col0[i] : p1_col1[i];
         distance = $signed({1'b0, row}) - $signed({1'b0, use_row[row[0]]});
         offset = distance < 0 ? 5'd0 : distance > 13'sd35 ? 5'd17 : 5'(distance >>> 1);
         slot = 6'(use_slot[row[0]]) + 6'(offset);
@@ -549,11 +550,38 @@ module fba_warp_plan
         q_row[i][t] <= row;
         q_slot[i][t] <= slot[4:0];
         q_seq[i][t] <= use_seq[row[0]] + {3'b0, offset};
-        q_column_parity[i][t] <= col[0];
-        q_word[i][t] <= 4'(col[7:1] / 7'd12);
-        q_lane[i][t] <= 4'(col[7:1] % 7'd12);
       end
+      q_column_parity[i] <= {p1_col0[i][0] ^ !p1_edge[i], p1_col0[i][0]};
       q_luma_fraction[i] <= {p1_fx[i], p1_fy[i]};
+    end
+
+    // Luma column window of every column parity q: the group's lowest tap column of that
+    // parity, as the number n of its sample in the bank's row, split into triplets of three
+    // samples (n = 3 triplet + phase). Four triplets make a word. Every pixel gets the
+    // distance of its own column of parity q from the window start, and the word it lies in.
+    // For a supported model the columns rise across the group and the distance is 0 to 2.
+    // Any other distance is clamped, and the word follows the clamped distance, so that the
+    // tile word each pixel selects is always one that the group has booked.
+    for (int q = 0; q < 2; q++) begin
+      logic [6:0] first;
+      logic [5:0] triplet;
+      logic [1:0] phase;
+      first = 7'((9'(p1_col0[0]) + 9'(1 - q)) >> 1);
+      triplet = 6'(first / 7'd3);
+      phase = 2'(first % 7'd3);
+      q_window[q] <= {triplet[2:0], phase};
+      for (int i = 0; i < 4; i++) begin
+        logic [6:0]        column;
+        logic signed [7:0] distance;
+        logic [1:0]        offset;
+        logic [5:0]        reach;
+        column = 7'((9'(p1_col0[i]) + 9'(1 - q)) >> 1);
+        distance = $signed({1'b0, column}) - $signed({1'b0, first});
+        offset = distance < 0 ? 2'd0 : distance > 8'sd2 ? 2'd2 : distance[1:0];
+        reach = triplet + 6'({2'b0, phase} + {2'b0, offset} >= 4'd3);
+        q_offset[i][q] <= offset;
+        q_word[i][q] <= reach[5:2];
+      end
     end
     for (int k = 0; k < 2; k++) begin
       for (int t = 0; t < 2; t++) begin
@@ -582,22 +610,18 @@ module fba_warp_plan
 
   need_t [3:0][1:0][3:0] need_next;
   logic [3:0][1:0]      luma_row;
-  logic [3:0][1:0][4:0] luma_column;
   logic [1:0][1:0]      chroma_row;
   logic [1:0][1:0][3:0] chroma_column;
 
   // Bank (p, q) takes for every tap the row of parity p and the column of parity q. The
-  // resampler gets for each pixel the row bit 1 of both row parities and the word bit 0
-  // and lane of both column parities.
+  // resampler gets for each pixel the row bit 1 of both row parities, and for chroma the
+  // word bit 0 and lane of both column parities.
   always_comb begin
     for (int i = 0; i < 4; i++)
       for (int p = 0; p < 2; p++) begin
         logic r;
-        logic c;
         r = q_row[i][0][0] != 1'(p);
-        c = q_column_parity[i][0] != 1'(p);
         luma_row[i][p] = q_row[i][r][1];
-        luma_column[i][p] = {q_word[i][c][0], q_lane[i][c]};
       end
     for (int k = 0; k < 2; k++)
       for (int p = 0; p < 2; p++) begin
@@ -615,17 +639,15 @@ module fba_warp_plan
     for (int b = 0; b < 4; b++) begin
       for (int i = 3; i >= 0; i--) begin
         logic       r;
-        logic       c;
         logic [1:0] entry;
         logic       wanted;
         wanted = (q_row[i][0][0] == b[1] || q_row[i][1][0] == b[1])
                  && (q_column_parity[i][0] == b[0] || q_column_parity[i][1] == b[0]);
         r = q_row[i][0][0] != b[1];
-        c = q_column_parity[i][0] != b[0];
-        entry = {q_row[i][r][1], q_word[i][c][0]};
+        entry = {q_row[i][r][1], q_word[i][b[0]][0]};
         if (wanted) begin
           need_next[b][0][entry].need = 1'b1;
-          need_next[b][0][entry].addr = 8'(q_slot[i][r] * WORDS) + {4'b0, q_word[i][c]};
+          need_next[b][0][entry].addr = 8'(q_slot[i][r] * WORDS) + {4'b0, q_word[i][b[0]]};
         end
       end
       for (int k = 1; k >= 0; k--) begin
@@ -659,7 +681,8 @@ module fba_warp_plan
     p2_min <= q_min;
     p2_need <= need_next;
     p2_luma_row <= luma_row;
-    p2_luma_column <= luma_column;
+    p2_luma_window <= q_window;
+    p2_luma_offset <= q_offset;
     p2_chroma_row <= chroma_row;
     p2_chroma_column <= chroma_column;
     for (int i = 0; i < 4; i++) begin
@@ -996,8 +1019,7 @@ module fba_warp_plan
   always_ff @(posedge clk) begin
     if (commit)
       group <= {p2_flags.even_row, p2_flags.index, p2_flags.last_group, p2_flags.last_row, p2_flags.last_pair_row,
-                p2_flags.last_strip,
-                p2_luma_row, p2_luma_column, p2_luma_parity, p2_luma_fraction,
+                p2_luma_window, p2_luma_row, p2_luma_offset, p2_luma_parity, p2_luma_fraction,
                 p2_chroma_row, p2_chroma_column, p2_chroma_parity, p2_chroma_top};
   end
 

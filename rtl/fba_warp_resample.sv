@@ -1,9 +1,9 @@
 // Held tile words and bilinear resampling. Every bank keeps eight luma words (four for
 // even and four for odd output rows) and four chroma words, each written straight from
 // the macro in the cycle after its read. A group arrives the cycle after its commit and
-// is selected five cycles later, once all its reads have been captured. The select
-// picks one sample per bank and tap into a register, and the interpolation takes one
-// stage horizontally and one vertically.
+// is selected five cycles later, once all its reads have been captured. The select cuts
+// a window of three luma samples per bank and row, from which every pixel takes one
+// sample per bank, and the interpolation takes one stage horizontally and one vertically.
 module fba_warp_resample (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -13,7 +13,7 @@ module fba_warp_resample (
   input  logic [3:0][3:0]       capture_slot,
   input  logic [3:0][127:0]     rdata,
   input  logic                  group_valid,
-  input  logic [169:0]          group,
+  input  logic [154:0]          group,
   output logic                  out_luma_valid,
   output logic                  out_chroma_valid,
   output logic [4:0]            out_index,
@@ -31,9 +31,9 @@ module fba_warp_resample (
     logic                 last_group;
     logic                 last_row;
     logic                 last_pair_row;
-    logic                 last_strip;
+    logic [1:0][4:0]      luma_window;
     logic [3:0][1:0]      luma_row;
-    logic [3:0][1:0][4:0] luma_column;
+    logic [3:0][1:0][1:0] luma_offset;
     logic [3:0][3:0]      luma_parity;
     logic [3:0][15:0]     luma_fraction;
     logic [1:0][1:0]      chroma_row;
@@ -111,40 +111,50 @@ module fba_warp_resample (
       end
   end
 
-  // tap select: one sample per bank, then banks to taps by parity
+  // Luma window: for every bank and row entry the three samples of the bank's column
+  // parity from the group's lowest tap column on. The two words of a row entry are seen as
+  // eight triplets of samples, the window lies in triplet t and the next one, from the
+  // phase on. Each pixel then takes one of the six samples of its bank.
+  logic [3:0][1:0][2:0][9:0] window;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++)
+      for (int r = 0; r < 2; r++) begin
+        logic [7:0][2:0][9:0] triplets;
+        logic [5:0][9:0]      span;
+        logic [2:0]           first;
+        for (int t = 0; t < 8; t++)
+          triplets[t] = luma_set[b][2*r + t/4][3*(t%4) +: 3];
+        first = picked.luma_window[b % 2][4:2];
+        span = {triplets[first + 3'd1], triplets[first]};
+        for (int j = 0; j < 3; j++)
+          window[b][r][j] = span[3'(picked.luma_window[b % 2][1:0]) + 3'(j)];
+      end
+  end
+
+  function automatic logic [9:0] sample_at(input logic [2:0][9:0] samples, input logic [1:0] offset);
+    return offset == 2'd0 ? samples[0] : offset == 2'd1 ? samples[1] : samples[2];
+  endfunction
+
+  // Taps by bank: sample b of a unit comes from bank b, row parity b / 2 and column
+  // parity b % 2. The weights below are taken towards the odd row and the odd column.
   logic [7:0][3:0][9:0] tap;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      logic [3:0][9:0] sample;
-      logic [3:0]      parity;
+    for (int i = 0; i < 4; i++)
+      for (int b = 0; b < 4; b++)
+        tap[i][b] = sample_at(window[b][picked.luma_row[i][b / 2]], picked.luma_offset[i][b % 2]);
+    for (int k = 0; k < 2; k++)
       for (int b = 0; b < 4; b++) begin
-        logic [5:0] pick;
-        pick = {picked.luma_row[i][b / 2], picked.luma_column[i][b % 2]};
-        sample[b] = luma_set[b][pick[5:4]][pick[3:0]];
-      end
-      parity = picked.luma_parity[i];
-      tap[i][0] = sample[{parity[3], parity[1]}];
-      tap[i][1] = sample[{parity[3], parity[0]}];
-      tap[i][2] = sample[{parity[2], parity[1]}];
-      tap[i][3] = sample[{parity[2], parity[0]}];
-    end
-    for (int k = 0; k < 2; k++) begin
-      logic [3:0][19:0] pair;
-      logic [3:0]       parity;
-      for (int b = 0; b < 4; b++) begin
-        logic [4:0] pick;
+        logic [4:0]  pick;
+        logic [2:0]  lane;
+        logic [19:0] pair;
         pick = {picked.chroma_row[k][b / 2], picked.chroma_column[k][b % 2]};
-        pair[b] = chroma_set[b][pick[4:3]][pick[2:0]];
+        lane = pick[2:0] > 3'd5 ? 3'd5 : pick[2:0];
+        pair = chroma_set[b][pick[4:3]][lane];
+        tap[4 + 2*k][b] = pair[9:0];
+        tap[5 + 2*k][b] = pair[19:10];
       end
-      parity = picked.chroma_parity[k];
-      for (int c = 0; c < 2; c++) begin
-        tap[4 + 2*k + c][0] = pair[{parity[3], parity[1]}][10*c +: 10];
-        tap[4 + 2*k + c][1] = pair[{parity[3], parity[0]}][10*c +: 10];
-        tap[4 + 2*k + c][2] = pair[{parity[2], parity[1]}][10*c +: 10];
-        tap[4 + 2*k + c][3] = pair[{parity[2], parity[0]}][10*c +: 10];
-      end
-    end
   end
 
   // eight bilinear units: four luma pixels, then Cb and Cr of two chroma positions
@@ -152,20 +162,35 @@ module fba_warp_resample (
   // The chroma fraction of position k is bits 8 to 1 of the fraction of luma pixel 2k.
   logic [5:0][7:0] across;
   logic [5:0][7:0] down;
+  logic [5:0][3:0] parity;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       across[i] = picked.luma_fraction[i][15:8];
       down[i] = picked.luma_fraction[i][7:0];
+      parity[i] = picked.luma_parity[i];
     end
     for (int k = 0; k < 2; k++) begin
       across[4 + k] = {picked.chroma_top[k][1], picked.luma_fraction[2*k][15:9]};
       down[4 + k] = {picked.chroma_top[k][0], picked.luma_fraction[2*k][7:1]};
+      parity[4 + k] = picked.chroma_parity[k];
     end
   end
 
   function automatic int weight_of(input int unit);
     return unit < 4 ? unit : 4 + (unit - 4) / 2;
+  endfunction
+
+  // Weight of the odd tap, from the fraction and the parities of the near and far tap.
+  // Where the far tap is clamped onto the near one both have one parity, and the whole
+  // weight goes to the near tap.
+  function automatic logic [8:0] toward_odd(input logic [7:0] fraction, input logic near, input logic far);
+    if (near == far)
+      return {near, 8'b0};
+    else if (near)
+      return 9'd256 - {1'b0, fraction};
+    else
+      return {1'b0, fraction};
   endfunction
 
   // Radix-4 digits of a weight (0 to 256), each as {negative, twice, once}. The weights
@@ -198,11 +223,9 @@ module fba_warp_resample (
     return sum;
   endfunction
 
-  // Digits of a weight below 256 are stored without digit 4, which is +1 exactly when
-  // digit 3 is negative. The left weight (256 - across) also has the once and twice bits
-  // of digit 0 of its across weight, as the two are equal modulo 4.
-  function automatic logic [4:0][2:0] whole(input logic [3:0][2:0] low);
-    return {{2'b0, low[3][2]}, low};
+  // Digit 4 of a weight up to 256 is 0 or +1 and is stored as one bit.
+  function automatic logic [4:0][2:0] whole(input logic [3:0][2:0] low, input logic top);
+    return {{2'b0, top}, low};
   endfunction
 
   tag_t [STAGES-2:0]    tag;
@@ -210,14 +233,15 @@ module fba_warp_resample (
   logic                 out_even_row;
   logic [7:0][3:0][9:0] tap1;
   logic [5:0][3:0][2:0] across1;
+  logic [5:0]           across_top1;
   logic [5:0][3:1][2:0] left1;
   logic [5:0]           left_sign1;
   logic [5:0]           left_top1;
-  logic [3:0][7:0]      down1;
-  logic [1:0]           down_top1;
+  logic [5:0][8:0]      down1;
   logic [7:0][17:0]     top2;
   logic [7:0][18:0]     rise2;
   logic [5:0][3:0][2:0] down2;
+  logic [5:0]           down_top2;
 
   always_ff @(posedge gclk) begin
     tag[0] <= '{picked.even_row, picked.index, picked.last_group, picked.last_row, picked.last_pair_row};
@@ -226,32 +250,33 @@ module fba_warp_resample (
   end
 
   // tap register with the digits of the horizontal weights
+  // The left weight (256 - right) has the once and twice bits of digit 0 of the right
+  // weight, as the two are equal modulo 4, so only its sign is kept.
   always_ff @(posedge gclk) begin
     tap1 <= tap;
     for (int w = 0; w < 6; w++) begin
+      logic [8:0]      weight;
       logic [4:0][2:0] left;
       logic [4:0][2:0] right;
-      left = digits(9'd256 - {1'b0, across[w]});
-      right = digits({1'b0, across[w]});
+      weight = toward_odd(across[w], parity[w][1], parity[w][0]);
+      left = digits(9'd256 - weight);
+      right = digits(weight);
       across1[w] <= right[3:0];
+      across_top1[w] <= right[4][0];
       left1[w] <= left[3:1];
       left_sign1[w] <= left[0][2];
       left_top1[w] <= left[4][0];
+      down1[w] <= toward_odd(down[w], parity[w][3], parity[w][2]);
     end
-    for (int i = 0; i < 4; i++)
-      down1[i] <= down[i];
-    for (int k = 0; k < 2; k++)
-      down_top1[k] <= picked.chroma_top[k][0];
   end
 
   // horizontal: the top row and the difference of the rows, each as one sum
   always_ff @(posedge gclk) begin
     for (int w = 0; w < 6; w++) begin
-      logic [7:0]      weight;
       logic [4:0][2:0] vertical;
-      weight = w < 4 ? down1[w] : {down_top1[w - 4], down1[2*(w - 4)][7:1]};
-      vertical = digits({1'b0, weight});
+      vertical = digits(down1[w]);
       down2[w] <= vertical[3:0];
+      down_top2[w] <= vertical[4][0];
     end
     for (int u = 0; u < 8; u++) begin
       logic signed [10:0] near;
@@ -260,7 +285,7 @@ module fba_warp_resample (
       logic [27:0]        rise;
       logic [4:0][2:0]    left;
       logic [4:0][2:0]    right;
-      right = whole(across1[weight_of(u)]);
+      right = whole(across1[weight_of(u)], across_top1[weight_of(u)]);
       left = {{2'b0, left_top1[weight_of(u)]}, left1[weight_of(u)],
               {left_sign1[weight_of(u)], across1[weight_of(u)][0][1:0]}};
       near = $signed({1'b0, tap1[u][2]}) - $signed({1'b0, tap1[u][0]});
@@ -281,7 +306,8 @@ module fba_warp_resample (
     out_last_pair_row <= tag[STAGES-2].last_pair_row;
     for (int u = 0; u < 8; u++) begin
       logic [27:0] sum;
-      sum = {2'b0, top2[u], 8'b0} + product(20'($signed(rise2[u])), whole(down2[weight_of(u)])) + 28'd32768;
+      sum = {2'b0, top2[u], 8'b0} + product(20'($signed(rise2[u])), whole(down2[weight_of(u)], down_top2[weight_of(u)]))
+            + 28'd32768;
       if (u < 4)
         out_luma[u] <= sum[25:16];
       else

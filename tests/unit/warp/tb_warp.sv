@@ -353,9 +353,15 @@ module tb_warp;
         parity = dut.u_resample.picked.luma_parity[i];
         for (int t = 0; t < 4; t++) begin
           int b;
+          int offset;
+          int position;
+          logic [4:0] window;
           b = 2 * (t < 2 ? parity[3] : parity[2]) + (t % 2 == 0 ? parity[1] : parity[0]);
+          window = dut.u_resample.picked.luma_window[b % 2];
+          offset = dut.u_resample.picked.luma_offset[i][b % 2];
+          position = (3 * window[4:2] + window[1:0] + (offset > 2 ? 2 : offset)) % 24;
           if (cycle - held_read[b][{!dut.u_resample.picked.even_row, dut.u_resample.picked.luma_row[i][b / 2],
-                            dut.u_resample.picked.luma_column[i][b % 2][4]}] > 7) begin
+                            1'(position >= 12)}] > 7) begin
             $display("ERROR cycle %0d luma word of bank %0d is old", cycle, b);
             errors++;
           end
