@@ -234,9 +234,6 @@ module fba_warp_resample (
   logic [7:0][3:0][9:0] tap1;
   logic [5:0][3:0][2:0] across1;
   logic [5:0]           across_top1;
-  logic [5:0][3:1][2:0] left1;
-  logic [5:0]           left_sign1;
-  logic [5:0]           left_top1;
   logic [5:0][8:0]      down1;
   logic [7:0][17:0]     top2;
   logic [7:0][18:0]     rise2;
@@ -250,27 +247,20 @@ module fba_warp_resample (
   end
 
   // tap register with the digits of the horizontal weights
-  // The left weight (256 - right) has the once and twice bits of digit 0 of the right
-  // weight, as the two are equal modulo 4, so only its sign is kept.
   always_ff @(posedge gclk) begin
     tap1 <= tap;
     for (int w = 0; w < 6; w++) begin
-      logic [8:0]      weight;
-      logic [4:0][2:0] left;
       logic [4:0][2:0] right;
-      weight = toward_odd(across[w], parity[w][1], parity[w][0]);
-      left = digits(9'd256 - weight);
-      right = digits(weight);
+      right = digits(toward_odd(across[w], parity[w][1], parity[w][0]));
       across1[w] <= right[3:0];
       across_top1[w] <= right[4][0];
-      left1[w] <= left[3:1];
-      left_sign1[w] <= left[0][2];
-      left_top1[w] <= left[4][0];
       down1[w] <= toward_odd(down[w], parity[w][3], parity[w][2]);
     end
   end
 
-  // horizontal: the top row and the difference of the rows, each as one sum
+  // horizontal: the top row and the difference of the rows, one product each
+  // With a to d the taps of even and odd row and column, top = 256 a + (b - a) x and
+  // rise = 256 (c - a) + ((d - c) - (b - a)) x give the same integer as the weighted sums.
   always_ff @(posedge gclk) begin
     for (int w = 0; w < 6; w++) begin
       logic [4:0][2:0] vertical;
@@ -279,19 +269,18 @@ module fba_warp_resample (
       down_top2[w] <= vertical[4][0];
     end
     for (int u = 0; u < 8; u++) begin
-      logic signed [10:0] near;
-      logic signed [10:0] far;
+      logic signed [10:0] step;
+      logic signed [10:0] down_step;
+      logic signed [11:0] bend;
       logic [27:0]        top;
       logic [27:0]        rise;
-      logic [4:0][2:0]    left;
       logic [4:0][2:0]    right;
       right = whole(across1[weight_of(u)], across_top1[weight_of(u)]);
-      left = {{2'b0, left_top1[weight_of(u)]}, left1[weight_of(u)],
-              {left_sign1[weight_of(u)], across1[weight_of(u)][0][1:0]}};
-      near = $signed({1'b0, tap1[u][2]}) - $signed({1'b0, tap1[u][0]});
-      far = $signed({1'b0, tap1[u][3]}) - $signed({1'b0, tap1[u][1]});
-      top = product(20'($signed({1'b0, tap1[u][0]})), left) + product(20'($signed({1'b0, tap1[u][1]})), right);
-      rise = product(20'(near), left) + product(20'(far), right);
+      step = $signed({1'b0, tap1[u][1]}) - $signed({1'b0, tap1[u][0]});
+      down_step = $signed({1'b0, tap1[u][2]}) - $signed({1'b0, tap1[u][0]});
+      bend = $signed({1'b0, tap1[u][3]}) - $signed({1'b0, tap1[u][2]}) - 12'(step);
+      top = {10'b0, tap1[u][0], 8'b0} + product(20'(step), right);
+      rise = (28'(down_step) << 8) + product(20'(bend), right);
       top2[u] <= top[17:0];
       rise2[u] <= rise[18:0];
     end
