@@ -315,13 +315,9 @@ module fba_warp_plan
   } flags_t;
 
   flags_t p0_flags;
-  logic signed [23:0] p0_min;
+  logic [11:0]        p0_min;
   logic signed [3:0][23:0] p0_xs;
   logic signed [3:0][23:0] p0_ys;
-  logic signed [3:0][23:0] p0_even_xs;
-  logic signed [3:0][23:0] p0_even_ys;
-  logic signed [3:0][23:0] p0_odd_xs;
-  logic signed [3:0][23:0] p0_odd_ys;
 
 
   logic gclk;
@@ -335,9 +331,17 @@ module fba_warp_plan
   end
 
   // Position n = 4 g + i of the pair is left + floor(n (right - left) / 8), formed as
-  // ((8 - n) left + n right) / 8 so that no difference waits for the pop. Both halves of
-  // the pair are registered and the next stage picks one, which keeps the two sums
-  // apart. The stage loads whenever the front advances, and p0_valid marks a real group.
+  // ((8 - n) left + n right) / 8 so that no difference waits for the pop. The group
+  // parity g is a register, so it only chooses the multiples of left and right that go
+  // into the one sum. The stage loads whenever the front advances, and p0_valid marks a
+  // real group. Of the previous row's smallest ys only its row, clamped to 0 to 4095, is
+  // carried to the commit.
+  function automatic logic [11:0] row_of(input logic signed [23:0] ys);
+    logic signed [15:0] row;
+    row = 16'(ys >>> 8);
+    return row < 16'sd0 ? 12'd0 : row > 16'sd4095 ? 12'd4095 : row[11:0];
+  endfunction
+
   always_ff @(posedge gclk) begin
     p0_flags <= '{strip_bit: group_strip[0], first_strip: group_strip == 6'd0,
                   first_group: group_index == 5'd0, last_group: last_group,
@@ -345,27 +349,22 @@ module fba_warp_plan
                   last_pair_row: group_row == 12'(height - 13'd2),
                   last_strip: group_strip == strips - 6'd1, even_row: !group_row[0],
                   index: group_index};
-    p0_min <= previous_min;
+    p0_min <= row_of(previous_min);
     for (int i = 0; i < 4; i++) begin
-      logic signed [27:0] even_xs;
-      logic signed [27:0] even_ys;
-      logic signed [27:0] odd_xs;
-      logic signed [27:0] odd_ys;
-      even_xs = 28'(left_xs) * 28'(8 - i) + 28'(right_xs) * 28'(i);
-      even_ys = 28'(left_ys) * 28'(8 - i) + 28'(right_ys) * 28'(i);
-      odd_xs = 28'(left_xs) * 28'(4 - i) + 28'(right_xs) * 28'(4 + i);
-      odd_ys = 28'(left_ys) * 28'(4 - i) + 28'(right_ys) * 28'(4 + i);
-      p0_even_xs[i] <= 24'(even_xs >>> 3);
-      p0_even_ys[i] <= 24'(even_ys >>> 3);
-      p0_odd_xs[i] <= 24'(odd_xs >>> 3);
-      p0_odd_ys[i] <= 24'(odd_ys >>> 3);
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      p0_xs[i] = p0_flags.index[0] ? p0_odd_xs[i] : p0_even_xs[i];
-      p0_ys[i] = p0_flags.index[0] ? p0_odd_ys[i] : p0_even_ys[i];
+      logic signed [27:0] near_xs;
+      logic signed [27:0] near_ys;
+      logic signed [27:0] far_xs;
+      logic signed [27:0] far_ys;
+      logic signed [27:0] xs;
+      logic signed [27:0] ys;
+      near_xs = group_index[0] ? 28'(left_xs) <<< 2 : 28'(left_xs) <<< 3;
+      near_ys = group_index[0] ? 28'(left_ys) <<< 2 : 28'(left_ys) <<< 3;
+      far_xs = group_index[0] ? 28'(right_xs) <<< 2 : 28'sd0;
+      far_ys = group_index[0] ? 28'(right_ys) <<< 2 : 28'sd0;
+      xs = near_xs + far_xs + 28'(right_xs) * 28'(i) - 28'(left_xs) * 28'(i);
+      ys = near_ys + far_ys + 28'(right_ys) * 28'(i) - 28'(left_ys) * 28'(i);
+      p0_xs[i] <= 24'(xs >>> 3);
+      p0_ys[i] <= 24'(ys >>> 3);
     end
   end
 
@@ -400,7 +399,7 @@ module fba_warp_plan
   endfunction
 
   flags_t p1_flags;
-  logic signed [23:0] p1_min;
+  logic [11:0]        p1_min;
   logic [3:0][11:0] p1_row0;
   logic [3:0][11:0] p1_row1;
   logic [3:0][7:0]  p1_col0;
@@ -494,7 +493,7 @@ module fba_warp_plan
 
   need_t [3:0][1:0][3:0] p2_need;
   flags_t p2_flags;
-  logic signed [23:0] p2_min;
+  logic [11:0]        p2_min;
   logic [3:0][1:0]      p2_luma_row;
   logic [1:0][4:0]      p2_luma_window;
   logic [3:0][1:0][1:0] p2_luma_offset;
@@ -507,7 +506,7 @@ module fba_warp_plan
 
   // row slots and column words of every tap, a stage ahead of the per-bank lists
   flags_t               q_flags;
-  logic signed [23:0]   q_min;
+  logic [11:0]          q_min;
   logic                 q_valid;
   logic [3:0][1:0][11:0] q_row;
   logic [3:0][1:0][4:0] q_slot;
@@ -951,8 +950,8 @@ module fba_warp_plan
   // reference update at the first group of every row, reload at every strip
   logic signed [16:0] target_luma;
   logic signed [16:0] target_chroma;
-  assign target_luma = 17'(p2_min >>> 8);
-  assign target_chroma = 17'(p2_min >>> 9);
+  assign target_luma = {5'b0, p2_min};
+  assign target_chroma = {6'b0, p2_min[11:1]};
   assign release_info = commit && p2_flags.first_group && p2_flags.first_row && !p2_flags.first_strip;
   assign release_parity = !p2_flags.strip_bit;
 
