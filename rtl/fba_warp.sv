@@ -91,7 +91,7 @@ module fba_warp
   logic               luma_credit;
   logic               chroma_credit;
   logic               group_valid;
-  logic [154:0]       group;
+  logic [150:0]       group;
   logic               finished;
 
   fba_warp_plan #(.CREDITS(CREDITS)) u_plan (

@@ -44,7 +44,7 @@ module fba_warp_plan
 
   // committed groups
   output logic                group_valid,
-  output logic [154:0]        group,
+  output logic [150:0]        group,
   output logic                finished
 );
 
@@ -409,7 +409,7 @@ module fba_warp_plan
   logic [1:0][10:0] p1_crow0;
   logic [1:0][10:0] p1_crow1;
   logic [1:0][6:0]  p1_ccol0;
-  logic [1:0][6:0]  p1_ccol1;
+  logic [1:0]       p1_pair_edge;
   logic [1:0][1:0]  p1_chroma_top;
   logic [2:0][11:1] base_row;
   logic [10:1]      base_odd_chroma_row;
@@ -455,7 +455,8 @@ module fba_warp_plan
       p1_crow0[k] <= 11'(clamp(17'($signed(p0_ys[2*k]) >>> 9), {1'b0, chroma_first}, {1'b0, chroma_last}));
       p1_crow1[k] <= 11'(clamp(17'($signed(p0_ys[2*k]) >>> 9) + 17'sd1, {1'b0, chroma_first}, {1'b0, chroma_last}));
       p1_ccol0[k] <= 7'(clamp(17'($signed(p0_xs[2*k]) >>> 9), {1'b0, pair_first}, {1'b0, pair_last}) - {1'b0, pair_first});
-      p1_ccol1[k] <= 7'(clamp(17'($signed(p0_xs[2*k]) >>> 9) + 17'sd1, {1'b0, pair_first}, {1'b0, pair_last}) - {1'b0, pair_first});
+      p1_pair_edge[k] <= $signed(p0_xs[2*k]) < $signed({4'b0, pair_first, 9'b0})
+                         || $signed(p0_xs[2*k]) >= $signed({4'b0, pair_last, 9'b0});
       p1_chroma_top[k] <= {p0_xs[2*k][8], p0_ys[2*k][8]};
     end
   end
@@ -500,7 +501,8 @@ module fba_warp_plan
   logic [3:0][3:0]      p2_luma_parity;
   logic [3:0][15:0]     p2_luma_fraction;
   logic [1:0][1:0]      p2_chroma_row;
-  logic [1:0][1:0][3:0] p2_chroma_column;
+  logic [1:0][3:0]      p2_chroma_window;
+  logic [1:0][1:0]      p2_chroma_offset;
   logic [1:0][3:0]      p2_chroma_parity;
   logic [1:0][1:0]      p2_chroma_top;
 
@@ -521,7 +523,8 @@ module fba_warp_plan
   logic [1:0][1:0][7:0] q_cseq;
   logic [1:0][1:0]      q_pair_parity;
   logic [1:0][1:0][3:0] q_cword;
-  logic [1:0][1:0][2:0] q_clane;
+  logic [1:0][1:0]      q_coffset;
+  logic [1:0][3:0]      q_cwindow;
   logic [1:0][1:0]      q_chroma_top;
 
   always_ff @(posedge clk) begin
@@ -585,12 +588,10 @@ module fba_warp_plan
     for (int k = 0; k < 2; k++) begin
       for (int t = 0; t < 2; t++) begin
         logic [10:0] row;
-        logic [6:0]  col;
         logic signed [12:0] distance;
         logic [4:0]  offset;
         logic [5:0]  slot;
         row = t == 0 ? p1_crow0[k] : p1_crow1[k];
-        col = t == 0 ? p1_ccol0[k] : p1_ccol1[k];
         distance = $signed({2'b0, row}) - $signed({1'b0, use_row[2 + row[0]]});
         offset = distance < 0 ? 5'd0 : distance > 13'sd19 ? 5'd9 : 5'(distance >>> 1);
         slot = 6'(use_slot[2 + row[0]]) + 6'(offset);
@@ -599,22 +600,42 @@ module fba_warp_plan
         q_crow[k][t] <= row;
         q_cslot[k][t] <= slot[4:0];
         q_cseq[k][t] <= use_seq[2 + row[0]] + {3'b0, offset};
-        q_pair_parity[k][t] <= col[0];
-        q_cword[k][t] <= 4'(col[6:1] / 6'd6);
-        q_clane[k][t] <= 3'(col[6:1] % 6'd6);
       end
+      q_pair_parity[k] <= {p1_ccol0[k][0] ^ !p1_pair_edge[k], p1_ccol0[k][0]};
       q_chroma_top[k] <= p1_chroma_top[k];
+    end
+
+    // Chroma window of every column parity, as for luma: two pairs from the lower position's
+    // pair of that parity on, in triplets of three pairs, two triplets to a word.
+    for (int q = 0; q < 2; q++) begin
+      logic [5:0] first;
+      logic [4:0] triplet;
+      logic [1:0] phase;
+      first = 6'((8'(p1_ccol0[0]) + 8'(1 - q)) >> 1);
+      triplet = 5'(first / 6'd3);
+      phase = 2'(first % 6'd3);
+      q_cwindow[q] <= {triplet[1:0], phase};
+      for (int k = 0; k < 2; k++) begin
+        logic [5:0]        column;
+        logic signed [6:0] distance;
+        logic              offset;
+        logic [4:0]        reach;
+        column = 6'((8'(p1_ccol0[k]) + 8'(1 - q)) >> 1);
+        distance = $signed({1'b0, column}) - $signed({1'b0, first});
+        offset = distance > 7'sd0;
+        reach = triplet + 5'({2'b0, phase} + {2'b0, offset} >= 3'd3);
+        q_coffset[k][q] <= offset;
+        q_cword[k][q] <= 4'(reach[4:1]);
+      end
     end
   end
 
   need_t [3:0][1:0][3:0] need_next;
   logic [3:0][1:0]      luma_row;
   logic [1:0][1:0]      chroma_row;
-  logic [1:0][1:0][3:0] chroma_column;
 
   // Bank (p, q) takes for every tap the row of parity p and the column of parity q. The
-  // resampler gets for each pixel the row bit 1 of both row parities, and for chroma the
-  // word bit 0 and lane of both column parities.
+  // resampler gets for each pixel and chroma position the row bit 1 of both row parities.
   always_comb begin
     for (int i = 0; i < 4; i++)
       for (int p = 0; p < 2; p++) begin
@@ -625,11 +646,8 @@ module fba_warp_plan
     for (int k = 0; k < 2; k++)
       for (int p = 0; p < 2; p++) begin
         logic r;
-        logic c;
         r = q_crow[k][0][0] != 1'(p);
-        c = q_pair_parity[k][0] != 1'(p);
         chroma_row[k][p] = q_crow[k][r][1];
-        chroma_column[k][p] = {q_cword[k][c][0], q_clane[k][c]};
       end
   end
 
@@ -651,17 +669,15 @@ module fba_warp_plan
       end
       for (int k = 1; k >= 0; k--) begin
         logic       r;
-        logic       c;
         logic [1:0] entry;
         logic       wanted;
         wanted = q_flags.even_row && (q_crow[k][0][0] == b[1] || q_crow[k][1][0] == b[1])
                  && (q_pair_parity[k][0] == b[0] || q_pair_parity[k][1] == b[0]);
         r = q_crow[k][0][0] != b[1];
-        c = q_pair_parity[k][0] != b[0];
-        entry = {q_crow[k][r][1], q_cword[k][c][0]};
+        entry = {q_crow[k][r][1], q_cword[k][b[0]][0]};
         if (wanted) begin
           need_next[b][1][entry].need = 1'b1;
-          need_next[b][1][entry].addr = 8'(CHROMA_BASE) + 8'(q_cslot[k][r] * WORDS) + {4'b0, q_cword[k][c]};
+          need_next[b][1][entry].addr = 8'(CHROMA_BASE) + 8'(q_cslot[k][r] * WORDS) + {4'b0, q_cword[k][b[0]]};
         end
       end
     end
@@ -683,7 +699,8 @@ module fba_warp_plan
     p2_luma_window <= q_window;
     p2_luma_offset <= q_offset;
     p2_chroma_row <= chroma_row;
-    p2_chroma_column <= chroma_column;
+    p2_chroma_window <= q_cwindow;
+    p2_chroma_offset <= q_coffset;
     for (int i = 0; i < 4; i++) begin
       p2_luma_parity[i] <= {q_row[i][0][0], q_row[i][1][0], q_column_parity[i][0], q_column_parity[i][1]};
       p2_luma_fraction[i] <= q_luma_fraction[i];
@@ -1019,7 +1036,7 @@ module fba_warp_plan
     if (commit)
       group <= {p2_flags.even_row, p2_flags.index, p2_flags.last_group, p2_flags.last_row, p2_flags.last_pair_row,
                 p2_luma_window, p2_luma_row, p2_luma_offset, p2_luma_parity, p2_luma_fraction,
-                p2_chroma_row, p2_chroma_column, p2_chroma_parity, p2_chroma_top};
+                p2_chroma_window, p2_chroma_row, p2_chroma_offset, p2_chroma_parity, p2_chroma_top};
   end
 
 endmodule

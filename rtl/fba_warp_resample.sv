@@ -13,7 +13,7 @@ module fba_warp_resample (
   input  logic [3:0][3:0]       capture_slot,
   input  logic [3:0][127:0]     rdata,
   input  logic                  group_valid,
-  input  logic [154:0]          group,
+  input  logic [150:0]          group,
   output logic                  out_luma_valid,
   output logic                  out_chroma_valid,
   output logic [4:0]            out_index,
@@ -36,8 +36,9 @@ module fba_warp_resample (
     logic [3:0][1:0][1:0] luma_offset;
     logic [3:0][3:0]      luma_parity;
     logic [3:0][15:0]     luma_fraction;
+    logic [1:0][3:0]      chroma_window;
     logic [1:0][1:0]      chroma_row;
-    logic [1:0][1:0][3:0] chroma_column;
+    logic [1:0][1:0]      chroma_offset;
     logic [1:0][3:0]      chroma_parity;
     logic [1:0][1:0]      chroma_top;
   } group_t;
@@ -111,30 +112,45 @@ module fba_warp_resample (
       end
   end
 
-  // Luma window: for every bank and row entry the three samples of the bank's column
-  // parity from the group's lowest tap column on. The two words of a row entry are seen as
-  // eight triplets of samples, the window lies in triplet t and the next one, from the
-  // phase on. Each pixel then takes one of the six samples of its bank.
-  logic [3:0][1:0][2:0][9:0] window;
+  // Windows: for every bank and row entry the samples of the bank's column parity from
+  // the group's lowest tap column on, three for luma and two chroma pairs. The two words
+  // of a row entry are seen as triplets of samples (eight luma, four chroma), and the window
+  // lies in triplet t and the start of the next one, from the phase on. Each pixel then
+  // takes one of the six luma samples of its bank, each chroma position one of four pairs.
+  function automatic logic [9:0] sample_at(input logic [2:0][9:0] samples, input logic [1:0] offset);
+    return offset == 2'd0 ? samples[0] : offset == 2'd1 ? samples[1] : samples[2];
+  endfunction
+
+  function automatic logic [19:0] pair_at(input logic [2:0][19:0] pairs, input logic [1:0] offset);
+    return offset == 2'd0 ? pairs[0] : offset == 2'd1 ? pairs[1] : pairs[2];
+  endfunction
+
+  logic [3:0][1:0][2:0][9:0]  window;
+  logic [3:0][1:0][1:0][19:0] chroma_window;
 
   always_comb begin
     for (int b = 0; b < 4; b++)
       for (int r = 0; r < 2; r++) begin
-        logic [7:0][2:0][9:0] triplets;
-        logic [5:0][9:0]      span;
-        logic [2:0]           first;
+        logic [7:0][2:0][9:0]  triplets;
+        logic [4:0][9:0]       span;
+        logic [2:0]            first;
+        logic [3:0][2:0][19:0] pair_triplets;
+        logic [3:0][19:0]      pair_span;
+        logic [1:0]            pair_first;
         for (int t = 0; t < 8; t++)
           triplets[t] = luma_set[b][2*r + t/4][3*(t%4) +: 3];
         first = picked.luma_window[b % 2][4:2];
-        span = {triplets[first + 3'd1], triplets[first]};
+        span = {triplets[first + 3'd1][1:0], triplets[first]};
         for (int j = 0; j < 3; j++)
-          window[b][r][j] = span[3'(picked.luma_window[b % 2][1:0]) + 3'(j)];
+          window[b][r][j] = sample_at(span[j +: 3], picked.luma_window[b % 2][1:0]);
+        for (int t = 0; t < 4; t++)
+          pair_triplets[t] = chroma_set[b][2*r + t/2][3*(t%2) +: 3];
+        pair_first = picked.chroma_window[b % 2][3:2];
+        pair_span = {pair_triplets[pair_first + 2'd1][0], pair_triplets[pair_first]};
+        for (int j = 0; j < 2; j++)
+          chroma_window[b][r][j] = pair_at(pair_span[j +: 3], picked.chroma_window[b % 2][1:0]);
       end
   end
-
-  function automatic logic [9:0] sample_at(input logic [2:0][9:0] samples, input logic [1:0] offset);
-    return offset == 2'd0 ? samples[0] : offset == 2'd1 ? samples[1] : samples[2];
-  endfunction
 
   // Taps by bank: sample b of a unit comes from bank b, row parity b / 2 and column
   // parity b % 2. The weights below are taken towards the odd row and the odd column.
@@ -146,12 +162,8 @@ module fba_warp_resample (
         tap[i][b] = sample_at(window[b][picked.luma_row[i][b / 2]], picked.luma_offset[i][b % 2]);
     for (int k = 0; k < 2; k++)
       for (int b = 0; b < 4; b++) begin
-        logic [4:0]  pick;
-        logic [2:0]  lane;
         logic [19:0] pair;
-        pick = {picked.chroma_row[k][b / 2], picked.chroma_column[k][b % 2]};
-        lane = pick[2:0] > 3'd5 ? 3'd5 : pick[2:0];
-        pair = chroma_set[b][pick[4:3]][lane];
+        pair = chroma_window[b][picked.chroma_row[k][b / 2]][picked.chroma_offset[k][b % 2]];
         tap[4 + 2*k][b] = pair[9:0];
         tap[5 + 2*k][b] = pair[19:10];
       end

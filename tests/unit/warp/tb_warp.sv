@@ -359,7 +359,7 @@ module tb_warp;
           b = 2 * (t < 2 ? parity[3] : parity[2]) + (t % 2 == 0 ? parity[1] : parity[0]);
           window = dut.u_resample.picked.luma_window[b % 2];
           offset = dut.u_resample.picked.luma_offset[i][b % 2];
-          position = (3 * window[4:2] + window[1:0] + (offset > 2 ? 2 : offset)) % 24;
+          position = (3 * window[4:2] + (window[1:0] > 2 ? 2 : window[1:0]) + (offset > 2 ? 2 : offset)) % 24;
           if (cycle - held_read[b][{!dut.u_resample.picked.even_row, dut.u_resample.picked.luma_row[i][b / 2],
                             1'(position >= 12)}] > 7) begin
             $display("ERROR cycle %0d luma word of bank %0d is old", cycle, b);
@@ -375,9 +375,13 @@ module tb_warp;
           parity = dut.u_resample.picked.chroma_parity[k];
           for (int t = 0; t < 4; t++) begin
             int b;
+            int position;
+            logic [3:0] window;
             b = 2 * (t < 2 ? parity[3] : parity[2]) + (t % 2 == 0 ? parity[1] : parity[0]);
-            if (cycle - held_read[b][8 + {dut.u_resample.picked.chroma_row[k][b / 2],
-                                                    dut.u_resample.picked.chroma_column[k][b % 2][3]}] > 7) begin
+            window = dut.u_resample.picked.chroma_window[b % 2];
+            position = (3 * window[3:2] + (window[1:0] > 2 ? 2 : window[1:0])
+                        + dut.u_resample.picked.chroma_offset[k][b % 2]) % 12;
+            if (cycle - held_read[b][8 + {dut.u_resample.picked.chroma_row[k][b / 2], 1'(position >= 6)}] > 7) begin
               $display("ERROR cycle %0d chroma word of bank %0d is old", cycle, b);
               errors++;
             end
