@@ -401,13 +401,13 @@ module fba_warp_plan
   flags_t p1_flags;
   logic [11:0]        p1_min;
   logic [3:0][11:0] p1_row0;
-  logic [3:0][11:0] p1_row1;
+  logic [3:0]       p1_row_edge;
   logic [3:0][7:0]  p1_col0;
   logic [3:0]       p1_edge;
   logic [3:0][7:0]  p1_fx;
   logic [3:0][7:0]  p1_fy;
   logic [1:0][10:0] p1_crow0;
-  logic [1:0][10:0] p1_crow1;
+  logic [1:0]       p1_crow_edge;
   logic [1:0][6:0]  p1_ccol0;
   logic [1:0]       p1_pair_edge;
   logic [1:0][1:0]  p1_chroma_top;
@@ -416,7 +416,9 @@ module fba_warp_plan
 
   // The chroma fraction of pixel 2k is bits 8 to 1 of the pixel's own, so from here on
   // only bit 8 is carried and the rest is taken from the luma fraction. Bit 0 of a ring's
-  // base row is the ring's parity, and the odd chroma ring never passes row 2047.
+  // base row is the ring's parity, and the odd chroma ring never passes row 2047. The
+  // second tap row or column is the first plus one, except where the first lies below or
+  // on the upper clamp limit, where both are the limit. Only that edge flag is kept.
   logic [3:0][7:0]  base_seq;
   logic [3:0][4:0]  base_slot;
 
@@ -444,7 +446,8 @@ module fba_warp_plan
     end
     for (int i = 0; i < 4; i++) begin
       p1_row0[i] <= clamp(17'($signed(p0_ys[i]) >>> 8), row_first, row_last);
-      p1_row1[i] <= clamp(17'($signed(p0_ys[i]) >>> 8) + 17'sd1, row_first, row_last);
+      p1_row_edge[i] <= $signed(p0_ys[i]) < $signed({4'b0, row_first, 8'b0})
+                        || $signed(p0_ys[i]) >= $signed({4'b0, row_last, 8'b0});
       p1_col0[i] <= 8'(clamp(17'($signed(p0_xs[i]) >>> 8), band_column, band_last) - band_column);
       p1_edge[i] <= $signed(p0_xs[i]) < $signed({4'b0, band_column, 8'b0})
                     || $signed(p0_xs[i]) >= $signed({4'b0, band_last, 8'b0});
@@ -453,7 +456,8 @@ module fba_warp_plan
     end
     for (int k = 0; k < 2; k++) begin
       p1_crow0[k] <= 11'(clamp(17'($signed(p0_ys[2*k]) >>> 9), {1'b0, chroma_first}, {1'b0, chroma_last}));
-      p1_crow1[k] <= 11'(clamp(17'($signed(p0_ys[2*k]) >>> 9) + 17'sd1, {1'b0, chroma_first}, {1'b0, chroma_last}));
+      p1_crow_edge[k] <= $signed(p0_ys[2*k]) < $signed({4'b0, chroma_first, 9'b0})
+                         || $signed(p0_ys[2*k]) >= $signed({4'b0, chroma_last, 9'b0});
       p1_ccol0[k] <= 7'(clamp(17'($signed(p0_xs[2*k]) >>> 9), {1'b0, pair_first}, {1'b0, pair_last}) - {1'b0, pair_first});
       p1_pair_edge[k] <= $signed(p0_xs[2*k]) < $signed({4'b0, pair_first, 9'b0})
                          || $signed(p0_xs[2*k]) >= $signed({4'b0, pair_last, 9'b0});
@@ -543,7 +547,7 @@ module fba_warp_plan
         logic signed [12:0] distance;
         logic [4:0]  offset;
         logic [5:0]  slot;
-        row = t == 0 ? p1_row0[i] : p1_row1[i];
+        row = p1_row0[i] + 12'(t == 1 && !p1_row_edge[i]);
         distance = $signed({1'b0, row}) - $signed({1'b0, use_row[row[0]]});
         offset = distance < 0 ? 5'd0 : distance > 13'sd35 ? 5'd17 : 5'(distance >>> 1);
         slot = 6'(use_slot[row[0]]) + 6'(offset);
@@ -591,7 +595,7 @@ module fba_warp_plan
         logic signed [12:0] distance;
         logic [4:0]  offset;
         logic [5:0]  slot;
-        row = t == 0 ? p1_crow0[k] : p1_crow1[k];
+        row = p1_crow0[k] + 11'(t == 1 && !p1_crow_edge[k]);
         distance = $signed({2'b0, row}) - $signed({1'b0, use_row[2 + row[0]]});
         offset = distance < 0 ? 5'd0 : distance > 13'sd19 ? 5'd9 : 5'(distance >>> 1);
         slot = 6'(use_slot[2 + row[0]]) + 6'(offset);
