@@ -125,8 +125,8 @@ module fba_warp_resample (
     return offset == 2'd0 ? pairs[0] : offset == 2'd1 ? pairs[1] : pairs[2];
   endfunction
 
-  logic [3:0][1:0][2:0][9:0]  window;
-  logic [3:0][1:0][1:0][19:0] chroma_window;
+  logic [3:0][1:0][2:0][9:0]  luma_cut;
+  logic [3:0][1:0][1:0][19:0] chroma_cut;
 
   always_comb begin
     for (int b = 0; b < 4; b++)
@@ -142,13 +142,13 @@ module fba_warp_resample (
         first = picked.luma_window[b % 2][4:2];
         span = {triplets[first + 3'd1][1:0], triplets[first]};
         for (int j = 0; j < 3; j++)
-          window[b][r][j] = sample_at(span[j +: 3], picked.luma_window[b % 2][1:0]);
+          luma_cut[b][r][j] = sample_at(span[j +: 3], picked.luma_window[b % 2][1:0]);
         for (int t = 0; t < 4; t++)
           pair_triplets[t] = chroma_set[b][2*r + t/2][3*(t%2) +: 3];
         pair_first = picked.chroma_window[b % 2][3:2];
         pair_span = {pair_triplets[pair_first + 2'd1][0], pair_triplets[pair_first]};
         for (int j = 0; j < 2; j++)
-          chroma_window[b][r][j] = pair_at(pair_span[j +: 3], picked.chroma_window[b % 2][1:0]);
+          chroma_cut[b][r][j] = pair_at(pair_span[j +: 3], picked.chroma_window[b % 2][1:0]);
       end
   end
 
@@ -159,11 +159,11 @@ module fba_warp_resample (
   always_comb begin
     for (int i = 0; i < 4; i++)
       for (int b = 0; b < 4; b++)
-        tap[i][b] = sample_at(window[b][picked.luma_row[i][b / 2]], picked.luma_offset[i][b % 2]);
+        tap[i][b] = sample_at(luma_cut[b][picked.luma_row[i][b / 2]], picked.luma_offset[i][b % 2]);
     for (int k = 0; k < 2; k++)
       for (int b = 0; b < 4; b++) begin
         logic [19:0] pair;
-        pair = chroma_window[b][picked.chroma_row[k][b / 2]][picked.chroma_offset[k][b % 2]];
+        pair = chroma_cut[b][picked.chroma_row[k][b / 2]][picked.chroma_offset[k][b % 2]];
         tap[4 + 2*k][b] = pair[9:0];
         tap[5 + 2*k][b] = pair[19:10];
       end
