@@ -1,10 +1,11 @@
 // Warp planner: turns model evaluations into groups of four output pixels and
 // schedules the tile reads for them. Each group gets its source coordinates by linear
 // interpolation between the evaluations at every eighth pixel, its taps clamped to the
-// strip's rows and band, and for each bank the held words it needs. A word read at most
-// one cycle before the commit is reused. Every other word is booked into the bank's
-// calendar of the next four read slots, behind the reads already booked, and the group
-// commits once all its words are booked, to be selected exactly six cycles later.
+// strip's rows and band, the window of columns its taps lie in, and for each bank the
+// held words it needs. A word read at most one cycle before the commit is reused. Every
+// other word is booked into the bank's calendar of the next four read slots, behind the
+// reads already booked, and the group commits once all its words are booked, to be
+// selected exactly six cycles later.
 module fba_warp_plan
   import fba_pkg::*;
 #(

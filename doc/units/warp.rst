@@ -85,9 +85,10 @@ planner takes two new evaluations at once, so rows follow each other without a g
 Taking evaluations from the queue involves no arithmetic, because the pop count is
 known late in the cycle. Pixel n = 4 (g mod 2) + i is formed as
 floor(((8 - n) E(j) + n E(j + 1)) / 8), which equals E(j) + floor(n (E(j + 1) - E(j)) / 8),
-so no difference of the two evaluations is needed. The first planner stage registers
-the four pixels for both values of g mod 2, and the second stage uses the half that the
-group needs.
+so no difference of the two evaluations is needed. Because g mod 2 is known from a
+register, it only chooses the multiples of E(j) and E(j + 1) that enter the one sum of
+each pixel (8 E(j) for an even group, 4 E(j) + 4 E(j + 1) for an odd one, plus
+i (E(j + 1) - E(j)) formed from shifted copies).
 
 Taps and interpolation
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -163,7 +164,10 @@ y = cy, so these points bound the strip. From them, with coordinates in pixels:
 
 The planner clamps every tap to the strip's first and last rows and to the band
 (band start to min(W - 1, band start + 215)). For a model in the supported range these
-limits lie outside every tap that the frame clamp leaves, so they change no output.
+limits lie outside every tap that the frame clamp leaves, so they change no output. The
+second tap row or column is the first plus one, except where the first lies below the
+lower limit or on or above the upper one (then both are the limit), so the planner keeps
+only the first and an edge flag.
 
 Refill
 ~~~~~~
@@ -195,11 +199,11 @@ and two words of a group never share an entry. The separate luma sets let the fi
 group of a row read its words while the last groups of the row before still use theirs.
 
 The planner runs in four stages. The first interpolates, the second clamps the taps, the
-third finds the row slot of every tap row and the word and lane of every tap column, and
-the fourth holds for every bank the entries that the group needs, with their tile
-addresses, and commits. Every bank has a calendar of its next four read slots, the cycles
-c + 1 to c + 4 after the commit cycle c. A word is reused when its entry holds the same
-address and its read lies at c - 1 or later. Every other word (a miss) is booked into
+third finds the row slot of every tap row and the column window of every bank (see tap
+select below), and the fourth holds for every bank the entries that the group needs,
+with their tile addresses, and commits. Every bank has a calendar of its next four read
+slots, the cycles c + 1 to c + 4 after the commit cycle c. A word is reused when its entry
+holds the same address and its read lies at c - 1 or later. Every other word (a miss) is booked into
 the calendar, in the first free slot behind the reads already booked, and the group
 commits once every miss of every bank has a slot, its rows are present and the output
 queues have room. A bank takes a booked read in every slot that has one, and a refill
@@ -217,19 +221,71 @@ tile address alone tells a held word, because a row slot is refilled only twelve
 after its last read (see the nine-cycle rule), long after a held word of it stops being
 reused.
 
-Only the six reads at c - 1 to c + 4 reach a group's select. The planner commits a group
-that needs more than six words from one bank twice, first with its luma words alone, then
-with its chroma words. That case cannot arise: every pixel takes one tap from each bank,
-so a group needs at most four luma words from a bank, and only two pixels of a group
-carry chroma, which adds at most two. So the two-pass path is dead logic in the frozen
-RTL (mutant 106, ``second`` held at 1, changes no output). The most words that one group
-took from one bank in the testbench is five.
+Only the six reads at c - 1 to c + 4 reach a group's select. Every pixel takes one tap
+from each bank and only two pixels of a group carry chroma, so a group needs at most
+four luma and two chroma words from one bank for any register contents, and its wait for
+read slots always ends. In the supported range it needs at most five (see access pattern
+and sizing), which the testbench reaches.
 
-The resampler gets the committed group in the cycle after the commit and delays it to
-c + 6. It selects for each pixel one sample per bank (from the four words of the group's
-set, 48 lanes), maps banks to taps by the parities of r0, r1, c0 and c1, and registers
-the taps. A bank's port takes the planner's read when there is one, else the head of its
-refill queue.
+Tap select
+~~~~~~~~~~
+
+The resampler gets the committed group in the cycle after the commit, delays it to
+c + 6 and selects the taps there in two steps. In bank (p, q) the group's luma taps lie,
+in each of its rows of parity p, in a window of three consecutive samples of column
+parity q that starts at the group's lowest tap column of that parity. The planner sends
+that start per column parity as a sample number n in the bank's row, split as
+n = 3 t + phase into a triplet t and a phase (0 to 2). The two words of one row entry
+(word bit 0 clear and set) form eight triplets, and the window lies in triplet t (modulo
+eight) and the first two samples of the next one. So each bank first cuts, per row entry,
+its three window samples out of these five, and each pixel then picks one of six: the row
+entry of its row of parity p (row bit 1) and its offset (0 to 2) in the window. Chroma
+works the same way with a window of two pairs, triplets of three pairs (four to a row
+entry), and offsets 0 or 1 for the two positions.
+
+The planner computes the offsets in its third stage from the first column of each pixel,
+clamps them to the window, and takes the word of every tap from the clamped offset. For
+a supported model the clamp never acts. For any other register contents a pixel may get
+a wrong sample (the output is then unspecified), but it only ever selects a word that
+the group has booked, so every rule on reads and word age still holds.
+
+The bilinear units take their four samples by bank, not by tap, and the weights are
+turned instead (see timing of a group), so no multiplexer maps banks to taps. A bank's
+port takes the planner's read when there is one, else the head of its refill queue.
+
+.. list-table:: group record from the planner to the resampler (151 bits)
+   :header-rows: 1
+
+   * - field
+     - bits
+     - use
+   * - even row, group index, last group, last row, last chroma row
+     - 9
+     - output tags, chroma valid
+   * - luma window (triplet, phase) per column parity
+     - 10
+     - window cut
+   * - row bit 1 of both row parities, per pixel
+     - 8
+     - row entry
+   * - offset per pixel and column parity
+     - 16
+     - sample in the window
+   * - parities of r0, r1, c0 and c1 per pixel
+     - 16
+     - weights
+   * - fx and fy per pixel
+     - 64
+     - weights
+   * - chroma window (triplet, phase) per column parity
+     - 8
+     - chroma window cut
+   * - chroma row bit 1 and offsets per position
+     - 8
+     - chroma pair
+   * - chroma parities and bit 8 of both fractions per position
+     - 12
+     - chroma weights (bits 7 to 1 come from the luma fractions of pixels 0 and 2)
 
 Timing of a group
 ~~~~~~~~~~~~~~~~~
@@ -248,19 +304,26 @@ Timing of a group
    * - c + 6
      - tap select into the tap register
    * - c + 7
-     - horizontal interpolation (top row and the row difference, each one sum of two
-       products)
+     - horizontal interpolation (top row and the row difference, one product each)
    * - c + 8
      - vertical interpolation into the output pixel register
    * - c + 9
      - pixels enter the packers, ``written`` = 4
 
-The bilinear result is computed as ``top = a (256 - fx) + b fx``,
-``rise = (c - a)(256 - fx) + (d - b) fx`` and ``out = (256 top + rise fy + 2^15) >> 16``,
-which is the same integer as the form above, so the model is unchanged. The weights
-256 - fx, fx and fy are known a stage before their products, so they are registered as
-radix-4 digits (-2 to 2), and each product stage only selects and adds partial
-products.
+A unit gets the sample s(p, q) of every bank (p, q). Its weight x of the odd column is
+fx where c0 is even, 256 - fx where c0 is odd, and 0 or 256 (all on c0) where c1 is
+clamped onto c0. The weight y of the odd row follows from fy, r0 and r1 in the same way.
+The weighted sum of the four samples is then the one of the model, and::
+
+    top  = 256 s(0,0) + (s(0,1) - s(0,0)) x
+    rise = 256 (s(1,0) - s(0,0)) + ((s(1,1) - s(1,0)) - (s(0,1) - s(0,0))) x
+    out  = (256 top + rise y + 2^15) >> 16
+
+give exactly its integer with three products a unit. For example, with c0 odd and
+nothing clamped, s(0,1) is a and s(0,0) is b, and 256 b + (a - b)(256 - fx) equals
+a (256 - fx) + b fx. The weights are known a stage before their products, so they are
+registered as radix-4 digits (-2 to 2, digit 4 being 0 or 1 because a weight can be 256),
+and each product stage only selects and adds partial products.
 
 Nine-cycle rule
 ~~~~~~~~~~~~~~~
@@ -318,7 +381,7 @@ the supported range, taps are clamped to the strip's rows and band, and a tap ro
 than 17 slots past a ring's reference is taken from the last of those slots. A group
 therefore only ever waits for a row that the refill has been asked to fetch, and the
 refill only waits for slots that the planner will release. A group waits for read slots
-only until its reads are booked, which ends because no pass needs more than six words
+only until its reads are booked, which ends because no group needs more than six words
 from one bank. So every job finishes. For such a model (and for a norm that breaks the norm rule) the output is not specified.
 
 In a strip narrower than about 32 pixels the rows pass faster than the refill can fetch
@@ -348,6 +411,101 @@ released rows, and are requested more than 600 cycles before the strip ends.
 
 A row costs at most 14 beats, so the steepest model reads at most 26 beats in 32
 cycles, and the workload model about 21.
+
+Access pattern and sizing
+-------------------------
+
+The held words and the tap select are sized from the access pattern that the supported
+model range allows. The control unit admits \|s - 1\| <= 1/16, \|k\| <= 1/16,
+\|t_x\|, \|t_y\| <= 128 pixels and a norm with rho^2 = (dx^2 + dy^2) / 4^N < 1 over the
+whole frame. From one output pixel to the next along a row the source position moves by
+
+    dxs/dx = s + k (3 dx^2 + dy^2) / 4^N, between 15/16 - 3/16 = 0.75 and 17/16 + 3/16 = 1.25 pixels
+
+    dys/dx = 2 k dx dy / 4^N, at most \|k\| = 1/16 of a row
+
+at both ends of the range. The four positions of a group are interpolated linearly
+between two evaluations eight pixels apart, so xs rises and ys is monotone across the
+group's pixels.
+
+Columns. The four luma pixels of a group span at most 3 x 1.25 = 3.75 source columns, so
+c0 of the last pixel is at most c0 of the first plus 4, and every tap of the group lies in
+the six columns c0 to c0 + 5 of the first pixel, three of each parity. A word holds twelve
+columns of one parity, so these three lie in one word or cross one word edge. The two
+chroma positions (pixels 0 and 2) are at most 2.5 luma pixels or 1.25 pairs apart, so
+their taps lie in four consecutive pairs, two of each parity, in one six-pair word or
+across one edge. The lowest tap column of parity q is therefore c0 or c0 + 1 of the first
+pixel, whichever has parity q, and the planner takes the window start from there.
+
+Rows. ys changes by at most 3/16 of a row across a group, so r0 changes at most once and
+the taps lie in three consecutive rows, at most two of each parity. Chroma rows move at
+half that rate.
+
+Words per bank. Bank (p, q) gives every pixel its tap of row parity p and column parity q.
+Taken in pixel order, that tap's row changes at most once and its word at most once, both
+in one direction, so the taps of one bank visit at most three (row, word) pairs: a group
+needs at most three luma words from one bank. The two chroma positions need at most two,
+so a group needs at most five words from one bank, a figure that the steep, shallow and
+workload cases of the testbench reach.
+
+.. list-table:: access figures of one bank
+   :header-rows: 1
+
+   * - figure
+     - luma
+     - chroma
+     - reason
+   * - taps per group
+     - 4 (one per pixel)
+     - 4 (Cb and Cr at two positions, even rows only)
+     - one bilinear tap per bank and pixel
+   * - columns of the bank's parity per group
+     - at most 3
+     - at most 2 pairs
+     - slope at most 1.25
+   * - rows of the bank's parity per group
+     - at most 2
+     - at most 2
+     - dys/dx at most 1/16
+   * - words per group
+     - at most 3
+     - at most 2
+     - one row change and one word change
+   * - groups served by one word of one row
+     - 4.8 to 8
+     - 4.8 to 8
+     - 24 columns at 5 to 3 columns a group
+   * - read slots booked ahead of a commit
+     - 4 (c + 1 to c + 4)
+     - shared with luma
+     - select at c + 6, nine-cycle rule
+   * - time a read word serves
+     - captured at t + 1, last select at t + 7
+     - the same
+     - nine-cycle rule
+
+Hold time. A word read in cycle t is captured at the end of t + 1. It may serve only
+groups committed up to c = t + 1, whose taps are selected at c + 6 <= t + 7 and whose
+pixels are loaded at c + 8 <= t + 9. So a held word is live for at most six cycles after
+its capture, and a stream that stays in one word is read again about every five groups.
+
+Entries. A group needs at most three luma words of one bank, whose rows differ by two
+and whose words differ by one. With the entry given by (row bit 1, word bit 0) the words
+of a group never share an entry, and placing a word needs no compare. Three entries would
+need an allocator, and a group that moves to a new word while a recent group still uses
+the third entry would have to wait. The first group of an output row reads words at the
+band start while the last five groups of the row before still select from theirs, so the
+luma entries come in two sets by output row parity. Chroma is read on even rows only and
+keeps four entries for the same reason as one luma set. So every bank keeps twelve words.
+
+Tap select. Because the taps of one bank lie in one window of three samples (two chroma
+pairs) per row, the select cuts the window once per bank and row entry and lets each
+pixel choose among six samples (each chroma position among four pairs), instead of a
+choice among 48 lanes per pixel and bank. The window is cut from the five samples (four
+pairs) of a triplet and the start of the next one. Counted in two-input multiplexers per
+sample bit, that cut costs about the same for blocks of three, four or six samples and
+less than a full rotation of the 24 samples. The luma words of the two sets are chosen
+before the cut, once for all three window samples.
 
 Bank schedule for the extreme models
 ------------------------------------
@@ -419,39 +577,76 @@ burst ends exactly where the output rules say and that W x H luma pixels are wri
 The ``restart`` case starts the warp again in the last rows of a job, partway through
 a luma burst, and the second job must write the whole frame bit-exact.
 
-The unit was synthesized alone at the slow corner (LVT cells, 909 ps clock, inputs
-150 ps and outputs 300 ps after the clock) for the figures below, and its estimate
-meets the clock with 11 ps to spare. The longest stages are the horizontal
-interpolation, the tap select, the scaled offsets of the coordinate generator and the
-position interpolation. The SRAM figures rest on the macro's typical model.
+The unit was synthesized alone at the slow corner (LVT and RVT cells, 909 ps clock,
+inputs 150 ps and outputs 300 ps after the clock, each submodule kept apart) with
+``make unit-size``, which gives the figures below. The estimate meets the clock with
+4 ps to spare, and its latest path lies in the refill. The longest stages of the planner
+and the resampler are the position interpolation and the horizontal interpolation.
+Synthesized alone, the resampler meets the clock with 7 ps to spare and the planner with
+9 ps. The SRAM figures rest on the macro's typical model.
 
-.. list-table:: synthesis estimate (909 ps)
+.. list-table:: synthesis estimate (909 ps, ``make unit-size``)
    :header-rows: 1
 
    * - module
      - cells
      - registers
    * - ``fba_warp`` (whole unit)
-     - 85,778
-     - 19,086
+     - 75,572
+     - 17,822
    * - ``fba_warp_plan``
-     - 21,641
-     - 4,084
+     - 20,154
+     - 3,505
    * - ``fba_warp_resample``
-     - 32,785
-     - 7,932
+     - 24,901
+     - 7,456
    * - ``fba_warp_fetch``
-     - 15,129
-     - 3,415
-   * - ``fba_warp_pack`` (each of two)
-     - 5,802
-     - 1,540
+     - 14,445
+     - 3,279
+   * - ``fba_warp_pack`` (two)
+     - 4,834 and 4,942
+     - 1,332 each
    * - ``fba_coord``
-     - 5,799
-     - 937
+     - 5,896
+     - 895
 
-In the resampler the 48 held words take 5,760 flops behind their own clock gates, the
-tap select about 12,000 cells and the eight bilinear units about 7,600.
+In the resampler the 48 held words take 5,760 flops behind their own clock gates.
+Without the bilinear arithmetic it synthesizes to 14,600 cells, so the eight bilinear
+units take about 9,700 cells with their pipeline registers, and the tap select about
+7,900. The planner and the resampler reached these sizes in the steps below, each with
+the same output and cycle count in every case of the unit testbench.
+
+.. list-table:: size of planner and resampler by step (cells / registers)
+   :header-rows: 1
+
+   * - step
+     - ``fba_warp_plan``
+     - ``fba_warp_resample``
+   * - earlier design (48-lane select per pixel, two-pass commit, five products a unit)
+     - 22,626 / 3,871
+     - 32,018 / 7,596
+   * - no two-pass commit
+     - 22,291 / 3,859
+     - 30,912 / 7,580
+   * - two-level luma select, taps by bank, record of 155 bits
+     - 21,898 / 3,797
+     - 30,548 / 7,542
+   * - three products a bilinear unit
+     - 21,902 / 3,797
+     - 25,953 / 7,476
+   * - one interpolation half, row of the smallest ys carried
+     - 20,823 / 3,589
+     - 26,376 / 7,476
+   * - chroma window, five-sample luma cut, record of 151 bits
+     - 20,277 / 3,569
+     - 25,035 / 7,456
+   * - edge flag for the second tap row
+     - 20,154 / 3,505
+     - 24,901 / 7,456
+
+Each step's synthesis also moves modules that did not change by up to about 1.5%, as
+the resampler's figures in the fifth row show. The whole unit went from 85,064 cells
+(18,328 registers) to 75,572 (17,822).
 
 Placed timing
 ~~~~~~~~~~~~~
@@ -459,7 +654,7 @@ Placed timing
 At the trial placement of the whole block (slow corner, parasitics estimated from the
 placement) the warp first missed the clock by up to 214 ps. Most of that came from four
 sources: arithmetic behind the planner's pop and commit decisions, the late reset port
-with its own fanout into every control register, a few wide fanouts (the pass bits, the
+with its own fanout into every control register, a few wide fanouts (the
 ring bases, the completed-row counts, the resampler's row parity) and the widest
 products of the coordinate generator and the resampler. Each of these was moved off its path, copied
 where it fans out, or split, without changing any cycle count of the unit testbench.
@@ -486,7 +681,8 @@ where it fans out, or split, without changing any cycle count of the unit testbe
      - 109, worst -105 ps
      - none
 
-The figures after come from one placement. Synthesis of the whole block still misses
+The figures after come from one placement of the design before its tap select and
+bilinear units took their present form. Synthesis of the whole block still misses
 its own estimate by about 150 ps on paths outside the warp, and then aims at that
 longer period everywhere, so it builds slower adders and takes RVT cells in the warp's
 arithmetic stages too. The remaining misses are such stages (the bilinear products, the
@@ -498,17 +694,13 @@ planner (worst -90 ps), where the chain hops between distant flops.
 Known limits
 ------------
 
-- The warp is about 5.4 times the planned 16,000 cells (10,000 for the warp and 6,000
+- The warp is about 4.7 times the planned 16,000 cells (10,000 for the warp and 6,000
   for the coordinate generator, which alone meets its share). The held words, the tap
-  select from 48 lanes for every pixel and bank, the eight bilinear units, the planner's
-  per-bank word lists and the refill queues each cost more than the plan allowed.
+  select, the eight bilinear units, the planner's per-bank word lists and the refill
+  queues each cost more than the plan allowed.
 - Every held word has its own clock gate (48 in the resampler), more than the handful a
   unit should have. With one gate per bank and hold multiplexers the resampler is 6,400
   cells larger.
-- The planner still holds a two-pass commit for a group that needs more than six words
-  from one bank, which no group can (see above). The testbench reaches it only with the
-  limit lowered to four words (all cases then still pass). It is dead logic that the
-  frozen RTL keeps.
 - The extreme supported models lose a few cycles a frame (3.9988 to 3.9998 pixels a
   cycle in the unit testbench), the read-ahead of the steepest model is close to
   600 cycles, and the band does not cover optical centres far from the middle of the
