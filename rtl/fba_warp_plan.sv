@@ -568,12 +568,16 @@ module fba_warp_plan
     // distance of its own column of parity q from the window start, and the word it lies in.
     // For a supported model the columns rise across the group and the distance is 0 to 2.
     // Any other distance is clamped, and the word follows the clamped distance, so that the
-    // tile word each pixel selects is always one that the group has booked.
+    // tile word each pixel selects is always one that the group has booked. The window
+    // starts at the band's last sample at the latest (column 216 has no sample), so that
+    // word also stays inside the row slot when the columns fall back across the group.
     for (int q = 0; q < 2; q++) begin
       logic [6:0] first;
       logic [5:0] triplet;
       logic [1:0] phase;
       first = 7'((9'(p1_col0[0]) + 9'(1 - q)) >> 1);
+      if (first > 7'd107)
+        first = 7'd107;
       triplet = 6'(first / 7'd3);
       phase = 2'(first % 7'd3);
       q_window[q] <= {triplet[2:0], phase};
@@ -617,6 +621,8 @@ module fba_warp_plan
       logic [4:0] triplet;
       logic [1:0] phase;
       first = 6'((8'(p1_ccol0[0]) + 8'(1 - q)) >> 1);
+      if (first > 6'd53)
+        first = 6'd53;
       triplet = 5'(first / 6'd3);
       phase = 2'(first % 6'd3);
       q_cwindow[q] <= {triplet[1:0], phase};
