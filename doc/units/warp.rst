@@ -247,7 +247,8 @@ The planner computes the offsets in its third stage from the first column of eac
 clamps them to the window, and takes the word of every tap from the clamped offset. For
 a supported model the clamp never acts. For any other register contents a pixel may get
 a wrong sample (the output is then unspecified), but it only ever selects a word that
-the group has booked, so every rule on reads and word age still holds.
+the group has booked, so every rule on reads and word age still holds. The window starts
+at the band's last sample at the latest, so a tap's word never leaves its row slot.
 
 The bilinear units take their four samples by bank, not by tap, and the weights are
 turned instead (see timing of a group), so no multiplexer maps banks to taps. A bank's
@@ -580,8 +581,8 @@ a luma burst, and the second job must write the whole frame bit-exact.
 The unit was synthesized alone at the slow corner (LVT and RVT cells, 909 ps clock,
 inputs 150 ps and outputs 300 ps after the clock, each submodule kept apart) with
 ``make unit-size``, which gives the figures below. The estimate meets the clock with
-4 ps to spare, and its latest path lies in the refill. The longest stages of the planner
-and the resampler are the position interpolation and the horizontal interpolation.
+25 ps to spare, on the horizontal interpolation of the resampler. The refill's sequence
+counters and the planner's position interpolation come next.
 Synthesized alone, the resampler meets the clock with 7 ps to spare and the planner with
 9 ps. The SRAM figures rest on the macro's typical model.
 
@@ -592,22 +593,22 @@ Synthesized alone, the resampler meets the clock with 7 ps to spare and the plan
      - cells
      - registers
    * - ``fba_warp`` (whole unit)
-     - 75,572
+     - 75,588
      - 17,822
    * - ``fba_warp_plan``
-     - 20,154
+     - 20,199
      - 3,505
    * - ``fba_warp_resample``
-     - 24,901
+     - 24,991
      - 7,456
    * - ``fba_warp_fetch``
-     - 14,445
+     - 14,197
      - 3,279
    * - ``fba_warp_pack`` (two)
-     - 4,834 and 4,942
+     - 4,929 and 4,945
      - 1,332 each
    * - ``fba_coord``
-     - 5,896
+     - 5,923
      - 895
 
 In the resampler the 48 held words take 5,760 flops behind their own clock gates.
@@ -643,10 +644,13 @@ the same output and cycle count in every case of the unit testbench.
    * - edge flag for the second tap row
      - 20,154 / 3,505
      - 24,901 / 7,456
+   * - window start held inside the band
+     - 20,199 / 3,505
+     - 24,991 / 7,456
 
 Each step's synthesis also moves modules that did not change by up to about 1.5%, as
 the resampler's figures in the fifth row show. The whole unit went from 85,064 cells
-(18,328 registers) to 75,572 (17,822).
+(18,328 registers, 2 ps to spare) to 75,588 (17,822, 25 ps to spare).
 
 Placed timing
 ~~~~~~~~~~~~~
