@@ -1,10 +1,11 @@
 // Warp planner: turns model evaluations into groups of four output pixels and
 // schedules the tile reads for them. Each group gets its source coordinates by linear
 // interpolation between the evaluations at every eighth pixel, its taps clamped to the
-// strip's rows and band, and for each bank the held words it needs. A word read at most
-// one cycle before the commit is reused. Every other word is booked into the bank's
-// calendar of the next four read slots, behind the reads already booked, and the group
-// commits once all its words are booked, to be selected exactly six cycles later.
+// strip's rows and band, the window of columns its taps lie in, and for each bank the
+// held words it needs. A word read at most one cycle before the commit is reused. Every
+// other word is booked into the bank's calendar of the next four read slots, behind the
+// reads already booked, and the group commits once all its words are booked, to be
+// selected exactly six cycles later.
 module fba_warp_plan
   import fba_pkg::*;
 #(
@@ -44,7 +45,7 @@ module fba_warp_plan
 
   // committed groups
   output logic                group_valid,
-  output logic [171:0]        group,
+  output logic [150:0]        group,
   output logic                finished
 );
 
@@ -315,13 +316,9 @@ module fba_warp_plan
   } flags_t;
 
   flags_t p0_flags;
-  logic signed [23:0] p0_min;
+  logic [11:0]        p0_min;
   logic signed [3:0][23:0] p0_xs;
   logic signed [3:0][23:0] p0_ys;
-  logic signed [3:0][23:0] p0_even_xs;
-  logic signed [3:0][23:0] p0_even_ys;
-  logic signed [3:0][23:0] p0_odd_xs;
-  logic signed [3:0][23:0] p0_odd_ys;
 
 
   logic gclk;
@@ -335,9 +332,17 @@ module fba_warp_plan
   end
 
   // Position n = 4 g + i of the pair is left + floor(n (right - left) / 8), formed as
-  // ((8 - n) left + n right) / 8 so that no difference waits for the pop. Both halves of
-  // the pair are registered and the next stage picks one, which keeps the two sums
-  // apart. The stage loads whenever the front advances, and p0_valid marks a real group.
+  // ((8 - n) left + n right) / 8 so that no difference waits for the pop. The group
+  // parity g is a register, so it only chooses the multiples of left and right that go
+  // into the one sum. The stage loads whenever the front advances, and p0_valid marks a
+  // real group. Of the previous row's smallest ys only its row, clamped to 0 to 4095, is
+  // carried to the commit.
+  function automatic logic [11:0] row_of(input logic signed [23:0] ys);
+    logic signed [15:0] row;
+    row = 16'(ys >>> 8);
+    return row < 16'sd0 ? 12'd0 : row > 16'sd4095 ? 12'd4095 : row[11:0];
+  endfunction
+
   always_ff @(posedge gclk) begin
     p0_flags <= '{strip_bit: group_strip[0], first_strip: group_strip == 6'd0,
                   first_group: group_index == 5'd0, last_group: last_group,
@@ -345,27 +350,22 @@ module fba_warp_plan
                   last_pair_row: group_row == 12'(height - 13'd2),
                   last_strip: group_strip == strips - 6'd1, even_row: !group_row[0],
                   index: group_index};
-    p0_min <= previous_min;
+    p0_min <= row_of(previous_min);
     for (int i = 0; i < 4; i++) begin
-      logic signed [27:0] even_xs;
-      logic signed [27:0] even_ys;
-      logic signed [27:0] odd_xs;
-      logic signed [27:0] odd_ys;
-      even_xs = 28'(left_xs) * 28'(8 - i) + 28'(right_xs) * 28'(i);
-      even_ys = 28'(left_ys) * 28'(8 - i) + 28'(right_ys) * 28'(i);
-      odd_xs = 28'(left_xs) * 28'(4 - i) + 28'(right_xs) * 28'(4 + i);
-      odd_ys = 28'(left_ys) * 28'(4 - i) + 28'(right_ys) * 28'(4 + i);
-      p0_even_xs[i] <= 24'(even_xs >>> 3);
-      p0_even_ys[i] <= 24'(even_ys >>> 3);
-      p0_odd_xs[i] <= 24'(odd_xs >>> 3);
-      p0_odd_ys[i] <= 24'(odd_ys >>> 3);
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      p0_xs[i] = p0_flags.index[0] ? p0_odd_xs[i] : p0_even_xs[i];
-      p0_ys[i] = p0_flags.index[0] ? p0_odd_ys[i] : p0_even_ys[i];
+      logic signed [27:0] near_xs;
+      logic signed [27:0] near_ys;
+      logic signed [27:0] far_xs;
+      logic signed [27:0] far_ys;
+      logic signed [27:0] xs;
+      logic signed [27:0] ys;
+      near_xs = group_index[0] ? 28'(left_xs) <<< 2 : 28'(left_xs) <<< 3;
+      near_ys = group_index[0] ? 28'(left_ys) <<< 2 : 28'(left_ys) <<< 3;
+      far_xs = group_index[0] ? 28'(right_xs) <<< 2 : 28'sd0;
+      far_ys = group_index[0] ? 28'(right_ys) <<< 2 : 28'sd0;
+      xs = near_xs + far_xs + 28'(right_xs) * 28'(i) - 28'(left_xs) * 28'(i);
+      ys = near_ys + far_ys + 28'(right_ys) * 28'(i) - 28'(left_ys) * 28'(i);
+      p0_xs[i] <= 24'(xs >>> 3);
+      p0_ys[i] <= 24'(ys >>> 3);
     end
   end
 
@@ -400,24 +400,26 @@ module fba_warp_plan
   endfunction
 
   flags_t p1_flags;
-  logic signed [23:0] p1_min;
+  logic [11:0]        p1_min;
   logic [3:0][11:0] p1_row0;
-  logic [3:0][11:0] p1_row1;
+  logic [3:0]       p1_row_edge;
   logic [3:0][7:0]  p1_col0;
-  logic [3:0][7:0]  p1_col1;
+  logic [3:0]       p1_edge;
   logic [3:0][7:0]  p1_fx;
   logic [3:0][7:0]  p1_fy;
   logic [1:0][10:0] p1_crow0;
-  logic [1:0][10:0] p1_crow1;
+  logic [1:0]       p1_crow_edge;
   logic [1:0][6:0]  p1_ccol0;
-  logic [1:0][6:0]  p1_ccol1;
+  logic [1:0]       p1_pair_edge;
   logic [1:0][1:0]  p1_chroma_top;
   logic [2:0][11:1] base_row;
   logic [10:1]      base_odd_chroma_row;
 
   // The chroma fraction of pixel 2k is bits 8 to 1 of the pixel's own, so from here on
   // only bit 8 is carried and the rest is taken from the luma fraction. Bit 0 of a ring's
-  // base row is the ring's parity, and the odd chroma ring never passes row 2047.
+  // base row is the ring's parity, and the odd chroma ring never passes row 2047. The
+  // second tap row or column is the first plus one, except where the first lies below or
+  // on the upper clamp limit, where both are the limit. Only that edge flag is kept.
   logic [3:0][7:0]  base_seq;
   logic [3:0][4:0]  base_slot;
 
@@ -445,17 +447,21 @@ module fba_warp_plan
     end
     for (int i = 0; i < 4; i++) begin
       p1_row0[i] <= clamp(17'($signed(p0_ys[i]) >>> 8), row_first, row_last);
-      p1_row1[i] <= clamp(17'($signed(p0_ys[i]) >>> 8) + 17'sd1, row_first, row_last);
+      p1_row_edge[i] <= $signed(p0_ys[i]) < $signed({4'b0, row_first, 8'b0})
+                        || $signed(p0_ys[i]) >= $signed({4'b0, row_last, 8'b0});
       p1_col0[i] <= 8'(clamp(17'($signed(p0_xs[i]) >>> 8), band_column, band_last) - band_column);
-      p1_col1[i] <= 8'(clamp(17'($signed(p0_xs[i]) >>> 8) + 17'sd1, band_column, band_last) - band_column);
+      p1_edge[i] <= $signed(p0_xs[i]) < $signed({4'b0, band_column, 8'b0})
+                    || $signed(p0_xs[i]) >= $signed({4'b0, band_last, 8'b0});
       p1_fx[i] <= p0_xs[i][7:0];
       p1_fy[i] <= p0_ys[i][7:0];
     end
     for (int k = 0; k < 2; k++) begin
       p1_crow0[k] <= 11'(clamp(17'($signed(p0_ys[2*k]) >>> 9), {1'b0, chroma_first}, {1'b0, chroma_last}));
-      p1_crow1[k] <= 11'(clamp(17'($signed(p0_ys[2*k]) >>> 9) + 17'sd1, {1'b0, chroma_first}, {1'b0, chroma_last}));
+      p1_crow_edge[k] <= $signed(p0_ys[2*k]) < $signed({4'b0, chroma_first, 9'b0})
+                         || $signed(p0_ys[2*k]) >= $signed({4'b0, chroma_last, 9'b0});
       p1_ccol0[k] <= 7'(clamp(17'($signed(p0_xs[2*k]) >>> 9), {1'b0, pair_first}, {1'b0, pair_last}) - {1'b0, pair_first});
-      p1_ccol1[k] <= 7'(clamp(17'($signed(p0_xs[2*k]) >>> 9) + 17'sd1, {1'b0, pair_first}, {1'b0, pair_last}) - {1'b0, pair_first});
+      p1_pair_edge[k] <= $signed(p0_xs[2*k]) < $signed({4'b0, pair_first, 9'b0})
+                         || $signed(p0_xs[2*k]) >= $signed({4'b0, pair_last, 9'b0});
       p1_chroma_top[k] <= {p0_xs[2*k][8], p0_ys[2*k][8]};
     end
   end
@@ -493,33 +499,37 @@ module fba_warp_plan
 
   need_t [3:0][1:0][3:0] p2_need;
   flags_t p2_flags;
-  logic signed [23:0] p2_min;
+  logic [11:0]        p2_min;
   logic [3:0][1:0]      p2_luma_row;
-  logic [3:0][1:0][4:0] p2_luma_column;
+  logic [1:0][4:0]      p2_luma_window;
+  logic [3:0][1:0][1:0] p2_luma_offset;
   logic [3:0][3:0]      p2_luma_parity;
   logic [3:0][15:0]     p2_luma_fraction;
   logic [1:0][1:0]      p2_chroma_row;
-  logic [1:0][1:0][3:0] p2_chroma_column;
+  logic [1:0][3:0]      p2_chroma_window;
+  logic [1:0][1:0]      p2_chroma_offset;
   logic [1:0][3:0]      p2_chroma_parity;
   logic [1:0][1:0]      p2_chroma_top;
 
   // row slots and column words of every tap, a stage ahead of the per-bank lists
   flags_t               q_flags;
-  logic signed [23:0]   q_min;
+  logic [11:0]          q_min;
   logic                 q_valid;
   logic [3:0][1:0][11:0] q_row;
   logic [3:0][1:0][4:0] q_slot;
   logic [3:0][1:0][7:0] q_seq;
   logic [3:0][1:0]      q_column_parity;
   logic [3:0][1:0][3:0] q_word;
-  logic [3:0][1:0][3:0] q_lane;
+  logic [3:0][1:0][1:0] q_offset;
+  logic [1:0][4:0]      q_window;
   logic [3:0][15:0]     q_luma_fraction;
   logic [1:0][1:0][10:0] q_crow;
   logic [1:0][1:0][4:0] q_cslot;
   logic [1:0][1:0][7:0] q_cseq;
   logic [1:0][1:0]      q_pair_parity;
   logic [1:0][1:0][3:0] q_cword;
-  logic [1:0][1:0][2:0] q_clane;
+  logic [1:0][1:0]      q_coffset;
+  logic [1:0][3:0]      q_cwindow;
   logic [1:0][1:0]      q_chroma_top;
 
   always_ff @(posedge clk) begin
@@ -535,12 +545,10 @@ module fba_warp_plan
     for (int i = 0; i < 4; i++) begin
       for (int t = 0; t < 2; t++) begin
         logic [11:0] row;
-        logic [7:0]  col;
         logic signed [12:0] distance;
         logic [4:0]  offset;
         logic [5:0]  slot;
-        row = t == 0 ? p1_row0[i] : p1_row1[i];
-        col = t == 0 ? p1_col0[i] : p1_col1[i];
+        row = p1_row0[i] + 12'(t == 1 && !p1_row_edge[i]);
         distance = $signed({1'b0, row}) - $signed({1'b0, use_row[row[0]]});
         offset = distance < 0 ? 5'd0 : distance > 13'sd35 ? 5'd17 : 5'(distance >>> 1);
         slot = 6'(use_slot[row[0]]) + 6'(offset);
@@ -549,21 +557,50 @@ module fba_warp_plan
         q_row[i][t] <= row;
         q_slot[i][t] <= slot[4:0];
         q_seq[i][t] <= use_seq[row[0]] + {3'b0, offset};
-        q_column_parity[i][t] <= col[0];
-        q_word[i][t] <= 4'(col[7:1] / 7'd12);
-        q_lane[i][t] <= 4'(col[7:1] % 7'd12);
       end
+      q_column_parity[i] <= {p1_col0[i][0] ^ !p1_edge[i], p1_col0[i][0]};
       q_luma_fraction[i] <= {p1_fx[i], p1_fy[i]};
+    end
+
+    // Luma column window of every column parity q: the group's lowest tap column of that
+    // parity, as the number n of its sample in the bank's row, split into triplets of three
+    // samples (n = 3 triplet + phase). Four triplets make a word. Every pixel gets the
+    // distance of its own column of parity q from the window start, and the word it lies in.
+    // For a supported model the columns rise across the group and the distance is 0 to 2.
+    // Any other distance is clamped, and the word follows the clamped distance, so that the
+    // tile word each pixel selects is always one that the group has booked. The window
+    // starts at the band's last sample at the latest (column 216 has no sample), so that
+    // word also stays inside the row slot when the columns fall back across the group.
+    for (int q = 0; q < 2; q++) begin
+      logic [6:0] first;
+      logic [5:0] triplet;
+      logic [1:0] phase;
+      first = 7'((9'(p1_col0[0]) + 9'(1 - q)) >> 1);
+      if (first > 7'd107)
+        first = 7'd107;
+      triplet = 6'(first / 7'd3);
+      phase = 2'(first % 7'd3);
+      q_window[q] <= {triplet[2:0], phase};
+      for (int i = 0; i < 4; i++) begin
+        logic [6:0]        column;
+        logic signed [7:0] distance;
+        logic [1:0]        offset;
+        logic [5:0]        reach;
+        column = 7'((9'(p1_col0[i]) + 9'(1 - q)) >> 1);
+        distance = $signed({1'b0, column}) - $signed({1'b0, first});
+        offset = distance < 0 ? 2'd0 : distance > 8'sd2 ? 2'd2 : distance[1:0];
+        reach = triplet + 6'({2'b0, phase} + {2'b0, offset} >= 4'd3);
+        q_offset[i][q] <= offset;
+        q_word[i][q] <= reach[5:2];
+      end
     end
     for (int k = 0; k < 2; k++) begin
       for (int t = 0; t < 2; t++) begin
         logic [10:0] row;
-        logic [6:0]  col;
         logic signed [12:0] distance;
         logic [4:0]  offset;
         logic [5:0]  slot;
-        row = t == 0 ? p1_crow0[k] : p1_crow1[k];
-        col = t == 0 ? p1_ccol0[k] : p1_ccol1[k];
+        row = p1_crow0[k] + 11'(t == 1 && !p1_crow_edge[k]);
         distance = $signed({2'b0, row}) - $signed({1'b0, use_row[2 + row[0]]});
         offset = distance < 0 ? 5'd0 : distance > 13'sd19 ? 5'd9 : 5'(distance >>> 1);
         slot = 6'(use_slot[2 + row[0]]) + 6'(offset);
@@ -572,41 +609,56 @@ module fba_warp_plan
         q_crow[k][t] <= row;
         q_cslot[k][t] <= slot[4:0];
         q_cseq[k][t] <= use_seq[2 + row[0]] + {3'b0, offset};
-        q_pair_parity[k][t] <= col[0];
-        q_cword[k][t] <= 4'(col[6:1] / 6'd6);
-        q_clane[k][t] <= 3'(col[6:1] % 6'd6);
       end
+      q_pair_parity[k] <= {p1_ccol0[k][0] ^ !p1_pair_edge[k], p1_ccol0[k][0]};
       q_chroma_top[k] <= p1_chroma_top[k];
+    end
+
+    // Chroma window of every column parity, as for luma: two pairs from the lower position's
+    // pair of that parity on, in triplets of three pairs, two triplets to a word.
+    for (int q = 0; q < 2; q++) begin
+      logic [5:0] first;
+      logic [4:0] triplet;
+      logic [1:0] phase;
+      first = 6'((8'(p1_ccol0[0]) + 8'(1 - q)) >> 1);
+      if (first > 6'd53)
+        first = 6'd53;
+      triplet = 5'(first / 6'd3);
+      phase = 2'(first % 6'd3);
+      q_cwindow[q] <= {triplet[1:0], phase};
+      for (int k = 0; k < 2; k++) begin
+        logic [5:0]        column;
+        logic signed [6:0] distance;
+        logic              offset;
+        logic [4:0]        reach;
+        column = 6'((8'(p1_ccol0[k]) + 8'(1 - q)) >> 1);
+        distance = $signed({1'b0, column}) - $signed({1'b0, first});
+        offset = distance > 7'sd0;
+        reach = triplet + 5'({2'b0, phase} + {2'b0, offset} >= 3'd3);
+        q_coffset[k][q] <= offset;
+        q_cword[k][q] <= 4'(reach[4:1]);
+      end
     end
   end
 
   need_t [3:0][1:0][3:0] need_next;
   logic [3:0][1:0]      luma_row;
-  logic [3:0][1:0][4:0] luma_column;
   logic [1:0][1:0]      chroma_row;
-  logic [1:0][1:0][3:0] chroma_column;
 
   // Bank (p, q) takes for every tap the row of parity p and the column of parity q. The
-  // resampler gets for each pixel the row bit 1 of both row parities and the word bit 0
-  // and lane of both column parities.
+  // resampler gets for each pixel and chroma position the row bit 1 of both row parities.
   always_comb begin
     for (int i = 0; i < 4; i++)
       for (int p = 0; p < 2; p++) begin
         logic r;
-        logic c;
         r = q_row[i][0][0] != 1'(p);
-        c = q_column_parity[i][0] != 1'(p);
         luma_row[i][p] = q_row[i][r][1];
-        luma_column[i][p] = {q_word[i][c][0], q_lane[i][c]};
       end
     for (int k = 0; k < 2; k++)
       for (int p = 0; p < 2; p++) begin
         logic r;
-        logic c;
         r = q_crow[k][0][0] != 1'(p);
-        c = q_pair_parity[k][0] != 1'(p);
         chroma_row[k][p] = q_crow[k][r][1];
-        chroma_column[k][p] = {q_cword[k][c][0], q_clane[k][c]};
       end
   end
 
@@ -615,32 +667,28 @@ module fba_warp_plan
     for (int b = 0; b < 4; b++) begin
       for (int i = 3; i >= 0; i--) begin
         logic       r;
-        logic       c;
         logic [1:0] entry;
         logic       wanted;
         wanted = (q_row[i][0][0] == b[1] || q_row[i][1][0] == b[1])
                  && (q_column_parity[i][0] == b[0] || q_column_parity[i][1] == b[0]);
         r = q_row[i][0][0] != b[1];
-        c = q_column_parity[i][0] != b[0];
-        entry = {q_row[i][r][1], q_word[i][c][0]};
+        entry = {q_row[i][r][1], q_word[i][b[0]][0]};
         if (wanted) begin
           need_next[b][0][entry].need = 1'b1;
-          need_next[b][0][entry].addr = 8'(q_slot[i][r] * WORDS) + {4'b0, q_word[i][c]};
+          need_next[b][0][entry].addr = 8'(q_slot[i][r] * WORDS) + {4'b0, q_word[i][b[0]]};
         end
       end
       for (int k = 1; k >= 0; k--) begin
         logic       r;
-        logic       c;
         logic [1:0] entry;
         logic       wanted;
         wanted = q_flags.even_row && (q_crow[k][0][0] == b[1] || q_crow[k][1][0] == b[1])
                  && (q_pair_parity[k][0] == b[0] || q_pair_parity[k][1] == b[0]);
         r = q_crow[k][0][0] != b[1];
-        c = q_pair_parity[k][0] != b[0];
-        entry = {q_crow[k][r][1], q_cword[k][c][0]};
+        entry = {q_crow[k][r][1], q_cword[k][b[0]][0]};
         if (wanted) begin
           need_next[b][1][entry].need = 1'b1;
-          need_next[b][1][entry].addr = 8'(CHROMA_BASE) + 8'(q_cslot[k][r] * WORDS) + {4'b0, q_cword[k][c]};
+          need_next[b][1][entry].addr = 8'(CHROMA_BASE) + 8'(q_cslot[k][r] * WORDS) + {4'b0, q_cword[k][b[0]]};
         end
       end
     end
@@ -654,60 +702,16 @@ module fba_warp_plan
       p2_valid <= q_valid;
   end
 
-  // A group that needs more than six words from one bank cannot have them all read
-  // within reach of its select, so it commits twice, luma first, then chroma.
-  logic heavy;
-  logic second;
-  logic luma_pass;
-  logic chroma_pass;
-  logic retire;
-  logic many;
-  logic heavy_next;
-  logic second_next;
-  logic [3:0] bank_luma_pass;
-  logic [3:0] bank_chroma_pass;
-
-  always_comb begin
-    many = 1'b0;
-    for (int b = 0; b < 4; b++) begin
-      logic [3:0] words;
-      words = '0;
-      for (int n = 0; n < 8; n++)
-        words = words + 4'(need_next[b][n / 4][n % 4].need);
-      if (words > 4'd6)
-        many = 1'b1;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    heavy <= many;
-  end
-
-  always_ff @(posedge clk) begin
-    second <= second_next;
-  end
-
-  assign heavy_next = advance || !rst_n ? many : heavy;
-  assign second_next = !rst_n || start ? 1'b0 : commit && heavy ? !second : second;
-  assign luma_pass = !heavy || !second;
-  assign chroma_pass = !heavy || second;
-
-  // pass copies for the bookings of each bank
-  always_ff @(posedge clk) begin
-    bank_luma_pass <= {4{!heavy_next || !second_next}};
-    bank_chroma_pass <= {4{!heavy_next || second_next}};
-  end
-
-  assign retire = commit && !(heavy && !second);
-
   always_ff @(posedge gclk) begin
     p2_flags <= q_flags;
     p2_min <= q_min;
     p2_need <= need_next;
     p2_luma_row <= luma_row;
-    p2_luma_column <= luma_column;
+    p2_luma_window <= q_window;
+    p2_luma_offset <= q_offset;
     p2_chroma_row <= chroma_row;
-    p2_chroma_column <= chroma_column;
+    p2_chroma_window <= q_cwindow;
+    p2_chroma_offset <= q_coffset;
     for (int i = 0; i < 4; i++) begin
       p2_luma_parity[i] <= {q_row[i][0][0], q_row[i][1][0], q_column_parity[i][0], q_column_parity[i][1]};
       p2_luma_fraction[i] <= q_luma_fraction[i];
@@ -771,11 +775,11 @@ module fba_warp_plan
         h = held_slot(n, p2_flags.even_row);
         earlier = '0;
         for (int m = 0; m < n; m++)
-          earlier = earlier + 4'(miss[b][m] && (m < 4 ? bank_luma_pass[b] : bank_chroma_pass[b]));
+          earlier = earlier + 4'(miss[b][m]);
         position[b][n] = {1'b0, booked[b]} + earlier;
-        book[b][n] = miss[b][n] && (n < 4 ? bank_luma_pass[b] : bank_chroma_pass[b]) && position[b][n] < 4'(SLOTS)
+        book[b][n] = miss[b][n] && position[b][n] < 4'(SLOTS)
                      && (same[b][n] || position[b][n] + {1'b0, held_idle[b][h]} >= 4'd4);
-        if (miss[b][n] && (n < 4 ? bank_luma_pass[b] : bank_chroma_pass[b]) && !book[b][n])
+        if (miss[b][n] && !book[b][n])
           bank_ready[b] = 1'b0;
         if (book[b][n])
           reach[b] = 3'(position[b][n]) + 3'd1;
@@ -838,8 +842,8 @@ module fba_warp_plan
     end
   end
 
-  assign space = (p2_flags.index[1:0] != 2'd0 || !luma_pass || luma_space != 3'd0)
-              && (p2_flags.index[1:0] != 2'd0 || !p2_flags.even_row || !chroma_pass || chroma_space != 3'd0);
+  assign space = (p2_flags.index[1:0] != 2'd0 || luma_space != 3'd0)
+              && (p2_flags.index[1:0] != 2'd0 || !p2_flags.even_row || chroma_space != 3'd0);
 
   // Presence of the rows is registered a cycle ahead, for the group that will be here
   // next cycle. Rows only arrive, so a group found present stays present. A bank is
@@ -903,7 +907,7 @@ module fba_warp_plan
 
   assign go = p3_valid && (&bank_present) && space && (started || primed);
   assign commit = go && (&bank_ready);
-  assign advance = !p3_valid || retire;
+  assign advance = !p3_valid || commit;
   assign p3_valid = p2_valid;
 
   // bookings, then the calendar moves by one slot
@@ -942,7 +946,7 @@ module fba_warp_plan
         for (int n = 0; n < 8; n++) begin
           logic [3:0] h;
           h = held_slot(n, p2_flags.even_row);
-          if (commit && p2_need[b][n / 4][n % 4].need && (n < 4 ? bank_luma_pass[b] : bank_chroma_pass[b]))
+          if (commit && p2_need[b][n / 4][n % 4].need)
             held_idle[b][h] <= 3'd1;
           if (go && book[b][n])
             held_fresh[b][h] <= 3'(position[b][n]) + 3'd2;
@@ -965,18 +969,18 @@ module fba_warp_plan
       luma_space <= 3'(CREDITS);
       chroma_space <= 3'(CREDITS);
     end else begin
-      luma_space <= luma_space + 3'(luma_credit) - 3'(commit && luma_pass && p2_flags.index[1:0] == 2'd0);
+      luma_space <= luma_space + 3'(luma_credit) - 3'(commit && p2_flags.index[1:0] == 2'd0);
       chroma_space <= chroma_space + 3'(chroma_credit)
-                      - 3'(commit && chroma_pass && p2_flags.index[1:0] == 2'd0 && p2_flags.even_row);
+                      - 3'(commit && p2_flags.index[1:0] == 2'd0 && p2_flags.even_row);
     end
   end
 
   // reference update at the first group of every row, reload at every strip
   logic signed [16:0] target_luma;
   logic signed [16:0] target_chroma;
-  assign target_luma = 17'(p2_min >>> 8);
-  assign target_chroma = 17'(p2_min >>> 9);
-  assign release_info = retire && p2_flags.first_group && p2_flags.first_row && !p2_flags.first_strip;
+  assign target_luma = {5'b0, p2_min};
+  assign target_chroma = {6'b0, p2_min[11:1]};
+  assign release_info = commit && p2_flags.first_group && p2_flags.first_row && !p2_flags.first_strip;
   assign release_parity = !p2_flags.strip_bit;
 
   logic [105:0] p2_info;
@@ -997,7 +1001,7 @@ module fba_warp_plan
       ref_slot <= '0;
       ref_luma_target <= '0;
       ref_chroma_target <= '0;
-    end else if (retire && p2_flags.first_group && p2_flags.first_row) begin
+    end else if (commit && p2_flags.first_group && p2_flags.first_row) begin
       ref_strip <= p2_flags.strip_bit;
       ref_luma_target <= '0;
       ref_chroma_target <= '0;
@@ -1011,7 +1015,7 @@ module fba_warp_plan
         ref_slot[r] <= p2_info[5*r +: 5];
       end
     end else begin
-      if (retire && p2_flags.first_group) begin
+      if (commit && p2_flags.first_group) begin
         logic [11:0] chroma_target;
         chroma_target = clamp(target_chroma, 12'd0, {1'b0, p2_info[62:52]});
         ref_luma_target <= clamp(target_luma, 12'd0, p2_info[85:74]);
@@ -1034,17 +1038,16 @@ module fba_warp_plan
       finished <= 1'b0;
     end else begin
       group_valid <= commit;
-      if (retire && p2_flags.last_group && p2_flags.last_row && p2_flags.last_strip)
+      if (commit && p2_flags.last_group && p2_flags.last_row && p2_flags.last_strip)
         finished <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (commit)
-      group <= {luma_pass, chroma_pass, p2_flags.even_row, p2_flags.index, p2_flags.last_group, p2_flags.last_row, p2_flags.last_pair_row,
-                p2_flags.last_strip,
-                p2_luma_row, p2_luma_column, p2_luma_parity, p2_luma_fraction,
-                p2_chroma_row, p2_chroma_column, p2_chroma_parity, p2_chroma_top};
+      group <= {p2_flags.even_row, p2_flags.index, p2_flags.last_group, p2_flags.last_row, p2_flags.last_pair_row,
+                p2_luma_window, p2_luma_row, p2_luma_offset, p2_luma_parity, p2_luma_fraction,
+                p2_chroma_window, p2_chroma_row, p2_chroma_offset, p2_chroma_parity, p2_chroma_top};
   end
 
 endmodule
