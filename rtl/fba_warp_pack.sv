@@ -45,11 +45,10 @@ module fba_warp_pack #(
   end
 
   // beat assembly
-  logic [119:0] partial;
-  logic         beat_done;
-  logic [26:0]  beat_addr;
-  logic [1:0]   burst_count;
-  logic         burst_end;
+  logic        beat_done;
+  logic [26:0] beat_addr;
+  logic [1:0]  burst_count;
+  logic        burst_end;
 
   assign beat_done = in_valid && (in_index[1:0] == 2'd3 || in_last_group);
   assign beat_addr = row_addr + {24'b0, in_index[4:2]};
@@ -62,55 +61,47 @@ module fba_warp_pack #(
       burst_count <= burst_end ? 2'd0 : burst_count + 2'd1;
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      case (in_index[1:0])
-        2'd0: partial[39:0] <= in_data;
-        2'd1: partial[79:40] <= in_data;
-        2'd2: partial[119:80] <= in_data;
-        default: begin
-        end
-      endcase
-    end
-  end
-
   // beat queue
-  // The first group of a beat is always present, so only groups 1 to 3 are stored.
+  // Groups are written straight into the entry of their beat. The planner reserves a beat
+  // at the commit of its first group, so the beat being assembled always has a free entry.
+  // The first group of a beat is always present, so only groups 1 to 3 are flagged.
+  typedef struct packed {
+    logic [26:0] addr;
+    logic [3:1]  groups;
+    logic        last;
+  } beat_t;
+
   typedef struct packed {
     logic [26:0]  addr;
     logic [3:1]   groups;
     logic         last;
     logic [159:0] data;
-  } beat_t;
+  } entry_t;
 
-  beat_t      queue [DEPTH];
-  beat_t      incoming;
-  logic [2:0] write_pointer;
-  logic [2:0] read_pointer;
-  logic [2:0] count;
+  beat_t        beats [DEPTH];
+  logic [159:0] samples [DEPTH];
+  beat_t        incoming;
+  logic [2:0]   write_pointer;
+  logic [2:0]   read_pointer;
+  logic [2:0]   count;
 
-  always_comb begin
-    incoming.addr = beat_addr;
-    incoming.groups = {in_index[1:0] == 2'd3, in_index[1:0] >= 2'd2, in_index[1:0] >= 2'd1};
-    incoming.last = burst_end;
-    incoming.data = '0;
-    incoming.data[39:0] = in_index[1:0] == 2'd0 ? in_data : partial[39:0];
-    incoming.data[79:40] = in_index[1:0] == 2'd1 ? in_data : partial[79:40];
-    incoming.data[119:80] = in_index[1:0] == 2'd2 ? in_data : partial[119:80];
-    incoming.data[159:120] = in_data;
-  end
+  assign incoming.addr = beat_addr;
+  assign incoming.groups = {in_index[1:0] == 2'd3, in_index[1:0] >= 2'd2, in_index[1:0] >= 2'd1};
+  assign incoming.last = burst_end;
 
   logic gclk;
-  fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(beat_done), .test_en(scan_en), .gclk(gclk));
+  fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(in_valid), .test_en(scan_en), .gclk(gclk));
 
   always_ff @(posedge gclk) begin
-    queue[write_pointer] <= incoming;
+    samples[write_pointer][40 * in_index[1:0] +: 40] <= in_data;
+    if (beat_done)
+      beats[write_pointer] <= incoming;
   end
 
   // the head beat sits in the output register
-  logic  loaded;
-  logic  take;
-  beat_t head;
+  logic   loaded;
+  logic   take;
+  entry_t head;
 
   assign take = count != 3'd0 && (!loaded || out_ready);
   assign credit = take;
@@ -136,7 +127,7 @@ module fba_warp_pack #(
 
   always_ff @(posedge clk) begin
     if (take)
-      head <= queue[read_pointer];
+      head <= {beats[read_pointer], samples[read_pointer]};
   end
 
   assign out_valid = loaded;
