@@ -78,10 +78,10 @@ module fba_warp_fetch
   logic [3:0]        setup_issued;
   logic [3:0]        setup_received;
   logic [5:0]        setup_strip;
-  logic signed [23:0] ys_min;
-  logic signed [23:0] ys_max;
-  logic signed [23:0] xs_min;
-  logic signed [23:0] xs_max;
+  logic signed [15:0] ys_min;
+  logic signed [15:0] ys_max;
+  logic signed [15:0] xs_min;
+  logic signed [15:0] xs_max;
   logic              next_valid;
   logic [12:0]       strip_x;
   logic [12:0]       centre_column;
@@ -141,23 +141,31 @@ module fba_warp_fetch
   end
 
   // extremes of the eight results
+  // Only whole rows and columns are kept, because the floor of the extreme is the
+  // extreme of the floors.
+  logic signed [15:0] result_row;
+  logic signed [15:0] result_column;
+
+  assign result_row = result_ys[23:8];
+  assign result_column = result_xs[23:8];
+
   always_ff @(posedge clk) begin
     if (setup_busy && result_valid) begin
       case (setup_received[2:0])
-        3'd0: ys_min <= result_ys;
-        3'd1, 3'd2: ys_min <= result_ys < ys_min ? result_ys : ys_min;
-        3'd3: ys_max <= result_ys;
-        3'd4, 3'd5: ys_max <= result_ys > ys_max ? result_ys : ys_max;
+        3'd0: ys_min <= result_row;
+        3'd1, 3'd2: ys_min <= result_row < ys_min ? result_row : ys_min;
+        3'd3: ys_max <= result_row;
+        3'd4, 3'd5: ys_max <= result_row > ys_max ? result_row : ys_max;
         default: ;
       endcase
       case (setup_received[2:0])
-        3'd0: xs_min <= result_xs;
-        3'd3, 3'd6: xs_min <= result_xs < xs_min ? result_xs : xs_min;
+        3'd0: xs_min <= result_column;
+        3'd3, 3'd6: xs_min <= result_column < xs_min ? result_column : xs_min;
         default: ;
       endcase
       case (setup_received[2:0])
-        3'd1: xs_max <= result_xs;
-        3'd4, 3'd7: xs_max <= result_xs > xs_max ? result_xs : xs_max;
+        3'd1: xs_max <= result_column;
+        3'd4, 3'd7: xs_max <= result_column > xs_max ? result_column : xs_max;
         default: ;
       endcase
     end
@@ -171,11 +179,11 @@ module fba_warp_fetch
   logic [12:0]        band_end;
   logic [12:0]        needed_beats;
 
-  assign band_column = 17'(xs_min >>> 8) - 17'sd2;
+  assign band_column = 17'(xs_min) - 17'sd2;
   assign band_clamped = band_column < 0 ? 13'd0 :
                         band_column > $signed({4'b0, band_limit}) ? band_limit : band_column[12:0];
 
-  assign end_column = 17'(xs_max >>> 8) + 17'sd2;
+  assign end_column = 17'(xs_max) + 17'sd2;
   assign band_end = end_column < $signed({4'b0, band_clamped}) ? band_clamped :
                     end_column > $signed({4'b0, width - 13'd1}) ? width - 13'd1 : end_column[12:0];
   assign needed_beats = ((band_end - band_clamped) >> 4) + 13'd1;
@@ -200,16 +208,17 @@ module fba_warp_fetch
     if (setup_done) begin
       next_band <= band_clamped[11:4];
       next_beats <= needed_beats > 13'd14 ? 4'd14 : needed_beats[3:0];
-      next_row_first <= clamp_row(17'(ys_min >>> 8) - 17'sd1, 12'(height - 13'd1));
-      next_row_last <= clamp_row(17'(ys_max >>> 8) + 17'sd2, 12'(height - 13'd1));
-      next_chroma_first <= 11'(clamp_row(17'(ys_min >>> 9) - 17'sd1, 12'(height[12:1] - 12'd1)));
-      next_chroma_last <= 11'(clamp_row(17'(ys_max >>> 9) + 17'sd2, 12'(height[12:1] - 12'd1)));
+      next_row_first <= clamp_row(17'(ys_min) - 17'sd1, 12'(height - 13'd1));
+      next_row_last <= clamp_row(17'(ys_max) + 17'sd2, 12'(height - 13'd1));
+      next_chroma_first <= 11'(clamp_row(17'(ys_min >>> 1) - 17'sd1, 12'(height[12:1] - 12'd1)));
+      next_chroma_last <= 11'(clamp_row(17'(ys_max >>> 1) + 17'sd2, 12'(height[12:1] - 12'd1)));
     end
   end
 
-  // first row addresses of the next strip, product and sum in two cycles
+  // row offsets of the next strip's first rows
   // Bases and stride are whole beats (their five low bits are tied to zero at the
-  // configuration), so the addresses from here to the request are kept in beats.
+  // configuration), so the addresses from here to the request are kept in beats. The
+  // base and the band are added at the strip switch.
   logic [27:5] luma_product;
   logic [26:5] chroma_product;
   logic [31:5] next_luma_address;
@@ -220,11 +229,10 @@ module fba_warp_fetch
       luma_product <= next_row_first * cfg.stride_y[15:5];
       chroma_product <= next_chroma_first * cfg.stride_y[15:5];
     end
-    if (setup_stage[2]) begin
-      next_luma_address <= cfg.cap_y_base[31:5] + {4'b0, luma_product} + {19'b0, next_band};
-      next_chroma_address <= cfg.cap_c_base[31:5] + {5'b0, chroma_product} + {19'b0, next_band};
-    end
   end
+
+  assign next_luma_address = cfg.cap_y_base[31:5] + {4'b0, luma_product} + {19'b0, next_band};
+  assign next_chroma_address = cfg.cap_c_base[31:5] + {5'b0, chroma_product} + {19'b0, next_band};
 
   // ring heads and tails
   logic [3:0][7:0] head_seq;
@@ -315,12 +323,13 @@ module fba_warp_fetch
     end
   end
 
+  assign luma_last = info[85:74];
+  assign chroma_last = info[62:52];
+
   always_ff @(posedge clk) begin
     if (switch_strip) begin
       luma_row <= next_row_first;
-      luma_last <= next_row_last;
       chroma_row <= next_chroma_first;
-      chroma_last <= next_chroma_last;
       beats <= next_beats;
       info <= {next_band, next_row_first, next_row_last, next_chroma_first, next_chroma_last,
                head_seq, head_slot};
@@ -346,9 +355,10 @@ module fba_warp_fetch
   logic [31:5] luma_address;
   logic [31:5] chroma_address;
   logic [31:5] request_address;
-  logic [4:0]  first_beats;
+  logic [3:0]  request_beats;
+  logic [3:0]  first_beats;
   logic        split_pending;
-  logic [4:0]  split_beats;
+  logic [3:0]  split_beats;
 
   always_ff @(posedge clk) begin
     if (switch_strip) begin
@@ -364,7 +374,7 @@ module fba_warp_fetch
 
   assign row_address = take_chroma ? chroma_address : luma_address;
   assign first_beats = (8'd128 - {1'b0, row_address[11:5]}) < {4'b0, beats} ?
-                       5'(8'd128 - {1'b0, row_address[11:5]}) : {1'b0, beats};
+                       4'(8'd128 - {1'b0, row_address[11:5]}) : beats;
 
   assign request_busy = rd_req_valid || split_pending;
 
@@ -379,7 +389,7 @@ module fba_warp_fetch
       end
       if (allocate) begin
         rd_req_valid <= 1'b1;
-        split_pending <= first_beats != {1'b0, beats};
+        split_pending <= first_beats != beats;
       end
     end
   end
@@ -387,15 +397,16 @@ module fba_warp_fetch
   always_ff @(posedge clk) begin
     if (allocate) begin
       request_address <= row_address;
-      rd_req_beats <= first_beats;
-      split_beats <= {1'b0, beats} - first_beats;
+      request_beats <= first_beats;
+      split_beats <= beats - first_beats;
     end else if (rd_req_valid && rd_req_ready && split_pending) begin
-      request_address <= request_address + {22'b0, rd_req_beats};
-      rd_req_beats <= split_beats;
+      request_address <= request_address + {23'b0, request_beats};
+      request_beats <= split_beats;
     end
   end
 
   assign rd_req_addr = {request_address, 5'b0};
+  assign rd_req_beats = {1'b0, request_beats};
 
   // rows in flight: ring and whether the row came in two bursts
   localparam int ROWS = 64;
@@ -412,7 +423,7 @@ module fba_warp_fetch
 
   always_ff @(posedge clk) begin
     if (allocate)
-      row_queue[queue_write] <= {first_beats != {1'b0, beats}, ring};
+      row_queue[queue_write] <= {first_beats != beats, ring};
   end
 
   // beat assembly
@@ -637,32 +648,29 @@ module fba_warp_fetch
     end
   end
 
+  // completed rows per ring
+  // Both banks of a parity retire the same entries, each at its own pace, and a row is
+  // complete when the later bank retires its last word. That bank has more entries
+  // queued, or as many when both retire the same entry together.
+  logic [1:0] finish_row;
+  logic [1:0] finish_chroma;
 
-  // completed rows per ring: both banks of the parity have written the last word
-  // The count of each ring is registered from the next counts, so the planner gets it
-  // straight from a flop.
-  logic [3:0][1:0][7:0] written_rows;
-  logic [3:0][1:0][7:0] written_next;
-
-  always_comb begin
-    written_next = written_rows;
-    for (int b = 0; b < 4; b++)
-      if (retire[b] && head_entry[b].last)
-        written_next[head_entry[b].ring][b % 2] = written_rows[head_entry[b].ring][b % 2] + 8'd1;
+  for (genvar p = 0; p < 2; p++) begin : g_finish
+    logic later;
+    logic retired;
+    assign later = queue_fill[2 * p + 1] > queue_fill[2 * p];
+    assign retired = queue_fill[2 * p] == queue_fill[2 * p + 1] ? retire[2 * p] && retire[2 * p + 1] : retire[2 * p + later];
+    assign finish_row[p] = retired && head_entry[2 * p + later].last;
+    assign finish_chroma[p] = head_entry[2 * p + later].ring[1];
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
-      written_rows <= '0;
+    if (!rst_n || start)
       done_seq <= '0;
-    end else begin
-      written_rows <= written_next;
-      for (int r = 0; r < 4; r++) begin
-        logic [7:0] difference;
-        difference = written_next[r][0] - written_next[r][1];
-        done_seq[r] <= difference[7] ? written_next[r][0] : written_next[r][1];
-      end
-    end
+    else
+      for (int r = 0; r < 4; r++)
+        if (finish_row[r % 2] && finish_chroma[r % 2] == r[1])
+          done_seq[r] <= done_seq[r] + 8'd1;
   end
 
 endmodule
