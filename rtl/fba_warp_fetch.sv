@@ -238,32 +238,24 @@ module fba_warp_fetch
   logic [3:0][7:0] head_seq;
   logic [3:0][4:0] head_slot;
   logic [3:0][7:0] tail_seq;
-  logic [3:0][7:0] delay0;
-  logic [3:0][7:0] delay1;
-  logic [3:0][7:0] delay2;
-  logic [3:0][7:0] delay3;
-  logic [1:0]      tick;
+  logic [3:0][7:0] sampled_seq;
+  logic [3:0]      tick;
   logic [3:0]      ring_free;
 
   // A slot is reused only after the planner's reference has passed its row and sixteen
   // more cycles have gone by. Reads of the slot end four cycles after the reference
-  // passes, so the refill comes at least twelve cycles after the last read.
+  // passes, so the refill comes at least twelve cycles after the last read. The reference
+  // is sampled every sixteen cycles and becomes the tail at the next sample.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       tick <= '0;
       tail_seq <= '0;
-      delay0 <= '0;
-      delay1 <= '0;
-      delay2 <= '0;
-      delay3 <= '0;
+      sampled_seq <= '0;
     end else begin
-      tick <= tick + 2'd1;
-      if (tick == 2'd3) begin
-        delay0 <= ref_seq;
-        delay1 <= delay0;
-        delay2 <= delay1;
-        delay3 <= delay2;
-        tail_seq <= delay3;
+      tick <= tick + 4'd1;
+      if (tick == 4'd15) begin
+        sampled_seq <= ref_seq;
+        tail_seq <= sampled_seq;
       end
     end
   end
