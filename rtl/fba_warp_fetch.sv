@@ -401,7 +401,8 @@ module fba_warp_fetch
   assign rd_req_beats = {1'b0, request_beats};
 
   // rows in flight: ring and whether the row came in two bursts
-  localparam int ROWS = 64;
+  // Every row in flight holds a ring slot, so at most 18 + 18 + 10 + 10 rows are queued.
+  localparam int ROWS = 56;
   logic [2:0] row_queue [ROWS];
   logic [5:0] queue_write;
   logic [5:0] queue_read;
@@ -410,7 +411,7 @@ module fba_warp_fetch
     if (!rst_n || start)
       queue_write <= '0;
     else if (allocate)
-      queue_write <= queue_write + 6'd1;
+      queue_write <= queue_write == 6'(ROWS - 1) ? '0 : queue_write + 6'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -473,7 +474,7 @@ module fba_warp_fetch
       fill_slot <= '0;
     end else begin
       if (head_load)
-        queue_read <= queue_read + 6'd1;
+        queue_read <= queue_read == 6'(ROWS - 1) ? '0 : queue_read + 6'd1;
       if (flush_pending && flush_room)
         flush_pending <= 1'b0;
       if (accept) begin
