@@ -566,9 +566,11 @@ module fba_warp_fetch
     end
   end
 
-  // write queues, two entries per bank
+  // write queues, four entries per bank
   // The two banks of a row parity take the same words in the same cycles, so they share
-  // the write pointer and all of an entry but its data. Only the read side is per bank.
+  // a clock gate and all of an entry but its data. Each queue is a shift register with
+  // the newest word first, so an entry needs no hold path, and each bank reads the entry
+  // that its own count points to.
   typedef struct packed {
     logic         write;
     logic         last;
@@ -588,10 +590,10 @@ module fba_warp_fetch
   logic    [3:0][2:0] queue_fill;
   logic    [3:0]      retire;
   logic    [1:0]      push;
+  logic    [1:0]      push_clk;
   target_t            pushed;
   logic    [7:0]      word_addr;
   target_t            targets [2][QUEUE];
-  logic    [1:0][1:0] write_pointer;
 
   assign word_addr = (word_ring[1] ? 8'(CHROMA_BASE) : 8'd0) + 8'(word_slot * WORDS) + {4'b0, word_index};
   assign pushed = '{write: word_index < 4'(WORDS), last: word_last, ring: word_ring, addr: word_addr};
@@ -599,25 +601,22 @@ module fba_warp_fetch
   for (genvar p = 0; p < 2; p++) begin : g_parity
     assign push[p] = word_valid && (flush_pending ? flush_room : 1'b1) && word_ring[0] == p[0];
 
-    always_ff @(posedge clk) begin
-      if (!rst_n || start)
-        write_pointer[p] <= '0;
-      else
-        write_pointer[p] <= write_pointer[p] + 2'(push[p]);
-    end
+    fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(push[p]), .test_en(scan_en), .gclk(push_clk[p]));
 
-    always_ff @(posedge gclk) begin
-      if (push[p])
-        targets[p][write_pointer[p]] <= pushed;
+    always_ff @(posedge push_clk[p]) begin
+      targets[p][0] <= pushed;
+      for (int e = 1; e < QUEUE; e++)
+        targets[p][e] <= targets[p][e - 1];
     end
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [119:0] slots [QUEUE];
-    logic [1:0]   read_pointer;
     logic [2:0]   count;
+    logic [1:0]   oldest;
     assign count = queue_fill[b];
-    assign head_entry[b] = {targets[b / 2][read_pointer], slots[read_pointer]};
+    assign oldest = 2'(count - 3'd1);
+    assign head_entry[b] = {targets[b / 2][oldest], slots[oldest]};
     assign retire[b] = count != 3'd0 && (!head_entry[b].write || !read_busy[b]);
     assign write_valid[b] = count != 3'd0 && head_entry[b].write && !read_busy[b];
     assign write_addr[b] = head_entry[b].addr;
@@ -627,17 +626,16 @@ module fba_warp_fetch
       if (!rst_n || start) begin
         queue_fill[b] <= '0;
         queue_full[b] <= 1'b0;
-        read_pointer <= '0;
       end else begin
         queue_fill[b] <= count + 3'(push[b / 2]) - 3'(retire[b]);
         queue_full[b] <= count + 3'(push[b / 2]) - 3'(retire[b]) == 3'(QUEUE);
-        read_pointer <= read_pointer + 2'(retire[b]);
       end
     end
 
-    always_ff @(posedge gclk) begin
-      if (push[b / 2])
-        slots[write_pointer[b / 2]] <= word_lanes[b % 2];
+    always_ff @(posedge push_clk[b / 2]) begin
+      slots[0] <= word_lanes[b % 2];
+      for (int e = 1; e < QUEUE; e++)
+        slots[e] <= slots[e - 1];
     end
   end
 
