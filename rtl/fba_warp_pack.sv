@@ -62,62 +62,91 @@ module fba_warp_pack #(
   end
 
   // beat queue
-  // Groups are written straight into the entry of their beat. The planner reserves a beat
-  // at the commit of its first group, so the beat being assembled always has a free entry.
-  // The first group of a beat is always present, so only groups 1 to 3 are flagged.
-  typedef struct packed {
-    logic [26:0] addr;
-    logic [3:1]  groups;
-    logic        last;
-  } beat_t;
-
+  // The queue is a shift register with the newest beat first. The first group of a beat
+  // moves every beat one place on and opens entry 0, where the later groups of the beat
+  // are written. The planner reserves a beat at the commit of its first group, so the
+  // beat being assembled always has an entry. The first group of a beat is always
+  // present, so only groups 1 to 3 are flagged.
   typedef struct packed {
     logic [26:0]  addr;
     logic [3:1]   groups;
     logic         last;
     logic [159:0] data;
-  } entry_t;
+  } beat_t;
 
-  beat_t        beats [DEPTH];
-  logic [159:0] samples [DEPTH];
-  beat_t        incoming;
-  logic [2:0]   write_pointer;
-  logic [2:0]   read_pointer;
-  logic [2:0]   count;
+  beat_t        newest;
+  beat_t        older [DEPTH - 1];
+  logic [26:0]  newest_addr;
+  logic [39:0]  first_group;
+  logic [3:0][39:0] newest_data;
+  logic [3:1]   newest_groups;
+  logic         newest_last;
+  logic         open_beat;
+  logic [2:0]   used;
+  logic [2:0]   oldest;
+  logic         assembling;
+  logic [1:0]   group;
+  logic         shift_clk;
+  logic [3:1]   group_clk;
 
-  assign incoming.addr = beat_addr;
-  assign incoming.groups = {in_index[1:0] == 2'd3, in_index[1:0] >= 2'd2, in_index[1:0] >= 2'd1};
-  assign incoming.last = burst_end;
+  assign group = in_index[1:0];
+  assign open_beat = in_valid && group == 2'd0;
+  assign oldest = used - 3'd1;
+  assign newest_data[0] = first_group;
+  assign newest = '{addr: newest_addr, groups: newest_groups, last: newest_last, data: newest_data};
 
-  logic gclk;
-  fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(in_valid), .test_en(scan_en), .gclk(gclk));
+  fba_cg u_cg_shift (.clk(clk), .rst_n(rst_n), .en(open_beat), .test_en(scan_en), .gclk(shift_clk));
 
-  always_ff @(posedge gclk) begin
-    samples[write_pointer][40 * in_index[1:0] +: 40] <= in_data;
-    if (beat_done)
-      beats[write_pointer] <= incoming;
+  always_ff @(posedge shift_clk) begin
+    newest_addr <= beat_addr;
+    first_group <= in_data;
+    older[0] <= newest;
+    for (int e = 1; e < DEPTH - 1; e++)
+      older[e] <= older[e - 1];
+  end
+
+  // A partial beat also writes its last group into group 3, so that the lanes without
+  // strobes carry the same samples as in release 1.0.
+  for (genvar g = 1; g < 4; g++) begin : g_group
+    logic [39:0] samples;
+    logic        write;
+
+    assign write = in_valid && (group == 2'(g) || (g == 3 && in_last_group));
+    assign newest_data[g] = samples;
+
+    fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(write), .test_en(scan_en), .gclk(group_clk[g]));
+
+    always_ff @(posedge group_clk[g]) begin
+      samples <= in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_done) begin
+      newest_groups <= {group == 2'd3, group >= 2'd2, group >= 2'd1};
+      newest_last <= burst_end;
+    end
   end
 
   // the head beat sits in the output register
-  logic   loaded;
-  logic   take;
-  entry_t head;
+  logic  loaded;
+  logic  take;
+  beat_t head;
 
-  assign take = count != 3'd0 && (!loaded || out_ready);
+  assign take = used != {2'b0, assembling} && (!loaded || out_ready);
   assign credit = take;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
+      used <= '0;
+      assembling <= 1'b0;
       loaded <= 1'b0;
     end else begin
+      used <= used + 3'(open_beat) - 3'(take);
       if (beat_done)
-        write_pointer <= write_pointer == 3'(DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
-      if (take)
-        read_pointer <= read_pointer == 3'(DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
-      count <= count + 3'(beat_done) - 3'(take);
+        assembling <= 1'b0;
+      else if (open_beat)
+        assembling <= 1'b1;
       if (take)
         loaded <= 1'b1;
       else if (out_ready)
@@ -127,7 +156,7 @@ module fba_warp_pack #(
 
   always_ff @(posedge clk) begin
     if (take)
-      head <= {beats[read_pointer], samples[read_pointer]};
+      head <= oldest == 3'd0 ? newest : older[oldest - 3'd1];
   end
 
   assign out_valid = loaded;
@@ -142,6 +171,6 @@ module fba_warp_pack #(
       out_strb[8*g +: 8] = {8{head.groups[g]}};
   end
 
-  assign idle = count == 3'd0 && !loaded;
+  assign idle = used == {2'b0, assembling} && !loaded;
 
 endmodule
