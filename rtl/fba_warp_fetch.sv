@@ -315,6 +315,14 @@ module fba_warp_fetch
     end
   end
 
+  logic strip_clk;
+
+  fba_cg u_cg_strip (.clk(clk), .rst_n(rst_n), .en(switch_strip), .test_en(scan_en), .gclk(strip_clk));
+
+  always_ff @(posedge strip_clk) begin
+    info <= {next_band, next_row_first, next_row_last, next_chroma_first, next_chroma_last, head_seq, head_slot};
+  end
+
   assign luma_last = info[85:74];
   assign chroma_last = info[62:52];
 
@@ -323,8 +331,6 @@ module fba_warp_fetch
       luma_row <= next_row_first;
       chroma_row <= next_chroma_first;
       beats <= next_beats;
-      info <= {next_band, next_row_first, next_row_last, next_chroma_first, next_chroma_last,
-               head_seq, head_slot};
     end else if (allocate) begin
       if (take_chroma)
         chroma_row <= chroma_row + 11'd1;
@@ -402,21 +408,18 @@ module fba_warp_fetch
 
   // rows in flight: ring and whether the row came in two bursts
   // Every row in flight holds a ring slot, so at most 18 + 18 + 10 + 10 rows are queued.
+  // The queue is a shift register with the newest row first.
   localparam int ROWS = 56;
   logic [2:0] row_queue [ROWS];
-  logic [5:0] queue_write;
-  logic [5:0] queue_read;
+  logic [5:0] rows_queued;
+  logic       row_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || start)
-      queue_write <= '0;
-    else if (allocate)
-      queue_write <= queue_write == 6'(ROWS - 1) ? '0 : queue_write + 6'd1;
-  end
+  fba_cg u_cg_row (.clk(clk), .rst_n(rst_n), .en(allocate), .test_en(scan_en), .gclk(row_clk));
 
-  always_ff @(posedge clk) begin
-    if (allocate)
-      row_queue[queue_write] <= {first_beats != beats, ring};
+  always_ff @(posedge row_clk) begin
+    row_queue[0] <= {first_beats != beats, ring};
+    for (int e = 1; e < ROWS; e++)
+      row_queue[e] <= row_queue[e - 1];
   end
 
   // beat assembly
@@ -440,7 +443,7 @@ module fba_warp_fetch
   logic       head_load;
 
   assign {beat_split, beat_ring} = head_row;
-  assign head_load = queue_read != queue_write && (!head_valid || (accept && row_end));
+  assign head_load = rows_queued != 6'd0 && (!head_valid || (accept && row_end));
 
   always_ff @(posedge clk) begin
     if (!rst_n || start)
@@ -453,7 +456,7 @@ module fba_warp_fetch
 
   always_ff @(posedge clk) begin
     if (head_load)
-      head_row <= row_queue[queue_read];
+      head_row <= row_queue[rows_queued - 6'd1];
   end
 
   logic flush_room;
@@ -466,15 +469,14 @@ module fba_warp_fetch
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      queue_read <= '0;
+      rows_queued <= '0;
       beat_count <= '0;
       beat_phase <= '0;
       second_burst <= 1'b0;
       flush_pending <= 1'b0;
       fill_slot <= '0;
     end else begin
-      if (head_load)
-        queue_read <= queue_read == 6'(ROWS - 1) ? '0 : queue_read + 6'd1;
+      rows_queued <= rows_queued + 6'(allocate) - 6'(head_load);
       if (flush_pending && flush_room)
         flush_pending <= 1'b0;
       if (accept) begin
@@ -556,14 +558,12 @@ module fba_warp_fetch
   end
 
   logic gclk;
-  fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(accept || flush_pending), .test_en(scan_en), .gclk(gclk));
+  fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(accept), .test_en(scan_en), .gclk(gclk));
 
   always_ff @(posedge gclk) begin
-    if (accept) begin
-      held_beat <= rd_data;
-      flush_ring <= beat_ring;
-      flush_word <= 3'(beat_count / 4'd3);
-    end
+    held_beat <= rd_data;
+    flush_ring <= beat_ring;
+    flush_word <= 3'(beat_count / 4'd3);
   end
 
   // write queues, four entries per bank
@@ -593,7 +593,7 @@ module fba_warp_fetch
   logic    [1:0]      push_clk;
   target_t            pushed;
   logic    [7:0]      word_addr;
-  target_t            targets [2][QUEUE];
+  target_t [1:0][QUEUE-1:0] targets;
 
   assign word_addr = (word_ring[1] ? 8'(CHROMA_BASE) : 8'd0) + 8'(word_slot * WORDS) + {4'b0, word_index};
   assign pushed = '{write: word_index < 4'(WORDS), last: word_last, ring: word_ring, addr: word_addr};
@@ -601,12 +601,13 @@ module fba_warp_fetch
   for (genvar p = 0; p < 2; p++) begin : g_parity
     assign push[p] = word_valid && (flush_pending ? flush_room : 1'b1) && word_ring[0] == p[0];
 
+    target_t [QUEUE-1:0] stored;
+    assign targets[p] = stored;
+
     fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(push[p]), .test_en(scan_en), .gclk(push_clk[p]));
 
     always_ff @(posedge push_clk[p]) begin
-      targets[p][0] <= pushed;
-      for (int e = 1; e < QUEUE; e++)
-        targets[p][e] <= targets[p][e - 1];
+      stored <= {stored[QUEUE-2:0], pushed};
     end
   end
 
