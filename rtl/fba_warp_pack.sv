@@ -154,9 +154,12 @@ module fba_warp_pack #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take)
-      head <= oldest == 3'd0 ? newest : older[oldest - 3'd1];
+  logic head_clk;
+
+  fba_cg u_cg_head (.clk(clk), .rst_n(rst_n), .en(take), .test_en(scan_en), .gclk(head_clk));
+
+  always_ff @(posedge head_clk) begin
+    head <= oldest == 3'd0 ? newest : older[oldest - 3'd1];
   end
 
   assign out_valid = loaded;
