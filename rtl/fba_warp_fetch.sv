@@ -428,7 +428,7 @@ module fba_warp_fetch
   logic [3:0]   beat_count;
   logic [1:0]   beat_phase;
   logic         second_burst;
-  logic [255:0] held_beat;
+  logic [1:0][7:0][9:0] held_parts;
   logic         flush_pending;
   logic [1:0]   flush_ring;
   logic [3:1]   flush_word;
@@ -498,10 +498,24 @@ module fba_warp_fetch
     end
   end
 
+  // beat split by column parity (luma) or by pair parity (chroma), eight samples a bank
+  logic [1:0][7:0][9:0] beat_parts;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      if (beat_ring[1]) begin
+        beat_parts[0][k] = rd_data[16*(4*(k/2) + (k%2)) +: 10];
+        beat_parts[1][k] = rd_data[16*(4*(k/2) + 2 + (k%2)) +: 10];
+      end else begin
+        beat_parts[0][k] = rd_data[16*(2*k) +: 10];
+        beat_parts[1][k] = rd_data[16*(2*k + 1) +: 10];
+      end
+    end
+  end
+
   // words of the current beat: one per bank of the row's parity
   logic [3:0]      word_index;
-  logic [239:0]    word_samples;
-  logic [1:0][119:0] word_lanes;
+  logic [1:0][11:0][9:0] word_lanes;
   logic            word_valid;
   logic            word_last;
   logic [1:0]      word_ring;
@@ -514,45 +528,35 @@ module fba_warp_fetch
     word_index = '0;
     word_ring = beat_ring;
     word_slot = fill_slot[beat_ring];
-    word_samples = '0;
+    word_lanes = '0;
     if (flush_pending) begin
       word_valid = 1'b1;
       word_last = 1'b1;
       word_index = {flush_word, 1'b1};
       word_ring = flush_ring;
       word_slot = fill_slot[flush_ring] == 5'd0 ? (flush_ring[1] ? 5'd9 : 5'd17) : fill_slot[flush_ring] - 5'd1;
-      for (int s = 0; s < 8; s++)
-        word_samples[10*s +: 10] = held_beat[128 + 16*s +: 10];
+      for (int q = 0; q < 2; q++)
+        for (int k = 0; k < 4; k++)
+          word_lanes[q][k] = held_parts[q][4 + k];
     end else if (accept) begin
       word_valid = beat_phase != 2'd0 || row_end;
       word_last = row_end && beat_phase != 2'd1;
       word_index = {3'(beat_count / 4'd3), beat_phase == 2'd2};
-      if (beat_phase == 2'd0) begin
-        for (int s = 0; s < 16; s++)
-          word_samples[10*s +: 10] = rd_data[16*s +: 10];
-      end else if (beat_phase == 2'd1) begin
-        for (int s = 0; s < 16; s++)
-          word_samples[10*s +: 10] = held_beat[16*s +: 10];
-        for (int s = 0; s < 8; s++)
-          word_samples[160 + 10*s +: 10] = rd_data[16*s +: 10];
-      end else begin
-        for (int s = 0; s < 8; s++)
-          word_samples[10*s +: 10] = held_beat[128 + 16*s +: 10];
-        for (int s = 0; s < 16; s++)
-          word_samples[80 + 10*s +: 10] = rd_data[16*s +: 10];
-      end
-    end
-  end
-
-  // split 24 samples by column parity (luma) or by pair parity (chroma)
-  always_comb begin
-    for (int i = 0; i < 12; i++) begin
-      if (word_ring[1]) begin
-        word_lanes[0][10*i +: 10] = word_samples[10*(4*(i/2) + (i%2)) +: 10];
-        word_lanes[1][10*i +: 10] = word_samples[10*(4*(i/2) + 2 + (i%2)) +: 10];
-      end else begin
-        word_lanes[0][10*i +: 10] = word_samples[10*(2*i) +: 10];
-        word_lanes[1][10*i +: 10] = word_samples[10*(2*i + 1) +: 10];
+      for (int q = 0; q < 2; q++) begin
+        if (beat_phase == 2'd0) begin
+          for (int k = 0; k < 8; k++)
+            word_lanes[q][k] = beat_parts[q][k];
+        end else if (beat_phase == 2'd1) begin
+          for (int k = 0; k < 8; k++)
+            word_lanes[q][k] = held_parts[q][k];
+          for (int k = 0; k < 4; k++)
+            word_lanes[q][8 + k] = beat_parts[q][k];
+        end else begin
+          for (int k = 0; k < 4; k++)
+            word_lanes[q][k] = held_parts[q][4 + k];
+          for (int k = 0; k < 8; k++)
+            word_lanes[q][4 + k] = beat_parts[q][k];
+        end
       end
     end
   end
@@ -561,7 +565,7 @@ module fba_warp_fetch
   fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(accept), .test_en(scan_en), .gclk(gclk));
 
   always_ff @(posedge gclk) begin
-    held_beat <= rd_data;
+    held_parts <= beat_parts;
     flush_ring <= beat_ring;
     flush_word <= 3'(beat_count / 4'd3);
   end
