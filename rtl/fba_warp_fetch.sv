@@ -83,6 +83,7 @@ module fba_warp_fetch
   logic signed [15:0] xs_min;
   logic signed [15:0] xs_max;
   logic              next_valid;
+  logic [2:0]        setup_stage;
   logic [12:0]       strip_x;
   logic [12:0]       centre_column;
   logic [12:0]       centre_row;
@@ -109,7 +110,9 @@ module fba_warp_fetch
 
   logic setup_start;
   logic setup_end;
-  assign setup_start = !setup_busy && !next_valid && setup_strip < strips;
+  // A set-up starts only after the strip switch has taken the previous results, because
+  // it overwrites the next-strip registers.
+  assign setup_start = !setup_busy && setup_stage == '0 && !next_valid && setup_strip < strips;
   assign setup_end = setup_busy && result_valid && setup_received == 4'd7;
 
   always_ff @(posedge clk) begin
@@ -188,7 +191,6 @@ module fba_warp_fetch
                     end_column > $signed({4'b0, width - 13'd1}) ? width - 13'd1 : end_column[12:0];
   assign needed_beats = ((band_end - band_clamped) >> 4) + 13'd1;
 
-  logic [2:0] setup_stage;
   always_ff @(posedge clk) begin
     if (!rst_n || start)
       setup_stage <= '0;
