@@ -178,6 +178,7 @@ module fba_warp_fetch
   logic               setup_done;
   logic signed [16:0] band_column;
   logic [12:0]        band_clamped;
+  logic [12:0]        band_start;
   logic signed [16:0] end_column;
   logic [12:0]        band_end;
   logic [12:0]        needed_beats;
@@ -185,11 +186,12 @@ module fba_warp_fetch
   assign band_column = 17'(xs_min) - 17'sd2;
   assign band_clamped = band_column < 0 ? 13'd0 :
                         band_column > $signed({4'b0, band_limit}) ? band_limit : band_column[12:0];
+  assign band_start = {band_clamped[12:4], 4'b0};
 
   assign end_column = 17'(xs_max) + 17'sd2;
-  assign band_end = end_column < $signed({4'b0, band_clamped}) ? band_clamped :
+  assign band_end = end_column < $signed({4'b0, band_start}) ? band_start :
                     end_column > $signed({4'b0, width - 13'd1}) ? width - 13'd1 : end_column[12:0];
-  assign needed_beats = ((band_end - band_clamped) >> 4) + 13'd1;
+  assign needed_beats = ((band_end - band_start) >> 4) + 13'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start)
@@ -208,7 +210,7 @@ module fba_warp_fetch
 
   always_ff @(posedge clk) begin
     if (setup_done) begin
-      next_band <= band_clamped[11:4];
+      next_band <= band_start[11:4];
       next_beats <= needed_beats > 13'd14 ? 4'd14 : needed_beats[3:0];
       next_row_first <= clamp_row(17'(ys_min) - 17'sd1, 12'(height - 13'd1));
       next_row_last <= clamp_row(17'(ys_max) + 17'sd2, 12'(height - 13'd1));
