@@ -175,7 +175,6 @@ module fba_warp_fetch
   end
 
   // strip description from the extremes
-  logic               setup_done;
   logic signed [16:0] band_column;
   logic [12:0]        band_clamped;
   logic [12:0]        band_start;
@@ -199,7 +198,6 @@ module fba_warp_fetch
     else
       setup_stage <= {setup_stage[1:0], setup_end};
   end
-  assign setup_done = setup_stage[0];
 
   logic [7:0]  next_band;
   logic [3:0]  next_beats;
@@ -208,14 +206,18 @@ module fba_warp_fetch
   logic [10:0] next_chroma_first;
   logic [10:0] next_chroma_last;
 
+  // The extremes hold still from the end of a set-up until the strip switch, so most of
+  // the next strip's description is taken straight from them. The first rows are
+  // registered to keep the clamp out of the products.
+  assign next_band = band_start[11:4];
+  assign next_beats = needed_beats > 13'd14 ? 4'd14 : needed_beats[3:0];
+  assign next_row_last = clamp_row(17'(ys_max) + 17'sd2, 12'(height - 13'd1));
+  assign next_chroma_last = 11'(clamp_row(17'(ys_max >>> 1) + 17'sd2, 12'(height[12:1] - 12'd1)));
+
   always_ff @(posedge clk) begin
-    if (setup_done) begin
-      next_band <= band_start[11:4];
-      next_beats <= needed_beats > 13'd14 ? 4'd14 : needed_beats[3:0];
+    if (setup_stage[0]) begin
       next_row_first <= clamp_row(17'(ys_min) - 17'sd1, 12'(height - 13'd1));
-      next_row_last <= clamp_row(17'(ys_max) + 17'sd2, 12'(height - 13'd1));
       next_chroma_first <= 11'(clamp_row(17'(ys_min >>> 1) - 17'sd1, 12'(height[12:1] - 12'd1)));
-      next_chroma_last <= 11'(clamp_row(17'(ys_max >>> 1) + 17'sd2, 12'(height[12:1] - 12'd1)));
     end
   end
 
