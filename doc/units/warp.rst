@@ -171,17 +171,67 @@ Refill
 The refill requests one row at a time, in order of need: chroma row c goes before luma
 row r when 2c <= r + 1. A row is requested only when its ring has a released slot, so
 every beat has room. A row is one burst of up to 14 beats from the band start, or two
-where it would cross a 4 KB boundary. Arriving beats are cut into words in groups of
-three (48 columns, two words per bank): the second beat of a group completes the first
-word, the third beat the second. The last beat of a row writes the word it has begun,
-taking one more cycle when it has begun two, and a tenth word is dropped. Every bank has
-a refill queue of four words and takes a refill write in any cycle without a warp read.
-``rd_data_ready`` is low while a queue of the row's parity is full.
+where it would cross a 4 KB boundary. The ring of every requested row, and whether it
+came in two bursts, waits in a queue of 56 entries until its beats arrive. That is
+enough, because every row in flight holds a ring slot (18 + 18 + 10 + 10). The set-up
+of the next strip starts only after the strip switch has taken the previous results.
+
+A slot is released once the planner's reference has passed its row and at least 16 more
+cycles have gone by. The refill samples the reference every 16 cycles, and a sample
+becomes the ring's tail at the next sample, so the delay is 16 to 31 cycles.
+
+Arriving beats are cut into words in groups of three (48 columns, two words per bank):
+the second beat of a group completes the first word, the third beat the second. Each
+beat is first split into the eight samples of each bank (even and odd columns for luma,
+even and odd pairs for chroma), and the words are put together from these halves. The
+last beat of a row writes the word it has begun, taking one more cycle when it has begun
+two, and a tenth word is dropped.
+
+Every bank has a refill queue of four words and takes a refill write in any cycle
+without a warp read. An entry holds the 120 sample bits of a word with its bank address
+and two flags. ``rd_data_ready`` is low while a queue of the row's parity is full. The
+two banks of a parity take the same words in the same cycles, so they share a clock gate
+and the address fields of their entries. Each queue is a shift register with the newest
+word first, and each bank takes its next write from the entry that its own count points
+to.
+
+The depth of four follows from the refill rate. A row fills only the two banks of its
+parity, with two words for every three beats, so while its beats stream at one a cycle
+each of these banks receives 0.67 words a cycle. A bank writes only in cycles without a
+read, 0.39 to 0.44 of them on average (see the bank schedule below), and the planner
+can keep a bank reading for long runs: up to 12 cycles in a row in the steep case and 8
+in the workload. So a queue fills while a row of its parity streams and drains while
+rows of the other parity stream. A full queue holds up the read data, and the steepest
+model, which reads up to 26 beats in 32 cycles from a client that delivers about 0.9
+beats a cycle, has little rate to spare. The unit testbench gives these cycle counts
+for smaller queues:
+
+.. list-table:: cycles of the unit testbench by refill queue depth
+   :header-rows: 1
+
+   * - words per bank
+     - workload_600
+     - steep
+   * - 4
+     - 16,384
+     - 16,385
+   * - 3
+     - 16,384
+     - 16,587
+   * - 2
+     - 16,811
+     - 17,266
+
+Four words is the smallest depth that keeps every case at its cycle count. Accepting the
+first beat of a group while the queue is full (it writes no word) still leaves a depth
+of three at 16,559 cycles in the steep case.
 
 A row counts as present once both banks of its parity have written its last word. The
-first group of the job waits until every requested row is present and the next row in
-fetch order finds its ring full (or the strip has no rows left), so the rings start
-full.
+count of present rows of each ring is kept once, from the later bank of the parity: the
+bank with more words queued, or either one when both write the same word in the same
+cycle. The first group of the job waits until every requested row is present and the
+next row in fetch order finds its ring full (or the strip has no rows left), so the
+rings start full.
 
 Held words and reads
 ~~~~~~~~~~~~~~~~~~~~
@@ -289,15 +339,63 @@ Output
 ~~~~~~
 
 Each packer collects four groups (16 samples) into a beat, queues up to five beats and
-sends the oldest from an output register. A beat's address is the plane base plus row times ``stride_y`` plus 2 X0 plus 32 times the
-beat number. The last beat of a strip row is partial when w is not a multiple of 16, and
-its strobes cover only the groups it holds (8 bytes each). A burst ends after four beats,
-at the row end of the strip, or before a 4 KB boundary. The planner reserves a beat when
-it commits the first group of that beat, and gets the reservation back when the beat
-moves to the output register, so the five beats of a queue are never exceeded. A beat is
-reserved about twelve cycles before it can leave the queue, three beats at one beat in
-four cycles, and the other two ride out short write stalls. With four, random write
-stalls of 20% cost up to 0.002 pixels a cycle. The chroma packer takes only even rows, and its row count advances once per chroma row.
+sends the oldest from an output register. A beat's address is the plane base plus row
+times ``stride_y`` plus 2 X0 plus 32 times the beat number. The last beat of a strip row
+is partial when w is not a multiple of 16, and its strobes cover only the groups it
+holds (8 bytes each). A burst ends after four beats, at the row end of the strip, or
+before a 4 KB boundary. The chroma packer takes only even rows, and its row count
+advances once per chroma row.
+
+The planner reserves a beat when it commits the first group of that beat, and gets the
+reservation back when the beat moves to the output register. A beat is reserved about
+twelve cycles before it can leave the queue, three beats at one beat in four cycles, and
+the other two ride out short write stalls. With four, random write stalls of 20% cost up
+to 0.002 pixels a cycle. The reservations cover the beat being put together as well as
+the complete ones, so five entries hold every beat from the newest group to the oldest
+complete beat. The queue needs all five, because after a write stall longer than the
+pipeline every reserved beat is complete and waiting.
+
+A queue entry holds the 16 samples of 10 bits, the beat address in beats, three group
+flags (the first group is always present) and the burst end. The output register widens
+the samples to 16-bit containers with bits 15 to 10 zero and forms the strobes from the
+flags. The queue is a shift register with the newest beat first. The first group of a
+beat moves every beat one place on and starts the newest entry, groups 1 to 3 are
+written into that entry, and a beat moves to the output register from the entry that
+the count of queued beats points to. Each of these writes has its own clock gate (the
+shift, groups 1 to 3 and the output register), so no register needs a hold path. A
+partial beat also writes its last group in the place of group 3, so the lanes without
+strobes carry the same samples as in release 1.0.
+
+The refill and the packers were reduced in area with unchanged ports. In every unit
+testbench case every read request, tile bank write and output beat is the same as in
+release 1.0, and so is every cycle count. Release 1.0 did not finish frames wider than
+256 pixels, because it began a strip's set-up before the switch had taken the previous
+results, and it counted the beats of a row from the band start before rounding, which
+could leave the last source columns of an interior strip unloaded. Both now follow the
+strip set-up rules. The figures below are synthesis estimates under the conditions of the
+table in the verification section.
+
+.. list-table:: synthesis estimate of the refill and the packers (909 ps)
+   :header-rows: 1
+
+   * - module
+     - release 1.0 cells
+     - release 1.0 registers
+     - cells
+     - registers
+     - clock gates
+   * - ``fba_warp_fetch``
+     - 14,356
+     - 3,279
+     - 10,254
+     - 2,925
+     - 5 (1 before)
+   * - ``fba_warp_pack`` (each of two)
+     - 4,823 and 4,928
+     - 1,332
+     - 3,109
+     - 1,207
+     - 5 (1 before)
 
 Reset
 ~~~~~
