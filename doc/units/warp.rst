@@ -217,14 +217,14 @@ for smaller queues:
      - 16,385
    * - 3
      - 16,384
-     - 16,587
+     - 16,594
    * - 2
-     - 16,811
-     - 17,266
+     - 16,791
+     - 17,235
 
 Four words is the smallest depth that keeps every case at its cycle count. Accepting the
 first beat of a group while the queue is full (it writes no word) still leaves a depth
-of three at 16,559 cycles in the steep case.
+of three at 16,574 cycles in the steep case.
 
 A row counts as present once both banks of its parity have written its last word. The
 count of present rows of each ring is kept once, from the later bank of the parity: the
