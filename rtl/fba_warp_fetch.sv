@@ -78,11 +78,12 @@ module fba_warp_fetch
   logic [3:0]        setup_issued;
   logic [3:0]        setup_received;
   logic [5:0]        setup_strip;
-  logic signed [23:0] ys_min;
-  logic signed [23:0] ys_max;
-  logic signed [23:0] xs_min;
-  logic signed [23:0] xs_max;
+  logic signed [15:0] ys_min;
+  logic signed [15:0] ys_max;
+  logic signed [15:0] xs_min;
+  logic signed [15:0] xs_max;
   logic              next_valid;
+  logic [2:0]        setup_stage;
   logic [12:0]       strip_x;
   logic [12:0]       centre_column;
   logic [12:0]       centre_row;
@@ -109,7 +110,9 @@ module fba_warp_fetch
 
   logic setup_start;
   logic setup_end;
-  assign setup_start = !setup_busy && !next_valid && setup_strip < strips;
+  // A set-up starts only after the strip switch has taken the previous results, because
+  // it overwrites the next-strip registers.
+  assign setup_start = !setup_busy && setup_stage == '0 && !next_valid && setup_strip < strips;
   assign setup_end = setup_busy && result_valid && setup_received == 4'd7;
 
   always_ff @(posedge clk) begin
@@ -141,53 +144,60 @@ module fba_warp_fetch
   end
 
   // extremes of the eight results
+  // Only whole rows and columns are kept, because the floor of the extreme is the
+  // extreme of the floors.
+  logic signed [15:0] result_row;
+  logic signed [15:0] result_column;
+
+  assign result_row = result_ys[23:8];
+  assign result_column = result_xs[23:8];
+
   always_ff @(posedge clk) begin
     if (setup_busy && result_valid) begin
       case (setup_received[2:0])
-        3'd0: ys_min <= result_ys;
-        3'd1, 3'd2: ys_min <= result_ys < ys_min ? result_ys : ys_min;
-        3'd3: ys_max <= result_ys;
-        3'd4, 3'd5: ys_max <= result_ys > ys_max ? result_ys : ys_max;
+        3'd0: ys_min <= result_row;
+        3'd1, 3'd2: ys_min <= result_row < ys_min ? result_row : ys_min;
+        3'd3: ys_max <= result_row;
+        3'd4, 3'd5: ys_max <= result_row > ys_max ? result_row : ys_max;
         default: ;
       endcase
       case (setup_received[2:0])
-        3'd0: xs_min <= result_xs;
-        3'd3, 3'd6: xs_min <= result_xs < xs_min ? result_xs : xs_min;
+        3'd0: xs_min <= result_column;
+        3'd3, 3'd6: xs_min <= result_column < xs_min ? result_column : xs_min;
         default: ;
       endcase
       case (setup_received[2:0])
-        3'd1: xs_max <= result_xs;
-        3'd4, 3'd7: xs_max <= result_xs > xs_max ? result_xs : xs_max;
+        3'd1: xs_max <= result_column;
+        3'd4, 3'd7: xs_max <= result_column > xs_max ? result_column : xs_max;
         default: ;
       endcase
     end
   end
 
   // strip description from the extremes
-  logic               setup_done;
   logic signed [16:0] band_column;
   logic [12:0]        band_clamped;
+  logic [12:0]        band_start;
   logic signed [16:0] end_column;
   logic [12:0]        band_end;
   logic [12:0]        needed_beats;
 
-  assign band_column = 17'(xs_min >>> 8) - 17'sd2;
+  assign band_column = 17'(xs_min) - 17'sd2;
   assign band_clamped = band_column < 0 ? 13'd0 :
                         band_column > $signed({4'b0, band_limit}) ? band_limit : band_column[12:0];
+  assign band_start = {band_clamped[12:4], 4'b0};
 
-  assign end_column = 17'(xs_max >>> 8) + 17'sd2;
-  assign band_end = end_column < $signed({4'b0, band_clamped}) ? band_clamped :
+  assign end_column = 17'(xs_max) + 17'sd2;
+  assign band_end = end_column < $signed({4'b0, band_start}) ? band_start :
                     end_column > $signed({4'b0, width - 13'd1}) ? width - 13'd1 : end_column[12:0];
-  assign needed_beats = ((band_end - band_clamped) >> 4) + 13'd1;
+  assign needed_beats = ((band_end - band_start) >> 4) + 13'd1;
 
-  logic [2:0] setup_stage;
   always_ff @(posedge clk) begin
     if (!rst_n || start)
       setup_stage <= '0;
     else
       setup_stage <= {setup_stage[1:0], setup_end};
   end
-  assign setup_done = setup_stage[0];
 
   logic [7:0]  next_band;
   logic [3:0]  next_beats;
@@ -196,20 +206,25 @@ module fba_warp_fetch
   logic [10:0] next_chroma_first;
   logic [10:0] next_chroma_last;
 
+  // The extremes hold still from the end of a set-up until the strip switch, so most of
+  // the next strip's description is taken straight from them. The first rows are
+  // registered to keep the clamp out of the products.
+  assign next_band = band_start[11:4];
+  assign next_beats = needed_beats > 13'd14 ? 4'd14 : needed_beats[3:0];
+  assign next_row_last = clamp_row(17'(ys_max) + 17'sd2, 12'(height - 13'd1));
+  assign next_chroma_last = 11'(clamp_row(17'(ys_max >>> 1) + 17'sd2, 12'(height[12:1] - 12'd1)));
+
   always_ff @(posedge clk) begin
-    if (setup_done) begin
-      next_band <= band_clamped[11:4];
-      next_beats <= needed_beats > 13'd14 ? 4'd14 : needed_beats[3:0];
-      next_row_first <= clamp_row(17'(ys_min >>> 8) - 17'sd1, 12'(height - 13'd1));
-      next_row_last <= clamp_row(17'(ys_max >>> 8) + 17'sd2, 12'(height - 13'd1));
-      next_chroma_first <= 11'(clamp_row(17'(ys_min >>> 9) - 17'sd1, 12'(height[12:1] - 12'd1)));
-      next_chroma_last <= 11'(clamp_row(17'(ys_max >>> 9) + 17'sd2, 12'(height[12:1] - 12'd1)));
+    if (setup_stage[0]) begin
+      next_row_first <= clamp_row(17'(ys_min) - 17'sd1, 12'(height - 13'd1));
+      next_chroma_first <= 11'(clamp_row(17'(ys_min >>> 1) - 17'sd1, 12'(height[12:1] - 12'd1)));
     end
   end
 
-  // first row addresses of the next strip, product and sum in two cycles
+  // row offsets of the next strip's first rows
   // Bases and stride are whole beats (their five low bits are tied to zero at the
-  // configuration), so the addresses from here to the request are kept in beats.
+  // configuration), so the addresses from here to the request are kept in beats. The
+  // base and the band are added at the strip switch.
   logic [27:5] luma_product;
   logic [26:5] chroma_product;
   logic [31:5] next_luma_address;
@@ -220,42 +235,33 @@ module fba_warp_fetch
       luma_product <= next_row_first * cfg.stride_y[15:5];
       chroma_product <= next_chroma_first * cfg.stride_y[15:5];
     end
-    if (setup_stage[2]) begin
-      next_luma_address <= cfg.cap_y_base[31:5] + {4'b0, luma_product} + {19'b0, next_band};
-      next_chroma_address <= cfg.cap_c_base[31:5] + {5'b0, chroma_product} + {19'b0, next_band};
-    end
   end
+
+  assign next_luma_address = cfg.cap_y_base[31:5] + {4'b0, luma_product} + {19'b0, next_band};
+  assign next_chroma_address = cfg.cap_c_base[31:5] + {5'b0, chroma_product} + {19'b0, next_band};
 
   // ring heads and tails
   logic [3:0][7:0] head_seq;
   logic [3:0][4:0] head_slot;
   logic [3:0][7:0] tail_seq;
-  logic [3:0][7:0] delay0;
-  logic [3:0][7:0] delay1;
-  logic [3:0][7:0] delay2;
-  logic [3:0][7:0] delay3;
-  logic [1:0]      tick;
+  logic [3:0][7:0] sampled_seq;
+  logic [3:0]      tick;
   logic [3:0]      ring_free;
 
   // A slot is reused only after the planner's reference has passed its row and sixteen
   // more cycles have gone by. Reads of the slot end four cycles after the reference
-  // passes, so the refill comes at least twelve cycles after the last read.
+  // passes, so the refill comes at least twelve cycles after the last read. The reference
+  // is sampled every sixteen cycles and becomes the tail at the next sample.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       tick <= '0;
       tail_seq <= '0;
-      delay0 <= '0;
-      delay1 <= '0;
-      delay2 <= '0;
-      delay3 <= '0;
+      sampled_seq <= '0;
     end else begin
-      tick <= tick + 2'd1;
-      if (tick == 2'd3) begin
-        delay0 <= ref_seq;
-        delay1 <= delay0;
-        delay2 <= delay1;
-        delay3 <= delay2;
-        tail_seq <= delay3;
+      tick <= tick + 4'd1;
+      if (tick == 4'd15) begin
+        sampled_seq <= ref_seq;
+        tail_seq <= sampled_seq;
       end
     end
   end
@@ -315,15 +321,22 @@ module fba_warp_fetch
     end
   end
 
+  logic strip_clk;
+
+  fba_cg u_cg_strip (.clk(clk), .rst_n(rst_n), .en(switch_strip), .test_en(scan_en), .gclk(strip_clk));
+
+  always_ff @(posedge strip_clk) begin
+    info <= {next_band, next_row_first, next_row_last, next_chroma_first, next_chroma_last, head_seq, head_slot};
+  end
+
+  assign luma_last = info[85:74];
+  assign chroma_last = info[62:52];
+
   always_ff @(posedge clk) begin
     if (switch_strip) begin
       luma_row <= next_row_first;
-      luma_last <= next_row_last;
       chroma_row <= next_chroma_first;
-      chroma_last <= next_chroma_last;
       beats <= next_beats;
-      info <= {next_band, next_row_first, next_row_last, next_chroma_first, next_chroma_last,
-               head_seq, head_slot};
     end else if (allocate) begin
       if (take_chroma)
         chroma_row <= chroma_row + 11'd1;
@@ -346,9 +359,10 @@ module fba_warp_fetch
   logic [31:5] luma_address;
   logic [31:5] chroma_address;
   logic [31:5] request_address;
-  logic [4:0]  first_beats;
+  logic [3:0]  request_beats;
+  logic [3:0]  first_beats;
   logic        split_pending;
-  logic [4:0]  split_beats;
+  logic [3:0]  split_beats;
 
   always_ff @(posedge clk) begin
     if (switch_strip) begin
@@ -364,7 +378,7 @@ module fba_warp_fetch
 
   assign row_address = take_chroma ? chroma_address : luma_address;
   assign first_beats = (8'd128 - {1'b0, row_address[11:5]}) < {4'b0, beats} ?
-                       5'(8'd128 - {1'b0, row_address[11:5]}) : {1'b0, beats};
+                       4'(8'd128 - {1'b0, row_address[11:5]}) : beats;
 
   assign request_busy = rd_req_valid || split_pending;
 
@@ -379,7 +393,7 @@ module fba_warp_fetch
       end
       if (allocate) begin
         rd_req_valid <= 1'b1;
-        split_pending <= first_beats != {1'b0, beats};
+        split_pending <= first_beats != beats;
       end
     end
   end
@@ -387,32 +401,31 @@ module fba_warp_fetch
   always_ff @(posedge clk) begin
     if (allocate) begin
       request_address <= row_address;
-      rd_req_beats <= first_beats;
-      split_beats <= {1'b0, beats} - first_beats;
+      request_beats <= first_beats;
+      split_beats <= beats - first_beats;
     end else if (rd_req_valid && rd_req_ready && split_pending) begin
-      request_address <= request_address + {22'b0, rd_req_beats};
-      rd_req_beats <= split_beats;
+      request_address <= request_address + {23'b0, request_beats};
+      request_beats <= split_beats;
     end
   end
 
   assign rd_req_addr = {request_address, 5'b0};
+  assign rd_req_beats = {1'b0, request_beats};
 
   // rows in flight: ring and whether the row came in two bursts
-  localparam int ROWS = 64;
+  // Every row in flight holds a ring slot, so at most 18 + 18 + 10 + 10 rows are queued.
+  // The queue is a shift register with the newest row first.
+  localparam int ROWS = 56;
   logic [2:0] row_queue [ROWS];
-  logic [5:0] queue_write;
-  logic [5:0] queue_read;
+  logic [5:0] rows_queued;
+  logic       row_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || start)
-      queue_write <= '0;
-    else if (allocate)
-      queue_write <= queue_write + 6'd1;
-  end
+  fba_cg u_cg_row (.clk(clk), .rst_n(rst_n), .en(allocate), .test_en(scan_en), .gclk(row_clk));
 
-  always_ff @(posedge clk) begin
-    if (allocate)
-      row_queue[queue_write] <= {first_beats != {1'b0, beats}, ring};
+  always_ff @(posedge row_clk) begin
+    row_queue[0] <= {first_beats != beats, ring};
+    for (int e = 1; e < ROWS; e++)
+      row_queue[e] <= row_queue[e - 1];
   end
 
   // beat assembly
@@ -421,7 +434,7 @@ module fba_warp_fetch
   logic [3:0]   beat_count;
   logic [1:0]   beat_phase;
   logic         second_burst;
-  logic [255:0] held_beat;
+  logic [1:0][7:0][9:0] held_parts;
   logic         flush_pending;
   logic [1:0]   flush_ring;
   logic [3:1]   flush_word;
@@ -436,7 +449,7 @@ module fba_warp_fetch
   logic       head_load;
 
   assign {beat_split, beat_ring} = head_row;
-  assign head_load = queue_read != queue_write && (!head_valid || (accept && row_end));
+  assign head_load = rows_queued != 6'd0 && (!head_valid || (accept && row_end));
 
   always_ff @(posedge clk) begin
     if (!rst_n || start)
@@ -449,7 +462,7 @@ module fba_warp_fetch
 
   always_ff @(posedge clk) begin
     if (head_load)
-      head_row <= row_queue[queue_read];
+      head_row <= row_queue[rows_queued - 6'd1];
   end
 
   logic flush_room;
@@ -462,15 +475,14 @@ module fba_warp_fetch
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      queue_read <= '0;
+      rows_queued <= '0;
       beat_count <= '0;
       beat_phase <= '0;
       second_burst <= 1'b0;
       flush_pending <= 1'b0;
       fill_slot <= '0;
     end else begin
-      if (head_load)
-        queue_read <= queue_read + 6'd1;
+      rows_queued <= rows_queued + 6'(allocate) - 6'(head_load);
       if (flush_pending && flush_room)
         flush_pending <= 1'b0;
       if (accept) begin
@@ -492,10 +504,24 @@ module fba_warp_fetch
     end
   end
 
+  // beat split by column parity (luma) or by pair parity (chroma), eight samples a bank
+  logic [1:0][7:0][9:0] beat_parts;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      if (beat_ring[1]) begin
+        beat_parts[0][k] = rd_data[16*(4*(k/2) + (k%2)) +: 10];
+        beat_parts[1][k] = rd_data[16*(4*(k/2) + 2 + (k%2)) +: 10];
+      end else begin
+        beat_parts[0][k] = rd_data[16*(2*k) +: 10];
+        beat_parts[1][k] = rd_data[16*(2*k + 1) +: 10];
+      end
+    end
+  end
+
   // words of the current beat: one per bank of the row's parity
   logic [3:0]      word_index;
-  logic [239:0]    word_samples;
-  logic [1:0][119:0] word_lanes;
+  logic [1:0][11:0][9:0] word_lanes;
   logic            word_valid;
   logic            word_last;
   logic [1:0]      word_ring;
@@ -508,63 +534,53 @@ module fba_warp_fetch
     word_index = '0;
     word_ring = beat_ring;
     word_slot = fill_slot[beat_ring];
-    word_samples = '0;
+    word_lanes = '0;
     if (flush_pending) begin
       word_valid = 1'b1;
       word_last = 1'b1;
       word_index = {flush_word, 1'b1};
       word_ring = flush_ring;
       word_slot = fill_slot[flush_ring] == 5'd0 ? (flush_ring[1] ? 5'd9 : 5'd17) : fill_slot[flush_ring] - 5'd1;
-      for (int s = 0; s < 8; s++)
-        word_samples[10*s +: 10] = held_beat[128 + 16*s +: 10];
+      for (int q = 0; q < 2; q++)
+        for (int k = 0; k < 4; k++)
+          word_lanes[q][k] = held_parts[q][4 + k];
     end else if (accept) begin
       word_valid = beat_phase != 2'd0 || row_end;
       word_last = row_end && beat_phase != 2'd1;
       word_index = {3'(beat_count / 4'd3), beat_phase == 2'd2};
-      if (beat_phase == 2'd0) begin
-        for (int s = 0; s < 16; s++)
-          word_samples[10*s +: 10] = rd_data[16*s +: 10];
-      end else if (beat_phase == 2'd1) begin
-        for (int s = 0; s < 16; s++)
-          word_samples[10*s +: 10] = held_beat[16*s +: 10];
-        for (int s = 0; s < 8; s++)
-          word_samples[160 + 10*s +: 10] = rd_data[16*s +: 10];
-      end else begin
-        for (int s = 0; s < 8; s++)
-          word_samples[10*s +: 10] = held_beat[128 + 16*s +: 10];
-        for (int s = 0; s < 16; s++)
-          word_samples[80 + 10*s +: 10] = rd_data[16*s +: 10];
-      end
-    end
-  end
-
-  // split 24 samples by column parity (luma) or by pair parity (chroma)
-  always_comb begin
-    for (int i = 0; i < 12; i++) begin
-      if (word_ring[1]) begin
-        word_lanes[0][10*i +: 10] = word_samples[10*(4*(i/2) + (i%2)) +: 10];
-        word_lanes[1][10*i +: 10] = word_samples[10*(4*(i/2) + 2 + (i%2)) +: 10];
-      end else begin
-        word_lanes[0][10*i +: 10] = word_samples[10*(2*i) +: 10];
-        word_lanes[1][10*i +: 10] = word_samples[10*(2*i + 1) +: 10];
+      for (int q = 0; q < 2; q++) begin
+        if (beat_phase == 2'd0) begin
+          for (int k = 0; k < 8; k++)
+            word_lanes[q][k] = beat_parts[q][k];
+        end else if (beat_phase == 2'd1) begin
+          for (int k = 0; k < 8; k++)
+            word_lanes[q][k] = held_parts[q][k];
+          for (int k = 0; k < 4; k++)
+            word_lanes[q][8 + k] = beat_parts[q][k];
+        end else begin
+          for (int k = 0; k < 4; k++)
+            word_lanes[q][k] = held_parts[q][4 + k];
+          for (int k = 0; k < 8; k++)
+            word_lanes[q][4 + k] = beat_parts[q][k];
+        end
       end
     end
   end
 
   logic gclk;
-  fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(accept || flush_pending), .test_en(scan_en), .gclk(gclk));
+  fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(accept), .test_en(scan_en), .gclk(gclk));
 
   always_ff @(posedge gclk) begin
-    if (accept) begin
-      held_beat <= rd_data;
-      flush_ring <= beat_ring;
-      flush_word <= 3'(beat_count / 4'd3);
-    end
+    held_parts <= beat_parts;
+    flush_ring <= beat_ring;
+    flush_word <= 3'(beat_count / 4'd3);
   end
 
-  // write queues, two entries per bank
+  // write queues, four entries per bank
   // The two banks of a row parity take the same words in the same cycles, so they share
-  // the write pointer and all of an entry but its data. Only the read side is per bank.
+  // a clock gate and all of an entry but its data. Each queue is a shift register with
+  // the newest word first, so an entry needs no hold path, and each bank reads the entry
+  // that its own count points to.
   typedef struct packed {
     logic         write;
     logic         last;
@@ -584,10 +600,10 @@ module fba_warp_fetch
   logic    [3:0][2:0] queue_fill;
   logic    [3:0]      retire;
   logic    [1:0]      push;
+  logic    [1:0]      push_clk;
   target_t            pushed;
   logic    [7:0]      word_addr;
-  target_t            targets [2][QUEUE];
-  logic    [1:0][1:0] write_pointer;
+  target_t [1:0][QUEUE-1:0] targets;
 
   assign word_addr = (word_ring[1] ? 8'(CHROMA_BASE) : 8'd0) + 8'(word_slot * WORDS) + {4'b0, word_index};
   assign pushed = '{write: word_index < 4'(WORDS), last: word_last, ring: word_ring, addr: word_addr};
@@ -595,25 +611,23 @@ module fba_warp_fetch
   for (genvar p = 0; p < 2; p++) begin : g_parity
     assign push[p] = word_valid && (flush_pending ? flush_room : 1'b1) && word_ring[0] == p[0];
 
-    always_ff @(posedge clk) begin
-      if (!rst_n || start)
-        write_pointer[p] <= '0;
-      else
-        write_pointer[p] <= write_pointer[p] + 2'(push[p]);
-    end
+    target_t [QUEUE-1:0] stored;
+    assign targets[p] = stored;
 
-    always_ff @(posedge gclk) begin
-      if (push[p])
-        targets[p][write_pointer[p]] <= pushed;
+    fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(push[p]), .test_en(scan_en), .gclk(push_clk[p]));
+
+    always_ff @(posedge push_clk[p]) begin
+      stored <= {stored[QUEUE-2:0], pushed};
     end
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [119:0] slots [QUEUE];
-    logic [1:0]   read_pointer;
     logic [2:0]   count;
+    logic [1:0]   oldest;
     assign count = queue_fill[b];
-    assign head_entry[b] = {targets[b / 2][read_pointer], slots[read_pointer]};
+    assign oldest = 2'(count - 3'd1);
+    assign head_entry[b] = {targets[b / 2][oldest], slots[oldest]};
     assign retire[b] = count != 3'd0 && (!head_entry[b].write || !read_busy[b]);
     assign write_valid[b] = count != 3'd0 && head_entry[b].write && !read_busy[b];
     assign write_addr[b] = head_entry[b].addr;
@@ -623,46 +637,42 @@ module fba_warp_fetch
       if (!rst_n || start) begin
         queue_fill[b] <= '0;
         queue_full[b] <= 1'b0;
-        read_pointer <= '0;
       end else begin
         queue_fill[b] <= count + 3'(push[b / 2]) - 3'(retire[b]);
         queue_full[b] <= count + 3'(push[b / 2]) - 3'(retire[b]) == 3'(QUEUE);
-        read_pointer <= read_pointer + 2'(retire[b]);
       end
     end
 
-    always_ff @(posedge gclk) begin
-      if (push[b / 2])
-        slots[write_pointer[b / 2]] <= word_lanes[b % 2];
+    always_ff @(posedge push_clk[b / 2]) begin
+      slots[0] <= word_lanes[b % 2];
+      for (int e = 1; e < QUEUE; e++)
+        slots[e] <= slots[e - 1];
     end
   end
 
+  // completed rows per ring
+  // Both banks of a parity retire the same entries, each at its own pace, and a row is
+  // complete when the later bank retires its last word. That bank has more entries
+  // queued, or as many when both retire the same entry together.
+  logic [1:0] finish_row;
+  logic [1:0] finish_chroma;
 
-  // completed rows per ring: both banks of the parity have written the last word
-  // The count of each ring is registered from the next counts, so the planner gets it
-  // straight from a flop.
-  logic [3:0][1:0][7:0] written_rows;
-  logic [3:0][1:0][7:0] written_next;
-
-  always_comb begin
-    written_next = written_rows;
-    for (int b = 0; b < 4; b++)
-      if (retire[b] && head_entry[b].last)
-        written_next[head_entry[b].ring][b % 2] = written_rows[head_entry[b].ring][b % 2] + 8'd1;
+  for (genvar p = 0; p < 2; p++) begin : g_finish
+    logic later;
+    logic retired;
+    assign later = queue_fill[2 * p + 1] > queue_fill[2 * p];
+    assign retired = queue_fill[2 * p] == queue_fill[2 * p + 1] ? retire[2 * p] && retire[2 * p + 1] : retire[2 * p + later];
+    assign finish_row[p] = retired && head_entry[2 * p + later].last;
+    assign finish_chroma[p] = head_entry[2 * p + later].ring[1];
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
-      written_rows <= '0;
+    if (!rst_n || start)
       done_seq <= '0;
-    end else begin
-      written_rows <= written_next;
-      for (int r = 0; r < 4; r++) begin
-        logic [7:0] difference;
-        difference = written_next[r][0] - written_next[r][1];
-        done_seq[r] <= difference[7] ? written_next[r][0] : written_next[r][1];
-      end
-    end
+    else
+      for (int r = 0; r < 4; r++)
+        if (finish_row[r % 2] && finish_chroma[r % 2] == r[1])
+          done_seq[r] <= done_seq[r] + 8'd1;
   end
 
 endmodule
