@@ -613,7 +613,7 @@ response and uses the data as it came.
 Performance figures
 ~~~~~~~~~~~~~~~~~~~
 
-PYR_PIXELS adds the pixels that the pyramid accepts in each cycle (0 to 4), and
+PYR_PIXELS adds the pixels that the pyramid accepts in each cycle (0 or a quad of 4), and
 PYR_CYCLES counts the cycles from its first to its last accepting cycle, both
 included. WARP_PIXELS and WARP_CYCLES do the same for the luma pixels that the warp
 writes. MATCH_CYCLES counts the cycles from the one in which matching is started to the

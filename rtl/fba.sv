@@ -180,7 +180,7 @@ module fba
   logic        pyr_start;
   logic        pyr_sel_ref;
   logic        pyr_done;
-  logic [2:0]  pyr_accept;
+  logic        pyr_quad;
   logic        fifo_mode;
   logic        match_start;
   logic        match_done;
@@ -194,6 +194,7 @@ module fba
   fba_model_t  warp_model;
   logic        warp_done;
   logic [2:0]  warp_written;
+  logic        warp_quad;
 
   fba_ctrl u_ctrl (
     .clk          (clk),
@@ -210,7 +211,7 @@ module fba
     .pyr_start    (pyr_start),
     .pyr_sel_ref  (pyr_sel_ref),
     .pyr_done     (pyr_done),
-    .pyr_accept   (pyr_accept),
+    .pyr_quad     (pyr_quad),
     .fifo_mode    (fifo_mode),
     .match_start  (match_start),
     .match_done   (match_done),
@@ -223,7 +224,7 @@ module fba
     .warp_start   (warp_start),
     .warp_model   (warp_model),
     .warp_done    (warp_done),
-    .warp_written (warp_written),
+    .warp_quad    (warp_quad),
     .wr_idle      (wr_idle),
     .rd_error     (rd_error),
     .wr_error     (wr_error)
@@ -241,8 +242,8 @@ module fba
   logic         pt_last;
   logic [12:0]  pt_x;
   logic [12:0]  pt_y;
-  logic [7:0]   pt_vx;
-  logic [7:0]   pt_vy;
+  logic [7:1]   pt_vx;
+  logic [7:1]   pt_vy;
 
   fba_pyr u_pyr (
     .clk           (clk),
@@ -252,7 +253,7 @@ module fba
     .start         (pyr_start),
     .sel_ref       (pyr_sel_ref),
     .done          (pyr_done),
-    .accept        (pyr_accept),
+    .accept_quad   (pyr_quad),
     .rd_req_valid  (rd_req_valid[RD_PYR]),
     .rd_req_ready  (rd_req_ready[RD_PYR]),
     .rd_req_addr   (rd_req_addr[RD_PYR]),
@@ -366,6 +367,11 @@ module fba
     .chroma_strb    (wr_strb[WR_CHROMA]),
     .chroma_last    (wr_last[WR_CHROMA])
   );
+
+  // The warp writes whole quads, so the control unit counts them from bit 2 alone
+  assign warp_quad = warp_written[2];
+
+  warp_writes_quads: assert property (@(posedge clk) disable iff (!rst_n) warp_written[1:0] == 2'd0);
 
   fba_axi_rd u_axi_rd (
     .clk            (clk),

@@ -23,7 +23,7 @@ module fba_ctrl
   output logic         pyr_start,
   output logic         pyr_sel_ref,
   input  logic         pyr_done,
-  input  logic [2:0]   pyr_accept,
+  input  logic         pyr_quad,
   output logic         fifo_mode,
   output logic         match_start,
   input  logic         match_done,
@@ -36,7 +36,7 @@ module fba_ctrl
   output logic         warp_start,
   output fba_model_t   warp_model,
   input  logic         warp_done,
-  input  logic [2:0]   warp_written,
+  input  logic         warp_quad,
   input  logic         wr_idle,
   input  logic         rd_error,
   input  logic         wr_error
@@ -66,22 +66,22 @@ module fba_ctrl
   logic        to_match;
 
   // registered inputs
-  logic [2:0]  accept_q;
-  logic [2:0]  written_q;
+  logic        pyr_quad_q;
+  logic        warp_quad_q;
   logic        idle_q;
   logic        error_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      accept_q  <= 3'd0;
-      written_q <= 3'd0;
-      idle_q    <= 1'b0;
-      error_q   <= 1'b0;
+      pyr_quad_q  <= 1'b0;
+      warp_quad_q <= 1'b0;
+      idle_q      <= 1'b0;
+      error_q     <= 1'b0;
     end else begin
-      accept_q  <= pyr_accept;
-      written_q <= warp_written;
-      idle_q    <= wr_idle;
-      error_q   <= rd_error | wr_error;
+      pyr_quad_q  <= pyr_quad;
+      warp_quad_q <= warp_quad;
+      idle_q      <= wr_idle;
+      error_q     <= rd_error | wr_error;
     end
   end
 
@@ -343,14 +343,18 @@ module fba_ctrl
   assign range_pass = params_ok & norm_ok;
 
   // figures and status
-  // The upper half of a counter steps on a wrap found from bits 15:3 and a 3-bit sum, so no carry chain spans
-  // all 32 bits.
-  function automatic logic [31:0] count_up(input logic [31:0] value, input logic [2:0] amount);
-    logic [3:0] low_sum;
-    logic       wrap;
-    low_sum = {1'b0, value[2:0]} + {1'b0, amount};
-    wrap = (&value[15:3]) & low_sum[3];
-    count_up = {value[31:16] + 16'(wrap), value[15:0] + 16'(amount)};
+  // The upper half of a counter steps on a wrap of the lower half, so no carry chain spans all 32 bits. The
+  // pixel counters step by whole quads and hold bits 31:2 alone.
+  function automatic logic [31:0] count_up(input logic [31:0] value);
+    logic wrap;
+    wrap = &value[15:0];
+    count_up = {value[31:16] + 16'(wrap), value[15:0] + 16'd1};
+  endfunction
+
+  function automatic logic [31:2] count_quad(input logic [31:2] value, input logic quad);
+    logic wrap;
+    wrap = (&value[15:2]) & quad;
+    count_quad = {value[31:16] + 16'(wrap), value[15:2] + 14'(quad)};
   endfunction
 
   logic        count_gclk;
@@ -366,18 +370,18 @@ module fba_ctrl
   logic        range_error_q;
   logic        axi_error_q;
   logic [7:0]  valid_points_q;
-  logic [31:0] pyr_pixels_q;
+  logic [31:2] pyr_pixels_q;
   logic [31:0] pyr_cycles_q;
   logic [31:0] match_cycles_q;
   logic [31:0] fit_cycles_q;
-  logic [31:0] warp_pixels_q;
+  logic [31:2] warp_pixels_q;
   logic [31:0] warp_cycles_q;
 
   assign job_start   = (state == S_IDLE) & start;
   assign count_run   = busy | job_start;
-  assign pyr_active  = accept_q != 3'd0;
-  assign warp_active = written_q != 3'd0;
-  assign span_next   = count_up(span, 3'd1);
+  assign pyr_active  = pyr_quad_q;
+  assign warp_active = warp_quad_q;
+  assign span_next   = count_up(span);
 
   fba_cg u_count_gate (
     .clk     (clk),
@@ -411,8 +415,8 @@ module fba_ctrl
         span_on <= 1'b1;
         span    <= span_next;
       end
-      pyr_pixels_q  <= count_up(pyr_pixels_q, accept_q);
-      warp_pixels_q <= count_up(warp_pixels_q, written_q);
+      pyr_pixels_q  <= count_quad(pyr_pixels_q, pyr_quad_q);
+      warp_pixels_q <= count_quad(warp_pixels_q, warp_quad_q);
       if (pyr_active) begin
         pyr_cycles_q <= span_next;
       end
@@ -422,10 +426,10 @@ module fba_ctrl
 
       // matching from its start to its done, the fit from there to its own done
       if (state == S_MATCH && !match_start && !match_seen) begin
-        match_cycles_q <= count_up(match_cycles_q, 3'd1);
+        match_cycles_q <= count_up(match_cycles_q);
       end
       if (state == S_MATCH && match_seen && !fit_seen) begin
-        fit_cycles_q <= count_up(fit_cycles_q, 3'd1);
+        fit_cycles_q <= count_up(fit_cycles_q);
       end
       if (state == S_MATCH && fit_done) begin
         fit_failed_q   <= fit_failed;

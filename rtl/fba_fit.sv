@@ -18,8 +18,8 @@ module fba_fit
   input  logic         pt_last,
   input  logic [12:0]  pt_x,
   input  logic [12:0]  pt_y,
-  input  logic [7:0]   pt_vx,
-  input  logic [7:0]   pt_vy,
+  input  logic [7:1]   pt_vx,
+  input  logic [7:1]   pt_vy,
   output logic         done,
   output fba_model_t   model,
   output logic         failed,
@@ -403,10 +403,11 @@ module fba_fit
   logic [7:0]  valid_count;
 
   // point, relative to the optical center
+  // The matcher's vectors are in whole pixel pairs, so they arrive without bit 0.
   logic signed [13:0] coord_x;
   logic signed [13:0] coord_y;
-  logic signed [7:0]  vector_x;
-  logic signed [7:0]  vector_y;
+  logic signed [7:1]  vector_x;
+  logic signed [7:1]  vector_y;
   logic        [15:0] radius_q;
 
   // normal-equation sums
@@ -664,8 +665,8 @@ module fba_fit
   always_comb begin
     operand = ({75{source[SEL_X]}} & 75'(coord_x))
             | ({75{source[SEL_Y]}} & 75'(coord_y))
-            | ({75{source[SEL_U]}} & 75'(vector_x))
-            | ({75{source[SEL_V]}} & 75'(vector_y))
+            | ({75{source[SEL_U]}} & 75'($signed({vector_x, 1'b0})))
+            | ({75{source[SEL_V]}} & 75'($signed({vector_y, 1'b0})))
             | ({75{source[SEL_Q]}} & 75'(radius_q))
             | ({75{source[SEL_N]}} & 75'(valid_count))
             | ({75{source[SEL_P]}} & product)

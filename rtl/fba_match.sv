@@ -41,8 +41,8 @@ module fba_match
   output logic         pt_last,
   output logic [12:0]  pt_x,
   output logic [12:0]  pt_y,
-  output logic [7:0]   pt_vx,
-  output logic [7:0]   pt_vy
+  output logic [7:1]   pt_vx,
+  output logic [7:1]   pt_vy
 );
 
   // plane sizes

@@ -45,8 +45,8 @@ module fba_match_engine #(
   output logic               pt_last,
   output logic [12:0]        pt_x,
   output logic [12:0]        pt_y,
-  output logic [7:0]         pt_vx,
-  output logic [7:0]         pt_vy
+  output logic [7:1]         pt_vx,
+  output logic [7:1]         pt_vy
 );
 
   localparam int C = CANDIDATES;
@@ -567,7 +567,7 @@ module fba_match_engine #(
 
   assign pt_x = {point_x, 2'b00};
   assign pt_y = {point_y, 2'b00};
-  assign pt_vx = {point_vx, 1'b0};
-  assign pt_vy = {point_vy, 1'b0};
+  assign pt_vx = point_vx;
+  assign pt_vy = point_vy;
 
 endmodule

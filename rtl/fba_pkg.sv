@@ -62,7 +62,8 @@ package fba_pkg;
     logic [31:0] ty;
   } fba_model_t;
 
-  // Status and figures returned to the register file at the end of a job
+  // Status and figures returned to the register file at the end of a job. The pyramid and the warp move
+  // whole quads, so the pixel figures leave out bits 1:0.
   typedef struct packed {
     logic        fit_failed;
     logic [1:0]  fit_reason;
@@ -70,11 +71,11 @@ package fba_pkg;
     logic        axi_error;
     logic [7:0]  valid_points;
     fba_model_t  model;
-    logic [31:0] pyr_pixels;
+    logic [31:2] pyr_pixels;
     logic [31:0] pyr_cycles;
     logic [31:0] match_cycles;
     logic [31:0] fit_cycles;
-    logic [31:0] warp_pixels;
+    logic [31:2] warp_pixels;
     logic [31:0] warp_cycles;
   } fba_result_t;
 

@@ -14,7 +14,7 @@ module fba_pyr
   input  logic         start,
   input  logic         sel_ref,
   output logic         done,
-  output logic [2:0]   accept,
+  output logic         accept_quad,
   output logic         rd_req_valid,
   input  logic         rd_req_ready,
   output logic [31:0]  rd_req_addr,
@@ -354,7 +354,7 @@ module fba_pyr
   end
 
   assign in_ready = advance & need_input & ((beat_quad == 2'd3) | step_flags.last);
-  assign accept = (advance & need_input) ? 3'd4 : 3'd0;
+  assign accept_quad = advance & need_input;
 
   // read requests
   // The fetcher runs ahead of the sequencer by up to the 256 beats of the input buffer. It walks the same

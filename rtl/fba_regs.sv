@@ -437,11 +437,11 @@ module fba_regs
   logic [1:0]  fit_reason;
   logic        range_error;
   logic        axi_error;
-  logic [31:0] pyr_pixels;
+  logic [31:2] pyr_pixels;
   logic [31:0] pyr_cycles;
   logic [31:0] match_cycles;
   logic [31:0] fit_cycles;
-  logic [31:0] warp_pixels;
+  logic [31:2] warp_pixels;
   logic [31:0] warp_cycles;
 
   fba_cg u_result_gate (
@@ -498,11 +498,11 @@ module fba_regs
         A_STATUS:      read_word = {16'd0, valid_points, ~core_rst_n, axi_error, range_error,
                                     fit_reason, fit_failed, done, busy & ~done};
         A_IRQ:         read_word = {31'd0, irq_pending};
-        A_PYR_PIXELS:  read_word = pyr_pixels;
+        A_PYR_PIXELS:  read_word = {pyr_pixels, 2'd0};
         A_PYR_CYCLES:  read_word = pyr_cycles;
         A_MATCH:       read_word = match_cycles;
         A_FIT:         read_word = fit_cycles;
-        A_WARP_PIXELS: read_word = warp_pixels;
+        A_WARP_PIXELS: read_word = {warp_pixels, 2'd0};
         A_WARP_CYCLES: read_word = warp_cycles;
         default:       read_word = '0;
       endcase

@@ -59,7 +59,7 @@ module tb_ctrl;
   logic        pyr_start;
   logic        pyr_sel_ref;
   logic        pyr_done = 1'b0;
-  logic [2:0]  pyr_accept = '0;
+  logic        pyr_quad = 1'b0;
   logic        fifo_mode;
   logic        match_start;
   logic        match_done = 1'b0;
@@ -72,7 +72,7 @@ module tb_ctrl;
   logic        warp_start;
   fba_model_t  warp_model;
   logic        warp_done = 1'b0;
-  logic [2:0]  warp_written = '0;
+  logic        warp_quad = 1'b0;
   logic        wr_idle;
   logic        rd_error = 1'b0;
   logic        wr_error = 1'b0;
@@ -160,7 +160,7 @@ module tb_ctrl;
     .pyr_start    (pyr_start),
     .pyr_sel_ref  (pyr_sel_ref),
     .pyr_done     (pyr_done),
-    .pyr_accept   (pyr_accept),
+    .pyr_quad     (pyr_quad),
     .fifo_mode    (fifo_mode),
     .match_start  (match_start),
     .match_done   (match_done),
@@ -173,7 +173,7 @@ module tb_ctrl;
     .warp_start   (warp_start),
     .warp_model   (warp_model),
     .warp_done    (warp_done),
-    .warp_written (warp_written),
+    .warp_quad    (warp_quad),
     .wr_idle      (wr_idle),
     .rd_error     (rd_error),
     .wr_error     (wr_error)
@@ -202,11 +202,11 @@ module tb_ctrl;
 
   always_ff @(posedge clk) begin
     pyr_done     <= 1'b0;
-    pyr_accept   <= 3'd0;
+    pyr_quad     <= 1'b0;
     match_done   <= 1'b0;
     fit_done     <= 1'b0;
     warp_done    <= 1'b0;
-    warp_written <= 3'd0;
+    warp_quad    <= 1'b0;
     if (write_count > 0) begin
       write_count <= write_count - 1;
     end
@@ -224,7 +224,7 @@ module tb_ctrl;
       end else if (pyr_on) begin
         pyr_count <= pyr_count + 1;
         if (pyr_count >= 3 && pyr_count < pyr_len + 5 && (pyr_count < 13 || pyr_count > 14)) begin
-          pyr_accept <= (pyr_count == 3) ? 3'd2 : 3'd4;
+          pyr_quad <= 1'b1;
         end
         if (pyr_count == pyr_len + 5) begin
           pyr_done    <= 1'b1;
@@ -261,7 +261,7 @@ module tb_ctrl;
       end else if (warp_on) begin
         warp_count <= warp_count + 1;
         if (warp_count >= 2 && warp_count < warp_len + 2) begin
-          warp_written <= 3'd4;
+          warp_quad <= 1'b1;
         end
         if (warp_count == warp_len + 2) begin
           warp_done   <= 1'b1;
@@ -319,19 +319,19 @@ module tb_ctrl;
       first_written = -1;
       sum_written   = 0;
     end
-    if (pyr_accept != 0) begin
+    if (pyr_quad) begin
       if (first_accept < 0) begin
         first_accept = cycle;
       end
       last_accept = cycle;
-      sum_accept += int'(pyr_accept);
+      sum_accept += 4;
     end
-    if (warp_written != 0) begin
+    if (warp_quad) begin
       if (first_written < 0) begin
         first_written = cycle;
       end
       last_written = cycle;
-      sum_written += int'(warp_written);
+      sum_written += 4;
     end
     if (pyr_start) begin
       pyr_starts++;

@@ -32,8 +32,9 @@ def grid_points(cfg, model, count_x, count_y, origin, step, noise=0.0, ok_rate=1
             if rng:
                 vx += rng.gauss(0, noise)
                 vy += rng.gauss(0, noise)
-            vx = max(-128, min(127, round(vx)))
-            vy = max(-128, min(127, round(vy)))
+            # the matcher gives even vectors
+            vx = max(-128, min(126, 2 * round(vx / 2)))
+            vy = max(-128, min(126, 2 * round(vy / 2)))
             ok = 1 if rng is None or rng.random() < ok_rate else 0
             points.append({"x": x, "y": y, "vx": vx, "vy": vy, "ok": ok})
     return points

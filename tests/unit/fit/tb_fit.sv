@@ -12,8 +12,8 @@ module tb_fit;
   logic        pt_last = 1'b0;
   logic [12:0] pt_x = '0;
   logic [12:0] pt_y = '0;
-  logic [7:0]  pt_vx = '0;
-  logic [7:0]  pt_vy = '0;
+  logic [7:1]  pt_vx = '0;
+  logic [7:1]  pt_vy = '0;
   logic        done;
   fba_model_t  model;
   logic        failed;
@@ -82,8 +82,8 @@ module tb_fit;
       pt_last  = i == pt_count - 1;
       pt_x     = 13'(px[i]);
       pt_y     = 13'(py[i]);
-      pt_vx    = 8'(pvx[i]);
-      pt_vy    = 8'(pvy[i]);
+      pt_vx    = 7'(pvx[i] >> 1);
+      pt_vy    = 7'(pvy[i] >> 1);
       @(posedge clk);
       while (!pt_ready) @(posedge clk);
       @(negedge clk);
@@ -120,8 +120,14 @@ module tb_fit;
 
     for (int c = 0; c < cases; c++) begin
       void'($fscanf(file, "%d %d %d %d %d %d", cx, cy, norm, min_points, det_shift, pt_count));
-      for (int i = 0; i < pt_count; i++)
+      for (int i = 0; i < pt_count; i++) begin
         void'($fscanf(file, "%d %d %d %d %d", px[i], py[i], pvx[i], pvy[i], pok[i]));
+        // the port takes the matcher's even vectors only
+        if (pvx[i] % 2 != 0 || pvy[i] % 2 != 0) begin
+          errors++;
+          $display("FAIL case %0d: point %0d has an odd vector", c, i);
+        end
+      end
       void'($fscanf(file, "%d %d %d %d %d %d %d %d", exp_s, exp_k, exp_tx, exp_ty,
                     exp_failed, exp_reason, exp_points, exp_cycles));
 

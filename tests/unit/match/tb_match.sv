@@ -35,8 +35,8 @@ module tb_match;
   logic         pt_last;
   logic [12:0]  pt_x;
   logic [12:0]  pt_y;
-  logic [7:0]   pt_vx;
-  logic [7:0]   pt_vy;
+  logic [7:1]   pt_vx;
+  logic [7:1]   pt_vy;
 
   fba_match #(.CANDIDATES(CANDIDATES)) dut (
     .clk            (clk),
@@ -158,10 +158,10 @@ module tb_match;
         $display("ERROR point %0d beyond the %0d expected", received, expected_count);
         errors++;
       end else if (pt_x != 13'(expected[received][0]) || pt_y != 13'(expected[received][1])
-                   || pt_vx != 8'(expected[received][2]) || pt_vy != 8'(expected[received][3])
+                   || {pt_vx, 1'b0} != 8'(expected[received][2]) || {pt_vy, 1'b0} != 8'(expected[received][3])
                    || pt_ok != 1'(expected[received][4]) || pt_last != (received == expected_count - 1)) begin
         $display("ERROR point %0d: got x %0d y %0d vx %0d vy %0d ok %0d last %0d, expected %0d %0d %0d %0d %0d",
-                 received, pt_x, pt_y, $signed(pt_vx), $signed(pt_vy), pt_ok, pt_last, expected[received][0],
+                 received, pt_x, pt_y, $signed({pt_vx, 1'b0}), $signed({pt_vy, 1'b0}), pt_ok, pt_last, expected[received][0],
                  expected[received][1], $signed(8'(expected[received][2])), $signed(8'(expected[received][3])),
                  expected[received][4]);
         errors++;

@@ -27,6 +27,7 @@ divider:
 	grep -q "RESULT errors 0" $(DIVIDER_BUILD)/log
 
 $(BUILD)/Vtb_pyr: $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing --assert -O2 -Wno-LATCH -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND --top-module tb_pyr \
 	  -Mdir $(BUILD) -o Vtb_pyr $(SOURCES)
 

@@ -28,7 +28,7 @@ module tb_pyr;
   fba_cfg_t     cfg;
   logic         start;
   logic         done;
-  logic [2:0]   accept;
+  logic         accept_quad;
   logic         rd_req_valid;
   logic         rd_req_ready;
   logic [31:0]  rd_req_addr;
@@ -57,7 +57,7 @@ module tb_pyr;
     .start        (start),
     .sel_ref      (use_ref[0]),
     .done         (done),
-    .accept       (accept),
+    .accept_quad  (accept_quad),
     .rd_req_valid (rd_req_valid),
     .rd_req_ready (rd_req_ready),
     .rd_req_addr  (rd_req_addr),
@@ -205,8 +205,8 @@ module tb_pyr;
   int last_accept = -1;
 
   always @(posedge clk) begin
-    if (accept != 0) begin
-      pixels += accept;
+    if (accept_quad) begin
+      pixels += 4;
       if (first_accept < 0) begin
         first_accept = cycle;
       end
