@@ -137,7 +137,6 @@ module fba_match_fetch #(
   req_state_t         req_state;
   logic [10:0]        multiplier;
   logic [3:0]         multiply_step;
-  logic signed [15:0] top_row;
   logic [11:0]        product_low;
   logic               product_carry;
   logic [9:0]         product_high;
@@ -207,7 +206,6 @@ module fba_match_fetch #(
     case (req_state)
       REQ_IDLE: begin
         multiply_step <= 4'd12;
-        top_row <= top;
         row_y <= top;
         req_row <= '0;
       end
@@ -215,14 +213,14 @@ module fba_match_fetch #(
         multiply_step <= multiply_step - 4'd1;
         // A clamped row is below 2048. Step 12 clamps it, step 11 takes its two top bits and steps 10 to 2 the
         // rest, with the carry out of the low 12 product bits added one step late. Steps 1 and 0 add the row
-        // base, low half first.
+        // base, low half first. The first row is still in row_y here, since that moves only while requests issue.
         if (multiply_step == 4'd12) begin
-          if (top_row < 0)
+          if (row_y < 0)
             multiplier <= '0;
-          else if (top_row > $signed({3'b000, height_last}))
+          else if (row_y > $signed({3'b000, height_last}))
             multiplier <= height_last[10:0];
           else
-            multiplier <= top_row[10:0];
+            multiplier <= row_y[10:0];
         end else if (multiply_step == 4'd11) begin
           {product_carry, product_low} <= {1'b0, multiplier[10] ? plane_stride : 11'd0, 1'b0}
                                           + {2'd0, multiplier[9] ? plane_stride : 11'd0};
