@@ -58,3 +58,15 @@ unit-size:
 	awk '/^=== /{module=$$2} / cells$$/ && module != "" {printf "%-24s %8d cells\n", module, $$1; module=""}' \
 	  $(BUILD)/unit_size/$(UNIT_TOP)/size.log
 	grep -E "FLOW-040" $(BUILD)/unit_size/$(UNIT_TOP)/size.log
+
+# Register record (make register-record): the fate of every register bit when synthesis may drop or join them,
+# and the class of each bit that it would drop. Only the constant, equal and dead bits are printed, since the
+# block's synthesis drops unread bits anyway.
+.PHONY: register-record
+register-record:
+	mkdir -p $(BUILD)/record
+	cd $(BUILD)/record && env FBA_ROOT=$(ROOT) RECORD_DIR=$(BUILD)/record SYNTH_THREADS=$(THREADS) \
+	  RTL_FILES="$(RTL_FILES)" gatesyn $(ROOT)/tools/register_record.tcl > record.log 2>&1 || \
+	  { tail -20 record.log; exit 1; }
+	awk -F'\t' 'NR > 2 && $$2 != "kept" && $$2 != "plain"' $(BUILD)/record/classes.txt
+	awk -F'\t' 'NR > 2 && $$2 != "kept" && $$6 != "unused"' $(BUILD)/record/registers.txt
