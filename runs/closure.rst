@@ -47,7 +47,8 @@ of those would need a port narrowed between units and its unit bench changed.
 Two beat-count bits of the warp fetch (``rd_req_beats[4]``,
 ``split_beats[4]``) are constant 0 and were not looked into. The AXI
 write master's ``b_ready`` copies the warp's registered reset. They stay listed
-here as known weaknesses.
+here as known weaknesses. The 15 of them outside the warp are
+settled in ``runs/area_recovery_units.rst``.
 
 Every unit bench and the top-level bench give the same results and cycle counts as before. The AXI write buffers
 assert what they now rely on (bits 15:10 zero, one strobe per group), and the

@@ -14,6 +14,7 @@ run: $(BUILD)/Vtb_axi
 	$(BUILD)/Vtb_axi +seed=$(SEED) $(ARGS)
 
 $(BUILD)/Vtb_axi: $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing --no-sched-zero-delay -Wno-LATCH -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND --top-module tb_axi \
 	  $(PARAMS) -Mdir $(BUILD) -o Vtb_axi $(SOURCES)
 
