@@ -106,5 +106,19 @@ clock gate Makefiles now create their build folder, without which they failed
 in an empty ``build/``. The top-level bench passes with the recorded figures
 (``bench_cycles`` 62,811 and 2,757.1 matching cycles per point).
 
+Each changed unit was also synthesized before and after, and the equivalence
+checker compared the two netlists from reset, with registers free to differ.
+The control unit, the register file and the fitter were wrapped so that the
+old unit received the zero bits that the new one leaves out, and the old
+result bus was compared in full, so its pixel bits 1:0 were proved zero too.
+All four units (with a matcher fetcher) came out equivalent. The same job on
+a fitter fed odd vectors found no proof and named a differing register, and
+the job on the whole block gave no answer: its search for a relation between
+the registers stopped after 818 s, before any output was compared. That job
+took the registers without a reset as unknown, unlike the unit jobs, which let
+them take any value once the reset has been seen.
+
 Not checked here: the sign-off ``rtl`` check, which pairs registers by name,
-was not run on the new RTL, nor was the layout.
+was not run on the new RTL, nor was the layout. The new registers with bit
+ranges that start above 0 are plain vectors, which synthesis and that check
+have numbered alike so far (``point_vx[7:1]`` of the matcher).
