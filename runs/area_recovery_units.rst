@@ -12,27 +12,17 @@ How the bits were found
 -----------------------
 
 ``make register-record`` synthesizes the block with registers free to go and
-prints the fate of every bit that such a synthesis would drop or join. A bit
-is ``fixed`` or ``removed ... constant 0`` when it is constant from reset on,
-``spare twin`` or ``merged`` when it equals another register, and ``dead``
-when the logic reads it to no effect on an output. Unread bits are left out
-of the listing, because the block's own synthesis drops them as well. On the
-RTL of commit ``e907e82`` it printed these lines outside the warp (repeated
-bits shortened)::
+prints the fate of every bit that such a synthesis would drop or join: bits
+that are constant from reset on, bits equal to another register, and bits
+that the logic reads to no effect on an output. Unread bits are left out of
+the listing, because the block's own synthesis drops them as well. The lines
+it printed outside the warp for the RTL of commit ``e907e82`` and for the new
+RTL are kept in ``tools/logs/area_recovery_units.txt``, together with the
+synthesis summaries and the equivalence verdicts given below.
 
-    u_ctrl.accept_q[0]                   removed  constant 0
-    u_ctrl.written_q[0]                  removed  constant 0
-    u_ctrl.pyr_pixels_q[0]               fixed    constant from any state
-    u_regs.warp_pixels[1]                fixed    constant from any state
-    u_fit.vector_x[0]                    removed  constant 0
-    u_match.u_block_fetch.top_row[0]     dead     read to no effect
-    u_match.u_window_fetch.top_row[0]    dead     read to no effect
-    u_match.u_window_task.coarse_parity  dead     read to no effect
-    u_axi_wr.b_ready                     merged   u_warp.unit_rst_n
-
-The ``dead`` class covers the whole flat design, so the largest units were
-searched with it too: the matcher engine (9,282 registers), the pyramid
-(4,890) and the AXI write buffers (4,300). Apart from the two ``top_row``
+The search for bits read to no effect covers the whole flat design, so it
+also searched the largest units: the matcher engine (9,282 registers), the
+pyramid (4,890) and the AXI write buffers (4,300). Apart from the two ``top_row``
 registers of the matcher's fetchers it found nothing in them. We also read
 the engine and the write buffers against the readers of their registers and
 found no kept bit without an effect on an output.
@@ -40,31 +30,33 @@ found no kept bit without an effect on an output.
 Register record
 ---------------
 
-==========================  ====  ==================================  =======================  ==================================================
-unit                        bits  what                                how found                outcome
-==========================  ====  ==================================  =======================  ==================================================
-control (``u_ctrl``)        4     bits 1:0 of the pyramid and warp    ``removed``, constant 0  removed, each strobe is now one bit per quad
+==========================  ====  ==================================  =====================  ==================================================
+unit                        bits  what                                how found              outcome
+==========================  ====  ==================================  =====================  ==================================================
+control (``u_ctrl``)        4     bits 1:0 of the pyramid and warp    record: constant 0     removed, each strobe is now one bit per quad
                                   pixel strobes
-control (``u_ctrl``)        4     bits 1:0 of ``pyr_pixels_q`` and    ``fixed``                removed, the counters hold bits 31:2
+control (``u_ctrl``)        4     bits 1:0 of ``pyr_pixels_q`` and    record: constant       removed, the counters hold bits 31:2
                                   ``warp_pixels_q``
-register file (``u_regs``)  4     bits 1:0 of ``pyr_pixels`` and      ``fixed``                removed, PYR_PIXELS and WARP_PIXELS read them as 0
+register file (``u_regs``)  4     bits 1:0 of ``pyr_pixels`` and      record: constant       removed, PYR_PIXELS and WARP_PIXELS read them as 0
                                   ``warp_pixels``
-fitter (``u_fit``)          2     bit 0 of ``vector_x`` and           ``removed``, constant 0  removed, the matcher-to-fitter port carries bits
-                                  ``vector_y``                                                 7:1
-matcher fetchers            32    ``top_row`` of the window and       ``dead`` (bits 14:0)     removed, the clamp reads ``row_y``, which holds
-                                  block fetchers                                               the same row until the first request
-AXI write master            1     ``b_ready``                         ``merged`` with          kept, its twin sits inside the warp, which this
-                                                                      ``u_warp.unit_rst_n``    change leaves alone
-matcher task iterators      2     ``coarse_parity`` of the window     ``dead``, ``unused``     kept in the RTL without a flop, the search
-                                  and block iterators                                          iterator (same module) reads it
-pyramid, matcher, fitter,   344   unread bits (read data bits 15:10   ``removed``, unused      kept in the RTL without a flop, synthesis drops
-AXI read master                   of each sample, flags, low address                           them
+fitter (``u_fit``)          2     bit 0 of ``vector_x`` and           record: constant 0     removed, the matcher-to-fitter port carries bits
+                                  ``vector_y``                                               7:1
+matcher fetchers            32    ``top_row`` of the window and       record: no effect      removed, the clamp reads ``row_y``, which holds
+                                  block fetchers                      (bits 14:0)            the same row until the first request
+AXI write master            1     ``b_ready``                         record: equal to       kept, its twin sits inside the warp, which this
+                                                                      ``u_warp.unit_rst_n``  change leaves alone
+matcher task iterators      2     ``coarse_parity`` of the window     record: no effect,     kept in the RTL without a flop, the search
+                                  and block iterators                 unread                 iterator (same module) reads it
+four units                  344   unread bits of the pyramid,         record: unread         kept in the RTL without a flop, synthesis drops
+                                  matcher, fitter and AXI read                               them
+                                  master (read data bits 15:10 of
+                                  each sample, flags, low address
                                   bits)
-==========================  ====  ==================================  =======================  ==================================================
+==========================  ====  ==================================  =====================  ==================================================
 
-Bit 15 of each ``top_row`` is not in the ``dead`` listing, since the sign also
-steers the clamp. It was taken out with the rest, because ``row_y`` equals
-``top_row`` in every cycle in which the clamp reads it.
+Bit 15 of each ``top_row`` is not among the bits read to no effect, since the
+sign also steers the clamp. It was taken out with the rest, because ``row_y``
+equals ``top_row`` in every cycle in which the clamp reads it.
 
 The pixel figures rest on the warp writing whole quads. The warp's 3-bit
 count still enters the top level, which takes bit 2 and asserts that bits 1:0
@@ -78,9 +70,9 @@ Results
 ================================  ===========  ===========
 figure                            before       after
 ================================  ===========  ===========
-registers (FLOW-040)              43,410       43,364
-cells (FLOW-040)                  151,886      151,949
-area (FLOW-040)                   35,060.9     35,023.9
+registers (synthesis)             43,410       43,364
+cells (synthesis)                 151,886      151,949
+area (synthesis)                  35,060.9     35,023.9
 ``u_ctrl`` registers              474          466
 ``u_regs`` registers              815          811
 ``u_fit`` registers               1,301        1,299
