@@ -9,33 +9,96 @@ import numpy as np
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..', '..'))
 sys.path.insert(0, os.path.join(ROOT, 'model'))
 from fba_model.warp import warp  # noqa: E402
+from access import situations  # noqa: E402
 
 BUILD = os.environ.get('WARP_BUILD', os.path.join(ROOT, 'build', 'unit', 'warp'))
 SOURCE = os.environ.get('WARP_SOURCE', ROOT)
 ONE = 1 << 24
 
-# name, width, height, model, centre, norm, latency, gap %, stall %
+# name, width, height, model, centre, norm, latency, gap %, stall %, target situation, cycles
 # Cases named 'refused_*' hold registers that the control unit refuses: they must end,
-# and their samples are not compared.
+# and their samples are not compared. The target names a count of access.situations (or the
+# restart) that must not be zero. Cycles are the first to the last written group: '=' where
+# the count is exact, '<=' where read latency and stalls cost cycles, and None for four pixels a
+# cycle where the current RTL gives no count.
 CASES = [
-    ('identity', 128, 64, dict(s=ONE, k=0, tx=0, ty=0), None, 7, 200, 10, 10),
-    ('shift', 128, 64, dict(s=ONE, k=0, tx=int(3.3 * 65536), ty=int(-2.7 * 65536)), None, 7, 200, 10, 10),
-    ('zoom_in', 256, 64, dict(s=ONE + ONE // 16, k=ONE // 16, tx=128 << 16, ty=-(128 << 16)), None, 8, 600, 20, 20),
-    ('zoom_out', 256, 64, dict(s=ONE - ONE // 16, k=-(ONE // 16), tx=-(128 << 16), ty=128 << 16), None, 8, 600, 20, 20),
-    ('corner', 256, 64, dict(s=ONE - ONE // 16, k=ONE // 16, tx=77 << 12, ty=-(5 << 16)), (0, 0), 9, 600, 20, 20),
-    ('narrow', 132, 68, dict(s=ONE + ONE // 20, k=-(ONE // 17), tx=-(1 << 16), ty=3 << 15), (40, 60), 8, 300, 10, 10),
-    ('workload', 256, 256, dict(s=ONE + ONE // 50, k=ONE // 40, tx=int(1.6 * 65536), ty=int(-0.9 * 65536)), None, 8, 200, 0, 5),
-    ('workload_600', 256, 256, dict(s=ONE + ONE // 50, k=ONE // 40, tx=int(1.6 * 65536), ty=int(-0.9 * 65536)), None, 8, 600, 10, 20),
-    ('steep', 256, 256, dict(s=ONE + ONE // 16, k=ONE // 16, tx=0, ty=0), (0, 0), 9, 600, 10, 20),
-    ('shallow', 256, 256, dict(s=ONE - ONE // 16, k=-(ONE // 16), tx=0, ty=0), (255, 255), 9, 600, 10, 20),
-    ('refused_model', 256, 64, dict(s=3 << 24, k=-(1 << 30), tx=-(2000 << 16), ty=900 << 16), None, 8, 300, 10, 10),
-    ('refused_norm', 256, 64, dict(s=ONE + ONE // 16, k=ONE // 16, tx=0, ty=0), (0, 0), 2, 300, 10, 10),
-    ('stress', 256, 256, dict(s=ONE - ONE // 16, k=ONE // 16, tx=128 << 16, ty=128 << 16), None, 8, 600, 0, 20),
-    ('restart', 256, 64, dict(s=ONE + ONE // 32, k=ONE // 20, tx=int(2.4 * 65536), ty=int(-1.3 * 65536)), None, 8, 200, 10, 10),
+    ('identity', 128, 64, dict(s=ONE, k=0, tx=0, ty=0), None, 7, 200, 10, 10, 'chroma_edge', ('=', 2048)),
+    ('shift', 128, 64, dict(s=ONE, k=0, tx=int(3.3 * 65536), ty=int(-2.7 * 65536)), None, 7, 200, 10, 10,
+     'chroma_edge', ('=', 2048)),
+    ('zoom_in', 256, 64, dict(s=ONE + ONE // 16, k=ONE // 16, tx=128 << 16, ty=-(128 << 16)), None, 8, 600, 20, 20,
+     'chroma_edge', ('=', 4096)),
+    ('zoom_out', 256, 64, dict(s=ONE - ONE // 16, k=-(ONE // 16), tx=-(128 << 16), ty=128 << 16), None, 8, 600, 20, 20,
+     'chroma_edge', ('=', 4096)),
+    ('corner', 256, 64, dict(s=ONE - ONE // 16, k=ONE // 16, tx=77 << 12, ty=-(5 << 16)), (0, 0), 9, 600, 20, 20,
+     'luma3', ('=', 4096)),
+    ('narrow', 132, 68, dict(s=ONE + ONE // 20, k=-(ONE // 17), tx=-(1 << 16), ty=3 << 15), (40, 60), 8, 300, 10, 10,
+     'narrow', ('<=', 3047)),
+    ('workload', 256, 256, dict(s=ONE + ONE // 50, k=ONE // 40, tx=int(1.6 * 65536), ty=int(-0.9 * 65536)), None, 8,
+     200, 0, 5, 'luma3', ('=', 16384)),
+    ('workload_600', 256, 256, dict(s=ONE + ONE // 50, k=ONE // 40, tx=int(1.6 * 65536), ty=int(-0.9 * 65536)), None,
+     8, 600, 10, 20, 'luma3', ('=', 16384)),
+    ('steep', 256, 256, dict(s=ONE + ONE // 16, k=ONE // 16, tx=0, ty=0), (0, 0), 9, 600, 10, 20, 'luma3',
+     ('<=', 16385)),
+    ('shallow', 256, 256, dict(s=ONE - ONE // 16, k=-(ONE // 16), tx=0, ty=0), (255, 255), 9, 600, 10, 20, 'luma3',
+     ('<=', 16388)),
+    ('refused_model', 256, 64, dict(s=3 << 24, k=-(1 << 30), tx=-(2000 << 16), ty=900 << 16), None, 8, 300, 10, 10,
+     None, ('=', 4096)),
+    ('refused_norm', 256, 64, dict(s=ONE + ONE // 16, k=ONE // 16, tx=0, ty=0), (0, 0), 2, 300, 10, 10, None,
+     ('=', 4096)),
+    ('stress', 256, 256, dict(s=ONE - ONE // 16, k=ONE // 16, tx=128 << 16, ty=128 << 16), None, 8, 600, 0, 20,
+     'luma3', ('=', 16384)),
+    ('restart', 256, 64, dict(s=ONE + ONE // 32, k=ONE // 20, tx=int(2.4 * 65536), ty=int(-1.3 * 65536)), None, 8,
+     200, 10, 10, 'restart', ('=', 4096)),
+
+    # the steepest group that a frame of 64 rows allows at N = 8: dx = 247, dy = 0 at the end of
+    # the first row, slope 1.237 (1.25 needs dx near 2^N); the shift keeps those groups inside
+    # the source
+    ('slope_high', 248, 64, dict(s=ONE + ONE // 16, k=ONE // 16, tx=-(40 << 16), ty=-(4 << 16)), (0, 0), 8, 600, 10,
+     20, 'steep', ('=', 3968)),
+    # the shallowest likewise, slope 0.763
+    ('slope_low', 248, 64, dict(s=ONE - ONE // 16, k=-(ONE // 16), tx=18 << 16, ty=4 << 16), (0, 0), 8, 600, 10, 20,
+     'shallow', ('=', 3968)),
+    # dys/dx near 1/16 towards the far corner (dx = dy = 179 = 0.7 2^N): groups that cross a row
+    # and a word edge in luma and in chroma at once
+    ('row_word', 180, 180, dict(s=ONE + ONE // 16, k=ONE // 16, tx=-(8 << 16), ty=-(16 << 16)), (0, 0), 8, 600, 10, 20,
+     'rowword_both', ('<=', 10034)),
+    # chroma windows at a word edge, and in the second strip (116 columns) at the band's last word
+    ('chroma_edge', 244, 64, dict(s=ONE + ONE // 64, k=-(ONE // 32), tx=int(5.5 * 65536), ty=1 << 14), (60, 10), 8,
+     300, 10, 10, 'chroma_edge', ('=', 3904)),
+    # a 4-pixel last strip at 600 cycles of latency with stalls: the strip change and the
+    # narrow strip contend for the refill
+    ('strip_edge', 132, 64, dict(s=ONE + ONE // 16, k=ONE // 16, tx=0, ty=0), (0, 0), 8, 600, 10, 20, 'narrow',
+     ('<=', 3026)),
+    # restart in the first rows of the second strip, partway through a luma burst
+    ('restart_strip', 256, 64, dict(s=ONE + ONE // 32, k=ONE // 20, tx=int(2.4 * 65536), ty=int(-1.3 * 65536)), None, 8,
+     200, 10, 10, 'restart', ('=', 4096)),
+
+    # frames of three and four strips: slope 1.246 and 0.754 at dx = 507 (N = 9), and a 4-pixel
+    # strip after two full ones
+    ('slope_high_wide', 508, 64, dict(s=ONE + ONE // 16, k=ONE // 16, tx=128 << 16, ty=-(4 << 16)), (507, 0), 9, 600,
+     10, 20, 'steep', None),
+    ('slope_low_wide', 508, 64, dict(s=ONE - ONE // 16, k=-(ONE // 16), tx=32 << 16, ty=4 << 16), (0, 0), 9, 600, 10,
+     20, 'shallow', None),
+    # slope_low shifted by two pixels less: the first band column of the first strip is 14, and
+    # its last source column needed is 129
+    ('band_offset', 248, 64, dict(s=ONE - ONE // 16, k=-(ONE // 16), tx=16 << 16, ty=4 << 16), (0, 0), 8, 600, 10,
+     20, 'shallow', None),
+    ('strip_edge_wide', 260, 64, dict(s=ONE + ONE // 16, k=ONE // 16, tx=0, ty=0), (0, 0), 9, 600, 10, 20, 'narrow',
+     None),
 ]
 
-# further plusargs: 'restart' starts the warp again in its last rows, partway through a luma burst
-EXTRA = {'restart': ['+restart=1']}
+# further plusargs: 'restart' starts the warp again in its last rows, 'restart_strip' in the
+# first rows of the second strip
+EXTRA = {'restart': ['+restart=1'], 'restart_strip': ['+restart=2']}
+
+# Listed misses: cases that fail on the current RTL. They still run, and one that passes
+# fails the test until it is taken off this list.
+MISSES = {
+    'slope_high_wide': 'frames of three or more strips never end',
+    'slope_low_wide': 'frames of three or more strips never end',
+    'strip_edge_wide': 'frames of three or more strips never end',
+    'band_offset': 'a row is fetched one beat short when the band start rounds down past the row end',
+}
 
 
 def build():
@@ -48,7 +111,7 @@ def build():
               os.path.join(SOURCE, 'sim', 'fakeram_256x128.v'), os.path.join(SOURCE, 'sim', 'ICGx2_ASAP7_75t_L.v'),
               os.path.join(os.path.dirname(os.path.abspath(__file__)), 'tb_warp.sv')]
     subprocess.run(['verilator', '--binary', '--timing', '-Wno-fatal', '-Wno-lint', '-Wno-style', '-O2',
-                    '--top-module', 'tb_warp', '-Mdir', os.path.join(BUILD, 'obj'), '-j', '4'] + files,
+                    '--top-module', 'tb_warp', '-Mdir', os.path.join(BUILD, 'obj'), '-j', '3'] + files,
                    check=True, stdout=subprocess.DEVNULL)
 
 
@@ -66,7 +129,7 @@ def read_plane(path, rows, cols, stride):
 
 
 def run(case, seed):
-    name, width, height, model, centre, norm, latency, gap, stall = case
+    name, width, height, model, centre, norm, latency, gap, stall, target, cycles = case
     rng = np.random.default_rng(seed)
     centre = centre or (width // 2, height // 2)
     stride = ((2 * width + 31) // 32) * 32 + 64
@@ -79,6 +142,7 @@ def run(case, seed):
     write_plane(os.path.join(folder, 'cap_c.hex'), cap_c, stride)
     cfg = dict(width=width, height=height, center_x=centre[0], center_y=centre[1], norm=norm)
     out_y, out_c = warp(cap_y, cap_c, model, cfg)
+    counts = situations(model, cfg)
     args = [os.path.join(BUILD, 'obj', 'Vtb_warp'), f'+dir={folder}', f'+width={width}', f'+height={height}',
             f'+cx={centre[0]}', f'+cy={centre[1]}', f'+norm={norm}', f'+latency={latency}', f'+gap={gap}',
             f'+stall={stall}', f'+seed={seed}'] + [f'+{key}={value}' for key, value in model.items()] + EXTRA.get(name, [])
@@ -86,14 +150,30 @@ def run(case, seed):
     log = result.stdout
     errors = [line for line in log.splitlines() if line.startswith('ERROR')]
     figure = next((line for line in log.splitlines() if line.startswith('FIGURE')), 'FIGURE none')
+    counts['restart'] = sum(1 for line in log.splitlines() if line.startswith('RESTART'))
     got_y = read_plane(os.path.join(folder, 'out_y.hex'), height, width, stride)
     got_c = read_plane(os.path.join(folder, 'out_c.hex'), height // 2, width, stride)
     bad_y = int(np.count_nonzero(got_y != out_y))
     bad_c = int(np.count_nonzero(got_c != out_c))
     exact = not name.startswith('refused')
-    passed = not errors and (not exact or (bad_y == 0 and bad_c == 0)) and 'RESULT errors 0' in log
+
+    # cycle count and target situation
+    measured = int(figure.split()[4]) if figure.startswith('FIGURE pixels') else None
+    kind, expected = cycles or ('=', width * height // 4)
+    timely = measured is not None and (measured == expected if kind == '=' else measured <= expected)
+    reached = target is None or counts[target] > 0
+
+    passed = (not errors and (not exact or (bad_y == 0 and bad_c == 0)) and 'RESULT errors 0' in log
+              and timely and reached)
     print(f'{name:10s} {width}x{height} latency {latency}: luma mismatches {bad_y}, chroma mismatches {bad_c}, '
           f'{len(errors)} errors, {figure.split(" ", 1)[1]} {"PASS" if passed else "FAIL"}')
+    print(f'    CYCLES {measured} expected {kind} {expected}: {"ok" if timely else "MISS"}')
+    print(f'    SITUATIONS groups {counts["groups"]}, luma 3 words in a bank {counts["luma3"]}, '
+          f'row and word change {counts["rowword"]} (luma), {counts["rowword_both"]} (both planes), '
+          f'chroma 2 words in a bank {counts["chroma2"]} ({counts["chroma_edge"]} at a word edge), '
+          f'slope 3.7/4 px {counts["steep"]}, 2.3/4 px {counts["shallow"]}, narrow strip {counts["narrow"]}, '
+          f'slope {counts["slope_max"]:.3f} to {counts["slope_min"]:.3f}, '
+          f'target {target} {counts[target] if target else "none"}{"" if reached else " NOT REACHED"}')
     for line in log.splitlines():
         if line.startswith(('STALLS', 'BANKS', 'RESTART')):
             print('   ', line)
@@ -106,9 +186,17 @@ def main():
     build()
     selected = [c for c in CASES if len(sys.argv) < 2 or c[0] in sys.argv[1:]]
     results = [run(case, 1 + CASES.index(case)) for case in selected]
-    failed = sum(1 for passed, _ in results if not passed)
-    print('warp unit test:', 'PASS' if not failed else f'FAIL ({failed} cases)')
-    return 1 if failed else 0
+    failed = [c[0] for c, (passed, _) in zip(selected, results) if not passed and c[0] not in MISSES]
+    cured = [c[0] for c, (passed, _) in zip(selected, results) if passed and c[0] in MISSES]
+    missed = [c[0] for c, (passed, _) in zip(selected, results) if not passed and c[0] in MISSES]
+    for name in missed:
+        print(f'listed miss {name}: {MISSES[name]}')
+    for name in cured:
+        print(f'listed miss {name} passes: take it off the list')
+    bad = len(failed) + len(cured)
+    print('warp unit test:', 'PASS' if not bad else f'FAIL ({bad} cases)',
+          f'with {len(missed)} listed misses' if missed else '')
+    return 1 if bad else 0
 
 
 if __name__ == '__main__':

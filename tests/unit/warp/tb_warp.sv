@@ -158,12 +158,22 @@ module tb_warp;
   endtask
 
   always_ff @(posedge clk) begin
-    luma_ready <= $urandom_range(99) >= stall_percent;
-    chroma_ready <= $urandom_range(99) >= stall_percent;
+    logic hold;
     if (rst_n && luma_valid && luma_ready)
       sink(0, luma_addr, luma_data, luma_strb, luma_last);
     if (rst_n && chroma_valid && chroma_ready)
       sink(1, chroma_addr, chroma_data, chroma_strb, chroma_last);
+
+    // sinks stop right after the beat that meets the restart condition
+    hold = hold_sinks;
+    if (restart == 2 && restarts == 0 && rst_n && luma_valid && luma_ready && burst_beats[0] != 0
+        && (luma_addr - OUT_Y) / stride >= 1 && ((luma_addr - OUT_Y) % stride) / 2 >= 128)
+      hold = 1'b1;
+    if (restart_pulse)
+      hold = 1'b0;
+    hold_sinks <= hold;
+    luma_ready <= $urandom_range(99) >= stall_percent && !hold;
+    chroma_ready <= $urandom_range(99) >= stall_percent && !hold;
     if (restart_pulse) begin
       burst_beats = '{0, 0};
       for (int i = 0; i < height * stride / 2; i++)
@@ -175,12 +185,24 @@ module tb_warp;
 
   // Restart
   // With +restart=1 a second start comes in the last rows of the frame partway through a luma
-  // burst. We wait until no read and no model evaluation is in flight, because start
+  // burst. With +restart=2 it comes in the first rows of the second strip: the sinks stop
+  // after a beat that does not end its burst, so the unit fills its output queues and stops
+  // reading. In both we wait until no read and no model evaluation is in flight, because start
   // clears neither the read client nor the coordinate generator. The second job must then
   // write the whole frame and keep every burst rule.
-  int  restart;
-  int  restarts = 0;
-  int  quiet;
+  int   restart;
+  int   restarts = 0;
+  int   quiet;
+  logic hold_sinks = 1'b0;
+  int   luma_row;
+  int   luma_column;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && luma_valid && luma_ready) begin
+      luma_row <= (luma_addr - OUT_Y) / stride;
+      luma_column <= ((luma_addr - OUT_Y) % stride) / 2;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || rd_req_valid || rd_data_valid || requests.size() != 0 || dut.plan_eval_valid
@@ -192,11 +214,17 @@ module tb_warp;
 
   always_ff @(posedge clk) begin
     restart_pulse <= 1'b0;
-    if (restart != 0 && restarts == 0 && !restart_pulse && dut.u_plan.eval_done && quiet >= 16
+    if (restart == 1 && restarts == 0 && !restart_pulse && dut.u_plan.eval_done && quiet >= 16
         && dut.u_pack_luma.burst_count != 2'd0 && !dut.u_pack_luma.beat_done) begin
       restart_pulse <= 1'b1;
       restarts <= restarts + 1;
       $display("RESTART cycle %0d luma burst at beat %0d", cycle, dut.u_pack_luma.burst_count);
+    end
+    if (restart == 2 && restarts == 0 && !restart_pulse && hold_sinks && quiet >= 16) begin
+      restart_pulse <= 1'b1;
+      restarts <= restarts + 1;
+      $display("RESTART cycle %0d strip row %0d column %0d luma burst at beat %0d", cycle, luma_row,
+               luma_column, burst_beats[0]);
     end
   end
 
