@@ -51,7 +51,7 @@ def situations(model, cfg):
     width, height = cfg['width'], cfg['height']
     xs, ys = coords(model, cfg)
     total = dict(groups=0, luma3=0, rowword=0, rowword_both=0, chroma2=0, chroma_edge=0, steep=0, shallow=0,
-                 narrow=0, slope_max=0.0, slope_min=2.0)
+                 narrow=0, far=0, curved=0, slope_max=0.0, slope_min=2.0)
     for x0 in range(0, width, STRIP):
         w = min(STRIP, width - x0)
         band = band_start(x0, model, cfg)
@@ -102,6 +102,13 @@ def situations(model, cfg):
         if inside.any():
             total['slope_max'] = max(total['slope_max'], float(span[inside].max()) / 768)
             total['slope_min'] = min(total['slope_min'], float(span[inside].min()) / 768)
+        # evaluations with dx^2 of 2^24 or more, and top rows that curve by two rows or more
+        if any((x0 + 8 * j - cfg['center_x']) ** 2 >= 1 << 24 for j in range(w // 8 + 2)):
+            total['far'] += 1
+        xc = min(max(cfg['center_x'], x0), x0 + STRIP)
+        top = [evaluate(x, 0, model, cfg)[1] for x in (x0, x0 + STRIP, xc)]
+        if max(top) - min(top) >= 2 << 8:
+            total['curved'] += 1
         if w < 32:
             total['narrow'] += gx.shape[0] * gx.shape[1]
     return total

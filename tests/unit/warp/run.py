@@ -72,9 +72,23 @@ CASES = [
     # restart in the first rows of the second strip, partway through a luma burst
     ('restart_strip', 256, 64, dict(s=ONE + ONE // 32, k=ONE // 20, tx=int(2.4 * 65536), ty=int(-1.3 * 65536)), None, 8,
      200, 10, 10, 'restart', ('=', 4096)),
+    # an optical centre outside the frame at N = 13, so dx^2 reaches 2^24
+    ('far_centre', 256, 64, dict(s=ONE, k=ONE // 16, tx=50 << 16, ty=0), (4200, 0), 13, 200, 10, 10, 'far',
+     ('=', 4096)),
+    # the top rows of both strips curve by 3.4 rows, lowest at the strip's first set-up
+    # point and highest at its last
+    ('top_curve', 256, 220, dict(s=ONE - ONE // 16, k=ONE // 16, tx=0, ty=8 << 16), (127, 219), 8, 300, 10, 10,
+     'curved', ('<=', 14081)),
+    # rows 32 bytes short of 4 KB apart: source rows 1 to 8 of each plane cross a page one after
+    # another, and so do the output rows
+    ('page_rows', 128, 64, dict(s=ONE, k=0, tx=0, ty=0), None, 7, 200, 10, 10, 'split', ('=', 2048)),
+    # restart in the last rows of a one-strip frame, where the first job has used one strip
+    # description slot
+    ('restart_one', 128, 64, dict(s=ONE + ONE // 32, k=ONE // 20, tx=int(2.4 * 65536), ty=int(-1.3 * 65536)), None, 8,
+     200, 10, 10, 'restart', ('=', 2048)),
 
-    # frames of three and four strips: slope 1.246 and 0.754 at dx = 507 (N = 9), and a 4-pixel
-    # strip after two full ones
+    # listed misses: frames of three and four strips with slope 1.246 and 0.754 at dx = 507 (N = 9),
+    # and a 4-pixel strip after two full ones
     ('slope_high_wide', 508, 64, dict(s=ONE + ONE // 16, k=ONE // 16, tx=128 << 16, ty=-(4 << 16)), (507, 0), 9, 600,
      10, 20, 'steep', None),
     ('slope_low_wide', 508, 64, dict(s=ONE - ONE // 16, k=-(ONE // 16), tx=32 << 16, ty=4 << 16), (0, 0), 9, 600, 10,
@@ -87,9 +101,15 @@ CASES = [
      None),
 ]
 
-# further plusargs: 'restart' starts the warp again in its last rows, 'restart_strip' in the
-# first rows of the second strip
-EXTRA = {'restart': ['+restart=1'], 'restart_strip': ['+restart=2']}
+# further plusargs: 'restart' and 'restart_one' start the warp again in the last rows,
+# 'restart_strip' in the first rows of the second strip
+EXTRA = {'restart': ['+restart=1'], 'restart_strip': ['+restart=2'], 'restart_one': ['+restart=1']}
+
+# The second job of a restart runs the model shifted by (24, 6) pixels.
+SECOND = dict(tx=24 << 16, ty=6 << 16)
+
+# row pitch in bytes where it is not the least whole beats of a row plus 64
+STRIDE = {'page_rows': 4064}
 
 # Listed misses: cases that fail on the current RTL. They still run, and one that passes
 # fails the test until it is taken off this list.
@@ -132,7 +152,7 @@ def run(case, seed):
     name, width, height, model, centre, norm, latency, gap, stall, target, cycles = case
     rng = np.random.default_rng(seed)
     centre = centre or (width // 2, height // 2)
-    stride = ((2 * width + 31) // 32) * 32 + 64
+    stride = STRIDE.get(name, ((2 * width + 31) // 32) * 32 + 64)
     yy, xx = np.mgrid[0:height, 0:width]
     cap_y = ((xx * 7 + yy * 13 + rng.integers(0, 200, (height, width))) % 1024).astype(np.uint16)
     cap_c = rng.integers(0, 1024, (height // 2, width)).astype(np.uint16)
@@ -141,16 +161,19 @@ def run(case, seed):
     write_plane(os.path.join(folder, 'cap_y.hex'), cap_y, stride)
     write_plane(os.path.join(folder, 'cap_c.hex'), cap_c, stride)
     cfg = dict(width=width, height=height, center_x=centre[0], center_y=centre[1], norm=norm)
-    out_y, out_c = warp(cap_y, cap_c, model, cfg)
-    counts = situations(model, cfg)
+    second = dict(model, tx=model['tx'] + SECOND['tx'], ty=model['ty'] + SECOND['ty'])
+    checked = second if name in EXTRA else model
+    out_y, out_c = warp(cap_y, cap_c, checked, cfg)
+    counts = situations(checked, cfg)
     args = [os.path.join(BUILD, 'obj', 'Vtb_warp'), f'+dir={folder}', f'+width={width}', f'+height={height}',
             f'+cx={centre[0]}', f'+cy={centre[1]}', f'+norm={norm}', f'+latency={latency}', f'+gap={gap}',
-            f'+stall={stall}', f'+seed={seed}'] + [f'+{key}={value}' for key, value in model.items()] + EXTRA.get(name, [])
+            f'+stall={stall}', f'+seed={seed}', f'+stride={stride}'] + [f'+{key}={value}' for key, value in model.items()] + EXTRA.get(name, []) + [f'+tx2={second["tx"]}', f'+ty2={second["ty"]}']
     result = subprocess.run(args, capture_output=True, text=True)
     log = result.stdout
     errors = [line for line in log.splitlines() if line.startswith('ERROR')]
     figure = next((line for line in log.splitlines() if line.startswith('FIGURE')), 'FIGURE none')
     counts['restart'] = sum(1 for line in log.splitlines() if line.startswith('RESTART'))
+    counts['split'] = next((int(line.split()[1]) for line in log.splitlines() if line.startswith('SPLITS')), 0)
     got_y = read_plane(os.path.join(folder, 'out_y.hex'), height, width, stride)
     got_c = read_plane(os.path.join(folder, 'out_c.hex'), height // 2, width, stride)
     bad_y = int(np.count_nonzero(got_y != out_y))
@@ -172,7 +195,8 @@ def run(case, seed):
           f'row and word change {counts["rowword"]} (luma), {counts["rowword_both"]} (both planes), '
           f'chroma 2 words in a bank {counts["chroma2"]} ({counts["chroma_edge"]} at a word edge), '
           f'slope 3.7/4 px {counts["steep"]}, 2.3/4 px {counts["shallow"]}, narrow strip {counts["narrow"]}, '
-          f'slope {counts["slope_max"]:.3f} to {counts["slope_min"]:.3f}, '
+          f'slope {counts["slope_max"]:.3f} to {counts["slope_min"]:.3f}, strips with dx^2 >= 2^24 {counts["far"]}, '
+          f'curved top rows {counts["curved"]}, rows split at 4 KB {counts["split"]}, '
           f'target {target} {counts[target] if target else "none"}{"" if reached else " NOT REACHED"}')
     for line in log.splitlines():
         if line.startswith(('STALLS', 'BANKS', 'RESTART')):

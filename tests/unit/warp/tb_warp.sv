@@ -14,6 +14,8 @@ module tb_warp;
 
   fba_cfg_t   cfg;
   fba_model_t model;
+  fba_model_t first_model;
+  fba_model_t second_model;
   logic       start;
   logic       kick;
   logic       restart_pulse;
@@ -43,6 +45,9 @@ module tb_warp;
 
   assign start = kick || restart_pulse;
 
+  // a restart takes the second model, so nothing of the first job may carry over
+  assign model = restarts != 0 ? second_model : first_model;
+
   fba_warp dut (.*, .scan_en(1'b0));
 
   logic [15:0] dram [MEM_WORDS];
@@ -65,6 +70,8 @@ module tb_warp;
   } request_t;
 
   request_t requests[$];
+  int       splits = 0;
+  logic [31:0] page_end = 0;
   longint   last_due;
   int       beat;
 
@@ -80,6 +87,10 @@ module tb_warp;
       if (due < last_due)
         due = last_due;
       last_due = due;
+      // a row in two bursts: the second starts at the page boundary where the first ended
+      if (rd_req_addr == page_end && page_end != 0)
+        splits++;
+      page_end = ((rd_req_addr + 32 * rd_req_beats) & 32'hFFF) == 0 ? rd_req_addr + 32 * rd_req_beats : 0;
       r.addr = rd_req_addr;
       r.beats = rd_req_beats;
       r.due = due;
@@ -189,7 +200,7 @@ module tb_warp;
   // after a beat that does not end its burst, so the unit fills its output queues and stops
   // reading. In both we wait until no read and no model evaluation is in flight, because start
   // clears neither the read client nor the coordinate generator. The second job must then
-  // write the whole frame and keep every burst rule.
+  // write the whole frame of its own model and keep every burst rule.
   int   restart;
   int   restarts = 0;
   int   quiet;
@@ -438,7 +449,7 @@ module tb_warp;
     if (!$value$plusargs("debug=%d", debug)) debug = 0;
     if (!$value$plusargs("restart=%d", restart)) restart = 0;
     void'($urandom(seed));
-    stride = ((2 * width + 31) / 32) * 32 + 64;
+    if (!$value$plusargs("stride=%d", stride)) stride = ((2 * width + 31) / 32) * 32 + 64;
 
     cfg = '0;
     cfg.job = JOB_WARP;
@@ -452,10 +463,13 @@ module tb_warp;
     cfg.center_x = 13'(centre_x);
     cfg.center_y = 13'(centre_y);
     cfg.norm = 4'(norm);
-    model.s = s;
-    model.k = k;
-    model.tx = tx;
-    model.ty = ty;
+    first_model.s = s;
+    first_model.k = k;
+    first_model.tx = tx;
+    first_model.ty = ty;
+    second_model = first_model;
+    if ($value$plusargs("tx2=%d", tx)) second_model.tx = tx;
+    if ($value$plusargs("ty2=%d", ty)) second_model.ty = ty;
 
     for (int i = 0; i < MEM_WORDS; i++)
       dram[i] = 16'hDEAD;
@@ -494,6 +508,7 @@ module tb_warp;
     $display("BANKS reads %0.3f writes %0.3f per bank and cycle", real'(bank_reads) / 4.0 / real'(last_write - first_write + 1),
              real'(bank_writes) / 4.0 / real'(last_write - first_write + 1));
     $display("BANKS most words of one group in one bank %0d", most_words);
+    $display("SPLITS %0d rows requested in two bursts at 4 KB", splits);
     $display("RESULT errors %0d", errors);
     $finish;
   end

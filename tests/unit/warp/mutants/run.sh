@@ -32,6 +32,10 @@ demo() {
 
 demo 93 fail restart
 demo 108 fail identity
+# survivors of the sign-off testbench of the warp alone, whose outputs stay exact: the
+# word age check catches the first, the cycle bound of row_word the second
+demo unit17 fail identity
+demo unit30 fail row_word
 # equivalent: no group needs more than six words from one bank, so the second pass never runs
 demo 106 pass identity corner workload
 
