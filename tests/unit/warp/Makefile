@@ -1,7 +1,18 @@
-# Warp unit test
-.PHONY: test mutants
+# Warp unit test: make (run.py), make cases (the sign-off testbench's expected outputs),
+# make mutants (the sign-off command's mutants of the warp alone), make mutant-demos (patches)
+ROOT := ../../..
+JOBS ?= 3
+
+.PHONY: test cases mutants mutant-demos
+
 test:
 	python3 run.py
 
+cases:
+	python3 gen_unit_cases.py
+
 mutants:
+	cd $(ROOT) && signoff run signoff/warp_unit.toml --only design,bench,mutants --out build/signoff_warp -j $(JOBS)
+
+mutant-demos:
 	sh mutants/run.sh
