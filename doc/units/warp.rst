@@ -405,19 +405,182 @@ Verification
 The unit testbench (``tests/unit/warp``, ``make`` there) runs the warp alone with a
 behavioural memory on read client 3 (random latency up to the case's limit, random gaps
 between beats, requests in order) and write sinks with random stalls. It checks every
-request and burst rule, compares every output sample with the reference model, measures
-pixels per cycle, and asserts the nine-cycle rule (word age at every tap select, live
-slots at every read, nine cycles from the last read of a slot to its refill) and reports
-the most words that one group takes from one bank. The cases
-cover the identity, a fractional shift, scale and radial terms at both ends of the range
-with translations of 128 pixels and clamping, an optical centre at the corner, narrow
-last strips, the workload model at 200 and 600 cycles of latency, and the two extreme
-models above. Every case is bit-exact. Two more cases hold registers that the control
-unit refuses (a model far outside the range, and a norm that breaks the norm rule), and
-check only that the job ends and follows every rule. Every case also checks that each
-burst ends exactly where the output rules say and that W x H luma pixels are written.
-The ``restart`` case starts the warp again in the last rows of a job, partway through
-a luma burst, and the second job must write the whole frame bit-exact.
+request and burst rule, compares every output sample with the reference model, and
+asserts the nine-cycle rule (word age at every tap select, live slots at every read, nine
+cycles from the last read of a slot to its refill). Every case also checks that each burst
+ends exactly where the output rules say and that W x H luma pixels are written, and holds
+the cycles from the first to the last written group to a count taken from the RTL of
+release 1.0. The count is exact where the unit keeps four pixels a cycle and an upper
+bound where read latency and stalls cost cycles. The workload must take exactly 16,384
+cycles (4.0000 pixels a cycle).
+
+The sizing of the tile store rests on a few access situations, so the test counts them
+for every case from the reference model's positions and the tile layout, and a case fails
+when the situation it is meant for never occurs. The counts are the groups that need three
+luma words from one bank, the groups whose taps change row and cross a word edge (in luma,
+and in both planes at once), the chroma groups that need two words from one bank, and the
+groups inside the source whose four positions span at least 3.7 or at most 2.3 columns.
+The steepest slope that a frame of 64 rows allows is 1.237 at N = 8 (dx = 247), because a
+slope of 1.25 needs dx close to 2^N. The cases that reach 1.246 take frames of 508 pixels
+and fail on the current RTL (see below).
+
+.. list-table:: cases of the unit test
+   :header-rows: 1
+   :widths: 14 30 26 16 14
+
+   * - case
+     - frame and model
+     - reaches
+     - groups with 3 luma words, row and word change (luma, both planes), 2 chroma words
+     - cycles
+   * - ``identity``, ``shift``
+     - 128 x 64, s = 1, shift 0 and (3.3, -2.7)
+     - chroma windows at a word edge
+     - 0, 0, 0, 160
+     - 2,048
+   * - ``zoom_in``, ``zoom_out``
+     - 256 x 64, s = 1 +- 1/16, k = +-1/16, shifts of 128
+     - clamping at the frame edges
+     - 0, 0, 0, 165 and 128
+     - 4,096
+   * - ``corner``
+     - 256 x 64, centre (0, 0), N = 9
+     - three luma words
+     - 4, 4, 1, 294
+     - 4,096
+   * - ``narrow``
+     - 132 x 68, 4-pixel last strip, latency 300
+     - narrow strip
+     - 2, 2, 0, 173
+     - at most 3,047
+   * - ``workload``, ``workload_600``
+     - 256 x 256, workload model, latency 200 and 600
+     - throughput
+     - 12, 19, 3, 1,301
+     - 16,384
+   * - ``steep``, ``shallow``
+     - 256 x 256, the models of the bank schedule
+     - three luma words
+     - 38, 44, 9, 1,301 and 41, 57, 6, 1,352
+     - at most 16,385 and 16,388
+   * - ``refused_model``, ``refused_norm``
+     - 256 x 64, registers that the control unit refuses
+     - the job ends, samples not compared
+     -
+     - 4,096
+   * - ``stress``
+     - 256 x 256, s = 15/16, k = 1/16, shifts of 128
+     - three luma words
+     - 14, 18, 3, 691
+     - 16,384
+   * - ``restart``
+     - 256 x 64, start in the last rows with a luma burst open
+     - restart in a burst
+     - 1, 1, 1, 291
+     - 4,096
+   * - ``slope_high``
+     - 248 x 64, s = 17/16, k = 1/16, centre (0, 0), N = 8
+     - slope 1.237, 110 groups spanning 3.7 columns or more
+     - 13, 16, 4, 293
+     - 3,968
+   * - ``slope_low``
+     - 248 x 64, s = 15/16, k = -1/16, centre (0, 0), N = 8
+     - slope 0.763, 94 groups spanning 2.3 columns or less
+     - 11, 12, 0, 267
+     - 3,968
+   * - ``row_word``
+     - 180 x 180, s = 17/16, k = 1/16, centre (0, 0), N = 8
+     - row and word change in both planes
+     - 44, 54, 8, 661
+     - at most 10,034
+   * - ``chroma_edge``
+     - 244 x 64, second strip of 116 pixels
+     - chroma windows at a word edge, up to the band's last word
+     - 0, 0, 0, 284
+     - 3,904
+   * - ``strip_edge``
+     - 132 x 64, 4-pixel last strip, latency 600, 20% stalls
+     - strip change and narrow strip competing for the refill
+     - 0, 1, 0, 162
+     - at most 3,026
+   * - ``restart_strip``
+     - 256 x 64, start in the first rows of the second strip
+     - restart with the rings full
+     - 1, 1, 1, 291
+     - 4,096
+   * - ``far_centre``
+     - 256 x 64, centre (4200, 0), N = 13
+     - dx^2 of 2^24 and more
+     - 0, 1, 0, 315
+     - 4,096
+   * - ``top_curve``
+     - 256 x 220, centre (127, 219), k = 1/16, N = 8
+     - top rows that curve by 3.4 rows across the strip set-up points
+     - 86, 114, 19, 1,178
+     - at most 14,081
+   * - ``page_rows``
+     - 128 x 64, rows 4,064 bytes apart
+     - 14 rows requested in two bursts, one after another
+     - 0, 0, 0, 160
+     - 2,048
+   * - ``restart_one``
+     - 128 x 64, start in the last rows of a one-strip frame
+     - restart with one strip description used
+     - 0, 0, 0, 129
+     - 2,048
+
+A restart runs the model shifted by (24, 6) pixels, so any state that start fails to clear
+shows in the output. Four more cases fail on the current RTL and are kept as listed
+misses until it is corrected. ``slope_high_wide`` and ``slope_low_wide`` (508 x 64, N = 9,
+slopes 1.246 and 0.754) and ``strip_edge_wide`` (260 x 64) never end, because no frame of
+three or more strips ends. The refill starts the set-up of the third strip in the cycles
+between the end of the second strip's set-up and its result being held, so the third
+strip's description replaces the second's and the third strip is never fetched.
+``band_offset`` (``slope_low`` shifted by two pixels less) differs from the model at the
+right edge of the first strip. The row length is counted from the band column before it
+is rounded down to a multiple of 16, so a row is fetched one beat short when that column's
+four low bits exceed those of the row end.
+
+A second testbench (``tb_warp_unit.sv``) serves the sign-off command's function checks of
+the warp alone (``signoff/warp_unit.toml``, ``make mutants`` in ``tests/unit/warp``). It
+sees only the ports, forms the capture from a hash of the position, and compares every
+output beat, its strobes and its burst with the planes in ``tests/cases/warp_unit``, which
+``gen_unit_cases.py`` writes with the reference model. Its twelve runs (workload,
+identity with rows 4,064 bytes apart, the two slopes, ``row_word``, ``chroma_edge``,
+``strip_edge``, a restart in a one-strip frame, ``restart_strip``, a refused model,
+``far_centre`` and ``top_curve``) take under a second together, and they catch 27 of the
+30 mutants drawn over the unit and 18 of the 20 drawn in its control logic. The survivors
+are listed below.
+
+.. list-table:: survivors of the warp's own mutant draw
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - mutant
+     - change
+     - why it survives
+   * - 17
+     - bit 2 of the countdown of ``held_fresh`` stuck at 1, so a held word stays fresh
+     - words are reused past the nine-cycle rule but still hold the right samples. The
+       word age check of the unit test catches it (``make mutant-demos``, ``unit17``).
+   * - 30
+     - bit 2 of the freshness that a booked read gives one held word stuck at 0
+     - the word is read again instead of reused. Only cycles change, and the ``row_word``
+       bound of the unit test catches it (``unit30``).
+   * - 25
+     - bit 11 of ``xs_min`` stuck at 0 in the compare of the strip set-up
+     - the band start rises by at most 16 columns, and the margin of two columns and the
+       rounding down keep every tap inside the band. Through the fault of ``band_offset``
+       it could also shorten a row, which no sign-off run reaches.
+   * - 95
+     - bit 1 of one ``held_idle`` counter stuck at 1
+     - in no case of either testbench does a group replace an entry within five cycles
+       of its last use, so the rule that this counter enforces never binds. The unit test
+       passes with this bit stuck in every counter.
+   * - 100
+     - the capture enable of one held word's clock gate stuck at 1
+     - the capture slot is 0 in every cycle without a booked read, so the word only ever
+       loads its own reads.
 
 The unit was synthesized alone at the slow corner (LVT cells, 909 ps clock, inputs
 150 ps and outputs 300 ps after the clock) for the figures below, and its estimate
