@@ -168,7 +168,6 @@ module tb_warp_unit;
   int           burst_beats [2];
   logic [31:0]  burst_next [2];
   longint       samples [2];
-  longint       beats_done [2];
 
   task automatic sink(input int stream, input logic [31:0] addr, input logic [255:0] data,
                       input logic [31:0] strb, input logic last);
@@ -219,7 +218,6 @@ module tb_warp_unit;
     else
       seen_c[index] = 1'b1;
     samples[stream] += $countones(want_strb) / 2;
-    beats_done[stream]++;
     if (stream == 0 && samples[0] > pixels)
       fail($sformatf("luma beat %h leaves before its pixels are written", addr));
   endtask
@@ -289,7 +287,6 @@ module tb_warp_unit;
     if (restart_pulse) begin
       burst_beats = '{0, 0};
       samples = '{0, 0};
-      beats_done = '{0, 0};
       for (int i = 0; i < MAX_BEATS; i++) begin
         seen_y[i] = 1'b0;
         seen_c[i] = 1'b0;
@@ -339,6 +336,8 @@ module tb_warp_unit;
     compare = job[14];
     stride = job[15] != 0 ? job[15] : ((2 * width + 31) / 32) * 32 + 64;
     row_beats = (width + 15) / 16;
+    if (height * row_beats > MAX_BEATS)
+      fail("frame larger than the expected planes");
     $readmemh({"tests/cases/warp_unit/", name, ".out_y.hex"}, expect_y);
     $readmemh({"tests/cases/warp_unit/", name, ".out_c.hex"}, expect_c);
     void'($urandom(job[0] ^ job[5]));
@@ -365,7 +364,6 @@ module tb_warp_unit;
 
     burst_beats = '{0, 0};
     samples = '{0, 0};
-    beats_done = '{0, 0};
     repeat (40) @(posedge clk);
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);
