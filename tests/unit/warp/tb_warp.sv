@@ -14,6 +14,8 @@ module tb_warp;
 
   fba_cfg_t   cfg;
   fba_model_t model;
+  fba_model_t first_model;
+  fba_model_t second_model;
   logic       start;
   logic       kick;
   logic       restart_pulse;
@@ -43,6 +45,9 @@ module tb_warp;
 
   assign start = kick || restart_pulse;
 
+  // a restart takes the second model, so nothing of the first job may carry over
+  assign model = restarts != 0 ? second_model : first_model;
+
   fba_warp dut (.*, .scan_en(1'b0));
 
   logic [15:0] dram [MEM_WORDS];
@@ -65,6 +70,8 @@ module tb_warp;
   } request_t;
 
   request_t requests[$];
+  int       splits = 0;
+  logic [31:0] page_end = 0;
   longint   last_due;
   int       beat;
 
@@ -80,6 +87,10 @@ module tb_warp;
       if (due < last_due)
         due = last_due;
       last_due = due;
+      // a row in two bursts: the second starts at the page boundary where the first ended
+      if (rd_req_addr == page_end && page_end != 0)
+        splits++;
+      page_end = ((rd_req_addr + 32 * rd_req_beats) & 32'hFFF) == 0 ? rd_req_addr + 32 * rd_req_beats : 0;
       r.addr = rd_req_addr;
       r.beats = rd_req_beats;
       r.due = due;
@@ -158,12 +169,22 @@ module tb_warp;
   endtask
 
   always_ff @(posedge clk) begin
-    luma_ready <= $urandom_range(99) >= stall_percent;
-    chroma_ready <= $urandom_range(99) >= stall_percent;
+    logic hold;
     if (rst_n && luma_valid && luma_ready)
       sink(0, luma_addr, luma_data, luma_strb, luma_last);
     if (rst_n && chroma_valid && chroma_ready)
       sink(1, chroma_addr, chroma_data, chroma_strb, chroma_last);
+
+    // sinks stop right after the beat that meets the restart condition
+    hold = hold_sinks;
+    if (restart == 2 && restarts == 0 && rst_n && luma_valid && luma_ready && burst_beats[0] != 0
+        && (luma_addr - OUT_Y) / stride >= 1 && ((luma_addr - OUT_Y) % stride) / 2 >= 128)
+      hold = 1'b1;
+    if (restart_pulse)
+      hold = 1'b0;
+    hold_sinks <= hold;
+    luma_ready <= $urandom_range(99) >= stall_percent && !hold;
+    chroma_ready <= $urandom_range(99) >= stall_percent && !hold;
     if (restart_pulse) begin
       burst_beats = '{0, 0};
       for (int i = 0; i < height * stride / 2; i++)
@@ -175,12 +196,24 @@ module tb_warp;
 
   // Restart
   // With +restart=1 a second start comes in the last rows of the frame partway through a luma
-  // burst. We wait until no read and no model evaluation is in flight, because start
+  // burst. With +restart=2 it comes in the first rows of the second strip: the sinks stop
+  // after a beat that does not end its burst, so the unit fills its output queues and stops
+  // reading. In both we wait until no read and no model evaluation is in flight, because start
   // clears neither the read client nor the coordinate generator. The second job must then
-  // write the whole frame and keep every burst rule.
-  int  restart;
-  int  restarts = 0;
-  int  quiet;
+  // write the whole frame of its own model and keep every burst rule.
+  int   restart;
+  int   restarts = 0;
+  int   quiet;
+  logic hold_sinks = 1'b0;
+  int   luma_row;
+  int   luma_column;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && luma_valid && luma_ready) begin
+      luma_row <= (luma_addr - OUT_Y) / stride;
+      luma_column <= ((luma_addr - OUT_Y) % stride) / 2;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || rd_req_valid || rd_data_valid || requests.size() != 0 || dut.plan_eval_valid
@@ -192,11 +225,17 @@ module tb_warp;
 
   always_ff @(posedge clk) begin
     restart_pulse <= 1'b0;
-    if (restart != 0 && restarts == 0 && !restart_pulse && dut.u_plan.eval_done && quiet >= 16
+    if (restart == 1 && restarts == 0 && !restart_pulse && dut.u_plan.eval_done && quiet >= 16
         && dut.u_pack_luma.burst_count != 2'd0 && !dut.u_pack_luma.beat_done) begin
       restart_pulse <= 1'b1;
       restarts <= restarts + 1;
       $display("RESTART cycle %0d luma burst at beat %0d", cycle, dut.u_pack_luma.burst_count);
+    end
+    if (restart == 2 && restarts == 0 && !restart_pulse && hold_sinks && quiet >= 16) begin
+      restart_pulse <= 1'b1;
+      restarts <= restarts + 1;
+      $display("RESTART cycle %0d strip row %0d column %0d luma burst at beat %0d", cycle, luma_row,
+               luma_column, burst_beats[0]);
     end
   end
 
@@ -420,7 +459,7 @@ module tb_warp;
     if (!$value$plusargs("debug=%d", debug)) debug = 0;
     if (!$value$plusargs("restart=%d", restart)) restart = 0;
     void'($urandom(seed));
-    stride = ((2 * width + 31) / 32) * 32 + 64;
+    if (!$value$plusargs("stride=%d", stride)) stride = ((2 * width + 31) / 32) * 32 + 64;
 
     cfg = '0;
     cfg.job = JOB_WARP;
@@ -434,10 +473,13 @@ module tb_warp;
     cfg.center_x = 13'(centre_x);
     cfg.center_y = 13'(centre_y);
     cfg.norm = 4'(norm);
-    model.s = s;
-    model.k = k;
-    model.tx = tx;
-    model.ty = ty;
+    first_model.s = s;
+    first_model.k = k;
+    first_model.tx = tx;
+    first_model.ty = ty;
+    second_model = first_model;
+    if ($value$plusargs("tx2=%d", tx)) second_model.tx = tx;
+    if ($value$plusargs("ty2=%d", ty)) second_model.ty = ty;
 
     for (int i = 0; i < MEM_WORDS; i++)
       dram[i] = 16'hDEAD;
@@ -476,6 +518,7 @@ module tb_warp;
     $display("BANKS reads %0.3f writes %0.3f per bank and cycle", real'(bank_reads) / 4.0 / real'(last_write - first_write + 1),
              real'(bank_writes) / 4.0 / real'(last_write - first_write + 1));
     $display("BANKS most words of one group in one bank %0d", most_words);
+    $display("SPLITS %0d rows requested in two bursts at 4 KB", splits);
     $display("RESULT errors %0d", errors);
     $finish;
   end
