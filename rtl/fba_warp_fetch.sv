@@ -62,7 +62,7 @@ module fba_warp_fetch
   assign width  = cfg.width;
   assign height = cfg.height;
   assign strips = 6'((width + 13'd127) >> 7);
-  assign band_limit = width > 13'd216 ? (width - 13'd216 + 13'd15) & ~13'd15 : 13'd0;
+  assign band_limit = (width - 13'd1) & ~13'd15;
 
   function automatic logic [11:0] clamp_row(input logic signed [16:0] value, input logic [11:0] limit);
     if (value < 0)

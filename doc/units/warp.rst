@@ -158,13 +158,16 @@ y = cy, so these points bound the strip. From them, with coordinates in pixels:
    * - first and last chroma row
      - the same from ys/2, clamped to 0 to H/2 - 1
    * - band start
-     - 16 floor((floor(min xs of points 1, 4, 7) - 2) / 16), clamped to 0 to 16 ceil((W - 216) / 16)
+     - 16 floor((floor(min xs of points 1, 4, 7) - 2) / 16), clamped to 0 to 16 floor((W - 1) / 16)
    * - beats per row
      - (e - band start) / 16 + 1, at most 14, with e = floor(max xs of points 2, 5, 8) + 2 clamped to the band start to W - 1
 
 The planner clamps every tap to the strip's first and last rows and to the band
-(band start to min(W - 1, band start + 215)). For a model in the supported range these
-limits lie outside every tap that the frame clamp leaves, so they change no output. The
+(band start to min(W - 1, band start + 215)). Where the band holds the strip (see
+Capacity and latency) these limits lie outside every tap that the frame clamp leaves, so
+they change no output. The band start only has to stay inside the frame, so a narrow last
+strip fetches just the columns it needs (two beats a row for a 4-pixel strip) rather than
+the last 216 columns of the frame. The
 second tap row or column is the first plus one, except where the first lies below the
 lower limit or on or above the upper one (then both are the limit), so the planner keeps
 only the first and an edge flag.

@@ -93,12 +93,15 @@ CASES = [
      10, 20, 'steep', None),
     ('slope_low_wide', 508, 64, dict(s=ONE - ONE // 16, k=-(ONE // 16), tx=32 << 16, ty=4 << 16), (0, 0), 9, 600, 10,
      20, 'shallow', None),
-    # slope_low shifted by two pixels less: the first band column of the first strip is 14, and
-    # its last source column needed is 129
+    # slope_low shifted by two pixels less: the first strip's band column is 14 before it is
+    # rounded down to 0, and its last tap column is 134, so its rows take 9 beats
     ('band_offset', 248, 64, dict(s=ONE - ONE // 16, k=-(ONE // 16), tx=16 << 16, ty=4 << 16), (0, 0), 8, 600, 10,
      20, 'shallow', None),
+    # The 4-pixel strip waits for the refill, as narrow strips do (the specification, section
+    # Special cases). Its band is held to the last 216 columns, so its rows are 14 beats long
+    # against 9 in strip_edge, and the strip takes 1252 cycles against 977 there.
     ('strip_edge_wide', 260, 64, dict(s=ONE + ONE // 16, k=ONE // 16, tx=0, ty=0), (0, 0), 9, 600, 10, 20, 'narrow',
-     None),
+     ('<=', 5349)),
 ]
 
 # further plusargs: 'restart' and 'restart_one' start the warp again in the last rows,
@@ -113,12 +116,7 @@ STRIDE = {'page_rows': 4064}
 
 # Listed misses: cases that fail on the current RTL. They still run, and one that passes
 # fails the test until it is taken off this list.
-MISSES = {
-    'slope_high_wide': 'frames of three or more strips never end',
-    'slope_low_wide': 'frames of three or more strips never end',
-    'strip_edge_wide': 'frames of three or more strips never end',
-    'band_offset': 'a row is fetched one beat short when the band start rounds down past the row end',
-}
+MISSES = {}
 
 
 def build():
