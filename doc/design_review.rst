@@ -155,3 +155,120 @@ a budget would likely be missed or a large rework would follow.
        included; RANGE_ERROR and the interrupt instead of a warp
      - ``test=warp_range`` (five WARP jobs refused with RANGE_ERROR);
        control unit bench (every range bound)
+
+Warp access pattern and sizing
+------------------------------
+
+The area recovery of the warp changed its architecture (the section Access
+pattern and sizing of the warp unit, the tap select in two levels, and the
+removal of the two-pass commit), so the new warp section was reviewed the same
+way before its RTL was merged: one reviewer with no part in it, given only the
+requirements and that section, who built a cycle model of the planner from the
+section's rules and worked the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - 256x256, s = 1, k = 1/16, t = (0, 14.95), centre (128, 128), N = 8:
+       the first group needs luma rows 10 to 12 and chroma rows 5 and 6 from
+       ``u_tile00``. Read as written ("the misses that do fit are booked
+       anyway"), a group that waits for its rows keeps booking reads, the bank
+       is read in every cycle and the refill never fills the rings
+     - high
+     - None needed in the RTL: a group books its reads only in a cycle in
+       which its rows are present, its output beat has room and the rings are
+       primed. The section now says so; only a wait for read slots or entries
+       carries bookings over
+     - unit bench case ``rebook`` (this model at 600 cycles of read latency)
+   * - W2
+     - 4096x4096, centre (4095, 4095), N = 13, s = 17/16, k = 1/16,
+       t = (128, 0): strip 2 needs columns up to 234 with its band ending at
+       231, so 324 pixels of column 383 differ from the model; with the centre
+       outside the frame a strip can need 17 beats a row
+     - high
+     - Not fixed in the RTL: the band holds 216 columns, the range check does
+       not look at the optical centre, and changing either changes the
+       register interface. Rows stay at most 14 beats and words beyond the
+       ninth are dropped, so the store is never overrun. The capacity limit
+       (D at most 36 columns) is stated as a known limit, and the text no
+       longer claims that the band clamp never changes an output
+     - not covered: a 4096-row frame is too long for the unit bench; listed
+       among the known limits
+   * - W3
+     - A start pulse in mid-job at strip 0, row 100, 600 cycles of latency,
+       with rows in flight and a write burst open
+     - low
+     - The control unit starts the warp only when no job runs (START while
+       BUSY is refused, see the interface specification), so this cannot
+       arise in the block. The warp still ends such a job and the unit bench
+       checks it
+     - unit bench ``restart``, ``restart_strip``, ``restart_one`` (second job
+       with another model, bit-exact)
+   * - W4
+     - 4000x3000: the band start limit 16 ceil((W - 216) / 16) pulls the
+       last, 32-pixel strip's band down to column 3792, so it fetches
+       13-beat rows instead of 3, about 35,000 to 49,000 extra cycles in a
+       12 MP pass; for W = 132 the written range is empty
+     - medium
+     - The band start is clamped to 0 to 16 floor((W - 1) / 16); the row end
+       e already bounds the right side
+     - unit bench ``narrow`` 3,033 to 2,758 cycles, ``strip_edge_wide`` 5,362
+       to 4,969, ``row_word`` 9,942 to 9,255, all bit-exact
+   * - W5
+     - The 4.0 pixels a cycle of the section leave out the start of a job,
+       which waits for 36 luma and 20 chroma rows (about 700 to 1,100 cycles
+       on the 256x256 workload)
+     - medium
+     - The figure is defined as the testbench measures pass 2, from the first
+       to the last pixel written; the section now says which window it is.
+       The start of a job counts in the job's cycles and in the 12 MP
+       projection
+     - top-level bench pass 2 figure and projection
+   * - W6
+     - The two-level select has more multiplexer levels at c + 6 than the
+       48-way select (a 24-way cut and a 6-way pick against 48-way)
+     - medium
+     - The cut uses the window's word order and start lane, known a stage
+       earlier, and the bank-to-tap swap moved into the bilinear weights
+     - synthesis estimate of the resampler (meets 909 ps); placed and routed
+       slack of the layout
+   * - W7
+     - "A stream that stays in one word is read again about every five
+       groups": with an empty calendar a read serves only commits c to c + 2,
+       so a stream is read about every three groups, which matches the 0.56
+       to 0.61 reads a bank and cycle
+     - low
+     - Text corrected
+     - unit bench BANKS figures
+   * - W8
+     - One luma set (eight held words a bank) gives 16,384 cycles on the
+       workload and at most 6 more cycles on the other cases in the cycle
+       model, against the section's claim that twelve are needed
+     - low
+     - PENDING
+     - PENDING
+   * - W9
+     - The slot release delay is 13 to 16 cycles, not at least 16
+     - low
+     - The reference is now sampled every 16 cycles and taken as the ring
+       tail at the next sample, so a slot is released 16 to 31 cycles after
+       its row falls below the reference; text corrected
+     - unit bench check of nine cycles from the last read of a slot to its
+       refill
+   * - W10
+     - The termination argument still cited passes; a norm-breaking model
+       (256x256, centre (0, 0), N = 6) makes 152 groups need two words in one
+       entry
+     - low
+     - A group commits once each of its misses has been booked once; its taps
+       then read what the entry holds (the output of such a model is not
+       specified). Text corrected
+     - unit bench ``refused_norm`` and ``refused_model`` (job ends, every
+       rule holds)

@@ -99,6 +99,10 @@ CASES = [
      20, 'shallow', None),
     # The 4-pixel strip waits for the refill, as narrow strips do (the specification, section
     # Special cases). Its band is held to the last 216 columns, so its rows are 14 beats long
+    # the first group needs luma rows 10 to 12 and chroma rows 5 and 6 from one bank while it
+    # waits for the rings to fill: it must not book reads before its rows are present
+    ('rebook', 256, 256, dict(s=ONE, k=ONE // 16, tx=0, ty=int(14.95 * 65536)), (128, 128), 8, 600, 10, 20, 'luma3',
+     None),
     # against 9 in strip_edge, and the strip takes 1252 cycles against 977 there.
     ('strip_edge_wide', 260, 64, dict(s=ONE + ONE // 16, k=ONE // 16, tx=0, ty=0), (0, 0), 9, 600, 10, 20, 'narrow',
      ('<=', 5349)),
