@@ -511,23 +511,67 @@ module fba_warp_plan
   logic [1:0][3:0]      p2_chroma_parity;
   logic [1:0][1:0]      p2_chroma_top;
 
-  // row slots and column words of every tap, a stage ahead of the per-bank lists
+  // Lowest tap row of the group
+  // For a supported model ys is monotone across the group and its first tap row changes
+  // at most once, so the lowest first tap row R is that of pixel 0 or pixel 3, and every
+  // tap row is R, R + 1 or R + 2. Each pixel keeps only its step from R. For other
+  // register contents a pixel is moved to R or R + 1 by its row parity, and its second
+  // tap onto its first where that would pass the strip's last row, so every tap row
+  // stays inside the strip and every word it selects is one the group books.
+  logic [105:0]         p1_info;
+  logic [11:0]          low_row;
+  logic [10:0]          low_chroma_row;
+  logic [3:0][1:0][1:0] row_step;
+  logic [1:0][1:0][1:0] chroma_step;
+
+  assign p1_info = strip_info[p1_flags.strip_bit];
+  assign low_row = p1_row0[0][1:0] - p1_row0[3][1:0] == 2'd1 ? p1_row0[3] : p1_row0[0];
+  assign low_chroma_row = p1_crow0[0][1:0] - p1_crow0[1][1:0] == 2'd1 ? p1_crow0[1] : p1_crow0[0];
+
+  always_comb begin
+    logic at_last;
+    logic below_last;
+    at_last = low_row == p1_info[85:74];
+    below_last = low_row + 12'd1 == p1_info[85:74];
+    for (int i = 0; i < 4; i++) begin
+      logic up;
+      logic flat;
+      up = (p1_row0[i][0] ^ low_row[0]) && !at_last;
+      flat = p1_row_edge[i] || (up ? below_last : at_last);
+      row_step[i][0] = {1'b0, up};
+      row_step[i][1] = 2'(up) + 2'(!flat);
+    end
+    at_last = low_chroma_row == p1_info[62:52];
+    below_last = low_chroma_row + 11'd1 == p1_info[62:52];
+    for (int k = 0; k < 2; k++) begin
+      logic up;
+      logic flat;
+      up = (p1_crow0[k][0] ^ low_chroma_row[0]) && !at_last;
+      flat = p1_crow_edge[k] || (up ? below_last : at_last);
+      chroma_step[k][0] = {1'b0, up};
+      chroma_step[k][1] = 2'(up) + 2'(!flat);
+    end
+  end
+
+  // ring rows and column words of the group, a stage ahead of the per-bank lists
   flags_t               q_flags;
   logic [11:0]          q_min;
   logic                 q_valid;
-  logic [3:0][1:0][11:0] q_row;
-  logic [3:0][1:0][4:0] q_slot;
-  logic [3:0][1:0][7:0] q_seq;
+  logic [1:0]           q_low_row;
+  logic [3:0][1:0][1:0] q_row_step;
+  logic [3:0][1:0][4:0] q_ring_slot;
+  logic [3:0][1:0][7:0] q_ring_seq;
   logic [3:0][1:0]      q_column_parity;
-  logic [3:0][1:0][3:0] q_word;
+  logic [1:0][3:0]      q_first_word;
+  logic [3:0][1:0]      q_word_odd;
   logic [3:0][1:0][1:0] q_offset;
   logic [1:0][4:0]      q_window;
   logic [3:0][15:0]     q_luma_fraction;
-  logic [1:0][1:0][10:0] q_crow;
-  logic [1:0][1:0][4:0] q_cslot;
-  logic [1:0][1:0][7:0] q_cseq;
+  logic [1:0]           q_low_chroma_row;
+  logic [1:0][1:0][1:0] q_chroma_step;
   logic [1:0][1:0]      q_pair_parity;
-  logic [1:0][1:0][3:0] q_cword;
+  logic [1:0][3:0]      q_first_cword;
+  logic [1:0][1:0]      q_cword_odd;
   logic [1:0][1:0]      q_coffset;
   logic [1:0][3:0]      q_cwindow;
   logic [1:0][1:0]      q_chroma_top;
@@ -542,22 +586,38 @@ module fba_warp_plan
   always_ff @(posedge gclk) begin
     q_flags <= p1_flags;
     q_min <= p1_min;
+    q_low_row <= low_row[1:0];
+    q_row_step <= row_step;
+    q_low_chroma_row <= low_chroma_row[1:0];
+    q_chroma_step <= chroma_step;
+
+    // Row slots of the first two rows of every ring at or above R (ring units k and
+    // k + 1 past the ring's base). A row more than the last slot past the base is taken
+    // from the last slot, and one below it from the base.
+    for (int r = 0; r < 4; r++) begin
+      logic [12:0]        first;
+      logic signed [12:0] distance;
+      logic [4:0]         last;
+      logic [4:0]         offset;
+      logic               step;
+      logic [5:0]         slot;
+      logic [4:0]         next_slot;
+      first = r < 2 ? {1'b0, low_row} + 13'(low_row[0] ^ r[0]) : {2'b0, low_chroma_row} + 13'(low_chroma_row[0] ^ r[0]);
+      distance = $signed({1'b0, first[12:1]}) - $signed({2'b0, use_row[r][11:1]});
+      last = r < 2 ? 5'(LUMA_SLOTS - 1) : 5'(CHROMA_SLOTS - 1);
+      offset = distance < 0 ? 5'd0 : distance > $signed({8'b0, last}) ? last : distance[4:0];
+      step = distance >= 0 && distance < $signed({8'b0, last});
+      slot = 6'(use_slot[r]) + 6'(offset);
+      if (slot >= 6'(r < 2 ? LUMA_SLOTS : CHROMA_SLOTS))
+        slot = slot - 6'(r < 2 ? LUMA_SLOTS : CHROMA_SLOTS);
+      next_slot = slot[4:0] == last ? 5'd0 : slot[4:0] + 5'd1;
+      q_ring_slot[r][0] <= slot[4:0];
+      q_ring_slot[r][1] <= step ? next_slot : slot[4:0];
+      q_ring_seq[r][0] <= use_seq[r] + {3'b0, offset};
+      q_ring_seq[r][1] <= use_seq[r] + {3'b0, offset} + 8'(step);
+    end
+
     for (int i = 0; i < 4; i++) begin
-      for (int t = 0; t < 2; t++) begin
-        logic [11:0] row;
-        logic signed [12:0] distance;
-        logic [4:0]  offset;
-        logic [5:0]  slot;
-        row = p1_row0[i] + 12'(t == 1 && !p1_row_edge[i]);
-        distance = $signed({1'b0, row}) - $signed({1'b0, use_row[row[0]]});
-        offset = distance < 0 ? 5'd0 : distance > 13'sd35 ? 5'd17 : 5'(distance >>> 1);
-        slot = 6'(use_slot[row[0]]) + 6'(offset);
-        if (slot >= 6'(LUMA_SLOTS))
-          slot = slot - 6'(LUMA_SLOTS);
-        q_row[i][t] <= row;
-        q_slot[i][t] <= slot[4:0];
-        q_seq[i][t] <= use_seq[row[0]] + {3'b0, offset};
-      end
       q_column_parity[i] <= {p1_col0[i][0] ^ !p1_edge[i], p1_col0[i][0]};
       q_luma_fraction[i] <= {p1_fx[i], p1_fy[i]};
     end
@@ -581,6 +641,7 @@ module fba_warp_plan
       triplet = 6'(first / 7'd3);
       phase = 2'(first % 7'd3);
       q_window[q] <= {triplet[2:0], phase};
+      q_first_word[q] <= triplet[5:2];
       for (int i = 0; i < 4; i++) begin
         logic [6:0]        column;
         logic signed [7:0] distance;
@@ -591,25 +652,10 @@ module fba_warp_plan
         offset = distance < 0 ? 2'd0 : distance > 8'sd2 ? 2'd2 : distance[1:0];
         reach = triplet + 6'({2'b0, phase} + {2'b0, offset} >= 4'd3);
         q_offset[i][q] <= offset;
-        q_word[i][q] <= reach[5:2];
+        q_word_odd[i][q] <= reach[2];
       end
     end
     for (int k = 0; k < 2; k++) begin
-      for (int t = 0; t < 2; t++) begin
-        logic [10:0] row;
-        logic signed [12:0] distance;
-        logic [4:0]  offset;
-        logic [5:0]  slot;
-        row = p1_crow0[k] + 11'(t == 1 && !p1_crow_edge[k]);
-        distance = $signed({2'b0, row}) - $signed({1'b0, use_row[2 + row[0]]});
-        offset = distance < 0 ? 5'd0 : distance > 13'sd19 ? 5'd9 : 5'(distance >>> 1);
-        slot = 6'(use_slot[2 + row[0]]) + 6'(offset);
-        if (slot >= 6'(CHROMA_SLOTS))
-          slot = slot - 6'(CHROMA_SLOTS);
-        q_crow[k][t] <= row;
-        q_cslot[k][t] <= slot[4:0];
-        q_cseq[k][t] <= use_seq[2 + row[0]] + {3'b0, offset};
-      end
       q_pair_parity[k] <= {p1_ccol0[k][0] ^ !p1_pair_edge[k], p1_ccol0[k][0]};
       q_chroma_top[k] <= p1_chroma_top[k];
     end
@@ -626,6 +672,7 @@ module fba_warp_plan
       triplet = 5'(first / 6'd3);
       phase = 2'(first % 6'd3);
       q_cwindow[q] <= {triplet[1:0], phase};
+      q_first_cword[q] <= 4'(triplet[4:1]);
       for (int k = 0; k < 2; k++) begin
         logic [5:0]        column;
         logic signed [6:0] distance;
@@ -636,17 +683,39 @@ module fba_warp_plan
         offset = distance > 7'sd0;
         reach = triplet + 5'({2'b0, phase} + {2'b0, offset} >= 3'd3);
         q_coffset[k][q] <= offset;
-        q_cword[k][q] <= 4'(reach[4:1]);
+        q_cword_odd[k][q] <= reach[1];
       end
     end
+  end
+
+  // rows and rings of every tap
+  // Bank (p, q) takes for every tap the row of parity p and the column of parity q. Its
+  // rows of parity p are the first two of ring p at or above R, which differ in row bit 1,
+  // and its words are the window's first word and the next, which differ in bit 0. So
+  // entry (row bit 1, word bit 0) names one row slot and one word.
+  logic [3:0][1:0][1:0] q_row;
+  logic [1:0][1:0][1:0] q_crow;
+  logic [3:0][1:0]      q_used;
+
+  always_comb begin
+    q_used = '0;
+    for (int i = 0; i < 4; i++)
+      for (int t = 0; t < 2; t++) begin
+        q_row[i][t] = q_low_row + q_row_step[i][t];
+        q_used[q_row[i][t][0]][q_row_step[i][t][1]] = 1'b1;
+      end
+    for (int k = 0; k < 2; k++)
+      for (int t = 0; t < 2; t++) begin
+        q_crow[k][t] = q_low_chroma_row + q_chroma_step[k][t];
+        q_used[2 + q_crow[k][t][0]][q_chroma_step[k][t][1]] = 1'b1;
+      end
   end
 
   need_t [3:0][1:0][3:0] need_next;
   logic [3:0][1:0]      luma_row;
   logic [1:0][1:0]      chroma_row;
 
-  // Bank (p, q) takes for every tap the row of parity p and the column of parity q. The
-  // resampler gets for each pixel and chroma position the row bit 1 of both row parities.
+  // The resampler gets for each pixel and chroma position the row bit 1 of both row parities.
   always_comb begin
     for (int i = 0; i < 4; i++)
       for (int p = 0; p < 2; p++) begin
@@ -665,30 +734,33 @@ module fba_warp_plan
   always_comb begin
     need_next = '0;
     for (int b = 0; b < 4; b++) begin
-      for (int i = 3; i >= 0; i--) begin
-        logic       r;
-        logic [1:0] entry;
-        logic       wanted;
-        wanted = (q_row[i][0][0] == b[1] || q_row[i][1][0] == b[1])
-                 && (q_column_parity[i][0] == b[0] || q_column_parity[i][1] == b[0]);
-        r = q_row[i][0][0] != b[1];
-        entry = {q_row[i][r][1], q_word[i][b[0]][0]};
-        if (wanted) begin
-          need_next[b][0][entry].need = 1'b1;
-          need_next[b][0][entry].addr = 8'(q_slot[i][r] * WORDS) + {4'b0, q_word[i][b[0]]};
+      for (int e = 0; e < 4; e++) begin
+        logic [1:0] first_row;
+        logic [1:0] first_chroma_row;
+        logic [3:0] word;
+        logic [3:0] chroma_word;
+        first_row = q_low_row + 2'(q_low_row[0] != b[1]);
+        word = q_first_word[b[0]] + 4'(q_first_word[b[0]][0] != e[0]);
+        need_next[b][0][e].addr = 8'(q_ring_slot[b[1]][first_row[1] != e[1]] * WORDS) + {4'b0, word};
+        first_chroma_row = q_low_chroma_row + 2'(q_low_chroma_row[0] != b[1]);
+        chroma_word = q_first_cword[b[0]] + 4'(q_first_cword[b[0]][0] != e[0]);
+        need_next[b][1][e].addr = 8'(CHROMA_BASE) + 8'(q_ring_slot[2 + b[1]][first_chroma_row[1] != e[1]] * WORDS)
+                                  + {4'b0, chroma_word};
+      end
+      for (int i = 0; i < 4; i++) begin
+        logic r;
+        if ((q_row[i][0][0] == b[1] || q_row[i][1][0] == b[1])
+            && (q_column_parity[i][0] == b[0] || q_column_parity[i][1] == b[0])) begin
+          r = q_row[i][0][0] != b[1];
+          need_next[b][0][{q_row[i][r][1], q_word_odd[i][b[0]]}].need = 1'b1;
         end
       end
-      for (int k = 1; k >= 0; k--) begin
-        logic       r;
-        logic [1:0] entry;
-        logic       wanted;
-        wanted = q_flags.even_row && (q_crow[k][0][0] == b[1] || q_crow[k][1][0] == b[1])
-                 && (q_pair_parity[k][0] == b[0] || q_pair_parity[k][1] == b[0]);
-        r = q_crow[k][0][0] != b[1];
-        entry = {q_crow[k][r][1], q_cword[k][b[0]][0]};
-        if (wanted) begin
-          need_next[b][1][entry].need = 1'b1;
-          need_next[b][1][entry].addr = 8'(CHROMA_BASE) + 8'(q_cslot[k][r] * WORDS) + {4'b0, q_cword[k][b[0]]};
+      for (int k = 0; k < 2; k++) begin
+        logic r;
+        if (q_flags.even_row && (q_crow[k][0][0] == b[1] || q_crow[k][1][0] == b[1])
+            && (q_pair_parity[k][0] == b[0] || q_pair_parity[k][1] == b[0])) begin
+          r = q_crow[k][0][0] != b[1];
+          need_next[b][1][{q_crow[k][r][1], q_cword_odd[k][b[0]]}].need = 1'b1;
         end
       end
     end
@@ -848,52 +920,33 @@ module fba_warp_plan
   // Presence of the rows is registered a cycle ahead, for the group that will be here
   // next cycle. Rows only arrive, so a group found present stays present. A bank is
   // ready when every tap row of its row parity is written, chroma on even rows only.
-  // The tap rings of the group in this stage are the row bits of its parities.
-  logic [3:0][1:0][7:0] p2_seq;
-  logic [3:0][1:0]      p2_ring;
-  logic [1:0][1:0][7:0] p2_cseq;
-  logic [1:0][1:0]      p2_cring;
+  // Each ring is asked for the rows that the group's taps use of its first two at or
+  // above R.
+  logic [3:0][1:0][7:0] p2_ring_seq;
+  logic [3:0][1:0]      p2_used;
 
   always_ff @(posedge gclk) begin
-    p2_seq <= q_seq;
-    p2_cseq <= q_cseq;
+    p2_ring_seq <= q_ring_seq;
+    p2_used <= q_used;
   end
 
-  always_comb begin
-    for (int i = 0; i < 4; i++)
-      p2_ring[i] = {p2_luma_parity[i][2], p2_luma_parity[i][3]};
-    for (int k = 0; k < 2; k++)
-      p2_cring[k] = {p2_chroma_parity[k][2], p2_chroma_parity[k][3]};
-  end
-
-  function automatic logic [3:0] rows_present(input logic [3:0][1:0][7:0] seq, input logic [3:0][1:0] ring,
-                                              input logic [1:0][1:0][7:0] cseq, input logic [1:0][1:0] cring,
+  function automatic logic [3:0] rows_present(input logic [3:0][1:0][7:0] seq, input logic [3:0][1:0] used,
                                               input logic even_row, input logic [3:0][7:0] written);
     logic [3:0] ready;
     ready = '1;
-    for (int i = 0; i < 4; i++)
-      for (int t = 0; t < 2; t++) begin
+    for (int r = 0; r < 4; r++)
+      for (int n = 0; n < 2; n++) begin
         logic [7:0] ahead;
-        ahead = written[ring[i][t]] - seq[i][t];
-        if (ahead == 8'd0 || ahead[7])
-          ready[ring[i][t]] = 1'b0;
-      end
-    for (int k = 0; k < 2; k++)
-      for (int t = 0; t < 2; t++) begin
-        logic [7:0] ahead;
-        ahead = written[2 + cring[k][t]] - cseq[k][t];
-        if (even_row && (ahead == 8'd0 || ahead[7]))
-          ready[2 + cring[k][t]] = 1'b0;
+        ahead = written[r] - seq[r][n];
+        if (used[r][n] && (r < 2 || even_row) && (ahead == 8'd0 || ahead[7]))
+          ready[r] = 1'b0;
       end
     return {ready[1] && ready[3], ready[1] && ready[3], ready[0] && ready[2], ready[0] && ready[2]};
   endfunction
 
   always_ff @(posedge clk) begin
-    bank_present <= advance ? rows_present(q_seq, {q_row[3][1][0], q_row[3][0][0], q_row[2][1][0], q_row[2][0][0],
-                                                   q_row[1][1][0], q_row[1][0][0], q_row[0][1][0], q_row[0][0][0]},
-                                           q_cseq, {q_crow[1][1][0], q_crow[1][0][0], q_crow[0][1][0], q_crow[0][0][0]},
-                                           q_flags.even_row, done_seq)
-                            : rows_present(p2_seq, p2_ring, p2_cseq, p2_cring, p2_flags.even_row, done_seq);
+    bank_present <= advance ? rows_present(q_ring_seq, q_used, q_flags.even_row, done_seq)
+                            : rows_present(p2_ring_seq, p2_used, p2_flags.even_row, done_seq);
   end
 
   logic started;
