@@ -560,7 +560,8 @@ module fba_warp_plan
   logic [1:0]           q_low_row;
   logic [3:0][1:0][1:0] q_row_step;
   logic [3:0][1:0][4:0] q_ring_slot;
-  logic [3:0][1:0][7:0] q_ring_seq;
+  logic [3:0][7:0]      q_ring_seq;
+  logic [3:0]           q_ring_step;
   logic [3:0][1:0]      q_column_parity;
   logic [1:0][3:0]      q_first_word;
   logic [3:0][1:0]      q_word_odd;
@@ -613,8 +614,8 @@ module fba_warp_plan
       next_slot = slot[4:0] == last ? 5'd0 : slot[4:0] + 5'd1;
       q_ring_slot[r][0] <= slot[4:0];
       q_ring_slot[r][1] <= step ? next_slot : slot[4:0];
-      q_ring_seq[r][0] <= use_seq[r] + {3'b0, offset};
-      q_ring_seq[r][1] <= use_seq[r] + {3'b0, offset} + 8'(step);
+      q_ring_seq[r] <= use_seq[r] + {3'b0, offset};
+      q_ring_step[r] <= step;
     end
 
     for (int i = 0; i < 4; i++) begin
@@ -921,32 +922,37 @@ module fba_warp_plan
   // next cycle. Rows only arrive, so a group found present stays present. A bank is
   // ready when every tap row of its row parity is written, chroma on even rows only.
   // Each ring is asked for the rows that the group's taps use of its first two at or
-  // above R.
-  logic [3:0][1:0][7:0] p2_ring_seq;
-  logic [3:0][1:0]      p2_used;
+  // above R. The second lies one sequence number past the first where the ring steps, so
+  // it is present when the first is 2 to 128 rows behind the written count.
+  logic [3:0][7:0] p2_ring_seq;
+  logic [3:0]      p2_ring_step;
+  logic [3:0][1:0] p2_used;
 
   always_ff @(posedge gclk) begin
     p2_ring_seq <= q_ring_seq;
+    p2_ring_step <= q_ring_step;
     p2_used <= q_used;
   end
 
-  function automatic logic [3:0] rows_present(input logic [3:0][1:0][7:0] seq, input logic [3:0][1:0] used,
-                                              input logic even_row, input logic [3:0][7:0] written);
+  function automatic logic [3:0] rows_present(input logic [3:0][7:0] seq, input logic [3:0] step,
+                                              input logic [3:0][1:0] used, input logic even_row,
+                                              input logic [3:0][7:0] written);
     logic [3:0] ready;
-    ready = '1;
-    for (int r = 0; r < 4; r++)
-      for (int n = 0; n < 2; n++) begin
-        logic [7:0] ahead;
-        ahead = written[r] - seq[r][n];
-        if (used[r][n] && (r < 2 || even_row) && (ahead == 8'd0 || ahead[7]))
-          ready[r] = 1'b0;
-      end
+    for (int r = 0; r < 4; r++) begin
+      logic [7:0] ahead;
+      logic       first;
+      logic       second;
+      ahead = written[r] - seq[r];
+      first = ahead != 8'd0 && !ahead[7];
+      second = step[r] ? ahead == 8'd128 || (!ahead[7] && ahead > 8'd1) : first;
+      ready[r] = !(r < 2 || even_row) || ((first || !used[r][0]) && (second || !used[r][1]));
+    end
     return {ready[1] && ready[3], ready[1] && ready[3], ready[0] && ready[2], ready[0] && ready[2]};
   endfunction
 
   always_ff @(posedge clk) begin
-    bank_present <= advance ? rows_present(q_ring_seq, q_used, q_flags.even_row, done_seq)
-                            : rows_present(p2_ring_seq, p2_used, p2_flags.even_row, done_seq);
+    bank_present <= advance ? rows_present(q_ring_seq, q_ring_step, q_used, q_flags.even_row, done_seq)
+                            : rows_present(p2_ring_seq, p2_ring_step, p2_used, p2_flags.even_row, done_seq);
   end
 
   logic started;
