@@ -423,6 +423,28 @@ module fba_warp_plan
   logic [3:0][7:0]  base_seq;
   logic [3:0][4:0]  base_slot;
 
+  // Rows of pixels 0 and 3
+  // For a supported model ys moves by less than a row across the group and is monotone,
+  // so pixels 1 and 2 lie in the row of pixel 0 or of pixel 3, and pixel 2 in the chroma
+  // row of one of them, told apart by bit 0 of the row. Only those two pixels are clamped.
+  // For other register contents each pixel still gets one of two clamped rows with its
+  // edge flag. Of the ys of pixels 1 and 2 only the fraction and the row bits are read.
+  logic [1:0][11:0] end_row;
+  logic [1:0]       end_row_edge;
+  logic [1:0][10:0] end_chroma_row;
+  logic [1:0]       end_chroma_edge;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      end_row[e] = clamp(17'($signed(p0_ys[3*e]) >>> 8), row_first, row_last);
+      end_row_edge[e] = $signed(p0_ys[3*e]) < $signed({4'b0, row_first, 8'b0})
+                        || $signed(p0_ys[3*e]) >= $signed({4'b0, row_last, 8'b0});
+      end_chroma_row[e] = 11'(clamp(17'($signed(p0_ys[3*e]) >>> 9), {1'b0, chroma_first}, {1'b0, chroma_last}));
+      end_chroma_edge[e] = $signed(p0_ys[3*e]) < $signed({4'b0, chroma_first, 9'b0})
+                           || $signed(p0_ys[3*e]) >= $signed({4'b0, chroma_last, 9'b0});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || start)
       p1_valid <= 1'b0;
@@ -446,9 +468,10 @@ module fba_warp_plan
       base_slot[r] <= p0_info[5*r +: 5];
     end
     for (int i = 0; i < 4; i++) begin
-      p1_row0[i] <= clamp(17'($signed(p0_ys[i]) >>> 8), row_first, row_last);
-      p1_row_edge[i] <= $signed(p0_ys[i]) < $signed({4'b0, row_first, 8'b0})
-                        || $signed(p0_ys[i]) >= $signed({4'b0, row_last, 8'b0});
+      logic far;
+      far = i == 3 || (i != 0 && p0_ys[i][8] != p0_ys[0][8]);
+      p1_row0[i] <= end_row[far];
+      p1_row_edge[i] <= end_row_edge[far];
       p1_col0[i] <= 8'(clamp(17'($signed(p0_xs[i]) >>> 8), band_column, band_last) - band_column);
       p1_edge[i] <= $signed(p0_xs[i]) < $signed({4'b0, band_column, 8'b0})
                     || $signed(p0_xs[i]) >= $signed({4'b0, band_last, 8'b0});
@@ -456,9 +479,10 @@ module fba_warp_plan
       p1_fy[i] <= p0_ys[i][7:0];
     end
     for (int k = 0; k < 2; k++) begin
-      p1_crow0[k] <= 11'(clamp(17'($signed(p0_ys[2*k]) >>> 9), {1'b0, chroma_first}, {1'b0, chroma_last}));
-      p1_crow_edge[k] <= $signed(p0_ys[2*k]) < $signed({4'b0, chroma_first, 9'b0})
-                         || $signed(p0_ys[2*k]) >= $signed({4'b0, chroma_last, 9'b0});
+      logic far;
+      far = k == 1 && p0_ys[2][9] != p0_ys[0][9];
+      p1_crow0[k] <= end_chroma_row[far];
+      p1_crow_edge[k] <= end_chroma_edge[far];
       p1_ccol0[k] <= 7'(clamp(17'($signed(p0_xs[2*k]) >>> 9), {1'b0, pair_first}, {1'b0, pair_last}) - {1'b0, pair_first});
       p1_pair_edge[k] <= $signed(p0_xs[2*k]) < $signed({4'b0, pair_first, 9'b0})
                          || $signed(p0_xs[2*k]) >= $signed({4'b0, pair_last, 9'b0});
