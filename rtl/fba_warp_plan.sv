@@ -319,7 +319,29 @@ module fba_warp_plan
   logic [11:0]        p0_min;
   logic signed [3:0][23:0] p0_xs;
   logic signed [3:0][23:0] p0_ys;
+  logic [7:0]         p0_band_span;
+  logic               p0_band_wrap;
+  logic [6:0]         p0_pair_span;
+  logic               p0_pair_wrap;
 
+  // Band width of the group's strip, from its start to min(W - 1, start + 215), and the
+  // same for pairs. Note that start + 215 is taken modulo 4096 (pairs modulo 2048).
+  logic [105:0]       group_info;
+  logic [11:0]        group_band_start;
+  logic [11:0]        group_band_last;
+  logic [10:0]        group_pair_start;
+  logic [10:0]        group_pair_last;
+  logic signed [12:0] group_band_span;
+  logic signed [11:0] group_pair_span;
+
+  assign group_info = strip_info[group_strip[0]];
+  assign group_band_start = {group_info[105:98], 4'b0};
+  assign group_band_last = group_band_start + 12'd215 > 12'(width - 13'd1) ? 12'(width - 13'd1) : group_band_start + 12'd215;
+  assign group_pair_start = {group_info[105:98], 3'b0};
+  assign group_pair_last = group_pair_start + 11'd107 > 11'(width[12:1] - 12'd1) ? 11'(width[12:1] - 12'd1)
+                                                                                    : group_pair_start + 11'd107;
+  assign group_band_span = $signed({1'b0, group_band_last}) - $signed({1'b0, group_band_start});
+  assign group_pair_span = $signed({1'b0, group_pair_last}) - $signed({1'b0, group_pair_start});
 
   logic gclk;
   fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(advance), .test_en(scan_en), .gclk(gclk));
@@ -351,6 +373,10 @@ module fba_warp_plan
                   last_strip: group_strip == strips - 6'd1, even_row: !group_row[0],
                   index: group_index};
     p0_min <= row_of(previous_min);
+    p0_band_span <= group_band_span[7:0];
+    p0_band_wrap <= group_band_span < 0;
+    p0_pair_span <= group_pair_span[6:0];
+    p0_pair_wrap <= group_pair_span < 0;
     for (int i = 0; i < 4; i++) begin
       logic signed [27:0] near_xs;
       logic signed [27:0] near_ys;
@@ -372,13 +398,11 @@ module fba_warp_plan
   // taps clamped to the strip's rows and band
   logic [105:0] p0_info;
   logic [11:0]  band_column;
-  logic [11:0]  band_last;
   logic [11:0]  row_first;
   logic [11:0]  row_last;
   logic [10:0]  chroma_first;
   logic [10:0]  chroma_last;
   logic [10:0]  pair_first;
-  logic [10:0]  pair_last;
 
   assign p0_info = strip_info[p0_flags.strip_bit];
   assign band_column = {p0_info[105:98], 4'b0};
@@ -386,9 +410,7 @@ module fba_warp_plan
   assign row_last = p0_info[85:74];
   assign chroma_first = p0_info[73:63];
   assign chroma_last = p0_info[62:52];
-  assign band_last = band_column + 12'd215 > 12'(width - 13'd1) ? 12'(width - 13'd1) : band_column + 12'd215;
   assign pair_first = {p0_info[105:98], 3'b0};
-  assign pair_last = pair_first + 11'd107 > 11'(width[12:1] - 12'd1) ? 11'(width[12:1] - 12'd1) : pair_first + 11'd107;
 
   function automatic logic [11:0] clamp(input logic signed [16:0] value, input logic [11:0] low, input logic [11:0] high);
     if (value < $signed({5'b0, low}))
@@ -429,6 +451,51 @@ module fba_warp_plan
   // row of one of them, told apart by bit 0 of the row. Only those two pixels are clamped.
   // For other register contents each pixel still gets one of two clamped rows with its
   // edge flag. Of the ys of pixels 1 and 2 only the fraction and the row bits are read.
+  // Columns of pixels 0 to 3
+  // For a supported model xs rises by at most 3.75 columns across the group, so the
+  // column of pixel i is that of pixel 0 plus the difference d (0 to 4) of their low three
+  // column bits, and the pair of pixel 2 that of pixel 0 plus 0 to 2. Only pixel 0 is
+  // compared with the band start, as its distance from it (held to -8 to 255), and each
+  // pixel adds its d and compares the sum with the band width. For other register
+  // contents d is taken modulo 8 (pairs modulo 4) and the column still lies in the band.
+  // Of the xs of pixels 1 to 3 only the low 11 bits are read.
+  logic signed [16:0] band_distance;
+  logic signed [9:0]  start_column;
+  logic signed [9:0]  span_column;
+  logic signed [16:0] pair_distance;
+  logic signed [8:0]  start_pair;
+  logic signed [8:0]  span_pair;
+  logic [3:0][7:0]    column;
+  logic [3:0]         column_edge;
+  logic [1:0][6:0]    pair;
+  logic [1:0]         pair_edge;
+
+  assign band_distance = $signed(17'($signed(p0_xs[0]) >>> 8)) - $signed({5'b0, band_column});
+  assign start_column = band_distance < -17'sd8 ? -10'sd8 : band_distance > 17'sd255 ? 10'sd255 : band_distance[9:0];
+  assign span_column = p0_band_wrap ? -10'sd1 : $signed({2'b0, p0_band_span});
+  assign pair_distance = $signed(17'($signed(p0_xs[0]) >>> 9)) - $signed({6'b0, pair_first});
+  assign start_pair = pair_distance < -17'sd4 ? -9'sd4 : pair_distance > 17'sd127 ? 9'sd127 : pair_distance[8:0];
+  assign span_pair = p0_pair_wrap ? -9'sd1 : $signed({2'b0, p0_pair_span});
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [2:0]        step;
+      logic signed [9:0] place;
+      step = p0_xs[i][10:8] - p0_xs[0][10:8];
+      place = start_column + $signed({7'b0, step});
+      column[i] = place < 0 ? 8'd0 : place > span_column ? p0_band_span : place[7:0];
+      column_edge[i] = place < 0 || place >= span_column;
+    end
+    for (int k = 0; k < 2; k++) begin
+      logic [1:0]        step;
+      logic signed [8:0] place;
+      step = k == 0 ? 2'd0 : p0_xs[2][10:9] - p0_xs[0][10:9];
+      place = start_pair + $signed({7'b0, step});
+      pair[k] = place < 0 ? 7'd0 : place > span_pair ? p0_pair_span : place[6:0];
+      pair_edge[k] = place < 0 || place >= span_pair;
+    end
+  end
+
   logic [1:0][11:0] end_row;
   logic [1:0]       end_row_edge;
   logic [1:0][10:0] end_chroma_row;
@@ -472,9 +539,8 @@ module fba_warp_plan
       far = i == 3 || (i != 0 && p0_ys[i][8] != p0_ys[0][8]);
       p1_row0[i] <= end_row[far];
       p1_row_edge[i] <= end_row_edge[far];
-      p1_col0[i] <= 8'(clamp(17'($signed(p0_xs[i]) >>> 8), band_column, band_last) - band_column);
-      p1_edge[i] <= $signed(p0_xs[i]) < $signed({4'b0, band_column, 8'b0})
-                    || $signed(p0_xs[i]) >= $signed({4'b0, band_last, 8'b0});
+      p1_col0[i] <= column[i];
+      p1_edge[i] <= column_edge[i];
       p1_fx[i] <= p0_xs[i][7:0];
       p1_fy[i] <= p0_ys[i][7:0];
     end
@@ -483,9 +549,8 @@ module fba_warp_plan
       far = k == 1 && p0_ys[2][9] != p0_ys[0][9];
       p1_crow0[k] <= end_chroma_row[far];
       p1_crow_edge[k] <= end_chroma_edge[far];
-      p1_ccol0[k] <= 7'(clamp(17'($signed(p0_xs[2*k]) >>> 9), {1'b0, pair_first}, {1'b0, pair_last}) - {1'b0, pair_first});
-      p1_pair_edge[k] <= $signed(p0_xs[2*k]) < $signed({4'b0, pair_first, 9'b0})
-                         || $signed(p0_xs[2*k]) >= $signed({4'b0, pair_last, 9'b0});
+      p1_ccol0[k] <= pair[k];
+      p1_pair_edge[k] <= pair_edge[k];
       p1_chroma_top[k] <= {p0_xs[2*k][8], p0_ys[2*k][8]};
     end
   end
