@@ -167,7 +167,9 @@ The planner clamps every tap to the strip's first and last rows and to the band
 limits lie outside every tap that the frame clamp leaves, so they change no output. The
 second tap row or column is the first plus one, except where the first lies below the
 lower limit or on or above the upper one (then both are the limit), so the planner keeps
-only the first and an edge flag.
+only the first and an edge flag. Only pixel 0 is compared with the band start, and only
+pixels 0 and 3 with the strip's rows (see access pattern and sizing for why the other
+pixels follow from them).
 
 Refill
 ~~~~~~
@@ -199,8 +201,8 @@ and two words of a group never share an entry. The separate luma sets let the fi
 group of a row read its words while the last groups of the row before still use theirs.
 
 The planner runs in four stages. The first interpolates, the second clamps the taps, the
-third finds the row slot of every tap row and the column window of every bank (see tap
-select below), and the fourth holds for every bank the entries that the group needs,
+third finds the row slots of the group's rows and the column window of every bank (see
+tap select below), and the fourth holds for every bank the entries that the group needs,
 with their tile addresses, and commits. Every bank has a calendar of its next four read
 slots, the cycles c + 1 to c + 4 after the commit cycle c. A word is reused when its entry
 holds the same address and its read lies at c - 1 or later. Every other word (a miss) is booked into
@@ -442,6 +444,27 @@ Rows. ys changes by at most 3/16 of a row across a group, so r0 changes at most 
 the taps lie in three consecutive rows, at most two of each parity. Chroma rows move at
 half that rate.
 
+The planner works from these bounds. Pixels 1 and 2 lie in the row of pixel 0 or of
+pixel 3, whichever has the same row bit 0, and pixel 2 in the chroma row of one of them,
+so only pixels 0 and 3 are clamped to the strip's rows. Every pixel's column is that of
+pixel 0 plus the difference d (0 to 4) of their low three column bits, so only pixel 0
+is compared with the band start, and each pixel compares its distance from the band start
+(held to -8 to 255) plus d with the band width. The third stage takes the lower of the
+first tap rows of pixels 0 and 3 as the group's row R, keeps each tap row as a step of
+0 to 2 from R, and finds the row slot and sequence number once per ring for the ring's
+first row at or above R and the row after it. The ring of parity p holds R and R + 2 (or
+only R + 1), which differ in row bit 1, and the taps of column parity q lie in the
+window's first word or the next, which differ in word bit 0. So each of a bank's entries
+names one row slot and one word, and its address is formed once per entry, not per
+tap. The presence check asks each ring for the rows of those two that the taps use.
+
+For other register contents the bounds need not hold, and the planner keeps its rules
+instead of its output. A pixel's column difference is taken modulo 8 (pairs modulo 4)
+and stays in the band, a pixel's first tap row is moved to R or R + 1 by its row
+parity, and its second tap row onto the first where it would pass the strip's last row.
+So every tap row is one that the refill fetches, and every word a pixel selects is one
+that the group books.
+
 Words per bank. Bank (p, q) gives every pixel its tap of row parity p and column parity q.
 Taken in pixel order, that tap's row changes at most once and its word at most once, both
 in one direction, so the taps of one bank visit at most three (row, word) pairs: a group
@@ -581,10 +604,11 @@ a luma burst, and the second job must write the whole frame bit-exact.
 The unit was synthesized alone at the slow corner (LVT and RVT cells, 909 ps clock,
 inputs 150 ps and outputs 300 ps after the clock, each submodule kept apart) with
 ``make unit-size``, which gives the figures below. The estimate meets the clock with
-25 ps to spare, on the horizontal interpolation of the resampler. The refill's sequence
-counters and the planner's position interpolation come next.
-Synthesized alone, the resampler meets the clock with 7 ps to spare and the planner with
-9 ps. The SRAM figures rest on the macro's typical model.
+2 ps to spare, on the refill's ring counters, whose margin moves by about 20 ps from
+one synthesis of the unit to the next although the refill is unchanged. Synthesized
+alone, the resampler meets the clock with 7 ps to spare and the planner with 21 ps, on
+the path from the misses through the commit to the presence flags. The SRAM figures
+rest on the macro's typical model.
 
 .. list-table:: synthesis estimate (909 ps, ``make unit-size``)
    :header-rows: 1
@@ -593,22 +617,22 @@ Synthesized alone, the resampler meets the clock with 7 ps to spare and the plan
      - cells
      - registers
    * - ``fba_warp`` (whole unit)
-     - 75,588
-     - 17,822
+     - 73,082
+     - 17,601
    * - ``fba_warp_plan``
-     - 20,199
-     - 3,505
+     - 17,526
+     - 3,284
    * - ``fba_warp_resample``
-     - 24,991
+     - 24,874
      - 7,456
    * - ``fba_warp_fetch``
-     - 14,197
+     - 14,584
      - 3,279
    * - ``fba_warp_pack`` (two)
-     - 4,929 and 4,945
+     - 4,962 and 4,870
      - 1,332 each
    * - ``fba_coord``
-     - 5,923
+     - 5,859
      - 895
 
 In the resampler the 48 held words take 5,760 flops behind their own clock gates.
@@ -647,10 +671,22 @@ the same output and cycle count in every case of the unit testbench.
    * - window start held inside the band
      - 20,199 / 3,505
      - 24,991 / 7,456
+   * - row slots once per ring for rows R to R + 2, addresses by entry
+     - 18,117 / 3,391
+     - 24,904 / 7,456
+   * - one sequence number and a step flag per ring
+     - 17,841 / 3,335
+     - 24,704 / 7,456
+   * - rows clamped for pixels 0 and 3 only
+     - 17,844 / 3,306
+     - 25,013 / 7,456
+   * - columns from pixel 0 and the band width
+     - 17,526 / 3,284
+     - 24,874 / 7,456
 
 Each step's synthesis also moves modules that did not change by up to about 1.5%, as
 the resampler's figures in the fifth row show. The whole unit went from 85,064 cells
-(18,328 registers, 2 ps to spare) to 75,588 (17,822, 25 ps to spare).
+(18,328 registers, 2 ps to spare) to 73,082 (17,601, 2 ps to spare).
 
 Placed timing
 ~~~~~~~~~~~~~
