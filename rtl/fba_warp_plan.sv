@@ -211,21 +211,33 @@ module fba_warp_plan
   logic signed [23:0] left_ys;
   logic signed [23:0] right_xs;
   logic signed [23:0] right_ys;
-  logic signed [23:0] row_min;
-  logic signed [23:0] previous_min;
+  logic [11:0] row_min;
+  logic [11:0] previous_min;
   logic [5:0]  row_groups;
   logic        emit;
   logic        last_group;
   logic signed [23:0] head0_ys;
   logic signed [23:0] head1_ys;
-  logic signed [23:0] pair_min;
+  logic [11:0] head0_row;
+  logic [11:0] head1_row;
+  logic [11:0] pair_min;
+
+  // Of the smallest ys of a row only its row, clamped to 0 to 4095, is carried to the
+  // commit, and the clamp is monotone, so the rows of the evaluations are compared.
+  function automatic logic [11:0] row_of(input logic signed [23:0] ys);
+    logic signed [15:0] row;
+    row = 16'(ys >>> 8);
+    return row < 16'sd0 ? 12'd0 : row > 16'sd4095 ? 12'd4095 : row[11:0];
+  endfunction
 
   assign row_groups = group_count(group_strip, width);
   assign last_group = {1'b0, group_index} == row_groups - 6'd1;
   assign emit = advance && pair_ready && !groups_done && strip_known[group_strip[0]];
   assign head0_ys = head0[23:0];
   assign head1_ys = head1[23:0];
-  assign pair_min = head0_ys < head1_ys ? head0_ys : head1_ys;
+  assign head0_row = row_of(head0_ys);
+  assign head1_row = row_of(head1_ys);
+  assign pair_min = head0_row < head1_row ? head0_row : head1_row;
 
   always_comb begin
     pops = 2'd0;
@@ -295,7 +307,7 @@ module fba_warp_plan
       left_ys <= right_ys;
       right_xs <= head0[47:24];
       right_ys <= head0_ys;
-      row_min <= head0_ys < row_min ? head0_ys : row_min;
+      row_min <= head0_row < row_min ? head0_row : row_min;
     end
     if (emit && last_group)
       previous_min <= row_min;
@@ -357,13 +369,7 @@ module fba_warp_plan
   // ((8 - n) left + n right) / 8 so that no difference waits for the pop. The group
   // parity g is a register, so it only chooses the multiples of left and right that go
   // into the one sum. The stage loads whenever the front advances, and p0_valid marks a
-  // real group. Of the previous row's smallest ys only its row, clamped to 0 to 4095, is
-  // carried to the commit.
-  function automatic logic [11:0] row_of(input logic signed [23:0] ys);
-    logic signed [15:0] row;
-    row = 16'(ys >>> 8);
-    return row < 16'sd0 ? 12'd0 : row > 16'sd4095 ? 12'd4095 : row[11:0];
-  endfunction
+  // real group.
 
   always_ff @(posedge gclk) begin
     p0_flags <= '{strip_bit: group_strip[0], first_strip: group_strip == 6'd0,
@@ -372,7 +378,7 @@ module fba_warp_plan
                   last_pair_row: group_row == 12'(height - 13'd2),
                   last_strip: group_strip == strips - 6'd1, even_row: !group_row[0],
                   index: group_index};
-    p0_min <= row_of(previous_min);
+    p0_min <= previous_min;
     p0_band_span <= group_band_span[7:0];
     p0_band_wrap <= group_band_span < 0;
     p0_pair_span <= group_pair_span[6:0];
