@@ -604,10 +604,10 @@ a luma burst, and the second job must write the whole frame bit-exact.
 The unit was synthesized alone at the slow corner (LVT and RVT cells, 909 ps clock,
 inputs 150 ps and outputs 300 ps after the clock, each submodule kept apart) with
 ``make unit-size``, which gives the figures below. The estimate meets the clock with
-2 ps to spare, on the refill's ring counters, whose margin moves by about 20 ps from
+10 ps to spare, on the refill's ring counters, whose margin moves by about 20 ps from
 one synthesis of the unit to the next although the refill is unchanged. Synthesized
-alone, the resampler meets the clock with 7 ps to spare and the planner with 21 ps, on
-the path from the misses through the commit to the presence flags. The SRAM figures
+alone, the resampler meets the clock with 7 ps to spare and the planner with 29 ps, on
+the path from the misses through the commit to the calendar. The SRAM figures
 rest on the macro's typical model.
 
 .. list-table:: synthesis estimate (909 ps, ``make unit-size``)
@@ -617,22 +617,22 @@ rest on the macro's typical model.
      - cells
      - registers
    * - ``fba_warp`` (whole unit)
-     - 73,082
-     - 17,601
+     - 72,954
+     - 17,585
    * - ``fba_warp_plan``
-     - 17,526
-     - 3,284
+     - 17,363
+     - 3,268
    * - ``fba_warp_resample``
-     - 24,874
+     - 24,900
      - 7,456
    * - ``fba_warp_fetch``
-     - 14,584
+     - 14,566
      - 3,279
    * - ``fba_warp_pack`` (two)
-     - 4,962 and 4,870
+     - 4,969 and 4,852
      - 1,332 each
    * - ``fba_coord``
-     - 5,859
+     - 5,900
      - 895
 
 In the resampler the 48 held words take 5,760 flops behind their own clock gates.
@@ -683,10 +683,13 @@ the same output and cycle count in every case of the unit testbench.
    * - columns from pixel 0 and the band width
      - 17,526 / 3,284
      - 24,874 / 7,456
+   * - smallest ys of a row kept as its row
+     - 17,363 / 3,268
+     - 24,900 / 7,456
 
 Each step's synthesis also moves modules that did not change by up to about 1.5%, as
 the resampler's figures in the fifth row show. The whole unit went from 85,064 cells
-(18,328 registers, 2 ps to spare) to 73,082 (17,601, 2 ps to spare).
+(18,328 registers, 2 ps to spare) to 72,954 (17,585, 10 ps to spare).
 
 Placed timing
 ~~~~~~~~~~~~~
