@@ -211,21 +211,33 @@ module fba_warp_plan
   logic signed [23:0] left_ys;
   logic signed [23:0] right_xs;
   logic signed [23:0] right_ys;
-  logic signed [23:0] row_min;
-  logic signed [23:0] previous_min;
+  logic [11:0] row_min;
+  logic [11:0] previous_min;
   logic [5:0]  row_groups;
   logic        emit;
   logic        last_group;
   logic signed [23:0] head0_ys;
   logic signed [23:0] head1_ys;
-  logic signed [23:0] pair_min;
+  logic [11:0] head0_row;
+  logic [11:0] head1_row;
+  logic [11:0] pair_min;
+
+  // Of the smallest ys of a row only its row, clamped to 0 to 4095, is carried to the
+  // commit, and the clamp is monotone, so the rows of the evaluations are compared.
+  function automatic logic [11:0] row_of(input logic signed [23:0] ys);
+    logic signed [15:0] row;
+    row = 16'(ys >>> 8);
+    return row < 16'sd0 ? 12'd0 : row > 16'sd4095 ? 12'd4095 : row[11:0];
+  endfunction
 
   assign row_groups = group_count(group_strip, width);
   assign last_group = {1'b0, group_index} == row_groups - 6'd1;
   assign emit = advance && pair_ready && !groups_done && strip_known[group_strip[0]];
   assign head0_ys = head0[23:0];
   assign head1_ys = head1[23:0];
-  assign pair_min = head0_ys < head1_ys ? head0_ys : head1_ys;
+  assign head0_row = row_of(head0_ys);
+  assign head1_row = row_of(head1_ys);
+  assign pair_min = head0_row < head1_row ? head0_row : head1_row;
 
   always_comb begin
     pops = 2'd0;
@@ -295,7 +307,7 @@ module fba_warp_plan
       left_ys <= right_ys;
       right_xs <= head0[47:24];
       right_ys <= head0_ys;
-      row_min <= head0_ys < row_min ? head0_ys : row_min;
+      row_min <= head0_row < row_min ? head0_row : row_min;
     end
     if (emit && last_group)
       previous_min <= row_min;
@@ -319,7 +331,29 @@ module fba_warp_plan
   logic [11:0]        p0_min;
   logic signed [3:0][23:0] p0_xs;
   logic signed [3:0][23:0] p0_ys;
+  logic [7:0]         p0_band_span;
+  logic               p0_band_wrap;
+  logic [6:0]         p0_pair_span;
+  logic               p0_pair_wrap;
 
+  // Band width of the group's strip, from its start to min(W - 1, start + 215), and the
+  // same for pairs. Note that start + 215 is taken modulo 4096 (pairs modulo 2048).
+  logic [105:0]       group_info;
+  logic [11:0]        group_band_start;
+  logic [11:0]        group_band_last;
+  logic [10:0]        group_pair_start;
+  logic [10:0]        group_pair_last;
+  logic signed [12:0] group_band_span;
+  logic signed [11:0] group_pair_span;
+
+  assign group_info = strip_info[group_strip[0]];
+  assign group_band_start = {group_info[105:98], 4'b0};
+  assign group_band_last = group_band_start + 12'd215 > 12'(width - 13'd1) ? 12'(width - 13'd1) : group_band_start + 12'd215;
+  assign group_pair_start = {group_info[105:98], 3'b0};
+  assign group_pair_last = group_pair_start + 11'd107 > 11'(width[12:1] - 12'd1) ? 11'(width[12:1] - 12'd1)
+                                                                                    : group_pair_start + 11'd107;
+  assign group_band_span = $signed({1'b0, group_band_last}) - $signed({1'b0, group_band_start});
+  assign group_pair_span = $signed({1'b0, group_pair_last}) - $signed({1'b0, group_pair_start});
 
   logic gclk;
   fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(advance), .test_en(scan_en), .gclk(gclk));
@@ -335,13 +369,7 @@ module fba_warp_plan
   // ((8 - n) left + n right) / 8 so that no difference waits for the pop. The group
   // parity g is a register, so it only chooses the multiples of left and right that go
   // into the one sum. The stage loads whenever the front advances, and p0_valid marks a
-  // real group. Of the previous row's smallest ys only its row, clamped to 0 to 4095, is
-  // carried to the commit.
-  function automatic logic [11:0] row_of(input logic signed [23:0] ys);
-    logic signed [15:0] row;
-    row = 16'(ys >>> 8);
-    return row < 16'sd0 ? 12'd0 : row > 16'sd4095 ? 12'd4095 : row[11:0];
-  endfunction
+  // real group.
 
   always_ff @(posedge gclk) begin
     p0_flags <= '{strip_bit: group_strip[0], first_strip: group_strip == 6'd0,
@@ -350,7 +378,11 @@ module fba_warp_plan
                   last_pair_row: group_row == 12'(height - 13'd2),
                   last_strip: group_strip == strips - 6'd1, even_row: !group_row[0],
                   index: group_index};
-    p0_min <= row_of(previous_min);
+    p0_min <= previous_min;
+    p0_band_span <= group_band_span[7:0];
+    p0_band_wrap <= group_band_span < 0;
+    p0_pair_span <= group_pair_span[6:0];
+    p0_pair_wrap <= group_pair_span < 0;
     for (int i = 0; i < 4; i++) begin
       logic signed [27:0] near_xs;
       logic signed [27:0] near_ys;
@@ -372,13 +404,11 @@ module fba_warp_plan
   // taps clamped to the strip's rows and band
   logic [105:0] p0_info;
   logic [11:0]  band_column;
-  logic [11:0]  band_last;
   logic [11:0]  row_first;
   logic [11:0]  row_last;
   logic [10:0]  chroma_first;
   logic [10:0]  chroma_last;
   logic [10:0]  pair_first;
-  logic [10:0]  pair_last;
 
   assign p0_info = strip_info[p0_flags.strip_bit];
   assign band_column = {p0_info[105:98], 4'b0};
@@ -386,9 +416,7 @@ module fba_warp_plan
   assign row_last = p0_info[85:74];
   assign chroma_first = p0_info[73:63];
   assign chroma_last = p0_info[62:52];
-  assign band_last = band_column + 12'd215 > 12'(width - 13'd1) ? 12'(width - 13'd1) : band_column + 12'd215;
   assign pair_first = {p0_info[105:98], 3'b0};
-  assign pair_last = pair_first + 11'd107 > 11'(width[12:1] - 12'd1) ? 11'(width[12:1] - 12'd1) : pair_first + 11'd107;
 
   function automatic logic [11:0] clamp(input logic signed [16:0] value, input logic [11:0] low, input logic [11:0] high);
     if (value < $signed({5'b0, low}))
@@ -423,6 +451,73 @@ module fba_warp_plan
   logic [3:0][7:0]  base_seq;
   logic [3:0][4:0]  base_slot;
 
+  // Rows of pixels 0 and 3
+  // For a supported model ys moves by less than a row across the group and is monotone,
+  // so pixels 1 and 2 lie in the row of pixel 0 or of pixel 3, and pixel 2 in the chroma
+  // row of one of them, told apart by bit 0 of the row. Only those two pixels are clamped.
+  // For other register contents each pixel still gets one of two clamped rows with its
+  // edge flag. Of the ys of pixels 1 and 2 only the fraction and the row bits are read.
+  // Columns of pixels 0 to 3
+  // For a supported model xs rises by at most 3.75 columns across the group, so the
+  // column of pixel i is that of pixel 0 plus the difference d (0 to 4) of their low three
+  // column bits, and the pair of pixel 2 that of pixel 0 plus 0 to 2. Only pixel 0 is
+  // compared with the band start, as its distance from it (held to -8 to 255), and each
+  // pixel adds its d and compares the sum with the band width. For other register
+  // contents d is taken modulo 8 (pairs modulo 4) and the column still lies in the band.
+  // Of the xs of pixels 1 to 3 only the low 11 bits are read.
+  logic signed [16:0] band_distance;
+  logic signed [9:0]  start_column;
+  logic signed [9:0]  span_column;
+  logic signed [16:0] pair_distance;
+  logic signed [8:0]  start_pair;
+  logic signed [8:0]  span_pair;
+  logic [3:0][7:0]    column;
+  logic [3:0]         column_edge;
+  logic [1:0][6:0]    pair;
+  logic [1:0]         pair_edge;
+
+  assign band_distance = $signed(17'($signed(p0_xs[0]) >>> 8)) - $signed({5'b0, band_column});
+  assign start_column = band_distance < -17'sd8 ? -10'sd8 : band_distance > 17'sd255 ? 10'sd255 : band_distance[9:0];
+  assign span_column = p0_band_wrap ? -10'sd1 : $signed({2'b0, p0_band_span});
+  assign pair_distance = $signed(17'($signed(p0_xs[0]) >>> 9)) - $signed({6'b0, pair_first});
+  assign start_pair = pair_distance < -17'sd4 ? -9'sd4 : pair_distance > 17'sd127 ? 9'sd127 : pair_distance[8:0];
+  assign span_pair = p0_pair_wrap ? -9'sd1 : $signed({2'b0, p0_pair_span});
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [2:0]        step;
+      logic signed [9:0] place;
+      step = p0_xs[i][10:8] - p0_xs[0][10:8];
+      place = start_column + $signed({7'b0, step});
+      column[i] = place < 0 ? 8'd0 : place > span_column ? p0_band_span : place[7:0];
+      column_edge[i] = place < 0 || place >= span_column;
+    end
+    for (int k = 0; k < 2; k++) begin
+      logic [1:0]        step;
+      logic signed [8:0] place;
+      step = k == 0 ? 2'd0 : p0_xs[2][10:9] - p0_xs[0][10:9];
+      place = start_pair + $signed({7'b0, step});
+      pair[k] = place < 0 ? 7'd0 : place > span_pair ? p0_pair_span : place[6:0];
+      pair_edge[k] = place < 0 || place >= span_pair;
+    end
+  end
+
+  logic [1:0][11:0] end_row;
+  logic [1:0]       end_row_edge;
+  logic [1:0][10:0] end_chroma_row;
+  logic [1:0]       end_chroma_edge;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      end_row[e] = clamp(17'($signed(p0_ys[3*e]) >>> 8), row_first, row_last);
+      end_row_edge[e] = $signed(p0_ys[3*e]) < $signed({4'b0, row_first, 8'b0})
+                        || $signed(p0_ys[3*e]) >= $signed({4'b0, row_last, 8'b0});
+      end_chroma_row[e] = 11'(clamp(17'($signed(p0_ys[3*e]) >>> 9), {1'b0, chroma_first}, {1'b0, chroma_last}));
+      end_chroma_edge[e] = $signed(p0_ys[3*e]) < $signed({4'b0, chroma_first, 9'b0})
+                           || $signed(p0_ys[3*e]) >= $signed({4'b0, chroma_last, 9'b0});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || start)
       p1_valid <= 1'b0;
@@ -446,22 +541,22 @@ module fba_warp_plan
       base_slot[r] <= p0_info[5*r +: 5];
     end
     for (int i = 0; i < 4; i++) begin
-      p1_row0[i] <= clamp(17'($signed(p0_ys[i]) >>> 8), row_first, row_last);
-      p1_row_edge[i] <= $signed(p0_ys[i]) < $signed({4'b0, row_first, 8'b0})
-                        || $signed(p0_ys[i]) >= $signed({4'b0, row_last, 8'b0});
-      p1_col0[i] <= 8'(clamp(17'($signed(p0_xs[i]) >>> 8), band_column, band_last) - band_column);
-      p1_edge[i] <= $signed(p0_xs[i]) < $signed({4'b0, band_column, 8'b0})
-                    || $signed(p0_xs[i]) >= $signed({4'b0, band_last, 8'b0});
+      logic far;
+      far = i == 3 || (i != 0 && p0_ys[i][8] != p0_ys[0][8]);
+      p1_row0[i] <= end_row[far];
+      p1_row_edge[i] <= end_row_edge[far];
+      p1_col0[i] <= column[i];
+      p1_edge[i] <= column_edge[i];
       p1_fx[i] <= p0_xs[i][7:0];
       p1_fy[i] <= p0_ys[i][7:0];
     end
     for (int k = 0; k < 2; k++) begin
-      p1_crow0[k] <= 11'(clamp(17'($signed(p0_ys[2*k]) >>> 9), {1'b0, chroma_first}, {1'b0, chroma_last}));
-      p1_crow_edge[k] <= $signed(p0_ys[2*k]) < $signed({4'b0, chroma_first, 9'b0})
-                         || $signed(p0_ys[2*k]) >= $signed({4'b0, chroma_last, 9'b0});
-      p1_ccol0[k] <= 7'(clamp(17'($signed(p0_xs[2*k]) >>> 9), {1'b0, pair_first}, {1'b0, pair_last}) - {1'b0, pair_first});
-      p1_pair_edge[k] <= $signed(p0_xs[2*k]) < $signed({4'b0, pair_first, 9'b0})
-                         || $signed(p0_xs[2*k]) >= $signed({4'b0, pair_last, 9'b0});
+      logic far;
+      far = k == 1 && p0_ys[2][9] != p0_ys[0][9];
+      p1_crow0[k] <= end_chroma_row[far];
+      p1_crow_edge[k] <= end_chroma_edge[far];
+      p1_ccol0[k] <= pair[k];
+      p1_pair_edge[k] <= pair_edge[k];
       p1_chroma_top[k] <= {p0_xs[2*k][8], p0_ys[2*k][8]};
     end
   end
@@ -511,23 +606,68 @@ module fba_warp_plan
   logic [1:0][3:0]      p2_chroma_parity;
   logic [1:0][1:0]      p2_chroma_top;
 
-  // row slots and column words of every tap, a stage ahead of the per-bank lists
+  // Lowest tap row of the group
+  // For a supported model ys is monotone across the group and its first tap row changes
+  // at most once, so the lowest first tap row R is that of pixel 0 or pixel 3, and every
+  // tap row is R, R + 1 or R + 2. Each pixel keeps only its step from R. For other
+  // register contents a pixel is moved to R or R + 1 by its row parity, and its second
+  // tap onto its first where that would pass the strip's last row, so every tap row
+  // stays inside the strip and every word it selects is one the group books.
+  logic [105:0]         p1_info;
+  logic [11:0]          low_row;
+  logic [10:0]          low_chroma_row;
+  logic [3:0][1:0][1:0] row_step;
+  logic [1:0][1:0][1:0] chroma_step;
+
+  assign p1_info = strip_info[p1_flags.strip_bit];
+  assign low_row = p1_row0[0][1:0] - p1_row0[3][1:0] == 2'd1 ? p1_row0[3] : p1_row0[0];
+  assign low_chroma_row = p1_crow0[0][1:0] - p1_crow0[1][1:0] == 2'd1 ? p1_crow0[1] : p1_crow0[0];
+
+  always_comb begin
+    logic at_last;
+    logic below_last;
+    at_last = low_row == p1_info[85:74];
+    below_last = low_row + 12'd1 == p1_info[85:74];
+    for (int i = 0; i < 4; i++) begin
+      logic up;
+      logic flat;
+      up = (p1_row0[i][0] ^ low_row[0]) && !at_last;
+      flat = p1_row_edge[i] || (up ? below_last : at_last);
+      row_step[i][0] = {1'b0, up};
+      row_step[i][1] = 2'(up) + 2'(!flat);
+    end
+    at_last = low_chroma_row == p1_info[62:52];
+    below_last = low_chroma_row + 11'd1 == p1_info[62:52];
+    for (int k = 0; k < 2; k++) begin
+      logic up;
+      logic flat;
+      up = (p1_crow0[k][0] ^ low_chroma_row[0]) && !at_last;
+      flat = p1_crow_edge[k] || (up ? below_last : at_last);
+      chroma_step[k][0] = {1'b0, up};
+      chroma_step[k][1] = 2'(up) + 2'(!flat);
+    end
+  end
+
+  // ring rows and column words of the group, a stage ahead of the per-bank lists
   flags_t               q_flags;
   logic [11:0]          q_min;
   logic                 q_valid;
-  logic [3:0][1:0][11:0] q_row;
-  logic [3:0][1:0][4:0] q_slot;
-  logic [3:0][1:0][7:0] q_seq;
+  logic [1:0]           q_low_row;
+  logic [3:0][1:0][1:0] q_row_step;
+  logic [3:0][1:0][4:0] q_ring_slot;
+  logic [3:0][7:0]      q_ring_seq;
+  logic [3:0]           q_ring_step;
   logic [3:0][1:0]      q_column_parity;
-  logic [3:0][1:0][3:0] q_word;
+  logic [1:0][3:0]      q_first_word;
+  logic [3:0][1:0]      q_word_odd;
   logic [3:0][1:0][1:0] q_offset;
   logic [1:0][4:0]      q_window;
   logic [3:0][15:0]     q_luma_fraction;
-  logic [1:0][1:0][10:0] q_crow;
-  logic [1:0][1:0][4:0] q_cslot;
-  logic [1:0][1:0][7:0] q_cseq;
+  logic [1:0]           q_low_chroma_row;
+  logic [1:0][1:0][1:0] q_chroma_step;
   logic [1:0][1:0]      q_pair_parity;
-  logic [1:0][1:0][3:0] q_cword;
+  logic [1:0][3:0]      q_first_cword;
+  logic [1:0][1:0]      q_cword_odd;
   logic [1:0][1:0]      q_coffset;
   logic [1:0][3:0]      q_cwindow;
   logic [1:0][1:0]      q_chroma_top;
@@ -542,22 +682,38 @@ module fba_warp_plan
   always_ff @(posedge gclk) begin
     q_flags <= p1_flags;
     q_min <= p1_min;
+    q_low_row <= low_row[1:0];
+    q_row_step <= row_step;
+    q_low_chroma_row <= low_chroma_row[1:0];
+    q_chroma_step <= chroma_step;
+
+    // Row slots of the first two rows of every ring at or above R (ring units k and
+    // k + 1 past the ring's base). A row more than the last slot past the base is taken
+    // from the last slot, and one below it from the base.
+    for (int r = 0; r < 4; r++) begin
+      logic [12:0]        first;
+      logic signed [12:0] distance;
+      logic [4:0]         last;
+      logic [4:0]         offset;
+      logic               step;
+      logic [5:0]         slot;
+      logic [4:0]         next_slot;
+      first = r < 2 ? {1'b0, low_row} + 13'(low_row[0] ^ r[0]) : {2'b0, low_chroma_row} + 13'(low_chroma_row[0] ^ r[0]);
+      distance = $signed({1'b0, first[12:1]}) - $signed({2'b0, use_row[r][11:1]});
+      last = r < 2 ? 5'(LUMA_SLOTS - 1) : 5'(CHROMA_SLOTS - 1);
+      offset = distance < 0 ? 5'd0 : distance > $signed({8'b0, last}) ? last : distance[4:0];
+      step = distance >= 0 && distance < $signed({8'b0, last});
+      slot = 6'(use_slot[r]) + 6'(offset);
+      if (slot >= 6'(r < 2 ? LUMA_SLOTS : CHROMA_SLOTS))
+        slot = slot - 6'(r < 2 ? LUMA_SLOTS : CHROMA_SLOTS);
+      next_slot = slot[4:0] == last ? 5'd0 : slot[4:0] + 5'd1;
+      q_ring_slot[r][0] <= slot[4:0];
+      q_ring_slot[r][1] <= step ? next_slot : slot[4:0];
+      q_ring_seq[r] <= use_seq[r] + {3'b0, offset};
+      q_ring_step[r] <= step;
+    end
+
     for (int i = 0; i < 4; i++) begin
-      for (int t = 0; t < 2; t++) begin
-        logic [11:0] row;
-        logic signed [12:0] distance;
-        logic [4:0]  offset;
-        logic [5:0]  slot;
-        row = p1_row0[i] + 12'(t == 1 && !p1_row_edge[i]);
-        distance = $signed({1'b0, row}) - $signed({1'b0, use_row[row[0]]});
-        offset = distance < 0 ? 5'd0 : distance > 13'sd35 ? 5'd17 : 5'(distance >>> 1);
-        slot = 6'(use_slot[row[0]]) + 6'(offset);
-        if (slot >= 6'(LUMA_SLOTS))
-          slot = slot - 6'(LUMA_SLOTS);
-        q_row[i][t] <= row;
-        q_slot[i][t] <= slot[4:0];
-        q_seq[i][t] <= use_seq[row[0]] + {3'b0, offset};
-      end
       q_column_parity[i] <= {p1_col0[i][0] ^ !p1_edge[i], p1_col0[i][0]};
       q_luma_fraction[i] <= {p1_fx[i], p1_fy[i]};
     end
@@ -581,6 +737,7 @@ module fba_warp_plan
       triplet = 6'(first / 7'd3);
       phase = 2'(first % 7'd3);
       q_window[q] <= {triplet[2:0], phase};
+      q_first_word[q] <= triplet[5:2];
       for (int i = 0; i < 4; i++) begin
         logic [6:0]        column;
         logic signed [7:0] distance;
@@ -591,25 +748,10 @@ module fba_warp_plan
         offset = distance < 0 ? 2'd0 : distance > 8'sd2 ? 2'd2 : distance[1:0];
         reach = triplet + 6'({2'b0, phase} + {2'b0, offset} >= 4'd3);
         q_offset[i][q] <= offset;
-        q_word[i][q] <= reach[5:2];
+        q_word_odd[i][q] <= reach[2];
       end
     end
     for (int k = 0; k < 2; k++) begin
-      for (int t = 0; t < 2; t++) begin
-        logic [10:0] row;
-        logic signed [12:0] distance;
-        logic [4:0]  offset;
-        logic [5:0]  slot;
-        row = p1_crow0[k] + 11'(t == 1 && !p1_crow_edge[k]);
-        distance = $signed({2'b0, row}) - $signed({1'b0, use_row[2 + row[0]]});
-        offset = distance < 0 ? 5'd0 : distance > 13'sd19 ? 5'd9 : 5'(distance >>> 1);
-        slot = 6'(use_slot[2 + row[0]]) + 6'(offset);
-        if (slot >= 6'(CHROMA_SLOTS))
-          slot = slot - 6'(CHROMA_SLOTS);
-        q_crow[k][t] <= row;
-        q_cslot[k][t] <= slot[4:0];
-        q_cseq[k][t] <= use_seq[2 + row[0]] + {3'b0, offset};
-      end
       q_pair_parity[k] <= {p1_ccol0[k][0] ^ !p1_pair_edge[k], p1_ccol0[k][0]};
       q_chroma_top[k] <= p1_chroma_top[k];
     end
@@ -626,6 +768,7 @@ module fba_warp_plan
       triplet = 5'(first / 6'd3);
       phase = 2'(first % 6'd3);
       q_cwindow[q] <= {triplet[1:0], phase};
+      q_first_cword[q] <= 4'(triplet[4:1]);
       for (int k = 0; k < 2; k++) begin
         logic [5:0]        column;
         logic signed [6:0] distance;
@@ -636,17 +779,39 @@ module fba_warp_plan
         offset = distance > 7'sd0;
         reach = triplet + 5'({2'b0, phase} + {2'b0, offset} >= 3'd3);
         q_coffset[k][q] <= offset;
-        q_cword[k][q] <= 4'(reach[4:1]);
+        q_cword_odd[k][q] <= reach[1];
       end
     end
+  end
+
+  // rows and rings of every tap
+  // Bank (p, q) takes for every tap the row of parity p and the column of parity q. Its
+  // rows of parity p are the first two of ring p at or above R, which differ in row bit 1,
+  // and its words are the window's first word and the next, which differ in bit 0. So
+  // entry (row bit 1, word bit 0) names one row slot and one word.
+  logic [3:0][1:0][1:0] q_row;
+  logic [1:0][1:0][1:0] q_crow;
+  logic [3:0][1:0]      q_used;
+
+  always_comb begin
+    q_used = '0;
+    for (int i = 0; i < 4; i++)
+      for (int t = 0; t < 2; t++) begin
+        q_row[i][t] = q_low_row + q_row_step[i][t];
+        q_used[q_row[i][t][0]][q_row_step[i][t][1]] = 1'b1;
+      end
+    for (int k = 0; k < 2; k++)
+      for (int t = 0; t < 2; t++) begin
+        q_crow[k][t] = q_low_chroma_row + q_chroma_step[k][t];
+        q_used[2 + q_crow[k][t][0]][q_chroma_step[k][t][1]] = 1'b1;
+      end
   end
 
   need_t [3:0][1:0][3:0] need_next;
   logic [3:0][1:0]      luma_row;
   logic [1:0][1:0]      chroma_row;
 
-  // Bank (p, q) takes for every tap the row of parity p and the column of parity q. The
-  // resampler gets for each pixel and chroma position the row bit 1 of both row parities.
+  // The resampler gets for each pixel and chroma position the row bit 1 of both row parities.
   always_comb begin
     for (int i = 0; i < 4; i++)
       for (int p = 0; p < 2; p++) begin
@@ -665,30 +830,33 @@ module fba_warp_plan
   always_comb begin
     need_next = '0;
     for (int b = 0; b < 4; b++) begin
-      for (int i = 3; i >= 0; i--) begin
-        logic       r;
-        logic [1:0] entry;
-        logic       wanted;
-        wanted = (q_row[i][0][0] == b[1] || q_row[i][1][0] == b[1])
-                 && (q_column_parity[i][0] == b[0] || q_column_parity[i][1] == b[0]);
-        r = q_row[i][0][0] != b[1];
-        entry = {q_row[i][r][1], q_word[i][b[0]][0]};
-        if (wanted) begin
-          need_next[b][0][entry].need = 1'b1;
-          need_next[b][0][entry].addr = 8'(q_slot[i][r] * WORDS) + {4'b0, q_word[i][b[0]]};
+      for (int e = 0; e < 4; e++) begin
+        logic [1:0] first_row;
+        logic [1:0] first_chroma_row;
+        logic [3:0] word;
+        logic [3:0] chroma_word;
+        first_row = q_low_row + 2'(q_low_row[0] != b[1]);
+        word = q_first_word[b[0]] + 4'(q_first_word[b[0]][0] != e[0]);
+        need_next[b][0][e].addr = 8'(q_ring_slot[b[1]][first_row[1] != e[1]] * WORDS) + {4'b0, word};
+        first_chroma_row = q_low_chroma_row + 2'(q_low_chroma_row[0] != b[1]);
+        chroma_word = q_first_cword[b[0]] + 4'(q_first_cword[b[0]][0] != e[0]);
+        need_next[b][1][e].addr = 8'(CHROMA_BASE) + 8'(q_ring_slot[2 + b[1]][first_chroma_row[1] != e[1]] * WORDS)
+                                  + {4'b0, chroma_word};
+      end
+      for (int i = 0; i < 4; i++) begin
+        logic r;
+        if ((q_row[i][0][0] == b[1] || q_row[i][1][0] == b[1])
+            && (q_column_parity[i][0] == b[0] || q_column_parity[i][1] == b[0])) begin
+          r = q_row[i][0][0] != b[1];
+          need_next[b][0][{q_row[i][r][1], q_word_odd[i][b[0]]}].need = 1'b1;
         end
       end
-      for (int k = 1; k >= 0; k--) begin
-        logic       r;
-        logic [1:0] entry;
-        logic       wanted;
-        wanted = q_flags.even_row && (q_crow[k][0][0] == b[1] || q_crow[k][1][0] == b[1])
-                 && (q_pair_parity[k][0] == b[0] || q_pair_parity[k][1] == b[0]);
-        r = q_crow[k][0][0] != b[1];
-        entry = {q_crow[k][r][1], q_cword[k][b[0]][0]};
-        if (wanted) begin
-          need_next[b][1][entry].need = 1'b1;
-          need_next[b][1][entry].addr = 8'(CHROMA_BASE) + 8'(q_cslot[k][r] * WORDS) + {4'b0, q_cword[k][b[0]]};
+      for (int k = 0; k < 2; k++) begin
+        logic r;
+        if (q_flags.even_row && (q_crow[k][0][0] == b[1] || q_crow[k][1][0] == b[1])
+            && (q_pair_parity[k][0] == b[0] || q_pair_parity[k][1] == b[0])) begin
+          r = q_crow[k][0][0] != b[1];
+          need_next[b][1][{q_crow[k][r][1], q_cword_odd[k][b[0]]}].need = 1'b1;
         end
       end
     end
@@ -848,52 +1016,38 @@ module fba_warp_plan
   // Presence of the rows is registered a cycle ahead, for the group that will be here
   // next cycle. Rows only arrive, so a group found present stays present. A bank is
   // ready when every tap row of its row parity is written, chroma on even rows only.
-  // The tap rings of the group in this stage are the row bits of its parities.
-  logic [3:0][1:0][7:0] p2_seq;
-  logic [3:0][1:0]      p2_ring;
-  logic [1:0][1:0][7:0] p2_cseq;
-  logic [1:0][1:0]      p2_cring;
+  // Each ring is asked for the rows that the group's taps use of its first two at or
+  // above R. The second lies one sequence number past the first where the ring steps, so
+  // it is present when the first is 2 to 128 rows behind the written count.
+  logic [3:0][7:0] p2_ring_seq;
+  logic [3:0]      p2_ring_step;
+  logic [3:0][1:0] p2_used;
 
   always_ff @(posedge gclk) begin
-    p2_seq <= q_seq;
-    p2_cseq <= q_cseq;
+    p2_ring_seq <= q_ring_seq;
+    p2_ring_step <= q_ring_step;
+    p2_used <= q_used;
   end
 
-  always_comb begin
-    for (int i = 0; i < 4; i++)
-      p2_ring[i] = {p2_luma_parity[i][2], p2_luma_parity[i][3]};
-    for (int k = 0; k < 2; k++)
-      p2_cring[k] = {p2_chroma_parity[k][2], p2_chroma_parity[k][3]};
-  end
-
-  function automatic logic [3:0] rows_present(input logic [3:0][1:0][7:0] seq, input logic [3:0][1:0] ring,
-                                              input logic [1:0][1:0][7:0] cseq, input logic [1:0][1:0] cring,
-                                              input logic even_row, input logic [3:0][7:0] written);
+  function automatic logic [3:0] rows_present(input logic [3:0][7:0] seq, input logic [3:0] step,
+                                              input logic [3:0][1:0] used, input logic even_row,
+                                              input logic [3:0][7:0] written);
     logic [3:0] ready;
-    ready = '1;
-    for (int i = 0; i < 4; i++)
-      for (int t = 0; t < 2; t++) begin
-        logic [7:0] ahead;
-        ahead = written[ring[i][t]] - seq[i][t];
-        if (ahead == 8'd0 || ahead[7])
-          ready[ring[i][t]] = 1'b0;
-      end
-    for (int k = 0; k < 2; k++)
-      for (int t = 0; t < 2; t++) begin
-        logic [7:0] ahead;
-        ahead = written[2 + cring[k][t]] - cseq[k][t];
-        if (even_row && (ahead == 8'd0 || ahead[7]))
-          ready[2 + cring[k][t]] = 1'b0;
-      end
+    for (int r = 0; r < 4; r++) begin
+      logic [7:0] ahead;
+      logic       first;
+      logic       second;
+      ahead = written[r] - seq[r];
+      first = ahead != 8'd0 && !ahead[7];
+      second = step[r] ? ahead == 8'd128 || (!ahead[7] && ahead > 8'd1) : first;
+      ready[r] = !(r < 2 || even_row) || ((first || !used[r][0]) && (second || !used[r][1]));
+    end
     return {ready[1] && ready[3], ready[1] && ready[3], ready[0] && ready[2], ready[0] && ready[2]};
   endfunction
 
   always_ff @(posedge clk) begin
-    bank_present <= advance ? rows_present(q_seq, {q_row[3][1][0], q_row[3][0][0], q_row[2][1][0], q_row[2][0][0],
-                                                   q_row[1][1][0], q_row[1][0][0], q_row[0][1][0], q_row[0][0][0]},
-                                           q_cseq, {q_crow[1][1][0], q_crow[1][0][0], q_crow[0][1][0], q_crow[0][0][0]},
-                                           q_flags.even_row, done_seq)
-                            : rows_present(p2_seq, p2_ring, p2_cseq, p2_cring, p2_flags.even_row, done_seq);
+    bank_present <= advance ? rows_present(q_ring_seq, q_ring_step, q_used, q_flags.even_row, done_seq)
+                            : rows_present(p2_ring_seq, p2_ring_step, p2_used, p2_flags.even_row, done_seq);
   end
 
   logic started;
