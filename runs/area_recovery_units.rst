@@ -106,9 +106,9 @@ result bus was compared in full, so its pixel bits 1:0 were proved zero too.
 All four units (with a matcher fetcher) came out equivalent. The same job on
 a fitter fed odd vectors found no proof and named a differing register, and
 the job on the whole block gave no answer: its search for a relation between
-the registers stopped after 818 s, before any output was compared. That job
-took the registers without a reset as unknown, unlike the unit jobs, which let
-them take any value once the reset has been seen.
+the registers stopped after 818 s, before any output was compared. A second
+run, which like the unit jobs let registers without a reset take any value
+once the reset has been seen, stopped the same way after 991 s.
 
 Not checked here: the sign-off ``rtl`` check, which pairs registers by name,
 was not run on the new RTL, nor was the layout. The new registers with bit
