@@ -337,7 +337,7 @@ module fba_warp_plan
   logic               p0_pair_wrap;
 
   // Band width of the group's strip, from its start to min(W - 1, start + 215), and the
-  // same for pairs. Note that start + 215 is taken modulo 4096 (pairs modulo 2048).
+  // same for pairs. The sums take one bit more, since a band can start at column 4080.
   logic [105:0]       group_info;
   logic [11:0]        group_band_start;
   logic [11:0]        group_band_last;
@@ -348,10 +348,10 @@ module fba_warp_plan
 
   assign group_info = strip_info[group_strip[0]];
   assign group_band_start = {group_info[105:98], 4'b0};
-  assign group_band_last = group_band_start + 12'd215 > 12'(width - 13'd1) ? 12'(width - 13'd1) : group_band_start + 12'd215;
+  assign group_band_last = {1'b0, group_band_start} + 13'd215 > width - 13'd1 ? 12'(width - 13'd1) : group_band_start + 12'd215;
   assign group_pair_start = {group_info[105:98], 3'b0};
-  assign group_pair_last = group_pair_start + 11'd107 > 11'(width[12:1] - 12'd1) ? 11'(width[12:1] - 12'd1)
-                                                                                    : group_pair_start + 11'd107;
+  assign group_pair_last = {1'b0, group_pair_start} + 12'd107 > width[12:1] - 12'd1 ? 11'(width[12:1] - 12'd1)
+                                                                                       : group_pair_start + 11'd107;
   assign group_band_span = $signed({1'b0, group_band_last}) - $signed({1'b0, group_band_start});
   assign group_pair_span = $signed({1'b0, group_pair_last}) - $signed({1'b0, group_pair_start});
 

@@ -87,8 +87,8 @@ CASES = [
     ('restart_one', 128, 64, dict(s=ONE + ONE // 32, k=ONE // 20, tx=int(2.4 * 65536), ty=int(-1.3 * 65536)), None, 8,
      200, 10, 10, 'restart', ('=', 2048)),
 
-    # listed misses: frames of three and four strips with slope 1.246 and 0.754 at dx = 507 (N = 9),
-    # and a 4-pixel strip after two full ones
+    # frames of three and four strips with slope 1.246 and 0.754 at dx = 507 (N = 9), and a
+    # 4-pixel strip after two full ones
     ('slope_high_wide', 508, 64, dict(s=ONE + ONE // 16, k=ONE // 16, tx=128 << 16, ty=-(4 << 16)), (507, 0), 9, 600,
      10, 20, 'steep', None),
     ('slope_low_wide', 508, 64, dict(s=ONE - ONE // 16, k=-(ONE // 16), tx=32 << 16, ty=4 << 16), (0, 0), 9, 600, 10,
@@ -99,6 +99,11 @@ CASES = [
      20, 'shallow', None),
     # The 4-pixel strip waits for the refill, as narrow strips do (the specification, section
     # Special cases). Its band is held to the last 216 columns, so its rows are 14 beats long
+    # the widest frames: 32 strips, bands that start at column 3952 and 4080, so the band's
+    # last column start + 215 lies past 4095
+    ('wide_4000', 4000, 16, dict(s=ONE + ONE // 50, k=ONE // 40, tx=int(1.6 * 65536), ty=int(-0.9 * 65536)), None, 12,
+     200, 0, 0, 'luma3', ('<=', 16010)),
+    ('wide_4096', 4096, 16, dict(s=ONE, k=0, tx=0, ty=0), None, 12, 200, 0, 0, 'chroma_edge', ('=', 16384)),
     # the first group needs luma rows 10 to 12 and chroma rows 5 and 6 from one bank while it
     # waits for the rings to fill: it must not book reads before its rows are present
     ('rebook', 256, 256, dict(s=ONE, k=ONE // 16, tx=0, ty=int(14.95 * 65536)), (128, 128), 8, 600, 10, 20, 'luma3',
