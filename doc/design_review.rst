@@ -252,8 +252,12 @@ section's rules and worked the cases below.
        workload and at most 6 more cycles on the other cases in the cycle
        model, against the section's claim that twelve are needed
      - low
-     - PENDING
-     - PENDING
+     - Implemented and measured: with each miss booked into its earliest allowed
+       slot, one set keeps every unit bench cycle count within a few cycles
+       and saves about 4,000 cells, but its commit decision missed the clock
+       by 108.7 ps at the whole block's placement (939 endpoints behind the
+       commit). Not taken in this release; twelve entries stay
+     - ``runs/area_recovery.rst`` (placement of both variants)
    * - W9
      - The slot release delay is 13 to 16 cycles, not at least 16
      - low

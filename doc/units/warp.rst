@@ -268,12 +268,15 @@ Two rules keep the held words correct. A word read in slot t is captured at the 
 t + 1, and a group committed at c selects its taps at c + 6. So a new word may replace an
 entry only when t is at least five cycles after the last commit that used the entry's
 old word, because that user has then selected. A miss that breaks this rule, or finds no
-free slot, holds the group back. While a group waits, the misses that do fit are booked
-anyway, so a group with more misses than free slots still commits a few cycles later.
+free slot, holds the group back. A group books reads only in a cycle in which its rows
+are present, its output beat has room and the rings are primed. Once that holds, the
+misses that fit are booked even if others do not, so a group with more misses than free
+slots still commits a few cycles later; a group that waits for rows or output space
+books nothing.
 To keep the compares off the commit path, the misses of the group in the commit stage are
 found a cycle ahead, from the held addresses as that cycle's bookings leave them. The
-tile address alone tells a held word, because a row slot is refilled only twelve cycles
-after its last read (see the nine-cycle rule), long after a held word of it stops being
+tile address alone tells a held word, because a row slot is refilled only sixteen cycles
+or more after its last read (see the nine-cycle rule), long after a held word of it stops being
 reused.
 
 Only the six reads at c - 1 to c + 4 reach a group's select. Every pixel takes one tap
@@ -399,8 +402,9 @@ first group of a strip they move to the strip's first rows. No group committed a
 after that moment needs a row below the reference, and every earlier group has booked
 its reads, which take place at most four cycles after its commit. The refill may refill a
 slot only after its row has fallen below the reference, and sees the reference through
-a delay of at least 16 cycles (sampled every four cycles through four registers). So a
-slot is overwritten at least twelve cycles after the last address into it. The testbench
+a delay of 16 to 31 cycles (sampled every 16 cycles and taken as the ring's tail at the
+next sample). So a slot is overwritten at least twelve cycles after the last address
+into it. The testbench
 checks that every read hits a slot whose row is written and not released, and that
 every refill write comes at least nine cycles after the last read of its slot.
 
@@ -485,8 +489,11 @@ the supported range, taps are clamped to the strip's rows and band, and a tap ro
 than 17 slots past a ring's reference is taken from the last of those slots. A group
 therefore only ever waits for a row that the refill has been asked to fetch, and the
 refill only waits for slots that the planner will release. A group waits for read slots
-only until its reads are booked, which ends because no group needs more than six words
-from one bank. So every job finishes. For such a model (and for a norm that breaks the norm rule) the output is not specified.
+only until each of its misses has been booked once, which ends because no group needs
+more than six words from one bank (four luma and two chroma words, with one pixel's taps
+in each bank), and six fit the reads at c - 1 to c + 4. Two of its words may need one
+entry in a model that breaks the norm rule; the group then commits with the word booked
+last, and its taps read what the entry holds. So every job finishes. For such a model (and for a norm that breaks the norm rule) the output is not specified.
 
 In a strip narrower than about 32 pixels the rows pass faster than the refill can fetch
 them, and the warp slows down. A 4-pixel last strip (132-pixel frame) runs at about 3
@@ -612,7 +619,9 @@ workload cases of the testbench reach.
 Hold time. A word read in cycle t is captured at the end of t + 1. It may serve only
 groups committed up to c = t + 1, whose taps are selected at c + 6 <= t + 7 and whose
 pixels are loaded at c + 8 <= t + 9. So a held word is live for at most six cycles after
-its capture, and a stream that stays in one word is read again about every five groups.
+its capture. With an empty calendar a group books its miss into slot c + 1, and that read
+serves only the commits c to c + 2, so a stream that stays in one word is read again
+about every three groups, which fits the 0.56 to 0.61 reads a bank and cycle below.
 
 Entries. A group needs at most three luma words of one bank, whose rows differ by two
 and whose words differ by one. With the entry given by (row bit 1, word bit 0) the words
@@ -644,7 +653,10 @@ one cycle after it, so a stream that stays in one word is read again about every
 groups. A bank serves one luma stream (two in a three-row group) and, on even rows, one
 chroma stream, which gives about 0.4 reads a cycle, more at word and row crossings. The
 first group of a row books up to four words, behind which the next groups mostly reuse.
-The refill takes the remaining cycles. The figures below are averages over the frame,
+The refill takes the remaining cycles. Pixels a cycle are counted from the first to the last pixel written, as in the
+testbench's pass 2 figure; the start of a job, which waits for the rings to fill (about
+700 to 1,100 cycles on the workload), counts in the job's cycles and in the 12 MP
+projection, not in this figure. The figures below are averages over the frame,
 per bank and cycle, measured in the unit testbench (256 x 256, read latency up to 600
 cycles, 20% stalls on both write streams). For the steep model that is 36,700 reads and
 10,900 refill writes over the four banks in 16,385 cycles.
