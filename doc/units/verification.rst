@@ -215,7 +215,6 @@ fault    change                                      unit test                 o
          matcher forms its last row                  case ``two_rows``
 93       ``start`` no longer clears the luma         ``tests/unit/warp``,      fails
          packer's burst count                        case ``restart``
-106      planner's second-pass flag held at 1        ``tests/unit/warp``       passes (equivalent)
 108      first planner stage valid on every          ``tests/unit/warp``,      fails
          advance                                     case ``identity``
 =======  ==========================================  ========================  ==================
@@ -252,7 +251,7 @@ luma pixels. Fault 108 lets bogus groups into the planner while it waits for its
 first evaluations, and the identity case then writes 8,212 pixels and reads tile
 slots outside their live rows.
 
-Fault 106 is equivalent. A pixel takes exactly one tap from each bank, so a group
-needs at most four luma words and two chroma words (two chroma pixels) from one bank.
-The split into a luma and a chroma commit, which needs more than six, never runs, and
-the second-pass flag has no effect. Every warp case passes on it with the same output.
+Fault 106 showed that the warp planner's two-pass commit was dead logic: a group needs
+at most three luma words and two chroma words from one bank (the warp unit's section
+Access pattern and sizing), so the split into a luma and a chroma commit never ran.
+That logic is gone, and with it the fault.
