@@ -84,7 +84,7 @@ module fba_warp
   logic               primed;
   logic [3:0]         read_valid;
   logic [3:0][7:0]    read_addr;
-  logic [3:0][3:0]    read_slot;
+  logic [3:0][2:0]    read_slot;
   logic [3:0]         write_valid;
   logic [3:0][7:0]    write_addr;
   logic [3:0][127:0]  write_data;
@@ -159,7 +159,7 @@ module fba_warp
   // tile banks
   logic [3:0][127:0] bank_rdata;
   logic [3:0]        capture;
-  logic [3:0][3:0]   capture_slot;
+  logic [3:0][2:0]   capture_slot;
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n)

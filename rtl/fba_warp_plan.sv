@@ -3,9 +3,9 @@
 // interpolation between the evaluations at every eighth pixel, its taps clamped to the
 // strip's rows and band, the window of columns its taps lie in, and for each bank the
 // held words it needs. A word read at most one cycle before the commit is reused. Every
-// other word is booked into the bank's calendar of the next four read slots, behind the
-// reads already booked, and the group commits once all its words are booked, to be
-// selected exactly six cycles later.
+// other word is booked into the bank's calendar of the next four read slots, in a free
+// slot that lets the entry's last user select first, and the group commits once all
+// its words are booked, to be selected exactly six cycles later.
 module fba_warp_plan
   import fba_pkg::*;
 #(
@@ -37,7 +37,7 @@ module fba_warp_plan
   // bank reads, one cycle ahead of the macro
   output logic [3:0]          read_valid,
   output logic [3:0][7:0]     read_addr,
-  output logic [3:0][3:0]     read_slot,
+  output logic [3:0][2:0]     read_slot,
 
   // output space
   input  logic                luma_credit,
@@ -891,28 +891,22 @@ module fba_warp_plan
   end
 
   // held words and read calendar
-  // Held words 0-3 serve luma on even rows, 4-7 luma on odd rows and 8-11 chroma, so
-  // that the first group of a row never overwrites the words of the row before.
+  // Held words 0-3 serve luma and 4-7 chroma, so word n of a bank's list is entry n.
+  // The first group of a row often needs an entry that the last groups of the row before
+  // still use. Its read then goes into slot c + 4 at the earliest, or the group waits.
   localparam int SLOTS = 4;
 
   typedef struct packed {
     logic       valid;
     logic [7:0] addr;
-    logic [3:0] slot;
+    logic [2:0] slot;
   } read_t;
 
-  function automatic logic [3:0] held_slot(input int n, input logic even_row);
-    if (n >= 4)
-      return 4'(8 + n - 4);
-    else
-      return even_row ? 4'(n) : 4'(4 + n);
-  endfunction
-
-  logic  [3:0][11:0][7:0] held_addr;
-  logic  [3:0][11:0][2:0] held_fresh;
-  logic  [3:0][11:0][2:0] held_idle;
+  logic  [3:0][7:0][7:0]  held_addr;
+  logic  [3:0][7:0][2:0]  held_fresh;
+  logic  [3:0][7:0][2:0]  held_used;
   read_t [3:0][SLOTS-2:0] calendar;
-  logic  [3:0][2:0]       booked;
+  logic  [3:0][SLOTS-1:0] slot_free;
   logic  [3:0]            bank_ready;
   logic  [3:0]            bank_present;
   logic  [2:0]            luma_space;
@@ -925,51 +919,115 @@ module fba_warp_plan
   // only five cycles after that word's last commit, once its last user has selected.
   // The misses of the group in this stage are found a cycle ahead, from the held words
   // as that cycle's bookings leave them, to keep the compares off the commit path.
-  logic [3:0][7:0]       miss;
-  logic [3:0][7:0]       same;
-  logic [3:0][7:0]       book;
-  logic [3:0][7:0][3:0]  position;
-  logic [3:0][2:0]       reach;
+  logic [3:0][7:0]             miss;
+  logic [3:0][7:0]             same;
+  logic [3:0][7:0]             book;
+  logic [3:0][3:0][7:0]        late;
+  logic [3:0][SLOTS-1:0][7:0]  allowed;
+  logic [3:0][SLOTS-1:0][7:0]  placed;
+  logic [3:0][7:0][1:0]        position;
 
-  // Every miss takes the slot after the misses before it, so the positions are a
-  // prefix count. A miss that cannot be placed leaves its slot to the refill.
+  // Earliest slot of every miss
+  // An entry last used by a commit i cycles ago takes a new word no earlier than slot
+  // 4 - i, and a word that it already holds can be read again in any slot. Bit j of
+  // held_used is set while that commit lies at most j + 1 cycles back, so a miss may not
+  // go before slot k (k = 1 to 3) exactly when bit 3 - k is set.
+  always_comb begin
+    for (int b = 0; b < 4; b++)
+      for (int n = 0; n < 8; n++) begin
+        late[b][0][n] = miss[b][n];
+        for (int k = 1; k < 4; k++)
+          late[b][k][n] = miss[b][n] && !same[b][n] && held_used[b][n][3 - k];
+        for (int t = 0; t < SLOTS; t++)
+          allowed[b][t][n] = t == SLOTS - 1 || same[b][n] || !held_used[b][n][2 - t];
+      end
+  end
+
+  // Count of eight bits as a thermometer saturated at five (bit j: at least j + 1 set)
+  function automatic logic [4:0] at_least(input logic [7:0] bits);
+    logic [3:0][1:0] pair;
+    logic [1:0][3:0] quad;
+    logic [4:0]      count;
+    for (int p = 0; p < 4; p++)
+      pair[p] = {bits[2*p] & bits[2*p+1], bits[2*p] | bits[2*p+1]};
+    quad = '0;
+    for (int q = 0; q < 2; q++)
+      for (int j = 0; j < 4; j++) begin
+        if (j < 2)
+          quad[q][j] = pair[2*q][j] | pair[2*q+1][j];
+        for (int i = 0; i < j; i++)
+          if (i < 2 && j - 1 - i < 2)
+            quad[q][j] = quad[q][j] | (pair[2*q][i] & pair[2*q+1][j-1-i]);
+      end
+    count = '0;
+    for (int j = 0; j < 5; j++) begin
+      if (j < 4)
+        count[j] = quad[0][j] | quad[1][j];
+      for (int i = 0; i < j; i++)
+        if (i < 4 && j - 1 - i < 4)
+          count[j] = count[j] | (quad[0][i] & quad[1][j-1-i]);
+    end
+    return count;
+  endfunction
+
+  // All misses of a bank fit in the calendar when, for every k, those that may not go
+  // before slot k are no more than the free slots from k on. Slot 3 is always free.
+  // These thresholds alone decide the commit, so it waits for no adder and no placement.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
+      slot_free[b][SLOTS-1] = 1'b1;
+      for (int t = 0; t < SLOTS - 1; t++)
+        slot_free[b][t] = !calendar[b][t].valid;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [2:0] room;
       bank_ready[b] = 1'b1;
-      reach[b] = booked[b];
-      for (int n = 0; n < 8; n++) begin
-        logic [3:0] h;
-        logic [3:0] earlier;
-        h = held_slot(n, p2_flags.even_row);
-        earlier = '0;
-        for (int m = 0; m < n; m++)
-          earlier = earlier + 4'(miss[b][m]);
-        position[b][n] = {1'b0, booked[b]} + earlier;
-        book[b][n] = miss[b][n] && position[b][n] < 4'(SLOTS)
-                     && (same[b][n] || position[b][n] + {1'b0, held_idle[b][h]} >= 4'd4);
-        if (miss[b][n] && !book[b][n])
+      room = 3'd0;
+      for (int k = SLOTS - 1; k >= 0; k--) begin
+        logic [4:0] count;
+        room = room + 3'(slot_free[b][k]);
+        count = at_least(late[b][k]);
+        if (count[room])
           bank_ready[b] = 1'b0;
-        if (book[b][n])
-          reach[b] = 3'(position[b][n]) + 3'd1;
       end
     end
   end
 
-  // held words as this cycle's bookings leave them
-  // Entry h can only be filled by word h (luma, h < 4), h - 4 (luma, h = 4 to 7) or h - 4
-  // (chroma), so the address it would take is known before the bookings are.
-  logic [3:0][11:0]      fill;
-  logic [3:0][11:0][7:0] fill_addr;
-  logic [3:0][11:0][7:0] fill_candidate;
-
+  // Free slots are filled in order, each with the lowest remaining miss that may go
+  // there. All misses share the last slot, so this places as many as
+  // any other choice, and all of them when the bank is ready. A group can need more
+  // words of one bank than the calendar holds, so a bank that is not ready still books
+  // what it can, and the rest waits for the next cycle.
   always_comb begin
-    for (int b = 0; b < 4; b++)
-      for (int h = 0; h < 12; h++) begin
-        int n;
-        n = h < 4 ? h : h - 4;
-        fill_candidate[b][h] = p2_need[b][n / 4][n % 4].addr;
+    for (int b = 0; b < 4; b++) begin
+      logic [7:0] left;
+      left = miss[b];
+      position[b] = '0;
+      for (int t = 0; t < SLOTS; t++) begin
+        logic [7:0] open;
+        logic       taken;
+        open = left & allowed[b][t];
+        taken = 1'b0;
+        for (int n = 0; n < 8; n++) begin
+          placed[b][t][n] = slot_free[b][t] && open[n] && !taken;
+          taken = taken || open[n];
+          if (placed[b][t][n])
+            position[b][n] = 2'(t);
+        end
+        left = left & ~placed[b][t];
       end
+      book[b] = placed[b][0] | placed[b][1] | placed[b][2] | placed[b][3];
+    end
   end
+
+  // held words as this cycle's bookings leave them
+  // Entry n can only be filled by word n, so the address it would take is known before
+  // the bookings are.
+  logic [3:0][7:0]      fill;
+  logic [3:0][7:0][7:0] fill_addr;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -977,8 +1035,8 @@ module fba_warp_plan
       fill_addr[b] = held_addr[b];
       for (int n = 0; n < 8; n++)
         if (go && book[b][n]) begin
-          fill[b][held_slot(n, p2_flags.even_row)] = 1'b1;
-          fill_addr[b][held_slot(n, p2_flags.even_row)] = p2_need[b][n / 4][n % 4].addr;
+          fill[b][n] = 1'b1;
+          fill_addr[b][n] = p2_need[b][n / 4][n % 4].addr;
         end
     end
   end
@@ -990,20 +1048,17 @@ module fba_warp_plan
     end else begin
       for (int b = 0; b < 4; b++)
         for (int n = 0; n < 8; n++) begin
-          logic [3:0] h;
-          logic       match;
-          logic       kept;
+          logic match;
+          logic kept;
           if (advance) begin
-            h = held_slot(n, q_flags.even_row);
-            match = fill[b][h] ? fill_candidate[b][h] == need_next[b][n / 4][n % 4].addr
-                               : held_addr[b][h] == need_next[b][n / 4][n % 4].addr;
-            kept = fill[b][h] || held_fresh[b][h] > 3'd1;
+            match = fill[b][n] ? p2_need[b][n / 4][n % 4].addr == need_next[b][n / 4][n % 4].addr
+                               : held_addr[b][n] == need_next[b][n / 4][n % 4].addr;
+            kept = fill[b][n] || held_fresh[b][n] > 3'd1;
             same[b][n] <= match;
             miss[b][n] <= need_next[b][n / 4][n % 4].need && !(match && kept);
           end else begin
-            h = held_slot(n, p2_flags.even_row);
-            kept = fill[b][h] || (same[b][n] && held_fresh[b][h] > 3'd1);
-            same[b][n] <= fill[b][h] || same[b][n];
+            kept = fill[b][n] || (same[b][n] && held_fresh[b][n] > 3'd1);
+            same[b][n] <= fill[b][n] || same[b][n];
             miss[b][n] <= p2_need[b][n / 4][n % 4].need && !kept;
           end
         end
@@ -1013,12 +1068,14 @@ module fba_warp_plan
   assign space = (p2_flags.index[1:0] != 2'd0 || luma_space != 3'd0)
               && (p2_flags.index[1:0] != 2'd0 || !p2_flags.even_row || chroma_space != 3'd0);
 
-  // Presence of the rows is registered a cycle ahead, for the group that will be here
-  // next cycle. Rows only arrive, so a group found present stays present. A bank is
-  // ready when every tap row of its row parity is written, chroma on even rows only.
-  // Each ring is asked for the rows that the group's taps use of its first two at or
-  // above R. The second lies one sequence number past the first where the ring steps, so
-  // it is present when the first is 2 to 128 rows behind the written count.
+  // Presence of the rows is registered a cycle ahead, both for the group that is here
+  // and for the group behind it, and the registered advance picks one. The choice comes
+  // after the registers so that synthesis cannot move it in front of the subtractors.
+  // Rows only arrive, so a group found present stays present. A bank is ready when
+  // every tap row of its row parity is written, chroma on even rows only. Each ring is
+  // asked for the rows that the group's taps use of its first two at or above R. The
+  // second lies one sequence number past the first where the ring steps, so it is
+  // present when the first is 2 to 128 rows behind the written count.
   logic [3:0][7:0] p2_ring_seq;
   logic [3:0]      p2_ring_step;
   logic [3:0][1:0] p2_used;
@@ -1045,10 +1102,17 @@ module fba_warp_plan
     return {ready[1] && ready[3], ready[1] && ready[3], ready[0] && ready[2], ready[0] && ready[2]};
   endfunction
 
+  logic [3:0] present_next;
+  logic [3:0] present_here;
+  logic       advanced;
+
   always_ff @(posedge clk) begin
-    bank_present <= advance ? rows_present(q_ring_seq, q_ring_step, q_used, q_flags.even_row, done_seq)
-                            : rows_present(p2_ring_seq, p2_ring_step, p2_used, p2_flags.even_row, done_seq);
+    present_next <= rows_present(q_ring_seq, q_ring_step, q_used, q_flags.even_row, done_seq);
+    present_here <= rows_present(p2_ring_seq, p2_ring_step, p2_used, p2_flags.even_row, done_seq);
+    advanced <= advance;
   end
+
+  assign bank_present = advanced ? present_next : present_here;
 
   logic started;
 
@@ -1065,45 +1129,34 @@ module fba_warp_plan
   assign p3_valid = p2_valid;
 
   // bookings, then the calendar moves by one slot
+  // Only free slots are booked, so every slot ORs in the one miss placed there.
   read_t [3:0][SLOTS-1:0] booking;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       booking[b] = {read_t'('0), calendar[b]};
-      if (go)
+      for (int t = 0; t < SLOTS; t++)
         for (int n = 0; n < 8; n++)
-          if (book[b][n])
-            booking[b][position[b][n][1:0]] = '{1'b1, p2_need[b][n / 4][n % 4].addr,
-                                                held_slot(n, p2_flags.even_row)};
+          if (go && placed[b][t][n])
+            booking[b][t] = booking[b][t] | read_t'{1'b1, p2_need[b][n / 4][n % 4].addr, 3'(n)};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       held_fresh <= '0;
-      held_idle <= '1;
+      held_used <= '0;
       calendar <= '0;
-      booked <= '0;
       read_valid <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        logic [2:0] total;
-        total = go ? reach[b] : booked[b];
-        booked[b] <= total == 3'd0 ? 3'd0 : total - 3'd1;
         read_valid[b] <= booking[b][0].valid;
         calendar[b] <= booking[b][SLOTS-1:1];
-        for (int h = 0; h < 12; h++) begin
-          held_fresh[b][h] <= held_fresh[b][h] == 3'd0 ? 3'd0 : held_fresh[b][h] - 3'd1;
-          if (held_idle[b][h] != 3'd7)
-            held_idle[b][h] <= held_idle[b][h] + 3'd1;
-        end
         for (int n = 0; n < 8; n++) begin
-          logic [3:0] h;
-          h = held_slot(n, p2_flags.even_row);
-          if (commit && p2_need[b][n / 4][n % 4].need)
-            held_idle[b][h] <= 3'd1;
+          held_fresh[b][n] <= held_fresh[b][n] == 3'd0 ? 3'd0 : held_fresh[b][n] - 3'd1;
+          held_used[b][n] <= commit && p2_need[b][n / 4][n % 4].need ? 3'b111 : {held_used[b][n][1:0], 1'b0};
           if (go && book[b][n])
-            held_fresh[b][h] <= 3'(position[b][n]) + 3'd2;
+            held_fresh[b][n] <= 3'(position[b][n]) + 3'd2;
         end
       end
     end

@@ -1,16 +1,16 @@
-// Held tile words and bilinear resampling. Every bank keeps eight luma words (four for
-// even and four for odd output rows) and four chroma words, each written straight from
-// the macro in the cycle after its read. A group arrives the cycle after its commit and
-// is selected five cycles later, once all its reads have been captured. The select cuts
-// a window of three luma samples per bank and row, from which every pixel takes one
-// sample per bank, and the interpolation takes one stage horizontally and one vertically.
+// Held tile words and bilinear resampling. Every bank keeps four luma and four chroma
+// words, each written straight from the macro in the cycle after its read. A group
+// arrives the cycle after its commit and is selected five cycles later, once all its
+// reads have been captured. The select cuts a window of three luma samples per bank and
+// row, from which every pixel takes one sample per bank, and the interpolation takes one
+// stage horizontally and one vertically.
 module fba_warp_resample (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic                  start,
   input  logic [3:0]            capture,
-  input  logic [3:0][3:0]       capture_slot,
+  input  logic [3:0][2:0]       capture_slot,
   input  logic [3:0][127:0]     rdata,
   input  logic                  group_valid,
   input  logic [150:0]          group,
@@ -54,12 +54,12 @@ module fba_warp_resample (
   localparam int STAGES = 3;
 
   // held words, one clock gate each
-  logic [3:0][11:0][11:0][9:0] held;
+  logic [3:0][7:0][11:0][9:0] held;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    for (genvar h = 0; h < 12; h++) begin : g_word
+    for (genvar h = 0; h < 8; h++) begin : g_word
       logic gclk;
-      fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(capture[b] && capture_slot[b] == 4'(h)), .test_en(scan_en),
+      fba_cg u_cg (.clk(clk), .rst_n(rst_n), .en(capture[b] && capture_slot[b] == 3'(h)), .test_en(scan_en),
                    .gclk(gclk));
 
       always_ff @(posedge gclk) begin
@@ -100,15 +100,15 @@ module fba_warp_resample (
     picked <= delay4;
   end
 
-  // words of the group's row parity
+  // luma and chroma entries
   logic [3:0][3:0][11:0][9:0] luma_set;
   logic [3:0][3:0][5:0][19:0] chroma_set;
 
   always_comb begin
     for (int b = 0; b < 4; b++)
       for (int e = 0; e < 4; e++) begin
-        luma_set[b][e] = picked.even_row ? held[b][e] : held[b][4 + e];
-        chroma_set[b][e] = held[b][8 + e];
+        luma_set[b][e] = held[b][e];
+        chroma_set[b][e] = held[b][4 + e];
       end
   end
 

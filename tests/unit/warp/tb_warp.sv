@@ -268,9 +268,9 @@ module tb_warp;
         if (debug != 0 && stall_banks < 40)
           for (int b = 0; b < 4; b++)
             if (!dut.u_plan.bank_ready[b])
-              $display("%0d bank stall bank %0d idx %0d first_group %0d even %0d reserved %0d need %b", cycle, b,
+              $display("%0d bank stall bank %0d idx %0d first_group %0d even %0d free slots %b need %b", cycle, b,
                        dut.u_plan.p2_flags.index, dut.u_plan.p2_flags.first_group, dut.u_plan.p2_flags.even_row,
-                       dut.u_plan.booked[b],
+                       dut.u_plan.slot_free[b],
                        {dut.u_plan.p2_need[b][1][3].need, dut.u_plan.p2_need[b][1][2].need, dut.u_plan.p2_need[b][1][1].need,
                         dut.u_plan.p2_need[b][1][0].need, dut.u_plan.p2_need[b][0][3].need, dut.u_plan.p2_need[b][0][2].need,
                         dut.u_plan.p2_need[b][0][1].need, dut.u_plan.p2_need[b][0][0].need});
@@ -380,7 +380,7 @@ module tb_warp;
 
   // every word is selected at most seven cycles after its read, so the pixel leaves
   // at most nine cycles after the address
-  longint held_read [4][12];
+  longint held_read [4][8];
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++)
@@ -399,8 +399,7 @@ module tb_warp;
           window = dut.u_resample.picked.luma_window[b % 2];
           offset = dut.u_resample.picked.luma_offset[i][b % 2];
           position = (3 * window[4:2] + (window[1:0] > 2 ? 2 : window[1:0]) + (offset > 2 ? 2 : offset)) % 24;
-          if (cycle - held_read[b][{!dut.u_resample.picked.even_row, dut.u_resample.picked.luma_row[i][b / 2],
-                            1'(position >= 12)}] > 7) begin
+          if (cycle - held_read[b][{1'b0, dut.u_resample.picked.luma_row[i][b / 2], 1'(position >= 12)}] > 7) begin
             $display("ERROR cycle %0d luma word of bank %0d is old", cycle, b);
             errors++;
           end
@@ -420,12 +419,52 @@ module tb_warp;
             window = dut.u_resample.picked.chroma_window[b % 2];
             position = (3 * window[3:2] + (window[1:0] > 2 ? 2 : window[1:0])
                         + dut.u_resample.picked.chroma_offset[k][b % 2]) % 12;
-            if (cycle - held_read[b][8 + {dut.u_resample.picked.chroma_row[k][b / 2], 1'(position >= 6)}] > 7) begin
+            if (cycle - held_read[b][{1'b1, dut.u_resample.picked.chroma_row[k][b / 2], 1'(position >= 6)}] > 7) begin
               $display("ERROR cycle %0d chroma word of bank %0d is old", cycle, b);
               errors++;
             end
           end
         end
+    end
+  end
+
+  // Every entry that a group needs must hold exactly the word that the group asked for
+  // when it is selected, so no entry is overwritten before its last user has selected.
+  // The entries are followed by address, captured at the end of the cycle after the read.
+  logic [3:0]      capture_valid;
+  logic [3:0][2:0] capture_entry;
+  logic [3:0][7:0] capture_addr;
+  logic [7:0]      entry_addr [4][8];
+  logic [3:0][7:0][8:0] committed [$];
+
+  always_ff @(posedge clk) begin
+    capture_valid <= dut.read_valid;
+    capture_entry <= dut.read_slot;
+    capture_addr <= dut.read_addr;
+    for (int b = 0; b < 4; b++)
+      if (capture_valid[b])
+        entry_addr[b][capture_entry[b]] <= capture_addr[b];
+    if (start) begin
+      committed.delete();
+    end else if (rst_n) begin
+      if (dut.u_plan.commit) begin
+        logic [3:0][7:0][8:0] needs;
+        for (int b = 0; b < 4; b++)
+          for (int n = 0; n < 8; n++)
+            needs[b][n] = {dut.u_plan.p2_need[b][n / 4][n % 4].need, dut.u_plan.p2_need[b][n / 4][n % 4].addr};
+        committed.push_back(needs);
+      end
+      if (dut.u_resample.delay_valid[4]) begin
+        logic [3:0][7:0][8:0] needs;
+        needs = committed.pop_front();
+        for (int b = 0; b < 4; b++)
+          for (int n = 0; n < 8; n++)
+            if (needs[b][n][8] && entry_addr[b][n] != needs[b][n][7:0]) begin
+              $display("ERROR cycle %0d entry %0d of bank %0d holds word %0d, not %0d", cycle, n, b,
+                       entry_addr[b][n], needs[b][n][7:0]);
+              errors++;
+            end
+      end
     end
   end
 
