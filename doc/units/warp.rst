@@ -247,28 +247,35 @@ Held words and reads
 
 A bank cannot give every group its words from one read, because a group can need two
 rows of one parity (where ys crosses a row inside the group) and two words of one row
-(where the group crosses a word edge), in both planes. So every bank holds twelve words
-in flops: four for luma on even output rows, four for luma on odd output rows and four
-for chroma. Within a set, a word goes to entry (row bit 1, word bit 0), so the two rows
-and two words of a group never share an entry. The separate luma sets let the first
-group of a row read its words while the last groups of the row before still use theirs.
+(where the group crosses a word edge), in both planes. So every bank holds eight words
+in flops, four for luma and four for chroma. Within a plane, a word goes to entry
+(row bit 1, word bit 0), so the two rows and two words of a group never share an entry.
 
 The planner runs in four stages. The first interpolates, the second clamps the taps, the
 third finds the row slots of the group's rows and the column window of every bank (see
 tap select below), and the fourth holds for every bank the entries that the group needs,
 with their tile addresses, and commits. Every bank has a calendar of its next four read
 slots, the cycles c + 1 to c + 4 after the commit cycle c. A word is reused when its entry
-holds the same address and its read lies at c - 1 or later. Every other word (a miss) is booked into
-the calendar, in the first free slot behind the reads already booked, and the group
-commits once every miss of every bank has a slot, its rows are present and the output
-queues have room. A bank takes a booked read in every slot that has one, and a refill
-write otherwise.
+holds the same address and its read lies at c - 1 or later. Every other word (a miss) is
+booked into a free slot of the calendar that the replacement rule below allows, and the
+group commits once every miss of every bank has a slot, its rows are present and the
+output queues have room. A bank takes a booked read in every slot that has one, and a
+refill write otherwise, so a slot that no group takes goes to the refill.
 
 Two rules keep the held words correct. A word read in slot t is captured at the end of
 t + 1, and a group committed at c selects its taps at c + 6. So a new word may replace an
 entry only when t is at least five cycles after the last commit that used the entry's
-old word, because that user has then selected. A miss that breaks this rule, or finds no
-free slot, holds the group back. While a group waits, the misses that do fit are booked
+old word, because that user has then selected. If that commit was i cycles ago (i = 1
+to 3), the miss can go into slot c + 5 - i at the earliest. A miss whose entry already
+holds its word, which has only grown too old to reuse, can go into any slot. A bank is
+ready when, for every k from 0 to 3, the misses that may not go before slot c + 1 + k
+are no more than the free slots from there on. The planner keeps the last three commits
+of every entry as a thermometer in flops, so each of these only asks whether at most one
+to four of eight registered bits are set, and the commit waits for no count. The placement is worked out beside
+the commit. The free slots are taken in order, and each takes the lowest-numbered
+remaining miss that may go there. All misses share the last slot, so this places as
+many as any order can, and all of them when the bank is ready. A miss that finds no
+slot holds the group back. While a group waits, the misses that do fit are booked
 anyway, so a group with more misses than free slots still commits a few cycles later.
 To keep the compares off the commit path, the misses of the group in the commit stage are
 found a cycle ahead, from the held addresses as that cycle's bookings leave them. The
@@ -486,7 +493,8 @@ than 17 slots past a ring's reference is taken from the last of those slots. A g
 therefore only ever waits for a row that the refill has been asked to fetch, and the
 refill only waits for slots that the planner will release. A group waits for read slots
 only until its reads are booked, which ends because no group needs more than six words
-from one bank. So every job finishes. For such a model (and for a norm that breaks the norm rule) the output is not specified.
+from one bank, and because no commit uses an entry while the group waits, so after three
+cycles every miss may take any free slot. So every job finishes. For such a model (and for a norm that breaks the norm rule) the output is not specified.
 
 In a strip narrower than about 32 pixels the rows pass faster than the refill can fetch
 them, and the warp slows down. A 4-pixel last strip (132-pixel frame) runs at about 3
@@ -618,10 +626,26 @@ Entries. A group needs at most three luma words of one bank, whose rows differ b
 and whose words differ by one. With the entry given by (row bit 1, word bit 0) the words
 of a group never share an entry, and placing a word needs no compare. Three entries would
 need an allocator, and a group that moves to a new word while a recent group still uses
-the third entry would have to wait. The first group of an output row reads words at the
-band start while the last five groups of the row before still select from theirs, so the
-luma entries come in two sets by output row parity. Chroma is read on even rows only and
-keeps four entries for the same reason as one luma set. So every bank keeps twelve words.
+the third entry would have to wait.
+
+The first group of an output row reads words at the band start while the last groups of
+the row before still select from theirs, often from the same entries. One set of four
+luma entries still suffices, because of the replacement rule and the last read slot. If
+the entry's last user was committed at c - 1, it selects at c + 5, and a read booked at c
+into slot c + 4 is captured at the end of c + 5, by the same edge that loads that user's
+taps, so the user still selects the old word. So the first group of the row books such a
+miss into slot c + 4 (c + 3 or c + 2 where the last user committed two or three cycles
+earlier) and commits on time. It waits when two of its misses in one bank can only take
+slot c + 4, or when the slots it may take are booked, and one cycle later the earliest
+slot of every such miss has moved up by one. The slots that a late read passes over stay
+free for the next groups. In the unit testbench one set costs cycles only in the
+row_word case (9,277 against 9,255 with a second luma set by output row parity), and every
+case with an exact count keeps it, among them the workload and stress cases at 16,384.
+
+Chroma is read on even rows only and keeps its own four entries. It cannot share the luma
+entries, because a group on an even row can need three luma and two chroma words from one
+bank (five in the steep, shallow, workload and stress cases), more than four entries hold.
+So every bank keeps eight words.
 
 Tap select. Because the taps of one bank lie in one window of three samples (two chroma
 pairs) per row, the select cuts the window once per bank and row entry and lets each
@@ -629,8 +653,7 @@ pixel choose among six samples (each chroma position among four pairs), instead 
 choice among 48 lanes per pixel and bank. The window is cut from the five samples (four
 pairs) of a triplet and the start of the next one. Counted in two-input multiplexers per
 sample bit, that cut costs about the same for blocks of three, four or six samples and
-less than a full rotation of the 24 samples. The luma words of the two sets are chosen
-before the cut, once for all three window samples.
+less than a full rotation of the 24 samples.
 
 Bank schedule for the extreme models
 ------------------------------------
@@ -690,11 +713,13 @@ behavioural memory on read client 3 (random latency up to the case's limit, rand
 between beats, requests in order) and write sinks with random stalls. It checks every
 request and burst rule, compares every output sample with the reference model, and
 asserts the nine-cycle rule (word age at every tap select, live slots at every read, nine
-cycles from the last read of a slot to its refill). Every case also checks that each burst
-ends exactly where the output rules say and that W x H luma pixels are written, and holds
-the cycles from the first to the last written group to a count taken from the RTL of
-release 1.0. The count is exact where the unit keeps four pixels a cycle and an upper
-bound where read latency and stalls cost cycles. The workload must take exactly 16,384
+cycles from the last read of a slot to its refill). At every tap select it also checks
+that each entry the group needs holds exactly the tile word that the group booked or
+reused, so that no entry is overwritten before its last user has selected. Every case
+also checks that each burst ends exactly where the output rules say and that W x H luma
+pixels are written, and holds the cycles from the first to the last written group to a
+count taken from the RTL of release 1.0. The count is exact where the unit keeps four
+pixels a cycle and an upper bound where read latency and stalls cost cycles. The workload must take exactly 16,384
 cycles (4.0000 pixels a cycle).
 
 The sizing of the tile store rests on a few access situations, so the test counts them
