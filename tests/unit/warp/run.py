@@ -61,7 +61,7 @@ CASES = [
     # dys/dx near 1/16 towards the far corner (dx = dy = 179 = 0.7 2^N): groups that cross a row
     # and a word edge in luma and in chroma at once
     ('row_word', 180, 180, dict(s=ONE + ONE // 16, k=ONE // 16, tx=-(8 << 16), ty=-(16 << 16)), (0, 0), 8, 600, 10, 20,
-     'rowword_both', ('<=', 10034)),
+     'rowword_both', ('<=', 9277)),
     # chroma windows at a word edge, and in the second strip (116 columns) at the band's last word
     ('chroma_edge', 244, 64, dict(s=ONE + ONE // 64, k=-(ONE // 32), tx=int(5.5 * 65536), ty=1 << 14), (60, 10), 8,
      300, 10, 10, 'chroma_edge', ('=', 3904)),
