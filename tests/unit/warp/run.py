@@ -123,6 +123,10 @@ SECOND = dict(tx=24 << 16, ty=6 << 16)
 # row pitch in bytes where it is not the least whole beats of a row plus 64
 STRIDE = {'page_rows': 4064}
 
+# Most tile reads of a case: a held word reused for its full six cycles saves reads that
+# no output shows, so these bounds catch a word that expires early.
+READS_MAX = {'row_word': 18095}
+
 # Listed misses: cases that fail on the current RTL. They still run, and one that passes
 # fails the test until it is taken off this list.
 MISSES = {}
@@ -193,11 +197,17 @@ def run(case, seed):
     timely = measured is not None and (measured == expected if kind == '=' else measured <= expected)
     reached = target is None or counts[target] > 0
 
+    # tile reads, bounded where a case must catch a word that expires early
+    reads = next((int(line.split()[1]) for line in log.splitlines() if line.startswith('READS ')), None)
+    thrifty = name not in READS_MAX or (reads is not None and reads <= READS_MAX[name])
+
     passed = (not errors and (not exact or (bad_y == 0 and bad_c == 0)) and 'RESULT errors 0' in log
-              and timely and reached)
+              and timely and reached and thrifty)
     print(f'{name:10s} {width}x{height} latency {latency}: luma mismatches {bad_y}, chroma mismatches {bad_c}, '
           f'{len(errors)} errors, {figure.split(" ", 1)[1]} {"PASS" if passed else "FAIL"}')
     print(f'    CYCLES {measured} expected {kind} {expected}: {"ok" if timely else "MISS"}')
+    if name in READS_MAX:
+        print(f'    READS {reads} expected <= {READS_MAX[name]}: {"ok" if thrifty else "MISS"}')
     print(f'    SITUATIONS groups {counts["groups"]}, luma 3 words in a bank {counts["luma3"]}, '
           f'row and word change {counts["rowword"]} (luma), {counts["rowword_both"]} (both planes), '
           f'chroma 2 words in a bank {counts["chroma2"]} ({counts["chroma_edge"]} at a word edge), '

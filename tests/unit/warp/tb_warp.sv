@@ -557,6 +557,7 @@ module tb_warp;
     $display("BANKS reads %0.3f writes %0.3f per bank and cycle", real'(bank_reads) / 4.0 / real'(last_write - first_write + 1),
              real'(bank_writes) / 4.0 / real'(last_write - first_write + 1));
     $display("BANKS most words of one group in one bank %0d", most_words);
+    $display("READS %0d", bank_reads);
     $display("SPLITS %0d rows requested in two bursts at 4 KB", splits);
     $display("RESULT errors %0d", errors);
     $finish;

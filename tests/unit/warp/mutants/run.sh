@@ -33,7 +33,7 @@ demo() {
 demo 93 fail restart
 demo 108 fail identity
 # survivors of the sign-off testbench of the warp alone, whose outputs stay exact: the
-# word age check catches the first, the cycle bound of row_word the second
+# word age check catches the first, the read bound of row_word the second
 demo unit17 fail identity
 demo unit30 fail row_word
 
