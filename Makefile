@@ -27,7 +27,7 @@ FAST_LIBS = $(shell $(FLOW) -s print-FAST_LIB_FILES 2>/dev/null | sed -n 's/^FAS
 PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
-.PHONY: all synth floorplan place cts route final views stage-views equivalence early check-floorplan report power-sources picture picture-final picture-placement \
+.PHONY: all synth floorplan place cts route final views stage-views equivalence early check-floorplan report clock-stage power-sources picture picture-final picture-placement \
   own-checks signoff bench-refuses ci clean kit eco stage-eco eco-views stage-eco-views views-list eco-checks
 all: place
 
@@ -205,6 +205,16 @@ report:
 	env $(FLOW_ENV) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" STAGE_DB=$(RESULTS)/$(STAGE).odb \
 	  TREE_BUILT=$(if $(filter 3_% 2_%,$(STAGE)),0,1) ROUTED=$(if $(filter 5_% 6_%,$(STAGE)),1,0) $(PNR_SCRIPT) $(ROOT)/flow/report_stage.tcl > $(BUILD)/reports/$(STAGE).log 2>&1
 	grep "^report:" $(BUILD)/reports/$(STAGE).log
+
+# Own clock report of one stage's database at both corners, wires estimated from placement (make clock-stage STAGE=4_cts)
+clock-stage:
+	mkdir -p $(BUILD)/reports
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  env $(FLOW_ENV) LIB_FILES="$$libs" CORNER=$$corner STAGE_DB=$(RESULTS)/$(STAGE).odb SDC=$(ROOT)/constraints/fba_func.sdc \
+	    $(PNR_SCRIPT) $(ROOT)/scripts/clock_report.tcl > $(BUILD)/reports/$(STAGE)_clock_$$corner.log 2>&1; \
+	  grep -E "^(clock|clk|hclk|  earliest|  late)|(PASS|FAIL) clock" $(BUILD)/reports/$(STAGE)_clock_$$corner.log; \
+	done
 
 # Feed points for sign-off's drop analysis, to go under [power] of the sign-off configuration
 power-sources: floorplan

@@ -15,7 +15,9 @@ proc fail {message} {
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
-if {[info exists ::env(DEF)]} {
+if {[info exists ::env(STAGE_DB)]} {
+  read_db $::env(STAGE_DB)
+} elseif {[info exists ::env(DEF)]} {
   foreach lef $::env(LEF_FILES) {
     read_lef $lef
   }
@@ -27,6 +29,8 @@ if {[info exists ::env(DEF)]} {
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "parasitics from $::env(SPEF)"
+} elseif {[info exists ::env(STAGE_DB)]} {
+  set parasitics "parasitics estimated from placement"
 } else {
   set parasitics "no parasitics, so wire delay is left out"
 }
@@ -36,6 +40,10 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+if {[info exists ::env(STAGE_DB)]} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Times in ps, whatever the Liberty's unit
 set to_ps [expr {[sta::unit_scale time] / 1e-12}]

@@ -138,6 +138,7 @@ a link to a cache folder.
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan swap, placement, scan stitching, spare cells |
 | `make report STAGE=3_place` | slack at both corners of one stage's database |
+| `make clock-stage STAGE=4_cts` | the own clock report of one stage's database at both corners, wires estimated from placement |
 | `make cts route final` | the rest of the flow to the frozen design's GDS |
 | `make kit` | the kit update: banned cells and the new wire capacitance, into `build/kit` |
 | `make eco` | the kit-update ECO on the final database, into `build/eco` |
