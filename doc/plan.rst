@@ -328,16 +328,25 @@ leaves 100 ps or more behind the western ones (35 to 45 ps per buffered
 segment at SS), so the tree is balanced from the pin instead. The builder
 uses the clock wire resistance and capacitance of M5 (19 ohm/um where the
 platform's estimate is 51), large LVT buffers, double spacing on its upper
-levels and a skew bound. Every flop sits behind at most one clock gate, and
-every gated net is given to the builder so that gated and free branches are
-balanced. The eight macro clock pins are disconnected before the tree is built.
+levels and a skew bound. The trunk nets, which reach no register, are routed
+on M6 and M7 (about 12 ohm/um). The root buffer sits at the pin and the first
+branch point about 120 um east of it, near the centre of gravity of the sinks.
+Every flop sits behind at most one clock gate, and every gated net is given to
+the builder so that gated and free branches are balanced. A gate whose
+registers spread far still comes out late, so after the tree each gate whose
+latest leaf lies more than 10 ps behind the mean leaf of the free tree is
+moved to a nearby free tree net that arrives earlier by about the difference.
+The eight macro clock pins are disconnected before the tree is built.
 Afterwards each one gets a buffer of its own beside the macro, so its pin and
 wire load no register leaf. The macros ask for 50 ps of hold on every input and
 give 218 ps of clock-to-output, so the buffer is fed about one tree stage ahead
-of the registers around it, from a tree net within 45 um that drives no
-register, and skew pays that hold instead of hold buffers. Hung directly on the
-nearest leaf, the four warp tiles shared one leaf up to 103 um away and arrived
-65 ps after the latest flop. The farthest sink, at the south-east
+of the registers around it: its aim is the arrival at the input of the nearest
+register leaf's buffer, and its feed is the net of that leaf's own ancestry
+whose timed arrival at the pin comes nearest the aim, with a second buffer
+beside a far feed's driver where that comes nearer. Skew then pays the SRAM
+hold instead of hold buffers. Hung directly on the nearest leaf, the four warp
+tiles shared one leaf up to 103 um away and arrived 65 ps after the latest
+flop. The farthest sink, at the south-east
 corner, is about 310 um of wire from the pin. We aim at 320 ps of insertion and
 60 ps of skew at the slow corner, inside the limits of 350 and 80 ps, which
 leaves margin for the ECO's capacitance; port registers must lie within 30 ps
