@@ -255,12 +255,19 @@ a core of about 35,200 um2, or 237 x 148 um.
 The outline is derived from the frozen netlist (see RTL freeze below). Its
 standard cells take 27,612.9 um2 once every flop is counted as its scan twin,
 so the core needs (27,612.9 + 10,685.2) / 0.54 = 70,922 um2. At 1.6:1 that is
-336.9 x 210.5 um, which the flow rounds up to whole site groups and rows:
-a core of 336.96 x 210.60 um inside a die of 341.28 x 214.92 um (73,348 um2,
-with 2.16 um from core to die edge). From the freeze on, ``flow/floorplan.py``
-holds this core as fixed figures and no longer derives it from the netlist; it
-reports the starting utilization that each netlist reaches inside it. The
-limits hold the outline as a goal (die area at most 73,400 um2).
+336.9 x 210.5 um. The height is rounded up to whole rows (210.60 um) and the
+width is 1.6 times that in whole sites, so the core is 336.96 x 210.60 um
+inside a die of 341.28 x 214.92 um (73,348 um2, with 2.16 um from core to die
+edge). ``flow/floorplan.py`` holds the two areas counted at the freeze, not the
+core, and derives the outline from them by this rule. It reports the starting
+utilization that each netlist reaches inside the outline, and refuses macro
+places that leave the core, overlap halos or block a pin channel. A new freeze
+puts its own counts in their place; ``--cell-area`` prints the outline and the
+macro places for a count first. The macro places, the pin regions and the
+power grid follow the outline, and the feed points for the drop analysis are
+written again from the new grid (``make power-sources``) into the sign-off
+configuration. The limits hold the outline as a goal (die area at most
+73,400 um2).
 
 RTL freeze
 ~~~~~~~~~~

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Outline, macro placement and pin placement of fba. The outline is the one fixed at RTL freeze (doc/plan.rst,
-Floorplan, gives its derivation); the netlist only gives the utilization that it now reaches."""
+"""Outline, macro placement and pin placement of fba. The outline is derived from the areas counted at RTL freeze
+(doc/plan.rst, Floorplan); the netlist only gives the utilization that it now reaches."""
 
 import argparse
 import json
@@ -8,10 +8,12 @@ import math
 import re
 from pathlib import Path
 
-# Outline fixed at RTL freeze: 27,612.9 um2 of cells (scan flops counted) and 10,685.2 um2 of macros at 54% starting
-# utilization and 1.6:1 gave this core; it no longer follows the netlist.
-CORE_WIDTH = 336.96
-CORE_HEIGHT = 210.60
+# Outline basis, counted at RTL freeze: standard cells with every flop as its scan twin, and macros (um2)
+# A new freeze puts its own counts here; --cell-area prints the outline for another count first.
+FREEZE_CELL_AREA = 27612.9
+FREEZE_MACRO_AREA = 10685.2
+UTILIZATION = 0.54
+ASPECT = 1.6
 CORE_MARGIN = 2.16
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
@@ -61,12 +63,47 @@ def snap_up(value, step):
     return round(math.ceil(value / step - 1e-9) * step, 4)
 
 
+def outline(cell_area, macro_area):
+    """Core width and height: rows first, then whole sites at the aspect ratio"""
+    core_area = (cell_area + macro_area) / UTILIZATION
+    height = snap_up(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
+    width = snap_up(ASPECT * height, SITE_WIDTH)
+    return width, height
+
+
+def check_places(place, sizes, core_width, core_height):
+    """Macros inside the core, halos apart and pin channels clear, before the flow sees them"""
+    boxes = {}
+    for name, (x, y, orient) in place.items():
+        width, height = sizes[name]
+        boxes[name] = (x, y, x + width, y + height, orient)
+    problems = []
+    for name, (x0, y0, x1, y1, orient) in boxes.items():
+        if x0 < -1e-6 or y0 < -1e-6 or x1 > core_width + 1e-6 or y1 > core_height + 1e-6:
+            problems.append(f"{name} lies outside the core")
+        pin_x = x0 if orient == "R0" else x1
+        channel = (pin_x - PIN_CHANNEL, pin_x) if orient == "R0" else (pin_x, pin_x + PIN_CHANNEL)
+        if channel[0] < -1e-6 or channel[1] > core_width + 1e-6:
+            problems.append(f"the pin channel of {name} runs outside the core")
+        for other, (a0, b0, a1, b1, _) in boxes.items():
+            if other <= name:
+                continue
+            if x0 - 2 * HALO < a1 and a0 < x1 + 2 * HALO and y0 - 2 * HALO < b1 and b0 < y1 + 2 * HALO:
+                problems.append(f"the halos of {name} and {other} overlap")
+            if channel[0] < a1 and a0 < channel[1] and y0 < b1 and b0 < y1:
+                problems.append(f"{other} stands in the pin channel of {name}")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out")
+    parser.add_argument("--cell-area", type=float, help="print the outline and macro places for this cell area and stop")
     args = parser.parse_args()
+    if args.out is None and args.cell_area is None:
+        parser.error("--out or --cell-area is needed")
 
     sizes = lef_sizes(args.lef)
     masters = netlist_masters(args.netlist)
@@ -89,9 +126,11 @@ def main():
         width, height = sizes[master]
         cell_area += width * height
 
-    # Outline (fixed) and the starting utilization that this netlist gives in it
-    core_width = CORE_WIDTH
-    core_height = CORE_HEIGHT
+    # Outline from the freeze counts, or from a trial count, and the utilization that this netlist gives in it
+    basis_cell_area = FREEZE_CELL_AREA if args.cell_area is None else args.cell_area
+    core_width, core_height = outline(basis_cell_area, FREEZE_MACRO_AREA)
+    if abs(macro_area - FREEZE_MACRO_AREA) > 0.1:
+        raise SystemExit(f"floorplan: the netlist has {macro_area:.1f} um2 of macros, the outline basis {FREEZE_MACRO_AREA}")
     utilization = round((cell_area + macro_area) / (core_width * core_height), 4)
     die_width = round(core_width + 2 * CORE_MARGIN, 4)
     die_height = round(core_height + 2 * CORE_MARGIN, 4)
@@ -138,6 +177,19 @@ def main():
     line_x = snap_up(win0_x + ref_width + 2 * HALO + PIN_CHANNEL, SITE_WIDTH)
     line_y = snap_down(core_height - LINE_NORTH_CLEARANCE - line_height, ROW_HEIGHT)
     place[line] = (line_x, line_y, "R0")
+
+    problems = check_places(place, {name: size(name) for name in place}, core_width, core_height)
+    for problem in problems:
+        print(f"floorplan: {problem}")
+    if args.cell_area is not None:
+        print(f"floorplan: cells {args.cell_area:.1f} um2 and macros {FREEZE_MACRO_AREA} um2 at {UTILIZATION:.0%} and "
+              f"{ASPECT}:1 give a core of {core_width} x {core_height} um and a die of {die_width} x {die_height} um "
+              f"({die_width * die_height:.0f} um2); this netlist would fill it to {utilization:.1%}")
+        for name, (x, y, orient) in sorted(place.items()):
+            print(f"floorplan: {name} at ({round(CORE_MARGIN + x, 4)}, {round(CORE_MARGIN + y, 4)}) {orient}")
+        return 1 if problems else 0
+    if problems:
+        raise SystemExit("floorplan: the macro places are not legal in this outline")
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -216,4 +268,4 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
 
 
 if __name__ == "__main__":
-    main()
+    raise SystemExit(main())
