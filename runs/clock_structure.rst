@@ -158,7 +158,8 @@ depth: eight or nine cells from the pin to a flop at 35 to 40 ps each, and
 the builder balances gated branches by its own delay model, which still
 leaves the widest gated groups 15 ps behind the mean. Setup lost about 10 ps: the routed repair ends at +29.8 ps
 against +39.0 ps, and the ECO starts from +21.9 ps against +33.9 ps, with the
-warp planner's group registers worst. The 25 ps kept for the kit update must be
+worst path inside the warp planner (``bank_luma_pass[0]`` to ``group[141]``),
+whose capture clock comes 34 ps before its launch clock. The 25 ps kept for the kit update must be
 checked by the sign-off's slack before this goes into a release.
 The whole sign-off, the shift mode, the scan and equivalence checks were not
 run on this build. The floorplan was left at the 1.0 outline; the outline
