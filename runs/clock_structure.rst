@@ -124,6 +124,8 @@ leaf clusters of at most 40 flops            final 281.9 to 345.8, port
                                              3,769 hold buffers
 late gates moved one tree level up           none moved: a level is about
                                              38 ps, twice the excess
+gates moved from 5 ps behind the mean        12 moved, final 272.1 to 333.2,
+instead of 10                                2,103 hold buffers
 ===========================================  ===============================
 
 The fix without the gate moves gave 332.4 ps and 1,953 hold buffers at the
