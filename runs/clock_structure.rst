@@ -23,9 +23,10 @@ latest were the raw-row words of the matcher
 (``u_match.u_engine.g_raw[2].word``), 120 flops behind one gate and spread
 over 144 um of the SAD array. Their clock runs from the root buffer at the
 west pin through a repeater to the first branch point near the die centre, back
-west over three levels, into the gate at level 6 and through the gate's own
-root buffer and a leaf 60 um away. That is ten cells above the flop, where a
-free flop has eight::
+west over three levels, into the gate after six buffers and through the
+gate's own root buffer and a leaf 60 um away. That is nine cells above the
+flop, one more than above a free flop. Places are in um and arrivals at each
+cell's clock input, after the tree::
 
    clkbuf_0_clk                 (2.3, 106.4)      6.0 ps
    clkbuf_2_0__f_clk            (152.2, 114.5)   76.2
@@ -88,8 +89,7 @@ hold buffers after the tree         2,910              1,184
 hold buffers at global route        710                693
 hold buffers at the routed repair   186                0
 hold buffers in the final database  3,800              1,878
-routed repair, slow setup, fast     +39.0 ps, +0.6 ps  +29.8 ps, +5.8 ps
-hold
+routed repair, setup and hold       +39.0 ps, +0.6 ps  +29.8 ps, +5.8 ps
 ECO start, slow setup               +33.9 ps           +21.9 ps
 ECO final, slow setup, fast hold    +29.9 ps, +8.4 ps  +27.0 ps, +10.2 ps
 ECO cells resized, added            17,731, 139        16,344, 530
@@ -158,12 +158,15 @@ What remains
 The goal of 330 ps after the ECO is missed by 9.2 ps. Insertion is set by the
 depth: eight or nine cells from the pin to a flop at 35 to 40 ps each, and
 the builder balances gated branches by its own delay model, which still
-leaves the widest gated groups 15 ps behind the mean. Setup lost about 10 ps: the routed repair ends at +29.8 ps
-against +39.0 ps, and the ECO starts from +21.9 ps against +33.9 ps, with the
-worst path inside the warp planner (``bank_luma_pass[0]`` to ``group[141]``),
-whose capture clock comes 34 ps before its launch clock. The 25 ps kept for the kit update must be
-checked by the sign-off's slack before this goes into a release.
+leaves the widest gated groups about 15 ps behind the mean.
+
+Setup lost about 10 ps. The routed repair ends at +29.8 ps against +39.0 ps,
+and the ECO starts from +21.9 ps against +33.9 ps. The worst path lies inside
+the warp planner (``bank_luma_pass[0]`` to ``group[141]``), and its capture
+clock comes 34 ps before its launch clock. The 25 ps kept for the kit update
+must be checked by the sign-off's slack before this goes into a release.
+
 The whole sign-off, the shift mode, the scan and equivalence checks were not
-run on this build. The floorplan was left at the 1.0 outline; the outline
-derivation itself is in ``flow/floorplan.py`` (the specification, section
+run on this build. The floorplan was left at the 1.0 outline, and the outline
+for the reduced netlist is not yet derived (the specification, section
 Floorplan).
