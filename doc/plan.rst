@@ -255,12 +255,19 @@ a core of about 35,200 um2, or 237 x 148 um.
 The outline is derived from the frozen netlist (see RTL freeze below). Its
 standard cells take 27,612.9 um2 once every flop is counted as its scan twin,
 so the core needs (27,612.9 + 10,685.2) / 0.54 = 70,922 um2. At 1.6:1 that is
-336.9 x 210.5 um, which the flow rounds up to whole site groups and rows:
-a core of 336.96 x 210.60 um inside a die of 341.28 x 214.92 um (73,348 um2,
-with 2.16 um from core to die edge). From the freeze on, ``flow/floorplan.py``
-holds this core as fixed figures and no longer derives it from the netlist; it
-reports the starting utilization that each netlist reaches inside it. The
-limits hold the outline as a goal (die area at most 73,400 um2).
+336.9 x 210.5 um. The height is rounded up to whole rows (210.60 um) and the
+width is 1.6 times that in whole sites, so the core is 336.96 x 210.60 um
+inside a die of 341.28 x 214.92 um (73,348 um2, with 2.16 um from core to die
+edge). ``flow/floorplan.py`` holds the two areas counted at the freeze, not the
+core, and derives the outline from them by this rule. It reports the starting
+utilization that each netlist reaches inside the outline, and refuses macro
+places that leave the core, overlap halos or block a pin channel. A new freeze
+puts its own counts in their place; ``--cell-area`` prints the outline and the
+macro places for a count first. The macro places, the pin regions and the
+power grid follow the outline, and the feed points for the drop analysis are
+written again from the new grid (``make power-sources``) into the sign-off
+configuration. The limits hold the outline as a goal (die area at most
+73,400 um2).
 
 RTL freeze
 ~~~~~~~~~~
@@ -328,16 +335,25 @@ leaves 100 ps or more behind the western ones (35 to 45 ps per buffered
 segment at SS), so the tree is balanced from the pin instead. The builder
 uses the clock wire resistance and capacitance of M5 (19 ohm/um where the
 platform's estimate is 51), large LVT buffers, double spacing on its upper
-levels and a skew bound. Every flop sits behind at most one clock gate, and
-every gated net is given to the builder so that gated and free branches are
-balanced. The eight macro clock pins are disconnected before the tree is built.
+levels and a skew bound. The trunk nets, which reach no register, are routed
+on M6 and M7 (about 12 ohm/um). The root buffer sits at the pin and the first
+branch point about 120 um east of it, near the centre of gravity of the sinks.
+Every flop sits behind at most one clock gate, and every gated net is given to
+the builder so that gated and free branches are balanced. A gate whose
+registers spread far still comes out late, so after the tree each gate whose
+latest leaf lies more than 10 ps behind the mean leaf of the free tree is
+moved to a nearby free tree net that arrives earlier by about the difference.
+The eight macro clock pins are disconnected before the tree is built.
 Afterwards each one gets a buffer of its own beside the macro, so its pin and
 wire load no register leaf. The macros ask for 50 ps of hold on every input and
 give 218 ps of clock-to-output, so the buffer is fed about one tree stage ahead
-of the registers around it, from a tree net within 45 um that drives no
-register, and skew pays that hold instead of hold buffers. Hung directly on the
-nearest leaf, the four warp tiles shared one leaf up to 103 um away and arrived
-65 ps after the latest flop. The farthest sink, at the south-east
+of the registers around it: its aim is the arrival at the input of the nearest
+register leaf's buffer, and its feed is the net of that leaf's own ancestry
+whose timed arrival at the pin comes nearest the aim, with a second buffer
+beside a far feed's driver where that comes nearer. Skew then pays the SRAM
+hold instead of hold buffers. Hung directly on the nearest leaf, the four warp
+tiles shared one leaf up to 103 um away and arrived 65 ps after the latest
+flop. The farthest sink, at the south-east
 corner, is about 310 um of wire from the pin. We aim at 320 ps of insertion and
 60 ps of skew at the slow corner, inside the limits of 350 and 80 ps, which
 leaves margin for the ECO's capacitance; port registers must lie within 30 ps
