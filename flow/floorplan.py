@@ -10,7 +10,7 @@ from pathlib import Path
 
 # Outline basis, counted at RTL freeze: standard cells with every flop as its scan twin, and macros (um2)
 # A new freeze puts its own counts here; --cell-area prints the outline for another count first.
-FREEZE_CELL_AREA = 27612.9
+FREEZE_CELL_AREA = 24063.5
 FREEZE_MACRO_AREA = 10685.2
 UTILIZATION = 0.54
 ASPECT = 1.6

@@ -83,8 +83,8 @@ load_ff = 5
 
 # Feed points of the SoC's supply bumps on the M9 straps, as make power-sources writes them from the floorplan
 [power]
-sources.VDD = [["M9", 334.160, 23.751], ["M9", 334.160, 66.951], ["M9", 334.160, 110.151], ["M9", 334.160, 153.351], ["M9", 334.160, 196.551], ["M9", 312.560, 23.751], ["M9", 312.560, 66.951], ["M9", 312.560, 110.151], ["M9", 312.560, 153.351], ["M9", 312.560, 196.551], ["M9", 290.960, 23.751], ["M9", 290.960, 66.951], ["M9", 290.960, 110.151], ["M9", 290.960, 153.351], ["M9", 290.960, 196.551], ["M9", 269.360, 23.751], ["M9", 269.360, 66.951], ["M9", 269.360, 110.151], ["M9", 269.360, 153.351], ["M9", 269.360, 196.551], ["M9", 247.760, 23.751], ["M9", 247.760, 66.951], ["M9", 247.760, 110.151], ["M9", 247.760, 153.351], ["M9", 247.760, 196.551], ["M9", 226.160, 23.751], ["M9", 226.160, 66.951], ["M9", 226.160, 110.151], ["M9", 226.160, 153.351], ["M9", 226.160, 196.551], ["M9", 204.560, 23.751], ["M9", 204.560, 66.951], ["M9", 204.560, 110.151], ["M9", 204.560, 153.351], ["M9", 204.560, 196.551], ["M9", 182.960, 23.751], ["M9", 182.960, 66.951], ["M9", 182.960, 110.151], ["M9", 182.960, 153.351], ["M9", 182.960, 196.551], ["M9", 161.360, 23.751], ["M9", 161.360, 66.951], ["M9", 161.360, 110.151], ["M9", 161.360, 153.351], ["M9", 161.360, 196.551], ["M9", 139.760, 23.751], ["M9", 139.760, 66.951], ["M9", 139.760, 110.151], ["M9", 139.760, 153.351], ["M9", 139.760, 196.551], ["M9", 118.160, 23.751], ["M9", 118.160, 66.951], ["M9", 118.160, 110.151], ["M9", 118.160, 153.351], ["M9", 118.160, 196.551], ["M9", 96.560, 23.751], ["M9", 96.560, 66.951], ["M9", 96.560, 110.151], ["M9", 96.560, 153.351], ["M9", 96.560, 196.551], ["M9", 74.960, 23.751], ["M9", 74.960, 66.951], ["M9", 74.960, 110.151], ["M9", 74.960, 153.351], ["M9", 74.960, 196.551], ["M9", 53.360, 23.751], ["M9", 53.360, 66.951], ["M9", 53.360, 110.151], ["M9", 53.360, 153.351], ["M9", 53.360, 196.551], ["M9", 31.760, 23.751], ["M9", 31.760, 66.951], ["M9", 31.760, 110.151], ["M9", 31.760, 153.351], ["M9", 31.760, 196.551], ["M9", 10.160, 23.751], ["M9", 10.160, 66.951], ["M9", 10.160, 110.151], ["M9", 10.160, 153.351], ["M9", 10.160, 196.551]]
-sources.VSS = [["M9", 331.560, 23.751], ["M9", 331.560, 66.951], ["M9", 331.560, 110.151], ["M9", 331.560, 153.351], ["M9", 331.560, 196.551], ["M9", 309.960, 23.751], ["M9", 309.960, 66.951], ["M9", 309.960, 110.151], ["M9", 309.960, 153.351], ["M9", 309.960, 196.551], ["M9", 288.360, 23.751], ["M9", 288.360, 66.951], ["M9", 288.360, 110.151], ["M9", 288.360, 153.351], ["M9", 288.360, 196.551], ["M9", 266.760, 23.751], ["M9", 266.760, 66.951], ["M9", 266.760, 110.151], ["M9", 266.760, 153.351], ["M9", 266.760, 196.551], ["M9", 245.160, 23.751], ["M9", 245.160, 66.951], ["M9", 245.160, 110.151], ["M9", 245.160, 153.351], ["M9", 245.160, 196.551], ["M9", 223.560, 23.751], ["M9", 223.560, 66.951], ["M9", 223.560, 110.151], ["M9", 223.560, 153.351], ["M9", 223.560, 196.551], ["M9", 201.960, 23.751], ["M9", 201.960, 66.951], ["M9", 201.960, 110.151], ["M9", 201.960, 153.351], ["M9", 201.960, 196.551], ["M9", 180.360, 23.751], ["M9", 180.360, 66.951], ["M9", 180.360, 110.151], ["M9", 180.360, 153.351], ["M9", 180.360, 196.551], ["M9", 158.760, 23.751], ["M9", 158.760, 66.951], ["M9", 158.760, 110.151], ["M9", 158.760, 153.351], ["M9", 158.760, 196.551], ["M9", 137.160, 23.751], ["M9", 137.160, 66.951], ["M9", 137.160, 110.151], ["M9", 137.160, 153.351], ["M9", 137.160, 196.551], ["M9", 115.560, 23.751], ["M9", 115.560, 66.951], ["M9", 115.560, 110.151], ["M9", 115.560, 153.351], ["M9", 115.560, 196.551], ["M9", 93.960, 23.751], ["M9", 93.960, 66.951], ["M9", 93.960, 110.151], ["M9", 93.960, 153.351], ["M9", 93.960, 196.551], ["M9", 72.360, 23.751], ["M9", 72.360, 66.951], ["M9", 72.360, 110.151], ["M9", 72.360, 153.351], ["M9", 72.360, 196.551], ["M9", 50.760, 23.751], ["M9", 50.760, 66.951], ["M9", 50.760, 110.151], ["M9", 50.760, 153.351], ["M9", 50.760, 196.551], ["M9", 29.160, 23.751], ["M9", 29.160, 66.951], ["M9", 29.160, 110.151], ["M9", 29.160, 153.351], ["M9", 29.160, 196.551], ["M9", 7.560, 23.751], ["M9", 7.560, 66.951], ["M9", 7.560, 110.151], ["M9", 7.560, 153.351], ["M9", 7.560, 196.551]]
+sources.VDD = [["M9", 312.560, 23.751], ["M9", 312.560, 66.951], ["M9", 312.560, 110.151], ["M9", 312.560, 153.351], ["M9", 312.560, 196.551], ["M9", 290.960, 23.751], ["M9", 290.960, 66.951], ["M9", 290.960, 110.151], ["M9", 290.960, 153.351], ["M9", 290.960, 196.551], ["M9", 269.360, 23.751], ["M9", 269.360, 66.951], ["M9", 269.360, 110.151], ["M9", 269.360, 153.351], ["M9", 269.360, 196.551], ["M9", 247.760, 23.751], ["M9", 247.760, 66.951], ["M9", 247.760, 110.151], ["M9", 247.760, 153.351], ["M9", 247.760, 196.551], ["M9", 226.160, 23.751], ["M9", 226.160, 66.951], ["M9", 226.160, 110.151], ["M9", 226.160, 153.351], ["M9", 226.160, 196.551], ["M9", 204.560, 23.751], ["M9", 204.560, 66.951], ["M9", 204.560, 110.151], ["M9", 204.560, 153.351], ["M9", 204.560, 196.551], ["M9", 182.960, 23.751], ["M9", 182.960, 66.951], ["M9", 182.960, 110.151], ["M9", 182.960, 153.351], ["M9", 182.960, 196.551], ["M9", 161.360, 23.751], ["M9", 161.360, 66.951], ["M9", 161.360, 110.151], ["M9", 161.360, 153.351], ["M9", 161.360, 196.551], ["M9", 139.760, 23.751], ["M9", 139.760, 66.951], ["M9", 139.760, 110.151], ["M9", 139.760, 153.351], ["M9", 139.760, 196.551], ["M9", 118.160, 23.751], ["M9", 118.160, 66.951], ["M9", 118.160, 110.151], ["M9", 118.160, 153.351], ["M9", 118.160, 196.551], ["M9", 96.560, 23.751], ["M9", 96.560, 66.951], ["M9", 96.560, 110.151], ["M9", 96.560, 153.351], ["M9", 96.560, 196.551], ["M9", 74.960, 23.751], ["M9", 74.960, 66.951], ["M9", 74.960, 110.151], ["M9", 74.960, 153.351], ["M9", 74.960, 196.551], ["M9", 53.360, 23.751], ["M9", 53.360, 66.951], ["M9", 53.360, 110.151], ["M9", 53.360, 153.351], ["M9", 53.360, 196.551], ["M9", 31.760, 23.751], ["M9", 31.760, 66.951], ["M9", 31.760, 110.151], ["M9", 31.760, 153.351], ["M9", 31.760, 196.551], ["M9", 10.160, 23.751], ["M9", 10.160, 66.951], ["M9", 10.160, 110.151], ["M9", 10.160, 153.351], ["M9", 10.160, 196.551]]
+sources.VSS = [["M9", 309.960, 23.751], ["M9", 309.960, 66.951], ["M9", 309.960, 110.151], ["M9", 309.960, 153.351], ["M9", 309.960, 196.551], ["M9", 288.360, 23.751], ["M9", 288.360, 66.951], ["M9", 288.360, 110.151], ["M9", 288.360, 153.351], ["M9", 288.360, 196.551], ["M9", 266.760, 23.751], ["M9", 266.760, 66.951], ["M9", 266.760, 110.151], ["M9", 266.760, 153.351], ["M9", 266.760, 196.551], ["M9", 245.160, 23.751], ["M9", 245.160, 66.951], ["M9", 245.160, 110.151], ["M9", 245.160, 153.351], ["M9", 245.160, 196.551], ["M9", 223.560, 23.751], ["M9", 223.560, 66.951], ["M9", 223.560, 110.151], ["M9", 223.560, 153.351], ["M9", 223.560, 196.551], ["M9", 201.960, 23.751], ["M9", 201.960, 66.951], ["M9", 201.960, 110.151], ["M9", 201.960, 153.351], ["M9", 201.960, 196.551], ["M9", 180.360, 23.751], ["M9", 180.360, 66.951], ["M9", 180.360, 110.151], ["M9", 180.360, 153.351], ["M9", 180.360, 196.551], ["M9", 158.760, 23.751], ["M9", 158.760, 66.951], ["M9", 158.760, 110.151], ["M9", 158.760, 153.351], ["M9", 158.760, 196.551], ["M9", 137.160, 23.751], ["M9", 137.160, 66.951], ["M9", 137.160, 110.151], ["M9", 137.160, 153.351], ["M9", 137.160, 196.551], ["M9", 115.560, 23.751], ["M9", 115.560, 66.951], ["M9", 115.560, 110.151], ["M9", 115.560, 153.351], ["M9", 115.560, 196.551], ["M9", 93.960, 23.751], ["M9", 93.960, 66.951], ["M9", 93.960, 110.151], ["M9", 93.960, 153.351], ["M9", 93.960, 196.551], ["M9", 72.360, 23.751], ["M9", 72.360, 66.951], ["M9", 72.360, 110.151], ["M9", 72.360, 153.351], ["M9", 72.360, 196.551], ["M9", 50.760, 23.751], ["M9", 50.760, 66.951], ["M9", 50.760, 110.151], ["M9", 50.760, 153.351], ["M9", 50.760, 196.551], ["M9", 29.160, 23.751], ["M9", 29.160, 66.951], ["M9", 29.160, 110.151], ["M9", 29.160, 153.351], ["M9", 29.160, 196.551], ["M9", 7.560, 23.751], ["M9", 7.560, 66.951], ["M9", 7.560, 110.151], ["M9", 7.560, 153.351], ["M9", 7.560, 196.551]]
 
 # Port bits that the protocol use of the block fixes
 [[allow]]
