@@ -252,13 +252,15 @@ area. The macros take 10,685 um2 (six 16.72 x 84 um, one 16.72 x 42 um and one
 33.25 x 46.8 um). The plan assumed about 8,300 um2 of cells, which at 54% gave
 a core of about 35,200 um2, or 237 x 148 um.
 
-The outline is derived from the frozen netlist (see RTL freeze below). Its
-standard cells take 27,612.9 um2 once every flop is counted as its scan twin,
-so the core needs (27,612.9 + 10,685.2) / 0.54 = 70,922 um2. At 1.6:1 that is
-336.9 x 210.5 um. The height is rounded up to whole rows (210.60 um) and the
-width is 1.6 times that in whole sites, so the core is 336.96 x 210.60 um
-inside a die of 341.28 x 214.92 um (73,348 um2, with 2.16 um from core to die
-edge). ``flow/floorplan.py`` holds the two areas counted at the freeze, not the
+The outline is derived from the frozen netlist (see RTL freeze below). In
+release 1.1 its standard cells take 24,063.5 um2 once every flop is counted as
+its scan twin, so the core needs (24,063.5 + 10,685.2) / 0.54 = 64,350 um2. At
+1.6:1 that is 320.9 x 200.5 um. The height is rounded up to whole rows
+(200.61 um) and the width is 1.6 times that in whole sites, so the core is
+320.976 x 200.61 um inside a die of 325.296 x 204.93 um (66,663 um2, with
+2.16 um from core to die edge). Release 1.0 had 27,612.9 um2 of cells, a core
+of 336.96 x 210.60 um and a die of 341.28 x 214.92 um (73,348 um2).
+``flow/floorplan.py`` holds the two areas counted at the freeze, not the
 core, and derives the outline from them by this rule. It reports the starting
 utilization that each netlist reaches inside the outline, and refuses macro
 places that leave the core, overlap halos or block a pin channel. A new freeze
@@ -267,7 +269,7 @@ macro places for a count first. The macro places, the pin regions and the
 power grid follow the outline, and the feed points for the drop analysis are
 written again from the new grid (``make power-sources``) into the sign-off
 configuration. The limits hold the outline as a goal (die area at most
-73,400 um2).
+73,400 um2), which stays a ceiling for the smaller outline.
 
 RTL freeze
 ~~~~~~~~~~
@@ -291,6 +293,16 @@ matcher and fitter, as the synthesis register record listed them. The ports
 behave exactly as before, cycle for cycle: the unit benches and the
 top-level bench give identical results. The new RTL synthesizes to 151,886
 cells with 43,410 flops.
+
+Release 1.1 froze the RTL again after the area recovery of the warp (the warp
+unit's sections Access pattern and sizing and Verification, and
+``runs/area_recovery.rst``). It changes no function: the register map, the
+outputs and the throughput of the top-level testbench are those of release
+1.0, apart from two faults of the warp's refill that 1.0 had on frames wider
+than 256 pixels (frames of three or more strips never ended, and a row could
+be fetched one beat short), and a band end that wrapped past column 4095.
+The frozen RTL synthesizes to 129,867 cells with 39,846 flops, and the outline
+above follows from its cell area.
 
 ================  ======================================================================
 region            contents
