@@ -170,3 +170,40 @@ The whole sign-off, the shift mode, the scan and equivalence checks were not
 run on this build. The floorplan was left at the 1.0 outline, and the outline
 for the reduced netlist is not yet derived (the specification, section
 Floorplan).
+
+Release 1.1 outline
+-------------------
+
+On the 1.1 netlist and its smaller outline (die 325.296 x 204.93 um), the same
+scripts give 39,028 sinks, 257.9 to 328.9 ps at the slow corner after routing
+(skew 71.0 ps) and 335.4 ps after the kit-update ECO (skew 72.7 ps), with the
+port registers at -11.9 to +2.6 ps from the mean. The routed slack is +26.3 ps
+for setup at the slow corner and +9.5 ps for hold at the fast one, and the ECO
+ends at +25.3 ps. The latest sinks are now the warp planner's held-word
+addresses, calendar and miss registers, behind one branch. These figures come
+from the integration build of the freeze commit, estimated by the own clock
+report; the sign-off run gives the recorded ones.
+
+The latest branch passes ``clknet_4_3_0_clk``, which also feeds the clock
+buffers of all four warp tile banks (the nearest tree net above their nearest
+register leaf, 24 to 102 um away). Two further trials on this build were
+dropped, both judged at the clock tree stage with wires estimated from the
+placement (347.0 ps latest, 71.0 ps skew before them):
+
+=====================================================  ===========  =========
+trial                                                  latest (ps)  skew (ps)
+=====================================================  ===========  =========
+free leaves more than 10 ps after the mean register      347.1        71.1
+moved to an earlier net within 40 um (one moved), and
+buffers of late branches lifted past their driver
+(eight lifted, each judged on its own registers)         386.7       130.6
+each tile bank's buffer on a feed net of its own         355.0        79.0
+=====================================================  ===========  =========
+
+Lifting a branch loads the net above it, which delays every other branch on
+that net, so the per-branch judgement made the tree as a whole worse. With a
+feed net of its own, ``u_tile11`` found no net within reach and arrived at
+354.8 ps. Neither went into the flow. The goal of 330 ps after the ECO stays
+missed by 5.4 ps on this build; the next step would give the tile banks a
+buffer tree of their own from a trunk net, so that their load no longer sits on
+a branch that also clocks registers.
