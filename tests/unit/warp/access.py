@@ -112,3 +112,29 @@ def situations(model, cfg):
         if w < 32:
             total['narrow'] += gx.shape[0] * gx.shape[1]
     return total
+
+
+def fetched_beats(model, cfg):
+    """Beats that the refill requests for the whole frame, from the strip set-up rule."""
+    width, height = cfg['width'], cfg['height']
+    total = 0
+    for x0 in range(0, width, STRIP):
+        xc = min(max(cfg['center_x'], x0), x0 + STRIP)
+        yc = min(max(cfg['center_y'], 0), height - 1)
+        points = [(x0, 0), (x0 + STRIP, 0), (xc, 0), (x0, height - 1), (x0 + STRIP, height - 1),
+                  (xc, height - 1), (x0, yc), (x0 + STRIP, yc)]
+        xs, ys = zip(*((value >> 8 for value in evaluate(x, y, model, cfg)) for x, y in points))
+
+        # rows of both planes
+        first = min(max(min(ys[0:3]) - 1, 0), height - 1)
+        last = min(max(max(ys[3:6]) + 2, 0), height - 1)
+        chroma_first = min(max((min(ys[0:3]) >> 1) - 1, 0), height // 2 - 1)
+        chroma_last = min(max((max(ys[3:6]) >> 1) + 2, 0), height // 2 - 1)
+        rows = max(0, last - first + 1) + max(0, chroma_last - chroma_first + 1)
+
+        # band start and row length
+        start = 16 * ((min(xs[0], xs[3], xs[6]) - 2) // 16)
+        start = min(max(start, 0), 16 * ((width - 1) // 16))
+        end = min(max(max(xs[1], xs[4], xs[7]) + 2, start), width - 1)
+        total += rows * min((end - start) // 16 + 1, 14)
+    return total

@@ -9,7 +9,7 @@ import numpy as np
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..', '..'))
 sys.path.insert(0, os.path.join(ROOT, 'model'))
 from fba_model.warp import warp  # noqa: E402
-from access import situations  # noqa: E402
+from access import fetched_beats, situations  # noqa: E402
 
 BUILD = os.environ.get('WARP_BUILD', os.path.join(ROOT, 'build', 'unit', 'warp'))
 SOURCE = os.environ.get('WARP_SOURCE', ROOT)
@@ -201,11 +201,20 @@ def run(case, seed):
     reads = next((int(line.split()[1]) for line in log.splitlines() if line.startswith('READS ')), None)
     thrifty = name not in READS_MAX or (reads is not None and reads <= READS_MAX[name])
 
+    # Requested beats against the strip set-up rule. A band start that moves is seen here even
+    # where the band still holds every tap and the outputs stay exact. A restart also counts
+    # the first job's requests, so those cases are left out.
+    fetched = next((int(line.split()[1]) for line in log.splitlines() if line.startswith('FETCHED')), None)
+    fetch_rule = fetched_beats(model, cfg) if exact and name not in EXTRA else None
+    fetch_ok = fetch_rule is None or fetched == fetch_rule
+
     passed = (not errors and (not exact or (bad_y == 0 and bad_c == 0)) and 'RESULT errors 0' in log
-              and timely and reached and thrifty)
+              and timely and reached and thrifty and fetch_ok)
     print(f'{name:10s} {width}x{height} latency {latency}: luma mismatches {bad_y}, chroma mismatches {bad_c}, '
           f'{len(errors)} errors, {figure.split(" ", 1)[1]} {"PASS" if passed else "FAIL"}')
     print(f'    CYCLES {measured} expected {kind} {expected}: {"ok" if timely else "MISS"}')
+    if fetch_rule is not None:
+        print(f'    FETCHED {fetched} beats expected {fetch_rule}: {"ok" if fetch_ok else "MISS"}')
     if name in READS_MAX:
         print(f'    READS {reads} expected <= {READS_MAX[name]}: {"ok" if thrifty else "MISS"}')
     print(f'    SITUATIONS groups {counts["groups"]}, luma 3 words in a bank {counts["luma3"]}, '

@@ -71,6 +71,7 @@ module tb_warp;
 
   request_t requests[$];
   int       splits = 0;
+  longint   fetched = 0;
   logic [31:0] page_end = 0;
   longint   last_due;
   int       beat;
@@ -95,6 +96,7 @@ module tb_warp;
       r.beats = rd_req_beats;
       r.due = due;
       requests.push_back(r);
+      fetched += rd_req_beats;
     end
   end
 
@@ -559,6 +561,7 @@ module tb_warp;
     $display("BANKS most words of one group in one bank %0d", most_words);
     $display("READS %0d", bank_reads);
     $display("SPLITS %0d rows requested in two bursts at 4 KB", splits);
+    $display("FETCHED %0d beats requested", fetched);
     $display("RESULT errors %0d", errors);
     $finish;
   end
