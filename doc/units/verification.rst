@@ -200,28 +200,32 @@ Unit tests for surviving faults
 
 Five faults passed every run of this testbench in the latest sign-off. Their numbers
 are the sign-off's own and move when the RTL changes. Each one now has a unit test,
-and ``make mutants`` in the unit's folder applies the fault (a patch in its
-``mutants/`` folder) to a copy of ``rtl/`` and ``sim/`` outside the repository, runs
-the test on the copy and on the RTL, and reports both results. A fault counts as
-caught only when the bench itself reports the failure, so a copy that does not build
-fails the demonstration, and so does a patch that no longer applies.
+and ``make mutants`` in the unit's folder (``make mutant-demos`` for the warp, where
+``make mutants`` runs the sign-off's faults of the warp alone) applies the fault (a
+patch in its ``mutants/`` folder) to a copy of ``rtl/`` and ``sim/`` outside the
+repository, runs the test on the copy and on the RTL, and reports both results. A fault
+counts as caught only when the bench itself reports the failure, so a copy that does
+not build fails the demonstration, and so does a patch that no longer applies.
 
 =======  ==========================================  ========================  ==================
 fault    change                                      unit test                 on the fault
 =======  ==========================================  ========================  ==================
-8        clock gate not held open in reset (a warp   ``tests/unit/cg``         fails
-         resampler word gate)
+2        bit 7 of W - 1 inverted where the refill    ``tests/unit/warp``,      fails
+         forms the highest band start                case ``chroma_edge``
 9        bit 0 of GRID_COUNT_Y held at 1 where the   ``tests/unit/match``,     fails
          matcher forms its last row                  case ``two_rows``
 93       ``start`` no longer clears the luma         ``tests/unit/warp``,      fails
          packer's burst count                        case ``restart``
-108      first planner stage valid on every          ``tests/unit/warp``,      fails
+101      bit 1 of a booked held word's freshness     ``tests/unit/warp``,      fails
+         inverted                                    case ``identity``
+106      first planner stage valid on every          ``tests/unit/warp``,      fails
          advance                                     case ``identity``
 =======  ==========================================  ========================  ==================
 
-The divider fault of the earlier sign-off (bit 8 of the L2 divider's difference
-inverted) is not among the survivors now. ``tests/unit/pyr`` keeps its
-demonstration under the old number 12 (``make divider`` and ``make mutants``).
+The divider fault (bit 8 of the L2 divider's difference inverted) and the clock gate
+fault (a warp resampler word gate not held open in reset) of earlier sign-offs are not
+among the survivors now. ``tests/unit/pyr`` and ``tests/unit/cg`` keep their
+demonstrations under the old numbers 12 and 8.
 
 The clock gate bench counts gated edges in reset with the enable low, which must
 equal the clock edges so that every gated register with a synchronous reset is
@@ -247,11 +251,35 @@ a job, once no read and no model evaluation is in flight (``start`` clears neith
 read client nor the coordinate generator), and the second job must write the whole
 frame. The warp bench now also checks that a burst ends exactly after four beats, at
 the strip's row end or before a 4 KB boundary, and that the job writes exactly W x H
-luma pixels. Fault 108 lets bogus groups into the planner while it waits for its
-first evaluations, and the identity case then writes 8,212 pixels and reads tile
-slots outside their live rows.
+luma pixels.
 
-Fault 106 showed that the warp planner's two-pass commit was dead logic: a group needs
-at most three luma words and two chroma words from one bank (the warp unit's section
-Access pattern and sizing), so the split into a luma and a chroma commit never ran.
-That logic is gone, and with it the fault.
+Fault 2 lowers the highest band start by 128 columns where bit 7 of W - 1 is set and
+raises it by 128 where that bit is clear, so the band of a strip near the right edge
+starts too far left or too far right. In the frames of this testbench the moved band
+still holds every tap, so the outputs stay exact, and the testbench does not look at
+the rows that the refill requests. The warp bench now counts the requested beats and
+compares them with the strip set-up rule (the warp unit's section Strip set-up) in
+every case that neither restarts nor holds refused registers. In ``chroma_edge`` (244
+pixels wide) the fault requests 1,728 beats where the rule gives 1,632, with exact
+outputs and cycle count. In ``strip_edge_wide`` (260 pixels wide, so bit 7 of W - 1 is
+clear) the limit rises to 384, the 4-pixel strip's band starts past the last column,
+and its outputs are wrong.
+
+Fault 101 gives a word booked at position 0 or 1 of a read a freshness of 0 or 1 and
+one at position 2 or 3 a freshness two cycles too long. In the runs of this testbench
+the words used late were still the ones asked for and the extra reads of words that
+expired early cost no cycles, so the outputs and the throughput stay exact. The warp
+bench checks that every word is selected at most seven cycles after its read, and the
+``identity`` case fails that check on chroma words. On the fault ``row_word`` also
+reads 23,662 tile words against its bound of 18,095.
+
+Fault 106 (numbered 108 in an earlier draw) lets bogus groups into the planner
+whenever it advances with no group to emit: before a strip's first evaluations are in
+and after its last group. This testbench passed it, and the runs do not show why. In
+the warp bench the ``identity`` case on it writes 318,552 luma pixels where 8,192 are
+due, breaks the burst rules and gives no done.
+
+A fault of an earlier draw (then numbered 106) showed that the warp planner's two-pass
+commit was dead logic: a group needs at most three luma words and two chroma words
+from one bank (the warp unit's section Access pattern and sizing), so the split into a
+luma and a chroma commit never ran. That logic is gone, and with it the fault.

@@ -30,8 +30,12 @@ demo() {
   echo "mutant $mutant ($*): $got on the mutant (expected $expect), $real on the RTL: $verdict"
 }
 
+# The band start of mutant 2 moves by 128 columns where the frame is 244 pixels wide. Every
+# output and the cycle count stay exact, and only the requested beats show it.
+demo 2 fail chroma_edge
 demo 93 fail restart
-demo 108 fail identity
+demo 101 fail identity
+demo 106 fail identity
 # survivors of the sign-off testbench of the warp alone, whose outputs stay exact: the
 # word age check catches the first, the read bound of row_word the second
 demo unit17 fail identity
