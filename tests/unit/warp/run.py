@@ -97,8 +97,6 @@ CASES = [
     # rounded down to 0, and its last tap column is 134, so its rows take 9 beats
     ('band_offset', 248, 64, dict(s=ONE - ONE // 16, k=-(ONE // 16), tx=16 << 16, ty=4 << 16), (0, 0), 8, 600, 10,
      20, 'shallow', None),
-    # The 4-pixel strip waits for the refill, as narrow strips do (the specification, section
-    # Special cases). Its band is held to the last 216 columns, so its rows are 14 beats long
     # the widest frames: 32 strips, bands that start at column 3952 and 4080, so the band's
     # last column start + 215 lies past 4095
     ('wide_4000', 4000, 16, dict(s=ONE + ONE // 50, k=ONE // 40, tx=int(1.6 * 65536), ty=int(-0.9 * 65536)), None, 12,
@@ -108,9 +106,10 @@ CASES = [
     # waits for the rings to fill: it must not book reads before its rows are present
     ('rebook', 256, 256, dict(s=ONE, k=ONE // 16, tx=0, ty=int(14.95 * 65536)), (128, 128), 8, 600, 10, 20, 'luma3',
      None),
-    # against 9 in strip_edge, and the strip takes 1252 cycles against 977 there.
+    # a 4-pixel strip after two full ones: it waits for the refill, as narrow strips do (the
+    # specification, section Special cases)
     ('strip_edge_wide', 260, 64, dict(s=ONE + ONE // 16, k=ONE // 16, tx=0, ty=0), (0, 0), 9, 600, 10, 20, 'narrow',
-     ('<=', 5349)),
+     ('<=', 4849)),
 ]
 
 # further plusargs: 'restart' and 'restart_one' start the warp again in the last rows,
