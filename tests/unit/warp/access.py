@@ -13,7 +13,7 @@ def band_start(x0, model, cfg):
     yc = min(max(cfg['center_y'], 0), height - 1)
     left = [evaluate(x0, y, model, cfg)[0] for y in (0, height - 1, yc)]
     start = 16 * (((min(left) >> 8) - 2) // 16)
-    highest = max(0, 16 * -(-(width - BAND) // 16))
+    highest = 16 * ((width - 1) // 16)
     return min(max(start, 0), highest)
 
 
