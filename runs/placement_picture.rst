@@ -2,10 +2,13 @@ Placement picture
 =================
 
 ``runs/pictures/fba_placement_small.png`` (900 pixels wide) and ``runs/pictures/fba_placement.png``
-(2,400 pixels) show the final DEF of run 22 (the clean sign-off run, commit ``ce78128``) with every standard cell coloured by the unit it belongs to
-and the eight macros drawn as pale boxes labelled with their instance names. A legend under the die gives
-each colour and how many cells carry it. The routing is left out, so the picture can be read against the
-floorplan regions of the specification (Floorplan, RTL freeze table).
+(2,400 pixels) show the final DEF of release 1.1 (run 24, commit ``37a4dd3``; an integration build of the
+same commit gave a byte-identical DEF, which is the one drawn) on its die of 325.296 x 204.93 um, with every
+standard cell coloured by the unit it belongs to and the eight macros drawn as pale boxes labelled with their
+instance names. ``runs/pictures/fba_placement_1_0.png`` and ``fba_placement_small_1_0.png`` show release 1.0
+(run 22, commit ``ce78128``, die 341.28 x 214.92 um). A legend under the die gives each colour and how many
+cells carry it. The routing is left out, so the picture can be read against the floorplan regions of the
+specification (Floorplan, RTL freeze table).
 
 ``make picture-placement`` draws both from ``build/flow/results/asap7/fba/base/6_final.def``. Another layout
 can be drawn without building the final stage, for example
@@ -17,28 +20,29 @@ Colours
 
 A unit is a top-level instance of ``fba``. The cells that are no unit's logic have neutral colours.
 
-=======================  ===========  ======================================================  =======
-group                    colour       contents                                                 cells
-=======================  ===========  ======================================================  =======
-``u_warp``               blue         coordinate generator, tile store, bilinear resampling     87,734
-``u_match``              red          coarse and fine SAD search                                34,022
-``u_pyr``                green        luma pyramid                                              15,975
-``u_axi_wr``             orange       AXI write master                                           8,887
-``u_fit``                purple       model fit                                                  7,450
-``u_regs``               brown        AHB-Lite slave, register file                              3,207
-``u_cdc``                pink         crossings between ``hclk`` and ``clk``                     2,798
-``u_ctrl``               cyan         job sequencer                                              2,024
-``u_axi_rd``             olive        AXI read master                                            1,481
-reset synchronizers      dark olive   ``u_fabric_rst_sync`` and ``u_core_rst_sync``                 20
+=======================  ===========  ======================================================  ========  ========
+group                    colour       contents                                                1.0       1.1
+=======================  ===========  ======================================================  ========  ========
+``u_warp``               blue         coordinate generator, tile store, bilinear resampling     87,734    61,803
+``u_match``              red          coarse and fine SAD search                                34,022    33,746
+``u_pyr``                green        luma pyramid                                              15,975    15,986
+``u_axi_wr``             orange       AXI write master                                           8,887     8,937
+``u_fit``                purple       model fit                                                  7,450     7,313
+``u_regs``               brown        AHB-Lite slave, register file                              3,207     3,556
+``u_cdc``                pink         crossings between ``hclk`` and ``clk``                     2,798     2,652
+``u_ctrl``               cyan         job sequencer                                              2,024     2,001
+``u_axi_rd``             olive        AXI read master                                            1,481     1,485
+reset synchronizers      dark olive   ``u_fabric_rst_sync`` and ``u_core_rst_sync``                 20        23
                          and indigo
-clock tree               black        ``clkbuf_*``                                               1,560
-hold buffers             dark grey    ``hold*``                                                  3,800
-other                    grey         spares and cells with no signal path to any unit           1,177
-fill and tap             light grey   fill, decap, tap and row end cells                       224,935
-=======================  ===========  ======================================================  =======
+clock tree               black        ``clkbuf_*``                                               1,560     1,454
+hold buffers             dark grey    ``hold*``                                                  3,800     3,677
+other                    grey         spares and cells with no signal path to any unit           1,177     1,027
+fill and tap             light grey   fill, decap, tap and row end cells                       224,935   198,392
+=======================  ===========  ======================================================  ========  ========
 
-The script counts 170,135 cells outside fill and tap. The two reset synchronizers hold too few
-cells to be seen at either size, and the 840 spare cells make up most of "other".
+The script counts 170,135 cells outside fill and tap in 1.0 and 143,660 in 1.1. The two reset
+synchronizers hold too few cells to be seen at either size, and the 840 spare cells make up most of
+"other".
 
 How a cell finds its unit
 -------------------------
@@ -56,8 +60,9 @@ synthesis.
 What the picture shows
 ----------------------
 
-The positions below were measured on run 16's layout, the first that the script drew; run 22's picture
-shows the same arrangement.
+The positions below were measured on run 16's layout, the first that the script drew, for release 1.0;
+run 22's picture shows the same arrangement. The 1.1 picture keeps it on the smaller die, with the warp
+over the east half and the write master along the north edge.
 
 The four tile banks sit in the south-east as planned, and ``u_warp`` fills the whole east half and the
 middle of the die around them (x = 153 to 311 um for 80% of its cells). ``u_match`` lies in the west
