@@ -1,27 +1,29 @@
 Focus-bracket alignment block: integration notes
 ================================================
 
-The block ``fba`` is one flat layout on ASAP7, 341.28 x 214.92 um, with its core
-2.16 um inside the die edge. The core clock ``clk`` (909 ps) runs the processing
-units and the AXI4 master, and the fabric clock ``hclk`` (2.5 ns) runs the
-AHB-Lite register slave. The signal pins lie on the west and north edges, the
-supply pins are the M9 straps over the whole die, and eight SRAM macros sit along
-the south edge and in the north band. Ports, registers and the software view are
-in the interface specification.
+The block ``fba`` is one flat layout on ASAP7, 325.296 x 204.93 um, with its core
+2.16 um inside the die edge. Release 1.0 was 341.28 x 214.92 um, and release 1.1
+moved to the smaller outline once the warp's area was recovered. The core clock
+``clk`` (909 ps) runs the processing units and the AXI4 master, and the fabric
+clock ``hclk`` (2.5 ns) runs the AHB-Lite register slave. The signal pins lie on
+the west and north edges, the supply pins are the M9 straps over the whole die,
+and eight SRAM macros sit along the south edge and in the north band. Ports,
+registers and the software view are in the interface specification.
 
-The figures in these notes come from run 22, the clean ``make signoff`` run at
-commit ``ce78128`` (Closure). That run checked two databases: the frozen design,
-which is the flow's final database, and the kit-update ECO applied to it. Pin and macro
-coordinates are in um from the lower-left corner of the die. Run 23, the release
-run from a fresh clone of commit ``0307270`` (release 1.0), built both databases
-again and gave the same figures (Closure, section Run 23), so the views that
-``make views`` and ``make eco-views`` write at that commit are the released ones.
+The figures in these notes come from run 24, the sign-off run of a clean
+checkout of commit ``37a4dd3`` (release 1.1). That run checks two databases: the
+frozen design, which is the flow's final database, and the kit-update ECO applied
+to it. Pins, macros, the supply grid and the clock figures are read from the
+databases that ``make final`` and ``make eco`` build at that commit, which are the
+ones that run 24 checks, because the layout stages give the same database at their
+fixed thread count. Pin and macro coordinates are in um from the lower-left corner
+of the die.
 
 Clocks
 ------
 
 Both clock pins are on M6 near the middle of the west edge, above the macro
-obstructions on M1 to M4, with ``clk`` at y = 106.448 and ``hclk`` at y = 108.432. Each
+obstructions on M1 to M4, with ``clk`` at y = 101.456 and ``hclk`` at y = 103.44. Each
 clock has a tree of its own, balanced from its pin. The table gives the arrival at
 every register and SRAM clock pin, measured from the clock pin by the own clock
 report (Own checks, section Clock insertion and skew). Insertion is the latest
@@ -34,78 +36,84 @@ update's higher wire capacitance.
 database  clock   corner  sinks   earliest  mean    insertion  skew    port registers
                                   (ps)      (ps)    (ps)       (ps)    from mean (ps)
 ========  ======  ======  ======  ========  ======  =========  ======  ==============
-frozen    clk     slow    42,588  277.3     317.0   341.0      63.7    -12.6 to +8.6
-frozen    clk     fast    42,588  173.3     196.4   212.0      38.8    -8.8 to +6.4
-frozen    hclk    slow    830     196.6     198.9   201.5      4.9     -2.2 to +2.6
-frozen    hclk    fast    830     117.5     120.2   122.9      5.3     -2.7 to +2.7
-ECO       clk     slow    42,588  282.2     322.2   346.7      64.5    -12.1 to +8.4
-ECO       clk     fast    42,588  176.0     199.5   215.4      39.4    -8.7 to +6.8
-ECO       hclk    slow    830     199.5     201.6   204.7      5.2     -2.1 to +3.1
-ECO       hclk    fast    830     119.2     121.8   124.1      4.8     -2.5 to +2.3
+frozen    clk     slow    39,028  257.9     306.6   328.9      71.0    -11.9 to +2.6
+frozen    clk     fast    39,028  159.4     188.9   206.9      47.5    -8.9 to +3.8
+frozen    hclk    slow    826     185.5     189.0   190.9      5.4     -3.0 to +1.9
+frozen    hclk    fast    826     113.6     115.8   118.4      4.8     -2.2 to +2.6
+ECO       clk     slow    39,028  262.7     311.7   335.4      72.7    -11.5 to +3.3
+ECO       clk     fast    39,028  162.4     192.0   210.9      48.5    -8.8 to +4.3
+ECO       hclk    slow    826     188.2     191.9   194.1      5.9     -3.2 to +2.2
+ECO       hclk    fast    826     115.4     117.6   120.3      4.9     -2.2 to +2.7
 ========  ======  ======  ======  ========  ======  =========  ======  ==============
 
 The limits on ``clk`` are 350 ps of insertion and 80 ps of skew at every corner, and
 the registers at the ports must lie within 30 ps of the mean arrival. Both
 databases meet them at both corners. The margin is smallest on the ECO at the slow
-corner, where the insertion is 3.3 ps inside its limit.
+corner, where the skew is 7.3 ps and the insertion 14.6 ps inside their limits.
+Release 1.0 had 341.0 ps of insertion and 63.7 ps of skew there on the frozen
+design, and 346.7 ps of insertion with the ECO.
 
 When the top balances the block against the demosaic stage and the NoC port, the
 mean arrival is the figure to use, because every port budget below counts from it.
 Use the rows of the database that is delivered. For example, at the slow corner
 a neighbouring register that exchanges data with the frozen design on ``clk``
-should see its clock about 317 ps after the edge at the ``clk`` pin (322 ps with
-the ECO), and one on ``hclk`` about 199 ps after the edge at the ``hclk`` pin
-(202 ps with the ECO).
+should see its clock about 307 ps after the edge at the ``clk`` pin (312 ps with
+the ECO), and one on ``hclk`` about 189 ps after the edge at the ``hclk`` pin
+(192 ps with the ECO).
 
-The latest ``clk`` sinks are the gated registers that hold a word of the matcher's
-raw row (``u_match.u_engine.g_raw[2].word``). The earliest are SRAM clock pins,
-and that is intended. The macros ask for 50 ps of hold on every input, where a
-scan flop asks for about 6 ps, and they give 218 ps of clock-to-output. Each SRAM
-clock pin therefore has a buffer of its own beside the macro, fed from a tree net
-up to about one tree stage ahead of the registers around it, so that skew pays the
-SRAM hold instead of hold buffers (the specification, section Clock tree, and the
-run record Hold buffers on functional paths, section Fix). In run 22 the earliest
-sink is ``u_win1`` at the slow corner, 40 ps before the mean, and ``u_ref`` at the
-fast corner, 23 ps before it. These early pins count in the skew limit, and the
-top should balance to the mean, not to the earliest sink. ``hclk`` reaches only
-the register slave and its side of the clock crossings, so its tree is small.
+The latest ``clk`` sinks are registers of the warp planner, mainly its held-word
+addresses and calendar (``u_warp.u_plan.held_addr``, ``u_warp.u_plan.calendar``).
+They sit behind one branch that also feeds the clock buffers of all four warp tile
+banks (the run record Clock tree structure, section Release 1.1 outline). The
+earliest are SRAM clock pins, and that is intended. The macros ask for 50 ps of
+hold on every input, where a scan flop asks for about 6 ps, and they give 218 ps
+of clock-to-output. Each SRAM clock pin therefore has a buffer of its own beside
+the macro, fed from a tree net up to about one tree stage ahead of the registers
+around it, so that skew pays the SRAM hold instead of hold buffers (the
+specification, section Clock tree, and the run record Hold buffers on functional
+paths, section Fix). In run 24 the earliest sink is ``u_win1`` at both corners,
+48.7 ps before the mean at the slow corner and 29.5 ps before it at the fast
+corner. These early pins count in the skew limit, and the top should balance to
+the mean, not to the earliest sink. ``hclk`` reaches only the register slave and
+its side of the clock crossings, so its tree is small.
 
 Pins and port budgets
 ---------------------
 
 Signal pins are 0.084 x 0.024 um on M4 along the west edge and 0.024 x 0.084 um on
 M5 along the north edge, within the regions that ``flow/floorplan.py`` sets for each
-interface. The ranges below are the pin centers in the frozen DEF of run 22. The
+interface. The ranges below are the pin centers in the frozen DEF of run 24. The
 ECO keeps every pin where it is, because its sign-off holds ports, pins, pin order
 and outline fixed.
 
 ====================  =======================================  =====  =====  =========================
 interface             ports                                    edge   layer  range (um)
 ====================  =======================================  =====  =====  =========================
-core clock            ``clk``                                  west   M6     y = 106.448
-fabric clock          ``hclk``                                 west   M6     y = 108.432
-AHB-Lite slave        ``ahb_*`` (86 pins), of them the 34      west   M4     y = 92.172 to 214.092
-                      outputs (y = 92.172 to 97.548)
-interrupt             ``irq``                                  west   M4     y = 92.364
-resets                ``hresetn``, ``rst_n``                   west   M4     y = 121.836, y = 174.636
-scan outputs          ``scan_out[15:0]``                       west   M4     y = 155.148 to 158.508
-scan inputs           ``scan_in[15:0]``                        west   M4     y = 209.772 to 213.996
-test controls         ``scan_en``, ``test_mode``               west   M4     y = 119.148, y = 92.268
-AXI read (AR, R)      ``m_axi_ar*``, ``m_axi_r*`` (312 pins)   north  M5     x = 0.780 to 170.604
-AXI write (AW, W, B)  ``m_axi_aw*``, ``m_axi_w*``,             north  M5     x = 170.700 to 340.428
+core clock            ``clk``                                  west   M6     y = 101.456
+fabric clock          ``hclk``                                 west   M6     y = 103.440
+AHB-Lite slave        ``ahb_*`` (86 pins), of them the 34      west   M4     y = 92.172 to 204.108
+                      outputs (y = 93.228 to 103.884)
+interrupt             ``irq``                                  west   M4     y = 94.572
+resets                ``hresetn``, ``rst_n``                   west   M4     y = 95.532, y = 161.964
+scan outputs          ``scan_out[15:0]``                       west   M4     y = 141.420 to 144.780
+scan inputs           ``scan_in[15:0]``                        west   M4     y = 201.324 to 204.012
+test controls         ``scan_en``, ``test_mode``               west   M4     y = 113.100, y = 95.244
+AXI read (AR, R)      ``m_axi_ar*``, ``m_axi_r*`` (312 pins)   north  M5     x = 0.780 to 162.636
+AXI write (AW, W, B)  ``m_axi_aw*``, ``m_axi_w*``,             north  M5     x = 162.732 to 324.300
                       ``m_axi_b*`` (346 pins)
 ====================  =======================================  =====  =====  =========================
 
 The west-edge signal pins all lie above y = 92.17, clear of ``u_win1`` in the
 south-west corner. Every AHB-Lite pin but ``ahb_htrans[0]``, which the block does
-not read, lies between y = 92.172 and 118.092. The pin placer orders the pins
+not read, lies between y = 92.172 and 103.884. The pin placer orders the pins
 within each region, so the west-edge positions can move from one layout to the
-next. Against run 16 the AHB-Lite outputs are no longer below all the inputs, and
-``irq``, the resets, the scan ports and the test controls have moved within the
-region. The clock pins and the north pins have not moved. The north pins run
-along the whole edge at y = 214.878, the read channels over the west half and the
-write channels over the east half, so the AXI port of the NoC is best placed north
-of the block.
+next. Against release 1.0 the regions follow the smaller outline. The clock pins
+stay 1 um either side of the middle of the west edge, which puts them about 5 um
+lower, and the AHB-Lite pins, the resets, the scan ports and the test controls
+were ordered again within the west region. The north pins run along the whole edge
+at y = 204.888, the read channels over the west half and the write channels over
+the east half, so the AXI port of the NoC is best placed north of the block. Their
+split moved with the middle of the edge, from x = 170.65 to 162.68.
 
 Every budget is the delay outside the block, counted from the mean clock arrival
 at the block's registers (see Clocks). For an input it is how late after the clock
@@ -185,12 +193,12 @@ chains stitched in the layout. The RTL ties ``scan_out`` to 0. Chain 0 holds the
 ================================  ======  ===========  ================
 chain                             clock   flops        polarity
 ================================  ======  ===========  ================
-0                                 hclk    828          not inverting
-1, 3, 5, 7, 9, 11, 13             clk     2,838 each   not inverting
-2, 4, 6, 8, 10, 12, 14, 15        clk     2,839 each   inverting
+0                                 hclk    824          not inverting
+1 to 4, 6 to 9, 11 to 14          clk     2,601 each   inverting
+5, 10, 15                         clk     2,602 each   not inverting
 ================================  ======  ===========  ================
 
-The figures are those of the frozen netlist of run 22 (43,406 scan flops), traced
+The figures are those of the frozen netlist of run 24 (39,842 scan flops), traced
 by ``tests/scan/chains.py``. The ECO's netlist traces to the same lengths and
 polarities. The kit's scan flops have an inverted output only, and
 each chain passes QN to the next SI, so a chain of odd length inverts. Each chain
@@ -216,18 +224,20 @@ on one 10 ns clock and compares each chain's length and polarity with the trace.
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are the block's M9 straps. Each net has 31
-straps of 1.6 um, 10.8 um apart, that run north to south from y = 2.151 to
-212.769. The ``VDD`` straps are centred at x = 10.16 to 334.16, and each ``VSS``
-strap lies 2.6 um west of a ``VDD`` strap (x = 7.56 to 331.56). Below them the
-grid (``flow/pdn.tcl``) has M8 straps at the same pitch, M5 and M6 straps, M1 and
-M2 rails, and M5 straps at 2.7 um over every SRAM that rise straight to M8.
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide and
+10.8 um apart, that run north to south from y = 2.151 to 202.779. ``VDD`` has 29
+straps, centred at x = 10.16 to 312.56, and ``VSS`` has 30, centred at x = 7.56 to
+320.76. Each ``VSS`` strap lies 2.6 um west of a ``VDD`` strap, except the
+easternmost, which has no ``VDD`` strap beside it because the next one would leave
+the core. Release 1.0 had 31 straps of each net. Below them the grid
+(``flow/pdn.tcl``) has M8 straps at the same pitch, M5 and M6 straps, M1 and M2
+rails, and M5 straps at 2.7 um over every SRAM that rise straight to M8.
 
-The static drop analysis of sign-off assumed that the top's bumps feed every second
+The static drop analysis of sign-off assumes that the top's bumps feed every second
 M9 strap of each net, 21.6 um apart, at five points 43.2 um apart along it (y =
-23.751, 66.951, 110.151, 153.351 and 196.551). That gives 16 x 5 = 80 feed points
-per net, on the ``VDD`` straps from x = 10.16 to 334.16 and the ``VSS`` straps from
-x = 7.56 to 331.56. ``make power-sources`` writes them from the floorplan, and they
+23.751, 66.951, 110.151, 153.351 and 196.551). That gives 15 x 5 = 75 feed points
+per net, on the ``VDD`` straps from x = 10.16 to 312.56 and the ``VSS`` straps from
+x = 7.56 to 309.96. ``make power-sources`` writes them from the floorplan, and they
 stand in the ``[power]`` table of ``signoff/fba_common.toml``, which the sign-off of
 both databases reads. A top that feeds the straps more sparsely must analyze the
 drop again.
@@ -235,35 +245,38 @@ drop again.
 ==================================  ==========  =====================  ======
 figure                              budget      measured               run
 ==================================  ==========  =====================  ======
-static drop on ``VDD``              2.5%        1.23% (8.6 mV)         22
-static drop on ``VSS``              2.5%        1.05% (7.4 mV)         22
+static drop on ``VDD``              2.5%        TODO-RUN24             24
+static drop on ``VSS``              2.5%        TODO-RUN24             24
 ==================================  ==========  =====================  ======
 
-These are the frozen design's figures in run 22, on the workload's power of
-84.3 mW. The worst drop on both nets lies at a clock buffer near x = 106 um,
-y = 54 um, between the window banks and the warp. The macro power in the
-analysis rests on the macros' typical views and on the specified 3 mW for each
-256x128 macro and 1.5 mW for each other macro.
+These are the frozen design's figures in run 24, on the workload's power of
+TODO-RUN24 mW. The worst drop on ``VDD`` lies at TODO-RUN24, and the worst drop on
+``VSS`` at TODO-RUN24. In release 1.0 the drop was 1.23% on ``VDD`` and 1.05% on
+``VSS`` at 84.3 mW. The macro power in the analysis rests on the macros' typical
+views and on the specified 3 mW for each 256x128 macro and 1.5 mW for each other
+macro.
 
 Macros
 ------
 
 The eight SRAMs are ASAP7 fakeram abstracts, fixed in place, with their pins on M4
 along one vertical edge (west in R0, east in MY) and a halo of 2 um. Positions are
-the lower-left corners in the frozen DEF of run 22. They are the same as in run 16
-and in the ECO.
+the lower-left corners in the frozen DEF of run 24, and the ECO keeps them.
+Against release 1.0, ``u_win0``, ``u_ref`` and ``u_line`` lie 3.996 um farther
+west and the four warp tiles 15.984 um farther west, and ``u_line`` also lies
+9.984 um lower, because the floorplan places the macros from the outline.
 
 ===========================  ===============  =============  ==================  ===========
 instance                     macro            size (um)      position (um)       orientation
 ===========================  ===============  =============  ==================  ===========
 ``u_match.u_win1.u_macro``   fakeram_256x128  16.72 x 84.00  (2.160, 2.160)      MY
-``u_match.u_win0.u_macro``   fakeram_256x128  16.72 x 84.00  (86.400, 2.160)     R0
-``u_match.u_ref.u_macro``    fakeram_256x64   16.72 x 42.00  (86.400, 90.192)    R0
-``u_pyr.u_line.u_macro``     fakeram7_64x256  33.25 x 46.80  (115.128, 155.808)  R0
-``u_warp.u_tile00.u_macro``  fakeram_256x128  16.72 x 84.00  (228.204, 2.160)    MY
-``u_warp.u_tile01.u_macro``  fakeram_256x128  16.72 x 84.00  (264.924, 2.160)    R0
-``u_warp.u_tile10.u_macro``  fakeram_256x128  16.72 x 84.00  (285.660, 2.160)    MY
-``u_warp.u_tile11.u_macro``  fakeram_256x128  16.72 x 84.00  (322.380, 2.160)    R0
+``u_match.u_win0.u_macro``   fakeram_256x128  16.72 x 84.00  (82.404, 2.160)     R0
+``u_match.u_ref.u_macro``    fakeram_256x64   16.72 x 42.00  (82.404, 90.192)    R0
+``u_pyr.u_line.u_macro``     fakeram7_64x256  33.25 x 46.80  (111.132, 145.824)  R0
+``u_warp.u_tile00.u_macro``  fakeram_256x128  16.72 x 84.00  (212.220, 2.160)    MY
+``u_warp.u_tile01.u_macro``  fakeram_256x128  16.72 x 84.00  (248.940, 2.160)    R0
+``u_warp.u_tile10.u_macro``  fakeram_256x128  16.72 x 84.00  (269.676, 2.160)    MY
+``u_warp.u_tile11.u_macro``  fakeram_256x128  16.72 x 84.00  (306.396, 2.160)    R0
 ===========================  ===============  =============  ==================  ===========
 
 The macros ship typical views only. Their timing is therefore taken from the
@@ -279,46 +292,50 @@ Kit-update ECO
 The kit's later release bans the lowest drive strength of every buffer, inverter
 and XOR/XNOR cell, clock tree buffers and inverters included, and raises the wire
 capacitance per unit length by 10% on M1 to M4 and by 6% on M5 to M7 (the
-specification, section Cell selection and the kit update). The design keeps at
-least 25 ps of setup slack for it.
+specification, section Cell selection and the kit update). The frozen design
+must keep at least 25 ps of setup slack at sign-off for it. Run 24 gives
+TODO-RUN24 ps at the slow corner, against +44.2 ps in release 1.0.
 
 The ECO starts from the frozen database that sign-off checked. It resizes every
 instance of a banned cell to an allowed drive strength, repairs timing under the
 new wire capacitance and routes the changed nets again. It works on cells and
 their wiring, so the outline, the pins, the macros and the supply grid stay as
-these notes give them. In run 22 the frozen database held 17,731 banned
+these notes give them. In run 24 the frozen database held 18,104 banned
 instances, and the change report lists each resize. The netlist held no banned
 XOR2, XNOR2 or clock inverter cell.
 
 =====================  ======================  ======
 banned cell            resized to              count
 =====================  ======================  ======
-``INVxp33`` (RVT)      ``INVxp67``             13,028
-``INVxp33`` (LVT)      ``INVxp67``             4
-``BUFx2`` (RVT)        ``BUFx3``               3,925
-``BUFx2`` (RVT)        ``BUFx4``               27
-``BUFx2`` (LVT)        ``BUFx3``               538
-``HB1xp67`` (RVT)      ``HB2xp67``             209
+``INVxp33`` (RVT)      ``INVxp67``             13,973
+``INVxp33`` (LVT)      ``INVxp67``             121
+``BUFx2`` (RVT)        ``BUFx3``               3,404
+``BUFx2`` (RVT)        ``BUFx4``               85
+``BUFx2`` (LVT)        ``BUFx3``               295
+``HB1xp67`` (RVT)      ``HB2xp67``             226
 =====================  ======================  ======
 
-The timing repair then added 139 hold buffers (137 ``BUFx3`` and 2 ``BUFx4``). It
-raised 27 of the resized buffers and 2 of its own hold buffers to ``BUFx4``,
-removed no cell and resized no other cell. 2,670 cells moved and 8,790 nets were
-routed again. No banned instance is left. Slack at the new capacitance, by the ECO's own
-extraction, is in the next table, and the ECO's clock figures are in the table
-of section Clocks.
+The timing repair then added 237 hold buffers (234 ``BUFx3`` and 3 ``BUFx4``). It
+raised 85 of the resized buffers and 3 of its own hold buffers to ``BUFx4``,
+resized two other cells one size up for setup (an ``INVx1`` and an ``AND2x2``,
+both LVT) and removed no cell. 1,943 cells moved and 8,164 nets were routed again.
+No banned instance is left. Slack at the new capacitance, by the ECO's own
+extraction, is in the next table, and the ECO's clock figures are in the table of
+section Clocks.
 
 ======================  =============  =============  ===============
 check (ps)              frozen design  cells resized  after the ECO
 ======================  =============  =============  ===============
-slow setup              +33.9          +27.5          +29.9
-slow hold               +30.8          +31.6          +31.4
-fast setup              +251.3         +243.1         +243.4
-fast hold               +10.1          +9.9           +8.4
+slow setup              +20.8          +20.8          +25.3
+slow hold               +31.7          +31.7          +31.6
+fast setup              +230.8         +230.8         +230.5
+fast hold               +9.6           +9.8           +10.4
 ======================  =============  =============  ===============
 
-No slew or capacitance was over its limit at any step. The run records Kit update
-ECO and Closure give the trials on earlier databases.
+At the new capacitance the frozen design starts at +20.8 ps at the slow corner,
+and the ECO ends at +25.3 ps. Release 1.0 started at +33.9 ps and ended at +29.9
+ps. No slew or capacitance was over its limit at any step. The run records Kit
+update ECO and Closure give the trials on earlier databases.
 
 Rebuilding the databases
 ------------------------
