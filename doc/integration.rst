@@ -333,9 +333,9 @@ fast hold               +9.6           +9.8           +10.4
 ======================  =============  =============  ===============
 
 At the new capacitance the frozen design starts at +20.8 ps at the slow corner,
-and the ECO ends at +25.3 ps. Release 1.0 started at +33.9 ps and ended at +29.9
-ps. No slew or capacitance was over its limit at any step. The run records Kit
-update ECO and Closure give the trials on earlier databases.
+and the ECO ends at +25.3 ps. Release 1.0 started at +33.9 ps and ended at
++29.9 ps. No slew or capacitance was over its limit at any step. The run records
+Kit update ECO and Closure give the trials on earlier databases.
 
 Rebuilding the databases
 ------------------------
