@@ -245,14 +245,14 @@ drop again.
 ==================================  ==========  =====================  ======
 figure                              budget      measured               run
 ==================================  ==========  =====================  ======
-static drop on ``VDD``              2.5%        TODO-RUN24             24
-static drop on ``VSS``              2.5%        TODO-RUN24             24
+static drop on ``VDD``              2.5%        1.40% (9.8 mV)         24
+static drop on ``VSS``              2.5%        1.27% (8.9 mV)         24
 ==================================  ==========  =====================  ======
 
 These are the frozen design's figures in run 24, on the workload's power of
-TODO-RUN24 mW. The worst drop on ``VDD`` lies at TODO-RUN24, and the worst drop on
-``VSS`` at TODO-RUN24. In release 1.0 the drop was 1.23% on ``VDD`` and 1.05% on
-``VSS`` at 84.3 mW. The macro power in the analysis rests on the macros' typical
+79.0 mW. The worst drop on ``VDD`` lies at the clock buffer ``clkbuf_leaf_4_clk``
+(x = 101.8 um, y = 108.8 um), and the worst drop on ``VSS`` at the same buffer.
+In release 1.0 the drop was 1.23% on ``VDD`` and 1.05% on ``VSS`` at 84.3 mW. The macro power in the analysis rests on the macros' typical
 views and on the specified 3 mW for each 256x128 macro and 1.5 mW for each other
 macro.
 
@@ -294,7 +294,7 @@ and XOR/XNOR cell, clock tree buffers and inverters included, and raises the wir
 capacitance per unit length by 10% on M1 to M4 and by 6% on M5 to M7 (the
 specification, section Cell selection and the kit update). The frozen design
 must keep at least 25 ps of setup slack at sign-off for it. Run 24 gives
-TODO-RUN24 ps at the slow corner, against +44.2 ps in release 1.0.
++36.2 ps at the slow corner, against +44.2 ps in release 1.0.
 
 The ECO starts from the frozen database that sign-off checked. It resizes every
 instance of a banned cell to an allowed drive strength, repairs timing under the
