@@ -154,10 +154,12 @@ So CANDIDATES is 8, the smallest value, and the whole block synthesized to
 148,399 cells flat, and to 160,283 once its long paths were pipelined. That is far from 50,000 at any value, so the planned size is
 corrected to the count instead of padding or cutting the design. The matcher at
 8 takes 2,682 cycles a grid point, and the 12 MP projection stays under 7 M
-cycles (see Throughput). The main excess is the warp: it holds copies of the
-tile words that a group needs in flops (5,760 flops) and selects every tap from
-48 lanes, because the four single-port banks must serve luma, chroma and refill
-without a bubble. Every flop also costs an inverter, because the kit's scan
+cycles (see Throughput). The main excess was the warp: in release 1.0 it held copies
+of the tile words that a group needs in flops (5,760 flops) and selected every
+tap from 48 lanes, because the four single-port banks must serve luma, chroma
+and refill without a bubble. Release 1.1 sized these from the warp's access
+pattern (3,840 flops, a two-level select), and the block synthesizes to 129,859
+cells (``runs/area_recovery.rst``). Every flop also costs an inverter, because the kit's scan
 flops have only an inverted output.
 
 Throughput

@@ -84,6 +84,24 @@ weaknesses:
   limit.
 * Twenty-one register bits are constant or copies in the RTL (Closure).
 
+Faults found after the release
+------------------------------
+
+The unit testbench of the warp, extended for release 1.1, found three faults
+in release 1.0 that its top-level testbench does not reach, because every
+frame there is at most 256 pixels wide:
+
+* A frame of three or more 128-pixel strips never ends: the refill starts a
+  strip's set-up before the previous one has handed over its description, and
+  the last strip is never fetched.
+* A row can be fetched one beat short, where the band start rounds down past a
+  16-column edge, and the last pixels of such a strip read zeros.
+* In frames 4000 or 4096 pixels wide the band end of the last strip wraps past
+  column 4095, and that strip is wrong.
+
+Release 1.1 fixes all three (``runs/area_recovery.rst``). Release 1.0 should
+only be used for frames of at most 256 pixels.
+
 Rebuilding
 ----------
 

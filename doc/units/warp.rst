@@ -906,11 +906,9 @@ are listed below.
 The unit was synthesized alone at the slow corner (LVT and RVT cells, 909 ps clock,
 inputs 150 ps and outputs 300 ps after the clock, each submodule kept apart) with
 ``make unit-size``, which gives the figures below. The estimate meets the clock with
-10 ps to spare, on the refill's ring counters, whose margin moves by about 20 ps from
-one synthesis of the unit to the next although the refill is unchanged. Synthesized
-alone, the resampler meets the clock with 7 ps to spare and the planner with 29 ps, on
-the path from the misses through the commit to the calendar. The SRAM figures
-rest on the macro's typical model.
+24 ps to spare, on the resampler's path from the tap register to the row difference
+product; the margin moves by 20 ps or more from one synthesis of the unit to the next,
+and the layout decides. The SRAM figures rest on the macro's typical model.
 
 .. list-table:: synthesis estimate (909 ps, ``make unit-size``)
    :header-rows: 1
@@ -919,28 +917,28 @@ rest on the macro's typical model.
      - cells
      - registers
    * - ``fba_warp`` (whole unit)
-     - 72,954
-     - 17,585
+     - 58,438
+     - 14,810
    * - ``fba_warp_plan``
-     - 17,363
-     - 3,268
+     - 15,725
+     - 3,021
    * - ``fba_warp_resample``
-     - 24,900
-     - 7,456
+     - 20,266
+     - 5,536
    * - ``fba_warp_fetch``
-     - 14,566
-     - 3,279
+     - 10,174
+     - 2,925
    * - ``fba_warp_pack`` (two)
-     - 4,969 and 4,852
-     - 1,332 each
+     - 3,121 and 3,125
+     - 1,207 each
    * - ``fba_coord``
-     - 5,900
+     - 5,630
      - 895
 
-In the resampler the 48 held words take 5,760 flops behind their own clock gates.
-Without the bilinear arithmetic it synthesizes to 14,600 cells, so the eight bilinear
-units take about 9,700 cells with their pipeline registers, and the tap select about
-7,900. The planner and the resampler reached these sizes in the steps below, each with
+In the resampler the 32 held words take 3,840 flops behind their own clock gates.
+With twelve words a bank and without the bilinear arithmetic it synthesized to 14,600
+cells, so the eight bilinear units take about 9,700 cells with their pipeline
+registers. The planner and the resampler reached these sizes in the steps below, each with
 the same output and cycle count in every case of the unit testbench.
 
 .. list-table:: size of planner and resampler by step (cells / registers)
@@ -988,10 +986,16 @@ the same output and cycle count in every case of the unit testbench.
    * - smallest ys of a row kept as its row
      - 17,363 / 3,268
      - 24,900 / 7,456
+   * - one luma set (eight words a bank), misses in their earliest slot, fit tests
+       without adders
+     - 15,725 / 3,021
+     - 20,266 / 5,536
 
 Each step's synthesis also moves modules that did not change by up to about 1.5%, as
-the resampler's figures in the fifth row show. The whole unit went from 85,064 cells
-(18,328 registers, 2 ps to spare) to 72,954 (17,585, 10 ps to spare).
+the resampler's figures in the fifth row show. With the refill and packer changes of the
+Refill and Output sections, the whole unit went from 85,064 cells (18,328 registers,
+2 ps to spare) to 58,438 (14,810, 24 ps to spare). The last step changes a few cycle
+counts of the unit testbench, as given under Entries.
 
 Placed timing
 ~~~~~~~~~~~~~
