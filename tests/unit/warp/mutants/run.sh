@@ -36,9 +36,25 @@ demo 2 fail chroma_edge
 demo 93 fail restart
 demo 101 fail identity
 demo 106 fail identity
-# survivors of the sign-off testbench of the warp alone, whose outputs stay exact: the
-# word age check catches the first, the read bound of row_word the second
-demo unit17 fail identity
-demo unit30 fail row_word
+# survivors of an earlier draw of the sign-off testbench of the warp alone, whose outputs stay
+# exact: the word age check catches the first, the read bound of row_word the second
+demo held_fresh_stuck fail identity
+demo held_fresh_short fail row_word
+
+# survivors of the latest draw of the warp alone
+# A flat pixel 0 on an even row also asks for the next odd row. Where every tap of a strip
+# lies above the frame, that row is never fetched and the job never ends.
+demo unit19 fail zoom_in
+
+# Nothing seen, so each must pass: ring 2 is never the only ring that a group waits for (0),
+# the counts hidden or added by 8, 9, 26 and 27 never decide a commit, pixels 0 and 3 are never
+# three rows apart (17), and the product is only read after the set-up has loaded it (101).
+demo unit0 pass strip_edge_wide
+demo unit8 pass shallow
+demo unit9 pass shallow
+demo unit17 pass refused_model
+demo unit26 pass shallow
+demo unit27 pass shallow
+demo unit101 pass restart_strip
 
 exit $status
