@@ -47,7 +47,8 @@
       "+case=restart_strip",
       "+case=refused_model",
       "+case=far_centre",
-      "+case=top_curve"
+      "+case=top_curve",
+      "+case=zoom_in"
     ]
   },
   "spec": "doc/units/warp.rst",

@@ -50,7 +50,7 @@ module tb_warp_unit;
   fba_warp dut (.*, .scan_en(1'b0));
 
   // job
-  logic [31:0] job [18];
+  logic [31:0] job [19];
   int width;
   int height;
   int latency;
@@ -61,6 +61,8 @@ module tb_warp_unit;
   int compare;
   int stride;
   int row_beats;
+  int expected_beats;
+  longint fetched = 0;
   longint cycle = 0;
   int errors = 0;
 
@@ -129,6 +131,7 @@ module tb_warp_unit;
       r.beats = rd_req_beats;
       r.due = due;
       requests.push_back(r);
+      fetched += rd_req_beats;
     end
   end
 
@@ -335,6 +338,7 @@ module tb_warp_unit;
     restart = job[13];
     compare = job[14];
     stride = job[15] != 0 ? job[15] : ((2 * width + 31) / 32) * 32 + 64;
+    expected_beats = job[18];
     row_beats = (width + 15) / 16;
     if (height * row_beats > MAX_BEATS)
       fail("frame larger than the expected planes");
@@ -387,6 +391,8 @@ module tb_warp_unit;
       fail($sformatf("%0d pixels written, not %0d", pixels, width * height));
     if (cycles > most_cycles)
       fail($sformatf("%0d cycles, more than %0d", cycles, most_cycles));
+    if (expected_beats != 0 && fetched != expected_beats)
+      fail($sformatf("%0d beats requested, not %0d", fetched, expected_beats));
     $display("FIGURE cycles %0d", cycles);
     $display("%s: %0d pixels in %0d cycles, %0d errors", name, pixels, cycles, errors);
     if (errors == 0)
