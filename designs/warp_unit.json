@@ -47,8 +47,7 @@
       "+case=restart_strip",
       "+case=refused_model",
       "+case=far_centre",
-      "+case=top_curve",
-      "+case=zoom_in"
+      "+case=top_curve"
     ]
   },
   "spec": "doc/units/warp.rst",

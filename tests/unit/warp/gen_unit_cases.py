@@ -43,16 +43,14 @@ RUNS = [
      200, 10, 10, 2048, 1, 1, 0),
     ('restart_strip', 256, 64, dict(s=ONE + ONE // 32, k=ONE // 20, tx=int(2.4 * 65536), ty=int(-1.3 * 65536)), None,
      8, 200, 10, 10, 4096, 2, 1, 0),
-    ('refused_model', 128, 64, dict(s=3 << 24, k=-(1 << 30), tx=-(2000 << 16), ty=900 << 16), None, 8, 300, 10, 10,
-     2048, 0, 0, 0),
+    # limited to the range, the refused registers put every tap above the first row and left
+    # of the first column, so the strip fetches one row and every group sits on one tap row:
+    # a group must not wait for a row that the strip never fetches
+    ('refused_model', 128, 64, dict(s=3 << 24, k=-(1 << 30), tx=-(2000 << 16), ty=-(900 << 16)), None, 8, 300, 10,
+     10, 2048, 0, 0, 0),
     ('far_centre', 256, 64, dict(s=ONE, k=ONE // 16, tx=50 << 16, ty=0), (4200, 0), 13, 200, 10, 10, 4096, 0, 1, 0),
     ('top_curve', 256, 220, dict(s=ONE - ONE // 16, k=ONE // 16, tx=0, ty=8 << 16), (127, 219), 8, 300, 10, 10,
      14080, 0, 1, 0),
-    # every tap above the first row or past the last column, so each strip fetches one row and
-    # every group sits on one tap row: a group must not wait for a row that the strip never
-    # fetches
-    ('zoom_in', 256, 64, dict(s=ONE + ONE // 16, k=ONE // 16, tx=128 << 16, ty=-(128 << 16)), None, 8, 600, 20, 20,
-     4096, 0, 1, 0),
 ]
 
 
