@@ -283,3 +283,68 @@ A fault of an earlier draw (then numbered 106) showed that the warp planner's tw
 commit was dead logic: a group needs at most three luma words and two chroma words
 from one bank (the warp unit's section Access pattern and sizing), so the split into a
 luma and a chroma commit never ran. That logic is gone, and with it the fault.
+
+Mutants of the warp alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command also draws mutants of the warp by itself, through the ports-only
+testbench ``tests/unit/warp/tb_warp_unit.sv`` (the warp unit's section Verification).
+Eight of them passed it in the first draw on the present RTL, and with the refused
+registers moved above the frame seven still do (24 of 30 caught). Each has a patch
+``unitN.patch`` in ``tests/unit/warp/mutants/``, and ``make mutant-demos`` runs the unit
+test on it with the result that it must give. The two demonstrations of an earlier draw
+(a held word that stays fresh, and one that expires early) are kept as
+``held_fresh_stuck`` and ``held_fresh_short``.
+
+=======  ===========================================  ==========================================
+mutant   change                                       caught by
+=======  ===========================================  ==========================================
+19       ring 1's first row dropped from, or added    unit test ``zoom_in`` and sign-off run
+         to, the rows that pixel 0's second tap       ``refused_model``: no done
+         asks for
+0        bit 5 of ring 2's sequence number stuck at   not caught
+         0, so its rows count as present up to 32
+         rows early
+8, 9     one entry's use two cycles back hidden from  not caught
+         the count of misses that may not go
+         before slot 2 (bank 0 entry 1, bank 1
+         entry 0)
+26       chroma entry 5 counted as late for slot 1    not caught, equivalent
+         whenever entry 4 is
+27       entries 2 and 3 of bank 0, late for slot 2,  not caught
+         counted once
+17       ``!at_last`` stuck at 1 in the luma row      not caught, equivalent
+         steps
+101      ``chroma_product`` loaded in every cycle     not caught, equivalent
+         instead of set-up stage 1
+=======  ===========================================  ==========================================
+
+Mutant 19 only matters where pixel 0 sits on one tap row (both taps at an edge) on an
+even row. Ring 1's first row is then past the last row that the strip fetches, so the
+group waits forever. ``zoom_in`` of the unit test and the refused registers of the
+sign-off run (limited to the range, every tap lies above the first row) both end
+without done.
+
+Mutant 0 lets a group go before its even chroma row is written, but that row is never
+the only one a group waits for. The refill requests chroma row c before luma row
+2c - 1, so by the time the luma rows of an even output row are written its chroma rows
+are too. In every case of the unit test a group whose rows are present with ring 2's
+number moved back by 40 is also present without that move.
+
+Mutants 8, 9 and 27 let a group commit with a miss that finds no slot, and the entry
+check of the unit test would see the missing word. They need a bank whose misses held
+back by recent use exceed its free slots by exactly the one that the fault hides. The
+replacement rule holds a group back in 0 to 7 cycles of a run, at the first group of a
+row, and in the 31 cases of the unit test and 3,000 random models of the supported
+range the faulty count never decided a commit.
+
+Mutant 26 can only add a count where chroma entry 4 is late, that is asked for a new
+word within three cycles of its last use. That never happens: chroma groups come on
+even rows only, and the next word of an entry lies two words or four rows away.
+Mutant 17 changes the row step only when R is the strip's last row and a pixel's row
+has the other parity, which needs pixels 0 and 3 three rows apart. The coordinate
+generator limits every register to the supported range, which keeps dys/dx at or below
+1/16 of a row, so pixels 0 and 3 are at most one row apart. For mutant 101,
+``next_chroma_first`` changes only in set-up stage 0 and the strip switch reads the
+product only once ``next_valid`` has risen at stage 2, so the product it reads is the
+same. The configuration is held during a job.

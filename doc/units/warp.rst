@@ -866,42 +866,18 @@ A second testbench (``tb_warp_unit.sv``) serves the sign-off command's function 
 the warp alone (``signoff/warp_unit.toml``, ``make mutants`` in ``tests/unit/warp``). It
 sees only the ports, forms the capture from a hash of the position, and compares every
 output beat, its strobes and its burst with the planes in ``tests/cases/warp_unit``, which
-``gen_unit_cases.py`` writes with the reference model. Its twelve runs (workload,
-identity with rows 4,064 bytes apart, the two slopes, ``row_word``, ``chroma_edge``,
-``strip_edge``, a restart in a one-strip frame, ``restart_strip``, a refused model,
-``far_centre`` and ``top_curve``) take under a second together, and they catch 27 of the
-30 mutants drawn over the unit and 18 of the 20 drawn in its control logic. The survivors
-are listed below.
-
-.. list-table:: survivors of the warp's own mutant draw
-   :header-rows: 1
-   :widths: 10 45 45
-
-   * - mutant
-     - change
-     - why it survives
-   * - 17
-     - bit 2 of the countdown of ``held_fresh`` stuck at 1, so a held word stays fresh
-     - words are reused past the nine-cycle rule but still hold the right samples. The
-       word age check of the unit test catches it (``make mutant-demos``, ``unit17``).
-   * - 30
-     - bit 2 of the freshness that a booked read gives one held word stuck at 0
-     - the word is read again instead of reused. Only cycles change, and the ``row_word``
-       bound of the unit test catches it (``unit30``).
-   * - 25
-     - bit 11 of ``xs_min`` stuck at 0 in the compare of the strip set-up
-     - the band start rises by at most 16 columns, and the margin of two columns and the
-       rounding down keep every tap inside the band. Through the fault of ``band_offset``
-       it could also shorten a row, which no sign-off run reaches.
-   * - 95
-     - bit 1 of one ``held_idle`` counter stuck at 1
-     - in no case of either testbench does a group replace an entry within five cycles
-       of its last use, so the rule that this counter enforces never binds. The unit test
-       passes with this bit stuck in every counter.
-   * - 100
-     - the capture enable of one held word's clock gate stuck at 1
-     - the capture slot is 0 in every cycle without a booked read, so the word only ever
-       loads its own reads.
+``gen_unit_cases.py`` writes with the reference model. Each run also holds the cycles from
+the first to the last written group to the count that the RTL gives with the testbench's
+fixed seed, so a fault that costs one cycle fails it. The runs that start one job with a
+model inside the range also count the requested beats and compare them with the strip
+set-up rule above. Its twelve runs (workload, identity with rows 4,064 bytes apart, the
+two slopes, ``row_word``, ``chroma_edge``, ``strip_edge``, a restart in a one-strip frame,
+``restart_strip``, refused registers that put every tap above the first row,
+``far_centre`` and ``top_curve``) take under a second together. In the latest draw they
+catch 24 of the 30 mutants drawn over the unit (80%, where sign-off asks for 85%) and 19
+of the 20 drawn in its control logic.
+The survivors, and which of them the unit test catches, are listed in the verification
+document, section Mutants of the warp alone.
 
 The unit was synthesized alone at the slow corner (LVT and RVT cells, 909 ps clock,
 inputs 150 ps and outputs 300 ps after the clock, each submodule kept apart) with
