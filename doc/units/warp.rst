@@ -743,7 +743,7 @@ and in both planes at once), the chroma groups that need two words from one bank
 groups inside the source whose four positions span at least 3.7 or at most 2.3 columns.
 The steepest slope that a frame of 64 rows allows is 1.237 at N = 8 (dx = 247), because a
 slope of 1.25 needs dx close to 2^N. The cases that reach 1.246 take frames of 508 pixels
-and fail on the current RTL (see below).
+(see below).
 
 .. list-table:: cases of the unit test
    :header-rows: 1
@@ -851,16 +851,16 @@ and fail on the current RTL (see below).
      - 2,048
 
 A restart runs the model shifted by (24, 6) pixels, so any state that start fails to clear
-shows in the output. Four more cases fail on the current RTL and are kept as listed
-misses until it is corrected. ``slope_high_wide`` and ``slope_low_wide`` (508 x 64, N = 9,
-slopes 1.246 and 0.754) and ``strip_edge_wide`` (260 x 64) never end, because no frame of
-three or more strips ends. The refill starts the set-up of the third strip in the cycles
-between the end of the second strip's set-up and its result being held, so the third
-strip's description replaces the second's and the third strip is never fetched.
-``band_offset`` (``slope_low`` shifted by two pixels less) differs from the model at the
-right edge of the first strip. The row length is counted from the band column before it
-is rounded down to a multiple of 16, so a row is fetched one beat short when that column's
-four low bits exceed those of the row end.
+shows in the output. Five more cases reach frames wider than two strips:
+``slope_high_wide`` and ``slope_low_wide`` (508 x 64, N = 9, slopes 1.246 and 0.754),
+``strip_edge_wide`` (260 x 64), ``wide_4000`` and ``wide_4096`` (32 strips, bands that start
+past column 3,888), and ``band_offset`` (``slope_low`` shifted by two pixels less) has a
+band start that rounds down past a 16-column edge. In release 1.0 the first three never
+ended, because the refill started the set-up of the third strip before the second strip's
+description was held, ``band_offset`` and ``slope_high_wide`` read zeros at the right edge
+of a strip, because a row was counted from the band column before rounding and fetched one
+beat short, and the widest frames were wrong in their last strip, because the band end
+wrapped past 4095. All of them now pass.
 
 A second testbench (``tb_warp_unit.sv``) serves the sign-off command's function checks of
 the warp alone (``signoff/warp_unit.toml``, ``make mutants`` in ``tests/unit/warp``). It
