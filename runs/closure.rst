@@ -251,3 +251,51 @@ commit ``0307270``: nothing is open in ``signoff/pending`` and no own check
 failed. What the release bars do not cover is listed in the README under Known
 weaknesses.
 
+
+Run 24: release 1.1 signed off
+------------------------------
+
+Release 1.1 froze the RTL again after the area recovery of the warp (the warp
+unit's section Access pattern and sizing, ``runs/area_recovery.rst``) at commit
+``899a2a1``, with the outline derived from the new count (``doc/plan.rst``,
+Floorplan). Commit ``37a4dd3`` (the freeze plus documents) was cloned into a new
+folder with an empty ``build/``, and ``make signoff SIGNOFF_FLAGS=--record``
+ran there once. It built both databases and their views from nothing (six
+minutes), ran the sign-off command with ``--record`` on ``signoff/fba.toml``
+and then on ``signoff/fba_eco.toml`` (seven jobs each), and both sets of own
+checks::
+
+RUN24_LINES
+
+The clone lay outside the project's parent folder, so the sign-off command
+found no locked limits to compare and reported ``lock`` as not applicable;
+``signoff lock`` in the working checkout passes (108 locked files, no pending
+row outside the locked list). The final DEF is byte for byte the one of the
+integration build of the same commit from which the documents took their
+layout figures.
+
+=============================  ===============  ===============
+figure (run 24)                frozen design    ECO
+=============================  ===============  ===============
+checks passed                  27               ECO_CHECKS
+setup slack (slow)             +36.2 ps         ECO_SETUP
+hold slack (fast)              +9.1 ps          ECO_HOLD
+clock insertion, slow (own)    328.9 ps         335.4 ps
+clock skew, slow (own)         71.0 ps          72.7 ps
+clock insertion, fast (own)    206.9 ps         210.9 ps
+power on the workload          79.0 mW          ECO_POWER
+static drop on VDD             1.40%            ECO_IR
+cell area                      25,581 um2       ECO_AREA
+die area                       66,663 um2       66,663 um2
+logic cells (size)             129,503          129,503
+whole run                      50 min           ECO_MIN
+=============================  ===============  ===============
+
+The ECO resized 18,106 instances (18,104 of them banned, 2 for timing), added
+237 and moved 1,943; no banned instance is left. The check lines and the own
+checks are in ``runs/signoff_run24.txt`` (taken from the run's log by grep).
+The release bars were not run on release 1.1: they need a second run with
+``SIGNOFF_FLAGS=--release``, which compares the figures above with the record.
+Three targets of the area recovery are missed and listed in ``signoff/pending``
+(the logic cells of the block, the cells of the warp, and the clock insertion
+after the ECO); the specification's own limits are all met.
