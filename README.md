@@ -20,9 +20,10 @@ than 256 pixels.
 
 **Release 1.1 (area recovery) is signed off but not yet released.** Its RTL was frozen at commit
 `899a2a1` with a new outline, and run 24, one `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit `37a4dd3`, ended in SIGNOFF_FBA for the frozen design `fba` and SIGNOFF_ECO for
-its kit-update ECO `fba_eco`, with every own check passed. The release bars (`signoff run --release`)
-have not been run on 1.1. Later commits change only documents, run records and unit tests.
+checkout of commit `37a4dd3`, ended in SIGNOFF PASS for the frozen design `fba` (27 checks) and SIGNOFF PASS for
+its kit-update ECO `fba_eco` (28 checks), with every own check passed. The release bars (`signoff run --release`)
+have not been run on 1.1. Later commits change only documents, run records, the
+pending list and unit tests.
 
 ![placement by unit](runs/pictures/fba_placement_small.png)
 
@@ -52,22 +53,22 @@ wire capacitance where they differ.
 | outputs against the reference model | bit-exact | all nine runs, RTL and netlists | all nine runs, RTL and netlists | sign-off `bench`, `gatesim` | met |
 | coverage | 90% of lines and branches | 99.5% / 98.1% | 99.5% / 98.2% | sign-off `coverage` | met |
 | mutants | 85% of 30, 70% of 20 in control | 93.3% / 85.0% | 93.3% / 85.0% | sign-off `mutants` | met |
-| setup and hold, both modes, slow and fast corners, extracted | >= 0 | setup +44.2 / +34.3 ps, hold +9.3 / +10.0 ps | setup +36.2 / ECO_SETUP ps, hold +9.1 / ECO_HOLD ps | sign-off `slack` | met |
+| setup and hold, both modes, slow and fast corners, extracted | >= 0 | setup +44.2 / +34.3 ps, hold +9.3 / +10.0 ps | setup +36.2 / +35.0 ps, hold +9.1 / +10.0 ps | sign-off `slack` | met |
 | setup margin kept for the kit update | >= 25 ps | +44.2 ps | +36.2 ps | sign-off `slack` | met |
 | slew, capacitance, fanout | Liberty and SDC limits | pass | pass | sign-off `electrical` | met |
 | core clock insertion at slow (fast) | <= 350 ps | 341.0 (212.0) / 346.7 (215.4) ps | 328.9 (206.9) / 335.4 (210.9) ps | own clock report | met |
 | core clock skew at slow (fast) | <= 80 ps | 63.7 (38.8) / 64.5 (39.4) ps | 71.0 (47.5) / 72.7 (48.5) ps | own clock report | met |
 | port registers around the mean arrival | within 30 ps | -12.6 to +8.6 ps | -11.9 to +2.6 / -11.5 to +3.3 ps | own clock report, sign-off `clocks` | met |
 | SLVT share | <= 25% of instances | 0.00% | 0.00% of 143,660 / 143,897 | own check | met |
-| static IR drop | <= 2.5% per rail | 1.23% / 1.24% on VDD | 1.40% / ECO_IR on VDD, 1.27% on VSS | sign-off `ir` | met |
+| static IR drop | <= 2.5% per rail | 1.23% / 1.24% on VDD | 1.40% / 1.43% on VDD, 1.27% / 1.29% on VSS | sign-off `ir` | met |
 | DRC, routing, LVS | clean | pass (DRC on 154 of 770 windows) | pass (DRC on 139 of 693 windows) | sign-off | met |
 | banned cells of the kit update | none | 0 (17,731 resized) | 0 (18,106 resized) | own check, ECO report | met |
 | changed-instance report | agrees with the frozen check | 17,731 resized, 139 added, 2,670 moved | 18,106 resized, 237 added, 1,943 moved | own check, sign-off `frozen` | met |
 | final netlist against the RTL | proved | pass | pass | sign-off `rtl`, `equiv` | met |
 | size | ceiling of 1.5 times the planned 150,000 cells | 151,256 logic cells | 129,503 logic cells | sign-off `size` | met |
 | die area (outline at RTL freeze) | <= 73,400 um2 | 73,348 um2 | 66,663 um2 | sign-off `goals` | met |
-| power at the workload's activity | reported | 84.3 / 84.7 mW | 79.0 / ECO_POWER mW | sign-off `power` | lower |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 / 29 checks | SIGNOFF PASS, 27 / ECO_CHECKS checks | `make signoff` | ECO_STATE |
+| power at the workload's activity | reported | 84.3 / 84.7 mW | 79.0 / 79.3 mW | sign-off `power` | lower |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 / 29 checks | SIGNOFF PASS, 27 / 28 checks | `make signoff` | met |
 | release bars | `signoff run --release`, nothing open | SIGNOFF PASS (run 23, `0307270`) | not run | | open |
 
 The area recovery of release 1.1 set further targets of its own. Three are
@@ -125,7 +126,9 @@ survived the main testbench in run 24's draw (2, 9, 93, 101 and 106); unit tests
 catch each of them (`doc/units/verification.rst`, `make mutant-demos` in
 `tests/unit/warp`, `make mutants` in `tests/unit/match`). The warp's own mutant
 draw (`make mutants` in `tests/unit/warp`, the sign-off command on the warp alone
-with a ports-only bench) WARP_MUTANTS. The clock skew at the slow corner after the
+with a ports-only bench) catches 24 of 30 against its own bar of 85%, and 19 of 20 in
+control; three of its survivors are argued equivalent and four change conditions that no
+case reaches (`doc/units/verification.rst`, Mutants of the warp alone). The clock skew at the slow corner after the
 ECO is 72.7 ps against 80, now the smaller of the two clock margins. One
 luma set of held words serves both output row parities, which costs up to a few
 cycles a frame at the ends of the model range in the warp's unit testbench and
