@@ -265,7 +265,19 @@ minutes), ran the sign-off command with ``--record`` on ``signoff/fba.toml``
 and then on ``signoff/fba_eco.toml`` (seven jobs each), and both sets of own
 checks::
 
-RUN24_LINES
+    SIGNOFF PASS fba: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fba_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    own_checks exit 0
+    eco_checks exit 0
+
+Both sign-offs passed on the first call. The own checks did not: the machine's
+disk filled while they ran (the build folders of the area recovery's trials
+and of two earlier release builds took it), and the scan shift simulation and
+the three four-state checks stopped with "Can't write file" or a netlist that
+did not compile. The folders were cleared, and ``make own-checks eco-checks``
+ran again in the same build folder, whose stamps showed every layout stage
+unchanged, so nothing was rebuilt. Every own check and ECO check then passed
+(the first attempt is kept in the excerpt with its four failures).
 
 The clone lay outside the project's parent folder, so the sign-off command
 found no locked limits to compare and reported ``lock`` as not applicable;
@@ -277,18 +289,18 @@ layout figures.
 =============================  ===============  ===============
 figure (run 24)                frozen design    ECO
 =============================  ===============  ===============
-checks passed                  27               ECO_CHECKS
-setup slack (slow)             +36.2 ps         ECO_SETUP
-hold slack (fast)              +9.1 ps          ECO_HOLD
+checks passed                  27               28
+setup slack (slow)             +36.2 ps         +35.0 ps
+hold slack (fast)              +9.1 ps          +10.0 ps
 clock insertion, slow (own)    328.9 ps         335.4 ps
 clock skew, slow (own)         71.0 ps          72.7 ps
 clock insertion, fast (own)    206.9 ps         210.9 ps
-power on the workload          79.0 mW          ECO_POWER
-static drop on VDD             1.40%            ECO_IR
-cell area                      25,581 um2       ECO_AREA
+power on the workload          79.0 mW          79.3 mW
+static drop on VDD             1.40%            1.43%
+cell area                      25,581 um2       25,662 um2
 die area                       66,663 um2       66,663 um2
 logic cells (size)             129,503          129,503
-whole run                      50 min           ECO_MIN
+whole run                      50 min           48 min
 =============================  ===============  ===============
 
 The ECO resized 18,106 instances (18,104 of them banned, 2 for timing), added
