@@ -21,7 +21,8 @@ than 256 pixels.
 **Release 1.1 (area recovery) is signed off but not yet released.** Its RTL was frozen at commit
 `899a2a1` with a new outline, and run 24, one `make signoff SIGNOFF_FLAGS=--record` from a clean
 checkout of commit `37a4dd3`, ended in SIGNOFF PASS for the frozen design `fba` (27 checks) and SIGNOFF PASS for
-its kit-update ECO `fba_eco` (28 checks), with every own check passed. The release bars (`signoff run --release`)
+its kit-update ECO `fba_eco` (28 checks), with every own check passed (on their second run
+in the same build, after the disk had filled during the first; `runs/closure.rst`, Run 24). The release bars (`signoff run --release`)
 have not been run on 1.1. Later commits change only documents, run records, the
 pending list and unit tests.
 
