@@ -17,8 +17,9 @@ cd "$work"
 
 lib_args=()
 lib_list=()
-for vt in L R; do
-  name=$([ $vt = L ] && echo LVT || echo RVT)
+# LVT and RVT logic, and the clock tree's SLVT buffers
+for vt in L R SL; do
+  case $vt in L) name=LVT ;; R) name=RVT ;; SL) name=SLVT ;; esac
   for file in AO_${name}_SS_nldm_211120.lib.gz INVBUF_${name}_SS_nldm_220122.lib.gz OA_${name}_SS_nldm_211120.lib.gz \
               SIMPLE_${name}_SS_nldm_211120.lib.gz SEQ_${name}_SS_nldm_220123.lib; do
     lib_args+=(--lib "$libs/asap7sc7p5t_$file")
