@@ -348,8 +348,11 @@ A trunk fed from the west pin and tapped along the die would put the eastern
 leaves 100 ps or more behind the western ones (35 to 45 ps per buffered
 segment at SS), so the tree is balanced from the pin instead. The builder
 uses the clock wire resistance and capacitance of M5 (19 ohm/um where the
-platform's estimate is 51), large LVT buffers, double spacing on its upper
-levels and a skew bound. The trunk nets, which reach no register, are routed
+platform's estimate is 51), large SLVT buffers, double spacing on its upper
+levels and a skew bound. The buffers are SLVT because insertion is set by
+depth: eight or nine cells from the pin to a flop, each about 12% faster in
+SLVT than in LVT. They are some 1,700 cells, about 1.2% of the instances, and
+their leakage is under 0.1 mW at the typical corner. The trunk nets, which reach no register, are routed
 on M6 and M7 (about 12 ohm/um). The root buffer sits at the pin and the first
 branch point about 120 um east of it, near the centre of gravity of the sinks.
 Every flop sits behind at most one clock gate, and every gated net is given to
@@ -388,7 +391,7 @@ An LVT SDFHx1 scan flop has about 82 ps of clock-to-output and 27 to 35 ps of
 setup at SS. With 27 ps of uncertainty and 5% derate on 650 ps of logic
 (33 ps), a stage of 650 ps keeps 909 - 82 - 35 - 27 - 650 - 33 = 82 ps of slack
 before clock skew, which covers the ECO's 25 ps. A 700 ps stage with RVT flops
-would miss. So flops and clock buffers are LVT, and every stage is pipelined to
+would miss. So flops and clock gates are LVT, and every stage is pipelined to
 at most 650 ps of logic and wire at the slow corner.
 
 Paths planned from the start:
@@ -405,8 +408,9 @@ Paths planned from the start:
 Cell selection and the kit update
 ---------------------------------
 
-Synthesis maps to LVT and RVT; SLVT is used only by repair on critical paths
-and stays at or below 25% of instances, for standby leakage. The kit's later
+Synthesis maps to LVT and RVT. SLVT is used only for the clock tree's buffers
+(the flow bars every other SLVT cell by name), and stays at or below 25% of
+instances, for standby leakage. The kit's later
 release bans the lowest drive of every buffer, inverter and XOR/XNOR family and
 raises wire capacitance by 10% on M1 to M4 and 6% on M5 to M7. So the frozen
 design keeps at least 25 ps of setup slack at sign-off, placement density

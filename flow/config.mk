@@ -15,9 +15,9 @@ export FBA_SDC_FILE = $(SDC_FILE)
 export FBA_ROOT
 
 # Libraries
-# LVT is named first, so flops, clock gates and clock buffers are LVT. The macros have a typical view only,
-# which both corners read.
-export ASAP7_USE_VT = LVT RVT
+# LVT is named first, so flops and clock gates are LVT. SLVT is linked for the clock tree's buffers alone (the
+# Makefile bars every other SLVT cell by name). The macros have a typical view only, which both corners read.
+export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 FBA_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x256
@@ -43,7 +43,8 @@ export POST_GLOBAL_PLACE_TCL = $(FBA_ROOT)/flow/global_place_post.tcl
 export POST_RESIZE_TCL = $(FBA_ROOT)/flow/resize_post.tcl
 
 # Clock tree
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# SLVT tree buffers: about 12% less delay a stage than LVT, which takes some 35 ps off the insertion
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -apply_ndr half $(FBA_TREE_ARGS)
 export PRE_CTS_TCL = $(FBA_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(FBA_ROOT)/flow/cts_post.tcl

@@ -1,6 +1,11 @@
 # After the clock tree
 set block [ord::get_db_block]
 
+# SLVT barred again for the timing repair
+foreach master $::env(CTS_BUF_LIST) {
+  set_dont_use [get_lib_cells */$master]
+}
+
 # Leaf nets of the free clk tree: driven by a tree buffer and reaching flop clock pins, with no clock gate above
 proc free_leaf {net root} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -212,7 +217,7 @@ puts [format "cts: free leaves at %.1f ps on average, %d clock gates hung higher
 # ancestry, which runs towards the macro, and each candidate is tried and timed: a buffer beside the clock pin,
 # fed either directly or through a second buffer beside the feed's driver, so a far feed carries only a short
 # stub. The nearest arrival to the aim wins, and the single buffer wins a tie within 5 ps.
-set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 
 proc late_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
