@@ -159,8 +159,19 @@ figures. The attempts behind each:
   function needs at this architecture: 3,840 held-word flops, eight bilinear
   units of about 1,200 cells each, the planner's booking and the matcher's
   sixteen difference units. The 1,803 cells that the warp still exceeds its
-  target by are about the size of one further change of that kind, such as
-  chroma units shared between even and odd rows.
+  target by are about the size of one further change of that kind.
+  Chroma units shared between even and odd rows were examined and not built:
+  chroma is written on even rows only, but there all eight bilinear units work
+  in the same cycle, so sharing would need a row's chroma taps held for the
+  next row, more flops than the four units it saves.
+* Cells, synthesis. Two synthesis trials on the 1.1 RTL (``gatesyn`` with the
+  project's script, four threads, counted by its own summary) checked whether
+  the mapping leaves cells to take: the register policy ``free`` in place of
+  ``keep`` (registers that are constant or equal from reset may go or merge)
+  gave 128,767 cells and 39,850 registers against 129,859 and 39,846, 0.8%
+  fewer, and the policy is kept because the sign-off ``rtl`` check pairs
+  registers by name; ``synthesize -goal area`` gave 129,867 cells. Neither
+  reaches 125,000, so the count is set by the logic, not by its mapping.
 * Clock insertion. The tree was rebuilt from the data flow (trunk on M6 and
   M7, macro clock buffers fed one stage ahead, late gated branches hung
   higher; ``runs/clock_structure.rst``), which took 1.0's 346.7 ps after the

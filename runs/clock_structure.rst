@@ -207,3 +207,47 @@ feed net of its own, ``u_tile11`` found no net within reach and arrived at
 missed by 5.4 ps on this build; the next step would give the tile banks a
 buffer tree of their own from a trunk net, so that their load no longer sits on
 a branch that also clocks registers.
+
+SLVT tree buffers
+-----------------
+
+The three trials above changed where branches hang and missed 330 ps after
+the ECO. The insertion is set by depth: eight or nine cells from the pin to a
+flop at 35 to 40 ps each, and no change of structure took a level away. What
+is left is the delay of each level. The tree's buffers were LVT
+(``BUFx12f`` and ``BUFx16f``), as the plan first chose for the flops and the
+tree together. The same buffers in SLVT are about 12% faster at the slow
+corner, and the tree has about 1,700 of them, 1.2% of the instances, against
+the specification's ceiling of 25% SLVT. Their leakage is about ten times that
+of the LVT buffers (about 0.1 uW against 0.01 uW each at the typical corner),
+some 0.1 mW in all.
+
+The flow now links the SLVT libraries and bars every SLVT cell by name except
+the two tree buffers (``FLOW_SLVT_DONT_USE`` in the Makefile, from the SLVT
+LEF's macro names). ``flow/cts_post.tcl`` bars the two buffers again before
+the repair after the tree, so repair keeps to LVT and RVT. The macro clock
+buffers beside the SRAMs are the SLVT ``BUFx16f`` as well. Nothing else in
+the tree's scripts changed.
+
+A trial build on the 1.1 netlist (the flow from the synthesized netlist
+through the kit-update ECO on 8 threads, commit ``8c785f8``) gave, with the own
+clock report on the flow's extraction and on the ECO's:
+
+==================================  ==================  ==================
+figure                              LVT tree (run 24)   SLVT tree (trial)
+==================================  ==================  ==================
+final, slow                         257.9 to 328.9      243.7 to 294.1
+final, slow mean and skew           306.6, 71.0         273.0, 50.4
+final, fast                         159.4 to 206.9      163.3 to 199.9
+final, fast skew                    47.5                36.6
+ECO, slow                           262.7 to 335.4      247.9 to 298.3
+ECO, slow skew                      72.7                50.3
+ECO, fast                           162.4 to 210.9      165.6 to 202.8
+port registers from mean, slow      -11.9 to +2.6       -8.7 to +6.3
+SLVT share, final / ECO             0.00% / 0.00%       1.18% / 1.17%
+==================================  ==================  ==================
+
+The latest sink is now a register of the warp fetch (``held_parts``), the
+earliest the matcher's reference store. The sign-off command's ``slack``,
+``electrical`` and ``power`` checks passed on the trial's database; the figures
+of the release come from its run record (``runs/closure.rst``).
