@@ -311,3 +311,31 @@ The release bars were not run on release 1.1: they need a second run with
 Three targets of the area recovery are missed and listed in ``signoff/pending``
 (the logic cells of the block, the cells of the warp, and the clock insertion
 after the ECO); the specification's own limits are all met.
+
+Run 25: release bars of release 1.1
+-----------------------------------
+
+Commit ``c9b5b3b`` (run 24's commit ``37a4dd3`` plus documents, run records
+and ``runs/signoff.csv`` as run 24 wrote it) was cloned into a new folder
+inside the project's parent folder, with an empty ``build/``, and
+``make signoff SIGNOFF_FLAGS=--release`` ran there once (125 minutes). It
+built both databases and their views from nothing, ran the sign-off command
+with ``--release`` on ``signoff/fba.toml`` and then on ``signoff/fba_eco.toml``
+(seven jobs each), and both sets of own checks::
+
+    SIGNOFF PASS fba: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fba_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: fba exit 0
+    signoff: fba_eco exit 0
+    signoff: own_checks exit 0
+    signoff: eco_checks exit 0
+
+Every check and every own check passed on the first call. ``lock`` passed
+(the locked limits and testbench equal the checkout), and ``record`` passed
+on all 20 figures of each level: the rebuild gave run 24's figures to the
+last digit (setup +36.2 / +35.0 ps, hold +9.1 / +10.0 ps, 78.96 / 79.29 mW,
+clock insertion 328.9 / 335.4 ps). The three own rows of ``signoff/pending``
+(missed targets of the area recovery) have keys of the project's own, and the
+release bars did not count them as open. The check lines and own checks are in
+``runs/signoff_run25.txt`` (taken from the run's log by grep). Release 1.1 is
+commit ``c9b5b3b``.

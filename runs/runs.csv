@@ -27,3 +27,5 @@ run,record,cells,registers,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 23,closure.rst,151886,43410,eco release,34.3,0,10.0,,0,,
 24,closure.rst,129859,39846,signoff,36.2,0,9.1,,0,36484,0.57
 24,closure.rst,129859,39846,eco signoff,35.0,0,10.0,,0,,
+25,closure.rst,129859,39846,release,36.2,0,9.1,,0,36484,0.57
+25,closure.rst,129859,39846,eco release,35.0,0,10.0,,0,,
