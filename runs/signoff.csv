@@ -4,34 +4,34 @@ fba,bench_match_cycles_per_point,2757.1
 fba,bench_pass1_px_per_cycle,4
 fba,bench_pass2_px_per_cycle,4
 fba,bench_projected_12mp_cycles,6.56589e+06
-fba,cell_area_um2,25581.2
+fba,cell_area_um2,25557.3
 fba,core_area_um2,64391
 fba,die_area_um2,66662.9
 fba,excepted_endpoints,3599
 fba,exceptions,15
-fba,hold_slack_ns,0.009092
+fba,hold_slack_ns,0.009847
 fba,max_delays_ns,14.127
 fba,period_ns,0.909
-fba,power_mw,78.9613
-fba,setup_slack_ns,0.036232
+fba,power_mw,79.43
+fba,setup_slack_ns,0.042863
 fba,synth_cells,129859
 fba,timed_endpoints,162400
-fba,wire_length_um,1.01534e+06
+fba,wire_length_um,1.03935e+06
 fba_eco,bench_cycles,62811
 fba_eco,bench_match_cycles_per_point,2757.1
 fba_eco,bench_pass1_px_per_cycle,4
 fba_eco,bench_pass2_px_per_cycle,4
 fba_eco,bench_projected_12mp_cycles,6.56589e+06
-fba_eco,cell_area_um2,25661.8
+fba_eco,cell_area_um2,25640
 fba_eco,core_area_um2,64391
 fba_eco,die_area_um2,66662.9
 fba_eco,excepted_endpoints,3599
 fba_eco,exceptions,15
-fba_eco,hold_slack_ns,0.009993
+fba_eco,hold_slack_ns,0.009856
 fba_eco,max_delays_ns,14.127
 fba_eco,period_ns,0.909
-fba_eco,power_mw,79.2912
-fba_eco,setup_slack_ns,0.034967
+fba_eco,power_mw,79.7746
+fba_eco,setup_slack_ns,0.039706
 fba_eco,synth_cells,129859
 fba_eco,timed_endpoints,162400
-fba_eco,wire_length_um,1.01614e+06
+fba_eco,wire_length_um,1.04075e+06
