@@ -339,3 +339,58 @@ clock insertion 328.9 / 335.4 ps). The three own rows of ``signoff/pending``
 release bars did not count them as open. The check lines and own checks are in
 ``runs/signoff_run25.txt`` (taken from the run's log by grep). Release 1.1 is
 commit ``c9b5b3b``.
+
+Run 26: SLVT clock tree signed off
+----------------------------------
+
+After release 1.1 the clock tree's buffers moved to SLVT (the run record Clock
+tree structure, section SLVT tree buffers, commits ``d707aaa`` and
+``8c785f8``); the RTL is release 1.1's. Commit ``6c0f9ed`` was cloned into a
+new folder inside the project's parent folder with an empty ``build/``, and
+``make signoff SIGNOFF_FLAGS=--record`` ran there once (about two hours). It
+built both databases and their views from nothing, ran the sign-off command
+with ``--record`` on both levels (seven jobs each), and both sets of own
+checks::
+
+    SIGNOFF PASS fba: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fba_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    signoff: fba exit 0
+    signoff: fba_eco exit 0
+    signoff: own_checks exit 0
+    signoff: eco_checks exit 0
+
+Every check and every own check passed on the first call, ``lock`` included.
+The run wrote ``runs/signoff.csv``, which now holds this run's figures in place
+of run 24's. The final and ECO DEFs are byte for byte those of the trial build
+that ``runs/clock_structure.rst`` reports.
+
+=============================  ===============  ===============  ===============
+figure (run 26)                frozen design    ECO              release 1.1 ECO
+=============================  ===============  ===============  ===============
+checks passed                  28               29               30 (run 25)
+setup slack (slow)             +42.9 ps         +39.7 ps         +35.0 ps
+hold slack (fast)              +9.8 ps          +9.9 ps          +10.0 ps
+clock insertion, slow (own)    294.1 ps         298.3 ps         335.4 ps
+clock skew, slow (own)         50.4 ps          50.3 ps          72.7 ps
+clock insertion, fast (own)    199.9 ps         202.8 ps         210.9 ps
+clock skew, fast (own)         36.6 ps          37.2 ps          48.5 ps
+port registers from mean       -8.7 to +6.3 ps  -9.0 to +6.6 ps  -11.5 to +3.3 ps
+SLVT share (own)               1.18%            1.17%            0.00%
+power on the workload          79.4 mW          79.8 mW          79.3 mW
+static drop on VDD / VSS       1.37% / 1.18%    1.37% / 1.18%    1.43% / 1.29%
+cell area                      25,557 um2       25,640 um2       25,662 um2
+logic cells (size)             129,503          129,503          129,503
+=============================  ===============  ===============  ===============
+
+The ECO resized 17,536 instances (all banned), added 345 and moved 1,958; no
+banned instance is left. Power rose by 0.5 mW against run 24: the clock
+network draws 8.9 mW against 8.5 mW, and leakage is 1.28 mW against 1.19 mW.
+The latest ``clk`` sink is now a register of the warp fetch
+(``u_warp.u_fetch.held_parts``) and the earliest the matcher's reference store
+at the slow corner. By ``make picture-placement`` on this layout the warp and
+its coordinate generator hold 62,044 cells (run 24: 61,803), the tree 1,385
+and the hold buffers 3,378 (run 24: 3,677).
+
+The check lines and own checks are in ``runs/signoff_run26.txt`` (taken from
+the run's log by grep). The release bars were not run on this commit; release
+1.1 stays commit ``c9b5b3b`` until they are.

@@ -29,3 +29,5 @@ run,record,cells,registers,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 24,closure.rst,129859,39846,eco signoff,35.0,0,10.0,,0,,
 25,closure.rst,129859,39846,release,36.2,0,9.1,,0,36484,0.57
 25,closure.rst,129859,39846,eco release,35.0,0,10.0,,0,,
+26,closure.rst,129859,39846,signoff,42.9,0,9.8,,0,,0.57
+26,closure.rst,129859,39846,eco signoff,39.7,0,9.9,,0,,
