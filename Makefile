@@ -15,7 +15,9 @@ include $(ROOT)/tools/checks.mk
 
 # The platform sets DONT_USE_CELLS itself, so the flow gets it on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* $(FLOW_SLVT_DONT_USE)
-# SLVT is linked for the clock tree's buffers alone: every other SLVT cell is barred by name.
+# SLVT is linked for the clock tree's buffers: every other SLVT cell is barred by name where the flow reads this
+# list (placement, resizing, clock tree, global route). The floorplan stage's timing repair does not read it and
+# takes SLVT on critical paths (297 cells in run 26).
 SLVT_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 FLOW_SLVT_DONT_USE := $(shell sed -n 's/^MACRO \([A-Za-z0-9_]*_SL\) *$$/\1/p' $(SLVT_LEF) | grep -v -e '^BUFx12f_' -e '^BUFx16f_')
 # The layout stages always run on 8 threads, because their results follow the thread count; THREADS sets the rest

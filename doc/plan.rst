@@ -351,7 +351,7 @@ uses the clock wire resistance and capacitance of M5 (19 ohm/um where the
 platform's estimate is 51), large SLVT buffers, double spacing on its upper
 levels and a skew bound. The buffers are SLVT because insertion is set by
 depth: eight or nine cells from the pin to a flop, each about 12% faster in
-SLVT than in LVT. They are some 1,700 cells, about 1.2% of the instances, and
+SLVT than in LVT. They are some 1,400 cells, about 1% of the instances, and
 their leakage is under 0.1 mW at the typical corner. The trunk nets, which reach no register, are routed
 on M6 and M7 (about 12 ohm/um). The root buffer sits at the pin and the first
 branch point about 120 um east of it, near the centre of gravity of the sinks.
@@ -408,8 +408,9 @@ Paths planned from the start:
 Cell selection and the kit update
 ---------------------------------
 
-Synthesis maps to LVT and RVT. SLVT is used only for the clock tree's buffers
-(the flow bars every other SLVT cell by name), and stays at or below 25% of
+Synthesis maps to LVT and RVT. SLVT is used for the clock tree's buffers and
+by the floorplan stage's timing repair on critical paths (about 300 cells; the
+later stages bar every other SLVT cell by name), and stays at or below 25% of
 instances, for standby leakage. The kit's later
 release bans the lowest drive of every buffer, inverter and XOR/XNOR family and
 raises wire capacitance by 10% on M1 to M4 and 6% on M5 to M7. So the frozen

@@ -15,8 +15,9 @@ export FBA_SDC_FILE = $(SDC_FILE)
 export FBA_ROOT
 
 # Libraries
-# LVT is named first, so flops and clock gates are LVT. SLVT is linked for the clock tree's buffers alone (the
-# Makefile bars every other SLVT cell by name). The macros have a typical view only, which both corners read.
+# LVT is named first, so flops and clock gates are LVT. SLVT is linked for the clock tree's buffers; the Makefile
+# bars every other SLVT cell by name at the stages that read DONT_USE_CELLS, and the floorplan stage's timing
+# repair, which does not, takes SLVT on critical paths. The macros have a typical view only, which both corners read.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast

@@ -217,7 +217,7 @@ flop at 35 to 40 ps each, and no change of structure took a level away. What
 is left is the delay of each level. The tree's buffers were LVT
 (``BUFx12f`` and ``BUFx16f``), as the plan first chose for the flops and the
 tree together. The same buffers in SLVT are about 12% faster at the slow
-corner, and the tree has about 1,700 of them, 1.2% of the instances, against
+corner, and the tree has about 1,400 of them, 1% of the instances, against
 the specification's ceiling of 25% SLVT. Their leakage is about ten times that
 of the LVT buffers (about 0.1 uW against 0.01 uW each at the typical corner),
 some 0.1 mW in all.
@@ -225,9 +225,13 @@ some 0.1 mW in all.
 The flow now links the SLVT libraries and bars every SLVT cell by name except
 the two tree buffers (``FLOW_SLVT_DONT_USE`` in the Makefile, from the SLVT
 LEF's macro names). ``flow/cts_post.tcl`` bars the two buffers again before
-the repair after the tree, so repair keeps to LVT and RVT. The macro clock
-buffers beside the SRAMs are the SLVT ``BUFx16f`` as well. Nothing else in
-the tree's scripts changed.
+the repair after the tree. The macro clock buffers beside the SRAMs are the
+SLVT ``BUFx16f`` as well. Nothing else in the tree's scripts changed. The
+floorplan stage's timing repair (the stock flow's ``repair_timing`` with
+threshold swaps) does not read the list of barred cells, and with the SLVT
+libraries linked it takes SLVT cells on critical paths: 369 in the placed
+netlist and 297 in the final database, beside 1,394 tree buffers. The SLVT
+share counts them all.
 
 A trial build on the 1.1 netlist (the flow from the synthesized netlist
 through the kit-update ECO on 8 threads, commit ``8c785f8``) gave, with the own

@@ -382,8 +382,12 @@ cell area                      25,557 um2       25,640 um2       25,662 um2
 logic cells (size)             129,503          129,503          129,503
 =============================  ===============  ===============  ===============
 
-The ECO resized 17,536 instances (all banned), added 345 and moved 1,958; no
-banned instance is left. Power rose by 0.5 mW against run 24: the clock
+Of the 1,691 SLVT cells, 1,394 are tree buffers and 297 are logic cells that
+the floorplan stage's timing repair chose on critical paths (``runs/clock_structure.rst``,
+section SLVT tree buffers); part of the setup gain against run 24 may come
+from them. The ECO resized 17,536 instances (all banned, four of them SLVT
+inverters of that repair), added 345 and moved 1,958; no banned instance is
+left. Power rose by 0.5 mW against run 24: the clock
 network draws 8.9 mW against 8.5 mW, and leakage is 1.28 mW against 1.19 mW.
 The latest ``clk`` sink is now a register of the warp fetch
 (``u_warp.u_fetch.held_parts``) and the earliest the matcher's reference store
