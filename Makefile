@@ -30,7 +30,7 @@ FLOW_ENV = FBA_ROOT=$(ROOT) RESULTS_DIR=$(RESULTS) EXPORT_DIR=$(EXPORT) PLATFORM
 SLOW_LIBS = $(shell $(FLOW) -s print-SLOW_LIB_FILES 2>/dev/null | sed -n 's/^SLOW_LIB_FILES: //p')
 FAST_LIBS = $(shell $(FLOW) -s print-FAST_LIB_FILES 2>/dev/null | sed -n 's/^FAST_LIB_FILES: //p')
 PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-  asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef)
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
 .PHONY: all synth floorplan place cts route final views stage-views equivalence early check-floorplan report clock-stage power-sources picture picture-final picture-placement \
   own-checks signoff bench-refuses ci clean kit eco stage-eco eco-views stage-eco-views views-list eco-checks
