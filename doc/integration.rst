@@ -10,13 +10,16 @@ the west and north edges, the supply pins are the M9 straps over the whole die,
 and eight SRAM macros sit along the south edge and in the north band. Ports,
 registers and the software view are in the interface specification.
 
-The figures in these notes come from run 24, the sign-off run of a clean
-checkout of commit ``37a4dd3`` (release 1.1). That run checks two databases: the
-frozen design, which is the flow's final database, and the kit-update ECO applied
-to it. Pins, macros, the supply grid and the clock figures are read from the
-databases that ``make final`` and ``make eco`` build at that commit, which are the
-ones that run 24 checks, because the layout stages give the same database at their
-fixed thread count. Pin and macro coordinates are in um from the lower-left corner
+The figures in these notes come from run 26, the sign-off run of a clean
+checkout of commit ``6c0f9ed``: the RTL of release 1.1 with the clock tree's
+buffers in SLVT. That run checks two databases: the frozen design, which is the
+flow's final database, and the kit-update ECO applied to it. Pins, macros, the
+supply grid and the clock figures are read from the databases that ``make final``
+and ``make eco`` build at that commit, which are the ones that run 26 checks,
+because the layout stages give the same database at their fixed thread count.
+Run 24 (commit ``37a4dd3``, LVT tree) has the same floorplan, pins, macros, grid
+and scan chains; its clock, drop and ECO figures are given beside run 26's where
+they differ. Pin and macro coordinates are in um from the lower-left corner
 of the die.
 
 Clocks
@@ -36,44 +39,45 @@ update's higher wire capacitance.
 database  clock   corner  sinks   earliest  mean    insertion  skew    port registers
                                   (ps)      (ps)    (ps)       (ps)    from mean (ps)
 ========  ======  ======  ======  ========  ======  =========  ======  ==============
-frozen    clk     slow    39,028  257.9     306.6   328.9      71.0    -11.9 to +2.6
-frozen    clk     fast    39,028  159.4     188.9   206.9      47.5    -8.9 to +3.8
-frozen    hclk    slow    826     185.5     189.0   190.9      5.4     -3.0 to +1.9
-frozen    hclk    fast    826     113.6     115.8   118.4      4.8     -2.2 to +2.6
-ECO       clk     slow    39,028  262.7     311.7   335.4      72.7    -11.5 to +3.3
-ECO       clk     fast    39,028  162.4     192.0   210.9      48.5    -8.8 to +4.3
-ECO       hclk    slow    826     188.2     191.9   194.1      5.9     -3.2 to +2.2
-ECO       hclk    fast    826     115.4     117.6   120.3      4.9     -2.2 to +2.7
+frozen    clk     slow    39,028  243.7     273.0   294.1      50.4    -8.7 to +6.3
+frozen    clk     fast    39,028  163.3     182.1   199.9      36.6    -5.3 to +8.0
+frozen    hclk    slow    826     165.7     168.8   171.0      5.3     -1.8 to +2.3
+frozen    hclk    fast    826     107.7     110.8   114.8      7.1     -2.9 to +4.0
+ECO       clk     slow    39,028  247.9     277.4   298.3      50.3    -9.0 to +6.6
+ECO       clk     fast    39,028  165.6     184.8   202.8      37.2    -5.5 to +8.4
+ECO       hclk    slow    826     168.1     171.0   173.3      5.2     -1.8 to +2.3
+ECO       hclk    fast    826     109.1     112.2   116.3      7.2     -2.9 to +4.1
 ========  ======  ======  ======  ========  ======  =========  ======  ==============
 
 The limits on ``clk`` are 350 ps of insertion and 80 ps of skew at every corner, and
 the registers at the ports must lie within 30 ps of the mean arrival. Both
-databases meet them at both corners. The margin is smallest on the ECO at the slow
-corner, where the skew is 7.3 ps and the insertion 14.6 ps inside their limits.
-Release 1.0 had 341.0 ps of insertion and 63.7 ps of skew there on the frozen
-design, and 346.7 ps of insertion with the ECO.
+databases meet them at both corners. The margin is smallest at the slow corner,
+where the skew is 29.6 ps and the insertion after the ECO 51.7 ps inside their
+limits. Run 24, with LVT tree buffers, had 328.9 ps of insertion and 71.0 ps of
+skew there on the frozen design and 335.4 ps and 72.7 ps with the ECO; release
+1.0 had 341.0 ps and 63.7 ps, and 346.7 ps with the ECO.
 
 When the top balances the block against the demosaic stage and the NoC port, the
 mean arrival is the figure to use, because every port budget below counts from it.
 Use the rows of the database that is delivered. For example, at the slow corner
 a neighbouring register that exchanges data with the frozen design on ``clk``
-should see its clock about 307 ps after the edge at the ``clk`` pin (312 ps with
-the ECO), and one on ``hclk`` about 189 ps after the edge at the ``hclk`` pin
-(192 ps with the ECO).
+should see its clock about 273 ps after the edge at the ``clk`` pin (277 ps with
+the ECO), and one on ``hclk`` about 169 ps after the edge at the ``hclk`` pin
+(171 ps with the ECO).
 
-The latest ``clk`` sinks are registers of the warp planner, mainly its held-word
-addresses and calendar (``u_warp.u_plan.held_addr``, ``u_warp.u_plan.calendar``).
-They sit behind one branch that also feeds the clock buffers of all four warp tile
-banks (the run record Clock tree structure, section Release 1.1 outline). The
-earliest are SRAM clock pins, and that is intended. The macros ask for 50 ps of
+The latest ``clk`` sink is a register of the warp fetch
+(``u_warp.u_fetch.held_parts``) at both corners. The tree's buffers are SLVT
+(``BUFx12f`` and ``BUFx16f``), which took about 35 ps off the insertion against
+LVT buffers of the same tree (the run record Clock tree structure, section SLVT
+tree buffers). The earliest sinks are SRAM clock pins, and that is intended. The macros ask for 50 ps of
 hold on every input, where a scan flop asks for about 6 ps, and they give 218 ps
 of clock-to-output. Each SRAM clock pin therefore has a buffer of its own beside
 the macro, fed from a tree net up to about one tree stage ahead of the registers
 around it, so that skew pays the SRAM hold instead of hold buffers (the
 specification, section Clock tree, and the run record Hold buffers on functional
-paths, section Fix). In run 24 the earliest sink is ``u_win1`` at both corners,
-48.7 ps before the mean at the slow corner and 29.5 ps before it at the fast
-corner. These early pins count in the skew limit, and the top should balance to
+paths, section Fix). In run 26 the earliest sink is ``u_ref`` at the slow
+corner, 29.3 ps before the mean, and ``u_win0`` at the fast corner, 18.8 ps
+before it. These early pins count in the skew limit, and the top should balance to
 the mean, not to the earliest sink. ``hclk`` reaches only the register slave and
 its side of the clock crossings, so its tree is small.
 
@@ -82,7 +86,8 @@ Pins and port budgets
 
 Signal pins are 0.084 x 0.024 um on M4 along the west edge and 0.024 x 0.084 um on
 M5 along the north edge, within the regions that ``flow/floorplan.py`` sets for each
-interface. The ranges below are the pin centers in the frozen DEF of run 24. The
+interface. The ranges below are the pin centers in the frozen DEF of run 26 (the
+same as run 24's). The
 ECO keeps every pin where it is, because its sign-off holds ports, pins, pin order
 and outline fixed.
 
@@ -198,7 +203,8 @@ chain                             clock   flops        polarity
 5, 10, 15                         clk     2,602 each   not inverting
 ================================  ======  ===========  ================
 
-The figures are those of the frozen netlist of run 24 (39,842 scan flops), traced
+The figures are those of the frozen netlist of run 26 (39,842 scan flops; run 24
+gives the same lengths), traced
 by ``tests/scan/chains.py``. The ECO's netlist traces to the same lengths and
 polarities. The kit's scan flops have an inverted output only, and
 each chain passes QN to the next SI, so a chain of odd length inverts. Each chain
@@ -245,14 +251,15 @@ drop again.
 ==================================  ==========  =====================  ======
 figure                              budget      measured               run
 ==================================  ==========  =====================  ======
-static drop on ``VDD``              2.5%        1.40% (9.8 mV)         24
-static drop on ``VSS``              2.5%        1.27% (8.9 mV)         24
+static drop on ``VDD``              2.5%        1.37% (9.6 mV)         26
+static drop on ``VSS``              2.5%        1.18% (8.3 mV)         26
 ==================================  ==========  =====================  ======
 
-These are the frozen design's figures in run 24, on the workload's power of
-79.0 mW. The worst drop on ``VDD`` lies at the clock buffer ``clkbuf_leaf_4_clk``
-(x = 101.8 um, y = 108.8 um), and the worst drop on ``VSS`` at the same buffer.
-In release 1.0 the drop was 1.23% on ``VDD`` and 1.05% on ``VSS`` at 84.3 mW. The macro power in the analysis rests on the macros' typical
+These are the frozen design's figures in run 26, on the workload's power of
+79.4 mW. The worst drop on ``VDD`` and on ``VSS`` lies at the SRAM clock buffer
+``clkbuf_macro_7`` (x = 303.6 um, y = 86.1 um), beside the tile bank ``u_tile11``.
+Run 24 gave 1.40% and 1.27% at 79.0 mW, and release 1.0 1.23% and 1.05% at
+84.3 mW. The macro power in the analysis rests on the macros' typical
 views and on the specified 3 mW for each 256x128 macro and 1.5 mW for each other
 macro.
 
@@ -261,7 +268,8 @@ Macros
 
 The eight SRAMs are ASAP7 fakeram abstracts, fixed in place, with their pins on M4
 along one vertical edge (west in R0, east in MY) and a halo of 2 um. Positions are
-the lower-left corners in the frozen DEF of run 24, and the ECO keeps them.
+the lower-left corners in the frozen DEF of run 26 (as in run 24), and the ECO
+keeps them.
 Against release 1.0, ``u_win0``, ``u_ref`` and ``u_line`` lie 3.996 um farther
 west and the four warp tiles 15.984 um farther west, and ``u_line`` also lies
 9.984 um lower, because the floorplan places the macros from the outline.
@@ -293,49 +301,50 @@ The kit's later release bans the lowest drive strength of every buffer, inverter
 and XOR/XNOR cell, clock tree buffers and inverters included, and raises the wire
 capacitance per unit length by 10% on M1 to M4 and by 6% on M5 to M7 (the
 specification, section Cell selection and the kit update). The frozen design
-must keep at least 25 ps of setup slack at sign-off for it. Run 24 gives
-+36.2 ps at the slow corner, against +44.2 ps in release 1.0.
+must keep at least 25 ps of setup slack at sign-off for it. Run 26 gives
++42.9 ps at the slow corner (run 24: +36.2 ps; release 1.0: +44.2 ps).
 
 The ECO starts from the frozen database that sign-off checked. It resizes every
 instance of a banned cell to an allowed drive strength, repairs timing under the
 new wire capacitance and routes the changed nets again. It works on cells and
 their wiring, so the outline, the pins, the macros and the supply grid stay as
-these notes give them. In run 24 the frozen database held 18,104 banned
-instances, and the change report lists each resize. The netlist held no banned
-XOR2, XNOR2 or clock inverter cell.
+these notes give them. In run 26 the frozen database held 17,536 banned
+instances (run 24: 18,104), and the change report lists each resize. The netlist
+held no banned XOR2, XNOR2 or clock inverter cell.
 
 =====================  ======================  ======
 banned cell            resized to              count
 =====================  ======================  ======
-``INVxp33`` (RVT)      ``INVxp67``             13,973
-``INVxp33`` (LVT)      ``INVxp67``             121
-``BUFx2`` (RVT)        ``BUFx3``               3,404
-``BUFx2`` (RVT)        ``BUFx4``               85
-``BUFx2`` (LVT)        ``BUFx3``               295
-``HB1xp67`` (RVT)      ``HB2xp67``             226
+``INVxp33`` (RVT)      ``INVxp67``             13,933
+``INVxp33`` (LVT)      ``INVxp67``             56
+``INVxp33`` (SLVT)     ``INVxp67``             4
+``BUFx2`` (RVT)        ``BUFx3``               3,014
+``BUFx2`` (RVT)        ``BUFx4``               55
+``BUFx2`` (LVT)        ``BUFx3``               316
+``HB1xp67`` (RVT)      ``HB2xp67``             158
 =====================  ======================  ======
 
-The timing repair then added 237 hold buffers (234 ``BUFx3`` and 3 ``BUFx4``). It
-raised 85 of the resized buffers and 3 of its own hold buffers to ``BUFx4``,
-resized two other cells one size up for setup (an ``INVx1`` and an ``AND2x2``,
-both LVT) and removed no cell. 1,943 cells moved and 8,164 nets were routed again.
-No banned instance is left. Slack at the new capacitance, by the ECO's own
-extraction, is in the next table, and the ECO's clock figures are in the table of
-section Clocks.
+The timing repair then added 345 hold buffers (341 ``BUFx3`` and 4 ``BUFx4``),
+resized no other cell and removed none (run 24: 237 hold buffers and two cells
+resized for setup). 1,958 cells moved and 7,423 nets were routed again. No banned
+instance is left. Slack at the new capacitance, by the ECO's own extraction, is in
+the next table, and the ECO's clock figures are in the table of section Clocks.
 
 ======================  =============  =============  ===============
 check (ps)              frozen design  cells resized  after the ECO
 ======================  =============  =============  ===============
-slow setup              +20.8          +20.8          +25.3
-slow hold               +31.7          +31.7          +31.6
-fast setup              +230.8         +230.8         +230.5
-fast hold               +9.6           +9.8           +10.4
+slow setup              +32.8          +32.8          +32.8
+slow hold               +33.5          +33.7          +33.7
+fast setup              +221.0         +231.0         +240.7
+fast hold               +10.4          +9.1           +10.5
 ======================  =============  =============  ===============
 
-At the new capacitance the frozen design starts at +20.8 ps at the slow corner,
-and the ECO ends at +25.3 ps. Release 1.0 started at +33.9 ps and ended at
-+29.9 ps. No slew or capacitance was over its limit at any step. The run records
-Kit update ECO and Closure give the trials on earlier databases.
+At the new capacitance the frozen design starts at +32.8 ps at the slow corner,
+and the ECO ends there too; sign-off reads +39.7 ps on the ECO's database. Run
+24 started at +20.8 ps and ended at +25.3 ps, and release 1.0 started at
++33.9 ps and ended at +29.9 ps. No slew or capacitance was over its limit at any
+step. The run records Kit update ECO and Closure give the trials on earlier
+databases.
 
 Rebuilding the databases
 ------------------------

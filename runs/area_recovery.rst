@@ -24,7 +24,7 @@ change                                                          where the cells 
 ==============================================================  ==========================
 two-pass commit removed (no group needs more than five words    planner
 from one bank)
-tap select in two levels: a three-sample window per bank and   resampler select
+tap select in two levels: a three-sample window per bank and    resampler select
 row, then a six-way pick per pixel (48-way before)
 bilinear units with three products instead of five              resampler arithmetic
 one luma set of held words: eight words a bank instead of       resampler flops, select
@@ -32,26 +32,26 @@ twelve, misses booked into their earliest slot, fit tests
 without adders
 row slots, sequence numbers and presence once per ring and      planner
 group instead of once per tap
-refill queues, rows-in-flight queue and strip description as   refill
+refill queues, rows-in-flight queue and strip description as    refill
 shift registers behind clock gates, strip extremes in whole
 rows and columns
-packer queues as shift registers, groups written straight      packers
-into their beat
+packer queues as shift registers, groups written straight into  packers
+their beat
 ==============================================================  ==========================
 
 The synthesis estimate of the warp alone (``make unit-size``, 909 ps, each
 submodule counted apart) went from 85,064 cells to 58,438:
 
-=====================  ======================  ======================
-module                 1.0 cells / registers   1.1 cells / registers
-=====================  ======================  ======================
-``fba_warp_plan``      22,626 / 3,871          15,725 / 3,021
-``fba_warp_resample``  32,018 / 7,596          20,266 / 5,536
-``fba_warp_fetch``     14,356 / 3,279          10,169 / 2,925
+=====================  =======================  =======================
+module                 1.0 cells / registers    1.1 cells / registers
+=====================  =======================  =======================
+``fba_warp_plan``      22,626 / 3,871           15,725 / 3,021
+``fba_warp_resample``  32,018 / 7,596           20,266 / 5,536
+``fba_warp_fetch``     14,356 / 3,279           10,169 / 2,925
 ``fba_warp_pack`` (2)  4,823 and 4,928 / 1,332  3,108 and 3,117 / 1,207
-``fba_coord``          5,908 / 895             5,698 / 895
-whole unit             85,064 / 18,328         58,438 / 14,810
-=====================  ======================  ======================
+``fba_coord``          5,908 / 895              5,698 / 895
+whole unit             85,064 / 18,328          58,438 / 14,810
+=====================  =======================  =======================
 
 (The planner and resampler figures of 1.1 are from the last synthesis of the
 unit with one luma set; a module that did not change moves by about 1.5% from
@@ -60,26 +60,26 @@ one synthesis to the next.)
 Block before and after
 ----------------------
 
-=============================================  ==================  ==================
-figure                                         1.0 (run 22)        1.1 (run 24)
-=============================================  ==================  ==================
-synthesized cells, every register kept         151,878             129,859
-logic cells (sign-off ``size``)                151,256             129,503
-placed cells outside fill and tap              170,135             143,660
-registers                                      43,410              39,846
-cells of the warp and coordinate generator     87,734              61,803
-registers of the warp                          18,328              14,810
-clock sinks of ``clk``                         42,588              39,028
-clock insertion at slow, frozen / ECO          341.0 / 346.7 ps    328.9 / 335.4 ps
-clock skew at slow, frozen / ECO               63.7 / 64.5 ps      71.0 / 72.7 ps
-hold buffers in the frozen database            3,800               3,677
-power at the workload's activity               84.3 mW             79.0 mW
-of which macros                                46.3 mW             46.1 mW
-cell area                                      29,652.7 um2        25,581.2 um2
-die area                                       73,348 um2          66,663 um2
-setup / hold slack of the frozen design        +44.2 / +9.3 ps     +36.2 / +9.1 ps
-static drop on VDD                             1.23%               1.40%
-=============================================  ==================  ==================
+=============================================  ==================  ==================  ======================
+figure                                         1.0 (run 22)        1.1 (run 24)        1.1 SLVT tree (run 26)
+=============================================  ==================  ==================  ======================
+synthesized cells, every register kept         151,878             129,859             129,859
+logic cells (sign-off ``size``)                151,256             129,503             129,503
+placed cells outside fill and tap              170,135             143,660             143,680
+registers                                      43,410              39,846              39,846
+cells of the warp and coordinate generator     87,734              61,803              62,044
+registers of the warp                          18,328              14,810              14,810
+clock sinks of ``clk``                         42,588              39,028              39,028
+clock insertion at slow, frozen / ECO          341.0 / 346.7 ps    328.9 / 335.4 ps    294.1 / 298.3 ps
+clock skew at slow, frozen / ECO               63.7 / 64.5 ps      71.0 / 72.7 ps      50.4 / 50.3 ps
+hold buffers in the frozen database            3,800               3,677               3,378
+power at the workload's activity               84.3 mW             79.0 mW             79.4 mW
+of which macros                                46.3 mW             46.1 mW             46.1 mW
+cell area                                      29,652.7 um2        25,581.2 um2        25,557.3 um2
+die area                                       73,348 um2          66,663 um2          66,663 um2
+setup / hold slack of the frozen design        +44.2 / +9.3 ps     +36.2 / +9.1 ps     +42.9 / +9.8 ps
+static drop on VDD                             1.23%               1.40%               1.37%
+=============================================  ==================  ==================  ======================
 
 Registers by unit (synthesized netlist; the warp's by submodule below it):
 
@@ -132,21 +132,25 @@ refill and planner and all fixed in 1.1:
 Targets of the area recovery
 ----------------------------
 
-===================================================  ============  ===========  ======
-target of the area recovery                           1.0           1.1          state
-===================================================  ============  ===========  ======
-logic cells, whole block, at most 125,000              151,256       129,503      missed
-cells of the warp with coordinate generator,           87,734        61,803       missed
-at most 60,000
-die area from the new count at 54% and 1.6:1           73,348 um2    66,663 um2   met
-``clk`` insertion at slow after the ECO, at most       346.7 ps      335.4 ps     missed
-330 ps
-setup slack of the frozen design, at least +25 ps      +44.2 ps      +36.2 ps     met
-power at the workload's activity, lower                84.3 mW       79.0 mW      met
-===================================================  ============  ===========  ======
+===========================================================  ============  ==========  ==========  ======
+target of the area recovery                                  1.0 (run 22)  run 24      run 26      state
+===========================================================  ============  ==========  ==========  ======
+logic cells, whole block, at most 125,000                    151,256       129,503     129,503     missed
+cells of the warp with coordinate generator, at most 60,000  87,734        61,803      62,044      missed
+die area from the new count at 54% and 1.6:1                 73,348 um2    66,663 um2  66,663 um2  met
+``clk`` insertion at slow after the ECO, at most 330 ps      346.7 ps      335.4 ps    298.3 ps    met
+setup slack of the frozen design, at least +25 ps            +44.2 ps      +36.2 ps    +42.9 ps    met
+power at the workload's activity, lower                      84.3 mW       79.0 mW     79.4 mW     met
+===========================================================  ============  ==========  ==========  ======
 
-The three missed targets stay listed in ``signoff/pending`` with their
-figures. The attempts behind each:
+Runs 24 and 26 build the same frozen RTL; run 24 has LVT clock tree buffers,
+and run 26 has them in SLVT (``runs/clock_structure.rst``, section SLVT tree buffers), which met
+the clock insertion target on the fourth attempt and costs 0.5 mW against run
+24. The warp's count moves by 241 cells between the two layouts because repair
+places its buffers differently.
+
+The two missed targets stay listed in ``signoff/pending`` with their
+figures. The attempts behind each target that was missed at some point:
 
 * Cells. The warp's rework took it from 87,734 to 61,803 cells in three
   steps, each measured at the whole block's placement: the two-level select,
@@ -158,8 +162,8 @@ figures. The attempts behind each:
   function (``runs/area_recovery_units.rst``). What remains is logic that the
   function needs at this architecture: 3,840 held-word flops, eight bilinear
   units of about 1,200 cells each, the planner's booking and the matcher's
-  sixteen difference units. The 1,803 cells that the warp still exceeds its
-  target by are about the size of one further change of that kind.
+  sixteen difference units. The 1,803 cells (run 24) that the warp still
+  exceeds its target by are about the size of one further change of that kind.
   Chroma units shared between even and odd rows were examined and not built:
   chroma is written on even rows only, but there all eight bilinear units work
   in the same cycle, so sharing would need a row's chroma taps held for the
@@ -178,5 +182,7 @@ figures. The attempts behind each:
   ECO to 339.2 ps on the old outline and to 335.4 ps on the new one. Two more
   trials on the new outline (late leaves and branches hung higher, and one
   feed net for each tile bank) made the tree worse and were dropped. The
-  latest registers sit below the branch that also feeds the four tile banks'
-  clock buffers.
+  latest registers then sat below the branch that also feeds the four tile
+  banks' clock buffers. The fourth attempt took the delay of each level
+  instead of the structure: the tree's buffers in SLVT gave 298.3 ps after
+  the ECO in run 26, and the target is met.

@@ -2,13 +2,15 @@ Placement picture
 =================
 
 ``runs/pictures/fba_placement_small.png`` (900 pixels wide) and ``runs/pictures/fba_placement.png``
-(2,400 pixels) show the final DEF of release 1.1 (run 24, commit ``37a4dd3``; an integration build of the
-same commit gave a byte-identical DEF, which is the one drawn) on its die of 325.296 x 204.93 um, with every
-standard cell coloured by the unit it belongs to and the eight macros drawn as pale boxes labelled with their
-instance names. ``runs/pictures/fba_placement_1_0.png`` and ``fba_placement_small_1_0.png`` show release 1.0
-(run 22, commit ``ce78128``, die 341.28 x 214.92 um). A legend under the die gives each colour and how many
-cells carry it. The routing is left out, so the picture can be read against the floorplan regions of the
-specification (Floorplan, RTL freeze table).
+(2,400 pixels) show the final DEF of run 26 (commit ``6c0f9ed``, the release 1.1 RTL with SLVT clock tree
+buffers; a trial build of the same flow scripts gave a byte-identical DEF, which is the one drawn) on its die
+of 325.296 x 204.93 um, with every standard cell coloured by the unit it belongs to and the eight macros drawn
+as pale boxes labelled with their instance names. Run 24's layout (LVT tree) has the same floorplan; its
+counts stand in the table, and its pictures are in the history of these files.
+``runs/pictures/fba_placement_1_0.png`` and ``fba_placement_small_1_0.png`` show release 1.0 (run 22, commit
+``ce78128``, die 341.28 x 214.92 um). A legend under the die gives each colour and how many cells carry it.
+The routing is left out, so the picture can be read against the floorplan regions of the specification
+(Floorplan, RTL freeze table).
 
 ``make picture-placement`` draws both from ``build/flow/results/asap7/fba/base/6_final.def``. Another layout
 can be drawn without building the final stage, for example
@@ -20,27 +22,27 @@ Colours
 
 A unit is a top-level instance of ``fba``. The cells that are no unit's logic have neutral colours.
 
-=======================  ===========  ======================================================  ========  ========
-group                    colour       contents                                                1.0       1.1
-=======================  ===========  ======================================================  ========  ========
-``u_warp``               blue         coordinate generator, tile store, bilinear resampling     87,734    61,803
-``u_match``              red          coarse and fine SAD search                                34,022    33,746
-``u_pyr``                green        luma pyramid                                              15,975    15,986
-``u_axi_wr``             orange       AXI write master                                           8,887     8,937
-``u_fit``                purple       model fit                                                  7,450     7,313
-``u_regs``               brown        AHB-Lite slave, register file                              3,207     3,556
-``u_cdc``                pink         crossings between ``hclk`` and ``clk``                     2,798     2,652
-``u_ctrl``               cyan         job sequencer                                              2,024     2,001
-``u_axi_rd``             olive        AXI read master                                            1,481     1,485
-reset synchronizers      dark olive   ``u_fabric_rst_sync`` and ``u_core_rst_sync``                 20        23
+=======================  ===========  ======================================================  ========  ========  ========
+group                    colour       contents                                                1.0       run 24    run 26
+=======================  ===========  ======================================================  ========  ========  ========
+``u_warp``               blue         coordinate generator, tile store, bilinear resampling     87,734    61,803    62,044
+``u_match``              red          coarse and fine SAD search                                34,022    33,746    33,849
+``u_pyr``                green        luma pyramid                                              15,975    15,986    16,142
+``u_axi_wr``             orange       AXI write master                                           8,887     8,937     8,905
+``u_fit``                purple       model fit                                                  7,450     7,313     7,282
+``u_regs``               brown        AHB-Lite slave, register file                              3,207     3,556     3,561
+``u_cdc``                pink         crossings between ``hclk`` and ``clk``                     2,798     2,652     2,567
+``u_ctrl``               cyan         job sequencer                                              2,024     2,001     2,007
+``u_axi_rd``             olive        AXI read master                                            1,481     1,485     1,481
+reset synchronizers      dark olive   ``u_fabric_rst_sync`` and ``u_core_rst_sync``                 20        23        31
                          and indigo
-clock tree               black        ``clkbuf_*``                                               1,560     1,454
-hold buffers             dark grey    ``hold*``                                                  3,800     3,677
-other                    grey         spares and cells with no signal path to any unit           1,177     1,027
-fill and tap             light grey   fill, decap, tap and row end cells                       224,935   198,392
-=======================  ===========  ======================================================  ========  ========
+clock tree               black        ``clkbuf_*``                                               1,560     1,454     1,385
+hold buffers             dark grey    ``hold*``                                                  3,800     3,677     3,378
+other                    grey         spares and cells with no signal path to any unit           1,177     1,027     1,048
+fill and tap             light grey   fill, decap, tap and row end cells                       224,935   198,392   200,772
+=======================  ===========  ======================================================  ========  ========  ========
 
-The script counts 170,135 cells outside fill and tap in 1.0 and 143,660 in 1.1. The two reset
+The script counts 170,135 cells outside fill and tap in 1.0, 143,660 in run 24 and 143,680 in run 26. The two reset
 synchronizers hold too few cells to be seen at either size, and the 840 spare cells make up most of
 "other".
 
@@ -51,7 +53,7 @@ The netlist is flat, so only registers and kept instances still have names of th
 cells). Synthesis names every other gate ``_N_``, and the later stages add ``rebuffer*``, ``remap*`` and
 port buffers. The script gives each of these cells the unit that most of its neighbours already carry,
 counting over the signal nets with a net of N pins weighing 1/(N-1), and repeats this outwards from the
-named cells. On this DEF seven rounds assigned 119,998 cells.
+named cells. On run 24's DEF seven rounds assigned 119,998 cells, on run 26's eight rounds 97,836.
 
 This is a vote, not the RTL hierarchy. A gate between two units can take the colour of its neighbour, so
 a border between units is uncertain by a few cells. The counts were not compared with a hierarchical
