@@ -170,7 +170,8 @@ measured, because the SDC sets no clock-path slew limit.
 Threshold mix
 -------------
 
-Synthesis maps to LVT and RVT, and only timing repair may use SLVT. The
+Synthesis maps to LVT and RVT; the clock tree's buffers and the floorplan
+stage's timing repair use SLVT (1,394 and 297 cells in run 26). The
 specification allows SLVT on at most 25% of the instances, for standby
 leakage. ``scripts/vt_share.py`` counts the instances of each flavour by the
 cell name's suffix (``_SL`` SLVT, ``_L`` LVT, ``_R`` RVT) in a DEF or a

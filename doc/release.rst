@@ -4,58 +4,68 @@ Focus-bracket alignment block: release notes
 Release 1.1
 -----------
 
-Release 1.1 of ``fba`` is commit ``c9b5b3b``. Its RTL was frozen at commit
+Release 1.1 of ``fba`` is commit ``0e47462``. Its RTL was frozen at commit
 ``899a2a1`` after the area recovery of the warp (``runs/area_recovery.rst``),
-with an outline derived from the new count and a clock tree rebuilt from the
-data flow (``runs/clock_structure.rst``). It holds the same two databases as
-release 1.0, ``fba`` and ``fba_eco``, built from that RTL and the release
-commit's scripts.
+with an outline derived from the new count, a clock tree rebuilt from the data
+flow, and the tree's buffers in SLVT (``runs/clock_structure.rst``). It holds
+the same two databases as release 1.0, ``fba`` and ``fba_eco``, built from that
+RTL and the release commit's scripts.
 
-Both are signed off. Run 24 built both from a clean checkout of ``37a4dd3``
+Both are signed off. Run 26 built both from a clean checkout of ``6c0f9ed``
 with ``make signoff SIGNOFF_FLAGS=--record`` and wrote ``runs/signoff.csv``.
-Run 25 built both again from a fresh clone of the release commit with
-``make signoff SIGNOFF_FLAGS=--release`` and ran the sign-off command's release
-bars on each (Closure, section Run 25)::
+Run 27 ran ``make signoff SIGNOFF_FLAGS=--release`` at the release commit in
+the same build folder, whose layout stages were unchanged, and ran the sign-off
+command's release bars on each (Closure, sections Run 26 and Run 27)::
 
     SIGNOFF PASS fba: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS fba_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: fba exit 0
+    signoff: fba_eco exit 0
+    signoff: own_checks exit 0
+    signoff: eco_checks exit 0
 
-``lock`` passed, the ``record`` check found all twenty recorded figures equal
-to run 24's at both levels, and every own check of both databases passed. The
-excerpt of the run is in ``runs/signoff_run25.txt``.
+The commits between ``6c0f9ed`` and the release commit change only documents,
+run records, ``runs/signoff.csv`` and the pending list. The excerpts of the
+runs are in ``runs/signoff_run26.txt`` and ``runs/signoff_run27.txt``.
+
+An earlier layout of the same RTL, with LVT clock tree buffers, is commit
+``c9b5b3b``. Runs 24 (record) and 25 (release bars, from a fresh clone) signed
+it off and passed its release bars with every own check, but its clock
+insertion after the kit-update ECO, 335.4 ps, missed the area recovery's
+target of 330 ps. Release 1.1 supersedes it; its figures are in the Closure
+record, sections Run 24 and Run 25.
 
 What changed from release 1.0: no function. The register map, the outputs bit
 for bit and the throughput are those of 1.0, on the same locked testbench.
 The warp was rebuilt from its access pattern (two-level tap select,
 three-product bilinear units, one luma set of held words, per-group planner
 geometry, shift-register queues and packers), 46 register bits without
-function were removed elsewhere, and the three faults of release 1.0 listed
-below are fixed.
+function were removed elsewhere, the three faults of release 1.0 listed
+below are fixed, and the clock tree's buffers are SLVT.
 
-Figures of run 25 (equal to run 24's record), frozen design and ECO:
+Figures of run 26, frozen design and ECO:
 
-=====================================  ==================  ==================
-figure                                 ``fba``             ``fba_eco``
-=====================================  ==================  ==================
-setup slack, slow corner               +36.2 ps            +35.0 ps
-hold slack, fast corner                +9.1 ps             +10.0 ps
-core clock insertion, slow / fast      328.9 / 206.9 ps    335.4 / 210.9 ps
-core clock skew, slow / fast           71.0 / 47.5 ps      72.7 / 48.5 ps
-power on the workload                  79.0 mW             79.3 mW
-static drop, VDD                       1.40%               1.43%
-cell area                              25,581 um2          25,662 um2
-logic cells (sign-off ``size``)        129,503             129,503
-die                                    325.296 x 204.93 um same outline
-=====================================  ==================  ==================
+=====================================  ====================  ====================
+figure                                 ``fba``               ``fba_eco``
+=====================================  ====================  ====================
+setup slack, slow corner               +42.9 ps              +39.7 ps
+hold slack, fast corner                +9.8 ps               +9.9 ps
+core clock insertion, slow / fast      294.1 / 199.9 ps      298.3 / 202.8 ps
+core clock skew, slow / fast           50.4 / 36.6 ps        50.3 / 37.2 ps
+power on the workload                  79.4 mW               79.8 mW
+static drop, VDD                       1.37%                 1.37%
+cell area                              25,557 um2            25,640 um2
+logic cells (sign-off ``size``)        129,503               129,503
+SLVT share                             1.18%                 1.17%
+die                                    325.296 x 204.93 um   same outline
+=====================================  ====================  ====================
 
 Targets of the area recovery that release 1.1 misses, each listed in
-``signoff/pending`` of the release commit with its cause:
+``signoff/pending`` with its cause:
 
 * logic cells of the block, 129,503 against at most 125,000;
-* cells of the warp with the coordinate generator, 61,803 against at most
-  60,000;
-* ``clk`` insertion at the slow corner after the kit-update ECO, 335.4 ps
-  against at most 330 ps (the specification's 350 ps is met).
+* cells of the warp with the coordinate generator, 62,044 against at most
+  60,000.
 
 Limitations of release 1.1, beside those of 1.0 below that still hold (DRC on
 a fifth of the windows, here 139 of 693; typical-only SRAM views):
@@ -63,9 +73,10 @@ a fifth of the windows, here 139 of 693; typical-only SRAM views):
 * For an optical centre far off the frame's centre on large frames, the warp's
   band may need columns outside it (design review W2); the control unit's
   range check admits such models.
-* Clock skew after the ECO is 72.7 ps against the 80 ps limit.
+* The floorplan stage's timing repair does not read the flow's list of barred
+  cells, so 297 logic cells on critical paths are SLVT beside the 1,394 tree
+  buffers (1.18% SLVT in all, against the 25% ceiling).
 * The warp's own mutant draw catches 24 of 30 (verification document).
-
 
 Release 1.0
 -----------

@@ -396,5 +396,29 @@ its coordinate generator hold 62,044 cells (run 24: 61,803), the tree 1,385
 and the hold buffers 3,378 (run 24: 3,677).
 
 The check lines and own checks are in ``runs/signoff_run26.txt`` (taken from
-the run's log by grep). The release bars were not run on this commit; release
-1.1 stays commit ``c9b5b3b`` until they are.
+the run's log by grep). The release bars followed in run 27, at commit
+``0e47462``.
+
+Run 27: release bars of release 1.1
+-----------------------------------
+
+Commit ``0e47462`` (run 26's commit ``6c0f9ed`` plus run 26's record in
+``runs/signoff.csv``, its run records and the pending list) was checked out
+in run 26's folder, and ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=9`` ran there once (91 minutes). The layout stages' inputs were unchanged, so
+the stamps skipped every stage and the databases were run 26's; the run ran
+the sign-off command with ``--release`` on ``signoff/fba.toml`` and then on
+``signoff/fba_eco.toml`` (nine jobs each), and both sets of own checks::
+
+    SIGNOFF PASS fba: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fba_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: fba exit 0
+    signoff: fba_eco exit 0
+    signoff: own_checks exit 0
+    signoff: eco_checks exit 0
+
+``lock`` passed and ``record`` passed on all 20 figures of each level against
+run 26's record. The two own rows of ``signoff/pending`` (the cell targets of
+the area recovery) were not counted as open. The check lines and own checks
+are in ``runs/signoff_run27.txt`` (taken from the run's log by grep). Release
+1.1 is commit ``0e47462``.

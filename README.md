@@ -18,18 +18,22 @@ wider than 256 pixels never ends, a row can be fetched one beat short, and the l
 4000- or 4096-pixel frame is wrong (`runs/area_recovery.rst`). Use release 1.1 for frames wider
 than 256 pixels.
 
-**Release 1.1 (area recovery) is signed off but not yet released.** Its RTL was frozen at commit
-`899a2a1` with a new outline, and run 24, one `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit `37a4dd3`, ended in SIGNOFF PASS for the frozen design `fba` (27 checks) and SIGNOFF PASS for
-its kit-update ECO `fba_eco` (28 checks), with every own check passed (on their second run
-in the same build, after the disk had filled during the first; `runs/closure.rst`, Run 24). The release bars (`signoff run --release`)
-have not been run on 1.1. Later commits change only documents, run records, the
-pending list and unit tests.
+**Release 1.1 is commit `0e47462`.** It is the area recovery of the warp on the RTL frozen at
+commit `899a2a1`, with a smaller outline, and a clock tree on SLVT buffers. Run 26, one
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `6c0f9ed`, ended in SIGNOFF PASS
+for the frozen design `fba` (28 checks) and for its kit-update ECO `fba_eco` (29 checks), with
+every own check passed. Run 27, `make signoff SIGNOFF_FLAGS=--release` at `0e47462` in the same
+build folder, ended in SIGNOFF PASS for both levels with every own check passed (`runs/closure.rst`, Runs 26 and 27; `doc/release.rst`). An earlier layout
+of the same RTL with LVT clock tree buffers, commit `c9b5b3b`, also passed the release bars
+(runs 24 and 25) but missed the area recovery's clock insertion target (335.4 ps against 330 ps
+after the ECO); it is superseded. Later commits change documents, run records, comments in the
+flow settings, and the list of LEFs that the floorplan and picture scripts read (the SLVT LEF
+added; the floorplan script writes the same files with it).
 
 ![placement by unit](runs/pictures/fba_placement_small.png)
 
-The picture shows the placement of release 1.1 on a die of 325.296 x 204.93 um,
-with each standard cell coloured by the unit it belongs to and the macros named:
+The picture shows the placement of release 1.1 (run 26's final DEF) on a die of
+325.296 x 204.93 um, with each standard cell coloured by the unit it belongs to and the macros named:
 the window banks and the reference store of the matcher in the south-west, the
 four warp tile banks in the south-east, the pyramid's line store in the north
 band, and the warp's logic over the east half. `runs/placement_picture.rst`
@@ -39,51 +43,58 @@ explains the colours and gives release 1.0's picture beside it.
 
 Release 1.0 figures come from run 22, one `make signoff` from a clean checkout
 of commit `ce78128` (repeated with the release bars by run 23 at `0307270`,
-with the same figures). Release 1.1 figures come from run 24, one
+with the same figures). Release 1.1 figures come from run 26, one
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-`37a4dd3` with `build/` empty, which built the frozen design to GDS, ran the
+`6c0f9ed` with `build/` empty, which built the frozen design to GDS, ran the
 kit-update ECO on it, ran the whole sign-off on both and both sets of own
 checks, and wrote the record `runs/signoff.csv` (`runs/closure.rst`, section
-Run 24). Each cell gives the frozen design, then the ECO at the kit update's
+Run 26); run 27's release bars compared them with that record. Each cell gives the frozen design, then the ECO at the kit update's
 wire capacitance where they differ.
 
-| target | specification | 1.0 (run 22, `ce78128`) | 1.1 (run 24, `37a4dd3`) | source | 1.1 |
+| target | specification | 1.0 (run 22, `ce78128`) | 1.1 (run 26, `6c0f9ed`) | source | 1.1 |
 |---|---|---|---|---|---|
 | pass 1 and pass 2 on the 256x256 workload | >= 4.0 px/cycle | 4.0000 and 4.0000 | 4.0000 and 4.0000 | sign-off `bench` | met |
 | 12 MP projection | <= 7,000,000 cycles | 6,565,886 | 6,565,886 | sign-off `goals` | met |
 | outputs against the reference model | bit-exact | all nine runs, RTL and netlists | all nine runs, RTL and netlists | sign-off `bench`, `gatesim` | met |
 | coverage | 90% of lines and branches | 99.5% / 98.1% | 99.5% / 98.2% | sign-off `coverage` | met |
 | mutants | 85% of 30, 70% of 20 in control | 93.3% / 85.0% | 93.3% / 85.0% | sign-off `mutants` | met |
-| setup and hold, both modes, slow and fast corners, extracted | >= 0 | setup +44.2 / +34.3 ps, hold +9.3 / +10.0 ps | setup +36.2 / +35.0 ps, hold +9.1 / +10.0 ps | sign-off `slack` | met |
-| setup margin kept for the kit update | >= 25 ps | +44.2 ps | +36.2 ps | sign-off `slack` | met |
+| setup and hold, both modes, slow and fast corners, extracted | >= 0 | setup +44.2 / +34.3 ps, hold +9.3 / +10.0 ps | setup +42.9 / +39.7 ps, hold +9.8 / +9.9 ps | sign-off `slack` | met |
+| setup margin kept for the kit update | >= 25 ps | +44.2 ps | +42.9 ps | sign-off `slack` | met |
 | slew, capacitance, fanout | Liberty and SDC limits | pass | pass | sign-off `electrical` | met |
-| core clock insertion at slow (fast) | <= 350 ps | 341.0 (212.0) / 346.7 (215.4) ps | 328.9 (206.9) / 335.4 (210.9) ps | own clock report | met |
-| core clock skew at slow (fast) | <= 80 ps | 63.7 (38.8) / 64.5 (39.4) ps | 71.0 (47.5) / 72.7 (48.5) ps | own clock report | met |
-| port registers around the mean arrival | within 30 ps | -12.6 to +8.6 ps | -11.9 to +2.6 / -11.5 to +3.3 ps | own clock report, sign-off `clocks` | met |
-| SLVT share | <= 25% of instances | 0.00% | 0.00% of 143,660 / 143,897 | own check | met |
-| static IR drop | <= 2.5% per rail | 1.23% / 1.24% on VDD | 1.40% / 1.43% on VDD, 1.27% / 1.29% on VSS | sign-off `ir` | met |
+| core clock insertion at slow (fast) | <= 350 ps | 341.0 (212.0) / 346.7 (215.4) ps | 294.1 (199.9) / 298.3 (202.8) ps | own clock report | met |
+| core clock skew at slow (fast) | <= 80 ps | 63.7 (38.8) / 64.5 (39.4) ps | 50.4 (36.6) / 50.3 (37.2) ps | own clock report | met |
+| port registers around the mean arrival | within 30 ps | -12.6 to +8.6 ps | -8.7 to +6.3 / -9.0 to +6.6 ps | own clock report, sign-off `clocks` | met |
+| SLVT share | <= 25% of instances | 0.00% | 1.18% of 143,680 / 1.17% of 144,025 | own check | met |
+| static IR drop | <= 2.5% per rail | 1.23% / 1.24% on VDD | 1.37% / 1.37% on VDD, 1.18% / 1.18% on VSS | sign-off `ir` | met |
 | DRC, routing, LVS | clean | pass (DRC on 154 of 770 windows) | pass (DRC on 139 of 693 windows) | sign-off | met |
-| banned cells of the kit update | none | 0 (17,731 resized) | 0 (18,106 resized) | own check, ECO report | met |
-| changed-instance report | agrees with the frozen check | 17,731 resized, 139 added, 2,670 moved | 18,106 resized, 237 added, 1,943 moved | own check, sign-off `frozen` | met |
+| banned cells of the kit update | none | 0 (17,731 resized) | 0 (17,536 resized) | own check, ECO report | met |
+| changed-instance report | agrees with the frozen check | 17,731 resized, 139 added, 2,670 moved | 17,536 resized, 345 added, 1,958 moved | own check, sign-off `frozen` | met |
 | final netlist against the RTL | proved | pass | pass | sign-off `rtl`, `equiv` | met |
 | size | ceiling of 1.5 times the planned 150,000 cells | 151,256 logic cells | 129,503 logic cells | sign-off `size` | met |
 | die area (outline at RTL freeze) | <= 73,400 um2 | 73,348 um2 | 66,663 um2 | sign-off `goals` | met |
-| power at the workload's activity | reported | 84.3 / 84.7 mW | 79.0 / 79.3 mW | sign-off `power` | lower |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 / 29 checks | SIGNOFF PASS, 27 / 28 checks | `make signoff` | met |
-| release bars | `signoff run --release`, nothing open | SIGNOFF PASS (run 23, `0307270`) | not run | | open |
+| power at the workload's activity | reported | 84.3 / 84.7 mW | 79.4 / 79.8 mW | sign-off `power` | lower |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 / 29 checks | SIGNOFF PASS, 28 / 29 checks | `make signoff` | met |
+| release bars | `signoff run --release`, nothing open | SIGNOFF PASS (run 23, `0307270`) | SIGNOFF PASS (run 27, `0e47462`) | | met |
 
-The area recovery of release 1.1 set further targets of its own. Three are
+The area recovery of release 1.1 set further targets of its own. Two are
 missed and stay listed in `signoff/pending` with their figures and causes
-(`runs/area_recovery.rst`):
+(`runs/area_recovery.rst`, Targets of the area recovery, where each attempt is
+given):
 
-| target of release 1.1 | 1.0 | 1.1 (run 24) | state |
-|---|---|---|---|
-| logic cells of the whole block, at most 125,000 | 151,256 | 129,503 | missed |
-| placed cells of the warp with its coordinate generator, at most 60,000 | 87,734 | 61,803 | missed |
-| die area from the new count at 54% and 1.6:1 | 73,348 um2 | 66,663 um2 | met |
-| `clk` insertion at slow after the kit-update ECO, at most 330 ps | 346.7 ps | 335.4 ps | missed |
-| setup slack of the frozen design, at least +25 ps | +44.2 ps | +36.2 ps | met |
-| power at the workload's activity, lower | 84.3 mW | 79.0 mW | met |
+| target of release 1.1 | 1.0 (run 22) | 1.1 LVT tree (run 24, `37a4dd3`) | 1.1 (run 26, `6c0f9ed`) | state |
+|---|---|---|---|---|
+| logic cells of the whole block, at most 125,000 | 151,256 | 129,503 | 129,503 | missed |
+| placed cells of the warp with its coordinate generator, at most 60,000 | 87,734 | 61,803 | 62,044 | missed |
+| die area from the new count at 54% and 1.6:1 | 73,348 um2 | 66,663 um2 | 66,663 um2 | met |
+| `clk` insertion at slow after the kit-update ECO, at most 330 ps | 346.7 ps | 335.4 ps | 298.3 ps | met |
+| setup slack of the frozen design, at least +25 ps | +44.2 ps | +36.2 ps | +42.9 ps | met |
+| power at the workload's activity, lower | 84.3 mW | 79.0 mW | 79.4 mW | met |
+
+The cell targets were missed by three reworks of the warp and a register
+record outside it, and two synthesis trials showed that the mapping leaves no
+more to take (register policy `free`: 128,767 cells; `-goal area`: 129,867). The
+clock insertion target was met on the fourth attempt, with the tree's buffers
+in SLVT, for 0.5 mW more power than the LVT tree.
 
 SRAM timing and power rest on the macros' typical views and the specified
 macro power alone, so the figures that touch them are estimates. The pass 1
@@ -105,8 +116,8 @@ the unit testbenches (`tests/unit/`), constraints for the modes `func` and
 with scan chains, clock tree, power grid and a routed repair stage, the kit
 update (`eco/kit_update.py`) and its ECO stage (`eco/kit_update.tcl`), and the
 hand-off views of both databases. Release 1.0 is released (run 23). Release
-1.1 is signed off at both levels by run 24, whose figures the sign-off command
-recorded in `runs/signoff.csv`.
+1.1 is signed off at both levels by run 26, whose figures the sign-off command
+recorded in `runs/signoff.csv`, and the release bars passed on both levels in run 27.
 
 RTL freeze 1.1: the RTL was frozen again at commit `899a2a1` after the area
 recovery of the warp. Its 24,063.5 um2 of standard cells (every flop counted as
@@ -115,22 +126,23 @@ give a core of 320.976 x 200.61 um and a die of 325.296 x 204.93 um
 (`doc/plan.rst`, Floorplan and RTL freeze). The function is that of release 1.0,
 apart from three faults of 1.0's warp on wide frames that 1.1 fixes.
 
-Open: the release bars of release 1.1 (`make signoff SIGNOFF_FLAGS=--release`
-in a clean checkout), and the three targets of the area recovery above. The
-known weaknesses below stay listed.
+Open: the two cell targets of the area recovery above (`signoff/pending`).
+The known weaknesses below stay listed.
 
 Known weaknesses: the DRC deck runs on a fifth of the die's windows, and markers
 of rule M4.S.2 lie inside the fakeram_256x128 and fakeram_256x64 abstracts
 themselves (a 24 nm gap between their pins and their M4 supply rails), so a
 draw that takes a window at a macro's pin edge may fail on it. Five mutants
-survived the main testbench in run 24's draw (2, 9, 93, 101 and 106); unit tests
+survived the main testbench in the draw of runs 24 and 26 (2, 9, 93, 101 and 106); unit tests
 catch each of them (`doc/units/verification.rst`, `make mutant-demos` in
 `tests/unit/warp`, `make mutants` in `tests/unit/match`). The warp's own mutant
 draw (`make mutants` in `tests/unit/warp`, the sign-off command on the warp alone
 with a ports-only bench) catches 24 of 30 against its own bar of 85%, and 19 of 20 in
 control; three of its survivors are argued equivalent and four change conditions that no
-case reaches (`doc/units/verification.rst`, Mutants of the warp alone). The clock skew at the slow corner after the
-ECO is 72.7 ps against 80, now the smaller of the two clock margins. One
+case reaches (`doc/units/verification.rst`, Mutants of the warp alone). SLVT is linked for the clock tree's buffers, and the
+floorplan stage's timing repair, which does not read the flow's list of barred
+cells, also takes 297 SLVT logic cells on critical paths (1.18% SLVT in all,
+against the 25% ceiling). One
 luma set of held words serves both output row parities, which costs up to a few
 cycles a frame at the ends of the model range in the warp's unit testbench and
 none on the workload. The band of the tile store holds 216 columns, so a model
