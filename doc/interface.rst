@@ -594,10 +594,18 @@ range and the frame fits the norm:
 * ``-0x00100000 <= k <= 0x00100000``, so k is within 1/16 of 0,
 * ``-0x00800000 <= tx, ty <= 0x00800000``, so each shift is at most 128 pixels,
 * ``fx^2 + fy^2 < 4^N``, with ``fx = max(cx, W - 1 - cx)`` and ``fy = max(cy, H - 1 - cy)``
-  the farthest distances from the center (cx, cy) given by CENTER, and N given by NORM.
+  the farthest distances from the center (cx, cy) given by CENTER, and N given by NORM,
+* for N = 12, 13 or 14, ``(b + 1)^2 (a + 1)^3 < L``, with L = 2110, 528 or 132, a the three
+  bits of ``fx^2 + fy^2`` below bit 2N (``floor(8 (fx^2 + fy^2) / 4^N)``), and b the two
+  bits of \|k\| below 0x00100000 (bits 19:18 of k, of its complement for a negative k, and 3
+  for k = 0x00100000). This keeps every strip's source columns inside the warp's tile
+  band, and accepts every model whose center lies at the middle of a frame of up to
+  4096 x 4096.
 
 For example, a 4000 x 3000 frame with the center at (2000, 1500) has
-1999^2 + 1500^2 = 6,246,001, so NORM must be at least 12 (4^12 = 16,777,216). A refused
+1999^2 + 1500^2 = 6,246,001, so NORM must be at least 12 (4^12 = 16,777,216), and at
+N = 12 a = 2, which is accepted for every k. A 4096 x 4096 frame with the center at
+(4095, 4095) and N = 13 has a = 3 and is refused when b is 2 or 3. A refused
 warp ends the job with RANGE_ERROR = 1 and DONE, and raises the interrupt if enabled.
 WARP checks the MODEL registers as they were at START, ALIGN checks the fitted model.
 The check takes 15 cycles of ``clk``.

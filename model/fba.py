@@ -55,6 +55,33 @@ def norm_in_range(cfg):
     return max_dx * max_dx + max_dy * max_dy < (1 << (2 * cfg["norm"]))
 
 
+# Band rule: refuse where a bound on the band's demand reaches 50 columns (the warp unit's
+# section Band demand of a model). For N = 12 to 14 the bound follows from the three bits of
+# (fx^2 + fy^2) / 4^N below its top and two bits of |k| / 2^20, and the model is refused when
+# (b + 1)^2 (a + 1)^3 reaches the limit. No other N can reach it.
+BAND_LIMITS = {12: 2110, 13: 528, 14: 132}
+
+
+def band_in_range(cfg, model):
+    """True unless the band rule refuses the model; the other rules are checked apart."""
+    limit = BAND_LIMITS.get(cfg["norm"])
+    if limit is None:
+        return True
+    far_x = max(cfg["center_x"], cfg["width"] - 1 - cfg["center_x"])
+    far_y = max(cfg["center_y"], cfg["height"] - 1 - cfg["center_y"])
+    a = ((far_x * far_x + far_y * far_y) >> (2 * cfg["norm"] - 3)) & 7
+    k = signed32(model["k"])
+    magnitude = -k - 1 if k < 0 else k
+    b = 3 if magnitude >= 1 << 20 else (magnitude >> 18) & 3
+    return (b + 1) ** 2 * (a + 1) ** 3 < limit
+
+
+def warp_in_range(cfg, model, rule="1.2"):
+    """The range check ahead of a warp; rule 1.1 is the check of release 1.1, without the band rule."""
+    accepted = model_in_range(model) and norm_in_range(cfg)
+    return accepted and (rule == "1.1" or band_in_range(cfg, model))
+
+
 def cfg_model(cfg):
     return {name: signed32(cfg["model_" + name]) for name in ("s", "k", "tx", "ty")}
 
@@ -100,7 +127,7 @@ def run_analyze(frames, cfg, result):
 
 
 def run_warp(frames, cfg, model, result):
-    if not (model_in_range(model) and norm_in_range(cfg)):
+    if not warp_in_range(cfg, model):
         result["range_error"] = 1
         return
     warp = unit("warp", "warp")

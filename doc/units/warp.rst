@@ -518,8 +518,93 @@ D = \|k\| \|dx0\| (max dy^2 - min dy^2) / 4^N. With 15 columns lost to the align
 band start and two of margin on each side, every strip fits when D <= 36 columns. That
 holds for every frame with the optical centre at the frame centre, up to 4096 x 4096
 (D <= 32), and for a 4000 x 3000 capture (D <= 17). An optical centre far from the middle
-of a large frame can exceed it (4096 x 4096 with the centre at a corner gives D = 64),
-and the taps past the band are then clamped to it.
+of a large frame can exceed it (4096 x 4096 with the centre at a corner gives D = 64).
+Such models are refused by the range check's band rule (next section), so a tap is
+clamped to the band only in a model that bypasses the control unit.
+
+Band demand of a model
+~~~~~~~~~~~~~~~~~~~~~~
+
+A strip's band starts at bs = 16 floor((floor(min xs) - 2) / 16), clamped to 0 to
+16 floor((W - 1) / 16), and ends at bs + 215. Its luma taps reach column
+floor(max xs) + 1 and its chroma taps pair floor(max xs / 2) + 1, both clamped to the
+frame, and the chroma band ends at pair bs/2 + 107. Along a row xs rises (its slope is at
+least 0.75), and down a column xs moves by k dx (dy^2 - min dy^2) / 4^N, so the least xs of
+a strip is taken at its first evaluation point and the greatest at its last one, each on
+row 0, row H - 1 or the centre's row. The strip fits when both taps stay inside the band.
+``model/fba_model/band.py`` computes this margin for each strip from those six evaluations,
+exactly as the coordinate generator evaluates them, so it is at most one interpolation
+step pessimistic at the last pixel of a strip.
+
+The margin is lost to the row span (up to 160 columns), the alignment of the band start
+(up to 15) and D. With fx and fy the farthest distances from the centre (as in the norm
+rule) and F = fx^2 + fy^2 < 4^N, the product fx fy^2 is at most 2 / (3 sqrt 3) F^(3/2)
+(the greatest x y^2 on a circle of radius sqrt F), so
+
+    D <= Dh = 2 / (3 sqrt 3) \|k\| F^(3/2) / 4^N = 0.385 \|k\| r^3 2^N, with r^2 = F / 4^N < 1
+
+Dh is an upper bound of D only, and the row span and the alignment take what is left, so the
+limit on Dh is set from the band sweep (``tests/band/sweep.py``). On its grid and its random
+samples no model with Dh below 60 columns needs a column past its band (the least such Dh
+is 60.9 on the grid and 66.7 in the uniform sample). The range check refuses every model
+whose Dh, with r^2 and \|k\| rounded up to the next step, reaches 50 columns, which leaves
+a margin of about a sixth:
+
+* a = floor(8 F / 4^N), the three bits of F below bit 2N, so r^2 <= (a + 1) / 8,
+* b = floor(64 \|k\|), the two bits of \|k\| below 1/16 (b = 3 for \|k\| = 1/16), so
+  \|k\| <= (b + 1) / 64. A negative k is read inverted (\|k\| - 2^-24), which only
+  rounds up,
+* refused where (b + 1)^2 (a + 1)^3 >= L_N, with L_12 = 2110, L_13 = 528 and L_14 = 132.
+
+For N of 11 or less Dh stays below 0.385 x 2^11 / 16 = 49.3, and for N = 15 F < 2^27 =
+4^15 / 8 keeps Dh below 35, so only N = 12, 13 and 14 are looked at. That leaves this
+table, in which a refused entry needs the given a or more:
+
+.. list-table:: band rule, least a that is refused
+   :header-rows: 1
+
+   * - b (\|k\| up to)
+     - N = 12
+     - N = 13
+     - N = 14
+   * - 3 (1/16)
+     - 5
+     - 3
+     - 2
+   * - 2 (3/64)
+     - 6
+     - 3
+     - 2
+   * - 1 (1/32)
+     - never
+     - 5
+     - 3
+   * - 0 (1/64)
+     - never
+     - never
+     - never
+
+The rule refuses more than it must, because it takes fx fy^2 at its largest for the given F
+and rounds r^2 and \|k\| up. Every model whose centre lies at the middle of a frame of up
+to 4096 x 4096 is accepted at every N (a is at most 4 at N = 12 and at most 1 above).
+The sweep's figures, on two million models of each kind over the five frame sizes of the
+sweep (64 x 64, 132 x 132, 256 x 256, 4000 x 3000 and 4096 x 4096):
+
+.. list-table:: models refused by the band rule although they fit
+   :header-rows: 1
+
+   * - sample
+     - need a column past the band
+     - refused although they fit
+   * - uniform: centre anywhere CENTER allows, N from the least legal value to 15, s, k and t uniform
+     - 0.67%
+     - 17.07%
+   * - typical: centre within W/8 and H/8 of the middle, the least N or one more
+     - 0
+     - 1.47%
+
+Most of the models refused beyond need have their centre outside the frame, where the
+farthest distances overstate the change of dy^2 over the frame.
 
 Across a strip row ys changes by at most 128 \|dys/dx\| <= 128 \|k\| = 8 rows, so a row of
 output needs at most 10 luma and 6 chroma source rows, and the reference lags one output
