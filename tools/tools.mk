@@ -5,15 +5,24 @@ THREADS ?= 8
 # Synthesis
 SYNTH_NETLIST = $(BUILD)/synth/fba.v
 SYNTH_INPUTS = $(ROOT)/tools/synth.tcl
+# $(1) folder (default build/synth), $(2) RTL files (default design.json's)
 define synth-run
-rm -rf $(BUILD)/synth/rtl
-mkdir -p $(BUILD)/synth/rtl
-tar -C $(ROOT) -cf - $(RTL_FILES) | tar -C $(BUILD)/synth/rtl -xf -
-echo $(RTL_FILES) > $(BUILD)/synth/rtl/files
-cd $(BUILD)/synth && env FBA_ROOT=$(ROOT) SYNTH_DIR=$(BUILD)/synth SYNTH_THREADS=$(THREADS) \
-  RTL_FILES="$(RTL_FILES)" gatesyn $(ROOT)/tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 || \
-  { tail -20 $(BUILD)/synth/synth.log; exit 1; }
-grep -E "FLOW-040|^wns|^tns" $(BUILD)/synth/synth.log
+rm -rf $(or $(1),$(BUILD)/synth)/rtl
+mkdir -p $(or $(1),$(BUILD)/synth)/rtl
+tar -C $(ROOT) -cf - $(or $(2),$(RTL_FILES)) | tar -C $(or $(1),$(BUILD)/synth)/rtl -xf -
+echo $(or $(2),$(RTL_FILES)) > $(or $(1),$(BUILD)/synth)/rtl/files
+cd $(or $(1),$(BUILD)/synth) && env FBA_ROOT=$(ROOT) SYNTH_DIR=$(or $(1),$(BUILD)/synth) SYNTH_THREADS=$(THREADS) \
+  RTL_FILES="$(or $(2),$(RTL_FILES))" gatesyn $(ROOT)/tools/synth.tcl > $(or $(1),$(BUILD)/synth)/synth.log 2>&1 || \
+  { tail -20 $(or $(1),$(BUILD)/synth)/synth.log; exit 1; }
+grep -E "FLOW-040|^wns|^tns" $(or $(1),$(BUILD)/synth)/synth.log
+endef
+
+# The band rule's patch, synthesized on the spare cells' types alone: $(1) patch RTL, $(2) folder
+MECO_TOOL_INPUTS = $(ROOT)/tools/meco_patch.tcl
+define meco-patch-run
+cd $(2) && env FLOW_HOME=$(FLOW_HOME) PATCH_RTL=$(1) PATCH_SDC=$(basename $(1)).sdc PATCH_DIR=$(2) gatesyn $(ROOT)/tools/meco_patch.tcl \
+  > $(2)/patch.log 2>&1 || { tail -20 $(2)/patch.log; exit 1; }
+grep -E "FLOW-040|PROOF-001|slack" $(2)/patch.log
 endef
 
 # Place and route
