@@ -294,7 +294,10 @@ registers moved above the frame seven still do (24 of 30 caught). Each has a pat
 ``unitN.patch`` in ``tests/unit/warp/mutants/``, and ``make mutant-demos`` runs the unit
 test on it with the result that it must give. The two demonstrations of an earlier draw
 (a held word that stays fresh, and one that expires early) are kept as
-``held_fresh_stuck`` and ``held_fresh_short``.
+``held_fresh_stuck`` and ``held_fresh_short``. ``make reach`` runs the unit test with a
+monitor of the planner bound into its testbench (``tests/unit/warp/reach.sv``), which
+counts for every case how near it comes to the conditions that mutants 0, 8, 9 and 27
+change.
 
 =======  ===========================================  ==========================================
 mutant   change                                       caught by
@@ -302,16 +305,16 @@ mutant   change                                       caught by
 19       ring 1's first row dropped from, or added    unit test ``zoom_in`` and sign-off run
          to, the rows that pixel 0's second tap       ``refused_model``: no done
          asks for
-0        bit 5 of ring 2's sequence number stuck at   not caught
-         0, so its rows count as present up to 32
+0        bit 5 of ring 2's sequence number stuck at   not caught, in ``starved_tall`` a group
+         0, so its rows count as present up to 32     goes one cycle early with the same output
          rows early
-8, 9     one entry's use two cycles back hidden from  not caught
+8, 9     one entry's use two cycles back hidden from  not caught, no run reaches the count
          the count of misses that may not go
          before slot 2 (bank 0 entry 1, bank 1
          entry 0)
 26       chroma entry 5 counted as late for slot 1    not caught, equivalent
          whenever entry 4 is
-27       entries 2 and 3 of bank 0, late for slot 2,  not caught
+27       entries 2 and 3 of bank 0, late for slot 2,  not caught, no run reaches the count
          counted once
 17       ``!at_last`` stuck at 1 in the luma row      not caught, equivalent
          steps
@@ -325,18 +328,46 @@ group waits forever. ``zoom_in`` of the unit test and the refused registers of t
 sign-off run (limited to the range, every tap lies above the first row) both end
 without done.
 
-Mutant 0 lets a group go before its even chroma row is written, but that row is never
-the only one a group waits for. The refill requests chroma row c before luma row
-2c - 1, so by the time the luma rows of an even output row are written its chroma rows
-are too. In every case of the unit test a group whose rows are present with ring 2's
-number moved back by 40 is also present without that move.
+Mutants 0, 8, 9 and 27 still survive after a directed search, and the caught count
+stays at 24 of 30. We put the condition of each into a monitor of the planner and ran
+it over the unit cases and about 3,200 random runs (models across the supported range,
+frames from 4 to 512 pixels wide and 16 to 256 rows, read latency up to 1,500 cycles,
+up to 90% gaps between read beats and up to 80% write stalls). Only the condition of
+mutant 0 came up, so its patched RTL was also run by itself.
+
+Mutant 0 lets a group go before its even chroma row is written. That only matters
+where ring 2 is the last ring a group waits for. The refill requests chroma row c
+before luma row 2c - 1, so once the luma rows of a group are written every beat of its
+chroma rows has arrived, and only their last words can still sit in the refill queues
+of the even banks. No case of the unit test has a group wait for ring 2 alone. Where
+read data is starved in a tall frame it happens for a cycle at a time, and
+``starved_tall`` (136 x 256, read latency 1,500) has four such cycles, two of them with
+bit 5 of the row's number set. The presence check reads the written counts a cycle
+late through a register, so in that cycle the row's last word is already in both
+banks, and the mutant only commits one cycle earlier with the same output. It passes
+``starved_tall``, and 1,600 random runs of the patched RTL (narrow last strips, tall
+frames, starved reads) gave exact outputs. A catch would need the even banks kept
+reading while the odd banks write a whole luma row, and we found no model or read
+pattern that does this. Every pixel takes one tap of each row parity, so the planner
+reads the even and odd banks alike.
 
 Mutants 8, 9 and 27 let a group commit with a miss that finds no slot, and the entry
-check of the unit test would see the missing word. They need a bank whose misses held
-back by recent use exceed its free slots by exactly the one that the fault hides. The
-replacement rule holds a group back in 0 to 7 cycles of a run, at the first group of a
-row, and in the 31 cases of the unit test and 3,000 random models of the supported
-range the faulty count never decided a commit.
+check of the unit test would see the missing word. They need a bank whose misses that
+may not go before slot c + 3 exceed the free slots from there by exactly one, while
+every other fit test passes, and the hidden entry must be among those misses. Such a
+miss is a new word for an entry that one of the last two commits used for another word.
+Inside a row an entry gets a new word only after its stream has moved on by two words
+or four rows, so this happens only at the first groups of a row (or of a strip),
+against the last groups before. There the monitor found at most one such miss in a
+bank in every unit case, and two in 14 random runs (entries 0 and 2, 0 and 1 or 2 and
+3 of one bank, at the first or second group of a row). Two misses fail the test only
+when slot c + 3 is already booked, which takes a late miss of the group just before as
+well. Three need a row change and a word edge in one bank both at the start of a row
+and in the last two groups of the row before. The band start puts the strip's leftmost
+first tap 2 to 17 columns into the band, so the first word edge lies 7 to 22 columns
+further right, where the first groups of a row seldom reach it. No run had a bank
+exactly one miss over at slot c + 3 alone, the only case in which the faults change
+the commit.
 
 Mutant 26 can only add a count where chroma entry 4 is late, that is asked for a new
 word within three cycles of its last use. That never happens: chroma groups come on

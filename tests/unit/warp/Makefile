@@ -1,9 +1,10 @@
 # Warp unit test: make (run.py), make cases (the sign-off testbench's expected outputs),
-# make mutants (the sign-off command's mutants of the warp alone), make mutant-demos (patches)
+# make mutants (the sign-off command's mutants of the warp alone), make mutant-demos (patches),
+# make reach (how near the cases come to the conditions of the surviving mutants)
 ROOT := ../../..
 JOBS ?= 3
 
-.PHONY: test cases mutants mutant-demos
+.PHONY: test cases mutants mutant-demos reach
 
 test:
 	python3 run.py
@@ -16,3 +17,6 @@ mutants:
 
 mutant-demos:
 	sh mutants/run.sh
+
+reach:
+	WARP_REACH=1 python3 run.py

@@ -11,7 +11,9 @@ sys.path.insert(0, os.path.join(ROOT, 'model'))
 from fba_model.warp import warp  # noqa: E402
 from access import fetched_beats, situations  # noqa: E402
 
-BUILD = os.environ.get('WARP_BUILD', os.path.join(ROOT, 'build', 'unit', 'warp'))
+# With WARP_REACH set, the planner monitor of reach.sv is bound into the testbench.
+REACH = bool(os.environ.get('WARP_REACH'))
+BUILD = os.environ.get('WARP_BUILD', os.path.join(ROOT, 'build', 'unit', 'warp_reach' if REACH else 'warp'))
 SOURCE = os.environ.get('WARP_SOURCE', ROOT)
 ONE = 1 << 24
 
@@ -110,6 +112,11 @@ CASES = [
     # specification, section Special cases)
     ('strip_edge_wide', 260, 64, dict(s=ONE + ONE // 16, k=ONE // 16, tx=0, ty=0), (0, 0), 9, 600, 10, 20, 'narrow',
      ('<=', 4849)),
+    # Read latency of 1,500 cycles, past the rings' read-ahead, with an 8-pixel last strip in a
+    # tall frame: groups wait for rows throughout, and a few wait for an even chroma row alone
+    # (make reach counts them). The bound is the count of the present RTL.
+    ('starved_tall', 136, 256, dict(s=ONE + ONE // 24, k=-(ONE // 32), tx=124 << 16, ty=-(75 << 16)), (135, 0), 9,
+     1500, 0, 20, 'narrow', ('<=', 18371)),
 ]
 
 # further plusargs: 'restart' and 'restart_one' start the warp again in the last rows,
@@ -140,6 +147,8 @@ def build():
     files += [os.path.join(rtl, 'fba_sram_256x128.sv'), os.path.join(rtl, 'fba_cg.sv'),
               os.path.join(SOURCE, 'sim', 'fakeram_256x128.v'), os.path.join(SOURCE, 'sim', 'ICGx2_ASAP7_75t_L.v'),
               os.path.join(os.path.dirname(os.path.abspath(__file__)), 'tb_warp.sv')]
+    if REACH:
+        files.append(os.path.join(os.path.dirname(os.path.abspath(__file__)), 'reach.sv'))
     subprocess.run(['verilator', '--binary', '--timing', '-Wno-fatal', '-Wno-lint', '-Wno-style', '-O2',
                     '--top-module', 'tb_warp', '-Mdir', os.path.join(BUILD, 'obj'), '-j', '3'] + files,
                    check=True, stdout=subprocess.DEVNULL)
@@ -224,7 +233,7 @@ def run(case, seed):
           f'curved top rows {counts["curved"]}, rows split at 4 KB {counts["split"]}, '
           f'target {target} {counts[target] if target else "none"}{"" if reached else " NOT REACHED"}')
     for line in log.splitlines():
-        if line.startswith(('STALLS', 'BANKS', 'RESTART')):
+        if line.startswith(('STALLS', 'BANKS', 'RESTART', 'REACH')):
             print('   ', line)
     for line in errors[:5]:
         print('   ', line)

@@ -46,9 +46,11 @@ demo held_fresh_short fail row_word
 # lies above the frame, that row is never fetched and the job never ends.
 demo unit19 fail zoom_in
 
-# Nothing seen, so each must pass: ring 2 is never the only ring that a group waits for (0),
-# the counts hidden or added by 8, 9, 26 and 27 never decide a commit, pixels 0 and 3 are never
-# three rows apart (17), and the product is only read after the set-up has loaded it (101).
+# Nothing seen, so each must pass. In starved_tall a group waits for ring 2 alone, but for one
+# cycle only, when the row's last word has already been written (0). The counts hidden or added
+# by 8, 9, 26 and 27 never decide a commit, pixels 0 and 3 are never three rows apart (17), and
+# the product is only read after the set-up has loaded it (101).
+demo unit0 pass starved_tall
 demo unit0 pass strip_edge_wide
 demo unit8 pass shallow
 demo unit9 pass shallow

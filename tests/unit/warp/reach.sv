@@ -1,0 +1,95 @@
+// Reach of the planner conditions that the surviving mutants of the warp alone change
+module warp_reach;
+  import fba_pkg::*;
+
+  // Presence with ring 2 (even chroma rows) taken as present, as rows_present forms it
+  function automatic logic [3:0] present_without_ring2(input logic [3:0][7:0] seq, input logic [3:0] step,
+                                                       input logic [3:0][1:0] used, input logic even_row,
+                                                       input logic [3:0][7:0] written);
+    logic [3:0] ready;
+    for (int r = 0; r < 4; r++) begin
+      logic [7:0] ahead;
+      logic       first;
+      logic       second;
+      ahead = written[r] - seq[r];
+      first = ahead != 8'd0 && !ahead[7];
+      second = step[r] ? ahead == 8'd128 || (!ahead[7] && ahead > 8'd1) : first;
+      ready[r] = r == 2 || !(r < 2 || even_row) || ((first || !used[r][0]) && (second || !used[r][1]));
+    end
+    return {ready[1] && ready[3], ready[1] && ready[3], ready[0] && ready[2], ready[0] && ready[2]};
+  endfunction
+
+  logic [3:0] next_without;
+  logic [3:0] here_without;
+
+  always @(posedge tb_warp.clk) begin
+    next_without <= present_without_ring2(tb_warp.dut.u_plan.q_ring_seq, tb_warp.dut.u_plan.q_ring_step,
+                                          tb_warp.dut.u_plan.q_used, tb_warp.dut.u_plan.q_flags.even_row,
+                                          tb_warp.dut.done_seq);
+    here_without <= present_without_ring2(tb_warp.dut.u_plan.p2_ring_seq, tb_warp.dut.u_plan.p2_ring_step,
+                                          tb_warp.dut.u_plan.p2_used, tb_warp.dut.u_plan.p2_flags.even_row,
+                                          tb_warp.dut.done_seq);
+  end
+
+  // groups held back by ring 2 alone
+  int ring2_cycles = 0;
+  int ring2_high = 0;
+  int ring2_run = 0;
+  int ring2_longest = 0;
+
+  always @(posedge tb_warp.clk) begin
+    logic [3:0] without;
+    logic       alone;
+    without = tb_warp.dut.u_plan.advanced ? next_without : here_without;
+    alone = tb_warp.rst_n && tb_warp.dut.u_plan.p3_valid && (&without) && !(&tb_warp.dut.u_plan.bank_present)
+            && tb_warp.dut.u_plan.space && (tb_warp.dut.u_plan.started || tb_warp.dut.u_plan.primed);
+    if (alone) begin
+      ring2_cycles++;
+      if (tb_warp.dut.u_plan.p2_ring_seq[2][5])
+        ring2_high++;
+      ring2_run++;
+      if (ring2_run > ring2_longest)
+        ring2_longest = ring2_run;
+    end else begin
+      ring2_run = 0;
+    end
+  end
+
+  // Fit test for slot c + 3
+  // Only the misses that may not go before slot c + 3, against the free slots from there on.
+  int most_late = 0;
+  int one_over = 0;
+
+  always @(posedge tb_warp.clk) begin
+    if (tb_warp.rst_n && tb_warp.dut.u_plan.go)
+      for (int b = 0; b < 4; b++) begin
+        int late;
+        int room;
+        int failing;
+        late = $countones(tb_warp.dut.u_plan.late[b][2]);
+        room = int'(tb_warp.dut.u_plan.slot_free[b][2]) + 1;
+        failing = 0;
+        for (int k = 0; k < 4; k++) begin
+          int free_slots;
+          free_slots = 0;
+          for (int t = k; t < 4; t++)
+            free_slots += int'(tb_warp.dut.u_plan.slot_free[b][t]);
+          if ($countones(tb_warp.dut.u_plan.late[b][k]) > free_slots)
+            failing++;
+        end
+        if (late > most_late)
+          most_late = late;
+        if (late == room + 1 && failing == 1)
+          one_over++;
+      end
+  end
+
+  final begin
+    $display("REACH ring 2 alone %0d cycles (longest %0d, %0d with bit 5 of its number set)", ring2_cycles,
+             ring2_longest, ring2_high);
+    $display("REACH slot c+3: at most %0d late misses in one bank, one over its free slots alone %0d times", most_late,
+             one_over);
+  end
+endmodule
+
+bind tb_warp warp_reach reach();
