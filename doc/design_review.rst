@@ -189,18 +189,20 @@ section's rules and worked the cases below.
      - unit bench case ``rebook`` (this model at 600 cycles of read latency)
    * - W2
      - 4096x4096, centre (4095, 4095), N = 13, s = 17/16, k = 1/16,
-       t = (128, 0): strip 2 needs columns up to 234 with its band ending at
-       231, so 324 pixels of column 383 differ from the model; with the centre
+       t = (128, 0): strip 2 needs luma column 232 with its band ending at
+       231, so 326 pixels of column 383 differ from the model; with the centre
        outside the frame a strip can need 17 beats a row
      - high
-     - Not fixed in the RTL: the band holds 216 columns, the range check does
-       not look at the optical centre, and changing either changes the
-       register interface. Rows stay at most 14 beats and words beyond the
-       ninth are dropped, so the store is never overrun. The capacity limit
-       (D at most 36 columns) is stated as a known limit, and the text no
-       longer claims that the band clamp never changes an output
-     - not covered: a 4096-row frame is too long for the unit bench; listed
-       among the known limits
+     - Release 1.1: not fixed, rows stay at most 14 beats and words beyond the
+       ninth are dropped, so the store is never overrun. Release 1.2: the range
+       check's band rule (interface specification, section Jobs; warp unit,
+       section Band demand of a model) refuses every model whose band demand can
+       pass the band, W2 among them, with RANGE_ERROR; the register map is
+       unchanged
+     - band sweep (``make band-sweep``; fails on release 1.1's check), the
+       sequencer's unit bench on the band rule (``tests/unit/ctrl``,
+       ``make RTL=meco``), the block-level refusal bench
+       (``tests/band/run_refusal.sh``) on the RTL and on the patched netlist
    * - W3
      - A start pulse in mid-job at strip 0, row 100, 600 cycles of latency,
        with rows in flight and a write burst open
@@ -276,3 +278,123 @@ section's rules and worked the cases below.
        specified). Text corrected
      - unit bench ``refused_norm`` and ``refused_model`` (job ends, every
        rule holds)
+
+Range check band rule
+---------------------
+
+Release 1.2 adds the band rule to the range check (the warp unit's section Band demand of
+a model), as a metal-only change of release 1.1. The rule and its derivation were reviewed
+before the RTL was merged by one reviewer with no part in it, given the requirements, the
+rule, its derivation, the reference model and the sweep. The reviewer worked the cases
+below numerically, with a bench of the changed sequencer on 12,510 jobs beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The limit of 50 columns on Dh was set from the sweep, which is evidence
+       and not a bound. The model with the least spare band of all accepted
+       models lies at N = 11, where the rule does not look: 1568x1704, centre
+       (380, 1668), s = 17/16, k = 1/16, tx = -127.125, with 2 columns to spare
+       in the reference model's measure (4 chroma pairs exactly)
+     - medium
+     - The derivation now bounds the strip's span per class of accepted model
+       (N, b, sign of k): the greatest span is 193.7 columns at N = 11 against
+       the 196 that the band leaves, so every accepted model fits with at
+       least 2 columns to spare. The rule is unchanged
+     - the sweep's targeted stage, which reports the least margin of an
+       accepted model and must reach 0 or more
+   * - B2
+     - "No model with Dh below 60 needs a column past its band" is false:
+       2780x3640, centre (2153, 2688), N = 12, s = 17/16, k = 1/16,
+       tx = 102 has Dh = 58.6 and a margin of -1; failures are possible from
+       Dh of about 55. Both such models are refused
+     - low
+     - The figure and the margin of a sixth are taken out; the margin is given
+       as in B1
+     - the sweep's targeted stage
+   * - B3
+     - The sweep could not tell the rule from a looser, unsafe one: with L_12
+       raised to 3100 it still passed, yet that rule accepts 3344x3124, centre
+       (2300, 95), N = 12, k = 0x000BFFFF, tx = 0x006DD000, past its band. Its
+       t grid and centre step are multiples of 16 pixels, so the band start's
+       alignment is hardly varied, and no frame of it reaches the worst class
+     - medium
+     - A targeted stage runs the critical geometries of each class with t in
+       1/16-pixel steps and a local search over the centre, and
+       ``--limits L12,L13,L14`` runs the sweep on another rule
+     - ``sweep.py --limits 3100,528,132`` must fail, as ``--rule 1.1`` does
+   * - B4
+     - 4096x4096 with the centre 512 pixels right of the middle, N = 12 (a =
+       5), k = 1/16: refused with 9 columns to spare. 7.3% of typical
+       4096x4096 settings are refused beyond need, which the average over five
+       frames (1.47%) hid
+     - medium
+     - The figures are given per frame, and the interface specification names
+       the case. A limit that depends on the sign of k would accept more, but
+       costs spare cells; not taken in this release and listed as a known
+       limit
+     - the sweep's per-frame figures
+   * - B5
+     - A negative k read inverted gives \|k\| - 2^-24, which rounds down, not
+       up: at the W2 geometry k = +1/32 is refused and k = -1/32 accepted (19
+       columns to spare). It stays safe because (b + 1)/64 >= \|k\| still holds
+     - low
+     - Text corrected
+     - the sequencer's unit bench (k = +-0x00080000), the sweep's grid of k
+   * - B6
+     - The interface example of a 4000 x 3000 frame with the centre at
+       (2000, 1500) gives fx = 2000, so F = 6,250,000, not 6,246,001
+     - low
+     - Numbers corrected
+     - none needed
+   * - B7
+     - W2's row and the warp unit's known limits still described the band's
+       miss as open
+     - low
+     - Both now say that such models are refused
+     - none needed
+   * - B8
+     - None: the changed sequencer equals the reference model's rule on 12,510
+       jobs, WARP and ALIGN, and norm_sum holds fx^2 + fy^2 at step 14; the
+       check still takes 15 cycles
+     - sound
+     - none
+     - the sequencer's unit bench on the band rule
+   * - B9
+     - None in the rule: the band computation matches the strip set-up and the
+       planner's clamps, and errs on the safe side. For W2 the exact figures
+       are luma column 232 against a band end of 231 and 326 pixels, and the
+       chroma taps lie about one pair inside the evaluation point the model uses
+     - sound
+     - W2's figures corrected
+     - none needed
+   * - B10
+     - Frames of 216 columns or fewer can never need a column past the band,
+       yet a centre far outside them is refused: 64x64, centre (8191, 0),
+       N = 13, k = 1/32, with 76 columns to spare
+     - low
+     - Not taken: a compare on WIDTH would need more spare cells. Listed as a
+       known limit
+     - the sweep's per-frame figures
+   * - B11
+     - Every WARP and ALIGN job of the test cases is still accepted, but only
+       one reaches an N that the rule looks at, and none is refused by it
+     - low
+     - The block-level refusal bench programs W2 and checks the refusal
+     - ``tests/band/run_refusal.sh``
+   * - B12
+     - None: of 1,647 configurations (five frames, the centre at the corners,
+       edge middles, middle and outside, N from the least legal value up, nine
+       values of k), all 1,491 accepted ones fit; 13 refusals were needed and
+       143 were beyond need. Every centre at the middle of a frame of up to
+       4096 x 4096 is accepted at every N
+     - sound
+     - none
+     - the sequencer's unit bench (corner and edge cases)
