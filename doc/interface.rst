@@ -603,9 +603,11 @@ range and the frame fits the norm:
   4096 x 4096.
 
 For example, a 4000 x 3000 frame with the center at (2000, 1500) has
-1999^2 + 1500^2 = 6,246,001, so NORM must be at least 12 (4^12 = 16,777,216), and at
+2000^2 + 1500^2 = 6,250,000, so NORM must be at least 12 (4^12 = 16,777,216), and at
 N = 12 a = 2, which is accepted for every k. A 4096 x 4096 frame with the center at
-(4095, 4095) and N = 13 has a = 3 and is refused when b is 2 or 3. A refused
+(4095, 4095) and N = 13 has a = 3 and is refused when b is 2 or 3, and with the center at
+(2560, 2048) and N = 12 it has a = 5 and is refused for b = 3 (\|k\| of 3/64 or more),
+although that model would fit. A refused
 warp ends the job with RANGE_ERROR = 1 and DONE, and raises the interrupt if enabled.
 WARP checks the MODEL registers as they were at START, ALIGN checks the fitted model.
 The check takes 15 cycles of ``clk``.

@@ -543,17 +543,49 @@ rule) and F = fx^2 + fy^2 < 4^N, the product fx fy^2 is at most 2 / (3 sqrt 3) F
 
     D <= Dh = 2 / (3 sqrt 3) \|k\| F^(3/2) / 4^N = 0.385 \|k\| r^3 2^N, with r^2 = F / 4^N < 1
 
-Dh is an upper bound of D only, and the row span and the alignment take what is left, so the
-limit on Dh is set from the band sweep (``tests/band/sweep.py``). On its grid and its random
-samples no model with Dh below 60 columns needs a column past its band (the least such Dh
-is 60.9 on the grid and 66.7 in the uniform sample). The range check refuses every model
-whose Dh, with r^2 and \|k\| rounded up to the next step, reaches 50 columns, which leaves
-a margin of about a sixth:
+Dh bounds D alone. The design review of the band rule (finding B1) bounds the whole span
+of a strip for each class of accepted model, with s = 17/16, either sign of k, the near row
+at dy = 0 and the far one at fy. The band leaves 196 columns of span after the alignment of
+its start, the two columns of margin and the chroma end, and the greatest span of an
+accepted model is 193.7 columns:
+
+.. list-table:: greatest strip span of the accepted models (design review, finding B1)
+   :header-rows: 1
+
+   * - N
+     - class
+     - span (columns)
+   * - 10 or less
+     - all
+     - 169.1
+   * - 11
+     - every \|k\| up to 1/16
+     - 193.7
+   * - 12
+     - b = 3 with a up to 4, b = 2 with a up to 5, b up to 1
+     - 189.9, 188.7, 189.5
+   * - 13
+     - b of 2 or 3 with a up to 2, b = 1 with a up to 4, b = 0
+     - 184.4, 187.3, 187.4
+   * - 14
+     - b of 2 or 3 with a up to 1, b = 1 with a up to 2, b = 0
+     - 187.4, 182.8, 171.9
+   * - 15
+     - all
+     - 171.9
+
+So every accepted model fits with at least 2 columns to spare. The binding class is N = 11,
+where the rule does not look, and the sweep's targeted stage reaches exactly that margin
+(1568 x 1704 with the centre at (380, 1668), s = 17/16, k = 1/16, tx = -127.125). Models
+that need a column past the band occur from a Dh of about 55 up, and the range check
+refuses every model whose Dh, with r^2 and \|k\| rounded up to the next step, reaches 50
+columns:
 
 * a = floor(8 F / 4^N), the three bits of F below bit 2N, so r^2 <= (a + 1) / 8,
 * b = floor(64 \|k\|), the two bits of \|k\| below 1/16 (b = 3 for \|k\| = 1/16), so
-  \|k\| <= (b + 1) / 64. A negative k is read inverted (\|k\| - 2^-24), which only
-  rounds up,
+  \|k\| <= (b + 1) / 64. A negative k is read inverted, which gives \|k\| - 2^-24, so at
+  the exact value of a step (k = -1/32, say) b is one lower. That stays safe, because
+  (b + 1) / 64 >= \|k\| still holds,
 * refused where (b + 1)^2 (a + 1)^3 >= L_N, with L_12 = 2110, L_13 = 528 and L_14 = 132.
 
 For N of 11 or less Dh stays below 0.385 x 2^11 / 16 = 49.3, and for N = 15 F < 2^27 =
@@ -588,7 +620,7 @@ The rule refuses more than it must, because it takes fx fy^2 at its largest for 
 and rounds r^2 and \|k\| up. Every model whose centre lies at the middle of a frame of up
 to 4096 x 4096 is accepted at every N (a is at most 4 at N = 12 and at most 1 above).
 The sweep's figures, on two million models of each kind over the five frame sizes of the
-sweep (64 x 64, 132 x 132, 256 x 256, 4000 x 3000 and 4096 x 4096):
+sweep (64 x 64, 132 x 132, 256 x 256, 4000 x 3000 and 4096 x 4096, 400,000 models each):
 
 .. list-table:: models refused by the band rule although they fit
    :header-rows: 1
@@ -598,13 +630,20 @@ sweep (64 x 64, 132 x 132, 256 x 256, 4000 x 3000 and 4096 x 4096):
      - refused although they fit
    * - uniform: centre anywhere CENTER allows, N from the least legal value to 15, s, k and t uniform
      - 0.67%
-     - 17.07%
+     - 17.07% (16.6% to 17.3% in each frame)
    * - typical: centre within W/8 and H/8 of the middle, the least N or one more
      - 0
-     - 1.47%
+     - 1.47%, all of them on the 4096 x 4096 frame (7.34% of its models)
 
-Most of the models refused beyond need have their centre outside the frame, where the
-farthest distances overstate the change of dy^2 over the frame.
+In the uniform sample most of the models refused beyond need have their centre outside
+the frame, where the farthest distances overstate the change of dy^2 over the frame. Frames
+of 216 columns or fewer, which can never need a column past the band, are refused too with
+such a centre (design review B10). In the typical settings they all lie on the 4096 x 4096
+frame at N = 12, with the centre more than about 400 pixels off the middle and \|k\| of
+3/64 or more (B4): a centre at (2560, 2048) and k = 1/16 is refused with 9 columns to spare.
+A larger N does not help there, because k must then be four times larger. A limit that
+depends on the sign of k, or no rule for frames of 216 columns or fewer, would accept more,
+but costs spare cells, so neither is in this release.
 
 Across a strip row ys changes by at most 128 \|dys/dx\| <= 128 \|k\| = 8 rows, so a row of
 output needs at most 10 luma and 6 chroma source rows, and the reference lags one output
@@ -1113,8 +1152,9 @@ Known limits
   cells larger.
 - The extreme supported models lose a few cycles a frame (3.9988 to 3.9998 pixels a
   cycle in the unit testbench), the read-ahead of the steepest model is close to
-  600 cycles, and the band does not cover optical centres far from the middle of the
-  largest frames (see capacity).
+  600 cycles, and models whose band demand can pass the band (optical centres far from
+  the middle of the largest frames) are refused by the range check, some of them beyond
+  need (see band demand of a model).
 - Narrow last strips run below four pixels a cycle.
 - At the trial placement the warp still misses the clock by up to 53 ps at register
   inputs, in its arithmetic stages, and by up to 90 ps at four scan inputs (see placed

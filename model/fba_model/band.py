@@ -41,7 +41,10 @@ def margins(cfg, s, k, tx, ty):
         luma_tap = np.clip((right >> FRAC) + 1, 0, width - 1)
         chroma_last = np.minimum(width // 2 - 1, band_start // 2 + BAND_PAIRS - 1)
         chroma_tap = np.clip((right >> (FRAC + 1)) + 1, 0, width // 2 - 1)
-        least = np.minimum(least, np.minimum(luma_last - luma_tap, chroma_last - chroma_tap))
+        # a band that reaches the frame's last column holds every tap that the frame clamp leaves
+        luma_margin = np.where(band_start + BAND_COLUMNS - 1 >= width - 1, 1 << 30, luma_last - luma_tap)
+        chroma_margin = np.where(band_start // 2 + BAND_PAIRS - 1 >= width // 2 - 1, 1 << 30, chroma_last - chroma_tap)
+        least = np.minimum(least, np.minimum(luma_margin, chroma_margin))
     return least
 
 

@@ -4,8 +4,9 @@
 The sweep runs the reference model's band computation over a grid of the supported range and
 over a uniform random sample of it, and checks the range check of one release (--rule). It
 fails, listing examples, when an accepted model needs a column past its band, so on rule 1.1
-it must fail and find the 4096 x 4096 model of review finding W2. It also fails when the band
-rule refuses a model of tests/cases/.
+it must fail and find the 4096 x 4096 model of review finding W2, and with a looser limit
+(--limits 3100,528,132) it must fail in its targeted stage. It also fails when the band rule
+refuses a model of tests/cases/.
 """
 import argparse
 import glob
@@ -49,6 +50,15 @@ def least_norm(width, height, cx, cy):
         norm = norm + short
 
 
+LIMITS = [2110, 528, 132]
+
+# critical geometries of the design review of the band rule (width, height, cx, cy): the least spare
+# band at N = 11, failures at low Dh and a model that a looser limit at N = 12 would accept
+TARGETS = [(1568, 1704, 380, 1668), (2124, 2900, 164, 2860), (3344, 3124, 2300, 95), (4020, 3024, 2315, 3021),
+           (2780, 3640, 2153, 2688), (2952, 3912, 2420, 962), (4096, 4096, 4095, 4095), (4000, 3000, 2000, 0),
+           (4096, 4096, 2560, 2048)]
+
+
 def accepted(width, height, cx, cy, norm, k, rule):
     """The range check on arrays, with s and t inside their ranges as the grid and sample hold them."""
     far_x, far_y = far(width, height, cx, cy)
@@ -59,7 +69,7 @@ def accepted(width, height, cx, cy, norm, k, rule):
     a = (total >> np.maximum(2 * norm - 3, 0)) & 7
     magnitude = np.where(k < 0, -k - 1, k)
     b = np.where(magnitude >= 1 << 20, 3, (magnitude >> 18) & 3)
-    limit = np.select([norm == 12, norm == 13, norm == 14], [2110, 528, 132], 1 << 30)
+    limit = np.select([norm == 12, norm == 13, norm == 14], LIMITS, 1 << 30)
     return result & ((b + 1) ** 2 * (a + 1) ** 3 < limit)
 
 
@@ -91,7 +101,7 @@ def grid(width, height, rule, step):
     cx, cy = np.meshgrid(np.array(sorted(points)), np.array(sorted(points_y)))
     cx, cy = cx.ravel(), cy.ravel()
     first = least_norm(width, height, cx, cy)
-    counts = {"models": 0, "accepted": 0, "misses": 0, "past_band_1_1": 0, "least_bound": np.inf}
+    counts = {"models": 0, "accepted": 0, "misses": 0, "past_band_1_1": 0, "least_bound": np.inf, "least_margin": 1 << 30}
     examples = []
     for extra in range(NORM_MAX + 1):
         norm = first + extra
@@ -108,6 +118,8 @@ def grid(width, height, rule, step):
         counts["accepted"] += int(ok.sum())
         counts["misses"] += int(miss.sum())
         counts["past_band_1_1"] += int((margin < 0).sum())
+        if ok.any():
+            counts["least_margin"] = min(counts["least_margin"], int(np.broadcast_to(margin, ok.shape)[ok].min()))
         past = margin < 0
         if past.any():
             dh = np.broadcast_to(bound(width, height, cfg["center_x"], cfg["center_y"], cfg["norm"], k), margin.shape)
@@ -123,7 +135,7 @@ def grid(width, height, rule, step):
 def sample(rule, count, seed, typical):
     """A uniform sample of the supported range, or of typical settings (center near the middle, least N or one more)."""
     rng = np.random.default_rng(seed)
-    totals = {"models": 0, "fit_refused": 0, "misses": 0, "past_band": 0, "least_bound": np.inf}
+    totals = {"models": 0, "fit_refused": 0, "misses": 0, "past_band": 0, "least_bound": np.inf, "frames": {}}
     for width, height in FRAMES:
         if typical:
             cx = width // 2 + rng.integers(-(width // 8), width // 8 + 1, count)
@@ -146,12 +158,45 @@ def sample(rule, count, seed, typical):
         ok = accepted(width, height, cx, cy, norm, k, rule)
         totals["models"] += size
         totals["fit_refused"] += int((~ok & (margin >= 0)).sum())
+        totals["frames"][f"{width}x{height}"] = (size, int((~ok & (margin >= 0)).sum()))
         totals["misses"] += int((ok & (margin < 0)).sum())
         totals["past_band"] += int((margin < 0).sum())
         past = margin < 0
         if past.any():
             totals["least_bound"] = min(totals["least_bound"], float(bound(width, height, cx, cy, norm, k)[past].min()))
     return totals
+
+
+def targeted():
+    """The critical geometries with t in 1/16-pixel steps over its range and the centre moved by up to 16 pixels.
+
+    Returns the least margin of an accepted model, the count of accepted models past their band, and an example.
+    """
+    tx = np.arange(fba.T_MIN, fba.T_MAX + 1, 1 << 12)
+    k_values = np.array([1 << 20, -(1 << 20), 3 << 18, -(3 << 18), (3 << 18) - 1, 1 << 19, -(1 << 19), (1 << 19) - 1])
+    least, misses, models, example = 1 << 30, 0, 0, None
+    for width, height, cx0, cy0 in TARGETS:
+        for cx in range(cx0 - 16, cx0 + 17, 8):
+            for cy in range(cy0 - 16, cy0 + 17, 8):
+                if not (0 <= cx <= CENTER_MAX and 0 <= cy <= CENTER_MAX):
+                    continue
+                first = int(least_norm(width, height, np.int64(cx), np.int64(cy)))
+                for norm in range(first, min(first + 2, NORM_MAX + 1)):
+                    cfg = {"width": width, "height": height, "center_x": cx, "center_y": cy, "norm": norm}
+                    s = np.array([fba.S_MAX, fba.S_MIN])[:, None, None]
+                    k = k_values[None, :, None]
+                    margin = band.margins(cfg, s, k, tx[None, None, :], 0)
+                    ok = np.broadcast_to(accepted(width, height, np.int64(cx), np.int64(cy), np.int64(norm), k, "1.2"),
+                                         margin.shape)
+                    models += margin.size
+                    if ok.any():
+                        least = min(least, int(margin[ok].min()))
+                    miss = ok & (margin < 0)
+                    misses += int(miss.sum())
+                    if miss.any() and example is None:
+                        index = tuple(axis[0] for axis in np.nonzero(miss))
+                        example = (width, height, cx, cy, norm, int(k_values[index[1]]), int(tx[index[2]]))
+    return models, least, misses, example
 
 
 def read_words(path):
@@ -194,13 +239,20 @@ def main():
     parser.add_argument("--rule", choices=["1.1", "1.2"], default="1.2")
     parser.add_argument("--step", type=int, default=128, help="center grid step in pixels")
     parser.add_argument("--samples", type=int, default=400000, help="random models a frame")
+    parser.add_argument("--limits", help="L12,L13,L14 of another band rule, which the sweep then checks")
     args = parser.parse_args()
     status = 0
-    check_scalar(args.rule)
+    if args.limits:
+        LIMITS[:] = [int(value) for value in args.limits.split(",")]
+        if len(LIMITS) != 3:
+            raise SystemExit("FAIL band: --limits takes three numbers")
+        print(f"band: band rule limits {LIMITS} in place of the reference model's")
+    else:
+        check_scalar(args.rule)
 
     w2_model = {name: W2[name] & 0xFFFF_FFFF for name in ("s", "k", "tx", "ty")}
     w2_fits = band.fits(W2, w2_model)
-    w2_accepted = fba.warp_in_range(W2, w2_model, args.rule)
+    w2_accepted = bool(accepted(4096, 4096, np.int64(4095), np.int64(4095), np.int64(13), np.int64(W2["k"]), args.rule))
     print(f"band: W2 model needs a column past its band: {'no' if w2_fits else 'yes'}; "
           f"rule {args.rule} {'accepts' if w2_accepted else 'refuses'} it")
     if w2_accepted and not w2_fits:
@@ -210,7 +262,9 @@ def main():
         counts, examples = grid(width, height, args.rule, args.step)
         print(f"band: grid {width}x{height}: {counts['models']} models, {counts['accepted']} accepted, "
               f"{counts['past_band_1_1']} need a column past the band, {counts['misses']} of them accepted"
-              + (f", least Dh of these {counts['least_bound']:.1f}" if counts["past_band_1_1"] else ""))
+              + (f", least Dh of these {counts['least_bound']:.1f}" if counts["past_band_1_1"] else "")
+              + (f", least margin of an accepted model {counts['least_margin']}" if counts["least_margin"] < 1 << 29
+                 else ", every band reaches the frame's last column"))
         for cx, cy, norm, s, k, tx, ty, margin in examples:
             print(f"  accepted past the band by {-margin}: center ({cx}, {cy}) N {norm} s {s / ONE:.5f} "
                   f"k {k / ONE:+.5f} t ({tx / 65536:.0f}, {ty / 65536:.0f})")
@@ -224,7 +278,20 @@ def main():
               f"({100 * totals['past_band'] / totals['models']:.2f}%), {totals['misses']} of them accepted; "
               f"refused although they fit: {totals['fit_refused']} ({100 * totals['fit_refused'] / totals['models']:.2f}%)"
               + (f", least Dh of those past the band {totals['least_bound']:.1f}" if totals["past_band"] else ""))
+        frames = ", ".join(f"{name} {100 * refused / size:.2f}%" for name, (size, refused) in totals["frames"].items())
+        print(f"band: {name}, refused although they fit, by frame: {frames}")
         if totals["misses"]:
+            status = 1
+
+    if args.rule == "1.2":
+        models, least, misses, example = targeted()
+        print(f"band: targeted: {models} models of {len(TARGETS)} critical geometries, t in 1/16-pixel steps, "
+              f"{misses} accepted past the band, least margin of an accepted model {least}")
+        if example:
+            width, height, cx, cy, norm, k, tx = example
+            print(f"  accepted past the band: {width}x{height} center ({cx}, {cy}) N {norm} k {k / ONE:+.6f} "
+                  f"tx {tx / 65536:.4f}")
+        if misses or least < 0:
             status = 1
 
     cases = 0
@@ -238,7 +305,8 @@ def main():
         status = 1
     print(f"band: {cases} warp and align jobs of tests/cases read")
 
-    print(f"{'PASS' if status == 0 else 'FAIL'} band: rule {args.rule}")
+    name = f"limits {','.join(map(str, LIMITS))}" if args.limits else f"rule {args.rule}"
+    print(f"{'PASS' if status == 0 else 'FAIL'} band: {name}")
     return status
 
 
