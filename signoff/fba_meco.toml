@@ -26,4 +26,6 @@ rcx = "build/kit/rcx_fast.rules"
 [frozen]
 start = "build/meco/start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+# the layers whose masks the change keeps: the power grid's M8 and M9 with their vias, and V0 under the pins
+layers = ["V0", "V7", "M8", "V8", "M9", "V9"]
 reason = "the band rule of the range check is built from spare cells that were placed for later changes: only their pins are rewired and the touched nets rerouted, so no cell is added, removed, resized or moved"
