@@ -346,6 +346,66 @@ and the ECO ends there too; sign-off reads +39.7 ps on the ECO's database. Run
 step. The run records Kit update ECO and Closure give the trials on earlier
 databases.
 
+Band rule ECO (release 1.2)
+---------------------------
+
+Release 1.2 adds the band rule to the range check (the interface specification, section
+Jobs), so that a model whose strips need source columns past the warp's tile band is
+refused with RANGE_ERROR instead of warped (design review W2). The change is made in the
+metal layers of the kit update's database, as for a block whose base layers are already
+fixed. The database ``fba_meco`` keeps every cell of ``fba_eco`` in its place, the fill
+included, and the outline, the pins and the supply grid stay as these notes give them.
+
+The method, in the stage ``make meco`` (``eco/meco.tcl``):
+
+1. The changed RTL (``designs/fba_meco.json``) is synthesized whole, as the reference of
+   sign-off's equivalence check. Against release 1.1 only the sequencer's range decision
+   changes, so the patch is the rule's own cone, ``eco/meco_patch.sv``. It reads 14
+   flip-flops that release 1.1 already has: N from the core clock's shadow of the
+   configuration, bits 26:21 of the check's sum and bits 31 and 20:18 of k.
+2. The patch is synthesized on the spare cells' types alone, for speed, into 32 gates.
+3. The range decision reaches the sequencer's registers (state, busy, result_valid,
+   warp_start and range_error_q) through one net, the inverted product of params_ok,
+   norm_ok and the check's last step. The patch takes that net's four loads over and
+   raises them for a model that the rule refuses, so params_ok's own hold path and the
+   scan chain stay as they were.
+4. Each gate takes the nearest free spare of its type, drawn towards the pins it joins
+   (``eco/meco_map.py``). The spares' inputs leave their tie-low nets, 104 pins are
+   rewired in all, and the 52 nets whose pins changed lose their wires and are routed
+   again, on M1 to M7 (``build/meco/changes.txt`` lists every spare, pin and net).
+5. No cell is added, removed, resized or moved, and fill is not touched. Hold and slew
+   needed no repair, so no spare buffer was used for it.
+
+The spares were placed with the layout (``flow/spares.tcl``): 29 clusters on a 40 um grid
+clear of the macros, each of 24 cells behind its own tie-low cell, 696 in all. The patch
+uses 32 of them in five clusters east of the sequencer:
+
+=============  ======  ==========  ==========  ==========  ==========  ==========  =====
+type           before  cluster 10  cluster 11  cluster 12  cluster 13  cluster 14  after
+=============  ======  ==========  ==========  ==========  ==========  ==========  =====
+``NAND2x2``    87      2           3                                               82
+``NOR2x2``     87                  3           1                                   83
+``AND2x2``     87      3           3                                   2           79
+``OR2x2``      87      1           3                                               83
+``INVx2``      87      3           2                       1                       81
+``BUFx4``      87                                                                  87
+``AO22x2``     58      2           2                       1                       53
+``OA22x2``     58                                                                  58
+``MAJx2``      58                                                                  58
+all            696     11          16          1           2           2           664
+=============  ======  ==========  ==========  ==========  ==========  ==========  =====
+
+Clusters 10 to 12 lie at x = 142 um (y = 22, 62 and 102 um), clusters 13 and 14 at
+x = 183 um (y = 22 and 62 um). Clusters 10 and 11 have no AND2x2 left, and cluster 11 no
+NAND2x2, NOR2x2 or OR2x2. The other 24 clusters are untouched, so a later change near the
+sequencer finds its spares one grid step further out.
+
+The masks that change are M1 to M7 and the vias V1 to V6; sign-off's frozen check holds
+the base layers, V0, V7, M8, V8, M9 and V9 unchanged. Timing at the kit update's
+extraction is in section Clocks and in the release notes: the patch's slowest path, from
+the shadow of N through the decision to the sequencer's state, keeps +24.5 ps at the slow
+corner by the stage's own extraction, against +32.8 ps before the change.
+
 Rebuilding the databases
 ------------------------
 
@@ -360,9 +420,9 @@ command                                  what it builds
                                          GDS, in ``build/flow/results/asap7/fba/base/6_final.*``
 ``make views``                           the hand-off views in ``build/views``: GDS, abstract
                                          LEF, a Liberty model per corner, netlist, SPEF and SDC
-``make signoff``                         both databases and their views where they are out of
-                                         date, then the whole sign-off and the own checks of
-                                         each
+``make signoff``                         the three databases and their views where they are
+                                         out of date, then the whole sign-off and the own
+                                         checks of each
 ``make check-clock_slow``,               the clock figures of the final database at one corner,
 ``make check-clock_fast``                in ``build/checks/clock_slow.log`` and
                                          ``clock_fast.log``
@@ -372,6 +432,11 @@ command                                  what it builds
 ``make eco-checks``                      the own checks of the ECO stage, with its clock
                                          figures in ``build/checks/eco_clock_slow.log`` and
                                          ``eco_clock_fast.log``
+``make meco``                            the synthesis of release 1.2's RTL and the band rule's
+                                         metal-only ECO on the ECO stage's database, in
+                                         ``build/meco_synth`` and ``build/meco``
+``make meco-views``,                     the hand-off views and the own checks of release 1.2
+``make meco-checks``
 =======================================  ======================================================
 
 Each target builds only what is out of date. The layout stages always run on 8
