@@ -1,22 +1,41 @@
-# Unit testbench of the register slave, crossings and sequencer: make (make SEED=n starts every flop at random)
-ROOT  := ../../..
-BUILD := $(ROOT)/build/ctrl/tb
-SEED  ?=
+# Unit testbench of the register slave, crossings and sequencer: make (make SEED=n starts every flop at random),
+# make RTL=meco for the sequencer with the band rule, make mutants for the band rule's mutants
+ROOT    := ../../..
+SEED    ?=
+THREADS ?= 4
 RANDOM_START := $(if $(SEED),+verilator+rand+reset+2 +verilator+seed+$(SEED))
 
+# RTL=meco takes rtl/meco/fba_ctrl.sv and expects the band rule; BAND=1 expects it of any sequencer,
+# CTRL=<file> takes another copy of the sequencer
+RTL ?=
+ifeq ($(RTL),meco)
+CTRL  ?= $(ROOT)/rtl/meco/fba_ctrl.sv
+BAND  ?= 1
+BUILD ?= $(ROOT)/build/ctrl/tb_meco$(if $(filter 0,$(BAND)),_noband)
+else
+CTRL  ?= $(ROOT)/rtl/fba_ctrl.sv
+BAND  ?= 0
+BUILD ?= $(ROOT)/build/ctrl/tb$(if $(filter 1,$(BAND)),_band)
+endif
+DEFINES := $(if $(filter 1,$(BAND)),+define+BAND_RULE)
+
 SOURCES := $(ROOT)/rtl/fba_pkg.sv $(ROOT)/rtl/fba_cg.sv $(ROOT)/rtl/fba_sync.sv $(ROOT)/rtl/fba_rst_sync.sv \
-           $(ROOT)/rtl/fba_regs.sv $(ROOT)/rtl/fba_cdc.sv $(ROOT)/rtl/fba_ctrl.sv \
+           $(ROOT)/rtl/fba_regs.sv $(ROOT)/rtl/fba_cdc.sv $(CTRL) \
            $(ROOT)/sim/ICGx2_ASAP7_75t_L.v tb_ctrl.sv
 
-.PHONY: run clean
+.PHONY: run mutants clean
 
 run: $(BUILD)/Vtb_ctrl
-	$(BUILD)/Vtb_ctrl $(RANDOM_START)
+	$(BUILD)/Vtb_ctrl $(RANDOM_START) | tee $(BUILD)/log
+	@grep -q "^PASS tb_ctrl" $(BUILD)/log
 
-$(BUILD)/Vtb_ctrl: $(SOURCES)
+$(BUILD)/Vtb_ctrl: $(SOURCES) band_cases.svh Makefile
 	mkdir -p $(BUILD)
-	verilator --binary --timing --build-jobs 8 --output-split-cfuncs 0 -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 --no-sched-zero-delay --x-initial unique -Wno-LATCH -Wno-TIMESCALEMOD -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND --top-module tb_ctrl \
-	  -Mdir $(BUILD) -o Vtb_ctrl $(SOURCES)
+	verilator --binary --timing --build-jobs $(THREADS) --output-split-cfuncs 0 -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 --no-sched-zero-delay --x-initial unique -Wno-LATCH -Wno-TIMESCALEMOD -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND --top-module tb_ctrl \
+	  -I$(CURDIR) $(DEFINES) -Mdir $(BUILD) -o Vtb_ctrl $(SOURCES)
+
+mutants:
+	sh mutants/run.sh
 
 clean:
 	rm -rf $(BUILD)

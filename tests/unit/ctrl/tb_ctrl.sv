@@ -533,15 +533,51 @@ module tb_ctrl;
       fail("hclk side of a crossing not idle");
   endtask
 
+  // The sequencer of rtl/meco adds the band rule to the range check (make RTL=meco)
+`ifdef BAND_RULE
+  localparam bit band_expected = 1'b1;
+`else
+  localparam bit band_expected = 1'b0;
+`endif
+
+  // band rule: a and b as the interface defines them, refused where (b + 1)^2 (a + 1)^3 reaches L of N
+  function automatic int band_limit(input int norm);
+    case (norm)
+      12: return 2110;
+      13: return 528;
+      14: return 132;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int band_a(input longint total, input int norm);
+    return int'((total >> (2 * norm - 3)) & 7);
+  endfunction
+
+  function automatic int band_b(input logic [31:0] k);
+    logic [31:0] magnitude;
+    magnitude = k[31] ? ~k : k;
+    return k == 32'h0010_0000 ? 3 : int'(magnitude[19:18]);
+  endfunction
+
+  function automatic bit band_product_refused(input int a, input int b, input int norm);
+    return (b + 1) * (b + 1) * (a + 1) * (a + 1) * (a + 1) >= band_limit(norm);
+  endfunction
+
+  function automatic bit band_refused(input logic [31:0] k, input longint total, input int norm);
+    return band_limit(norm) != 0 && band_product_refused(band_a(total, norm), band_b(k), norm);
+  endfunction
+
   // Returns 1 when the control unit must refuse the warp
   function automatic bit range_refused(input logic [31:0] s, input logic [31:0] k, input logic [31:0] tx,
                                        input logic [31:0] ty, input int width, input int height,
-                                       input int cx, input int cy, input int norm);
+                                       input int cx, input int cy, input int norm, input bit band = band_expected);
     longint far_x = (cx > width - 1 - cx) ? cx : width - 1 - cx;
     longint far_y = (cy > height - 1 - cy) ? cy : height - 1 - cy;
+    longint total = far_x * far_x + far_y * far_y;
     bit params = $signed(s) >= S_MIN && $signed(s) <= S_MAX && $signed(k) >= K_MIN && $signed(k) <= K_MAX &&
                  $signed(tx) >= T_MIN && $signed(tx) <= T_MAX && $signed(ty) >= T_MIN && $signed(ty) <= T_MAX;
-    return !(params && (far_x * far_x + far_y * far_y < (longint'(1) << (2 * norm))));
+    return !(params && (total < (longint'(1) << (2 * norm))) && !(band && band_refused(k, total, norm)));
   endfunction
 
   // one WARP job on the configured model, checked against the expected range decision
@@ -565,6 +601,10 @@ module tb_ctrl;
     write(R_IRQ, 1);
     check_pass_figures();
   endtask
+
+`ifdef BAND_RULE
+`include "band_cases.svh"
+`endif
 
   // START write that may meet a reset: returns the response
   task automatic start_write(input logic [31:0] data, output logic resp);
@@ -801,6 +841,10 @@ module tb_ctrl;
                 $urandom_range(64, 4096), $urandom_range(64, 4096),
                 $urandom_range(0, 4200), $urandom_range(0, 4200), $urandom_range(9, 13));
     end
+
+`ifdef BAND_RULE
+    band_cases();
+`endif
 
     // AXI error recorded, then cleared by the next job
     set_frame(256, 256, 128, 128, 8);
