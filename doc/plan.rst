@@ -54,7 +54,9 @@ ALIGN        ANALYZE, then WARP with the fitted model; no warp after a failed
 Every job ends with DONE in the status register and, when enabled, the
 interrupt. Before any warp the control unit checks the model against the
 supported range and refuses it with RANGE_ERROR, so a warp never starts with a
-model that the tile store cannot follow.
+model that the tile store cannot follow. From release 1.2 the check also bounds the
+source columns that a strip needs and refuses a model that could pass the tile band
+(the band rule of the interface specification).
 
 The model
 ---------
