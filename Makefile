@@ -34,7 +34,7 @@ PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_2012
 
 .PHONY: all synth floorplan place cts route final views stage-views equivalence early check-floorplan report clock-stage power-sources picture picture-final picture-placement \
   own-checks signoff bench-refuses ci clean kit eco stage-eco eco-views stage-eco-views views-list eco-checks \
-  meco-synth stage-meco-synth meco stage-meco meco-views stage-meco-views meco-checks band-sweep
+  meco-synth stage-meco-synth meco stage-meco meco-views stage-meco-views meco-checks band-sweep picture-meco
 all: place
 
 # Synthesis
@@ -289,6 +289,14 @@ picture-final: final
 	    IMAGE=$(BUILD)/pictures/fba_final_$$width.png $(PICTURE_EXE) -no_init -exit $(ROOT)/flow/picture.tcl \
 	    > picture_final_$$width.log 2>&1 || exit 1; \
 	done
+
+# The band rule's metal-only ECO: its spares, the cells it joins and the nets it routed again
+picture-meco: meco
+	mkdir -p $(BUILD)/pictures
+	python3 scripts/meco_picture.py --def $(MECO)/6_final.def --lef $(PLATFORM_LEFS) --changes $(MECO)/changes.txt \
+	  --ports eco/meco_ports.txt --image $(BUILD)/pictures/fba_meco_patch.png 900 > $(BUILD)/pictures/meco.log 2>&1 \
+	  || { tail $(BUILD)/pictures/meco.log; exit 1; }
+	cat $(BUILD)/pictures/meco.log
 
 # Cells coloured by unit and the macros labelled, large and small. PLACEMENT_DEF can name another layout's DEF,
 # which then is drawn without building the final stage.

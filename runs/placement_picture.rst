@@ -80,3 +80,16 @@ the west half of the north edge. The placer was given no region for any unit, so
 own choice.
 
 The dark grey block at the west edge of ``u_line``, where its pins are, is made of hold buffers.
+
+The band rule's patch
+---------------------
+
+``runs/pictures/fba_meco_patch.png`` shows the window of release 1.2's patched layout around the band
+rule's metal-only ECO (about 98 x 106 um, x = 102 to 200 um and y = 10 to 115 um), drawn by
+``make picture-meco`` from ``build/meco/6_final.def`` and its change report (trial build, byte-identical to
+run 28's DEF). The 32 spares that the patch uses are red and the spares left free orange, the 14 registers
+that the patch reads and the four gates whose input it took over green, and the wires of the 52 nets that
+the ECO routed again blue, on every layer from M1 to M7 at once. Every other cell is the grey ground. The
+five clusters of used spares lie at x = 142 um (y = 22, 62 and 102 um) and x = 183 um (y = 22 and 62 um),
+and the registers west of them; the long vertical wires run to cluster 12, which holds one NOR2x2, and
+the tie-low nets of the five clusters were routed again too.
