@@ -116,6 +116,39 @@ on the signed-off start (``ECO_BANNED_DEF``), on which it must fail, and
 ``tests/eco/refuses_bad_changes.sh`` gives the report check two bad reports
 from ``tests/cases/eco_changes``.
 
+Checks of the band rule's metal-only ECO
+----------------------------------------
+
+Release 1.2's database ``fba_meco`` gets the kit update's checks again on its own files
+(``make meco-checks``, logs ``build/checks/meco_*.log``), and one more: W2 on the patched
+netlist. Sign-off's frozen check holds the outline, the pins and the base layers, so no own
+outline check is written.
+
+====================  ============================================  =============
+NAME                  check and input                               time
+====================  ============================================  =============
+``meco_banned``       no instance of a cell in                      under 1 min
+                      ``build/kit/banned.txt`` in ``6_final.def``
+``meco_changes``      the change report parses, its counts match    under 1 min
+                      its entries, every net of a rewired pin is
+                      rerouted, the spares left agree with those
+                      used, and nothing is added, removed,
+                      resized or moved
+``meco_clock_slow``   clock report on ``6_final.v`` and             3 min
+                      ``6_final_slow.spef``
+``meco_clock_fast``   the same on ``6_final_fast.spef``             3 min
+``meco_vt_share``     threshold mix of ``6_final.def``              under 1 min
+``meco_scan``         chain trace and shift of ``6_final.v``        10 to 13 min
+``meco_refusal``      the block-level bench of the band rule on     9 min
+                      ``6_final.v``: W2 refused with no AXI
+                      traffic, k = 1/64 on the same frame accepted
+====================  ============================================  =============
+
+``tests/eco/refuses_bad_meco_changes.sh`` gives the report check two bad reports from
+``tests/cases/meco_changes`` (a moved cell, and a miscount with a net left unrouted), and
+both fail. The refusal bench fails on the kit update's unpatched netlist, which accepts W2
+and starts the warp (``runs/meco_masks.txt``).
+
 Clock insertion and skew
 ------------------------
 
