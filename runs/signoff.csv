@@ -35,3 +35,21 @@ fba_eco,setup_slack_ns,0.039706
 fba_eco,synth_cells,129859
 fba_eco,timed_endpoints,162400
 fba_eco,wire_length_um,1.04075e+06
+fba_meco,bench_cycles,62811
+fba_meco,bench_match_cycles_per_point,2757.1
+fba_meco,bench_pass1_px_per_cycle,4
+fba_meco,bench_pass2_px_per_cycle,4
+fba_meco,bench_projected_12mp_cycles,6.56589e+06
+fba_meco,cell_area_um2,25640
+fba_meco,core_area_um2,64391
+fba_meco,die_area_um2,66662.9
+fba_meco,excepted_endpoints,3599
+fba_meco,exceptions,15
+fba_meco,hold_slack_ns,0.009856
+fba_meco,max_delays_ns,14.127
+fba_meco,period_ns,0.909
+fba_meco,power_mw,79.7756
+fba_meco,setup_slack_ns,0.03725
+fba_meco,synth_cells,130390
+fba_meco,timed_endpoints,162400
+fba_meco,wire_length_um,1.04241e+06
