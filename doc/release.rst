@@ -1,6 +1,71 @@
 Focus-bracket alignment block: release notes
 ============================================
 
+Release 1.2
+-----------
+
+Release 1.2 of ``fba`` is commit ``b60cc15``, once the release bars of run 29 pass. It is release 1.1 with one
+functional change, the band rule of the range check (interface specification, section
+Jobs), made in the metal layers of release 1.1's kit-update database: a model whose strips
+could need source columns past the warp's tile band is refused with RANGE_ERROR, DONE and
+the interrupt, and no beat is written (design review W2 and the review of the band rule).
+The register map, the outputs of every accepted model and the throughput are those of 1.1.
+
+It holds three databases. ``fba`` and ``fba_eco`` are release 1.1's, rebuilt from the same
+frozen RTL and scripts, with DEFs byte-identical to run 26's. ``fba_meco`` is ``fba_eco``
+with 32 of its 696 spare cells rewired into the rule and 52 nets routed again; no cell is
+added, removed, resized or moved, and the fill is untouched (integration notes, section
+Band rule ECO). The RTL of release 1.2 is ``designs/fba_meco.json``: ``rtl/`` with
+``rtl/meco/fba_ctrl.sv`` in place of ``rtl/fba_ctrl.sv``, which stays release 1.1's and
+builds the layout stages.
+
+The masks that change are M1 to M7 and the vias V1 to V6, with the base layers, V0, V7, M8,
+V8, M9 and V9 held by sign-off's frozen check (``runs/meco_masks.txt`` holds its report of
+each layer).
+
+Run 28 built the three databases from a clean checkout of ``2d07be1`` with
+``make signoff SIGNOFF_FLAGS=--record`` and added ``fba_meco`` to ``runs/signoff.csv``
+(Closure, section Run 28)::
+
+    SIGNOFF PASS fba: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fba_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fba_meco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    signoff: fba exit 0
+    signoff: fba_eco exit 0
+    signoff: fba_meco exit 0
+    signoff: own_checks exit 0
+    signoff: eco_checks exit 0
+    signoff: meco_checks exit 0
+
+Run 29 runs ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``b60cc15``.
+
+Figures of run 28, the three levels:
+
+=====================================  ====================  ====================  ====================
+figure                                 ``fba``               ``fba_eco``           ``fba_meco``
+=====================================  ====================  ====================  ====================
+setup slack, slow corner               +42.9 ps              +39.7 ps              +37.3 ps
+hold slack, fast corner                +9.8 ps               +9.9 ps               +9.9 ps
+core clock insertion, slow / fast      294.1 / 199.9 ps      298.3 / 202.8 ps      298.3 / 202.8 ps
+core clock skew, slow / fast           50.4 / 36.6 ps        50.3 / 37.2 ps        50.3 / 37.2 ps
+power on the workload                  79.4 mW               79.8 mW               79.8 mW
+static drop, VDD                       1.37%                 1.37%                 1.37%
+cell area                              25,557 um2            25,640 um2            25,640 um2
+logic cells (sign-off ``size``)        129,503               129,503               129,978
+spare cells used                       0 of 696              0 of 696              32 of 696
+die                                    325.296 x 204.93 um   same outline          same outline
+=====================================  ====================  ====================  ====================
+
+Limitations of release 1.2, beside those of 1.1 below that still hold:
+
+* The band rule refuses models that would fit: 17.07% of a uniform sample of the supported
+  range and 1.47% of typical settings, all of the latter on 4096 x 4096 frames with the
+  centre more than about 400 pixels off the middle at N = 12 (7.34% of that frame's
+  typical settings), and frames of 216 columns or fewer with the centre far outside them.
+* The warp's own mutant draw still catches 24 of 30; a directed search did not reach the
+  conditions of mutants 0, 8, 9 and 27 in a way that changes an output (verification
+  document).
+
 Release 1.1
 -----------
 
@@ -72,7 +137,7 @@ a fifth of the windows, here 139 of 693; typical-only SRAM views):
 
 * For an optical centre far off the frame's centre on large frames, the warp's
   band may need columns outside it (design review W2); the control unit's
-  range check admits such models.
+  range check admits such models. Release 1.2 refuses them.
 * The floorplan stage's timing repair does not read the flow's list of barred
   cells, so 297 logic cells on critical paths are SLVT beside the 1,394 tree
   buffers (1.18% SLVT in all, against the 25% ceiling).

@@ -422,3 +422,64 @@ run 26's record. The two own rows of ``signoff/pending`` (the cell targets of
 the area recovery) were not counted as open. The check lines and own checks
 are in ``runs/signoff_run27.txt`` (taken from the run's log by grep). Release
 1.1 is commit ``0e47462``.
+
+Run 28: release 1.2 signed off
+------------------------------
+
+Release 1.2 adds the band rule to the range check as a metal-only ECO of release 1.1's
+kit-update database (integration notes, section Band rule ECO). Commit ``2d07be1`` was
+cloned into a new folder inside the project's parent folder with an empty ``build/``, and
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=9`` ran there once (2 hours 55
+minutes). It built the three databases and their views from nothing, ran the sign-off command
+with ``--record`` on the three levels, and the three sets of own checks::
+
+    SIGNOFF PASS fba: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fba_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fba_meco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    signoff: fba exit 0
+    signoff: fba_eco exit 0
+    signoff: fba_meco exit 0
+    signoff: own_checks exit 0
+    signoff: eco_checks exit 0
+    signoff: meco_checks exit 0
+
+Every check and every own check passed on the first call, ``lock`` included. The final and
+ECO DEFs of ``fba`` and ``fba_eco`` are byte for byte run 26's, and the patched DEF and the
+synthesis of release 1.2's RTL are byte for byte those of the trial build. The run added
+``fba_meco``'s 18 figures to ``runs/signoff.csv`` and wrote those of the other two levels
+again unchanged.
+
+=============================  ===============  ===============  ===============
+figure (run 28)                frozen design    ECO              metal-only ECO
+=============================  ===============  ===============  ===============
+checks passed                  28               29               29
+setup slack (slow)             +42.9 ps         +39.7 ps         +37.3 ps
+hold slack (fast)              +9.8 ps          +9.9 ps          +9.9 ps
+clock insertion, slow (own)    294.1 ps         298.3 ps         298.3 ps
+clock skew, slow (own)         50.4 ps          50.3 ps          50.3 ps
+clock insertion, fast (own)    199.9 ps         202.8 ps         202.8 ps
+clock skew, fast (own)         36.6 ps          37.2 ps          37.2 ps
+port registers from mean       -8.7 to +6.3 ps  -9.0 to +6.6 ps  -9.1 to +6.5 ps
+SLVT share (own)               1.18%            1.17%            1.17%
+power on the workload          79.4 mW          79.8 mW          79.8 mW
+static drop on VDD / VSS       1.37% / 1.18%    1.37% / 1.18%    1.37% / 1.18%
+cell area                      25,557 um2       25,640 um2       25,640 um2
+logic cells (size)             129,503          129,503          129,978
+mutants, all / control         93.3% / 85.0%    93.3% / 85.0%    93.3% / 80.0%
+=============================  ===============  ===============  ===============
+
+The metal-only ECO used 32 spares, rewired 104 pins and routed 52 nets again, and sign-off's
+frozen check found no cell added, removed, resized or moved and the base layers unchanged.
+Its setup slack fell by 2.4 ps against ``fba_eco``: the slowest path through the patch runs
+from the configuration's shadow of N through the norm check and two spare gates into the
+sequencer's state. The logic cells of the size check are those of release 1.2's synthesis
+(``build/meco_synth``), which the equivalence check reads; the layout holds ``fba_eco``'s
+cells. The mutant draw of ``fba_meco`` is a draw of its own RTL, and 16 of 20 control mutants
+were caught against the bar of 70%. W2 was refused on the patched netlist by the own check
+``meco_refusal`` (no AXI read or write, RANGE_ERROR and DONE in STATUS), and the same bench
+fails on the unpatched kit-update netlist (``runs/meco_masks.txt``). The DRC deck ran on 139 of
+the die's 693 windows, as in earlier runs, so the patch's wires are checked by the router's own
+rule check (no violation) and by the deck only where a window falls on them.
+
+The check lines and own checks are in ``runs/signoff_run28.txt`` (taken from the run's log
+by grep).

@@ -23,21 +23,38 @@ commit `899a2a1`, with a smaller outline, and a clock tree on SLVT buffers. Run 
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `6c0f9ed`, ended in SIGNOFF PASS
 for the frozen design `fba` (28 checks) and for its kit-update ECO `fba_eco` (29 checks), with
 every own check passed. Run 27, `make signoff SIGNOFF_FLAGS=--release` at `0e47462` in the same
-build folder, ended in SIGNOFF PASS for both levels with every own check passed (`runs/closure.rst`, Runs 26 and 27; `doc/release.rst`). An earlier layout
-of the same RTL with LVT clock tree buffers, commit `c9b5b3b`, also passed the release bars
-(runs 24 and 25) but missed the area recovery's clock insertion target (335.4 ps against 330 ps
-after the ECO); it is superseded. Later commits change documents, run records, comments in the
-flow settings, and the list of LEFs that the floorplan and picture scripts read (the SLVT LEF
-added; the floorplan script writes the same files with it).
+build folder, ended in SIGNOFF PASS for both levels with every own check passed
+(`runs/closure.rst`, Runs 26 and 27; `doc/release.rst`). An earlier layout of the same RTL with
+LVT clock tree buffers, commit `c9b5b3b`, also passed the release bars (runs 24 and 25) but
+missed the area recovery's clock insertion target; it is superseded.
+
+**Release 1.2 is commit `b60cc15`, once its release bars pass.** It adds the band rule to the range check, so that
+a model whose strips could need source columns past the warp's tile band (design review W2)
+is refused with RANGE_ERROR, as a metal-only ECO of release 1.1's kit-update database: 32 spare
+cells rewired and 52 nets routed again, with no cell added, removed, resized or moved and the
+base layers unchanged. It is signed off as a third level, `fba_meco`. Run 28, one
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `2d07be1`, ended in SIGNOFF PASS
+for `fba` (28 checks), `fba_eco` (29) and `fba_meco` (29), with every own check passed. Run 29,
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `b60cc15` (run 28's commit with its
+record and the documents), runs the release bars on the three levels.
+
+The two RTL versions sit side by side. `rtl/` is release 1.1's frozen RTL, listed by
+`design.json`, and the layout stages build `fba` and `fba_eco` from it exactly as run 26 did
+(their DEFs are byte-identical). `designs/fba_meco.json` lists release 1.2's RTL: the same files
+with `rtl/meco/fba_ctrl.sv`, the sequencer with the band rule, in place of `rtl/fba_ctrl.sv`.
+Only the synthesis of release 1.2 (`make meco-synth`), the metal-only ECO (`make meco`) and the
+level `fba_meco` read it. Releases 1.0 and 1.1 stay buildable from their commits.
 
 ![placement by unit](runs/pictures/fba_placement_small.png)
 
-The picture shows the placement of release 1.1 (run 26's final DEF) on a die of
-325.296 x 204.93 um, with each standard cell coloured by the unit it belongs to and the macros named:
+The picture shows the placement of release 1.1 (run 26's final DEF), whose cells release 1.2
+keeps in place, on a die of 325.296 x 204.93 um, with each standard cell coloured by the unit it belongs to and the macros named:
 the window banks and the reference store of the matcher in the south-west, the
 four warp tile banks in the south-east, the pyramid's line store in the north
 band, and the warp's logic over the east half. `runs/placement_picture.rst`
-explains the colours and gives release 1.0's picture beside it.
+explains the colours and gives release 1.0's picture beside it, and
+`runs/pictures/fba_meco_patch.png` shows release 1.2's patch: its spares, the
+registers it joins and its rerouted wires.
 
 ## Targets and results
 
@@ -45,36 +62,40 @@ Release 1.0 figures come from run 22, one `make signoff` from a clean checkout
 of commit `ce78128` (repeated with the release bars by run 23 at `0307270`,
 with the same figures). Release 1.1 figures come from run 26, one
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-`6c0f9ed` with `build/` empty, which built the frozen design to GDS, ran the
-kit-update ECO on it, ran the whole sign-off on both and both sets of own
-checks, and wrote the record `runs/signoff.csv` (`runs/closure.rst`, section
-Run 26); run 27's release bars compared them with that record. Each cell gives the frozen design, then the ECO at the kit update's
-wire capacitance where they differ.
+`6c0f9ed` with `build/` empty; run 27's release bars compared them with that
+record. Release 1.2 figures come from run 28, one
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `2d07be1`
+with `build/` empty, which built the three databases to GDS, ran the whole
+sign-off on each and the three sets of own checks, and added `fba_meco` to
+`runs/signoff.csv` (`runs/closure.rst`, section Run 28). In the 1.0 and 1.1
+columns each cell gives the frozen design, then the kit-update ECO where they
+differ; the 1.2 column gives the patched database `fba_meco`, whose `fba` and
+`fba_eco` are 1.1's, rebuilt byte for byte.
 
-| target | specification | 1.0 (run 22, `ce78128`) | 1.1 (run 26, `6c0f9ed`) | source | 1.1 |
-|---|---|---|---|---|---|
-| pass 1 and pass 2 on the 256x256 workload | >= 4.0 px/cycle | 4.0000 and 4.0000 | 4.0000 and 4.0000 | sign-off `bench` | met |
-| 12 MP projection | <= 7,000,000 cycles | 6,565,886 | 6,565,886 | sign-off `goals` | met |
-| outputs against the reference model | bit-exact | all nine runs, RTL and netlists | all nine runs, RTL and netlists | sign-off `bench`, `gatesim` | met |
-| coverage | 90% of lines and branches | 99.5% / 98.1% | 99.5% / 98.2% | sign-off `coverage` | met |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% / 85.0% | 93.3% / 85.0% | sign-off `mutants` | met |
-| setup and hold, both modes, slow and fast corners, extracted | >= 0 | setup +44.2 / +34.3 ps, hold +9.3 / +10.0 ps | setup +42.9 / +39.7 ps, hold +9.8 / +9.9 ps | sign-off `slack` | met |
-| setup margin kept for the kit update | >= 25 ps | +44.2 ps | +42.9 ps | sign-off `slack` | met |
-| slew, capacitance, fanout | Liberty and SDC limits | pass | pass | sign-off `electrical` | met |
-| core clock insertion at slow (fast) | <= 350 ps | 341.0 (212.0) / 346.7 (215.4) ps | 294.1 (199.9) / 298.3 (202.8) ps | own clock report | met |
-| core clock skew at slow (fast) | <= 80 ps | 63.7 (38.8) / 64.5 (39.4) ps | 50.4 (36.6) / 50.3 (37.2) ps | own clock report | met |
-| port registers around the mean arrival | within 30 ps | -12.6 to +8.6 ps | -8.7 to +6.3 / -9.0 to +6.6 ps | own clock report, sign-off `clocks` | met |
-| SLVT share | <= 25% of instances | 0.00% | 1.18% of 143,680 / 1.17% of 144,025 | own check | met |
-| static IR drop | <= 2.5% per rail | 1.23% / 1.24% on VDD | 1.37% / 1.37% on VDD, 1.18% / 1.18% on VSS | sign-off `ir` | met |
-| DRC, routing, LVS | clean | pass (DRC on 154 of 770 windows) | pass (DRC on 139 of 693 windows) | sign-off | met |
-| banned cells of the kit update | none | 0 (17,731 resized) | 0 (17,536 resized) | own check, ECO report | met |
-| changed-instance report | agrees with the frozen check | 17,731 resized, 139 added, 2,670 moved | 17,536 resized, 345 added, 1,958 moved | own check, sign-off `frozen` | met |
-| final netlist against the RTL | proved | pass | pass | sign-off `rtl`, `equiv` | met |
-| size | ceiling of 1.5 times the planned 150,000 cells | 151,256 logic cells | 129,503 logic cells | sign-off `size` | met |
-| die area (outline at RTL freeze) | <= 73,400 um2 | 73,348 um2 | 66,663 um2 | sign-off `goals` | met |
-| power at the workload's activity | reported | 84.3 / 84.7 mW | 79.4 / 79.8 mW | sign-off `power` | lower |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 / 29 checks | SIGNOFF PASS, 28 / 29 checks | `make signoff` | met |
-| release bars | `signoff run --release`, nothing open | SIGNOFF PASS (run 23, `0307270`) | SIGNOFF PASS (run 27, `0e47462`) | | met |
+| target | specification | 1.0 (run 22, `ce78128`) | 1.1 (run 26, `6c0f9ed`) | 1.2 `fba_meco` (run 28, `2d07be1`) | source | state |
+| --- | --- | --- | --- | --- | --- | --- |
+| pass 1 and pass 2 on the 256x256 workload | >= 4.0 px/cycle | 4.0000 and 4.0000 | 4.0000 and 4.0000 | 4.0000 and 4.0000 | sign-off `bench` | met |
+| 12 MP projection | <= 7,000,000 cycles | 6,565,886 | 6,565,886 | 6,565,886 | sign-off `goals` | met |
+| outputs against the reference model | bit-exact | all nine runs, RTL and netlists | all nine runs, RTL and netlists | all nine runs, RTL and netlists | sign-off `bench`, `gatesim` | met |
+| coverage | 90% of lines and branches | 99.5% / 98.1% | 99.5% / 98.2% | 99.5% / 98.2% | sign-off `coverage` | met |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% / 85.0% | 93.3% / 85.0% | 93.3% / 80.0% | sign-off `mutants` | met |
+| setup and hold, both modes, slow and fast corners, extracted | >= 0 | setup +44.2 / +34.3 ps, hold +9.3 / +10.0 ps | setup +42.9 / +39.7 ps, hold +9.8 / +9.9 ps | setup +37.3 ps, hold +9.9 ps | sign-off `slack` | met |
+| setup margin kept for the kit update | >= 25 ps | +44.2 ps | +42.9 ps | +42.9 ps (`fba`) | sign-off `slack` | met |
+| slew, capacitance, fanout | Liberty and SDC limits | pass | pass | pass | sign-off `electrical` | met |
+| core clock insertion at slow (fast) | <= 350 ps | 341.0 (212.0) / 346.7 (215.4) ps | 294.1 (199.9) / 298.3 (202.8) ps | 298.3 (202.8) ps | own clock report | met |
+| core clock skew at slow (fast) | <= 80 ps | 63.7 (38.8) / 64.5 (39.4) ps | 50.4 (36.6) / 50.3 (37.2) ps | 50.3 (37.2) ps | own clock report | met |
+| port registers around the mean arrival | within 30 ps | -12.6 to +8.6 ps | -8.7 to +6.3 / -9.0 to +6.6 ps | -9.1 to +6.5 ps | own clock report, sign-off `clocks` | met |
+| SLVT share | <= 25% of instances | 0.00% | 1.18% of 143,680 / 1.17% of 144,025 | 1.17% of 144,025 | own check | met |
+| static IR drop | <= 2.5% per rail | 1.23% / 1.24% on VDD | 1.37% / 1.37% on VDD, 1.18% / 1.18% on VSS | 1.37% on VDD, 1.18% on VSS | sign-off `ir` | met |
+| DRC, routing, LVS | clean | pass (DRC on 154 of 770 windows) | pass (DRC on 139 of 693 windows) | pass (DRC on 139 of 693 windows) | sign-off | met |
+| banned cells of the kit update | none | 0 (17,731 resized) | 0 (17,536 resized) | 0 | own check, ECO report | met |
+| changed-instance report | agrees with the frozen check | 17,731 resized, 139 added, 2,670 moved | 17,536 resized, 345 added, 1,958 moved | 32 spares, 104 pins rewired, 52 nets rerouted; none added, removed, resized or moved | own check, sign-off `frozen` | met |
+| final netlist against the RTL | proved | pass | pass | pass, against release 1.2's RTL | sign-off `rtl`, `equiv` | met |
+| size | ceiling of 1.5 times the planned 150,000 cells | 151,256 logic cells | 129,503 logic cells | 129,978 logic cells (release 1.2's synthesis) | sign-off `size` | met |
+| die area (outline at RTL freeze) | <= 73,400 um2 | 73,348 um2 | 66,663 um2 | 66,663 um2 | sign-off `goals` | met |
+| power at the workload's activity | reported | 84.3 / 84.7 mW | 79.4 / 79.8 mW | 79.8 mW | sign-off `power` | reported |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 / 29 checks | SIGNOFF PASS, 28 / 29 checks | SIGNOFF PASS, 28 / 29 / 29 checks (`fba`, `fba_eco`, `fba_meco`) | `make signoff` | met |
+| release bars | `signoff run --release`, nothing open | SIGNOFF PASS (run 23, `0307270`) | SIGNOFF PASS (run 27, `0e47462`) | run 29 at `b60cc15`, running |  | open |
 
 The area recovery of release 1.1 set further targets of its own. Two are
 missed and stay listed in `signoff/pending` with their figures and causes
@@ -96,6 +117,26 @@ more to take (register policy `free`: 128,767 cells; `-goal area`: 129,867). The
 clock insertion target was met on the fourth attempt, with the tree's buffers
 in SLVT, for 0.5 mW more power than the LVT tree.
 
+Release 1.2 set targets of its own, beside every target of the specification
+(figures of run 28 unless named):
+
+| target of release 1.2 | 1.1 (run 26) | 1.2 (run 28) | state |
+|---|---|---|---|
+| W2 model (4096 x 4096, centre (4095, 4095), N = 13, s = 17/16, k = 1/16, t = (128, 0)) refused: RANGE_ERROR, DONE, interrupt, no output beat, on RTL and on the patched netlist | accepted, 326 pixels wrong | refused on the RTL (block-level bench, unit bench) and on the patched netlist (own check `meco_refusal`: STATUS 0x22, no AXI read or write) | met |
+| accepted models that need a column past their band, in the band sweep | 198,000 of 23.9 million on its grid, W2 among them | none (grid, two million random models, 28 million targeted ones; least spare 2 columns) | met |
+| share of the supported range refused although it fits | 0 | 17.07% of a uniform sample, 1.47% of typical settings (7.34% on 4096 x 4096) | measured and stated |
+| locked testbench on the workload | bit-exact, 4.0 / 4.0 px per cycle, 6,565,886 cycles | bit-exact, 4.0 / 4.0 px per cycle, 6,565,886 cycles | met |
+| cells added, removed, resized or moved against `fba_eco`; base layers | | none; base layers, V0, V7, M8, V8, M9 and V9 unchanged (`frozen`) | met |
+| spare cells used, by type and cluster, with what remains | 0 of 696 | 32 of 696 in five clusters, 664 left (`doc/integration.rst`, Band rule ECO) | met |
+| setup / hold at sign-off, kit update's extraction, every corner and mode | +39.7 / +9.9 ps | +37.3 / +9.9 ps | met |
+| `clk` insertion / skew at slow | 298.3 / 50.3 ps | 298.3 / 50.3 ps | met |
+| static IR drop, SLVT share, DRC, LVS | pass | pass (1.37%, 1.17%, 0 violations, clean) | met |
+| sign-off of the three levels with the release bars | `fba`, `fba_eco` | SIGNOFF PASS for all three (run 28); release bars: run 29, running | open |
+
+The band sweep's figures come from `make band-sweep` (`runs/band_sweep.txt`), the
+masks from the frozen check (`runs/meco_masks.txt`): M1 to M7 and the vias V1 to
+V6 change.
+
 SRAM timing and power rest on the macros' typical views and the specified
 macro power alone, so the figures that touch them are estimates. The pass 1
 figure counts the pixels that the pyramid builder accepts, as specified: it
@@ -107,17 +148,21 @@ from the project's own checks (`make own-checks`, `make eco-checks`).
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`), the interface specification
-(`doc/interface.rst`), the integration notes (`doc/integration.rst`, release
-1.1), the review table (`doc/design_review.rst`, with the review of the warp's
-new access-pattern sizing), the bit-exact reference model (`model/`), the RTL
-at full size (`rtl/`), the self-checking testbench with its nine runs (`tb/`),
-the unit testbenches (`tests/unit/`), constraints for the modes `func` and
-`shift` (`constraints/`), the flow from synthesis to a routed and streamed GDS
-with scan chains, clock tree, power grid and a routed repair stage, the kit
-update (`eco/kit_update.py`) and its ECO stage (`eco/kit_update.tcl`), and the
-hand-off views of both databases. Release 1.0 is released (run 23). Release
-1.1 is signed off at both levels by run 26, whose figures the sign-off command
-recorded in `runs/signoff.csv`, and the release bars passed on both levels in run 27.
+(`doc/interface.rst`, with the band rule of release 1.2), the integration notes
+(`doc/integration.rst`, releases 1.1 and 1.2), the review table
+(`doc/design_review.rst`, with the reviews of the warp's access-pattern sizing
+and of the band rule), the bit-exact reference model (`model/`, with the band
+demand of each strip), the RTL at full size (`rtl/`, and release 1.2's
+sequencer in `rtl/meco/`), the self-checking testbench with its nine runs
+(`tb/`), the unit testbenches (`tests/unit/`), the band rule's sweep and
+block-level refusal bench (`tests/band/`), constraints for the modes `func`
+and `shift` (`constraints/`), the flow from synthesis to a routed and streamed
+GDS with scan chains, clock tree, power grid and a routed repair stage, the kit
+update (`eco/kit_update.py`) and its ECO stage (`eco/kit_update.tcl`), the band
+rule's metal-only ECO (`eco/meco.tcl`), and the hand-off views of the three
+databases. Releases 1.0 and 1.1 are released (runs 23 and 27). Release 1.2 is
+signed off at its three levels by run 28, whose figures the sign-off command
+recorded in `runs/signoff.csv`; the release bars of run 29 run at `b60cc15`.
 
 RTL freeze 1.1: the RTL was frozen again at commit `899a2a1` after the area
 recovery of the warp. Its 24,063.5 um2 of standard cells (every flop counted as
@@ -127,7 +172,9 @@ give a core of 320.976 x 200.61 um and a die of 325.296 x 204.93 um
 apart from three faults of 1.0's warp on wide frames that 1.1 fixes.
 
 Open: the two cell targets of the area recovery above (`signoff/pending`).
-The known weaknesses below stay listed.
+The known weaknesses below stay listed; release 1.2 adds the band rule's
+refusals beyond need, and the warp's four unreached mutants are still not
+caught.
 
 Known weaknesses: the DRC deck runs on a fifth of the die's windows, and markers
 of rule M4.S.2 lie inside the fakeram_256x128 and fakeram_256x64 abstracts
@@ -147,9 +194,13 @@ luma set of held words serves both output row parities, which costs up to a few
 cycles a frame at the ends of the model range in the warp's unit testbench and
 none on the workload. The band of the tile store holds 216 columns, so a model
 with the optical centre far from the middle of a large frame (for example
-4096 x 4096 with the centre at a corner) needs columns past the band, and those
-pixels differ from the model; the range check does not refuse such a model
-(`doc/design_review.rst`, W2). The reset exception on the AXI valid and ready
+4096 x 4096 with the centre at a corner) needs columns past the band; release 1.1's
+range check accepts such a model and those pixels differ from the model
+(`doc/design_review.rst`, W2), and release 1.2 refuses it. Release 1.2's band rule also
+refuses models that would fit: 17.07% of a uniform sample of the supported range and
+1.47% of typical settings, all of the latter on 4096 x 4096 frames with the centre more
+than about 400 pixels off the middle at N = 12 (the warp unit's section Band demand of a
+model; design review B4 and B10). The reset exception on the AXI valid and ready
 outputs is covered at the release of `rst_n` by a bench assertion; its
 assertion edge is asynchronous by the interface specification.
 
@@ -172,12 +223,16 @@ a link to a cache folder.
 | `make views`, `make eco-views` | hand-off views of each database: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode (`make views-list` says where each lands) |
 | `make equivalence` | equivalence of the placed netlist with the RTL |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
-| `make own-checks`, `make eco-checks` | the own checks of each database (`doc/own_checks.rst`) |
+| `make own-checks`, `make eco-checks` | the own checks of the first two databases (`doc/own_checks.rst`) |
 | `make bench-refuses` | the bench's reset release assertion on a copy of the RTL with an AXI valid or ready flop held at 1 in reset (`doc/units/verification.rst`) |
 | `make picture-placement`, `make picture-final` | pictures of the placement by unit and of the routed layout |
 | `make unit-size` | synthesis estimate of the warp with each submodule counted apart (`UNIT_TOP`, `UNIT_FILES`, `UNIT_KEEP` for another unit) |
 | `make register-record` | the registers that a synthesis free to drop them would find constant, equal or without effect |
-| `make signoff` | rebuilds both levels, runs both whole sign-offs and both sets of own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make meco-synth`, `make meco` | synthesis of release 1.2's RTL (`designs/fba_meco.json`) and the band rule's metal-only ECO on the kit-update database, into `build/meco` |
+| `make meco-views`, `make meco-checks` | release 1.2's hand-off views and own checks |
+| `make band-sweep` | the band sweep of the range check (`RULE=1.1` runs release 1.1's check, which must fail) |
+| `make picture-meco` | the picture of the band rule's patch |
+| `make signoff` | rebuilds the three levels, runs the three whole sign-offs and the three sets of own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `.ci/run` | the landing checks (test command) |
 
 The test command is `.ci/run`.
@@ -189,5 +244,5 @@ Own checks that the sign-off command does not make are described in
 
 The integration notes for the SoC team (`doc/integration.rst`) give the pins,
 clock figures, port budgets, resets, scan chains, supply feed points and macros
-of the block, what the kit-update ECO changed, and how each database is
-rebuilt.
+of the block, what the kit-update ECO and the band rule's ECO changed, the
+spare cells left, and how each database is rebuilt.
