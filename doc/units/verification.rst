@@ -195,6 +195,20 @@ Some faults inside the block cannot change any output, so no run can find them:
   after the pyramid has taken every beat it requested, so the FIFO is then empty
   and its two pointers are equal, and ``rst_n`` clears it in every other case.
 
+The band rule of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked testbench runs unchanged on release 1.2's RTL (``designs/fba_meco.json``), and
+its cases are all accepted by the band rule, as the band sweep checks. The rule has tests of
+its own, described in ``tests/band/README.rst``: the band sweep, which proves on the
+reference model that no accepted model needs a column past its band and fails on release
+1.1's check and on a looser limit; the sequencer's unit bench with the rule expected (769
+jobs, each edge of the rule from both sides, and ten mutants of the rule, all caught); and a
+block-level bench that programs the model of review finding W2 and checks RANGE_ERROR, DONE,
+the interrupt and the absence of any AXI read or write. The block-level bench runs on the
+RTL in CI and on the patched netlist as an own check, and fails on release 1.1's RTL and
+netlist.
+
 Unit tests for surviving faults
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
