@@ -304,7 +304,8 @@ Mutants of the warp alone
 The sign-off command also draws mutants of the warp by itself, through the ports-only
 testbench ``tests/unit/warp/tb_warp_unit.sv`` (the warp unit's section Verification).
 Eight of them passed it in the first draw on the present RTL, and with the refused
-registers moved above the frame seven still do (24 of 30 caught). Each has a patch
+registers moved above the frame seven still do (24 of 30 caught). The unit test catches two
+of those seven as well (8 and 27), so five are caught by neither bench. Each has a patch
 ``unitN.patch`` in ``tests/unit/warp/mutants/``, and ``make mutant-demos`` runs the unit
 test on it with the result that it must give. The two demonstrations of an earlier draw
 (a held word that stays fresh, and one that expires early) are kept as
@@ -322,14 +323,14 @@ mutant   change                                       caught by
 0        bit 5 of ring 2's sequence number stuck at   not caught, in ``starved_tall`` a group
          0, so its rows count as present up to 32     goes one cycle early with the same output
          rows early
-8, 9     one entry's use two cycles back hidden from  not caught, no run reaches the count
-         the count of misses that may not go
-         before slot 2 (bank 0 entry 1, bank 1
-         entry 0)
+8        one entry's use two cycles back hidden from  unit test ``late_three``: entry check and
+         the count of misses that may not go          two luma samples
+         before slot 2 (bank 0 entry 1)
+9        the same for bank 1 entry 0                  not caught, no run reaches the count
 26       chroma entry 5 counted as late for slot 1    not caught, equivalent
          whenever entry 4 is
-27       entries 2 and 3 of bank 0, late for slot 2,  not caught, no run reaches the count
-         counted once
+27       entries 2 and 3 of bank 0, late for slot 2,  unit test ``late_three_high``: entry
+         counted once                                 check and one luma sample
 17       ``!at_last`` stuck at 1 in the luma row      not caught, equivalent
          steps
 101      ``chroma_product`` loaded in every cycle     not caught, equivalent
@@ -342,11 +343,11 @@ group waits forever. ``zoom_in`` of the unit test and the refused registers of t
 sign-off run (limited to the range, every tap lies above the first row) both end
 without done.
 
-Mutants 0, 8, 9 and 27 still survive after a directed search, and the caught count
-stays at 24 of 30. We put the condition of each into a monitor of the planner and ran
-it over the unit cases and about 3,200 random runs (models across the supported range,
-frames from 4 to 512 pixels wide and 16 to 256 rows, read latency up to 1,500 cycles,
-up to 90% gaps between read beats and up to 80% write stalls). Only the condition of
+Mutants 0, 8, 9 and 27 survived a first directed search. We put the condition of each
+into a monitor of the planner and ran it over the unit cases and about 3,200 random
+runs (models across the supported range, frames from 4 to 512 pixels wide and 16 to
+256 rows, read latency up to 1,500 cycles, up to 90% gaps between read beats and up to
+80% write stalls). Only the condition of
 mutant 0 came up, so its patched RTL was also run by itself.
 
 Mutant 0 lets a group go before its even chroma row is written. That only matters
@@ -382,6 +383,25 @@ first tap 2 to 17 columns into the band, so the first word edge lies 7 to 22 col
 further right, where the first groups of a row seldom reach it. No run had a bank
 exactly one miss over at slot c + 3 alone, the only case in which the faults change
 the commit.
+
+A second search built the condition from the model instead, with a scan of every
+group's bank entries before any simulation. A first group only reaches a word edge
+where the strip's left edge curves by a few columns over the frame, so that rows far
+from the row that sets the band start begin 20 to 23 columns into the band. In a
+184 x 256 frame with the centre at (0, 255), N = 8 and k = -1/16, the second strip
+is 56 pixels wide, and the first group of a row lies two words left of the last group
+of the row before. Near row 192 both groups cross a word edge and an odd row, and the
+first group needs three new words of bank 0 for entries that the group before used.
+With a read latency of at most 20 cycles the two groups commit back to back. The
+group books one of the three in slot c + 4 and waits, and in the next cycle the
+other two may not go before slot c + 3, where one slot is free. ``make reach`` counts
+one such cycle in each of ``late_three`` (entries 0, 1 and 3) and ``late_three_high``
+(entries 1, 2 and 3), and both pass bit-exact on the RTL. Mutant 8 and mutant 27
+then commit with a word that finds no slot, and the entry check reports it. Mutant 9
+hides entry 0 of bank 1, which is always the entry booked first, so this sequence
+cannot reach it, and we found no group with three late misses against a free slot
+c + 3. The sign-off draw still counts 24 of 30, because its testbench does not run
+these two cases.
 
 Mutant 26 can only add a count where chroma entry 4 is late, that is asked for a new
 word within three cycles of its last use. That never happens: chroma groups come on

@@ -117,6 +117,15 @@ CASES = [
     # (make reach counts them). The bound is the count of the present RTL.
     ('starved_tall', 136, 256, dict(s=ONE + ONE // 24, k=-(ONE // 32), tx=124 << 16, ty=-(75 << 16)), (135, 0), 9,
      1500, 0, 20, 'narrow', ('<=', 18371)),
+    # The second strip is 56 pixels wide, so the first group of a row lies two words left of the
+    # last group of the row before. Near row 192 both straddle a word edge and an odd row, and
+    # the first group needs three new words of bank 0 for entries that the group before used
+    # (0, 1 and 3 in the first case, 1, 2 and 3 in the second). The read latency is kept short
+    # so that the two groups commit back to back.
+    ('late_three', 184, 256, dict(s=16666681, k=-(1 << 20), tx=-1427456, ty=3436944), (0, 255), 8, 20, 0, 0,
+     'luma3', ('<=', 11920)),
+    ('late_three_high', 184, 256, dict(s=16667109, k=-(1 << 20), tx=-1468416, ty=3305872), (0, 255), 8, 20, 0, 0,
+     'luma3', ('<=', 11907)),
 ]
 
 # further plusargs: 'restart' and 'restart_one' start the warp again in the last rows,

@@ -45,18 +45,21 @@ demo held_fresh_short fail row_word
 # A flat pixel 0 on an even row also asks for the next odd row. Where every tap of a strip
 # lies above the frame, that row is never fetched and the job never ends.
 demo unit19 fail zoom_in
+# The first group of a row needs three new words of bank 0 for entries that the group before
+# used. It books one and waits, and the mutant then commits with a word that finds no slot.
+demo unit8 fail late_three
+demo unit27 fail late_three_high
 
 # Nothing seen, so each must pass. In starved_tall a group waits for ring 2 alone, but for one
 # cycle only, when the row's last word has already been written (0). The counts hidden or added
-# by 8, 9, 26 and 27 never decide a commit, pixels 0 and 3 are never three rows apart (17), and
-# the product is only read after the set-up has loaded it (101).
+# by 9 and 26 never decide a commit, pixels 0 and 3 are never three rows apart (17), and the
+# product is only read after the set-up has loaded it (101).
 demo unit0 pass starved_tall
 demo unit0 pass strip_edge_wide
-demo unit8 pass shallow
 demo unit9 pass shallow
+demo unit9 pass late_three
 demo unit17 pass refused_model
 demo unit26 pass shallow
-demo unit27 pass shallow
 demo unit101 pass restart_strip
 
 exit $status
