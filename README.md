@@ -173,8 +173,8 @@ apart from three faults of 1.0's warp on wide frames that 1.1 fixes.
 
 Open: the two cell targets of the area recovery above (`signoff/pending`).
 The known weaknesses below stay listed; release 1.2 adds the band rule's
-refusals beyond need, and the warp's four unreached mutants are still not
-caught.
+refusals beyond need, and two of the warp's survivors (0 and 9) are still not
+caught by any test.
 
 Known weaknesses: the DRC deck runs on a fifth of the die's windows, and markers
 of rule M4.S.2 lie inside the fakeram_256x128 and fakeram_256x64 abstracts
@@ -185,8 +185,10 @@ catch each of them (`doc/units/verification.rst`, `make mutant-demos` in
 `tests/unit/warp`, `make mutants` in `tests/unit/match`). The warp's own mutant
 draw (`make mutants` in `tests/unit/warp`, the sign-off command on the warp alone
 with a ports-only bench) catches 24 of 30 against its own bar of 85%, and 19 of 20 in
-control; three of its survivors are argued equivalent and four change conditions that no
-case reaches (`doc/units/verification.rst`, Mutants of the warp alone). SLVT is linked for the clock tree's buffers, and the
+control; three of its survivors are argued equivalent, the unit test now catches two more
+(8 and 27, with cases built for their condition), and two (0 and 9) change conditions that
+no case reaches in a way that changes an output (`doc/units/verification.rst`, Mutants of
+the warp alone). SLVT is linked for the clock tree's buffers, and the
 floorplan stage's timing repair, which does not read the flow's list of barred
 cells, also takes 297 SLVT logic cells on critical paths (1.18% SLVT in all,
 against the 25% ceiling). One
