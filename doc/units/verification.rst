@@ -304,8 +304,14 @@ Mutants of the warp alone
 The sign-off command also draws mutants of the warp by itself, through the ports-only
 testbench ``tests/unit/warp/tb_warp_unit.sv`` (the warp unit's section Verification).
 Eight of them passed it in the first draw on the present RTL, and with the refused
-registers moved above the frame seven still do (24 of 30 caught). The unit test catches two
-of those seven as well (8 and 27), so five are caught by neither bench. Each has a patch
+registers moved above the frame seven still did (24 of 30 caught). The unit test catches
+two of those seven (8 and 27) with its cases ``late_three`` and ``late_three_high``, and
+the same two cases now run in the ports-only testbench as well. The design's bench already
+holds the twelve runs that sign-off allows, so they are an extra bench of the sign-off
+configuration. With them the draw catches 26 of 30 (86.7% against a bar of 85%) and 19 of
+20 in control logic. Note that an extra bench does not count at a release, where the
+design's own bench alone gives 24 of 30 (80%), below the bar. Five mutants are caught by
+neither bench (0, 9, 17, 26 and 101). Each has a patch
 ``unitN.patch`` in ``tests/unit/warp/mutants/``, and ``make mutant-demos`` runs the unit
 test on it with the result that it must give. The two demonstrations of an earlier draw
 (a held word that stays fresh, and one that expires early) are kept as
@@ -323,14 +329,15 @@ mutant   change                                       caught by
 0        bit 5 of ring 2's sequence number stuck at   not caught, in ``starved_tall`` a group
          0, so its rows count as present up to 32     goes one cycle early with the same output
          rows early
-8        one entry's use two cycles back hidden from  unit test ``late_three``: entry check and
-         the count of misses that may not go          two luma samples
-         before slot 2 (bank 0 entry 1)
+8        one entry's use two cycles back hidden from  ``late_three`` in the unit test (entry
+         the count of misses that may not go          check and two luma samples) and in the
+         before slot 2 (bank 0 entry 1)               sign-off extra bench (two luma samples)
 9        the same for bank 1 entry 0                  not caught, no run reaches the count
 26       chroma entry 5 counted as late for slot 1    not caught, equivalent
          whenever entry 4 is
-27       entries 2 and 3 of bank 0, late for slot 2,  unit test ``late_three_high``: entry
-         counted once                                 check and one luma sample
+27       entries 2 and 3 of bank 0, late for slot 2,  ``late_three_high`` in the unit test
+         counted once                                 (entry check and one luma sample) and in
+                                                      the sign-off extra bench (one luma sample)
 17       ``!at_last`` stuck at 1 in the luma row      not caught, equivalent
          steps
 101      ``chroma_product`` loaded in every cycle     not caught, equivalent
@@ -400,8 +407,10 @@ one such cycle in each of ``late_three`` (entries 0, 1 and 3) and ``late_three_h
 then commit with a word that finds no slot, and the entry check reports it. Mutant 9
 hides entry 0 of bank 1, which is always the entry booked first, so this sequence
 cannot reach it, and we found no group with three late misses against a free slot
-c + 3. The sign-off draw still counts 24 of 30, because its testbench does not run
-these two cases.
+c + 3. The ports-only testbench runs both cases with the same cycle counts as the unit
+test (11,920 and 11,907) and has no entry check, but the missing word still reaches the
+output. Mutant 8 gives two wrong luma samples in row 195 of ``late_three`` and mutant 27
+one in row 195 of ``late_three_high``, so the sign-off draw catches both.
 
 Mutant 26 can only add a count where chroma entry 4 is late, that is asked for a new
 word within three cycles of its last use. That never happens: chroma groups come on

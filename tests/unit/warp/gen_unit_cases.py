@@ -51,6 +51,13 @@ RUNS = [
     ('far_centre', 256, 64, dict(s=ONE, k=ONE // 16, tx=50 << 16, ty=0), (4200, 0), 13, 200, 10, 10, 4096, 0, 1, 0),
     ('top_curve', 256, 220, dict(s=ONE - ONE // 16, k=ONE // 16, tx=0, ty=8 << 16), (127, 219), 8, 300, 10, 10,
      14080, 0, 1, 0),
+    # The second strip is 56 pixels wide. Near row 192 the first group of a row needs three new
+    # words of bank 0 for entries that the last group of the row before used, and the short read
+    # latency lets the two groups commit back to back.
+    ('late_three', 184, 256, dict(s=16666681, k=-(1 << 20), tx=-1427456, ty=3436944), (0, 255), 8, 20, 0, 0,
+     11920, 0, 1, 0),
+    ('late_three_high', 184, 256, dict(s=16667109, k=-(1 << 20), tx=-1468416, ty=3305872), (0, 255), 8, 20, 0, 0,
+     11907, 0, 1, 0),
 ]
 
 
@@ -78,7 +85,8 @@ def write_beats(path, plane):
 
 def main():
     os.makedirs(OUT, exist_ok=True)
-    for name, width, height, model, centre, norm, latency, gap, stall, cycles, restart, compare, stride in RUNS:
+    selected = [run for run in RUNS if len(sys.argv) < 2 or run[0] in sys.argv[1:]]
+    for name, width, height, model, centre, norm, latency, gap, stall, cycles, restart, compare, stride in selected:
         centre = centre or (width // 2, height // 2)
         cfg = dict(width=width, height=height, center_x=centre[0], center_y=centre[1], norm=norm)
         # a restart runs the second model to the end
