@@ -62,9 +62,9 @@ Limitations of release 1.2, beside those of 1.1 below that still hold:
   range and 1.47% of typical settings, all of the latter on 4096 x 4096 frames with the
   centre more than about 400 pixels off the middle at N = 12 (7.34% of that frame's
   typical settings), and frames of 216 columns or fewer with the centre far outside them.
-* The warp's own mutant draw still catches 24 of 30 with its ports-only bench. The unit
-  test now catches mutants 8 and 27 with cases built for their condition; mutants 0 and 9
-  are caught by no test (verification document).
+* The warp's own mutant draw catches 26 of 30 with the cases built for mutants 8 and 27,
+  which run as an extra bench; its design bench alone, which binds at a release, gives 24
+  of 30. Mutants 0 and 9 are caught by no test (verification document).
 
 Release 1.1
 -----------

@@ -184,10 +184,11 @@ survived the main testbench in the draw of runs 24 and 26 (2, 9, 93, 101 and 106
 catch each of them (`doc/units/verification.rst`, `make mutant-demos` in
 `tests/unit/warp`, `make mutants` in `tests/unit/match`). The warp's own mutant
 draw (`make mutants` in `tests/unit/warp`, the sign-off command on the warp alone
-with a ports-only bench) catches 24 of 30 against its own bar of 85%, and 19 of 20 in
-control; three of its survivors are argued equivalent, the unit test now catches two more
-(8 and 27, with cases built for their condition), and two (0 and 9) change conditions that
-no case reaches in a way that changes an output (`doc/units/verification.rst`, Mutants of
+with a ports-only bench) now catches 26 of 30 against its own bar of 85%, and 19 of 20 in
+control, with two cases built for the conditions of mutants 8 and 27 that run as an extra
+bench; its design bench alone, which binds at a release, gives 24 of 30. Two survivors are
+argued equivalent (17 and 26), and two (0 and 9) change conditions that no case reaches in
+a way that changes an output (`doc/units/verification.rst`, Mutants of
 the warp alone). SLVT is linked for the clock tree's buffers, and the
 floorplan stage's timing repair, which does not read the flow's list of barred
 cells, also takes 297 SLVT logic cells on critical paths (1.18% SLVT in all,
