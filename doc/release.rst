@@ -4,7 +4,7 @@ Focus-bracket alignment block: release notes
 Release 1.2
 -----------
 
-Release 1.2 of ``fba`` is commit ``b60cc15``, once the release bars of run 29 pass. It is release 1.1 with one
+Release 1.2 of ``fba`` is commit ``b60cc15``. It is release 1.1 with one
 functional change, the band rule of the range check (interface specification, section
 Jobs), made in the metal layers of release 1.1's kit-update database: a model whose strips
 could need source columns past the warp's tile band is refused with RANGE_ERROR, DONE and
@@ -37,7 +37,24 @@ Run 28 built the three databases from a clean checkout of ``2d07be1`` with
     signoff: eco_checks exit 0
     signoff: meco_checks exit 0
 
-Run 29 runs ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``b60cc15``.
+Run 29 ran ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``b60cc15``, run
+28's commit with its record, and passed the release bars on the three levels with every own
+check (Closure, section Run 29)::
+
+    SIGNOFF PASS fba: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fba_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS fba_meco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: fba exit 0
+    signoff: fba_eco exit 0
+    signoff: fba_meco exit 0
+    signoff: own_checks exit 0
+    signoff: eco_checks exit 0
+    signoff: meco_checks exit 0
+
+The commits after ``b60cc15`` change documents, run records and the warp unit's tests (two
+unit cases and the warp-alone sign-off's extra bench), none of which the three levels'
+sign-off reads. The excerpts of the runs
+are in ``runs/signoff_run28.txt`` and ``runs/signoff_run29.txt``.
 
 Figures of run 28, the three levels:
 

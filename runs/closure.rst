@@ -483,3 +483,30 @@ rule check (no violation) and by the deck only where a window falls on them.
 
 The check lines and own checks are in ``runs/signoff_run28.txt`` (taken from the run's log
 by grep).
+
+Run 29: release bars of release 1.2
+-----------------------------------
+
+Commit ``b60cc15`` (run 28's commit ``2d07be1`` with the frozen check's list of kept layers,
+the CI steps of the band rule, the own-check and integration documents, and run 28's record in
+``runs/signoff.csv``) was cloned into a new folder inside the project's parent folder with an
+empty ``build/``, and ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=9`` ran there once
+(167 minutes). It built the three databases again, byte for byte those of run 28, and ran
+the sign-off command with ``--release`` on ``signoff/fba.toml``, ``signoff/fba_eco.toml`` and
+``signoff/fba_meco.toml``, and the three sets of own checks::
+
+    SIGNOFF PASS fba: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fba_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS fba_meco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: fba exit 0
+    signoff: fba_eco exit 0
+    signoff: fba_meco exit 0
+    signoff: own_checks exit 0
+    signoff: eco_checks exit 0
+    signoff: meco_checks exit 0
+
+``lock`` passed, ``record`` passed on every recorded figure of each level against run 28, and
+``fba_meco``'s frozen check held V0, V7, M8, V8, M9 and V9 besides the base layers (11 items).
+The two own rows of ``signoff/pending`` (the cell targets of the area recovery) were not
+counted as open. The check lines and own checks are in ``runs/signoff_run29.txt``. Release 1.2
+is commit ``b60cc15``.

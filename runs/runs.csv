@@ -36,3 +36,6 @@ run,record,cells,registers,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 28,closure.rst,129859,39846,signoff,42.9,0,9.8,,0,,0.57
 28,closure.rst,129859,39846,eco signoff,39.7,0,9.9,,0,,
 28,closure.rst,130390,39846,meco signoff,37.3,0,9.9,,0,,
+29,closure.rst,129859,39846,release,42.9,0,9.8,,0,,0.57
+29,closure.rst,129859,39846,eco release,39.7,0,9.9,,0,,
+29,closure.rst,130390,39846,meco release,37.3,0,9.9,,0,,

@@ -28,7 +28,7 @@ build folder, ended in SIGNOFF PASS for both levels with every own check passed
 LVT clock tree buffers, commit `c9b5b3b`, also passed the release bars (runs 24 and 25) but
 missed the area recovery's clock insertion target; it is superseded.
 
-**Release 1.2 is commit `b60cc15`, once its release bars pass.** It adds the band rule to the range check, so that
+**Release 1.2 is commit `b60cc15`.** It adds the band rule to the range check, so that
 a model whose strips could need source columns past the warp's tile band (design review W2)
 is refused with RANGE_ERROR, as a metal-only ECO of release 1.1's kit-update database: 32 spare
 cells rewired and 52 nets routed again, with no cell added, removed, resized or moved and the
@@ -36,7 +36,10 @@ base layers unchanged. It is signed off as a third level, `fba_meco`. Run 28, on
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `2d07be1`, ended in SIGNOFF PASS
 for `fba` (28 checks), `fba_eco` (29) and `fba_meco` (29), with every own check passed. Run 29,
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `b60cc15` (run 28's commit with its
-record and the documents), runs the release bars on the three levels.
+record), ended in SIGNOFF PASS with the release bars on the three levels and every own check
+passed (`runs/closure.rst`, Runs 28 and 29; `doc/release.rst`). Later commits change documents,
+run records and the warp unit's tests (two unit cases for mutants 8 and 27 and the warp-alone
+sign-off's extra bench), none of which the three levels' sign-off reads.
 
 The two RTL versions sit side by side. `rtl/` is release 1.1's frozen RTL, listed by
 `design.json`, and the layout stages build `fba` and `fba_eco` from it exactly as run 26 did
@@ -95,7 +98,7 @@ differ; the 1.2 column gives the patched database `fba_meco`, whose `fba` and
 | die area (outline at RTL freeze) | <= 73,400 um2 | 73,348 um2 | 66,663 um2 | 66,663 um2 | sign-off `goals` | met |
 | power at the workload's activity | reported | 84.3 / 84.7 mW | 79.4 / 79.8 mW | 79.8 mW | sign-off `power` | reported |
 | whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 / 29 checks | SIGNOFF PASS, 28 / 29 checks | SIGNOFF PASS, 28 / 29 / 29 checks (`fba`, `fba_eco`, `fba_meco`) | `make signoff` | met |
-| release bars | `signoff run --release`, nothing open | SIGNOFF PASS (run 23, `0307270`) | SIGNOFF PASS (run 27, `0e47462`) | run 29 at `b60cc15`, running |  | open |
+| release bars | `signoff run --release`, nothing open | SIGNOFF PASS (run 23, `0307270`) | SIGNOFF PASS (run 27, `0e47462`) | SIGNOFF PASS (run 29, `b60cc15`) |  | met |
 
 The area recovery of release 1.1 set further targets of its own. Two are
 missed and stay listed in `signoff/pending` with their figures and causes
@@ -131,7 +134,7 @@ Release 1.2 set targets of its own, beside every target of the specification
 | setup / hold at sign-off, kit update's extraction, every corner and mode | +39.7 / +9.9 ps | +37.3 / +9.9 ps | met |
 | `clk` insertion / skew at slow | 298.3 / 50.3 ps | 298.3 / 50.3 ps | met |
 | static IR drop, SLVT share, DRC, LVS | pass | pass (1.37%, 1.17%, 0 violations, clean) | met |
-| sign-off of the three levels with the release bars | `fba`, `fba_eco` | SIGNOFF PASS for all three (run 28); release bars: run 29, running | open |
+| sign-off of the three levels with the release bars | `fba`, `fba_eco` | SIGNOFF PASS for all three with the release bars (run 29, `b60cc15`) | met |
 
 The band sweep's figures come from `make band-sweep` (`runs/band_sweep.txt`), the
 masks from the frozen check (`runs/meco_masks.txt`): M1 to M7 and the vias V1 to
@@ -162,7 +165,7 @@ update (`eco/kit_update.py`) and its ECO stage (`eco/kit_update.tcl`), the band
 rule's metal-only ECO (`eco/meco.tcl`), and the hand-off views of the three
 databases. Releases 1.0 and 1.1 are released (runs 23 and 27). Release 1.2 is
 signed off at its three levels by run 28, whose figures the sign-off command
-recorded in `runs/signoff.csv`; the release bars of run 29 run at `b60cc15`.
+recorded in `runs/signoff.csv`, and the release bars passed on the three levels in run 29.
 
 RTL freeze 1.1: the RTL was frozen again at commit `899a2a1` after the area
 recovery of the warp. Its 24,063.5 um2 of standard cells (every flop counted as
