@@ -37,7 +37,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload",
-      "+case=identity",
+      "+case=identity,late_three",
       "+case=slope_high",
       "+case=slope_low",
       "+case=row_word",
@@ -46,7 +46,7 @@
       "+case=restart",
       "+case=restart_strip",
       "+case=refused_model",
-      "+case=far_centre",
+      "+case=far_centre,late_three_high",
       "+case=top_curve"
     ]
   },

@@ -13,10 +13,3 @@ hold = { scan_en = 0 }
 ports = []
 stage = "layout"
 reason = "the clock gates' test pins take scan_en, which the scan chains stitched in the layout raise in shift mode only"
-
-# The design's bench already holds twelve runs, so the two late-miss cases run here. An extra
-# bench counts for coverage and mutants, but not at a release.
-[[extra_bench]]
-top = "tb_warp_unit"
-files = ["tests/unit/warp/tb_warp_unit.sv"]
-plusargs = ["+case=late_three", "+case=late_three_high"]

@@ -1,4 +1,4 @@
-// Self-checking warp testbench for the sign-off runs: one job of tests/cases/warp_unit per run
+// Self-checking warp testbench for the sign-off runs of the jobs in tests/cases/warp_unit
 module tb_warp_unit;
   import fba_pkg::*;
 
@@ -65,9 +65,10 @@ module tb_warp_unit;
   longint fetched = 0;
   longint cycle = 0;
   int errors = 0;
+  int case_errors = 0;
 
   function automatic void fail(input string message);
-    if (errors < 10)
+    if (errors - case_errors < 10)
       $display("ERROR cycle %0d: %s", cycle, message);
     errors++;
   endfunction
@@ -116,7 +117,11 @@ module tb_warp_unit;
 
   always @(posedge clk) begin
     rd_req_ready <= $urandom_range(99) >= 10;
-    if (rst_n && rd_req_valid && rd_req_ready) begin
+    if (!rst_n) begin
+      requests.delete();
+      last_due = 0;
+      fetched = 0;
+    end else if (rd_req_valid && rd_req_ready) begin
       request_t r;
       longint due;
       if (rd_req_addr[4:0] != 0 || rd_req_beats == 0 || rd_req_beats > 16)
@@ -259,7 +264,7 @@ module tb_warp_unit;
     end
     trigger = restart == 1 ? pixels >= 64'(width) * height - 256
                            : ((luma_addr - OUT_Y) / stride >= 1 && ((luma_addr - OUT_Y) % stride) / 2 >= 128);
-    hold = hold_sinks;
+    hold = hold_sinks && rst_n;
     if (restart != 0 && restarts == 0 && rst_n && luma_valid && luma_ready && burst_beats[0] != 0 && trigger)
       hold = 1'b1;
     if (restart_pulse)
@@ -282,7 +287,9 @@ module tb_warp_unit;
 
   always @(posedge clk) begin
     restart_pulse <= 1'b0;
-    if (hold_sinks && !restart_pulse && quiet >= 300 && held >= 300) begin
+    if (!rst_n)
+      restarts <= 0;
+    else if (hold_sinks && !restart_pulse && quiet >= 300 && held >= 300) begin
       restart_pulse <= 1'b1;
       restarts <= restarts + 1;
       $display("RESTART cycle %0d", cycle);
@@ -304,10 +311,14 @@ module tb_warp_unit;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (start) begin
+    if (!rst_n) begin
+      first_write <= 0;
+      last_write <= 0;
+    end
+    if (start || !rst_n) begin
       pixels <= 0;
       dones <= 0;
-    end else if (rst_n) begin
+    end else begin
       if (written != 0 && written != 4)
         fail($sformatf("written %0d", written));
       if (written != 0) begin
@@ -321,13 +332,20 @@ module tb_warp_unit;
     end
   end
 
-  initial begin
-    string name;
+  // Each case starts from reset. Its random draws start again from the case's own seed at
+  // the same point before reset as in a run of that case alone, so that it keeps the cycle
+  // count of its job.
+  task automatic run_case(input string name);
+    longint begin_cycle;
     longint limit;
     longint cycles;
 
-    if (!$value$plusargs("case=%s", name))
-      name = "identity";
+    rst_n <= 1'b0;
+    @(negedge clk);
+    begin_cycle = cycle;
+    case_errors = errors;
+
+    job = '{default: '0};
     $readmemh({"tests/cases/warp_unit/", name, ".job.hex"}, job);
     width = job[0];
     height = job[1];
@@ -340,10 +358,20 @@ module tb_warp_unit;
     stride = job[15] != 0 ? job[15] : ((2 * width + 31) / 32) * 32 + 64;
     expected_beats = job[18];
     row_beats = (width + 15) / 16;
+    if (width == 0 || height == 0)
+      fail($sformatf("no job for case %s", name));
     if (height * row_beats > MAX_BEATS)
       fail("frame larger than the expected planes");
+
+    // all ones is no sample, so a short or missing plane file shows at its last beat
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      expect_y[i] = '1;
+      expect_c[i] = '1;
+    end
     $readmemh({"tests/cases/warp_unit/", name, ".out_y.hex"}, expect_y);
     $readmemh({"tests/cases/warp_unit/", name, ".out_c.hex"}, expect_c);
+    if (height != 0 && (expect_y[height * row_beats - 1] == '1 || expect_c[height / 2 * row_beats - 1] == '1))
+      fail($sformatf("expected planes of case %s missing or short", name));
     void'($urandom(job[0] ^ job[5]));
 
     cfg = '0;
@@ -368,6 +396,10 @@ module tb_warp_unit;
 
     burst_beats = '{0, 0};
     samples = '{0, 0};
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      seen_y[i] = 1'b0;
+      seen_c[i] = 1'b0;
+    end
     repeat (40) @(posedge clk);
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);
@@ -376,7 +408,7 @@ module tb_warp_unit;
     kick <= 1'b0;
 
     // watchdog
-    limit = 64'(width) * height + 40000;
+    limit = begin_cycle + 64'(width) * height + 40000;
     while (dones == 0 && cycle < limit)
       @(posedge clk);
     repeat (20) @(posedge clk);
@@ -393,8 +425,24 @@ module tb_warp_unit;
       fail($sformatf("%0d cycles, more than %0d", cycles, most_cycles));
     if (expected_beats != 0 && fetched != expected_beats)
       fail($sformatf("%0d beats requested, not %0d", fetched, expected_beats));
-    $display("FIGURE cycles %0d", cycles);
-    $display("%s: %0d pixels in %0d cycles, %0d errors", name, pixels, cycles, errors);
+    if (name == "workload")
+      $display("FIGURE cycles %0d", cycles);
+    $display("%s: %0d pixels in %0d cycles, %0d errors", name, pixels, cycles, errors - case_errors);
+  endtask
+
+  // cases of the run, separated by commas (+case=identity,late_three)
+  initial begin
+    string list;
+    int from;
+
+    if (!$value$plusargs("case=%s", list))
+      list = "identity";
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        run_case(list.substr(from, i - 1));
+        from = i + 1;
+      end
     if (errors == 0)
       $display("BENCH PASS");
     else
