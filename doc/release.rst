@@ -52,8 +52,8 @@ check (Closure, section Run 29)::
     signoff: meco_checks exit 0
 
 The commits after ``b60cc15`` change documents, run records and the warp unit's tests (two
-unit cases and the warp-alone sign-off's extra bench), none of which the three levels'
-sign-off reads. The excerpts of the runs
+unit cases, and runs of the warp-alone sign-off's testbench that carry two cases each),
+none of which the three levels' sign-off reads. The excerpts of the runs
 are in ``runs/signoff_run28.txt`` and ``runs/signoff_run29.txt``.
 
 Figures of run 28, the three levels:
@@ -79,9 +79,9 @@ Limitations of release 1.2, beside those of 1.1 below that still hold:
   range and 1.47% of typical settings, all of the latter on 4096 x 4096 frames with the
   centre more than about 400 pixels off the middle at N = 12 (7.34% of that frame's
   typical settings), and frames of 216 columns or fewer with the centre far outside them.
-* The warp's own mutant draw catches 26 of 30 with the cases built for mutants 8 and 27,
-  which run as an extra bench; its design bench alone, which binds at a release, gives 24
-  of 30. Mutants 0 and 9 are caught by no test (verification document).
+* The warp's own mutant draw catches 26 of 30 (bar 85%) with the design's own bench, which
+  now runs the cases built for mutants 8 and 27 (24 of 30 before them). Mutants 0 and 9 are
+  caught by no test (verification document).
 
 Release 1.1
 -----------

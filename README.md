@@ -38,8 +38,9 @@ for `fba` (28 checks), `fba_eco` (29) and `fba_meco` (29), with every own check 
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `b60cc15` (run 28's commit with its
 record), ended in SIGNOFF PASS with the release bars on the three levels and every own check
 passed (`runs/closure.rst`, Runs 28 and 29; `doc/release.rst`). Later commits change documents,
-run records and the warp unit's tests (two unit cases for mutants 8 and 27 and the warp-alone
-sign-off's extra bench), none of which the three levels' sign-off reads.
+run records and the warp unit's tests (two unit cases for mutants 8 and 27, and runs of the
+warp-alone sign-off's testbench that carry two cases each), none of which the three levels'
+sign-off reads.
 
 The two RTL versions sit side by side. `rtl/` is release 1.1's frozen RTL, listed by
 `design.json`, and the layout stages build `fba` and `fba_eco` from it exactly as run 26 did
@@ -188,8 +189,8 @@ catch each of them (`doc/units/verification.rst`, `make mutant-demos` in
 `tests/unit/warp`, `make mutants` in `tests/unit/match`). The warp's own mutant
 draw (`make mutants` in `tests/unit/warp`, the sign-off command on the warp alone
 with a ports-only bench) now catches 26 of 30 against its own bar of 85%, and 19 of 20 in
-control, with two cases built for the conditions of mutants 8 and 27 that run as an extra
-bench; its design bench alone, which binds at a release, gives 24 of 30. Two survivors are
+control, with the design's own bench, which binds at a release. Two of its twelve runs
+carry a second case each, built for the conditions of mutants 8 and 27. Two survivors are
 argued equivalent (17 and 26), and two (0 and 9) change conditions that no case reaches in
 a way that changes an output (`doc/units/verification.rst`, Mutants of
 the warp alone). SLVT is linked for the clock tree's buffers, and the
