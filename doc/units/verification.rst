@@ -337,9 +337,10 @@ mutant   change                                       caught by
 19       ring 1's first row dropped from, or added    unit test ``zoom_in`` and sign-off run
          to, the rows that pixel 0's second tap       ``refused_model``: no done
          asks for
-0        bit 5 of ring 2's sequence number stuck at   not caught, in ``starved_tall`` a group
-         0, so its rows count as present up to 32     goes one cycle early with the same output
-         rows early
+0        bit 5 of ring 2's sequence number stuck at   ``chroma_behind`` in the unit test (reads
+         0, so its rows count as present up to 32     outside the live rows and six chroma
+         rows early                                   samples), and in the ports-only testbench
+                                                      run by hand (six chroma samples)
 8        one entry's use two cycles back hidden from  ``late_three`` in the unit test (entry
          the count of misses that may not go          check and two luma samples) and in the
          before slot 2 (bank 0 entry 1)               sign-off run ``identity,late_three``
@@ -375,17 +376,47 @@ Mutant 0 lets a group go before its even chroma row is written. That only matter
 where ring 2 is the last ring a group waits for. The refill requests chroma row c
 before luma row 2c - 1, so once the luma rows of a group are written every beat of its
 chroma rows has arrived, and only their last words can still sit in the refill queues
-of the even banks. No case of the unit test has a group wait for ring 2 alone. Where
-read data is starved in a tall frame it happens for a cycle at a time, and
-``starved_tall`` (136 x 256, read latency 1,500) has four such cycles, two of them with
-bit 5 of the row's number set. The presence check reads the written counts a cycle
-late through a register, so in that cycle the row's last word is already in both
-banks, and the mutant only commits one cycle earlier with the same output. It passes
-``starved_tall``, and 1,600 random runs of the patched RTL (narrow last strips, tall
-frames, starved reads) gave exact outputs. A catch would need the even banks kept
-reading while the odd banks write a whole luma row, and we found no model or read
-pattern that does this. Every pixel takes one tap of each row parity, so the planner
-reads the even and odd banks alike.
+of the even banks. Where a group on luma rows R and R + 1 (R even) needs chroma row
+c = R/2 + 1, row R lies ahead of that chroma row in the queues of the even banks and row
+R + 1 behind it in the queues of the odd banks. The presence check reads the written
+counts a cycle late through a register, so where a group waits one cycle for ring 2
+alone the mutant commits a cycle early and still reads the row after its last word.
+``starved_tall`` (136 x 256, read latency 1,500), where read data is starved in a tall
+frame, has four such one-cycle waits, two of them with bit 5 of the row's number set,
+and the mutant passes it with the same output.
+
+A longer wait needs the even banks kept reading while the odd banks write. Every pixel
+takes one tap of each row parity, so over a row the planner reads the even and odd banks
+alike, but a few cycles can differ. An earlier 1,600 random runs of the patched RTL
+(narrow last strips, tall frames, starved reads) gave exact outputs. We then counted the
+waits with a copy of the ``make reach`` monitor in 3,500 random runs of the RTL (frames
+4 to 144 pixels wide and 64 to 512 rows, read latency up to 1,500 cycles, up to 90% read
+gaps and write stalls). Waits of two cycles or more came up in three of them, each a
+frame of two strips with a narrow last strip, and the longest was five cycles. Under
+heavy write stalls the groups of a narrow strip commit in bursts and each one reads its
+words again, so the queues of all four banks fill while the reads go on. On the frame
+and model of that five-cycle wait, 40 runs of the mutant with other random draws gave
+wrong chroma samples wherever the wait reached three cycles, and exact ones where it
+reached two.
+
+``chroma_behind`` (140 x 384, 12-pixel last strip, read latency 1,000, 80% write
+stalls) takes that frame and model, with the read latency lowered so that the wait
+comes up with the random draws that the case's place in the list gives. Near output
+row 260 the queues of the even banks hold the two words of luma row R and, behind them,
+the two words of chroma row c, while the odd banks take the two words of row R + 1
+right after the last word of row R - 1. The last two groups of the even row before
+wait for row R - 1. Rows R and R + 1 are written in the two cycles after it, while those
+two groups and the three of the odd row after them commit one a cycle, and the reads of
+the five keep the even banks busy for the next six cycles. The first group of the next
+even row then waits five cycles for ring 2 alone, with sequence number 0xA2 (bit 5 set).
+The RTL passes the case bit-exact in 27,178 cycles. The mutant commits that group four
+cycles early and reads the chroma row before its words are written, so the unit test
+reports reads of ring 2 outside its live rows and six wrong chroma samples (pairs 65 to
+67 of chroma row 130). The ports-only testbench makes its own random draws, seeded from
+the width and s, and the low bits of s were picked so that the same five-cycle wait
+comes up there as well (counted by a copy of the monitor bound into it by hand). It
+passes the RTL in 27,288 cycles and reports the same six samples on the mutant. We have
+no bound on the wait, and the catch rests on one wait in each testbench.
 
 Mutants 8, 9 and 27 let a group commit with a miss that finds no slot, and the entry
 check of the unit test would see the missing word. They need a bank whose misses that

@@ -58,6 +58,11 @@ RUNS = [
      11920, 0, 1, 0),
     ('late_three_high', 184, 256, dict(s=16667109, k=-(1 << 20), tx=-1468416, ty=3305872), (0, 255), 8, 20, 0, 0,
      11907, 0, 1, 0),
+    # Near row 260 of the 12-pixel last strip the first group of an even row waits five cycles
+    # for its even chroma row alone. The wait depends on this testbench's own random draws,
+    # seeded from width and s, and the low bits of s were picked so that it comes up here too.
+    ('chroma_behind', 140, 384, dict(s=16702240, k=764001, tx=-381447, ty=18583), (21, 210), 7, 1000, 0, 80,
+     27288, 0, 1, 0),
 ]
 
 

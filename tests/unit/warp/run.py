@@ -126,6 +126,13 @@ CASES = [
      'luma3', ('<=', 11920)),
     ('late_three_high', 184, 256, dict(s=16667109, k=-(1 << 20), tx=-1468416, ty=3305872), (0, 255), 8, 20, 0, 0,
      'luma3', ('<=', 11907)),
+    # A 12-pixel last strip with 80% write stalls. Near row 260 the even and odd luma rows of the
+    # first group of an even row are written in the same cycles, just as the five groups before
+    # it commit, and their reads keep the even banks busy while the group's even chroma row
+    # still waits in their queues. The group waits five cycles for ring 2 alone (sequence
+    # number 0xA2, bit 5 set).
+    ('chroma_behind', 140, 384, dict(s=16702240, k=764001, tx=-381447, ty=18583), (21, 210), 7, 1000, 0, 80,
+     'narrow', ('<=', 27178)),
 ]
 
 # further plusargs: 'restart' and 'restart_one' start the warp again in the last rows,

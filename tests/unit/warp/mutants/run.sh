@@ -49,6 +49,11 @@ demo unit19 fail zoom_in
 # used. It books one and waits, and the mutant then commits with a word that finds no slot.
 demo unit8 fail late_three
 demo unit27 fail late_three_high
+# The luma rows of the first group of an even row are written just as the five groups before
+# it commit. Their reads keep the even banks busy while the last two words of the group's even
+# chroma row wait in the queues, and with the mutant the group reads them before they are
+# written.
+demo unit0 fail chroma_behind
 
 # Nothing seen, so each must pass. In starved_tall a group waits for ring 2 alone, but for one
 # cycle only, when the row's last word has already been written (0). The counts hidden or added
