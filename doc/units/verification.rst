@@ -329,7 +329,9 @@ result that it must give. The two demonstrations of an earlier draw (a held word
 stays fresh, and one that expires early) are kept as ``held_fresh_stuck`` and
 ``held_fresh_short``. ``make reach`` runs the unit test with a monitor of the planner
 bound into its testbench (``tests/unit/warp/reach.sv``), which counts for every case how
-near it comes to the conditions that mutants 0, 8, 9 and 27 change.
+near it comes to the conditions that mutants 0, 8, 9 and 27 change, and the commits that
+the count of bank 1 entry 0 (mutant 9) or bank 0 entry 1 (mutant 8) for slot c + 3
+decides.
 
 =======  ===========================================  ==========================================
 mutant   change                                       caught by
@@ -345,7 +347,9 @@ mutant   change                                       caught by
          the count of misses that may not go          check and two luma samples) and in the
          before slot 2 (bank 0 entry 1)               sign-off run ``identity,late_three``
                                                       (two luma samples)
-9        the same for bank 1 entry 0                  not caught, no run reaches the count
+9        the same for bank 1 entry 0                  ``late_two`` in the unit test (entry check
+                                                      and two luma samples), not yet run by the
+                                                      sign-off configuration
 26       chroma entry 5 counted as late for slot 1    not caught, equivalent
          whenever entry 4 is
 27       entries 2 and 3 of bank 0, late for slot 2,  ``late_three_high`` in the unit test
@@ -456,6 +460,54 @@ c + 3. The ports-only testbench runs both cases with the same cycle counts as th
 test (11,920 and 11,907) and has no entry check, but the missing word still reaches the
 output. Mutant 8 gives two wrong luma samples in row 195 of ``late_three`` and mutant 27
 one in row 195 of ``late_three_high``, so the sign-off draw catches both.
+
+Mutant 9 needs a group that meets entry 0 late for slot c + 3 in its first cycle at the
+commit stage. Where a group waits a cycle with its rows present and output space, entry 0
+is its lowest late miss and is booked in slot c + 4 in that cycle. Only entries whose last
+user committed two cycles back count for slot c + 3 and not for c + 4. With slot c + 3
+booked, two of them are one too many, and with it free, three are. In the first case the
+group two commits back uses entries 0 and x of bank 1, the group just before does not use
+them but books slot c + 4 for a late miss of its own, and the group needs new words for 0
+and x while slot c + 2 is free. Neighbours in a row never need a new word for the same
+entry, so the three groups are the last group of a row and the first two of the next. The
+last group has to cross a source row and a word edge to use three entries of the bank, and
+the second group of the next row has to cross the same source row and the first word edge.
+That takes source rows that rise or fall by about one across the strip, and a strip's left
+edge about 17 columns into its band.
+
+Random models did not align both crossings, and a prefilter for the pattern flagged none
+of about 17,000 frames. A shift of tx or ty by a multiple of 1/256 pixel moves every
+source position by exactly that much, so the scan that found the case takes random models
+across the supported range, each with the least N that its frame fits, and tries 4,096
+shifts of each (1/8 pixel steps over 16 columns and 4 rows). It lists the row starts with
+the pattern in bank 1, and a model of the held words and the calendar, with every group
+present and with output space, keeps those where entry 0's count decides the commit
+(``late_decisions`` in ``tests/unit/warp/access.py``). In about 7,000 models it kept nine
+row starts, all with slot c + 3 booked. It found no row start with three such misses
+against a free slot c + 3 in a group's first cycle, and we did not look for groups that
+wait a cycle for rows or output space. We ran six of the nine on the RTL. The monitor of
+``make reach`` counted one such commit in each, every output was exact, and mutant 9
+failed each with the entry check.
+
+``late_two`` is one of those six (184 x 248, centre (89, 194), N = 8, k = -1/16). Unlike
+the frames of ``late_three`` and ``late_three_high``, which do not fit N = 8, it lies
+inside the supported range. Its second strip is 56 pixels wide and starts 18.3 columns
+into its band, and along row 48 the source rows rise from 74.0 to 75.0. The last group of
+row 48 crosses source row 75 and the word edge at band column 73. In bank 1 it uses entry
+2 for row 74 and word 2, and entries 0 and 1 for row 76 and words 2 and 3. The first group
+of row 49 lies below row 75 and books entry 2 for row 74 and word 0 in slot c + 4. The
+second group lies just past row 75 and reaches word 1 with its last two pixels, so it
+needs entries 0 and 1 for row 76 and words 0 and 1, which may not go before slot c + 3.
+That slot is booked and only c + 4 is free after it, so the group waits one cycle. The RTL
+passes bit-exact in 11,818 cycles, and the monitor counts this one commit, also at seven
+other seeds of the read latency. Mutant 9 commits a cycle early, and entry 1 gets no slot
+and keeps its old word (the entry check reports word 75 instead of 73), so luma samples
+134 and 135 of row 49 are 704 and 713 instead of 701 and 702. The ports-only testbench
+runs ``late_two`` in 11,816 cycles on the RTL, and with mutant 9 it reports the same two
+samples, wrong by one and six codes. The missing word enters them with weights of only
+about 1/134 and 1/30, because it holds their tap on row 76 while they lie just past row
+75. Another capture could hide the fault there, but the entry check does not depend on the
+samples.
 
 Mutant 26 can only add a count where chroma entry 4 is late, that is asked for a new
 word within three cycles of its last use. That never happens: chroma groups come on

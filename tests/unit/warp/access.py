@@ -138,3 +138,153 @@ def fetched_beats(model, cfg):
         end = min(max(max(xs[1], xs[4], xs[7]) + 2, start), width - 1)
         total += rows * min((end - start) // 16 + 1, 14)
     return total
+
+
+def strip_limits(x0, model, cfg):
+    """Band start and the first and last luma and chroma rows of the strip at x0."""
+    width, height = cfg['width'], cfg['height']
+    xc = min(max(cfg['center_x'], x0), x0 + STRIP)
+    top = [evaluate(x, 0, model, cfg)[1] >> 8 for x in (x0, x0 + STRIP, xc)]
+    bottom = [evaluate(x, height - 1, model, cfg)[1] >> 8 for x in (x0, x0 + STRIP, xc)]
+    rows = [min(max(min(top) - 1, 0), height - 1), min(max(max(bottom) + 2, 0), height - 1),
+            min(max((min(top) >> 1) - 1, 0), height // 2 - 1), min(max((max(bottom) >> 1) + 2, 0), height // 2 - 1)]
+    return [band_start(x0, model, cfg)] + rows
+
+
+def held_entries(gx, gy, limits, cfg):
+    """Held-word entries that every group of a strip needs in every bank, and their words.
+
+    gx and gy hold the positions of the strip's groups (rows, groups, 4). Entry (row bit 1,
+    word bit 0) of a bank names one tap row and one tile word, as in the planner, with chroma
+    in entries 4 to 7 on even rows. Words are told apart by row and word number."""
+    band, first, last, chroma_first, chroma_last = limits
+    rows, groups = gx.shape[:2]
+    need = np.zeros((rows, groups, 4, 8), dtype=bool)
+    word_of = np.full((rows, groups, 4, 8), -1, dtype=np.int64)
+    even = (np.arange(rows) % 2 == 0)[:, None, None]
+    planes = [
+        (gx, gy, 8, first, last, band, min(cfg['width'] - 1, band + BAND - 1) - band, 107, 12, 0, True),
+        (gx[..., 0::2], gy[..., 0::2], 9, chroma_first, chroma_last, band // 2,
+         min(cfg['width'] // 2 - 1, band // 2 + BAND // 2 - 1) - band // 2, 53, 6, 4, even),
+    ]
+    for x, y, shift, low, high, origin, span, last_sample, samples, base, valid in planes:
+        # taps clamped to the strip's rows and band, the second onto the first at an edge
+        flat = (y < (low << shift)) | (y >= (high << shift))
+        r0 = np.clip(y >> shift, low, high)
+        r1 = r0 + ~flat
+        place = (x >> shift) - origin
+        edge = (place < 0) | (place >= span)
+        c0 = np.clip(place, 0, span)
+        c1 = c0 + ~edge
+        for p in range(2):
+            row = np.where(r0 % 2 == p, r0, np.where(r1 % 2 == p, r1, -1))
+            for q in range(2):
+                column = np.where(c0 % 2 == q, c0, np.where(c1 % 2 == q, c1, -1))
+                word = np.minimum((column - q) // 2, last_sample) // samples
+                used = (row >= 0) & (column >= 0) & valid
+                entry = ((row >> 1) & 1) * 2 + (word & 1)
+                for e in range(4):
+                    taken = used & (entry == e)
+                    need[..., 2 * p + q, base + e] = taken.any(axis=-1)
+                    word_of[..., 2 * p + q, base + e] = np.where(taken, row * 64 + word, -1).max(axis=-1)
+    return need, word_of
+
+
+class Calendar:
+    """Held words and read calendar of the four banks at the commit stage, cycle by cycle, for
+    groups that are always present and have output space."""
+
+    def __init__(self):
+        self.word = [[-1] * 8 for _ in range(4)]
+        self.fresh = [[0] * 8 for _ in range(4)]
+        self.used = [[0, 0, 0] for _ in range(4)]
+        self.booked = [[False] * 3 for _ in range(4)]
+        self.miss = [0] * 4
+        self.same = [0] * 4
+
+    def fits(self, bank, late):
+        free = [not slot for slot in self.booked[bank]] + [True]
+        room = 0
+        for k in range(3, -1, -1):
+            room += free[k]
+            if bin(late[k]).count('1') > room:
+                return False
+        return True
+
+    def step(self, need, words, next_need, next_words):
+        """One cycle: whether the group commits, and the (bank, entry) whose count for slot
+        c + 3 alone keeps it from committing."""
+        late = []
+        for b in range(4):
+            late.append([self.miss[b]] + [self.miss[b] & ~self.same[b] & self.used[b][3 - k] for k in range(1, 4)])
+        ready = [self.fits(b, late[b]) for b in range(4)]
+        commit = all(ready)
+        decided = []
+        for b in range(4):
+            if not ready[b] and all(ready[o] for o in range(4) if o != b):
+                for n in range(8):
+                    if late[b][2] >> n & 1 and self.fits(b, late[b][:2] + [late[b][2] & ~(1 << n), late[b][3]]):
+                        decided.append((b, n))
+
+        for b in range(4):
+            # free slots in order, each with the lowest miss that may go there
+            allowed = [self.same[b] | ~self.used[b][2 - t] & 0xFF for t in range(3)] + [0xFF]
+            free = [not slot for slot in self.booked[b]] + [True]
+            left = self.miss[b]
+            placed = {}
+            for t in range(4):
+                open_ = left & allowed[t]
+                if free[t] and open_:
+                    n = (open_ & -open_).bit_length() - 1
+                    placed[n] = t
+                    left &= ~(1 << n)
+
+            # held words as the bookings leave them, and the misses of the next cycle
+            word = [words[b][n] if n in placed else self.word[b][n] for n in range(8)]
+            miss = same = 0
+            for n in range(8):
+                if commit:
+                    match = word[n] == next_words[b][n]
+                    kept = n in placed or self.fresh[b][n] > 1
+                    same |= match << n
+                    miss |= (bool(next_need[b][n]) and not (match and kept)) << n
+                else:
+                    held = bool(self.same[b] >> n & 1)
+                    same |= (n in placed or held) << n
+                    miss |= (bool(need[b][n]) and not (n in placed or (held and self.fresh[b][n] > 1))) << n
+            self.fresh[b] = [placed[n] + 2 if n in placed else max(self.fresh[b][n] - 1, 0) for n in range(8)]
+            now = sum(1 << n for n in range(8) if need[b][n]) if commit else 0
+            self.used[b] = [now, self.used[b][0] | now, self.used[b][1] | now]
+            self.booked[b] = [self.booked[b][1] or 1 in placed.values(), self.booked[b][2] or 2 in placed.values(),
+                              3 in placed.values()]
+            self.word[b] = word
+            self.miss[b] = miss
+            self.same[b] = same
+        return commit, decided
+
+
+def late_decisions(model, cfg):
+    """Commits that one entry's count for slot c + 3 decides, as {(bank, entry): count}, with
+    the groups of the whole frame committing as early as the calendar lets them."""
+    width, height = cfg['width'], cfg['height']
+    xs, ys = coords(model, cfg)
+    needs, words = [], []
+    for strip, x0 in enumerate(range(0, width, STRIP)):
+        w = min(STRIP, width - x0)
+        gx = xs[:, x0:x0 + w].reshape(height, w // 4, 4)
+        gy = ys[:, x0:x0 + w].reshape(height, w // 4, 4)
+        need, word = held_entries(gx, gy, strip_limits(x0, model, cfg), cfg)
+        needs += need.reshape(-1, 4, 8).tolist()
+        words += np.where(word >= 0, word + (strip << 40), -1).reshape(-1, 4, 8).tolist()
+    needs.append([[False] * 8] * 4)
+    words.append([[-1] * 8] * 4)
+    calendar = Calendar()
+    calendar.miss = [sum(1 << n for n in range(8) if needs[0][b][n]) for b in range(4)]
+    counts = {}
+    group = 0
+    while group < len(needs) - 1:
+        commit, decided = calendar.step(needs[group], words[group], needs[group + 1], words[group + 1])
+        for key in decided:
+            counts[key] = counts.get(key, 0) + 1
+        group += commit
+    return counts

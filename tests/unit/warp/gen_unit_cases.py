@@ -63,6 +63,11 @@ RUNS = [
     # seeded from width and s, and the low bits of s were picked so that it comes up here too.
     ('chroma_behind', 140, 384, dict(s=16702240, k=764001, tx=-381447, ty=18583), (21, 210), 7, 1000, 0, 80,
      27288, 0, 1, 0),
+    # The second strip is 56 pixels wide. The last group of row 48 uses entries 0, 1 and 2 of
+    # bank 1, the first group of row 49 books a new word for entry 2 in slot c + 4, and the
+    # second needs new words for entries 0 and 1 with one slot free.
+    ('late_two', 184, 248, dict(s=17040002, k=-(1 << 20), tx=-2980361, ty=1645786), (89, 194), 8, 20, 0, 0,
+     11816, 0, 1, 0),
 ]
 
 

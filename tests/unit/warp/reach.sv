@@ -84,11 +84,52 @@ module warp_reach;
       end
   end
 
+  // Commits that one entry's count for slot c + 3 decides
+  // Bank 1 entry 0 (mutant 9) and bank 0 entry 1 (mutant 8): the bank is not ready, it is
+  // ready without that entry's count, and every other bank is ready.
+  function automatic logic fits(input logic [3:0][7:0] late, input logic [3:0] free);
+    int room;
+    room = 0;
+    for (int k = 3; k >= 0; k--) begin
+      room += int'(free[k]);
+      if ($countones(late[k]) > room)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic flips(input int bank, input int entry);
+    logic [3:0][7:0] late;
+    logic [3:0]      others;
+    late = tb_warp.dut.u_plan.late[bank];
+    late[2][entry] = 1'b0;
+    others = tb_warp.dut.u_plan.bank_ready;
+    others[bank] = 1'b1;
+    return !tb_warp.dut.u_plan.bank_ready[bank] && (&others) && fits(late, tb_warp.dut.u_plan.slot_free[bank]);
+  endfunction
+
+  int hidden_bank1_entry0 = 0;
+  int hidden_bank0_entry1 = 0;
+
+  always @(posedge tb_warp.clk) begin
+    if (tb_warp.rst_n && tb_warp.dut.u_plan.go) begin
+      if (flips(1, 0)) begin
+        hidden_bank1_entry0++;
+        $display("REACH cycle %0d: bank 1 ready without entry 0, group %0d of a row", tb_warp.cycle,
+                 tb_warp.dut.u_plan.p2_flags.index);
+      end
+      if (flips(0, 1))
+        hidden_bank0_entry1++;
+    end
+  end
+
   final begin
     $display("REACH ring 2 alone %0d cycles (longest %0d, %0d with bit 5 of its number set)", ring2_cycles,
              ring2_longest, ring2_high);
     $display("REACH slot c+3: at most %0d late misses in one bank, one over its free slots alone %0d times", most_late,
              one_over);
+    $display("REACH commit decided by one entry: bank 1 entry 0 %0d times, bank 0 entry 1 %0d times",
+             hidden_bank1_entry0, hidden_bank0_entry1);
   end
 endmodule
 

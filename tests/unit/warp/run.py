@@ -9,7 +9,7 @@ import numpy as np
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..', '..'))
 sys.path.insert(0, os.path.join(ROOT, 'model'))
 from fba_model.warp import warp  # noqa: E402
-from access import fetched_beats, situations  # noqa: E402
+from access import fetched_beats, late_decisions, situations  # noqa: E402
 
 # With WARP_REACH set, the planner monitor of reach.sv is bound into the testbench.
 REACH = bool(os.environ.get('WARP_REACH'))
@@ -19,10 +19,11 @@ ONE = 1 << 24
 
 # name, width, height, model, centre, norm, latency, gap %, stall %, target situation, cycles
 # Cases named 'refused_*' hold registers that the control unit refuses: they must end,
-# and their samples are not compared. The target names a count of access.situations (or the
-# restart) that must not be zero. Cycles are the first to the last written group: '=' where
-# the count is exact, '<=' where read latency and stalls cost cycles, and None for four pixels a
-# cycle where the current RTL gives no count.
+# and their samples are not compared. The target names a count of access.situations, the
+# restart, or 'late_bank1_entry0' (commits that bank 1 entry 0's count for slot c + 3 decides,
+# from access.late_decisions), and it must not be zero. Cycles are the first to the last
+# written group: '=' where the count is exact, '<=' where read latency and stalls cost cycles,
+# and None for four pixels a cycle where the current RTL gives no count.
 CASES = [
     ('identity', 128, 64, dict(s=ONE, k=0, tx=0, ty=0), None, 7, 200, 10, 10, 'chroma_edge', ('=', 2048)),
     ('shift', 128, 64, dict(s=ONE, k=0, tx=int(3.3 * 65536), ty=int(-2.7 * 65536)), None, 7, 200, 10, 10,
@@ -133,6 +134,15 @@ CASES = [
     # number 0xA2, bit 5 set).
     ('chroma_behind', 140, 384, dict(s=16702240, k=764001, tx=-381447, ty=18583), (21, 210), 7, 1000, 0, 80,
      'narrow', ('<=', 27178)),
+    # The second strip is 56 pixels wide and starts 18 columns into its band, and near row 48
+    # its source rows rise by one across it. The last group of row 48 crosses source row 75 and
+    # a word edge, so it uses entries 0, 1 and 2 of bank 1. The first group of row 49 books a new
+    # word for entry 2 in slot c + 4, and the second is the first to reach row 75 and crosses the
+    # first word edge, so it needs new words for entries 0 and 1. Slot c + 3 is then booked and
+    # one slot is free for the two, so that group waits a cycle. The three groups commit back to
+    # back at this read latency.
+    ('late_two', 184, 248, dict(s=17040002, k=-(1 << 20), tx=-2980361, ty=1645786), (89, 194), 8, 20, 0, 0,
+     'late_bank1_entry0', ('<=', 11818)),
 ]
 
 # further plusargs: 'restart' and 'restart_one' start the warp again in the last rows,
@@ -200,6 +210,8 @@ def run(case, seed):
     checked = second if name in EXTRA else model
     out_y, out_c = warp(cap_y, cap_c, checked, cfg)
     counts = situations(checked, cfg)
+    if target == 'late_bank1_entry0':
+        counts[target] = late_decisions(checked, cfg).get((1, 0), 0)
     args = [os.path.join(BUILD, 'obj', 'Vtb_warp'), f'+dir={folder}', f'+width={width}', f'+height={height}',
             f'+cx={centre[0]}', f'+cy={centre[1]}', f'+norm={norm}', f'+latency={latency}', f'+gap={gap}',
             f'+stall={stall}', f'+seed={seed}', f'+stride={stride}'] + [f'+{key}={value}' for key, value in model.items()] + EXTRA.get(name, []) + [f'+tx2={second["tx"]}', f'+ty2={second["ty"]}']

@@ -54,15 +54,16 @@ demo unit27 fail late_three_high
 # chroma row wait in the queues, and with the mutant the group reads them before they are
 # written.
 demo unit0 fail chroma_behind
+# The first group of a row books a new word of bank 1 for entry 2 in slot c + 4, and the second
+# needs new words for entries 0 and 1 with one slot free. The mutant commits, and entry 1 gets no slot.
+demo unit9 fail late_two
 
 # Nothing seen, so each must pass. In starved_tall a group waits for ring 2 alone, but for one
-# cycle only, when the row's last word has already been written (0). The counts hidden or added
-# by 9 and 26 never decide a commit, pixels 0 and 3 are never three rows apart (17), and the
-# product is only read after the set-up has loaded it (101).
+# cycle only, when the row's last word has already been written (0). The count added by 26
+# never decides a commit, pixels 0 and 3 are never three rows apart (17), and the product is
+# only read after the set-up has loaded it (101).
 demo unit0 pass starved_tall
 demo unit0 pass strip_edge_wide
-demo unit9 pass shallow
-demo unit9 pass late_three
 demo unit17 pass refused_model
 demo unit26 pass shallow
 demo unit101 pass restart_strip
