@@ -38,7 +38,7 @@
     "plusargs": [
       "+case=workload",
       "+case=identity,late_three",
-      "+case=slope_high",
+      "+case=slope_high,late_two",
       "+case=slope_low",
       "+case=row_word",
       "+case=chroma_edge",
@@ -47,7 +47,7 @@
       "+case=restart_strip",
       "+case=refused_model",
       "+case=far_centre,late_three_high",
-      "+case=top_curve"
+      "+case=top_curve,chroma_behind"
     ]
   },
   "spec": "doc/units/warp.rst",
