@@ -304,9 +304,10 @@ Mutants of the warp alone
 The sign-off command also draws mutants of the warp by itself, through the ports-only
 testbench ``tests/unit/warp/tb_warp_unit.sv`` (the warp unit's section Verification).
 Eight of them passed it in the first draw on the present RTL, and with the refused
-registers moved above the frame seven still did (24 of 30 caught). The unit test catches
-two of those seven (8 and 27) with its cases ``late_three`` and ``late_three_high``, and
-the same two cases now run in the ports-only testbench as well.
+registers moved above the frame seven still did (24 of 30 caught). The unit test now
+catches four of those seven: mutant 0 with its case ``chroma_behind``, 8 with
+``late_three``, 9 with ``late_two`` and 27 with ``late_three_high``. The four cases run in
+the ports-only testbench as well.
 
 Sign-off allows a design's bench twelve runs, and the other cases already fill them, so
 one run of the testbench can carry several cases separated by commas. Before each case
@@ -314,24 +315,27 @@ the testbench holds rst_n low for 40 cycles and starts its random draws again fr
 case's own seed, so a case gives the same cycles in a pair as in a run of its own. Each
 case keeps its watchdog and checks, and the run passes only if every case in it passes.
 Only the workload case prints the cycle figure, so sign-off's smallest and largest bench
-cycles are both its 16,384. The two late cases follow short ones, in the runs
-``identity,late_three`` and ``far_centre,late_three_high``, and the twelve runs take
-under 2 s together. In both pairs the second case gave the same cycle count and the
-same handshakes at the ports as alone. We changed one luma sample in a copy of each late
-case's expected plane, and its pair then failed in the second case only.
+cycles are both its 16,384. The four cases follow short ones, in the runs
+``identity,late_three``, ``slope_high,late_two``, ``far_centre,late_three_high`` and
+``top_curve,chroma_behind``, and the twelve runs take a few seconds together. In the
+first and third pairs the second case gave the same cycle count and the same handshakes
+at the ports as alone. We changed one luma sample in a copy of each late case's expected
+plane, and its pair then failed in the second case only.
 
-With no extra bench, the design's bench catches 26 of 30 (86.7% against a bar of 85%) and
-19 of 20 in control logic, and its runs reach every line and 97.2% of the branches. This
-is the bench that counts at a release, where before it gave 24 of 30. Five mutants are
-caught by neither bench (0, 9, 17, 26 and 101). Each has a patch ``unitN.patch`` in
-``tests/unit/warp/mutants/``, and ``make mutant-demos`` runs the unit test on it with the
-result that it must give. The two demonstrations of an earlier draw (a held word that
-stays fresh, and one that expires early) are kept as ``held_fresh_stuck`` and
-``held_fresh_short``. ``make reach`` runs the unit test with a monitor of the planner
-bound into its testbench (``tests/unit/warp/reach.sv``), which counts for every case how
-near it comes to the conditions that mutants 0, 8, 9 and 27 change, and the commits that
-the count of bank 1 entry 0 (mutant 9) or bank 0 entry 1 (mutant 8) for slot c + 3
-decides.
+The sign-off draw of the warp alone (``make mutants`` at commit ``6bb0af0``, the
+command's design, bench, coverage and mutants checks) catches 28 of 30 with the
+design's bench (93.3% against a bar of 85%) and 19 of 20 in control logic, and its runs
+reach every line and 97.7% of the branches. No extra bench is left, so these are the
+figures that count at a release. Before the four cases the same bench gave 24 of 30.
+Mutants 17 and 26 survive, and 101 in control, each argued equivalent below. Each
+mutant of the table has a patch ``unitN.patch`` in ``tests/unit/warp/mutants/``, and
+``make mutant-demos`` runs the unit test on it with the result that it must give. The
+two demonstrations of an earlier draw (a held word that stays fresh, and one that
+expires early) are kept as ``held_fresh_stuck`` and ``held_fresh_short``. ``make reach``
+runs the unit test with a monitor of the planner bound into its testbench
+(``tests/unit/warp/reach.sv``), which counts for every case how near it comes to the
+conditions that mutants 0, 8, 9 and 27 change, and the commits that the count of bank 1
+entry 0 (mutant 9) or bank 0 entry 1 (mutant 8) for slot c + 3 decides.
 
 =======  ===========================================  ==========================================
 mutant   change                                       caught by
@@ -341,15 +345,17 @@ mutant   change                                       caught by
          asks for
 0        bit 5 of ring 2's sequence number stuck at   ``chroma_behind`` in the unit test (reads
          0, so its rows count as present up to 32     outside the live rows and six chroma
-         rows early                                   samples), and in the ports-only testbench
-                                                      run by hand (six chroma samples)
+         rows early                                   samples) and in the sign-off run
+                                                      ``top_curve,chroma_behind`` (six chroma
+                                                      samples)
 8        one entry's use two cycles back hidden from  ``late_three`` in the unit test (entry
          the count of misses that may not go          check and two luma samples) and in the
          before slot 2 (bank 0 entry 1)               sign-off run ``identity,late_three``
                                                       (two luma samples)
 9        the same for bank 1 entry 0                  ``late_two`` in the unit test (entry check
-                                                      and two luma samples), not yet run by the
-                                                      sign-off configuration
+                                                      and two luma samples) and in the sign-off
+                                                      run ``slope_high,late_two`` (two luma
+                                                      samples)
 26       chroma entry 5 counted as late for slot 1    not caught, equivalent
          whenever entry 4 is
 27       entries 2 and 3 of bank 0, late for slot 2,  ``late_three_high`` in the unit test

@@ -996,11 +996,12 @@ fixed seed, so a fault that costs one cycle fails it. The runs that start one jo
 model inside the range also count the requested beats and compare them with the strip
 set-up rule above. A run can hold several cases one after another, each from its own
 reset. Its twelve runs (workload, identity with rows 4,064 bytes apart followed by
-``late_three``, the two slopes, ``row_word``, ``chroma_edge``, ``strip_edge``, a restart
-in a one-strip frame, ``restart_strip``, refused registers that put every tap above the
-first row, ``far_centre`` followed by ``late_three_high``, and ``top_curve``) take under
-two seconds together. In the latest draw they catch 26 of the 30 mutants drawn over the
-unit (86.7%, where sign-off asks for 85%) and 19 of the 20 drawn in its control logic.
+``late_three``, the two slopes with ``late_two`` after the first, ``row_word``,
+``chroma_edge``, ``strip_edge``, a restart in a one-strip frame, ``restart_strip``,
+refused registers that put every tap above the first row, ``far_centre`` followed by
+``late_three_high``, and ``top_curve`` followed by ``chroma_behind``) take a few seconds
+together. In the latest draw they catch 28 of the 30 mutants drawn over the unit (93.3%,
+where sign-off asks for 85%) and 19 of the 20 drawn in its control logic.
 The survivors, and which of them the unit test catches, are listed in the verification
 document, section Mutants of the warp alone.
 

@@ -177,8 +177,7 @@ apart from three faults of 1.0's warp on wide frames that 1.1 fixes.
 
 Open: the two cell targets of the area recovery above (`signoff/pending`).
 The known weaknesses below stay listed; release 1.2 adds the band rule's
-refusals beyond need, and two of the warp's survivors (0 and 9) are still not
-caught by any test.
+refusals beyond need.
 
 Known weaknesses: the DRC deck runs on a fifth of the die's windows, and markers
 of rule M4.S.2 lie inside the fakeram_256x128 and fakeram_256x64 abstracts
@@ -188,12 +187,14 @@ survived the main testbench in the draw of runs 24 and 26 (2, 9, 93, 101 and 106
 catch each of them (`doc/units/verification.rst`, `make mutant-demos` in
 `tests/unit/warp`, `make mutants` in `tests/unit/match`). The warp's own mutant
 draw (`make mutants` in `tests/unit/warp`, the sign-off command on the warp alone
-with a ports-only bench) now catches 26 of 30 against its own bar of 85%, and 19 of 20 in
-control, with the design's own bench, which binds at a release. Two of its twelve runs
-carry a second case each, built for the conditions of mutants 8 and 27. Two survivors are
-argued equivalent (17 and 26), and two (0 and 9) change conditions that no case reaches in
-a way that changes an output (`doc/units/verification.rst`, Mutants of
-the warp alone). SLVT is linked for the clock tree's buffers, and the
+with a ports-only bench) now catches 28 of 30 against its own bar of 85%, and 19 of 20 in
+control, with the design's own bench, which binds at a release (commit `6bb0af0`). Four of
+its twelve runs carry a second case each, built for the conditions of mutants 0, 8, 9 and
+27. Two survivors are argued equivalent (17 and 26), and 101 in control
+(`doc/units/verification.rst`, Mutants of the warp alone). The case that catches mutant 0
+rests on a single five-cycle wait that the testbenches' random draws bring about, and the
+cases that catch mutants 8 and 27 use a frame that does not fit N = 8, so the block's range
+check would refuse their model. SLVT is linked for the clock tree's buffers, and the
 floorplan stage's timing repair, which does not read the flow's list of barred
 cells, also takes 297 SLVT logic cells on critical paths (1.18% SLVT in all,
 against the 25% ceiling). One
