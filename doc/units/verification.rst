@@ -306,8 +306,11 @@ testbench ``tests/unit/warp/tb_warp_unit.sv`` (the warp unit's section Verificat
 Eight of them passed it in the first draw on the present RTL, and with the refused
 registers moved above the frame seven still did (24 of 30 caught). The unit test now
 catches four of those seven: mutant 0 with its case ``chroma_behind``, 8 with
-``late_three``, 9 with ``late_two`` and 27 with ``late_three_high``. The four cases run in
-the ports-only testbench as well.
+``late_three`` and ``late_in_range``, 9 with ``late_two`` and 27 with ``late_three_high``
+and ``late_in_range_high``. The frames of ``late_three`` and ``late_three_high`` lie
+outside the supported range, so the control unit would refuse them, and the two
+``late_in_range`` cases lie inside it. All six cases run in the ports-only testbench as
+well.
 
 Sign-off allows a design's bench twelve runs, and the other cases already fill them, so
 one run of the testbench can carry several cases separated by commas. Before each case
@@ -348,21 +351,27 @@ mutant   change                                       caught by
          rows early                                   samples) and in the sign-off run
                                                       ``top_curve,chroma_behind`` (six chroma
                                                       samples)
-8        one entry's use two cycles back hidden from  ``late_three`` in the unit test (entry
-         the count of misses that may not go          check and two luma samples) and in the
-         before slot 2 (bank 0 entry 1)               sign-off run ``identity,late_three``
-                                                      (two luma samples)
+8        one entry's use two cycles back hidden from  ``late_in_range`` in the unit test (entry
+         the count of misses that may not go          check and three luma samples) and in the
+         before slot 2 (bank 0 entry 1)               sign-off run ``slope_low,late_in_range``
+                                                      (two luma samples), ``late_three``
+                                                      (outside the range) in the unit test and
+                                                      in the sign-off run
+                                                      ``identity,late_three``
 9        the same for bank 1 entry 0                  ``late_two`` in the unit test (entry check
                                                       and two luma samples) and in the sign-off
                                                       run ``slope_high,late_two`` (two luma
                                                       samples)
 26       chroma entry 5 counted as late for slot 1    not caught, equivalent
          whenever entry 4 is
-27       entries 2 and 3 of bank 0, late for slot 2,  ``late_three_high`` in the unit test
-         counted once                                 (entry check and one luma sample) and in
-                                                      the sign-off run
-                                                      ``far_centre,late_three_high`` (one luma
-                                                      sample)
+27       entries 2 and 3 of bank 0, late for slot 2,  ``late_in_range_high`` in the unit test
+         counted once                                 (entry check and three luma samples) and
+                                                      in the sign-off run
+                                                      ``row_word,late_in_range_high`` (two luma
+                                                      samples), ``late_three_high`` (outside
+                                                      the range) in the unit test and in the
+                                                      sign-off run
+                                                      ``far_centre,late_three_high``
 17       ``!at_last`` stuck at 1 in the luma row      not caught, equivalent
          steps
 101      ``chroma_product`` loaded in every cycle     not caught, equivalent
@@ -465,7 +474,11 @@ cannot reach it, and we found no group with three late misses against a free slo
 c + 3. The ports-only testbench runs both cases with the same cycle counts as the unit
 test (11,920 and 11,907) and has no entry check, but the missing word still reaches the
 output. Mutant 8 gives two wrong luma samples in row 195 of ``late_three`` and mutant 27
-one in row 195 of ``late_three_high``, so the sign-off draw catches both.
+one in row 195 of ``late_three_high``, so the sign-off draw catches both. Both frames lie
+outside the supported range, though. With the centre at (0, 255) the farthest pixel gives
+183^2 + 255^2 = 98,514, which is not below 4^8 = 65,536, so the range check refuses N = 8
+and the block can never run either case. The catch shows the fault, but only with registers
+that the control unit refuses.
 
 Mutant 9 needs a group that meets entry 0 late for slot c + 3 in its first cycle at the
 commit stage. Where a group waits a cycle with its rows present and output space, entry 0
@@ -514,6 +527,58 @@ samples, wrong by one and six codes. The missing word enters them with weights o
 about 1/134 and 1/30, because it holds their tap on row 76 while they lie just past row
 75. Another capture could hide the fault there, but the entry check does not depend on the
 samples.
+
+A third search looked for the same sequence in bank 0, inside the range. Mutant 8 changes
+the commit where entry 1 is among the misses that decide it at slot c + 3, and mutant 27
+where entries 2 and 3 both are, because counting the pair once then lets the group
+commit. ``late_decisions`` now also counts these pair commits, and the monitor of
+``make reach`` counts both conditions in the RTL. At every row start of every strip, the
+shift scan lists the entries of bank 0 that the first or second group of the row needs as
+new words for entries used by one of the two groups before it. It keeps the row starts
+where entry 1 is one of two or more such entries, or where entries 2 and 3 both are, and
+runs the model of the held words and the calendar over the shifted model from four rows
+before. A start only one row before is too short, because the words that the row before
+leaves fresh change the calendar, and a first pass with it kept a row start that the whole
+frame does not show. Most models had a corner as the centre, \|k\| = 1/16, N from 8 to 10
+with a frame that fits it, and a last strip of 32 to 96 pixels, because the curve of a
+strip's left edge grows with the distance from the centre. About 120 were drawn as in the
+search for mutant 9. Every shifted model that the scan kept passes the range check of
+release 1.2. In about 1,600 models (4,096 shifts each) the scan kept 32 shifted models
+from 16 of them. ``late_decisions`` over the whole frame counted a commit that entry 1 of
+bank 0 decides in 22 shifted models (all 16 models) and one that entries 2 and 3 decide
+together in 9 (8 models), and it counted neither in the remaining one.
+
+``late_in_range`` (208 x 216, centre (0, 215), N = 9, k = 1/16) is one of them. Its farthest
+pixel gives 207^2 + 215^2 = 89,074, below 4^9 = 262,144, and the band rule only applies
+from N = 12. The second strip is 80 pixels wide and starts 18.4 columns into its band, and
+along row 46 the source rows fall from 116.0 to 115.0. The last group of row 46 crosses
+source row 115 and the word edge at band column 96. In bank 0 it uses entries 0 and 1 for
+row 116 and words 4 and 3, and entry 2 for row 114 and word 4. The first group of row 47
+lies on source row 117 and books entry 2 for row 118 and word 0 in slot c + 4. The second
+group reaches row 116 with its last three pixels and crosses the first word edge, so it
+needs entries 0 and 1 for row 116 and words 0 and 1, which may not go before slot c + 3.
+That slot is booked, so the group waits one cycle. ``late_in_range_high`` has ty two pixels
+smaller. Every source row number is then two less, which flips the row's bit in the entry,
+and the same group needs entries 2 and 3 for row 114 after the first group has booked entry
+0 for row 116.
+
+In the unit test the RTL passes both cases bit-exact, in 11,235 and 11,236 cycles, and the
+monitor counts one such commit in each, at the case's own seed and at seeds 1 to 10.
+Mutant 8 commits a cycle early in ``late_in_range``, and entry 1 of bank 0 keeps its old
+word (the entry check reports word 75 instead of 73), with three wrong luma samples.
+Mutant 27 does the same in ``late_in_range_high`` with entry 3 (word 84 instead of 82).
+Each mutant passes the other case. We built the ports-only testbench from the files of the design's description and ran
+it by hand. It gives the same cycle counts on the RTL, and a copy of the monitor bound into
+it counts the same commit in both cases. On the mutants it reports luma samples 134 and 135
+of row 47 wrong, as shown below. The sign-off configuration does not run the two cases yet,
+so its draw still catches mutants 8 and 27 only with frames outside the range.
+
+=======  ======================  ==========  =============
+mutant   case                    expected    on the mutant
+=======  ======================  ==========  =============
+8        ``late_in_range``       581, 699    577, 701
+27       ``late_in_range_high``  557, 346    544, 345
+=======  ======================  ==========  =============
 
 Mutant 26 can only add a count where chroma entry 4 is late, that is asked for a new
 word within three cycles of its last use. That never happens: chroma groups come on

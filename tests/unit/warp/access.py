@@ -265,7 +265,9 @@ class Calendar:
 
 def late_decisions(model, cfg):
     """Commits that one entry's count for slot c + 3 decides, as {(bank, entry): count}, with
-    the groups of the whole frame committing as early as the calendar lets them."""
+    the groups of the whole frame committing as early as the calendar lets them. A key
+    (bank, entry, entry + 1) counts the commits that both entries of a pair decide in one
+    cycle, so that counting the pair once would let the group commit."""
     width, height = cfg['width'], cfg['height']
     xs, ys = coords(model, cfg)
     needs, words = [], []
@@ -286,5 +288,8 @@ def late_decisions(model, cfg):
         commit, decided = calendar.step(needs[group], words[group], needs[group + 1], words[group + 1])
         for key in decided:
             counts[key] = counts.get(key, 0) + 1
+        for bank, entry in decided:
+            if entry % 2 == 0 and (bank, entry + 1) in decided:
+                counts[bank, entry, entry + 1] = counts.get((bank, entry, entry + 1), 0) + 1
         group += commit
     return counts

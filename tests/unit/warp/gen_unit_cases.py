@@ -68,6 +68,13 @@ RUNS = [
     # second needs new words for entries 0 and 1 with one slot free.
     ('late_two', 184, 248, dict(s=17040002, k=-(1 << 20), tx=-2980361, ty=1645786), (89, 194), 8, 20, 0, 0,
      11816, 0, 1, 0),
+    # The same sequence in bank 0 inside the range: the first group of row 47 books entry 2 in
+    # slot c + 4, and the second needs new words for entries 0 and 1 (2 and 3 with ty two pixels
+    # smaller) with one slot free.
+    ('late_in_range', 208, 216, dict(s=16141267, k=ONE // 16, tx=-3808203, ty=4289736), (0, 215), 9, 20, 0, 0,
+     11235, 0, 1, 0),
+    ('late_in_range_high', 208, 216, dict(s=16141267, k=ONE // 16, tx=-3808203, ty=4158664), (0, 215), 9, 20, 0, 0,
+     11236, 0, 1, 0),
 ]
 
 

@@ -86,7 +86,8 @@ module warp_reach;
 
   // Commits that one entry's count for slot c + 3 decides
   // Bank 1 entry 0 (mutant 9) and bank 0 entry 1 (mutant 8): the bank is not ready, it is
-  // ready without that entry's count, and every other bank is ready.
+  // ready without that entry's count, and every other bank is ready. For bank 0 entries 2
+  // and 3 (mutant 27) both must be late, so that counting the pair once decides it.
   function automatic logic fits(input logic [3:0][7:0] late, input logic [3:0] free);
     int room;
     room = 0;
@@ -110,6 +111,7 @@ module warp_reach;
 
   int hidden_bank1_entry0 = 0;
   int hidden_bank0_entry1 = 0;
+  int hidden_bank0_pair = 0;
 
   always @(posedge tb_warp.clk) begin
     if (tb_warp.rst_n && tb_warp.dut.u_plan.go) begin
@@ -118,8 +120,16 @@ module warp_reach;
         $display("REACH cycle %0d: bank 1 ready without entry 0, group %0d of a row", tb_warp.cycle,
                  tb_warp.dut.u_plan.p2_flags.index);
       end
-      if (flips(0, 1))
+      if (flips(0, 1)) begin
         hidden_bank0_entry1++;
+        $display("REACH cycle %0d: bank 0 ready without entry 1, group %0d of a row", tb_warp.cycle,
+                 tb_warp.dut.u_plan.p2_flags.index);
+      end
+      if (flips(0, 3) && tb_warp.dut.u_plan.late[0][2][2]) begin
+        hidden_bank0_pair++;
+        $display("REACH cycle %0d: bank 0 ready with entries 2 and 3 counted once, group %0d of a row",
+                 tb_warp.cycle, tb_warp.dut.u_plan.p2_flags.index);
+      end
     end
   end
 
@@ -128,8 +138,8 @@ module warp_reach;
              ring2_longest, ring2_high);
     $display("REACH slot c+3: at most %0d late misses in one bank, one over its free slots alone %0d times", most_late,
              one_over);
-    $display("REACH commit decided by one entry: bank 1 entry 0 %0d times, bank 0 entry 1 %0d times",
-             hidden_bank1_entry0, hidden_bank0_entry1);
+    $display("REACH commit decided by one entry: bank 1 entry 0 %0d times, bank 0 entry 1 %0d times, ",
+             hidden_bank1_entry0, hidden_bank0_entry1, "bank 0 entries 2 and 3 %0d times", hidden_bank0_pair);
   end
 endmodule
 

@@ -20,8 +20,8 @@ ONE = 1 << 24
 # name, width, height, model, centre, norm, latency, gap %, stall %, target situation, cycles
 # Cases named 'refused_*' hold registers that the control unit refuses: they must end,
 # and their samples are not compared. The target names a count of access.situations, the
-# restart, or 'late_bank1_entry0' (commits that bank 1 entry 0's count for slot c + 3 decides,
-# from access.late_decisions), and it must not be zero. Cycles are the first to the last
+# restart, or one of LATE (commits that an entry's count for slot c + 3 decides, from
+# access.late_decisions), and it must not be zero. Cycles are the first to the last
 # written group: '=' where the count is exact, '<=' where read latency and stalls cost cycles,
 # and None for four pixels a cycle where the current RTL gives no count.
 CASES = [
@@ -122,7 +122,9 @@ CASES = [
     # last group of the row before. Near row 192 both straddle a word edge and an odd row, and
     # the first group needs three new words of bank 0 for entries that the group before used
     # (0, 1 and 3 in the first case, 1, 2 and 3 in the second). The read latency is kept short
-    # so that the two groups commit back to back.
+    # so that the two groups commit back to back. Both frames lie outside the supported range
+    # (183^2 + 255^2 >= 4^8), so the control unit refuses them, and late_in_range and
+    # late_in_range_high below reach the same commits inside it.
     ('late_three', 184, 256, dict(s=16666681, k=-(1 << 20), tx=-1427456, ty=3436944), (0, 255), 8, 20, 0, 0,
      'luma3', ('<=', 11920)),
     ('late_three_high', 184, 256, dict(s=16667109, k=-(1 << 20), tx=-1468416, ty=3305872), (0, 255), 8, 20, 0, 0,
@@ -143,7 +145,21 @@ CASES = [
     # back at this read latency.
     ('late_two', 184, 248, dict(s=17040002, k=-(1 << 20), tx=-2980361, ty=1645786), (89, 194), 8, 20, 0, 0,
      'late_bank1_entry0', ('<=', 11818)),
+    # The same sequence in bank 0, inside the range (N = 9). The second strip is 80 pixels wide
+    # and starts 18 columns into its band, and along row 46 the source rows fall from 116.0 to
+    # 115.0. The last group of row 46 crosses source row 115 and the word edge at band column
+    # 96, and uses entries 0 and 1 for row 116 and entry 2 for row 114. The first group of row 47
+    # books entry 2 for row 118 in slot c + 4, and the second crosses the first word edge and
+    # needs entries 0 and 1 for row 116 with one slot free. With ty two pixels smaller, every
+    # row number is two less, so the same group needs entries 2 and 3 for row 114.
+    ('late_in_range', 208, 216, dict(s=16141267, k=ONE // 16, tx=-3808203, ty=4289736), (0, 215), 9, 20, 0, 0,
+     'late_bank0_entry1', ('<=', 11235)),
+    ('late_in_range_high', 208, 216, dict(s=16141267, k=ONE // 16, tx=-3808203, ty=4158664), (0, 215), 9, 20, 0,
+     0, 'late_bank0_entries23', ('<=', 11236)),
 ]
+
+# Late targets: bank 1 entry 0 and bank 0 entry 1 alone, and bank 0 entries 2 and 3 together
+LATE = {'late_bank1_entry0': (1, 0), 'late_bank0_entry1': (0, 1), 'late_bank0_entries23': (0, 2, 3)}
 
 # further plusargs: 'restart' and 'restart_one' start the warp again in the last rows,
 # 'restart_strip' in the first rows of the second strip
@@ -210,8 +226,8 @@ def run(case, seed):
     checked = second if name in EXTRA else model
     out_y, out_c = warp(cap_y, cap_c, checked, cfg)
     counts = situations(checked, cfg)
-    if target == 'late_bank1_entry0':
-        counts[target] = late_decisions(checked, cfg).get((1, 0), 0)
+    if target in LATE:
+        counts[target] = late_decisions(checked, cfg).get(LATE[target], 0)
     args = [os.path.join(BUILD, 'obj', 'Vtb_warp'), f'+dir={folder}', f'+width={width}', f'+height={height}',
             f'+cx={centre[0]}', f'+cy={centre[1]}', f'+norm={norm}', f'+latency={latency}', f'+gap={gap}',
             f'+stall={stall}', f'+seed={seed}', f'+stride={stride}'] + [f'+{key}={value}' for key, value in model.items()] + EXTRA.get(name, []) + [f'+tx2={second["tx"]}', f'+ty2={second["ty"]}']

@@ -49,6 +49,11 @@ demo unit19 fail zoom_in
 # used. It books one and waits, and the mutant then commits with a word that finds no slot.
 demo unit8 fail late_three
 demo unit27 fail late_three_high
+# Both frames above lie outside the supported range. Inside it, the first group of row 47 books
+# a new word of bank 0 in slot c + 4, and the second needs new words for entries 0 and 1 (2 and
+# 3 in the second case) with one slot free, so the mutants commit with a word that finds no slot.
+demo unit8 fail late_in_range
+demo unit27 fail late_in_range_high
 # The luma rows of the first group of an even row are written just as the five groups before
 # it commit. Their reads keep the even banks busy while the last two words of the group's even
 # chroma row wait in the queues, and with the mutant the group reads them before they are
