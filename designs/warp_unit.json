@@ -39,8 +39,8 @@
       "+case=workload",
       "+case=identity,late_three",
       "+case=slope_high,late_two",
-      "+case=slope_low",
-      "+case=row_word",
+      "+case=slope_low,late_in_range",
+      "+case=row_word,late_in_range_high",
       "+case=chroma_edge",
       "+case=strip_edge",
       "+case=restart",
