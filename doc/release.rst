@@ -81,8 +81,7 @@ Limitations of release 1.2, beside those of 1.1 below that still hold:
   typical settings), and frames of 216 columns or fewer with the centre far outside them.
 * The warp's own mutant draw catches 28 of 30 (bar 85%) with the design's own bench, which
   now runs the cases built for mutants 0, 8, 9 and 27 (24 of 30 before them). The case for
-  mutant 0 rests on one five-cycle wait, and those for 8 and 27 use a model that the
-  block's range check refuses (verification document).
+  mutant 0 rests on one five-cycle wait (verification document).
 
 Release 1.1
 -----------

@@ -318,18 +318,24 @@ the testbench holds rst_n low for 40 cycles and starts its random draws again fr
 case's own seed, so a case gives the same cycles in a pair as in a run of its own. Each
 case keeps its watchdog and checks, and the run passes only if every case in it passes.
 Only the workload case prints the cycle figure, so sign-off's smallest and largest bench
-cycles are both its 16,384. The four cases follow short ones, in the runs
-``identity,late_three``, ``slope_high,late_two``, ``far_centre,late_three_high`` and
+cycles are both its 16,384. The six cases follow short ones, in the runs
+``identity,late_three``, ``slope_high,late_two``, ``slope_low,late_in_range``,
+``row_word,late_in_range_high``, ``far_centre,late_three_high`` and
 ``top_curve,chroma_behind``, and the twelve runs take a few seconds together. In the
-first and third pairs the second case gave the same cycle count and the same handshakes
-at the ports as alone. We changed one luma sample in a copy of each late case's expected
-plane, and its pair then failed in the second case only.
+first pair and the pair with ``late_three_high`` the second case gave the same cycle
+count and the same handshakes at the ports as alone. We changed one luma sample in a
+copy of the expected plane of ``late_three`` and of ``late_three_high``, and its pair
+then failed in the second case only. On the RTL built with the patches of mutants 8
+and 27, ``slope_low,late_in_range`` and ``row_word,late_in_range_high`` each fail in
+their second case on three luma samples of row 47, and each passes the other mutant.
 
-The sign-off draw of the warp alone (``make mutants`` at commit ``6bb0af0``, the
+The sign-off draw of the warp alone (``make mutants`` at commit ``f704110``, the
 command's design, bench, coverage and mutants checks) catches 28 of 30 with the
 design's bench (93.3% against a bar of 85%) and 19 of 20 in control logic, and its runs
 reach every line and 97.7% of the branches. No extra bench is left, so these are the
-figures that count at a release. Before the four cases the same bench gave 24 of 30.
+figures that count at a release. Before these cases the same bench gave 24 of 30. The
+command credits each mutant to the first run that fails on it, so mutants 8 and 27 are
+listed under the runs with ``late_three`` and ``late_three_high``.
 Mutants 17 and 26 survive, and 101 in control, each argued equivalent below. Each
 mutant of the table has a patch ``unitN.patch`` in ``tests/unit/warp/mutants/``, and
 ``make mutant-demos`` runs the unit test on it with the result that it must give. The
@@ -354,7 +360,7 @@ mutant   change                                       caught by
 8        one entry's use two cycles back hidden from  ``late_in_range`` in the unit test (entry
          the count of misses that may not go          check and three luma samples) and in the
          before slot 2 (bank 0 entry 1)               sign-off run ``slope_low,late_in_range``
-                                                      (two luma samples), ``late_three``
+                                                      (three luma samples), ``late_three``
                                                       (outside the range) in the unit test and
                                                       in the sign-off run
                                                       ``identity,late_three``
@@ -367,8 +373,8 @@ mutant   change                                       caught by
 27       entries 2 and 3 of bank 0, late for slot 2,  ``late_in_range_high`` in the unit test
          counted once                                 (entry check and three luma samples) and
                                                       in the sign-off run
-                                                      ``row_word,late_in_range_high`` (two luma
-                                                      samples), ``late_three_high`` (outside
+                                                      ``row_word,late_in_range_high`` (three
+                                                      luma samples), ``late_three_high`` (outside
                                                       the range) in the unit test and in the
                                                       sign-off run
                                                       ``far_centre,late_three_high``

@@ -996,7 +996,8 @@ fixed seed, so a fault that costs one cycle fails it. The runs that start one jo
 model inside the range also count the requested beats and compare them with the strip
 set-up rule above. A run can hold several cases one after another, each from its own
 reset. Its twelve runs (workload, identity with rows 4,064 bytes apart followed by
-``late_three``, the two slopes with ``late_two`` after the first, ``row_word``,
+``late_three``, the two slopes followed by ``late_two`` and ``late_in_range``,
+``row_word`` followed by ``late_in_range_high``,
 ``chroma_edge``, ``strip_edge``, a restart in a one-strip frame, ``restart_strip``,
 refused registers that put every tap above the first row, ``far_centre`` followed by
 ``late_three_high``, and ``top_curve`` followed by ``chroma_behind``) take a few seconds

@@ -188,13 +188,13 @@ catch each of them (`doc/units/verification.rst`, `make mutant-demos` in
 `tests/unit/warp`, `make mutants` in `tests/unit/match`). The warp's own mutant
 draw (`make mutants` in `tests/unit/warp`, the sign-off command on the warp alone
 with a ports-only bench) now catches 28 of 30 against its own bar of 85%, and 19 of 20 in
-control, with the design's own bench, which binds at a release (commit `6bb0af0`). Four of
+control, with the design's own bench, which binds at a release (commit `f704110`). Six of
 its twelve runs carry a second case each, built for the conditions of mutants 0, 8, 9 and
 27. Two survivors are argued equivalent (17 and 26), and 101 in control
 (`doc/units/verification.rst`, Mutants of the warp alone). The case that catches mutant 0
 rests on a single five-cycle wait that the testbenches' random draws bring about, and the
-cases that catch mutants 8 and 27 use a frame that does not fit N = 8, so the block's range
-check would refuse their model. SLVT is linked for the clock tree's buffers, and the
+first cases built for mutants 8 and 27 use a frame that the block's range check refuses;
+two later cases catch both mutants with a model inside the range. SLVT is linked for the clock tree's buffers, and the
 floorplan stage's timing repair, which does not read the flow's list of barred
 cells, also takes 297 SLVT logic cells on critical paths (1.18% SLVT in all,
 against the 25% ceiling). One
