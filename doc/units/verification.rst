@@ -232,8 +232,8 @@ fault    change                                      unit test                 o
          packer's burst count                        case ``restart``
 101      bit 1 of a booked held word's freshness     ``tests/unit/warp``,      fails
          inverted                                    case ``identity``
-106      first planner stage valid on every          ``tests/unit/warp``,      fails
-         advance                                     case ``identity``
+106      first planner stage made valid whenever     ``tests/unit/warp``,      fails
+         it holds                                    case ``narrow``
 =======  ==========================================  ========================  ==================
 
 The divider fault (bit 8 of the L2 divider's difference inverted) and the clock gate
@@ -287,11 +287,49 @@ bench checks that every word is selected at most seven cycles after its read, an
 ``identity`` case fails that check on chroma words. On the fault ``row_word`` also
 reads 23,662 tile words against its bound of 18,095.
 
-Fault 106 (numbered 108 in an earlier draw) lets bogus groups into the planner
-whenever it advances with no group to emit: before a strip's first evaluations are in
-and after its last group. This testbench passed it, and the runs do not show why. In
-the warp bench the ``identity`` case on it writes 318,552 luma pixels where 8,192 are
-due, breaks the burst rules and gives no done.
+Fault 106 (numbered 108 in an earlier draw) holds ``p0_valid`` at 1 where the planner's
+first stage keeps its contents (line 365 of the planner, the branch with ``advance``
+low), so an empty first stage takes a bogus group in every cycle in which the commit
+stage waits. The runs of this testbench never meet that condition, so on the fault they
+run cycle for cycle as on the RTL. The first stage is empty after every advance with no
+group to emit. In each warp job of these runs that happens in the 34 cycles before the
+first group, when the commit stage is empty too and the planner advances anyway
+(``advance`` is high while ``p2_valid`` is low), once between groups, and after the last
+group. The commit stage waits for rows and, at the start of a job, until the rings are
+primed, but only while the first stage holds a group. The last groups of every job find
+their rows present and space in the output queues, so they commit without waiting.
+``make top-hold`` in ``tests/unit/warp`` runs the nine runs with the planner monitor
+``hold.sv`` bound in, and ``make reach`` binds it into the warp bench. In
+``reset_fabric`` the monitor counts a job where the random start values raise ``start``
+during reset, so its counts of that run are not used.
+
+==============================  ===============  ==============  ======================
+run                             bubbles between  commit stage    of these, with the
+                                groups           waits (cycles)  first stage empty
+==============================  ===============  ==============  ======================
+``workload``                    1                697             0
+``stress``                      1                1,448           0
+``warp_range`` (two warps)      2                939             0
+``odd_sizes``                   1                587             0
+``border``                      1                566             0
+warp bench ``narrow``           74               1,286           160
+warp bench ``starved_tall``     138              11,160          307
+==============================  ===============  ==============  ======================
+
+Bubbles between groups come where the coordinate generator, at one evaluation a cycle,
+falls behind the planner. A strip of one group a row needs two evaluations for that
+group, where a full strip needs 17 for 32 groups. The warp bench meets the condition in
+``narrow``, ``strip_edge`` and ``strip_edge_wide`` (a last strip of 4 pixels) and in
+``starved_tall`` (8 pixels at 1,500 cycles of read latency), and all four fail on the
+fault. ``narrow`` writes 8,992 luma pixels where 8,976 are due, with 151 luma and 76
+chroma samples wrong and tile reads outside their live rows. The frames of this
+testbench are 256, 128 and 100 pixels wide, so every strip has at least 25 groups a row,
+and catching the fault here would need a frame like those of the four cases, with a last
+strip of 4 pixels, or of 8 pixels at a read latency of 1,500 cycles. The ``identity``
+case passes on it. It failed on the patch that stood for this fault before, which set
+``p0_valid`` to 1 on every advance, but that is another fault, and this testbench
+catches it in every run that warps (``workload`` reads WARP_PIXELS 65,552 where 65,536
+are due).
 
 A fault of an earlier draw (then numbered 106) showed that the warp planner's two-pass
 commit was dead logic: a group needs at most three luma words and two chroma words

@@ -1,10 +1,11 @@
 # Warp unit test: make (run.py), make cases (the sign-off testbench's expected outputs),
 # make mutants (the sign-off command's mutants of the warp alone), make mutant-demos (patches),
-# make reach (how near the cases come to the conditions of the surviving mutants)
+# make reach (how near the cases come to the conditions of the surviving mutants), make top-hold
+# (the top-level testbench's runs with the planner monitor of mutant 106)
 ROOT := ../../..
 JOBS ?= 3
 
-.PHONY: test cases mutants mutant-demos reach
+.PHONY: test cases mutants mutant-demos reach top-hold
 
 test:
 	python3 run.py
@@ -20,3 +21,6 @@ mutant-demos:
 
 reach:
 	WARP_REACH=1 python3 run.py
+
+top-hold:
+	python3 top_hold.py

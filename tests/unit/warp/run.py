@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(ROOT, 'model'))
 from fba_model.warp import warp  # noqa: E402
 from access import fetched_beats, late_decisions, situations  # noqa: E402
 
-# With WARP_REACH set, the planner monitor of reach.sv is bound into the testbench.
+# With WARP_REACH set, the planner monitors of reach.sv and hold.sv are bound into the testbench.
 REACH = bool(os.environ.get('WARP_REACH'))
 BUILD = os.environ.get('WARP_BUILD', os.path.join(ROOT, 'build', 'unit', 'warp_reach' if REACH else 'warp'))
 SOURCE = os.environ.get('WARP_SOURCE', ROOT)
@@ -190,7 +190,7 @@ def build():
               os.path.join(SOURCE, 'sim', 'fakeram_256x128.v'), os.path.join(SOURCE, 'sim', 'ICGx2_ASAP7_75t_L.v'),
               os.path.join(os.path.dirname(os.path.abspath(__file__)), 'tb_warp.sv')]
     if REACH:
-        files.append(os.path.join(os.path.dirname(os.path.abspath(__file__)), 'reach.sv'))
+        files += [os.path.join(os.path.dirname(os.path.abspath(__file__)), name) for name in ('reach.sv', 'hold.sv')]
     subprocess.run(['verilator', '--binary', '--timing', '-Wno-fatal', '-Wno-lint', '-Wno-style', '-O2',
                     '--top-module', 'tb_warp', '-Mdir', os.path.join(BUILD, 'obj'), '-j', '3'] + files,
                    check=True, stdout=subprocess.DEVNULL)
@@ -277,7 +277,7 @@ def run(case, seed):
           f'curved top rows {counts["curved"]}, rows split at 4 KB {counts["split"]}, '
           f'target {target} {counts[target] if target else "none"}{"" if reached else " NOT REACHED"}')
     for line in log.splitlines():
-        if line.startswith(('STALLS', 'BANKS', 'RESTART', 'REACH')):
+        if line.startswith(('STALLS', 'BANKS', 'RESTART', 'REACH', 'HOLD')):
             print('   ', line)
     for line in errors[:5]:
         print('   ', line)

@@ -35,7 +35,9 @@ demo() {
 demo 2 fail chroma_edge
 demo 93 fail restart
 demo 101 fail identity
-demo 106 fail identity
+# Mutant 106 only shows where the commit stage waits while the first stage is empty, which
+# the narrow last strip of narrow brings about and the full strips of identity do not.
+demo 106 fail narrow
 # survivors of an earlier draw of the sign-off testbench of the warp alone, whose outputs stay
 # exact: the word age check catches the first, the read bound of row_word the second
 demo held_fresh_stuck fail identity
