@@ -185,7 +185,10 @@ themselves (a 24 nm gap between their pins and their M4 supply rails), so a
 draw that takes a window at a macro's pin edge may fail on it. Five mutants
 survived the main testbench in the draw of runs 24 and 26 (2, 9, 93, 101 and 106); unit tests
 catch each of them (`doc/units/verification.rst`, `make mutant-demos` in
-`tests/unit/warp`, `make mutants` in `tests/unit/match`). The warp's own mutant
+`tests/unit/warp`, `make mutants` in `tests/unit/match`). Mutant 106 acts only where the
+warp planner's commit stage waits with its first stage empty, which a last strip of 4 or 8
+pixels brings about and the main testbench's frames (256, 128 and 100 pixels wide) never do
+(`make top-hold` in `tests/unit/warp` counts it on every top-level run). The warp's own mutant
 draw (`make mutants` in `tests/unit/warp`, the sign-off command on the warp alone
 with a ports-only bench) now catches 28 of 30 against its own bar of 85%, and 19 of 20 in
 control, with the design's own bench, which binds at a release (commit `f704110`). Six of
