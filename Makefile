@@ -1,20 +1,35 @@
 # Build of fba: synthesis, layout, views and checks
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-BUILD := $(ROOT)/build
+# GRADE=1g25 builds the 1.25 GHz speed grade, level fba_1g25, in build/1g25: its own design file, constraints,
+# flow settings (flow/grade_1g25.mk) and tool settings (tools/grade.mk), on the kit update from synthesis on.
+# Without GRADE the targets build release 1.2's levels fba, fba_eco and fba_meco exactly as before.
+GRADE ?=
+BUILD := $(ROOT)/build$(if $(GRADE),/$(GRADE))
+DESIGN_FILE := $(if $(GRADE),designs/fba_$(GRADE).json,design.json)
+FUNC_SDC := constraints/fba$(if $(GRADE),_$(GRADE))_func.sdc
+SHIFT_SDC := constraints/fba_shift.sdc
+FLOW_CONFIG := flow/$(if $(GRADE),grade_$(GRADE).mk,config.mk)
+LIMITS := signoff/fba$(if $(GRADE),_$(GRADE)).limits.toml
+# Files behind the grade's own flow hooks, which its layout stages depend on
+GRADE_INPUTS := $(if $(GRADE),$(FLOW_CONFIG) $(sort $(wildcard $(ROOT)/flow/grade/*)))
+FLOW_PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 STAMPS := $(BUILD)/stamps
 EXPORT := $(BUILD)/export
 FLOW_HOME ?= /opt/orfs/flow
 RESULTS := $(BUILD)/flow/results/asap7/fba/base
-RTL_FILES := $(shell python3 $(ROOT)/scripts/rtl_files.py)
+RTL_FILES := $(shell python3 $(ROOT)/scripts/rtl_files.py --design $(DESIGN_FILE))
 STAMP := python3 $(ROOT)/scripts/stamp.py
 export FLOW_HOME
 
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/tools/checks.mk
+ifneq ($(GRADE),)
+include $(ROOT)/tools/grade.mk
+endif
 
 # The platform sets DONT_USE_CELLS itself, so the flow gets it on the command line. DFFHQx4 has no scan twin.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* $(FLOW_SLVT_DONT_USE)
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* $(FLOW_SLVT_DONT_USE) $(GRADE_DONT_USE)
 # SLVT is linked for the clock tree's buffers: every other SLVT cell is barred by name where the flow reads this
 # list (placement, resizing, clock tree, global route). The floorplan stage's timing repair does not read it and
 # takes SLVT on critical paths (297 cells in run 26).
@@ -22,24 +37,24 @@ SLVT_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 FLOW_SLVT_DONT_USE := $(shell sed -n 's/^MACRO \([A-Za-z0-9_]*_SL\) *$$/\1/p' $(SLVT_LEF) | grep -v -e '^BUFx12f_' -e '^BUFx16f_')
 # The layout stages always run on 8 threads, because their results follow the thread count; THREADS sets the rest
 FLOW_THREADS := 8
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) $(GRADE_FLOW_ARGS) \
   WORK_HOME=$(BUILD)/flow FBA_ROOT=$(ROOT) FBA_BUILD=$(BUILD) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOL_ARGS)
-FLOW_ENV = FBA_ROOT=$(ROOT) RESULTS_DIR=$(RESULTS) EXPORT_DIR=$(EXPORT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-  FBA_SDC_FILE=$(ROOT)/constraints/fba_func.sdc
+FLOW_ENV = FBA_ROOT=$(ROOT) RESULTS_DIR=$(RESULTS) EXPORT_DIR=$(EXPORT) PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+  FBA_SDC_FILE=$(ROOT)/$(FUNC_SDC)
 SLOW_LIBS = $(shell $(FLOW) -s print-SLOW_LIB_FILES 2>/dev/null | sed -n 's/^SLOW_LIB_FILES: //p')
 FAST_LIBS = $(shell $(FLOW) -s print-FAST_LIB_FILES 2>/dev/null | sed -n 's/^FAST_LIB_FILES: //p')
 PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef)
 
-.PHONY: all synth floorplan place cts route final views stage-views equivalence early check-floorplan report clock-stage power-sources picture picture-final picture-placement \
+.PHONY: all synth floorplan place cts route final views stage-views equivalence early check-floorplan report paths clock-stage power-sources picture picture-final picture-placement \
   own-checks signoff bench-refuses ci clean kit eco stage-eco eco-views stage-eco-views views-list eco-checks \
   meco-synth stage-meco-synth meco stage-meco meco-views stage-meco-views meco-checks band-sweep picture-meco
 all: place
 
 # Synthesis
-synth:
-	@$(STAMP) $(STAMPS)/synth --inputs $(RTL_FILES) design.json constraints/fba_func.sdc $(SYNTH_INPUTS) \
+synth: $(GRADE_SYNTH_DEPS)
+	@$(STAMP) $(STAMPS)/synth --inputs $(RTL_FILES) $(DESIGN_FILE) $(FUNC_SDC) $(SYNTH_INPUTS) \
 	  --outputs $(SYNTH_NETLIST) $(RESULTS)/1_synth.odb -- $(MAKE) --no-print-directory stage-synth
 
 stage-synth:
@@ -48,8 +63,8 @@ stage-synth:
 
 # Floorplan, power grid and scan swap
 floorplan: synth
-	@$(STAMP) $(STAMPS)/floorplan --inputs $(STAMPS)/synth flow/config.mk flow/floorplan.py flow/pdn.tcl \
-	  flow/scan_swap.tcl $(FLOW_TOOL_INPUTS) --outputs $(RESULTS)/2_floorplan.odb -- $(MAKE) --no-print-directory stage-floorplan
+	@$(STAMP) $(STAMPS)/floorplan --inputs $(STAMPS)/synth $(FLOW_CONFIG) flow/floorplan.py flow/pdn.tcl \
+	  flow/scan_swap.tcl $(FLOW_TOOL_INPUTS) $(GRADE_INPUTS) --outputs $(RESULTS)/2_floorplan.odb -- $(MAKE) --no-print-directory stage-floorplan
 
 stage-floorplan:
 	mkdir -p $(BUILD)/floorplan
@@ -59,7 +74,7 @@ stage-floorplan:
 # Placement, scan stitching and spares
 place: floorplan
 	@$(STAMP) $(STAMPS)/place --inputs $(STAMPS)/floorplan flow/global_place_post.tcl flow/resize_post.tcl flow/scan_stitch.tcl \
-	  flow/spares.tcl flow/export.tcl --outputs $(RESULTS)/3_place.odb $(EXPORT)/fba_placed.def \
+	  flow/spares.tcl flow/export.tcl $(GRADE_INPUTS) --outputs $(RESULTS)/3_place.odb $(EXPORT)/fba_placed.def \
 	  -- $(MAKE) --no-print-directory stage-place
 
 stage-place:
@@ -69,16 +84,16 @@ stage-place:
 
 # Clock tree
 cts: place
-	@$(STAMP) $(STAMPS)/cts --inputs $(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl \
+	@$(STAMP) $(STAMPS)/cts --inputs $(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl $(GRADE_INPUTS) \
 	  --outputs $(RESULTS)/4_cts.odb -- $(FLOW) do-cts
 
 # Routing
 route: cts
-	@$(STAMP) $(STAMPS)/route --inputs $(STAMPS)/cts --outputs $(RESULTS)/5_route.odb -- $(FLOW) do-route
+	@$(STAMP) $(STAMPS)/route --inputs $(STAMPS)/cts $(GRADE_INPUTS) --outputs $(RESULTS)/5_route.odb -- $(FLOW) do-route
 
 # Final database, reports and GDS
 final: route
-	@$(STAMP) $(STAMPS)/final --inputs $(STAMPS)/route flow/final_report_pre.tcl \
+	@$(STAMP) $(STAMPS)/final --inputs $(STAMPS)/route flow/final_report_pre.tcl $(GRADE_INPUTS) \
 	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- $(FLOW) do-finish do-gds
 
 # Hand-off views of a database: GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode
@@ -104,8 +119,8 @@ cp $(2)/6_final.gds $(1)/fba.gds
 cp $(2)/6_final.v $(1)/fba.v
 cp $(3) $(1)/fba_slow.spef
 cp $(4) $(1)/fba_fast.spef
-cp constraints/fba_func.sdc $(1)/fba_func.sdc
-cp constraints/fba_shift.sdc $(1)/fba_shift.sdc
+cp $(FUNC_SDC) $(1)/fba_func.sdc
+cp $(SHIFT_SDC) $(1)/fba_shift.sdc
 endef
 
 # Every view present, and the fast Liberty faster than the slow one
@@ -119,7 +134,7 @@ endef
 # The frozen design: the kit has one set of extraction rules, so both corners' SPEF are the flow's one extraction
 VIEWS := $(BUILD)/views
 views: final
-	@$(STAMP) $(STAMPS)/views --inputs $(STAMPS)/final constraints/fba_func.sdc constraints/fba_shift.sdc \
+	@$(STAMP) $(STAMPS)/views --inputs $(STAMPS)/final $(FUNC_SDC) $(SHIFT_SDC) \
 	  --outputs $(addprefix $(VIEWS)/,$(VIEW_NAMES)) -- $(MAKE) --no-print-directory stage-views
 	@$(call views-check,$(VIEWS))
 
@@ -250,7 +265,7 @@ check-floorplan: place
 	  status=$$?; grep "^check:" $(EXPORT)/check_place.log; \
 	  if grep -E "STA-[0-9]+.*(not found|matches nothing)" $(EXPORT)/check_place.log; then status=1; fi; exit $$status
 	python3 scripts/check_floorplan.py --def $(EXPORT)/fba_placed.def --floorplan $(BUILD)/floorplan/floorplan.json \
-	  --config flow/config.mk --limits signoff/fba.limits.toml --lef $(PLATFORM_LEFS)
+	  --config $(FLOW_CONFIG) --limits $(LIMITS) --lef $(PLATFORM_LEFS)
 
 # Slack, skew and area of one stage (make report STAGE=4_cts)
 STAGE ?= 3_place
@@ -260,12 +275,23 @@ report:
 	  TREE_BUILT=$(if $(filter 3_% 2_%,$(STAGE)),0,1) ROUTED=$(if $(filter 5_% 6_%,$(STAGE)),1,0) $(PNR_SCRIPT) $(ROOT)/flow/report_stage.tcl > $(BUILD)/reports/$(STAGE).log 2>&1
 	grep "^report:" $(BUILD)/reports/$(STAGE).log
 
+# Endpoint slack of one stage's database at the slow corner, grouped by unit and path family (make paths STAGE=3_place)
+SLACK_MAX ?= 50
+paths:
+	mkdir -p $(BUILD)/reports
+	env $(FLOW_ENV) SLOW_LIB_FILES="$(SLOW_LIBS)" STAGE_DB=$(RESULTS)/$(STAGE).odb SLACK_MAX=$(SLACK_MAX) \
+	  TREE_BUILT=$(if $(filter 3_% 2_%,$(STAGE)),0,1) PATHS_FILE=$(BUILD)/reports/$(STAGE)_paths.tsv \
+	  $(PNR_SCRIPT) $(ROOT)/flow/grade/paths.tcl > $(BUILD)/reports/$(STAGE)_paths.log 2>&1 || \
+	  { tail $(BUILD)/reports/$(STAGE)_paths.log; exit 1; }
+	grep "^paths:" $(BUILD)/reports/$(STAGE)_paths.log
+	python3 scripts/timing_families.py $(BUILD)/reports/$(STAGE)_paths.tsv
+
 # Own clock report of one stage's database at both corners, wires estimated from placement (make clock-stage STAGE=4_cts)
 clock-stage:
 	mkdir -p $(BUILD)/reports
 	for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
-	  env $(FLOW_ENV) LIB_FILES="$$libs" CORNER=$$corner STAGE_DB=$(RESULTS)/$(STAGE).odb SDC=$(ROOT)/constraints/fba_func.sdc \
+	  env $(FLOW_ENV) LIB_FILES="$$libs" CORNER=$$corner STAGE_DB=$(RESULTS)/$(STAGE).odb SDC=$(ROOT)/$(FUNC_SDC) \
 	    $(PNR_SCRIPT) $(ROOT)/scripts/clock_report.tcl > $(BUILD)/reports/$(STAGE)_clock_$$corner.log 2>&1; \
 	  grep -E "^(clock|clk|hclk|  earliest|  late)|(PASS|FAIL) clock" $(BUILD)/reports/$(STAGE)_clock_$$corner.log; \
 	done
@@ -315,7 +341,7 @@ OWN_CHECKS := clock_slow clock_fast vt_share scan xcheck_rtl xcheck_synth xcheck
 .PHONY: $(addprefix check-,$(OWN_CHECKS))
 STA = sta
 clock-report = env LIB_FILES="$(1)" CORNER=$(2) NETLIST=$(or $(3),$(RESULTS)/6_final.v) \
-  SPEF=$(or $(4),$(RESULTS)/6_final.spef) SDC=$(ROOT)/constraints/fba_func.sdc $(STA) -no_init -exit \
+  SPEF=$(or $(4),$(RESULTS)/6_final.spef) SDC=$(ROOT)/$(FUNC_SDC) $(STA) -no_init -exit \
   $(ROOT)/scripts/clock_report.tcl
 
 # A check passes on exit 0 with a PASS line and no FAIL line in its log, so one that stops early fails

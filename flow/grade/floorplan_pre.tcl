@@ -1,0 +1,4 @@
+# Before the floorplan stage's timing repair: the barred cells (banned cells of the kit update, SLVT logic and the
+# rest of DONT_USE_CELLS), which the stock floorplan stage does not read
+set_dont_use $::env(DONT_USE_CELLS)
+puts "floorplan: [llength $::env(DONT_USE_CELLS)] barred cell patterns read before the timing repair"

@@ -1,0 +1,9 @@
+# Flow settings of the 1.25 GHz speed grade fba_1g25 (make GRADE=1g25): release 1.2's settings, with the grade's
+# constraints and its own hooks. The Makefile runs the flow on the kit update's copy of the platform.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export SDC_FILE = $(FBA_ROOT)/constraints/fba_1g25_func.sdc
+export FBA_SDC_FILE = $(SDC_FILE)
+
+# The floorplan stage's timing repair reads the barred cells, as every later stage does
+export PRE_FLOORPLAN_TCL = $(FBA_ROOT)/flow/grade/floorplan_pre.tcl
