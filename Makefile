@@ -14,6 +14,8 @@ LIMITS := signoff/fba$(if $(GRADE),_$(GRADE)).limits.toml
 # Files behind the grade's own flow hooks, which its layout stages depend on
 GRADE_INPUTS := $(if $(GRADE),$(FLOW_CONFIG) $(sort $(wildcard $(ROOT)/flow/grade/*)))
 FLOW_PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+# The speed grade's outline basis: the cell area of its frozen netlist, every flop counted as its scan twin (um2)
+GRADE_FLOORPLAN_ARGS := $(if $(GRADE),--basis 24301.4)
 STAMPS := $(BUILD)/stamps
 EXPORT := $(BUILD)/export
 FLOW_HOME ?= /opt/orfs/flow
@@ -37,7 +39,10 @@ SLVT_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 FLOW_SLVT_DONT_USE := $(shell sed -n 's/^MACRO \([A-Za-z0-9_]*_SL\) *$$/\1/p' $(SLVT_LEF) | grep -v -e '^BUFx12f_' -e '^BUFx16f_')
 # The layout stages always run on 8 threads, because their results follow the thread count; THREADS sets the rest
 FLOW_THREADS := 8
+# The speed grade's named repair steps may take SLVT logic: they bar only the rest of the list
+FLOW_REPAIR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_SL $(GRADE_DONT_USE)
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) $(GRADE_FLOW_ARGS) \
+  $(if $(GRADE),FBA_REPAIR_DONT_USE="$(FLOW_REPAIR_DONT_USE)") \
   WORK_HOME=$(BUILD)/flow FBA_ROOT=$(ROOT) FBA_BUILD=$(BUILD) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOL_ARGS)
 FLOW_ENV = FBA_ROOT=$(ROOT) RESULTS_DIR=$(RESULTS) EXPORT_DIR=$(EXPORT) PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
@@ -68,7 +73,7 @@ floorplan: synth
 
 stage-floorplan:
 	mkdir -p $(BUILD)/floorplan
-	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(PLATFORM_LEFS) --out $(BUILD)/floorplan
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(PLATFORM_LEFS) --out $(BUILD)/floorplan $(GRADE_FLOORPLAN_ARGS)
 	$(FLOW) do-floorplan
 
 # Placement, scan stitching and spares

@@ -101,6 +101,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out")
     parser.add_argument("--cell-area", type=float, help="print the outline and macro places for this cell area and stop")
+    parser.add_argument("--basis", type=float, default=FREEZE_CELL_AREA,
+                        help="cell area counted at the level's RTL freeze (um2), the outline's basis")
     args = parser.parse_args()
     if args.out is None and args.cell_area is None:
         parser.error("--out or --cell-area is needed")
@@ -127,7 +129,7 @@ def main():
         cell_area += width * height
 
     # Outline from the freeze counts, or from a trial count, and the utilization that this netlist gives in it
-    basis_cell_area = FREEZE_CELL_AREA if args.cell_area is None else args.cell_area
+    basis_cell_area = args.basis if args.cell_area is None else args.cell_area
     core_width, core_height = outline(basis_cell_area, FREEZE_MACRO_AREA)
     if abs(macro_area - FREEZE_MACRO_AREA) > 0.1:
         raise SystemExit(f"floorplan: the netlist has {macro_area:.1f} um2 of macros, the outline basis {FREEZE_MACRO_AREA}")
