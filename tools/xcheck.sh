@@ -13,7 +13,7 @@ options=()
 case $mode in
   rtl)
     source_root=$(realpath "${2:-$root}")
-    for file in $(python3 "$source_root/scripts/rtl_files.py"); do
+    for file in $(python3 "$source_root/scripts/rtl_files.py" --design "${XCHECK_DESIGN:-design.json}"); do
       echo "$source_root/$file"
     done > "$list"
     ls "$source_root"/sim/*.v >> "$list"
