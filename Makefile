@@ -11,6 +11,7 @@ FUNC_SDC := constraints/fba$(if $(GRADE),_$(GRADE))_func.sdc
 SHIFT_SDC := constraints/fba_shift.sdc
 FLOW_CONFIG := flow/$(if $(GRADE),grade_$(GRADE).mk,config.mk)
 LIMITS := signoff/fba$(if $(GRADE),_$(GRADE)).limits.toml
+LEVEL_CONFIG := signoff/fba$(if $(GRADE),_$(GRADE)).toml
 # Files behind the grade's own flow hooks, which its layout stages depend on
 GRADE_INPUTS := $(if $(GRADE),$(FLOW_CONFIG) $(sort $(wildcard $(ROOT)/flow/grade/*)))
 FLOW_PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -263,7 +264,7 @@ stage-equivalence:
 	$(call equiv-run,$(EXPORT)/fba_placed.v)
 
 early: place
-	signoff run signoff/fba.toml --early $(EXPORT)/fba_placed.def
+	signoff run $(LEVEL_CONFIG) --early $(EXPORT)/fba_placed.def
 
 check-floorplan: place
 	env $(FLOW_ENV) SLOW_LIB_FILES="$(SLOW_LIBS)" $(PNR_SCRIPT) $(ROOT)/flow/check_place.tcl > $(EXPORT)/check_place.log 2>&1; \
@@ -285,7 +286,8 @@ SLACK_MAX ?= 50
 paths:
 	mkdir -p $(BUILD)/reports
 	env $(FLOW_ENV) SLOW_LIB_FILES="$(SLOW_LIBS)" STAGE_DB=$(RESULTS)/$(STAGE).odb SLACK_MAX=$(SLACK_MAX) \
-	  TREE_BUILT=$(if $(filter 3_% 2_%,$(STAGE)),0,1) PATHS_FILE=$(BUILD)/reports/$(STAGE)_paths.tsv \
+	  TREE_BUILT=$(if $(filter 3_% 2_%,$(STAGE)),0,1) ROUTED=$(if $(filter 5_% 6_%,$(STAGE)),1,0) \
+	  PATHS_FILE=$(BUILD)/reports/$(STAGE)_paths.tsv \
 	  $(PNR_SCRIPT) $(ROOT)/flow/grade/paths.tcl > $(BUILD)/reports/$(STAGE)_paths.log 2>&1 || \
 	  { tail $(BUILD)/reports/$(STAGE)_paths.log; exit 1; }
 	grep "^paths:" $(BUILD)/reports/$(STAGE)_paths.log
@@ -342,7 +344,7 @@ picture-placement: $(if $(filter $(RESULTS)/6_final.def,$(PLACEMENT_DEF)),final)
 # Own checks of the final layout (doc/own_checks.rst)
 # Every check runs even when another fails, and the target fails if any did. Each log is build/checks/NAME.log.
 CHECKS := $(BUILD)/checks
-OWN_CHECKS := clock_slow clock_fast vt_share scan xcheck_rtl xcheck_synth xcheck_final equiv_final
+OWN_CHECKS := clock_slow clock_fast vt_share scan xcheck_rtl xcheck_synth xcheck_final equiv_final $(if $(GRADE),banned)
 .PHONY: $(addprefix check-,$(OWN_CHECKS))
 STA = sta
 clock-report = env LIB_FILES="$(1)" CORNER=$(2) NETLIST=$(or $(3),$(RESULTS)/6_final.v) \
@@ -378,7 +380,11 @@ check-clock_fast:
 	  $(call clock-report,$(FAST_LIBS),fast))
 
 check-vt_share:
-	$(call own-check,vt_share,python3 $(ROOT)/scripts/vt_share.py $(RESULTS)/6_final.def)
+	$(call own-check,vt_share,python3 $(ROOT)/scripts/vt_share.py $(RESULTS)/6_final.def $(if $(GRADE),--units))
+
+# The speed grade never uses a cell that the kit update bans
+check-banned:
+	$(call own-check,banned,python3 $(ROOT)/eco/check_banned.py $(RESULTS)/6_final.def --banned $(KIT)/banned.txt)
 
 check-scan:
 	$(call own-check,scan,env THREADS=$(THREADS) $(ROOT)/tests/scan/run.sh $(RESULTS)/6_final.v $(CHECKS)/scan)
@@ -489,7 +495,12 @@ SIGNOFF_JOBS ?= 7
 SIGNOFF_STATUS := $(BUILD)/signoff_status
 # SIGNOFF_FLAGS passes on --release or --record.
 SIGNOFF_FLAGS ?=
-signoff: views eco-views meco-views
+ifeq ($(GRADE),)
+# The current level is the speed grade; release 1.2's three levels sign off with make signoff-1v2
+signoff:
+	@$(MAKE) --no-print-directory signoff GRADE=1g25 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) THREADS=$(THREADS)
+
+signoff-1v2: views eco-views meco-views
 	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS)
 	@signoff run signoff/fba.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/fba
 	@signoff run signoff/fba_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/fba_eco
@@ -500,6 +511,16 @@ signoff: views eco-views meco-views
 	@status=0; for step in fba fba_eco fba_meco own_checks eco_checks meco_checks; do \
 	  code=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); echo "signoff: $$step exit $$code"; \
 	  [ "$$code" = 0 ] || status=1; done; exit $$status
+else
+# The speed grade: its whole sign-off run, then its own checks, which run whatever the verdict was
+signoff: views
+	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS)
+	@signoff run $(LEVEL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/fba_$(GRADE)
+	@$(MAKE) --no-print-directory own-checks GRADE=$(GRADE); echo $$? > $(SIGNOFF_STATUS)/own_checks
+	@status=0; for step in fba_$(GRADE) own_checks; do \
+	  code=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); echo "signoff: $$step exit $$code"; \
+	  [ "$$code" = 0 ] || status=1; done; exit $$status
+endif
 
 # The bench's reset release assertion against a copy of the RTL whose AXI valid and ready flops stay 1 in reset
 bench-refuses:

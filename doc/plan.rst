@@ -421,6 +421,122 @@ leaves room to upsize, and spare cell clusters (about 0.5% of the cells, inputs
 tied) are placed on a 40 um grid after global placement for later functional
 ECOs.
 
+Speed grade at 1.25 GHz
+-----------------------
+
+The level ``fba_1g25`` implements release 1.2's function again at every layer
+with ``clk`` at 800 ps, on the kit as its late release left it. The register
+map, the band rule, the outputs, the pins and the count of scan chains stay
+as in release 1.2. ``make GRADE=1g25`` builds it in ``build/1g25`` from
+``designs/fba_1g25.json``, ``constraints/fba_1g25_func.sdc`` and
+``flow/grade_1g25.mk``. Synthesis and every layout step read the kit update's
+banned cells and its wire capacitance from the start, on a copy of the
+platform whose ``setRC.tcl`` and extraction rules are the updated ones.
+
+Timing budget at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An LVT SDFHx1 has about 82 ps of clock-to-output and 27 to 35 ps of setup at
+SS. With 27 ps of uncertainty and the 5% derate on 600 ps of logic (30 ps), a
+stage of 600 ps keeps 800 - 82 - 35 - 27 - 600 - 30 = 26 ps before clock
+skew. Release 1.2 was pipelined to 650 ps stages, so its longest stages come
+out some 50 ps short unless placement, cell choice or the clock tree make up
+for them. The port budgets count from the mean clock arrival:
+
+==========================  ===============================================================
+path                        budget at 800 ps
+==========================  ===============================================================
+register to AXI output      800 - 450 - 27 = 323 ps for clock-to-output, the ``rst_n``
+                            gate of the valid and ready outputs, and the wire to the pin
+AXI input to register       800 - 400 - 27 - 35 = 338 ps of wire and logic
+``rst_n`` to register       the same 338 ps, to some 40,000 registers
+``rst_n`` to clock gate     about 170 ps: the gate's clock pin leads its registers by 110
+                            to 150 ps, and the ICGx2 asks 52 ps of setup on its enable
+==========================  ===============================================================
+
+The reset stays a plain synchronous input. A reset register behind the port
+would give the core a cycle more, but the interface specification (section
+Reset) takes a transfer in the first cycle after the release.
+
+Path families
+~~~~~~~~~~~~~
+
+Release 1.2's RTL (the netlist of ``make meco-synth``, synthesized again at
+800 ps on the kit update, 131,978 cells) was placed in release 1.2's outline
+with scan flops, clock gates, the 5% derates and the uncertainties (run 30 in
+``runs/speed_grade.rst``). ``make paths`` groups the endpoints by the register
+groups that launch and capture them. The placement repair kept to LVT and
+RVT; endpoints below each slack at SS:
+
+=================================================  ======  ====  ======  ======  =======
+family (launch to capture)                         worst   < 0   < -25   < -50   < -100
+=================================================  ======  ====  ======  ======  =======
+all endpoints                                      -45.9   145   33      0       0
+resampler ``tap1`` to ``rise2`` and ``top2``       -45.9   81    30      0       0
+``m_axi_wready`` to the write master               -35.6   5     3       0       0
+``rst_n`` to write master, read master, fitter     -24.8   34    0       0       0
+planner to ``p0`` and the ring slot                -24.5   9     0       0       0
+fetch: ``xs_min`` and ``cfg_shadow`` to addresses  -15.0   11    0       0       0
+coordinate generator                               -9.6    2     0       0       0
+window bank write data, resampler vertical stage   -3.7    3     0       0       0
+=================================================  ======  ====  ======  ======  =======
+
+Each family was given a fix at its cause:
+
+- The resampler's horizontal stage forms two differences of taps and then a
+  product of each with the horizontal weight. It lies behind the tile read,
+  where the nine-cycle rule of the warp (warp unit specification, section
+  Nine-cycle rule) leaves no room for a stage, and its neighbours have no
+  slack to take work over (``picked`` to ``tap1`` +45 ps, the vertical stage
+  about 0). Cell choice closes it: the setup repair after the tree may take
+  SLVT, and after the tree the stage keeps 8 to 11 ps (run 36).
+- ``m_axi_wready`` enters the W channel's select and queue logic early and
+  ripples through some twelve gates. Placement closes it: a setup repair that
+  prices a percent of period at 20% of area, and goes on with every end
+  within reach, met it at placement (run 32).
+- ``rst_n`` to registers is a buffer tree over the die, built by the placement
+  repair, which meets it at placement in run 32 and keeps 18 ps after the
+  tree. The clock gates' enables come out up to 63 ps short after the tree
+  (run 38), because their clock pins lead. The routed repair closes them with
+  the clock tree and the enables' drivers as they stand.
+- Planner, fetch and coordinate generator: cell choice, in the same named
+  repair steps. None of them is more than 25 ps short at placement.
+
+No family is given to the RTL. With the repairs above every family meets after
+routing (run 38: +26.4 ps at SS with the flow's extraction) with 8.4% SLVT, and
+the RTL of release 1.2 stands as the grade's frozen RTL. The warp keeps its
+stages, so the nine-cycle rule holds unchanged, the testbench's cycle counts are
+those of release 1.2 and the 12 MP projection stays at 6,565,886 cycles.
+
+Repair steps and cells
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to LVT and RVT, flops and clock gates in LVT. The floorplan
+stage's repair reads the barred cells (the kit update's banned cells, SLVT
+logic and the platform's list), which release 1.1's did not. Two named repair
+steps may take SLVT: the setup repair after the clock tree
+(``flow/grade/cts_post.tcl``) and the repair on the routed layout. The
+placement repair keeps to LVT and RVT, because with SLVT it ended 23 ps worse
+on the same netlist (run 31 against run 30). A closing ECO on the routed
+database may take SLVT too. The clock tree keeps its SLVT buffers. SLVT stays
+under 25% of the cells, reported by unit in the own check ``vt_share``.
+
+Outline and spares
+~~~~~~~~~~~~~~~~~~
+
+The grade's netlist has 24,301.4 um2 of standard cells once every flop is
+counted as its scan twin. At 54% with the macros' 10,685.2 um2 and 1.6:1 the
+core is 322.272 x 201.42 um and the die 326.592 x 205.74 um (67,193 um2,
+within the ceiling of 73,400 um2). Macros, pins and sides follow the rules
+of the floorplan section.
+
+Spare clusters stand on the 40 um grid as before, and 24 more stand on the
+squares of 30 um with the most control registers (sequencer, crossings,
+register file, planner, fetch, AXI masters, the matcher's task units, pyramid
+and fitter control), each at least 30 um from the next. Every cluster holds
+NAND2, NOR2, AND2, OR2, INV, BUF, AO22, OA22, MAJ and a DFFHQNx1 flop,
+behind its own tie-low cell. The integration notes give the inventory.
+
 Own checks
 ----------
 

@@ -17,12 +17,27 @@ CELL = re.compile(r"^\w+_ASAP7_75t_(SL|L|R)$")
 PHYSICAL = ("TAPCELL*", "FILLER*", "DECAP*")
 
 
+def unit_of(name):
+    """Unit of an instance by its hierarchical name; cells that the layout steps added carry none"""
+    name = name.replace("\\", "")
+    parts = name.split(".")
+    if len(parts) > 1 and parts[0].startswith("u_"):
+        if len(parts) > 2 and parts[1].startswith("u_"):
+            return parts[0] + "." + parts[1]
+        return parts[0]
+    if name.startswith(("clkbuf", "clkload", "clknet", "clkinv")):
+        return "(clock tree)"
+    if name.startswith("spare_"):
+        return "(spares)"
+    return "(added by the layout steps)"
+
+
 class InputError(Exception):
     pass
 
 
 def def_cells(path):
-    """Cell of every component in a DEF."""
+    """Name and cell of every component in a DEF."""
     cells = []
     declared = None
     statement = ""
@@ -51,9 +66,61 @@ def def_cells(path):
             match = re.match(r"^\s*-\s+(\S+)\s+(\S+)(\s+\+.*)?\s*;$", statement)
             if not match:
                 raise InputError(f"{path}:{start}: unparsed component: {statement.strip()[:80]}")
-            cells.append(match.group(2))
+            cells.append((match.group(1), match.group(2)))
             statement = ""
     raise InputError(f"{path}: no complete COMPONENTS section")
+
+
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "SN", "CON", "H", "L"}
+
+
+def def_loads(path):
+    """For each instance, the instances that its output pins drive, from the NETS section of a DEF."""
+    loads = {}
+    inside = False
+    statement = ""
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if not inside:
+                inside = re.match(r"^NETS\s+\d+\s*;$", text) is not None
+                continue
+            if text == "END NETS":
+                return loads
+            statement += " " + text
+            if not text.endswith(";"):
+                continue
+            pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+            statement = ""
+            drivers = [inst for inst, pin in pins if pin in OUTPUT_PINS and inst != "PIN"]
+            sinks = [inst for inst, pin in pins if pin not in OUTPUT_PINS and inst != "PIN"]
+            for driver in drivers:
+                loads.setdefault(driver, []).extend(sinks)
+    raise InputError(f"{path}: no complete NETS section")
+
+
+def attribute(cells, loads):
+    """Unit of each instance: its own name's, else that of the first named cells that it drives"""
+    units = {name: unit_of(name) for name, _ in cells}
+    resolved = {}
+
+    def resolve(name, depth):
+        if name in resolved:
+            return resolved[name]
+        unit = units.get(name, "(added by the layout steps)")
+        if unit == "(added by the layout steps)" and depth < 24:
+            found = {}
+            for load in loads.get(name, []):
+                below = resolve(load, depth + 1)
+                if not below.startswith("("):
+                    found[below] = found.get(below, 0) + 1
+            if found:
+                unit = max(found, key=found.get)
+        if depth == 0 or not unit.startswith("("):
+            resolved[name] = unit
+        return unit
+
+    return {name: resolve(name, 0) for name, _ in cells}
 
 
 def verilog_cells(path, top):
@@ -78,7 +145,7 @@ def verilog_cells(path, top):
             if inst.cell in modules:
                 pending.append(inst.cell)
             else:
-                cells.append(inst.cell)
+                cells.append((inst.name, inst.cell))
     return cells
 
 
@@ -88,6 +155,8 @@ def main():
     parser.add_argument("--top", help="top module of a Verilog netlist")
     parser.add_argument("--macros", nargs="*", default=["fakeram*"], help="macro names, left out of the count")
     parser.add_argument("--limit", type=float, default=25.0, help="highest SLVT share in percent")
+    parser.add_argument("--units", action="store_true",
+                        help="also give the SLVT cells of each unit (a DEF's cells without a unit count for the unit they drive)")
     args = parser.parse_args()
 
     try:
@@ -100,9 +169,17 @@ def main():
         return 1
 
     counts = {flavour: 0 for flavour, _ in FLAVOURS}
+    units = {}
     macros = 0
     physical = 0
-    for cell in cells:
+    owner = {}
+    if args.units:
+        try:
+            owner = attribute(cells, def_loads(args.design))
+        except (InputError, OSError, RecursionError) as error:
+            print(f"FAIL vt: {error}")
+            return 1
+    for name, cell in cells:
         if any(fnmatch.fnmatch(cell, pattern) for pattern in args.macros):
             macros += 1
             continue
@@ -114,6 +191,9 @@ def main():
             physical += 1
             continue
         counts[match.group(1)] += 1
+        unit = owner.get(name, unit_of(name))
+        slvt, all_cells = units.get(unit, (0, 0))
+        units[unit] = (slvt + (match.group(1) == "SL"), all_cells + 1)
 
     total = sum(counts.values())
     if total == 0:
@@ -124,6 +204,11 @@ def main():
     for flavour, name in FLAVOURS:
         print(f"{name:8} {counts[flavour]:>10} {100.0 * counts[flavour] / total:>6.2f}%")
     print(f"{'total':8} {total:>10}   ({macros} macros and {physical} tap, fill and decap cells not counted)")
+
+    if args.units:
+        print(f"\n{'unit':36} {'SLVT':>7} {'cells':>8} {'share':>7}")
+        for unit, (slvt, all_cells) in sorted(units.items(), key=lambda item: -item[1][0]):
+            print(f"{unit:36} {slvt:>7} {all_cells:>8} {100.0 * slvt / all_cells:>6.2f}%")
 
     share = 100.0 * counts["SL"] / total
     verdict = "PASS" if share <= args.limit else "FAIL"

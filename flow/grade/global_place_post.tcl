@@ -1,4 +1,4 @@
 # After global placement
 source $::env(FBA_ROOT)/flow/scan_stitch.tcl
 source $::env(FBA_ROOT)/flow/grade/spares.tcl
-source $::env(FBA_ROOT)/flow/grade/reset_gates.tcl
+

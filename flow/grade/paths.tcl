@@ -1,4 +1,4 @@
-# Endpoint slack of one stage's database at the slow corner, wires estimated from placement, for the timing plan
+# Endpoint slack of one stage's database at the slow corner, for the timing plan
 # of the speed grade (scripts/timing_families.py groups them by unit and path family)
 define_corners slow
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -8,7 +8,14 @@ read_db $::env(STAGE_DB)
 set ::clock_tree_built $::env(TREE_BUILT)
 read_sdc $::env(FBA_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Routed databases are extracted, earlier ones estimated from placement
+if {$::env(ROUTED)} {
+  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
 set limit [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 50}]
 set out [open $::env(PATHS_FILE) w]
