@@ -39,3 +39,12 @@ run,record,cells,registers,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 29,closure.rst,129859,39846,release,42.9,0,9.8,,0,,0.57
 29,closure.rst,129859,39846,eco release,39.7,0,9.9,,0,,
 29,closure.rst,130390,39846,meco release,37.3,0,9.9,,0,,
+30,speed_grade.rst,131978,39846,place,-45.9,-2206,-5.0,,,35962,0.56
+31,speed_grade.rst,131978,39846,place,-68.4,-3653,-5.4,,,35944,0.56
+32,speed_grade.rst,131978,39846,place,-35.5,-1333,-9.8,,,36031,0.56
+33,speed_grade.rst,131978,39846,place,-40.9,-2598,-10.1,,,36020,0.56
+34,speed_grade.rst,131978,39846,final,22.5,0,10.1,,0,,
+36,speed_grade.rst,131978,39846,final,19.9,0,10.6,,0,,
+37,speed_grade.rst,131978,39846,final,21.7,0,10.3,,0,,
+38,speed_grade.rst,131978,39846,final,26.4,0,9.7,,0,37032,0.57
+39,speed_grade.rst,131978,39846,final,26.4,0,9.7,,0,37032,0.57

@@ -1,0 +1,68 @@
+Speed grade at 1.25 GHz
+=======================
+
+Runs 30 to 39 take release 1.2's function to 800 ps. Each started from a clean
+``build/1g25`` or a folder of its own, with the commit's scripts, and each
+figure below is the slow corner with the flow's own parasitics: estimated
+from placement up to the clock tree, extracted with the kit update's rules
+after routing. ``make paths`` gives the families, ``make report`` the
+figures.
+
+Release 1.2's RTL at 800 ps
+---------------------------
+
+Run 30 synthesized release 1.2's RTL at 800 ps with the kit update's banned
+cells barred (131,978 cells, 39,846 flops) and placed it in release 1.2's
+outline. Synthesis estimated the clock missed by 56 ps, on the AXI port paths,
+which it times from the clock at the port. Placement with its LVT and RVT
+repair left 145 endpoints below 0 and 33 below -25 ps, none below -50
+(specification, section Speed grade at 1.25 GHz, gives the families). Three
+settings were tried on the same netlist:
+
+======  =============================================  ========  ==========  =========
+run     placement repair                               WNS (ps)  TNS (ns)    endpoints
+======  =============================================  ========  ==========  =========
+30      LVT and RVT, stock price of area               -45.9     -2.21       145
+31      SLVT allowed                                   -68.4     -3.65       191
+32      LVT and RVT, 20% of area for 1% of period,     -35.5     -1.33       127
+        every end within reach closed
+33      as 32, at high effort                          -40.9     -2.60       151
+======  =============================================  ========  ==========  =========
+
+With SLVT the repair swapped some 31,700 cells by threshold and still ended
+23 ps worse, so the placement repair keeps to LVT and RVT. Run 32's price of
+area took the resampler family from -45.9 to -35.5 ps and the W-channel family
+from -35.6 ps to a positive slack, and its settings stay. High effort gained
+nothing here.
+
+Through routing
+---------------
+
+Run 34 took run 32's settings to GDS in release 1.2's outline. The setup repair
+after the tree, with SLVT, ended 50 ps short on the clock gates' enables
+(``rst_n`` to ``u_axi_wr.u_w_cg``), since each gate's clock pin leads its
+registers by 110 to 150 ps and the gate asks 52 ps of setup; the routed repair
+closed them (+22.5 ps setup, +10.1 ps hold at FF). It left 28.8% SLVT, over the
+limit of 25%. A partial sign-off of run 34 (``slack``, ``electrical``) passed
+42 of 42 and 13 of 13 items.
+
+Runs 35 to 38 each changed one thing after the tree:
+
+======  ==============================================  ============  ============  ======  =======
+run     change                                          after tree    routed        hold    SLVT
+======  ==============================================  ============  ============  ======  =======
+34      run 32's settings                               -50.2         +22.5         +10.1   28.8%
+35      spare flops, clock gates copied by the tree     -87.5         (not routed)          16.7%
+36      spare flops, reset branch to the gates          -55.4         +19.9         +10.6   9.6%
+37      as 36 in the grade's own outline                -55.4         +21.7         +10.3   13.0%
+38      as 37 without the reset branch                  -62.6         +26.4         +9.7    8.4%
+======  ==============================================  ============  ============  ======  =======
+
+Copying clock gates made the gates' enables worse. The reset branch (each
+gate's enable fed from a branch of ``rst_n`` of its own, the enable's gate moved
+beside its clock gate) gained 7 ps after the tree, but the repair rebuilt the
+moved gates, and the routed result was 4.7 ps worse with more SLVT. It was taken
+out. The SLVT share moves with small changes of the netlist (28.8% to 9.6%
+between runs 34 and 36), because the repair after the tree sizes whole cones
+at once. Run 38's layout is the grade's first candidate; run 39 built it again
+from the commit in ``build/1g25``.
