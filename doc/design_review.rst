@@ -398,3 +398,223 @@ below numerically, with a bench of the changed sequencer on 12,510 jobs beside t
      - sound
      - none
      - the sequencer's unit bench (corner and edge cases)
+
+Speed grade at 1.25 GHz
+-----------------------
+
+The grade's plan was reviewed before its sign-off against the requirements and the
+specification. Each case was worked through the specification's section Speed grade at
+1.25 GHz and release 1.2's RTL, and timed on run 39's routed database (run 38's layout built
+again) with the flow's extracted parasitics, the grade's functional and shift constraints
+and an open static timer at the slow and fast corners, and with the own clock report. The
+sign-off command and the power and drop analysis were not run on the grade for this review,
+and every figure that rests on the SRAM abstracts is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - None: the nine-cycle rule holds at 800 ps. A tile word read in cycle t is captured
+       at the end of t + 1, selected at c + 6 <= t + 7 and loaded into an output pixel at
+       c + 8 <= t + 9 (warp unit, section Nine-cycle rule), and the refill overwrites a
+       slot at least twelve cycles after its last address. These are counts of cycles.
+       The grade runs release 1.2's RTL with the warp's stages as they are, and
+       equivalence holds the final netlist to that RTL, so no step of the plan adds or
+       removes a stage. The read fits its cycle with 420 ps to spare (G3), and nine cycles
+       now last 7.2 ns
+     - sound
+     - none
+     - warp unit bench (word age at every tap select, nine cycles from the last read of a
+       slot to its refill); own check ``equiv_final`` on the grade's final netlist
+   * - G2
+     - The specification plans the SAD loop as an 18-bit add and the enable. The RTL
+       splits it into an 11-bit add of the upper part, which takes the lower part's carry
+       one row late, a 7-bit add of the lower part and the first-row select, and the enable
+       is the clock gate ``u_cg_accumulate``. In run 39 the worst upper loop
+       (``sum_high[66]`` to ``sum_high[76]``) takes 86 ps of clock-to-output, 301 ps
+       through seven full-adder carries and 176 ps through six gates of sum and select,
+       562 ps against the 748 ps that remain after 27 ps of uncertainty, 19 ps of setup
+       and the skew, and keeps +186.6 ps. The lower loop keeps +136.0 ps and the gate's
+       enable +37.9 ps. The same ripple over 18 bits would need some 17 carries (about
+       730 ps) and miss, so the split is what holds the loop at 800 ps
+     - low
+     - The list of planned paths describes the loop as the RTL builds it. No change to the
+       design
+     - sign-off ``slack`` at the slow corner (not yet run on the grade); matcher unit
+       bench (``tests/unit/match``) for the sums
+   * - G3
+     - The specification plans the warp tap as macro output, parity swap and lane select
+       into one register. In the RTL each read word goes straight from the macro into its
+       held word, the bank-to-tap swap lives in the weights, and the window cut and pick
+       run from register to register at c + 6. In run 39 the worst read (``u_tile01``)
+       takes 239.8 ps of clock-to-output (218 ps with the 10% macro derate), 72.6 ps
+       through the buffer that drives the bit's eight held words and 15.6 ps of wire, and
+       keeps +420.3 ps (``u_tile00`` +489.4, ``u_tile10`` +465.1, ``u_tile11``
+       +436.1 ps). The horizontal stage after the select (``top2`` and ``rise2``) keeps
+       +29.6 ps
+     - low
+     - The list of planned paths describes the tap as the RTL builds it. No change to the
+       design
+     - sign-off ``slack`` (not yet run on the grade); held-word and word-age assertions of
+       the warp unit bench
+   * - G4
+     - None: the AXI budgets hold. Register to output leaves 800 - 450 - 27 = 323 ps
+       from the mean arrival. The worst data output, ``m_axi_araddr[7]``, uses 194 ps
+       (clock-to-output 77 ps, an inverter 65 ps, the output buffer 50 ps) and keeps
+       +129.5 ps. The five valid and ready outputs pass their ``rst_n`` AND gate and keep
+       +134.4 ps (``m_axi_arvalid``) to +167.3 ps (``m_axi_rready``). From an input,
+       ``m_axi_wready`` reaches ``u_axi_wr.w_select[1]`` through ten cells in 274 ps.
+       That flop's clock comes 36.8 ps before the mean and asks 22.5 ps of setup, which
+       leaves 313.7 ps, so it keeps +39.7 ps. ``rst_n`` to registers keeps +43.0 ps,
+       ``irq`` +92.3 ps of its 273 ps, and the port registers lie -4.7 to +12.3 ps (slow)
+       and -6.2 to +7.3 ps (fast) around the mean, inside 30 ps
+     - sound
+     - none
+     - sign-off ``slack`` and ``clocks`` (port budgets and skew at port registers, not yet
+       run on the grade); ``test=reset_core`` (valid and ready low in reset, clock stopped)
+   * - G5
+     - ``rst_n`` to the clock gates' enables. The specification gives about 170 ps, with a
+       gate clock pin that leads its registers by 110 to 150 ps. The input delay counts
+       from the mean arrival, and in run 39 the gate clock pins lead that mean by up to
+       158.4 ps (``u_match.u_engine.u_cg_ring`` at 122.9 ps against 281.4 ps), so the
+       budget is 800 - 400 - 27 - 51 - 158 = 164 ps. The path (three BUFx12f, an AND2x4
+       and an INVx8, all SLVT) takes 143 ps and keeps +20.3 ps with the timer used here
+       and +26.4 ps in the flow's stage report, whose reference pin for the mean differs.
+       It is the grade's worst setup path. Six endpoints lie below 25 ps, all of them such
+       enables, and 57 enables lie below 50 ps, closed by cell choice with the clock tree
+       as it stands
+     - low
+     - The specification's budget becomes 164 ps with the lead measured on the layout.
+       The family needs no change unless sign-off finds it short
+     - sign-off ``slack`` (not yet run on the grade); ``make paths`` on each layout
+   * - G6
+     - None: the 12 MP projection stays at 6,565,886 cycles. The grade keeps release
+       1.2's RTL, so the workload gives 4.0 pixels a cycle in both passes, and no stage,
+       reset flop or handshake cycle is added. At 800 ps the capture takes 5.25 ms
+       (5.97 ms at 909 ps). Sign-off runs the bench at the first clock's period, so the
+       grade's figures are measured at 0.8 ns
+     - sound
+     - none
+     - ``test=workload`` and ``test=stress`` at 0.8 ns, goal
+       ``bench_projected_12mp_cycles`` (sign-off, not yet run on the grade)
+   * - G7
+     - The bench's read latency of 200 and 600 cycles stands for 160 and 480 ns at 800 ps,
+       against 182 and 545 ns at 909 ps. The steepest supported warp model reads about
+       610 cycles ahead (warp unit, section Capacity and latency), which covers 488 ns now
+       against 554 ns, and the same beats a cycle are 13.6% more bandwidth (about
+       26 GB/s of reads on the workload model). A NoC whose latency is fixed in ns keeps
+       4 pixels a cycle only up to about 488 ns
+     - low
+     - The integration notes give the latency and read bandwidth that the grade needs in
+       ns and GB/s
+     - ``test=stress`` (600 cycles) at 0.8 ns; not covered in ns
+   * - G8
+     - None: the crossings hold. The constraints bound each one to 800 ps. In run 39 the
+       configuration words into ``u_cdc.cfg_shadow`` keep +551.5 ps, the result words into
+       the register file +561.8 ps, ``rst_n`` to the fabric side's reset copy +234.6 ps of
+       1,200 ps, ``hresetn`` to the core side's +174.1 ps of 1,800 ps and the reset
+       synchronizers' asynchronous inputs +320.0 and +342.9 ps. The second flop of every
+       ``clk`` synchronizer keeps 656.7 to 664.3 ps of setup slack, the time left for the
+       first flop to settle, about 110 ps less than at 909 ps, and the ``hclk`` side keeps
+       2,215.6 ps or more. The words stay still for an ``hclk`` cycle and two ``clk`` edges
+       before they are taken, so the bound is tighter than the handshakes need. The edge
+       counts of the interface specification (section Reset) follow from the synchronizers,
+       not from the period, and hold unchanged
+     - sound
+     - none
+     - sign-off ``crossings``; ``test=reset_core`` and ``test=reset_fabric`` at 0.8 ns
+       (not yet run on the grade)
+   * - G9
+     - Figures that depend on the period still give release 1.2's clock. The interface
+       specification lists ``clk`` at 909 ps, and its section Reset derives the core
+       reset's minimum from about 12 ns or 14 cycles and gives 32 cycles as 29 ns. At
+       800 ps the need is four ``hclk`` edges and two ``clk`` edges, 11.6 ns or 15 cycles,
+       and 32 cycles are 25.6 ns, still more than twice that. The integration notes give a
+       mean ``clk`` arrival of 273 ps for the top to balance to, where the grade has
+       281.2 ps (slow) and 187.1 ps (fast), with 293.6 and 196.6 ps of insertion and 54.9
+       and 31.9 ps of skew. The 7 to 10 wait states of an idle START come from the
+       control unit bench at 910 ps
+     - low
+     - The grade's period, reset lengths in ns and clock figures go into the interface
+       specification and the integration notes beside release 1.2's
+     - own clock report for the figures; ``test=reset_core`` (resets of 32 cycles at
+       0.8 ns); the documents are not covered
+   * - G10
+     - None: scan shift holds. In mode ``shift`` (both clocks at 10 ns, every clock gate
+       open) the worst hold at the fast corner is +10.96 ps (``u_pyr.held_addr[4]`` at its
+       scan input), the SRAM inputs keep +16.2 ps or more and setup keeps 3,736 ps. The
+       16 chains keep release 1.2's count, and a chain of some 2,600 flops loads in 26 us.
+       In the functional mode the scan ports keep +149.9 ps (``scan_out[1]``) and
+       +148.5 ps (a ``scan_in`` to its first flop)
+     - sound
+     - none
+     - own check ``scan`` (shift simulation through every chain) and sign-off ``slack`` in
+       mode shift, neither run on the grade yet
+   * - G11
+     - None: hold holds with the faster cells. At the fast corner the worst functional
+       hold is +10.51 ps (``u_match.u_engine.ring[2504]``, register to register), no
+       endpoint lies below 10 ps and 2,399 lie below 15 ps. The SRAM inputs keep +16.2 ps
+       (``u_tile01``, ``u_tile00``, ``u_ref``) to +24.0 ps (``u_tile11``) over the macros'
+       50 ps of hold, because each macro clock arrives after the registers that write it
+       (``u_win1`` at 173.2 ps against 158.3 ps at its launching register), and the AXI
+       inputs keep +14.6 ps. SLVT takes 12,421 of 147,986 instances (8.39%), the tree's
+       buffers included, and no banned cell remains
+     - sound
+     - none
+     - sign-off ``slack`` at the fast corner with the kit's fast extraction (not yet run on
+       the grade); own checks ``vt_share`` and ``banned``
+   * - G12
+     - Release 1.2 took 79.8 mW on the workload at 1.1 GHz (72.5 pJ a cycle) with 1.37% of
+       static drop on ``VDD``. At the same energy a cycle the grade takes 90.7 mW. The
+       flow's vectorless estimate rises from 329 pJ a cycle (release 1.2's frozen
+       database, 362 mW at 909 ps) to 358 pJ (run 39, 448 mW at 800 ps), 9% more for the
+       larger and SLVT cells, which puts the workload near 98.7 mW. Scaled with the power,
+       the drop becomes 1.56% to 1.69% (10.9 to 11.9 mV), inside 2.5%, and less in fact,
+       because the macros' power in the analysis is fixed
+     - low
+     - Measure on the grade's final netlist with the workload's activity at 0.8 ns and
+       give the figure in the integration notes. The specification sets no power limit,
+       so the figure is reported and not held
+     - sign-off ``power`` and ``ir`` on ``fba_1g25`` (not yet run)
+   * - G13
+     - The grade puts a DFFHQNx1 into every spare cluster, 54 in run 39, with its clock
+       pin tied low. The own clock report takes every register clock pin as a sink and
+       fails on each one without a propagated clock. On run 39 it prints a FAIL line for
+       ``spare_0_9/CLK`` and the other spare flops at both corners, although insertion
+       (293.6 ps slow, 196.6 ps fast), skew (54.9 and 31.9 ps) and the port registers meet
+       their limits. So the own checks ``clock_slow`` and ``clock_fast`` fail, and
+       ``make signoff`` cannot pass on the grade. The timer also reports 54 unclocked
+       register pins
+     - high
+     - The clock report leaves out register clock pins held at a constant, found by
+       query, and prints their count. It still fails on a register with neither a clock
+       nor a tie, which a functional register with its clock net cut must show
+     - own checks ``clock_slow`` and ``clock_fast`` (``make own-checks GRADE=1g25``), which
+       fail on run 39 today; sign-off ``clocks`` not yet run
+   * - G14
+     - A functional change that takes one of the spare flops adds a register on no scan
+       chain, where the specification allows only the reset synchronizers' flops without
+       scan, and a clock sink that the tree never balanced. The floorplan check already
+       passes spare flops by name
+     - low
+     - State the exception in the specification's section Outline and spares, and have
+       such a change run the own clock report and the scan check again, or make the spare
+       a scan flop (SDFHx1 with SE and SI tied)
+     - not covered
+   * - G15
+     - SLVT stays under 25% only as an outcome. The repair after the tree sizes whole
+       cones at once, so the share moved from 28.8% (run 34, over the limit) to 9.6%,
+       13.0% and 8.4% (runs 36 to 38) with small changes of the netlist or the outline,
+       and a closing ECO may take SLVT too. A rebuild or an ECO can pass 25% and be seen
+       only at the own check
+     - medium
+     - The named repair steps stop taking SLVT, or fall back to LVT, once the share would
+       pass a set figure below 25% (20%, say), and the run record gives the share after
+       each step
+     - own check ``vt_share`` (fails above 25%, by unit); not covered in the flow

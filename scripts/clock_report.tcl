@@ -72,10 +72,30 @@ set arrivals [dict create]
 set sink_cells [dict create]
 set unclocked 0
 set untreed 0
+set tied 0
+
+# Clock pin driven by a tie cell, as on a spare flop
+proc tied_low {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach pin $sinks {
   set name [get_full_name $pin]
-  dict set sink_cells [get_full_name [get_cells -of_objects $pin]] {}
   set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0 && [tied_low $pin]} {
+    incr tied
+    continue
+  }
+  dict set sink_cells [get_full_name [get_cells -of_objects $pin]] {}
   set arrival [get_property $pin arrival_max_rise]
   if {[llength $clocks] != 1 || ![string is double -strict $arrival] || abs($arrival) > 1e20} {
     if {$unclocked < 10} {
@@ -100,6 +120,10 @@ if {$unclocked > 10} {
 }
 if {$untreed > 10} {
   fail "[expr {$untreed - 10}] more sinks on a clock port's net"
+}
+
+if {$tied} {
+  puts "clock: $tied register clock pins tied to a constant (spare flops), not counted as sinks"
 }
 
 # Insertion and skew by clock
