@@ -288,7 +288,7 @@ paths:
 	env $(FLOW_ENV) SLOW_LIB_FILES="$(SLOW_LIBS)" STAGE_DB=$(RESULTS)/$(STAGE).odb SLACK_MAX=$(SLACK_MAX) \
 	  TREE_BUILT=$(if $(filter 3_% 2_%,$(STAGE)),0,1) ROUTED=$(if $(filter 5_% 6_%,$(STAGE)),1,0) \
 	  PATHS_FILE=$(BUILD)/reports/$(STAGE)_paths.tsv \
-	  $(PNR_SCRIPT) $(ROOT)/flow/grade/paths.tcl > $(BUILD)/reports/$(STAGE)_paths.log 2>&1 || \
+	  $(PNR_SCRIPT) $(ROOT)/flow/paths.tcl > $(BUILD)/reports/$(STAGE)_paths.log 2>&1 || \
 	  { tail $(BUILD)/reports/$(STAGE)_paths.log; exit 1; }
 	grep "^paths:" $(BUILD)/reports/$(STAGE)_paths.log
 	python3 scripts/timing_families.py $(BUILD)/reports/$(STAGE)_paths.tsv

@@ -595,8 +595,9 @@ and every figure that rests on the SRAM abstracts is an estimate.
      - The clock report leaves out register clock pins held at a constant, found by
        query, and prints their count. It still fails on a register with neither a clock
        nor a tie, which a functional register with its clock net cut must show
-     - own checks ``clock_slow`` and ``clock_fast`` (``make own-checks GRADE=1g25``), which
-       fail on run 39 today; sign-off ``clocks`` not yet run
+     - own checks ``clock_slow`` and ``clock_fast``: the report now counts the 54 tied
+       clock pins apart and passed at both corners on run 39's layout (run 40); sign-off
+       ``clocks`` passed in run 40
    * - G14
      - A functional change that takes one of the spare flops adds a register on no scan
        chain, where the specification allows only the reset synchronizers' flops without
@@ -605,8 +606,9 @@ and every figure that rests on the SRAM abstracts is an estimate.
      - low
      - State the exception in the specification's section Outline and spares, and have
        such a change run the own clock report and the scan check again, or make the spare
-       a scan flop (SDFHx1 with SE and SI tied)
-     - not covered
+       a scan flop (SDFHx1 with SE and SI tied). The integration notes state that a used
+       spare flop stands outside the chains and joins the tree at its nearest leaf
+     - not covered until a change uses a spare flop
    * - G15
      - SLVT stays under 25% only as an outcome. The repair after the tree sizes whole
        cones at once, so the share moved from 28.8% (run 34, over the limit) to 9.6%,
@@ -617,4 +619,5 @@ and every figure that rests on the SRAM abstracts is an estimate.
      - The named repair steps stop taking SLVT, or fall back to LVT, once the share would
        pass a set figure below 25% (20%, say), and the run record gives the share after
        each step
-     - own check ``vt_share`` (fails above 25%, by unit); not covered in the flow
+     - each named step now fails above 20% (``flow/grade/slvt.tcl``, seen to refuse run
+       38's layout at a cap of 5%); own check ``vt_share`` (fails above 25%, by unit)

@@ -406,6 +406,107 @@ extraction is in section Clocks and in the release notes: the patch's slowest pa
 the shadow of N through the decision to the sequencer's state, keeps +24.5 ps at the slow
 corner by the stage's own extraction, against +32.8 ps before the change.
 
+Speed grade ``fba_1g25`` (release 1.3)
+--------------------------------------
+
+The speed grade runs ``clk`` at 800 ps and is laid out anew on the kit update, with
+release 1.2's function and ports (the specification, section Speed grade at 1.25 GHz).
+Its die is 326.592 x 205.74 um, the core again 2.16 um inside the edge, which is
+1.296 um wider and 0.81 um taller than release 1.2's. The figures of this section come
+from FIGRUN unless named. Release 1.2's figures beside them are those of ``fba_meco``
+(run 28), which keeps the pins, macros and grid of release 1.1.
+
+Pins keep their interfaces, edges and layers. The regions follow the outline, so the
+north pins run at y = 205.698 and split at x = 163.26, and the pin placer orders each
+region anew:
+
+=====================  =======  =====  ============================  ============================
+ports                  edge     layer  1.2 (um)                      1.3 (um)
+=====================  =======  =====  ============================  ============================
+``clk``, ``hclk``      west     M6     y = 101.456, 103.440          y = 101.840, 103.888
+AHB-Lite (86 pins)     west     M4     y = 92.172 to 204.108         y = 92.172 to 204.876
+of them the outputs    west     M4     y = 93.324 to 97.452          y = 93.324 to 99.180
+``rst_n``              west     M4     y = 143.532                   y = 99.660
+``hresetn``            west     M4     y = 100.140                   y = 99.852
+``irq``                west     M4     y = 100.236                   y = 99.564
+``scan_en``            west     M4     y = 122.124                   y = 195.852
+``test_mode``          west     M4     y = 100.332                   y = 99.756
+``scan_in[15:0]``      west     M4     y = 201.324 to 204.012        y = 195.948 to 204.780
+``scan_out[15:0]``     west     M4     y = 145.356 to 148.812        y = 143.436 to 147.276
+AXI read (312 pins)    north    M5     x = 0.780 to 162.636          x = 0.780 to 163.212
+AXI write (346 pins)   north    M5     x = 162.732 to 324.300        x = 163.308 to 325.740
+=====================  =======  =====  ============================  ============================
+
+The port budgets are those of release 1.2 in time outside the block (400 ps for AXI
+inputs and ``rst_n``, 450 ps for AXI outputs, 500 ps for ``irq``, 1.0 and 1.2 ns on
+AHB-Lite), counted from the mean clock arrival, so the block keeps 91 ps less of each
+``clk`` period inside. The constraints are ``constraints/fba_1g25_func.sdc`` and
+``constraints/fba_shift.sdc``.
+
+CLOCKTABLE
+
+Clock-to-output arcs of the slow and fast views (``fba_slow.lib``, ``fba_fast.lib``), at
+the smallest clock transition and 5 fF, from ``scripts/liberty_arcs.py``. They count
+from the clock pin, so they include the clock tree:
+
+=================  ========  =============  =============  =============  =============
+ports              clock     slow 1.2 (ps)  slow 1.3 (ps)  fast 1.2 (ps)  fast 1.3 (ps)
+=================  ========  =============  =============  =============  =============
+``ahb_hrdata``     ``hclk``  292 to 493     325 to 499     174 to 272     195 to 273
+``ahb_hreadyout``  ``hclk``  396 to 410     400 to 415     224 to 231     223 to 231
+``ahb_hresp``      ``hclk``  340 to 353     351 to 364     196 to 203     199 to 206
+``irq``            ``clk``   449 to 470     403 to 421     275 to 286     249 to 259
+``m_axi_araddr``   ``clk``   380 to 430     367 to 442     236 to 258     234 to 269
+``m_axi_arid``     ``clk``   379 to 399     366 to 398     234 to 245     233 to 248
+``m_axi_arlen``    ``clk``   377 to 423     371 to 397     233 to 257     234 to 247
+``m_axi_arvalid``  ``clk``   410 to 430     417 to 437     251 to 261     261 to 272
+``m_axi_awaddr``   ``clk``   368 to 405     372 to 412     230 to 247     232 to 250
+``m_axi_awid``     ``clk``   376 to 404     380 to 403     233 to 246     235 to 247
+``m_axi_awlen``    ``clk``   384 to 406     381 to 408     236 to 247     236 to 249
+``m_axi_awvalid``  ``clk``   390 to 410     389 to 410     242 to 253     241 to 253
+``m_axi_bready``   ``clk``   388 to 408     390 to 410     240 to 252     242 to 254
+``m_axi_rready``   ``clk``   417 to 438     387 to 404     257 to 268     241 to 251
+``m_axi_wdata``    ``clk``   353 to 436     356 to 422     220 to 259     219 to 256
+``m_axi_wlast``    ``clk``   369 to 389     371 to 391     231 to 241     233 to 243
+``m_axi_wstrb``    ``clk``   356 to 404     363 to 397     225 to 248     227 to 243
+``m_axi_wvalid``   ``clk``   388 to 409     396 to 425     240 to 252     249 to 264
+``scan_out``       ``clk``   354 to 429     361 to 409     218 to 262     225 to 260
+``scan_out``       ``hclk``  405 to 418     379 to 392     234 to 241     218 to 224
+=================  ========  =============  =============  =============  =============
+
+The supply pins and the feed points of the drop analysis are release 1.2's: M9 straps
+of 1.6 um at a pitch of 21.6 um for each rail, fed every 43.2 um along every second
+strap (``signoff/fba_1g25.toml``, [power]), since the straps stand at the same places
+from the die's origin. POWERTEXT
+
+Spare cells (``flow/grade/spares.tcl``) stand in 54 clusters of 13 cells, 702 in all:
+30 clusters on the 40 um grid clear of the macros and 24 on the squares with the most
+control registers. Every cluster has one flop (``DFFHQNx1``, clock and data tied low,
+outside the scan chains) and the same mix of gates:
+
+=============  =====  ============
+type           count  per cluster
+=============  =====  ============
+``NAND2x2``    108    2
+``NOR2x2``     108    2
+``AND2x2``     108    2
+``OR2x2``      54     1
+``INVx2``      54     1
+``BUFx4``      54     1
+``AO22x2``     54     1
+``OA22x2``     54     1
+``MAJx2``      54     1
+``DFFHQNx1``   54     1
+all            702    13
+=============  =====  ============
+
+``python3 scripts/spare_inventory.py DEF`` lists every cluster with its place. The
+registers that release 1.2's patch joined (the shadow of N, the check's sum, k and
+``params_ok``) lie 10 to 20 um from a cluster in this layout, with 65 to 78 spares in
+clusters within 50 um, where release 1.2's patch took spares up to some 200 um away. A
+spare flop used by a later change stands outside the scan chains and joins the clock
+tree at its nearest leaf.
+
 Rebuilding the databases
 ------------------------
 

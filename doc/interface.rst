@@ -3,7 +3,7 @@ Focus-bracket alignment block: interface specification
 
 The block ``fba`` has two clock domains. Software reaches it through a 32-bit
 AHB-Lite slave on the fabric clock ``hclk`` (400 MHz), and everything else runs
-on the core clock ``clk`` (1.1 GHz): the job sequencer, the processing units and
+on the core clock ``clk`` (1.1 GHz, and 1.25 GHz in the speed grade ``fba_1g25``): the job sequencer, the processing units and
 one AXI4 master port with 256-bit data, through which all frames are read and
 written. The two clocks are asynchronous. Each has its own active-low reset,
 ``hresetn`` for the fabric side and ``rst_n`` for the core. A job is started by
@@ -26,7 +26,7 @@ Ports
      - 1
      - in
      - 
-     - core clock, 909 ps
+     - core clock, 909 ps (800 ps in ``fba_1g25``)
    * - ``rst_n``
      - 1
      - in
@@ -730,14 +730,14 @@ Minimum lengths
 The core reset must last until the ``hclk`` side has seen it, dropped any START
 request and reset its result acknowledge, and the core's synchronizers have seen that.
 This takes at most three ``hclk`` edges to see the reset, one more to clear the
-request, and two ``clk`` edges to sample it, about 12 ns or 14 ``clk`` cycles. 32
-cycles (29 ns) leave more than twice that. The AXI masters and the other units need
+request, and two ``clk`` edges to sample it, about 12 ns or 14 ``clk`` cycles (15 at
+800 ps). 32 cycles (29 ns, or 25.6 ns at 800 ps) leave more than twice that. The AXI masters and the other units need
 one edge, and all clock gates are open in reset.
 
 The fabric reset must last until the core has seen it and cleared its side of every
 crossing, so that no request or acknowledge is left for the ``hclk`` synchronizers to
 find at the release. This takes at most three ``clk`` edges to see the reset and one
-more to clear, about 3.6 ns or two ``hclk`` cycles. 8 cycles (20 ns) leave more than
+more to clear, about 3.6 ns (3.2 ns at 800 ps) or two ``hclk`` cycles. 8 cycles (20 ns) leave more than
 four times that. A shorter pulse is still seen by the core, because the reset
 synchronizer asserts asynchronously, but the ``hclk`` side could then find a stale
 acknowledge after the release.

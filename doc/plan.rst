@@ -519,7 +519,10 @@ steps may take SLVT: the setup repair after the clock tree
 placement repair keeps to LVT and RVT, because with SLVT it ended 23 ps worse
 on the same netlist (run 31 against run 30). A closing ECO on the routed
 database may take SLVT too. The clock tree keeps its SLVT buffers. SLVT stays
-under 25% of the cells, reported by unit in the own check ``vt_share``.
+under 25% of the cells, reported by unit in the own check ``vt_share``. Its
+share follows the repair's choice of cones and moved from 8% to 29% between
+layouts of nearly the same netlist (design review G15), so each named step
+stops the flow above 20%, which leaves the rest of the limit to an ECO.
 
 Outline and spares
 ~~~~~~~~~~~~~~~~~~

@@ -10,8 +10,10 @@ proc repair_cells_barred {} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# SLVT share of the logic, flops and clock buffers aside, for the step's log
-proc slvt_share {step} {
+# SLVT share of the cells after a named step. The step fails above 20%, which leaves 5% of the specification's
+# limit for a closing ECO: the share follows the repair's choice of cones, and moved from 8% to 29% between two
+# netlists of nearly the same logic.
+proc slvt_share {step {cap 20.0}} {
   set slvt 0
   set total 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -28,5 +30,9 @@ proc slvt_share {step} {
       incr slvt
     }
   }
-  puts [format "slvt: %s, %d of %d cells SLVT (%.2f%%)" $step $slvt $total [expr {100.0 * $slvt / max(1, $total)}]]
+  set share [expr {100.0 * $slvt / max(1, $total)}]
+  puts [format "slvt: %s, %d of %d cells SLVT (%.2f%%)" $step $slvt $total $share]
+  if {$share > $cap} {
+    error [format "slvt: %s left %.2f%% SLVT, over the cap of %g%%" $step $share $cap]
+  }
 }
