@@ -399,6 +399,48 @@ below numerically, with a bench of the changed sequencer on 12,510 jobs beside t
      - none
      - the sequencer's unit bench (corner and edge cases)
 
+Findings on release 1.2's patch
+-------------------------------
+
+Two findings on the metal-only patch of release 1.2 came from its sign-off record, after
+the release. They are kept here with the fix that the speed grade carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The patch rewired 32 spare cells and routed 52 nets again, and 13 masks changed:
+       M1 to M7 and the vias V1 to V6. The router took the new nets to any layer up to M7
+       and moved neighbouring wires on the way, so a change of 32 gates cost a new set of
+       almost every metal mask
+     - medium
+     - The next metal-only change confines its wires. With spares within some 20 um of
+       the registers that it joins, its nets fit on M2 and M3: the patch routes in a
+       scratch session in which every other net is held as special wiring, with the
+       layer range set to M2 and M3, and its wires are spliced into the patched DEF. The
+       masks that change are then M1 to M3 with V1 and V2, and sign-off's frozen check
+       holds the rest
+     - the grade's spare clusters at the control registers (integration notes, section
+       Speed grade); not yet exercised by a change on the grade
+   * - E2
+     - The spares that the patch used stood in five clusters east of the sequencer, up
+       to some 200 um from the registers that the patch joined, because the 40 um grid
+       held only 24 cells a cluster and the two nearest clusters ran out of AND2, NAND2,
+       NOR2 and OR2. Long wires cost the patch 8 ps of its path's slack and pushed its
+       routing onto the upper layers
+     - medium
+     - The grade adds 24 clusters on the squares with the most control registers, each
+       with a spare flop, beside the 40 um grid. The registers that release 1.2's patch
+       joined lie 10 to 20 um from a cluster, with 65 to 78 spares within 50 um
+     - ``scripts/spare_inventory.py`` on run 39's layout (integration notes, section
+       Speed grade)
+
 Speed grade at 1.25 GHz
 -----------------------
 
