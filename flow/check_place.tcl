@@ -12,6 +12,54 @@ estimate_parasitics -placement
 set report [file join $::env(EXPORT_DIR) check_setup.txt]
 check_setup -verbose > $report
 set text [string trim [read [open $report]]]
+
+# Spare flops have their clock pin tied low, so they are unclocked. A section of unclocked pins that holds only
+# such pins is left out; any other pin keeps the whole section.
+set block [ord::get_db_block]
+set sections {}
+foreach line [split $text "\n"] {
+  if {![string match "  *" $line] || ![llength $sections]} {
+    lappend sections [list $line]
+  } else {
+    lset sections end [concat [lindex $sections end] [list $line]]
+  }
+}
+set kept {}
+set waiting 0
+foreach section $sections {
+  set header [lindex $section 0]
+  set pins [lrange $section 1 end]
+  set spare_pins 0
+  foreach pin $pins {
+    set pin [string trim $pin]
+    if {[regexp {^(spare_\d+_\d+)/CLK$} $pin -> name]} {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [string match DFF* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm CLK] getNet]
+        set tied 0
+        if {$net ne "NULL"} {
+          foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+              set tied 1
+            }
+          }
+        }
+        if {$tied} {
+          incr spare_pins
+        }
+      }
+    }
+  }
+  if {[string match "*unclocked register/latch pins*" $header] && [llength $pins] && $spare_pins == [llength $pins]} {
+    incr waiting $spare_pins
+    continue
+  }
+  lappend kept {*}$section
+}
+if {$waiting} {
+  puts "check: $waiting spare flop clock pins tied low"
+}
+set text [string trim [join $kept "\n"]]
 if {$text ne ""} {
   puts "check: check_setup is not clean\n$text"
   incr failures

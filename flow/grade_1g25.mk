@@ -14,3 +14,4 @@ export POST_CTS_TCL = $(FBA_ROOT)/flow/grade/cts_post.tcl
 
 # Spare clusters with flops, more of them at the control registers
 export POST_GLOBAL_PLACE_TCL = $(FBA_ROOT)/flow/grade/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(FBA_ROOT)/flow/grade/detail_place_post.tcl

@@ -82,8 +82,13 @@ def lef_sizes(paths):
 
 
 def flow_settings(path):
+    """Exported settings of a flow configuration, with those of a file that it includes from its own folder first"""
     settings = {}
     for line in Path(path).read_text().splitlines():
+        included = re.match(r"\s*-?include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            settings.update(flow_settings(Path(path).parent / included.group(1)))
+            continue
         found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
         if found:
             settings[found.group(1)] = found.group(2).strip()

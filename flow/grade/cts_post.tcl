@@ -1,15 +1,23 @@
 # After the clock tree: release 1.2's steps, then a setup repair that may take SLVT
-source $::env(FBA_ROOT)/flow/cts_post.tcl
 
-# Spare flops' clock pins to their cluster's tie-low net
-set tied_clocks 0
+# Spare flops' clock pins set aside, since release 1.2's steps trace every net that reaches a clock pin up to a
+# clock buffer or gate and stop on a tie cell
+set spare_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^spare_(\d+)_\d+$} [$inst getName] -> cluster] && [string match DFF* [[$inst getMaster] getName]]} {
-    [$inst findITerm CLK] connect [[ord::get_db_block] findNet spare_${cluster}_low]
-    incr tied_clocks
+  if {[string match spare_* [$inst getName]] && [string match DFF* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm CLK]
+    lappend spare_clocks [list $pin [$pin getNet]]
+    $pin disconnect
   }
 }
-puts "spares: $tied_clocks spare flop clock pins tied low"
+
+source $::env(FBA_ROOT)/flow/cts_post.tcl
+
+foreach entry $spare_clocks {
+  lassign $entry pin net
+  $pin connect $net
+}
+puts "spares: [llength $spare_clocks] spare flop clock pins tied low again"
 source $::env(FBA_ROOT)/flow/grade/slvt.tcl
 estimate_parasitics -placement
 repair_cells_slvt

@@ -2,9 +2,9 @@
 # About 0.5% of the cells, flops among them. Clusters stand on a 40 um grid clear of the macros, and further
 # clusters stand where the control registers are densest, so that a metal-only change finds spares within some
 # 30 um of the registers it joins. Each cluster has its own tie-low cell, and every input of a spare is tied. The
-# flops' clock pins are tied once the clock tree stands, because the tree stage's own steps trace every net that
-# reaches a clock pin. The logic spares are dont_touch; the flops are left free, since the tree builder stops on a
-# dont_touch flop.
+# flops' clock pins are tied after detailed placement (flow/grade/detail_place_post.tcl), since the placer's
+# legalization and mirroring would otherwise pull the flops towards their tie cells. The logic spares are
+# dont_touch; the flops are left free, since the tree builder stops on a dont_touch flop.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
