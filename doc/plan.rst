@@ -489,11 +489,17 @@ Each family was given a fix at its cause:
   Nine-cycle rule) leaves no room for a stage, and its neighbours have no
   slack to take work over (``picked`` to ``tap1`` +45 ps, the vertical stage
   about 0). Cell choice closes it: the setup repair after the tree may take
-  SLVT, and after the tree the stage keeps 8 to 11 ps (run 36).
+  SLVT, and after the tree the stage keeps 8 to 11 ps (run 36). A carry-save
+  form of the stage, proven equal to it, was tried and not kept: synthesis
+  already merges the two differences into one adder row, and the new form
+  gained 16 ps in synthesis's estimate for 7% more area, and lost 25 ps where
+  the report leaves out buffering (``runs/speed_grade.rst``).
 - ``m_axi_wready`` enters the W channel's select and queue logic early and
   ripples through some twelve gates. Placement closes it: a setup repair that
   prices a percent of period at 20% of area, and goes on with every end
-  within reach, met it at placement (run 32).
+  within reach, met it at placement (run 32). A form of the write master
+  that takes the ready as a late select, proven equal, was tried and not
+  kept, since the repair met the family without it.
 - ``rst_n`` to registers is a buffer tree over the die, built by the placement
   repair, which meets it at placement in run 32 and keeps 18 ps after the
   tree. The clock gates' enables come out up to 63 ps short after the tree

@@ -1,6 +1,74 @@
 Focus-bracket alignment block: release notes
 ============================================
 
+Release 1.3
+-----------
+
+RELEASELINE It is a speed grade of release 1.2: the same function, implemented
+again at every layer with ``clk`` at 800 ps (1.25 GHz) on the kit as its late release left
+it, and signed off as the level ``fba_1g25``. The register map, the band rule, the outputs,
+the pins and the count of scan chains are release 1.2's, and so are the testbench's cycle
+counts.
+
+What changed, and why:
+
+* **Timing plan.** Release 1.2's RTL placed at 800 ps left 145 endpoints short, none by
+  more than 46 ps, in six path families (the specification, section Speed grade at 1.25
+  GHz). Each was closed at its cause without an RTL change: the resampler's horizontal
+  stage, the planner, fetch and coordinate generator by SLVT in the repair after the clock
+  tree, the W channel's ready by a setup repair that prices period higher against area, and
+  the reset's way to the registers and to the clock gates' enables by the placement and
+  routed repairs. The warp keeps its stages, so the nine-cycle rule holds as it was.
+* **The kit update from the start.** Synthesis and every layout step bar its banned cells,
+  and the layout runs on a copy of the platform with its wire capacitance and extraction
+  rules. No banned cell is used, so the grade needs no kit-update ECO.
+* **Cells.** Synthesis and the repairs use LVT and RVT. SLVT goes only where the repair
+  after the tree and the routed repair put it, and each of them stops the flow above 20%.
+  The floorplan stage's repair now reads the barred cells (release 1.1's took 297 SLVT
+  cells).
+* **Outline.** The grade's netlist has 24,301.4 um2 of cells with every flop as its scan
+  twin, which at 54% and 1.6:1 gives a die of 326.592 x 205.74 um (67,193 um2). Macros,
+  pin edges and layers follow release 1.2's rules.
+* **Spares.** 702 spare cells in 54 clusters, a DFFHQNx1 flop in each, with 24 clusters on
+  the squares with the most control registers, so that a metal-only change finds spares
+  within some 20 um of the registers it joins (review findings E1 and E2).
+* **Own checks.** The clock report counts flops whose clock pin is tied apart (the spare
+  flops), the SLVT check reports by unit, and a new check counts banned cells in the
+  final layout.
+* **Design review.** Findings G1 to G15 (``doc/design_review.rst``), among them G13
+  (the clock report failed on the spare flops) and G15 (nothing held the SLVT share),
+  both fixed before the sign-off.
+
+RUNLINES
+
+Figures of FIGRUN beside release 1.2's ``fba_meco`` (run 28):
+
+=====================================  ====================  ====================
+figure                                 1.2 ``fba_meco``      1.3 ``fba_1g25``
+=====================================  ====================  ====================
+core clock                             909 ps                800 ps
+setup slack, slow corner               +37.3 ps              +16.4 ps
+hold slack, fast corner                +9.9 ps               +9.9 ps
+core clock insertion, slow / fast      298.3 / 202.8 ps      293.6 / 196.6 ps
+core clock skew, slow / fast           50.3 / 37.2 ps        54.9 / 31.9 ps
+power on the workload                  79.8 mW               88.6 mW
+energy a cycle                         72.5 pJ               70.9 pJ
+leakage of the cells, TT (SLVT)        1.28 mW (0.10 mW)     1.41 mW (0.22 mW)
+static drop, VDD / VSS                 1.37% / 1.18%         1.81% / 1.60%
+SLVT share                             1.17%                 8.39%
+logic cells (sign-off ``size``)        129,978               131,970
+spare cells                            696, no flops         702, 54 flops
+die                                    325.296 x 204.93 um   326.592 x 205.74 um
+=====================================  ====================  ====================
+
+Limitations of release 1.3, beside those of release 1.2 that still hold:
+
+* The worst setup endpoints are the clock gates' enables from ``rst_n`` (+16.4 ps), because
+  a gate's clock pin leads its registers by 110 to 160 ps. The repairs close them as they
+  stand; a gate with a larger group or farther from the pin would need the group split.
+* A spare flop used by a later change stands outside the scan chains and joins the clock
+  tree at its nearest leaf (review G14).
+
 Release 1.2
 -----------
 

@@ -44,7 +44,9 @@ run,record,cells,registers,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 32,speed_grade.rst,131978,39846,place,-35.5,-1333,-9.8,,,36031,0.56
 33,speed_grade.rst,131978,39846,place,-40.9,-2598,-10.1,,,36020,0.56
 34,speed_grade.rst,131978,39846,final,22.5,0,10.1,,0,,
+35,speed_grade.rst,131978,39846,cts,-87.5,-2438,,,,,
 36,speed_grade.rst,131978,39846,final,19.9,0,10.6,,0,,
 37,speed_grade.rst,131978,39846,final,21.7,0,10.3,,0,,
 38,speed_grade.rst,131978,39846,final,26.4,0,9.7,,0,37032,0.57
 39,speed_grade.rst,131978,39846,final,26.4,0,9.7,,0,37032,0.57
+40,speed_grade.rst,131970,39846,signoff,16.4,0,9.9,,0,,0.57

@@ -35,6 +35,26 @@ area took the resampler family from -45.9 to -35.5 ps and the W-channel family
 from -35.6 ps to a positive slack, and its settings stay. High effort gained
 nothing here.
 
+RTL trials
+----------
+
+Two families were also tried in the RTL, each as a copy of its module with the same
+registers, proven equal to release 1.2's module (Yosys with ABC's ``&cec`` on the cut
+next-state logic; each proof was seen to refuse a copy with one bit changed), and run
+through its unit testbench. Neither was kept, and neither is in the repository:
+
+* The resampler's horizontal stage as one carry-save sum of Booth rows of the taps,
+  without the two differences in front. Synthesized alone at 800 ps, its worst
+  horizontal path went from -4.6 to +11.9 ps in synthesis's estimate, and from -70.2 to
+  -95.1 ps for ``rise2`` in the report without buffering, for 7.0% more area (22,126 to
+  23,950 cells). Synthesis had already merged the two differences into one adder row, so
+  the new form mostly added rows to the tree.
+* The write master with ``m_axi_wready``, ``m_axi_awready`` and ``m_axi_bvalid`` as late
+  selects between precomputed next states. Synthesized alone, the worst path from
+  ``m_axi_wready`` went from 485.6 to 382.0 ps, but synthesis rebuilt part of the select
+  into deeper gates, because it times the port paths from the clock at the port. Run 32
+  met the family without it.
+
 Through routing
 ---------------
 
@@ -66,3 +86,33 @@ out. The SLVT share moves with small changes of the netlist (28.8% to 9.6%
 between runs 34 and 36), because the repair after the tree sizes whole cones
 at once. Run 38's layout is the grade's first candidate; run 39 built it again
 from the commit in ``build/1g25``.
+
+Run 40: first whole sign-off
+----------------------------
+
+``make signoff`` ran in the working build at commit ``f92a5ad`` on run 39's layout (rebuilt
+once more, byte for byte, because a report script then counted as an input of the layout
+stages). Every check but ``record`` passed, and ``record`` failed only because
+``runs/signoff.csv`` had no row for the level yet::
+
+    SIGNOFF FAIL fba_1g25 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... power_mw=88.622 period_ns=0.8 setup_slack_ns=0.016434 hold_slack_ns=0.009916 ...
+
+The own checks failed first on the spare flops, whose clock pins are tied low (design
+review G13). The clock report now counts them apart, and with it every own check passed.
+At sign-off's extraction the worst setup endpoint is a clock gate's enable from ``rst_n``
+(``u_match.u_engine.u_cg_ring``, +16.4 ps), and it is the only endpoint of the functional
+mode within 20 ps at SS; the next four are gates of the write buffers and the pyramid's
+packers at +20.1 to +22.0 ps. The flow's own extraction had read +26.4 ps. Hold is +9.9 ps
+at FF. The excerpt is ``runs/signoff_run40.txt``.
+
+=====================================  ============  ============
+figure (run 40)                        slow          fast
+=====================================  ============  ============
+setup WNS, functional mode             +16.4 ps      +147.1 ps
+hold WNS, functional mode              +32.1 ps      +9.9 ps
+``clk`` insertion / skew               293.6 / 54.9  196.6 / 31.9
+``clk`` port registers from the mean   -4.7 to +12.3 -6.2 to +7.3
+static drop VDD / VSS                  1.81% / 1.60%
+power on the workload                  88.6 mW
+=====================================  ============  ============

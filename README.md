@@ -8,8 +8,59 @@ radial distortion term to the block vectors. Pass 2 resamples the capture's
 luma and chroma bilinearly through that model, so focus breathing and the
 radial term are removed. Frames are 10-bit 4:2:0 in DRAM, read and written over
 one AXI4 master with 256-bit data; software drives the block through a 32-bit
-AHB-Lite slave. The block is one flat level on ASAP7 at 1.1 GHz with eight SRAM
-macros.
+AHB-Lite slave. The block is one flat level on ASAP7 with eight SRAM macros.
+The current level is the 1.25 GHz speed grade `fba_1g25`; releases 1.0 to 1.2
+run at 1.1 GHz.
+
+RELEASE13
+
+![placement of the speed grade by unit](runs/pictures/fba_1g25_placement_small.png)
+
+The picture shows the speed grade's placement (run 39's final DEF, which runs 40
+and 41 signed off) on its die of 326.592 x 205.74 um, each standard cell coloured by
+its unit and the macros named: the matcher's window banks and reference store in the
+south-west, the four warp tile banks in the south-east, the pyramid's line store and
+the write master in the north band, and the warp over the east half
+(`runs/pictures/fba_1g25_placement.png` is the large one).
+
+## Release 1.3: the speed grade `fba_1g25`
+
+Release 1.3 implements release 1.2's function again at every layer with `clk` at
+800 ps, on the kit as its late release left it, and signs it off as the level
+`fba_1g25`. The register map, the band rule, the outputs, the pins and the count
+of scan chains are release 1.2's. The grade's RTL is release 1.2's, unchanged:
+`designs/fba_1g25.json` lists `rtl/` with `rtl/meco/fba_ctrl.sv`, as
+`designs/fba_meco.json` does, because every path family that release 1.2's RTL
+left short at 800 ps closed by placement, repair settings and SLVT in named repair
+steps (the specification, section Speed grade at 1.25 GHz; `runs/speed_grade.rst`).
+`make GRADE=1g25 TARGET` builds the grade in `build/1g25`, synthesis and every
+layout step on the kit update's banned cells and wire capacitance from the start,
+with its own outline, spare clusters with flops at the control registers, and the
+named SLVT steps. `make signoff` signs off the grade, and `make signoff-1v2` signs
+off release 1.2's three levels, which the head still builds byte for byte as run 28
+did (checked at commit `02acb67`).
+
+FIGSOURCE
+
+| target | specification / release 1.3 | 1.2 `fba_meco` (run 28, `2d07be1`) | 1.3 `fba_1g25` (FIGRUN) | source | state |
+| --- | --- | --- | --- | --- | --- |
+| core clock in `func` | 800 ps, setup uncertainty 27 ps, hold 8 ps, 5% OCV | 909 ps | 800 ps | constraints, sign-off `sdc` | met |
+| setup / hold, every corner and mode, updated extraction | >= 0; WNS, TNS, endpoints within 20 ps | +37.3 / +9.9 ps | +16.4 / +9.9 ps; TNS 0; one endpoint within 20 ps (`func`, slow: a clock gate's enable from `rst_n`) | sign-off `slack` | met |
+| locked testbench on the workload | bit-exact, >= 4.0 / 4.0 px per cycle, <= 7,000,000 cycles | bit-exact, 4.0 / 4.0, 6,565,886 | bit-exact, 4.0 / 4.0, 6,565,886 (nine runs, RTL and final netlist) | sign-off `bench`, `gatesim`, `goals` | met |
+| nine-cycle rule of the warp | held | held | held: the warp's RTL is release 1.2's, whose unit testbench asserts the rule, and the final netlist is proved equal to it | warp unit testbench, sign-off `equiv` | met |
+| `clk` insertion / skew at slow | <= 350 / 80 ps | 298.3 / 50.3 ps | 293.6 / 54.9 ps (fast 196.6 / 31.9 ps) | own clock report | met |
+| port registers around the mean | within 30 ps | -9.1 to +6.5 ps | -4.7 to +12.3 ps (fast -6.2 to +7.3 ps) | own clock report, sign-off `clocks` | met |
+| SLVT share | <= 25%, only from named repair steps, by unit | 1.17% (297 logic cells from the floorplan repair) | 8.39% of 147,986 cells: 1,444 clock tree buffers and 10,977 logic cells from the repairs after the tree and after routing; by unit in the own check `vt_share` (resampler 10.8%, planner 9.9%) | own check `vt_share` | met |
+| power at the workload's activity | <= 100 mW at 1.25 GHz | 79.8 mW at 1.1 GHz (72.5 pJ a cycle); cells' leakage 1.28 mW at TT, 0.10 mW of it SLVT | 88.6 mW (70.9 pJ a cycle); cells' leakage 1.41 mW at TT, 0.22 mW of it SLVT | sign-off `power` | met |
+| static IR drop per rail | <= 2.5% | 1.37% VDD, 1.18% VSS | 1.81% VDD, 1.60% VSS | sign-off `ir` | met |
+| banned cells of the kit update | 0, never used | 0 after the ECO | 0 of 18 banned cells; barred in synthesis and every layout step | own check `banned` | met |
+| cells | within the locked ceiling; growth given with its cause | 129,978 | 131,970 (+1.5%, from synthesis for 800 ps on the kit update's cells) | sign-off `size` | met |
+| die area | own outline at 54% and 1.6:1, <= 73,400 um2 | 66,663 um2 | 67,193 um2 (326.592 x 205.74 um) | sign-off `goals` | met |
+| spares | about 0.5% of cells, flops among them | 696, no flops | 702 in 54 clusters, 54 flops; 24 clusters at the control registers | `scripts/spare_inventory.py`, integration notes | met |
+| DRC, LVS, routing | clean | pass | pass (DRC on the command's windows) | sign-off `drc`, `lvs`, `routing` | met |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS (runs 28, 29) | SIGNOFFSTATE | `make signoff` | STATE13 |
+
+## Releases 1.0 to 1.2
 
 **Release 1.0 is commit `0307270`**. It stays buildable from that commit: `git checkout 0307270`
 and `make signoff SIGNOFF_FLAGS=--release` in a clean checkout rebuild both databases and run the
@@ -49,18 +100,7 @@ with `rtl/meco/fba_ctrl.sv`, the sequencer with the band rule, in place of `rtl/
 Only the synthesis of release 1.2 (`make meco-synth`), the metal-only ECO (`make meco`) and the
 level `fba_meco` read it. Releases 1.0 and 1.1 stay buildable from their commits.
 
-![placement by unit](runs/pictures/fba_placement_small.png)
-
-The picture shows the placement of release 1.1 (run 26's final DEF), whose cells release 1.2
-keeps in place, on a die of 325.296 x 204.93 um, with each standard cell coloured by the unit it belongs to and the macros named:
-the window banks and the reference store of the matcher in the south-west, the
-four warp tile banks in the south-east, the pyramid's line store in the north
-band, and the warp's logic over the east half. `runs/placement_picture.rst`
-explains the colours and gives release 1.0's picture beside it, and
-`runs/pictures/fba_meco_patch.png` shows release 1.2's patch: its spares, the
-registers it joins and its rerouted wires.
-
-## Targets and results
+## Targets and results of releases 1.0 to 1.2
 
 Release 1.0 figures come from run 22, one `make signoff` from a clean checkout
 of commit `ce78128` (repeated with the release bars by run 23 at `0307270`,
@@ -151,7 +191,16 @@ from the project's own checks (`make own-checks`, `make eco-checks`).
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`), the interface specification
+Release 1.3: the grade's timing plan and the fix of each path family (the
+specification, section Speed grade at 1.25 GHz), its design review (G1 to G15 in
+`doc/design_review.rst`, with two findings on release 1.2's patch, E1 and E2), its
+flow on the kit update from synthesis on (`flow/grade_1g25.mk`, `flow/grade/`,
+`tools/grade.mk`), its sign-off configuration (`signoff/fba_1g25.toml`), its
+hand-off views (`make GRADE=1g25 views`, in `build/1g25/views`), the integration
+notes beside release 1.2 (`doc/integration.rst`, section Speed grade) and the run
+record (`runs/speed_grade.rst`, runs 30 to 42). STATE13TEXT
+
+Release 1.2 and earlier: the specification (`doc/plan.rst`), the interface specification
 (`doc/interface.rst`, with the band rule of release 1.2), the integration notes
 (`doc/integration.rst`, releases 1.1 and 1.2), the review table
 (`doc/design_review.rst`, with the reviews of the warp's access-pattern sizing
@@ -225,7 +274,7 @@ a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make place` | synthesis, floorplan, power grid, scan swap, placement, scan stitching, spare cells |
+| `make place` | release 1.2's `fba`: synthesis, floorplan, power grid, scan swap, placement, scan stitching, spare cells |
 | `make report STAGE=3_place` | slack at both corners of one stage's database |
 | `make clock-stage STAGE=4_cts` | the own clock report of one stage's database at both corners, wires estimated from placement |
 | `make cts route final` | the rest of the flow to the frozen design's GDS |
@@ -243,7 +292,10 @@ a link to a cache folder.
 | `make meco-views`, `make meco-checks` | release 1.2's hand-off views and own checks |
 | `make band-sweep` | the band sweep of the range check (`RULE=1.1` runs release 1.1's check, which must fail) |
 | `make picture-meco` | the picture of the band rule's patch |
-| `make signoff` | rebuilds the three levels, runs the three whole sign-offs and the three sets of own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | rebuilds the current level, the speed grade `fba_1g25`, runs its whole sign-off and its own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff-1v2` | rebuilds release 1.2's three levels, runs their three whole sign-offs and their own checks |
+| `make GRADE=1g25 place`, `cts`, `route`, `final`, `views`, `equivalence`, `check-floorplan`, `early`, `own-checks`, `picture-placement` | the same steps for the speed grade, in `build/1g25` |
+| `make GRADE=1g25 paths STAGE=3_place` | endpoint slack of one stage by unit and by path family (launching and capturing register groups) |
 | `.ci/run` | the landing checks (test command) |
 
 The test command is `.ci/run`.
