@@ -149,6 +149,27 @@ NAME                  check and input                               time
 both fail. The refusal bench fails on the kit update's unpatched netlist, which accepts W2
 and starts the warp (``runs/meco_masks.txt``).
 
+Checks of the speed grade
+-------------------------
+
+``make own-checks GRADE=1g25`` runs the same checks on the speed grade's final database in
+``build/1g25``, with the grade's constraints and RTL, and one more:
+
+================  ==============================================  =============
+NAME              check and input                                 time
+================  ==============================================  =============
+``banned``        no cell that the kit update bans, in the        under 1 min
+                  grade's ``6_final.def`` (``eco/check_banned.py``
+                  with the grade's ``kit/banned.txt``)
+================  ==============================================  =============
+
+``vt_share`` also gives the SLVT cells of each unit. A cell that carries no unit in its
+name (synthesis names logic by number) counts for the unit of the named cells that it
+drives. The clock report counts register clock pins that a tie cell holds low (the grade's
+spare flops) apart and prints their number; any other register without a clock still
+fails it. ``make signoff`` signs off the grade and runs these checks, and
+``make signoff-1v2`` does so for release 1.2's three levels.
+
 Clock insertion and skew
 ------------------------
 

@@ -116,3 +116,28 @@ hold WNS, functional mode              +32.1 ps      +9.9 ps
 static drop VDD / VSS                  1.81% / 1.60%
 power on the workload                  88.6 mW
 =====================================  ============  ============
+
+Runs 41 to 43: the spare flops' clock pins
+------------------------------------------
+
+CI's early sign-off of the placed layout failed its ``constrained`` check on the 54 spare
+flops, whose clock pins stood open from placement until the tie that the step after the
+tree made. Three layouts followed:
+
+======  ===================================================  ============  =======  ======
+run     change                                               after tree    routed   SLVT
+======  ===================================================  ============  =======  ======
+41      clock pins tied when the spares are made             (stopped)             20.79%
+42      as 41, the SLVT repair after the tree limited to     -75.0         +5.0     1.35%
+        the cells of failing paths
+43      clock pins tied after detailed placement             -62.6         +26.4    8.41%
+======  ===================================================  ============  =======  ======
+
+In run 41 the tie drew each spare flop towards its tie cell in placement, the netlist
+moved a little, and the repair after the tree swept 30,124 cells into SLVT. The new cap of
+20% stopped the flow there, as intended. Run 42 kept the SLVT share at 1.35% with the
+laypnr repair's ``-few_cells`` option but ended at +5.0 ps with the flow's extraction,
+about 10 ps short of the sign-off margin that run 40 showed. Run 43 ties the clock pins
+after detailed placement, so that no placement step sees them, and its final DEF is byte
+for byte run 39's. The early sign-off of its placed layout passed (``constrained`` 19 of
+19), and run 43 is the grade's layout.

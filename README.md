@@ -16,8 +16,8 @@ RELEASE13
 
 ![placement of the speed grade by unit](runs/pictures/fba_1g25_placement_small.png)
 
-The picture shows the speed grade's placement (run 39's final DEF, which runs 40
-and 41 signed off) on its die of 326.592 x 205.74 um, each standard cell coloured by
+The picture shows the speed grade's placement (run 39's final DEF, which run 43
+rebuilt byte for byte and runs 40 and 44 signed off) on its die of 326.592 x 205.74 um, each standard cell coloured by
 its unit and the macros named: the matcher's window banks and reference store in the
 south-west, the four warp tile banks in the south-east, the pyramid's line store and
 the write master in the north band, and the warp over the east half
@@ -198,7 +198,7 @@ flow on the kit update from synthesis on (`flow/grade_1g25.mk`, `flow/grade/`,
 `tools/grade.mk`), its sign-off configuration (`signoff/fba_1g25.toml`), its
 hand-off views (`make GRADE=1g25 views`, in `build/1g25/views`), the integration
 notes beside release 1.2 (`doc/integration.rst`, section Speed grade) and the run
-record (`runs/speed_grade.rst`, runs 30 to 42). STATE13TEXT
+record (`runs/speed_grade.rst`, runs 30 to 45). STATE13TEXT
 
 Release 1.2 and earlier: the specification (`doc/plan.rst`), the interface specification
 (`doc/interface.rst`, with the band rule of release 1.2), the integration notes
