@@ -488,7 +488,7 @@ and every figure that rests on the SRAM abstracts is an estimate.
      - low
      - The list of planned paths describes the loop as the RTL builds it. No change to the
        design
-     - sign-off ``slack`` at the slow corner (not yet run on the grade); matcher unit
+     - sign-off ``slack`` at the slow corner (passed in runs 40 and 44); matcher unit
        bench (``tests/unit/match``) for the sums
    * - G3
      - The specification plans the warp tap as macro output, parity swap and lane select
@@ -503,7 +503,7 @@ and every figure that rests on the SRAM abstracts is an estimate.
      - low
      - The list of planned paths describes the tap as the RTL builds it. No change to the
        design
-     - sign-off ``slack`` (not yet run on the grade); held-word and word-age assertions of
+     - sign-off ``slack`` (passed in runs 40 and 44); held-word and word-age assertions of
        the warp unit bench
    * - G4
      - None: the AXI budgets hold. Register to output leaves 800 - 450 - 27 = 323 ps
@@ -518,8 +518,8 @@ and every figure that rests on the SRAM abstracts is an estimate.
        and -6.2 to +7.3 ps (fast) around the mean, inside 30 ps
      - sound
      - none
-     - sign-off ``slack`` and ``clocks`` (port budgets and skew at port registers, not yet
-       run on the grade); ``test=reset_core`` (valid and ready low in reset, clock stopped)
+     - sign-off ``slack`` and ``clocks`` (port budgets and skew at port registers, passed
+       in runs 40 and 44); ``test=reset_core`` (valid and ready low in reset, clock stopped)
    * - G5
      - ``rst_n`` to the clock gates' enables. The specification gives about 170 ps, with a
        gate clock pin that leads its registers by 110 to 150 ps. The input delay counts
@@ -534,7 +534,7 @@ and every figure that rests on the SRAM abstracts is an estimate.
      - low
      - The specification's budget becomes 164 ps with the lead measured on the layout.
        The family needs no change unless sign-off finds it short
-     - sign-off ``slack`` (not yet run on the grade); ``make paths`` on each layout
+     - sign-off ``slack`` (passed in runs 40 and 44); ``make paths`` on each layout
    * - G6
      - None: the 12 MP projection stays at 6,565,886 cycles. The grade keeps release
        1.2's RTL, so the workload gives 4.0 pixels a cycle in both passes, and no stage,
@@ -544,7 +544,7 @@ and every figure that rests on the SRAM abstracts is an estimate.
      - sound
      - none
      - ``test=workload`` and ``test=stress`` at 0.8 ns, goal
-       ``bench_projected_12mp_cycles`` (sign-off, not yet run on the grade)
+       ``bench_projected_12mp_cycles`` (sign-off ``goals``, 6,565,886 in runs 40 and 44)
    * - G7
      - The bench's read latency of 200 and 600 cycles stands for 160 and 480 ns at 800 ps,
        against 182 and 545 ns at 909 ps. The steepest supported warp model reads about
@@ -570,8 +570,8 @@ and every figure that rests on the SRAM abstracts is an estimate.
        not from the period, and hold unchanged
      - sound
      - none
-     - sign-off ``crossings``; ``test=reset_core`` and ``test=reset_fabric`` at 0.8 ns
-       (not yet run on the grade)
+     - sign-off ``crossings``; ``test=reset_core`` and ``test=reset_fabric`` (sign-off
+       ``crossings`` and ``bench`` passed in runs 40 and 44)
    * - G9
      - Figures that depend on the period still give release 1.2's clock. The interface
        specification lists ``clk`` at 909 ps, and its section Reset derives the core
@@ -609,8 +609,8 @@ and every figure that rests on the SRAM abstracts is an estimate.
        buffers included, and no banned cell remains
      - sound
      - none
-     - sign-off ``slack`` at the fast corner with the kit's fast extraction (not yet run on
-       the grade); own checks ``vt_share`` and ``banned``
+     - sign-off ``slack`` at the fast corner with the kit's fast extraction (+9.9 ps in
+       runs 40 and 44); own checks ``vt_share`` and ``banned``
    * - G12
      - Release 1.2 took 79.8 mW on the workload at 1.1 GHz (72.5 pJ a cycle) with 1.37% of
        static drop on ``VDD``. At the same energy a cycle the grade takes 90.7 mW. The
@@ -623,7 +623,8 @@ and every figure that rests on the SRAM abstracts is an estimate.
      - Measure on the grade's final netlist with the workload's activity at 0.8 ns and
        give the figure in the integration notes. The specification sets no power limit,
        so the figure is reported and not held
-     - sign-off ``power`` and ``ir`` on ``fba_1g25`` (not yet run)
+     - sign-off ``power`` and ``ir`` on ``fba_1g25``: 88.6 mW, 1.81% and 1.60% (runs 40 and
+       44)
    * - G13
      - The grade puts a DFFHQNx1 into every spare cluster, 54 in run 39, with its clock
        pin tied low. The own clock report takes every register clock pin as a sink and

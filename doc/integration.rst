@@ -443,7 +443,27 @@ AHB-Lite), counted from the mean clock arrival, so the block keeps 91 ps less of
 ``clk`` period inside. The constraints are ``constraints/fba_1g25_func.sdc`` and
 ``constraints/fba_shift.sdc``.
 
-CLOCKTABLE
+The clock figures come from the own clock report on the grade's final database, with the
+flow's extraction on the kit update's rules (release 1.2's are those of its ECO database,
+the rows ECO in section Clocks). 54 spare flops whose clock pins are tied low are not
+sinks.
+
+========  ======  ======  ======  ========  ======  =========  ======  ==============
+release   clock   corner  sinks   earliest  mean    insertion  skew    port registers
+                                  (ps)      (ps)    (ps)       (ps)    from mean (ps)
+========  ======  ======  ======  ========  ======  =========  ======  ==============
+1.2       clk     slow    39,028  247.9     277.4   298.3      50.3    -9.0 to +6.6
+1.2       clk     fast    39,028  165.6     184.8   202.8      37.2    -5.5 to +8.4
+1.3       clk     slow    39,028  238.7     281.2   293.6      54.9    -4.7 to +12.3
+1.3       clk     fast    39,028  164.7     187.1   196.6      31.9    -6.2 to +7.3
+1.3       hclk    slow    826     158.1     163.9   166.2      8.1     -5.6 to +2.3
+1.3       hclk    fast    826     102.8     105.7   109.0      6.2     -2.9 to +3.3
+========  ======  ======  ======  ========  ======  =========  ======  ==============
+
+A neighbouring register on ``clk`` should see its clock about 281 ps after the edge at the
+``clk`` pin at the slow corner (277 ps in release 1.2). The earliest sinks are again SRAM
+clock pins (``u_warp.u_tile11`` at both corners), and the latest at the slow corner is a
+register of the read master's head (``u_axi_rd.head_data``).
 
 Clock-to-output arcs of the slow and fast views (``fba_slow.lib``, ``fba_fast.lib``), at
 the smallest clock transition and 5 fF, from ``scripts/liberty_arcs.py``. They count
@@ -477,7 +497,9 @@ ports              clock     slow 1.2 (ps)  slow 1.3 (ps)  fast 1.2 (ps)  fast 1
 The supply pins and the feed points of the drop analysis are release 1.2's: M9 straps
 of 1.6 um at a pitch of 21.6 um for each rail, fed every 43.2 um along every second
 strap (``signoff/fba_1g25.toml``, [power]), since the straps stand at the same places
-from the die's origin. POWERTEXT
+from the die's origin. The sign-off command's power check gives 88.6 mW on the workload's activity at 800 ps
+(79.8 mW for release 1.2 at 909 ps), of which the cells leak 1.41 mW at TT (1.28 mW in
+release 1.2), and its drop analysis 1.81% on VDD and 1.60% on VSS (1.37% and 1.18%).
 
 Spare cells (``flow/grade/spares.tcl``) stand in 54 clusters of 13 cells, 702 in all:
 30 clusters on the 40 um grid clear of the macros and 24 on the squares with the most
