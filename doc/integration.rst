@@ -413,7 +413,7 @@ The speed grade runs ``clk`` at 800 ps and is laid out anew on the kit update, w
 release 1.2's function and ports (the specification, section Speed grade at 1.25 GHz).
 Its die is 326.592 x 205.74 um, the core again 2.16 um inside the edge, which is
 1.296 um wider and 0.81 um taller than release 1.2's. The figures of this section come
-from FIGRUN unless named. Release 1.2's figures beside them are those of ``fba_meco``
+from run 44 (``f8c7610``) unless named. Release 1.2's figures beside them are those of ``fba_meco``
 (run 28), which keeps the pins, macros and grid of release 1.1.
 
 Pins keep their interfaces, edges and layers. The regions follow the outline, so the

@@ -4,7 +4,7 @@ Focus-bracket alignment block: release notes
 Release 1.3
 -----------
 
-RELEASELINE It is a speed grade of release 1.2: the same function, implemented
+Release 1.3 of ``fba`` is commit ``c97eaaf``. It is a speed grade of release 1.2: the same function, implemented
 again at every layer with ``clk`` at 800 ps (1.25 GHz) on the kit as its late release left
 it, and signed off as the level ``fba_1g25``. The register map, the band rule, the outputs,
 the pins and the count of scan chains are release 1.2's, and so are the testbench's cycle
@@ -39,9 +39,17 @@ What changed, and why:
   (the clock report failed on the spare flops) and G15 (nothing held the SLVT share),
   both fixed before the sign-off.
 
-RUNLINES
+Run 44 built the grade from a clean checkout of ``f8c7610`` with ``make signoff
+SIGNOFF_FLAGS=--record`` and added ``fba_1g25`` to ``runs/signoff.csv``. The checkout stood
+where no lock folder was beside it, so ``lock`` was not applicable there::
 
-Figures of FIGRUN beside release 1.2's ``fba_meco`` (run 28):
+    SIGNOFF PASS fba_1g25: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    signoff: fba_1g25 exit 0
+    signoff: own_checks exit 0
+
+RUN45LINES
+
+Figures of run 44 (``f8c7610``) beside release 1.2's ``fba_meco`` (run 28):
 
 =====================================  ====================  ====================
 figure                                 1.2 ``fba_meco``      1.3 ``fba_1g25``

@@ -141,3 +141,20 @@ about 10 ps short of the sign-off margin that run 40 showed. Run 43 ties the clo
 after detailed placement, so that no placement step sees them, and its final DEF is byte
 for byte run 39's. The early sign-off of its placed layout passed (``constrained`` 19 of
 19), and run 43 is the grade's layout.
+
+Run 44: the grade signed off with its record
+--------------------------------------------
+
+Commit ``f8c7610`` was cloned into a new folder with an empty ``build/``, and
+``make signoff SIGNOFF_FLAGS=--record`` ran there once. It built the grade from synthesis to
+GDS, byte for byte run 39's layout, wrote the views, ran the whole sign-off with
+``--record`` and the own checks. The clone stood where no lock folder was beside it, so the
+lock check was not applicable in this run::
+
+    SIGNOFF PASS fba_1g25: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=88.622 period_ns=0.8 setup_slack_ns=0.016434 hold_slack_ns=0.009916 ...
+
+The figures equal run 40's, and the command added them to ``runs/signoff.csv``. The check
+lines and own checks are in ``runs/signoff_run44.txt``.
+
+RUN45SECTION

@@ -12,7 +12,13 @@ AHB-Lite slave. The block is one flat level on ASAP7 with eight SRAM macros.
 The current level is the 1.25 GHz speed grade `fba_1g25`; releases 1.0 to 1.2
 run at 1.1 GHz.
 
-RELEASE13
+**Release 1.3 is commit `c97eaaf`.** It is the 1.25 GHz speed grade of release 1.2, laid out
+anew and signed off as the level `fba_1g25`. Run 44, one `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of `f8c7610` with `build/` empty, ended in SIGNOFF PASS for `fba_1g25`
+(27 checks; `lock` had no lock folder beside that checkout) with every own check passed,
+and its figures are recorded in `runs/signoff.csv`. RUN45SENTENCE
+(`runs/speed_grade.rst`, runs 44 and 45; `doc/release.rst`). Releases 1.0 to 1.2 stay
+buildable from their commits, and the head builds release 1.2's three levels byte for byte.
 
 ![placement of the speed grade by unit](runs/pictures/fba_1g25_placement_small.png)
 
@@ -40,9 +46,14 @@ named SLVT steps. `make signoff` signs off the grade, and `make signoff-1v2` sig
 off release 1.2's three levels, which the head still builds byte for byte as run 28
 did (checked at commit `02acb67`).
 
-FIGSOURCE
+Release 1.3 figures come from run 44, one `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit `f8c7610` with `build/` empty, which built the grade's database to GDS, ran its
+whole sign-off and its own checks; the clock figures are the own clock report's and the SLVT
+share the own check's of that run, the leakage that of the sign-off command's power table.
+Release 1.2 figures come from run 28 (`2d07be1`), its leakage from a run of the same power
+check on release 1.2's database, rebuilt byte for byte at `02acb67`.
 
-| target | specification / release 1.3 | 1.2 `fba_meco` (run 28, `2d07be1`) | 1.3 `fba_1g25` (FIGRUN) | source | state |
+| target | specification / release 1.3 | 1.2 `fba_meco` (run 28, `2d07be1`) | 1.3 `fba_1g25` (run 44, `f8c7610`) | source | state |
 | --- | --- | --- | --- | --- | --- |
 | core clock in `func` | 800 ps, setup uncertainty 27 ps, hold 8 ps, 5% OCV | 909 ps | 800 ps | constraints, sign-off `sdc` | met |
 | setup / hold, every corner and mode, updated extraction | >= 0; WNS, TNS, endpoints within 20 ps | +37.3 / +9.9 ps | +16.4 / +9.9 ps; TNS 0; one endpoint within 20 ps (`func`, slow: a clock gate's enable from `rst_n`) | sign-off `slack` | met |
