@@ -47,7 +47,7 @@ where no lock folder was beside it, so ``lock`` was not applicable there::
     signoff: fba_1g25 exit 0
     signoff: own_checks exit 0
 
-RUN45LINES
+Run 45 runs ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``c97eaaf``.
 
 Figures of run 44 (``f8c7610``) beside release 1.2's ``fba_meco`` (run 28):
 

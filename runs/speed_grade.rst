@@ -157,4 +157,16 @@ lock check was not applicable in this run::
 The figures equal run 40's, and the command added them to ``runs/signoff.csv``. The check
 lines and own checks are in ``runs/signoff_run44.txt``.
 
-RUN45SECTION
+Release 1.2's levels at the head
+--------------------------------
+
+The grade shares the Makefile, the floorplan script and the own checks with release 1.2's
+levels. After the floorplan script gained the grade's outline basis, ``make meco-views``
+rebuilt ``fba`` from its floorplan on: its final DEF, and so the unchanged ``fba_eco`` and
+``fba_meco`` after it, were byte for byte those that the commits before the grade built
+(run 28's). At ``c97eaaf`` every stage of the three levels finds its inputs unchanged since
+that rebuild. A run of the power check on release 1.2's ``fba_meco`` gave run 28's
+79.8 mW, and its instance table the cells' leakage of 1.28 mW at TT quoted beside the
+grade's.
+
+

@@ -16,7 +16,7 @@ run at 1.1 GHz.
 anew and signed off as the level `fba_1g25`. Run 44, one `make signoff SIGNOFF_FLAGS=--record`
 from a clean checkout of `f8c7610` with `build/` empty, ended in SIGNOFF PASS for `fba_1g25`
 (27 checks; `lock` had no lock folder beside that checkout) with every own check passed,
-and its figures are recorded in `runs/signoff.csv`. RUN45SENTENCE
+and its figures are recorded in `runs/signoff.csv`. Run 45, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `c97eaaf`, runs the release bars; its result is given in the run record when it ends
 (`runs/speed_grade.rst`, runs 44 and 45; `doc/release.rst`). Releases 1.0 to 1.2 stay
 buildable from their commits, and the head builds release 1.2's three levels byte for byte.
 
@@ -44,21 +44,22 @@ layout step on the kit update's banned cells and wire capacitance from the start
 with its own outline, spare clusters with flops at the control registers, and the
 named SLVT steps. `make signoff` signs off the grade, and `make signoff-1v2` signs
 off release 1.2's three levels, which the head still builds byte for byte as run 28
-did (checked at commit `02acb67`).
+did: their stages were rebuilt after the grade's changes to the shared scripts, and at
+`c97eaaf` every stage finds its inputs unchanged since (`runs/speed_grade.rst`).
 
 Release 1.3 figures come from run 44, one `make signoff SIGNOFF_FLAGS=--record` from a clean
 checkout of commit `f8c7610` with `build/` empty, which built the grade's database to GDS, ran its
 whole sign-off and its own checks; the clock figures are the own clock report's and the SLVT
 share the own check's of that run, the leakage that of the sign-off command's power table.
 Release 1.2 figures come from run 28 (`2d07be1`), its leakage from a run of the same power
-check on release 1.2's database, rebuilt byte for byte at `02acb67`.
+check on release 1.2's database, rebuilt byte for byte in this work.
 
 | target | specification / release 1.3 | 1.2 `fba_meco` (run 28, `2d07be1`) | 1.3 `fba_1g25` (run 44, `f8c7610`) | source | state |
 | --- | --- | --- | --- | --- | --- |
 | core clock in `func` | 800 ps, setup uncertainty 27 ps, hold 8 ps, 5% OCV | 909 ps | 800 ps | constraints, sign-off `sdc` | met |
 | setup / hold, every corner and mode, updated extraction | >= 0; WNS, TNS, endpoints within 20 ps | +37.3 / +9.9 ps | +16.4 / +9.9 ps; TNS 0; one endpoint within 20 ps (`func`, slow: a clock gate's enable from `rst_n`) | sign-off `slack` | met |
 | locked testbench on the workload | bit-exact, >= 4.0 / 4.0 px per cycle, <= 7,000,000 cycles | bit-exact, 4.0 / 4.0, 6,565,886 | bit-exact, 4.0 / 4.0, 6,565,886 (nine runs, RTL and final netlist) | sign-off `bench`, `gatesim`, `goals` | met |
-| nine-cycle rule of the warp | held | held | held: the warp's RTL is release 1.2's, whose unit testbench asserts the rule, and the final netlist is proved equal to it | warp unit testbench, sign-off `equiv` | met |
+| nine-cycle rule of the warp | held | held | held: the warp unit testbench, which asserts the rule, passed all its cases with 0 errors on the grade's RTL (release 1.2's warp) at `c97eaaf`, and the final netlist is proved equal to that RTL | warp unit testbench (`make -C tests/unit/warp`), sign-off `equiv` | met |
 | `clk` insertion / skew at slow | <= 350 / 80 ps | 298.3 / 50.3 ps | 293.6 / 54.9 ps (fast 196.6 / 31.9 ps) | own clock report | met |
 | port registers around the mean | within 30 ps | -9.1 to +6.5 ps | -4.7 to +12.3 ps (fast -6.2 to +7.3 ps) | own clock report, sign-off `clocks` | met |
 | SLVT share | <= 25%, only from named repair steps, by unit | 1.17% (297 logic cells from the floorplan repair) | 8.39% of 147,986 cells: 1,444 clock tree buffers and 10,977 logic cells from the repairs after the tree and after routing; by unit in the own check `vt_share` (resampler 10.8%, planner 9.9%) | own check `vt_share` | met |
@@ -69,7 +70,7 @@ check on release 1.2's database, rebuilt byte for byte at `02acb67`.
 | die area | own outline at 54% and 1.6:1, <= 73,400 um2 | 66,663 um2 | 67,193 um2 (326.592 x 205.74 um) | sign-off `goals` | met |
 | spares | about 0.5% of cells, flops among them | 696, no flops | 702 in 54 clusters, 54 flops; 24 clusters at the control registers | `scripts/spare_inventory.py`, integration notes | met |
 | DRC, LVS, routing | clean | pass | pass (DRC on the command's windows) | sign-off `drc`, `lvs`, `routing` | met |
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS (runs 28, 29) | SIGNOFFSTATE | `make signoff` | STATE13 |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS (runs 28, 29) | SIGNOFF PASS, 27 checks (run 44); release bars: run 45 | `make signoff` | met; release bars pending |
 
 ## Releases 1.0 to 1.2
 
@@ -209,7 +210,18 @@ flow on the kit update from synthesis on (`flow/grade_1g25.mk`, `flow/grade/`,
 `tools/grade.mk`), its sign-off configuration (`signoff/fba_1g25.toml`), its
 hand-off views (`make GRADE=1g25 views`, in `build/1g25/views`), the integration
 notes beside release 1.2 (`doc/integration.rst`, section Speed grade) and the run
-record (`runs/speed_grade.rst`, runs 30 to 45). STATE13TEXT
+record (`runs/speed_grade.rst`, runs 30 to 45). Release 1.3 is
+signed off by run 44, whose figures are recorded in `runs/signoff.csv`, and
+the release bars (run 45) are pending.
+
+Known weaknesses of release 1.3: the worst setup endpoints are the clock gates'
+enables from `rst_n` (+16.4 ps at sign-off against +26.4 ps by the flow's
+extraction), because each gate's clock pin leads its registers by 110 to 160 ps;
+the repairs close them as the gates stand (design review G5). The SLVT share
+follows the repair's choice of cones (8.4% here, 20.8% and 28.8% on two nearby
+layouts), so each named SLVT step stops the flow above 20% (G15). A spare flop that a
+later change uses stands outside the scan chains (G14). The grade's RTL is release
+1.2's, so release 1.2's listed weaknesses below hold for it too.
 
 Release 1.2 and earlier: the specification (`doc/plan.rst`), the interface specification
 (`doc/interface.rst`, with the band rule of release 1.2), the integration notes
