@@ -155,13 +155,13 @@ Checks of the speed grade
 ``make own-checks GRADE=1g25`` runs the same checks on the speed grade's final database in
 ``build/1g25``, with the grade's constraints and RTL, and one more:
 
-================  ==============================================  =============
-NAME              check and input                                 time
-================  ==============================================  =============
-``banned``        no cell that the kit update bans, in the        under 1 min
+================  ================================================  =============
+NAME              check and input                                   time
+================  ================================================  =============
+``banned``        no cell that the kit update bans, in the          under 1 min
                   grade's ``6_final.def`` (``eco/check_banned.py``
                   with the grade's ``kit/banned.txt``)
-================  ==============================================  =============
+================  ================================================  =============
 
 ``vt_share`` also gives the SLVT cells of each unit. A cell that carries no unit in its
 name (synthesis names logic by number) counts for the unit of the named cells that it

@@ -106,16 +106,16 @@ mode within 20 ps at SS; the next four are gates of the write buffers and the py
 packers at +20.1 to +22.0 ps. The flow's own extraction had read +26.4 ps. Hold is +9.9 ps
 at FF. The excerpt is ``runs/signoff_run40.txt``.
 
-=====================================  ============  ============
-figure (run 40)                        slow          fast
-=====================================  ============  ============
-setup WNS, functional mode             +16.4 ps      +147.1 ps
-hold WNS, functional mode              +32.1 ps      +9.9 ps
-``clk`` insertion / skew               293.6 / 54.9  196.6 / 31.9
-``clk`` port registers from the mean   -4.7 to +12.3 -6.2 to +7.3
+=====================================  ==============  ==============
+figure (run 40)                        slow            fast
+=====================================  ==============  ==============
+setup WNS, functional mode             +16.4 ps        +147.1 ps
+hold WNS, functional mode              +32.1 ps        +9.9 ps
+``clk`` insertion / skew               293.6 / 54.9    196.6 / 31.9
+``clk`` port registers from the mean   -4.7 to +12.3   -6.2 to +7.3
 static drop VDD / VSS                  1.81% / 1.60%
 power on the workload                  88.6 mW
-=====================================  ============  ============
+=====================================  ==============  ==============
 
 Runs 41 to 43: the spare flops' clock pins
 ------------------------------------------
@@ -124,14 +124,14 @@ CI's early sign-off of the placed layout failed its ``constrained`` check on the
 flops, whose clock pins stood open from placement until the tie that the step after the
 tree made. Three layouts followed:
 
-======  ===================================================  ============  =======  ======
+======  ===================================================  ============  =======  =======
 run     change                                               after tree    routed   SLVT
-======  ===================================================  ============  =======  ======
-41      clock pins tied when the spares are made             (stopped)             20.79%
+======  ===================================================  ============  =======  =======
+41      clock pins tied when the spares are made             (stopped)              20.79%
 42      as 41, the SLVT repair after the tree limited to     -75.0         +5.0     1.35%
         the cells of failing paths
 43      clock pins tied after detailed placement             -62.6         +26.4    8.41%
-======  ===================================================  ============  =======  ======
+======  ===================================================  ============  =======  =======
 
 In run 41 the tie drew each spare flop towards its tie cell in placement, the netlist
 moved a little, and the repair after the tree swept 30,124 cells into SLVT. The new cap of
