@@ -47,7 +47,16 @@ where no lock folder was beside it, so ``lock`` was not applicable there::
     signoff: fba_1g25 exit 0
     signoff: own_checks exit 0
 
-Run 45 runs ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``c97eaaf``.
+Run 45 ran ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``c97eaaf``, run
+44's commit with its record, beside the lock folder, and passed the release bars with every
+own check::
+
+    SIGNOFF PASS fba_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: fba_1g25 exit 0
+    signoff: own_checks exit 0
+
+``lock`` passed, and ``record`` passed on all 20 recorded figures against run 44. The
+excerpts are in ``runs/signoff_run44.txt`` and ``runs/signoff_run45.txt``.
 
 Figures of run 44 (``f8c7610``) beside release 1.2's ``fba_meco`` (run 28):
 

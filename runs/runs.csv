@@ -54,3 +54,4 @@ run,record,cells,registers,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 42,speed_grade.rst,131978,39846,final,5.0,0,10.2,,0,,
 43,speed_grade.rst,131978,39846,final,26.4,0,9.7,,0,37032,0.57
 44,speed_grade.rst,131970,39846,signoff,16.4,0,9.9,,0,,0.57
+45,speed_grade.rst,131970,39846,release,16.4,0,9.9,,0,,0.57

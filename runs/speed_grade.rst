@@ -170,3 +170,19 @@ that rebuild. A run of the power check on release 1.2's ``fba_meco`` gave run 28
 grade's.
 
 
+
+Run 45: release bars of release 1.3
+-----------------------------------
+
+Commit ``c97eaaf`` (run 44's commit with its record in ``runs/signoff.csv``) was cloned into
+a new folder beside the lock folder with an empty ``build/``, and
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=9`` ran there once. It built the grade
+again, byte for byte run 44's layout, and passed the release bars with every own check::
+
+    SIGNOFF PASS fba_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: fba_1g25 exit 0
+    signoff: own_checks exit 0
+
+``lock`` passed (3 items) and ``record`` passed on all 20 figures recorded by run 44. The
+check lines and own checks are in ``runs/signoff_run45.txt``. Release 1.3 is commit
+``c97eaaf``.

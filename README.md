@@ -16,7 +16,7 @@ run at 1.1 GHz.
 anew and signed off as the level `fba_1g25`. Run 44, one `make signoff SIGNOFF_FLAGS=--record`
 from a clean checkout of `f8c7610` with `build/` empty, ended in SIGNOFF PASS for `fba_1g25`
 (27 checks; `lock` had no lock folder beside that checkout) with every own check passed,
-and its figures are recorded in `runs/signoff.csv`. Run 45, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `c97eaaf`, runs the release bars; its result is given in the run record when it ends
+and its figures are recorded in `runs/signoff.csv`. Run 45, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `c97eaaf` (run 44's commit with its record), ended in SIGNOFF PASS with the release bars (29 checks, `lock` and `record` among them) and every own check passed
 (`runs/speed_grade.rst`, runs 44 and 45; `doc/release.rst`). Releases 1.0 to 1.2 stay
 buildable from their commits, and the head builds release 1.2's three levels byte for byte.
 
@@ -70,7 +70,7 @@ check on release 1.2's database, rebuilt byte for byte in this work.
 | die area | own outline at 54% and 1.6:1, <= 73,400 um2 | 66,663 um2 | 67,193 um2 (326.592 x 205.74 um) | sign-off `goals` | met |
 | spares | about 0.5% of cells, flops among them | 696, no flops | 702 in 54 clusters, 54 flops; 24 clusters at the control registers | `scripts/spare_inventory.py`, integration notes | met |
 | DRC, LVS, routing | clean | pass | pass (DRC on the command's windows) | sign-off `drc`, `lvs`, `routing` | met |
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS (runs 28, 29) | SIGNOFF PASS, 27 checks (run 44); release bars: run 45 | `make signoff` | met; release bars pending |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS (runs 28, 29) | SIGNOFF PASS, 27 checks (run 44); with the release bars, 29 checks (run 45, `c97eaaf`) | `make signoff` | met |
 
 ## Releases 1.0 to 1.2
 
@@ -212,7 +212,7 @@ hand-off views (`make GRADE=1g25 views`, in `build/1g25/views`), the integration
 notes beside release 1.2 (`doc/integration.rst`, section Speed grade) and the run
 record (`runs/speed_grade.rst`, runs 30 to 45). Release 1.3 is
 signed off by run 44, whose figures are recorded in `runs/signoff.csv`, and
-the release bars (run 45) are pending.
+the release bars passed in run 45 at `c97eaaf`.
 
 Known weaknesses of release 1.3: the worst setup endpoints are the clock gates'
 enables from `rst_n` (+16.4 ps at sign-off against +26.4 ps by the flow's
