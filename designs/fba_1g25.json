@@ -8,7 +8,7 @@
     "rtl/fba_cdc.sv",
     "rtl/fba_cg.sv",
     "rtl/fba_coord.sv",
-    "rtl/meco/fba_ctrl.sv",
+    "rtl/fba_ctrl.sv",
     "rtl/fba_fit.sv",
     "rtl/fba_fit_div.sv",
     "rtl/fba_fit_mul.sv",

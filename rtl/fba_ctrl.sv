@@ -2,9 +2,9 @@
 //
 // A job runs the pyramid, then matching with the fit, then the warp, as its type
 // asks, and waits for the write master to drain after every phase that writes. Before
-// any warp the model and the norm are checked against the supported range, and the
-// job ends with a range error instead of warping if they fail. The figures are
-// counted here and returned with the status in the result flops, which hold still
+// any warp the model and the norm are checked against the supported range and the
+// tile band's rule, and the job ends with a range error instead of warping if they
+// fail. The figures are counted here and returned with the status in the result flops, which hold still
 // from the end of a job until the next one starts.
 module fba_ctrl
   import fba_pkg::*;
@@ -340,7 +340,33 @@ module fba_ctrl
   end
 
   assign norm_ok    = (norm_sum & high_mask) == 27'd0;
-  assign range_pass = params_ok & norm_ok;
+
+  // band rule
+  // For N of 12 to 14, a = the three bits of norm_sum below bit 2N and b = the two bits of |k|
+  // below 1/16 bound the columns that a strip needs. The model is refused where (b + 1)^2 (a + 1)^3
+  // reaches 2110, 528 or 132. A negative k is read inverted, which only rounds |k| up.
+  logic [1:0] k_step;
+  logic [2:0] sum_n12;
+  logic [2:0] sum_n13;
+  logic [1:0] sum_n14;
+  logic       band_n12;
+  logic       band_n13;
+  logic       band_n14;
+  logic       band_refuse;
+
+  assign k_step   = model_q.k[31] ? ~model_q.k[19:18] : (model_q.k[20] ? 2'd3 : model_q.k[19:18]);
+  assign sum_n12  = norm_sum[23:21];
+  assign sum_n13  = norm_sum[25:23];
+  assign sum_n14  = norm_sum[26:25];
+
+  assign band_n12 = (k_step == 2'd3 && sum_n12 >= 3'd5) || (k_step == 2'd2 && sum_n12 >= 3'd6);
+  assign band_n13 = (k_step >= 2'd2 && sum_n13 >= 3'd3) || (k_step == 2'd1 && sum_n13 >= 3'd5);
+  assign band_n14 = (k_step >= 2'd2 && sum_n14 >= 2'd2) || (k_step == 2'd1 && sum_n14 == 2'd3);
+
+  assign band_refuse = (cfg.norm == 4'd12 && band_n12) || (cfg.norm == 4'd13 && band_n13) ||
+                       (cfg.norm == 4'd14 && band_n14);
+
+  assign range_pass = params_ok & norm_ok & ~band_refuse;
 
   // figures and status
   // The upper half of a counter steps on a wrap of the lower half, so no carry chain spans all 32 bits. The
