@@ -17,14 +17,6 @@ cd $(or $(1),$(BUILD)/synth) && env FBA_ROOT=$(ROOT) SYNTH_DIR=$(or $(1),$(BUILD
 grep -E "FLOW-040|^wns|^tns" $(or $(1),$(BUILD)/synth)/synth.log
 endef
 
-# The band rule's patch, synthesized on the spare cells' types alone: $(1) patch RTL, $(2) folder
-MECO_TOOL_INPUTS = $(ROOT)/tools/meco_patch.tcl
-define meco-patch-run
-cd $(2) && env FLOW_HOME=$(FLOW_HOME) PATCH_RTL=$(1) PATCH_SDC=$(basename $(1)).sdc PATCH_DIR=$(2) gatesyn $(ROOT)/tools/meco_patch.tcl \
-  > $(2)/patch.log 2>&1 || { tail -20 $(2)/patch.log; exit 1; }
-grep -E "FLOW-040|PROOF-001|slack" $(2)/patch.log
-endef
-
 # Place and route
 # The stock flow runs on laypnr, which takes the synthesized netlist in place of its own synthesis. Its tree
 # builder bounds skew only when told.
