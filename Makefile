@@ -3,7 +3,7 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # GRADE=1g25 builds the 1.25 GHz speed grade, level fba_1g25, in build/1g25: its own design file, constraints,
 # flow settings (flow/grade_1g25.mk) and tool settings (tools/grade.mk), on the kit update from synthesis on.
-# Without GRADE the targets build release 1.2's levels fba, fba_eco and fba_meco exactly as before.
+# Without GRADE the targets build the 1.1 GHz levels fba (the frozen design) and fba_eco (its kit-update ECO).
 GRADE ?=
 BUILD := $(ROOT)/build$(if $(GRADE),/$(GRADE))
 DESIGN_FILE := $(if $(GRADE),designs/fba_$(GRADE).json,design.json)
@@ -55,7 +55,7 @@ PLATFORM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_2012
 
 .PHONY: all synth floorplan place cts route final views stage-views equivalence early check-floorplan report paths clock-stage power-sources picture picture-final picture-placement \
   own-checks signoff bench-refuses ci clean kit eco stage-eco eco-views stage-eco-views views-list eco-checks \
-  meco-synth stage-meco-synth meco stage-meco meco-views stage-meco-views meco-checks band-sweep picture-meco
+  band-sweep signoff-1g1 signoff-1g25
 all: place
 
 # Synthesis
@@ -159,7 +159,7 @@ stage-eco-views:
 
 # Where each view lands
 views-list:
-	@for folder in $(VIEWS) $(ECO_VIEWS) $(MECO_VIEWS); do for view in $(VIEW_NAMES); do \
+	@for folder in $(VIEWS) $(ECO_VIEWS); do for view in $(VIEW_NAMES); do \
 	  if [ -s $$folder/$$view ]; then echo "$$folder/$$view"; else echo "$$folder/$$view (not built)"; fi; \
 	done; done
 
@@ -208,54 +208,6 @@ stage-eco:
 	$(FLOW) do-gds RESULTS_DIR=$(ECO) OBJECTS_DIR=$(ECO)/objects LOG_DIR=$(ECO)/logs REPORTS_DIR=$(ECO)/reports \
 	  > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
 
-# Release 1.2: the band rule, a metal-only ECO on the kit update's database
-# Only this stage, its synthesis and the fba_meco level read the RTL of designs/fba_meco.json, in which
-# rtl/meco/fba_ctrl.sv takes the place of rtl/fba_ctrl.sv. The patch is the RTL's new cone, synthesized on
-# the spare cells' types, placed on spares near the range check and routed on the finished layout.
-MECO := $(BUILD)/meco
-MECO_RTL_FILES := $(shell python3 $(ROOT)/scripts/rtl_files.py --design designs/fba_meco.json)
-MECO_SYNTH := $(BUILD)/meco_synth
-MECO_FILES = $(addprefix $(MECO)/6_final.,odb def v sdc gds) $(MECO)/6_final_slow.spef $(MECO)/6_final_fast.spef \
-  $(MECO)/changes.txt
-MECO_ENV = MECO_START=$(MECO)/start MECO_DIR=$(MECO) KIT_DIR=$(KIT) MECO_MAP=$(MECO)/patch/map.txt \
-  MECO_PORTS=$(ROOT)/eco/meco_ports.txt SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
-  MIN_ROUTING_LAYER=$(call FLOW_PRINT,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call FLOW_PRINT,MAX_ROUTING_LAYER)
-
-# Synthesis of the changed RTL, which the fba_meco level's equivalence check reads
-meco-synth:
-	@$(STAMP) $(STAMPS)/meco_synth --inputs $(MECO_RTL_FILES) designs/fba_meco.json constraints/fba_func.sdc $(SYNTH_INPUTS) \
-	  --outputs $(MECO_SYNTH)/fba.v -- $(MAKE) --no-print-directory stage-meco-synth
-
-stage-meco-synth:
-	$(call synth-run,$(MECO_SYNTH),$(MECO_RTL_FILES))
-
-meco: eco meco-synth
-	@$(STAMP) $(STAMPS)/meco --inputs $(STAMPS)/eco $(STAMPS)/meco_synth eco/meco_patch.sv eco/meco_patch.sdc eco/meco_map.py \
-	  eco/meco_ports.txt eco/meco.tcl $(MECO_TOOL_INPUTS) --outputs $(MECO_FILES) \
-	  -- $(MAKE) --no-print-directory stage-meco
-	@grep "^meco: count" $(MECO)/meco.log
-
-stage-meco:
-	rm -rf $(MECO)
-	mkdir -p $(MECO)/start $(MECO)/patch $(MECO)/logs
-	cp $(addprefix $(ECO)/6_final.,odb def sdc v) $(MECO)/start/
-	$(call meco-patch-run,$(ROOT)/eco/meco_patch.sv,$(MECO)/patch)
-	python3 eco/meco_map.py --patch $(MECO)/patch/patch.v --def $(MECO)/start/6_final.def --netlist $(MECO)/start/6_final.v \
-	  --ports eco/meco_ports.txt --out $(MECO)/patch/map.txt
-	env $(MECO_ENV) $(ECO_SCRIPT) $(ROOT)/eco/meco.tcl > $(MECO)/meco.log 2>&1 || { tail -30 $(MECO)/meco.log; exit 1; }
-	grep "^meco:" $(MECO)/meco.log
-	$(FLOW) do-gds RESULTS_DIR=$(MECO) OBJECTS_DIR=$(MECO)/objects LOG_DIR=$(MECO)/logs REPORTS_DIR=$(MECO)/reports \
-	  > $(MECO)/gds.log 2>&1 || { tail -20 $(MECO)/gds.log; exit 1; }
-
-MECO_VIEWS := $(BUILD)/meco_views
-meco-views: meco
-	@$(STAMP) $(STAMPS)/meco_views --inputs $(STAMPS)/meco constraints/fba_func.sdc constraints/fba_shift.sdc \
-	  --outputs $(addprefix $(MECO_VIEWS)/,$(VIEW_NAMES)) -- $(MAKE) --no-print-directory stage-meco-views
-	@$(call views-check,$(MECO_VIEWS))
-
-stage-meco-views:
-	$(call views-run,$(MECO_VIEWS),$(MECO),$(MECO)/6_final_slow.spef,$(MECO)/6_final_fast.spef)
-
 # Checks of the placed layout
 equivalence: place
 	@$(STAMP) $(STAMPS)/equivalence --inputs $(STAMPS)/place $(EQUIV_INPUTS) -- $(MAKE) --no-print-directory stage-equivalence
@@ -263,8 +215,9 @@ equivalence: place
 stage-equivalence:
 	$(call equiv-run,$(EXPORT)/fba_placed.v)
 
+# Each level's early run keeps its own folder, beside the whole runs
 early: place
-	signoff run $(LEVEL_CONFIG) --early $(EXPORT)/fba_placed.def
+	signoff run $(LEVEL_CONFIG) --early $(EXPORT)/fba_placed.def --out $(BUILD)/early/$(notdir $(basename $(LEVEL_CONFIG)))
 
 check-floorplan: place
 	env $(FLOW_ENV) SLOW_LIB_FILES="$(SLOW_LIBS)" $(PNR_SCRIPT) $(ROOT)/flow/check_place.tcl > $(EXPORT)/check_place.log 2>&1; \
@@ -322,14 +275,6 @@ picture-final: final
 	    IMAGE=$(BUILD)/pictures/fba_final_$$width.png $(PICTURE_EXE) -no_init -exit $(ROOT)/flow/picture.tcl \
 	    > picture_final_$$width.log 2>&1 || exit 1; \
 	done
-
-# The band rule's metal-only ECO: its spares, the cells it joins and the nets it routed again
-picture-meco: meco
-	mkdir -p $(BUILD)/pictures
-	python3 scripts/meco_picture.py --def $(MECO)/6_final.def --lef $(PLATFORM_LEFS) --changes $(MECO)/changes.txt \
-	  --ports eco/meco_ports.txt --image $(BUILD)/pictures/fba_meco_patch.png 900 > $(BUILD)/pictures/meco.log 2>&1 \
-	  || { tail $(BUILD)/pictures/meco.log; exit 1; }
-	cat $(BUILD)/pictures/meco.log
 
 # Cells coloured by unit and the macros labelled, large and small. PLACEMENT_DEF can name another layout's DEF,
 # which then is drawn without building the final stage.
@@ -408,7 +353,7 @@ check-equiv_final:
 # Own checks of the kit update ECO, run like those of the final layout
 # The clock is measured on each corner's SPEF from the updated rules. ECO_BANNED_DEF lets the banned-cell check
 # read another layout, such as the signed-off start, on which it must fail.
-ECO_CHECKS := eco_banned eco_changes eco_clock_slow eco_clock_fast eco_vt_share eco_scan
+ECO_CHECKS := eco_banned eco_changes eco_clock_slow eco_clock_fast eco_vt_share eco_scan eco_refusal
 ECO_BANNED_DEF ?= $(ECO)/6_final.def
 .PHONY: eco-checks $(addprefix check-,$(ECO_CHECKS))
 eco-checks: eco
@@ -441,74 +386,44 @@ check-eco_vt_share:
 check-eco_scan:
 	$(call own-check,eco_scan,env THREADS=$(THREADS) $(ROOT)/tests/scan/run.sh $(ECO)/6_final.v $(CHECKS)/eco_scan)
 
-# Own checks of the metal-only ECO, run like those of the kit update ECO, on its own DEF, netlist and SPEF
-MECO_CHECKS := meco_banned meco_changes meco_clock_slow meco_clock_fast meco_vt_share meco_scan meco_refusal
-.PHONY: $(addprefix check-,$(MECO_CHECKS))
-meco-checks: meco
-	@rm -f $(foreach check,$(MECO_CHECKS),$(CHECKS)/$(check).log)
-	@$(MAKE) --no-print-directory -k $(addprefix check-,$(MECO_CHECKS)); status=$$?; \
-	  for check in $(MECO_CHECKS); do \
-	    echo "== $$check"; if [ -f $(CHECKS)/$$check.log ]; then \
-	      grep -E "^(clk|hclk|clock|  earliest|flavour|total|[LRS]+VT|scan: |[a-z_]+ +[0-9]+$$)|(^|: )(PASS|FAIL) " \
-	        $(CHECKS)/$$check.log; \
-	    else echo "FAIL $$check: no log"; status=1; fi; \
-	  done; exit $$status
-
-check-meco_banned:
-	$(call own-check,meco_banned,python3 $(ROOT)/eco/check_banned.py $(MECO)/6_final.def --banned $(KIT)/banned.txt)
-
-check-meco_changes:
-	$(call own-check,meco_changes,python3 $(ROOT)/eco/check_meco_changes.py $(MECO)/changes.txt)
-
-check-meco_clock_slow:
-	$(call own-check,meco_clock_slow,test -n "$(strip $(SLOW_LIBS))" || { echo "FAIL clock: no slow Liberty"; exit 1; }; \
-	  $(call clock-report,$(SLOW_LIBS),slow,$(MECO)/6_final.v,$(MECO)/6_final_slow.spef))
-
-check-meco_clock_fast:
-	$(call own-check,meco_clock_fast,test -n "$(strip $(FAST_LIBS))" || { echo "FAIL clock: no fast Liberty"; exit 1; }; \
-	  $(call clock-report,$(FAST_LIBS),fast,$(MECO)/6_final.v,$(MECO)/6_final_fast.spef))
-
-check-meco_vt_share:
-	$(call own-check,meco_vt_share,python3 $(ROOT)/scripts/vt_share.py $(MECO)/6_final.def)
-
-check-meco_scan:
-	$(call own-check,meco_scan,env THREADS=$(THREADS) $(ROOT)/tests/scan/run.sh $(MECO)/6_final.v $(CHECKS)/meco_scan)
-
-# The model of review finding W2 on the patched netlist: refused, with no frame read and no beat written
-check-meco_refusal:
-	$(call own-check,meco_refusal,env THREADS=$(THREADS) BAND_WORK=$(CHECKS)/meco_refusal \
-	  $(ROOT)/tests/band/run_refusal.sh netlist $(MECO)/6_final.v \
-	  && echo "PASS refusal: the patched netlist refuses W2 and accepts it at k = 1/64" \
-	  || { echo "FAIL refusal: the patched netlist does not refuse W2 as the interface specifies"; exit 1; })
+# The model of review finding W2 on the ECO's netlist: refused, with no frame read and no beat written
+check-eco_refusal:
+	$(call own-check,eco_refusal,env THREADS=$(THREADS) BAND_WORK=$(CHECKS)/eco_refusal \
+	  $(ROOT)/tests/band/run_refusal.sh netlist $(ECO)/6_final.v \
+	  && echo "PASS refusal: the ECO's netlist refuses W2 and accepts it at k = 1/64" \
+	  || { echo "FAIL refusal: the ECO's netlist does not refuse W2 as the interface specifies"; exit 1; })
 
 # Band sweep of the range check (make band-sweep RULE=1.1 runs release 1.1's check, which must fail)
 RULE ?= 1.2
 band-sweep:
 	python3 tests/band/sweep.py --rule $(RULE)
 
-# Sign-off from this checkout: the three levels, the frozen design, the kit-update ECO on it and the band rule's
-# metal-only ECO on that, each with its whole
-# sign-off run and its own checks, which run whatever the verdict was. Each run stands on a line of its own,
-# without $(MAKE), so that make -n only prints it, and hands its exit code on through a file. One whole run at a
-# time: seven jobs took some 25 GB.
+# Sign-off from this checkout: every level, the frozen design fba, its kit-update ECO fba_eco and the speed grade
+# fba_1g25, each with its whole sign-off run and its own checks, which run whatever the verdict was. Each run
+# stands on a line of its own, without $(MAKE), so that make -n only prints it, and hands its exit code on through
+# a file. One whole run at a time: seven jobs took some 25 GB.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_STATUS := $(BUILD)/signoff_status
 # SIGNOFF_FLAGS passes on --release or --record.
 SIGNOFF_FLAGS ?=
 ifeq ($(GRADE),)
-# The current level is the speed grade; release 1.2's three levels sign off with make signoff-1v2
 signoff:
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-1g1 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) THREADS=$(THREADS) || status=1; \
+	  $(MAKE) --no-print-directory signoff GRADE=1g25 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) THREADS=$(THREADS) || status=1; \
+	  exit $$status
+
+signoff-1g25:
 	@$(MAKE) --no-print-directory signoff GRADE=1g25 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) THREADS=$(THREADS)
 
-signoff-1v2: views eco-views meco-views
+# The 1.1 GHz levels
+signoff-1g1: views eco-views
 	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS)
 	@signoff run signoff/fba.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/fba
 	@signoff run signoff/fba_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/fba_eco
-	@signoff run signoff/fba_meco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/fba_meco
 	@$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_STATUS)/own_checks
 	@$(MAKE) --no-print-directory eco-checks; echo $$? > $(SIGNOFF_STATUS)/eco_checks
-	@$(MAKE) --no-print-directory meco-checks; echo $$? > $(SIGNOFF_STATUS)/meco_checks
-	@status=0; for step in fba fba_eco fba_meco own_checks eco_checks meco_checks; do \
+	@status=0; for step in fba fba_eco own_checks eco_checks; do \
 	  code=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); echo "signoff: $$step exit $$code"; \
 	  [ "$$code" = 0 ] || status=1; done; exit $$status
 else
@@ -531,7 +446,7 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/flow $(BUILD)/export $(BUILD)/stamps $(BUILD)/views $(BUILD)/equivalence \
-	  $(BUILD)/kit $(BUILD)/eco $(BUILD)/eco_views $(BUILD)/meco_synth $(BUILD)/meco $(BUILD)/meco_views
+	  $(BUILD)/kit $(BUILD)/eco $(BUILD)/eco_views
 
 # One step of the stock flow by hand, with these settings and no stamps (make flow-do-cts)
 flow-%:
