@@ -185,8 +185,9 @@ Because the masters forget their bursts, the AXI port of the NoC must be reset
 together with ``rst_n``. The ``hclk`` side sees the core leave reset four or five
 ``hclk`` edges after ``rst_n`` rises, and a START written before CORE_RESET reads 0
 ends with ERROR, so software should poll CORE_RESET after a core reset. The
-minimum lengths and the behaviour of each reset alone and together are derived in
-the interface specification, section Reset.
+minimum lengths hold at the rated clock periods. They, the lengths at other periods
+and the behaviour of each reset alone and together are given in the interface
+specification, section Reset.
 
 Scan and test
 -------------

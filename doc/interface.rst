@@ -306,7 +306,8 @@ but for ID. Bits that no field names read 0.
      - 
      - WO
      - 31
-     - START, which starts the job given by the same write and reads 0
+     - START, which starts the job that JOB and IRQ_ENABLE hold after the same write,
+       also when a byte or halfword write sets it, and reads 0
    * - 0x008
      - STATUS
      - RO
@@ -583,9 +584,11 @@ Jobs
 A phase that writes DRAM ends only when the AXI write master is idle, that is, when
 every beat it was given has been written and every write response has returned. The
 matcher therefore reads the capture pyramid only after all of it is in DRAM, and DONE
-is set only after the last output beat has been answered. A job ends as soon as its
-last phase ends, or early when the fit fails in ALIGN or the range check refuses the
-warp.
+is set only after the last output beat has been answered. Every phase also ends only
+when every read burst that it issued has returned its last beat, so no read of one
+phase is outstanding when the next phase starts or the job ends. A job ends as soon as
+its last phase ends, or early when the fit fails in ALIGN or the range check refuses
+the warp.
 
 The range check refuses the warp unless all model parameters are in their supported
 range and the frame fits the norm:
@@ -668,8 +671,9 @@ software that takes the interrupt always reads DONE = 1. It falls when software 
 
 IRQ bit 0 reads ``irq`` through a two-flop synchronizer. It follows a rise of ``irq``
 two or three ``hclk`` cycles later. After a clearing write, ``irq`` falls within four
-``clk`` cycles, and a read of IRQ issued two ``hclk`` cycles after the write has
-completed returns 0. DONE itself stays set until the next START completes.
+``clk`` cycles, and a read of IRQ whose address phase is taken on the third ``hclk``
+edge after the edge that completes the write, or later, returns 0. DONE itself stays
+set until the next START completes.
 
 Reset
 -----
@@ -691,7 +695,10 @@ Core reset alone
 even with ``clk`` stopped, and no handshake completes while it is low. The masters
 forget their outstanding bursts, so the AXI port of the SoC must be reset with
 ``rst_n`` too. ``irq`` falls, the ``hclk`` side sees
-CORE_RESET = 1 and BUSY = 0, and no result is recorded. DONE and the other status
+CORE_RESET = 1 and BUSY = 0, and no result is recorded. The core's flops take the
+reset only on a ``clk`` edge, and BUSY passes its own synchronizer, so BUSY can still
+read 1 beside CORE_RESET for up to three ``hclk`` cycles after the first ``clk`` edge
+of the reset, and while ``clk`` is stopped. DONE and the other status
 fields keep the values of the last recorded job. A START write while CORE_RESET is 1,
 or one that is waiting when the core enters reset, ends with ERROR. A START written
 shortly before the reset may instead end with OKAY, if the core took it first, and the
@@ -725,7 +732,9 @@ Minimum lengths
 ~~~~~~~~~~~~~~~
 
 ``rst_n`` must be held for at least 32 ``clk`` cycles and ``hresetn`` for at least 8
-``hclk`` cycles.
+``hclk`` cycles. These lengths hold at the rated clock periods. At other periods
+``rst_n`` must also last at least four ``hclk`` cycles plus two ``clk`` cycles, and
+``hresetn`` at least four ``clk`` cycles.
 
 The core reset must last until the ``hclk`` side has seen it, dropped any START
 request and reset its result acknowledge, and the core's synchronizers have seen that.
