@@ -551,7 +551,8 @@ and every figure that rests on the SRAM abstracts is an estimate.
        610 cycles ahead (warp unit, section Capacity and latency), which covers 488 ns now
        against 554 ns, and the same beats a cycle are 13.6% more bandwidth (about
        26 GB/s of reads on the workload model). A NoC whose latency is fixed in ns keeps
-       4 pixels a cycle only up to about 488 ns
+       4 pixels a cycle on the workload only up to about 488 ns, and frames with more
+       strips lose some below that (AXI masters, section Outstanding bursts)
      - low
      - The integration notes give the latency and read bandwidth that the grade needs in
        ns and GB/s

@@ -173,7 +173,17 @@ and the warp must write 4 luma pixels in every cycle, so no row, strip or burst
 boundary may leave a bubble. The testbench reads the figure registers and
 reports ``pass1_px_per_cycle`` and ``pass2_px_per_cycle``; both must be at
 least 4.0 at 200 cycles of read latency, and still at 600 cycles with random
-write stalls.
+write stalls. At 200 cycles the warp runs with the model that ALIGN fits to the
+workload capture (s = 1.03125, k = 0, t = (4, -2), center (128, 128), N = 8), and
+at 600 cycles WARP runs with the model that made the capture (s = 1.03,
+k = 0.04, t = (3.5, -2.25)).
+
+Other models in the supported range can lose a few cycles a frame (3.9988
+pixels a cycle at the least measured). For example, the fitted models of two
+plain breathing captures of 256 x 256 took 16,386 and 16,385 cycles at 600
+cycles of read latency, which is 3.9995 pixels a cycle with s = 0.971,
+k = 0.037 and t = (-3.7, 2.0), and 3.9998 with s = 0.984, k = 0.049 and
+t = (-5.3, -1.1).
 
 A 12-MP capture (4000 x 3000) is projected from the workload's measured phases:
 
@@ -186,7 +196,9 @@ where w_k are the fetched widths of the 17 pyramid strips of a 4000-pixel row
 (their sum is the pixels the builder accepts per row), r_1 and r_2 the measured
 pass figures, c_match the measured matching cycles per grid point (a 12 x 9
 grid) and c_fit the measured fit cycles. The projection must be at most
-7,000,000 cycles.
+7,000,000 cycles. Its warp term counts every strip at r_2, so it leaves out the
+slower last strip of a 4000-pixel row, about 5,000 cycles (warp unit, section
+Special cases), which the table below includes.
 
 ==========================================  ============
 phase (plan)                                cycles
@@ -194,7 +206,7 @@ phase (plan)                                cycles
 pyramid, 17 strips of up to 256 x 3000 / 4  3.26 M
 matching, 108 points x about 1,350          0.15 M
 fit                                         < 0.01 M
-warp, 12 M / 4                              3.00 M
+warp, 31 strips at 4, one of 32 px at 3.3   3.005 M
 total                                       6.4 M
 ==========================================  ============
 

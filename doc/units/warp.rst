@@ -504,9 +504,10 @@ that breaks the norm rule; the group then commits with the word booked last, and
 taps read what the entry holds. So every job finishes. For such a model (and for a norm
 that breaks the norm rule) the output is not specified.
 
-In a strip narrower than about 32 pixels the rows pass faster than the refill can fetch
-them, and the warp slows down. A 4-pixel last strip (132-pixel frame) runs at about 3
-pixels a cycle over the frame.
+A strip of 32 pixels or fewer runs below four pixels a cycle (about 3.3 at 32), because
+its rows pass faster than the refill can fetch them. The last strip of a 4000-pixel row
+is one of these. A 4-pixel last strip (132-pixel frame) runs at about 3 pixels a cycle
+over the frame.
 
 Capacity and latency
 --------------------
@@ -1153,12 +1154,15 @@ Known limits
 - Every held word has its own clock gate (48 in the resampler), more than the handful a
   unit should have. With one gate per bank and hold multiplexers the resampler is 6,400
   cells larger.
-- The extreme supported models lose a few cycles a frame (3.9988 to 3.9998 pixels a
-  cycle in the unit testbench), the read-ahead of the steepest model is close to
-  600 cycles, and models whose band demand can pass the band (optical centres far from
-  the middle of the largest frames) are refused by the range check, some of them beyond
-  need (see band demand of a model).
-- Narrow last strips run below four pixels a cycle.
+- Models other than the workload's can lose a few cycles a frame (the specification,
+  section Throughput), and the extreme ones run at 3.9988 to 3.9998 pixels a cycle in
+  the unit testbench. Frames with more strips than the workload lose more at long read latencies
+  (AXI masters, section Outstanding bursts). The read-ahead of the steepest model is
+  close to 600 cycles, and models whose band demand can pass the band (optical centres
+  far from the middle of the largest frames) are refused by the range check, some of
+  them beyond need (see band demand of a model).
+- Last strips of 32 pixels or fewer, that of a 4000-pixel row among them, run below four
+  pixels a cycle (see special cases).
 - At the trial placement the warp still misses the clock by up to 53 ps at register
   inputs, in its arithmetic stages, and by up to 90 ps at four scan inputs (see placed
   timing).
