@@ -153,8 +153,11 @@ unit                  planned   synthesized
 ====================  ========  ==========
 
 So CANDIDATES is 8, the smallest value, and the whole block synthesized to
-148,399 cells flat, and to 160,283 once its long paths were pipelined. That is far from 50,000 at any value, so the planned size is
-corrected to the count instead of padding or cutting the design. The matcher at
+148,399 cells flat, and to 160,283 once its long paths were pipelined. That is far from 50,000 at any value.
+The size target stays the specification's figure of about 50,000 cells, which the
+sign-off size check allows up to 1.5 times (75,000), so every level misses it and
+the miss is listed as pending with its count and cause. Reaching it needs a smaller
+architecture, not a cut of this one. The matcher at
 8 takes 2,682 cycles a grid point, and the 12 MP projection stays under 7 M
 cycles (see Throughput). The main excess was the warp: in release 1.0 it held copies
 of the tile words that a group needs in flops (5,760 flops) and selected every

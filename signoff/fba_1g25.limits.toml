@@ -2,9 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size corrected at RTL freeze to the frozen netlist's 148,927 cells (buffers and
-# ties aside); the first estimate of about 50,000 is missed with CANDIDATES at its minimum of 8
-cells = 150000
+# the specification's size: about 50,000 standard cells (the size check allows 1.5 times this)
+cells = 50000
 
 [limits]
 ir_drop_pct = 2.5
