@@ -129,6 +129,7 @@ module fba_warp
     .scan_en       (scan_en),
     .cfg           (cfg),
     .start         (start),
+    .finished      (finished),
     .eval_valid    (fetch_eval_valid),
     .eval_x        (fetch_eval_x),
     .eval_y        (fetch_eval_y),

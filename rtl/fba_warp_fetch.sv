@@ -12,6 +12,7 @@ module fba_warp_fetch
   input  logic               scan_en,
   input  fba_cfg_t           cfg,
   input  logic               start,
+  input  logic               finished,
 
   // model evaluations
   output logic               eval_valid,
@@ -108,11 +109,29 @@ module fba_warp_fetch
 
   assign eval_valid = setup_busy && !setup_issued[3];
 
+  // refill window
+  // Strips are set up and rows requested only from start until the planner's last
+  // group, because the next-strip state and the configuration outlive the warp and
+  // would otherwise start reads in later jobs.
+  logic running;
+  logic refill_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      running <= 1'b0;
+    else if (start)
+      running <= 1'b1;
+    else if (finished)
+      running <= 1'b0;
+  end
+
+  assign refill_on = running && !finished;
+
   logic setup_start;
   logic setup_end;
   // A set-up starts only after the strip switch has taken the previous results, because
   // it overwrites the next-strip registers.
-  assign setup_start = !setup_busy && setup_stage == '0 && !next_valid && setup_strip < strips;
+  assign setup_start = refill_on && !setup_busy && setup_stage == '0 && !next_valid && setup_strip < strips;
   assign setup_end = setup_busy && result_valid && setup_received == 4'd7;
 
   always_ff @(posedge clk) begin
@@ -291,7 +310,7 @@ module fba_warp_fetch
   assign chroma_left = chroma_row <= chroma_last;
   assign take_chroma = chroma_left && (!luma_left || {1'b0, chroma_row, 1'b0} <= {1'b0, luma_row} + 13'd1);
   assign ring = take_chroma ? {1'b1, chroma_row[0]} : {1'b0, luma_row[0]};
-  assign allocate = fetch_valid && (luma_left || chroma_left) && ring_free[ring] && !request_busy;
+  assign allocate = refill_on && fetch_valid && (luma_left || chroma_left) && ring_free[ring] && !request_busy;
   assign switch_strip = (!fetch_valid || (!luma_left && !chroma_left)) && next_valid && !info_valid;
 
   always_ff @(posedge clk) begin
