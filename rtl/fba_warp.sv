@@ -93,6 +93,7 @@ module fba_warp
   logic               group_valid;
   logic [150:0]       group;
   logic               finished;
+  logic               fetch_idle;
 
   fba_warp_plan #(.CREDITS(CREDITS)) u_plan (
     .clk           (clk),
@@ -130,6 +131,7 @@ module fba_warp
     .cfg           (cfg),
     .start         (start),
     .finished      (finished),
+    .idle          (fetch_idle),
     .eval_valid    (fetch_eval_valid),
     .eval_x        (fetch_eval_x),
     .eval_y        (fetch_eval_y),
@@ -264,7 +266,7 @@ module fba_warp
 
   assign written = pixel_luma_valid ? 3'd4 : 3'd0;
 
-  // job end once the last beat has left both streams
+  // job end once the last beat has left both streams and every refill read is in
   logic active;
 
   always_ff @(posedge clk) begin
@@ -275,7 +277,7 @@ module fba_warp
       done <= 1'b0;
       if (start)
         active <= 1'b1;
-      else if (active && finished && !resample_busy && luma_idle && chroma_idle) begin
+      else if (active && finished && fetch_idle && !resample_busy && luma_idle && chroma_idle) begin
         active <= 1'b0;
         done <= 1'b1;
       end

@@ -13,6 +13,7 @@ module fba_warp_fetch
   input  fba_cfg_t           cfg,
   input  logic               start,
   input  logic               finished,
+  output logic               idle,
 
   // model evaluations
   output logic               eval_valid,
@@ -692,6 +693,16 @@ module fba_warp_fetch
       for (int r = 0; r < 4; r++)
         if (finish_row[r % 2] && finish_chroma[r % 2] == r[1])
           done_seq[r] <= done_seq[r] + 8'd1;
+  end
+
+  // no request or row in flight
+  // Registered from this cycle's state and allocation, so that the warp's end sees a
+  // flop. A row allocated now shows as busy in the next cycle already.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      idle <= 1'b1;
+    else
+      idle <= !allocate && !request_busy && rows_queued == 6'd0 && !head_valid;
   end
 
 endmodule
