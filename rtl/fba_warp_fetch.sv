@@ -294,9 +294,9 @@ module fba_warp_fetch
 
   // row allocation for the strip being fetched
   logic        fetch_valid;
-  logic [11:0] luma_row;
+  logic [12:0] luma_row;
   logic [11:0] luma_last;
-  logic [10:0] chroma_row;
+  logic [11:0] chroma_row;
   logic [10:0] chroma_last;
   logic [3:0]  beats;
   logic        luma_left;
@@ -307,9 +307,11 @@ module fba_warp_fetch
   logic        switch_strip;
   logic        request_busy;
 
-  assign luma_left = luma_row <= luma_last;
-  assign chroma_left = chroma_row <= chroma_last;
-  assign take_chroma = chroma_left && (!luma_left || {1'b0, chroma_row, 1'b0} <= {1'b0, luma_row} + 13'd1);
+  // The row counts take one bit more than a row, since a strip can end at row 4095
+  // (chroma 2047) and the count must pass it.
+  assign luma_left = luma_row <= {1'b0, luma_last};
+  assign chroma_left = chroma_row <= {1'b0, chroma_last};
+  assign take_chroma = chroma_left && (!luma_left || {chroma_row, 1'b0} <= luma_row + 13'd1);
   assign ring = take_chroma ? {1'b1, chroma_row[0]} : {1'b0, luma_row[0]};
   assign allocate = refill_on && fetch_valid && (luma_left || chroma_left) && ring_free[ring] && !request_busy;
   assign switch_strip = (!fetch_valid || (!luma_left && !chroma_left)) && next_valid && !info_valid;
@@ -354,14 +356,14 @@ module fba_warp_fetch
 
   always_ff @(posedge clk) begin
     if (switch_strip) begin
-      luma_row <= next_row_first;
-      chroma_row <= next_chroma_first;
+      luma_row <= {1'b0, next_row_first};
+      chroma_row <= {1'b0, next_chroma_first};
       beats <= next_beats;
     end else if (allocate) begin
       if (take_chroma)
-        chroma_row <= chroma_row + 11'd1;
+        chroma_row <= chroma_row + 12'd1;
       else
-        luma_row <= luma_row + 12'd1;
+        luma_row <= luma_row + 13'd1;
     end
   end
 

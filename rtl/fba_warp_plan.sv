@@ -1228,8 +1228,9 @@ module fba_warp_plan
         ref_luma_target <= clamp(target_luma, 12'd0, p2_info[85:74]);
         ref_chroma_target <= chroma_target[10:0];
       end
+      // The compare takes 13 bits, because ring_row + 2 passes 4095 at a frame's last rows.
       for (int r = 0; r < 4; r++) begin
-        if (ring_row[r] + 12'd2 <= ring_target[r] && ref_seq[r] != done_seq[r]) begin
+        if ({1'b0, ring_row[r]} + 13'd2 <= {1'b0, ring_target[r]} && ref_seq[r] != done_seq[r]) begin
           ref_row[r] <= ref_row[r] + 11'd1;
           ref_seq[r] <= ref_seq[r] + 8'd1;
           ref_slot[r] <= ref_slot[r] == 5'(r < 2 ? LUMA_SLOTS - 1 : CHROMA_SLOTS - 1) ? 5'd0 : ref_slot[r] + 5'd1;
