@@ -51,7 +51,8 @@ Ports
      - one-cycle pulse, starts a warp of the whole frame with ``cfg`` and ``model``
    * - ``done``
      - out
-     - one-cycle pulse once every output beat has been accepted by both streams
+     - one-cycle pulse once every output beat has been accepted by both streams and every
+       tile read of the warp has returned
    * - ``written``
      - out
      - luma pixels passed to the luma packer in this cycle, 0 or 4
@@ -184,6 +185,12 @@ where it would cross a 4 KB boundary. The ring of every requested row, and wheth
 came in two bursts, waits in a queue of 56 entries until its beats arrive. That is
 enough, because every row in flight holds a ring slot (18 + 18 + 10 + 10). The set-up
 of the next strip starts only after the strip switch has taken the previous results.
+
+Strips are set up and rows requested only while a warp runs, from ``start`` until the
+planner has committed its last group. The warp's ``done`` also waits until the refill
+has no request pending and no row in flight, because the next job must not meet a beat
+of this one. The row counts take 13 bits for luma and 12 for chroma, one more than a
+row number, since the last strip of a 4,096-row frame ends at row 4,095 (chroma 2,047).
 
 A slot is released once the planner's reference has passed its row and at least 16 more
 cycles have gone by. The refill samples the reference every 16 cycles, and a sample
