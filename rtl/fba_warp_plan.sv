@@ -567,10 +567,8 @@ module fba_warp_plan
   logic [3:0][11:1] ref_row;
   logic [3:0][4:0]  ref_slot;
   logic             ref_strip;
-  logic [11:0]      ref_luma_target;
-  logic [10:0]      ref_chroma_target;
+  logic [3:0][11:1] ref_limit;
   logic [3:0][11:0] ring_row;
-  logic [3:0][11:0] ring_target;
 
   // ring bases of the group's strip, registered at the stage before
   logic [3:0][11:0] use_row;
@@ -1194,11 +1192,18 @@ module fba_warp_plan
   assign p2_info = strip_info[p2_flags.strip_bit];
 
   always_comb begin
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < 4; r++)
       ring_row[r] = {ref_row[r], r[0]};
-      ring_target[r] = r < 2 ? ref_luma_target : {1'b0, ref_chroma_target};
-    end
   end
+
+  // A ring's reference moves while its row + 2 <= target T. With row = 2 ref_row + parity
+  // that is ref_row < (T - parity) / 2, so the limit is formed when the target changes and
+  // the move compares two 11-bit registers. The sum row + 2 would also wrap at row 4094.
+  function automatic logic [11:1] ring_limit(input logic [11:0] target, input logic parity);
+    logic [11:0] reach;
+    reach = parity ? target - 12'd1 : target;
+    return parity && target == 12'd0 ? 11'd0 : reach[11:1];
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -1206,12 +1211,10 @@ module fba_warp_plan
       ref_row <= '0;
       ref_seq <= '0;
       ref_slot <= '0;
-      ref_luma_target <= '0;
-      ref_chroma_target <= '0;
+      ref_limit <= '0;
     end else if (commit && p2_flags.first_group && p2_flags.first_row) begin
       ref_strip <= p2_flags.strip_bit;
-      ref_luma_target <= '0;
-      ref_chroma_target <= '0;
+      ref_limit <= '0;
       for (int r = 0; r < 4; r++) begin
         logic [11:0] first;
         logic [11:0] row;
@@ -1223,14 +1226,15 @@ module fba_warp_plan
       end
     end else begin
       if (commit && p2_flags.first_group) begin
+        logic [11:0] luma_target;
         logic [11:0] chroma_target;
+        luma_target = clamp(target_luma, 12'd0, p2_info[85:74]);
         chroma_target = clamp(target_chroma, 12'd0, {1'b0, p2_info[62:52]});
-        ref_luma_target <= clamp(target_luma, 12'd0, p2_info[85:74]);
-        ref_chroma_target <= chroma_target[10:0];
+        for (int r = 0; r < 4; r++)
+          ref_limit[r] <= ring_limit(r < 2 ? luma_target : chroma_target, r[0]);
       end
-      // The compare takes 13 bits, because ring_row + 2 passes 4095 at a frame's last rows.
       for (int r = 0; r < 4; r++) begin
-        if ({1'b0, ring_row[r]} + 13'd2 <= {1'b0, ring_target[r]} && ref_seq[r] != done_seq[r]) begin
+        if (ref_row[r] < ref_limit[r] && ref_seq[r] != done_seq[r]) begin
           ref_row[r] <= ref_row[r] + 11'd1;
           ref_seq[r] <= ref_seq[r] + 8'd1;
           ref_slot[r] <= ref_slot[r] == 5'(r < 2 ? LUMA_SLOTS - 1 : CHROMA_SLOTS - 1) ? 5'd0 : ref_slot[r] + 5'd1;
