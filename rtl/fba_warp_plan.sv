@@ -1181,10 +1181,6 @@ module fba_warp_plan
   end
 
   // reference update at the first group of every row, reload at every strip
-  logic signed [16:0] target_luma;
-  logic signed [16:0] target_chroma;
-  assign target_luma = {5'b0, p2_min};
-  assign target_chroma = {6'b0, p2_min[11:1]};
   assign release_info = commit && p2_flags.first_group && p2_flags.first_row && !p2_flags.first_strip;
   assign release_parity = !p2_flags.strip_bit;
 
@@ -1199,10 +1195,10 @@ module fba_warp_plan
   // A ring's reference moves while its row + 2 <= target T. With row = 2 ref_row + parity
   // that is ref_row < (T - parity) / 2, so the limit is formed when the target changes and
   // the move compares two 11-bit registers. The sum row + 2 would also wrap at row 4094.
-  function automatic logic [11:1] ring_limit(input logic [11:0] target, input logic parity);
-    logic [11:0] reach;
-    reach = parity ? target - 12'd1 : target;
-    return parity && target == 12'd0 ? 11'd0 : reach[11:1];
+  // T is the smaller of the group's row and the strip's last row, and both are halved, and
+  // for odd rings decremented, before the choice, to keep the decrement off the compare.
+  function automatic logic [11:1] odd_limit(input logic [11:0] target);
+    return target[11:1] - 11'(target[11:1] != 11'd0 && !target[0]);
   endfunction
 
   always_ff @(posedge clk) begin
@@ -1226,12 +1222,20 @@ module fba_warp_plan
       end
     end else begin
       if (commit && p2_flags.first_group) begin
-        logic [11:0] luma_target;
-        logic [11:0] chroma_target;
-        luma_target = clamp(target_luma, 12'd0, p2_info[85:74]);
-        chroma_target = clamp(target_chroma, 12'd0, {1'b0, p2_info[62:52]});
-        for (int r = 0; r < 4; r++)
-          ref_limit[r] <= ring_limit(r < 2 ? luma_target : chroma_target, r[0]);
+        logic [11:0] luma_last;
+        logic [11:0] chroma_min;
+        logic [11:0] chroma_last;
+        logic        luma_held;
+        logic        chroma_held;
+        luma_last = p2_info[85:74];
+        chroma_min = {1'b0, p2_min[11:1]};
+        chroma_last = {1'b0, p2_info[62:52]};
+        luma_held = p2_min > luma_last;
+        chroma_held = chroma_min > chroma_last;
+        ref_limit[0] <= luma_held ? luma_last[11:1] : p2_min[11:1];
+        ref_limit[1] <= luma_held ? odd_limit(luma_last) : odd_limit(p2_min);
+        ref_limit[2] <= chroma_held ? chroma_last[11:1] : chroma_min[11:1];
+        ref_limit[3] <= chroma_held ? odd_limit(chroma_last) : odd_limit(chroma_min);
       end
       for (int r = 0; r < 4; r++) begin
         if (ref_row[r] < ref_limit[r] && ref_seq[r] != done_seq[r]) begin
