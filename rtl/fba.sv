@@ -173,6 +173,7 @@ module fba
   logic [3:0][31:0]  wr_strb;
   logic [3:0]        wr_last;
   logic              wr_idle;
+  logic              rd_idle;
   logic              rd_error;
   logic              wr_error;
 
@@ -226,6 +227,7 @@ module fba
     .warp_done    (warp_done),
     .warp_quad    (warp_quad),
     .wr_idle      (wr_idle),
+    .rd_idle      (rd_idle),
     .rd_error     (rd_error),
     .wr_error     (wr_error)
   );
@@ -385,6 +387,7 @@ module fba
     .data_ready     (rd_data_ready),
     .data           (rd_data),
     .data_last      (rd_data_last),
+    .idle           (rd_idle),
     .error          (rd_error),
     .m_axi_arid     (m_axi_arid),
     .m_axi_araddr   (m_axi_araddr),

@@ -3,6 +3,7 @@
 // client number as ARID, while at most 32 bursts are outstanding. Read data passes a
 // two-entry skid buffer and is offered to the client named by RID. A beat whose client is
 // not ready waits at the head of the buffer, and RREADY falls once both entries are full.
+// idle is registered and rises only when no burst is outstanding or granted and no beat waits.
 module fba_axi_rd (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,6 +16,7 @@ module fba_axi_rd (
   input  logic [3:0]       data_ready,
   output logic [255:0]     data,
   output logic             data_last,
+  output logic             idle,
   output logic             error,
   output logic [1:0]       m_axi_arid,
   output logic [31:0]      m_axi_araddr,
@@ -242,6 +244,17 @@ module fba_axi_rd (
   assign data_valid   = head_valid;
   assign data         = head_data;
   assign data_last    = head_last;
+
+  // idle
+  // A grant stands for a request that may be accepted in the same cycle, so it counts as
+  // busy. Every term is a flop, which keeps the sequencer's phase end off the late accept.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= (outstanding == '0) & ~|grant & ~|head_valid & ~skid_valid;
+    end
+  end
 
   // sticky response error
   logic error_seen;

@@ -1,11 +1,11 @@
 // Job sequencer of the core
 //
 // A job runs the pyramid, then matching with the fit, then the warp, as its type
-// asks, and waits for the write master to drain after every phase that writes. Before
-// any warp the model and the norm are checked against the supported range and the
-// tile band's rule, and the job ends with a range error instead of warping if they
-// fail. The figures are counted here and returned with the status in the result flops, which hold still
-// from the end of a job until the next one starts.
+// asks, and ends each phase only once both AXI masters are idle. Before any warp the
+// model and the norm are checked against the supported range and the tile band's rule,
+// and the job ends with a range error instead of warping if they fail. The figures are
+// counted here and returned with the status in the result flops, which hold still from
+// the end of a job until the next one starts.
 module fba_ctrl
   import fba_pkg::*;
 (
@@ -38,6 +38,7 @@ module fba_ctrl
   input  logic         warp_done,
   input  logic         warp_quad,
   input  logic         wr_idle,
+  input  logic         rd_idle,
   input  logic         rd_error,
   input  logic         wr_error
 );
@@ -80,14 +81,15 @@ module fba_ctrl
     end else begin
       pyr_quad_q  <= pyr_quad;
       warp_quad_q <= warp_quad;
-      idle_q      <= wr_idle;
+      idle_q      <= wr_idle & rd_idle;
       error_q     <= rd_error | wr_error;
     end
   end
 
   // phase ends
-  // The write master's idle is looked at from the third cycle after a done pulse, so
-  // that the last beats have reached its buffers.
+  // The masters' idle is looked at from the third cycle after the phase's done, so that
+  // the last beats have reached the write buffers and a read requested up to that done
+  // has been counted by the read master.
   logic drained;
   logic fit_solved;
 
@@ -105,8 +107,8 @@ module fba_ctrl
         to_match = drained & (cfg.job != JOB_REF);
       end
       S_MATCH: begin
-        finish   = fit_solved & ((cfg.job == JOB_ANALYZE) | ~fit_ok);
-        to_check = fit_solved & (cfg.job == JOB_ALIGN) & fit_ok;
+        finish   = fit_solved & drained & ((cfg.job == JOB_ANALYZE) | ~fit_ok);
+        to_check = fit_solved & drained & (cfg.job == JOB_ALIGN) & fit_ok;
       end
       S_CHECK: begin
         finish = range_ok & ~range_pass;
@@ -181,6 +183,9 @@ module fba_ctrl
         end
 
         S_MATCH: begin
+          if (!fit_solved) begin
+            drain_count <= 2'd0;
+          end
           if (match_done) begin
             match_seen <= 1'b1;
             fifo_mode  <= 1'b1;

@@ -74,6 +74,7 @@ module tb_ctrl;
   logic        warp_done = 1'b0;
   logic        warp_quad = 1'b0;
   logic        wr_idle;
+  logic        rd_idle;
   logic        rd_error = 1'b0;
   logic        wr_error = 1'b0;
 
@@ -175,6 +176,7 @@ module tb_ctrl;
     .warp_done    (warp_done),
     .warp_quad    (warp_quad),
     .wr_idle      (wr_idle),
+    .rd_idle      (rd_idle),
     .rd_error     (rd_error),
     .wr_error     (wr_error)
   );
@@ -185,6 +187,7 @@ module tb_ctrl;
   int         fit_len   = 45;
   int         warp_len  = 24;
   int         drain_len = 7;
+  int         read_len  = 12;
   fba_model_t stub_model;
   logic       stub_failed = 1'b0;
   logic [1:0] stub_reason = 2'd0;
@@ -199,6 +202,7 @@ module tb_ctrl;
   logic warp_on;
   int   warp_count;
   int   write_count;
+  int   read_count;
 
   always_ff @(posedge clk) begin
     pyr_done     <= 1'b0;
@@ -210,12 +214,16 @@ module tb_ctrl;
     if (write_count > 0) begin
       write_count <= write_count - 1;
     end
+    if (read_count > 0) begin
+      read_count <= read_count - 1;
+    end
     if (!rst_n) begin
       pyr_on      <= 1'b0;
       match_on    <= 1'b0;
       fit_on      <= 1'b0;
       warp_on     <= 1'b0;
       write_count <= 0;
+      read_count  <= 0;
     end else begin
       // pyramid: a two-cycle gap after ten accepting cycles
       if (pyr_start) begin
@@ -230,6 +238,7 @@ module tb_ctrl;
           pyr_done    <= 1'b1;
           pyr_on      <= 1'b0;
           write_count <= drain_len;
+          read_count  <= read_len;
         end
       end
 
@@ -241,6 +250,7 @@ module tb_ctrl;
         if (match_count == match_len) begin
           match_done <= 1'b1;
           match_on   <= 1'b0;
+          read_count <= read_len;
         end
       end
 
@@ -267,6 +277,7 @@ module tb_ctrl;
           warp_done   <= 1'b1;
           warp_on     <= 1'b0;
           write_count <= drain_len;
+          read_count  <= read_len;
         end
       end
     end
@@ -288,6 +299,16 @@ module tb_ctrl;
   end
 
   assign wr_idle    = idle_later;
+
+  // Reads of a pass return up to read_len cycles after its done, after its writes have
+  // drained, and the read master's idle lags them by one cycle as in the real master
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_idle <= 1'b1;
+    end else begin
+      rd_idle <= read_count == 0;
+    end
+  end
   assign fit_model  = fit_done ? stub_model : 'x;
   assign fit_failed = fit_done ? stub_failed : 1'bx;
   assign fit_reason = fit_done ? stub_reason : 2'bx;
@@ -343,6 +364,7 @@ module tb_ctrl;
       if (!fit_start) fail("match_start without fit_start");
       if (fifo_mode) fail("match_start with fifo_mode");
       if (write_count != 0 || pyr_on) fail("match_start before the writes drained");
+      if (read_count != 0) fail("match_start with a read outstanding");
     end
     if (match_done) match_done_cycle = cycle;
     if (fit_done) fit_done_cycle = cycle;
@@ -350,10 +372,12 @@ module tb_ctrl;
       warp_starts++;
       warp_model_seen = warp_model;
       if (write_count != 0) fail("warp_start before the writes drained");
+      if (read_count != 0) fail("warp_start with a read outstanding");
     end
     if (result_valid) begin
       results++;
       if (write_count != 0) fail("job ended before the writes drained");
+      if (read_count != 0) fail("job ended with a read outstanding");
     end
     if ($isunknown({busy, result_valid, irq, pyr_start, match_start, fit_start, warp_start, fifo_mode}))
       fail("unknown control output of the sequencer");
