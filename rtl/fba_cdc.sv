@@ -3,9 +3,9 @@
 // START is a four-phase request with an acknowledge or a refusal. The core copies the
 // configuration bus, which the stalled START write holds still, into its shadow
 // registers and starts the job four cycles later unless the fabric reset has been seen
-// meanwhile. Results return by a second four-phase handshake, whose end raises the
-// interrupt, and IRQ clears cross as a toggle. Each handshake is idle while either
-// domain is in reset.
+// meanwhile. Results return by a second four-phase handshake, acknowledged once the
+// register file has taken the whole result, and its end raises the interrupt. IRQ
+// clears cross as a toggle. Each handshake is idle while either domain is in reset.
 module fba_cdc
   import fba_pkg::*;
 (
@@ -65,6 +65,7 @@ module fba_cdc
   logic busy_clk;
   logic result_req_clk;
   logic result_req_hclk;
+  logic result_seen_hclk;
   logic result_ack_hclk;
 
   fba_sync u_start_ack_sync (
@@ -104,17 +105,21 @@ module fba_cdc
 
   // result capture
   // The result flops of the core hold still from before the request until the
-  // acknowledge has come back, so the register file samples them in the one cycle
-  // that result_valid_hclk marks.
+  // acknowledge has come back. The register file takes the status in the cycle that
+  // result_valid_hclk marks and the model one cycle later, so the acknowledge rises only
+  // with the model, which keeps the core from starting a job before then at any ratio of
+  // the clocks.
   always_ff @(posedge hclk) begin
     if (!hclk_side_rst_n) begin
-      result_ack_hclk <= 1'b0;
+      result_seen_hclk <= 1'b0;
+      result_ack_hclk  <= 1'b0;
     end else begin
-      result_ack_hclk <= result_req_hclk;
+      result_seen_hclk <= result_req_hclk;
+      result_ack_hclk  <= result_seen_hclk;
     end
   end
 
-  assign result_valid_hclk = result_req_hclk & ~result_ack_hclk & core_rst_n_sync;
+  assign result_valid_hclk = result_req_hclk & ~result_seen_hclk & core_rst_n_sync;
   assign result_hclk       = result;
 
   // fabric to core

@@ -5,7 +5,7 @@
 // model and the norm are checked against the supported range and the tile band's rule,
 // and the job ends with a range error instead of warping if they fail. The figures are
 // counted here and returned with the status in the result flops, which hold still from
-// the end of a job until the next one starts.
+// the end of a job until the next one starts, also through a core reset.
 module fba_ctrl
   import fba_pkg::*;
 (
@@ -241,6 +241,8 @@ module fba_ctrl
   // model
   // The model starts as the configured one and is replaced by a successful fit. The
   // warp and the result both take it from here.
+  // Its gate has no reset, so that a core reset can't reload the model while the register
+  // file still has to take it. model_q has no reset branch and needs no clock then.
   logic       model_gclk;
   logic       model_load;
   logic       fit_take;
@@ -251,7 +253,7 @@ module fba_ctrl
 
   fba_cg u_model_gate (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .en      (model_load),
     .test_en (scan_en),
     .gclk    (model_gclk)
@@ -414,9 +416,10 @@ module fba_ctrl
   assign warp_active = warp_quad_q;
   assign span_next   = count_up(span);
 
+  // No reset on this gate either, so the result holds through a core reset
   fba_cg u_count_gate (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .en      (count_run),
     .test_en (scan_en),
     .gclk    (count_gclk)

@@ -400,6 +400,7 @@ module tb_ctrl;
 
   always @(posedge hclk) begin
     if (hresetn && result_valid_hclk && result_hclk !== result_sent) fail("captured result differs from the one sent");
+    if (hresetn && u_regs.model_take && result_hclk.model !== result_sent.model) fail("recorded model differs from the one sent");
   end
 
   // AHB-Lite protocol: the two cycles of an ERROR response, no endless wait
