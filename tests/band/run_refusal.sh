@@ -9,7 +9,7 @@ cd "$root"
 
 case $mode in
   rtl)
-    design=${2:-designs/fba_meco.json}
+    design=${2:-design.json}
     [ -f "$design" ] || { echo "FAIL band refusal: no design file $design"; exit 1; }
     name=$(basename "$design" .json)
     work=${BAND_WORK:-$root/build/band/refusal_$name}

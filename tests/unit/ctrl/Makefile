@@ -1,22 +1,15 @@
 # Unit testbench of the register slave, crossings and sequencer: make (make SEED=n starts every flop at random),
-# make RTL=meco for the sequencer with the band rule, make mutants for the band rule's mutants
+# make mutants for the band rule's mutants
 ROOT    := ../../..
 SEED    ?=
 THREADS ?= 4
 RANDOM_START := $(if $(SEED),+verilator+rand+reset+2 +verilator+seed+$(SEED))
 
-# RTL=meco takes rtl/meco/fba_ctrl.sv and expects the band rule; BAND=1 expects it of any sequencer,
-# CTRL=<file> takes another copy of the sequencer
-RTL ?=
-ifeq ($(RTL),meco)
-CTRL  ?= $(ROOT)/rtl/meco/fba_ctrl.sv
-BAND  ?= 1
-BUILD ?= $(ROOT)/build/ctrl/tb_meco$(if $(filter 0,$(BAND)),_noband)
-else
+# The bench expects the band rule of rtl/fba_ctrl.sv. BAND=0 leaves out the band cases and expects no
+# band refusal, and CTRL=<file> takes another copy of the sequencer.
 CTRL  ?= $(ROOT)/rtl/fba_ctrl.sv
-BAND  ?= 0
-BUILD ?= $(ROOT)/build/ctrl/tb$(if $(filter 1,$(BAND)),_band)
-endif
+BAND  ?= 1
+BUILD ?= $(ROOT)/build/ctrl/tb$(if $(filter 0,$(BAND)),_noband)
 DEFINES := $(if $(filter 1,$(BAND)),+define+BAND_RULE)
 
 SOURCES := $(ROOT)/rtl/fba_pkg.sv $(ROOT)/rtl/fba_cg.sv $(ROOT)/rtl/fba_sync.sv $(ROOT)/rtl/fba_rst_sync.sv \

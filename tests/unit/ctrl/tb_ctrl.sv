@@ -558,7 +558,7 @@ module tb_ctrl;
       fail("hclk side of a crossing not idle");
   endtask
 
-  // The sequencer of rtl/meco adds the band rule to the range check (make RTL=meco)
+  // The range check has the band rule, and make BAND=0 expects none
 `ifdef BAND_RULE
   localparam bit band_expected = 1'b1;
 `else

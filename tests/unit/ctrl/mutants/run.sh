@@ -1,5 +1,5 @@
 #!/bin/sh
-# Band rule mutants of the sequencer, each on a patched scratch copy of rtl/meco/fba_ctrl.sv
+# Band rule mutants of the sequencer, each on a patched scratch copy of rtl/fba_ctrl.sv
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../../.." && pwd)
@@ -8,11 +8,11 @@ threads=${THREADS:-4}
 mkdir -p "$scratch"
 
 # A catch means something only while the bench passes on the sequencer as it is
-if make -s -C "$here/.." run RTL=meco BUILD="$scratch/meco" THREADS="$threads" > "$scratch/meco.log" 2>&1; then
-  echo "rtl/meco/fba_ctrl.sv: pass"
+if make -s -C "$here/.." run BUILD="$scratch/ctrl" THREADS="$threads" > "$scratch/ctrl.log" 2>&1; then
+  echo "rtl/fba_ctrl.sv: pass"
 else
-  tail -5 "$scratch/meco.log"
-  echo "FAIL mutants: the bench fails on rtl/meco/fba_ctrl.sv itself"
+  tail -5 "$scratch/ctrl.log"
+  echo "FAIL mutants: the bench fails on rtl/fba_ctrl.sv itself"
   exit 1
 fi
 
@@ -25,14 +25,14 @@ for patch in "$here"/*.patch; do
   copy=$scratch/$name
   total=$((total + 1))
   rm -rf "$copy"
-  mkdir -p "$copy/rtl/meco"
-  cp "$root/rtl/meco/fba_ctrl.sv" "$copy/rtl/meco/"
+  mkdir -p "$copy/rtl"
+  cp "$root/rtl/fba_ctrl.sv" "$copy/rtl/"
   if ! patch -s -p1 -d "$copy" < "$patch"; then
     echo "mutant $name: patch does not apply"
     missed="$missed $name"
     continue
   fi
-  make -s -C "$here/.." run RTL=meco CTRL="$copy/rtl/meco/fba_ctrl.sv" BUILD="$copy/build" THREADS="$threads" \
+  make -s -C "$here/.." run CTRL="$copy/rtl/fba_ctrl.sv" BUILD="$copy/build" THREADS="$threads" \
     > "$copy/log" 2>&1
   if grep -q "^FAILED tb_ctrl: [1-9][0-9]* failures" "$copy/log"; then
     caught=$((caught + 1))
