@@ -43,7 +43,7 @@ for case in $cases; do
     echo "PASS $case ($seconds s)"
   else
     [ $code -eq 124 ] && echo "time-out after $seconds s" >> "$log"
-    grep -m 12 "ERROR\|time-out\|Fatal" "$log"
+    { grep -m 6 "ERROR" "$log"; grep "no interrupt\|watchdog\|time-out\|Fatal\|%Error" "$log"; } | uniq
     echo "FAIL $case ($seconds s, exit $code), see $log"
     status=1
   fi
