@@ -12,6 +12,8 @@ module fba_warp_fetch
   input  logic               scan_en,
   input  fba_cfg_t           cfg,
   input  logic               start,
+  input  logic               finished,
+  output logic               idle,
 
   // model evaluations
   output logic               eval_valid,
@@ -108,11 +110,29 @@ module fba_warp_fetch
 
   assign eval_valid = setup_busy && !setup_issued[3];
 
+  // refill window
+  // Strips are set up and rows requested only from start until the planner's last
+  // group, because the next-strip state and the configuration outlive the warp and
+  // would otherwise start reads in later jobs.
+  logic running;
+  logic refill_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      running <= 1'b0;
+    else if (start)
+      running <= 1'b1;
+    else if (finished)
+      running <= 1'b0;
+  end
+
+  assign refill_on = running && !finished;
+
   logic setup_start;
   logic setup_end;
   // A set-up starts only after the strip switch has taken the previous results, because
   // it overwrites the next-strip registers.
-  assign setup_start = !setup_busy && setup_stage == '0 && !next_valid && setup_strip < strips;
+  assign setup_start = refill_on && !setup_busy && setup_stage == '0 && !next_valid && setup_strip < strips;
   assign setup_end = setup_busy && result_valid && setup_received == 4'd7;
 
   always_ff @(posedge clk) begin
@@ -274,9 +294,9 @@ module fba_warp_fetch
 
   // row allocation for the strip being fetched
   logic        fetch_valid;
-  logic [11:0] luma_row;
+  logic [12:0] luma_row;
   logic [11:0] luma_last;
-  logic [10:0] chroma_row;
+  logic [11:0] chroma_row;
   logic [10:0] chroma_last;
   logic [3:0]  beats;
   logic        luma_left;
@@ -287,11 +307,13 @@ module fba_warp_fetch
   logic        switch_strip;
   logic        request_busy;
 
-  assign luma_left = luma_row <= luma_last;
-  assign chroma_left = chroma_row <= chroma_last;
-  assign take_chroma = chroma_left && (!luma_left || {1'b0, chroma_row, 1'b0} <= {1'b0, luma_row} + 13'd1);
+  // The row counts take one bit more than a row, since a strip can end at row 4095
+  // (chroma 2047) and the count must pass it.
+  assign luma_left = luma_row <= {1'b0, luma_last};
+  assign chroma_left = chroma_row <= {1'b0, chroma_last};
+  assign take_chroma = chroma_left && (!luma_left || {chroma_row, 1'b0} <= luma_row + 13'd1);
   assign ring = take_chroma ? {1'b1, chroma_row[0]} : {1'b0, luma_row[0]};
-  assign allocate = fetch_valid && (luma_left || chroma_left) && ring_free[ring] && !request_busy;
+  assign allocate = refill_on && fetch_valid && (luma_left || chroma_left) && ring_free[ring] && !request_busy;
   assign switch_strip = (!fetch_valid || (!luma_left && !chroma_left)) && next_valid && !info_valid;
 
   always_ff @(posedge clk) begin
@@ -334,14 +356,14 @@ module fba_warp_fetch
 
   always_ff @(posedge clk) begin
     if (switch_strip) begin
-      luma_row <= next_row_first;
-      chroma_row <= next_chroma_first;
+      luma_row <= {1'b0, next_row_first};
+      chroma_row <= {1'b0, next_chroma_first};
       beats <= next_beats;
     end else if (allocate) begin
       if (take_chroma)
-        chroma_row <= chroma_row + 11'd1;
+        chroma_row <= chroma_row + 12'd1;
       else
-        luma_row <= luma_row + 12'd1;
+        luma_row <= luma_row + 13'd1;
     end
   end
 
@@ -673,6 +695,16 @@ module fba_warp_fetch
       for (int r = 0; r < 4; r++)
         if (finish_row[r % 2] && finish_chroma[r % 2] == r[1])
           done_seq[r] <= done_seq[r] + 8'd1;
+  end
+
+  // no request or row in flight
+  // Registered from this cycle's state and allocation, so that the warp's end sees a
+  // flop. A row allocated now shows as busy in the next cycle already.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      idle <= 1'b1;
+    else
+      idle <= !allocate && !request_busy && rows_queued == 6'd0 && !head_valid;
   end
 
 endmodule

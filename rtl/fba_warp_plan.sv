@@ -567,10 +567,8 @@ module fba_warp_plan
   logic [3:0][11:1] ref_row;
   logic [3:0][4:0]  ref_slot;
   logic             ref_strip;
-  logic [11:0]      ref_luma_target;
-  logic [10:0]      ref_chroma_target;
+  logic [3:0][11:1] ref_limit;
   logic [3:0][11:0] ring_row;
-  logic [3:0][11:0] ring_target;
 
   // ring bases of the group's strip, registered at the stage before
   logic [3:0][11:0] use_row;
@@ -1183,10 +1181,6 @@ module fba_warp_plan
   end
 
   // reference update at the first group of every row, reload at every strip
-  logic signed [16:0] target_luma;
-  logic signed [16:0] target_chroma;
-  assign target_luma = {5'b0, p2_min};
-  assign target_chroma = {6'b0, p2_min[11:1]};
   assign release_info = commit && p2_flags.first_group && p2_flags.first_row && !p2_flags.first_strip;
   assign release_parity = !p2_flags.strip_bit;
 
@@ -1194,11 +1188,18 @@ module fba_warp_plan
   assign p2_info = strip_info[p2_flags.strip_bit];
 
   always_comb begin
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < 4; r++)
       ring_row[r] = {ref_row[r], r[0]};
-      ring_target[r] = r < 2 ? ref_luma_target : {1'b0, ref_chroma_target};
-    end
   end
+
+  // A ring's reference moves while its row + 2 <= target T. With row = 2 ref_row + parity
+  // that is ref_row < (T - parity) / 2, so the limit is formed when the target changes and
+  // the move compares two 11-bit registers. The sum row + 2 would also wrap at row 4094.
+  // T is the smaller of the group's row and the strip's last row, and both are halved, and
+  // for odd rings decremented, before the choice, to keep the decrement off the compare.
+  function automatic logic [11:1] odd_limit(input logic [11:0] target);
+    return target[11:1] - 11'(target[11:1] != 11'd0 && !target[0]);
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -1206,12 +1207,10 @@ module fba_warp_plan
       ref_row <= '0;
       ref_seq <= '0;
       ref_slot <= '0;
-      ref_luma_target <= '0;
-      ref_chroma_target <= '0;
+      ref_limit <= '0;
     end else if (commit && p2_flags.first_group && p2_flags.first_row) begin
       ref_strip <= p2_flags.strip_bit;
-      ref_luma_target <= '0;
-      ref_chroma_target <= '0;
+      ref_limit <= '0;
       for (int r = 0; r < 4; r++) begin
         logic [11:0] first;
         logic [11:0] row;
@@ -1223,13 +1222,23 @@ module fba_warp_plan
       end
     end else begin
       if (commit && p2_flags.first_group) begin
-        logic [11:0] chroma_target;
-        chroma_target = clamp(target_chroma, 12'd0, {1'b0, p2_info[62:52]});
-        ref_luma_target <= clamp(target_luma, 12'd0, p2_info[85:74]);
-        ref_chroma_target <= chroma_target[10:0];
+        logic [11:0] luma_last;
+        logic [11:0] chroma_min;
+        logic [11:0] chroma_last;
+        logic        luma_held;
+        logic        chroma_held;
+        luma_last = p2_info[85:74];
+        chroma_min = {1'b0, p2_min[11:1]};
+        chroma_last = {1'b0, p2_info[62:52]};
+        luma_held = p2_min > luma_last;
+        chroma_held = chroma_min > chroma_last;
+        ref_limit[0] <= luma_held ? luma_last[11:1] : p2_min[11:1];
+        ref_limit[1] <= luma_held ? odd_limit(luma_last) : odd_limit(p2_min);
+        ref_limit[2] <= chroma_held ? chroma_last[11:1] : chroma_min[11:1];
+        ref_limit[3] <= chroma_held ? odd_limit(chroma_last) : odd_limit(chroma_min);
       end
       for (int r = 0; r < 4; r++) begin
-        if (ring_row[r] + 12'd2 <= ring_target[r] && ref_seq[r] != done_seq[r]) begin
+        if (ref_row[r] < ref_limit[r] && ref_seq[r] != done_seq[r]) begin
           ref_row[r] <= ref_row[r] + 11'd1;
           ref_seq[r] <= ref_seq[r] + 8'd1;
           ref_slot[r] <= ref_slot[r] == 5'(r < 2 ? LUMA_SLOTS - 1 : CHROMA_SLOTS - 1) ? 5'd0 : ref_slot[r] + 5'd1;
