@@ -581,7 +581,7 @@ and every figure that rests on the SRAM abstracts is an estimate.
        and 32 cycles are 25.6 ns, still more than twice that. The integration notes give a
        mean ``clk`` arrival of 273 ps for the top to balance to, where the grade has
        281.2 ps (slow) and 187.1 ps (fast), with 293.6 and 196.6 ps of insertion and 54.9
-       and 31.9 ps of skew. The 7 to 10 wait states of an idle START come from the
+       and 31.9 ps of skew. The 7 to 12 wait states of an idle START come from the
        control unit bench at 910 ps
      - low
      - The grade's period, reset lengths in ns and clock figures go into the interface

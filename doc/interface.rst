@@ -656,7 +656,7 @@ job or refused it. The sequence is:
    is cleared in the same cycle, and ``irq`` falls when the job starts.
 
 If the core enters reset before the acknowledge has come back, the write ends with
-ERROR. In the unit testbench a START taken by an idle core completed after 7 to 10
+ERROR. In the unit testbench a START taken by an idle core completed after 7 to 12
 wait states. The job runs on the shadow copy, so software may program the next job
 while one runs. A STATUS read that follows a START with OKAY returns BUSY = 1, or
 DONE = 1 if the job has already ended.
@@ -741,7 +741,9 @@ request and reset its result acknowledge, and the core's synchronizers have seen
 This takes at most three ``hclk`` edges to see the reset, one more to clear the
 request, and two ``clk`` edges to sample it, about 12 ns or 14 ``clk`` cycles (15 at
 800 ps). 32 cycles (29 ns, or 25.6 ns at 800 ps) leave more than twice that. The AXI masters and the other units need
-one edge, and all clock gates are open in reset.
+one edge, and every clock gate but those of the model and the result flops is open
+in reset. Those two stay shut, so a result keeps its model until the ``hclk`` side has
+taken it.
 
 The fabric reset must last until the core has seen it and cleared its side of every
 crossing, so that no request or acknowledge is left for the ``hclk`` synchronizers to

@@ -68,6 +68,9 @@ the pulse.
    * - ``wr_idle``
      - in
      - the write master holds no beat and waits for no response
+   * - ``rd_idle``
+     - in
+     - the read master has no burst outstanding or granted and holds no beat
    * - ``rd_error``, ``wr_error``
      - in
      - error flags of the AXI masters
@@ -98,12 +101,14 @@ schedule is:
 * ``pyr_start`` is in cycle 1, and for WARP, CHECK takes cycles 1 to 15 and
   ``warp_start`` is in cycle 16.
 * A drain state begins in the cycle after a done pulse (cycle d + 1 for a done in
-  cycle d) and ends at the first cycle c >= d + 3 in which ``wr_idle`` was 1. The
-  write master's ``idle`` is registered and falls in the cycle after it takes a beat,
-  so three cycles are enough for the last beats to show. The next phase's start pulse
+  cycle d) and ends at the first cycle c >= d + 3 in which ``wr_idle`` and ``rd_idle``
+  were both 1. Both are registered, the write master's falls in the cycle after it
+  takes a beat and the read master's in the cycle after it grants a request, so three
+  cycles are enough for the last beats and requests to show. The next phase's start pulse
   (``match_start`` and ``fit_start``, or ``result_valid``) follows in cycle c + 2.
-* MATCH ends in the cycle after both done pulses have been seen, which may come in
-  either order. CHECK then runs for 15 cycles, and ``warp_start`` follows.
+* MATCH ends once both done pulses have been seen, which may come in either order,
+  at the first cycle three or more cycles after the later one in which both masters
+  were idle. CHECK then runs for 15 cycles, and ``warp_start`` follows.
 * ``result_valid`` is high in the cycle after the last state ends, and ``busy``
   falls with it.
 
