@@ -10,17 +10,17 @@ the west and north edges, the supply pins are the M9 straps over the whole die,
 and eight SRAM macros sit along the south edge and in the north band. Ports,
 registers and the software view are in the interface specification.
 
-The figures in these notes come from run 26, the sign-off run of a clean
-checkout of commit ``6c0f9ed``: the RTL of release 1.1 with the clock tree's
-buffers in SLVT. That run checks two databases: the frozen design, which is the
-flow's final database, and the kit-update ECO applied to it. Pins, macros, the
-supply grid and the clock figures are read from the databases that ``make final``
-and ``make eco`` build at that commit, which are the ones that run 26 checks,
-because the layout stages give the same database at their fixed thread count.
-Run 24 (commit ``37a4dd3``, LVT tree) has the same floorplan, pins, macros, grid
-and scan chains; its clock, drop and ECO figures are given beside run 26's where
-they differ. Pin and macro coordinates are in um from the lower-left corner
-of the die.
+Every level is laid out from one RTL, ``rtl/`` with the band rule in the sequencer. The
+frozen design ``fba`` is laid out anew from it, and ``fba_eco`` is the kit-update ECO on
+that layout. The outline is still derived from the cell area counted at release 1.1's
+freeze, so the outline, the pin regions, the macro places, the supply grid and the port
+budgets in these notes hold for the current layouts. Figures measured on a database (pin
+centres, clock arrivals, scan chain lengths, drop and ECO counts) are those of release
+1.2's ``fba`` and ``fba_eco``, which run 28 rebuilt byte for byte from run 26, the sign-off
+run of commit ``6c0f9ed``. Figures of the current layouts are in the README. Run 24
+(commit ``37a4dd3``, LVT tree) has the same floorplan, pins, macros, grid and scan chains;
+its clock, drop and ECO figures are given beside run 26's where they differ. Pin and macro
+coordinates are in um from the lower-left corner of the die.
 
 Clocks
 ------
@@ -86,7 +86,7 @@ Pins and port budgets
 
 Signal pins are 0.084 x 0.024 um on M4 along the west edge and 0.024 x 0.084 um on
 M5 along the north edge, within the regions that ``flow/floorplan.py`` sets for each
-interface. The ranges below are the pin centers in the frozen DEF of run 26 (the
+interface. The ranges below are the pin centers in release 1.2's frozen DEF (run 26, the
 same as run 24's). The
 ECO keeps every pin where it is, because its sign-off holds ports, pins, pin order
 and outline fixed.
@@ -204,7 +204,7 @@ chain                             clock   flops        polarity
 5, 10, 15                         clk     2,602 each   not inverting
 ================================  ======  ===========  ================
 
-The figures are those of the frozen netlist of run 26 (39,842 scan flops; run 24
+The figures are those of release 1.2's frozen netlist (run 26, 39,842 scan flops; run 24
 gives the same lengths), traced
 by ``tests/scan/chains.py``. The ECO's netlist traces to the same lengths and
 polarities. The kit's scan flops have an inverted output only, and
@@ -256,7 +256,7 @@ static drop on ``VDD``              2.5%        1.37% (9.6 mV)         26
 static drop on ``VSS``              2.5%        1.18% (8.3 mV)         26
 ==================================  ==========  =====================  ======
 
-These are the frozen design's figures in run 26, on the workload's power of
+These are the figures of release 1.2's frozen design (run 26), on the workload's power of
 79.4 mW. The worst drop on ``VDD`` and on ``VSS`` lies at the SRAM clock buffer
 ``clkbuf_macro_7`` (x = 303.6 um, y = 86.1 um), beside the tile bank ``u_tile11``.
 Run 24 gave 1.40% and 1.27% at 79.0 mW, and release 1.0 1.23% and 1.05% at
@@ -269,8 +269,8 @@ Macros
 
 The eight SRAMs are ASAP7 fakeram abstracts, fixed in place, with their pins on M4
 along one vertical edge (west in R0, east in MY) and a halo of 2 um. Positions are
-the lower-left corners in the frozen DEF of run 26 (as in run 24), and the ECO
-keeps them.
+the lower-left corners, which follow from the outline and are the same in every layout
+of it (release 1.2's DEFs and run 24's included), and the ECO keeps them.
 Against release 1.0, ``u_win0``, ``u_ref`` and ``u_line`` lie 3.996 um farther
 west and the four warp tiles 15.984 um farther west, and ``u_line`` also lies
 9.984 um lower, because the floorplan places the macros from the outline.
@@ -350,36 +350,27 @@ databases.
 Band rule ECO (release 1.2)
 ---------------------------
 
-Release 1.2 adds the band rule to the range check (the interface specification, section
+Release 1.2 added the band rule to the range check (the interface specification, section
 Jobs), so that a model whose strips need source columns past the warp's tile band is
-refused with RANGE_ERROR instead of warped (design review W2). The change is made in the
-metal layers of the kit update's database, as for a block whose base layers are already
-fixed. The database ``fba_meco`` keeps every cell of ``fba_eco`` in its place, the fill
-included, and the outline, the pins and the supply grid stay as these notes give them.
+refused with RANGE_ERROR instead of warped (design review W2). It made the change in the
+metal layers of release 1.1's kit-update database, as for a block whose base layers are
+already fixed, and signed the result off as the level ``fba_meco``. That ECO ran at commit
+``b60cc15`` (``make meco`` there, with ``eco/meco.tcl`` and its patch ``eco/meco_patch.sv``)
+and is outside the build now. The current RTL carries the rule in ``rtl/fba_ctrl.sv``, so
+``fba`` and ``fba_eco`` hold it in their own cells and no spare is used for it.
 
-The method, in the stage ``make meco`` (``eco/meco.tcl``):
+For a top that holds release 1.2's database: ``fba_meco`` keeps every cell of ``fba_eco``
+in its place, the fill included, with the outline, the pins and the supply grid of these
+notes. The rule's cone was synthesized on the spare cells' types into 32 gates, which read
+14 flip-flops that release 1.1 already had (N from the core clock's shadow of the
+configuration, bits 26:21 of the check's sum and bits 31 and 20:18 of k) and take over the
+four loads of the range decision's net. The spares' inputs left their tie-low nets, 104
+pins were rewired, and the 52 nets whose pins changed were routed again on M1 to M7. No
+cell was added, removed, resized or moved.
 
-1. The changed RTL (``designs/fba_meco.json``) is synthesized whole, as the reference of
-   sign-off's equivalence check. Against release 1.1 only the sequencer's range decision
-   changes, so the patch is the rule's own cone, ``eco/meco_patch.sv``. It reads 14
-   flip-flops that release 1.1 already has: N from the core clock's shadow of the
-   configuration, bits 26:21 of the check's sum and bits 31 and 20:18 of k.
-2. The patch is synthesized on the spare cells' types alone, for speed, into 32 gates.
-3. The range decision reaches the sequencer's registers (state, busy, result_valid,
-   warp_start and range_error_q) through one net, the inverted product of params_ok,
-   norm_ok and the check's last step. The patch takes that net's four loads over and
-   raises them for a model that the rule refuses, so params_ok's own hold path and the
-   scan chain stay as they were.
-4. Each gate takes the nearest free spare of its type, drawn towards the pins it joins
-   (``eco/meco_map.py``). The spares' inputs leave their tie-low nets, 104 pins are
-   rewired in all, and the 52 nets whose pins changed lose their wires and are routed
-   again, on M1 to M7 (``build/meco/changes.txt`` lists every spare, pin and net).
-5. No cell is added, removed, resized or moved, and fill is not touched. Hold and slew
-   needed no repair, so no spare buffer was used for it.
-
-The spares were placed with the layout (``flow/spares.tcl``): 29 clusters on a 40 um grid
-clear of the macros, each of 24 cells behind its own tie-low cell, 696 in all. The patch
-uses 32 of them in five clusters east of the sequencer:
+Release 1.2's layout had 29 spare clusters (``flow/spares.tcl``) on a 40 um grid clear of
+the macros, each of 24 cells behind its own tie-low cell, 696 in all. The patch used 32 of
+them in five clusters east of the sequencer:
 
 =============  ======  ==========  ==========  ==========  ==========  ==========  =====
 type           before  cluster 10  cluster 11  cluster 12  cluster 13  cluster 14  after
@@ -399,12 +390,11 @@ all            696     11          16          1           2           2        
 Clusters 10 to 12 lie at x = 142 um (y = 22, 62 and 102 um), clusters 13 and 14 at
 x = 183 um (y = 22 and 62 um). Clusters 10 and 11 have no AND2x2 left, and cluster 11 no
 NAND2x2, NOR2x2 or OR2x2. The other 24 clusters are untouched, so a later change near the
-sequencer finds its spares one grid step further out.
+sequencer in that database finds its spares one grid step further out.
 
-The masks that change are M1 to M7 and the vias V1 to V6; sign-off's frozen check holds
-the base layers, V0, V7, M8, V8, M9 and V9 unchanged. Timing at the kit update's
-extraction is in section Clocks and in the release notes: the patch's slowest path, from
-the shadow of N through the decision to the sequencer's state, keeps +24.5 ps at the slow
+The masks that changed are M1 to M7 and the vias V1 to V6; sign-off's frozen check held
+the base layers, V0, V7, M8, V8, M9 and V9 unchanged. The patch's slowest path, from the
+shadow of N through the decision to the sequencer's state, kept +24.5 ps at the slow
 corner by the stage's own extraction, against +32.8 ps before the change.
 
 Speed grade ``fba_1g25`` (release 1.3)
@@ -414,8 +404,11 @@ The speed grade runs ``clk`` at 800 ps and is laid out anew on the kit update, w
 release 1.2's function and ports (the specification, section Speed grade at 1.25 GHz).
 Its die is 326.592 x 205.74 um, the core again 2.16 um inside the edge, which is
 1.296 um wider and 0.81 um taller than release 1.2's. The figures of this section come
-from run 44 (``f8c7610``) unless named. Release 1.2's figures beside them are those of ``fba_meco``
-(run 28), which keeps the pins, macros and grid of release 1.1.
+from release 1.3's layout, run 44 (``f8c7610``), unless named. Release 1.2's figures beside
+them are those of ``fba_meco`` (run 28), which keeps the pins, macros and grid of release
+1.1. The grade is now laid out from the same RTL as ``fba``, in the same outline, so its
+pins, clock figures and spares move with the new layout; figures of the current layouts
+are in the README.
 
 Pins keep their interfaces, edges and layers. The regions follow the outline, so the
 north pins run at y = 205.698 and split at x = 163.26, and the pin placer orders each
@@ -544,9 +537,12 @@ command                                  what it builds
                                          GDS, in ``build/flow/results/asap7/fba/base/6_final.*``
 ``make views``                           the hand-off views in ``build/views``: GDS, abstract
                                          LEF, a Liberty model per corner, netlist, SPEF and SDC
-``make signoff``                         the three databases and their views where they are
-                                         out of date, then the whole sign-off and the own
+``make signoff``                         every level, ``fba``, ``fba_eco`` and then
+                                         ``fba_1g25``: the databases and their views where they
+                                         are out of date, then the whole sign-off and the own
                                          checks of each
+``make signoff-1g1``,                    the same for the 1.1 GHz levels ``fba`` and
+``make signoff-1g25``                    ``fba_eco``, or for the speed grade alone
 ``make check-clock_slow``,               the clock figures of the final database at one corner,
 ``make check-clock_fast``                in ``build/checks/clock_slow.log`` and
                                          ``clock_fast.log``
@@ -556,12 +552,10 @@ command                                  what it builds
 ``make eco-checks``                      the own checks of the ECO stage, with its clock
                                          figures in ``build/checks/eco_clock_slow.log`` and
                                          ``eco_clock_fast.log``
-``make meco``                            the synthesis of release 1.2's RTL and the band rule's
-                                         metal-only ECO on the ECO stage's database, in
-                                         ``build/meco_synth`` and ``build/meco``
-``make meco-views``,                     the hand-off views and the own checks of release 1.2
-``make meco-checks``
+``make GRADE=1g25 final``,               the speed grade's final database and views, in
+``make GRADE=1g25 views``                ``build/1g25``
 =======================================  ======================================================
 
 Each target builds only what is out of date. The layout stages always run on 8
-threads, because their results depend on the thread count.
+threads, because their results depend on the thread count. Release 1.2's ``fba_meco`` is
+built from a checkout of ``b60cc15`` (``make meco`` and ``make meco-views`` there).
