@@ -71,17 +71,18 @@ same arc of the slow one (``scripts/view_corners.py``). A fast model written
 in a session that also holds the slow corner carries the slow delays, and
 this comparison catches it.
 
-``make signoff`` builds both levels from a clean checkout: the frozen design
-through synthesis, ``final`` and its views, and the kit-update ECO on it with
-its views. It then runs the whole sign-off command on each
-(``signoff/fba.toml`` and ``signoff/fba_eco.toml``, one after the other, with
-``SIGNOFF_JOBS`` jobs, seven by default, and ``SIGNOFF_FLAGS`` passed on,
-such as ``--record`` or ``--release``), and then ``own-checks`` and
-``eco-checks``. Every step runs whatever the others gave, and the target ends
-with the exit code of each and fails if any is not 0. The command exits with
-0 on ``SIGNOFF OPEN``, so the target then passes or fails with the own checks.
-The design is signed off only by ``SIGNOFF PASS`` at both levels with every
-own check passed.
+``make signoff`` builds every level from a clean checkout: the frozen design ``fba``
+through synthesis, ``final`` and its views, the kit-update ECO ``fba_eco`` on it with its
+views, and then the speed grade ``fba_1g25`` in ``build/1g25``. It runs the whole sign-off
+command on each (``signoff/fba.toml``, ``signoff/fba_eco.toml`` and
+``signoff/fba_1g25.toml``, one after the other, with ``SIGNOFF_JOBS`` jobs, seven by
+default, and ``SIGNOFF_FLAGS`` passed on, such as ``--record`` or ``--release``), and the
+own checks of each: ``own-checks`` and ``eco-checks`` for the 1.1 GHz levels and
+``own-checks GRADE=1g25`` for the grade. ``make signoff-1g1`` runs the 1.1 GHz levels
+alone and ``make signoff-1g25`` the grade alone. Every step runs whatever the others gave,
+and the target ends with the exit code of each and fails if any is not 0. The command exits
+with 0 on ``SIGNOFF OPEN``, so the target then passes or fails with the own checks. The
+design is signed off only by ``SIGNOFF PASS`` at every level with every own check passed.
 
 Checks of the kit update ECO
 ----------------------------
@@ -92,20 +93,23 @@ the signed-off database (``eco/kit_update.tcl``). ``make eco-checks`` runs the
 checks below on the ECO's results in ``build/eco``, in the same way as
 ``own-checks``. The logs are ``build/checks/eco_*.log``.
 
-==================  ============================================  =============
-NAME                check and input                               time
-==================  ============================================  =============
-``eco_banned``      no instance of a cell in                      under 1 min
-                    ``build/kit/banned.txt`` in ``6_final.def``
-``eco_changes``     the change report ``changes.txt`` parses,     under 1 min
-                    its counts match its entries, and every
-                    banned instance was resized
-``eco_clock_slow``  clock report on ``6_final.v`` and             3 min
-                    ``6_final_slow.spef``
-``eco_clock_fast``  the same on ``6_final_fast.spef``             3 min
-``eco_vt_share``    threshold mix of ``6_final.def``              under 1 min
-``eco_scan``        chain trace and shift of ``6_final.v``        10 to 13 min
-==================  ============================================  =============
+====================  ============================================  =============
+NAME                  check and input                               time
+====================  ============================================  =============
+``eco_banned``        no instance of a cell in                      under 1 min
+                      ``build/kit/banned.txt`` in ``6_final.def``
+``eco_changes``       the change report ``changes.txt`` parses,     under 1 min
+                      its counts match its entries, and every
+                      banned instance was resized
+``eco_clock_slow``    clock report on ``6_final.v`` and             3 min
+                      ``6_final_slow.spef``
+``eco_clock_fast``    the same on ``6_final_fast.spef``             3 min
+``eco_vt_share``      threshold mix of ``6_final.def``              under 1 min
+``eco_scan``          chain trace and shift of ``6_final.v``        10 to 13 min
+``eco_refusal``       the block-level bench of the band rule on     9 min
+                      ``6_final.v``: W2 refused with no AXI
+                      traffic, k = 1/64 on the same frame accepted
+====================  ============================================  =============
 
 The two SPEF files are extracted with the updated rules of each corner, so the
 clock limits of 350 and 80 ps are held at the new capacitance. The counts in
@@ -114,40 +118,15 @@ clock limits of 350 and 80 ps are held at the new capacitance. The counts in
 and the two should agree. ``tests/eco/refuses_banned.sh`` runs ``eco_banned``
 on the signed-off start (``ECO_BANNED_DEF``), on which it must fail, and
 ``tests/eco/refuses_bad_changes.sh`` gives the report check two bad reports
-from ``tests/cases/eco_changes``.
+from ``tests/cases/eco_changes``. ``eco_refusal`` runs ``tests/band/run_refusal.sh``
+on the ECO's netlist with the model of review finding W2 (``tests/band/README.rst``). The
+bench fails on a sequencer without the rule, which accepts W2 and starts the warp.
 
-Checks of the band rule's metal-only ECO
-----------------------------------------
-
-Release 1.2's database ``fba_meco`` gets the kit update's checks again on its own files
-(``make meco-checks``, logs ``build/checks/meco_*.log``), and one more: W2 on the patched
-netlist. Sign-off's frozen check holds the outline, the pins and the base layers, so no own
-outline check is written.
-
-====================  ============================================  =============
-NAME                  check and input                               time
-====================  ============================================  =============
-``meco_banned``       no instance of a cell in                      under 1 min
-                      ``build/kit/banned.txt`` in ``6_final.def``
-``meco_changes``      the change report parses, its counts match    under 1 min
-                      its entries, every net of a rewired pin is
-                      rerouted, the spares left agree with those
-                      used, and nothing is added, removed,
-                      resized or moved
-``meco_clock_slow``   clock report on ``6_final.v`` and             3 min
-                      ``6_final_slow.spef``
-``meco_clock_fast``   the same on ``6_final_fast.spef``             3 min
-``meco_vt_share``     threshold mix of ``6_final.def``              under 1 min
-``meco_scan``         chain trace and shift of ``6_final.v``        10 to 13 min
-``meco_refusal``      the block-level bench of the band rule on     9 min
-                      ``6_final.v``: W2 refused with no AXI
-                      traffic, k = 1/64 on the same frame accepted
-====================  ============================================  =============
-
-``tests/eco/refuses_bad_meco_changes.sh`` gives the report check two bad reports from
-``tests/cases/meco_changes`` (a moved cell, and a miscount with a net left unrouted), and
-both fail. The refusal bench fails on the kit update's unpatched netlist, which accepts W2
-and starts the warp (``runs/meco_masks.txt``).
+Release 1.2's metal-only ECO ``fba_meco`` had checks of its own (``make meco-checks``: the
+kit update's checks on its files, a change report that admits no added, removed, resized or
+moved cell, and the refusal bench on the patched netlist). They run at commit ``b60cc15``
+and are outside the build now, together with ``eco/check_meco_changes.py`` and its bad-input
+test ``tests/eco/refuses_bad_meco_changes.sh``.
 
 Checks of the speed grade
 -------------------------
@@ -167,8 +146,7 @@ NAME              check and input                                   time
 name (synthesis names logic by number) counts for the unit of the named cells that it
 drives. The clock report counts register clock pins that a tie cell holds low (the grade's
 spare flops) apart and prints their number; any other register without a clock still
-fails it. ``make signoff`` signs off the grade and runs these checks, and
-``make signoff-1v2`` does so for release 1.2's three levels.
+fails it. ``make signoff-1g25`` signs off the grade alone and runs these checks.
 
 Clock insertion and skew
 ------------------------
@@ -225,7 +203,8 @@ Threshold mix
 -------------
 
 Synthesis maps to LVT and RVT; the clock tree's buffers and the floorplan
-stage's timing repair use SLVT (1,394 and 297 cells in run 26). The
+stage's timing repair use SLVT (1,394 and 297 cells in release 1.2's ``fba``,
+run 26). The
 specification allows SLVT on at most 25% of the instances, for standby
 leakage. ``scripts/vt_share.py`` counts the instances of each flavour by the
 cell name's suffix (``_SL`` SLVT, ``_L`` LVT, ``_R`` RVT) in a DEF or a
