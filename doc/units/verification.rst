@@ -195,19 +195,52 @@ Some faults inside the block cannot change any output, so no run can find them:
   after the pyramid has taken every beat it requested, so the FIFO is then empty
   and its two pointers are equal, and ``rst_n`` clears it in every other case.
 
-The band rule of release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The band rule
+~~~~~~~~~~~~~
 
-The locked testbench runs unchanged on release 1.2's RTL (``designs/fba_meco.json``), and
-its cases are all accepted by the band rule, as the band sweep checks. The rule has tests of
-its own, described in ``tests/band/README.rst``: the band sweep, which proves on the
-reference model that no accepted model needs a column past its band and fails on release
-1.1's check and on a looser limit; the sequencer's unit bench with the rule expected (769
-jobs, each edge of the rule from both sides, and ten mutants of the rule, all caught); and a
-block-level bench that programs the model of review finding W2 and checks RANGE_ERROR, DONE,
-the interrupt and the absence of any AXI read or write. The block-level bench runs on the
-RTL in CI and on the patched netlist as an own check, and fails on release 1.1's RTL and
-netlist.
+The sequencer ``rtl/fba_ctrl.sv`` carries the band rule of release 1.2, and the locked
+testbench runs unchanged on it. Its cases are all accepted by the rule, as the band sweep
+checks. The rule has tests of its own, described in ``tests/band/README.rst``: the band
+sweep, which proves on the reference model that no accepted model needs a column past its
+band and fails on release 1.1's check and on a looser limit; the sequencer's unit bench,
+which expects the rule (769 jobs, each edge of the rule from both sides, and ten mutants of
+the rule, all caught); and a block-level bench that programs the model of review finding W2
+and checks RANGE_ERROR, DONE, the interrupt and the absence of any AXI read or write. The
+block-level bench runs on the RTL in CI and on the kit-update ECO's netlist as the own check
+``eco_refusal``, and fails on a sequencer without the rule.
+
+Refill and result cases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A second top-level testbench, ``tb/fba_tb_faults.sv`` with the locked bus models, runs four
+cases at the ends of jobs that the runs above do not reach (``make -C tests/faults``, in CI;
+``tests/faults/README.rst`` gives each case and its checks). A monitor at the AXI ports
+fails any read burst still open when an interrupt rises and any tile refill read (ARID 3)
+outside the running warp's capture planes. Each case failed on the RTL before the repair
+that it stands for and passes on the present RTL:
+
+=================  ================================================================
+case               fault of the earlier RTL, and the repair
+=================  ================================================================
+``late_beat``      a warp's done and the job's end came with a tile read in flight,
+                   so the next job met its beat. The warp's done now waits until no
+                   refill request is pending and no row is in flight, and the
+                   sequencer ends every phase, matching included, only when both AXI
+                   masters report idle.
+``stray_read``     the refill's next-strip state outlived the warp and started tile
+                   reads in the next job. Strips are now set up and rows requested
+                   only from the warp's start to the planner's last group.
+``tall_frame``     the refill's row counts wrapped after row 4095 (chroma 2047), so a
+                   4096-row frame never ended and read past its planes. The counts
+                   and the planner's reference compare now hold one past the last
+                   row.
+``result_reset``   a core reset between the register file's status and model edges
+                   changed the model before the register file had taken it, so
+                   STATUS and MODEL disagreed. The model's and the result flops'
+                   clock gates have no reset, and the crossing's acknowledge rises
+                   only with the model's edge, so a result is taken whole or not at
+                   all.
+=================  ================================================================
 
 Unit tests for surviving faults
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,8 +374,8 @@ Mutants of the warp alone
 
 The sign-off command also draws mutants of the warp by itself, through the ports-only
 testbench ``tests/unit/warp/tb_warp_unit.sv`` (the warp unit's section Verification).
-Eight of them passed it in the first draw on the present RTL, and with the refused
-registers moved above the frame seven still did (24 of 30 caught). The unit test now
+Eight of them passed it in its first draw, and with the refused registers moved above
+the frame seven still did (24 of 30 caught). The unit test now
 catches four of those seven: mutant 0 with its case ``chroma_behind``, 8 with
 ``late_three`` and ``late_in_range``, 9 with ``late_two`` and 27 with ``late_three_high``
 and ``late_in_range_high``. The frames of ``late_three`` and ``late_three_high`` lie
@@ -367,16 +400,18 @@ then failed in the second case only. On the RTL built with the patches of mutant
 and 27, ``slope_low,late_in_range`` and ``row_word,late_in_range_high`` each fail in
 their second case on three luma samples of row 47, and each passes the other mutant.
 
-The sign-off draw of the warp alone (``make mutants`` at commit ``f704110``, the
-command's design, bench, coverage and mutants checks) catches 28 of 30 with the
-design's bench (93.3% against a bar of 85%) and 19 of 20 in control logic, and its runs
-reach every line and 97.7% of the branches. No extra bench is left, so these are the
-figures that count at a release. Before these cases the same bench gave 24 of 30. The
-command credits each mutant to the first run that fails on it, so mutants 8 and 27 are
-listed under the runs with ``late_three`` and ``late_three_high``.
-Mutants 17 and 26 survive, and 101 in control, each argued equivalent below. Each
-mutant of the table has a patch ``unitN.patch`` in ``tests/unit/warp/mutants/``, and
-``make mutant-demos`` runs the unit test on it with the result that it must give. The
+The sign-off draw of the warp alone on the present RTL (``make mutants``, the command's
+design, bench, coverage and mutants checks) catches 28 of 30 with the design's bench
+(93.3% against a bar of 85%) and 18 of 20 in control logic (90% against 70%). At commit
+``f704110`` its runs reached every line and 97.7% of the branches. No extra bench is
+left, so these are the figures that count at a release. Before these cases the same bench
+gave 24 of 30. The command credits each mutant to the first run that fails on it, so
+mutants 8 and 27 are listed under the runs with ``late_three`` and ``late_three_high``.
+Mutants 17 and 26 survive, and 95 and 103 in control, each argued equivalent below.
+Mutant 103 is the one numbered 101 in the draw at ``f704110``, and 95 came with the refill
+window of ``fba_warp_fetch``. Every other mutant of the table has a patch ``unitN.patch``
+in ``tests/unit/warp/mutants/`` (103 as ``unit101.patch``), and ``make mutant-demos`` runs
+the unit test on it with the result that it must give. The
 two demonstrations of an earlier draw (a held word that stays fresh, and one that
 expires early) are kept as ``held_fresh_stuck`` and ``held_fresh_short``. ``make reach``
 runs the unit test with a monitor of the planner bound into its testbench
@@ -418,7 +453,9 @@ mutant   change                                       caught by
                                                       ``far_centre,late_three_high``
 17       ``!at_last`` stuck at 1 in the luma row      not caught, equivalent
          steps
-101      ``chroma_product`` loaded in every cycle     not caught, equivalent
+95       ``running`` set where the planner's          not caught, equivalent
+         ``finished`` clears it
+103      ``chroma_product`` loaded in every cycle     not caught, equivalent
          instead of set-up stage 1
 =======  ===========================================  ==========================================
 
@@ -614,8 +651,7 @@ Mutant 27 does the same in ``late_in_range_high`` with entry 3 (word 84 instead 
 Each mutant passes the other case. We built the ports-only testbench from the files of the design's description and ran
 it by hand. It gives the same cycle counts on the RTL, and a copy of the monitor bound into
 it counts the same commit in both cases. On the mutants it reports luma samples 134 and 135
-of row 47 wrong, as shown below. The sign-off configuration does not run the two cases yet,
-so its draw still catches mutants 8 and 27 only with frames outside the range.
+of row 47 wrong, as shown below.
 
 =======  ======================  ==========  =============
 mutant   case                    expected    on the mutant
@@ -630,7 +666,10 @@ even rows only, and the next word of an entry lies two words or four rows away.
 Mutant 17 changes the row step only when R is the strip's last row and a pixel's row
 has the other parity, which needs pixels 0 and 3 three rows apart. The coordinate
 generator limits every register to the supported range, which keeps dys/dx at or below
-1/16 of a row, so pixels 0 and 3 are at most one row apart. For mutant 101,
+1/16 of a row, so pixels 0 and 3 are at most one row apart. For mutant 103,
 ``next_chroma_first`` changes only in set-up stage 0 and the strip switch reads the
 product only once ``next_valid`` has risen at stage 2, so the product it reads is the
-same. The configuration is held during a job.
+same. The configuration is held during a job. Mutant 95 leaves ``running`` high after the
+planner's last group, but the refill works only while ``running`` is high and
+``finished`` is low, and ``finished`` stays high until the next ``start``, which sets
+``running`` anyway (``rst_n`` clears both). The refill window is therefore the same.
