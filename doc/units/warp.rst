@@ -412,7 +412,11 @@ group may still ask for. When the first group of an output row commits, the refe
 may move up to the row of the smallest ys among the previous row's evaluations (ys/2 for
 chroma) and no further than the strip's last row. An interpolated position never lies
 below the smaller of its two evaluations, so no later tap row lies below that. At the
-first group of a strip they move to the strip's first rows. No group committed at or
+first group of a strip they move to the strip's first rows. A reference moves one row a
+cycle while its row plus two is at most the target. Each ring holds rows of one parity, so
+the planner registers the limit (target - parity) / 2 when the target changes and compares
+it with the reference's 11-bit row index, which holds at the last rows of a 4,096-row
+frame, where the sum would pass 4,095. No group committed at or
 after that moment needs a row below the reference, and every earlier group has booked
 its reads, which take place at most four cycles after its commit. The refill may refill a
 slot only after its row has fallen below the reference, and sees the reference through
@@ -1009,8 +1013,8 @@ reset. Its twelve runs (workload, identity with rows 4,064 bytes apart followed 
 ``chroma_edge``, ``strip_edge``, a restart in a one-strip frame, ``restart_strip``,
 refused registers that put every tap above the first row, ``far_centre`` followed by
 ``late_three_high``, and ``top_curve`` followed by ``chroma_behind``) take a few seconds
-together. In the latest draw they catch 28 of the 30 mutants drawn over the unit (93.3%,
-where sign-off asks for 85%) and 19 of the 20 drawn in its control logic.
+together. On the present RTL they catch 28 of the 30 mutants drawn over the unit (93.3%,
+where sign-off asks for 85%) and 18 of the 20 drawn in its control logic.
 The survivors, and which of them the unit test catches, are listed in the verification
 document, section Mutants of the warp alone.
 
