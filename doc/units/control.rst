@@ -209,15 +209,15 @@ sum = 65,545 >= 65,536, so the warp is refused, while W = 256 gives 65,034 and p
 The testbench checks the bounds of each parameter, their neighbours just outside, the
 norm at 4^N exactly, and 40 random cases against its own arithmetic.
 
-Release 1.2 adds the band rule (the warp unit's section Band demand of a model) to the
+Release 1.2 added the band rule (the warp unit's section Band demand of a model) to the
 decision of step 14. For N of 12 to 14 it reads a, the three bits of the sum below bit 2N
 (bits 23:21, 25:23 or 26:25 with a leading 0), and b, bits 19:18 of k (of its complement
 for a negative k, and 3 for k = 0x00100000), and refuses where (b + 1)^2 (a + 1)^3
 reaches 2110, 528 or 132. The decision needs no extra cycle, so CHECK still takes 15
-cycles. In the layout of release 1.2 these gates are spare cells joined to the sequencer
-by a metal-only change (integration notes, section Band rule ECO), and the RTL of that
-release is ``rtl/meco/fba_ctrl.sv``. Its unit bench (``make RTL=meco`` in
-``tests/unit/ctrl``) checks every edge of the rule from both sides.
+cycles. Every level lays out these gates with the sequencer. Release 1.2 added them to its
+layout as spare cells by a metal-only change (integration notes, section Band rule ECO).
+The unit bench (``tests/unit/ctrl``) expects the rule and checks every edge of it from both
+sides.
 
 Register slave
 ~~~~~~~~~~~~~~
