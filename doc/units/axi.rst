@@ -90,6 +90,12 @@ always taken once the client's own write queue drains. Two rules keep it deadloc
 Beats of one ID return in order, as AXI requires, so each client receives its bursts
 in request order. Beats of different IDs may return interleaved and in any order.
 
+``idle`` is a flop that is 1 when, in the previous cycle, no burst was outstanding, no
+request was granted and neither entry of the skid buffer held a beat. A grant counts as
+busy because its request may be taken in the same cycle. The control unit ends a phase
+only when this ``idle`` and the write master's are both 1, so no job ends with a read of
+its own outstanding.
+
 Write master
 ------------
 
