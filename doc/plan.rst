@@ -323,6 +323,17 @@ be fetched one beat short), and a band end that wrapped past column 4095.
 The frozen RTL synthesizes to 129,867 cells with 39,846 flops, and the outline
 above follows from its cell area.
 
+Every level now lays out one RTL, which is release 1.1's frozen RTL with two kinds of
+change. The sequencer ``rtl/fba_ctrl.sv`` carries the band rule of release 1.2, which that
+release added to its layout by a metal-only change. Four repairs follow cases of the
+refill and result bench that failed on the RTL before them (the verification section,
+Refill and result cases): the warp's tile refill reads only while a warp runs and its done
+waits until no refill read is in flight, the refill's row counts and the planner's
+reference compare hold one past the last row of a 4,096-row frame, the sequencer ends
+every phase only when both AXI masters are idle, and the model's and the result flops'
+clock gates have no reset. The outline still follows from release 1.1's count above, and
+the current cell count stands with the size miss in ``signoff/pending``.
+
 ================  ======================================================================
 region            contents
 ================  ======================================================================
@@ -442,8 +453,8 @@ Speed grade at 1.25 GHz
 The level ``fba_1g25`` implements release 1.2's function again at every layer
 with ``clk`` at 800 ps, on the kit as its late release left it. The register
 map, the band rule, the outputs, the pins and the count of scan chains stay
-as in release 1.2. ``make GRADE=1g25`` builds it in ``build/1g25`` from
-``designs/fba_1g25.json``, ``constraints/fba_1g25_func.sdc`` and
+as in release 1.2. It lays out the same RTL as ``fba``. ``make GRADE=1g25`` builds it in
+``build/1g25`` from ``designs/fba_1g25.json``, ``constraints/fba_1g25_func.sdc`` and
 ``flow/grade_1g25.mk``. Synthesis and every layout step read the kit update's
 banned cells and its wire capacitance from the start, on a copy of the
 platform whose ``setRC.tcl`` and extraction rules are the updated ones.
@@ -476,8 +487,8 @@ Reset) takes a transfer in the first cycle after the release.
 Path families
 ~~~~~~~~~~~~~
 
-Release 1.2's RTL (the netlist of ``make meco-synth``, synthesized again at
-800 ps on the kit update, 131,978 cells) was placed in release 1.2's outline
+Release 1.2's RTL (synthesized again at 800 ps on the kit update, 131,978
+cells) was placed in release 1.2's outline
 with scan flops, clock gates, the 5% derates and the uncertainties (run 30 in
 ``runs/speed_grade.rst``). ``make paths`` groups the endpoints by the register
 groups that launch and capture them. The placement repair kept to LVT and
@@ -525,7 +536,7 @@ Each family was given a fix at its cause:
 
 No family is given to the RTL. With the repairs above every family meets after
 routing (run 38: +26.4 ps at SS with the flow's extraction) with 8.4% SLVT, and
-the RTL of release 1.2 stands as the grade's frozen RTL. The warp keeps its
+the RTL of release 1.2 stood as the grade's frozen RTL in release 1.3. The warp keeps its
 stages, so the nine-cycle rule holds unchanged, the testbench's cycle counts are
 those of release 1.2 and the 12 MP projection stays at 6,565,886 cycles.
 
@@ -568,5 +579,5 @@ Sign-off is the installed ``signoff`` command. Our own scripts measure what it
 does not: clock insertion and skew over every flop and macro clock pin, the
 SLVT share, utilization and outline, clock-path slew if the SDC limits it, a
 shift simulation through every chain, a four-state simulation with no unknown
-control output after reset, and for the ECO the banned-instance list and the
-changed-instance report.
+control output after reset, and for the ECO the banned-instance list, the
+changed-instance report and the refusal of review finding W2 on its netlist.
