@@ -100,9 +100,11 @@ It holds three databases. ``fba`` and ``fba_eco`` are release 1.1's, rebuilt fro
 frozen RTL and scripts, with DEFs byte-identical to run 26's. ``fba_meco`` is ``fba_eco``
 with 32 of its 696 spare cells rewired into the rule and 52 nets routed again; no cell is
 added, removed, resized or moved, and the fill is untouched (integration notes, section
-Band rule ECO). The RTL of release 1.2 is ``designs/fba_meco.json``: ``rtl/`` with
-``rtl/meco/fba_ctrl.sv`` in place of ``rtl/fba_ctrl.sv``, which stays release 1.1's and
-builds the layout stages.
+Band rule ECO). At ``b60cc15`` the RTL of release 1.2 is ``designs/fba_meco.json``:
+``rtl/`` with ``rtl/meco/fba_ctrl.sv`` in place of ``rtl/fba_ctrl.sv``, which stays release
+1.1's there and builds the layout stages. The metal-only ECO and the level ``fba_meco`` are
+built from a checkout of that commit. The head no longer builds them, and lays out ``fba``
+anew with the band rule in ``rtl/fba_ctrl.sv``.
 
 The masks that change are M1 to M7 and the vias V1 to V6, with the base layers, V0, V7, M8,
 V8, M9 and V9 held by sign-off's frozen check (``runs/meco_masks.txt`` holds its report of
@@ -136,9 +138,9 @@ check (Closure, section Run 29)::
     signoff: eco_checks exit 0
     signoff: meco_checks exit 0
 
-The commits after ``b60cc15`` change documents, run records and the warp unit's tests (two
-unit cases, and runs of the warp-alone sign-off's testbench that carry two cases each),
-none of which the three levels' sign-off reads. The excerpts of the runs
+The first commits after ``b60cc15`` change documents, run records and the warp
+unit's tests (two unit cases, and runs of the warp-alone sign-off's testbench that carry two
+cases each), none of which the three levels' sign-off reads. The excerpts of the runs
 are in ``runs/signoff_run28.txt`` and ``runs/signoff_run29.txt``.
 
 Figures of run 28, the three levels:
