@@ -201,8 +201,8 @@ section's rules and worked the cases below.
        unchanged
      - band sweep (``make band-sweep``; fails on release 1.1's check), the
        sequencer's unit bench on the band rule (``tests/unit/ctrl``,
-       ``make RTL=meco``), the block-level refusal bench
-       (``tests/band/run_refusal.sh``) on the RTL and on the patched netlist
+       ``make``), the block-level refusal bench
+       (``tests/band/run_refusal.sh``) on the RTL and on the ECO's netlist
    * - W3
      - A start pulse in mid-job at strip 0, row 100, 600 cycles of latency,
        with rows in flight and a write burst open
