@@ -246,7 +246,7 @@ M9 strap of each net, 21.6 um apart, at five points 43.2 um apart along it (y =
 per net, on the ``VDD`` straps from x = 10.16 to 312.56 and the ``VSS`` straps from
 x = 7.56 to 309.96. ``make power-sources`` writes them from the floorplan, and they
 stand in the ``[power]`` table of ``signoff/fba_common.toml``, which the sign-off of
-both databases reads. A top that feeds the straps more sparsely must analyze the
+``fba`` and ``fba_eco`` reads. A top that feeds the straps more sparsely must analyze the
 drop again.
 
 ==================================  ==========  =====================  ======
