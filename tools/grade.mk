@@ -24,9 +24,10 @@ grep -E "FLOW-040|^wns|^tns" $(or $(1),$(BUILD)/synth)/synth.log
 endef
 
 FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) FBA_TREE_ARGS="-max_skew 60" \
-  POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/route_post_grade.tcl FBA_TOOL_SETTINGS=$(ROOT)/tools/pnr_settings_grade.tcl
+  POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/route_post_grade.tcl FBA_TOOL_SETTINGS=$(ROOT)/tools/pnr_settings_grade.tcl \
+  FBA_CTS_REPAIR=$(ROOT)/tools/cts_repair_grade.tcl
 FLOW_TOOL_INPUTS = $(ROOT)/tools/tools.mk $(ROOT)/tools/grade.mk $(ROOT)/tools/route_post_grade.tcl \
-  $(ROOT)/tools/pnr_settings_grade.tcl
+  $(ROOT)/tools/pnr_settings_grade.tcl $(ROOT)/tools/cts_repair_grade.tcl
 
 # The platform copy: links to the installed platform, with the kit update's setRC.tcl and extraction rules
 .PHONY: kit-platform stage-kit-platform
