@@ -20,9 +20,7 @@ foreach entry $spare_clocks {
 puts "spares: [llength $spare_clocks] spare flop clock pins tied low again"
 source $::env(FBA_ROOT)/flow/grade/slvt.tcl
 estimate_parasitics -placement
-repair_cells_slvt
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_cells_barred
+source $::env(FBA_CTS_REPAIR)
 detailed_placement
 global_connect
 check_placement -verbose

@@ -14,6 +14,14 @@ proc repair_cells_barred {} {
 # limit for a closing ECO: the share follows the repair's choice of cones, and moved from 8% to 29% between two
 # netlists of nearly the same logic.
 proc slvt_share {step {cap 20.0}} {
+  set share [slvt_percent]
+  puts [format "slvt: %s, %.2f%% of the cells SLVT" $step $share]
+  if {$share > $cap} {
+    error [format "slvt: %s left %.2f%% SLVT, over the cap of %g%%" $step $share $cap]
+  }
+}
+
+proc slvt_percent {} {
   set slvt 0
   set total 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -30,9 +38,6 @@ proc slvt_share {step {cap 20.0}} {
       incr slvt
     }
   }
-  set share [expr {100.0 * $slvt / max(1, $total)}]
-  puts [format "slvt: %s, %d of %d cells SLVT (%.2f%%)" $step $slvt $total $share]
-  if {$share > $cap} {
-    error [format "slvt: %s left %.2f%% SLVT, over the cap of %g%%" $step $share $cap]
-  }
+  puts [format "slvt: %d of %d cells SLVT" $slvt $total]
+  return [expr {100.0 * $slvt / max(1, $total)}]
 }
