@@ -203,7 +203,7 @@ testbench runs unchanged on it. Its cases are all accepted by the rule, as the b
 checks. The rule has tests of its own, described in ``tests/band/README.rst``: the band
 sweep, which proves on the reference model that no accepted model needs a column past its
 band and fails on release 1.1's check and on a looser limit; the sequencer's unit bench,
-which expects the rule (769 jobs, each edge of the rule from both sides, and ten mutants of
+which expects the rule (769 jobs, each edge of the rule from both sides, and eleven mutants of
 the rule, all caught); and a block-level bench that programs the model of review finding W2
 and checks RANGE_ERROR, DONE, the interrupt and the absence of any AXI read or write. The
 block-level bench runs on the RTL in CI and on the kit-update ECO's netlist as the own check
@@ -245,8 +245,10 @@ case               fault of the earlier RTL, and the repair
 Unit tests for surviving faults
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Five faults passed every run of this testbench in the latest sign-off. Their numbers
-are the sign-off's own and move when the RTL changes. Each one now has a unit test,
+Six faults passed every run of this testbench in the latest sign-off's draw (run 52, level
+``fba_1g25``). Their numbers are the sign-off's own and move when the RTL changes: 102 and
+107 of that draw are 101 and 106 of the one before, and 97 is new with the band rule in
+``rtl/fba_ctrl.sv``. Each one now has a unit test,
 and ``make mutants`` in the unit's folder (``make mutant-demos`` for the warp, where
 ``make mutants`` runs the sign-off's faults of the warp alone) applies the fault (a
 patch in its ``mutants/`` folder) to a copy of ``rtl/`` and ``sim/`` outside the
@@ -263,6 +265,9 @@ fault    change                                      unit test                 o
          matcher forms its last row                  case ``two_rows``
 93       ``start`` no longer clears the luma         ``tests/unit/warp``,      fails
          packer's burst count                        case ``restart``
+97       the band rule's compare of N with 13 held   ``tests/unit/ctrl``,      fails (92 checks)
+         at 1, so the rule of N = 13 binds at every  patch ``n13_norm_any``
+         N
 101      bit 1 of a booked held word's freshness     ``tests/unit/warp``,      fails
          inverted                                    case ``identity``
 106      first planner stage made valid whenever     ``tests/unit/warp``,      fails
