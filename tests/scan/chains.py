@@ -74,7 +74,7 @@ def buffer_like(inst):
         return None
     if inst.cell.startswith(("BUF", "HB")):
         return 0
-    if inst.cell.startswith("INV"):
+    if inst.cell.startswith(("INV", "CKINV")):
         return 1
     return None
 
