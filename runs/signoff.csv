@@ -1,40 +1,40 @@
 name,figure,value
-fba,bench_cycles,62811
+fba,bench_cycles,62816
 fba,bench_match_cycles_per_point,2757.1
 fba,bench_pass1_px_per_cycle,4
 fba,bench_pass2_px_per_cycle,4
 fba,bench_projected_12mp_cycles,6.56589e+06
-fba,cell_area_um2,25557.3
+fba,cell_area_um2,25621.8
 fba,core_area_um2,64391
 fba,die_area_um2,66662.9
 fba,excepted_endpoints,3599
 fba,exceptions,15
-fba,hold_slack_ns,0.009847
+fba,hold_slack_ns,0.006023
 fba,max_delays_ns,14.127
 fba,period_ns,0.909
-fba,power_mw,79.43
-fba,setup_slack_ns,0.042863
-fba,synth_cells,129859
-fba,timed_endpoints,162400
-fba,wire_length_um,1.03935e+06
-fba_1g25,bench_cycles,62813
-fba_1g25,bench_match_cycles_per_point,2757.1
+fba,power_mw,79.5951
+fba,setup_slack_ns,0.034154
+fba,synth_cells,129085
+fba,timed_endpoints,162508
+fba,wire_length_um,1.01954e+06
+fba_1g25,bench_cycles,62819
+fba_1g25,bench_match_cycles_per_point,2757.2
 fba_1g25,bench_pass1_px_per_cycle,4
 fba_1g25,bench_pass2_px_per_cycle,4
-fba_1g25,bench_projected_12mp_cycles,6.56589e+06
-fba_1g25,cell_area_um2,26127.9
+fba_1g25,bench_projected_12mp_cycles,6.5659e+06
+fba_1g25,cell_area_um2,26265.5
 fba_1g25,core_area_um2,64912
 fba_1g25,die_area_um2,67193
 fba_1g25,excepted_endpoints,3599
 fba_1g25,exceptions,15
-fba_1g25,hold_slack_ns,0.009916
+fba_1g25,hold_slack_ns,0.009835
 fba_1g25,max_delays_ns,13.8
 fba_1g25,period_ns,0.8
-fba_1g25,power_mw,88.6217
-fba_1g25,setup_slack_ns,0.016434
-fba_1g25,synth_cells,131970
-fba_1g25,timed_endpoints,162400
-fba_1g25,wire_length_um,1.04356e+06
+fba_1g25,power_mw,88.8757
+fba_1g25,setup_slack_ns,0.020536
+fba_1g25,synth_cells,132269
+fba_1g25,timed_endpoints,162508
+fba_1g25,wire_length_um,1.04816e+06
 fba_eco,bench_cycles,62811
 fba_eco,bench_match_cycles_per_point,2757.1
 fba_eco,bench_pass1_px_per_cycle,4
