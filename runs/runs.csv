@@ -55,3 +55,10 @@ run,record,cells,registers,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 43,speed_grade.rst,131978,39846,final,26.4,0,9.7,,0,37032,0.57
 44,speed_grade.rst,131970,39846,signoff,16.4,0,9.9,,0,,0.57
 45,speed_grade.rst,131970,39846,release,16.4,0,9.9,,0,,0.57
+46,refill_repair.rst,130398,39846,final,34.9,0,,,,,
+47,refill_repair.rst,132047,39873,cts,-47.3,,,,,,
+48,refill_repair.rst,132277,39873,cts,-47.6,,,,,,
+49,refill_repair.rst,129093,39873,final,30.9,0,,,0,,
+50,refill_repair.rst,132277,39873,cts,-71.5,,,,,,
+51,refill_repair.rst,132277,39873,final,21.8,0,10.3,,0,,
+52,refill_repair.rst,131810,39873,signoff,20.5,0,9.8,,0,,
