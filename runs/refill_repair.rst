@@ -147,6 +147,49 @@ keep for the kit update, with its worst endpoint on the W channel's ready
 The ECO's own checks (clock, SLVT, banned cells, changes, scan and the W2 refusal on its
 netlist) passed.
 
-Not run in this record: the whole sign-off run of ``fba_eco`` with ``--record`` (its bench on
-the ECO's netlist, power, drop, DRC, LVS, coverage and mutants), the release bars, and the
-fault bench on any netlist.
+Not run in run 52: the whole sign-off run of ``fba_eco`` with ``--record`` (its bench on
+the ECO's netlist, power, drop, DRC, LVS, coverage and mutants; run 53 made it), the release
+bars, and the fault bench on any netlist.
+
+Run 53: the whole sign-off of ``fba_eco``
+-----------------------------------------
+
+Commit ``e9e5b39`` was cloned into a new folder beside the lock folder with an empty
+``build/``. ``make views eco-views THREADS=4`` built ``fba`` from synthesis to GDS, the kit
+update, the ECO and both levels' views in 11 minutes; the ECO changed the same instances as
+in run 52 (18,204 resized, 343 added, none removed, 2,434 moved). ``signoff run
+signoff/fba_eco.toml -j 7 --record`` then ran every check in 97 minutes, and ``make
+own-checks eco-checks THREADS=4`` ran beside it. Every check but ``size`` passed, and every
+own check of both levels passed, the scan check with the tracer of ``f60ff12`` on ``fba``'s
+netlist as well::
+
+    SIGNOFF OPEN fba_eco (not signed off): 28 passed; open: size; not applicable: antenna, rebuilt, levels, faults, record
+
+The own clock reports, SLVT shares and change counts equal run 52's to the last digit, so
+the layout commands repeat. The check lines, figures and own checks are in
+``runs/signoff_run53.txt``; the figures are recorded in ``runs/signoff.csv``.
+
+=====================================  ==============================
+figure (run 53)                        ``fba_eco``
+=====================================  ==============================
+checks passed                          28 (``frozen`` 5 of 5 among them)
+setup / hold slack                     +33.4 / +9.8 ps
+worst setup endpoint                   ``m_axi_wready`` to ``u_axi_wr.u_buf_luma.in_ready``
+clock insertion / skew, slow (own)     294.1 / 65.8 ps
+clock insertion / skew, fast (own)     200.9 / 45.6 ps
+SLVT share (own)                       1.13% of 144,139 cells
+power on the workload                  79.95 mW (cells' leakage 1.28 mW at TT)
+static drop on VDD / VSS               1.34% / 1.28% (9.37 mV at ``clkbuf_macro_7``)
+cells (size)                           128,720
+12 MP projection (cycles)              6,565,886 (4.0 / 4.0 px per cycle)
+coverage, lines / branches             99.53% / 98.22%
+mutants, all / control                 93.3% / 80.0%
+DRC deck                               0 violations on 139 of 693 windows
+=====================================  ==============================
+
+Against run 28, release 1.1's kit-update ECO, setup fell from +39.7 to +33.4 ps and power
+rose from 79.8 to 79.95 mW; the frozen design under it now carries the band rule and the
+refill and result repairs.
+
+Not run in run 53: the release bars, which admit no open check while ``size`` is open, and
+the fault bench on any netlist.

@@ -35,24 +35,24 @@ fba_1g25,setup_slack_ns,0.020536
 fba_1g25,synth_cells,132269
 fba_1g25,timed_endpoints,162508
 fba_1g25,wire_length_um,1.04816e+06
-fba_eco,bench_cycles,62811
+fba_eco,bench_cycles,62816
 fba_eco,bench_match_cycles_per_point,2757.1
 fba_eco,bench_pass1_px_per_cycle,4
 fba_eco,bench_pass2_px_per_cycle,4
 fba_eco,bench_projected_12mp_cycles,6.56589e+06
-fba_eco,cell_area_um2,25640
+fba_eco,cell_area_um2,25714
 fba_eco,core_area_um2,64391
 fba_eco,die_area_um2,66662.9
 fba_eco,excepted_endpoints,3599
 fba_eco,exceptions,15
-fba_eco,hold_slack_ns,0.009856
+fba_eco,hold_slack_ns,0.009817
 fba_eco,max_delays_ns,14.127
 fba_eco,period_ns,0.909
-fba_eco,power_mw,79.7746
-fba_eco,setup_slack_ns,0.039706
-fba_eco,synth_cells,129859
-fba_eco,timed_endpoints,162400
-fba_eco,wire_length_um,1.04075e+06
+fba_eco,power_mw,79.9504
+fba_eco,setup_slack_ns,0.033402
+fba_eco,synth_cells,129085
+fba_eco,timed_endpoints,162508
+fba_eco,wire_length_um,1.02138e+06
 fba_meco,bench_cycles,62811
 fba_meco,bench_match_cycles_per_point,2757.1
 fba_meco,bench_pass1_px_per_cycle,4

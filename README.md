@@ -20,13 +20,14 @@ about 50,000 standard cells, and every level has about 130,000 (the size check a
 75,000), so the size check fails on each level and the miss stands in
 `signoff/pending`. While a row stays there, a sign-off run ends in SIGNOFF OPEN, not
 PASS. Run 52 built every level from a clean checkout of `f1dd19f` with `build/` empty and
-ran the whole sign-off of `fba_1g25` and of `fba` with `--record`: every other check passed
-at both (`runs/refill_repair.rst`, run 52; excerpt in `runs/signoff_run52.txt`). The whole
-run of `fba_eco` did not fit in that session and is still to be made; a partial run of the
-checks that the ECO's changes reach (`lock`, `frozen`, `placement`, `routing`, `equiv`, `parasitics`, `corners`, `slack` and `electrical`, with `size` open; its `exceptions`, `clocks`, `sdc` and `constrained` checks had not ended) passed. Every own check passed there but the grade's scan check, whose
-chain tracer stopped at a clock-type inverter that the repair had put on one chain while
-the chain itself shifted correctly; with the tracer mended, the check passed on run 52's
-netlist.
+ran the whole sign-off of `fba_1g25` and of `fba` with `--record`; run 53 built the 1.1 GHz
+levels again from a clean checkout of `e9e5b39` and ran the whole sign-off of `fba_eco`
+with `--record`. Every check but `size` passed at each level (`runs/refill_repair.rst`,
+runs 52 and 53; excerpts in `runs/signoff_run52.txt` and `runs/signoff_run53.txt`). Every
+own check passed in run 53 for `fba` and `fba_eco`. In run 52 every own check passed but
+the grade's scan check, whose chain tracer stopped at a clock-type inverter that the repair
+had put on one chain while the chain itself shifted correctly; with the tracer mended, the
+check passed on run 52's netlist.
 
 ![placement of the speed grade by unit](runs/pictures/fba_1g25_placement_small.png)
 
@@ -38,33 +39,36 @@ the warp over the east half (`runs/pictures/fba_1g25_placement.png` is the large
 
 ## Targets and results
 
-Every figure comes from run 52 at commit `f1dd19f`: the sign-off command's checks and
-figures (recorded in `runs/signoff.csv`), and the own checks of `make own-checks` and
-`make eco-checks` for the clock, SLVT, banned-cell and changed-instance rows. The fault
+The figures of `fba` and `fba_1g25` come from run 52 at commit `f1dd19f`, and those of
+`fba_eco` from run 53 at commit `e9e5b39`: the sign-off command's checks and figures
+(recorded in `runs/signoff.csv`), and the own checks of `make own-checks` and
+`make eco-checks` for the clock, SLVT, banned-cell and changed-instance rows. Run 53 rebuilt
+`fba` and `fba_eco` with the same layout commands and RTL, and its own checks gave the same
+clock, SLVT and change figures as run 52. The fault
 cases come from `make -C tests/faults`, which the landing checks run; they passed there on
 a clean checkout of `9395f41`, whose RTL is run 52's.
 
 | target | specification | `fba`, 1.1 GHz | `fba_eco`, 1.1 GHz | `fba_1g25`, 1.25 GHz | source | state |
 | --- | --- | --- | --- | --- | --- | --- |
 | core clock in `func` | 909 ps (1.1 GHz), 800 ps for the grade; setup uncertainty 27 ps, hold 8 ps, 5% OCV | 909 ps | 909 ps | 800 ps | constraints, sign-off `sdc` | met |
-| setup / hold, both modes, every corner, extracted | >= 0 | +34.2 / +6.0 ps (worst setup: `m_axi_wready` to a write buffer's ready flop) | +33.4 / +9.8 ps (from the partial run's SS and FF timing reports) | +20.5 / +9.8 ps (worst setup: `rst_n` to a clock gate's enable) | sign-off `slack` | met |
+| setup / hold, both modes, every corner, extracted | >= 0 | +34.2 / +6.0 ps (worst setup: `m_axi_wready` to a write buffer's ready flop) | +33.4 / +9.8 ps (worst setup: `m_axi_wready` to a write buffer's ready flop) | +20.5 / +9.8 ps (worst setup: `rst_n` to a clock gate's enable) | sign-off `slack` | met |
 | setup margin of the frozen design for the kit update | >= 25 ps | +34.2 ps | | | sign-off `slack` | met |
-| locked testbench on the workload | bit-exact, >= 4.0 / 4.0 px per cycle, <= 7,000,000 cycles for 12 MP | bit-exact, 4.0 / 4.0, 6,565,886 (nine runs on the RTL, the synthesized and the final netlist) | not run on the ECO's netlist (whole run not made); the RTL and bench are `fba`'s | bit-exact, 4.0 / 4.0, 6,565,898 (nine runs on the RTL, the synthesized and the final netlist) | sign-off `bench`, `gatesim`, `goals` | met at `fba` and `fba_1g25`; not run at `fba_eco` |
+| locked testbench on the workload | bit-exact, >= 4.0 / 4.0 px per cycle, <= 7,000,000 cycles for 12 MP | bit-exact, 4.0 / 4.0, 6,565,886 (nine runs on the RTL, the synthesized and the final netlist) | bit-exact, 4.0 / 4.0, 6,565,886 (nine runs on the RTL, the synthesized and the ECO's final netlist) | bit-exact, 4.0 / 4.0, 6,565,898 (nine runs on the RTL, the synthesized and the final netlist) | sign-off `bench`, `gatesim`, `goals` | met |
 | refill and result cases | each passes, and failed before the repair | the four cases pass on the RTL, which all levels share | | | `make -C tests/faults` (CI) | met |
-| coverage | 90% of lines and branches | 99.53% / 98.22% | not run on this level; RTL and bench as `fba` | 99.53% / 98.22% | sign-off `coverage` | met at `fba` and `fba_1g25`; not run at `fba_eco` |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% / 80.0% | not run on this level; RTL and bench as `fba` | 93.3% / 80.0% | sign-off `mutants` | met at `fba` and `fba_1g25`; not run at `fba_eco` |
+| coverage | 90% of lines and branches | 99.53% / 98.22% | 99.53% / 98.22% | 99.53% / 98.22% | sign-off `coverage` | met |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% / 80.0% | 93.3% / 80.0% | 93.3% / 80.0% | sign-off `mutants` | met |
 | `clk` insertion / skew at slow (fast) | <= 350 / 80 ps | 288.5 / 64.2 ps (197.1 / 44.4 ps) | 294.1 / 65.8 ps (200.9 / 45.6 ps) | 315.3 / 57.6 ps (214.6 / 40.4 ps) | own clock report | met |
 | port registers around the mean arrival | within 30 ps | -10.6 to +13.6 ps (fast -8.1 to +16.5 ps) | -10.6 to +14.3 ps (fast -8.2 to +17.2 ps) | -16.6 to +5.0 ps (fast -11.3 to +5.0 ps) | own clock report, sign-off `clocks` | met |
 | SLVT share | <= 25% | 1.13% of 143,796 cells | 1.13% of 144,139 cells | 3.65% of 149,946 cells | own check `vt_share` | met |
-| power at the workload's activity | <= 100 mW at 1.25 GHz; reported at 1.1 GHz | 79.6 mW, cells' leakage 1.28 mW at TT | not run (whole run not made) | 88.9 mW, cells' leakage 1.33 mW at TT | sign-off `power` | met at `fba` and `fba_1g25`; not run at `fba_eco` |
-| static IR drop per rail | <= 2.5% | 1.33% VDD, 1.27% VSS | not run (whole run not made) | 2.15% VDD, 2.02% VSS | sign-off `ir` | met at `fba` and `fba_1g25`; not run at `fba_eco` |
+| power at the workload's activity | <= 100 mW at 1.25 GHz; reported at 1.1 GHz | 79.6 mW, cells' leakage 1.28 mW at TT | 80.0 mW, cells' leakage 1.28 mW at TT | 88.9 mW, cells' leakage 1.33 mW at TT | sign-off `power` | met |
+| static IR drop per rail | <= 2.5% | 1.33% VDD, 1.27% VSS | 1.34% VDD, 1.28% VSS | 2.15% VDD, 2.02% VSS | sign-off `ir` | met |
 | banned cells of the kit update | none | used before the ECO, as planned | 0 after the ECO (18,201 resized) | 0 of 18 banned cells; barred in synthesis and every layout step | own checks `eco_banned`, `banned` | met |
 | changed-instance report of the ECO | agrees with the frozen check | | 18,204 resized (18,201 banned, 3 for timing), 343 added, none removed, 2,434 moved | | own check `eco_changes`, sign-off `frozen` | met |
 | cells | about 50,000 (the size check allows 75,000) | 128,720 | 128,720 (the frozen design's netlist) | 131,810 | sign-off `size` | missed: the architecture needs them at the least accepted matcher width |
 | die area | <= 73,400 um2 | 66,663 um2 | 66,663 um2 | 67,193 um2 | sign-off `goals` | met |
 | spare cells | about 0.5% of cells | 696 in 29 clusters | 696 in 29 clusters | 756 in 54 clusters, 54 of them flops | `scripts/spare_inventory.py` | met |
-| DRC, LVS, routing | clean | pass (0 deck violations) | routing pass; DRC and LVS not run (whole run not made) | pass (0 deck violations) | sign-off `drc`, `lvs`, `routing` | met at `fba` and `fba_1g25`; not run at `fba_eco` |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN: 27 passed, `size` open | whole run not made; partial run: 9 checks passed, `size` open, 4 not ended | SIGNOFF OPEN: 27 passed, `size` open | `make signoff` | open |
+| DRC, LVS, routing | clean | pass (0 deck violations) | pass (0 deck violations) | pass (0 deck violations) | sign-off `drc`, `lvs`, `routing` | met |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN: 27 passed, `size` open | SIGNOFF OPEN: 28 passed (`frozen` too), `size` open | SIGNOFF OPEN: 27 passed, `size` open | `make signoff` | open |
 
 SRAM timing and power rest on the macros' typical views and the specified macro power
 alone, so the figures that touch them are estimates. The pass 1 figure counts the pixels
@@ -87,12 +91,12 @@ Closed at the head:
   metal-only ECO is no longer needed.
 - The speed grade's repair after the clock tree prices power, which holds its SLVT share
   at 3.65% where the unpriced repair took 21% to 23% of the cells on the repaired RTL.
+- Every check of the sign-off command but `size` passes at all three levels, `fba_eco`
+  included (run 53: bench and gate-level runs on the ECO's netlist, power, drop, DRC, LVS,
+  coverage, mutants and the frozen design's five items).
 
 Open:
 
-- The whole sign-off run of `fba_eco` with `--record`: its bench on the ECO's netlist,
-  power, drop, DRC, LVS, coverage and mutants were not run on the new ECO database, whose
-  own checks and partial run passed.
 - Size, on every level (`signoff/pending`): 128,720 cells for `fba` and `fba_eco` and
   131,810 for `fba_1g25`, against about 50,000. The matcher runs at 8 candidates a
   cycle, the least that the specification accepts, and the warp with its held words and
@@ -103,6 +107,9 @@ Open:
   125,000 logic cells (131,810 now) and at most 60,000 placed cells of the warp
   with its coordinate generator (64,800 in `fba_1g25`, run 52; 62,044 in release 1.1's
   run 26).
+- The release bars (`--release`) were not run at the head: they admit no open check, and
+  `size` is open at every level.
+- The fault bench (`tests/faults/`) runs on the RTL only, not on any netlist.
 
 Known weaknesses:
 
