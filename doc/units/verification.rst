@@ -245,8 +245,8 @@ case               fault of the earlier RTL, and the repair
 Unit tests for surviving faults
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Six faults passed every run of this testbench in the latest sign-off's draw (run 52, level
-``fba_1g25``). Their numbers are the sign-off's own and move when the RTL changes: 102 and
+Six faults passed every run of this testbench in the latest sign-off's draw (run 52, levels
+``fba_1g25`` and ``fba``, and run 53, level ``fba_eco``, the same six). Their numbers are the sign-off's own and move when the RTL changes: 102 and
 107 of that draw are 101 and 106 of the one before, and 97 is new with the band rule in
 ``rtl/fba_ctrl.sv``. Each one now has a unit test,
 and ``make mutants`` in the unit's folder (``make mutant-demos`` for the warp, where
