@@ -46,7 +46,7 @@ The figures of `fba` and `fba_1g25` come from run 52 at commit `f1dd19f`, and th
 `fba` and `fba_eco` with the same layout commands and RTL, and its own checks gave the same
 clock, SLVT and change figures as run 52. The fault
 cases come from `make -C tests/faults`, which the landing checks run; they passed there on
-a clean checkout of `9395f41`, whose RTL is run 52's.
+a clean checkout of `155fa03`, whose RTL is that of runs 52 and 53.
 
 | target | specification | `fba`, 1.1 GHz | `fba_eco`, 1.1 GHz | `fba_1g25`, 1.25 GHz | source | state |
 | --- | --- | --- | --- | --- | --- | --- |
