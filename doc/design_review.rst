@@ -88,7 +88,10 @@ a budget would likely be missed or a large rework would follow.
    * - R10
      - A clock gate closes in reset and the flops behind it are never reset
      - medium
-     - Every clock gate held open while its domain's reset is asserted
+     - Every clock gate but two held open while its domain's reset is asserted. The
+       sequencer's gates of the model and of the result flops (``u_model_gate`` and
+       ``u_count_gate``) stay shut in reset, because those flops have no reset and keep
+       a result until the ``hclk`` side has taken it
      - four-state reset check from an all-unknown start (own checks);
        ``test=fit_reset`` (reset in the middle of a fit)
    * - R11
@@ -550,9 +553,10 @@ and every figure that rests on the SRAM abstracts is an estimate.
        against 182 and 545 ns at 909 ps. The steepest supported warp model reads about
        610 cycles ahead (warp unit, section Capacity and latency), which covers 488 ns now
        against 554 ns, and the same beats a cycle are 13.6% more bandwidth (about
-       26 GB/s of reads on the workload model). A NoC whose latency is fixed in ns keeps
-       4 pixels a cycle on the workload only up to about 488 ns, and frames with more
-       strips lose some below that (AXI masters, section Outstanding bursts)
+       26 GB/s of reads on the workload model). With a NoC whose latency is fixed in ns,
+       the warp keeps 4 pixels a cycle on the workload at 160 ns, and at 480 ns its rate
+       depends on the row pitch and on where the planes lie in their 4 KB pages (the
+       specification, section Throughput)
      - low
      - The integration notes give the latency and read bandwidth that the grade needs in
        ns and GB/s

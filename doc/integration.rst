@@ -155,6 +155,21 @@ ARLEN and AWLEN, the five low address bits and bits 15:10 of every write sample.
 The block never reads ``m_axi_bid``, ``ahb_htrans[0]`` or bits 15:10 of a read
 sample.
 
+Read latency and bandwidth
+--------------------------
+
+The warp reads its source rows ahead of need with up to 32 read bursts in flight, and
+keeps four pixels a cycle on the workload frame at 200 ``clk`` cycles of read latency
+(182 ns at 909 ps, 160 ns at 800 ps). On the workload model it reads about 21 beats every
+32 cycles, about 23 GB/s at 1.1 GHz and 26 GB/s at 1.25 GHz, and the steepest supported
+model up to 26 beats (about 29 and 33 GB/s). At longer latencies the rate also depends on
+the row pitch and on where the planes lie in their 4 KB pages, because a burst stops at
+each page boundary. At 600 cycles (545 ns and 480 ns) it lay between 3.75 and 4.0 pixels
+a cycle in the cases of the specification's section Throughput (run 54, on the RTL), and
+with a row pitch 32 bytes longer than the row the wide frames there lost only two cycles
+each. The rate of the specification is measured with reads answered within 200 cycles,
+so that is the latency to plan the NoC port for.
+
 Resets
 ------
 

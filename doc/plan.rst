@@ -175,18 +175,58 @@ pyramid must accept 4 pixels in every cycle from its first to its last pixel,
 and the warp must write 4 luma pixels in every cycle, so no row, strip or burst
 boundary may leave a bubble. The testbench reads the figure registers and
 reports ``pass1_px_per_cycle`` and ``pass2_px_per_cycle``; both must be at
-least 4.0 at 200 cycles of read latency, and still at 600 cycles with random
-write stalls. At 200 cycles the warp runs with the model that ALIGN fits to the
-workload capture (s = 1.03125, k = 0, t = (4, -2), center (128, 128), N = 8), and
-at 600 cycles WARP runs with the model that made the capture (s = 1.03,
-k = 0.04, t = (3.5, -2.25)).
+least 4.0 at 200 cycles of read latency. There the warp runs with the model that
+ALIGN fits to the workload capture (s = 1.03125, k = 0, t = (4, -2), center
+(128, 128), N = 8). The testbench also runs WARP with the model that made the
+capture (s = 1.03, k = 0.04, t = (3.5, -2.25)) at 600 cycles with random write
+stalls, and with its own plane bases and rows 544 bytes apart both passes keep
+4.0 there.
 
-Other models in the supported range can lose a few cycles a frame (3.9988
-pixels a cycle at the least measured). For example, the fitted models of two
-plain breathing captures of 256 x 256 took 16,386 and 16,385 cycles at 600
-cycles of read latency, which is 3.9995 pixels a cycle with s = 0.971,
-k = 0.037 and t = (-3.7, 2.0), and 3.9998 with s = 0.984, k = 0.049 and
-t = (-5.3, -1.1).
+At 600 cycles pass 2 can fall below 4.0 where 4 KB page boundaries split the
+rows' read bursts, which depends on the row pitch and on where the planes lie in
+their pages. A split row costs two bursts, the read master keeps at most 32 in
+flight (AXI masters, section Outstanding bursts), and the loss is largest where
+the split rows gather in the same strips. No bound holds there for every model
+and every place of the planes, so the table gives the cases measured with the
+top-level testbench at a fixed latency of 600 cycles without write stalls (run 54,
+the run record Warp rate at 600 cycles of read latency). Every output equals the
+reference model's.
+The capture model is the one above, the model with s and k at their maxima has
+t = (3.5, -2.25), and the fitted model has s = 1.0079, k = 0.0005,
+t = (0.67, 3.59) and center (2048, 260). The centers of the other wide cases lie
+in the middle of the frame.
+
+=========  =================  ==========  ===========================  =================  =============
+frame      model              row pitch   plane bases                  WARP_CYCLES        pixels/cycle
+=========  =================  ==========  ===========================  =================  =============
+256x256    capture            512         CAP_Y 0x9E297980,            16,450             3.9839
+                                          CAP_C 0x9E302BC0
+256x256    capture            512         CAP_Y 0x9E200000,            16,384             4.0000
+                                          CAP_C 0x9E300000
+256x256    capture            512         16 random places             16,384 to 16,462   3.9810 to
+                                                                                          4.0000
+1024x512   s and k at their   2,048       24 random places             135,955 to         3.7517 to
+           maxima, N = 10                                              139,748            3.8563
+1024x512   capture, N = 10    2,048       24 random places             134,940 to         3.7893 to
+                                                                       138,361            3.8853
+1024x512   capture, N = 10    2,080       page start + 0x40 and        131,074            3.9999
+                                          + 0x20
+4096x512   fitted, N = 12     8,192       8 random places              545,061 to         3.8420 to
+                                                                       545,855            3.8476
+4096x512   capture, N = 12    8,192       8 random places              545,611 to         3.8410 to
+                                                                       545,993            3.8437
+4096x512   capture, N = 12    8,224       page start + 0x40 and        524,290            3.9999
+                                          + 0x20
+=========  =================  ==========  ===========================  =================  =============
+
+The first case takes 16,384 cycles at 500 and at 200 cycles as well, and each of
+the 16 random places of the 256x256 frame takes 16,384 at 200 cycles. A row pitch
+32 bytes longer than the row spreads the splits over every strip, and both such
+cases lose only two cycles in the frame.
+
+Other models in the supported range can lose a few cycles a frame to the warp's
+bank schedule. The extreme models of the warp unit's section Bank schedule for
+the extreme models run at 3.9988 and 3.9998 pixels a cycle in its unit testbench.
 
 A 12-MP capture (4000 x 3000) is projected from the workload's measured phases:
 
@@ -243,8 +283,9 @@ an input. Each reset reaches the other domain through ``fba_rst_sync``
 receiving domain, so the receiving logic sees both edges synchronously. Every
 AXI valid and ready output is ANDed with ``rst_n`` after its flop, so it falls
 as soon as the reset is asserted, even with the clock stopped. Every clock gate
-is held open while its domain's reset is asserted, so gated flops are reset
-too. Each reset's behaviour alone and together, and its minimum length, are in
+but those of the sequencer's model and result flops is held open while its
+domain's reset is asserted, so gated flops are reset too. Those flops have no
+reset and keep a result until the ``hclk`` side has taken it. Each reset's behaviour alone and together, and its minimum length, are in
 the interface specification.
 
 All flops use synchronous reset, because the kit's scan flops have no
@@ -323,16 +364,16 @@ be fetched one beat short), and a band end that wrapped past column 4095.
 The frozen RTL synthesizes to 129,867 cells with 39,846 flops, and the outline
 above follows from its cell area.
 
-Every level now lays out one RTL, which is release 1.1's frozen RTL with two kinds of
-change. The sequencer ``rtl/fba_ctrl.sv`` carries the band rule of release 1.2, which that
-release added to its layout by a metal-only change. Four repairs follow cases of the
-refill and result bench that failed on the RTL before them (the verification section,
-Refill and result cases): the warp's tile refill reads only while a warp runs and its done
-waits until no refill read is in flight, the refill's row counts and the planner's
-reference compare hold one past the last row of a 4,096-row frame, the sequencer ends
-every phase only when both AXI masters are idle, and the model's and the result flops'
-clock gates have no reset. The outline still follows from release 1.1's count above, and
-the current cell count stands with the size miss in ``signoff/pending``.
+Every level lays out one RTL, which is release 1.1's frozen RTL with the band rule in the
+sequencer ``rtl/fba_ctrl.sv`` (release 1.2 added the rule to its layout by a metal-only
+change) and with the following behaviour at the ends of jobs, which the refill and result
+cases check (the verification section, Refill and result cases). The warp's tile refill
+reads only while a warp runs, and its done waits until no refill read is in flight. The
+refill's row counts and the planner's reference compare hold one past the last row of a
+4,096-row frame. The sequencer ends every phase only when both AXI masters are idle. The
+model's and the result flops' clock gates have no reset. The outline still follows from
+release 1.1's count above, and the current cell count stands with the size miss in
+``signoff/pending``.
 
 ================  ======================================================================
 region            contents

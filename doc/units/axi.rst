@@ -52,12 +52,11 @@ The master counts bursts from the cycle their request is taken until their last 
 (RLAST) is taken from the port. It grants no request that would make the count exceed
 32. The limit is set by the warp, whose source rows are about 9 beats long. 32 bursts of
 9 beats hold 9,216 bytes, which the warp uses in about 680 cycles at its 13.5 bytes per
-cycle. At a fixed read latency of 600 cycles the warp keeps 4.0 pixels a cycle on the
-256 x 256 workload, and frames with more strips lose up to about 4%. At that latency pass
-2 ran at 3.90 pixels a cycle on 1024 x 512 and 3.85 on 4096 x 512, and at 680 cycles at
-3.72 to 3.77 on 1024 x 512. A 12 MP ALIGN at 600 cycles with write stalls took about
-6.69 M cycles (pass 2 at 3.92), within the specification's limit of 7,000,000. Short
-bursts cover less. Matching asks for about 104 bursts of 1 to 4 beats per grid point, so 32 bursts in
+cycle. Short bursts cover less. A burst never crosses a 4 KB page boundary, so a row that
+a boundary splits costs the warp two bursts, and at long read latencies its rate depends on
+the row pitch and on where the planes lie in their pages. At 600 cycles pass 2 can fall
+below 4.0 pixels a cycle there (the specification, section Throughput, gives the cases
+measured). Matching asks for about 104 bursts of 1 to 4 beats per grid point, so 32 bursts in
 flight allow one grid point per 650 cycles at the workload's 200 cycles of latency, well
 inside the 1,350 cycles of a search, but only one per 1,950 cycles at 600 cycles of
 latency. The testbench runs client 3 alone with 9-beat bursts

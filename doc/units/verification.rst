@@ -216,30 +216,27 @@ A second top-level testbench, ``tb/fba_tb_faults.sv`` with the locked bus models
 cases at the ends of jobs that the runs above do not reach (``make -C tests/faults``, in CI;
 ``tests/faults/README.rst`` gives each case and its checks). A monitor at the AXI ports
 fails any read burst still open when an interrupt rises and any tile refill read (ARID 3)
-outside the running warp's capture planes. Each case failed on the RTL before the repair
-that it stands for and passes on the present RTL:
+outside the running warp's capture planes. Each case holds one property of the RTL at
+the end of a job:
 
 =================  ================================================================
-case               fault of the earlier RTL, and the repair
+case               property
 =================  ================================================================
-``late_beat``      a warp's done and the job's end came with a tile read in flight,
-                   so the next job met its beat. The warp's done now waits until no
+``late_beat``      No tile read is in flight when a job ends, so the next job never
+                   meets a beat of the last one. The warp's done waits until no
                    refill request is pending and no row is in flight, and the
                    sequencer ends every phase, matching included, only when both AXI
                    masters report idle.
-``stray_read``     the refill's next-strip state outlived the warp and started tile
-                   reads in the next job. Strips are now set up and rows requested
-                   only from the warp's start to the planner's last group.
-``tall_frame``     the refill's row counts wrapped after row 4095 (chroma 2047), so a
-                   4096-row frame never ended and read past its planes. The counts
-                   and the planner's reference compare now hold one past the last
-                   row.
-``result_reset``   a core reset between the register file's status and model edges
-                   changed the model before the register file had taken it, so
-                   STATUS and MODEL disagreed. The model's and the result flops'
-                   clock gates have no reset, and the crossing's acknowledge rises
-                   only with the model's edge, so a result is taken whole or not at
-                   all.
+``stray_read``     No tile read starts outside a warp. Strips are set up and rows
+                   requested only from the warp's start to the planner's last group.
+``tall_frame``     A 4096-row frame ends and reads only its planes. The refill's row
+                   counts (chroma 2047 and beyond) and the planner's reference
+                   compare hold one past the last row.
+``result_reset``   A core reset between the register file's status and model edges
+                   leaves STATUS and MODEL in agreement. The model's and the result
+                   flops' clock gates have no reset, and the crossing's acknowledge
+                   rises only with the model's edge, so a result is taken whole or
+                   not at all.
 =================  ================================================================
 
 Unit tests for surviving faults
@@ -274,10 +271,10 @@ fault    change                                      unit test                 o
          it holds                                    case ``narrow``
 =======  ==========================================  ========================  ==================
 
-The divider fault (bit 8 of the L2 divider's difference inverted) and the clock gate
-fault (a warp resampler word gate not held open in reset) of earlier sign-offs are not
-among the survivors now. ``tests/unit/pyr`` and ``tests/unit/cg`` keep their
-demonstrations under the old numbers 12 and 8.
+``tests/unit/pyr`` and ``tests/unit/cg`` hold two more demonstrations, numbered 12 and 8,
+of faults that are not among the survivors of the block's draw: the divider fault (bit 8
+of the L2 divider's difference inverted) and the clock gate fault (a warp resampler word
+gate not held open in reset).
 
 The clock gate bench counts gated edges in reset with the enable low, which must
 equal the clock edges so that every gated register with a synchronous reset is

@@ -1165,10 +1165,11 @@ Known limits
 - Every held word has its own clock gate (48 in the resampler), more than the handful a
   unit should have. With one gate per bank and hold multiplexers the resampler is 6,400
   cells larger.
-- Models other than the workload's can lose a few cycles a frame (the specification,
-  section Throughput), and the extreme ones run at 3.9988 to 3.9998 pixels a cycle in
-  the unit testbench. Frames with more strips than the workload lose more at long read latencies
-  (AXI masters, section Outstanding bursts). The read-ahead of the steepest model is
+- Models other than the workload's can lose a few cycles a frame to the bank schedule,
+  and the extreme ones run at 3.9988 to 3.9998 pixels a cycle in the unit testbench. At
+  long read latencies the rate also depends on the row pitch and on where the planes lie
+  in their 4 KB pages, and at 600 cycles it can fall below 4.0 (the specification, section
+  Throughput). The read-ahead of the steepest model is
   close to 600 cycles, and models whose band demand can pass the band (optical centres
   far from the middle of the largest frames) are refused by the range check, some of
   them beyond need (see band demand of a model).
