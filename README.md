@@ -44,9 +44,10 @@ The figures of `fba` and `fba_1g25` come from run 52 at commit `f1dd19f`, and th
 (recorded in `runs/signoff.csv`), and the own checks of `make own-checks` and
 `make eco-checks` for the clock, SLVT, banned-cell and changed-instance rows. Run 53 rebuilt
 `fba` and `fba_eco` with the same layout commands and RTL, and its own checks gave the same
-clock, SLVT and change figures as run 52. The fault
+clock, SLVT and change figures as run 52. The refill and result
 cases come from `make -C tests/faults`, which the landing checks run; they passed there on
-a clean checkout of `155fa03`, whose RTL is that of runs 52 and 53.
+a clean checkout of `6759a17`, whose RTL is that of runs 52 and 53, in a run of the landing
+checks that passed every step in 40 minutes with an empty HOME.
 
 | target | specification | `fba`, 1.1 GHz | `fba_eco`, 1.1 GHz | `fba_1g25`, 1.25 GHz | source | state |
 | --- | --- | --- | --- | --- | --- | --- |
