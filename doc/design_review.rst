@@ -552,8 +552,9 @@ and every figure that rests on the SRAM abstracts is an estimate.
      - The bench's read latency of 200 and 600 cycles stands for 160 and 480 ns at 800 ps,
        against 182 and 545 ns at 909 ps. The steepest supported warp model reads about
        610 cycles ahead (warp unit, section Capacity and latency), which covers 488 ns now
-       against 554 ns, and the same beats a cycle are 13.6% more bandwidth (about
-       26 GB/s of reads on the workload model). With a NoC whose latency is fixed in ns,
+       against 554 ns, and the same beats a cycle are 13.6% more bandwidth (the
+       workload frame's reads of about 13.5 beats every 32 cycles are about 15 GB/s at
+       1.1 GHz and 17 GB/s at 1.25 GHz). With a NoC whose latency is fixed in ns,
        the warp keeps 4 pixels a cycle on the workload at 160 ns, and at 480 ns its rate
        depends on the row pitch and on where the planes lie in their 4 KB pages (the
        specification, section Throughput)

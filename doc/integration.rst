@@ -160,9 +160,39 @@ Read latency and bandwidth
 
 The warp reads its source rows ahead of need with up to 32 read bursts in flight, and
 keeps four pixels a cycle on the workload frame at 200 ``clk`` cycles of read latency
-(182 ns at 909 ps, 160 ns at 800 ps). On the workload model it reads about 21 beats every
-32 cycles, about 23 GB/s at 1.1 GHz and 26 GB/s at 1.25 GHz, and the steepest supported
-model up to 26 beats (about 29 and 33 GB/s). At longer latencies the rate also depends on
+(182 ns at 909 ps, 160 ns at 800 ps). It reads every source row of a 128-pixel strip
+once, and one output row of a strip takes 32 cycles, so where every strip reads all H
+rows it reads one luma and half a chroma row every 32 cycles. A row of the workload
+frame averages 8.5 to 9 beats of 32 bytes. Over a frame (the bytes of ARID 3 divided by
+WARP_CYCLES; run 55 on the RTL, in the run record Warp read bandwidth) the warp reads:
+
+=========  ======================================  =================  =====================
+frame      model                                   beats every 32     GB/s at 1.1 and
+                                                   cycles             1.25 GHz
+=========  ======================================  =================  =====================
+256x256    the fit to the workload capture         12.75              14.0 and 15.9
+256x256    the model that made the capture         12.75              14.0 and 15.9
+256x256    s = 1.02, k = 0.025                     13.5               14.9 and 16.9
+256x256    s = 1.0625, k = 1/16                    13.5               14.9 and 16.9
+1024x512   the model that made the capture         13.7               15.1 and 17.1
+4096x512   the model that made the capture         13.8               15.2 and 17.3
+4096x64    s = 1.0625, k = 0                       14.2               15.6 and 17.7
+=========  ======================================  =================  =====================
+
+Every job had its centre in the middle of the frame, planes starting on page boundaries
+and a row pitch of twice the width. So plan the port for about 13.5 beats every 32
+cycles on the workload, which is about 15 GB/s at 1.1 GHz and 17 GB/s at 1.25 GHz, and
+up to about 14.2 beats in the cases measured. Two bounds hold for every supported model.
+A row costs at most 14 beats and a strip reads at most H luma and H/2 chroma rows, so
+over the full 128-pixel strips of a frame the warp reads at most 21 beats every 32
+cycles (23.1 and 26.3 GB/s); a last strip narrower than 128 pixels reads more per cycle.
+Within a strip the steepest model moves on by up to 1.25 luma and 0.625 chroma rows per
+output row, so over a run of output rows the refill asks for at most 1.875 rows of 14
+beats, 26.25 beats every 32 cycles (28.9 and 32.8 GB/s; warp unit, section Capacity and
+latency). Over shorter stretches, as while the rings fill at the start of a WARP, the
+refill asks for rows back to back and the port carries up to one beat a cycle.
+
+At longer latencies the rate also depends on
 the row pitch and on where the planes lie in their 4 KB pages, because a burst stops at
 each page boundary. At 600 cycles (545 ns and 480 ns) it lay between 3.75 and 4.0 pixels
 a cycle in the cases of the specification's section Throughput (run 54, on the RTL), and

@@ -64,3 +64,4 @@ run,record,cells,registers,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,uti
 52,refill_repair.rst,131810,39873,signoff,20.5,0,9.8,,0,,
 53,refill_repair.rst,128720,39873,eco signoff,33.4,0,9.8,,0,,
 54,warp_rate.rst,,,bench (RTL),,,,,,,
+55,warp_reads.rst,,,bench (RTL),,,,,,,

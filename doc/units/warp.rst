@@ -218,8 +218,9 @@ read, 0.39 to 0.44 of them on average (see the bank schedule below), and the pla
 can keep a bank reading for long runs: up to 12 cycles in a row in the steep case and 8
 in the workload. So a queue fills while a row of its parity streams and drains while
 rows of the other parity stream. A full queue holds up the read data, and the steepest
-model, which reads up to 26 beats in 32 cycles from a client that delivers about 0.9
-beats a cycle, has little rate to spare. The unit testbench gives these cycle counts
+model, whose refill may ask for up to 26.25 beats in 32 cycles over a run of rows (a bound,
+section Capacity and latency) from a client that delivers about 0.9 beats a cycle, has
+little rate to spare. The unit testbench gives these cycle counts
 for smaller queues:
 
 .. list-table:: cycles of the unit testbench by refill queue depth
@@ -665,8 +666,10 @@ a 32-cycle output row, this covers about 610 cycles of read latency, and about 7
 cycles at s = 1. The next strip's first rows take the slots of the current strip's
 released rows, and are requested more than 600 cycles before the strip ends.
 
-A row costs at most 14 beats, so the steepest model reads at most 26 beats in 32
-cycles, and the workload model about 21.
+A row costs at most 14 beats, so over a run of output rows within a strip the steepest
+model asks for at most 1.875 rows of 14 beats, 26.25 beats in 32 cycles. That is a bound. Over a frame the warp reads
+each source row once a strip, at most H luma and H/2 chroma rows, and the rates that the
+port shows are given in the integration notes, section Read latency and bandwidth.
 
 Access pattern and sizing
 -------------------------

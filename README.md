@@ -198,6 +198,7 @@ Own checks that the sign-off command does not make are described in
 `doc/own_checks.rst`. Run records are in `runs/`, with the run table in
 `runs/runs.csv` and the sign-off command's recorded figures in
 `runs/signoff.csv`. The integration notes for the SoC team (`doc/integration.rst`) give
-the pins, clock figures, port budgets, resets, scan chains, supply feed points and macros
-of the block, what the kit-update ECO changed, the spare cells, and how each database is
+the pins, clock figures, port budgets, the warp's read latency and bandwidth (13.5 beats
+of 32 bytes every 32 cycles on the workload, run 55 on the RTL, `runs/warp_reads.rst`),
+resets, scan chains, supply feed points and macros of the block, what the kit-update ECO changed, the spare cells, and how each database is
 rebuilt.
